@@ -305,9 +305,11 @@ another window number finds a count of 0.
 A request's answer is "over" when the count that it finds is at least
 BUDGET_LIMIT, and the request then still adds one to the count. When
 several requests of one key meet in one window, each finds the count
-left by those before it. The order between requests of different ports
-that reach the top in the same cycle is free. The order of one port's
-requests is their order of acceptance.
+left by those before it. The order of one port's requests is their
+order of acceptance. The order between requests of different ports is
+free, so a testbench checks, for each key and window, that the number of
+"over" answers is the number of requests beyond BUDGET_LIMIT, and that
+within one port every answer after an "over" is "over" too.
 
 A scrubber clears the entries of past windows in idle bank cycles, so
 that a window number that wraps never finds an old count.
