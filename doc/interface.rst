@@ -101,7 +101,9 @@ Verdict link
 Each port returns exactly one verdict for every descriptor it accepted,
 in the order of acceptance. ``vrdp_valid`` is high for one cycle with
 ``vrdp_code`` and ``vrdp_handle``. There is no ready, because the parser
-always takes a verdict.
+always takes a verdict. ``vrdp_code`` and ``vrdp_handle`` are 0 while
+``vrdp_valid`` is low, and so are ``vrd_code`` and ``vrd_handle`` of an
+engine.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +415,9 @@ AXI4-Lite registers
 -------------------
 
 The slave has a 12-bit address and 32-bit data. Byte strobes are
-ignored, every access being a whole word. An address that is not listed
+ignored, every access being a whole word. ``s_axi_rdata`` and
+``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is low, and ``s_axi_bresp``
+is 0 while ``s_axi_bvalid`` is low. An address that is not listed
 reads 0 and is answered with SLVERR, and a write to it has no effect.
 
 .. list-table::
