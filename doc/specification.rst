@@ -1,0 +1,673 @@
+Chugach-FRG specification
+=========================
+
+Chugach-FRG is the IP fragment flood and reassembly guard of a four-port
+40GbE line card. For every IPv4 fragment the parser sends a descriptor
+and holds the packet until the block returns a verdict, which is either
+forward or a reason to drop. The block is built in IHP SG13G2 at
+120 MHz, with about 69,000 cells and 20 SRAMs.
+
+The design has two levels. The port engine ``frg_engine`` is hardened
+once and placed four times (``u_engine0`` to ``u_engine3``), one for each
+port, on the switchable supply VDD_SW. Each engine tracks reassembly
+contexts in its own SRAMs and decides the verdict. The top level
+``frg_top`` stays on VDD and holds what the ports share.
+
+What you see at the ports and registers of both levels is given in the
+document "Chugach-FRG interface". This specification describes how the
+block is built and derives its sizes and margins. Figures marked as
+estimates rest on the plan or on a typical-only model, and the run that
+replaces each one is named beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - ``frg_engine``
+     - descriptor queue
+     - holds accepted descriptors (``DESC_QUEUE_DEPTH``, planned 8,
+       accepted range 6 to 12)
+   * -
+     - hash stage
+     - computes the context index, the budget key and the flags that
+       depend on the descriptor alone
+   * -
+     - context table
+     - 512 entries of 256 bits in four ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+       SRAMs, read and written as one word
+   * -
+     - merge stage
+     - applies the rules for one descriptor, with forwarding from the
+       operation before
+   * -
+     - verdict stage
+     - joins the context result with the budget answer
+   * -
+     - memory BIST
+     - March C- controller for the four context SRAMs
+   * - ``frg_top``
+     - budget crossbar and banks
+     - per-destination fragment counts in four
+       ``RM_IHPSG13_2P_512x32_c2_bm_bist`` SRAMs
+   * -
+     - handle store
+     - the accepted handles of each port, for verdict 9 after a power loss
+   * -
+     - drop counters
+     - 40 counters of 32 bits, four ports by ten codes
+   * -
+     - register file and bridge
+     - AXI4-Lite slave in ``aclk``, registers in ``clk``
+   * -
+     - timebase
+     - context time and budget window
+   * -
+     - power sequencer and clamps
+     - switch, isolation and reset of the engines
+   * -
+     - TAP and memory BIST
+     - IEEE 1149.1 TAP and the March C- controller of the four banks
+
+Port engine
+-----------
+
+An engine takes one descriptor every two cycles, even when every
+descriptor hits one context. A single-port SRAM gives one access a
+cycle, so each descriptor uses a read slot and, three cycles later, a
+write slot. Read slots fall on one parity of the cycle count and write
+slots on the other, so the two never meet.
+
+Pipeline
+~~~~~~~~
+
+The table gives the planned pipeline. Edge e0 is the ``clk`` edge at
+which the descriptor is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Engine
+     - Top, budget path
+   * - e0
+     - descriptor written into the queue
+     -
+   * - e1
+     - hash stage registered: context index (9 bits), budget key (11
+       bits), fragment end, last and tiny flags; ``bgt_req_*`` leaves
+       from this register
+     -
+   * - e2
+     - context read in a read slot
+     - request written into the engine's request queue
+   * - e3
+     - SRAM data captured in registers beside the SRAM pins, with no
+       logic ahead of them
+     - arbitration and bank read
+   * - e4
+     - rules applied and ranges merged in one cycle, with forwarding
+       from the operation before
+     - bank data captured
+   * - e5
+     - context written in the write slot
+     - count updated and written, answer registered
+   * - e6
+     - budget answer captured
+     -
+   * - e7
+     - verdict registered
+     -
+   * - e8
+     - verdict sampled by the parser
+     -
+
+A descriptor that arrives when the next slot is a write slot waits one
+cycle, so the uncontended latency is 8 or 9 cycles. The specification's
+limit is 11, which leaves two cycles for a register stage on the long
+top wires if placement needs one.
+
+Forwarding rule
+~~~~~~~~~~~~~~~
+
+Only the operation just before (a descriptor or an initialization write)
+can still have its write pending when a read returns, so one level of
+forwarding is enough. The forwarded entry must be exactly the entry that
+the write stores, taken after every guard. A context that descriptor N
+poisons reads as poisoned when descriptor N+1 forwards it. A write that
+the rules suppress (collision, poisoned) forwards the unchanged entry,
+and the same holds for reclaim, completion and the timestamp.
+
+You must therefore build the write data once and feed both the SRAM and
+the forwarding register from it. A bypass that compares addresses and
+forwards raw merge data skips the guards on the write side. The article
+"Implementing a RISC-V OoO (2. The x0 pitfall and a reference-model
+testbench)" in FPGA Development Diary (FPGA開発日記), section "The bug
+situation", shows this failure, where a bypass ignored the guard on
+register x0 and a later instruction read a value that was never stored.
+
+Context time
+~~~~~~~~~~~~
+
+Each entry keeps the 32-bit time of its last write. At the full rate no
+slot is free for a scrubber, so a stale context is reclaimed only when
+a descriptor looks it up. A context that no descriptor touches for
+:math:`2^{32}` ticks can read as live again. At the reset tick of 1 ms
+(TICK_DIVIDER of 120,000) that takes 49.7 days, and you should not
+program a tick short enough to bring it within a context's lifetime.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After every engine reset and after memory BIST the engine writes all 512
+entries as free before it raises ``eng_ready`` and ``desc_ready``. No
+descriptor is read during that time, so a write can go out every cycle.
+
+Top level
+---------
+
+Budget crossbar and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget key is 11 bits. Its top two bits select one of four banks,
+and the lower nine bits address the entry. An entry holds a 16-bit
+window number and a 16-bit count.
+
+Each engine has a request queue of four entries. An entry carries a key
+and a count of requests. A new request whose key equals that of any
+entry of its engine that has not yet been granted joins that entry,
+raising its count, and its credit returns at once. A new entry is made
+only when no such entry exists. A round-robin arbiter for each bank
+grants one queue head a cycle, and the bank adds the whole count in one
+read-modify-write.
+
+An engine holds at most 8 requests without an answer. The top keeps an
+answer store of 8 slots for each engine, in which every request gets its
+own slot in request order. A granted entry of count n fills n slots,
+each with the count that its request found, and the store returns the
+answers in request order, one a cycle.
+
+A bank is read on port A and written on port B. The pipeline is read,
+capture, modify and write, so two older operations can still be in
+flight when a read returns. The modify stage forwards from both. A
+window change resets the count on the forwarding path as it does on the
+SRAM path, and the forwarded entry is exactly the entry written. The
+macro has no handling for a read and a write of one address at one edge,
+so port A stays idle in that case, and forwarding supplies the value.
+
+A scrubber uses idle bank cycles. It sends each address through the
+same pipeline and forwarding as a request of count 0, which rewrites an
+entry of a past window as the current window with count 0. It must
+visit every entry at least once per :math:`2^{16}` windows, which is
+65,536 s at the reset values.
+
+A bank completes one read-modify-write a cycle. Joins keep every port at
+60 Mpps while each port's requests in one bank repeat a key within its
+four queue entries. The case that remains is several ports that each
+rotate through five or more keys of one bank. Nothing then joins, and
+the ports share 120 million operations a second, so three such ports
+get 40 Mpps and four get 30 Mpps.
+
+Handle store and power loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top writes the handle of every accepted descriptor into a FIFO of
+its port and removes it when the port's verdict leaves. An engine holds
+at most ``DESC_QUEUE_DEPTH`` descriptors in its queue and 8 past the
+hash stage that wait for answers, so the FIFO has 16 entries with the
+planned queue. After a power loss the FIFO is read out as verdicts 9,
+one a cycle, and ``descp_ready`` stays low until it is empty.
+
+Drop counters and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 40 drop counters count the verdicts at the west pins, after the
+clamps, so verdict 9 is counted like the others. The register file is in
+the ``clk`` domain behind a 2:1 synchronous bridge from the AXI4-Lite
+slave in ``aclk``.
+
+Power sequencer and isolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The states and their order are given in the interface, section "Power
+and standby". Going down, the sequencer drains, isolates the engines,
+resets them one cycle later and then drops ``pwr_sw_en``. Coming up, it
+raises ``pwr_sw_en``, waits until the synchronized ``pwr_good`` has been
+high for SETTLE cycles in a row, releases the engine reset, waits for
+every ``eng_ready`` and releases isolation last.
+
+The library has no isolation cells, so the clamps are AND gates in the
+top, one on every engine output. Each is placed beside its engine pin,
+with no buffer between, because a buffer on VDD driven by an unpowered
+pin would draw current and pass an unknown value. While ``test_mode`` is
+high the clamps pass the engine outputs and ``pwr_sw_en`` is held high.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each engine has a March C- controller on the BIST ports of its four
+SRAMs, and the top has one for the four banks. The TAP instruction
+MBIST_RUN is a request to the power sequencer, which drains the ports as
+for standby and wakes the engines first if they are off. It keeps one
+idle cycle on each side of every change of the SRAMs' BIST enable,
+because the SRAM must see no access within a cycle of that change. A
+March C- test takes 10 operations a word, about 5,100 cycles for 512
+words, and the tables and banks are then cleared in 512 cycles.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk``
+     - 8.333 ns
+     - core clock of both levels
+   * - ``aclk``
+     - 16.667 ns
+     - from the same source as ``clk``, rising edges aligned with every
+       second edge of ``clk``
+   * - ``tck``
+     - 40 ns or longer
+     - asynchronous
+   * - scan shift
+     - 40 ns on every clock
+     - ``shift`` mode only
+
+``clk`` and ``aclk`` are related, so paths between them are timed
+normally, without an exception. The bridge holds every handshake signal
+for a whole ``aclk`` period, so each ``clk`` edge that samples it sees
+a stable value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``aclk`` to ``clk``, ``clk`` to ``aclk`` (bridge)
+     - synchronous, timed as related clocks
+   * - ``clk`` reset state to ``aclk``
+     - flag registered in ``aclk``, timed as related clocks
+   * - ``tck`` to ``clk`` (BIST request)
+     - level held until acknowledged, two-stage synchronizer
+   * - ``clk`` to ``tck`` (done, fail, busy)
+     - two-stage synchronizers, bits stable once done is set
+   * - ``pwr_good`` to ``clk``
+     - two-stage synchronizer
+   * - ``rst_n``, ``aresetn``, ``trst_n``
+     - asserted asynchronously, released through a reset synchronizer
+       in each domain
+
+Each crossing between ``tck`` and ``clk``, and the ``pwr_good`` input,
+is bounded by a maximum delay of 8.333 ns with hold unchecked, rather
+than cut by a clock group, so a long wire on it still shows up.
+
+Resets
+------
+
+The effect of each reset alone is given in the interface, section
+"Clocks and resets". Each domain releases its reset through its own
+synchronizer, two cycles after the pin rises. The engine reset comes
+from the power sequencer, and each engine releases it through its own
+synchronizer. While ``test_mode`` is high every reset, the engines'
+too, is taken straight from ``rst_n`` so that scan controls them.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Levels
+     - Set-up
+   * - ``func``
+     - top, engine
+     - ``test_mode`` and ``scan_en`` low
+   * - ``isolated``
+     - top
+     - as ``func`` with the clamps' isolation input held at 1, so the
+       engine outputs are constant 0 and the engines are not timed
+   * - ``shift``
+     - top, engine
+     - ``test_mode`` and ``scan_en`` high, every clock at 40 ns
+
+Scan uses ``sg13g2_sdfrbp_1`` flops, and the clock gates take their test
+enable from ``scan_en``. Engine chains 0 to 3 of engine e are top chains
+4e to 4e+3. Top chains 16 to 18 hold the top's ``clk`` registers and
+chain 19 its ``aclk`` registers, so no chain mixes clocks. The TAP
+registers are not scanned. Both scan ports stand in the RTL, tied off,
+and are stitched after placement.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine is a two-by-two array of its SRAMs around a central logic
+band. An SRAM has all its pins on its bottom edge in R0, so the upper
+pair is placed R0 and the lower pair MX, and all four pin edges face the
+band. Every engine pin lies on the north edge, over a vertical channel
+between the upper SRAMs that leads into the band.
+
+::
+
+                  north edge, pins over the channel only
+     +------------------+-----------+------------------+
+     | SRAM 0, R0       |    pin    | SRAM 1, R0       |
+     | pins face down   |  channel  | pins face down   |
+     +------------------+-----------+------------------+
+     | logic band: queue, hash stage, capture registers |
+     | merge, verdict, budget link, BIST controller     |
+     +------------------+-----------+------------------+
+     | pins face up     |           | pins face up     |
+     | SRAM 2, MX       |           | SRAM 3, MX       |
+     +------------------+-----------+------------------+
+
+Top
+~~~
+
+The four engines stand in two rows with the top's band between them.
+The north row is placed MX so that its pin edges face the band, and the
+south row R0. A west strip holds the descriptor and verdict pins and
+turns their buses into the band, where they run east to each engine's
+pin channel. The four banks sit in the band, equally far from the four
+engines, and the clock root sits at the band's centre, so the four
+engine clock pins are equally far from it.
+
+::
+
+          north edge: VDD taps, two VSS taps, AXI4-Lite, clocks, test
+     +-------+---------------+------+---------------+---+
+     |       | engine 0, MX  |      | engine 1, MX  |   |
+     |       | pins face     | 60   | pins face     |   |
+     | west  | down          | um   | down          |   |
+     | strip +---------------+------+---------------+   |
+     |       | band: clamps, banks, crossbar, registers, |
+     | pins  | sequencer, TAP, clock root                |
+     |       +---------------+------+---------------+   |
+     |       | pins face up  | 60   | pins face up  |   |
+     |       | engine 2, R0  | um   | engine 3, R0  |   |
+     +-------+---------------+------+---------------+---+
+          south edge: VDD_SW taps, three VSS taps
+
+Plain channels between engines are at most 60 um wide. The floorplan
+checks (``scripts/check_engine_floorplan.tcl`` and
+``scripts/check_top_floorplan.tcl``) hold the utilization, channel
+widths, pin sides, SRAM orientations and taps to this section.
+
+Power grid
+----------
+
+The engines and their SRAMs are on VDD_SW and the top on VDD. VSS is
+shared and joined in metal. The UPF has two domains, ``PD_TOP`` and
+``PD_ENGINE`` (the four engine instances), with no retention, no level
+shifters and isolation by the clamps. Each rail enters at five
+TopMetal2 taps fixed with the outline. VDD has five on the north edge
+and VDD_SW five on the south edge. VSS has five in all, three on the
+south edge and two on the north edge, split by the current of the two
+rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Grid
+   * - engine
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins,
+       TopMetal1 straps as the engine's supply pins
+   * - top
+     - Metal1 to TopMetal1
+     - TopMetal2 straps north to south over every engine, each on one
+       of the engine's TopMetal1 supply pins and joined to it along its
+       length, and east to west along both edges and over the band;
+       TopMetal1 straps in the top's own area only
+
+The straps over the engines carry VDD_SW and VSS from the south taps to
+both rows, because the far engines' current has to cross the near
+engines and the band, and TopMetal1 beside the engines is far too
+narrow for it. VDD reaches the band across the north row in the same
+way.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The specification's limit is 2% per rail at 1.25 times the flood power.
+Drop is proportional to current, so the limit at the flood power itself
+is 2% / 1.25 = 1.6%. An engine's drop adds to the top's drop at its
+pins, so the 1.6% is shared as 0.4% inside the engine and 1.2% in the
+top. At 1.2 V these are 4.8 mV and 14.4 mV.
+
+The far engine's VDD_SW straps are sized from this as an estimate. A
+quarter of the engines' flood current, about 46 mA, reaches the far
+engine. Along the straps it adds up to about 1.5 times that current over
+the near engine (720 um), once over the band (500 um) and half over the
+far engine (720 um), or 1,940 um at the far engine's current. With two
+thirds of the top's 14.4 mV spent on the straps and TopMetal2 at 0.0145
+ohm a square, each engine column needs about
+0.0145 x 0.046 x 1,940 / 0.0096 = 135 um of VDD_SW strap, and the same
+of VSS. The IR run of the top floorplan (``runs/top_floorplan_ir``,
+planned) sizes the grid before routing, and sign-off's drop check of
+both levels confirms it.
+
+Timing budgets
+--------------
+
+The descriptor and verdict pins face an abutting parser, and no register
+stands in the top between a west pin and an engine pin. Every engine
+output comes from a register, so its engine share is the clock to
+output and the wire to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Top share
+     - Engine share
+   * - west pin to engine queue (``desc*``)
+     - 8.333 - 3.3 - 0.25 = 4.78 ns
+     - 2.0 ns of wire and buffers, up to about 3.9 mm
+     - 2.78 ns
+   * - engine register to west pin (``vrd*``, ``desc*_ready``)
+     - 8.333 - 3.8 - 0.25 = 4.28 ns
+     - 2.3 ns of wire and clamp
+     - 2.0 ns
+   * - budget request, credit and answer
+     - 8.08 ns, register to register
+     - the rest
+     - 2.0 ns
+   * - ``cfg_*``, ``time_now``
+     - 8.08 ns, register to register
+     - the rest
+     - 2.0 ns
+   * - AXI4-Lite ports
+     - 16.667 - 9 - 0.25 = 7.42 ns inside
+     - all
+     -
+
+The engine's own constraints express these shares as port delays, for
+example an input delay of 5.3 ns on ``desc_data``. Hold is met at the
+fast corner as well. Timing that crosses the engine boundary is
+confirmed by flat timing of the routed top with every engine's
+parasitics.
+
+SRAM read capture
+~~~~~~~~~~~~~~~~~
+
+The context SRAM's clock to output at the slow corner is 6.4 to 6.7 ns
+over its load and clock slew range, or about 7.0 ns with the 5% derate,
+against 8.333 - 0.25 = 8.083 ns. Every SRAM output is therefore captured
+by a register beside its pin with no logic ahead of it, and each SRAM's
+clock is planned to arrive up to 0.7 ns before the clock of its capture
+registers. The address and write data have several nanoseconds to spare,
+which pays for that. At the fast corner the clock to output is 2.35 ns,
+so the early SRAM clock leaves ample hold margin at capture. The merge
+cycle has about 7 ns of logic after a register, so every value that
+depends on the descriptor alone (fragment end, last flag, tiny flag) is
+computed in the hash stage.
+
+Sizes and margins
+-----------------
+
+Rate
+~~~~
+
+A minimum Ethernet frame takes 84 bytes on the wire (64 bytes, preamble
+and inter-frame gap), so 40GbE carries 40e9 / (84 x 8) = 59.5 million
+frames a second. One descriptor every two cycles at 120 MHz is 60 Mpps,
+0.8% above that. The workload run of the testbench (``+test=workload``)
+measures the rate of the slowest port.
+
+Latency
+~~~~~~~
+
+The planned uncontended latency is 8 cycles, or 9 when the descriptor
+waits for a read slot, against the specification's limit of 11. The
+latency run of the testbench (``+test=latency``) measures it.
+
+Engine pins and pin channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface, section "Port engine", gives the engine 353 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+   * - ``clk``, ``rst_n``
+     - 2
+   * - descriptor link
+     - 138
+   * - verdict link
+     - 23
+   * - budget link
+     - 15
+   * - ``cfg_hash_key``, ``cfg_min_first``, ``cfg_ctx_timeout``
+     - 128
+   * - ``time_now``
+     - 32
+   * - ``eng_idle``, ``eng_ready``, ``mbist_*``
+     - 5
+   * - scan
+     - 10
+   * - total
+     - 353
+
+The pins leave the channel on Metal2 and Metal4, the two vertical layers
+below Metal5, at a pitch of 0.48 um. Using half of the tracks of both
+layers, and keeping a 40 um halo beside each SRAM, the channel is
+353 x 0.48 / (2 x 0.5) + 2 x 40 = 249 um, so it is planned at 250 um.
+Along its 170 um between the halos, the pins stand two tracks apart on
+each layer.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+All figures here are estimates until the engine's first synthesis and
+floorplan (``runs/engine_synthesis`` and ``runs/engine_floorplan``,
+planned), whose utilization figure from
+``scripts/check_engine_floorplan.tcl`` then fixes the outline at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Basis
+   * - standard cells before the clock tree
+     - 290,000 um2
+     - 14,000 cells, of them about 2,500 scan flops of 68.9 um2
+   * - standard cells after the tree and repair
+     - 345,000 um2
+     - about 19% more, within the 15 to 20% usual on this kit
+   * - free area at 52% utilization
+     - 663,000 um2
+     - 345,000 / 0.52
+   * - SRAM area
+     - 600,410 um2
+     - 4 x 784.48 x 191.34 um
+   * - core width
+     - 1,819 um
+     - 2 x 784.48 um and the 250 um channel
+   * - core height
+     - 695 um
+     - (663,000 + 600,410) / 1,819, leaving a 312 um band
+   * - outline
+     - about 1.84 x 0.72 mm
+     - core and a 10 um margin on each side
+
+Utilization is the standard-cell area after the clock tree and repair,
+without fill and decap, divided by the core area less the SRAM
+footprints.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - width
+     - west strip 0.1 mm, two engines, a 60 um channel and a 20 um edge:
+       about 3.86 mm
+   * - height
+     - two engines, a 0.5 mm band and 20 um at each edge: about 1.98 mm
+   * - band
+     - four banks of 685.49 x 219.77 um in a row (2.74 mm), with about
+       140 um above and below them for clamps, buses and logic
+
+The west edge carries 644 pins (161 a port), about 3 um apart over
+1.98 mm. The north edge carries 160 pins. Through the 60 um centre
+channel they would take 64% of the Metal2 and Metal4 tracks, more than
+the engine channel's 50%. The 110 AXI4-Lite, clock, reset and power pins
+therefore use the centre channel (44%), and the 50 TAP and scan pins
+enter above the west strip. The top floorplan run
+(``runs/top_floorplan``, planned) reads the congestion of both.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The SRAM energies come from the typical view of the macros, so this
+power and every figure derived from it are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - context SRAM access at typical
+     - 68.9 pJ a read, 80.0 pJ a write
+   * - one engine's SRAMs at 60 Mpps
+     - 4 x 60e6 x (68.9 + 80.0) pJ = 36 mW
+   * - one engine with logic
+     - 45 to 55 mW
+   * - four engines on VDD_SW at 1.2 V
+     - 180 to 220 mW, 150 to 185 mA
+   * - bank SRAM access at typical
+     - 36.0 pJ a read, 42.3 pJ a write
+   * - four banks at 240 million requests a second
+     - at most 19 mW, less where requests join
+
+The power check of sign-off, run on the activity of the workload run
+(``+test=workload``), gives the flood power that the IR drop limit is
+taken at.
+
+SRAM models
+~~~~~~~~~~~
+
+The SRAM views are the kit's own. Their power is taken from the typical
+view alone, so power and IR figures that rest on it are estimates. The
+fast view is characterized at -55 C, whereas the standard cells' fast
+corner is at -40 C, so hold at the SRAM pins is judged against a colder
+macro than the cells around it.
