@@ -96,7 +96,7 @@ are recorded in ``runs/`` under the names given here.
      - About 250 engine pins pass a 91 um gap between the upper SRAMs,
        60 to 85% of its Metal2 and Metal4 tracks.
      - medium
-     - A pin channel derived from the pin count, 250 um for the 353
+     - A pin channel derived from the pin count, 198 um for the 353
        pins of the interface.
      - ``scripts/check_engine_floorplan.tcl`` (channel width),
        ``runs/engine_floorplan``

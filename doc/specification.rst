@@ -474,27 +474,24 @@ output and the wire to its pin.
      - Engine share
    * - west pin to engine queue (``desc*``)
      - 8.333 - 3.3 - 0.25 = 4.78 ns
-     - 2.0 ns of wire and buffers, up to about 3.9 mm
+     - 2.0 ns of wire and buffers, up to about 3.7 mm
      - 2.78 ns
    * - engine register to west pin (``vrd*``, ``desc*_ready``)
      - 8.333 - 3.8 - 0.25 = 4.28 ns
-     - 2.3 ns of wire and clamp
-     - 2.0 ns
-   * - budget request, credit and answer
-     - 8.08 ns, register to register
-     - the rest
-     - 2.0 ns
-   * - ``cfg_*``, ``time_now``
-     - 8.08 ns, register to register
-     - the rest
-     - 2.0 ns
+     - 2.3 ns of wire, 0.3 ns of it the clamp
+     - 1.98 ns
+   * - budget link, ``cfg_*``, ``time_now``, BIST and status
+     - 8.083 ns, register to register
+     - 4.2 ns
+     - 3.88 ns
    * - AXI4-Lite ports
      - 16.667 - 9 - 0.25 = 7.42 ns inside
      - all
      -
 
-The engine's own constraints express these shares as port delays, for
-example an input delay of 5.3 ns on ``desc_data``. Hold is met at the
+The engine's constraints give these shares as port delays, 5.3 ns on
+the descriptor inputs, 6.1 ns on the verdict and ready outputs and 4.2 ns
+on every other port. Hold is met at the
 fast corner as well. Timing that crosses the engine boundary is
 confirmed by flat timing of the routed top with every engine's
 parasitics.
@@ -563,11 +560,13 @@ The interface, section "Port engine", gives the engine 353 pins.
      - 353
 
 The pins leave the channel on Metal2 and Metal4, the two vertical layers
-below Metal5, at a pitch of 0.48 um. Using half of the tracks of both
-layers, and keeping a 40 um halo beside each SRAM, the channel is
-353 x 0.48 / (2 x 0.5) + 2 x 40 = 249 um, so it is planned at 250 um.
-Along its 170 um between the halos, the pins stand two tracks apart on
-each layer.
+below Metal5, at a pitch of 0.48 um. The pins may take 45% of the
+tracks of both layers, which leaves the rest for the band's own wiring
+where the pin wires turn. With a 5 um halo beside each SRAM, the channel
+is 353 x 0.48 / (2 x 0.45) + 2 x 5 = 198 um. The SRAMs' pins lie on
+their bottom edges, away from the channel, so a narrow halo is enough
+there. The engine floorplan script derives the channel from the port
+count in the same way.
 
 Engine outline
 ~~~~~~~~~~~~~~
@@ -597,14 +596,15 @@ freeze.
      - 600,410 um2
      - 4 x 784.48 x 191.34 um
    * - core width
-     - 1,819 um
-     - 2 x 784.48 um and the 250 um channel
+     - 1,767 um
+     - 2 x 784.48 um and the 198 um channel
    * - core height
-     - 695 um
-     - (663,000 + 600,410) / 1,819, leaving a 312 um band
+     - 718 um
+     - (663,000 + 600,410) / 1,767, rounded up to 190 rows of 3.78 um,
+       leaving a 335 um band
    * - outline
-     - about 1.84 x 0.72 mm
-     - core and a 10 um margin on each side
+     - about 1.77 x 0.73 mm
+     - core and a margin of one site width and one row
 
 Utilization is the standard-cell area after the clock tree and repair,
 without fill and decap, divided by the core area less the SRAM
@@ -620,15 +620,15 @@ Top outline
      - Value
    * - width
      - west strip 0.1 mm, two engines, a 60 um channel and a 20 um edge:
-       about 3.86 mm
+       about 3.72 mm
    * - height
-     - two engines, a 0.5 mm band and 20 um at each edge: about 1.98 mm
+     - two engines, a 0.5 mm band and 20 um at each edge: about 2.0 mm
    * - band
      - four banks of 685.49 x 219.77 um in a row (2.74 mm), with about
        140 um above and below them for clamps, buses and logic
 
 The west edge carries 644 pins (161 a port), about 3 um apart over
-1.98 mm. The north edge carries 160 pins. Through the 60 um centre
+2.0 mm. The north edge carries 160 pins. Through the 60 um centre
 channel they would take 64% of the Metal2 and Metal4 tracks, more than
 the engine channel's 50%. The 110 AXI4-Lite, clock, reset and power pins
 therefore use the centre channel (44%), and the 50 TAP and scan pins
