@@ -16,8 +16,8 @@ contexts in its own SRAMs and decides the verdict. The top level
 What you see at the ports and registers of both levels is given in the
 document "Chugach-FRG interface". This specification describes how the
 block is built and derives its sizes and margins. Figures marked as
-estimates rest on the plan or on a typical-only model, and the run that
-replaces each one is named beside it.
+estimates rest on planned cell counts or on a typical-only model, and
+the run that replaces each one is named beside it.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +95,9 @@ which the descriptor is accepted.
      - descriptor written into the queue
      -
    * - e1
-     - hash stage registered: context index (9 bits), budget key (11
-       bits), fragment end, last and tiny flags; ``bgt_req_*`` leaves
-       from this register
+     - hash stage registered with the context index (9 bits), budget
+       key (11 bits), fragment end, last and tiny flags. The budget
+       request leaves on ``bgt_req_*`` from this register
      -
    * - e2
      - context read in a read slot
