@@ -3,6 +3,7 @@
 set design frg_engine
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set out $::env(ENGINE_OUT)
+file mkdir $out/reports
 set_thread_count $::env(THREADS)
 source flow/common/libraries.tcl
 
@@ -13,6 +14,9 @@ set pin_track_share 0.45
 set sram_halo 5.0
 set edge_x 1.92
 set edge_y 3.78
+
+# Placement
+set place_density 0.60
 
 # Routing
 set signal_layers Metal2-Metal5

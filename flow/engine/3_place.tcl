@@ -1,0 +1,64 @@
+# Engine placement
+
+source flow/engine/settings.tcl
+load_stage 2_grid slow
+read_sdc constraints/frg_engine_func.sdc
+set block [ord::get_db_block]
+
+# Free the test pins
+# Repair then sees the scan paths as well, at the functional period.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Set layers and cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* \
+  sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* \
+  sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Place globally
+global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
+
+# Stitch four chains by location
+set scan_twin sg13g2_sdfrbp_1
+set scan_chains 4
+set scan_avoid_end {*sync*first*}
+source flow/common/scan_stitch.tcl
+
+# Buffer ports and repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement
+
+# Route globally for the congestion map
+global_route -verbose -congestion_report_file $out/reports/3_place_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+# Report the worst paths
+report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 3 > $out/reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out/reports/3_place_hold.rpt
+report_failing_paths -format tsv -max_count 50 -file $out/reports/3_place_failing.tsv
+puts [format "place: wns %.3f ns, tns %.3f ns, worst hold %.3f ns" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+report_design_area
+
+# Check what CI holds the flow to
+set check_stage place
+set check_sdc constraints/frg_engine_func.sdc
+source flow/common/stage_checks.tcl
+
+# Save
+write_db $out/3_place.odb
+write_def $out/3_place.def
+write_verilog $out/3_place.v
