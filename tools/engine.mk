@@ -1,0 +1,119 @@
+# frg_engine: synthesis (gatesyn), layout stages (laypnr), equivalence (eqcheck)
+
+ENGINE_OUT := $(BUILD)/engine
+ENGINE_RTL = rtl/frg_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+ENGINE_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+ENGINE_SDC := constraints/frg_engine_func.sdc
+ENGINE_NETLIST ?= $(ENGINE_OUT)/synth/synth.v
+ENGINE_ENV = ENGINE_OUT=$(ENGINE_OUT) ENGINE_NETLIST=$(ENGINE_NETLIST) THREADS=$(THREADS)
+LAYPNR = laypnr -threads $(THREADS) -exit
+ENGINE_COMMON = flow/engine/settings.tcl flow/common/libraries.tcl
+
+.PHONY: engine engine-synth engine-floorplan engine-grid engine-place engine-cts engine-route \
+	engine-final engine-views engine-ir engine-pictures engine-ci engine-equiv engine-early \
+	engine-check-floorplan engine-ci-place engine-clean FORCE
+FORCE:
+
+# Rewrite a stamp only when the content of its inputs changes, so that a
+# stage reruns for a new input and not for a new date.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "engine: $(notdir $(1)) changed"; fi
+endef
+
+engine: engine-views engine-pictures
+engine-synth: $(ENGINE_OUT)/synth/synth.v
+engine-floorplan: $(ENGINE_OUT)/1_floorplan.odb
+engine-grid: $(ENGINE_OUT)/2_grid.odb
+engine-place: $(ENGINE_OUT)/3_place.odb
+engine-cts: $(ENGINE_OUT)/4_cts.odb
+engine-route: $(ENGINE_OUT)/5_route.odb
+engine-final: $(ENGINE_OUT)/6_final.odb
+engine-views: $(ENGINE_OUT)/views/frg_engine.done
+
+# Synthesis
+$(ENGINE_OUT)/synth.sum: FORCE
+	$(call content_stamp,$@,$(ENGINE_RTL) tools/synth.tcl $(ENGINE_SDC))
+
+$(ENGINE_OUT)/synth/synth.v: $(ENGINE_OUT)/synth.sum
+	@mkdir -p $(ENGINE_OUT)/synth $(ENGINE_OUT)/logs
+	@echo "engine: synthesis"
+	SYNTH_TOP=frg_engine SYNTH_FILES="$(ENGINE_RTL)" SYNTH_SDC=$(ENGINE_SDC) \
+	  SYNTH_MACROS=$(ENGINE_SRAM) SYNTH_RESETS=rst_n SYNTH_OUT=$(ENGINE_OUT)/synth THREADS=$(THREADS) \
+	  gatesyn --run-record $(ENGINE_OUT)/synth/run.json tools/synth.tcl > $(ENGINE_OUT)/logs/synth.log 2>&1 \
+	  || { tail -20 $(ENGINE_OUT)/logs/synth.log; exit 1; }
+	@grep "FLOW-040" $(ENGINE_OUT)/logs/synth.log || true
+
+# Layout stages, each from the database of the one before
+$(ENGINE_OUT)/1_floorplan.sum: FORCE
+	$(call content_stamp,$@,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_COMMON) flow/engine/1_floorplan.tcl flow/common/scan_swap.tcl)
+$(ENGINE_OUT)/2_grid.sum: FORCE
+	$(call content_stamp,$@,$(ENGINE_OUT)/1_floorplan.sum $(ENGINE_COMMON) flow/engine/2_grid.tcl)
+$(ENGINE_OUT)/3_place.sum: FORCE
+	$(call content_stamp,$@,$(ENGINE_OUT)/2_grid.sum $(ENGINE_COMMON) $(ENGINE_SDC) flow/engine/3_place.tcl flow/common/scan_stitch.tcl)
+$(ENGINE_OUT)/4_cts.sum: FORCE
+	$(call content_stamp,$@,$(ENGINE_OUT)/3_place.sum $(ENGINE_COMMON) $(ENGINE_SDC) flow/engine/4_cts.tcl)
+$(ENGINE_OUT)/5_route.sum: FORCE
+	$(call content_stamp,$@,$(ENGINE_OUT)/4_cts.sum $(ENGINE_COMMON) $(ENGINE_SDC) flow/engine/5_route.tcl)
+$(ENGINE_OUT)/6_final.sum: FORCE
+	$(call content_stamp,$@,$(ENGINE_OUT)/5_route.sum $(ENGINE_COMMON) $(ENGINE_SDC) flow/engine/6_final.tcl)
+
+$(ENGINE_OUT)/%.odb: $(ENGINE_OUT)/%.sum
+	@mkdir -p $(ENGINE_OUT)/logs $(ENGINE_OUT)/reports
+	@echo "engine: stage $*"
+	$(ENGINE_ENV) $(LAYPNR) flow/engine/$*.tcl > $(ENGINE_OUT)/logs/$*.log 2>&1 \
+	  || { tail -30 $(ENGINE_OUT)/logs/$*.log; rm -f $@; exit 1; }
+	@grep "^[a-z]*: " $(ENGINE_OUT)/logs/$*.log | tail -12
+
+$(ENGINE_OUT)/2_grid.odb: $(ENGINE_OUT)/1_floorplan.odb
+$(ENGINE_OUT)/3_place.odb: $(ENGINE_OUT)/2_grid.odb
+$(ENGINE_OUT)/4_cts.odb: $(ENGINE_OUT)/3_place.odb
+$(ENGINE_OUT)/5_route.odb: $(ENGINE_OUT)/4_cts.odb
+$(ENGINE_OUT)/6_final.odb: $(ENGINE_OUT)/5_route.odb
+$(ENGINE_OUT)/1_floorplan.odb: $(ENGINE_NETLIST)
+
+# Static IR drop at the estimated flood power, before routing
+engine-ir: $(ENGINE_OUT)/3_place.odb
+	$(ENGINE_ENV) $(LAYPNR) flow/engine/ir.tcl > $(ENGINE_OUT)/logs/ir.log 2>&1 \
+	  || { tail -30 $(ENGINE_OUT)/logs/ir.log; exit 1; }
+	@grep "^ir: " $(ENGINE_OUT)/logs/ir.log
+
+# Views for the top, one session a corner
+$(ENGINE_OUT)/views/frg_engine.done: $(ENGINE_OUT)/6_final.odb flow/common/write_views.tcl
+	@mkdir -p $(ENGINE_OUT)/views
+	grep -v "set_driving_cell" $(ENGINE_SDC) > $(ENGINE_OUT)/views/frg_engine_views.sdc
+	for corner in slow typ fast; do \
+	  $(ENGINE_ENV) VIEW_CORNER=$$corner $(LAYPNR) flow/engine/views.tcl > $(ENGINE_OUT)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ENGINE_OUT)/logs/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# Pictures
+ENGINE_KIT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(ENGINE_SRAM).lef
+engine-pictures: $(ENGINE_OUT)/6_final.odb
+	for stage in 2_grid 3_place 6_final; do \
+	  klayout -zz -r flow/common/picture.py -rd def_file=$(ENGINE_OUT)/$$stage.def \
+	    -rd lefs="$(ENGINE_KIT_LEFS)" -rd png=$(ENGINE_OUT)/$$stage.png -rd width=1600 -rd height=680 || exit 1; \
+	done
+
+# CI: the flow through global placement, then its checks
+engine-ci: engine-ci-place engine-check-floorplan engine-early engine-equiv
+
+engine-ci-place: $(ENGINE_OUT)/3_place.odb
+	@grep -q "^place: checks passed" $(ENGINE_OUT)/logs/3_place.log \
+	  || { echo "engine: the placement checks did not pass"; exit 1; }
+
+engine-check-floorplan: $(ENGINE_OUT)/3_place.odb
+	$(ENGINE_ENV) $(LAYPNR) scripts/check_engine_floorplan.tcl
+
+engine-early: $(ENGINE_OUT)/3_place.odb
+	signoff run signoff/frg_engine.toml --early $(ENGINE_OUT)/3_place.def
+
+engine-equiv: $(ENGINE_OUT)/3_place.odb
+	@sh tools/engine_equiv.sh $(ENGINE_OUT) $(THREADS)
+
+engine-clean:
+	rm -rf $(ENGINE_OUT)
