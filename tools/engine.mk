@@ -5,7 +5,7 @@ ENGINE_RTL = rtl/frg_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcar
 ENGINE_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 ENGINE_SDC := constraints/frg_engine_func.sdc
 ENGINE_NETLIST ?= $(ENGINE_OUT)/synth/synth.v
-ENGINE_ENV = ENGINE_OUT=$(ENGINE_OUT) ENGINE_NETLIST=$(ENGINE_NETLIST) THREADS=$(THREADS)
+ENGINE_ENV = ENGINE_OUT=$(ENGINE_OUT) ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_CELL_AREA=$(ENGINE_CELL_AREA) THREADS=$(THREADS)
 LAYPNR = laypnr -threads $(THREADS) -exit
 ENGINE_COMMON = flow/engine/settings.tcl flow/common/libraries.tcl
 
@@ -18,7 +18,7 @@ FORCE:
 # stage reruns for a new input and not for a new date.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
+	@{ sha256sum $(2) && echo "$(3)"; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "engine: $(notdir $(1)) changed"; fi
 endef
 
@@ -47,16 +47,16 @@ $(ENGINE_OUT)/synth/synth.v: $(ENGINE_OUT)/synth.sum
 
 # Layout stages, each from the database of the one before
 $(ENGINE_OUT)/1_floorplan.sum: FORCE
-	$(call content_stamp,$@,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_COMMON) flow/engine/1_floorplan.tcl flow/common/scan_swap.tcl)
-$(ENGINE_OUT)/2_grid.sum: FORCE
+	$(call content_stamp,$@,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_COMMON) flow/engine/1_floorplan.tcl flow/common/scan_swap.tcl,area $(ENGINE_CELL_AREA))
+$(ENGINE_OUT)/2_grid.sum: $(ENGINE_OUT)/1_floorplan.sum FORCE
 	$(call content_stamp,$@,$(ENGINE_OUT)/1_floorplan.sum $(ENGINE_COMMON) flow/engine/2_grid.tcl)
-$(ENGINE_OUT)/3_place.sum: FORCE
+$(ENGINE_OUT)/3_place.sum: $(ENGINE_OUT)/2_grid.sum FORCE
 	$(call content_stamp,$@,$(ENGINE_OUT)/2_grid.sum $(ENGINE_COMMON) $(ENGINE_SDC) flow/engine/3_place.tcl flow/common/scan_stitch.tcl)
-$(ENGINE_OUT)/4_cts.sum: FORCE
+$(ENGINE_OUT)/4_cts.sum: $(ENGINE_OUT)/3_place.sum FORCE
 	$(call content_stamp,$@,$(ENGINE_OUT)/3_place.sum $(ENGINE_COMMON) $(ENGINE_SDC) flow/engine/4_cts.tcl)
-$(ENGINE_OUT)/5_route.sum: FORCE
+$(ENGINE_OUT)/5_route.sum: $(ENGINE_OUT)/4_cts.sum FORCE
 	$(call content_stamp,$@,$(ENGINE_OUT)/4_cts.sum $(ENGINE_COMMON) $(ENGINE_SDC) flow/engine/5_route.tcl)
-$(ENGINE_OUT)/6_final.sum: FORCE
+$(ENGINE_OUT)/6_final.sum: $(ENGINE_OUT)/5_route.sum FORCE
 	$(call content_stamp,$@,$(ENGINE_OUT)/5_route.sum $(ENGINE_COMMON) $(ENGINE_SDC) flow/engine/6_final.tcl)
 
 $(ENGINE_OUT)/%.odb: $(ENGINE_OUT)/%.sum
