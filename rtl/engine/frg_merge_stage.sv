@@ -1,0 +1,107 @@
+// Merge stage
+
+module frg_merge_stage
+  import frg_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     scan_en,
+  input  logic                     load,
+  input  logic [8:0]               hash_index,
+  input  logic [IdentityWidth-1:0] hash_identity,
+  input  logic [12:0]              hash_start,
+  input  logic [13:0]              hash_stop,
+  input  logic [16:0]              hash_end,
+  input  logic                     hash_last,
+  input  logic                     hash_tiny,
+  input  logic                     hash_oversize,
+  input  logic [17:0]              hash_handle,
+  input  logic [EntryWidth-1:0]    captured,
+  input  logic                     forward,
+  input  logic                     merge_load,
+  input  logic                     clearing,
+  input  logic [8:0]               clear_index,
+  input  logic [31:0]              time_now,
+  input  logic [15:0]              timeout,
+  output logic [8:0]               merge_index,
+  output logic [EntryWidth-1:0]    merge_entry,
+  output logic                     merge_write,
+  output logic [2:0]               merge_code,
+  output logic [17:0]              merge_handle
+);
+
+  logic [8:0]               index;
+  logic [IdentityWidth-1:0] identity;
+  logic [12:0]              range_start;
+  logic [13:0]              range_stop;
+  logic [16:0]              end_bytes;
+  logic                     last;
+  logic                     tiny;
+  logic                     oversize;
+  logic [EntryWidth-1:0]    entry;
+  logic [EntryWidth-1:0]    result;
+  logic                     write;
+  logic [31:0]              time_local;
+  logic [15:0]              timeout_local;
+  logic                     stage_clk;
+  logic                     merge_clk;
+
+  // descriptor values for the merge cycle
+  frg_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(load),
+    .scan_en(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    index <= hash_index;
+    identity <= hash_identity;
+    range_start <= hash_start;
+    range_stop <= hash_stop;
+    end_bytes <= hash_end;
+    last <= hash_last;
+    tiny <= hash_tiny;
+    oversize <= hash_oversize;
+    merge_handle <= hash_handle;
+  end
+
+  // Register the time and the timeout here, because the merge cycle has no room for the top's wires.
+  always_ff @(posedge clk) begin
+    time_local <= time_now;
+    timeout_local <= timeout;
+  end
+
+  // The SRAM read missed the write of the operation before, so take its entry from the merge register.
+  assign entry = forward ? merge_entry : captured;
+
+  frg_merge u_merge (
+    .entry(entry),
+    .identity(identity),
+    .range_start(range_start),
+    .range_stop(range_stop),
+    .end_bytes(end_bytes),
+    .last(last),
+    .tiny(tiny),
+    .oversize_desc(oversize),
+    .time_now(time_local),
+    .timeout(timeout_local),
+    .result(result),
+    .write(write),
+    .code(merge_code)
+  );
+
+  // merge register, loaded with zeros while the table is cleared
+  frg_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(merge_load),
+    .scan_en(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_index <= clearing ? clear_index : index;
+    merge_entry <= clearing ? '0 : result;
+    merge_write <= clearing || write;
+  end
+
+endmodule
