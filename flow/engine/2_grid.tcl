@@ -39,4 +39,5 @@ check_power_grid -net VSS
 write_db $out/2_grid.odb
 write_def $out/2_grid.def
 file mkdir $out/views
-write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+source flow/common/abstract.tcl
+write_block_abstract $out/views/$design.lef TopMetal1
