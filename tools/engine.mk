@@ -49,7 +49,7 @@ $(ENGINE_OUT)/synth/synth.v: $(ENGINE_OUT)/synth.sum
 $(ENGINE_OUT)/1_floorplan.sum: FORCE
 	$(call content_stamp,$@,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_COMMON) flow/engine/1_floorplan.tcl flow/common/scan_swap.tcl,area $(ENGINE_CELL_AREA))
 $(ENGINE_OUT)/2_grid.sum: $(ENGINE_OUT)/1_floorplan.sum FORCE
-	$(call content_stamp,$@,$(ENGINE_OUT)/1_floorplan.sum $(ENGINE_COMMON) flow/engine/2_grid.tcl)
+	$(call content_stamp,$@,$(ENGINE_OUT)/1_floorplan.sum $(ENGINE_COMMON) flow/engine/2_grid.tcl flow/common/abstract.tcl)
 $(ENGINE_OUT)/3_place.sum: $(ENGINE_OUT)/2_grid.sum FORCE
 	$(call content_stamp,$@,$(ENGINE_OUT)/2_grid.sum $(ENGINE_COMMON) $(ENGINE_SDC) flow/engine/3_place.tcl flow/common/scan_stitch.tcl)
 $(ENGINE_OUT)/4_cts.sum: $(ENGINE_OUT)/3_place.sum FORCE
