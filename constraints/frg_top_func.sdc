@@ -1,0 +1,108 @@
+# frg_top functional mode
+
+# Core clock
+create_clock -name clk -period 8.333 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Register clock
+# aclk rises with every second edge of clk from the same source, so the two
+# are left related and the bridge between them is timed as written.
+create_clock -name aclk -period 16.667 [get_ports aclk]
+set_clock_uncertainty -setup 0.25 [get_clocks aclk]
+set_clock_uncertainty -hold 0.05 [get_clocks aclk]
+
+# Test clock
+create_clock -name tck -period 40.0 [get_ports tck]
+set_clock_uncertainty -setup 0.25 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [get_clocks tck]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan held off
+# The layout flow sets flow_scan_free to leave both pins switching, so that
+# hold repair also sees the shift paths.
+if {![info exists ::flow_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk aclk tck}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_max_fanout 8 [current_design]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival aclk]
+set test [at_mean_arrival tck]
+
+# Descriptor link from the abutting parser
+set descriptor_in [get_ports {desc*_valid desc*_data[*]}]
+set_input_delay {*}$core -max 3.3 $descriptor_in
+set_input_delay {*}$core -min 0.0 $descriptor_in
+set_output_delay {*}$core -max 3.8 [get_ports desc*_ready]
+set_output_delay {*}$core -min 0.0 [get_ports desc*_ready]
+
+# Verdict link
+set verdict_out [get_ports {vrd*_valid vrd*_code[*] vrd*_handle[*]}]
+set_output_delay {*}$core -max 3.8 $verdict_out
+set_output_delay {*}$core -min 0.0 $verdict_out
+
+# AXI4-Lite slave
+set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$register -max 9.0 $axi_in
+set_input_delay {*}$register -min 0.0 $axi_in
+set_output_delay {*}$register -max 9.0 $axi_out
+set_output_delay {*}$register -min 0.0 $axi_out
+
+# Power switch and interrupt
+# Both go to board logic on the core clock, which gets half the cycle.
+set_output_delay {*}$core -max 4.2 [get_ports {pwr_sw_en irq}]
+set_output_delay {*}$core -min 0.0 [get_ports {pwr_sw_en irq}]
+
+# Scan ports
+# Half the cycle either side, as in shift mode. The scan enable and test mode
+# pins get a delay too, for the flow that leaves them switching.
+set scan_in [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max 4.2 $scan_in
+set_input_delay {*}$core -min 0.0 $scan_in
+set_output_delay {*}$core -max 4.2 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out[*]]
+
+# Test access port
+# tdo changes on the falling edge of tck and is sampled on the next rising one.
+set_input_delay {*}$test -max 10.0 [get_ports {tms tdi}]
+set_input_delay {*}$test -min 0.0 [get_ports {tms tdi}]
+set_output_delay {*}$test -max 10.0 [get_ports tdo]
+set_output_delay {*}$test -min 0.0 [get_ports tdo]
+
+# Asynchronous inputs
+# pwr_good and the three resets reach only two-stage synchronizers (and, in
+# test mode, every reset pin). Bound each by one period of the clock that
+# samples it and drop the meaningless hold check.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports pwr_good]
+set_false_path -hold -from [get_ports pwr_good]
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 16.667 -ignore_clock_latency -from [get_ports aresetn]
+set_false_path -hold -from [get_ports aresetn]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# Test clock crossings
+# MBIST start and status cross between tck and clk through synchronizers.
+# Bound each crossing by one clk period, so that the bits of the status word
+# arrive together, and drop the hold check, which has no meaning there.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
