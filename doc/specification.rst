@@ -76,14 +76,14 @@ Port engine
 An engine takes one descriptor every two cycles, even when every
 descriptor hits one context. A single-port SRAM gives one access a
 cycle, so each descriptor uses a read slot and, three cycles later, a
-write slot. Read slots fall on one parity of the cycle count and write
-slots on the other, so the two never meet.
+write slot. Reads are issued only in cycles of one parity and writes in
+the other, so the two never meet.
 
 Pipeline
 ~~~~~~~~
 
-The table gives the planned pipeline. Edge e0 is the ``clk`` edge at
-which the descriptor is accepted.
+The table follows the engine RTL in ``rtl/engine``. Edge e0 is the
+``clk`` edge at which the descriptor is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -92,41 +92,64 @@ which the descriptor is accepted.
      - Engine
      - Top, budget path
    * - e0
-     - descriptor written into the queue
+     - descriptor written into a queue slot (``frg_desc_queue``)
      -
    * - e1
-     - hash stage registered with the context index (9 bits), budget
-       key (11 bits), fragment end, last and tiny flags. The budget
-       request leaves on ``bgt_req_*`` from this register
+     - hash register loaded from the queue head with the context index,
+       budget key, identity, range, end in bytes, last flag, tiny flag,
+       the oversize checks that need only the descriptor, and the handle
+       (``frg_hash_stage``)
      -
    * - e2
-     - context read in a read slot
-     - request written into the engine's request queue
+     - context read, if the cycle before was a read cycle, otherwise at
+       e3
+     - request sampled from ``bgt_req_*``
    * - e3
      - SRAM data captured in registers beside the SRAM pins, with no
-       logic ahead of them
+       logic ahead of them, and the descriptor values moved into the
+       merge stage (``frg_context_table``, ``frg_merge_stage``)
      - arbitration and bank read
    * - e4
-     - rules applied and ranges merged in one cycle, with forwarding
-       from the operation before
+     - rules applied and ranges merged in one cycle into the merge
+       register, and the code and handle written into the pending
+       verdict store (``frg_merge``, ``frg_verdict_store``)
      - bank data captured
    * - e5
-     - context written in the write slot
+     - context written from the merge register in a write cycle
      - count updated and written, answer registered
    * - e6
-     - budget answer captured
+     - budget answer recorded in the pending verdict store
      -
    * - e7
-     - verdict registered
+     - verdict registered, once the oldest slot of the store holds both
+       its merge result and its answer
      -
    * - e8
      - verdict sampled by the parser
      -
 
-A descriptor that arrives when the next slot is a write slot waits one
-cycle, so the uncontended latency is 8 or 9 cycles. The specification's
-limit is 11, which leaves two cycles for a register stage on the long
-top wires if placement needs one.
+The budget request is sent in the cycle after e1 whenever the engine
+holds a credit and has fewer than 8 requests without an answer. The read
+waits for the request to go out, so a descriptor without a credit stays
+in the hash register. A descriptor that misses the read cycle is read
+one cycle later, but its verdict still leaves at e7, because the budget
+answer arrives later than the merge in either case. The uncontended
+latency is therefore 8 cycles, against the specification's limit of 11.
+Each cycle that the top adds to the budget path adds one to it, so the
+top has three cycles in hand for a register stage on its long wires if
+placement needs one.
+
+The engine's smoke test (``tests/unit/engine/run_smoke.sh``), with a
+budget answer registered three edges after the request, measured a
+latency of 8 cycles in every case and 64 verdicts in 127 cycles on one
+context.
+
+The pending verdict store has 8 slots, one for each request that can be
+without an answer. A verdict whose rules gave forward becomes code 8
+when its answer is "over". ``time_now`` and ``cfg_ctx_timeout`` are
+registered in the merge stage before use, because the merge cycle has no
+room for the top's wires, so the stale check sees the time of one cycle
+before.
 
 Forwarding rule
 ~~~~~~~~~~~~~~~
@@ -139,13 +162,20 @@ poisons reads as poisoned when descriptor N+1 forwards it. A write that
 the rules suppress (collision, poisoned) forwards the unchanged entry,
 and the same holds for reclaim, completion and the timestamp.
 
-You must therefore build the write data once and feed both the SRAM and
-the forwarding register from it. A bypass that compares addresses and
-forwards raw merge data skips the guards on the write side. The article
-"Implementing a RISC-V OoO (2. The x0 pitfall and a reference-model
-testbench)" in FPGA Development Diary (FPGA開発日記), section "The bug
-situation", shows this failure, where a bypass ignored the guard on
-register x0 and a later instruction read a value that was never stored.
+The engine meets this by forwarding from the merge register itself,
+which also drives the SRAM's address and write data. A forward flag is
+set when a read is captured while the merge register holds the
+operation just before with the same index, and the merge then takes its
+entry from the merge register instead of the captured data. A suppressed
+write leaves the merge result equal to the entry that was read, so the
+forwarded entry is still what the SRAM holds.
+
+A bypass that compares addresses and forwards raw merge data would skip
+the guards on the write side. The article "Implementing a RISC-V OoO (2.
+The x0 pitfall and a reference-model testbench)" in FPGA Development
+Diary (FPGA開発日記), section "The bug situation", shows this failure,
+where a bypass ignored the guard on register x0 and a later instruction
+read a value that was never stored.
 
 Context time
 ~~~~~~~~~~~~
@@ -162,7 +192,9 @@ Initialization
 
 After every engine reset and after memory BIST the engine writes all 512
 entries as free before it raises ``eng_ready`` and ``desc_ready``. No
-descriptor is read during that time, so a write can go out every cycle.
+descriptor is read during that time, so the merge register writes a
+zero entry every cycle, and the clear takes 512 cycles. In the smoke
+test the table was clear 517 cycles after the reset pin rose.
 
 Top level
 ---------
@@ -462,8 +494,9 @@ Timing budgets
 
 The descriptor and verdict pins face an abutting parser, and no register
 stands in the top between a west pin and an engine pin. Every engine
-output comes from a register, so its engine share is the clock to
-output and the wire to its pin.
+output comes from a register, or from a few gates after registers
+(``bgt_req_valid``, ``eng_idle``), and none depends on an input in the
+same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -526,9 +559,11 @@ measures the rate of the slowest port.
 Latency
 ~~~~~~~
 
-The planned uncontended latency is 8 cycles, or 9 when the descriptor
-waits for a read slot, against the specification's limit of 11. The
-latency run of the testbench (``+test=latency``) measures it.
+The plan allowed 8 cycles, or 9 when a descriptor waits for a read slot.
+As built the wait is hidden behind the budget answer, so the uncontended
+latency is 8 cycles in both cases, against the specification's limit of
+11. The latency run of the testbench (``+test=latency``) measures it at
+the top's pins, with the top's own budget path.
 
 Engine pins and pin channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
