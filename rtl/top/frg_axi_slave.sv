@@ -1,0 +1,150 @@
+// AXI4-Lite slave and register bridge, aclk side
+
+module frg_axi_slave (
+  input  logic        aclk,
+  input  logic        rst_n,
+  input  logic        core_down,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  input  logic [31:0] s_axi_wdata,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  output logic [1:0]  s_axi_bresp,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  input  logic [11:0] s_axi_araddr,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        bridge_request,
+  output logic        bridge_write,
+  output logic [11:0] bridge_addr,
+  output logic [31:0] bridge_wdata,
+  input  logic        bridge_ack,
+  input  logic        bridge_error,
+  input  logic [31:0] bridge_rdata
+);
+
+  typedef enum logic [2:0] {
+    Idle,
+    AcceptWrite,
+    AcceptRead,
+    Busy,
+    Respond
+  } slave_state_t;
+
+  localparam logic [1:0] RespOkay = 2'b00;
+  localparam logic [1:0] RespSlverr = 2'b10;
+
+  logic        axi_awready;
+  logic        axi_wready;
+  logic        axi_arready;
+  logic        axi_bvalid;
+  logic [1:0]  axi_bresp;
+  logic        axi_rvalid;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+
+  slave_state_t state;
+
+  // Every register here takes its reset at an aclk edge, so the clk side
+  // never sees the request change between two aclk edges.
+  always_ff @(posedge aclk) begin
+    if (!rst_n) begin
+      state <= Idle;
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_arready <= 1'b0;
+      axi_bvalid <= 1'b0;
+      axi_bresp <= RespOkay;
+      axi_rvalid <= 1'b0;
+      axi_rdata <= '0;
+      axi_rresp <= RespOkay;
+      bridge_request <= 1'b0;
+      bridge_write <= 1'b0;
+      bridge_addr <= '0;
+      bridge_wdata <= '0;
+    end else begin
+      case (state)
+
+        // Take a write when address and data are both offered, else a read
+        Idle: begin
+          if (!core_down && !bridge_ack) begin
+            if (s_axi_awvalid && s_axi_wvalid) begin
+              state <= AcceptWrite;
+              axi_awready <= 1'b1;
+              axi_wready <= 1'b1;
+            end else if (s_axi_arvalid) begin
+              state <= AcceptRead;
+              axi_arready <= 1'b1;
+            end
+          end
+        end
+        AcceptWrite: begin
+          state <= Busy;
+          axi_awready <= 1'b0;
+          axi_wready <= 1'b0;
+          bridge_request <= 1'b1;
+          bridge_write <= 1'b1;
+          bridge_addr <= s_axi_awaddr;
+          bridge_wdata <= s_axi_wdata;
+        end
+        AcceptRead: begin
+          state <= Busy;
+          axi_arready <= 1'b0;
+          bridge_request <= 1'b1;
+          bridge_write <= 1'b0;
+          bridge_addr <= s_axi_araddr;
+          bridge_wdata <= '0;
+        end
+
+        // Wait for the clk side, or end with SLVERR if it is in reset
+        Busy: begin
+          if (core_down || bridge_ack) begin
+            state <= Respond;
+            bridge_request <= 1'b0;
+            if (bridge_write) begin
+              axi_bvalid <= 1'b1;
+              axi_bresp <= (core_down || bridge_error) ? RespSlverr : RespOkay;
+            end else begin
+              axi_rvalid <= 1'b1;
+              axi_rresp <= (core_down || bridge_error) ? RespSlverr : RespOkay;
+              axi_rdata <= core_down ? 32'd0 : bridge_rdata;
+            end
+          end
+        end
+        Respond: begin
+          if (axi_bvalid && s_axi_bready) begin
+            state <= Idle;
+            axi_bvalid <= 1'b0;
+            axi_bresp <= RespOkay;
+          end
+          if (axi_rvalid && s_axi_rready) begin
+            state <= Idle;
+            axi_rvalid <= 1'b0;
+            axi_rdata <= '0;
+            axi_rresp <= RespOkay;
+          end
+        end
+        default: begin
+          state <= Idle;
+        end
+      endcase
+    end
+  end
+
+  // Hold the outputs idle while the slave is in reset
+  assign s_axi_awready = axi_awready & rst_n;
+  assign s_axi_wready = axi_wready & rst_n;
+  assign s_axi_arready = axi_arready & rst_n;
+  assign s_axi_bvalid = axi_bvalid & rst_n;
+  assign s_axi_bresp = axi_bresp & {2{rst_n}};
+  assign s_axi_rvalid = axi_rvalid & rst_n;
+  assign s_axi_rdata = axi_rdata & {32{rst_n}};
+  assign s_axi_rresp = axi_rresp & {2{rst_n}};
+
+endmodule

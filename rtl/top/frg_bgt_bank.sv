@@ -1,0 +1,319 @@
+// Budget bank pipeline
+
+module frg_bgt_bank
+  import frg_pkg::*;
+#(
+  parameter int Engines = 4
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic [Engines-1:0]                   head_valid,
+  input  logic [Engines-1:0][8:0]              head_addr,
+  input  logic [Engines-1:0][3:0]              head_count,
+  input  logic [Engines-1:0][BudgetPending-1:0] head_mask,
+  output logic [Engines-1:0]                   grant,
+  output logic                                 result_valid,
+  output logic [Engines-1:0][BudgetPending-1:0] result_mask,
+  output logic [Engines-1:0][3:0]              result_threshold,
+  input  logic [15:0]                          budget_limit,
+  input  logic [15:0]                          window_now,
+  input  logic                                 window_step,
+  input  logic                                 clear_start,
+  output logic                                 clear_busy,
+  input  logic                                 hold,
+  output logic                                 idle,
+  input  logic                                 bist_en,
+  input  logic                                 bist_read_en,
+  input  logic                                 bist_write_en,
+  input  logic [8:0]                           bist_addr,
+  input  logic [31:0]                          bist_data,
+  output logic [31:0]                          capture_data
+);
+
+  // Pipeline registers: s1 between read and capture, s2 in the modify cycle
+  logic                                 s1_valid;
+  logic [8:0]                           s1_addr;
+  logic [Engines-1:0][3:0]              s1_count;
+  logic [Engines-1:0][BudgetPending-1:0] s1_mask;
+  logic                                 s1_forward1;
+  logic                                 s1_forward2;
+
+  logic                                 s2_valid;
+  logic [8:0]                           s2_addr;
+  logic [Engines-1:0][BudgetPending-1:0] s2_mask;
+  logic [5:0]                           s2_total;
+  logic [Engines-1:0][16:0]             s2_limit;
+  logic [Engines-1:0][3:0]              s2_threshold_fresh;
+  logic                                 s2_forward1;
+  logic                                 s2_forward2;
+
+  logic [31:0] write_data;
+  logic [31:0] written1;
+  logic [31:0] written2;
+
+  logic       clear_pending;
+  logic       clear_active;
+  logic [8:0] clear_addr;
+
+  logic       scrub_request;
+  logic       scrub_active;
+  logic [8:0] scrub_addr;
+  logic [5:0] scrub_wait;
+
+  logic [1:0] rr_next;
+
+  // Pick an engine round-robin
+  logic                   enable;
+  logic [Engines-1:0]     request;
+  logic [1:0]             winner;
+  logic                   any_request;
+
+  assign enable = !hold && !clear_pending && !clear_active && !bist_en;
+  assign request = head_valid & {Engines{enable}};
+  assign any_request = |request;
+
+  always_comb begin
+    winner = rr_next;
+    for (int k = Engines - 1; k >= 0; k--) begin
+      if (request[2'(rr_next + 2'(k))]) begin
+        winner = 2'(rr_next + 2'(k));
+      end
+    end
+  end
+
+  // Merge the heads of other engines with the winner's key
+  logic [Engines-1:0][Engines-1:0] same_addr;
+  logic [Engines-1:0]              merge;
+
+  always_comb begin
+    for (int e = 0; e < Engines; e++) begin
+      for (int f = 0; f < Engines; f++) begin
+        same_addr[e][f] = head_addr[e] == head_addr[f];
+      end
+    end
+    for (int e = 0; e < Engines; e++) begin
+      merge[e] = request[e] && same_addr[e][winner];
+    end
+  end
+
+  // Give the scrubber a slot when idle, and one in 64 cycles when starved
+  logic scrub_forced;
+  logic scrub_issue;
+  logic request_issue;
+
+  assign scrub_forced = scrub_active && scrub_wait == 6'd63;
+  assign request_issue = any_request && !scrub_forced;
+  assign scrub_issue = scrub_active && enable && (!any_request || scrub_forced);
+  assign grant = request_issue ? merge : '0;
+
+  logic       op_valid;
+  logic [8:0] op_addr;
+  logic       op_forward1;
+  logic       op_forward2;
+
+  assign op_valid = request_issue || scrub_issue;
+  assign op_addr = request_issue ? head_addr[winner] : scrub_addr;
+  assign op_forward1 = s1_valid && s1_addr == op_addr;
+  assign op_forward2 = s2_valid && s2_addr == op_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rr_next <= '0;
+    end else if (request_issue) begin
+      rr_next <= winner + 2'd1;
+    end
+  end
+
+  // Stage 1: read issued
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_addr <= '0;
+      s1_count <= '0;
+      s1_mask <= '0;
+      s1_forward1 <= 1'b0;
+      s1_forward2 <= 1'b0;
+    end else begin
+      s1_valid <= op_valid;
+      s1_addr <= op_addr;
+      s1_forward1 <= op_forward1;
+      s1_forward2 <= op_forward2;
+      for (int e = 0; e < Engines; e++) begin
+        s1_count[e] <= grant[e] ? head_count[e] : 4'd0;
+        s1_mask[e] <= grant[e] ? head_mask[e] : '0;
+      end
+    end
+  end
+
+  // Order the merged engines by number and derive each one's limit
+  logic [Engines-1:0][5:0]  prefix;
+  logic [5:0]               total;
+  logic [Engines-1:0][16:0] limit_left;
+  logic [Engines-1:0][3:0]  threshold_fresh;
+
+  always_comb begin
+    total = '0;
+    for (int e = 0; e < Engines; e++) begin
+      prefix[e] = total;
+      total = total + {2'b00, s1_count[e]};
+    end
+    for (int e = 0; e < Engines; e++) begin
+      limit_left[e] = {1'b0, budget_limit} - {11'd0, prefix[e]};
+      if (limit_left[e][16] || limit_left[e] == 17'd0) begin
+        threshold_fresh[e] = 4'd0;
+      end else if (limit_left[e] >= 17'd8) begin
+        threshold_fresh[e] = 4'd8;
+      end else begin
+        threshold_fresh[e] = limit_left[e][3:0];
+      end
+    end
+  end
+
+  // Stage 2: data captured beside the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_addr <= '0;
+      s2_mask <= '0;
+      s2_total <= '0;
+      s2_limit <= '0;
+      s2_threshold_fresh <= '0;
+      s2_forward1 <= 1'b0;
+      s2_forward2 <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_addr <= s1_addr;
+      s2_mask <= s1_mask;
+      s2_total <= total;
+      s2_limit <= limit_left;
+      s2_threshold_fresh <= threshold_fresh;
+      s2_forward1 <= s1_forward1;
+      s2_forward2 <= s1_forward2;
+    end
+  end
+
+  // Take the newest value of the entry and restart a past window at 0
+  logic [31:0] base;
+  logic        same_window;
+  logic [15:0] count_found;
+  logic [16:0] count_sum;
+  logic [15:0] count_new;
+
+  always_comb begin
+    if (s2_forward1) begin
+      base = written1;
+    end else if (s2_forward2) begin
+      base = written2;
+    end else begin
+      base = capture_data;
+    end
+    same_window = base[31:16] == window_now;
+    count_found = same_window ? base[15:0] : 16'd0;
+    count_sum = {1'b0, count_found} + {11'd0, s2_total};
+    count_new = count_sum[16] ? 16'hffff : count_sum[15:0];
+    write_data = {window_now, count_new};
+  end
+
+  // Answer each request: over when the count it finds reaches the limit
+  logic [Engines-1:0][17:0] below_limit;
+  logic [Engines-1:0][3:0]  threshold_same;
+
+  always_comb begin
+    for (int e = 0; e < Engines; e++) begin
+      below_limit[e] = {s2_limit[e][16], s2_limit[e]} - {2'b00, base[15:0]};
+      if (below_limit[e][17] || below_limit[e] == 18'd0) begin
+        threshold_same[e] = 4'd0;
+      end else if (below_limit[e] >= 18'd8) begin
+        threshold_same[e] = 4'd8;
+      end else begin
+        threshold_same[e] = below_limit[e][3:0];
+      end
+      result_threshold[e] = same_window ? threshold_same[e] : s2_threshold_fresh[e];
+    end
+  end
+
+  assign result_valid = s2_valid;
+  assign result_mask = s2_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written1 <= '0;
+      written2 <= '0;
+    end else begin
+      written1 <= write_data;
+      written2 <= written1;
+    end
+  end
+
+  // Clear every entry once the pipeline is empty
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+      clear_active <= 1'b0;
+      clear_addr <= '0;
+    end else begin
+      if (clear_start) begin
+        clear_pending <= 1'b1;
+      end else if (clear_pending && !s1_valid && !s2_valid) begin
+        clear_pending <= 1'b0;
+        clear_active <= 1'b1;
+        clear_addr <= '0;
+      end
+      if (clear_active) begin
+        clear_addr <= clear_addr + 9'd1;
+        if (clear_addr == 9'd511) begin
+          clear_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign clear_busy = clear_pending || clear_active;
+
+  // Sweep every entry once after each window step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_request <= 1'b0;
+      scrub_active <= 1'b0;
+      scrub_addr <= '0;
+      scrub_wait <= '0;
+    end else begin
+      if (window_step) begin
+        scrub_request <= 1'b1;
+      end else if (scrub_request && !scrub_active) begin
+        scrub_request <= 1'b0;
+      end
+      if (!scrub_active && scrub_request) begin
+        scrub_active <= 1'b1;
+      end
+      if (scrub_issue) begin
+        scrub_addr <= scrub_addr + 9'd1;
+        scrub_wait <= '0;
+        if (scrub_addr == 9'd511) begin
+          scrub_active <= 1'b0;
+        end
+      end else if (scrub_active && scrub_wait != 6'd63) begin
+        scrub_wait <= scrub_wait + 6'd1;
+      end
+    end
+  end
+
+  assign idle = !s1_valid && !s2_valid && !clear_busy;
+
+  frg_bgt_sram u_sram (
+    .clk(clk),
+    .rst_n(rst_n),
+    .read_en(op_valid && !op_forward1 && !op_forward2),
+    .read_addr(op_addr),
+    .read_data(capture_data),
+    .write_en(s2_valid || clear_active),
+    .write_addr(clear_active ? clear_addr : s2_addr),
+    .write_data(clear_active ? 32'd0 : write_data),
+    .bist_en(bist_en),
+    .bist_read_en(bist_read_en),
+    .bist_write_en(bist_write_en),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data)
+  );
+
+endmodule

@@ -1,0 +1,260 @@
+// Budget request queue and answer store
+
+module frg_bgt_queue
+  import frg_pkg::*;
+#(
+  parameter int Banks = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          flush,
+  input  logic                          req_valid,
+  input  logic [BudgetKeyWidth-1:0]     req_key,
+  output logic                          credit,
+  output logic [Banks-1:0]              head_valid,
+  output logic [Banks-1:0][8:0]         head_addr,
+  output logic [Banks-1:0][3:0]         head_count,
+  output logic [Banks-1:0][BudgetPending-1:0] head_mask,
+  input  logic [Banks-1:0]              grant,
+  input  logic [Banks-1:0]              result_valid,
+  input  logic [Banks-1:0][BudgetPending-1:0] result_mask,
+  input  logic [Banks-1:0][3:0]         result_threshold,
+  output logic                          rsp_valid,
+  output logic                          rsp_over,
+  output logic                          idle
+);
+
+  localparam int Entries = BudgetCredits;
+  localparam int Slots = BudgetPending;
+
+  logic [Entries-1:0]                      entry_valid;
+  logic [Entries-1:0][BudgetKeyWidth-1:0]  entry_key;
+  logic [Entries-1:0][3:0]                 entry_count;
+  logic [Entries-1:0][Slots-1:0]           entry_mask;
+  logic [Entries-1:0][Entries-1:0]         entry_older;
+
+  logic [Slots-1:0]      slot_busy;
+  logic [Slots-1:0]      slot_done;
+  logic [Slots-1:0]      slot_over;
+  logic [Slots-1:0][2:0] slot_rank;
+  logic [2:0]            slot_head;
+  logic [2:0]            slot_tail;
+  logic [Slots-1:0]      tail_onehot;
+
+  logic [2:0] credit_pending;
+
+  // Find the oldest entry of each bank
+  logic [Banks-1:0][Entries-1:0] candidate;
+  logic [Banks-1:0][Entries-1:0] head_select;
+
+  always_comb begin
+    for (int b = 0; b < Banks; b++) begin
+      for (int i = 0; i < Entries; i++) begin
+        candidate[b][i] = entry_valid[i] && entry_key[i][10:9] == 2'(b);
+      end
+    end
+    for (int b = 0; b < Banks; b++) begin
+      for (int i = 0; i < Entries; i++) begin
+        head_select[b][i] = candidate[b][i];
+        for (int j = 0; j < Entries; j++) begin
+          if (j != i && candidate[b][j] && entry_older[j][i]) begin
+            head_select[b][i] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Present the heads to the banks
+  always_comb begin
+    for (int b = 0; b < Banks; b++) begin
+      head_valid[b] = |head_select[b];
+      head_addr[b] = '0;
+      head_count[b] = '0;
+      head_mask[b] = '0;
+      for (int i = 0; i < Entries; i++) begin
+        if (head_select[b][i]) begin
+          head_addr[b] = head_addr[b] | entry_key[i][8:0];
+          head_count[b] = head_count[b] | entry_count[i];
+          head_mask[b] = head_mask[b] | entry_mask[i];
+        end
+      end
+    end
+  end
+
+  // Mark the entries that leave at this edge
+  logic [Entries-1:0] granted;
+  logic [2:0]         grant_total;
+
+  always_comb begin
+    granted = '0;
+    for (int b = 0; b < Banks; b++) begin
+      if (grant[b]) begin
+        granted = granted | head_select[b];
+      end
+    end
+    grant_total = '0;
+    for (int i = 0; i < Entries; i++) begin
+      grant_total = grant_total + {2'b00, granted[i]};
+    end
+  end
+
+  // Join an ungranted entry of the same key, else take a free entry
+  logic [Entries-1:0] match;
+  logic [Entries-1:0] allocate;
+  logic               join_request;
+  logic               new_request;
+  logic [2:0]         join_rank;
+
+  always_comb begin
+    for (int i = 0; i < Entries; i++) begin
+      match[i] = entry_valid[i] && !granted[i] && entry_key[i] == req_key;
+    end
+    join_request = req_valid && |match;
+    new_request = req_valid && !(|match);
+    allocate = '0;
+    for (int i = Entries - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        allocate = '0;
+        allocate[i] = new_request;
+      end
+    end
+    join_rank = '0;
+    for (int i = 0; i < Entries; i++) begin
+      if (match[i]) begin
+        join_rank = join_rank | entry_count[i][2:0];
+      end
+    end
+  end
+
+  assign tail_onehot = Slots'(1) << slot_tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_key <= '0;
+      entry_count <= '0;
+      entry_mask <= '0;
+      entry_older <= '0;
+    end else if (flush) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < Entries; i++) begin
+        if (granted[i]) begin
+          entry_valid[i] <= 1'b0;
+        end
+        if (join_request && match[i]) begin
+          entry_count[i] <= entry_count[i] + 4'd1;
+          entry_mask[i] <= entry_mask[i] | tail_onehot;
+        end
+        if (allocate[i]) begin
+          entry_valid[i] <= 1'b1;
+          entry_key[i] <= req_key;
+          entry_count[i] <= 4'd1;
+          entry_mask[i] <= tail_onehot;
+          for (int j = 0; j < Entries; j++) begin
+            if (j != i) begin
+              entry_older[j][i] <= 1'b1;
+              entry_older[i][j] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Resolve the answers of the operations that the banks complete
+  logic [Slots-1:0] resolve_hit;
+  logic [Slots-1:0] resolve_over;
+
+  always_comb begin
+    resolve_hit = '0;
+    resolve_over = '0;
+    for (int s = 0; s < Slots; s++) begin
+      for (int b = 0; b < Banks; b++) begin
+        if (result_valid[b] && result_mask[b][s]) begin
+          resolve_hit[s] = 1'b1;
+          resolve_over[s] = resolve_over[s] | ({1'b0, slot_rank[s]} >= result_threshold[b]);
+        end
+      end
+    end
+  end
+
+  // Send the answer of the oldest request once it is known
+  logic answer_ready;
+  logic answer_over;
+
+  assign answer_ready = slot_busy[slot_head] && (slot_done[slot_head] || resolve_hit[slot_head]);
+  assign answer_over = slot_done[slot_head] ? slot_over[slot_head] : resolve_over[slot_head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+      slot_done <= '0;
+      slot_over <= '0;
+      slot_rank <= '0;
+      slot_head <= '0;
+      slot_tail <= '0;
+      rsp_valid <= 1'b0;
+      rsp_over <= 1'b0;
+    end else if (flush) begin
+      slot_busy <= '0;
+      slot_done <= '0;
+      slot_head <= '0;
+      slot_tail <= '0;
+      rsp_valid <= 1'b0;
+      rsp_over <= 1'b0;
+    end else begin
+      rsp_valid <= answer_ready;
+      rsp_over <= answer_ready && answer_over;
+      for (int s = 0; s < Slots; s++) begin
+        if (resolve_hit[s]) begin
+          slot_done[s] <= 1'b1;
+          slot_over[s] <= resolve_over[s];
+        end
+      end
+      if (req_valid) begin
+        slot_busy[slot_tail] <= 1'b1;
+        slot_done[slot_tail] <= 1'b0;
+        slot_rank[slot_tail] <= join_request ? join_rank : 3'd0;
+        slot_tail <= slot_tail + 3'd1;
+      end
+      if (answer_ready) begin
+        slot_busy[slot_head] <= 1'b0;
+        slot_done[slot_head] <= 1'b0;
+        slot_head <= slot_head + 3'd1;
+      end
+    end
+  end
+
+  // Return one credit a cycle, for each grant and each joined request
+  logic [3:0] credit_total;
+
+  assign credit_total = {1'b0, credit_pending} + {1'b0, grant_total} + {3'b000, join_request};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_pending <= '0;
+      credit <= 1'b0;
+    end else if (flush) begin
+      credit_pending <= '0;
+      credit <= 1'b0;
+    end else begin
+      credit <= credit_total != 4'd0;
+      credit_pending <= 3'(credit_total - {3'b000, credit_total != 4'd0});
+    end
+  end
+
+  assign idle = !(|entry_valid) && !(|slot_busy) && credit_pending == 3'd0 && !credit && !rsp_valid;
+
+  // Check the link limits
+  always_ff @(posedge clk) begin
+    if (rst_n && !flush) begin
+      assert (!(new_request && &entry_valid))
+        else $error("budget request without a free queue entry");
+      assert (!(req_valid && slot_busy[slot_tail]))
+        else $error("more than eight unanswered budget requests");
+    end
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+// Register file and register bridge, clk side
+
+module frg_regfile
+  import frg_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bridge_request,
+  input  logic        bridge_write,
+  input  logic [11:0] bridge_addr,
+  input  logic [31:0] bridge_wdata,
+  output logic        bridge_ack,
+  output logic        bridge_error,
+  output logic [31:0] bridge_rdata,
+  output logic        core_live,
+  input  logic [2:0]  sequencer_state,
+  input  logic        power_good,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic        bist_fail,
+  input  logic [31:0] time_now,
+  input  logic [15:0] window_now,
+  input  logic        set_power_lost,
+  input  logic        set_wake_timeout,
+  output logic [5:0]  counter_index,
+  input  logic [31:0] counter_data,
+  output logic        counter_clear,
+  output logic        standby,
+  output logic        wake_timeout_error,
+  output logic        irq,
+  output logic [23:0] tick_divider,
+  output logic [15:0] context_timeout,
+  output logic [15:0] min_first,
+  output logic [15:0] window_length,
+  output logic [15:0] budget_limit,
+  output logic [23:0] settle,
+  output logic [23:0] wake_timeout,
+  output logic [HashKeyWidth-1:0] hash_key
+);
+
+  logic [2:0] error;
+  logic [2:0] irq_enable;
+  logic [3:0] live_count;
+
+  // Accept the bridge only some cycles after reset, so that the aclk side
+  // has seen the reset through its synchronizer before the first access.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_count <= '0;
+      core_live <= 1'b0;
+    end else begin
+      if (live_count != 4'hf) begin
+        live_count <= live_count + 4'd1;
+      end
+      core_live <= live_count == 4'hf;
+    end
+  end
+
+  // Decode one access
+  logic        access;
+  logic        write;
+  logic        known;
+  logic        key_write;
+  logic        key_refused;
+  logic [31:0] read_value;
+  logic [9:0]  word;
+  logic        counter_hit;
+
+  assign access = bridge_request && !bridge_ack && core_live;
+  assign write = access && bridge_write;
+  assign word = bridge_addr[11:2];
+  assign counter_hit = word >= RegCounterBase[11:2] && word < RegCounterBase[11:2] + 10'(4 * CodeCount);
+  assign counter_index = 6'(word - RegCounterBase[11:2]);
+  assign key_write = write && (word == RegHashKey0[11:2] || word == RegHashKey1[11:2] || word == RegHashKey2[11:2]);
+  assign key_refused = key_write && sequencer_state != 3'd0;
+
+  always_comb begin
+    known = 1'b1;
+    read_value = '0;
+    case (word)
+      RegId[11:2]: read_value = IdValue;
+      RegControl[11:2]: read_value = {31'd0, standby};
+      RegStatus[11:2]: read_value = {21'd0, bist_fail, bist_done, bist_busy, 3'd0, power_good, 1'b0, sequencer_state};
+      RegError[11:2]: read_value = {29'd0, error};
+      RegIrqEnable[11:2]: read_value = {29'd0, irq_enable};
+      RegTickDivider[11:2]: read_value = {8'd0, tick_divider};
+      RegContextTimeout[11:2]: read_value = {16'd0, context_timeout};
+      RegMinFirst[11:2]: read_value = {16'd0, min_first};
+      RegWindow[11:2]: read_value = {16'd0, window_length};
+      RegBudgetLimit[11:2]: read_value = {16'd0, budget_limit};
+      RegSettle[11:2]: read_value = {8'd0, settle};
+      RegWakeTimeout[11:2]: read_value = {8'd0, wake_timeout};
+      RegHashKey0[11:2]: read_value = hash_key[95:64];
+      RegHashKey1[11:2]: read_value = hash_key[63:32];
+      RegHashKey2[11:2]: read_value = hash_key[31:0];
+      RegTimeNow[11:2]: read_value = time_now;
+      RegWindowNow[11:2]: read_value = {16'd0, window_now};
+      RegCounterClear[11:2]: read_value = '0;
+      default: begin
+        known = counter_hit;
+        read_value = counter_hit ? counter_data : 32'd0;
+      end
+    endcase
+  end
+
+  // Answer from registers that only change at an access or its end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bridge_ack <= 1'b0;
+      bridge_error <= 1'b0;
+      bridge_rdata <= '0;
+    end else if (access) begin
+      bridge_ack <= 1'b1;
+      bridge_error <= !known || key_refused;
+      bridge_rdata <= bridge_write ? 32'd0 : read_value;
+    end else if (!bridge_request) begin
+      bridge_ack <= 1'b0;
+      bridge_error <= 1'b0;
+      bridge_rdata <= '0;
+    end
+  end
+
+  // Write the configuration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      standby <= 1'b0;
+      irq_enable <= '0;
+      tick_divider <= 24'd120000;
+      context_timeout <= 16'd1000;
+      min_first <= 16'd64;
+      window_length <= 16'd1000;
+      budget_limit <= 16'd65535;
+      settle <= 24'd1200;
+      wake_timeout <= 24'd120000;
+      hash_key <= HashKeyReset;
+    end else if (write) begin
+      case (word)
+        RegControl[11:2]: standby <= bridge_wdata[0];
+        RegIrqEnable[11:2]: irq_enable <= bridge_wdata[2:0];
+        RegTickDivider[11:2]: tick_divider <= bridge_wdata[23:0];
+        RegContextTimeout[11:2]: context_timeout <= bridge_wdata[15:0];
+        RegMinFirst[11:2]: min_first <= bridge_wdata[15:0];
+        RegWindow[11:2]: window_length <= bridge_wdata[15:0];
+        RegBudgetLimit[11:2]: budget_limit <= bridge_wdata[15:0];
+        RegSettle[11:2]: settle <= bridge_wdata[23:0];
+        RegWakeTimeout[11:2]: wake_timeout <= bridge_wdata[23:0];
+        RegHashKey0[11:2]: hash_key[95:64] <= key_refused ? hash_key[95:64] : bridge_wdata;
+        RegHashKey1[11:2]: hash_key[63:32] <= key_refused ? hash_key[63:32] : bridge_wdata;
+        RegHashKey2[11:2]: hash_key[31:0] <= key_refused ? hash_key[31:0] : bridge_wdata;
+        default: ;
+      endcase
+    end
+  end
+
+  // Set errors from events, clear them by writing ones
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error <= '0;
+      irq <= 1'b0;
+      counter_clear <= 1'b0;
+    end else begin
+      if (write && word == RegError[11:2]) begin
+        error <= (error & ~bridge_wdata[2:0]) | {key_refused, set_wake_timeout, set_power_lost};
+      end else begin
+        error <= error | {key_refused, set_wake_timeout, set_power_lost};
+      end
+      irq <= |(error & irq_enable);
+      counter_clear <= write && word == RegCounterClear[11:2] && bridge_wdata[0];
+    end
+  end
+
+  assign wake_timeout_error = error[1];
+
+endmodule
