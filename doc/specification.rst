@@ -405,27 +405,31 @@ Top
 ~~~
 
 The four engines stand in two rows with the top's band between them.
-The north row is placed MX so that its pin edges face the band, and the
-south row R0. A west strip holds the descriptor and verdict pins and
-turns their buses into the band, where they run east to each engine's
-pin channel. The four banks sit in the band, equally far from the four
-engines, and the clock root sits at the band's centre, so the four
-engine clock pins are equally far from it.
+Engine e is placed in column e mod 2 and row e / 2, counted from the
+north-west. The north row is placed MX so that its pin edges face the
+band, and the south row R0. A west strip of 0.1 mm leads the descriptor
+and verdict pins into the band, where their buses run east to each
+engine's pin channel. The four banks form a two-by-two at the band's
+centre, below the north channel, with the upper pair R0 and the lower
+pair MX so that all bank pins face an 80 um gap between them. The banks
+are then equally far from the four engines, and so is the clock root at
+the band's centre.
 
 ::
 
           north edge: VDD taps, two VSS taps, AXI4-Lite, clocks, test
-     +-------+---------------+------+---------------+---+
-     |       | engine 0, MX  |      | engine 1, MX  |   |
-     |       | pins face     | 60   | pins face     |   |
-     | west  | down          | um   | down          |   |
-     | strip +---------------+------+---------------+   |
-     |       | band: clamps, banks, crossbar, registers, |
-     | pins  | sequencer, TAP, clock root                |
-     |       +---------------+------+---------------+   |
-     |       | pins face up  | 60   | pins face up  |   |
-     |       | engine 2, R0  | um   | engine 3, R0  |   |
-     +-------+---------------+------+---------------+---+
+     +-------+--------------+------+--------------+-+
+     |       | engine 0, MX |      | engine 1, MX | |
+     |       | pins face    |  60  | pins face    | |
+     | west  | down         |  um  | down         | |
+     | strip +--------------+------+--------------+ |
+     |       |  clamps     bank 0   bank 1   clamps | |
+     | pins  |  registers   (pin gap, clock root)   | |
+     |       |  sequencer  bank 2   bank 3   TAP    | |
+     |       +--------------+------+--------------+ |
+     |       | pins face up |  60  | pins face up | |
+     |       | engine 2, R0 |  um  | engine 3, R0 | |
+     +-------+--------------+------+--------------+-+
           south edge: VDD_SW taps, three VSS taps
 
 Plain channels between engines are at most 60 um wide. The floorplan
@@ -648,27 +652,34 @@ footprints.
 Top outline
 ~~~~~~~~~~~
 
+The top floorplan script builds the die around the engine's outline as
+read from its LEF.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - width
-     - west strip 0.1 mm, two engines, a 60 um channel and a 20 um edge:
-       about 3.72 mm
-   * - height
-     - two engines, a 0.5 mm band and 20 um at each edge: about 2.0 mm
    * - band
-     - four banks of 685.49 x 219.77 um in a row (2.74 mm), with about
-       140 um above and below them for clamps, buses and logic
+     - two banks of 219.77 um, the 80.64 um gap and 20.16 um of clearance
+       to each engine row, 560.5 um
+   * - width
+     - 100.32 um west strip, two engines, the 60 um channel and a
+       10.08 um east margin, about 3.71 mm
+   * - height
+     - two engines, the band and a 37.8 um margin on the north and
+       south edges for the tap straps, about 2.09 mm
 
-The west edge carries 644 pins (161 a port), about 3 um apart over
-2.0 mm. The north edge carries 160 pins. Through the 60 um centre
-channel they would take 64% of the Metal2 and Metal4 tracks, more than
-the engine channel's 50%. The 110 AXI4-Lite, clock, reset and power pins
-therefore use the centre channel (44%), and the 50 TAP and scan pins
-enter above the west strip. The top floorplan run
-(``runs/top_floorplan``, planned) reads the congestion of both.
+The west edge carries 644 pins (161 a port), which stand 0.84 um apart
+on Metal3 and Metal5 in turn over the band's height (540 um), so every
+descriptor bus runs straight into the band. The north edge carries 160
+pins, 0.96 um apart on Metal2 and Metal4 in turn over 153 um centred on
+the channel. Their wires must pass the 60 um channel, where they take
+160 of its 250 Metal2 and Metal4 tracks (64%), more than the 45% allowed
+in the engine's pin channel. The global route of the top floorplan
+(``runs/top_floorplan``, planned) must show that the channel routes. If
+it does not, the TAP and scan pins, which are slow, are the ones to move
+out of it.
 
 Power estimate
 ~~~~~~~~~~~~~~
