@@ -483,13 +483,13 @@ top. At 1.2 V these are 4.8 mV and 14.4 mV.
 
 The far engine's VDD_SW straps are sized from this as an estimate. A
 quarter of the engines' flood current, about 46 mA, reaches the far
-engine. Along the straps it adds up to about 1.5 times that current over
-the near engine (720 um), once over the band (500 um) and half over the
-far engine (720 um), or 1,940 um at the far engine's current. With two
-thirds of the top's 14.4 mV spent on the straps and TopMetal2 at 0.0145
-ohm a square, each engine column needs about
-0.0145 x 0.046 x 1,940 / 0.0096 = 135 um of VDD_SW strap, and the same
-of VSS. The IR run of the top floorplan (``runs/top_floorplan_ir``,
+engine. Along the straps the current is on average 1.5 times that over
+the near engine (730 um), once that over the band (560 um) and half of
+it over the far engine (730 um), which equals 2,020 um at the far
+engine's current. With two thirds of the top's 14.4 mV spent on the
+straps and TopMetal2 at 0.0145 ohm a square, each engine column needs
+about 0.0145 x 0.046 x 2,020 / 0.0096 = 140 um of VDD_SW strap, and the
+same of VSS. The IR run of the top floorplan (``runs/top_floorplan_ir``,
 planned) sizes the grid before routing, and sign-off's drop check of
 both levels confirms it.
 
