@@ -122,13 +122,10 @@ module frg_mbist
           state <= Release;
           bist_en <= 1'b0;
         end
-        Release: begin
+        default: begin
           state <= Idle;
           finish <= 1'b1;
           done <= 1'b1;
-        end
-        default: begin
-          state <= Idle;
         end
       endcase
     end

@@ -12,7 +12,8 @@ module frg_merge
   input  logic                     tiny,
   input  logic                     oversize_desc,
   input  logic [31:0]              time_now,
-  input  logic [15:0]              timeout,
+  input  logic [31:0]              threshold,
+  input  logic                     early,
   output logic [EntryWidth-1:0]    result,
   output logic                     write,
   output logic [2:0]               code
@@ -28,7 +29,8 @@ module frg_merge
   logic [12:0]              starts [RangeCount];
   logic [13:0]              stops [RangeCount];
 
-  logic [31:0]           age;
+  logic                  wrapped;
+  logic                  reached;
   logic                  stale;
   logic                  same;
   logic                  live;
@@ -59,6 +61,8 @@ module frg_merge
   logic                  poison;
   logic                  merge;
 
+  logic [12:0]           left_start;
+  logic [13:0]           right_stop;
   logic [12:0]           merged_start;
   logic [13:0]           merged_stop;
   logic [RangeCount-1:0] merged_ranges;
@@ -66,6 +70,10 @@ module frg_merge
   logic [15:0]           total_next;
   logic [13:0]           total_stop;
   logic [13:0]           target;
+  logic [RangeCount-1:0] starts_zero;
+  logic [RangeCount-1:0] stops_full;
+  logic                  start_zero;
+  logic                  stop_full;
   logic                  complete;
 
   // entry fields
@@ -83,8 +91,12 @@ module frg_merge
   end
 
   // entry state, decided before the descriptor
-  assign age = time_now - entry_time;
-  assign stale = (age > {16'b0, timeout});
+  // An entry is stale when time_now - time, modulo 2^32, exceeds the timeout. The threshold is
+  // time_now - timeout - 1, prepared a cycle ahead, so two comparisons replace a subtraction and
+  // a comparison in this cycle. The early flag marks a threshold that went below 0.
+  assign wrapped = (time_now < entry_time);
+  assign reached = (entry_time <= threshold);
+  assign stale = wrapped ? (!early || reached) : (!early && reached);
   assign same = (entry_identity == identity);
   assign live = entry_valid && !stale;
   assign collision = live && !same;
@@ -139,18 +151,18 @@ module frg_merge
   // merged range and its slot
   assign first_free = free & (~free + 1'b1);
 
+  // Ranges never overlap, so at most one range touches each end.
   always_comb begin
-    merged_start = range_start;
-    merged_stop = range_stop;
+    left_start = '0;
+    right_stop = '0;
     for (int r = 0; r < RangeCount; r++) begin
-      if (left[r]) begin
-        merged_start = starts[r];
-      end
-      if (right[r]) begin
-        merged_stop = stops[r];
-      end
+      left_start = left_start | (starts[r] & {13{left[r]}});
+      right_stop = right_stop | (stops[r] & {14{right[r]}});
     end
   end
+
+  assign merged_start = (|left) ? left_start : range_start;
+  assign merged_stop = (|right) ? right_stop : range_stop;
 
   assign slot = (|left) ? left : ((|right) ? right : first_free);
   assign others = base_ranges & ~left & ~right;
@@ -161,7 +173,16 @@ module frg_merge
   assign total_next = last ? end_bytes[15:0] : entry_total;
   assign total_stop = {1'b0, entry_total[15:3]} + {13'b0, (entry_total[2:0] != 3'b0)};
   assign target = last ? range_stop : total_stop;
-  assign complete = known_next && (others == '0) && (merged_start == 13'b0) && (merged_stop == target);
+
+  // Test each stored range against the datagram's bounds, so the test does not wait for the merged range.
+  for (genvar r = 0; r < RangeCount; r++) begin : g_bound
+    assign starts_zero[r] = (starts[r] == 13'b0);
+    assign stops_full[r] = (stops[r] == target);
+  end
+
+  assign start_zero = (|left) ? |(left & starts_zero) : (range_start == 13'b0);
+  assign stop_full = (|right) ? |(right & stops_full) : (range_stop == target);
+  assign complete = known_next && (others == '0) && start_zero && stop_full;
 
   // entry written back
   always_comb begin

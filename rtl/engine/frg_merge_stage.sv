@@ -40,8 +40,12 @@ module frg_merge_stage
   logic [EntryWidth-1:0]    entry;
   logic [EntryWidth-1:0]    result;
   logic                     write;
+  logic [31:0]              time_sample;
+  logic [15:0]              timeout_sample;
   logic [31:0]              time_local;
-  logic [15:0]              timeout_local;
+  logic [32:0]              threshold_next;
+  logic [31:0]              threshold;
+  logic                     early;
   logic                     stage_clk;
   logic                     merge_clk;
 
@@ -65,10 +69,20 @@ module frg_merge_stage
     merge_handle <= hash_handle;
   end
 
-  // Register the time and the timeout here, because the merge cycle has no room for the top's wires.
+  // Sample the time and the timeout first, because the top's wires leave too little of the cycle for
+  // the subtraction. The merge then sees the time two cycles late.
   always_ff @(posedge clk) begin
-    time_local <= time_now;
-    timeout_local <= timeout;
+    time_sample <= time_now;
+    timeout_sample <= timeout;
+  end
+
+  // stale threshold, one cycle ahead of the merge
+  assign threshold_next = {1'b0, time_sample} - {17'b0, timeout_sample} - 33'd1;
+
+  always_ff @(posedge clk) begin
+    time_local <= time_sample;
+    threshold <= threshold_next[31:0];
+    early <= threshold_next[32];
   end
 
   // The SRAM read missed the write of the operation before, so take its entry from the merge register.
@@ -84,7 +98,8 @@ module frg_merge_stage
     .tiny(tiny),
     .oversize_desc(oversize),
     .time_now(time_local),
-    .timeout(timeout_local),
+    .threshold(threshold),
+    .early(early),
     .result(result),
     .write(write),
     .code(merge_code)

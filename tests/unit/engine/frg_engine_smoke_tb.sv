@@ -120,6 +120,11 @@ module frg_engine_smoke_tb;
         verdicts++;
       end
     end
+    if (rst_n && $isunknown({desc_ready, vrd_valid, vrd_code, vrd_handle, bgt_req_valid, bgt_req_key,
+                             eng_idle, eng_ready, mbist_done, mbist_fail, scan_out})) begin
+      $display("FAIL: unknown output after reset");
+      errors++;
+    end
     if (rst_n && !vrd_valid && (vrd_code != 4'd0 || vrd_handle != 18'd0)) begin
       $display("FAIL: verdict fields not zero while idle");
       errors++;
@@ -248,7 +253,29 @@ module frg_engine_smoke_tb;
     time_now = time_now + 6;
     send(32'hc0a8_000a, 16'ha00a, 0, 64, 1'b1, CodeForward);
     drain();
+
+    // times on both sides of the 32-bit wrap
+    $display("case: stale test across the wrap of time");
+    time_now = 32'hffff_fff0;
+    send(32'hc0a8_000d, 16'hd00d, 0, 64, 1'b1, CodeForward);
+    drain();
+    time_now = 32'h0000_0002;
+    send(32'hc0a8_000d, 16'hd00d, 8, 64, 1'b1, CodeStale);
+    drain();
     cfg_ctx_timeout = 16'd1000;
+    time_now = 32'hffff_fff0;
+    send(32'hc0a8_000d, 16'hd00d, 0, 64, 1'b1, CodeForward);
+    drain();
+    time_now = 32'h0000_0003;
+    send(32'hc0a8_000d, 16'hd00d, 8, 64, 1'b1, CodeForward);
+    drain();
+    time_now = 32'd1003;
+    send(32'hc0a8_000d, 16'hd00d, 16, 64, 1'b1, CodeForward);
+    drain();
+    time_now = 32'd2004;
+    send(32'hc0a8_000d, 16'hd00d, 24, 64, 1'b1, CodeStale);
+    drain();
+    time_now = 32'd200;
     cfg_hash_key = HashKeyReset;
 
     $display("case: destination budget spent");
