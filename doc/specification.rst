@@ -204,82 +204,130 @@ Budget crossbar and banks
 
 The budget key is 11 bits. Its top two bits select one of four banks,
 and the lower nine bits address the entry. An entry holds a 16-bit
-window number and a 16-bit count.
+window number and a 16-bit count. This section follows the top RTL in
+``rtl/top`` (``frg_budget``, ``frg_bgt_queue``, ``frg_bgt_bank``).
 
-Each engine has a request queue of four entries. An entry carries a key
-and a count of requests. A new request whose key equals that of any
-entry of its engine that has not yet been granted joins that entry,
-raising its count, and its credit returns at once. A new entry is made
-only when no such entry exists. A round-robin arbiter for each bank
-grants one queue head a cycle, and the bank adds the whole count in one
-read-modify-write.
+Each engine has a request queue of four entries, one for each credit.
+An entry carries a key, a count of requests and the answer slots of
+those requests. A new request whose key equals that of any entry of its
+engine that has not yet been granted joins that entry, and its credit
+returns at once. Otherwise it takes a free entry, whose credit returns
+when the entry is granted. The queue offers each bank the oldest entry
+for that bank, so one engine can have a request in flight in every bank.
 
-An engine holds at most 8 requests without an answer. The top keeps an
-answer store of 8 slots for each engine, in which every request gets its
-own slot in request order. A granted entry of count n fills n slots,
-each with the count that its request found, and the store returns the
-answers in request order, one a cycle.
+Each bank grants one operation a cycle. A round-robin arbiter picks an
+engine, and the heads of the other engines with the same key are
+granted in the same operation, so one read-modify-write adds the counts
+of all of them.
 
-A bank is read on port A and written on port B. The pipeline is read,
-capture, modify and write, so two older operations can still be in
-flight when a read returns. The modify stage forwards from both. A
-window change resets the count on the forwarding path as it does on the
-SRAM path, and the forwarded entry is exactly the entry written. The
-macro has no handling for a read and a write of one address at one edge,
-so port A stays idle in that case, and forwarding supplies the value.
+An engine holds at most 8 requests without an answer, and the top keeps
+an answer store of 8 slots for each engine, in which every request gets
+its own slot in request order. A joined request records its rank in its
+entry. For each operation the bank returns, for each engine, how many of
+that engine's requests found a count below BUDGET_LIMIT, with the
+engines taken in order of their number, so each slot knows whether its
+answer is "over". The store returns the answers in request order, one a
+cycle, from a register.
 
-A scrubber uses idle bank cycles. It sends each address through the
-same pipeline and forwarding as a request of count 0, which rewrites an
-entry of a past window as the current window with count 0. It must
-visit every entry at least once per :math:`2^{16}` windows, which is
-65,536 s at the reset values.
+A bank is read on port A and written on port B. The pipeline issues the
+read, captures the data in a register beside the macro, and then
+modifies and writes it, so two older operations can still be in flight
+when a read is issued. The modify stage forwards from registers that
+hold what the two previous operations wrote. A window change resets the
+count and a full count saturates before the write, so the forwarded
+entry is exactly the entry written. Port A does not read when either
+older operation has the same address, which also covers the read and
+write of one address at one edge that the macro does not handle.
 
-A bank completes one read-modify-write a cycle. Joins keep every port at
-60 Mpps while each port's requests in one bank repeat a key within its
-four queue entries. The case that remains is several ports that each
-rotate through five or more keys of one bank. Nothing then joins, and
-the ports share 120 million operations a second, so three such ports
-get 40 Mpps and four get 30 Mpps.
+After every window step a scrubber sends all 512 addresses through the
+same pipeline and forwarding as operations of count 0, which rewrite an
+entry of a past window as the current window with count 0. It uses idle
+bank cycles, and takes one cycle in 64 when the bank is never idle, so a
+sweep ends within 32,768 cycles. An entry is therefore rewritten well
+within the 65,536 windows after which the window number repeats, even
+at the smallest window of one cycle.
+
+With a request sampled by the top at e2, the bank reads at e3, captures
+at e4, writes at e5 and registers the answer at e5, as the pipeline
+table shows. After reset, on every wake and after memory BIST, the banks
+are cleared in 512 cycles once their pipelines are empty.
+
+A bank completes one operation a cycle. Joins keep every port at 60 Mpps
+while each port's requests in one bank repeat a key within its four
+queue entries. The case that remains is several ports that each rotate
+through five or more keys of one bank, none shared with another port.
+Nothing then joins, and the ports share 120 million operations a second,
+so three such ports get 40 Mpps and four get 30 Mpps.
 
 Handle store and power loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top writes the handle of every accepted descriptor into a FIFO of
-its port and removes it when the port's verdict leaves. An engine holds
-at most ``DESC_QUEUE_DEPTH`` descriptors in its queue and 8 past the
-hash stage that wait for answers, so the FIFO has 16 entries with the
-planned queue. After a power loss the FIFO is read out as verdicts 9,
-one a cycle, and ``descp_ready`` stays low until it is empty.
+The top writes the handle of every accepted descriptor into a FIFO of 16
+entries for its port and removes it when the port's verdict leaves.
+The port's ready falls while the FIFO is full, so it never overflows.
+At one descriptor every two cycles and a latency of 8 cycles, about four
+handles are in flight, so the FIFO limits a port only while its budget
+answers are held back. After a power loss every handle left is sent as
+verdict 9, one a cycle in order of acceptance, while the engine is
+clamped. The port stays closed until its FIFO is empty and the
+sequencer is back in ON.
 
 Drop counters and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 40 drop counters count the verdicts at the west pins, after the
 clamps, so verdict 9 is counted like the others. The register file is in
-the ``clk`` domain behind a 2:1 synchronous bridge from the AXI4-Lite
-slave in ``aclk``.
+the ``clk`` domain. The AXI4-Lite slave in ``aclk`` passes each access
+to it as a request level, which the register file answers with an
+acknowledge level. Both change only at ``aclk`` edges on the slave's
+side, so the crossing is timed as a synchronous one.
 
 Power sequencer and isolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The states and their order are given in the interface, section "Power
-and standby". Going down, the sequencer drains, isolates the engines,
-resets them one cycle later and then drops ``pwr_sw_en``. Coming up, it
-raises ``pwr_sw_en``, waits until the synchronized ``pwr_good`` has been
-high for SETTLE cycles in a row, releases the engine reset, waits for
-every ``eng_ready`` and releases isolation last.
+and standby". Isolation, engine reset and the switch are driven from
+registers in ``frg_power_seq``.
 
-The library has no isolation cells, so the clamps are AND gates in the
-top, one on every engine output. Each is placed beside its engine pin,
-with no buffer between, because a buffer on VDD driven by an unpowered
-pin would draw current and pass an unknown value. While ``test_mode`` is
-high the clamps pass the engine outputs and ``pwr_sw_en`` is held high.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - wake
+     - ``pwr_sw_en`` rises on leaving OFF. The sequencer waits until the
+       synchronized ``pwr_good`` has been high for SETTLE cycles in a
+       row, restarting the count whenever it is low
+   * - release
+     - the engine reset is released on entering RELEASE, and isolation
+       one cycle later, so that ``eng_ready`` can pass the clamps while
+       the engines clear their tables
+   * - on
+     - the ports open on entering ON, once every ``eng_ready`` is high
+       and the banks are clear
+   * - stop
+     - after DRAIN, isolation is set on entering STOP, and one cycle
+       later the engine reset is asserted and ``pwr_sw_en`` falls
+   * - power loss
+     - a low ``pwr_good`` in RELEASE, ON, DRAIN or BIST sets isolation
+       and the engine reset at the next edge and returns to WAKE
+
+The ports stay closed throughout RELEASE, so the early release of
+isolation passes no verdict to the parser. ``pwr_sw_en`` is the OR of
+the sequencer's register and ``test_mode``.
+
+The library has no isolation cells, so the clamps are AND gates
+(``sg13g2_and2_1``) in the top, one on each of the 40 functional outputs
+of every engine. Each is placed beside its engine pin, with no buffer
+between, because a buffer on VDD driven by an unpowered pin would draw
+current and pass an unknown value. While ``test_mode`` is high the
+clamps pass the engine outputs.
 
 Memory BIST
 ~~~~~~~~~~~
 
 Each engine has a March C- controller on the BIST ports of its four
-SRAMs, and the top has one for the four banks. The TAP instruction
+SRAMs, and the top has one for the four banks (``frg_bist_ctrl``). The TAP instruction
 MBIST_RUN is a request to the power sequencer, which drains the ports as
 for standby and wakes the engines first if they are off. It keeps one
 idle cycle on each side of every change of the SRAMs' BIST enable,
@@ -313,7 +361,9 @@ Clocks and crossings
 ``clk`` and ``aclk`` are related, so paths between them are timed
 normally, without an exception. The bridge holds every handshake signal
 for a whole ``aclk`` period, so each ``clk`` edge that samples it sees
-a stable value.
+a stable value. The register file accepts no access in the first cycles
+after its reset, so that the slave has seen the reset through its
+synchronizer first.
 
 .. list-table::
    :header-rows: 1
@@ -323,11 +373,12 @@ a stable value.
    * - ``aclk`` to ``clk``, ``clk`` to ``aclk`` (bridge)
      - synchronous, timed as related clocks
    * - ``clk`` reset state to ``aclk``
-     - flag registered in ``aclk``, timed as related clocks
+     - flag of the ``clk`` domain's state, two-stage synchronizer
    * - ``tck`` to ``clk`` (BIST request)
-     - level held until acknowledged, two-stage synchronizer
-   * - ``clk`` to ``tck`` (done, fail, busy)
-     - two-stage synchronizers, bits stable once done is set
+     - toggle, two-stage synchronizer and edge detector
+   * - ``clk`` to ``tck`` (MBIST_STATUS)
+     - two-stage synchronizers on the 8 status bits, which change only
+       at the start and end of a test
    * - ``pwr_good`` to ``clk``
      - two-stage synchronizer
    * - ``rst_n``, ``aresetn``, ``trst_n``
