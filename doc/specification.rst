@@ -394,10 +394,12 @@ Resets
 
 The effect of each reset alone is given in the interface, section
 "Clocks and resets". Each domain releases its reset through its own
-synchronizer, two cycles after the pin rises. The engine reset comes
-from the power sequencer, and each engine releases it through its own
-synchronizer. While ``test_mode`` is high every reset, the engines'
-too, is taken straight from ``rst_n`` so that scan controls them.
+two-stage synchronizer (``frg_reset_sync``), two cycles after the pin
+rises. The engine reset comes from a register of the power sequencer,
+and each engine releases it through its own synchronizer. While
+``test_mode`` is high every synchronizer is bypassed, so each domain
+takes its reset straight from its pin, and the engines take theirs from
+``rst_n``, which lets scan control them.
 
 Modes
 -----
