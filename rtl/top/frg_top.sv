@@ -468,10 +468,10 @@ module frg_top
   logic [3:0] status_engine_fail;
   logic       status_bank_fail;
 
-  frg_mbist #(
+  frg_bist_ctrl #(
     .Ports(Ports),
     .Banks(4)
-  ) u_mbist (
+  ) u_bist_ctrl (
     .clk(clk),
     .rst_n(clk_rst_n),
     .start(bist_start),

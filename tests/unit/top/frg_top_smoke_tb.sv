@@ -206,12 +206,21 @@ module frg_top_smoke_tb;
   // Verdict scoreboard per port
   logic [17:0] expected_handle [4][$];
   int          verdicts [4][10];
+
   int          power_loss_seen;
+  longint      cycle = 0;
+  longint      accept_cycle [4][$];
+  longint      latency_max;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
 
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (desc_valid[p] && desc_ready[p]) begin
         expected_handle[p].push_back(desc_data[p][17:0]);
+        accept_cycle[p].push_back(cycle);
       end
       if (vrd_valid[p]) begin
         if (expected_handle[p].size() == 0) begin
@@ -220,6 +229,8 @@ module frg_top_smoke_tb;
         end else begin
           logic [17:0] handle;
           handle = expected_handle[p].pop_front();
+          latency_max = (cycle - accept_cycle[p][0] > latency_max) ? cycle - accept_cycle[p][0] : latency_max;
+          void'(accept_cycle[p].pop_front());
           if (vrd_handle[p] !== handle) begin
             $display("  FAIL port %0d: handle 0x%05x, expected 0x%05x", p, vrd_handle[p], handle);
             errors++;
@@ -322,6 +333,16 @@ module frg_top_smoke_tb;
     jtag_shift(4'b0001, 32, 32'd0, value);
     check("IDCODE", value, 32'h1F4B2001);
 
+    $display("smoke: latency of one descriptor");
+    latency_max = 0;
+    send(2, 1, 32'hc0a80005, 0);
+    wait_quiet();
+    $display("smoke: latency %0d cycles", latency_max);
+    if (latency_max > 11) begin
+      $display("  FAIL latency above 11 cycles");
+      errors++;
+    end
+
     $display("smoke: traffic on four ports");
     fork
       send(0, 40, 32'hc0a80001, 1);
@@ -330,8 +351,9 @@ module frg_top_smoke_tb;
       send(3, 40, 32'hc0a80004, 1);
     join
     wait_quiet();
+    $display("smoke: longest latency under load %0d cycles", latency_max);
     for (int p = 0; p < 4; p++) begin
-      check($sformatf("port %0d forwarded", p), 32'(verdicts[p][0]), 32'd40);
+      check($sformatf("port %0d forwarded", p), 32'(verdicts[p][0]), p == 2 ? 32'd41 : 32'd40);
     end
 
     $display("smoke: budget of 5 on one destination from all ports");

@@ -1,6 +1,6 @@
-// Memory test controller
+// Memory test controller of the top
 
-module frg_mbist #(
+module frg_bist_ctrl #(
   parameter int Ports = 4,
   parameter int Banks = 4
 ) (
