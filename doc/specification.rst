@@ -147,9 +147,10 @@ context.
 The pending verdict store has 8 slots, one for each request that can be
 without an answer. A verdict whose rules gave forward becomes code 8
 when its answer is "over". ``time_now`` and ``cfg_ctx_timeout`` are
-registered in the merge stage before use, because the merge cycle has no
-room for the top's wires, so the stale check sees the time of one cycle
-before.
+sampled in the merge stage, and the stale threshold (``time_now`` less
+the timeout less 1) is computed from them a cycle ahead, because the
+merge cycle has no room for the top's wires and a subtraction. The
+stale check therefore uses the time of two cycles before.
 
 Forwarding rule
 ~~~~~~~~~~~~~~~
