@@ -2,23 +2,8 @@
 
 source flow/engine/settings.tcl
 load_stage 2_grid slow
-read_sdc constraints/frg_engine_func.sdc
+read_flow_sdc
 set block [ord::get_db_block]
-
-# Free the test pins
-# Repair then sees the scan paths as well, at the functional period.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-
-# Set layers and cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* \
-  sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* \
-  sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
 
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1

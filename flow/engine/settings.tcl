@@ -18,13 +18,41 @@ set edge_y 3.78
 # Placement
 set place_density 0.60
 
+# Clock tree and repair
+set tree_skew 0.15
+set sram_clock_buffer sg13g2_buf_16
+set sram_clock_foot 200.0
+set hold_margin 0.05
+
 # Routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Keep repair to cells that scan, the tree and the kit's rules allow
+proc set_flow_cells {} {
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_*
+    sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+}
+
+# Read the constraints with the test pins free
+# Repair then sees the scan paths as well, at the functional period.
+proc read_flow_sdc {} {
+  read_sdc constraints/frg_engine_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+}
 
 # Load the design saved by an earlier stage
 proc load_stage {stage corners} {
   read_libraries $corners [list $::sram]
   read_db $::out/$stage.odb
   set_kit_rc
+  set_flow_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  foreach {layer share} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
 }

@@ -1,0 +1,32 @@
+# GDS of a routed DEF with the cells' and macros' layouts
+
+import pya
+
+# Read the DEF with the kit's layer map and LEF views
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.map_file = layer_map
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+
+# Drop the LEF stand-ins and read the real layouts in their place
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in gds_files.split():
+    layout.read(gds)
+
+# Keep the design's own tree and check that no cell came out empty
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(design).copy_tree(top)
+empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not cell.name.startswith(allow_empty)]
+if empty:
+    print("gds: cells without layout: " + " ".join(empty))
+    raise SystemExit(1)
+result.write(gds_out)
+print("gds: wrote " + gds_out)

@@ -1,0 +1,18 @@
+# Engine views for the top, one corner a session
+
+source flow/engine/settings.tcl
+set corner $::env(VIEW_CORNER)
+load_stage 6_final $corner
+set ::clock_tree_built 1
+read_sdc $out/views/frg_engine_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $out/6_final.spef
+
+# Write the timing model of this corner
+write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib
+
+# Write the abstract once, with the slow corner
+if {$corner eq "slow"} {
+  source flow/common/abstract.tcl
+  write_block_abstract $out/views/$design.lef TopMetal1
+}
