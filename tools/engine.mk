@@ -9,7 +9,7 @@ ENGINE_ENV = ENGINE_OUT=$(ENGINE_OUT) ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_CE
 LAYPNR = laypnr -threads $(THREADS) -exit
 ENGINE_COMMON = flow/engine/settings.tcl flow/common/libraries.tcl
 
-.PHONY: engine engine-synth engine-floorplan engine-grid engine-place engine-cts engine-route \
+.PHONY: engine engine-gds engine-synth engine-floorplan engine-grid engine-place engine-cts engine-route \
 	engine-final engine-views engine-ir engine-pictures engine-ci engine-equiv engine-early \
 	engine-check-floorplan engine-ci-place engine-clean FORCE
 FORCE:
@@ -22,7 +22,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "engine: $(notdir $(1)) changed"; fi
 endef
 
-engine: engine-views engine-pictures
+engine: engine-gds engine-views engine-pictures
 engine-synth: $(ENGINE_OUT)/synth/synth.v
 engine-floorplan: $(ENGINE_OUT)/1_floorplan.odb
 engine-grid: $(ENGINE_OUT)/2_grid.odb
@@ -79,8 +79,22 @@ engine-ir: $(ENGINE_OUT)/3_place.odb
 	  || { tail -30 $(ENGINE_OUT)/logs/ir.log; exit 1; }
 	@grep "^ir: " $(ENGINE_OUT)/logs/ir.log
 
+# GDS, with the kit's cell and SRAM layouts
+ENGINE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ENGINE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+ENGINE_KIT_LEFS = $(ENGINE_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(ENGINE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(ENGINE_KIT)/sg13g2_sram/lef/$(ENGINE_SRAM).lef
+ENGINE_KIT_GDS = $(ENGINE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ENGINE_KIT)/sg13g2_sram/gds/$(ENGINE_SRAM).gds
+engine-gds: $(ENGINE_OUT)/6_final.gds
+$(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb flow/common/gds_merge.py
+	klayout -zz -r flow/common/gds_merge.py -rd tech_file=$(ENGINE_PLATFORM)/sg13g2.lyt \
+	  -rd layer_map=$(ENGINE_PLATFORM)/sg13g2.map -rd def_file=$(ENGINE_OUT)/6_final.def -rd design=frg_engine \
+	  -rd lefs="$(ENGINE_KIT_LEFS)" -rd gds_files="$(ENGINE_KIT_GDS)" -rd allow_empty=RM_IHPSG13_1P_BITKIT \
+	  -rd gds_out=$@ > $(ENGINE_OUT)/logs/gds.log 2>&1 || { tail -20 $(ENGINE_OUT)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ENGINE_OUT)/logs/gds.log
+
 # Views for the top, one session a corner
-$(ENGINE_OUT)/views/frg_engine.done: $(ENGINE_OUT)/6_final.odb flow/common/write_views.tcl
+$(ENGINE_OUT)/views/frg_engine.done: $(ENGINE_OUT)/6_final.odb flow/engine/views.tcl flow/common/abstract.tcl $(ENGINE_SDC)
 	@mkdir -p $(ENGINE_OUT)/views
 	grep -v "set_driving_cell" $(ENGINE_SDC) > $(ENGINE_OUT)/views/frg_engine_views.sdc
 	for corner in slow typ fast; do \
@@ -90,9 +104,6 @@ $(ENGINE_OUT)/views/frg_engine.done: $(ENGINE_OUT)/6_final.odb flow/common/write
 	touch $@
 
 # Pictures
-ENGINE_KIT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(ENGINE_SRAM).lef
 engine-pictures: $(ENGINE_OUT)/6_final.odb
 	for stage in 2_grid 3_place 6_final; do \
 	  klayout -zz -r flow/common/picture.py -rd def_file=$(ENGINE_OUT)/$$stage.def \
