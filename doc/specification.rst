@@ -448,8 +448,8 @@ between the upper SRAMs that leads into the band.
      | SRAM 0, R0       |    pin    | SRAM 1, R0       |
      | pins face down   |  channel  | pins face down   |
      +------------------+-----------+------------------+
-     | logic band: queue, hash stage, capture registers |
-     | merge, verdict, budget link, BIST controller     |
+     | band: queue, hash stage, capture registers,     |
+     | merge, verdict store, budget link, BIST         |
      +------------------+-----------+------------------+
      | pins face up     |           | pins face up     |
      | SRAM 2, MX       |           | SRAM 3, MX       |
@@ -477,9 +477,9 @@ the band's centre.
      |       | pins face    |  60  | pins face    | |
      | west  | down         |  um  | down         | |
      | strip +--------------+------+--------------+ |
-     |       |  clamps     bank 0   bank 1   clamps | |
-     | pins  |  registers   (pin gap, clock root)   | |
-     |       |  sequencer  bank 2   bank 3   TAP    | |
+     |       |  clamps    bank 0   bank 1    clamps |
+     | pins  |  registers (pin gap, clock root)     |
+     |       |  sequencer bank 2   bank 3    TAP    |
      |       +--------------+------+--------------+ |
      |       | pins face up |  60  | pins face up | |
      |       | engine 2, R0 |  um  | engine 3, R0 | |
