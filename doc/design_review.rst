@@ -25,9 +25,10 @@ are recorded in ``runs/`` under the names given here.
        bank. The bank does one read-modify-write a cycle on different
        keys, so the ports fall to 40 or 30 Mpps.
      - high
-     - Queue entries carry a count, and a request joins an ungranted
-       entry of its engine with the same key. The remaining contended
-       case and its rate are stated in the specification.
+     - Queue entries carry a count, a request joins an ungranted entry
+       of its engine with the same key, and a bank grants the heads of
+       all engines with one key in one operation. The remaining
+       contended case and its rate are stated in the specification.
      - ``+test=budget``, three and four ports on one bank, each
        asserted at 60 Mpps
    * - R2
@@ -106,7 +107,7 @@ are recorded in ``runs/`` under the names given here.
      - medium
      - The key can be written only in OFF, and tables are cleared on
        every wake.
-     - ``+test=registers``, a key write during the flood
+     - ``+test=power``, a key write during traffic
    * - R11
      - All ports send to one destination, and port A of a bank reads the
        address that port B writes at the same edge.
