@@ -620,8 +620,10 @@ Latency
 The plan allowed 8 cycles, or 9 when a descriptor waits for a read slot.
 As built the wait is hidden behind the budget answer, so the uncontended
 latency is 8 cycles in both cases, against the specification's limit of
-11. The latency run of the testbench (``+test=latency``) measures it at
-the top's pins, with the top's own budget path.
+11. The top's smoke test (``tests/unit/top/run.sh``) measured 8 cycles
+at the west pins with the engine and top RTL, for one descriptor and
+under load on all four ports. The latency run of the testbench
+(``+test=latency``) gives the figure that sign-off reads.
 
 Engine pins and pin channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
