@@ -15,44 +15,37 @@ the block.
 Views
 -----
 
-Every view is built from a clean checkout by a make target. ``make
-views`` builds the hand-off views of both levels.
+Every view is built from a clean checkout. ``make engine`` and ``make
+top`` build the views of one level, and ``make views`` builds those of
+both.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``frg_top``
-     - ``frg_engine``
      - Built by
+     - Notes
    * - GDS
-     - merged with the four engines
-     - alone
-     - ``make top``, ``make engine``
+     - ``make engine``, ``make top``
+     - the top's GDS contains the four engines
    * - LEF
-     - yes
-     - yes
-     - ``make views``
-   * - Liberty, slow, typical and fast corners
-     - yes
-     - yes
-     - ``make views``
+     - ``make engine``, ``make top``
+     - the engine's LEF leaves TopMetal1 open over its supply pins
+   * - Liberty, slow, typical and fast
+     - ``make engine``, ``make top``
+     - one file a corner
    * - netlist
-     - references ``frg_engine``
-     - yes
-     - ``make top``, ``make engine``
-   * - SPEF, each corner
-     - top wiring
-     - one engine, read for each instance
-     - ``make views``
+     - ``make engine``, ``make top``
+     - the top's netlist instantiates ``frg_engine``
+   * - SPEF
+     - ``make engine``, ``make top``
+     - read the engine's once for each instance
    * - SDC
-     - ``func``, ``isolated``, ``shift``
-     - ``func``, ``shift``
-     - ``make views``
+     - not built, in ``constraints/``
+     - one file a level and mode, named ``frg_top_func.sdc`` and so on
    * - UPF
-     - both domains
-     -
      - ``make views``
+     - both domains
 
 The corners are those of the kit's libraries: slow (1.08 V, 125 C),
 typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM views of the
@@ -137,8 +130,8 @@ synchronous crossing. ``tck`` and ``pwr_good`` may be asynchronous.
 Clamps and isolation
 --------------------
 
-Every engine output passes an AND gate in the top, placed beside the
-engine pin with no buffer between. While the engines are isolated the
+Each of the 40 functional outputs of an engine passes an AND gate in the
+top, placed beside the engine pin with no buffer between. While the engines are isolated the
 clamps force every engine output to 0, and while ``test_mode`` is high
 they pass it. Do not move, resize or buffer these gates in a chip-level
 change, because a buffer on VDD with an unpowered input draws current
@@ -200,8 +193,9 @@ Reset and power-up
 3. The block raises ``pwr_sw_en``. VDD_SW must come up and ``pwr_good``
    rise within WAKE_TIMEOUT (1 ms at the reset value) and stay high for
    SETTLE cycles (10 us at the reset value).
-4. The engines leave reset, clear their tables, and are released from
-   isolation. ``descp_ready`` then rises on every port.
+4. The engines leave reset, leave isolation one cycle later and clear
+   their tables. ``descp_ready`` rises on every port once every engine
+   is ready and the budget banks are clear.
 
 To enter standby, write 1 to STANDBY. The block drains, isolates and
 resets the engines and then drops ``pwr_sw_en``, after which the board
