@@ -594,9 +594,11 @@ The context SRAM's clock to output at the slow corner is 6.4 to 6.7 ns
 over its load and clock slew range, or about 7.0 ns with the 5% derate,
 against 8.333 - 0.25 = 8.083 ns. Every SRAM output is therefore captured
 by a register beside its pin with no logic ahead of it, and each SRAM's
-clock is planned to arrive up to 0.7 ns before the clock of its capture
-registers. The address and write data have several nanoseconds to spare,
-which pays for that. At the fast corner the clock to output is 2.35 ns,
+clock arrives up to 0.7 ns before the clock of its capture registers.
+The clock tree step takes the SRAM clock pins off the tree and drives
+each from a buffer of its own at the foot of the pin channel, nearest
+the clock port. The address and write data have several nanoseconds to
+spare, which pays for the early clock. At the fast corner the clock to output is 2.35 ns,
 so the early SRAM clock leaves ample hold margin at capture. The merge
 cycle has about 7 ns of logic after a register, so every value that
 depends on the descriptor alone (fragment end, last flag, tiny flag) is
@@ -617,8 +619,8 @@ measures the rate of the slowest port.
 Latency
 ~~~~~~~
 
-The plan allowed 8 cycles, or 9 when a descriptor waits for a read slot.
-As built the wait is hidden behind the budget answer, so the uncontended
+A descriptor that waits for a read slot was first expected to take 9
+cycles. The wait is hidden behind the budget answer, however, so the uncontended
 latency is 8 cycles in both cases, against the specification's limit of
 11. The top's smoke test (``tests/unit/top/run.sh``) measured 8 cycles
 at the west pins with the engine and top RTL, for one descriptor and
