@@ -56,7 +56,7 @@ are recorded in ``runs/`` under the names given here.
      - The entry's state is decided before the descriptor, and a live
        entry of another identity is never written.
      - ``+test=rules``, every rule against every entry state, and normal
-       datagrams under a tiny-fragment flood; ``+test=random``
+       datagrams under a tiny-fragment flood, and ``+test=random``
    * - R5
      - An engine scrubber freed an entry that the descriptor before had
        just poisoned, and at full rate it never ran, so a 16-bit time

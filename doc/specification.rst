@@ -517,7 +517,7 @@ rails.
      - Metal1 to TopMetal1
      - TopMetal2 straps north to south over every engine, each on one
        of the engine's TopMetal1 supply pins and joined to it along its
-       length, and east to west along both edges and over the band;
+       length, and east to west along both edges and over the band.
        TopMetal1 straps in the top's own area only
 
 The straps over the engines carry VDD_SW and VSS from the south taps to
@@ -620,9 +620,9 @@ Latency
 ~~~~~~~
 
 A descriptor that waits for a read slot was first expected to take 9
-cycles. The wait is hidden behind the budget answer, however, so the uncontended
-latency is 8 cycles in both cases, against the specification's limit of
-11. The top's smoke test (``tests/unit/top/run.sh``) measured 8 cycles
+cycles. The wait is hidden behind the budget answer, however, so the
+uncontended latency is 8 cycles in both cases, against the
+specification's limit of 11. The top's smoke test (``tests/unit/top/run.sh``) measured 8 cycles
 at the west pins with the engine and top RTL, for one descriptor and
 under load on all four ports. The latency run of the testbench
 (``+test=latency``) gives the figure that sign-off reads.
