@@ -44,6 +44,10 @@ module frg_engine_smoke_tb;
   logic        answer_queue [$];
   int unsigned answer_due [$];
   int unsigned credit_due [$];
+  int unsigned answer_delay = 3;
+  int unsigned credit_delay = 1;
+  int          unanswered = 0;
+  int          credits = BudgetCredits;
 
   frg_engine dut (
     .clk(clk),
@@ -78,6 +82,12 @@ module frg_engine_smoke_tb;
 
   // budget banks: answer three edges after the request and return the credit after one
   always @(posedge clk) begin
+    unanswered = unanswered + int'(bgt_req_valid) - int'(bgt_rsp_valid);
+    credits = credits - int'(bgt_req_valid) + int'(bgt_credit);
+    if (rst_n && (unanswered > BudgetPending || credits < 0)) begin
+      $display("FAIL: %0d requests unanswered, %0d credits", unanswered, credits);
+      errors++;
+    end
     cycle <= cycle + 1;
     bgt_rsp_valid <= 1'b0;
     bgt_rsp_over <= 1'b0;
@@ -94,8 +104,8 @@ module frg_engine_smoke_tb;
     if (bgt_req_valid) begin
       answer_queue.push_back(budget_count[bgt_req_key] >= budget_limit);
       budget_count[bgt_req_key] <= budget_count[bgt_req_key] + 1;
-      answer_due.push_back(cycle + 3);
-      credit_due.push_back(cycle + 1);
+      answer_due.push_back(cycle + answer_delay);
+      credit_due.push_back(cycle + credit_delay);
     end
   end
 
@@ -195,6 +205,8 @@ module frg_engine_smoke_tb;
     drain();
     send(32'hc0a8_0001, 16'h1001, 8, 64, 1'b1, CodeForward);
     drain();
+    @(posedge clk);
+    #1;
     send(32'hc0a8_0001, 16'h1001, 16, 20, 1'b0, CodeForward);
     drain();
     $display("  latency %0d to %0d cycles", latency_min, latency_max);
@@ -298,6 +310,17 @@ module frg_engine_smoke_tb;
       $display("FAIL: below one descriptor every two cycles");
       errors++;
     end
+
+    // answers far behind the requests, so the credit and answer limits hold the link
+    $display("case: slow budget answers");
+    answer_delay = 30;
+    credit_delay = 12;
+    for (int i = 0; i < 20; i++) begin
+      send(32'hc0a8_000e + i, 16'he00e, 0, 64, 1'b1, CodeForward);
+    end
+    drain();
+    answer_delay = 3;
+    credit_delay = 1;
 
     $display("case: memory BIST and the clear after it");
     @(posedge clk);
