@@ -194,8 +194,7 @@ Initialization
 After every engine reset and after memory BIST the engine writes all 512
 entries as free before it raises ``eng_ready`` and ``desc_ready``. No
 descriptor is read during that time, so the merge register writes a
-zero entry every cycle, and the clear takes 512 cycles. In the smoke
-test the table was clear 517 cycles after the reset pin rose.
+zero entry every cycle, and the clear takes 512 cycles.
 
 Top level
 ---------
