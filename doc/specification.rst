@@ -621,9 +621,10 @@ Latency
 A descriptor that waits for a read slot was first expected to take 9
 cycles. The wait is hidden behind the budget answer, however, so the
 uncontended latency is 8 cycles in both cases, against the
-specification's limit of 11. The top's smoke test (``tests/unit/top/run.sh``) measured 8 cycles
-at the west pins with the engine and top RTL, for one descriptor and
-under load on all four ports. The latency run of the testbench
+specification's limit of 11. The top's smoke test
+(``tests/unit/top/run.sh``) measured 8 cycles at the west pins with the
+engine and top RTL, for one descriptor and under load on all four
+ports. The latency run of the testbench
 (``+test=latency``) gives the figure that sign-off reads.
 
 Engine pins and pin channel
