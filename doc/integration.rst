@@ -4,9 +4,9 @@ Chugach-FRG integration notes
 Chugach-FRG is delivered as the hardened top level ``frg_top``, which
 contains the four port engines (``frg_engine``, placed as ``u_engine0``
 to ``u_engine3``). The engines and their SRAMs run on the switchable
-supply VDD_SW and the rest of the top on VDD. Every port of ``frg_top``
-is driven or received on VDD, so the chip needs no isolation of its own
-around the block.
+supply VDD_SW and the rest of the top on VDD. Every functional port of
+``frg_top`` is driven or received on VDD, so the chip needs no isolation
+of its own around the block.
 
 The ports, registers and rules are given in the document "Chugach-FRG
 interface". These notes tell you how to place, connect, time and test
