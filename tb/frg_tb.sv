@@ -1,0 +1,2405 @@
+// Chugach-FRG top-level testbench
+
+`timescale 1ns / 1ps
+
+module frg_tb;
+
+  import frg_model_pkg::*;
+
+  localparam int MaxPrintedErrors = 30;
+  localparam int VerdictTimeout = 4000;
+  localparam logic [1:0] RespOkay = 2'b00;
+  localparam logic [1:0] RespSlverr = 2'b10;
+
+  localparam int StateOff = 0;
+  localparam int StateWake = 1;
+  localparam int StateRelease = 2;
+  localparam int StateOn = 3;
+  localparam int StateDrain = 4;
+  localparam int StateBist = 5;
+
+  // clocks, resets and board signals
+  logic clk;
+  logic aclk;
+  logic tck;
+  logic rst_n;
+  logic aresetn;
+  logic trst_n;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic pwr_good;
+  logic pwr_sw_en;
+  logic irq;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  // descriptor and verdict links
+  logic desc_valid [4];
+  logic desc_ready [4];
+  logic [135:0] desc_data [4];
+  logic vrd_valid [4];
+  logic [3:0] vrd_code [4];
+  logic [17:0] vrd_handle [4];
+
+  // AXI4-Lite
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  frg_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .aclk(aclk),
+    .aresetn(aresetn),
+    .desc0_valid(desc_valid[0]),
+    .desc0_ready(desc_ready[0]),
+    .desc0_data(desc_data[0]),
+    .desc1_valid(desc_valid[1]),
+    .desc1_ready(desc_ready[1]),
+    .desc1_data(desc_data[1]),
+    .desc2_valid(desc_valid[2]),
+    .desc2_ready(desc_ready[2]),
+    .desc2_data(desc_data[2]),
+    .desc3_valid(desc_valid[3]),
+    .desc3_ready(desc_ready[3]),
+    .desc3_data(desc_data[3]),
+    .vrd0_valid(vrd_valid[0]),
+    .vrd0_code(vrd_code[0]),
+    .vrd0_handle(vrd_handle[0]),
+    .vrd1_valid(vrd_valid[1]),
+    .vrd1_code(vrd_code[1]),
+    .vrd1_handle(vrd_handle[1]),
+    .vrd2_valid(vrd_valid[2]),
+    .vrd2_code(vrd_code[2]),
+    .vrd2_handle(vrd_handle[2]),
+    .vrd3_valid(vrd_valid[3]),
+    .vrd3_code(vrd_code[3]),
+    .vrd3_handle(vrd_handle[3]),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .pwr_good(pwr_good),
+    .pwr_sw_en(pwr_sw_en),
+    .irq(irq),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  longint watchdog_cycles;
+
+  frg_model model;
+
+  // bench state
+  longint cycle;
+  int errors;
+  bit checks_on;
+  int rst_low_cycles;
+  int rst_high_cycles;
+  int aresetn_high_cycles;
+
+  // settings as last written, for the model and the checks
+  int cfg_divider;
+  int cfg_window;
+  int cfg_settle;
+  int cfg_limit;
+  int cfg_irq_enable;
+  int tick_phase;
+  bit [31:0] tick_now;
+
+  // board load switch: pwr_good follows pwr_sw_en unless a test forces it
+  int switch_on_cycles;
+  bit rail_up;
+  int pwr_force;
+  longint pwr_good_fell;
+  longint pwr_good_last_low;
+
+  // output expectations: 0 or 1 checked, 2 not checked
+  int sw_expect;
+  int irq_expect;
+  bit ready_checks;
+
+  // descriptor drivers
+  descriptor_t tx_queue [4][$];
+  int tx_gap [4];
+  int gap_count [4];
+  int next_handle [4];
+  longint ident_seq;
+
+  // scoreboard
+  typedef struct {
+    logic [17:0] handle;
+    logic [3:0] code;
+    int key;
+    int port_before;
+    longint accept_cycle;
+    bit may_lose;
+    bit must_lose;
+  } expect_t;
+
+  expect_t expect_q [4][$];
+  bit loss_window;
+  longint loss_window_end;
+  longint obs_count [4][10];
+  longint accepted [4];
+  longint answered [4];
+  int latency_max;
+  int latency_min;
+
+  // rate measurement per port
+  bit measure_on;
+  longint measure_count [4];
+  longint measure_first [4];
+  longint measure_last [4];
+
+  // budget checks for the current epoch
+  int bud_requests [int];
+  int bud_over [int];
+  int bud_hidden [int];
+  int port_requests [4][int];
+  bit port_over_seen [4][int];
+  bit windows_fixed;
+  bit budget_no_over;
+
+  // budget answers of one key on one port, for the window fit
+  int fit_key;
+  int fit_port;
+  longint fit_cycle [$];
+  bit fit_over [$];
+
+  // verdicts with their cycle, for the counter clear check
+  bit log_on;
+  longint log_cycle [$];
+  int log_port [$];
+  int log_code [$];
+
+  // budget keys already used in this run
+  bit key_used [int];
+
+  // AXI4-Lite bookkeeping
+  int axi_writes_open;
+  int axi_reads_open;
+
+  // --------------------------------------------------------------------
+  // clocks
+
+  initial begin
+    period_ns = 8.333;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("bench: clk period %0.3f ns", period_ns);
+    end
+    clk = 0;
+    aclk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      if (clk) begin
+        aclk = ~aclk;
+      end
+    end
+  end
+
+  // tck is asynchronous to clk, with its own phase
+  initial begin
+    tck = 0;
+    #3.1;
+    forever begin
+      #20.0;
+      tck = ~tck;
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // error reporting
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= MaxPrintedErrors) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  task automatic finish_bench();
+    $display("bench: %0d errors, verdicts %0d %0d %0d %0d, latency %0d to %0d cycles",
+             errors, answered[0], answered[1], answered[2], answered[3], latency_min, latency_max);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles in test %s", cycle, test_name));
+      finish_bench();
+    end
+    if (errors > 200) begin
+      finish_bench();
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // board model and time
+
+  always @(negedge clk) begin
+    if (pwr_sw_en === 1'b1) begin
+      if (switch_on_cycles < 1000) begin
+        switch_on_cycles++;
+      end
+    end else begin
+      switch_on_cycles = 0;
+    end
+    rail_up = switch_on_cycles >= 30;
+    if (pwr_force == 1) begin
+      pwr_good = 0;
+    end else if (pwr_force == 2) begin
+      pwr_good = 1;
+    end else begin
+      pwr_good = rail_up;
+    end
+  end
+
+  // tick estimate for the model, close to the design's own timebase
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      tick_phase = 0;
+      tick_now = 0;
+    end else begin
+      tick_phase++;
+      if (tick_phase >= (cfg_divider == 0 ? 1 : cfg_divider)) begin
+        tick_phase = 0;
+        tick_now++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // output checks in every cycle after reset has acted
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rst_low_cycles++;
+      rst_high_cycles = 0;
+    end else begin
+      rst_low_cycles = 0;
+      rst_high_cycles++;
+    end
+    if (pwr_good !== 1'b1) begin
+      if (pwr_good_last_low != cycle - 1) begin
+        pwr_good_fell = cycle;
+      end
+      pwr_good_last_low = cycle;
+    end
+    if (checks_on) begin
+      check_outputs();
+    end
+  end
+
+  function automatic void check_outputs();
+    bit in_reset;
+    bit power_down;
+    in_reset = (rst_low_cycles >= 1) || (rst_high_cycles <= 2);
+    power_down = (pwr_good !== 1'b1 && cycle - pwr_good_fell >= 4)
+                 || (pwr_good === 1'b1 && cycle - pwr_good_last_low < cfg_settle);
+    for (int p = 0; p < 4; p++) begin
+      if ($isunknown(desc_ready[p]) || $isunknown(vrd_valid[p])) begin
+        fail($sformatf("port %0d ready or verdict valid unknown", p));
+      end
+      if (!vrd_valid[p] && (vrd_code[p] !== 4'd0 || vrd_handle[p] !== 18'd0)) begin
+        fail($sformatf("port %0d verdict code %0d handle %0h while valid is low", p, vrd_code[p], vrd_handle[p]));
+      end
+      if (in_reset && (desc_ready[p] || vrd_valid[p])) begin
+        fail($sformatf("port %0d ready or verdict during rst_n", p));
+      end
+      if (ready_checks && !test_mode && desc_ready[p] && (power_down || pwr_sw_en !== 1'b1)) begin
+        fail($sformatf("port %0d ready while the engines are not powered", p));
+      end
+    end
+    if (in_reset && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      fail("AXI4-Lite ready during rst_n");
+    end
+    if ($isunknown(pwr_sw_en) || $isunknown(irq)) begin
+      fail("pwr_sw_en or irq unknown");
+    end
+    if (sw_expect != 2 && pwr_sw_en !== 1'(sw_expect)) begin
+      fail($sformatf("pwr_sw_en is %b, expected %0d", pwr_sw_en, sw_expect));
+    end
+    if (irq_expect != 2 && irq !== 1'(irq_expect)) begin
+      fail($sformatf("irq is %b, expected %0d", irq, irq_expect));
+    end
+  endfunction
+
+  always @(posedge aclk) begin
+    if (!aresetn) begin
+      aresetn_high_cycles = 0;
+    end else begin
+      aresetn_high_cycles++;
+    end
+    if (checks_on) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+        fail("AXI4-Lite handshake output unknown");
+      end
+      if (!s_axi_bvalid && s_axi_bresp !== 2'd0) begin
+        fail("bresp not 0 while bvalid is low");
+      end
+      if (!s_axi_rvalid && (s_axi_rdata !== 32'd0 || s_axi_rresp !== 2'd0)) begin
+        fail("rdata or rresp not 0 while rvalid is low");
+      end
+      if (aresetn_high_cycles == 0 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
+        fail("AXI4-Lite handshake during aresetn");
+      end
+      if (s_axi_bvalid && axi_writes_open == 0) begin
+        fail("write response without an open write");
+      end
+      if (s_axi_rvalid && axi_reads_open == 0) begin
+        fail("read response without an open read");
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // descriptor drivers and scoreboard
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (vrd_valid[p] === 1'b1 && checks_on) begin
+        check_verdict(p, int'(vrd_code[p]), vrd_handle[p]);
+      end
+      if (expect_q[p].size() > 0 && cycle - expect_q[p][0].accept_cycle > VerdictTimeout) begin
+        fail($sformatf("port %0d handle %0h has no verdict after %0d cycles", p, expect_q[p][0].handle, VerdictTimeout));
+        void'(expect_q[p].pop_front());
+      end
+      if (desc_valid[p] && desc_ready[p] === 1'b1) begin
+        accept(p, desc_data[p]);
+        void'(tx_queue[p].pop_front());
+        gap_count[p] = tx_gap[p];
+      end else if (gap_count[p] > 0) begin
+        gap_count[p]--;
+      end
+      if (loss_window && cycle >= loss_window_end) begin
+        loss_window = 0;
+      end
+      if (tx_queue[p].size() > 0 && gap_count[p] == 0 && rst_n) begin
+        desc_valid[p] <= 1'b1;
+        desc_data[p] <= pack_descriptor(tx_queue[p][0]);
+      end else begin
+        desc_valid[p] <= 1'b0;
+        desc_data[p] <= {$urandom, $urandom, $urandom, $urandom, $urandom};
+      end
+    end
+  end
+
+  function automatic void accept(input int p, input logic [135:0] data);
+    descriptor_t d;
+    expect_t e;
+    d = unpack_descriptor(data);
+    e.handle = d.handle;
+    e.key = model.key_of(d);
+    e.accept_cycle = cycle;
+    e.may_lose = 0;
+    e.must_lose = 0;
+    if (loss_window) begin
+      e.must_lose = 1;
+      e.code = 0;
+    end else begin
+      e.code = model.apply(p, d, tick_now);
+    end
+    if (!bud_requests.exists(e.key)) begin
+      bud_requests[e.key] = 0;
+      bud_over[e.key] = 0;
+      bud_hidden[e.key] = 0;
+    end
+    bud_requests[e.key]++;
+    if (!port_requests[p].exists(e.key)) begin
+      port_requests[p][e.key] = 0;
+      port_over_seen[p][e.key] = 0;
+    end
+    e.port_before = port_requests[p][e.key];
+    port_requests[p][e.key]++;
+    expect_q[p].push_back(e);
+    accepted[p]++;
+    if (measure_on) begin
+      if (measure_count[p] == 0) begin
+        measure_first[p] = cycle;
+      end
+      measure_count[p]++;
+      measure_last[p] = cycle;
+    end
+  endfunction
+
+  function automatic void check_verdict(input int p, input int code, input logic [17:0] handle);
+    expect_t e;
+    int latency;
+    if (expect_q[p].size() == 0) begin
+      fail($sformatf("port %0d verdict %0d handle %0h without a descriptor", p, code, handle));
+      return;
+    end
+    e = expect_q[p].pop_front();
+    answered[p]++;
+    if (code < 10) begin
+      obs_count[p][code]++;
+    end
+    if (log_on) begin
+      log_cycle.push_back(cycle);
+      log_port.push_back(p);
+      log_code.push_back(code);
+    end
+    if (handle !== e.handle) begin
+      fail($sformatf("port %0d handle %0h, expected %0h", p, handle, e.handle));
+    end
+    latency = int'(cycle - e.accept_cycle);
+    if (latency < 8) begin
+      fail($sformatf("port %0d handle %0h latency %0d below 8", p, handle, latency));
+    end
+    if (code != 9) begin
+      if (latency > latency_max) latency_max = latency;
+      if (latency < latency_min) latency_min = latency;
+    end
+
+    // power loss: every later verdict of the port is 9 as well
+    if (code == 9) begin
+      if (!e.may_lose && !e.must_lose) begin
+        fail($sformatf("port %0d handle %0h verdict 9 without a power loss (model %0d)", p, handle, e.code));
+      end
+      for (int i = 0; i < expect_q[p].size(); i++) begin
+        expect_q[p][i].must_lose = 1;
+      end
+      bud_hidden[e.key]++;
+      return;
+    end
+    if (e.must_lose) begin
+      fail($sformatf("port %0d handle %0h verdict %0d, expected 9", p, handle, code));
+      return;
+    end
+    if (e.code != 0) begin
+      if (code != int'(e.code)) begin
+        fail($sformatf("port %0d handle %0h verdict %0d, model %0d", p, handle, code, e.code));
+      end
+      bud_hidden[e.key]++;
+      return;
+    end
+
+    // budget answer of a descriptor that the context rules forward
+    if (p == fit_port && e.key == fit_key) begin
+      fit_cycle.push_back(e.accept_cycle);
+      fit_over.push_back(code == 8);
+    end
+    if (code == 0) begin
+      if (windows_fixed && e.port_before >= cfg_limit) begin
+        fail($sformatf("port %0d handle %0h forwarded after %0d requests of key %0d, limit %0d",
+                       p, handle, e.port_before, e.key, cfg_limit));
+      end
+      if (windows_fixed && port_over_seen[p][e.key]) begin
+        fail($sformatf("port %0d handle %0h forwarded after an over answer of key %0d", p, handle, e.key));
+      end
+    end else if (code == 8) begin
+      if (budget_no_over) begin
+        fail($sformatf("port %0d handle %0h budget drop where every window holds one request", p, handle));
+      end
+      if (bud_requests[e.key] - 1 < cfg_limit) begin
+        fail($sformatf("port %0d handle %0h budget drop with %0d requests of key %0d, limit %0d",
+                       p, handle, bud_requests[e.key], e.key, cfg_limit));
+      end
+      bud_over[e.key]++;
+      port_over_seen[p][e.key] = 1;
+    end else begin
+      fail($sformatf("port %0d handle %0h verdict %0d, model forwards", p, handle, code));
+    end
+  endfunction
+
+  // close a budget epoch: the count rule of every key, then a fresh start
+  function automatic void budget_epoch_end(input string label);
+    int over_expected;
+    foreach (bud_requests[key]) begin
+      over_expected = bud_requests[key] > cfg_limit ? bud_requests[key] - cfg_limit : 0;
+      if (bud_over[key] > over_expected) begin
+        fail($sformatf("%s: key %0d has %0d over answers for %0d requests, limit %0d",
+                       label, key, bud_over[key], bud_requests[key], cfg_limit));
+      end
+      if (windows_fixed && bud_over[key] + bud_hidden[key] < over_expected) begin
+        fail($sformatf("%s: key %0d has %0d over answers (%0d hidden) for %0d requests, limit %0d",
+                       label, key, bud_over[key], bud_hidden[key], bud_requests[key], cfg_limit));
+      end
+    end
+    bud_requests.delete();
+    bud_over.delete();
+    bud_hidden.delete();
+    for (int p = 0; p < 4; p++) begin
+      port_requests[p].delete();
+      port_over_seen[p].delete();
+    end
+  endfunction
+
+  // descriptors in flight at a fall of pwr_good may get verdict 9
+  function automatic void power_loss();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < expect_q[p].size(); i++) begin
+        expect_q[p][i].may_lose = 1;
+      end
+    end
+    loss_window = 1;
+    loss_window_end = cycle + 20;
+    model.clear_contexts();
+    model.clear_budgets();
+    budget_epoch_end_quiet();
+  endfunction
+
+  function automatic void budget_epoch_end_quiet();
+    bud_requests.delete();
+    bud_over.delete();
+    bud_hidden.delete();
+    for (int p = 0; p < 4; p++) begin
+      port_requests[p].delete();
+      port_over_seen[p].delete();
+    end
+  endfunction
+
+  // rst_n drops every descriptor in flight and every setting
+  function automatic void reset_state();
+    for (int p = 0; p < 4; p++) begin
+      expect_q[p].delete();
+      for (int c = 0; c < 10; c++) begin
+        obs_count[p][c] = 0;
+      end
+    end
+    model.reset();
+    cfg_divider = 120000;
+    cfg_window = 1000;
+    cfg_settle = 1200;
+    cfg_limit = 65535;
+    cfg_irq_enable = 0;
+    windows_fixed = 1;
+    budget_no_over = 0;
+    budget_epoch_end_quiet();
+  endfunction
+
+  // --------------------------------------------------------------------
+  // descriptor helpers
+
+  function automatic descriptor_t fresh_identity(input logic [31:0] destination);
+    descriptor_t d;
+    ident_seq++;
+    d = '0;
+    d.source = 32'h0A00_0000 + 32'(ident_seq);
+    d.destination = destination;
+    d.identification = 16'(ident_seq * 7);
+    d.protocol = 8'(6 + 11 * (ident_seq % 2));
+    return d;
+  endfunction
+
+  function automatic descriptor_t fragment(input descriptor_t who, input int offset, input int length, input bit more);
+    descriptor_t d;
+    d = who;
+    d.offset = 13'(offset);
+    d.length = 16'(length);
+    d.more = more;
+    d.handle = '0;
+    return d;
+  endfunction
+
+  // another identity at the same context index
+  function automatic descriptor_t same_index(input descriptor_t who);
+    descriptor_t d;
+    int target;
+    target = model.index_of(who);
+    d = who;
+    for (int n = 1; n < 65536; n++) begin
+      d.identification = who.identification + 16'(n);
+      if (model.index_of(d) == target) begin
+        return d;
+      end
+    end
+    fail("no identity found at the same index");
+    return who;
+  endfunction
+
+  // destinations whose budget keys differ and fall in one bank
+  function automatic void bank_destinations(input int bank, input int count, input int avoid_from,
+                                             ref logic [31:0] found [$]);
+    logic [31:0] candidate;
+    int key;
+    bit used [int];
+    found.delete();
+    candidate = 32'hC612_0000 + 32'(avoid_from);
+    while (found.size() < count) begin
+      candidate = candidate + 32'h0001_0003;
+      key = budget_key(model.hash_key, candidate);
+      if ((key >> 9) == bank && !used.exists(key) && !key_used.exists(key)) begin
+        used[key] = 1;
+        key_used[key] = 1;
+        found.push_back(candidate);
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] fresh_destination();
+    logic [31:0] candidate;
+    int key;
+    candidate = $urandom;
+    key = budget_key(model.hash_key, candidate);
+    while (key_used.exists(key)) begin
+      candidate = $urandom;
+      key = budget_key(model.hash_key, candidate);
+    end
+    key_used[key] = 1;
+    return candidate;
+  endfunction
+
+  task automatic send(input int p, input descriptor_t d);
+    descriptor_t s;
+    s = d;
+    s.handle = {2'(p), 16'(next_handle[p])};
+    next_handle[p]++;
+    tx_queue[p].push_back(s);
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  task automatic wait_sent(input int limit_cycles = 200000);
+    longint start;
+    start = cycle;
+    while ((tx_queue[0].size() + tx_queue[1].size() + tx_queue[2].size() + tx_queue[3].size()) > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail("descriptors not accepted in time");
+        for (int p = 0; p < 4; p++) tx_queue[p].delete();
+      end
+    end
+  endtask
+
+  task automatic drain();
+    wait_sent();
+    while ((expect_q[0].size() + expect_q[1].size() + expect_q[2].size() + expect_q[3].size()) > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+  endtask
+
+  // --------------------------------------------------------------------
+  // AXI4-Lite master
+
+  task automatic axi_write_timed(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                 input int aw_delay, input int w_delay, input int b_delay,
+                                 output logic [1:0] resp);
+    bit aw_done;
+    bit w_done;
+    int waited;
+    aw_done = 0;
+    w_done = 0;
+    waited = 0;
+    @(posedge aclk);
+    while (!(aw_done && w_done)) begin
+      if (!aw_done && waited >= aw_delay) begin
+        s_axi_awvalid <= 1'b1;
+        s_axi_awaddr <= addr;
+      end
+      if (!w_done && waited >= w_delay) begin
+        s_axi_wvalid <= 1'b1;
+        s_axi_wdata <= data;
+        s_axi_wstrb <= strb;
+      end
+      @(posedge aclk);
+      waited++;
+      if (s_axi_awvalid && s_axi_awready) begin
+        aw_done = 1;
+        s_axi_awvalid <= 1'b0;
+        s_axi_awaddr <= '0;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        w_done = 1;
+        s_axi_wvalid <= 1'b0;
+        s_axi_wdata <= '0;
+        s_axi_wstrb <= '0;
+      end
+      if (aw_done && w_done) begin
+        axi_writes_open++;
+      end
+      if (waited > 20000) begin
+        fail($sformatf("AXI4-Lite write of %03h not accepted", addr));
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        resp = 2'b11;
+        return;
+      end
+    end
+    axi_write_response(b_delay, resp);
+  endtask
+
+  // both handshakes of a write, leaving the response open
+  task automatic axi_write_start(input logic [11:0] addr, input logic [31:0] data);
+    bit aw_done;
+    bit w_done;
+    aw_done = 0;
+    w_done = 0;
+    @(posedge aclk);
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr <= addr;
+    s_axi_wvalid <= 1'b1;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= 4'hF;
+    while (!(aw_done && w_done)) begin
+      @(posedge aclk);
+      if (s_axi_awvalid && s_axi_awready) begin
+        aw_done = 1;
+        s_axi_awvalid <= 1'b0;
+        s_axi_awaddr <= '0;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        w_done = 1;
+        s_axi_wvalid <= 1'b0;
+        s_axi_wdata <= '0;
+        s_axi_wstrb <= '0;
+      end
+    end
+    axi_writes_open++;
+  endtask
+
+  task automatic axi_write_response(input int b_delay, output logic [1:0] resp);
+    int waited;
+    waited = 0;
+    repeat (b_delay) @(posedge aclk);
+    s_axi_bready <= 1'b1;
+    @(posedge aclk);
+    while (!s_axi_bvalid) begin
+      @(posedge aclk);
+      waited++;
+      if (waited > 20000) begin
+        fail("AXI4-Lite write response missing");
+        s_axi_bready <= 1'b0;
+        axi_writes_open = 0;
+        resp = 2'b11;
+        return;
+      end
+    end
+    resp = s_axi_bresp;
+    axi_writes_open--;
+    s_axi_bready <= 1'b0;
+  endtask
+
+  task automatic axi_read_timed(input logic [11:0] addr, input int r_delay, output logic [31:0] data,
+                                output logic [1:0] resp);
+    int waited;
+    waited = 0;
+    @(posedge aclk);
+    s_axi_arvalid <= 1'b1;
+    s_axi_araddr <= addr;
+    @(posedge aclk);
+    while (!s_axi_arready) begin
+      @(posedge aclk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("AXI4-Lite read of %03h not accepted", addr));
+        s_axi_arvalid <= 1'b0;
+        data = '0;
+        resp = 2'b11;
+        return;
+      end
+    end
+    axi_reads_open++;
+    s_axi_arvalid <= 1'b0;
+    s_axi_araddr <= '0;
+    axi_read_response(r_delay, data, resp);
+  endtask
+
+  task automatic axi_read_response(input int r_delay, output logic [31:0] data, output logic [1:0] resp);
+    int waited;
+    waited = 0;
+    repeat (r_delay) @(posedge aclk);
+    s_axi_rready <= 1'b1;
+    @(posedge aclk);
+    while (!s_axi_rvalid) begin
+      @(posedge aclk);
+      waited++;
+      if (waited > 20000) begin
+        fail("AXI4-Lite read response missing");
+        s_axi_rready <= 1'b0;
+        axi_reads_open = 0;
+        data = '0;
+        resp = 2'b11;
+        return;
+      end
+    end
+    data = s_axi_rdata;
+    resp = s_axi_rresp;
+    axi_reads_open--;
+    s_axi_rready <= 1'b0;
+  endtask
+
+  // write a register and keep the bench's copy of it
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data,
+                           input logic [1:0] expect_resp = RespOkay);
+    logic [1:0] resp;
+    axi_write_timed(addr, data, 4'hF, 0, 0, 0, resp);
+    if (resp !== expect_resp) begin
+      fail($sformatf("write %03h = %08h answered %0d, expected %0d", addr, data, resp, expect_resp));
+    end
+    if (resp === RespOkay) begin
+      note_write(addr, data);
+    end
+  endtask
+
+  function automatic void note_write(input logic [11:0] addr, input logic [31:0] data);
+    case (addr)
+      12'h014: cfg_divider = int'(data[23:0]);
+      12'h018: model.context_timeout = int'(data[15:0]);
+      12'h01C: model.min_first = int'(data[15:0]);
+      12'h020: cfg_window = data[15:0] == 0 ? 1 : int'(data[15:0]);
+      12'h024: begin
+        cfg_limit = int'(data[15:0]);
+        model.budget_limit = cfg_limit;
+      end
+      12'h028: cfg_settle = int'(data[23:0]);
+      12'h010: cfg_irq_enable = int'(data[2:0]);
+      12'h030: model.hash_key[95:64] = data;
+      12'h034: model.hash_key[63:32] = data;
+      12'h038: model.hash_key[31:0] = data;
+      default: ;
+    endcase
+  endfunction
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read_timed(addr, 0, data, resp);
+    if (resp !== RespOkay) begin
+      fail($sformatf("read %03h answered %0d", addr, resp));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", addr, data, value, mask));
+    end
+  endtask
+
+  task automatic sequencer_state(output int state);
+    logic [31:0] data;
+    reg_read(12'h008, data);
+    state = int'(data[2:0]);
+  endtask
+
+  // poll STATUS until the sequencer reaches a state
+  task automatic wait_state(input int state, input int limit_cycles, input string label);
+    int now_state;
+    longint start;
+    start = cycle;
+    sequencer_state(now_state);
+    while (now_state != state) begin
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: sequencer in state %0d, expected %0d", label, now_state, state));
+        return;
+      end
+      sequencer_state(now_state);
+    end
+  endtask
+
+  // every counter against the verdicts seen at the ports
+  task automatic check_counters(input string label);
+    logic [31:0] data;
+    int mismatches;
+    mismatches = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 10; c++) begin
+        reg_read(12'h100 + 12'(4 * (10 * p + c)), data);
+        if (longint'(data) != obs_count[p][c]) begin
+          mismatches++;
+          fail($sformatf("%s: COUNT_%0d_%0d reads %0d, %0d verdicts seen", label, p, c, data, obs_count[p][c]));
+        end
+      end
+    end
+    $display("bench: %s counters checked, %0d mismatches", label, mismatches);
+  endtask
+
+  // --------------------------------------------------------------------
+  // TAP driver
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms <= tms_value;
+    tdi <= tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (5) tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    bit bit_out;
+    tap_step(1, 0, bit_out);
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, instruction[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+  endtask
+
+  task automatic tap_shift_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+  endtask
+
+  task automatic tap_idcode(input string label);
+    logic [3:0] captured;
+    logic [31:0] value;
+    tap_shift_ir(4'b0001, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("%s: Capture-IR gave %b", label, captured));
+    end
+    tap_shift_dr(32, 32'h0, value);
+    if (value !== 32'h1F4B_2001) begin
+      fail($sformatf("%s: IDCODE reads %08h", label, value));
+    end
+    $display("bench: %s IDCODE %08h", label, value);
+  endtask
+
+  task automatic tap_mbist_run();
+    logic [3:0] captured;
+    logic [31:0] value;
+    tap_shift_ir(4'b1000, captured);
+    tap_shift_dr(1, 32'h1, value);
+  endtask
+
+  task automatic tap_mbist_status(output logic [7:0] status);
+    logic [3:0] captured;
+    logic [31:0] value;
+    tap_shift_ir(4'b1001, captured);
+    tap_shift_dr(8, 32'h0, value);
+    status = value[7:0];
+  endtask
+
+  // --------------------------------------------------------------------
+  // reset and start-up
+
+  task automatic apply_reset();
+    rst_n = 0;
+    aresetn = 0;
+    trst_n = 0;
+    reset_state();
+    wait_cycles(20);
+    #1.3;
+    rst_n = 1;
+    aresetn = 1;
+    trst_n = 1;
+  endtask
+
+  // the sequencer powers the engines up after rst_n
+  task automatic wait_ports_ready(input string label);
+    longint start;
+    bit all_ready;
+    start = cycle;
+    all_ready = 0;
+    while (!all_ready) begin
+      @(posedge clk);
+      all_ready = desc_ready[0] && desc_ready[1] && desc_ready[2] && desc_ready[3];
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: ports not ready", label));
+        return;
+      end
+    end
+    sw_expect = 1;
+    $display("bench: %s ports ready at cycle %0d", label, cycle);
+  endtask
+
+  // --------------------------------------------------------------------
+  // traffic patterns
+
+  // minimum-size fragments, each of a new identity
+  task automatic flood(input int p, input int count, input logic [31:0] destination);
+    for (int i = 0; i < count; i++) begin
+      send(p, fragment(fresh_identity(destination), 1, 8, 1));
+    end
+  endtask
+
+  // complete single-fragment datagrams: every one is forwarded unless its budget is spent
+  task automatic whole_datagrams(input int p, input int count, input logic [31:0] destination);
+    for (int i = 0; i < count; i++) begin
+      send(p, fragment(fresh_identity(destination), 0, 64, 0));
+    end
+  endtask
+
+  // random fragments from a small pool of identities, some sharing an index
+  task automatic random_traffic(input int p, input int count, input int pool_size,
+                                input logic [31:0] hot_destination = 32'hC0A8_0101,
+                                input logic [31:0] cold_destination = 32'hC0A8_0202);
+    descriptor_t pool [$];
+    descriptor_t who;
+    int offset;
+    int length;
+    bit more;
+    int pick;
+    for (int i = 0; i < pool_size; i++) begin
+      if (i > 0 && $urandom_range(3) == 0) begin
+        pool.push_back(same_index(pool[$urandom_range(pool.size() - 1)]));
+      end else begin
+        pool.push_back(fresh_identity($urandom_range(1) ? hot_destination : cold_destination));
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      who = pool[$urandom_range(pool_size - 1)];
+      pick = $urandom_range(15);
+      offset = $urandom_range(24);
+      length = 8 * ($urandom_range(6) + 1);
+      more = $urandom_range(3) != 0;
+      if (pick == 0) length = $urandom_range(70);
+      if (pick == 1) offset = 0;
+      if (pick == 2) begin
+        offset = 8188;
+        length = 10 + $urandom_range(3);
+        more = 0;
+      end
+      if (pick == 3) length = 0;
+      send(p, fragment(who, offset, length, more));
+      if ($urandom_range(7) == 0) begin
+        pool[$urandom_range(pool_size - 1)] = fresh_identity($urandom_range(1) ? hot_destination : cold_destination);
+      end
+    end
+  endtask
+
+  function automatic void start_measure();
+    measure_on = 1;
+    for (int p = 0; p < 4; p++) begin
+      measure_count[p] = 0;
+      measure_first[p] = 0;
+      measure_last[p] = 0;
+    end
+  endfunction
+
+  function automatic real port_rate(input int p);
+    if (measure_count[p] < 2 || measure_last[p] == measure_first[p]) begin
+      return 0.0;
+    end
+    return real'(measure_count[p] - 1) * 120.0 / real'(measure_last[p] - measure_first[p]);
+  endfunction
+
+  // full-rate phase: every listed port must hold 60 Mpps
+  task automatic check_rates(input string label, input bit [3:0] ports);
+    real rate;
+    for (int p = 0; p < 4; p++) begin
+      if (ports[p]) begin
+        rate = port_rate(p);
+        $display("bench: %s port %0d %0.2f Mpps over %0d descriptors", label, p, rate, measure_count[p]);
+        if (rate < 59.5) begin
+          fail($sformatf("%s: port %0d at %0.2f Mpps, below 60", label, p, rate));
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // test: workload
+
+  task automatic test_workload();
+    real lowest;
+    real rate;
+    int warmup;
+    warmup = 200;
+
+    // make every context stale at once, so each new identity takes its index
+    reg_write(12'h014, 32'd1);
+    reg_write(12'h018, 32'd0);
+    windows_fixed = 0;
+
+    $display("bench: workload flood on four ports");
+    for (int p = 0; p < 4; p++) begin
+      flood(p, warmup, fresh_destination());
+    end
+    wait_until(cycle + 2 * warmup - 20);
+    start_measure();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 8; i++) begin
+        flood(p, 500, 32'hC633_6400 + 32'(i * 4 + p));
+      end
+    end
+    wait_sent();
+    measure_on = 0;
+    drain();
+    lowest = 1000.0;
+    for (int p = 0; p < 4; p++) begin
+      rate = port_rate(p);
+      $display("bench: workload port %0d %0.2f Mpps over %0d descriptors", p, rate, measure_count[p]);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE port_mpps %0.2f", lowest);
+    budget_epoch_end("workload");
+  endtask
+
+  // --------------------------------------------------------------------
+  // test: latency
+
+  task automatic test_latency();
+    descriptor_t who;
+    descriptor_t other;
+    int p;
+    latency_max = 0;
+    latency_min = 1000;
+    $display("bench: latency of single descriptors");
+    for (int i = 0; i < 160; i++) begin
+      p = i % 4;
+      who = fresh_identity(fresh_destination());
+      case (i % 8)
+        0: send(p, fragment(who, 0, 64, 1));
+        1: send(p, fragment(who, 0, 16, 1));
+        2: send(p, fragment(who, 0, 200, 0));
+        3: send(p, fragment(who, 8189, 16, 0));
+        default: send(p, fragment(who, 3, 8, 1));
+      endcase
+      wait_sent();
+      wait_cycles($urandom_range(3));
+      drain();
+      wait_cycles($urandom_range(3));
+      if (i % 8 == 7) begin
+        other = same_index(who);
+        send(p, fragment(other, 3, 8, 1));
+        drain();
+        send(p, fragment(who, 4, 8, 1));
+        drain();
+      end
+    end
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > 11) begin
+      fail($sformatf("uncontended latency %0d cycles, above 11", latency_max));
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // test: rules
+
+  typedef enum int {
+    EntryFree, EntryLiveSame, EntryLiveOther, EntryStaleSame, EntryStaleOther, EntryPoisoned
+  } entry_state_e;
+
+  localparam int Kinds = 12;
+
+  // four received ranges [10,12) [14,16) [18,20) [22,24)
+  task automatic four_ranges(input int p, input descriptor_t who);
+    for (int r = 0; r < 4; r++) begin
+      send(p, fragment(who, 10 + 4 * r, 16, 1));
+    end
+  endtask
+
+  task automatic rule_descriptor(input int p, input descriptor_t who, input int kind);
+    case (kind)
+      0: send(p, fragment(who, 40, 8, 1));
+      1: send(p, fragment(who, 12, 16, 1));
+      2: send(p, fragment(who, 0, 16, 1));
+      3: send(p, fragment(who, 8189, 16, 0));
+      4: send(p, fragment(who, 30, 0, 1));
+      5: send(p, fragment(who, 30, 12, 1));
+      6: send(p, fragment(who, 11, 8, 1));
+      7: send(p, fragment(who, 5, 8, 0));
+      8: send(p, fragment(who, 8188, 11, 0));
+      9: send(p, fragment(who, 8188, 12, 0));
+      10: send(p, fragment(who, 0, 80, 1));
+      default: send(p, fragment(who, 24, 5, 0));
+    endcase
+  endtask
+
+  task automatic rules_matrix();
+    descriptor_t same [$];
+    descriptor_t other [$];
+    int case_state [$];
+    int case_kind [$];
+    int case_port [$];
+    bit index_used [4][512];
+    descriptor_t who;
+    int p;
+    int n;
+
+    $display("bench: rules matrix, %0d entry states by %0d descriptor kinds", 6, Kinds);
+    reg_write(12'h014, 32'd16);
+    reg_write(12'h018, 32'd64);
+    for (int s = 0; s < 6; s++) begin
+      for (int k = 0; k < Kinds; k++) begin
+        p = (s * Kinds + k) % 4;
+        who = fresh_identity(32'hC0A8_0A00 + 32'(k));
+        while (index_used[p][model.index_of(who)]) begin
+          who = fresh_identity(32'hC0A8_0A00 + 32'(k));
+        end
+        index_used[p][model.index_of(who)] = 1;
+        same.push_back(who);
+        other.push_back(same_index(who));
+        case_state.push_back(s);
+        case_kind.push_back(k);
+        case_port.push_back(p);
+      end
+    end
+    n = same.size();
+
+    // stale entries first, then wait past the timeout
+    for (int i = 0; i < n; i++) begin
+      if (case_state[i] == EntryStaleSame) four_ranges(case_port[i], same[i]);
+      if (case_state[i] == EntryStaleOther) four_ranges(case_port[i], other[i]);
+    end
+    drain();
+    wait_cycles(16 * 140);
+
+    // live and poisoned entries
+    for (int i = 0; i < n; i++) begin
+      if (case_state[i] == EntryLiveSame || case_state[i] == EntryPoisoned) four_ranges(case_port[i], same[i]);
+      if (case_state[i] == EntryLiveOther) four_ranges(case_port[i], other[i]);
+      if (case_state[i] == EntryPoisoned) send(case_port[i], fragment(same[i], 0, 8, 1));
+    end
+
+    // the descriptor under test, then probes that show the entry it left
+    for (int i = 0; i < n; i++) begin
+      rule_descriptor(case_port[i], same[i], case_kind[i]);
+    end
+    for (int i = 0; i < n; i++) begin
+      send(case_port[i], fragment(same[i], 60, 8, 1));
+      send(case_port[i], fragment(other[i], 64, 8, 1));
+    end
+    drain();
+    budget_epoch_end("rules matrix");
+  endtask
+
+  // datagrams of three fragments between tiny first fragments at full rate
+  task automatic rules_tiny_flood();
+    descriptor_t datagram [4][$];
+    bit reserved [4][512];
+    descriptor_t who;
+    $display("bench: three-fragment datagrams under a tiny-fragment flood");
+    reg_write(12'h018, 32'd60000);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 24; i++) begin
+        who = fresh_identity(32'hC0A8_1400 + 32'(i));
+        while (reserved[p][model.index_of(who)]) who = fresh_identity(32'hC0A8_1400 + 32'(i));
+        reserved[p][model.index_of(who)] = 1;
+        datagram[p].push_back(who);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 24; i++) begin
+        for (int f = 0; f < 3; f++) begin
+          for (int t = 0; t < 6; t++) begin
+            who = fresh_identity(32'hC0A8_2000 + 32'(t));
+            while (reserved[p][model.index_of(who)]) who = fresh_identity(32'hC0A8_2000 + 32'(t));
+            send(p, fragment(who, 0, 8 * (t % 3 + 1), 1));
+          end
+          case (f)
+            0: send(p, fragment(datagram[p][i], 0, 64, 1));
+            1: send(p, fragment(datagram[p][i], 8, 64, 1));
+            default: send(p, fragment(datagram[p][i], 16, 40, 0));
+          endcase
+        end
+      end
+    end
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 24; i++) begin
+        if (model.peek(p, model.index_of(datagram[p][i])).valid) begin
+          fail($sformatf("port %0d datagram %0d left a context behind", p, i));
+        end
+      end
+    end
+  endtask
+
+  // each descriptor must see what the one just before it wrote
+  task automatic rules_back_to_back();
+    descriptor_t a;
+    descriptor_t b;
+    $display("bench: back-to-back descriptors on one context");
+    for (int p = 0; p < 4; p++) begin
+      a = fresh_identity(32'hC0A8_3000);
+      send(p, fragment(a, 10, 8, 1));
+      send(p, fragment(a, 10, 8, 1));
+      send(p, fragment(a, 20, 8, 1));
+      send(p, fragment(a, 30, 8, 1));
+
+      a = fresh_identity(32'hC0A8_3001);
+      send(p, fragment(a, 0, 8, 1));
+      send(p, fragment(a, 5, 8, 1));
+
+      a = fresh_identity(32'hC0A8_3002);
+      send(p, fragment(a, 1, 8, 1));
+      send(p, fragment(a, 2, 8, 1));
+      send(p, fragment(a, 1, 8, 1));
+
+      a = fresh_identity(32'hC0A8_3003);
+      send(p, fragment(a, 0, 64, 0));
+      send(p, fragment(a, 0, 64, 0));
+      send(p, fragment(a, 0, 72, 0));
+
+      a = fresh_identity(32'hC0A8_3004);
+      send(p, fragment(a, 1, 8, 0));
+      send(p, fragment(a, 0, 64, 1));
+      send(p, fragment(a, 3, 8, 1));
+
+      a = fresh_identity(32'hC0A8_3005);
+      send(p, fragment(a, 4, 8, 0));
+      send(p, fragment(a, 8, 8, 0));
+      send(p, fragment(a, 1, 8, 1));
+
+      a = fresh_identity(32'hC0A8_3006);
+      b = same_index(a);
+      send(p, fragment(a, 1, 8, 1));
+      send(p, fragment(b, 1, 8, 1));
+      send(p, fragment(a, 2, 8, 1));
+      send(p, fragment(a, 1, 8, 1));
+
+      a = fresh_identity(32'hC0A8_3007);
+      send(p, fragment(a, 1, 8, 1));
+      send(p, fragment(a, 3, 8, 1));
+      send(p, fragment(a, 5, 8, 1));
+      send(p, fragment(a, 7, 8, 1));
+      send(p, fragment(a, 9, 8, 1));
+      send(p, fragment(a, 11, 8, 1));
+
+      a = fresh_identity(32'hC0A8_3008);
+      send(p, fragment(a, 1, 8, 1));
+      send(p, fragment(a, 3, 8, 1));
+      send(p, fragment(a, 5, 8, 1));
+      send(p, fragment(a, 7, 8, 1));
+      send(p, fragment(a, 2, 8, 1));
+      send(p, fragment(a, 4, 8, 1));
+      send(p, fragment(a, 6, 8, 1));
+      send(p, fragment(a, 8, 5, 0));
+      send(p, fragment(a, 0, 64, 1));
+      send(p, fragment(a, 0, 64, 1));
+      send(p, fragment(a, 8, 5, 0));
+
+      a = fresh_identity(32'hC0A8_3009);
+      send(p, fragment(a, 0, 64, 1));
+      send(p, fragment(a, 16, 16, 0));
+      send(p, fragment(a, 8, 64, 1));
+      send(p, fragment(a, 8, 64, 1));
+    end
+    drain();
+  endtask
+
+  // one port holds a context for a full wrap of a 16-bit time and of the window tag
+  task automatic rules_wrap();
+    localparam int Wrap = 65536;
+    descriptor_t held;
+    descriptor_t aged;
+    descriptor_t other;
+    logic [31:0] burst_destination;
+    logic [31:0] held_destination;
+    logic [31:0] aged_destination;
+    longint burst_start;
+    int offset;
+
+    $display("bench: stale reclaim and bank tag wrap with a one-cycle tick");
+    reg_write(12'h024, 32'd1);
+    reg_write(12'h020, 32'd1);
+    reg_write(12'h018, 32'd200);
+    reg_write(12'h014, 32'd1);
+    budget_epoch_end_quiet();
+    budget_no_over = 1;
+    windows_fixed = 0;
+    burst_destination = fresh_destination();
+    held_destination = fresh_destination();
+    aged_destination = fresh_destination();
+    while ((budget_key(model.hash_key, aged_destination) >> 9) == (budget_key(model.hash_key, burst_destination) >> 9)) begin
+      aged_destination = fresh_destination();
+    end
+
+    // aged context on port 1, then a burst on port 0 spaced three cycles
+    aged = fresh_identity(aged_destination);
+    send(1, fragment(aged, 1, 8, 1));
+    drain();
+    wait_cycles(100);
+    tx_gap[0] = 2;
+    burst_start = cycle + 2;
+    wait_until(burst_start);
+    @(negedge clk);
+    whole_datagrams(0, 40, burst_destination);
+    drain();
+
+    // hold one context on port 0
+    held = fresh_identity(held_destination);
+    offset = 1;
+    tx_gap[0] = 0;
+    while (cycle < burst_start + Wrap - 400) begin
+      send(0, fragment(held, offset, 8, 1));
+      offset++;
+      wait_cycles(100);
+    end
+    drain();
+
+    // same window numbers again: scrubbed entries must not count
+    tx_gap[0] = 2;
+    wait_until(burst_start + Wrap - 30);
+    @(negedge clk);
+    whole_datagrams(0, 40, burst_destination);
+    wait_until(burst_start - 100 + Wrap + 150);
+    send(1, fragment(aged, 2, 8, 1));
+    send(1, fragment(aged, 2, 8, 1));
+    drain();
+    tx_gap[0] = 0;
+
+    // the held context times out, is reclaimed and taken again
+    wait_cycles(400);
+    send(0, fragment(held, offset, 8, 1));
+    send(0, fragment(held, offset, 8, 1));
+    other = same_index(held);
+    send(0, fragment(other, 1, 8, 1));
+    drain();
+    budget_no_over = 0;
+    windows_fixed = 1;
+    reg_write(12'h024, 32'd65535);
+    reg_write(12'h020, 32'd1000);
+    reg_write(12'h014, 32'd120000);
+    budget_epoch_end_quiet();
+  endtask
+
+  task automatic test_rules();
+    rules_matrix();
+    rules_back_to_back();
+    rules_tiny_flood();
+    rules_wrap();
+  endtask
+
+  // --------------------------------------------------------------------
+  // test: budget
+
+  function automatic logic [31:0] pick_destination(input logic [31:0] destinations [$], input int per_port,
+                                                   input int p, input int i);
+    if (per_port == 0) begin
+      return destinations[0];
+    end
+    return destinations[(p * per_port + i % per_port) % destinations.size()];
+  endfunction
+
+  task automatic budget_flood(input string label, input bit [3:0] ports, input logic [31:0] destinations [$],
+                              input int per_port, input int count);
+    int warmup;
+    warmup = 100;
+    for (int p = 0; p < 4; p++) begin
+      if (ports[p]) begin
+        for (int i = 0; i < warmup; i++) begin
+          send(p, fragment(fresh_identity(pick_destination(destinations, per_port, p, i)), 0, 64, 0));
+        end
+      end
+    end
+    wait_until(cycle + 2 * warmup - 20);
+    start_measure();
+    for (int p = 0; p < 4; p++) begin
+      if (ports[p]) begin
+        for (int i = 0; i < count; i++) begin
+          send(p, fragment(fresh_identity(pick_destination(destinations, per_port, p, i)), 0, 64, 0));
+        end
+      end
+    end
+    wait_sent();
+    measure_on = 0;
+    drain();
+    check_rates(label, ports);
+    budget_epoch_end(label);
+  endtask
+
+  // a window phase must exist that explains every answer of the fitted key
+  function automatic void window_fit(input string label, input int window_cycles, input int limit);
+    bit fits;
+    longint window_now;
+    longint window_before;
+    int count;
+    int best;
+    int best_phase;
+    int mismatches;
+    best = 1 << 30;
+    best_phase = 0;
+    for (int phase = 0; phase < window_cycles; phase++) begin
+      mismatches = 0;
+      window_before = -1;
+      count = 0;
+      for (int i = 0; i < fit_cycle.size(); i++) begin
+        window_now = (fit_cycle[i] + phase) / window_cycles;
+        if (window_now != window_before) begin
+          count = 0;
+          window_before = window_now;
+        end
+        if ((count >= limit) != fit_over[i]) mismatches++;
+        count++;
+      end
+      if (mismatches < best) begin
+        best = mismatches;
+        best_phase = phase;
+      end
+    end
+    $display("bench: %s window fit over %0d answers, best phase %0d with %0d mismatches",
+             label, fit_cycle.size(), best_phase, best);
+    if (best != 0 || fit_cycle.size() < 20) begin
+      fail($sformatf("%s: no window phase explains the budget answers (%0d mismatches)", label, best));
+    end
+  endfunction
+
+  task automatic test_budget();
+    logic [31:0] destinations [$];
+    logic [31:0] eight [$];
+    logic [31:0] more [$];
+    logic [31:0] single;
+    logic [31:0] pair [$];
+    int bank;
+
+    // R1: three and then four ports, one destination each, one bank
+    bank = $urandom_range(3);
+    bank_destinations(bank, 3, 0, destinations);
+    $display("bench: three ports flood keys of bank %0d", bank);
+    budget_flood("three ports one bank", 4'b0111, destinations, 1, 1000);
+    bank_destinations(bank, 4, 100, destinations);
+    $display("bench: four ports flood keys of bank %0d", bank);
+    budget_flood("four ports one bank", 4'b1111, destinations, 1, 1000);
+
+    // two destinations per port, five of the eight keys in one bank
+    bank_destinations(bank, 5, 200, eight);
+    bank_destinations((bank + 1) % 4, 2, 300, more);
+    eight.push_back(more[0]);
+    eight.push_back(more[1]);
+    bank_destinations((bank + 2) % 4, 1, 400, more);
+    eight.push_back(more[0]);
+    $display("bench: each port alternates two destinations, five keys in bank %0d", bank);
+    budget_flood("eight keys", 4'b1111, eight, 2, 1000);
+
+    // R11: every port to one destination
+    single = fresh_destination();
+    destinations.delete();
+    destinations.push_back(single);
+    $display("bench: four ports to one destination");
+    budget_flood("one destination", 4'b1111, destinations, 0, 1000);
+
+    // limit reached on one key from four ports, and on two keys of one bank
+    reg_write(12'h024, 32'd500);
+    destinations.delete();
+    destinations.push_back(fresh_destination());
+    $display("bench: limit 500, four ports on one key");
+    for (int p = 0; p < 4; p++) whole_datagrams(p, 400, destinations[0]);
+    drain();
+    budget_epoch_end("limit on one key");
+    reg_write(12'h024, 32'd300);
+    bank_destinations($urandom_range(3), 2, 500, pair);
+    $display("bench: limit 300, two keys of one bank from two ports each");
+    for (int p = 0; p < 4; p++) whole_datagrams(p, 200, pair[p / 2]);
+    drain();
+    budget_epoch_end("limit on two keys");
+
+    // window change and scrub: port 0 alone, answers fitted to a window phase
+    reg_write(12'h014, 32'd1);
+    reg_write(12'h020, 32'd256);
+    reg_write(12'h024, 32'd3);
+    windows_fixed = 0;
+    budget_epoch_end_quiet();
+    single = fresh_destination();
+    fit_key = budget_key(model.hash_key, single);
+    fit_port = 0;
+    fit_cycle.delete();
+    fit_over.delete();
+    $display("bench: window change every 256 cycles, limit 3");
+    for (int i = 0; i < 300; i++) begin
+      send(0, fragment(fresh_identity(single), 0, 64, 0));
+      if ($urandom_range(3) == 0) begin
+        wait_sent();
+      end else begin
+        wait_sent();
+        wait_cycles($urandom_range(40));
+      end
+    end
+    drain();
+    window_fit("window change", 256, 3);
+    fit_port = -1;
+    budget_epoch_end("window change");
+
+    // same pattern with the other ports loading the other banks
+    single = fresh_destination();
+    fit_key = budget_key(model.hash_key, single);
+    fit_port = 0;
+    fit_cycle.delete();
+    fit_over.delete();
+    $display("bench: window change with the other banks loaded");
+    for (int p = 1; p < 4; p++) begin
+      more.delete();
+      bank_destinations(((fit_key >> 9) + p) % 4, 1, 600 + p, more);
+      whole_datagrams(p, 1500, more[0]);
+    end
+    for (int i = 0; i < 300; i++) begin
+      send(0, fragment(fresh_identity(single), 0, 64, 0));
+      wait_sent();
+      wait_cycles($urandom_range(20));
+    end
+    drain();
+    window_fit("window change under load", 256, 3);
+    fit_port = -1;
+    budget_epoch_end("window change under load");
+    windows_fixed = 1;
+    reg_write(12'h024, 32'd65535);
+    reg_write(12'h020, 32'd1000);
+    reg_write(12'h014, 32'd120000);
+    budget_epoch_end_quiet();
+  endtask
+
+  // --------------------------------------------------------------------
+  // test: resets
+
+  // continuous random traffic on every port until stopped
+  bit background_on;
+
+  task automatic background_traffic();
+    background_on = 1;
+    fork
+      begin
+        while (background_on) begin
+          for (int p = 0; p < 4; p++) begin
+            if (tx_queue[p].size() < 8) begin
+              random_traffic(p, 16, 12);
+            end
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background_on = 0;
+    @(posedge clk);
+  endtask
+
+  task automatic assert_rst_n();
+    rst_n = 0;
+    sw_expect = 2;
+    for (int p = 0; p < 4; p++) tx_queue[p].delete();
+    reset_state();
+  endtask
+
+  // every register that holds a value, against the bench's copy
+  task automatic check_settings(input string label, input logic [11:0] except_addr);
+    if (except_addr != 12'h014) reg_expect(12'h014, 32'h00FF_FFFF, 32'(cfg_divider));
+    if (except_addr != 12'h018) reg_expect(12'h018, 32'h0000_FFFF, 32'(model.context_timeout));
+    if (except_addr != 12'h01C) reg_expect(12'h01C, 32'h0000_FFFF, 32'(model.min_first));
+    if (except_addr != 12'h024) reg_expect(12'h024, 32'h0000_FFFF, 32'(cfg_limit));
+    if (except_addr != 12'h028) reg_expect(12'h028, 32'h00FF_FFFF, 32'(cfg_settle));
+    if (except_addr != 12'h010) reg_expect(12'h010, 32'h0000_0007, 32'(cfg_irq_enable));
+    reg_expect(12'h030, 32'hFFFF_FFFF, model.hash_key[95:64]);
+    reg_expect(12'h034, 32'hFFFF_FFFF, model.hash_key[63:32]);
+    reg_expect(12'h038, 32'hFFFF_FFFF, model.hash_key[31:0]);
+    reg_expect(12'h004, 32'h0000_0001, 32'h0);
+    $display("bench: %s settings checked", label);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] value;
+
+    reg_write(12'h01C, 32'd40);
+    reg_write(12'h028, 32'd300);
+    background_traffic();
+    wait_cycles(300);
+
+    // rst_n after a write has been accepted
+    $display("bench: rst_n during an AXI4-Lite write");
+    fork
+      axi_write_timed(12'h018, 32'd77, 4'hF, 0, 0, 0, resp);
+      begin
+        bit address_taken;
+        bit data_taken;
+        address_taken = 0;
+        data_taken = 0;
+        while (!(address_taken && data_taken)) begin
+          @(posedge aclk);
+          if (s_axi_awvalid && s_axi_awready) address_taken = 1;
+          if (s_axi_wvalid && s_axi_wready) data_taken = 1;
+        end
+        #1.0;
+        assert_rst_n();
+      end
+    join
+    if (resp !== RespSlverr) fail($sformatf("write accepted before rst_n answered %0d, expected SLVERR", resp));
+    wait_cycles(10);
+    #1.1;
+    rst_n = 1;
+    fork
+      reg_expect(12'h000, 32'hFFFF_FFFF, 32'h4652_4701);
+      wait_ports_ready("after rst_n");
+    join
+    check_settings("after rst_n", 12'h0);
+    reg_write(12'h028, 32'd300);
+
+    // rst_n after a read has been accepted
+    $display("bench: rst_n during an AXI4-Lite read");
+    wait_cycles(200);
+    fork
+      axi_read_timed(12'h014, 0, data, resp);
+      begin
+        @(posedge aclk);
+        while (!(s_axi_arvalid && s_axi_arready)) @(posedge aclk);
+        #1.0;
+        assert_rst_n();
+      end
+    join
+    if (resp !== RespSlverr) fail($sformatf("read accepted before rst_n answered %0d, expected SLVERR", resp));
+    wait_cycles(10);
+    #0.7;
+    rst_n = 1;
+    reg_write(12'h010, 32'd4);
+    reg_expect(12'h010, 32'h7, 32'd4);
+    wait_ports_ready("after rst_n during a read");
+    check_settings("after rst_n during a read", 12'h0);
+
+    // aresetn while the bridge holds a write, at several offsets into the clk domain
+    for (int offset = 0; offset < 4; offset++) begin
+      $display("bench: aresetn %0d clk cycles after a write handshake", offset);
+      value = 32'd500 + 32'(offset);
+      axi_write_start(12'h018, value);
+      if (offset == 0) begin
+        #1.0;
+      end else begin
+        #(offset * period_ns - 0.1);
+      end
+      aresetn = 0;
+      axi_writes_open = 0;
+      repeat (3) @(posedge aclk);
+      #0.9;
+      aresetn = 1;
+      axi_read_timed(12'h018, 0, data, resp);
+      if (resp !== RespOkay || (data[15:0] !== value[15:0] && data[15:0] !== 16'(model.context_timeout))) begin
+        fail($sformatf("CONTEXT_TIMEOUT reads %0d after aresetn, expected %0d or %0d", data, value, model.context_timeout));
+      end
+      if (data[15:0] == value[15:0]) model.context_timeout = int'(value[15:0]);
+      check_settings("after aresetn", 12'h018);
+    end
+
+    // trst_n in the middle of a data register shift
+    $display("bench: trst_n during an IDCODE shift");
+    tap_reset();
+    begin
+      logic [3:0] captured;
+      bit unused;
+      tap_shift_ir(4'b0001, captured);
+      tap_step(1, 0, unused);
+      tap_step(0, 0, unused);
+      tap_step(0, 0, unused);
+      repeat (10) tap_step(0, 0, unused);
+      @(negedge tck);
+      #3.0;
+      trst_n = 0;
+      #50.0;
+      trst_n = 1;
+      tap_step(0, 0, unused);
+    end
+    tap_idcode("after trst_n");
+
+    // rst_n alone during traffic
+    $display("bench: rst_n during traffic");
+    wait_cycles(200);
+    #2.2;
+    assert_rst_n();
+    wait_cycles(7);
+    #0.4;
+    rst_n = 1;
+    background_on = 1;
+    wait_ports_ready("after rst_n in traffic");
+    wait_cycles(600);
+    stop_background();
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------
+  // test: power
+
+  task automatic standby(input string label);
+    drain();
+    reg_write(12'h004, 32'd1);
+    sw_expect = 2;
+    wait_state(StateOff, 20000, label);
+    model.clear_contexts();
+    model.clear_budgets();
+    budget_epoch_end(label);
+    wait_cycles(4);
+    sw_expect = 0;
+    $display("bench: %s in standby at cycle %0d", label, cycle);
+  endtask
+
+  task automatic wake(input string label);
+    sw_expect = 2;
+    reg_write(12'h004, 32'd0);
+    wait_state(StateOn, 40000, label);
+    sw_expect = 1;
+    $display("bench: %s awake at cycle %0d", label, cycle);
+  endtask
+
+  task automatic collision_probe(input int p);
+    descriptor_t a;
+    descriptor_t b;
+    a = fresh_identity(32'hC0A8_5000);
+    b = same_index(a);
+    send(p, fragment(a, 2, 8, 1));
+    send(p, fragment(b, 2, 8, 1));
+    send(p, fragment(a, 3, 8, 1));
+    drain();
+  endtask
+
+  task automatic test_power();
+    logic [31:0] data;
+    longint restored;
+    longint left_wake;
+    int state;
+
+    reg_write(12'h028, 32'd300);
+    reg_write(12'h010, 32'd7);
+    sw_expect = 1;
+
+    // hash key written during traffic is refused
+    $display("bench: hash key write during traffic");
+    background_traffic();
+    wait_cycles(200);
+    reg_write(12'h030, 32'h1234_5678, RespSlverr);
+    irq_expect = 2;
+    reg_expect(12'h00C, 32'h7, 32'h4);
+    irq_expect = 1;
+    reg_expect(12'h030, 32'hFFFF_FFFF, 32'h6d5a_56da);
+    reg_write(12'h00C, 32'h4);
+    irq_expect = 2;
+    reg_expect(12'h00C, 32'h7, 32'h0);
+    irq_expect = 0;
+
+    // pwr_good low for one cycle while on, with descriptors in flight
+    $display("bench: pwr_good low for one cycle in traffic");
+    wait_cycles(300);
+    @(negedge clk);
+    #1.0;
+    pwr_force = 1;
+    pwr_good = 0;
+    power_loss();
+    #(period_ns);
+    pwr_force = 0;
+    pwr_good = 1;
+    irq_expect = 2;
+    wait_cycles(50);
+    irq_expect = 1;
+    reg_expect(12'h00C, 32'h7, 32'h1);
+    wait_state(StateOn, 40000, "after the power loss");
+    wait_cycles(400);
+    stop_background();
+    drain();
+    reg_write(12'h00C, 32'h1);
+    irq_expect = 2;
+    reg_expect(12'h00C, 32'h7, 32'h0);
+    irq_expect = 0;
+
+    // standby, a new key, and wake
+    standby("standby");
+    reg_write(12'h030, 32'h0123_4567);
+    reg_write(12'h034, 32'h89AB_CDEF);
+    reg_write(12'h038, 32'h5A5A_3C3C);
+    reg_expect(12'h034, 32'hFFFF_FFFF, 32'h89AB_CDEF);
+
+    // test_mode holds the switch on
+    $display("bench: test_mode in standby");
+    ready_checks = 0;
+    sw_expect = 2;
+    test_mode = 1;
+    wait_cycles(3);
+    sw_expect = 1;
+    wait_cycles(100);
+    sw_expect = 2;
+    test_mode = 0;
+    wait_cycles(3);
+    sw_expect = 0;
+    wait_cycles(100);
+    ready_checks = 1;
+    wake("wake with a new key");
+    for (int p = 0; p < 4; p++) collision_probe(p);
+    for (int p = 0; p < 4; p++) random_traffic(p, 200, 16);
+    drain();
+
+    // pwr_good falls during the settle count
+    standby("standby before a settle fault");
+    reg_write(12'h028, 32'd400);
+    sw_expect = 2;
+    reg_write(12'h004, 32'd0);
+    while (pwr_good !== 1'b1) @(posedge clk);
+    wait_cycles(150);
+    $display("bench: pwr_good low for 20 cycles during settle");
+    pwr_force = 1;
+    wait_cycles(20);
+    pwr_force = 0;
+    @(posedge clk);
+    restored = cycle;
+    state = StateWake;
+    while (state == StateWake && cycle - restored < 3000) begin
+      sequencer_state(state);
+    end
+    left_wake = cycle;
+    if (left_wake - restored < 400) begin
+      fail($sformatf("sequencer left WAKE %0d cycles after pwr_good returned, settle is 400", left_wake - restored));
+    end
+    wait_state(StateOn, 5000, "after the settle fault");
+    sw_expect = 1;
+    reg_expect(12'h00C, 32'h7, 32'h0);
+    for (int p = 0; p < 4; p++) random_traffic(p, 100, 16);
+    drain();
+
+    // pwr_good never rises: the wake times out
+    standby("standby before a wake time-out");
+    reg_write(12'h02C, 32'd600);
+    pwr_force = 1;
+    sw_expect = 2;
+    irq_expect = 2;
+    reg_write(12'h004, 32'd0);
+    $display("bench: wake with pwr_good held low");
+    wait_cycles(900);
+    sw_expect = 0;
+    irq_expect = 1;
+    reg_expect(12'h00C, 32'h7, 32'h2);
+    reg_expect(12'h008, 32'h7, StateOff);
+    wait_cycles(600);
+    reg_expect(12'h008, 32'h7, StateOff);
+    pwr_force = 0;
+    reg_write(12'h02C, 32'd120000);
+    sw_expect = 2;
+    reg_write(12'h00C, 32'h2);
+    irq_expect = 0;
+    wait_state(StateOn, 40000, "after the wake time-out");
+    sw_expect = 1;
+
+    // a final burst after all of it
+    for (int p = 0; p < 4; p++) random_traffic(p, 200, 16);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------
+  // test: mbist
+
+  // a BIST is seen to start (busy, or done cleared) and then to end
+  task automatic mbist_wait_done(input string label);
+    logic [7:0] status;
+    longint start;
+    bit started;
+    start = cycle;
+    started = 0;
+    tap_mbist_status(status);
+    while (!started || !status[0] || status[2]) begin
+      if (status[2] || !status[0]) started = 1;
+      if (cycle - start > 200000) begin
+        fail($sformatf("%s: memory BIST not done, MBIST_STATUS %08b", label, status));
+        return;
+      end
+      tap_mbist_status(status);
+    end
+    $display("bench: %s MBIST_STATUS %08b at cycle %0d", label, status, cycle);
+    if (status[1] || status[7:3] != 0) begin
+      fail($sformatf("%s: MBIST_STATUS %08b reports a failure", label, status));
+    end
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] data;
+    int state;
+
+    tap_reset();
+    tap_idcode("after power-up");
+    reg_write(12'h028, 32'd300);
+
+    // BIST requested during the flood
+    $display("bench: MBIST_RUN during the flood");
+    for (int p = 0; p < 4; p++) flood(p, 6000, 32'hC0A8_6000 + 32'(p));
+    wait_cycles(500);
+    tap_mbist_run();
+    wait_state(StateBist, 40000, "BIST during the flood");
+    model.clear_contexts();
+    model.clear_budgets();
+    budget_epoch_end_quiet();
+    $display("bench: BIST running at cycle %0d", cycle);
+
+    // a second request while it runs is ignored, and trst_n leaves it running
+    tap_mbist_run();
+    @(negedge tck);
+    trst_n = 0;
+    #45.0;
+    trst_n = 1;
+    tap_reset();
+    mbist_wait_done("flood");
+    reg_expect(12'h008, 32'h0000_0700, 32'h0000_0200);
+    wait_state(StateOn, 40000, "after BIST");
+    wait_sent();
+    drain();
+    for (int p = 0; p < 4; p++) random_traffic(p, 200, 16);
+    drain();
+
+    // BIST in standby wakes the engines and returns to OFF
+    standby("standby before BIST");
+    $display("bench: MBIST_RUN in standby");
+    sw_expect = 2;
+    tap_mbist_run();
+    mbist_wait_done("standby");
+    wait_state(StateOff, 40000, "after BIST in standby");
+    wait_cycles(4);
+    sw_expect = 0;
+    wake("wake after BIST");
+    for (int p = 0; p < 4; p++) random_traffic(p, 200, 16);
+    drain();
+    tap_idcode("at the end");
+  endtask
+
+  // --------------------------------------------------------------------
+  // test: registers
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] first;
+    logic [31:0] second;
+    longint handshake_cycle;
+    longint response_cycle;
+    longint lower;
+    longint upper;
+
+    // reset values
+    $display("bench: reset values");
+    reg_expect(12'h000, 32'hFFFF_FFFF, 32'h4652_4701);
+    reg_expect(12'h004, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(12'h008, 32'h0000_0717, 32'h0000_0013);
+    reg_expect(12'h00C, 32'h0000_0007, 32'h0);
+    reg_expect(12'h010, 32'h0000_0007, 32'h0);
+    reg_expect(12'h014, 32'h00FF_FFFF, 32'd120000);
+    reg_expect(12'h018, 32'h0000_FFFF, 32'd1000);
+    reg_expect(12'h01C, 32'h0000_FFFF, 32'd64);
+    reg_expect(12'h020, 32'h0000_FFFF, 32'd1000);
+    reg_expect(12'h024, 32'h0000_FFFF, 32'd65535);
+    reg_expect(12'h028, 32'h00FF_FFFF, 32'd1200);
+    reg_expect(12'h02C, 32'h00FF_FFFF, 32'd120000);
+    reg_expect(12'h030, 32'hFFFF_FFFF, 32'h6d5a_56da);
+    reg_expect(12'h034, 32'hFFFF_FFFF, 32'h255b_0ec2);
+    reg_expect(12'h038, 32'hFFFF_FFFF, 32'h4167_253d);
+    reg_expect(12'h040, 32'h0000_FFFF, 32'h0);
+    check_counters("reset");
+
+    // write and read back with every handshake order
+    $display("bench: read and write every setting");
+    for (int i = 0; i < 12; i++) begin
+      logic [11:0] addr;
+      logic [31:0] mask;
+      logic [31:0] value;
+      addr = (i % 6 == 0) ? 12'h018 : (i % 6 == 1) ? 12'h01C : (i % 6 == 2) ? 12'h024
+           : (i % 6 == 3) ? 12'h02C : (i % 6 == 4) ? 12'h010 : 12'h020;
+      mask = (addr == 12'h02C) ? 32'h00FF_FFFF : (addr == 12'h010) ? 32'h7 : 32'h0000_FFFF;
+      value = $urandom & mask;
+      if (addr == 12'h010) value = 0;
+      if (addr == 12'h020 && value == 0) value = 1;
+      axi_write_timed(addr, value, (i % 3 == 0) ? 4'h0 : 4'hF, i % 3, (i + 1) % 4, i % 2, resp);
+      if (resp !== RespOkay) fail($sformatf("write %03h answered %0d", addr, resp));
+      note_write(addr, value);
+      axi_read_timed(addr, i % 3, data, resp);
+      if (resp !== RespOkay || (data & mask) !== value) begin
+        fail($sformatf("register %03h reads %08h (%0d), wrote %08h", addr, data, resp, value));
+      end
+    end
+    reg_write(12'h018, 32'd1000);
+    reg_write(12'h01C, 32'd64);
+    reg_write(12'h024, 32'd65535);
+    reg_write(12'h02C, 32'd120000);
+    reg_write(12'h020, 32'd1000);
+
+    // addresses outside the map and writes to read-only registers
+    $display("bench: unlisted addresses");
+    for (int i = 0; i < 5; i++) begin
+      logic [11:0] addr;
+      addr = (i == 0) ? 12'h048 : (i == 1) ? 12'h0FC : (i == 2) ? 12'h1A0 : (i == 3) ? 12'hFFC : 12'h002;
+      axi_read_timed(addr, 0, data, resp);
+      if (resp !== RespSlverr || data !== 32'h0) begin
+        fail($sformatf("unlisted %03h reads %08h with response %0d", addr, data, resp));
+      end
+      axi_write_timed(addr, 32'hFFFF_FFFF, 4'hF, 0, 0, 0, resp);
+      if (resp !== RespSlverr) fail($sformatf("write to unlisted %03h answered %0d", addr, resp));
+    end
+    axi_write_timed(12'h000, 32'h0, 4'hF, 0, 0, 0, resp);
+    axi_write_timed(12'h03C, 32'h0, 4'hF, 0, 0, 0, resp);
+    axi_write_timed(12'h104, 32'h55, 4'hF, 0, 0, 0, resp);
+    reg_expect(12'h000, 32'hFFFF_FFFF, 32'h4652_4701);
+    check_settings("after unlisted writes", 12'h0);
+
+    // time and window counters
+    $display("bench: timebase");
+    reg_write(12'h014, 32'd10);
+    reg_write(12'h020, 32'd5);
+    reg_read(12'h03C, first);
+    wait_cycles(2000);
+    reg_read(12'h03C, second);
+    if (second - first < 195 || second - first > 205) begin
+      fail($sformatf("TIME_NOW advanced %0d ticks in 2000 cycles at 10 cycles a tick", second - first));
+    end
+    reg_read(12'h040, first);
+    wait_cycles(2000);
+    reg_read(12'h040, second);
+    if (16'(second - first) < 38 || 16'(second - first) > 42) begin
+      fail($sformatf("WINDOW_NOW advanced %0d windows in 2000 cycles, expected 40", 16'(second - first)));
+    end
+    reg_write(12'h014, 32'd0);
+    reg_read(12'h03C, first);
+    wait_cycles(1000);
+    reg_read(12'h03C, second);
+    if (second - first < 990 || second - first > 1010) begin
+      fail($sformatf("TIME_NOW advanced %0d ticks in 1000 cycles with a divider of 0", second - first));
+    end
+    reg_write(12'h014, 32'd120000);
+    reg_write(12'h020, 32'd1000);
+
+    // counters against the model, all codes on all ports
+    $display("bench: drop counters");
+    for (int p = 0; p < 4; p++) random_traffic(p, 400, 12);
+    drain();
+    check_counters("after traffic");
+    reg_write(12'h044, 32'h1);
+    for (int p = 0; p < 4; p++) for (int c = 0; c < 10; c++) obs_count[p][c] = 0;
+    check_counters("after a clear");
+
+    // a clear during the flood: the counters hold what came after it
+    $display("bench: counter clear during the flood");
+    for (int p = 0; p < 4; p++) random_traffic(p, 600, 12);
+    wait_cycles(300);
+    log_cycle.delete();
+    log_port.delete();
+    log_code.delete();
+    log_on = 1;
+    fork
+      axi_write_timed(12'h044, 32'h1, 4'hF, 0, 0, 0, resp);
+      begin
+        while (!(s_axi_awvalid && s_axi_awready)) @(posedge aclk);
+        handshake_cycle = cycle;
+        while (!(s_axi_bvalid && s_axi_bready)) @(posedge aclk);
+        response_cycle = cycle;
+      end
+    join
+    drain();
+    log_on = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 10; c++) begin
+        lower = 0;
+        upper = 0;
+        for (int i = 0; i < log_cycle.size(); i++) begin
+          if (log_port[i] == p && log_code[i] == c) begin
+            if (log_cycle[i] > response_cycle + 8) lower++;
+            if (log_cycle[i] >= handshake_cycle) upper++;
+          end
+        end
+        reg_read(12'h100 + 12'(4 * (10 * p + c)), data);
+        if (longint'(data) < lower || longint'(data) > upper) begin
+          fail($sformatf("COUNT_%0d_%0d reads %0d after a clear in traffic, expected %0d to %0d", p, c, data, lower, upper));
+        end
+        obs_count[p][c] = longint'(data);
+      end
+    end
+
+    // irq follows ERROR and IRQ_ENABLE
+    $display("bench: interrupt");
+    reg_write(12'h030, 32'h0, RespSlverr);
+    reg_expect(12'h00C, 32'h7, 32'h4);
+    irq_expect = 0;
+    wait_cycles(20);
+    irq_expect = 2;
+    reg_write(12'h010, 32'h4);
+    wait_cycles(20);
+    irq_expect = 1;
+    wait_cycles(20);
+    irq_expect = 2;
+    reg_write(12'h010, 32'h3);
+    wait_cycles(20);
+    irq_expect = 0;
+    reg_write(12'h00C, 32'h4);
+    reg_expect(12'h00C, 32'h7, 32'h0);
+    reg_write(12'h010, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------
+  // test: random
+
+  task automatic test_random();
+    logic [31:0] hot;
+    logic [31:0] cold;
+    bit short_timeout;
+
+    // one budget window for the whole run: 65,535 ticks of 4 cycles
+    reg_write(12'h020, 32'd65535);
+    reg_write(12'h014, 32'd4);
+    reg_write(12'h024, 32'(40 + $urandom_range(40)));
+    for (int r = 0; r < 6; r++) begin
+      $display("bench: random round %0d", r);
+      short_timeout = $urandom_range(1);
+      if (short_timeout) begin
+        wait_cycles(4 * 1000);
+        reg_write(12'h018, 32'(500 + $urandom_range(200)));
+      end else begin
+        reg_write(12'h018, 32'd65535);
+      end
+      reg_write(12'h01C, 32'(8 * $urandom_range(12)));
+      hot = fresh_destination();
+      cold = fresh_destination();
+      for (int p = 0; p < 4; p++) begin
+        tx_gap[p] = $urandom_range(2) == 0 ? 0 : $urandom_range(3);
+        random_traffic(p, 250, 8 + $urandom_range(24), hot, cold);
+      end
+      drain();
+      for (int p = 0; p < 4; p++) tx_gap[p] = 0;
+      if (short_timeout) begin
+        wait_cycles(4 * 1000);
+      end
+    end
+    budget_epoch_end("random");
+  endtask
+
+  // --------------------------------------------------------------------
+  // main sequence
+
+  initial begin
+    model = new();
+    cycle = 0;
+    errors = 0;
+    checks_on = 0;
+    rst_low_cycles = 0;
+    rst_high_cycles = 0;
+    aresetn_high_cycles = 0;
+    tick_phase = 0;
+    tick_now = 0;
+    switch_on_cycles = 0;
+    rail_up = 0;
+    pwr_force = 0;
+    pwr_good = 0;
+    pwr_good_fell = 0;
+    pwr_good_last_low = 0;
+    sw_expect = 2;
+    irq_expect = 0;
+    ready_checks = 1;
+    ident_seq = 0;
+    loss_window = 0;
+    loss_window_end = 0;
+    latency_max = 0;
+    latency_min = 1000;
+    measure_on = 0;
+    fit_key = -1;
+    fit_port = -1;
+    log_on = 0;
+    axi_writes_open = 0;
+    axi_reads_open = 0;
+    background_on = 0;
+    for (int p = 0; p < 4; p++) begin
+      desc_valid[p] = 0;
+      desc_data[p] = '0;
+      tx_gap[p] = 0;
+      gap_count[p] = 0;
+      next_handle[p] = 0;
+      accepted[p] = 0;
+      answered[p] = 0;
+    end
+    s_axi_awvalid = 0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_araddr = '0;
+    s_axi_rready = 0;
+    tms = 1;
+    tdi = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    rst_n = 0;
+    aresetn = 0;
+    trst_n = 0;
+    reset_state();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    watchdog_cycles = 400000;
+    $display("bench: test %s seed %0d", test_name, seed);
+
+    // judge outputs only once reset has acted
+    wait_cycles(3);
+    checks_on = 1;
+    apply_reset();
+    wait_ports_ready("power-up");
+    sw_expect = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "rules": test_rules();
+      "budget": test_budget();
+      "resets": test_resets();
+      "power": test_power();
+      "mbist": test_mbist();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    check_counters(test_name);
+    finish_bench();
+  end
+
+endmodule
