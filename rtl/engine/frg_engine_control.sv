@@ -36,10 +36,12 @@ module frg_engine_control (
   logic clear_last;
   logic bist_accept;
 
-  // Reads take the odd slots and writes the even ones, so one descriptor passes every two cycles.
+  // A read starts only while phase is high, and its write follows three edges later, so reads and
+  // writes alternate and one descriptor passes every two cycles. The last write of a table clear
+  // can fall on a read slot, which the read then skips.
   assign hold_load = queue_valid && cleared && (!hold_valid || hold_read);
   assign pending = hold_valid && !hold_sent;
-  assign read = phase && hold_valid && !hold_read && (hold_sent || request) && cleared;
+  assign read = phase && hold_valid && !hold_read && (hold_sent || request) && cleared && !merge_pending;
   assign write = merge_pending && merge_write;
   assign capture = hold_read;
   assign stage_load = hold_read;

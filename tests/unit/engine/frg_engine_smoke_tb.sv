@@ -339,6 +339,26 @@ module frg_engine_smoke_tb;
     send(32'hc0a8_0002, 16'h2002, 16, 64, 1'b1, CodeForward);
     drain();
 
+    // descriptors held while the test runs go on against the cleared table
+    $display("case: memory BIST started under traffic");
+    fork
+      begin
+        for (int i = 0; i < 6; i++) begin
+          send(32'hc0a8_000f, 16'hf00f, 8 * i, 64, (i != 5), CodeForward);
+        end
+      end
+      begin
+        repeat (3) @(posedge clk);
+        #1;
+        mbist_start = 1'b1;
+        @(posedge clk);
+        #1;
+        mbist_start = 1'b0;
+      end
+    join
+    wait (mbist_done);
+    drain();
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
