@@ -342,7 +342,8 @@ switch.
        RELEASE), or WAKE_TIMEOUT cycles passed (to OFF, error set)
    * - RELEASE
      - 1
-     - isolated, reset released, clearing contexts
+     - reset released, then isolation released one cycle later, clearing
+       contexts, no descriptor accepted
      - every engine reports ready (to ON)
    * - ON
      - 1
@@ -368,8 +369,9 @@ verdict yet then gets verdict 9, one per cycle per port, in order of
 acceptance, before the port accepts a new descriptor.
 
 While ``test_mode`` is high, ``pwr_sw_en`` is held high so that a scan
-pattern never switches VDD_SW off, the clamps pass the engine outputs
-and every reset comes from ``rst_n``.
+pattern never switches VDD_SW off, the clamps pass the engine outputs,
+every reset synchronizer is bypassed so that each domain takes its
+reset straight from its pin, and the engines take theirs from ``rst_n``.
 
 The hash key can be written only in OFF. A write in any other state
 is answered with SLVERR, sets the KEY_REFUSED error and leaves the key
