@@ -1,0 +1,51 @@
+# Testbench runs: Verilator for the bench, poppy for four-state runs
+
+SIM_DIR ?= $(BUILD)/bench
+SRAM_MODEL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+              $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RTL_FILES = rtl/frg_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) \
+            $(sort $(wildcard rtl/top/*.sv))
+BENCH_FILES = model/frg_model_pkg.sv tb/frg_tb.sv
+BENCH_RUNS = workload latency rules budget resets power mbist registers random+seed=1 random+seed=7
+SIM_SEED ?= 1
+SIM_TEST ?= registers
+
+.PHONY: sim sim-build sim-poppy
+
+$(SIM_DIR)/files.f: $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+
+$(SIM_DIR)/obj/Vfrg_tb: $(SIM_DIR)/files.f
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module frg_tb -Mdir $(SIM_DIR)/obj -f $(SIM_DIR)/files.f > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -30 $(SIM_DIR)/build.log; exit 1; }
+
+sim-build: $(SIM_DIR)/obj/Vfrg_tb
+
+# every run must end with BENCH PASS
+sim: sim-build
+	@failed=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  args="+test=$$(echo $$run | sed 's/+/ +/g')"; \
+	  log=$(SIM_DIR)/$$(echo $$run | tr '+=' '__').log; \
+	  t0=$$(date +%s.%N); \
+	  timeout 600 $(SIM_DIR)/obj/Vfrg_tb $$args +period_ns=8.333 > $$log 2>&1; \
+	  t1=$$(date +%s.%N); \
+	  result=$$(grep -v '^- ' $$log | grep -E 'BENCH (PASS|FAIL)' | tail -1); \
+	  [ -n "$$result" ] || result="BENCH FAIL (no verdict)"; \
+	  grep -q 'BENCH FAIL' $$log && result="BENCH FAIL"; \
+	  printf 'sim: %-22s %-10s %6.1f s  %s\n' "$$run" "$$result" $$(echo "$$t1 - $$t0" | bc) "$$(grep FIGURE $$log | tr '\n' ' ')"; \
+	  case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; \
+	echo "sim: total $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	exit $$failed
+
+# one run in the four-state simulator
+sim-poppy: $(SIM_DIR)/files.f
+	poppy sim -DFUNCTIONAL -f $(SIM_DIR)/files.f --top frg_tb --seed $(SIM_SEED) --threads $(THREADS) \
+	  +test=$(SIM_TEST) +seed=$(SIM_SEED) +period_ns=8.333 2>&1 | tee $(SIM_DIR)/poppy_$(SIM_TEST).log; \
+	tail -1 $(SIM_DIR)/poppy_$(SIM_TEST).log | grep -q 'BENCH PASS'
