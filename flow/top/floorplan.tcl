@@ -11,7 +11,7 @@ proc snap_down {value grid} {
 }
 
 # Read the netlist
-read_libraries {slow} [list $bank] [list $engine_lef] [dict create slow [dict get $engine_libs slow]]
+read_libraries {slow} {} $macro_lefs $macro_libs
 read_verilog $::env(TOP_NETLIST)
 link_design $design
 read_top_sdc
@@ -101,15 +101,9 @@ foreach inst $banks {
 }
 
 # Cut the rows
-cut_rows -halo_width_x $engine_halo -halo_width_y $engine_halo
-foreach inst $banks {
-  set box [$inst getBBox]
-  create_blockage -region [list \
-    [expr {[ord::dbu_to_microns [$box xMin]] - $bank_halo}] \
-    [expr {[ord::dbu_to_microns [$box yMin]] - $bank_halo}] \
-    [expr {[ord::dbu_to_microns [$box xMax]] + $bank_halo}] \
-    [expr {[ord::dbu_to_microns [$box yMax]] + $bank_halo}]]
-}
+# Pieces under 20 um, such as the east margin beside the engines, are
+# dropped, because no grid strap reaches them.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
 
 # Record the plan for later stages
 set plan [open $out/plan.tcl w]

@@ -7,15 +7,18 @@ set out $::env(TOP_OUT)
 set_thread_count $::env(THREADS)
 source flow/common/libraries.tcl
 
-# Engine views
+# Engine and bank views
 # ENGINE_VIEWS holds frg_engine.lef and one Liberty file a corner, named
-# frg_engine_slow.lib and so on.
+# frg_engine_slow.lib and so on. The two-port bank is not in the flow's
+# platform, so its views come from the kit.
 set engine_views $::env(ENGINE_VIEWS)
-set engine_lef $engine_views/frg_engine.lef
-set engine_libs [dict create \
-  slow [list $engine_views/frg_engine_slow.lib] \
-  typ [list $engine_views/frg_engine_typ.lib] \
-  fast [list $engine_views/frg_engine_fast.lib]]
+set bank_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_lefs [list $engine_views/frg_engine.lef $bank_views/lef/$bank.lef]
+set macro_libs {}
+foreach corner {slow typ fast} {
+  dict set macro_libs $corner [list $engine_views/frg_engine_$corner.lib \
+    $bank_views/lib/${bank}_[dict get $corner_srams $corner].lib]
+}
 
 # Floorplan
 # The die is built around the engine's outline, read from its LEF:
@@ -26,12 +29,11 @@ set engine_libs [dict create \
 set west_strip 100.32
 set channel 60.0
 set east_margin 10.08
-set edge_margin 30.24
+set edge_margin 37.8
 set bank_gap 80.64
 set bank_clearance 20.16
 set bank_channel 60.0
-set engine_halo 2.0
-set bank_halo 5.0
+set macro_halo 5.0
 
 # Cell grid
 set site_width 0.48
@@ -46,14 +48,20 @@ set north_layers {Metal2 Metal4}
 set north_pitch 0.96
 
 # Power grid
-# Each rail enters at five TopMetal2 taps. The edge straps run along the
-# north and south edges, the outer one for the edge's own rail and the inner
-# one for VSS.
+# Each rail enters at five TopMetal2 taps. Along the north and south edges
+# the outer strap carries the edge's own rail and the inner one VSS. The
+# other rail's straps cross the inner one on TopMetal1.
 set edge_strap_width 10.0
 set edge_strap_space 5.0
-set tap_length 20.0
+set tap_width 20.0
 set top_strap_width 10.0
-set top_strap_pitch 100.0
+set own_strap_width 4.0
+set own_strap_pitch 25.0
+set rail_width 0.44
+set bank_strap_width 2.0
+set bank_strap_pitch 20.0
+set finger_width 4.0
+set finger_pitch 60.0
 
 # Routing
 set signal_layers Metal1-TopMetal1
@@ -61,8 +69,7 @@ set clock_layers Metal2-Metal5
 
 # Load the design saved by an earlier stage
 proc load_stage {stage corners} {
-  read_libraries $corners [list $::bank] [list $::engine_lef] \
-    [dict filter $::engine_libs script {corner files} {expr {$corner in $corners}}]
+  read_libraries $corners {} $::macro_lefs $::macro_libs
   read_db $::out/$stage.odb
   set_kit_rc
 }

@@ -1,0 +1,373 @@
+# Top power grid
+
+source flow/top/settings.tcl
+load_stage 2_pins {slow}
+source $out/plan.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Make the supply nets
+foreach {name type} {VDD POWER VDD_SW POWER VSS GROUND} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  $net setSpecial
+  $net setSigType $type
+}
+
+# Join the engines to the switched rail
+# Their rules come first, because the first rule that fits a pin wins.
+set engine_master [[ord::get_db] findMaster $engine]
+foreach mterm [$engine_master getMTerms] {
+  switch [$mterm getSigType] {
+    POWER {
+      add_global_connection -net VDD_SW -inst_pattern {^u_engine[0-3]$} -pin_pattern "^[$mterm getName]\$" -power
+    }
+    GROUND {
+      add_global_connection -net VSS -inst_pattern {^u_engine[0-3]$} -pin_pattern "^[$mterm getName]\$" -ground
+    }
+  }
+}
+
+# Join cells and banks to the always-on rail
+add_global_connection -net VDD -pin_pattern {^(VDD|VDD!|VDDARRAY!)$} -power
+add_global_connection -net VSS -pin_pattern {^(VSS|VSS!)$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# List an engine's TopMetal1 supply straps as {left bottom right top net}
+proc supply_straps {inst} {
+  set box [$inst getBBox]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set height [ord::dbu_to_microns [$box getDY]]
+  set orientation [$inst getOrient]
+  set straps {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial]} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        set x1 [expr {$left + [ord::dbu_to_microns [$shape xMin]]}]
+        set x2 [expr {$left + [ord::dbu_to_microns [$shape xMax]]}]
+        set y1 [ord::dbu_to_microns [$shape yMin]]
+        set y2 [ord::dbu_to_microns [$shape yMax]]
+        switch $orientation {
+          R0 { lappend straps [list $x1 [expr {$bottom + $y1}] $x2 [expr {$bottom + $y2}] [$net getName]] }
+          MX { lappend straps [list $x1 [expr {$bottom + $height - $y2}] $x2 [expr {$bottom + $height - $y1}] [$net getName]] }
+          default { error "top: [$inst getName] is placed $orientation, only R0 and MX are planned" }
+        }
+      }
+    }
+  }
+  # Keep the tallest shape of each strap
+  set tallest {}
+  foreach strap $straps {
+    lassign $strap x1 y1 x2 y2 net
+    set key [list $x1 $x2 $net]
+    if {![dict exists $tallest $key] || $y2 - $y1 > [dict get $tallest $key 1] - [dict get $tallest $key 0]} {
+      dict set tallest $key [list $y1 $y2]
+    }
+  }
+  set result {}
+  dict for {key span} $tallest {
+    lassign $key x1 x2 net
+    lassign $span y1 y2
+    lappend result [list $x1 $y1 $x2 $y2 $net]
+  }
+  lsort -real -index 0 $result
+}
+
+# Draw a supply rectangle in microns
+proc add_rect {net layer x1 y1 x2 y2} {
+  set wire [lindex [$net getSWires] 0]
+  if {$wire eq ""} {
+    set wire [odb::dbSWire_create $net ROUTED]
+  }
+  odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $layer] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2] STRIPE
+}
+
+# Find the technology's rule for TopVia2 arrays
+proc top_via_rule {} {
+  foreach rule [[ord::get_db_tech] getViaGenerateRules] {
+    for {set index 0} {$index < [$rule getViaLayerRuleCount]} {incr index} {
+      if {[[[$rule getViaLayerRule $index] getLayer] getName] eq "TopVia2"} {
+        return $rule
+      }
+    }
+  }
+  error "top: the technology has no rule for TopVia2 arrays"
+}
+
+# Join TopMetal1 and TopMetal2 over an overlap in microns
+# Cuts are 0.9 um at a 1.96 um pitch with 0.5 um of metal around them.
+proc add_top_via {net x1 y1 x2 y2} {
+  set cut 900
+  set space 1060
+  set enclosure 500
+  set width [expr {[ord::microns_to_dbu $x2] - [ord::microns_to_dbu $x1]}]
+  set height [expr {[ord::microns_to_dbu $y2] - [ord::microns_to_dbu $y1]}]
+  set columns [expr {($width - 2 * $enclosure + $space) / ($cut + $space)}]
+  set rows [expr {($height - 2 * $enclosure + $space) / ($cut + $space)}]
+  if {$columns < 1 || $rows < 1} {
+    error "top: overlap [list $x1 $y1 $x2 $y2] of [$net getName] is too small for a via"
+  }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set name "top_via2_${rows}x${columns}"
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $block $name]
+    $via setViaGenerateRule [top_via_rule]
+    set params [$via getViaParams]
+    $params setBottomLayer [$tech findLayer TopMetal1]
+    $params setCutLayer [$tech findLayer TopVia2]
+    $params setTopLayer [$tech findLayer TopMetal2]
+    $params setXCutSize $cut
+    $params setYCutSize $cut
+    $params setXCutSpacing $space
+    $params setYCutSpacing $space
+    $params setXBottomEnclosure $enclosure
+    $params setYBottomEnclosure $enclosure
+    $params setXTopEnclosure $enclosure
+    $params setYTopEnclosure $enclosure
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    $via setViaParams $params
+  }
+  set x [expr {([ord::microns_to_dbu $x1] + [ord::microns_to_dbu $x2]) / 2}]
+  set y [expr {([ord::microns_to_dbu $y1] + [ord::microns_to_dbu $y2]) / 2}]
+  odb::dbSBox_create [lindex [$net getSWires] 0] $via $x $y STRIPE
+}
+
+# Plan the TopMetal2 straps over each engine column
+# VDD_SW and VSS lie on the engine's own straps, VDD in the gap after each
+# VDD_SW strap. Each is a little wider than the strap under it.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $engine} continue
+  dict lappend columns [ord::dbu_to_microns [[$inst getBBox] xMin]] $inst
+}
+set verticals {}
+set engine_joins {}
+dict for {x insts} $columns {
+  foreach inst $insts {
+    foreach strap [supply_straps $inst] {
+      lappend engine_joins $strap
+    }
+  }
+  set straps [supply_straps [lindex $insts 0]]
+  puts "top: [llength $straps] supply straps over the column at $x"
+  foreach strap $straps next [lrange $straps 1 end] {
+    lassign $strap left - right - net
+    set middle [expr {($left + $right) / 2}]
+    lappend verticals [list [expr {$middle - $top_strap_width / 2}] [expr {$middle + $top_strap_width / 2}] $net]
+    if {$net ne "VDD_SW" || $next eq ""} continue
+    set gap_left [expr {$middle + $top_strap_width / 2 + $edge_strap_space}]
+    set gap_right [expr {([lindex $next 0] + [lindex $next 2]) / 2 - $top_strap_width / 2 - $edge_strap_space}]
+    if {$gap_right - $gap_left < $top_strap_width} continue
+    set middle [expr {($gap_left + $gap_right) / 2}]
+    lappend verticals [list [expr {$middle - $top_strap_width / 2}] [expr {$middle + $top_strap_width / 2}] VDD]
+  }
+}
+
+# Choose the offset of the top's own TopMetal1 grid
+# Its straps alternate VSS and VDD. The offset keeps every strap clear of the
+# VSS and VDD straps above it, so that short TopMetal1 fingers can join them.
+set own_pitch [expr {2 * $own_strap_pitch}]
+set clearance [expr {$own_strap_width / 2 + 2.0}]
+set best_offset 0.0
+set best_margin -1.0
+for {set offset 0.0} {$offset < $own_pitch} {set offset [expr {$offset + $site_width}]} {
+  set margin $own_strap_pitch
+  foreach vertical $verticals {
+    lassign $vertical left right net
+    if {$net eq "VDD_SW"} continue
+    foreach start [list $offset [expr {$offset + $own_strap_pitch}]] {
+      set phase [expr {fmod(($left + $right) / 2 - $start, $own_pitch)}]
+      set distance [expr {min($phase, $own_pitch - $phase) - ($right - $left) / 2 - $clearance}]
+      set margin [expr {min($margin, $distance)}]
+    }
+  }
+  if {$margin > $best_margin} {
+    set best_margin $margin
+    set best_offset $offset
+  }
+}
+if {$best_margin < 0} {
+  puts stderr "top: no offset keeps the own TopMetal1 grid clear of the straps above it"
+  exit 1
+}
+puts "top: own TopMetal1 grid at offset [format %.2f $best_offset], [format %.2f $best_margin] um clear"
+
+# Build the rails and the top's own grid
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -nets {VSS VDD} -width $own_strap_width \
+  -spacing [expr {$own_strap_pitch - $own_strap_width}] -pitch $own_pitch \
+  -offset [expr {$best_offset + $own_strap_width / 2}]
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+
+# Cross the banks' Metal4 supply pins with Metal5
+define_pdn_grid -name banks -macro -cells $bank
+add_pdn_stripe -grid banks -layer Metal5 -width $bank_strap_width -pitch $bank_strap_pitch -offset 5.0
+add_pdn_connect -grid banks -layers {Metal4 Metal5}
+add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
+pdngen -dont_add_pins
+
+# Collect the own grid's TopMetal1 straps as {left bottom right top net}
+set own {}
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+      lappend own [list [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]] \
+        [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]] $name]
+    }
+  }
+}
+
+# Lay the edge straps
+# South: VDD_SW outside, VSS inside. North: VDD outside, VSS inside.
+set core_bottom $edge_margin
+set core_top [expr {$die_height - $edge_margin}]
+set outer_south [list 0.0 $edge_strap_width]
+set inner_south [list [expr {$edge_strap_width + $edge_strap_space}] [expr {2 * $edge_strap_width + $edge_strap_space}]]
+set outer_north [list [expr {$die_height - $edge_strap_width}] $die_height]
+set inner_north [list [expr {$die_height - 2 * $edge_strap_width - $edge_strap_space}] [expr {$die_height - $edge_strap_width - $edge_strap_space}]]
+add_rect [$block findNet VDD_SW] TopMetal2 0.0 {*}[lindex $outer_south 0] $die_width [lindex $outer_south 1]
+add_rect [$block findNet VSS] TopMetal2 0.0 [lindex $inner_south 0] $die_width [lindex $inner_south 1]
+add_rect [$block findNet VDD] TopMetal2 0.0 [lindex $outer_north 0] $die_width [lindex $outer_north 1]
+add_rect [$block findNet VSS] TopMetal2 0.0 [lindex $inner_north 0] $die_width [lindex $inner_north 1]
+
+# Lay the TopMetal2 straps and their ends at the edges
+# VSS runs from inner strap to inner strap. VDD_SW starts past the south
+# inner strap and VDD past the north one, each joined to its outer strap by
+# a TopMetal1 jumper under the inner strap.
+set band_top [expr {$band_bottom + $band}]
+set landing [expr {$edge_strap_width + 2 * $edge_strap_space + $edge_strap_width}]
+set jumper_end [expr {$core_bottom - 2.0}]
+foreach vertical $verticals {
+  lassign $vertical left right name
+  set net [$block findNet $name]
+  switch $name {
+    VSS {
+      add_rect $net TopMetal2 $left [lindex $inner_south 0] $right [lindex $inner_north 1]
+    }
+    VDD_SW {
+      add_rect $net TopMetal2 $left $landing $right $core_top
+      add_rect $net TopMetal1 $left 0.5 $right $jumper_end
+      add_top_via $net $left 0.5 $right [lindex $outer_south 1]
+      add_top_via $net $left $landing $right $jumper_end
+    }
+    VDD {
+      add_rect $net TopMetal2 $left $band_bottom $right [expr {$die_height - $landing}]
+      add_rect $net TopMetal1 $left [expr {$die_height - $jumper_end}] $right [expr {$die_height - 0.5}]
+      add_top_via $net $left [lindex $outer_north 0] $right [expr {$die_height - 0.5}]
+      add_top_via $net $left [expr {$die_height - $jumper_end}] $right [expr {$die_height - $landing}]
+    }
+  }
+}
+
+# Join the TopMetal2 straps to the engines' straps along their length
+foreach strap $engine_joins {
+  lassign $strap x1 y1 x2 y2 name
+  add_top_via [$block findNet $name] $x1 $y1 $x2 $y2
+}
+
+# Take the own grid's full-height straps to the edge straps
+# These stand in the west strip and the channel. VSS meets both inner
+# straps. VDD meets the north outer strap, crossing the inner one.
+foreach strap $own {
+  lassign $strap x1 y1 x2 y2 name
+  if {$y1 > $core_bottom + 1.0 || $y2 < $core_top - 1.0} continue
+  set net [$block findNet $name]
+  if {$name eq "VSS"} {
+    add_rect $net TopMetal1 $x1 [lindex $inner_south 0] $x2 $y1
+    add_rect $net TopMetal1 $x1 $y2 $x2 [lindex $inner_north 1]
+    add_top_via $net $x1 {*}[lindex $inner_south 0] $x2 [lindex $inner_south 1]
+    add_top_via $net $x1 [lindex $inner_north 0] $x2 [lindex $inner_north 1]
+  } else {
+    add_rect $net TopMetal1 $x1 $y2 $x2 [expr {$die_height - 0.5}]
+    add_top_via $net $x1 [lindex $outer_north 0] $x2 [expr {$die_height - 0.5}]
+  }
+}
+
+# Join the band's own straps to the TopMetal2 straps above it
+# A TopMetal1 finger runs from under each VSS or VDD strap to the nearest
+# own strap of its net on the side where no other net lies between.
+set finger_count 0
+foreach vertical $verticals {
+  lassign $vertical left right name
+  if {$name eq "VDD_SW"} continue
+  set net [$block findNet $name]
+  set middle [expr {($left + $right) / 2}]
+  set nearest ""
+  foreach strap $own {
+    lassign $strap x1 y1 x2 y2 strap_net
+    if {$strap_net ne $name || $y1 > $band_bottom + $finger_pitch / 4 || $y2 < $band_top - $finger_pitch / 4} continue
+    set blocked 0
+    foreach other $own {
+      lassign $other ox1 oy1 ox2 oy2 other_net
+      if {$other_net eq $name || $oy2 < $band_bottom || $oy1 > $band_top} continue
+      if {$ox2 > min($left, $x1) && $ox1 < max($right, $x2)} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} continue
+    set distance [expr {abs(($x1 + $x2) / 2 - $middle)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $x1 $x2]
+    }
+  }
+  if {$nearest eq ""} {
+    puts stderr "top: no own $name strap can be joined to the strap at [format %.2f $left]"
+    exit 1
+  }
+  lassign $nearest - x1 x2
+  for {set y [expr {$band_bottom + $finger_pitch / 2}]} {$y + $finger_width < $band_top} {set y [expr {$y + $finger_pitch}]} {
+    add_rect $net TopMetal1 [expr {min($left, $x1)}] $y [expr {max($right, $x2)}] [expr {$y + $finger_width}]
+    add_top_via $net $left $y $right [expr {$y + $finger_width}]
+    incr finger_count
+  }
+}
+puts "top: [llength $verticals] TopMetal2 straps, $finger_count fingers"
+
+# Make the taps
+# Five a rail: VDD along the north and VDD_SW along the south edge on the
+# outer straps, VSS three on the south and two on the north inner strap.
+proc add_taps {name count span} {
+  set net [[ord::get_db_block] findNet $name]
+  set layer [[ord::get_db_tech] findLayer TopMetal2]
+  lassign $span y1 y2
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {$::die_width * (2 * $index + 1) / (2.0 * $count)}]
+    set term [odb::dbBTerm_create $net "${name}_tap_[string tolower [lindex {south north} [expr {$y1 > $::die_height / 2}]]]$index"]
+    $term setIoType INOUT
+    $term setSigType [$net getSigType]
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin $layer \
+      [ord::microns_to_dbu [expr {$x - $::tap_width / 2}]] [ord::microns_to_dbu $y1] \
+      [ord::microns_to_dbu [expr {$x + $::tap_width / 2}]] [ord::microns_to_dbu $y2]
+    $pin setPlacementStatus FIRM
+    puts "top: tap [$term getName] at [format %.2f $x]"
+  }
+}
+add_taps VDD 5 $outer_north
+add_taps VDD_SW 5 $outer_south
+add_taps VSS 3 $inner_south
+add_taps VSS 2 $inner_north
+
+# Check the grid
+foreach name {VDD VDD_SW VSS} {
+  check_power_grid -net $name
+}
+
+write_db $out/3_grid.odb
+write_def $out/3_grid.def
+puts "top: wrote $out/3_grid.odb"
