@@ -43,7 +43,8 @@ module frg_merge_stage
   logic [31:0]              time_sample;
   logic [15:0]              timeout_sample;
   logic [31:0]              time_local;
-  logic [32:0]              threshold_next;
+  logic [17:0]              threshold_low;
+  logic [14:0]              time_high_less;
   logic [31:0]              threshold;
   logic                     early;
   logic                     stage_clk;
@@ -76,13 +77,16 @@ module frg_merge_stage
     timeout_sample <= timeout;
   end
 
-  // stale threshold, one cycle ahead of the merge
-  assign threshold_next = {1'b0, time_sample} - {17'b0, timeout_sample} - 33'd1;
+  // Prepare the stale threshold, time - timeout - 1, a cycle ahead of the merge. The timeout has
+  // 16 bits, so only the low 17 bits subtract and the high part takes at most a borrow, chosen
+  // from a decrement made beside it.
+  assign threshold_low = {1'b0, time_sample[16:0]} - {2'b0, timeout_sample} - 18'd1;
+  assign time_high_less = time_sample[31:17] - 15'd1;
 
   always_ff @(posedge clk) begin
     time_local <= time_sample;
-    threshold <= threshold_next[31:0];
-    early <= threshold_next[32];
+    threshold <= {(threshold_low[17] ? time_high_less : time_sample[31:17]), threshold_low[16:0]};
+    early <= threshold_low[17] && (time_sample[31:17] == 15'd0);
   end
 
   // The SRAM read missed the write of the operation before, so take its entry from the merge register.
