@@ -73,9 +73,7 @@ module frg_mbist
       check <= bist_read;
       expect_check <= expect_read;
       finish <= 1'b0;
-      if (mismatch) begin
-        fail <= 1'b1;
-      end
+      fail <= fail || mismatch;
       case (state)
         Idle: begin
           if (start) begin

@@ -117,15 +117,23 @@ module frg_engine_smoke_tb;
         errors++;
       end else begin
         logic [17:0] handle;
+        int unsigned latency;
         handle = expected_order.pop_front();
         if (vrd_handle != handle || vrd_code != expected_code[handle]) begin
           $display("FAIL: verdict code %0d handle %0d, expected code %0d handle %0d",
                    vrd_code, vrd_handle, expected_code[handle], handle);
           errors++;
         end
-        if (cycle - accepted_at[handle] < latency_min) latency_min = cycle - accepted_at[handle];
-        if (cycle - accepted_at[handle] > latency_max) latency_max = cycle - accepted_at[handle];
-        if (verdicts == 0) first_verdict = cycle;
+        latency = cycle - accepted_at[handle];
+        if (latency < latency_min) begin
+          latency_min = latency;
+        end
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (verdicts == 0) begin
+          first_verdict = cycle;
+        end
         last_verdict = cycle;
         verdicts++;
       end
@@ -155,7 +163,9 @@ module frg_engine_smoke_tb;
     desc_data = {source, 32'h0a00_0001, ident, 8'd17, 13'(offset), 16'(length), more, handle};
     desc_valid = 1'b1;
     @(posedge clk);
-    while (!desc_ready) @(posedge clk);
+    while (!desc_ready) begin
+      @(posedge clk);
+    end
     accepted_at[handle] = cycle;
     #1;
     desc_valid = 1'b0;
@@ -189,7 +199,9 @@ module frg_engine_smoke_tb;
   end
 
   initial begin
-    for (int i = 0; i < 2048; i++) budget_count[i] = 0;
+    for (int i = 0; i < 2048; i++) begin
+      budget_count[i] = 0;
+    end
     #20;
     rst_n = 1'b1;
     $display("reset released");
@@ -358,6 +370,24 @@ module frg_engine_smoke_tb;
     join
     wait (mbist_done);
     drain();
+
+    // a data bit of one SRAM stuck at 0 must fail the March test
+    $display("case: memory BIST finds a stuck bit");
+    force dut.u_table.g_word[2].dout[5] = 1'b0;
+    @(posedge clk);
+    #1;
+    mbist_start = 1'b1;
+    @(posedge clk);
+    #1;
+    mbist_start = 1'b0;
+    wait (mbist_done);
+    release dut.u_table.g_word[2].dout[5];
+    $display("  BIST done at cycle %0d, fail %0d", cycle, mbist_fail);
+    if (!mbist_fail) begin
+      $display("FAIL: BIST missed a stuck bit");
+      errors++;
+    end
+    wait (eng_ready);
 
     if (errors == 0) begin
       $display("BENCH PASS");
