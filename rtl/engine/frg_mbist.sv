@@ -120,6 +120,7 @@ module frg_mbist
           state <= Release;
           bist_en <= 1'b0;
         end
+        // Release
         default: begin
           state <= Idle;
           finish <= 1'b1;

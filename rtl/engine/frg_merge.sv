@@ -90,13 +90,13 @@ module frg_merge
     assign stops[r] = entry[EntryRangeBase+RangeWidth*r+:14];
   end
 
-  // entry state, decided before the descriptor
-  // An entry is stale when time_now - time, modulo 2^32, exceeds the timeout. The threshold is
-  // time_now - timeout - 1, prepared a cycle ahead, so two comparisons replace a subtraction and
-  // a comparison in this cycle. The early flag marks a threshold that went below 0.
+  // The threshold is time_now - timeout - 1, prepared a cycle ahead, so that two comparisons
+  // replace a subtraction and a comparison here. Early marks a threshold below 0.
   assign wrapped = (time_now < entry_time);
   assign reached = (entry_time <= threshold);
   assign stale = wrapped ? (!early || reached) : (!early && reached);
+
+  // entry state, decided before the descriptor
   assign same = (entry_identity == identity);
   assign live = entry_valid && !stale;
   assign collision = live && !same;
