@@ -1,10 +1,18 @@
 #!/bin/sh
-# Build and run the engine smoke test in Verilator.
+# Engine smoke test
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/eng_rtl/smoke}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
+
+echo "smoke: linting"
+verilator --lint-only -Wall -DFUNCTIONAL -Wno-SPECIFYIGN --top-module frg_engine \
+  "$root/tests/unit/engine/lint.vlt" "$root/rtl/frg_pkg.sv" "$root"/rtl/common/frg_*.sv "$root"/rtl/engine/*.sv \
+  -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/lint.log" 2>&1 \
+  || { cat "$out/lint.log"; echo "smoke: lint failed"; exit 1; }
 
 echo "smoke: building in $out"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
