@@ -48,9 +48,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {bgt_req_valid bgt_req_key[*]}]
 set_input_delay {*}$outside -max 4.2 [get_ports {bgt_credit bgt_rsp_valid bgt_rsp_over}]
 set_input_delay {*}$outside -min 0.0 [get_ports {bgt_credit bgt_rsp_valid bgt_rsp_over}]
 
-# Configuration, time and reset
-set_input_delay {*}$outside -max 4.2 [get_ports {cfg_hash_key[*] cfg_min_first[*] cfg_ctx_timeout[*] time_now[*] rst_n}]
-set_input_delay {*}$outside -min 0.0 [get_ports {cfg_hash_key[*] cfg_min_first[*] cfg_ctx_timeout[*] time_now[*] rst_n}]
+# Configuration and time
+set_input_delay {*}$outside -max 4.2 [get_ports {cfg_hash_key[*] cfg_min_first[*] cfg_ctx_timeout[*] time_now[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {cfg_hash_key[*] cfg_min_first[*] cfg_ctx_timeout[*] time_now[*]}]
 
 # Status and memory BIST
 set_input_delay {*}$outside -max 4.2 [get_ports mbist_start]
@@ -63,3 +63,10 @@ set_input_delay {*}$outside -max 4.2 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$outside -max 4.2 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Reset
+# rst_n is asserted at any time and released through the engine's reset
+# synchronizer, so its paths get a bound instead of an input delay, and no
+# hold check. The bound is the engine's share of a cycle, as on the band links.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 3.88
+set_false_path -hold -from [get_ports rst_n]

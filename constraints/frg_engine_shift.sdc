@@ -41,8 +41,15 @@ set_input_delay {*}$outside -min 0.0 [get_ports {desc_valid desc_data[*]}]
 set_output_delay {*}$outside -max 6.1 [get_ports {desc_ready vrd_valid vrd_code[*] vrd_handle[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {desc_ready vrd_valid vrd_code[*] vrd_handle[*]}]
 
-# Band links, configuration and reset
-set_input_delay {*}$outside -max 4.2 [get_ports {bgt_credit bgt_rsp_valid bgt_rsp_over cfg_hash_key[*] cfg_min_first[*] cfg_ctx_timeout[*] time_now[*] rst_n mbist_start scan_en test_mode}]
-set_input_delay {*}$outside -min 0.0 [get_ports {bgt_credit bgt_rsp_valid bgt_rsp_over cfg_hash_key[*] cfg_min_first[*] cfg_ctx_timeout[*] time_now[*] rst_n mbist_start scan_en test_mode}]
+# Band links and configuration
+set_input_delay {*}$outside -max 4.2 [get_ports {bgt_credit bgt_rsp_valid bgt_rsp_over cfg_hash_key[*] cfg_min_first[*] cfg_ctx_timeout[*] time_now[*] mbist_start scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {bgt_credit bgt_rsp_valid bgt_rsp_over cfg_hash_key[*] cfg_min_first[*] cfg_ctx_timeout[*] time_now[*] mbist_start scan_en test_mode}]
 set_output_delay {*}$outside -max 4.2 [get_ports {bgt_req_valid bgt_req_key[*] eng_idle eng_ready mbist_done mbist_fail}]
 set_output_delay {*}$outside -min 0.0 [get_ports {bgt_req_valid bgt_req_key[*] eng_idle eng_ready mbist_done mbist_fail}]
+
+# Reset
+# rst_n is asserted at any time and released through the engine's reset
+# synchronizer, so its paths get a bound instead of an input delay, and no
+# hold check. The bound is the engine's share of a cycle, as on the band links.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 3.88
+set_false_path -hold -from [get_ports rst_n]
