@@ -1,7 +1,9 @@
 # Kit views for a layout session
 
-set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Views of the flow's platform, which sign-off reads as well
 set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_lef $kit_platform/lef
+set kit_lib $kit_platform/lib
 
 # Liberty suffix of each corner, cells and SRAMs
 set corner_cells {
@@ -18,10 +20,10 @@ set corner_srams {
 # Read LEF and Liberty for the given corners and macro kinds
 # Extra views (a hardened block's LEF and Liberty) come as lists of files.
 proc read_libraries {corners macros {extra_lefs {}} {extra_libs {}}} {
-  read_lef $::kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $::kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $::kit_lef/sg13g2_tech.lef
+  read_lef $::kit_lef/sg13g2_stdcell.lef
   foreach macro $macros {
-    read_lef $::kit_ref/sg13g2_sram/lef/$macro.lef
+    read_lef $::kit_lef/$macro.lef
   }
   foreach lef $extra_lefs {
     read_lef $lef
@@ -34,9 +36,9 @@ proc read_libraries {corners macros {extra_lefs {}} {extra_libs {}}} {
     if {[llength $corners] > 1} {
       set option [list -corner $corner]
     }
-    read_liberty {*}$option $::kit_ref/sg13g2_stdcell/lib/[dict get $::corner_cells $corner].lib
+    read_liberty {*}$option $::kit_lib/[dict get $::corner_cells $corner].lib
     foreach macro $macros {
-      read_liberty {*}$option $::kit_ref/sg13g2_sram/lib/${macro}_[dict get $::corner_srams $corner].lib
+      read_liberty {*}$option $::kit_lib/${macro}_[dict get $::corner_srams $corner].lib
     }
     if {[dict exists $extra_libs $corner]} {
       foreach lib [dict get $extra_libs $corner] {
