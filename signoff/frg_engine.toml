@@ -1,0 +1,119 @@
+# frg_engine, the port engine, hardened once and placed four times
+include = "signoff/frg_engine.limits.toml"
+design = "designs/frg_engine.json"
+
+[files]
+synth = "build/engine/synth/synth.v"
+def = "build/engine/6_final.def"
+gds = "build/engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frg_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frg_engine_shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+# Port budgets, the engine's share of each cycle as the plan's timing budgets
+# split it: the descriptor and verdict links cross the top's wires to the
+# west edge, and every other port meets the top's own logic in the band
+[[timing.port]]
+name = "desc_*"
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 6.1]
+driver = "sg13g2_buf_4"
+load_ff = 5
+
+[[timing.port]]
+name = "vrd_*"
+output_ns = [0.0, 6.1]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 5
+
+[[timing.port]]
+name = "bgt_*"
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "time_now*"
+input_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "mbist_*"
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 5
+
+[[timing.port]]
+name = "eng_*"
+output_ns = [0.0, 4.2]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan flops are swapped in after the floorplan and stitched after global
+# placement, so the RTL's tied-off scan ports are rewired in the layout
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# rst_n is released through the engine's own two-flop reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the engine reset, asserted at any time and released through u_reset_sync"
+
+# In shift, test_mode takes every reset straight from rst_n
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so that scan controls every reset from the pin"
+
+[power]
+mode = "func"
