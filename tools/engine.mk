@@ -11,7 +11,7 @@ ENGINE_COMMON = flow/engine/settings.tcl flow/common/libraries.tcl
 
 .PHONY: engine engine-gds engine-synth engine-floorplan engine-grid engine-place engine-cts engine-route \
 	engine-final engine-views engine-ir engine-pictures engine-ci engine-equiv engine-early \
-	engine-check-floorplan engine-ci-place engine-clean FORCE
+	engine-check-floorplan engine-check-floorplan-bad engine-ci-place engine-clean FORCE
 FORCE:
 
 # Rewrite a stamp only when the content of its inputs changes, so that a
@@ -80,11 +80,10 @@ engine-ir: $(ENGINE_OUT)/3_place.odb
 	@grep "^ir: " $(ENGINE_OUT)/logs/ir.log
 
 # GDS, with the kit's cell and SRAM layouts
-ENGINE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ENGINE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-ENGINE_KIT_LEFS = $(ENGINE_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(ENGINE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(ENGINE_KIT)/sg13g2_sram/lef/$(ENGINE_SRAM).lef
-ENGINE_KIT_GDS = $(ENGINE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ENGINE_KIT)/sg13g2_sram/gds/$(ENGINE_SRAM).gds
+ENGINE_KIT_LEFS = $(ENGINE_PLATFORM)/lef/sg13g2_tech.lef $(ENGINE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(ENGINE_PLATFORM)/lef/$(ENGINE_SRAM).lef
+ENGINE_KIT_GDS = $(ENGINE_PLATFORM)/gds/sg13g2_stdcell.gds $(ENGINE_PLATFORM)/gds/$(ENGINE_SRAM).gds
 engine-gds: $(ENGINE_OUT)/6_final.gds
 $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb flow/common/gds_merge.py
 	klayout -zz -r flow/common/gds_merge.py -rd tech_file=$(ENGINE_PLATFORM)/sg13g2.lyt \
@@ -111,17 +110,26 @@ engine-pictures: $(ENGINE_OUT)/6_final.odb
 	done
 
 # CI: the flow through global placement, then its checks
-engine-ci: engine-ci-place engine-check-floorplan engine-early engine-equiv
+engine-ci: engine-ci-place engine-check-floorplan engine-check-floorplan-bad engine-early engine-equiv
 
 engine-ci-place: $(ENGINE_OUT)/3_place.odb
 	@grep -q "^place: checks passed" $(ENGINE_OUT)/logs/3_place.log \
 	  || { echo "engine: the placement checks did not pass"; exit 1; }
 
 engine-check-floorplan: $(ENGINE_OUT)/3_place.odb
-	$(ENGINE_ENV) $(LAYPNR) scripts/check_engine_floorplan.tcl
+	$(ENGINE_ENV) $(LAYPNR) scripts/check_engine_floorplan.tcl > $(ENGINE_OUT)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep "^check:" $(ENGINE_OUT)/logs/check_floorplan.log; exit $$status
+
+# The floorplan check must fail on an SRAM turned away from the band
+engine-check-floorplan-bad: $(ENGINE_OUT)/3_place.odb
+	$(ENGINE_ENV) $(LAYPNR) tests/cases/engine_floorplan_flipped.tcl > $(ENGINE_OUT)/logs/flipped.log 2>&1
+	if $(ENGINE_ENV) CHECK_DB=$(ENGINE_OUT)/tests/flipped.odb $(LAYPNR) scripts/check_engine_floorplan.tcl \
+	  > $(ENGINE_OUT)/logs/check_flipped.log 2>&1; then \
+	  echo "engine: the floorplan check passed a flipped SRAM"; exit 1; fi
+	@grep "FAIL" $(ENGINE_OUT)/logs/check_flipped.log
 
 engine-early: $(ENGINE_OUT)/3_place.odb
-	signoff run signoff/frg_engine.toml --early $(ENGINE_OUT)/3_place.def
+	signoff run signoff/frg_engine.toml --early $(ENGINE_OUT)/3_place.def -j $(THREADS) --out $(ENGINE_OUT)/signoff_early
 
 engine-equiv: $(ENGINE_OUT)/3_place.odb
 	@sh tools/engine_equiv.sh $(ENGINE_OUT) $(THREADS)

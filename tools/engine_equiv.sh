@@ -4,9 +4,9 @@ set -e
 build=$(realpath "$1")
 threads=$2
 work=$build/equiv
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+kit=$FLOW_HOME/platforms/ihp-sg13g2
+cells=$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram=$kit/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 rtl="rtl/frg_pkg.sv $(ls rtl/common/*.sv | sort) $(ls rtl/engine/*.sv | sort)"
 
 # Lay out the job: eqcheck takes no link and no input in its own folder

@@ -21,21 +21,21 @@ set resets ""
 if {[info exists ::env(SYNTH_RESETS)]} {
   set resets $::env(SYNTH_RESETS)
 }
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 file mkdir $out $out/reports
 
 puts "synth: $top, [llength $files] files, [llength $macros] macro kinds, $threads threads"
 set_thread_count $threads
 
 # Read the slow corner, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro [lsort -unique $macros] {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty $kit/lib/${macro}_slow_1p08V_125C.lib
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $kit/lef/sg13g2_tech.lef
+read_lef -library $kit/lef/sg13g2_stdcell.lef
 foreach macro [lsort -unique $macros] {
-  read_lef -library $kit/sg13g2_sram/lef/$macro.lef
+  read_lef -library $kit/lef/$macro.lef
 }
 
 # Keep to cells that scan and layout expect
