@@ -3,7 +3,7 @@
 module frg_engine
   import frg_pkg::*;
 #(
-  parameter int DESC_QUEUE_DEPTH = 8
+  parameter int DESC_QUEUE_DEPTH = 12
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
