@@ -105,6 +105,34 @@ foreach inst $banks {
 # dropped, because no grid strap reaches them.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
 
+# Swap in the scan flops
+set scan_plain sg13g2_dfrbp_1
+set scan_twin sg13g2_sdfrbp_1
+source flow/common/scan_swap.tcl
+
+# Return the test clock's flops to plain ones
+# The TAP and its synchronizers stay off the chains.
+set unscanned 0
+set plain_master [[ord::get_db] findMaster $scan_plain]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_twin || [clock_port $inst] ne "tck"} continue
+  set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getName] ni {SCD SCE}} {
+      lappend pins [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $plain_master $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  incr unscanned
+}
+puts "top: $unscanned tck flops left unscanned"
+
 # Record the plan for later stages
 set plan [open $out/plan.tcl w]
 foreach name {die_width die_height core_width core_height band band_bottom centre_x centre_y engine_width engine_height} {

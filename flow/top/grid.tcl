@@ -67,7 +67,7 @@ proc supply_straps {inst} {
   foreach strap $straps {
     lassign $strap x1 y1 x2 y2 net
     set key [list $x1 $x2 $net]
-    if {![dict exists $tallest $key] || $y2 - $y1 > [dict get $tallest $key 1] - [dict get $tallest $key 0]} {
+    if {![dict exists $tallest $key] || $y2 - $y1 > [tcl::mathop::- {*}[lreverse [dict get $tallest $key]]]} {
       dict set tallest $key [list $y1 $y2]
     }
   }
@@ -239,7 +239,7 @@ set outer_south [list 0.0 $edge_strap_width]
 set inner_south [list [expr {$edge_strap_width + $edge_strap_space}] [expr {2 * $edge_strap_width + $edge_strap_space}]]
 set outer_north [list [expr {$die_height - $edge_strap_width}] $die_height]
 set inner_north [list [expr {$die_height - 2 * $edge_strap_width - $edge_strap_space}] [expr {$die_height - $edge_strap_width - $edge_strap_space}]]
-add_rect [$block findNet VDD_SW] TopMetal2 0.0 {*}[lindex $outer_south 0] $die_width [lindex $outer_south 1]
+add_rect [$block findNet VDD_SW] TopMetal2 0.0 [lindex $outer_south 0] $die_width [lindex $outer_south 1]
 add_rect [$block findNet VSS] TopMetal2 0.0 [lindex $inner_south 0] $die_width [lindex $inner_south 1]
 add_rect [$block findNet VDD] TopMetal2 0.0 [lindex $outer_north 0] $die_width [lindex $outer_north 1]
 add_rect [$block findNet VSS] TopMetal2 0.0 [lindex $inner_north 0] $die_width [lindex $inner_north 1]
@@ -270,6 +270,43 @@ foreach vertical $verticals {
       add_top_via $net $left [lindex $outer_north 0] $right [expr {$die_height - 0.5}]
       add_top_via $net $left [expr {$die_height - $jumper_end}] $right [expr {$die_height - $landing}]
     }
+  }
+}
+
+# Double the edge straps on TopMetal1
+# Each edge strap carries its rail sideways from a few taps, which is most of
+# that rail's drop. TopMetal1 under it, joined along its length, adds the
+# conductance without a wider margin. Under an inner strap it stops short of
+# the other rail's jumpers and straps, which cross there.
+proc blocked_spans {name y1 y2} {
+  set spans {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [$net getName] eq $name} continue
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        if {[ord::dbu_to_microns [$shape yMax]] <= $y1 || [ord::dbu_to_microns [$shape yMin]] >= $y2} continue
+        lappend spans [list [expr {[ord::dbu_to_microns [$shape xMin]] - 2.0}] [expr {[ord::dbu_to_microns [$shape xMax]] + 2.0}]]
+      }
+    }
+  }
+  lsort -real -index 0 $spans
+}
+foreach {name span} [list VDD_SW $outer_south VDD $outer_north VSS $inner_south VSS $inner_north] {
+  set net [$block findNet $name]
+  lassign $span y1 y2
+  set y1 [expr {max($y1, 0.5)}]
+  set y2 [expr {min($y2, $die_height - 0.5)}]
+  set free_from 0.5
+  foreach blocked [concat [blocked_spans $name $y1 $y2] [list [list [expr {$die_width - 0.5}] $die_width]]] {
+    lassign $blocked left right
+    if {$left - $free_from >= $edge_via_length / 4} {
+      add_rect $net TopMetal1 $free_from $y1 $left $y2
+      for {set x $free_from} {$x < $left - 2.0} {set x [expr {$x + $edge_via_length + $edge_strap_space}]} {
+        add_top_via $net $x $y1 [expr {min($x + $edge_via_length, $left)}] $y2
+      }
+    }
+    set free_from [expr {max($free_from, $right)}]
   }
 }
 

@@ -54,6 +54,7 @@ set north_pitch 0.96
 set edge_strap_width 10.0
 set edge_strap_space 5.0
 set tap_width 20.0
+set edge_via_length 40.0
 set top_strap_width 10.0
 set own_strap_width 4.0
 set own_strap_pitch 25.0
@@ -72,6 +73,38 @@ proc load_stage {stage corners} {
   read_libraries $corners {} $::macro_lefs $::macro_libs
   read_db $::out/$stage.odb
   set_kit_rc
+}
+
+# Name the clock port that reaches a register's clock pin
+# The trace runs back through clock gates, buffers and inverters.
+proc clock_port {inst} {
+  set pin [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$pin eq "NULL"} {
+      return ""
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set pin [$driver findITerm CLK]
+    if {$pin eq "NULL"} {
+      set pin [$driver findITerm A]
+    }
+  }
+  return ""
 }
 
 # Read the functional constraints the way the flow wants them
