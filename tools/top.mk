@@ -1,0 +1,77 @@
+# frg_top: synthesis (gatesyn) with the engines as boxes, layout stages (laypnr)
+
+TOP_OUT := $(BUILD)/top
+TOP_RTL = rtl/frg_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) \
+	$(sort $(wildcard rtl/top/*.sv))
+TOP_BANK := RM_IHPSG13_2P_512x32_c2_bm_bist
+TOP_SDC := constraints/frg_top_func.sdc
+TOP_SDCS := constraints/frg_top_func.sdc constraints/frg_top_isolated.sdc constraints/frg_top_shift.sdc
+TOP_NETLIST ?= $(TOP_OUT)/synth/synth.v
+ENGINE_VIEWS ?= $(BUILD)/engine/views
+TOP_ENV = TOP_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) ENGINE_VIEWS=$(ENGINE_VIEWS) THREADS=$(THREADS)
+TOP_LAYPNR = laypnr -threads $(THREADS) -exit
+TOP_COMMON = flow/top/settings.tcl flow/common/libraries.tcl
+TOP_STAGES := floorplan pins grid place cts route final
+
+.PHONY: top top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
+	top-ir-floorplan top-check-floorplan top-early top-ci top-clean
+
+top: top-final
+top-synth: $(TOP_OUT)/synth/synth.v
+top-floorplan: $(TOP_OUT)/1_floorplan.odb
+top-pins: $(TOP_OUT)/2_pins.odb
+top-grid: $(TOP_OUT)/3_grid.odb
+top-place: $(TOP_OUT)/4_place.odb
+top-cts: $(TOP_OUT)/5_cts.odb
+top-route: $(TOP_OUT)/6_route.odb
+top-final: $(TOP_OUT)/7_final.odb
+
+# Synthesis, with the engine's slow view where it exists
+TOP_ENGINE_LIB = $(wildcard $(ENGINE_VIEWS)/frg_engine_slow.lib)
+$(TOP_OUT)/synth/synth.v: $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC)
+	@mkdir -p $(TOP_OUT)/synth $(TOP_OUT)/logs
+	@echo "top: synthesis"
+	SYNTH_TOP=frg_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_MACROS=$(TOP_BANK) \
+	  SYNTH_BOXES=frg_engine SYNTH_BOX_LIBS="$(TOP_ENGINE_LIB)" SYNTH_BOX_LEFS=$(ENGINE_VIEWS)/frg_engine.lef \
+	  SYNTH_OUT=$(TOP_OUT)/synth THREADS=$(THREADS) \
+	  gatesyn --run-record $(TOP_OUT)/synth/run.json tools/synth_top.tcl > $(TOP_OUT)/logs/synth.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/synth.log; exit 1; }
+	@grep "FLOW-040" $(TOP_OUT)/logs/synth.log || true
+
+# Layout stages, each from the database of the one before
+$(TOP_OUT)/1_floorplan.odb: $(TOP_NETLIST) $(ENGINE_VIEWS)/frg_engine.lef $(TOP_COMMON) $(TOP_SDC) \
+	flow/top/floorplan.tcl flow/common/scan_swap.tcl
+$(TOP_OUT)/2_pins.odb: $(TOP_OUT)/1_floorplan.odb flow/top/pins.tcl
+$(TOP_OUT)/3_grid.odb: $(TOP_OUT)/2_pins.odb flow/top/grid.tcl
+$(TOP_OUT)/4_place.odb: $(TOP_OUT)/3_grid.odb flow/top/place.tcl flow/top/scan.tcl flow/common/stage_checks.tcl $(TOP_SDC)
+$(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_place.odb flow/top/cts.tcl $(TOP_SDC)
+$(TOP_OUT)/6_route.odb: $(TOP_OUT)/5_cts.odb flow/top/route.tcl $(TOP_SDC)
+$(TOP_OUT)/7_final.odb: $(TOP_OUT)/6_route.odb flow/top/final.tcl $(TOP_SDC)
+
+TOP_STAGE_SCRIPT = $(word $(firstword $(subst _, ,$*)),$(TOP_STAGES))
+$(TOP_OUT)/%.odb:
+	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
+	@echo "top: stage $*"
+	$(TOP_ENV) $(TOP_LAYPNR) flow/top/$(TOP_STAGE_SCRIPT).tcl > $(TOP_OUT)/logs/$*.log 2>&1 \
+	  || { tail -30 $(TOP_OUT)/logs/$*.log; rm -f $@; exit 1; }
+	@grep "^[a-z_]*: " $(TOP_OUT)/logs/$*.log | tail -12
+
+# Static drop of the grid at the floorplan, with the estimated flood power
+top-ir-floorplan: $(TOP_OUT)/3_grid.odb
+	$(TOP_ENV) $(TOP_LAYPNR) scripts/ir_floorplan.tcl > $(TOP_OUT)/logs/ir_floorplan.log 2>&1 \
+	  || { tail -30 $(TOP_OUT)/logs/ir_floorplan.log; exit 1; }
+	@cat $(TOP_OUT)/reports/ir_floorplan.txt
+
+# Floorplan and scan targets on the placed top
+top-check-floorplan: $(TOP_OUT)/4_place.odb
+	$(TOP_ENV) $(TOP_LAYPNR) scripts/check_top_floorplan.tcl
+
+# Constraints and taps before routing
+top-early: $(TOP_OUT)/4_place.odb
+	signoff run signoff/frg_top.toml --early $(TOP_OUT)/4_place.def
+
+# CI: the flow through global placement, then its checks
+top-ci: top-place top-check-floorplan top-early
+
+top-clean:
+	rm -rf $(TOP_OUT)/synth $(TOP_OUT)/*.odb $(TOP_OUT)/*.def $(TOP_OUT)/logs $(TOP_OUT)/reports
