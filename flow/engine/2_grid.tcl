@@ -18,7 +18,7 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # TopMetal2 straps sit on, so they are wide and evenly spaced.
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 100.0 -spacing 44.0 -offset 25.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.0 -spacing 31.5 -offset 15.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Cross the SRAMs' Metal4 supply pins with Metal5
