@@ -9,7 +9,7 @@ source flow/common/libraries.tcl
 
 # Floorplan
 set utilization 0.52
-set tree_and_repair_growth 1.19
+set tree_and_repair_growth 1.13
 set pin_track_share 0.45
 set sram_halo 5.0
 set edge_x 1.92
