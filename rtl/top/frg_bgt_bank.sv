@@ -10,10 +10,8 @@ module frg_bgt_bank
   input  logic [Engines-1:0]                   head_valid,
   input  logic [Engines-1:0][8:0]              head_addr,
   input  logic [Engines-1:0][3:0]              head_count,
-  input  logic [Engines-1:0][BudgetPending-1:0] head_mask,
   output logic [Engines-1:0]                   grant,
-  output logic                                 result_valid,
-  output logic [Engines-1:0][BudgetPending-1:0] result_mask,
+  input  logic [Engines-1:0]                   late_join,
   output logic [Engines-1:0][3:0]              result_threshold,
   input  logic [15:0]                          budget_limit,
   input  logic [15:0]                          window_now,
@@ -34,16 +32,14 @@ module frg_bgt_bank
   logic                                 s1_valid;
   logic [8:0]                           s1_addr;
   logic [Engines-1:0][3:0]              s1_count;
-  logic [Engines-1:0][BudgetPending-1:0] s1_mask;
+  logic [Engines-1:0]                   s1_late;
   logic                                 s1_forward1;
   logic                                 s1_forward2;
 
   logic                                 s2_valid;
   logic [8:0]                           s2_addr;
-  logic [Engines-1:0][BudgetPending-1:0] s2_mask;
   logic [5:0]                           s2_total;
-  logic [Engines-1:0][16:0]             s2_limit;
-  logic [Engines-1:0][3:0]              s2_threshold_fresh;
+  logic [Engines-1:0][5:0]              s2_prefix;
   logic                                 s2_forward1;
   logic                                 s2_forward2;
 
@@ -130,7 +126,7 @@ module frg_bgt_bank
       s1_valid <= 1'b0;
       s1_addr <= '0;
       s1_count <= '0;
-      s1_mask <= '0;
+      s1_late <= '0;
       s1_forward1 <= 1'b0;
       s1_forward2 <= 1'b0;
     end else begin
@@ -140,32 +136,21 @@ module frg_bgt_bank
       s1_forward2 <= op_forward2;
       for (int e = 0; e < Engines; e++) begin
         s1_count[e] <= grant[e] ? head_count[e] : 4'd0;
-        s1_mask[e] <= grant[e] ? head_mask[e] : '0;
+        s1_late[e] <= grant[e] && late_join[e];
       end
     end
   end
 
-  // Order the merged engines by number and derive each one's limit
-  logic [Engines-1:0][5:0]  prefix;
-  logic [5:0]               total;
-  logic [Engines-1:0][16:0] limit_left;
-  logic [Engines-1:0][3:0]  threshold_fresh;
+  // Order the merged engines by number, each with any request that joined
+  // its entry at the grant
+  logic [Engines-1:0][5:0] prefix;
+  logic [5:0]              total;
 
   always_comb begin
     total = '0;
     for (int e = 0; e < Engines; e++) begin
       prefix[e] = total;
-      total = total + {2'b00, s1_count[e]};
-    end
-    for (int e = 0; e < Engines; e++) begin
-      limit_left[e] = {1'b0, budget_limit} - {11'd0, prefix[e]};
-      if (limit_left[e][16] || limit_left[e] == 17'd0) begin
-        threshold_fresh[e] = 4'd0;
-      end else if (limit_left[e] >= 17'd8) begin
-        threshold_fresh[e] = 4'd8;
-      end else begin
-        threshold_fresh[e] = limit_left[e][3:0];
-      end
+      total = total + {2'b00, s1_count[e]} + {5'd0, s1_late[e]};
     end
   end
 
@@ -174,19 +159,15 @@ module frg_bgt_bank
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_addr <= '0;
-      s2_mask <= '0;
       s2_total <= '0;
-      s2_limit <= '0;
-      s2_threshold_fresh <= '0;
+      s2_prefix <= '0;
       s2_forward1 <= 1'b0;
       s2_forward2 <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_addr <= s1_addr;
-      s2_mask <= s1_mask;
       s2_total <= total;
-      s2_limit <= limit_left;
-      s2_threshold_fresh <= threshold_fresh;
+      s2_prefix <= prefix;
       s2_forward1 <= s1_forward1;
       s2_forward2 <= s1_forward2;
     end
@@ -214,26 +195,35 @@ module frg_bgt_bank
     write_data = {window_now, count_new};
   end
 
-  // Answer each request: over when the count it finds reaches the limit
-  logic [Engines-1:0][17:0] below_limit;
-  logic [Engines-1:0][3:0]  threshold_same;
+  // Answer each request: over when the count it finds reaches the limit.
+  // An engine's requests find the count plus those of lower engines, so the
+  // first of them still below the limit is its threshold, from 0 to 8.
+  logic [16:0] room_same;
+  logic [16:0] room;
+  logic        room_none;
+  logic        room_wide;
+  logic [6:0]  room_engine [Engines];
 
   always_comb begin
+    room_same = {1'b0, budget_limit} - {1'b0, base[15:0]};
+    room = same_window ? room_same : {1'b0, budget_limit};
+    room_none = room[16];
+    room_wide = !room[16] && room[15:0] >= 16'd40;
     for (int e = 0; e < Engines; e++) begin
-      below_limit[e] = {s2_limit[e][16], s2_limit[e]} - {2'b00, base[15:0]};
-      if (below_limit[e][17] || below_limit[e] == 18'd0) begin
-        threshold_same[e] = 4'd0;
-      end else if (below_limit[e] >= 18'd8) begin
-        threshold_same[e] = 4'd8;
+      room_engine[e] = {1'b0, room[5:0]} - {1'b0, s2_prefix[e]};
+      if (room_none) begin
+        result_threshold[e] = 4'd0;
+      end else if (room_wide) begin
+        result_threshold[e] = 4'd8;
+      end else if (room_engine[e][6] || room_engine[e] == 7'd0) begin
+        result_threshold[e] = 4'd0;
+      end else if (room_engine[e] >= 7'd8) begin
+        result_threshold[e] = 4'd8;
       end else begin
-        threshold_same[e] = below_limit[e][3:0];
+        result_threshold[e] = room_engine[e][3:0];
       end
-      result_threshold[e] = same_window ? threshold_same[e] : s2_threshold_fresh[e];
     end
   end
-
-  assign result_valid = s2_valid;
-  assign result_mask = s2_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

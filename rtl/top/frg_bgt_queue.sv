@@ -14,10 +14,8 @@ module frg_bgt_queue
   output logic [Banks-1:0]              head_valid,
   output logic [Banks-1:0][8:0]         head_addr,
   output logic [Banks-1:0][3:0]         head_count,
-  output logic [Banks-1:0][BudgetPending-1:0] head_mask,
   input  logic [Banks-1:0]              grant,
-  input  logic [Banks-1:0]              result_valid,
-  input  logic [Banks-1:0][BudgetPending-1:0] result_mask,
+  output logic [Banks-1:0]              late_join,
   input  logic [Banks-1:0][3:0]         result_threshold,
   output logic                          rsp_valid,
   output logic                          rsp_over,
@@ -37,6 +35,9 @@ module frg_bgt_queue
   logic [Slots-1:0]      slot_done;
   logic [Slots-1:0]      slot_over;
   logic [Slots-1:0][2:0] slot_rank;
+  logic [Slots-1:0][1:0] slot_bank;
+  logic [Slots-1:0]      slot_granted;
+  logic [Slots-1:0]      slot_read;
   logic [2:0]            slot_head;
   logic [2:0]            slot_tail;
   logic [Slots-1:0]      tail_onehot;
@@ -71,26 +72,38 @@ module frg_bgt_queue
       head_valid[b] = |head_select[b];
       head_addr[b] = '0;
       head_count[b] = '0;
-      head_mask[b] = '0;
       for (int i = 0; i < Entries; i++) begin
         if (head_select[b][i]) begin
           head_addr[b] = head_addr[b] | entry_key[i][8:0];
           head_count[b] = head_count[b] | entry_count[i];
-          head_mask[b] = head_mask[b] | entry_mask[i];
         end
       end
     end
   end
 
-  // Mark the entries that leave at this edge
-  logic [Entries-1:0] granted;
-  logic [2:0]         grant_total;
+  // Mark the entries that leave at this edge, and their requests' bank
+  logic [Entries-1:0]    granted;
+  logic [2:0]            grant_total;
+  logic [Slots-1:0]      grant_slot;
+  logic [Slots-1:0][1:0] grant_bank;
 
   always_comb begin
     granted = '0;
+    grant_slot = '0;
+    grant_bank = '0;
     for (int b = 0; b < Banks; b++) begin
       if (grant[b]) begin
         granted = granted | head_select[b];
+        for (int i = 0; i < Entries; i++) begin
+          if (head_select[b][i]) begin
+            grant_slot = grant_slot | entry_mask[i];
+            for (int s = 0; s < Slots; s++) begin
+              if (entry_mask[i][s]) begin
+                grant_bank[s] = grant_bank[s] | 2'(b);
+              end
+            end
+          end
+        end
       end
     end
     grant_total = '0;
@@ -99,7 +112,9 @@ module frg_bgt_queue
     end
   end
 
-  // Join an ungranted entry of the same key, else take a free entry
+  // Join the entry of the same key, else take a free entry. A request that
+  // joins an entry at the edge of its grant rides along with that grant, so
+  // the join need not wait for the arbiters.
   logic [Entries-1:0] match;
   logic [Entries-1:0] allocate;
   logic               join_request;
@@ -108,7 +123,7 @@ module frg_bgt_queue
 
   always_comb begin
     for (int i = 0; i < Entries; i++) begin
-      match[i] = entry_valid[i] && !granted[i] && entry_key[i] == req_key;
+      match[i] = entry_valid[i] && entry_key[i] == req_key;
     end
     join_request = req_valid && |match;
     new_request = req_valid && !(|match);
@@ -125,6 +140,21 @@ module frg_bgt_queue
         join_rank = join_rank | entry_count[i][2:0];
       end
     end
+  end
+
+  logic       joins_granted;
+  logic [1:0] joined_bank;
+
+  always_comb begin
+    joins_granted = join_request && |(match & granted);
+    joined_bank = '0;
+    for (int i = 0; i < Entries; i++) begin
+      if (match[i]) begin
+        joined_bank = joined_bank | entry_key[i][10:9];
+      end
+    end
+    late_join = '0;
+    late_join[joined_bank] = joins_granted;
   end
 
   assign tail_onehot = Slots'(1) << slot_tail;
@@ -163,20 +193,15 @@ module frg_bgt_queue
     end
   end
 
-  // Resolve the answers of the operations that the banks complete
+  // Resolve each request in the modify cycle of its bank, two edges after
+  // the grant, since the bank pipeline never stalls
   logic [Slots-1:0] resolve_hit;
   logic [Slots-1:0] resolve_over;
 
   always_comb begin
-    resolve_hit = '0;
-    resolve_over = '0;
     for (int s = 0; s < Slots; s++) begin
-      for (int b = 0; b < Banks; b++) begin
-        if (result_valid[b] && result_mask[b][s]) begin
-          resolve_hit[s] = 1'b1;
-          resolve_over[s] = resolve_over[s] | ({1'b0, slot_rank[s]} >= result_threshold[b]);
-        end
-      end
+      resolve_hit[s] = slot_read[s];
+      resolve_over[s] = {1'b0, slot_rank[s]} >= result_threshold[slot_bank[s]];
     end
   end
 
@@ -193,6 +218,9 @@ module frg_bgt_queue
       slot_done <= '0;
       slot_over <= '0;
       slot_rank <= '0;
+      slot_bank <= '0;
+      slot_granted <= '0;
+      slot_read <= '0;
       slot_head <= '0;
       slot_tail <= '0;
       rsp_valid <= 1'b0;
@@ -200,6 +228,8 @@ module frg_bgt_queue
     end else if (flush) begin
       slot_busy <= '0;
       slot_done <= '0;
+      slot_granted <= '0;
+      slot_read <= '0;
       slot_head <= '0;
       slot_tail <= '0;
       rsp_valid <= 1'b0;
@@ -207,7 +237,15 @@ module frg_bgt_queue
     end else begin
       rsp_valid <= answer_ready;
       rsp_over <= answer_ready && answer_over;
+      slot_granted <= grant_slot;
+      if (joins_granted) begin
+        slot_granted[slot_tail] <= 1'b1;
+      end
+      slot_read <= slot_granted;
       for (int s = 0; s < Slots; s++) begin
+        if (grant_slot[s]) begin
+          slot_bank[s] <= grant_bank[s];
+        end
         if (resolve_hit[s]) begin
           slot_done[s] <= 1'b1;
           slot_over[s] <= resolve_over[s];
@@ -217,6 +255,7 @@ module frg_bgt_queue
         slot_busy[slot_tail] <= 1'b1;
         slot_done[slot_tail] <= 1'b0;
         slot_rank[slot_tail] <= join_request ? join_rank : 3'd0;
+        slot_bank[slot_tail] <= joined_bank;
         slot_tail <= slot_tail + 3'd1;
       end
       if (answer_ready) begin

@@ -35,24 +35,21 @@ module frg_budget
   logic [Ports-1:0][Banks-1:0]                    head_valid;
   logic [Ports-1:0][Banks-1:0][8:0]               head_addr;
   logic [Ports-1:0][Banks-1:0][3:0]               head_count;
-  logic [Ports-1:0][Banks-1:0][BudgetPending-1:0] head_mask;
   logic [Ports-1:0][Banks-1:0]                    grant;
+  logic [Ports-1:0][Banks-1:0]                    late_join;
   logic [Ports-1:0]                               queue_idle;
 
   // Signals by bank, then engine
   logic [Banks-1:0][Ports-1:0]                    bank_head_valid;
   logic [Banks-1:0][Ports-1:0][8:0]               bank_head_addr;
   logic [Banks-1:0][Ports-1:0][3:0]               bank_head_count;
-  logic [Banks-1:0][Ports-1:0][BudgetPending-1:0] bank_head_mask;
   logic [Banks-1:0][Ports-1:0]                    bank_grant;
-  logic [Banks-1:0]                               result_valid;
-  logic [Banks-1:0][Ports-1:0][BudgetPending-1:0] result_mask;
+  logic [Banks-1:0][Ports-1:0]                    bank_late_join;
   logic [Banks-1:0][Ports-1:0][3:0]               result_threshold;
   logic [Banks-1:0]                               bank_clear_busy;
   logic [Banks-1:0]                               bank_idle;
 
   // Transpose between engines and banks
-  logic [Ports-1:0][Banks-1:0][BudgetPending-1:0] port_result_mask;
   logic [Ports-1:0][Banks-1:0][3:0]               port_result_threshold;
 
   always_comb begin
@@ -61,9 +58,8 @@ module frg_budget
         bank_head_valid[b][p] = head_valid[p][b];
         bank_head_addr[b][p] = head_addr[p][b];
         bank_head_count[b][p] = head_count[p][b];
-        bank_head_mask[b][p] = head_mask[p][b];
         grant[p][b] = bank_grant[b][p];
-        port_result_mask[p][b] = result_mask[b][p];
+        bank_late_join[b][p] = late_join[p][b];
         port_result_threshold[p][b] = result_threshold[b][p];
       end
     end
@@ -82,10 +78,8 @@ module frg_budget
       .head_valid(head_valid[p]),
       .head_addr(head_addr[p]),
       .head_count(head_count[p]),
-      .head_mask(head_mask[p]),
       .grant(grant[p]),
-      .result_valid(result_valid),
-      .result_mask(port_result_mask[p]),
+      .late_join(late_join[p]),
       .result_threshold(port_result_threshold[p]),
       .rsp_valid(rsp_valid[p]),
       .rsp_over(rsp_over[p]),
@@ -102,10 +96,8 @@ module frg_budget
       .head_valid(bank_head_valid[b]),
       .head_addr(bank_head_addr[b]),
       .head_count(bank_head_count[b]),
-      .head_mask(bank_head_mask[b]),
       .grant(bank_grant[b]),
-      .result_valid(result_valid[b]),
-      .result_mask(result_mask[b]),
+      .late_join(bank_late_join[b]),
       .result_threshold(result_threshold[b]),
       .budget_limit(budget_limit),
       .window_now(window_now),

@@ -5,6 +5,7 @@ module frg_handle_store #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        open_next,
   output logic        port_open,
   input  logic        accept,
@@ -54,10 +55,26 @@ module frg_handle_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      handle[write_pointer] <= accept_handle;
+  // Clock each entry only when it is written
+  for (genvar i = 0; i < Depth; i++) begin : g_entry
+    logic        write_enable;
+    logic        entry_clk;
+    logic [17:0] stored;
+
+    assign write_enable = accept && write_pointer == PointerWidth'(i);
+
+    frg_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_enable),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= accept_handle;
     end
+
+    assign handle[i] = stored;
   end
 
   // Send power-loss verdicts from a register

@@ -5,6 +5,7 @@ module frg_regfile
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bridge_request,
   input  logic        bridge_write,
   input  logic [11:0] bridge_addr,
@@ -120,37 +121,150 @@ module frg_regfile
     end
   end
 
-  // Write the configuration
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      standby <= 1'b0;
-      irq_enable <= '0;
-      tick_divider <= 24'd120000;
-      context_timeout <= 16'd1000;
-      min_first <= 16'd64;
-      window_length <= 16'd1000;
-      budget_limit <= 16'd65535;
-      settle <= 24'd1200;
-      wake_timeout <= 24'd120000;
-      hash_key <= HashKeyReset;
-    end else if (write) begin
-      case (word)
-        RegControl[11:2]: standby <= bridge_wdata[0];
-        RegIrqEnable[11:2]: irq_enable <= bridge_wdata[2:0];
-        RegTickDivider[11:2]: tick_divider <= bridge_wdata[23:0];
-        RegContextTimeout[11:2]: context_timeout <= bridge_wdata[15:0];
-        RegMinFirst[11:2]: min_first <= bridge_wdata[15:0];
-        RegWindow[11:2]: window_length <= bridge_wdata[15:0];
-        RegBudgetLimit[11:2]: budget_limit <= bridge_wdata[15:0];
-        RegSettle[11:2]: settle <= bridge_wdata[23:0];
-        RegWakeTimeout[11:2]: wake_timeout <= bridge_wdata[23:0];
-        RegHashKey0[11:2]: hash_key[95:64] <= key_refused ? hash_key[95:64] : bridge_wdata;
-        RegHashKey1[11:2]: hash_key[63:32] <= key_refused ? hash_key[63:32] : bridge_wdata;
-        RegHashKey2[11:2]: hash_key[31:0] <= key_refused ? hash_key[31:0] : bridge_wdata;
-        default: ;
-      endcase
-    end
-  end
+  // Write the configuration, each register on its own gated clock
+  frg_config_reg #(
+    .Width(1),
+    .Reset(1'b0)
+  ) u_standby (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegControl[11:2]),
+    .data(bridge_wdata[0]),
+    .value(standby)
+  );
+
+  frg_config_reg #(
+    .Width(3),
+    .Reset(3'd0)
+  ) u_irq_enable (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegIrqEnable[11:2]),
+    .data(bridge_wdata[2:0]),
+    .value(irq_enable)
+  );
+
+  frg_config_reg #(
+    .Width(24),
+    .Reset(24'd120000)
+  ) u_tick_divider (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegTickDivider[11:2]),
+    .data(bridge_wdata[23:0]),
+    .value(tick_divider)
+  );
+
+  frg_config_reg #(
+    .Width(16),
+    .Reset(16'd1000)
+  ) u_context_timeout (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegContextTimeout[11:2]),
+    .data(bridge_wdata[15:0]),
+    .value(context_timeout)
+  );
+
+  frg_config_reg #(
+    .Width(16),
+    .Reset(16'd64)
+  ) u_min_first (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegMinFirst[11:2]),
+    .data(bridge_wdata[15:0]),
+    .value(min_first)
+  );
+
+  frg_config_reg #(
+    .Width(16),
+    .Reset(16'd1000)
+  ) u_window_length (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegWindow[11:2]),
+    .data(bridge_wdata[15:0]),
+    .value(window_length)
+  );
+
+  frg_config_reg #(
+    .Width(16),
+    .Reset(16'd65535)
+  ) u_budget_limit (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegBudgetLimit[11:2]),
+    .data(bridge_wdata[15:0]),
+    .value(budget_limit)
+  );
+
+  frg_config_reg #(
+    .Width(24),
+    .Reset(24'd1200)
+  ) u_settle (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegSettle[11:2]),
+    .data(bridge_wdata[23:0]),
+    .value(settle)
+  );
+
+  frg_config_reg #(
+    .Width(24),
+    .Reset(24'd120000)
+  ) u_wake_timeout (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegWakeTimeout[11:2]),
+    .data(bridge_wdata[23:0]),
+    .value(wake_timeout)
+  );
+
+  frg_config_reg #(
+    .Width(32),
+    .Reset(HashKeyReset[95:64])
+  ) u_hash_key0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegHashKey0[11:2] && !key_refused),
+    .data(bridge_wdata),
+    .value(hash_key[95:64])
+  );
+
+  frg_config_reg #(
+    .Width(32),
+    .Reset(HashKeyReset[63:32])
+  ) u_hash_key1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegHashKey1[11:2] && !key_refused),
+    .data(bridge_wdata),
+    .value(hash_key[63:32])
+  );
+
+  frg_config_reg #(
+    .Width(32),
+    .Reset(HashKeyReset[31:0])
+  ) u_hash_key2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .write(write && word == RegHashKey2[11:2] && !key_refused),
+    .data(bridge_wdata),
+    .value(hash_key[31:0])
+  );
 
   // Set errors from events, clear them by writing ones
   always_ff @(posedge clk or negedge rst_n) begin

@@ -384,6 +384,7 @@ module frg_top
     ) u_handle_store (
       .clk(clk),
       .rst_n(clk_rst_n),
+      .scan_en(scan_en),
       .open_next(open_next),
       .port_open(port_open[p]),
       .accept(accept[p]),
@@ -443,6 +444,7 @@ module frg_top
   ) u_counters (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .scan_en(scan_en),
     .verdict_valid(vrd_valid),
     .verdict_code(vrd_code),
     .clear(counter_clear),
@@ -494,6 +496,8 @@ module frg_top
   );
 
   // Power sequencer
+  logic bist_request;
+
   frg_power_seq #(
     .Ports(Ports)
   ) u_power_seq (
@@ -533,7 +537,6 @@ module frg_top
   logic       bist_toggle;
   logic       bist_toggle_clk;
   logic       bist_toggle_seen;
-  logic       bist_request;
   logic [7:0] bist_status;
   logic [7:0] bist_status_tck;
 
@@ -625,6 +628,7 @@ module frg_top
   frg_regfile u_regfile (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .scan_en(scan_en),
     .bridge_request(bridge_request),
     .bridge_write(bridge_write),
     .bridge_addr(bridge_addr),

@@ -343,31 +343,59 @@ module frg_top_smoke_tb;
       errors++;
     end
 
-    $display("smoke: traffic on four ports");
-    fork
-      send(0, 40, 32'hc0a80001, 1);
-      send(1, 40, 32'hc0a80002, 1);
-      send(2, 40, 32'hc0a80003, 1);
-      send(3, 40, 32'hc0a80004, 1);
-    join
-    wait_quiet();
-    $display("smoke: longest latency under load %0d cycles", latency_max);
-    for (int p = 0; p < 4; p++) begin
-      check($sformatf("port %0d forwarded", p), 32'(verdicts[p][0]), p == 2 ? 32'd41 : 32'd40);
-    end
+    $display("smoke: four ports send to four destinations of one bank");
+    begin
+      logic [31:0] destination [7];
+      int found;
+      longint start;
+      found = 0;
+      for (int d = 1; found < 7; d++) begin
+        if (frg_pkg::toeplitz(frg_pkg::HashKeyReset, 88'(d), 32, 11, frg_pkg::BudgetKeyStart) >> 9 == 2) begin
+          destination[found] = 32'(d);
+          found++;
+        end
+      end
+      start = cycle;
+      fork
+        send(0, 100, destination[0], 0);
+        send(1, 100, destination[1], 0);
+        send(2, 100, destination[2], 0);
+        send(3, 100, destination[3], 0);
+      join
+      $display("smoke: 100 descriptors a port in %0d cycles", cycle - start);
+      if (cycle - start > 204) begin
+        $display("  FAIL ports below one descriptor every two cycles");
+        errors++;
+      end
+      wait_quiet();
+      $display("smoke: longest latency under load %0d cycles", latency_max);
+      for (int p = 0; p < 4; p++) begin
+        check($sformatf("port %0d forwarded", p), 32'(verdicts[p][0]), p == 2 ? 32'd101 : 32'd100);
+      end
 
-    $display("smoke: budget of 5 on one destination from all ports");
-    write_reg(12'h024, 32'd5);
-    fork
-      send(0, 10, 32'hc0a800aa, 0);
-      send(1, 10, 32'hc0a800aa, 0);
-      send(2, 10, 32'hc0a800aa, 0);
-      send(3, 10, 32'hc0a800aa, 0);
-    join
-    wait_quiet();
-    over_total = verdicts[0][8] + verdicts[1][8] + verdicts[2][8] + verdicts[3][8];
-    check("over answers", 32'(over_total), 32'd35);
-    write_reg(12'h024, 32'd65535);
+      $display("smoke: budget limits on one destination from all ports");
+      for (int round = 0; round < 3; round++) begin
+        int limit;
+        int sent;
+        int over;
+        int over_before;
+        limit = 5 + 29 * round;
+        sent = 24 + 30 + 25 + 19 + 2 * round;
+        over_before = verdicts[0][8] + verdicts[1][8] + verdicts[2][8] + verdicts[3][8];
+        write_reg(12'h024, 32'(limit));
+        fork
+          send(0, 24, destination[4 + round], round % 3);
+          send(1, 30, destination[4 + round], 1);
+          send(2, 25, destination[4 + round], 0);
+          send(3, 19 + 2 * round, destination[4 + round], round);
+        join
+        wait_quiet();
+        over = verdicts[0][8] + verdicts[1][8] + verdicts[2][8] + verdicts[3][8] - over_before;
+        $display("smoke: limit %0d, %0d sent, %0d over", limit, sent, over);
+        check("over answers", 32'(over), 32'(sent - limit));
+      end
+      write_reg(12'h024, 32'd65535);
+    end
 
     $display("smoke: counters");
     for (int p = 0; p < 4; p++) begin
