@@ -7,8 +7,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Register clock
 # aclk rises with every second edge of clk from the same source, so the two
-# are left related and the bridge between them is timed as written.
-create_clock -name aclk -period 16.667 [get_ports aclk]
+# are left related and the bridge between them is timed as written. Its
+# period is exactly twice the core's, so that every edge pair has a reach.
+create_clock -name aclk -period 16.666 [get_ports aclk]
 set_clock_uncertainty -setup 0.25 [get_clocks aclk]
 set_clock_uncertainty -hold 0.05 [get_clocks aclk]
 
@@ -24,11 +25,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Scan held off
-# The layout flow sets flow_scan_free to leave both pins switching, so that
+# The layout flow sets flow_scan_free to leave scan_en switching, so that
 # hold repair also sees the shift paths.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::flow_scan_free]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads

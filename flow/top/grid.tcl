@@ -175,41 +175,78 @@ dict for {x insts} $columns {
   }
 }
 
-# Choose the offset of the top's own TopMetal1 grid
-# Its straps alternate VSS and VDD. The offset keeps every strap clear of the
-# VSS and VDD straps above it, so that short TopMetal1 fingers can join them.
-set own_pitch [expr {2 * $own_strap_pitch}]
-set clearance [expr {$own_strap_width / 2 + 2.0}]
-set best_offset 0.0
-set best_margin -1.0
+# Choose the pattern of the top's own TopMetal1 grid
+# It repeats at the engine's strap pitch with one VSS and one VDD strap.
+# Under each VSS or VDD strap above it, it may hold a strap of the same net
+# on the same centre line, which is then joined along its length, or nothing
+# within spacing, so that a TopMetal1 finger can land there. Patterns that
+# line up with a column's straps are tried first, then every offset.
+set first_column [lindex [dict keys $columns] 0]
+set same_net [lmap strap $verticals {
+  lassign $strap left right net
+  if {$net ne "VSS" || $left < $first_column || $left > $first_column + $engine_width} continue
+  expr {($left + $right) / 2}
+}]
+set own_pitch [expr {[lindex $same_net 1] - [lindex $same_net 0]}]
+proc circular {a b pitch} {
+  set d [expr {fmod(abs($a - $b), $pitch)}]
+  expr {min($d, $pitch - $d)}
+}
+set candidates {}
+dict for {x insts} $columns {
+  set centres {}
+  foreach strap $verticals {
+    lassign $strap left right net
+    if {$net eq "VDD_SW" || [dict exists $centres $net] || $left < $x || $left > $x + $engine_width} continue
+    dict set centres $net [expr {($left + $right) / 2}]
+  }
+  lappend candidates [list [dict get $centres VSS] [dict get $centres VDD]]
+}
 for {set offset 0.0} {$offset < $own_pitch} {set offset [expr {$offset + $site_width}]} {
-  set margin $own_strap_pitch
-  foreach vertical $verticals {
-    lassign $vertical left right net
+  lappend candidates [list $offset [expr {$offset + $own_pitch / 2}]]
+}
+set reach [expr {$top_strap_width / 2 + $own_strap_width / 2 + 1.64}]
+set pattern ""
+foreach candidate $candidates {
+  lassign $candidate own_vss own_vdd
+  set clear 1
+  foreach strap $verticals {
+    lassign $strap left right net
     if {$net eq "VDD_SW"} continue
-    foreach start [list $offset [expr {$offset + $own_strap_pitch}]] {
-      set phase [expr {fmod(($left + $right) / 2 - $start, $own_pitch)}]
-      set distance [expr {min($phase, $own_pitch - $phase) - ($right - $left) / 2 - $clearance}]
-      set margin [expr {min($margin, $distance)}]
+    set centre [expr {($left + $right) / 2}]
+    foreach {own_net own_centre} [list VSS $own_vss VDD $own_vdd] {
+      set distance [circular $centre $own_centre $own_pitch]
+      if {$distance < 0.01 && $own_net eq $net} continue
+      if {$distance < $reach} {
+        set clear 0
+      }
     }
   }
-  if {$margin > $best_margin} {
-    set best_margin $margin
-    set best_offset $offset
+  if {$clear} {
+    set pattern $candidate
+    break
   }
 }
-if {$best_margin < 0} {
-  puts stderr "top: no offset keeps the own TopMetal1 grid clear of the straps above it"
+if {$pattern eq ""} {
+  puts stderr "top: no pattern of the own TopMetal1 grid clears the straps above it"
   exit 1
 }
-puts "top: own TopMetal1 grid at offset [format %.2f $best_offset], [format %.2f $best_margin] um clear"
+lassign $pattern own_vss own_vdd
+set own_vss [expr {fmod($own_vss, $own_pitch)}]
+set own_gap [expr {fmod($own_vdd - $own_vss + $own_pitch, $own_pitch)}]
+puts [format "top: own TopMetal1 grid at pitch %.2f, VSS at %.2f, VDD %.2f further" $own_pitch $own_vss $own_gap]
 
 # Build the rails and the top's own grid
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -nets {VSS VDD} -width $own_strap_width \
-  -spacing [expr {$own_strap_pitch - $own_strap_width}] -pitch $own_pitch \
-  -offset [expr {$best_offset + $own_strap_width / 2}]
+if {$own_gap <= $own_pitch / 2} {
+  add_pdn_stripe -grid top -layer TopMetal1 -nets {VSS VDD} -width $own_strap_width \
+    -spacing [expr {$own_gap - $own_strap_width}] -pitch $own_pitch -offset $own_vss
+} else {
+  add_pdn_stripe -grid top -layer TopMetal1 -nets {VDD VSS} -width $own_strap_width \
+    -spacing [expr {$own_pitch - $own_gap - $own_strap_width}] -pitch $own_pitch \
+    -offset [expr {fmod($own_vss + $own_gap, $own_pitch)}]
+}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 
 # Cross the banks' Metal4 supply pins with Metal5
@@ -366,7 +403,16 @@ foreach vertical $verticals {
     puts stderr "top: no own $name strap can be joined to the strap at [format %.2f $left]"
     exit 1
   }
-  lassign $nearest - x1 x2
+  lassign $nearest distance x1 x2
+  if {$distance < 0.01} {
+    foreach strap $own {
+      lassign $strap sx1 sy1 sx2 sy2 strap_net
+      if {$strap_net eq $name && abs(($sx1 + $sx2) / 2 - $middle) < 0.01} {
+        add_top_via $net $sx1 [expr {max($sy1, $band_bottom)}] $sx2 [expr {min($sy2, $band_top)}]
+      }
+    }
+    continue
+  }
   for {set y [expr {$band_bottom + $finger_pitch / 2}]} {$y + $finger_width < $band_top} {set y [expr {$y + $finger_pitch}]} {
     add_rect $net TopMetal1 [expr {min($left, $x1)}] $y [expr {max($right, $x2)}] [expr {$y + $finger_width}]
     add_top_via $net $left $y $right [expr {$y + $finger_width}]

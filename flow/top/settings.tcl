@@ -57,12 +57,16 @@ set tap_width 20.0
 set edge_via_length 40.0
 set top_strap_width 10.0
 set own_strap_width 4.0
-set own_strap_pitch 25.0
 set rail_width 0.44
 set bank_strap_width 2.0
 set bank_strap_pitch 20.0
 set finger_width 4.0
 set finger_pitch 60.0
+
+# Placement
+# The top's own cells fill about a quarter of the free core, so the target
+# density is kept low to leave room at the band's mouths.
+set place_density 0.5
 
 # Routing
 set signal_layers Metal1-TopMetal1

@@ -1,0 +1,161 @@
+# frg_top, the always-on top level with four frg_engine partitions
+include = "signoff/frg_top.limits.toml"
+design = "designs/frg_top.json"
+
+# clk and aclk come from one source, every second clk edge with an aclk edge
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/top/synth/synth.v"
+def = "build/top/7_final.def"
+gds = "build/top/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frg_top_func.sdc"]
+
+[[mode]]
+name = "isolated"
+sdc = ["constraints/frg_top_isolated.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frg_top_shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+# In shift the functional ports keep their budgets, which the 40 ns shift
+# cycle meets with room to spare
+[[timing.port]]
+name = "desc*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "vrd*"
+modes = ["shift"]
+output_ns = [0.0, 3.8]
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Ports that the specification leaves to the implementation: board signals
+# and scan get half a core cycle, scan in shift and the TAP a quarter of
+# their own cycle
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 4.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "pwr_sw_en"
+output_ns = [0.0, 4.2]
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+output_ns = [0.0, 4.2]
+load_ff = 10
+
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 10.0]
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "aclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "tck"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# The engine, hardened once, with its routed views
+[[macro]]
+name = "frg_engine"
+lef = "build/engine/views/frg_engine.lef"
+gds = "build/engine/6_final.gds"
+lib = { slow = "build/engine/views/frg_engine_slow.lib", typical = "build/engine/views/frg_engine_typ.lib", fast = "build/engine/views/frg_engine_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Scan flops are swapped in after the floorplan and chained after global
+# placement, and the engines' chains are brought out to the top's ports
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_good"]
+reason = "the board's power-good, sampled by u_power_good_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn", "trst_n"]
+modes = ["func", "isolated"]
+reason = "each clock's reset, asserted at any time and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn", "trst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls every reset from rst_n"
+
+# Power at the taps fixed with the outline
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 371.28, 1926.58], ["TopMetal2", 1113.84, 1926.58], ["TopMetal2", 1856.40, 1926.58], ["TopMetal2", 2598.96, 1926.58], ["TopMetal2", 3341.52, 1926.58]]
+sources.VDD_SW = [["TopMetal2", 371.28, 5.00], ["TopMetal2", 1113.84, 5.00], ["TopMetal2", 1856.40, 5.00], ["TopMetal2", 2598.96, 5.00], ["TopMetal2", 3341.52, 5.00]]
+sources.VSS = [["TopMetal2", 618.80, 20.00], ["TopMetal2", 1856.40, 20.00], ["TopMetal2", 3094.00, 20.00], ["TopMetal2", 928.20, 1911.58], ["TopMetal2", 2784.60, 1911.58]]
