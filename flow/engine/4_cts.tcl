@@ -34,23 +34,29 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew \
 set_propagated_clock [all_clocks]
 
 # Clock the SRAMs from the port through their own buffers
-# The buffers stand at the foot of the pin channel, nearest the port.
+# Each SRAM gets a short chain at the foot of the pin channel, nearest the
+# port. Its length sets the lead over the registers' mean arrival, planned
+# at up to 0.7 ns.
 set ram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
-set index 0
 set port_x [[[$block findBTerm clk] getBBox] xMin]
-set foot_y [expr {[[$block getCoreArea] yMax] - round(($sram_clock_foot) * $dbu)}]
+set foot_y [expr {[[$block getCoreArea] yMax] - round($sram_clock_foot * $dbu)}]
+set index 0
 foreach ram $rams {
   lassign $ram inst pins
-  set buffer [odb::dbInst_create $block $ram_buffer "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm X] connect $net
-  foreach pin $pins {
-    $pin connect $net
+  set from $clock_net
+  for {set stage 0} {$stage < $sram_clock_stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $ram_buffer "sram_clock_buffer_${index}_$stage"]
+    set net [odb::dbNet_create $block "sram_clock_${index}_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {$port_x + (4 * $stage + $index - 4) * round(10 * $dbu)}] $foot_y
+    $buffer setPlacementStatus PLACED
+    set from $net
   }
-  $buffer setLocation [expr {$port_x + ($index - 2) * round(20 * $dbu)}] $foot_y
-  $buffer setPlacementStatus PLACED
+  foreach pin $pins {
+    $pin connect $from
+  }
   incr index
 }
 detailed_placement

@@ -21,6 +21,7 @@ set place_density 0.60
 # Clock tree and repair
 set tree_skew 0.15
 set sram_clock_buffer sg13g2_buf_16
+set sram_clock_stages 2
 set sram_clock_foot 200.0
 set hold_margin 0.05
 
