@@ -14,6 +14,9 @@ module frg_bgt_bank
   input  logic [Engines-1:0]                   late_join,
   output logic [Engines-1:0][3:0]              result_threshold,
   input  logic [15:0]                          budget_limit,
+  input  logic                                 limit_zero,
+  input  logic                                 limit_wide,
+  input  logic [15:0]                          limit_less_wide,
   input  logic [15:0]                          window_now,
   input  logic                                 window_step,
   input  logic                                 clear_start,
@@ -40,8 +43,7 @@ module frg_bgt_bank
   logic [8:0]                           s2_addr;
   logic [5:0]                           s2_total;
   logic [Engines-1:0][5:0]              s2_prefix;
-  logic                                 s2_forward1;
-  logic                                 s2_forward2;
+  logic [2:0]                           s2_source;
 
   logic [31:0] write_data;
   logic [31:0] written1;
@@ -161,33 +163,41 @@ module frg_bgt_bank
       s2_addr <= '0;
       s2_total <= '0;
       s2_prefix <= '0;
-      s2_forward1 <= 1'b0;
-      s2_forward2 <= 1'b0;
+      s2_source <= '0;
     end else begin
       s2_valid <= s1_valid;
       s2_addr <= s1_addr;
       s2_total <= total;
       s2_prefix <= prefix;
-      s2_forward1 <= s1_forward1;
-      s2_forward2 <= s1_forward2;
+      s2_source[0] <= !s1_forward1 && !s1_forward2;
+      s2_source[1] <= s1_forward1;
+      s2_source[2] <= !s1_forward1 && s1_forward2;
     end
   end
 
-  // Take the newest value of the entry and restart a past window at 0
-  logic [31:0] base;
+  // Take the newest value of the entry: the capture, or the write one or
+  // two edges before, selected one-hot
+  logic [2:0][31:0] source;
+  logic [31:0]      base;
+
+  assign source[0] = capture_data;
+  assign source[1] = written1;
+  assign source[2] = written2;
+
+  always_comb begin
+    base = '0;
+    for (int k = 0; k < 3; k++) begin
+      base = base | (source[k] & {32{s2_source[k]}});
+    end
+  end
+
+  // Restart a past window at 0 and add the merged count, saturating
   logic        same_window;
   logic [15:0] count_found;
   logic [16:0] count_sum;
   logic [15:0] count_new;
 
   always_comb begin
-    if (s2_forward1) begin
-      base = written1;
-    end else if (s2_forward2) begin
-      base = written2;
-    end else begin
-      base = capture_data;
-    end
     same_window = base[31:16] == window_now;
     count_found = same_window ? base[15:0] : 16'd0;
     count_sum = {1'b0, count_found} + {11'd0, s2_total};
@@ -197,20 +207,26 @@ module frg_bgt_bank
 
   // Answer each request: over when the count it finds reaches the limit.
   // An engine's requests find the count plus those of lower engines, so the
-  // first of them still below the limit is its threshold, from 0 to 8.
-  logic [16:0] room_same;
-  logic [16:0] room;
-  logic        room_none;
-  logic        room_wide;
-  logic [6:0]  room_engine [Engines];
+  // first of them still below the limit is its threshold, from 0 to 8. The
+  // room left under the limit matters only below 40, where its low six bits
+  // give it, so two compares replace a full subtract on this path.
+  logic       room_none;
+  logic       room_wide;
+  logic [5:0] room_low;
+  logic [6:0] room_engine [Engines];
 
   always_comb begin
-    room_same = {1'b0, budget_limit} - {1'b0, base[15:0]};
-    room = same_window ? room_same : {1'b0, budget_limit};
-    room_none = room[16];
-    room_wide = !room[16] && room[15:0] >= 16'd40;
+    if (same_window) begin
+      room_none = base[15:0] >= budget_limit;
+      room_wide = limit_wide && base[15:0] <= limit_less_wide;
+      room_low = budget_limit[5:0] - base[5:0];
+    end else begin
+      room_none = limit_zero;
+      room_wide = limit_wide;
+      room_low = budget_limit[5:0];
+    end
     for (int e = 0; e < Engines; e++) begin
-      room_engine[e] = {1'b0, room[5:0]} - {1'b0, s2_prefix[e]};
+      room_engine[e] = {1'b0, room_low} - {1'b0, s2_prefix[e]};
       if (room_none) begin
         result_threshold[e] = 4'd0;
       end else if (room_wide) begin

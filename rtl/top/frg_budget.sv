@@ -49,6 +49,27 @@ module frg_budget
   logic [Banks-1:0]                               bank_clear_busy;
   logic [Banks-1:0]                               bank_idle;
 
+  // Derive the limit's compares once, off the banks' answer path, and keep
+  // the limit beside them so that all change at one edge
+  logic [15:0] limit;
+  logic        limit_zero;
+  logic        limit_wide;
+  logic [15:0] limit_less_wide;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit <= '0;
+      limit_zero <= 1'b0;
+      limit_wide <= 1'b0;
+      limit_less_wide <= '0;
+    end else begin
+      limit <= budget_limit;
+      limit_zero <= budget_limit == 16'd0;
+      limit_wide <= budget_limit >= 16'd40;
+      limit_less_wide <= budget_limit - 16'd40;
+    end
+  end
+
   // Transpose between engines and banks
   logic [Ports-1:0][Banks-1:0][3:0]               port_result_threshold;
 
@@ -99,7 +120,10 @@ module frg_budget
       .grant(bank_grant[b]),
       .late_join(bank_late_join[b]),
       .result_threshold(result_threshold[b]),
-      .budget_limit(budget_limit),
+      .budget_limit(limit),
+      .limit_zero(limit_zero),
+      .limit_wide(limit_wide),
+      .limit_less_wide(limit_less_wide),
       .window_now(window_now),
       .window_step(window_step),
       .clear_start(clear_start),

@@ -79,11 +79,12 @@ module frg_drop_counters
     end
 
     // Add one byte by byte, and saturate at all ones
+    assign carry[0] = 1'b1;
+    assign carry[1] = picked_full[0];
+    assign carry[2] = &picked_full[1:0];
+    assign carry[3] = &picked_full[2:0];
+
     always_comb begin
-      carry[0] = 1'b1;
-      for (int g = 1; g < 4; g++) begin
-        carry[g] = carry[g-1] && picked_full[g-1];
-      end
       for (int g = 0; g < 4; g++) begin
         incremented[8*g +: 8] = picked[8*g +: 8] + {7'd0, carry[g]};
       end
