@@ -41,8 +41,8 @@ module frg_power_seq #(
   localparam logic [2:0] StateStop = 3'd6;
 
   logic [2:0]  state_next;
-  logic [23:0] settle_count;
-  logic [23:0] wait_count;
+  logic [23:0] settle_left;
+  logic [23:0] wait_left;
   logic        released;
   logic        powered;
   logic        lost;
@@ -51,8 +51,10 @@ module frg_power_seq #(
 
   assign powered = state == StateRelease || state == StateOn || state == StateDrain || state == StateBist;
   assign lost = powered && !power_good;
-  assign settled = power_good && settle_count + 24'd1 >= settle;
-  assign timed_out = wait_count + 24'd1 >= wake_timeout;
+  // Count down from SETTLE and WAKE_TIMEOUT, ending at 1 so that 0 and 1 both
+  // end in the first cycle
+  assign settled = power_good && settle_left <= 24'd1;
+  assign timed_out = wait_left <= 24'd1;
 
   // Choose the next state
   always_comb begin
@@ -111,20 +113,20 @@ module frg_power_seq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= StateOff;
-      settle_count <= '0;
-      wait_count <= '0;
+      settle_left <= '0;
+      wait_left <= '0;
       released <= 1'b0;
     end else begin
       state <= state_next;
-      if (state_next != StateWake || !power_good || state != StateWake) begin
-        settle_count <= '0;
-      end else begin
-        settle_count <= settle_count + 24'd1;
+      if (state != StateWake || !power_good) begin
+        settle_left <= settle;
+      end else if (!settled) begin
+        settle_left <= settle_left - 24'd1;
       end
-      if (state_next != StateWake || state != StateWake) begin
-        wait_count <= '0;
-      end else begin
-        wait_count <= wait_count + 24'd1;
+      if (state != StateWake) begin
+        wait_left <= wake_timeout;
+      end else if (!timed_out) begin
+        wait_left <= wait_left - 24'd1;
       end
       released <= state == StateRelease && state_next == StateRelease;
     end

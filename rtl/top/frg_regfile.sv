@@ -23,9 +23,13 @@ module frg_regfile
   input  logic [15:0] window_now,
   input  logic        set_power_lost,
   input  logic        set_wake_timeout,
-  output logic [5:0]  counter_index,
+  output logic        counter_request,
+  output logic [1:0]  counter_port,
+  output logic [3:0]  counter_code,
+  input  logic        counter_valid,
   input  logic [31:0] counter_data,
   output logic        counter_clear,
+  output logic        timebase_restart,
   output logic        standby,
   output logic        wake_timeout_error,
   output logic        irq,
@@ -66,12 +70,28 @@ module frg_regfile
   logic [31:0] read_value;
   logic [9:0]  word;
   logic        counter_hit;
+  logic [5:0]  counter_index;
+  logic        counter_wait;
 
-  assign access = bridge_request && !bridge_ack && core_live;
+  assign access = bridge_request && !bridge_ack && !counter_wait && core_live;
   assign write = access && bridge_write;
   assign word = bridge_addr[11:2];
   assign counter_hit = word >= RegCounterBase[11:2] && word < RegCounterBase[11:2] + 10'(4 * CodeCount);
   assign counter_index = 6'(word - RegCounterBase[11:2]);
+
+  // Split the counter index into port and code, 10p + c
+  always_comb begin
+    counter_port = '0;
+    counter_code = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (counter_index >= 6'(CodeCount * p)) begin
+        counter_port = 2'(p);
+        counter_code = 4'(counter_index - 6'(CodeCount * p));
+      end
+    end
+  end
+
+  assign counter_request = access && !bridge_write && counter_hit;
   assign key_write = write && (word == RegHashKey0[11:2] || word == RegHashKey1[11:2] || word == RegHashKey2[11:2]);
   assign key_refused = key_write && sequencer_state != 3'd0;
 
@@ -99,17 +119,25 @@ module frg_regfile
       RegCounterClear[11:2]: read_value = '0;
       default: begin
         known = counter_hit;
-        read_value = counter_hit ? counter_data : 32'd0;
       end
     endcase
   end
 
-  // Answer from registers that only change at an access or its end
+  // Answer from registers that only change at an access or its end. A
+  // counter read waits for the counters to take it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bridge_ack <= 1'b0;
       bridge_error <= 1'b0;
       bridge_rdata <= '0;
+      counter_wait <= 1'b0;
+    end else if (counter_request) begin
+      counter_wait <= 1'b1;
+    end else if (counter_wait && counter_valid) begin
+      counter_wait <= 1'b0;
+      bridge_ack <= 1'b1;
+      bridge_error <= 1'b0;
+      bridge_rdata <= counter_data;
     end else if (access) begin
       bridge_ack <= 1'b1;
       bridge_error <= !known || key_refused;
@@ -272,6 +300,7 @@ module frg_regfile
       error <= '0;
       irq <= 1'b0;
       counter_clear <= 1'b0;
+      timebase_restart <= 1'b0;
     end else begin
       if (write && word == RegError[11:2]) begin
         error <= (error & ~bridge_wdata[2:0]) | {key_refused, set_wake_timeout, set_power_lost};
@@ -280,6 +309,7 @@ module frg_regfile
       end
       irq <= |(error & irq_enable);
       counter_clear <= write && word == RegCounterClear[11:2] && bridge_wdata[0];
+      timebase_restart <= write && (word == RegTickDivider[11:2] || word == RegWindow[11:2]);
     end
   end
 

@@ -179,7 +179,11 @@ module frg_top
   logic                    standby;
   logic                    wake_timeout_error;
   logic                    counter_clear;
-  logic [5:0]              counter_index;
+  logic                    timebase_restart;
+  logic                    counter_request;
+  logic [1:0]              counter_port;
+  logic [3:0]              counter_code;
+  logic                    counter_valid;
   logic [31:0]             counter_data;
 
   // Power sequencer outputs
@@ -448,7 +452,10 @@ module frg_top
     .verdict_valid(vrd_valid),
     .verdict_code(vrd_code),
     .clear(counter_clear),
-    .read_index(counter_index),
+    .read_request(counter_request),
+    .read_port(counter_port),
+    .read_code(counter_code),
+    .read_valid(counter_valid),
     .read_data(counter_data)
   );
 
@@ -458,6 +465,7 @@ module frg_top
     .rst_n(clk_rst_n),
     .tick_divider(tick_divider),
     .window_length(window_length),
+    .restart(timebase_restart),
     .time_now(time_now),
     .window_now(window_now),
     .window_step(window_step)
@@ -646,9 +654,13 @@ module frg_top
     .window_now(window_now),
     .set_power_lost(set_power_lost),
     .set_wake_timeout(set_wake_timeout),
-    .counter_index(counter_index),
+    .counter_request(counter_request),
+    .counter_port(counter_port),
+    .counter_code(counter_code),
+    .counter_valid(counter_valid),
     .counter_data(counter_data),
     .counter_clear(counter_clear),
+    .timebase_restart(timebase_restart),
     .standby(standby),
     .wake_timeout_error(wake_timeout_error),
     .irq(irq),
