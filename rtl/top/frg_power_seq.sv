@@ -61,7 +61,7 @@ module frg_power_seq #(
     state_next = state;
     case (state)
       StateOff: begin
-        if ((!standby || bist_pending) && !wake_timeout_error) begin
+        if ((!standby || bist_pending) && !wake_timeout_error && !set_wake_timeout) begin
           state_next = StateWake;
         end
       end

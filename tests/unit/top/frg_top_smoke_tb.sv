@@ -16,7 +16,9 @@ module frg_top_smoke_tb;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;
-  logic pwr_good = 1'b0;
+  logic pwr_good;
+  logic board_good = 1'b0;
+  logic good_dropout = 1'b0;
   logic pwr_sw_en;
   logic irq;
   logic scan_en = 1'b0;
@@ -65,11 +67,13 @@ module frg_top_smoke_tb;
   logic switch_model = 1'b1;
   always @(pwr_sw_en or switch_model) begin
     if (pwr_sw_en && switch_model) begin
-      #200 pwr_good = pwr_sw_en && switch_model;
+      #200 board_good = pwr_sw_en && switch_model;
     end else begin
-      pwr_good = 1'b0;
+      board_good = 1'b0;
     end
   end
+
+  assign pwr_good = board_good && !good_dropout;
 
   frg_top dut (
     .clk(clk), .rst_n(rst_n), .aclk(aclk), .aresetn(aresetn),
@@ -431,9 +435,23 @@ module frg_top_smoke_tb;
     write_reg(12'h00c, 32'd1);
     wait_state(3'd3, 2000);
 
-    $display("smoke: memory test through the TAP");
-    jtag_shift(4'b1000, 1, 32'd1, value);
-    wait_state(3'd3, 4000);
+    $display("smoke: memory test through the TAP during traffic");
+    fork
+      send(0, 200, 32'hc0a80030, 0);
+      send(1, 200, 32'hc0a80031, 1);
+      send(2, 200, 32'hc0a80032, 0);
+      send(3, 200, 32'hc0a80033, 2);
+      begin
+        repeat (50) @(posedge clk);
+        jtag_shift(4'b1000, 1, 32'd1, value);
+        do begin
+          read_reg(12'h008, value);
+        end while (value[8] || !value[9]);
+        check("STATUS after the test", 32'(value[10:8]), 32'b010);
+      end
+    join
+    wait_quiet();
+    wait_state(3'd3, 2000);
     jtag_shift(4'b1001, 8, 32'd0, value);
     check("MBIST_STATUS", value, 32'h01);
 
@@ -447,8 +465,115 @@ module frg_top_smoke_tb;
     wait_state(3'd3, 2000);
     axi_write(12'h030, 32'h1, resp);
     check("key write in ON", 32'(resp), 32'd2);
+    read_reg(12'h00c, value);
+    check("KEY_REFUSED", value, 32'd4);
+    write_reg(12'h00c, 32'd4);
     send(0, 4, 32'hc0a80020, 0);
     wait_quiet();
+
+    $display("smoke: power good falls during settle");
+    write_reg(12'h028, 32'd300);
+    write_reg(12'h004, 32'd1);
+    wait_state(3'd0, 200);
+    write_reg(12'h004, 32'd0);
+    wait_state(3'd1, 50);
+    repeat (100) @(posedge clk);
+    good_dropout = 1'b1;
+    repeat (3) @(posedge clk);
+    good_dropout = 1'b0;
+    repeat (250) @(posedge clk);
+    read_reg(12'h008, value);
+    check("still waking after the dropout", 32'(value[2:0]), 32'd1);
+    wait_state(3'd3, 2000);
+    read_reg(12'h00c, value);
+    check("no error from a dropout while waking", value, 32'd0);
+
+    $display("smoke: power good never rises");
+    write_reg(12'h02c, 32'd400);
+    write_reg(12'h010, 32'd2);
+    write_reg(12'h004, 32'd1);
+    wait_state(3'd0, 200);
+    switch_model = 1'b0;
+    write_reg(12'h004, 32'd0);
+    repeat (600) @(posedge clk);
+    read_reg(12'h008, value);
+    check("off after the wake time-out", 32'(value[2:0]), 32'd0);
+    read_reg(12'h00c, value);
+    check("WAKE_TIMEOUT", value, 32'd2);
+    check("irq", 32'(irq), 32'd1);
+    switch_model = 1'b1;
+    write_reg(12'h00c, 32'd2);
+    wait_state(3'd3, 2000);
+    check("irq cleared", 32'(irq), 32'd0);
+
+    $display("smoke: power good low for one cycle while on");
+    fork
+      send(2, 40, 32'hc0a80040, 0);
+      begin
+        repeat (30) @(posedge clk);
+        #1;
+        good_dropout = 1'b1;
+        @(posedge clk);
+        #1;
+        good_dropout = 1'b0;
+      end
+    join
+    wait_quiet();
+    read_reg(12'h00c, value);
+    check("PWR_LOST after a one-cycle dropout", value, 32'd1);
+    write_reg(12'h00c, 32'd1);
+    wait_state(3'd3, 2000);
+
+    $display("smoke: rst_n alone during an accepted write");
+    fork
+      begin
+        axi_write(12'h028, 32'd77, resp);
+        check("write response across rst_n", 32'(resp), 32'd2);
+      end
+      begin
+        do @(posedge aclk); while (!(s_axi_awvalid && s_axi_awready));
+        #1;
+        rst_n = 1'b0;
+        repeat (4) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+      end
+    join
+    read_reg(12'h028, value);
+    check("SETTLE after rst_n", value, 32'd1200);
+    write_reg(12'h028, 32'd20);
+    wait_state(3'd3, 2000);
+
+    $display("smoke: aresetn alone during a write");
+    @(posedge aclk);
+    #1;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = 12'h01c;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'd99;
+    do begin
+      @(posedge aclk);
+      #1;
+    end while (!s_axi_awready);
+    @(posedge aclk);
+    aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    repeat (3) @(posedge aclk);
+    #1;
+    aresetn = 1'b1;
+    read_reg(12'h000, value);
+    check("ID after aresetn", value, 32'h46524701);
+    read_reg(12'h01c, value);
+    $display("smoke: MIN_FIRST after the dropped write %0d", value);
+
+    $display("smoke: trst_n alone");
+    @(negedge tck);
+    trst_n = 1'b0;
+    @(negedge tck);
+    trst_n = 1'b1;
+    jtag_shift(4'b0001, 32, 32'd0, value);
+    check("IDCODE after trst_n", value, 32'h1F4B2001);
 
     first_total = 0;
     for (int p = 0; p < 4; p++) begin
