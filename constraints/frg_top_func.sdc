@@ -71,18 +71,18 @@ set_output_delay {*}$core -max 4.2 [get_ports {pwr_sw_en irq}]
 set_output_delay {*}$core -min 0.0 [get_ports {pwr_sw_en irq}]
 
 # Scan ports
-# Half the cycle either side. Chain 19 holds the aclk registers. The scan
-# enable and test mode pins get a delay too, for the flow that leaves them
-# switching.
+# Shifting has its own mode, so here they get a quarter of the cycle. Chain
+# 19 holds the aclk registers. test_mode gets a delay too, for the flow that
+# leaves scan_en switching.
 set core_scan_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$core -max 4.2 $core_scan_in
+set_input_delay {*}$core -max 2.0 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
-set_output_delay {*}$core -max 4.2 $core_scan_out
+set_output_delay {*}$core -max 2.0 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$register -max 4.2 [get_ports {scan_in[19]}]
+set_input_delay {*}$register -max 2.0 [get_ports {scan_in[19]}]
 set_input_delay {*}$register -min 0.0 [get_ports {scan_in[19]}]
-set_output_delay {*}$register -max 4.2 [get_ports {scan_out[19]}]
+set_output_delay {*}$register -max 2.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out[19]}]
 
 # Test access port

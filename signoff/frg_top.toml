@@ -50,8 +50,8 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 # Ports that the specification leaves to the implementation: board signals
-# and scan get half a core cycle, scan in shift and the TAP a quarter of
-# their own cycle
+# get half a core cycle, scan a quarter of it outside shift, and scan in
+# shift and the TAP a quarter of their own cycle
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -62,14 +62,14 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
-input_ns = [0.0, 4.2]
+input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]

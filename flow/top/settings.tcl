@@ -30,8 +30,8 @@ set west_strip 100.32
 set channel 60.0
 set east_margin 10.08
 set edge_margin 37.8
-set bank_gap 80.64
-set bank_clearance 20.16
+set bank_gap 120.96
+set bank_clearance 40.32
 set bank_channel 60.0
 set macro_halo 5.0
 
