@@ -220,8 +220,13 @@ module frg_top_smoke_tb;
     cycle <= cycle + 1;
   end
 
+  // Judge the ports once reset has been applied
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
+      if (rst_n && (desc_ready[p] === 1'bx || vrd_valid[p] === 1'bx || pwr_sw_en === 1'bx || irq === 1'bx)) begin
+        $display("  FAIL unknown control output on port %0d", p);
+        errors++;
+      end
       if (desc_valid[p] && desc_ready[p]) begin
         expected_handle[p].push_back(desc_data[p][17:0]);
         accept_cycle[p].push_back(cycle);
@@ -246,7 +251,7 @@ module frg_top_smoke_tb;
         end else begin
           verdicts[p][vrd_code[p]]++;
         end
-      end else if (vrd_code[p] !== 4'd0 || vrd_handle[p] !== 18'd0) begin
+      end else if (rst_n && (vrd_code[p] !== 4'd0 || vrd_handle[p] !== 18'd0)) begin
         $display("  FAIL port %0d: verdict fields not idle", p);
         errors++;
       end

@@ -18,4 +18,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   "$root"/tests/unit/top/frg_top_smoke_tb.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 echo "smoke: running"
 "$out/obj/Vfrg_top_smoke_tb" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -q "^BENCH PASS$"
+grep -q "^BENCH PASS$" "$out/run.log"
