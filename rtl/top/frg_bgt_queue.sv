@@ -266,25 +266,30 @@ module frg_bgt_queue
     end
   end
 
-  // Return one credit a cycle, for each grant and each joined request
+  // Return one credit a cycle, for each grant and each joined request. The
+  // grants are counted a cycle late, off the arbitration path.
+  logic [2:0] grants_seen;
   logic [3:0] credit_total;
 
-  assign credit_total = {1'b0, credit_pending} + {1'b0, grant_total} + {3'b000, join_request};
+  assign credit_total = {1'b0, credit_pending} + {1'b0, grants_seen} + {3'b000, join_request};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      grants_seen <= '0;
       credit_pending <= '0;
       credit <= 1'b0;
     end else if (flush) begin
+      grants_seen <= '0;
       credit_pending <= '0;
       credit <= 1'b0;
     end else begin
+      grants_seen <= grant_total;
       credit <= credit_total != 4'd0;
       credit_pending <= 3'(credit_total - {3'b000, credit_total != 4'd0});
     end
   end
 
-  assign idle = !(|entry_valid) && !(|slot_busy) && credit_pending == 3'd0 && !credit && !rsp_valid;
+  assign idle = !(|entry_valid) && !(|slot_busy) && grants_seen == 3'd0 && credit_pending == 3'd0 && !credit && !rsp_valid;
 
   // Check the link limits
   always_ff @(posedge clk) begin

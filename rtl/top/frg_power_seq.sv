@@ -20,7 +20,7 @@ module frg_power_seq #(
   input  logic             clear_busy,
   output logic [2:0]       state,
   output logic             open_next,
-  output logic             isolate,
+  output logic [Ports-1:0] isolate,
   output logic             engine_rst_n,
   output logic             switch_enable,
   output logic             clear_start,
@@ -132,10 +132,11 @@ module frg_power_seq #(
     end
   end
 
-  // Drive isolation, engine reset and the switch from registers
+  // Drive isolation, engine reset and the switch from registers, with one
+  // isolation register for each engine so that each sits by its clamps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      isolate <= 1'b1;
+      isolate <= '1;
       engine_rst_n <= 1'b0;
       switch_enable <= 1'b0;
       clear_start <= 1'b0;
@@ -144,8 +145,8 @@ module frg_power_seq #(
       set_power_lost <= 1'b0;
       set_wake_timeout <= 1'b0;
     end else begin
-      isolate <= !(state_next == StateOn || state_next == StateDrain || state_next == StateBist
-                   || (state_next == StateRelease && state == StateRelease));
+      isolate <= {Ports{!(state_next == StateOn || state_next == StateDrain || state_next == StateBist
+                          || (state_next == StateRelease && state == StateRelease))}};
       engine_rst_n <= state_next == StateRelease || state_next == StateOn || state_next == StateDrain
                       || state_next == StateBist || state_next == StateStop;
       switch_enable <= state_next != StateOff;

@@ -189,7 +189,7 @@ module frg_top
   // Power sequencer outputs
   logic [2:0] sequencer_state;
   logic       open_next;
-  logic       isolate;
+  logic [3:0] isolate;
   logic       sequencer_engine_rst_n;
   logic       switch_enable;
   logic       clear_start;
@@ -200,13 +200,13 @@ module frg_top
   logic       set_power_lost;
   logic       set_wake_timeout;
   logic       engine_rst_n;
-  logic       clamp_n;
+  logic [3:0] clamp_n;
 
   // Take the engine reset from the pin in test mode, so that scan controls it
   assign engine_rst_n = test_mode ? rst_n : sequencer_engine_rst_n;
 
   // Pass the engine outputs in test mode
-  assign clamp_n = !isolate || test_mode;
+  assign clamp_n = ~isolate | {4{test_mode}};
 
   frg_engine u_engine0 (
     .clk(clk),
@@ -242,7 +242,7 @@ module frg_top
   ) u_clamp0 (
     .data_in({raw_desc_ready[0], raw_vrd_valid[0], raw_vrd_code[0], raw_vrd_handle[0], raw_req_valid[0],
               raw_req_key[0], raw_idle[0], raw_ready[0], raw_bist_done[0], raw_bist_fail[0]}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[0]),
     .data_out({engine_desc_ready[0], engine_vrd_valid[0], engine_vrd_code[0], engine_vrd_handle[0], engine_req_valid[0],
                engine_req_key[0], engine_idle[0], engine_ready[0], engine_bist_done[0], engine_bist_fail[0]})
   );
@@ -281,7 +281,7 @@ module frg_top
   ) u_clamp1 (
     .data_in({raw_desc_ready[1], raw_vrd_valid[1], raw_vrd_code[1], raw_vrd_handle[1], raw_req_valid[1],
               raw_req_key[1], raw_idle[1], raw_ready[1], raw_bist_done[1], raw_bist_fail[1]}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[1]),
     .data_out({engine_desc_ready[1], engine_vrd_valid[1], engine_vrd_code[1], engine_vrd_handle[1], engine_req_valid[1],
                engine_req_key[1], engine_idle[1], engine_ready[1], engine_bist_done[1], engine_bist_fail[1]})
   );
@@ -320,7 +320,7 @@ module frg_top
   ) u_clamp2 (
     .data_in({raw_desc_ready[2], raw_vrd_valid[2], raw_vrd_code[2], raw_vrd_handle[2], raw_req_valid[2],
               raw_req_key[2], raw_idle[2], raw_ready[2], raw_bist_done[2], raw_bist_fail[2]}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[2]),
     .data_out({engine_desc_ready[2], engine_vrd_valid[2], engine_vrd_code[2], engine_vrd_handle[2], engine_req_valid[2],
                engine_req_key[2], engine_idle[2], engine_ready[2], engine_bist_done[2], engine_bist_fail[2]})
   );
@@ -359,7 +359,7 @@ module frg_top
   ) u_clamp3 (
     .data_in({raw_desc_ready[3], raw_vrd_valid[3], raw_vrd_code[3], raw_vrd_handle[3], raw_req_valid[3],
               raw_req_key[3], raw_idle[3], raw_ready[3], raw_bist_done[3], raw_bist_fail[3]}),
-    .clamp_n(clamp_n),
+    .clamp_n(clamp_n[3]),
     .data_out({engine_desc_ready[3], engine_vrd_valid[3], engine_vrd_code[3], engine_vrd_handle[3], engine_req_valid[3],
                engine_req_key[3], engine_idle[3], engine_ready[3], engine_bist_done[3], engine_bist_fail[3]})
   );
