@@ -217,9 +217,14 @@ module frg_tb;
   // budget keys already used in this run
   bit key_used [int];
 
-  // AXI4-Lite bookkeeping
-  int axi_writes_open;
-  int axi_reads_open;
+  // AXI4-Lite handshakes seen by the monitor
+  longint aw_handshakes;
+  longint w_handshakes;
+  longint ar_handshakes;
+  longint b_handshakes;
+  longint r_handshakes;
+  longint aw_handshake_cycle;
+  longint b_handshake_cycle;
 
   // --------------------------------------------------------------------
   // clocks
@@ -284,7 +289,8 @@ module frg_tb;
   // --------------------------------------------------------------------
   // board model and time
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
+    #2.0;
     if (pwr_sw_en === 1'b1) begin
       if (switch_on_cycles < 1000) begin
         switch_on_cycles++;
@@ -320,7 +326,9 @@ module frg_tb;
   // --------------------------------------------------------------------
   // output checks in every cycle after reset has acted
 
-  always @(posedge clk) begin
+  // Sample outputs and drive inputs at the falling edge, so that no bench
+  // process races the design's own flip-flops at a rising edge.
+  always @(negedge clk) begin
     if (!rst_n) begin
       rst_low_cycles++;
       rst_high_cycles = 0;
@@ -373,9 +381,13 @@ module frg_tb;
     end
   endfunction
 
+  // the AXI4-Lite monitor looks just before each aclk edge
   always @(posedge aclk) begin
+    #(2.0 * period_ns - 0.5);
     if (!aresetn) begin
       aresetn_high_cycles = 0;
+      b_handshakes = aw_handshakes;
+      r_handshakes = ar_handshakes;
     end else begin
       aresetn_high_cycles++;
     end
@@ -392,54 +404,74 @@ module frg_tb;
       if (aresetn_high_cycles == 0 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
         fail("AXI4-Lite handshake during aresetn");
       end
-      if (s_axi_bvalid && axi_writes_open == 0) begin
+      if (s_axi_bvalid && aw_handshakes == b_handshakes) begin
         fail("write response without an open write");
       end
-      if (s_axi_rvalid && axi_reads_open == 0) begin
+      if (s_axi_rvalid && ar_handshakes == r_handshakes) begin
         fail("read response without an open read");
       end
+    end
+
+    // handshakes at the coming edge
+    if (aresetn) begin
+      if (s_axi_awvalid && s_axi_awready) begin
+        aw_handshakes++;
+        aw_handshake_cycle = cycle + 1;
+      end
+      if (s_axi_wvalid && s_axi_wready) w_handshakes++;
+      if (s_axi_arvalid && s_axi_arready) ar_handshakes++;
+      if (s_axi_bvalid && s_axi_bready) begin
+        b_handshakes++;
+        b_handshake_cycle = cycle + 1;
+      end
+      if (s_axi_rvalid && s_axi_rready) r_handshakes++;
     end
   end
 
   // --------------------------------------------------------------------
   // descriptor drivers and scoreboard
 
-  always @(posedge clk) begin
+  // Each falling edge sets the inputs for the next rising edge; a verdict or
+  // a handshake seen here is counted at that rising edge.
+  always @(negedge clk) begin
+    longint edge_cycle;
+    edge_cycle = cycle + 1;
+    if (loss_window && edge_cycle >= loss_window_end) begin
+      loss_window = 0;
+    end
     for (int p = 0; p < 4; p++) begin
       if (vrd_valid[p] === 1'b1 && checks_on) begin
-        check_verdict(p, int'(vrd_code[p]), vrd_handle[p]);
+        check_verdict(p, int'(vrd_code[p]), vrd_handle[p], edge_cycle);
       end
-      if (expect_q[p].size() > 0 && cycle - expect_q[p][0].accept_cycle > VerdictTimeout) begin
+      if (expect_q[p].size() > 0 && edge_cycle - expect_q[p][0].accept_cycle > VerdictTimeout) begin
         fail($sformatf("port %0d handle %0h has no verdict after %0d cycles", p, expect_q[p][0].handle, VerdictTimeout));
         void'(expect_q[p].pop_front());
       end
-      if (desc_valid[p] && desc_ready[p] === 1'b1) begin
-        accept(p, desc_data[p]);
-        void'(tx_queue[p].pop_front());
-        gap_count[p] = tx_gap[p];
-      end else if (gap_count[p] > 0) begin
+      if (gap_count[p] > 0) begin
         gap_count[p]--;
       end
-      if (loss_window && cycle >= loss_window_end) begin
-        loss_window = 0;
-      end
       if (tx_queue[p].size() > 0 && gap_count[p] == 0 && rst_n) begin
-        desc_valid[p] <= 1'b1;
-        desc_data[p] <= pack_descriptor(tx_queue[p][0]);
+        desc_valid[p] = 1'b1;
+        desc_data[p] = pack_descriptor(tx_queue[p][0]);
       end else begin
-        desc_valid[p] <= 1'b0;
-        desc_data[p] <= {$urandom, $urandom, $urandom, $urandom, $urandom};
+        desc_valid[p] = 1'b0;
+        desc_data[p] = {$urandom, $urandom, $urandom, $urandom, $urandom};
+      end
+      if (desc_valid[p] && desc_ready[p] === 1'b1) begin
+        accept(p, desc_data[p], edge_cycle);
+        void'(tx_queue[p].pop_front());
+        gap_count[p] = tx_gap[p] + 1;
       end
     end
   end
 
-  function automatic void accept(input int p, input logic [135:0] data);
+  function automatic void accept(input int p, input logic [135:0] data, input longint edge_cycle);
     descriptor_t d;
     expect_t e;
     d = unpack_descriptor(data);
     e.handle = d.handle;
     e.key = model.key_of(d);
-    e.accept_cycle = cycle;
+    e.accept_cycle = edge_cycle;
     e.may_lose = 0;
     e.must_lose = 0;
     if (loss_window) begin
@@ -464,14 +496,15 @@ module frg_tb;
     accepted[p]++;
     if (measure_on) begin
       if (measure_count[p] == 0) begin
-        measure_first[p] = cycle;
+        measure_first[p] = edge_cycle;
       end
       measure_count[p]++;
-      measure_last[p] = cycle;
+      measure_last[p] = edge_cycle;
     end
   endfunction
 
-  function automatic void check_verdict(input int p, input int code, input logic [17:0] handle);
+  function automatic void check_verdict(input int p, input int code, input logic [17:0] handle,
+                                        input longint edge_cycle);
     expect_t e;
     int latency;
     if (expect_q[p].size() == 0) begin
@@ -484,14 +517,14 @@ module frg_tb;
       obs_count[p][code]++;
     end
     if (log_on) begin
-      log_cycle.push_back(cycle);
+      log_cycle.push_back(edge_cycle);
       log_port.push_back(p);
       log_code.push_back(code);
     end
     if (handle !== e.handle) begin
       fail($sformatf("port %0d handle %0h, expected %0h", p, handle, e.handle));
     end
-    latency = int'(cycle - e.accept_cycle);
+    latency = int'(edge_cycle - e.accept_cycle);
     if (latency < 8) begin
       fail($sformatf("port %0d handle %0h latency %0d below 8", p, handle, latency));
     end
@@ -728,46 +761,54 @@ module frg_tb;
   // --------------------------------------------------------------------
   // AXI4-Lite master
 
+  // Bus inputs change and outputs are read in the middle of the aclk cycle;
+  // a handshake seen there happens at the next aclk edge.
+  task automatic aclk_tick();
+    @(posedge aclk);
+    #(period_ns / 2.0);
+  endtask
+
   task automatic axi_write_timed(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                                  input int aw_delay, input int w_delay, input int b_delay,
                                  output logic [1:0] resp);
     bit aw_done;
     bit w_done;
+    bit aw_now;
+    bit w_now;
     int waited;
     aw_done = 0;
     w_done = 0;
     waited = 0;
-    @(posedge aclk);
+    aclk_tick();
     while (!(aw_done && w_done)) begin
       if (!aw_done && waited >= aw_delay) begin
-        s_axi_awvalid <= 1'b1;
-        s_axi_awaddr <= addr;
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = addr;
       end
       if (!w_done && waited >= w_delay) begin
-        s_axi_wvalid <= 1'b1;
-        s_axi_wdata <= data;
-        s_axi_wstrb <= strb;
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = strb;
       end
-      @(posedge aclk);
+      aw_now = s_axi_awvalid && s_axi_awready;
+      w_now = s_axi_wvalid && s_axi_wready;
+      aclk_tick();
       waited++;
-      if (s_axi_awvalid && s_axi_awready) begin
+      if (aw_now) begin
         aw_done = 1;
-        s_axi_awvalid <= 1'b0;
-        s_axi_awaddr <= '0;
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = '0;
       end
-      if (s_axi_wvalid && s_axi_wready) begin
+      if (w_now) begin
         w_done = 1;
-        s_axi_wvalid <= 1'b0;
-        s_axi_wdata <= '0;
-        s_axi_wstrb <= '0;
-      end
-      if (aw_done && w_done) begin
-        axi_writes_open++;
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = '0;
+        s_axi_wstrb = '0;
       end
       if (waited > 20000) begin
         fail($sformatf("AXI4-Lite write of %03h not accepted", addr));
-        s_axi_awvalid <= 1'b0;
-        s_axi_wvalid <= 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
         resp = 2'b11;
         return;
       end
@@ -777,93 +818,82 @@ module frg_tb;
 
   // both handshakes of a write, leaving the response open
   task automatic axi_write_start(input logic [11:0] addr, input logic [31:0] data);
-    bit aw_done;
-    bit w_done;
-    aw_done = 0;
-    w_done = 0;
-    @(posedge aclk);
-    s_axi_awvalid <= 1'b1;
-    s_axi_awaddr <= addr;
-    s_axi_wvalid <= 1'b1;
-    s_axi_wdata <= data;
-    s_axi_wstrb <= 4'hF;
-    while (!(aw_done && w_done)) begin
-      @(posedge aclk);
-      if (s_axi_awvalid && s_axi_awready) begin
-        aw_done = 1;
-        s_axi_awvalid <= 1'b0;
-        s_axi_awaddr <= '0;
-      end
-      if (s_axi_wvalid && s_axi_wready) begin
-        w_done = 1;
-        s_axi_wvalid <= 1'b0;
-        s_axi_wdata <= '0;
-        s_axi_wstrb <= '0;
-      end
+    bit done;
+    aclk_tick();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = addr;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    done = 0;
+    while (!done) begin
+      done = s_axi_awready && s_axi_wready;
+      aclk_tick();
     end
-    axi_writes_open++;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
   endtask
 
   task automatic axi_write_response(input int b_delay, output logic [1:0] resp);
     int waited;
     waited = 0;
-    repeat (b_delay) @(posedge aclk);
-    s_axi_bready <= 1'b1;
-    @(posedge aclk);
+    repeat (b_delay) aclk_tick();
+    s_axi_bready = 1'b1;
     while (!s_axi_bvalid) begin
-      @(posedge aclk);
+      aclk_tick();
       waited++;
       if (waited > 20000) begin
         fail("AXI4-Lite write response missing");
-        s_axi_bready <= 1'b0;
-        axi_writes_open = 0;
+        s_axi_bready = 1'b0;
         resp = 2'b11;
         return;
       end
     end
     resp = s_axi_bresp;
-    axi_writes_open--;
-    s_axi_bready <= 1'b0;
+    aclk_tick();
+    s_axi_bready = 1'b0;
   endtask
 
   task automatic axi_read_timed(input logic [11:0] addr, input int r_delay, output logic [31:0] data,
                                 output logic [1:0] resp);
     int waited;
+    bit done;
     waited = 0;
-    @(posedge aclk);
-    s_axi_arvalid <= 1'b1;
-    s_axi_araddr <= addr;
-    @(posedge aclk);
-    while (!s_axi_arready) begin
-      @(posedge aclk);
+    aclk_tick();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = addr;
+    done = 0;
+    while (!done) begin
+      done = s_axi_arready;
+      aclk_tick();
       waited++;
       if (waited > 20000) begin
         fail($sformatf("AXI4-Lite read of %03h not accepted", addr));
-        s_axi_arvalid <= 1'b0;
+        s_axi_arvalid = 1'b0;
         data = '0;
         resp = 2'b11;
         return;
       end
     end
-    axi_reads_open++;
-    s_axi_arvalid <= 1'b0;
-    s_axi_araddr <= '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
     axi_read_response(r_delay, data, resp);
   endtask
 
   task automatic axi_read_response(input int r_delay, output logic [31:0] data, output logic [1:0] resp);
     int waited;
     waited = 0;
-    repeat (r_delay) @(posedge aclk);
-    s_axi_rready <= 1'b1;
-    @(posedge aclk);
+    repeat (r_delay) aclk_tick();
+    s_axi_rready = 1'b1;
     while (!s_axi_rvalid) begin
-      @(posedge aclk);
+      aclk_tick();
       waited++;
       if (waited > 20000) begin
         fail("AXI4-Lite read response missing");
-        s_axi_rready <= 1'b0;
-        axi_reads_open = 0;
+        s_axi_rready = 1'b0;
         data = '0;
         resp = 2'b11;
         return;
@@ -871,8 +901,8 @@ module frg_tb;
     end
     data = s_axi_rdata;
     resp = s_axi_rresp;
-    axi_reads_open--;
-    s_axi_rready <= 1'b0;
+    aclk_tick();
+    s_axi_rready = 1'b0;
   endtask
 
   // write a register and keep the bench's copy of it
@@ -1057,7 +1087,7 @@ module frg_tb;
     start = cycle;
     all_ready = 0;
     while (!all_ready) begin
-      @(posedge clk);
+      @(negedge clk);
       all_ready = desc_ready[0] && desc_ready[1] && desc_ready[2] && desc_ready[3];
       if (cycle - start > 20000) begin
         fail($sformatf("%s: ports not ready", label));
@@ -1330,7 +1360,9 @@ module frg_tb;
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 24; i++) begin
         who = fresh_identity(32'hC0A8_1400 + 32'(i));
-        while (reserved[p][model.index_of(who)]) who = fresh_identity(32'hC0A8_1400 + 32'(i));
+        while (reserved[p][model.index_of(who)] || model.is_live(p, model.index_of(who), tick_now)) begin
+          who = fresh_identity(32'hC0A8_1400 + 32'(i));
+        end
         reserved[p][model.index_of(who)] = 1;
         datagram[p].push_back(who);
       end
@@ -1469,7 +1501,7 @@ module frg_tb;
     tx_gap[0] = 2;
     burst_start = cycle + 2;
     wait_until(burst_start);
-    @(negedge clk);
+    #1.0;
     whole_datagrams(0, 40, burst_destination);
     drain();
 
@@ -1487,7 +1519,7 @@ module frg_tb;
     // same window numbers again: scrubbed entries must not count
     tx_gap[0] = 2;
     wait_until(burst_start + Wrap - 30);
-    @(negedge clk);
+    #1.0;
     whole_datagrams(0, 40, burst_destination);
     wait_until(burst_start - 100 + Wrap + 150);
     send(1, fragment(aged, 2, 8, 1));
@@ -1758,16 +1790,12 @@ module frg_tb;
     fork
       axi_write_timed(12'h018, 32'd77, 4'hF, 0, 0, 0, resp);
       begin
-        bit address_taken;
-        bit data_taken;
-        address_taken = 0;
-        data_taken = 0;
-        while (!(address_taken && data_taken)) begin
-          @(posedge aclk);
-          if (s_axi_awvalid && s_axi_awready) address_taken = 1;
-          if (s_axi_wvalid && s_axi_wready) data_taken = 1;
-        end
-        #1.0;
+        longint aw_before;
+        longint w_before;
+        aw_before = aw_handshakes;
+        w_before = w_handshakes;
+        wait (aw_handshakes > aw_before && w_handshakes > w_before);
+        #1.5;
         assert_rst_n();
       end
     join
@@ -1788,9 +1816,10 @@ module frg_tb;
     fork
       axi_read_timed(12'h014, 0, data, resp);
       begin
-        @(posedge aclk);
-        while (!(s_axi_arvalid && s_axi_arready)) @(posedge aclk);
-        #1.0;
+        longint ar_before;
+        ar_before = ar_handshakes;
+        wait (ar_handshakes > ar_before);
+        #1.5;
         assert_rst_n();
       end
     join
@@ -1808,13 +1837,10 @@ module frg_tb;
       $display("bench: aresetn %0d clk cycles after a write handshake", offset);
       value = 32'd500 + 32'(offset);
       axi_write_start(12'h018, value);
-      if (offset == 0) begin
-        #1.0;
-      end else begin
-        #(offset * period_ns - 0.1);
+      if (offset > 0) begin
+        #(offset * period_ns - period_ns / 2.0 - 0.1);
       end
       aresetn = 0;
-      axi_writes_open = 0;
       repeat (3) @(posedge aclk);
       #0.9;
       aresetn = 1;
@@ -1842,6 +1868,8 @@ module frg_tb;
       trst_n = 0;
       #50.0;
       trst_n = 1;
+      tap_step(1, 0, unused);
+      tap_step(1, 0, unused);
       tap_step(0, 0, unused);
     end
     tap_idcode("after trst_n");
@@ -1910,15 +1938,17 @@ module frg_tb;
     $display("bench: hash key write during traffic");
     background_traffic();
     wait_cycles(200);
+    irq_expect = 2;
     reg_write(12'h030, 32'h1234_5678, RespSlverr);
-    irq_expect = 2;
-    reg_expect(12'h00C, 32'h7, 32'h4);
+    wait_cycles(10);
     irq_expect = 1;
+    reg_expect(12'h00C, 32'h7, 32'h4);
     reg_expect(12'h030, 32'hFFFF_FFFF, 32'h6d5a_56da);
-    reg_write(12'h00C, 32'h4);
     irq_expect = 2;
-    reg_expect(12'h00C, 32'h7, 32'h0);
+    reg_write(12'h00C, 32'h4);
+    wait_cycles(10);
     irq_expect = 0;
+    reg_expect(12'h00C, 32'h7, 32'h0);
 
     // pwr_good low for one cycle while on, with descriptors in flight
     $display("bench: pwr_good low for one cycle in traffic");
@@ -1939,10 +1969,11 @@ module frg_tb;
     wait_cycles(400);
     stop_background();
     drain();
-    reg_write(12'h00C, 32'h1);
     irq_expect = 2;
-    reg_expect(12'h00C, 32'h7, 32'h0);
+    reg_write(12'h00C, 32'h1);
+    wait_cycles(10);
     irq_expect = 0;
+    reg_expect(12'h00C, 32'h7, 32'h0);
 
     // standby, a new key, and wake
     standby("standby");
@@ -2015,7 +2046,9 @@ module frg_tb;
     pwr_force = 0;
     reg_write(12'h02C, 32'd120000);
     sw_expect = 2;
+    irq_expect = 2;
     reg_write(12'h00C, 32'h2);
+    wait_cycles(10);
     irq_expect = 0;
     wait_state(StateOn, 40000, "after the wake time-out");
     sw_expect = 1;
@@ -2219,15 +2252,9 @@ module frg_tb;
     log_port.delete();
     log_code.delete();
     log_on = 1;
-    fork
-      axi_write_timed(12'h044, 32'h1, 4'hF, 0, 0, 0, resp);
-      begin
-        while (!(s_axi_awvalid && s_axi_awready)) @(posedge aclk);
-        handshake_cycle = cycle;
-        while (!(s_axi_bvalid && s_axi_bready)) @(posedge aclk);
-        response_cycle = cycle;
-      end
-    join
+    axi_write_timed(12'h044, 32'h1, 4'hF, 0, 0, 0, resp);
+    handshake_cycle = aw_handshake_cycle;
+    response_cycle = b_handshake_cycle;
     drain();
     log_on = 0;
     for (int p = 0; p < 4; p++) begin
@@ -2336,8 +2363,13 @@ module frg_tb;
     fit_key = -1;
     fit_port = -1;
     log_on = 0;
-    axi_writes_open = 0;
-    axi_reads_open = 0;
+    aw_handshakes = 0;
+    w_handshakes = 0;
+    ar_handshakes = 0;
+    b_handshakes = 0;
+    r_handshakes = 0;
+    aw_handshake_cycle = 0;
+    b_handshake_cycle = 0;
     background_on = 0;
     for (int p = 0; p < 4; p++) begin
       desc_valid[p] = 0;
