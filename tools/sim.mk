@@ -8,6 +8,7 @@ SRAM_MODELS = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
               $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 RTL_FILES = rtl/frg_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) \
             $(sort $(wildcard rtl/top/*.sv))
+CELL_MODELS = tb/cells/sg13g2_and2_1.v tb/cells/sg13g2_slgcp_1.v
 BENCH_FILES = model/frg_model_pkg.sv tb/frg_tb.sv
 BENCH_RUNS = workload latency rules budget resets power mbist registers random+seed=1 random+seed=7
 SIM_SEED ?= 1
@@ -15,9 +16,9 @@ SIM_TEST ?= registers
 
 .PHONY: sim sim-build sim-poppy
 
-$(SIM_DIR)/files.f: $(RTL_FILES) $(BENCH_FILES)
+$(SIM_DIR)/files.f: $(RTL_FILES) $(CELL_MODELS) $(BENCH_FILES)
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+	@printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
 
 $(SIM_DIR)/obj/Vfrg_tb: $(SIM_DIR)/files.f
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
