@@ -529,6 +529,37 @@ module frg_top_smoke_tb;
     write_reg(12'h00c, 32'd1);
     wait_state(3'd3, 2000);
 
+    $display("smoke: memory test requested in standby");
+    write_reg(12'h004, 32'd1);
+    wait_state(3'd0, 200);
+    jtag_shift(4'b1000, 1, 32'd1, value);
+    do begin
+      read_reg(12'h008, value);
+    end while (!value[8]);
+    do begin
+      read_reg(12'h008, value);
+    end while (value[8] || !value[9]);
+    wait_state(3'd0, 2000);
+    check("test result from standby", 32'(value[10:8]), 32'b010);
+
+    $display("smoke: power loss during the memory test");
+    write_reg(12'h004, 32'd0);
+    wait_state(3'd3, 2000);
+    jtag_shift(4'b1000, 1, 32'd1, value);
+    do begin
+      read_reg(12'h008, value);
+    end while (value[2:0] != 3'd5);
+    repeat (100) @(posedge clk);
+    switch_model = 1'b0;
+    repeat (20) @(posedge clk);
+    switch_model = 1'b1;
+    do begin
+      read_reg(12'h008, value);
+    end while (value[8] || !value[9]);
+    check("test result after a power loss", 32'(value[10:8]), 32'b010);
+    wait_state(3'd3, 2000);
+    write_reg(12'h00c, 32'd1);
+
     $display("smoke: rst_n alone during an accepted write");
     fork
       begin
