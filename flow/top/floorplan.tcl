@@ -133,6 +133,17 @@ foreach inst [$block getInsts] {
 }
 puts "top: $unscanned tck flops left unscanned"
 
+# Keep cells out of the strips between the banks and the engines
+# Those strips carry the buses to the east engines past the banks. A cell
+# stranded there reaches the band's middle only across a bank, where
+# Metal2 to Metal4 are blocked.
+set cluster_left [lindex $bank_x 0]
+set cluster_right [expr {[lindex $bank_x 1] + $bank_width}]
+set upper_top [expr {[lindex $bank_y 0] + $bank_height}]
+set lower_bottom [lindex $bank_y 1]
+create_blockage -region [list $cluster_left $upper_top $cluster_right [expr {$band_bottom + $band}]]
+create_blockage -region [list $cluster_left $band_bottom $cluster_right $lower_bottom]
+
 # Record the plan for later stages
 set plan [open $out/plan.tcl w]
 foreach name {die_width die_height core_width core_height band band_bottom centre_x centre_y engine_width engine_height} {

@@ -68,6 +68,13 @@ set finger_pitch 60.0
 # density is kept low to leave room at the band's mouths.
 set place_density 0.5
 
+# Clock tree
+# The skew bound keeps the port registers near the mean arrival that the
+# port budgets count from. Hold into the kit's SRAMs needs a margin.
+set root_buffer sg13g2_buf_16
+set tree_skew 0.3
+set hold_margin 0.1
+
 # Routing
 set signal_layers Metal1-TopMetal1
 set clock_layers Metal2-Metal5
