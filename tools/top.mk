@@ -14,7 +14,7 @@ TOP_COMMON = flow/top/settings.tcl flow/common/libraries.tcl
 TOP_STAGES := floorplan pins grid place cts route final
 
 .PHONY: top top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
-	top-ir-floorplan top-check-floorplan top-early top-ci top-clean
+	top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-early top-ci top-clean
 
 top: top-final
 top-synth: $(TOP_OUT)/synth/synth.v
@@ -66,12 +66,22 @@ top-ir-floorplan: $(TOP_OUT)/3_grid.odb
 top-check-floorplan: $(TOP_OUT)/4_place.odb
 	$(TOP_ENV) $(TOP_LAYPNR) scripts/check_top_floorplan.tcl
 
+# The same check on a damaged copy, which it must fail for each damage
+top-check-floorplan-bad: $(TOP_OUT)/4_place.odb tests/cases/top_floorplan_bad.tcl
+	$(TOP_ENV) $(TOP_LAYPNR) tests/cases/top_floorplan_bad.tcl > $(TOP_OUT)/logs/check_bad.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/check_bad.log; exit 1; }
+	if $(TOP_ENV) TOP_OUT=$(TOP_OUT)/bad $(TOP_LAYPNR) scripts/check_top_floorplan.tcl > $(TOP_OUT)/logs/check_bad.log 2>&1; then \
+	  echo "top: the floorplan check passed a damaged placement"; exit 1; fi
+	grep -q "FAIL west pin order: desc1_valid stands where desc0_valid belongs" $(TOP_OUT)/logs/check_bad.log
+	grep -q "FAIL u_engine3 is MX, not R0" $(TOP_OUT)/logs/check_bad.log
+	@echo "top: the floorplan check failed the damaged placement, as it must"
+
 # Constraints and taps before routing
 top-early: $(TOP_OUT)/4_place.odb
 	signoff run signoff/frg_top.toml --early $(TOP_OUT)/4_place.def
 
 # CI: the flow through global placement, then its checks
-top-ci: top-place top-check-floorplan top-early
+top-ci: top-place top-check-floorplan top-check-floorplan-bad top-early
 
 top-clean:
 	rm -rf $(TOP_OUT)/synth $(TOP_OUT)/*.odb $(TOP_OUT)/*.def $(TOP_OUT)/logs $(TOP_OUT)/reports
