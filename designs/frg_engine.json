@@ -40,6 +40,7 @@
       "rtl/top/frg_bist_ctrl.sv",
       "rtl/top/frg_budget.sv",
       "rtl/top/frg_clamp.sv",
+      "rtl/top/frg_config_reg.sv",
       "rtl/top/frg_drop_counters.sv",
       "rtl/top/frg_handle_store.sv",
       "rtl/top/frg_power_seq.sv",

@@ -3,7 +3,6 @@
 source flow/engine/settings.tcl
 load_stage 2_grid slow
 read_flow_sdc
-set block [ord::get_db_block]
 
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1

@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Take the SRAM clock pins off the tree
-# Each SRAM gets a buffer of its own beside the clock pin instead, so that
-# its clock arrives ahead of the capture registers' and the read data have
-# that much more of the cycle.
+# Buffers of their own drive them from the port below, so that the SRAMs'
+# clock leads their capture registers' and the read data have that much
+# more of the cycle.
 set clock_net [[$block findBTerm clk] getNet]
 set rams {}
 foreach inst [$block getInsts] {
