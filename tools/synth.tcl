@@ -39,7 +39,7 @@ foreach macro [lsort -unique $macros] {
 }
 
 # Keep to cells that scan and layout expect
-# Every register becomes sg13g2_dfrbp_1, which the placement step swaps for
+# Every register becomes sg13g2_dfrbp_1, which the floorplan stage swaps for
 # its scan twin. Clock gates come only from the RTL's wrapper instances.
 set_dont_use [list sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* \
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* \
