@@ -72,11 +72,14 @@ module frg_regfile
   logic        counter_hit;
   logic [5:0]  counter_index;
   logic        counter_wait;
+  logic        aligned;
 
+  // Take only word addresses as listed, so that any other is unlisted
+  assign aligned = bridge_addr[1:0] == 2'b00;
   assign access = bridge_request && !bridge_ack && !counter_wait && core_live;
-  assign write = access && bridge_write;
+  assign write = access && bridge_write && aligned;
   assign word = bridge_addr[11:2];
-  assign counter_hit = word >= RegCounterBase[11:2] && word < RegCounterBase[11:2] + 10'(4 * CodeCount);
+  assign counter_hit = aligned && word >= RegCounterBase[11:2] && word < RegCounterBase[11:2] + 10'(4 * CodeCount);
   assign counter_index = 6'(word - RegCounterBase[11:2]);
 
   // Split the counter index into port and code, 10p + c
@@ -121,6 +124,10 @@ module frg_regfile
         known = counter_hit;
       end
     endcase
+    if (!aligned) begin
+      known = 1'b0;
+      read_value = '0;
+    end
   end
 
   // Answer from registers that only change at an access or its end. A
