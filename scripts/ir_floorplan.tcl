@@ -1,14 +1,17 @@
 # Static drop of the top's grid at the floorplan
 
 source flow/top/settings.tcl
-load_stage 3_grid {typ}
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "3_grid"}]
+load_stage $stage {typ}
 set block [ord::get_db_block]
-set report $out/reports/ir_floorplan.txt
+set report $out/reports/ir_$stage.txt
 file mkdir $out/reports $out/ir
 
 # Set the estimated flood power
 # An engine draws 45 to 55 mW in the flood and a budget bank a few mW at
-# one read-modify-write every two cycles. The upper figures are taken.
+# one read-modify-write every two cycles. The upper figures are taken. From
+# placement on, the top's own cells add their power at the timer's default
+# activity.
 set engine_mw 55.0
 set bank_mw 5.0
 set count 0
@@ -48,7 +51,10 @@ proc write_sources {name file} {
 
 # Solve each rail
 set channel [open $report w]
-puts $channel "Static drop at the floorplan: engines $engine_mw mW, banks $bank_mw mW, typical corner, sources at the taps"
+if {$stage ne "3_grid"} {
+  read_top_sdc
+}
+puts $channel "Static drop at $stage: engines $engine_mw mW, banks $bank_mw mW, typical corner, sources at the taps"
 foreach name {VDD_SW VSS VDD} {
   set taps [write_sources $name $out/ir/$name.vsrc]
   puts "ir_floorplan: $name from $taps taps"

@@ -358,7 +358,7 @@ foreach strap $engine_joins {
 # straps. VDD meets the north outer strap, crossing the inner one.
 foreach strap $own {
   lassign $strap x1 y1 x2 y2 name
-  if {$y1 > $core_bottom + 1.0 || $y2 < $core_top - 1.0} continue
+  if {$y1 > $core_bottom + $edge_margin || $y2 < $core_top - $edge_margin} continue
   set net [$block findNet $name]
   if {$name eq "VSS"} {
     add_rect $net TopMetal1 $x1 [lindex $inner_south 0] $x2 $y1

@@ -76,14 +76,23 @@ set tree_skew 0.3
 set hold_margin 0.1
 
 # Routing
-set signal_layers Metal1-TopMetal1
+# Top signals stop at TopMetal1, which leaves TopMetal2 to the grid. Metal2
+# carries the cells' pin access, so its global-route capacity is reduced
+# most, as on the engine.
+set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-Metal5
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.2 Metal5 0.15 TopMetal1 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Load the design saved by an earlier stage
 proc load_stage {stage corners} {
   read_libraries $corners {} $::macro_lefs $::macro_libs
   read_db $::out/$stage.odb
   set_kit_rc
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # Name the clock port that reaches a register's clock pin

@@ -1,0 +1,79 @@
+# Top routing
+
+source flow/top/settings.tcl
+load_stage 5_cts {slow fast}
+set ::clock_tree_built 1
+read_top_sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Protect the nets across the engines' edges against antennas
+# The engine's abstract states no antenna areas, so the router cannot see
+# the gates behind an engine input. A diode goes beside each engine input
+# pin, and beside each clamp gate that an engine output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $engine} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set places {}
+    if {[$iterm isInputSignal]} {
+      lappend places [$iterm getBBox]
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load getInst] ne $inst && [$load isInputSignal]} {
+          lappend places [[$load getInst] getBBox]
+        }
+      }
+    }
+    # Lift the clamp nets' buffer guard while the diodes join them
+    set guarded [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach box $places {
+      set diode [odb::dbInst_create $block $diode_master "engine_diode_$diodes"]
+      [$diode findITerm A] connect $net
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+    $net setDoNotTouch $guarded
+  }
+}
+global_connect
+detailed_placement
+puts "route: $diodes diodes beside the engines' pins"
+
+# Route globally and repair on its wires
+global_route -verbose -congestion_report_file $out/reports/6_route_congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "global route: wns %.3f ns, tns %.3f ns, worst hold %.3f ns" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# Protect gates against antennas
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_placement
+
+# Fill the rows
+# Decap cells are left out because they break the kit's Metal1 rule M1.b.
+filler_placement $fill_cells
+global_connect
+
+# Route in detail
+detailed_route -output_drc $out/reports/6_route_drc.rpt -bottom_routing_layer Metal1 \
+  -top_routing_layer TopMetal1 -droute_end_iter 64
+set antennas [check_antennas -report_file $out/reports/6_route_antenna.rpt]
+puts "route: $antennas antenna violations"
+
+# Save
+write_db $out/6_route.odb
+write_def $out/6_route.def
+puts "route: wrote $out/6_route.odb"
