@@ -13,10 +13,10 @@ TOP_LAYPNR = laypnr -threads $(THREADS) -exit
 TOP_COMMON = flow/top/settings.tcl flow/common/libraries.tcl
 TOP_STAGES := floorplan pins grid place cts route final
 
-.PHONY: top top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
+.PHONY: top top-gds top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
 	top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-early top-ci top-clean
 
-top: top-final
+top: top-final top-gds
 top-synth: $(TOP_OUT)/synth/synth.v
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-pins: $(TOP_OUT)/2_pins.odb
@@ -55,6 +55,21 @@ $(TOP_OUT)/%.odb:
 	$(TOP_ENV) $(TOP_LAYPNR) flow/top/$(TOP_STAGE_SCRIPT).tcl > $(TOP_OUT)/logs/$*.log 2>&1 \
 	  || { tail -30 $(TOP_OUT)/logs/$*.log; rm -f $@; exit 1; }
 	@grep "^[a-z_]*: " $(TOP_OUT)/logs/$*.log | tail -12
+
+# GDS, with the kit's cell and bank layouts and the engine's own
+# The prefix lets the SRAMs' empty bit-cell frames of both kinds through.
+TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_BANK_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_KIT_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef $(ENGINE_VIEWS)/frg_engine.lef
+TOP_KIT_GDS = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_BANK_VIEWS)/gds/$(TOP_BANK).gds $(BUILD)/engine/6_final.gds
+top-gds: $(TOP_OUT)/7_final.gds
+$(TOP_OUT)/7_final.gds: $(TOP_OUT)/7_final.odb flow/common/gds_merge.py $(BUILD)/engine/6_final.gds
+	klayout -zz -r flow/common/gds_merge.py -rd tech_file=$(TOP_PLATFORM)/sg13g2.lyt \
+	  -rd layer_map=$(TOP_PLATFORM)/sg13g2.map -rd def_file=$(TOP_OUT)/7_final.def -rd design=frg_top \
+	  -rd lefs="$(TOP_KIT_LEFS)" -rd gds_files="$(TOP_KIT_GDS)" -rd allow_empty=RM_IHPSG13_ \
+	  -rd gds_out=$@ > $(TOP_OUT)/logs/gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(TOP_OUT)/logs/gds.log
 
 # Static drop of the grid at the floorplan, with the estimated flood power
 top-ir-floorplan: $(TOP_OUT)/3_grid.odb
