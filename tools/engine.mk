@@ -9,7 +9,7 @@ ENGINE_ENV = ENGINE_OUT=$(ENGINE_OUT) ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_CE
 LAYPNR = laypnr -threads $(THREADS) -exit
 ENGINE_COMMON = flow/engine/settings.tcl flow/common/libraries.tcl
 
-.PHONY: engine engine-gds engine-synth engine-floorplan engine-grid engine-place engine-cts engine-route \
+.PHONY: engine engine-gds engine-eco engine-synth engine-floorplan engine-grid engine-place engine-cts engine-route \
 	engine-final engine-views engine-ir engine-pictures engine-ci engine-equiv engine-early \
 	engine-check-floorplan engine-check-floorplan-bad engine-ci-place engine-clean FORCE
 FORCE:
@@ -72,6 +72,12 @@ $(ENGINE_OUT)/4_cts.odb: $(ENGINE_OUT)/3_place.odb
 $(ENGINE_OUT)/5_route.odb: $(ENGINE_OUT)/4_cts.odb
 $(ENGINE_OUT)/6_final.odb: $(ENGINE_OUT)/5_route.odb
 $(ENGINE_OUT)/1_floorplan.odb: $(ENGINE_NETLIST)
+
+# ECO round on the routed engine, with an optional edit script in ENGINE_ECO
+engine-eco: $(ENGINE_OUT)/6_final.odb
+	$(ENGINE_ENV) ENGINE_ECO=$(ENGINE_ECO) $(LAYPNR) flow/engine/7_eco.tcl > $(ENGINE_OUT)/logs/7_eco.log 2>&1 \
+	  || { tail -30 $(ENGINE_OUT)/logs/7_eco.log; exit 1; }
+	@grep "^eco: " $(ENGINE_OUT)/logs/7_eco.log
 
 # Static IR drop at the estimated flood power, before routing
 engine-ir: $(ENGINE_OUT)/3_place.odb
