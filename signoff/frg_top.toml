@@ -153,6 +153,18 @@ from = ["rst_n", "aresetn", "trst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls every reset from rst_n"
 
+# Memory BIST start and status between the TAP and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_toggle", "u_bist_ctrl.status_done", "u_bist_ctrl.status_fail", "u_bist_ctrl.status_engine_fail", "u_bist_ctrl.status_bank_fail", "u_power_seq.bist_pending"]
+reason = "the MBIST_RUN toggle enters clk through u_request_sync, and the MBIST_STATUS bits, which change only at the ends of a BIST, enter tck through u_status_sync"
+
+# Every AXI4-Lite access is a whole word
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb"]
+reason = "the specification ignores byte strobes, every access being a whole word"
+
 # Power at the taps fixed with the outline
 [power]
 mode = "func"
