@@ -11,7 +11,7 @@ ENGINE_COMMON = flow/engine/settings.tcl flow/common/libraries.tcl
 
 .PHONY: engine engine-gds engine-eco engine-synth engine-floorplan engine-grid engine-place engine-cts engine-route \
 	engine-final engine-views engine-ir engine-pictures engine-ci engine-equiv engine-early \
-	engine-check-floorplan engine-check-floorplan-bad engine-ci-place engine-clean FORCE
+	engine-check-floorplan engine-check-floorplan-bad engine-stage-checks-bad engine-ci-place engine-clean FORCE
 FORCE:
 
 # Rewrite a stamp only when the content of its inputs changes, so that a
@@ -46,7 +46,7 @@ $(ENGINE_OUT)/synth/synth.v: $(ENGINE_OUT)/synth.sum
 	@grep "FLOW-040" $(ENGINE_OUT)/logs/synth.log || true
 
 # Layout stages, each from the database of the one before
-$(ENGINE_OUT)/1_floorplan.sum: FORCE
+$(ENGINE_OUT)/1_floorplan.sum: $(ENGINE_NETLIST) FORCE
 	$(call content_stamp,$@,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_COMMON) flow/engine/1_floorplan.tcl flow/common/scan_swap.tcl,area $(ENGINE_CELL_AREA))
 $(ENGINE_OUT)/2_grid.sum: $(ENGINE_OUT)/1_floorplan.sum FORCE
 	$(call content_stamp,$@,$(ENGINE_OUT)/1_floorplan.sum $(ENGINE_COMMON) flow/engine/2_grid.tcl flow/common/abstract.tcl)
@@ -116,7 +116,7 @@ engine-pictures: $(ENGINE_OUT)/6_final.odb
 	done
 
 # CI: the flow through global placement, then its checks
-engine-ci: engine-ci-place engine-check-floorplan engine-check-floorplan-bad engine-early engine-equiv
+engine-ci: engine-ci-place engine-stage-checks-bad engine-check-floorplan engine-check-floorplan-bad engine-early engine-equiv
 
 engine-ci-place: $(ENGINE_OUT)/3_place.odb
 	@grep -q "^place: checks passed" $(ENGINE_OUT)/logs/3_place.log \
@@ -125,6 +125,16 @@ engine-ci-place: $(ENGINE_OUT)/3_place.odb
 engine-check-floorplan: $(ENGINE_OUT)/3_place.odb
 	$(ENGINE_ENV) $(LAYPNR) scripts/check_engine_floorplan.tcl > $(ENGINE_OUT)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep "^check:" $(ENGINE_OUT)/logs/check_floorplan.log; exit $$status
+
+# The placement stage's checks must fail on each kind of fault
+engine-stage-checks-bad: $(ENGINE_OUT)/3_place.odb
+	if $(ENGINE_ENV) $(LAYPNR) tests/cases/engine_stage_checks_broken.tcl > $(ENGINE_OUT)/logs/stage_broken.log 2>&1; then \
+	  echo "engine: the placement checks passed a broken engine"; exit 1; fi
+	@for kind in timing constraint macro supply; do \
+	  grep -q "^broken: FAIL $$kind" $(ENGINE_OUT)/logs/stage_broken.log \
+	    || { echo "engine: no $$kind fault reported on the broken engine"; exit 1; }; \
+	done
+	@grep "^broken: FAIL" $(ENGINE_OUT)/logs/stage_broken.log
 
 # The floorplan check must fail on an SRAM turned away from the band
 engine-check-floorplan-bad: $(ENGINE_OUT)/3_place.odb
