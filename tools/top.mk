@@ -93,7 +93,7 @@ top-check-floorplan-bad: $(TOP_OUT)/4_place.odb tests/cases/top_floorplan_bad.tc
 
 # Constraints and taps before routing
 top-early: $(TOP_OUT)/4_place.odb
-	signoff run signoff/frg_top.toml --early $(TOP_OUT)/4_place.def
+	signoff run signoff/frg_top.toml -j $(THREADS) --out $(TOP_OUT)/signoff/early --early $(TOP_OUT)/4_place.def
 
 # CI: the flow through global placement, then its checks
 top-ci: top-place top-check-floorplan top-check-floorplan-bad top-early
