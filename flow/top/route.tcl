@@ -46,6 +46,9 @@ detailed_placement
 puts "route: $diodes diodes beside the engines' pins"
 
 # Route globally and repair on its wires
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -verbose -congestion_report_file $out/reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental

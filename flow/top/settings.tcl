@@ -4,6 +4,7 @@ set design frg_top
 set bank RM_IHPSG13_2P_512x32_c2_bm_bist
 set engine frg_engine
 set out $::env(TOP_OUT)
+file mkdir $out/reports
 set_thread_count $::env(THREADS)
 source flow/common/libraries.tcl
 
@@ -78,7 +79,8 @@ set hold_margin 0.1
 # Routing
 # Top signals stop at TopMetal1, which leaves TopMetal2 to the grid. Metal2
 # carries the cells' pin access, so its global-route capacity is reduced
-# most, as on the engine.
+# most. The reductions hold for routing alone, because the placer would
+# read them as congestion.
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-Metal5
 set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.2 Metal5 0.15 TopMetal1 0.15}
@@ -90,9 +92,6 @@ proc load_stage {stage corners} {
   read_db $::out/$stage.odb
   set_kit_rc
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  foreach {layer adjustment} $::route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
 }
 
 # Name the clock port that reaches a register's clock pin
