@@ -50,3 +50,22 @@ sim-poppy: $(SIM_DIR)/files.f
 	poppy sim -DFUNCTIONAL -f $(SIM_DIR)/files.f --top frg_tb --seed $(SIM_SEED) --threads $(THREADS) \
 	  +test=$(SIM_TEST) +seed=$(SIM_SEED) +period_ns=8.333 2>&1 | tee $(SIM_DIR)/poppy_$(SIM_TEST).log; \
 	tail -1 $(SIM_DIR)/poppy_$(SIM_TEST).log | grep -q 'BENCH PASS'
+
+# four-state reset and isolation runs, which may look inside the design
+ISO_FILES = tests/iso/frg_iso_tb.sv
+ISO_DIR = $(SIM_DIR)/iso
+FOUR_STATE_SIM = poppy sim -DFUNCTIONAL --seed $(SIM_SEED) --threads $(THREADS)
+
+.PHONY: iso iso-reset iso-isolation
+
+$(ISO_DIR)/files.f: $(RTL_FILES) $(CELL_MODELS) $(ISO_FILES)
+	@mkdir -p $(ISO_DIR)
+	@printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(ISO_FILES) > $@
+
+iso-reset: $(ISO_DIR)/files.f
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ISO_LOG_DIR=$(ISO_DIR) tests/iso/run.sh $(ISO_DIR)/files.f reset
+
+iso-isolation: $(ISO_DIR)/files.f
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ISO_LOG_DIR=$(ISO_DIR) tests/iso/run.sh $(ISO_DIR)/files.f isolation
+
+iso: iso-reset iso-isolation
