@@ -93,6 +93,10 @@ driver = "sg13g2_buf_8"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The budget banks' SRAM, which the top's testbench around the engine needs
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # Scan flops are swapped in after the floorplan and stitched after global
 # placement, so the RTL's tied-off scan ports are rewired in the layout
 [[inserted]]
