@@ -768,9 +768,88 @@ module frg_tb;
     #(period_ns / 2.0);
   endtask
 
+  // One bus process runs every access, so each call site stays small.
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0] strb;
+    int aw_delay;
+    int w_delay;
+    int response_delay;
+  } bus_request_t;
+
+  bus_request_t bus_requests [$];
+  logic [31:0] bus_data [longint];
+  logic [1:0] bus_resp [longint];
+  longint bus_issued;
+  longint bus_done;
+
+  task automatic bus_access(input bus_request_t request, output logic [31:0] data, output logic [1:0] resp);
+    longint ticket;
+    bus_issued++;
+    ticket = bus_issued;
+    bus_requests.push_back(request);
+    while (bus_done < ticket) @(posedge aclk);
+    data = bus_data[ticket];
+    resp = bus_resp[ticket];
+    bus_data.delete(ticket);
+    bus_resp.delete(ticket);
+  endtask
+
+  initial begin
+    bus_request_t request;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bus_issued = 0;
+    bus_done = 0;
+    forever begin
+      while (bus_requests.size() == 0) @(posedge aclk);
+      request = bus_requests.pop_front();
+      data = '0;
+      if (request.write) begin
+        bus_write(request.addr, request.data, request.strb, request.aw_delay, request.w_delay,
+                  request.response_delay, resp);
+      end else begin
+        bus_read(request.addr, request.response_delay, data, resp);
+      end
+      bus_data[bus_done + 1] = data;
+      bus_resp[bus_done + 1] = resp;
+      bus_done++;
+    end
+  end
+
   task automatic axi_write_timed(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                                  input int aw_delay, input int w_delay, input int b_delay,
                                  output logic [1:0] resp);
+    bus_request_t request;
+    logic [31:0] unused;
+    request.write = 1;
+    request.addr = addr;
+    request.data = data;
+    request.strb = strb;
+    request.aw_delay = aw_delay;
+    request.w_delay = w_delay;
+    request.response_delay = b_delay;
+    bus_access(request, unused, resp);
+  endtask
+
+  task automatic axi_read_timed(input logic [11:0] addr, input int r_delay, output logic [31:0] data,
+                                output logic [1:0] resp);
+    bus_request_t request;
+    request.write = 0;
+    request.addr = addr;
+    request.data = '0;
+    request.strb = '0;
+    request.aw_delay = 0;
+    request.w_delay = 0;
+    request.response_delay = r_delay;
+    bus_access(request, data, resp);
+  endtask
+
+  task automatic bus_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           input int aw_delay, input int w_delay, input int b_delay,
+                           output logic [1:0] resp);
     bit aw_done;
     bit w_done;
     bit aw_now;
@@ -857,8 +936,8 @@ module frg_tb;
     s_axi_bready = 1'b0;
   endtask
 
-  task automatic axi_read_timed(input logic [11:0] addr, input int r_delay, output logic [31:0] data,
-                                output logic [1:0] resp);
+  task automatic bus_read(input logic [11:0] addr, input int r_delay, output logic [31:0] data,
+                          output logic [1:0] resp);
     int waited;
     bit done;
     waited = 0;
@@ -1486,6 +1565,9 @@ module frg_tb;
     budget_epoch_end_quiet();
     budget_no_over = 1;
     windows_fixed = 0;
+
+    // let every older context time out before the first burst
+    wait_cycles(600);
     burst_destination = fresh_destination();
     held_destination = fresh_destination();
     aged_destination = fresh_destination();
@@ -1542,12 +1624,6 @@ module frg_tb;
     budget_epoch_end_quiet();
   endtask
 
-  task automatic test_rules();
-    rules_matrix();
-    rules_back_to_back();
-    rules_tiny_flood();
-    rules_wrap();
-  endtask
 
   // --------------------------------------------------------------------
   // test: budget
@@ -1623,7 +1699,7 @@ module frg_tb;
     end
   endfunction
 
-  task automatic test_budget();
+  task automatic budget_rates();
     logic [31:0] destinations [$];
     logic [31:0] eight [$];
     logic [31:0] more [$];
@@ -1657,6 +1733,12 @@ module frg_tb;
     $display("bench: four ports to one destination");
     budget_flood("one destination", 4'b1111, destinations, 0, 1000);
 
+  endtask
+
+  task automatic budget_limits();
+    logic [31:0] destinations [$];
+    logic [31:0] pair [$];
+
     // limit reached on one key from four ports, and on two keys of one bank
     reg_write(12'h024, 32'd500);
     destinations.delete();
@@ -1671,6 +1753,12 @@ module frg_tb;
     for (int p = 0; p < 4; p++) whole_datagrams(p, 200, pair[p / 2]);
     drain();
     budget_epoch_end("limit on two keys");
+
+  endtask
+
+  task automatic budget_windows();
+    logic [31:0] more [$];
+    logic [31:0] single;
 
     // window change and scrub: port 0 alone, answers fitted to a window phase
     reg_write(12'h014, 32'd1);
@@ -1832,6 +1920,13 @@ module frg_tb;
     wait_ports_ready("after rst_n during a read");
     check_settings("after rst_n during a read", 12'h0);
 
+  endtask
+
+  task automatic resets_bus_and_tap();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] value;
+
     // aresetn while the bridge holds a write, at several offsets into the clk domain
     for (int offset = 0; offset < 4; offset++) begin
       $display("bench: aresetn %0d clk cycles after a write handshake", offset);
@@ -1894,8 +1989,8 @@ module frg_tb;
 
   task automatic standby(input string label);
     drain();
-    reg_write(12'h004, 32'd1);
     sw_expect = 2;
+    reg_write(12'h004, 32'd1);
     wait_state(StateOff, 20000, label);
     model.clear_contexts();
     model.clear_budgets();
@@ -1924,7 +2019,7 @@ module frg_tb;
     drain();
   endtask
 
-  task automatic test_power();
+  task automatic power_key_and_loss();
     logic [31:0] data;
     longint restored;
     longint left_wake;
@@ -1975,6 +2070,10 @@ module frg_tb;
     irq_expect = 0;
     reg_expect(12'h00C, 32'h7, 32'h0);
 
+  endtask
+
+  task automatic power_standby();
+
     // standby, a new key, and wake
     standby("standby");
     reg_write(12'h030, 32'h0123_4567);
@@ -2000,6 +2099,13 @@ module frg_tb;
     for (int p = 0; p < 4; p++) collision_probe(p);
     for (int p = 0; p < 4; p++) random_traffic(p, 200, 16);
     drain();
+
+  endtask
+
+  task automatic power_faults();
+    longint restored;
+    longint left_wake;
+    int state;
 
     // pwr_good falls during the settle count
     standby("standby before a settle fault");
@@ -2227,13 +2333,23 @@ module frg_tb;
     end
     reg_write(12'h014, 32'd0);
     reg_read(12'h03C, first);
-    wait_cycles(1000);
+    wait_cycles(4000);
     reg_read(12'h03C, second);
-    if (second - first < 990 || second - first > 1010) begin
-      fail($sformatf("TIME_NOW advanced %0d ticks in 1000 cycles with a divider of 0", second - first));
+    if (second - first < 3960 || second - first > 4040) begin
+      fail($sformatf("TIME_NOW advanced %0d ticks in 4000 cycles with a divider of 0", second - first));
     end
     reg_write(12'h014, 32'd120000);
     reg_write(12'h020, 32'd1000);
+
+  endtask
+
+  task automatic registers_counters();
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint handshake_cycle;
+    longint response_cycle;
+    longint lower;
+    longint upper;
 
     // counters against the model, all codes on all ports
     $display("bench: drop counters");
@@ -2333,10 +2449,151 @@ module frg_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // phases
+
+  // Each phase runs in a process of its own and waits for its turn; one
+  // process holding every test made a single function too large to compile
+  // in reasonable time.
+  localparam int PhaseWorkload = 1;
+  localparam int PhaseLatency = 2;
+  localparam int PhaseRulesMatrix = 3;
+  localparam int PhaseRulesBackToBack = 4;
+  localparam int PhaseRulesTinyFlood = 5;
+  localparam int PhaseRulesWrap = 6;
+  localparam int PhaseBudgetRates = 7;
+  localparam int PhaseBudgetLimits = 8;
+  localparam int PhaseBudgetWindows = 9;
+  localparam int PhaseResets = 10;
+  localparam int PhaseResetsBus = 11;
+  localparam int PhasePowerKey = 12;
+  localparam int PhasePowerStandby = 13;
+  localparam int PhasePowerFaults = 14;
+  localparam int PhaseMbist = 15;
+  localparam int PhaseRegisters = 16;
+  localparam int PhaseRegistersCounters = 17;
+  localparam int PhaseRandom = 18;
+
+  int phase;
+
+  task automatic run_phase(input int id);
+    phase = id;
+    while (phase != 0) @(posedge clk);
+  endtask
+
+  initial begin
+    while (phase != PhaseWorkload) @(posedge clk);
+    test_workload();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseLatency) @(posedge clk);
+    test_latency();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseRulesMatrix) @(posedge clk);
+    rules_matrix();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseRulesBackToBack) @(posedge clk);
+    rules_back_to_back();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseRulesTinyFlood) @(posedge clk);
+    rules_tiny_flood();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseRulesWrap) @(posedge clk);
+    rules_wrap();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseBudgetRates) @(posedge clk);
+    budget_rates();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseBudgetLimits) @(posedge clk);
+    budget_limits();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseBudgetWindows) @(posedge clk);
+    budget_windows();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseResets) @(posedge clk);
+    test_resets();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseResetsBus) @(posedge clk);
+    resets_bus_and_tap();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhasePowerKey) @(posedge clk);
+    power_key_and_loss();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhasePowerStandby) @(posedge clk);
+    power_standby();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhasePowerFaults) @(posedge clk);
+    power_faults();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseMbist) @(posedge clk);
+    test_mbist();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseRegisters) @(posedge clk);
+    test_registers();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseRegistersCounters) @(posedge clk);
+    registers_counters();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseRandom) @(posedge clk);
+    test_random();
+    phase = 0;
+  end
+
+  // --------------------------------------------------------------------
   // main sequence
 
   initial begin
     model = new();
+    phase = 0;
     cycle = 0;
     errors = 0;
     checks_on = 0;
@@ -2417,15 +2674,34 @@ module frg_tb;
     sw_expect = 1;
 
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "rules": test_rules();
-      "budget": test_budget();
-      "resets": test_resets();
-      "power": test_power();
-      "mbist": test_mbist();
-      "registers": test_registers();
-      "random": test_random();
+      "workload": run_phase(PhaseWorkload);
+      "latency": run_phase(PhaseLatency);
+      "rules": begin
+        run_phase(PhaseRulesMatrix);
+        run_phase(PhaseRulesBackToBack);
+        run_phase(PhaseRulesTinyFlood);
+        run_phase(PhaseRulesWrap);
+      end
+      "budget": begin
+        run_phase(PhaseBudgetRates);
+        run_phase(PhaseBudgetLimits);
+        run_phase(PhaseBudgetWindows);
+      end
+      "resets": begin
+        run_phase(PhaseResets);
+        run_phase(PhaseResetsBus);
+      end
+      "power": begin
+        run_phase(PhasePowerKey);
+        run_phase(PhasePowerStandby);
+        run_phase(PhasePowerFaults);
+      end
+      "mbist": run_phase(PhaseMbist);
+      "registers": begin
+        run_phase(PhaseRegisters);
+        run_phase(PhaseRegistersCounters);
+      end
+      "random": run_phase(PhaseRandom);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
