@@ -310,43 +310,6 @@ foreach vertical $verticals {
   }
 }
 
-# Double the edge straps on TopMetal1
-# Each edge strap carries its rail sideways from a few taps, which is most of
-# that rail's drop. TopMetal1 under it, joined along its length, adds the
-# conductance without a wider margin. Under an inner strap it stops short of
-# the other rail's jumpers and straps, which cross there.
-proc blocked_spans {name y1 y2} {
-  set spans {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] || [$net getName] eq $name} continue
-    foreach wire [$net getSWires] {
-      foreach shape [$wire getWires] {
-        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
-        if {[ord::dbu_to_microns [$shape yMax]] <= $y1 || [ord::dbu_to_microns [$shape yMin]] >= $y2} continue
-        lappend spans [list [expr {[ord::dbu_to_microns [$shape xMin]] - 2.0}] [expr {[ord::dbu_to_microns [$shape xMax]] + 2.0}]]
-      }
-    }
-  }
-  lsort -real -index 0 $spans
-}
-foreach {name span} [list VDD_SW $outer_south VDD $outer_north VSS $inner_south VSS $inner_north] {
-  set net [$block findNet $name]
-  lassign $span y1 y2
-  set y1 [expr {max($y1, 0.5)}]
-  set y2 [expr {min($y2, $die_height - 0.5)}]
-  set free_from 0.5
-  foreach blocked [concat [blocked_spans $name $y1 $y2] [list [list [expr {$die_width - 0.5}] $die_width]]] {
-    lassign $blocked left right
-    if {$left - $free_from >= $edge_via_length / 4} {
-      add_rect $net TopMetal1 $free_from $y1 $left $y2
-      for {set x $free_from} {$x < $left - 2.0} {set x [expr {$x + $edge_via_length + $edge_strap_space}]} {
-        add_top_via $net $x $y1 [expr {min($x + $edge_via_length, $left)}] $y2
-      }
-    }
-    set free_from [expr {max($free_from, $right)}]
-  }
-}
-
 # Join the TopMetal2 straps to the engines' straps along their length
 foreach strap $engine_joins {
   lassign $strap x1 y1 x2 y2 name
@@ -371,9 +334,48 @@ foreach strap $own {
   }
 }
 
+# Double the edge straps on TopMetal1
+# Each edge strap carries its rail sideways from a few taps, which is most of
+# that rail's drop. TopMetal1 under it, joined along its length, adds the
+# conductance without a wider margin. It stops short of every jumper and
+# strap end that crosses there, its own rail's too, so that no two via
+# arrays overlap.
+proc blocked_spans {y1 y2} {
+  set spans {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        if {[ord::dbu_to_microns [$shape yMax]] <= $y1 || [ord::dbu_to_microns [$shape yMin]] >= $y2} continue
+        lappend spans [list [expr {[ord::dbu_to_microns [$shape xMin]] - 2.0}] [expr {[ord::dbu_to_microns [$shape xMax]] + 2.0}]]
+      }
+    }
+  }
+  lsort -real -index 0 $spans
+}
+foreach {name span} [list VDD_SW $outer_south VDD $outer_north VSS $inner_south VSS $inner_north] {
+  set net [$block findNet $name]
+  lassign $span y1 y2
+  set y1 [expr {max($y1, 0.5)}]
+  set y2 [expr {min($y2, $die_height - 0.5)}]
+  set free_from 0.5
+  foreach blocked [concat [blocked_spans $y1 $y2] [list [list [expr {$die_width - 0.5}] $die_width]]] {
+    lassign $blocked left right
+    if {$left - $free_from >= $edge_via_length / 4} {
+      add_rect $net TopMetal1 $free_from $y1 $left $y2
+      for {set x $free_from} {$x < $left - 2.0} {set x [expr {$x + $edge_via_length + $edge_strap_space}]} {
+        add_top_via $net $x $y1 [expr {min($x + $edge_via_length, $left)}] $y2
+      }
+    }
+    set free_from [expr {max($free_from, $right)}]
+  }
+}
+
 # Join the band's own straps to the TopMetal2 straps above it
 # A TopMetal1 finger runs from under each VSS or VDD strap to the nearest
-# own strap of its net on the side where no other net lies between.
+# own strap of its net on the side where no other net lies between. VSS and
+# VDD fingers take turns along the band, so that they never meet.
 set finger_count 0
 foreach vertical $verticals {
   lassign $vertical left right name
@@ -413,7 +415,8 @@ foreach vertical $verticals {
     }
     continue
   }
-  for {set y [expr {$band_bottom + $finger_pitch / 2}]} {$y + $finger_width < $band_top} {set y [expr {$y + $finger_pitch}]} {
+  set first [expr {$band_bottom + ($name eq "VSS" ? 0.25 : 0.75) * $finger_pitch}]
+  for {set y $first} {$y + $finger_width < $band_top} {set y [expr {$y + $finger_pitch}]} {
     add_rect $net TopMetal1 [expr {min($left, $x1)}] $y [expr {max($right, $x2)}] [expr {$y + $finger_width}]
     add_top_via $net $left $y $right [expr {$y + $finger_width}]
     incr finger_count
