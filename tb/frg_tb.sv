@@ -1663,39 +1663,73 @@ module frg_tb;
     budget_epoch_end(label);
   endtask
 
-  // a window phase must exist that explains every answer of the fitted key
+  // A window phase must exist that explains every answer of the fitted key.
+  // The engine takes one descriptor every two cycles, so a request leaves
+  // no earlier than two cycles after the one before it, and it may leave a
+  // cycle late when it waits for a read slot. Each request can therefore
+  // land at either of two cycles; the fit follows every state this leaves.
   function automatic void window_fit(input string label, input int window_cycles, input int limit);
-    bit fits;
-    longint window_now;
-    longint window_before;
+    longint state_window [$];
+    int state_count [$];
+    longint next_window [$];
+    int next_count [$];
+    longint landing;
+    longint paced [$];
     int count;
-    int best;
-    int best_phase;
-    int mismatches;
-    best = 1 << 30;
-    best_phase = 0;
-    for (int phase = 0; phase < window_cycles; phase++) begin
-      mismatches = 0;
-      window_before = -1;
-      count = 0;
-      for (int i = 0; i < fit_cycle.size(); i++) begin
-        window_now = (fit_cycle[i] + phase) / window_cycles;
-        if (window_now != window_before) begin
-          count = 0;
-          window_before = window_now;
-        end
-        if ((count >= limit) != fit_over[i]) mismatches++;
-        count++;
-      end
-      if (mismatches < best) begin
-        best = mismatches;
-        best_phase = phase;
+    bit over;
+    bit known;
+    int fitted;
+    int first_fit;
+    int furthest;
+    fitted = 0;
+    first_fit = -1;
+    furthest = 0;
+    for (int i = 0; i < fit_cycle.size(); i++) begin
+      if (i > 0 && fit_cycle[i] < paced[i - 1] + 2) begin
+        paced.push_back(paced[i - 1] + 2);
+      end else begin
+        paced.push_back(fit_cycle[i]);
       end
     end
-    $display("bench: %s window fit over %0d answers, best phase %0d with %0d mismatches",
-             label, fit_cycle.size(), best_phase, best);
-    if (best != 0 || fit_cycle.size() < 20) begin
-      fail($sformatf("%s: no window phase explains the budget answers (%0d mismatches)", label, best));
+    for (int phase = 0; phase < window_cycles; phase++) begin
+      state_window.delete();
+      state_count.delete();
+      state_window.push_back(-1);
+      state_count.push_back(0);
+      for (int i = 0; i < fit_cycle.size() && state_window.size() > 0; i++) begin
+        next_window.delete();
+        next_count.delete();
+        for (int s = 0; s < state_window.size(); s++) begin
+          for (int delay = 0; delay < 2; delay++) begin
+            landing = (paced[i] + delay + phase) / window_cycles;
+            if (landing < state_window[s]) continue;
+            count = (landing == state_window[s]) ? state_count[s] : 0;
+            over = count >= limit;
+            if (over != fit_over[i]) continue;
+            known = 0;
+            for (int n = 0; n < next_window.size(); n++) begin
+              if (next_window[n] == landing && next_count[n] == count + 1) known = 1;
+            end
+            if (!known) begin
+              next_window.push_back(landing);
+              next_count.push_back(count + 1);
+            end
+          end
+        end
+        state_window = next_window;
+        state_count = next_count;
+        if (state_window.size() == 0 && i > furthest) furthest = i;
+      end
+      if (state_window.size() > 0) begin
+        fitted++;
+        if (first_fit < 0) first_fit = phase;
+      end
+    end
+    $display("bench: %s window fit over %0d answers, %0d phases fit, first %0d",
+             label, fit_cycle.size(), fitted, first_fit);
+    if (fitted == 0 || fit_cycle.size() < 20) begin
+      fail($sformatf("%s: no window phase explains the budget answers, the best fit fails at answer %0d of %0d",
+                     label, furthest, fit_cycle.size()));
     end
   endfunction
 
