@@ -109,10 +109,20 @@ module frg_bgt_bank
   logic       op_forward1;
   logic       op_forward2;
 
+  // Compare every head with the operation written at this edge beside the
+  // arbiter, so that the read enable waits only for the winner's select
+  logic [Engines-1:0] head_in_s2;
+
+  always_comb begin
+    for (int e = 0; e < Engines; e++) begin
+      head_in_s2[e] = s2_valid && s2_addr == head_addr[e];
+    end
+  end
+
   assign op_valid = request_issue || scrub_issue;
   assign op_addr = request_issue ? head_addr[winner] : scrub_addr;
   assign op_forward1 = s1_valid && s1_addr == op_addr;
-  assign op_forward2 = s2_valid && s2_addr == op_addr;
+  assign op_forward2 = request_issue ? head_in_s2[winner] : s2_valid && s2_addr == scrub_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,7 +319,7 @@ module frg_bgt_bank
   frg_bgt_sram u_sram (
     .clk(clk),
     .rst_n(rst_n),
-    .read_en(op_valid && !op_forward1 && !op_forward2),
+    .read_en(op_valid && !op_forward2),
     .read_addr(op_addr),
     .read_data(capture_data),
     .write_en(s2_valid || clear_active),
