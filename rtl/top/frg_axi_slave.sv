@@ -51,8 +51,8 @@ module frg_axi_slave (
 
   slave_state_t state;
 
-  // Every register here takes its reset at an aclk edge, so the clk side
-  // never sees the request change between two aclk edges.
+  // Reset every register here at an aclk edge, so that the clk side never
+  // sees the request change between two aclk edges.
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
       state <= Idle;
@@ -71,7 +71,7 @@ module frg_axi_slave (
     end else begin
       case (state)
 
-        // Take a write when address and data are both offered, else a read
+        // Accept a write before a read
         Idle: begin
           if (!core_down && !bridge_ack) begin
             if (s_axi_awvalid && s_axi_wvalid) begin
@@ -102,7 +102,7 @@ module frg_axi_slave (
           bridge_wdata <= '0;
         end
 
-        // Wait for the clk side, or end with SLVERR if it is in reset
+        // Wait for the answer or a core reset
         Busy: begin
           if (core_down || bridge_ack) begin
             state <= Respond;
@@ -137,7 +137,7 @@ module frg_axi_slave (
     end
   end
 
-  // Hold the outputs idle while the slave is in reset
+  // Hold outputs idle in reset
   assign s_axi_awready = axi_awready & rst_n;
   assign s_axi_wready = axi_wready & rst_n;
   assign s_axi_arready = axi_arready & rst_n;

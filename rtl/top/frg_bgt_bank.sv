@@ -31,7 +31,7 @@ module frg_bgt_bank
   output logic [31:0]                          capture_data
 );
 
-  // Pipeline registers: s1 between read and capture, s2 in the modify cycle
+  // Hold each operation from read to capture (s1) and while it is modified (s2)
   logic                                 s1_valid;
   logic [8:0]                           s1_addr;
   logic [Engines-1:0][3:0]              s1_count;
@@ -58,7 +58,7 @@ module frg_bgt_bank
   logic [8:0] scrub_addr;
   logic [5:0] scrub_wait;
 
-  logic [1:0] rr_next;
+  logic [1:0] first_engine;
 
   // Pick an engine round-robin
   logic                   enable;
@@ -71,10 +71,10 @@ module frg_bgt_bank
   assign any_request = |request;
 
   always_comb begin
-    winner = rr_next;
+    winner = first_engine;
     for (int k = Engines - 1; k >= 0; k--) begin
-      if (request[2'(rr_next + 2'(k))]) begin
-        winner = 2'(rr_next + 2'(k));
+      if (request[2'(first_engine + 2'(k))]) begin
+        winner = 2'(first_engine + 2'(k));
       end
     end
   end
@@ -94,7 +94,8 @@ module frg_bgt_bank
     end
   end
 
-  // Give the scrubber a slot when idle, and one in 64 cycles when starved
+  // Give the scrubber idle cycles, and force one in 64 while it waits, so
+  // that a bank busy every cycle still visits each entry within 2^16 windows
   logic scrub_forced;
   logic scrub_issue;
   logic request_issue;
@@ -126,13 +127,13 @@ module frg_bgt_bank
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rr_next <= '0;
+      first_engine <= '0;
     end else if (request_issue) begin
-      rr_next <= winner + 2'd1;
+      first_engine <= winner + 2'd1;
     end
   end
 
-  // Stage 1: read issued
+  // Issue the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -166,7 +167,7 @@ module frg_bgt_bank
     end
   end
 
-  // Stage 2: data captured beside the macro
+  // Move to the modify stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -185,8 +186,7 @@ module frg_bgt_bank
     end
   end
 
-  // Take the newest value of the entry: the capture, or the write one or
-  // two edges before, selected one-hot
+  // Select the newest value one-hot
   logic [2:0][31:0] source;
   logic [31:0]      base;
 
@@ -201,7 +201,7 @@ module frg_bgt_bank
     end
   end
 
-  // Restart a past window at 0 and add the merged count, saturating
+  // Add the count, restarting past windows
   logic        same_window;
   logic [15:0] count_found;
   logic [16:0] count_sum;
@@ -215,11 +215,11 @@ module frg_bgt_bank
     write_data = {window_now, count_new};
   end
 
-  // Answer each request: over when the count it finds reaches the limit.
-  // An engine's requests find the count plus those of lower engines, so the
-  // first of them still below the limit is its threshold, from 0 to 8. The
-  // room left under the limit matters only below 40, where its low six bits
-  // give it, so two compares replace a full subtract on this path.
+  // An answer is over when the count that its request finds reaches the
+  // limit. The requests of an engine find the count plus those of lower
+  // engines, so each engine gets the rank from which its answers are over
+  // (0 to 8). The room left under the limit matters only below 40, where its
+  // low six bits give it, so two compares replace a full subtract here.
   logic       room_none;
   logic       room_wide;
   logic [5:0] room_low;

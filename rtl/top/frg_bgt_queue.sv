@@ -81,7 +81,7 @@ module frg_bgt_queue
     end
   end
 
-  // Mark the entries that leave at this edge, and their requests' bank
+  // Mark granted entries and slots
   logic [Entries-1:0]    granted;
   logic [2:0]            grant_total;
   logic [Slots-1:0]      grant_slot;
@@ -205,7 +205,7 @@ module frg_bgt_queue
     end
   end
 
-  // Send the answer of the oldest request once it is known
+  // Send answers in request order
   logic answer_ready;
   logic answer_over;
 
@@ -266,8 +266,8 @@ module frg_bgt_queue
     end
   end
 
-  // Return one credit a cycle, for each grant and each joined request. The
-  // grants are counted a cycle late, off the arbitration path.
+  // Return one credit a cycle. Grants are counted a cycle late, off the
+  // arbitration path.
   logic [2:0] grants_seen;
   logic [3:0] credit_total;
 

@@ -42,7 +42,7 @@ module frg_bist_ctrl #(
   logic       second_op;
   logic [8:0] addr;
 
-  // March C-: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0
+  // Step through the six March C- elements
   logic element_down;
   logic element_reads;
   logic element_writes;
