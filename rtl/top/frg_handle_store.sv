@@ -1,7 +1,7 @@
 // Handle store of one port
 
 module frg_handle_store #(
-  parameter int Depth = 16
+  parameter int PointerWidth = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,7 +20,7 @@ module frg_handle_store #(
   output logic        empty
 );
 
-  localparam int PointerWidth = $clog2(Depth);
+  localparam int Depth = 1 << PointerWidth;
 
   logic [Depth-1:0][17:0]    handle;
   logic [PointerWidth-1:0]   write_pointer;

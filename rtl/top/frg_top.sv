@@ -64,7 +64,7 @@ module frg_top
 
   localparam int Ports = 4;
   localparam int ClampWidth = 40;
-  localparam int HandleDepth = 16;
+  localparam int HandlePointerWidth = 4;
 
   // Resets and synchronizers
   logic clk_rst_n;
@@ -384,7 +384,7 @@ module frg_top
     assign vrd_handle[p] = engine_vrd_handle[p] | flush_handle[p];
 
     frg_handle_store #(
-      .Depth(HandleDepth)
+      .PointerWidth(HandlePointerWidth)
     ) u_handle_store (
       .clk(clk),
       .rst_n(clk_rst_n),
