@@ -1856,19 +1856,41 @@ module frg_tb;
 
   task automatic background_traffic();
     background_on = 1;
-    fork
-      begin
-        while (background_on) begin
-          for (int p = 0; p < 4; p++) begin
-            if (tx_queue[p].size() < 8) begin
-              random_traffic(p, 16, 12);
-            end
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (background_on) begin
+        for (int p = 0; p < 4; p++) begin
+          if (tx_queue[p].size() < 8) begin
+            random_traffic(p, 16, 12);
           end
-          @(posedge clk);
         end
       end
-    join_none
-  endtask
+    end
+  end
+
+  // rst_n 1.5 ns after the handshakes of the next write (1) or read (2)
+  int reset_trigger;
+  longint trigger_aw;
+  longint trigger_w;
+  longint trigger_ar;
+
+  initial begin
+    reset_trigger = 0;
+    forever begin
+      while (reset_trigger == 0) @(posedge clk);
+      if (reset_trigger == 1) begin
+        while (!(aw_handshakes > trigger_aw && w_handshakes > trigger_w)) @(posedge aclk);
+      end else begin
+        while (!(ar_handshakes > trigger_ar)) @(posedge aclk);
+      end
+      #1.0;
+      assert_rst_n();
+      reset_trigger = 0;
+    end
+  end
 
   task automatic stop_background();
     background_on = 0;
@@ -1909,42 +1931,25 @@ module frg_tb;
 
     // rst_n after a write has been accepted
     $display("bench: rst_n during an AXI4-Lite write");
-    fork
-      axi_write_timed(12'h018, 32'd77, 4'hF, 0, 0, 0, resp);
-      begin
-        longint aw_before;
-        longint w_before;
-        aw_before = aw_handshakes;
-        w_before = w_handshakes;
-        wait (aw_handshakes > aw_before && w_handshakes > w_before);
-        #1.5;
-        assert_rst_n();
-      end
-    join
+    trigger_aw = aw_handshakes;
+    trigger_w = w_handshakes;
+    reset_trigger = 1;
+    axi_write_timed(12'h018, 32'd77, 4'hF, 0, 0, 0, resp);
     if (resp !== RespSlverr) fail($sformatf("write accepted before rst_n answered %0d, expected SLVERR", resp));
     wait_cycles(10);
     #1.1;
     rst_n = 1;
-    fork
-      reg_expect(12'h000, 32'hFFFF_FFFF, 32'h4652_4701);
-      wait_ports_ready("after rst_n");
-    join
+    reg_expect(12'h000, 32'hFFFF_FFFF, 32'h4652_4701);
+    wait_ports_ready("after rst_n");
     check_settings("after rst_n", 12'h0);
     reg_write(12'h028, 32'd300);
 
     // rst_n after a read has been accepted
     $display("bench: rst_n during an AXI4-Lite read");
     wait_cycles(200);
-    fork
-      axi_read_timed(12'h014, 0, data, resp);
-      begin
-        longint ar_before;
-        ar_before = ar_handshakes;
-        wait (ar_handshakes > ar_before);
-        #1.5;
-        assert_rst_n();
-      end
-    join
+    trigger_ar = ar_handshakes;
+    reset_trigger = 2;
+    axi_read_timed(12'h014, 0, data, resp);
     if (resp !== RespSlverr) fail($sformatf("read accepted before rst_n answered %0d, expected SLVERR", resp));
     wait_cycles(10);
     #0.7;
