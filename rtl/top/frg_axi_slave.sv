@@ -40,14 +40,13 @@ module frg_axi_slave (
   localparam logic [1:0] RespOkay = 2'b00;
   localparam logic [1:0] RespSlverr = 2'b10;
 
-  logic        axi_awready;
-  logic        axi_wready;
+  logic        axi_write_ready;
   logic        axi_arready;
   logic        axi_bvalid;
-  logic [1:0]  axi_bresp;
+  logic        axi_write_error;
   logic        axi_rvalid;
   logic [31:0] axi_rdata;
-  logic [1:0]  axi_rresp;
+  logic        axi_read_error;
 
   slave_state_t state;
 
@@ -56,14 +55,13 @@ module frg_axi_slave (
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
       state <= Idle;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
+      axi_write_ready <= 1'b0;
       axi_arready <= 1'b0;
       axi_bvalid <= 1'b0;
-      axi_bresp <= RespOkay;
+      axi_write_error <= 1'b0;
       axi_rvalid <= 1'b0;
       axi_rdata <= '0;
-      axi_rresp <= RespOkay;
+      axi_read_error <= 1'b0;
       bridge_request <= 1'b0;
       bridge_write <= 1'b0;
       bridge_addr <= '0;
@@ -76,8 +74,7 @@ module frg_axi_slave (
           if (!core_down && !bridge_ack) begin
             if (s_axi_awvalid && s_axi_wvalid) begin
               state <= AcceptWrite;
-              axi_awready <= 1'b1;
-              axi_wready <= 1'b1;
+              axi_write_ready <= 1'b1;
             end else if (s_axi_arvalid) begin
               state <= AcceptRead;
               axi_arready <= 1'b1;
@@ -86,8 +83,7 @@ module frg_axi_slave (
         end
         AcceptWrite: begin
           state <= Busy;
-          axi_awready <= 1'b0;
-          axi_wready <= 1'b0;
+          axi_write_ready <= 1'b0;
           bridge_request <= 1'b1;
           bridge_write <= 1'b1;
           bridge_addr <= s_axi_awaddr;
@@ -109,10 +105,10 @@ module frg_axi_slave (
             bridge_request <= 1'b0;
             if (bridge_write) begin
               axi_bvalid <= 1'b1;
-              axi_bresp <= (core_down || bridge_error) ? RespSlverr : RespOkay;
+              axi_write_error <= core_down || bridge_error;
             end else begin
               axi_rvalid <= 1'b1;
-              axi_rresp <= (core_down || bridge_error) ? RespSlverr : RespOkay;
+              axi_read_error <= core_down || bridge_error;
               axi_rdata <= core_down ? 32'd0 : bridge_rdata;
             end
           end
@@ -121,13 +117,13 @@ module frg_axi_slave (
           if (axi_bvalid && s_axi_bready) begin
             state <= Idle;
             axi_bvalid <= 1'b0;
-            axi_bresp <= RespOkay;
+            axi_write_error <= 1'b0;
           end
           if (axi_rvalid && s_axi_rready) begin
             state <= Idle;
             axi_rvalid <= 1'b0;
             axi_rdata <= '0;
-            axi_rresp <= RespOkay;
+            axi_read_error <= 1'b0;
           end
         end
         default: begin
@@ -138,13 +134,13 @@ module frg_axi_slave (
   end
 
   // Hold outputs idle in reset
-  assign s_axi_awready = axi_awready & rst_n;
-  assign s_axi_wready = axi_wready & rst_n;
+  assign s_axi_awready = axi_write_ready & rst_n;
+  assign s_axi_wready = axi_write_ready & rst_n;
   assign s_axi_arready = axi_arready & rst_n;
   assign s_axi_bvalid = axi_bvalid & rst_n;
-  assign s_axi_bresp = axi_bresp & {2{rst_n}};
+  assign s_axi_bresp = (axi_write_error && rst_n) ? RespSlverr : RespOkay;
   assign s_axi_rvalid = axi_rvalid & rst_n;
   assign s_axi_rdata = axi_rdata & {32{rst_n}};
-  assign s_axi_rresp = axi_rresp & {2{rst_n}};
+  assign s_axi_rresp = (axi_read_error && rst_n) ? RespSlverr : RespOkay;
 
 endmodule

@@ -18,6 +18,8 @@ module frg_bgt_bank
   input  logic                                 limit_wide,
   input  logic [15:0]                          limit_less_wide,
   input  logic [15:0]                          window_now,
+  input  logic [15:0]                          window_last,
+  input  logic [15:0]                          window_before,
   input  logic                                 window_step,
   input  logic                                 clear_start,
   output logic                                 clear_busy,
@@ -42,12 +44,12 @@ module frg_bgt_bank
   logic                                 s2_valid;
   logic [8:0]                           s2_addr;
   logic [5:0]                           s2_total;
-  logic [Engines-1:0][5:0]              s2_prefix;
+  logic [Engines-1:1][4:0]              s2_prefix;
   logic [2:0]                           s2_source;
 
   logic [31:0] write_data;
-  logic [31:0] written1;
-  logic [31:0] written2;
+  logic [15:0] written1;
+  logic [15:0] written2;
 
   logic       clear_pending;
   logic       clear_active;
@@ -179,7 +181,9 @@ module frg_bgt_bank
       s2_valid <= s1_valid;
       s2_addr <= s1_addr;
       s2_total <= total;
-      s2_prefix <= prefix;
+      for (int e = 1; e < Engines; e++) begin
+        s2_prefix[e] <= prefix[e][4:0];
+      end
       s2_source[0] <= !s1_forward1 && !s1_forward2;
       s2_source[1] <= s1_forward1;
       s2_source[2] <= !s1_forward1 && s1_forward2;
@@ -191,8 +195,8 @@ module frg_bgt_bank
   logic [31:0]      base;
 
   assign source[0] = capture_data;
-  assign source[1] = written1;
-  assign source[2] = written2;
+  assign source[1] = {window_last, written1};
+  assign source[2] = {window_before, written2};
 
   always_comb begin
     base = '0;
@@ -236,7 +240,7 @@ module frg_bgt_bank
       room_low = budget_limit[5:0];
     end
     for (int e = 0; e < Engines; e++) begin
-      room_engine[e] = {1'b0, room_low} - {1'b0, s2_prefix[e]};
+      room_engine[e] = {1'b0, room_low} - ((e == 0) ? 7'd0 : {2'b00, s2_prefix[e]});
       if (room_none) begin
         result_threshold[e] = 4'd0;
       end else if (room_wide) begin
@@ -256,7 +260,7 @@ module frg_bgt_bank
       written1 <= '0;
       written2 <= '0;
     end else begin
-      written1 <= write_data;
+      written1 <= write_data[15:0];
       written2 <= written1;
     end
   end

@@ -25,11 +25,26 @@ module frg_bgt_queue
   localparam int Entries = BudgetCredits;
   localparam int Slots = BudgetPending;
 
+  // Index of the pair (i, j), i < j, among the six pairs of four entries
+  function automatic int pair_index(input int i, input int j);
+    int k;
+    k = 0;
+    for (int a = 0; a < Entries; a++) begin
+      for (int b = a + 1; b < Entries; b++) begin
+        if (a == i && b == j) begin
+          pair_index = k;
+        end
+        k++;
+      end
+    end
+  endfunction
+
   logic [Entries-1:0]                      entry_valid;
   logic [Entries-1:0][BudgetKeyWidth-1:0]  entry_key;
   logic [Entries-1:0][3:0]                 entry_count;
   logic [Entries-1:0][Slots-1:0]           entry_mask;
   logic [Entries-1:0][Entries-1:0]         entry_older;
+  logic [5:0]                              pair_older;
 
   logic [Slots-1:0]      slot_busy;
   logic [Slots-1:0]      slot_done;
@@ -43,6 +58,21 @@ module frg_bgt_queue
   logic [Slots-1:0]      tail_onehot;
 
   logic [2:0] credit_pending;
+
+  // Keep one age bit for each pair of entries, the lower one being older
+  // when set
+  always_comb begin
+    int k;
+    k = 0;
+    entry_older = '0;
+    for (int i = 0; i < Entries; i++) begin
+      for (int j = i + 1; j < Entries; j++) begin
+        entry_older[i][j] = pair_older[k];
+        entry_older[j][i] = !pair_older[k];
+        k++;
+      end
+    end
+  end
 
   // Find the oldest entry of each bank
   logic [Banks-1:0][Entries-1:0] candidate;
@@ -165,7 +195,7 @@ module frg_bgt_queue
       entry_key <= '0;
       entry_count <= '0;
       entry_mask <= '0;
-      entry_older <= '0;
+      pair_older <= '0;
     end else if (flush) begin
       entry_valid <= '0;
     end else begin
@@ -183,9 +213,10 @@ module frg_bgt_queue
           entry_count[i] <= 4'd1;
           entry_mask[i] <= tail_onehot;
           for (int j = 0; j < Entries; j++) begin
-            if (j != i) begin
-              entry_older[j][i] <= 1'b1;
-              entry_older[i][j] <= 1'b0;
+            if (j < i) begin
+              pair_older[pair_index(j, i)] <= 1'b1;
+            end else if (j > i) begin
+              pair_older[pair_index(i, j)] <= 1'b0;
             end
           end
         end

@@ -37,6 +37,7 @@ module frg_bist_ctrl #(
 
   phase_t     phase;
   logic       bist_expect;
+  logic       bist_value;
   logic [1:0] wait_count;
   logic [2:0] element;
   logic       second_op;
@@ -72,7 +73,7 @@ module frg_bist_ctrl #(
       bist_read_en <= 1'b0;
       bist_write_en <= 1'b0;
       bist_addr <= '0;
-      bist_data <= '0;
+      bist_value <= 1'b0;
       bist_expect <= 1'b0;
       engine_start <= 1'b0;
       done <= 1'b0;
@@ -116,7 +117,7 @@ module frg_bist_ctrl #(
           bist_read_en <= op_read;
           bist_write_en <= !op_read;
           bist_addr <= addr;
-          bist_data <= {32{write_value}};
+          bist_value <= write_value;
           bist_expect <= read_value;
           if (!active) begin
             bist_read_en <= 1'b0;
@@ -167,6 +168,8 @@ module frg_bist_ctrl #(
       endcase
     end
   end
+
+  assign bist_data = {32{bist_value}};
 
   // Compare each read two cycles after it is issued
   logic [1:0] compare_pending;

@@ -70,6 +70,21 @@ module frg_budget
     end
   end
 
+  // Keep the window numbers of the last two edges, which are the window tags
+  // of the two writes that a bank can forward
+  logic [15:0] window_last;
+  logic [15:0] window_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_last <= '0;
+      window_before <= '0;
+    end else begin
+      window_last <= window_now;
+      window_before <= window_last;
+    end
+  end
+
   // Transpose between engines and banks
   logic [Ports-1:0][Banks-1:0][3:0]               port_result_threshold;
 
@@ -125,6 +140,8 @@ module frg_budget
       .limit_wide(limit_wide),
       .limit_less_wide(limit_less_wide),
       .window_now(window_now),
+      .window_last(window_last),
+      .window_before(window_before),
       .window_step(window_step),
       .clear_start(clear_start),
       .clear_busy(bank_clear_busy[b]),

@@ -81,14 +81,14 @@ module frg_handle_store #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_valid <= 1'b0;
-      flush_code <= '0;
       flush_handle <= '0;
     end else begin
       flush_valid <= flush_pop;
-      flush_code <= flush_pop ? frg_pkg::CodePowerLoss : 4'd0;
       flush_handle <= flush_pop ? handle[read_pointer] : 18'd0;
     end
   end
+
+  assign flush_code = flush_valid ? frg_pkg::CodePowerLoss : 4'd0;
 
   // Open the port only when a descriptor can be stored at the next edge
   always_ff @(posedge clk or negedge rst_n) begin

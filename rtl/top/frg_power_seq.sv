@@ -142,7 +142,6 @@ module frg_power_seq #(
       clear_start <= 1'b0;
       bist_start <= 1'b0;
       power_lost <= 1'b0;
-      set_power_lost <= 1'b0;
       set_wake_timeout <= 1'b0;
     end else begin
       isolate <= {Ports{!(state_next == StateOn || state_next == StateDrain || state_next == StateBist
@@ -153,7 +152,6 @@ module frg_power_seq #(
       clear_start <= state_next == StateRelease && state != StateRelease;
       bist_start <= state_next == StateBist && state != StateBist;
       power_lost <= lost;
-      set_power_lost <= lost;
       set_wake_timeout <= state == StateWake && state_next == StateOff;
     end
   end
@@ -171,5 +169,6 @@ module frg_power_seq #(
 
   assign bist_active = state == StateBist;
   assign open_next = state_next == StateOn;
+  assign set_power_lost = power_lost;
 
 endmodule
