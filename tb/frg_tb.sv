@@ -1129,6 +1129,17 @@ module frg_tb;
     $display("bench: %s IDCODE %08h", label, value);
   endtask
 
+  // BYPASS holds one bit, captured as 0, for 1111 and for every unused code
+  task automatic tap_bypass(input logic [3:0] instruction);
+    logic [3:0] captured;
+    logic [31:0] value;
+    tap_shift_ir(instruction, captured);
+    tap_shift_dr(16, 32'h0000_B5C3, value);
+    if (value[15:0] !== 16'h6B86) begin
+      fail($sformatf("BYPASS with instruction %b shifts out %04h", instruction, value[15:0]));
+    end
+  endtask
+
   task automatic tap_mbist_run();
     logic [3:0] captured;
     logic [31:0] value;
@@ -2060,6 +2071,7 @@ module frg_tb;
 
   task automatic power_key_and_loss();
     logic [31:0] data;
+    longint lost;
     longint restored;
     longint left_wake;
     int state;
@@ -2100,6 +2112,11 @@ module frg_tb;
     irq_expect = 1;
     reg_expect(12'h00C, 32'h7, 32'h1);
     wait_state(StateOn, 40000, "after the power loss");
+    lost = obs_count[0][9] + obs_count[1][9] + obs_count[2][9] + obs_count[3][9];
+    $display("bench: %0d descriptors in flight got verdict 9", lost);
+    if (lost == 0) begin
+      fail("no descriptor was in flight at the power loss");
+    end
     wait_cycles(400);
     stop_background();
     drain();
@@ -2234,6 +2251,10 @@ module frg_tb;
 
     tap_reset();
     tap_idcode("after power-up");
+    tap_bypass(4'b1111);
+    tap_bypass(4'b0101);
+    tap_bypass(4'b0000);
+    tap_idcode("after BYPASS");
     reg_write(12'h028, 32'd300);
 
     // BIST requested during the flood
