@@ -149,20 +149,48 @@ corner.
 Sign-off checks run
 -------------------
 
-On the routed engine of 08c7b46 the checks sdc, constrained,
-exceptions, slack, clocks, electrical, corners and parasitics pass, and
-so do placement, macros, grid, routing, antenna, size, structure,
-crossings, equiv and rtl::
+Each group below was run on the routed engine of 08c7b46 with
+``signoff run --only``, one after another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+     - Figures
+   * - sdc, constrained, exceptions, slack, clocks, electrical, corners,
+       parasitics
+     - pass
+     - setup slack 0.639 ns, hold slack 0.059 ns (fast corner), shift
+       setup slack 1.18 ns
+   * - placement, macros, grid, routing, antenna, size, structure,
+       crossings, equiv, rtl
+     - pass
+     - 10,461 cells in the netlist, 1,391,200 um of wire
+   * - drc, lvs
+     - pass
+     - the main and the extra rules, 534 s
+   * - power, ir
+     - pass
+     - 29.6 mW in the workload (20.8 mW of it the SRAMs), drop 0.414 mV
+       (0.035%)
+   * - design, bench
+     - 8 of 12 bench items pass
+     - 60.01 Mpps, latency 8 cycles
+
+The timing groups report::
 
     PASS  slack        39 of 39 items passed
     figures: period_ns=8.333 setup_slack_ns=0.63886 hold_slack_ns=0.058642
 
-The worst setup slack of the shift mode is 1.18 ns at the slow corner.
-The early run on the placed DEF passes lock, sdc, constrained and
-exceptions, and the placed netlist is proved equal to the RTL with
-``scan_en`` at 0 and the scan outputs left out.
+The bench is the top's testbench, with the engine tested where it
+stands as ``dut.u_engine0`` to ``dut.u_engine3``. Its budget, power,
+memory test and register runs fail on the top's side (a budget window
+mismatch and ``pwr_sw_en`` low where the bench expects it high), so the
+engine is not signed off yet. The early run on the placed DEF passes
+lock, sdc, constrained and exceptions, and the placed netlist is proved
+equal to the RTL with ``scan_en`` at 0 and the scan outputs left out.
 
-Not yet run or open: the bench, gate simulation, coverage and mutants
-(the top's testbench is not yet in the repository), power and the
-drop check with the workload's activity, and the decks. The drop figures
-in the floorplan record are estimates.
+Not yet run: gate simulation, coverage and mutants, which wait for the
+bench to pass. The drop check reads the workload's average power, about
+half the flood estimate of the floorplan record.
