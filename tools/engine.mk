@@ -1,5 +1,7 @@
 # frg_engine: synthesis (gatesyn), layout stages (laypnr), equivalence (eqcheck)
 
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 ENGINE_OUT := $(BUILD)/engine
 ENGINE_RTL = rtl/frg_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
 ENGINE_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
