@@ -73,7 +73,7 @@ factor of 1.13 the same RTL routes at 51.8%.
      - Routed utilization
    * - 1.19
      - 185
-     - 1,771.20 x 707.04 um
+     - 1,771.20 x 706.86 um
      - 48.9%
    * - 1.13
      - 180
