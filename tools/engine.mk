@@ -111,11 +111,10 @@ $(ENGINE_OUT)/views/frg_engine.done: $(ENGINE_OUT)/6_final.odb flow/engine/views
 	touch $@
 
 # Pictures
-engine-pictures: $(ENGINE_OUT)/6_final.odb
-	for stage in 2_grid 3_place 6_final; do \
-	  klayout -zz -r flow/common/picture.py -rd def_file=$(ENGINE_OUT)/$$stage.def \
-	    -rd lefs="$(ENGINE_KIT_LEFS)" -rd png=$(ENGINE_OUT)/$$stage.png -rd width=1600 -rd height=680 || exit 1; \
-	done
+engine-pictures: $(ENGINE_OUT)/2_grid.png $(ENGINE_OUT)/3_place.png $(ENGINE_OUT)/6_final.png
+$(ENGINE_OUT)/%.png: $(ENGINE_OUT)/%.odb flow/common/picture.py
+	klayout -zz -r flow/common/picture.py -rd def_file=$(ENGINE_OUT)/$*.def \
+	  -rd lefs="$(ENGINE_KIT_LEFS)" -rd png=$@ -rd width=1600 -rd height=680
 
 # CI: the flow through global placement, then its checks
 engine-ci: engine-ci-place engine-stage-checks-bad engine-check-floorplan engine-check-floorplan-bad engine-early engine-equiv
