@@ -18,3 +18,13 @@ help:
 -include tools/sim.mk
 -include tools/engine.mk
 -include tools/top.mk
+
+# CI: lock, design and testbench checks, then each level's flow checks
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-signoff
+ci: ci-signoff engine-ci top-ci
+
+ci-signoff:
+	@echo "ci: sign-off checks $(SIGNOFF_CI_CHECKS) of frg_top"
+	signoff run signoff/frg_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci/frg_top
