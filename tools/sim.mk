@@ -14,7 +14,7 @@ BENCH_RUNS = workload latency rules budget resets power mbist registers random+s
 SIM_SEED ?= 1
 SIM_TEST ?= registers
 
-.PHONY: sim sim-build sim-poppy
+.PHONY: sim sim-build sim-four-state
 
 $(SIM_DIR)/files.f: $(RTL_FILES) $(CELL_MODELS) $(BENCH_FILES)
 	@mkdir -p $(SIM_DIR)
@@ -46,10 +46,11 @@ sim: sim-build
 	exit $$failed
 
 # one run in the four-state simulator
-sim-poppy: $(SIM_DIR)/files.f
+sim-four-state: $(SIM_DIR)/files.f
 	poppy sim -DFUNCTIONAL -f $(SIM_DIR)/files.f --top frg_tb --seed $(SIM_SEED) --threads $(THREADS) \
-	  +test=$(SIM_TEST) +seed=$(SIM_SEED) +period_ns=8.333 2>&1 | tee $(SIM_DIR)/poppy_$(SIM_TEST).log; \
-	tail -1 $(SIM_DIR)/poppy_$(SIM_TEST).log | grep -q 'BENCH PASS'
+	  +test=$(SIM_TEST) +seed=$(SIM_SEED) +period_ns=8.333 > $(SIM_DIR)/poppy_$(SIM_TEST).log 2>&1; \
+	status=$$?; grep -v warning $(SIM_DIR)/poppy_$(SIM_TEST).log; \
+	[ $$status -eq 0 ] && tail -1 $(SIM_DIR)/poppy_$(SIM_TEST).log | grep -q 'BENCH PASS'
 
 # four-state reset and isolation runs, which may look inside the design
 ISO_FILES = tests/iso/frg_iso_tb.sv
