@@ -52,9 +52,10 @@ foreach {layer adjustment} $route_adjustments {
 global_route -verbose -congestion_report_file $out/reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
+guard_ports
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

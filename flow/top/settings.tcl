@@ -132,6 +132,34 @@ proc read_top_sdc {} {
   read_sdc constraints/frg_top_func.sdc
 }
 
+# Give every port that switches a buffer of its own
+# Repair can take a port's buffer away and leave the port on a gate. Delay
+# cells and diodes count as buffers here.
+proc guard_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$term getName] in {clk aclk tck}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$term getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+        if {![regexp {^sg13g2_(buf|dlygate|antenna)} $master]} {
+          set bare 1
+        }
+      }
+    }
+    if {!$bare} continue
+    lassign [$term getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name port_buffer -net_name port_net
+    incr count
+  }
+  puts "top: $count ports given a buffer again"
+}
+
 # Report a stage's timing into its own report
 proc report_stage {stage} {
   set file $::out/reports/$stage.txt
