@@ -13,7 +13,7 @@ TOP_LAYPNR = laypnr -threads $(THREADS) -exit
 TOP_COMMON = flow/top/settings.tcl flow/common/libraries.tcl
 TOP_STAGES := floorplan pins grid place cts route final
 
-.PHONY: top top-gds top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
+.PHONY: top top-gds top-eco top-pictures top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
 	top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-early top-ci top-clean
 
 top: top-final top-gds
@@ -70,6 +70,20 @@ $(TOP_OUT)/7_final.gds: $(TOP_OUT)/7_final.odb flow/common/gds_merge.py $(BUILD)
 	  -rd lefs="$(TOP_KIT_LEFS)" -rd gds_files="$(TOP_KIT_GDS)" -rd allow_empty=RM_IHPSG13_ \
 	  -rd gds_out=$@ > $(TOP_OUT)/logs/gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(TOP_OUT)/logs/gds.log
+
+# Timing ECO on the routed database, optionally on sign-off's parasitics
+top-eco: $(TOP_OUT)/7_final.odb flow/top/eco.tcl
+	@echo "top: stage 8_eco"
+	$(TOP_ENV) ECO_SPEF=$(ECO_SPEF) $(TOP_LAYPNR) flow/top/eco.tcl > $(TOP_OUT)/logs/8_eco.log 2>&1 \
+	  || { tail -30 $(TOP_OUT)/logs/8_eco.log; exit 1; }
+	@grep "^eco: " $(TOP_OUT)/logs/8_eco.log
+
+# Pictures of the grid, the placement and the routed top
+top-pictures: $(TOP_OUT)/7_final.odb
+	for stage in 3_grid 4_place 7_final; do \
+	  klayout -zz -r flow/common/picture.py -rd def_file=$(TOP_OUT)/$$stage.def \
+	    -rd lefs="$(TOP_KIT_LEFS)" -rd png=$(TOP_OUT)/$$stage.png -rd width=1600 -rd height=900 || exit 1; \
+	done
 
 # Static drop of the grid at the floorplan, with the estimated flood power
 top-ir-floorplan: $(TOP_OUT)/3_grid.odb
