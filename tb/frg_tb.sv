@@ -709,6 +709,17 @@ module frg_tb;
     end
   endfunction
 
+  // a destination whose budget key is the one asked for
+  function automatic logic [31:0] destination_for_key(input int key);
+    logic [31:0] candidate;
+    candidate = $urandom;
+    while (budget_key(model.hash_key, candidate) != key) begin
+      candidate = $urandom;
+    end
+    key_used[key] = 1;
+    return candidate;
+  endfunction
+
   function automatic logic [31:0] fresh_destination();
     logic [31:0] candidate;
     int key;
@@ -1552,6 +1563,30 @@ module frg_tb;
       send(p, fragment(a, 16, 16, 0));
       send(p, fragment(a, 8, 64, 1));
       send(p, fragment(a, 8, 64, 1));
+
+      // a dropped fragment that would have completed the datagram poisons it
+      a = fresh_identity(32'hC0A8_300A);
+      send(p, fragment(a, 1, 8, 0));
+      send(p, fragment(a, 0, 8, 1));
+      send(p, fragment(a, 2, 8, 1));
+
+      a = fresh_identity(32'hC0A8_300B);
+      send(p, fragment(a, 9, 8, 0));
+      send(p, fragment(a, 0, 64, 1));
+      send(p, fragment(a, 8, 12, 1));
+      send(p, fragment(a, 20, 8, 1));
+
+      a = fresh_identity(32'hC0A8_300C);
+      send(p, fragment(a, 9, 8, 0));
+      send(p, fragment(a, 0, 64, 1));
+      send(p, fragment(a, 7, 16, 1));
+      send(p, fragment(a, 20, 8, 1));
+
+      a = fresh_identity(32'hC0A8_300D);
+      send(p, fragment(a, 9, 8, 0));
+      send(p, fragment(a, 0, 64, 1));
+      send(p, fragment(a, 8, 16, 0));
+      send(p, fragment(a, 20, 8, 1));
     end
     drain();
   endtask
@@ -1562,7 +1597,7 @@ module frg_tb;
     descriptor_t held;
     descriptor_t aged;
     descriptor_t other;
-    logic [31:0] burst_destination;
+    logic [31:0] burst_destinations [$];
     logic [31:0] held_destination;
     logic [31:0] aged_destination;
     longint burst_start;
@@ -1579,12 +1614,15 @@ module frg_tb;
 
     // let every older context time out before the first burst
     wait_cycles(600);
-    burst_destination = fresh_destination();
+
+    // bank addresses 0 and 511 in every bank, so that a scrubber that
+    // skips any address bit leaves one of them behind
+    for (int b = 0; b < 4; b++) begin
+      burst_destinations.push_back(destination_for_key(b << 9));
+      burst_destinations.push_back(destination_for_key((b << 9) | 511));
+    end
     held_destination = fresh_destination();
     aged_destination = fresh_destination();
-    while ((budget_key(model.hash_key, aged_destination) >> 9) == (budget_key(model.hash_key, burst_destination) >> 9)) begin
-      aged_destination = fresh_destination();
-    end
 
     // aged context on port 1, then a burst on port 0 spaced three cycles
     aged = fresh_identity(aged_destination);
@@ -1595,7 +1633,9 @@ module frg_tb;
     burst_start = cycle + 2;
     wait_until(burst_start);
     #1.0;
-    whole_datagrams(0, 40, burst_destination);
+    for (int i = 0; i < 40; i++) begin
+      send(0, fragment(fresh_identity(burst_destinations[i % 8]), 0, 64, 0));
+    end
     drain();
 
     // hold one context on port 0
@@ -1609,14 +1649,19 @@ module frg_tb;
     end
     drain();
 
-    // same window numbers again: scrubbed entries must not count
+    // the aged context is stale, though a 16-bit age would be 162
+    wait_until(burst_start + Wrap + 50);
+    send(1, fragment(aged, 2, 8, 1));
+    send(1, fragment(aged, 2, 8, 1));
+
+    // Each key's first request now lands on the window number of its last
+    // request a wrap ago, so an entry left unscrubbed answers "over".
     tx_gap[0] = 2;
-    wait_until(burst_start + Wrap - 30);
+    wait_until(burst_start + Wrap + 96);
     #1.0;
-    whole_datagrams(0, 40, burst_destination);
-    wait_until(burst_start - 100 + Wrap + 150);
-    send(1, fragment(aged, 2, 8, 1));
-    send(1, fragment(aged, 2, 8, 1));
+    for (int i = 0; i < 8; i++) begin
+      send(0, fragment(fresh_identity(burst_destinations[i]), 0, 64, 0));
+    end
     drain();
     tx_gap[0] = 0;
 
@@ -1799,6 +1844,26 @@ module frg_tb;
     drain();
     budget_epoch_end("limit on two keys");
 
+    // four keys and their complements, so that every key bit is 0 and 1 on every port
+    reg_write(12'h024, 32'd150);
+    $display("bench: limit 150, eight keys from four ports");
+    destinations.delete();
+    while (destinations.size() < 8) begin
+      int key;
+      key = $urandom_range(2047);
+      if (!key_used.exists(key) && !key_used.exists(key ^ 2047)) begin
+        destinations.push_back(destination_for_key(key));
+        destinations.push_back(destination_for_key(key ^ 2047));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 800; i++) begin
+        send(p, fragment(fresh_identity(destinations[(i + p) % 8]), 0, 64, 0));
+      end
+    end
+    drain();
+    budget_epoch_end("limit on eight keys");
+
   endtask
 
   task automatic budget_windows();
@@ -1882,24 +1947,35 @@ module frg_tb;
     end
   end
 
-  // rst_n 1.5 ns after the handshakes of the next write (1) or read (2)
+  // rst_n just after the handshakes of the next write (1) or read (2), or at
+  // the first edge that sees the next read offered (3)
   int reset_trigger;
+  int reset_release_after;
   longint trigger_aw;
   longint trigger_w;
   longint trigger_ar;
 
   initial begin
     reset_trigger = 0;
+    reset_release_after = 0;
     forever begin
       while (reset_trigger == 0) @(posedge clk);
       if (reset_trigger == 1) begin
         while (!(aw_handshakes > trigger_aw && w_handshakes > trigger_w)) @(posedge aclk);
-      end else begin
+      end else if (reset_trigger == 2) begin
         while (!(ar_handshakes > trigger_ar)) @(posedge aclk);
+      end else begin
+        while (s_axi_arvalid !== 1'b1) @(posedge aclk);
       end
       #1.0;
       assert_rst_n();
       reset_trigger = 0;
+      if (reset_release_after > 0) begin
+        wait_cycles(reset_release_after);
+        #0.6;
+        rst_n = 1;
+        reset_release_after = 0;
+      end
     end
   end
 
@@ -1969,6 +2045,17 @@ module frg_tb;
     reg_expect(12'h010, 32'h7, 32'd4);
     wait_ports_ready("after rst_n during a read");
     check_settings("after rst_n during a read", 12'h0);
+
+    // rst_n as a read is offered: it waits through reset and initialization
+    $display("bench: rst_n as a read is offered");
+    wait_cycles(100);
+    reset_release_after = 10;
+    reset_trigger = 3;
+    axi_read_timed(12'h000, 0, data, resp);
+    if (resp !== RespOkay || data !== 32'h4652_4701) begin
+      fail($sformatf("read offered at rst_n answered %0d with %08h", resp, data));
+    end
+    wait_ports_ready("after rst_n as a read was offered");
 
   endtask
 
@@ -2268,13 +2355,8 @@ module frg_tb;
     budget_epoch_end_quiet();
     $display("bench: BIST running at cycle %0d", cycle);
 
-    // a second request while it runs is ignored, and trst_n leaves it running
+    // a second request while it runs is ignored
     tap_mbist_run();
-    @(negedge tck);
-    trst_n = 0;
-    #45.0;
-    trst_n = 1;
-    tap_reset();
     mbist_wait_done("flood");
     reg_expect(12'h008, 32'h0000_0700, 32'h0000_0200);
     wait_state(StateOn, 40000, "after BIST");
@@ -2283,11 +2365,64 @@ module frg_tb;
     for (int p = 0; p < 4; p++) random_traffic(p, 200, 16);
     drain();
 
-    // BIST in standby wakes the engines and returns to OFF
+    // a third request runs again
+    $display("bench: MBIST_RUN again in traffic");
+    for (int p = 0; p < 4; p++) flood(p, 2000, 32'hC0A8_6100 + 32'(p));
+    wait_cycles(300);
+    tap_mbist_run();
+    wait_state(StateBist, 40000, "second BIST in traffic");
+    model.clear_contexts();
+    model.clear_budgets();
+    budget_epoch_end_quiet();
+    mbist_wait_done("second BIST");
+    wait_state(StateOn, 40000, "after the second BIST");
+    wait_sent();
+    drain();
+
+    // trst_n resets the TAP alone: no BIST starts and traffic goes on
+    $display("bench: trst_n in traffic after a BIST");
+    background_traffic();
+    wait_cycles(200);
+    @(negedge tck);
+    trst_n = 0;
+    #45.0;
+    trst_n = 1;
+    tap_reset();
+    begin
+      longint start;
+      logic [31:0] status;
+      start = cycle;
+      while (cycle - start < 3000) begin
+        reg_read(12'h008, status);
+        if (status[2:0] != StateOn || status[8]) begin
+          fail($sformatf("trst_n started a BIST: STATUS %08h", status));
+          break;
+        end
+      end
+
+      // follow a BIST that should not have run, so that later checks stay meaningful
+      if (status[2:0] != StateOn) begin
+        wait_state(StateBist, 40000, "BIST after trst_n");
+        model.clear_contexts();
+        model.clear_budgets();
+        budget_epoch_end_quiet();
+        wait_state(StateOn, 40000, "after the BIST that trst_n started");
+      end
+    end
+    stop_background();
+    drain();
+
+    // BIST in standby wakes the engines and returns to OFF; trst_n leaves it running
     standby("standby before BIST");
     $display("bench: MBIST_RUN in standby");
     sw_expect = 2;
     tap_mbist_run();
+    wait_cycles(300);
+    @(negedge tck);
+    trst_n = 0;
+    #45.0;
+    trst_n = 1;
+    tap_reset();
     mbist_wait_done("standby");
     wait_state(StateOff, 40000, "after BIST in standby");
     wait_cycles(4);
@@ -2296,6 +2431,21 @@ module frg_tb;
     for (int p = 0; p < 4; p++) random_traffic(p, 200, 16);
     drain();
     tap_idcode("at the end");
+
+    // rst_n resets the BIST controllers
+    check_counters("before rst_n");
+    $display("bench: rst_n after BIST");
+    assert_rst_n();
+    wait_cycles(10);
+    #0.6;
+    rst_n = 1;
+    wait_cycles(20);
+    begin
+      logic [7:0] status;
+      tap_mbist_status(status);
+      if (status !== 8'h00) fail($sformatf("MBIST_STATUS %08b after rst_n", status));
+    end
+    wait_ports_ready("after rst_n");
   endtask
 
   // --------------------------------------------------------------------
