@@ -381,6 +381,9 @@ module frg_tb;
     end
   endfunction
 
+  // desc_ready as seen at the falling edge, before the bench changes its inputs
+  logic ready_at_fall [4];
+
   // the AXI4-Lite monitor looks just before each aclk edge
   always @(posedge aclk) begin
     #(2.0 * period_ns - 0.5);
@@ -392,6 +395,15 @@ module frg_tb;
       aresetn_high_cycles++;
     end
     if (checks_on) begin
+
+      // desc_ready changes only at a clk edge, never with the inputs
+      if (ready_checks && rst_n && !test_mode) begin
+        for (int p = 0; p < 4; p++) begin
+          if (desc_ready[p] !== ready_at_fall[p]) begin
+            fail($sformatf("desc%0d_ready changed between clock edges", p));
+          end
+        end
+      end
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
         fail("AXI4-Lite handshake output unknown");
       end
@@ -447,6 +459,7 @@ module frg_tb;
         fail($sformatf("port %0d handle %0h has no verdict after %0d cycles", p, expect_q[p][0].handle, VerdictTimeout));
         void'(expect_q[p].pop_front());
       end
+      ready_at_fall[p] = desc_ready[p];
       if (gap_count[p] > 0) begin
         gap_count[p]--;
       end
@@ -1498,7 +1511,21 @@ module frg_tb;
   task automatic rules_back_to_back();
     descriptor_t a;
     descriptor_t b;
+    descriptor_t shared;
     $display("bench: back-to-back descriptors on one context");
+
+    // one identity on every port: the tables are separate
+    shared = fresh_identity(32'hC0A8_2F00);
+    for (int p = 0; p < 4; p++) begin
+      send(p, fragment(shared, 3, 8, 1));
+      send(p, fragment(shared, 4, 8, 1));
+    end
+    drain();
+    send(0, fragment(shared, 3, 8, 1));
+    drain();
+    for (int p = 1; p < 4; p++) send(p, fragment(shared, 5, 8, 1));
+    drain();
+
     for (int p = 0; p < 4; p++) begin
       a = fresh_identity(32'hC0A8_3000);
       send(p, fragment(a, 10, 8, 1));
@@ -2541,6 +2568,13 @@ module frg_tb;
     if (16'(second - first) < 38 || 16'(second - first) > 42) begin
       fail($sformatf("WINDOW_NOW advanced %0d windows in 2000 cycles, expected 40", 16'(second - first)));
     end
+    reg_write(12'h020, 32'd0);
+    reg_read(12'h040, first);
+    wait_cycles(2000);
+    reg_read(12'h040, second);
+    if (16'(second - first) < 195 || 16'(second - first) > 205) begin
+      fail($sformatf("WINDOW_NOW advanced %0d windows in 2000 cycles with a window of 0", 16'(second - first)));
+    end
     reg_write(12'h014, 32'd0);
     reg_read(12'h03C, first);
     wait_cycles(4000);
@@ -2566,6 +2600,8 @@ module frg_tb;
     for (int p = 0; p < 4; p++) random_traffic(p, 400, 12);
     drain();
     check_counters("after traffic");
+    reg_write(12'h044, 32'hFFFF_FFFE);
+    check_counters("after a write of COUNTER_CLEAR without bit 0");
     reg_write(12'h044, 32'h1);
     for (int p = 0; p < 4; p++) for (int c = 0; c < 10; c++) obs_count[p][c] = 0;
     check_counters("after a clear");
