@@ -7,7 +7,7 @@ engine=${ENGINE_FILES:-$root/rtl/engine/*.sv}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 echo "smoke: building in $out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
   --timescale 1ns/1ps --top-module frg_top_smoke_tb -Mdir "$out/obj" \
   "$root"/rtl/frg_pkg.sv "$root"/rtl/common/*.sv $engine "$root"/rtl/top/*.sv \
   "$kit"/sg13g2_stdcell/verilog/sg13g2_udp.v "$kit"/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
