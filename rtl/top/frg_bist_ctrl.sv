@@ -43,7 +43,8 @@ module frg_bist_ctrl #(
   logic       second_op;
   logic [8:0] addr;
 
-  // Step through the six March C- elements
+  // Step through the six March C- elements, with one up counter whose
+  // inverse gives the descending order
   logic element_down;
   logic element_reads;
   logic element_writes;
@@ -60,7 +61,7 @@ module frg_bist_ctrl #(
   assign write_value = element == 3'd1 || element == 3'd3;
   assign op_read = element_reads && !second_op;
   assign op_last_in_address = !element_writes || !element_reads || second_op;
-  assign addr_last = element_down ? addr == 9'd0 : addr == 9'd511;
+  assign addr_last = addr == 9'd511;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +117,7 @@ module frg_bist_ctrl #(
         March: begin
           bist_read_en <= op_read;
           bist_write_en <= !op_read;
-          bist_addr <= addr;
+          bist_addr <= element_down ? ~addr : addr;
           bist_value <= write_value;
           bist_expect <= read_value;
           if (!active) begin
@@ -132,11 +133,9 @@ module frg_bist_ctrl #(
                 wait_count <= '0;
               end else begin
                 element <= element + 3'd1;
-                addr <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
               end
-            end else begin
-              addr <= element_down ? addr - 9'd1 : addr + 9'd1;
             end
+            addr <= addr + 9'd1;
           end else begin
             second_op <= 1'b1;
           end
