@@ -4,6 +4,7 @@ module frg_axi_slave (
   input  logic        aclk,
   input  logic        rst_n,
   input  logic        core_down,
+  input  logic        core_reset_n,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
   input  logic [11:0] s_axi_awaddr,
@@ -81,21 +82,30 @@ module frg_axi_slave (
             end
           end
         end
+        // Take the access only if the ready that the master saw was high
         AcceptWrite: begin
-          state <= Busy;
           axi_write_ready <= 1'b0;
-          bridge_request <= 1'b1;
-          bridge_write <= 1'b1;
-          bridge_addr <= s_axi_awaddr;
-          bridge_wdata <= s_axi_wdata;
+          if (core_reset_n) begin
+            state <= Busy;
+            bridge_request <= 1'b1;
+            bridge_write <= 1'b1;
+            bridge_addr <= s_axi_awaddr;
+            bridge_wdata <= s_axi_wdata;
+          end else begin
+            state <= Idle;
+          end
         end
         AcceptRead: begin
-          state <= Busy;
           axi_arready <= 1'b0;
-          bridge_request <= 1'b1;
-          bridge_write <= 1'b0;
-          bridge_addr <= s_axi_araddr;
-          bridge_wdata <= '0;
+          if (core_reset_n) begin
+            state <= Busy;
+            bridge_request <= 1'b1;
+            bridge_write <= 1'b0;
+            bridge_addr <= s_axi_araddr;
+            bridge_wdata <= '0;
+          end else begin
+            state <= Idle;
+          end
         end
 
         // Wait for the answer or a core reset
@@ -133,10 +143,12 @@ module frg_axi_slave (
     end
   end
 
-  // Hold outputs idle in reset
-  assign s_axi_awready = axi_write_ready & rst_n;
-  assign s_axi_wready = axi_write_ready & rst_n;
-  assign s_axi_arready = axi_arready & rst_n;
+  // Hold outputs idle in reset. The ready signals also fall at once with
+  // the clk domain's reset, which reaches this side only later through a
+  // synchronizer.
+  assign s_axi_awready = axi_write_ready & rst_n & core_reset_n;
+  assign s_axi_wready = axi_write_ready & rst_n & core_reset_n;
+  assign s_axi_arready = axi_arready & rst_n & core_reset_n;
   assign s_axi_bvalid = axi_bvalid & rst_n;
   assign s_axi_bresp = (axi_write_error && rst_n) ? RespSlverr : RespOkay;
   assign s_axi_rvalid = axi_rvalid & rst_n;

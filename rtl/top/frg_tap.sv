@@ -7,7 +7,8 @@ module frg_tap (
   input  logic       tdi,
   output logic       tdo,
   input  logic [7:0] bist_status,
-  output logic       bist_toggle
+  input  logic       bist_ack,
+  output logic       bist_request
 );
 
   typedef enum logic [3:0] {
@@ -90,7 +91,7 @@ module frg_tap (
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       dr_shift <= '0;
-      bist_toggle <= 1'b0;
+      bist_request <= 1'b0;
     end else begin
       case (state)
         CaptureDr: begin
@@ -107,13 +108,16 @@ module frg_tap (
             default: dr_shift <= {31'd0, tdi};
           endcase
         end
-        UpdateDr: begin
-          if (instruction == InstMbistRun) begin
-            bist_toggle <= !bist_toggle;
-          end
-        end
         default: ;
       endcase
+
+      // Hold a memory test request until the clk side acknowledges it. A
+      // level, unlike a toggle, never turns into a request when trst_n resets it.
+      if (bist_ack) begin
+        bist_request <= 1'b0;
+      end else if (state == UpdateDr && instruction == InstMbistRun) begin
+        bist_request <= 1'b1;
+      end
     end
   end
 

@@ -542,9 +542,10 @@ module frg_top
   assign pwr_sw_en = switch_enable | test_mode;
 
   // Test access port and its crossings
-  logic       bist_toggle;
-  logic       bist_toggle_clk;
-  logic       bist_toggle_seen;
+  logic       tap_request;
+  logic       tap_request_clk;
+  logic       tap_request_seen;
+  logic       tap_ack;
   logic [7:0] bist_status;
   logic [7:0] bist_status_tck;
 
@@ -557,7 +558,8 @@ module frg_top
     .tdi(tdi),
     .tdo(tdo),
     .bist_status(bist_status_tck),
-    .bist_toggle(bist_toggle)
+    .bist_ack(tap_ack),
+    .bist_request(tap_request)
   );
 
   frg_sync #(
@@ -572,19 +574,27 @@ module frg_top
   frg_sync u_request_sync (
     .clk(clk),
     .rst_n(clk_rst_n),
-    .d(bist_toggle),
-    .q(bist_toggle_clk)
+    .d(tap_request),
+    .q(tap_request_clk)
   );
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
-      bist_toggle_seen <= 1'b0;
+      tap_request_seen <= 1'b0;
     end else begin
-      bist_toggle_seen <= bist_toggle_clk;
+      tap_request_seen <= tap_request_clk;
     end
   end
 
-  assign bist_request = bist_toggle_clk != bist_toggle_seen;
+  assign bist_request = tap_request_clk && !tap_request_seen;
+
+  // Return the request as its acknowledge
+  frg_sync u_ack_sync (
+    .clk(tck),
+    .rst_n(tck_rst_n),
+    .d(tap_request_seen),
+    .q(tap_ack)
+  );
 
   // AXI4-Lite slave and register file
   logic        bridge_request;
@@ -608,6 +618,7 @@ module frg_top
     .aclk(aclk),
     .rst_n(aclk_rst_n),
     .core_down(!core_live_aclk),
+    .core_reset_n(clk_rst_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),

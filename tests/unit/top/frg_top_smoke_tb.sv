@@ -610,6 +610,9 @@ module frg_top_smoke_tb;
     trst_n = 1'b1;
     jtag_shift(4'b0001, 32, 32'd0, value);
     check("IDCODE after trst_n", value, 32'h1F4B2001);
+    repeat (200) @(posedge clk);
+    read_reg(12'h008, value);
+    check("no memory test from trst_n", {29'd0, value[8], value[1:0]}, 32'd3);
 
     first_total = 0;
     for (int p = 0; p < 4; p++) begin
