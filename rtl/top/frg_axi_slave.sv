@@ -4,7 +4,6 @@ module frg_axi_slave (
   input  logic        aclk,
   input  logic        rst_n,
   input  logic        core_down,
-  input  logic        core_reset_n,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
   input  logic [11:0] s_axi_awaddr,
@@ -85,7 +84,7 @@ module frg_axi_slave (
         // Take the access only if the ready that the master saw was high
         AcceptWrite: begin
           axi_write_ready <= 1'b0;
-          if (core_reset_n) begin
+          if (!core_down) begin
             state <= Busy;
             bridge_request <= 1'b1;
             bridge_write <= 1'b1;
@@ -97,7 +96,7 @@ module frg_axi_slave (
         end
         AcceptRead: begin
           axi_arready <= 1'b0;
-          if (core_reset_n) begin
+          if (!core_down) begin
             state <= Busy;
             bridge_request <= 1'b1;
             bridge_write <= 1'b0;
@@ -143,12 +142,11 @@ module frg_axi_slave (
     end
   end
 
-  // Hold outputs idle in reset. The ready signals also fall at once with
-  // the clk domain's reset, which reaches this side only later through a
-  // synchronizer.
-  assign s_axi_awready = axi_write_ready & rst_n & core_reset_n;
-  assign s_axi_wready = axi_write_ready & rst_n & core_reset_n;
-  assign s_axi_arready = axi_arready & rst_n & core_reset_n;
+  // Hold outputs idle in reset, and the ready signals low while the clk
+  // domain is down
+  assign s_axi_awready = axi_write_ready & rst_n & !core_down;
+  assign s_axi_wready = axi_write_ready & rst_n & !core_down;
+  assign s_axi_arready = axi_arready & rst_n & !core_down;
   assign s_axi_bvalid = axi_bvalid & rst_n;
   assign s_axi_bresp = (axi_write_error && rst_n) ? RespSlverr : RespOkay;
   assign s_axi_rvalid = axi_rvalid & rst_n;

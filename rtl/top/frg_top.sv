@@ -607,9 +607,16 @@ module frg_top
   logic        core_live;
   logic        core_live_aclk;
 
+  // Clear the live flag's synchronizer with either reset, so that the ready
+  // signals fall as soon as the clk domain enters reset and rise only after
+  // its flag has crossed
+  logic live_sync_rst_n;
+
+  assign live_sync_rst_n = aclk_rst_n & clk_rst_n;
+
   frg_sync u_core_live_sync (
     .clk(aclk),
-    .rst_n(aclk_rst_n),
+    .rst_n(live_sync_rst_n),
     .d(core_live),
     .q(core_live_aclk)
   );
@@ -618,7 +625,6 @@ module frg_top
     .aclk(aclk),
     .rst_n(aclk_rst_n),
     .core_down(!core_live_aclk),
-    .core_reset_n(clk_rst_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
