@@ -119,7 +119,7 @@ write_verilog $out/4_place.v
 puts "place: wrote $out/4_place.odb"
 
 # Count an endpoint that a set_max_delay alone times as constrained
-# The shared checks take every endpoint without a clocked arrival as
+# The common stage checks take every endpoint without a clocked arrival as
 # unconstrained, but the top's asynchronous inputs are bound that way on
 # purpose, as sign-off wants them.
 rename check_setup check_setup_all
