@@ -26,9 +26,12 @@ top-cts: $(TOP_OUT)/5_cts.odb
 top-route: $(TOP_OUT)/6_route.odb
 top-final: $(TOP_OUT)/7_final.odb
 
-# Synthesis, with the engine's slow view where it exists
-TOP_ENGINE_LIB = $(wildcard $(ENGINE_VIEWS)/frg_engine_slow.lib)
-$(TOP_OUT)/synth/synth.v: $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC)
+# The engine's views, built by the engine's own rules unless given from elsewhere
+TOP_ENGINE_DONE = $(if $(filter $(BUILD)/engine/views,$(ENGINE_VIEWS)),$(BUILD)/engine/views/frg_engine.done)
+
+# Synthesis, with the engine's slow view
+TOP_ENGINE_LIB = $(ENGINE_VIEWS)/frg_engine_slow.lib
+$(TOP_OUT)/synth/synth.v: $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) $(TOP_ENGINE_DONE)
 	@mkdir -p $(TOP_OUT)/synth $(TOP_OUT)/logs
 	@echo "top: synthesis"
 	SYNTH_TOP=frg_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_MACROS=$(TOP_BANK) \
@@ -39,7 +42,7 @@ $(TOP_OUT)/synth/synth.v: $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC)
 	@grep "FLOW-040" $(TOP_OUT)/logs/synth.log || true
 
 # Layout stages, each from the database of the one before
-$(TOP_OUT)/1_floorplan.odb: $(TOP_NETLIST) $(ENGINE_VIEWS)/frg_engine.lef $(TOP_COMMON) $(TOP_SDC) \
+$(TOP_OUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_ENGINE_DONE) $(TOP_COMMON) $(TOP_SDC) \
 	flow/top/floorplan.tcl flow/common/scan_swap.tcl
 $(TOP_OUT)/2_pins.odb: $(TOP_OUT)/1_floorplan.odb flow/top/pins.tcl
 $(TOP_OUT)/3_grid.odb: $(TOP_OUT)/2_pins.odb flow/top/grid.tcl
