@@ -180,6 +180,7 @@ if {[llength $bank_x] != 4} {
 puts "check_top_floorplan: engines and banks checked"
 
 # Hold each clamp beside its engine pin, with no buffer between
+# Antenna diodes that routing adds on these nets are no buffers.
 set clamps 0
 dict for {index inst} $engines {
   foreach iterm [$inst getITerms] {
@@ -188,7 +189,7 @@ dict for {index inst} $engines {
     set pin [$iterm getBBox]
     foreach load [$net getITerms] {
       set gate [$load getInst]
-      if {$gate eq $inst} continue
+      if {$gate eq $inst || [[$gate getMaster] getName] eq "sg13g2_antennanp"} continue
       if {![string match u_clamp* [$gate getName]]} {
         fail "[$inst getName]/[[$iterm getMTerm] getName] drives [$gate getName] before its clamp"
         continue
@@ -218,8 +219,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getGeometries] {
-      if {[[$shape getTechLayer] getName] eq "TopMetal2"} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
         fail "signal net [$net getName] is routed on TopMetal2"
         break
       }
@@ -231,7 +235,7 @@ puts "check_top_floorplan: routing layers checked"
 # Trace the scan chains
 # Chains 4e to 4e+3 run through engine e, chains 16 to 18 through the
 # top's clk flops and chain 19 through its aclk flops alone. A trace steps
-# over the buffers and inverters that repair puts on a chain.
+# over the buffers, inverters and delay cells that repair puts on a chain.
 proc reach {net} {
   set found {}
   set nets [list $net]
@@ -239,7 +243,7 @@ proc reach {net} {
     foreach iterm [[lindex $nets $step] getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
