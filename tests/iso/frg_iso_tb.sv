@@ -192,9 +192,21 @@ module frg_iso_tb;
 
   assign rail_off = pwr_sw_en !== 1'b1 || good_low_cycles >= 4;
 
+  // isolation as the sequencer sets it, by its name in the RTL or the netlist
+  logic [3:0] isolate_seen;
+
+`ifdef ISO_NETLIST
+  assign isolate_seen[0] = dut.\u_power_seq.isolate[0] ;
+  assign isolate_seen[1] = dut.\u_power_seq.isolate[1] ;
+  assign isolate_seen[2] = dut.\u_power_seq.isolate[2] ;
+  assign isolate_seen[3] = dut.\u_power_seq.isolate[3] ;
+`else
+  assign isolate_seen = dut.isolate;
+`endif
+
   // engines read as unknown while isolated or unpowered
   for (genvar e = 0; e < 4; e++) begin : g_unknown
-    assign engine_unknown[e] = forcing_on && (dut.isolate[e] !== 1'b0 || rail_off);
+    assign engine_unknown[e] = forcing_on && (isolate_seen[e] !== 1'b0 || rail_off);
   end
 
   `ENGINE_OUTPUTS_UNKNOWN(0)
@@ -222,10 +234,12 @@ module frg_iso_tb;
         check_known($sformatf("vrd%0d_code", p), ^vrd_code[p]);
         check_known($sformatf("vrd%0d_handle", p), ^vrd_handle[p]);
       end
+`ifndef ISO_NETLIST
       check_known("clamp 0", ^dut.u_clamp0.data_out);
       check_known("clamp 1", ^dut.u_clamp1.data_out);
       check_known("clamp 2", ^dut.u_clamp2.data_out);
       check_known("clamp 3", ^dut.u_clamp3.data_out);
+`endif
     end
   end
 
@@ -233,8 +247,13 @@ module frg_iso_tb;
     if ($isunknown(value)) begin
       unknown_cycles++;
       errors++;
+      if (errors == 200) begin
+        $display("iso: stopping after 200 unknown outputs");
+        $display("ISO FAIL");
+        $finish;
+      end
       if (errors <= 20) begin
-        $display("ERROR cycle %0d: %s is unknown (isolate %b, pwr_good %b)", cycle, name, dut.isolate, pwr_good);
+        $display("ERROR cycle %0d: %s is unknown (isolate %b, pwr_good %b)", cycle, name, isolate_seen, pwr_good);
       end
     end
   endfunction
