@@ -70,3 +70,22 @@ iso-isolation: $(ISO_DIR)/files.f
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ISO_LOG_DIR=$(ISO_DIR) tests/iso/run.sh $(ISO_DIR)/files.f isolation
 
 iso: iso-reset iso-isolation
+
+# the same runs on the final netlists, with the kit's cell models
+ISO_TOP_NETLIST ?= $(BUILD)/top/7_final.v
+ISO_ENGINE_NETLIST ?= $(BUILD)/engine/6_final.v
+CELL_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+.PHONY: iso-netlist
+
+$(ISO_DIR)/netlist.f: $(ISO_TOP_NETLIST) $(ISO_ENGINE_NETLIST) $(ISO_FILES)
+	@mkdir -p $(ISO_DIR)
+	@printf '%s\n' $(CELL_LIBRARY_DIR)/sg13g2_udp.v $(CELL_LIBRARY_DIR)/sg13g2_stdcell.v $(SRAM_MODELS) \
+	  $(ISO_ENGINE_NETLIST) $(ISO_TOP_NETLIST) $(ISO_FILES) > $@
+
+iso-netlist: $(ISO_DIR)/netlist.f
+	@mkdir -p $(ISO_DIR)/netlist
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM) -DISO_NETLIST -nospecify" ISO_LOG_DIR=$(ISO_DIR)/netlist \
+	  tests/iso/run.sh $(ISO_DIR)/netlist.f reset
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM) -DISO_NETLIST -nospecify" ISO_LOG_DIR=$(ISO_DIR)/netlist \
+	  tests/iso/run.sh $(ISO_DIR)/netlist.f isolation
