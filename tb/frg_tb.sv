@@ -1332,6 +1332,9 @@ module frg_tb;
       if (rate < lowest) lowest = rate;
     end
     $display("FIGURE port_mpps %0.2f", lowest);
+    if (lowest < 59.5) begin
+      fail($sformatf("workload: lowest port at %0.2f Mpps, below 60", lowest));
+    end
     budget_epoch_end("workload");
   endtask
 
@@ -2365,9 +2368,9 @@ module frg_tb;
 
     tap_reset();
     tap_idcode("after power-up");
-    tap_bypass(4'b1111);
-    tap_bypass(4'b0101);
-    tap_bypass(4'b0000);
+    for (int code = 0; code < 16; code++) begin
+      if (code != 1 && code != 8 && code != 9) tap_bypass(4'(code));
+    end
     tap_idcode("after BYPASS");
     reg_write(12'h028, 32'd300);
 
