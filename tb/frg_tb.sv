@@ -1894,6 +1894,22 @@ module frg_tb;
     drain();
     budget_epoch_end("limit on eight keys");
 
+    // runs of one key on every port at once, so that requests join in the
+    // queues and the banks right where each key reaches its limit
+    reg_write(12'h024, 32'd3);
+    $display("bench: limit 3, 32 keys in runs of four from every port");
+    destinations.delete();
+    for (int k = 0; k < 32; k++) destinations.push_back(fresh_destination());
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 32; k++) begin
+        for (int r = 0; r < 4; r++) begin
+          send(p, fragment(fresh_identity(destinations[k]), 0, 64, 0));
+        end
+      end
+    end
+    drain();
+    budget_epoch_end("limit 3 in runs");
+
   endtask
 
   task automatic budget_windows();
