@@ -44,9 +44,11 @@ A reset of one domain alone has these effects:
      - Resets the register file, counters, timebase, power sequencer,
        budget crossbar and banks, the ``clk`` half of the register
        bridge and the memory BIST controllers, and holds every engine in
-       reset. While it is low and until initialization ends, every
-       ``descp_ready`` is low and ``s_axi_awready``, ``s_axi_wready`` and
-       ``s_axi_arready`` are low. An AXI4-Lite access already accepted
+       reset. While it is low, every ``descp_ready`` and the ready
+       signals ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+       are low. The ready signals rise between 18 and 24 ``clk`` cycles
+       after ``rst_n`` rises, once the register bridge has started, and
+       ``descp_ready`` only once initialization has ended (below). An AXI4-Lite access already accepted
        when ``rst_n`` falls is completed with SLVERR.
    * - ``aresetn``
      - Resets only the AXI4-Lite slave and the ``aclk`` half of the
