@@ -64,7 +64,8 @@
       "+test=power",
       "+test=mbist",
       "+test=registers",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
