@@ -124,12 +124,9 @@ foreach group $groups {
     set pin [sta::db_to_sta_pin $iterm]
     set name [get_full_name $pin]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {"clk" ni $clocks} {
-      if {[llength $clocks] == 0} {
-        puts "clocks: FAIL $name has no clock"
-        incr failed
-      }
-      incr other_clock
+    if {[llength $clocks] == 0} {
+      puts "clocks: FAIL $name has no clock"
+      incr failed
       continue
     }
     set depth [tree_depth $iterm]
@@ -139,8 +136,12 @@ foreach group $groups {
       continue
     }
     if {$depth == 0} {
-      puts "clocks: FAIL $name is driven straight from the clk port, with no tree"
+      puts "clocks: FAIL $name is driven straight from the [lindex $clocks 0] port, with no tree"
       incr failed
+    }
+    if {"clk" ni $clocks} {
+      incr other_clock
+      continue
     }
     lappend depths $depth
     lappend arrivals [list [get_property $pin arrival_max_rise] $name]
@@ -163,7 +164,7 @@ foreach group $groups {
   puts "clocks: $level $corner $line"
   puts "clocks: $level $corner $group earliest [lindex $arrivals 0 1], latest [lindex $arrivals end 1]"
   if {$other_clock > 0} {
-    puts "clocks: $level $corner $other_clock $group on aclk or tck left out"
+    puts "clocks: $level $corner $other_clock $group on aclk or tck, in the tree check only"
   }
   set latency($group) $mean
 }
