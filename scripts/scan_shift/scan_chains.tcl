@@ -87,6 +87,9 @@ proc reach {net parity depth ports_only} {
       gate {
         if {$depth < 8} {
           set flip [regexp {^sg13g2_(nand|nor|inv|xnor|a21oi|a22oi|a221oi|o21ai)} [$master getName]]
+          if {[string match *_N [[$iterm getMTerm] getName]]} {
+            set flip [expr {!$flip}]
+          }
           lappend found {*}[reach [output_net $inst] [expr {$parity ^ $flip}] [expr {$depth + 1}] 1]
         }
       }
