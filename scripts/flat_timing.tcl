@@ -110,20 +110,20 @@ puts $file $gaps
 close $file
 set unconstrained {}
 set gap_lines 0
+set listing 0
 foreach line [split $gaps \n] {
   if {[regexp {^Warning: There (are|is) (\d+) unconstrained endpoint} $line]} {
     set listing 1
     continue
   }
-  if {[regexp {^Warning:} $line]} {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {!$listing || ![string is space [string index $line 0]]} {
     set listing 0
-    puts "flat: $line"
+    puts "flat: check_setup: $line"
     incr gap_lines
     continue
   }
-  if {![info exists listing] || !$listing} continue
-  set name [string trim $line]
-  if {$name eq ""} continue
 
   # An input that drives nothing ends no path
   set port [get_ports -quiet $name]
