@@ -185,7 +185,6 @@ set clamps 0
 dict for {index inst} $engines {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
-    if {[string match scan_out* [[$iterm getMTerm] getName]]} continue
     set pin [$iterm getBBox]
     foreach load [$net getITerms] {
       set gate [$load getInst]
@@ -235,7 +234,8 @@ puts "check_top_floorplan: routing layers checked"
 # Trace the scan chains
 # Chains 4e to 4e+3 run through engine e, chains 16 to 18 through the
 # top's clk flops and chain 19 through its aclk flops alone. A trace steps
-# over the buffers, inverters and delay cells that repair puts on a chain.
+# over the buffers, inverters and delay cells that repair puts on a chain,
+# and over the clamps on the engines' scan outputs.
 proc reach {net} {
   set found {}
   set nets [list $net]
@@ -243,7 +243,7 @@ proc reach {net} {
     foreach iterm [[lindex $nets $step] getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || [string match u_clamp* [$inst getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

@@ -1,9 +1,10 @@
 # Top scan chains
 
 # Chains 4e to 4e+3 pass through engine e, whose own chains are stitched
-# inside it. The top's clk flops fill chains 16 to 18 by location and its
-# aclk flops chain 19, so that no chain mixes clocks. The tck flops are
-# plain flops and stay off the chains.
+# inside it, and leave it through its clamps. The top's clk flops fill
+# chains 16 to 18 by location and its aclk flops chain 19, so that no
+# chain mixes clocks. The tck flops are plain flops and stay off the
+# chains.
 set block [ord::get_db_block]
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set core_chains {16 17 18}
@@ -70,22 +71,21 @@ proc output_net {inst} {
   return $net
 }
 
-# Route the chains through the engines
+# Check the chains through the engines
+# The RTL joins each engine's chains to their top pins, its outputs through
+# the isolation clamps, so nothing is rewired here.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $engine} continue
   regexp {(\d+)$} [$inst getName] -> index
   for {set chain 0} {$chain < 4} {incr chain} {
     set top_chain [expr {4 * $index + $chain}]
-    set in_pin [$inst findITerm "scan_in\[$chain\]"]
-    set out_pin [$inst findITerm "scan_out\[$chain\]"]
-    release_pin $in_pin
-    $in_pin connect [port_net "scan_in\[$top_chain\]"]
-    set out_net [$out_pin getNet]
-    if {$out_net eq "NULL"} {
-      set out_net [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
-      $out_pin connect $out_net
+    set in_net [[$inst findITerm "scan_in\[$chain\]"] getNet]
+    if {$in_net eq "NULL" || $in_net ne [port_net "scan_in\[$top_chain\]"]} {
+      error "scan: [$inst getName] scan_in\[$chain\] is not on scan_in\[$top_chain\]"
     }
-    drive_port "scan_out\[$top_chain\]" $out_net
+    if {[[$inst findITerm "scan_out\[$chain\]"] getNet] eq "NULL"} {
+      error "scan: [$inst getName] scan_out\[$chain\] drives nothing"
+    }
   }
   puts "scan: [$inst getName] on chains [expr {4 * $index}] to [expr {4 * $index + 3}]"
 }

@@ -63,7 +63,7 @@ module frg_top
 );
 
   localparam int Ports = 4;
-  localparam int ClampWidth = 40;
+  localparam int ClampWidth = 44;
   localparam int HandlePointerWidth = 4;
 
   // Resets and synchronizers
@@ -146,6 +146,7 @@ module frg_top
   logic [Ports-1:0]                     raw_bist_done;
   logic [Ports-1:0]                     raw_bist_fail;
   logic [Ports-1:0][3:0]                engine_scan_out;
+  logic [Ports-1:0][3:0]                scan_out_clamped;
 
   logic [Ports-1:0]                     engine_desc_ready;
   logic [Ports-1:0]                     engine_vrd_valid;
@@ -233,17 +234,17 @@ module frg_top
     .mbist_fail(raw_bist_fail[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(scan_in[3:0]),
     .scan_out(engine_scan_out[0])
   );
 
   frg_clamp #(
     .Width(ClampWidth)
   ) u_clamp0 (
-    .data_in({raw_desc_ready[0], raw_vrd_valid[0], raw_vrd_code[0], raw_vrd_handle[0], raw_req_valid[0],
+    .data_in({engine_scan_out[0], raw_desc_ready[0], raw_vrd_valid[0], raw_vrd_code[0], raw_vrd_handle[0], raw_req_valid[0],
               raw_req_key[0], raw_idle[0], raw_ready[0], raw_bist_done[0], raw_bist_fail[0]}),
     .clamp_n(clamp_n[0]),
-    .data_out({engine_desc_ready[0], engine_vrd_valid[0], engine_vrd_code[0], engine_vrd_handle[0], engine_req_valid[0],
+    .data_out({scan_out_clamped[0], engine_desc_ready[0], engine_vrd_valid[0], engine_vrd_code[0], engine_vrd_handle[0], engine_req_valid[0],
                engine_req_key[0], engine_idle[0], engine_ready[0], engine_bist_done[0], engine_bist_fail[0]})
   );
 
@@ -272,17 +273,17 @@ module frg_top
     .mbist_fail(raw_bist_fail[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(scan_in[7:4]),
     .scan_out(engine_scan_out[1])
   );
 
   frg_clamp #(
     .Width(ClampWidth)
   ) u_clamp1 (
-    .data_in({raw_desc_ready[1], raw_vrd_valid[1], raw_vrd_code[1], raw_vrd_handle[1], raw_req_valid[1],
+    .data_in({engine_scan_out[1], raw_desc_ready[1], raw_vrd_valid[1], raw_vrd_code[1], raw_vrd_handle[1], raw_req_valid[1],
               raw_req_key[1], raw_idle[1], raw_ready[1], raw_bist_done[1], raw_bist_fail[1]}),
     .clamp_n(clamp_n[1]),
-    .data_out({engine_desc_ready[1], engine_vrd_valid[1], engine_vrd_code[1], engine_vrd_handle[1], engine_req_valid[1],
+    .data_out({scan_out_clamped[1], engine_desc_ready[1], engine_vrd_valid[1], engine_vrd_code[1], engine_vrd_handle[1], engine_req_valid[1],
                engine_req_key[1], engine_idle[1], engine_ready[1], engine_bist_done[1], engine_bist_fail[1]})
   );
 
@@ -311,17 +312,17 @@ module frg_top
     .mbist_fail(raw_bist_fail[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(scan_in[11:8]),
     .scan_out(engine_scan_out[2])
   );
 
   frg_clamp #(
     .Width(ClampWidth)
   ) u_clamp2 (
-    .data_in({raw_desc_ready[2], raw_vrd_valid[2], raw_vrd_code[2], raw_vrd_handle[2], raw_req_valid[2],
+    .data_in({engine_scan_out[2], raw_desc_ready[2], raw_vrd_valid[2], raw_vrd_code[2], raw_vrd_handle[2], raw_req_valid[2],
               raw_req_key[2], raw_idle[2], raw_ready[2], raw_bist_done[2], raw_bist_fail[2]}),
     .clamp_n(clamp_n[2]),
-    .data_out({engine_desc_ready[2], engine_vrd_valid[2], engine_vrd_code[2], engine_vrd_handle[2], engine_req_valid[2],
+    .data_out({scan_out_clamped[2], engine_desc_ready[2], engine_vrd_valid[2], engine_vrd_code[2], engine_vrd_handle[2], engine_req_valid[2],
                engine_req_key[2], engine_idle[2], engine_ready[2], engine_bist_done[2], engine_bist_fail[2]})
   );
 
@@ -350,17 +351,17 @@ module frg_top
     .mbist_fail(raw_bist_fail[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in(scan_in[15:12]),
     .scan_out(engine_scan_out[3])
   );
 
   frg_clamp #(
     .Width(ClampWidth)
   ) u_clamp3 (
-    .data_in({raw_desc_ready[3], raw_vrd_valid[3], raw_vrd_code[3], raw_vrd_handle[3], raw_req_valid[3],
+    .data_in({engine_scan_out[3], raw_desc_ready[3], raw_vrd_valid[3], raw_vrd_code[3], raw_vrd_handle[3], raw_req_valid[3],
               raw_req_key[3], raw_idle[3], raw_ready[3], raw_bist_done[3], raw_bist_fail[3]}),
     .clamp_n(clamp_n[3]),
-    .data_out({engine_desc_ready[3], engine_vrd_valid[3], engine_vrd_code[3], engine_vrd_handle[3], engine_req_valid[3],
+    .data_out({scan_out_clamped[3], engine_desc_ready[3], engine_vrd_valid[3], engine_vrd_code[3], engine_vrd_handle[3], engine_req_valid[3],
                engine_req_key[3], engine_idle[3], engine_ready[3], engine_bist_done[3], engine_bist_fail[3]})
   );
 
@@ -691,7 +692,9 @@ module frg_top
     .hash_key(hash_key)
   );
 
-  // Scan is stitched after placement
-  assign scan_out = '0;
+  // Engine chains reach the pins through their clamps, so that a switched-off
+  // engine never floats a top output. The top's own chains are stitched
+  // after placement.
+  assign scan_out = {4'd0, scan_out_clamped};
 
 endmodule
