@@ -13,9 +13,9 @@ CHECK_ENGINE_VIEWS ?= $(ENGINE_VIEWS)
 
 # Parasitics of a layout at a corner: signoff's newest extraction when it is
 # newer than the DEF or was made from the same DEF, else the flow's own
-# Arguments: level folder, DEF, corner (slow or fast).
+# Arguments: level folder, DEF, corner (slow or fast), design.
 check_spef = $(or $(shell for spef in $$(ls -t $(1)/signoff*/parasitics/$(3)_*.spef \
-	$(1)/signoff*/*/parasitics/$(3)_*.spef 2>/dev/null); do \
+	$(1)/signoff*/*/parasitics/$(3)_*.spef $(BUILD)/signoff/$(4)/parasitics/$(3)_*.spef 2>/dev/null); do \
 	  layout=$$(dirname $$(dirname $$spef))/layout/final.def; \
 	  if [ $$spef -nt $(2) ] || cmp -s $$layout $(2); then echo $$spef; break; fi; \
 	done),$(basename $(2)).spef)
@@ -56,10 +56,10 @@ check-scan-bad:
 
 # Flat timing of the routed top with every engine's netlist and parasitics
 FLAT_ENV = THREADS=$(THREADS) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
-	FLAT_TOP_SPEF_SLOW=$(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),slow) \
-	FLAT_TOP_SPEF_FAST=$(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),fast) \
-	FLAT_ENGINE_SPEF_SLOW=$(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),slow) \
-	FLAT_ENGINE_SPEF_FAST=$(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),fast)
+	FLAT_TOP_SPEF_SLOW=$(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),slow,frg_top) \
+	FLAT_TOP_SPEF_FAST=$(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),fast,frg_top) \
+	FLAT_ENGINE_SPEF_SLOW=$(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),slow,frg_engine) \
+	FLAT_ENGINE_SPEF_FAST=$(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),fast,frg_engine)
 
 check-flat-timing:
 	@mkdir -p $(CHECK_OUT)/flat
@@ -92,14 +92,14 @@ check-clocks:
 	@for corner in slow fast; do \
 	  $(CLOCK_ENV) CLOCK_LEVEL=engine CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_ENGINE_DEF) \
 	    CLOCK_SDC=constraints/frg_engine_func.sdc \
-	    CLOCK_SPEF=$$(test $$corner = slow && echo $(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),slow) \
-	      || echo $(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),fast)) \
+	    CLOCK_SPEF=$$(test $$corner = slow && echo $(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),slow,frg_engine) \
+	      || echo $(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),fast,frg_engine)) \
 	    $(CHECK_LAYPNR) scripts/clock_report.tcl > $(CHECK_OUT)/clocks/engine_$$corner.log 2>&1; \
 	  status=$$?; grep "^clocks: " $(CHECK_OUT)/clocks/engine_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	  $(CLOCK_ENV) CLOCK_LEVEL=top CLOCK_CORNER=$$corner CLOCK_DEF=$(CHECK_TOP_DEF) \
 	    CLOCK_SDC=constraints/frg_top_func.sdc \
-	    CLOCK_SPEF=$$(test $$corner = slow && echo $(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),slow) \
-	      || echo $(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),fast)) \
+	    CLOCK_SPEF=$$(test $$corner = slow && echo $(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),slow,frg_top) \
+	      || echo $(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),fast,frg_top)) \
 	    $(CHECK_LAYPNR) scripts/clock_report.tcl > $(CHECK_OUT)/clocks/top_$$corner.log 2>&1; \
 	  status=$$?; grep "^clocks: " $(CHECK_OUT)/clocks/top_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done
@@ -115,7 +115,7 @@ check-clocks-bad:
 	@diff $(CHECK_ENGINE_DEF) $(CLOCK_BAD)/engine_untreed.def | grep -c "^>" | grep -q "^2$$" \
 	  || { echo "checks: the register was not moved onto the clk net"; exit 1; }
 	@if $(CLOCK_ENV) CLOCK_REPORTS=$(CLOCK_BAD) CLOCK_LEVEL=engine CLOCK_CORNER=slow CLOCK_DEF=$(CLOCK_BAD)/engine_untreed.def \
-	  CLOCK_SDC=constraints/frg_engine_func.sdc CLOCK_SPEF=$(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),slow) \
+	  CLOCK_SDC=constraints/frg_engine_func.sdc CLOCK_SPEF=$(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),slow,frg_engine) \
 	  $(CHECK_LAYPNR) scripts/clock_report.tcl > $(CLOCK_BAD)/engine_untreed.log 2>&1; then \
 	  echo "checks: the clock report passed a register on the clk port"; exit 1; fi
 	@grep "FAIL" $(CLOCK_BAD)/engine_untreed.log
