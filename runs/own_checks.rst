@@ -8,10 +8,13 @@ both levels. ``make own-checks`` runs them with their bad inputs in about
 20 seconds, and writes under ``build/checks``. The tool that runs each
 step is named in tools/.
 
-The figures below come from one ``make own-checks`` run on the routed
-engine of the tree at 2cd24d1 and the routed top of the tree at 6c5c50c.
+The figures below come from ``make own-checks`` with the scripts at
+deaff5e, on the routed engine of the tree at 2cd24d1 and the routed top
+of the tree at 6c5c50c. An earlier run at 892d75f gave the same figures.
 The parasitics are the sign-off extraction of each layout at its own
-corner, slow with maximum and fast with minimum RC.
+corner, slow with maximum and fast with minimum RC. The engine's come
+from the whole sign-off run of the engine, the top's from its layout
+checks.
 
 Scan shift
 ----------
@@ -208,6 +211,12 @@ port, with no tree``.
 
 Not checked
 -----------
+
+The top that clamps the engines' scan outputs (cb123ec) had not been
+laid out when these runs were made, so the top's chains were traced and
+shifted without the clamps. The trace through a clamp was tried only on
+copies of the top netlist with an and2 or nand2b gate in place of a
+scan output buffer, which passed.
 
 The shift run has no cell delays, so it proves the chains' connections
 and the test-mode controls, not shift timing, which the sign-off command
