@@ -13,10 +13,38 @@ proc check_fail {text} {
 }
 
 # Find unconstrained endpoints
+# An endpoint that a set_max_delay bounds, such as the first stage of an
+# asynchronous input's synchronizer, counts as constrained.
 with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock}
+set setup_section ""
 foreach line [split $setup_text "\n"] {
-  if {[regexp {unconstrained|unclocked|no clock} $line]} {
-    check_fail "timing: [string trim $line]"
+  set line [string trim $line]
+  if {$line eq ""} {
+    continue
+  }
+  if {[regexp {unconstrained endpoint} $line]} {
+    set setup_section endpoints
+    continue
+  }
+  if {[regexp {unclocked|no clock} $line]} {
+    set setup_section other
+    check_fail "timing: $line"
+    continue
+  }
+  if {$setup_section ne "endpoints"} {
+    continue
+  }
+  set endpoint [get_pins -quiet $line]
+  if {![llength $endpoint]} {
+    set endpoint [get_ports -quiet $line]
+  }
+  if {![llength $endpoint]} {
+    check_fail "timing: unconstrained endpoint $line, which the check cannot find"
+    continue
+  }
+  with_output_to_variable paths {report_checks -to $endpoint -format end}
+  if {![regexp {max_delay} $paths]} {
+    check_fail "timing: unconstrained endpoint $line"
   }
 }
 

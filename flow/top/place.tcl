@@ -118,28 +118,6 @@ write_def $out/4_place.def
 write_verilog $out/4_place.v
 puts "place: wrote $out/4_place.odb"
 
-# Count an endpoint that a set_max_delay alone times as constrained
-# The common stage checks take every endpoint without a clocked arrival as
-# unconstrained, but the top's asynchronous inputs are bound that way on
-# purpose, as sign-off wants them.
-rename check_setup check_setup_all
-proc check_setup {args} {
-  with_output_to_variable text {check_setup_all {*}$args}
-  set open {}
-  foreach line [split $text "\n"] {
-    set pin [string trim $line]
-    if {$pin eq "" || [regexp {unconstrained} $pin]} continue
-    with_output_to_variable paths {report_checks -to [get_pins $pin] -format end}
-    if {![regexp {max_delay} $paths]} {
-      lappend open $pin
-    }
-  }
-  if {[llength $open]} {
-    puts "Warning: There are [llength $open] unconstrained endpoints."
-    puts [join $open "\n"]
-  }
-}
-
 # Check what CI holds the flow to
 set check_stage place
 set check_sdc constraints/frg_top_func.sdc
