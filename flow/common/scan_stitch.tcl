@@ -30,9 +30,10 @@ proc scan_output_net {block inst} {
 }
 
 # Collect the scan flops with their places
+# A flop that timing repair has sized up counts too.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_twin} {
+  if {[[$inst getMaster] getName] ni [list $scan_twin sg13g2_sdfrbp_2]} {
     continue
   }
   lassign [$inst getLocation] x y
