@@ -14,17 +14,24 @@ layout.read(def_file, options)
 top = layout.cell(design)
 
 # Drop the LEF stand-ins and read the real layouts in their place
+# A cell that an earlier file has already given is skipped, because a
+# hardened block's GDS holds the kit's cells again and reading them into
+# the same cell would draw every shape twice.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+reading = pya.LoadLayoutOptions()
+reading.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for gds in gds_files.split():
-    layout.read(gds)
+    layout.read(gds, reading)
 
 # Keep the design's own tree and check that no cell came out empty
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
-empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not cell.name.startswith(allow_empty)]
+allowed = tuple(allow_empty.split())
+empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not cell.name.startswith(allowed)]
 if empty:
     print("gds: cells without layout: " + " ".join(empty))
     raise SystemExit(1)
