@@ -60,7 +60,7 @@ $(TOP_OUT)/%.odb:
 	@grep "^[a-z_]*: " $(TOP_OUT)/logs/$*.log | tail -12
 
 # GDS, with the kit's cell and bank layouts and the engine's own
-# The prefix lets the SRAMs' empty bit-cell frames of both kinds through.
+# The prefixes let the empty bit-cell frames of both SRAM kinds through.
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_BANK_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_KIT_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -70,7 +70,7 @@ top-gds: $(TOP_OUT)/7_final.gds
 $(TOP_OUT)/7_final.gds: $(TOP_OUT)/7_final.odb flow/common/gds_merge.py $(BUILD)/engine/6_final.gds
 	klayout -zz -r flow/common/gds_merge.py -rd tech_file=$(TOP_PLATFORM)/sg13g2.lyt \
 	  -rd layer_map=$(TOP_PLATFORM)/sg13g2.map -rd def_file=$(TOP_OUT)/7_final.def -rd design=frg_top \
-	  -rd lefs="$(TOP_KIT_LEFS)" -rd gds_files="$(TOP_KIT_GDS)" -rd allow_empty=RM_IHPSG13_ \
+	  -rd lefs="$(TOP_KIT_LEFS)" -rd gds_files="$(TOP_KIT_GDS)" -rd allow_empty="RM_IHPSG13_1P_BITKIT RM_IHPSG13_2P_BITKIT" \
 	  -rd gds_out=$@ > $(TOP_OUT)/logs/gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(TOP_OUT)/logs/gds.log
 
