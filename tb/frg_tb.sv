@@ -176,6 +176,8 @@ module frg_tb;
     longint accept_cycle;
     bit may_lose;
     bit must_lose;
+    bit exact;
+    bit over_expected;
   } expect_t;
 
   expect_t expect_q [4][$];
@@ -201,6 +203,7 @@ module frg_tb;
   bit port_over_seen [4][int];
   bit windows_fixed;
   bit budget_no_over;
+  bit budget_exact;
 
   // budget answers of one key on one port, for the window fit
   int fit_key;
@@ -498,6 +501,8 @@ module frg_tb;
       bud_over[e.key] = 0;
       bud_hidden[e.key] = 0;
     end
+    e.exact = budget_exact;
+    e.over_expected = bud_requests[e.key] >= cfg_limit;
     bud_requests[e.key]++;
     if (!port_requests[p].exists(e.key)) begin
       port_requests[p][e.key] = 0;
@@ -570,6 +575,10 @@ module frg_tb;
     end
 
     // budget answer of a descriptor that the context rules forward
+    if (e.exact && (code == 8) != e.over_expected) begin
+      fail($sformatf("port %0d handle %0h verdict %0d, the budget count of key %0d gives %0d",
+                     p, handle, code, e.key, e.over_expected ? 8 : 0));
+    end
     if (p == fit_port && e.key == fit_key) begin
       fit_cycle.push_back(e.accept_cycle);
       fit_over.push_back(code == 8);
@@ -660,6 +669,7 @@ module frg_tb;
     cfg_irq_enable = 0;
     windows_fixed = 1;
     budget_no_over = 0;
+    budget_exact = 0;
     budget_epoch_end_quiet();
   endfunction
 
@@ -1125,7 +1135,7 @@ module frg_tb;
     tap_step(0, 0, bit_out);
   endtask
 
-  task automatic tap_shift_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
+  task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     bit bit_out;
     data_out = '0;
     tap_step(1, 0, bit_out);
@@ -1141,42 +1151,80 @@ module frg_tb;
 
   task automatic tap_idcode(input string label);
     logic [3:0] captured;
-    logic [31:0] value;
+    logic [63:0] value;
     tap_shift_ir(4'b0001, captured);
     if (captured !== 4'b0001) begin
       fail($sformatf("%s: Capture-IR gave %b", label, captured));
     end
-    tap_shift_dr(32, 32'h0, value);
-    if (value !== 32'h1F4B_2001) begin
-      fail($sformatf("%s: IDCODE reads %08h", label, value));
+    tap_shift_dr(32, 64'h0, value);
+    if (value[31:0] !== 32'h1F4B_2001) begin
+      fail($sformatf("%s: IDCODE reads %08h", label, value[31:0]));
     end
-    $display("bench: %s IDCODE %08h", label, value);
+    $display("bench: %s IDCODE %08h", label, value[31:0]);
   endtask
 
   // BYPASS holds one bit, captured as 0, for 1111 and for every unused code
   task automatic tap_bypass(input logic [3:0] instruction);
     logic [3:0] captured;
-    logic [31:0] value;
+    logic [63:0] value;
     tap_shift_ir(instruction, captured);
-    tap_shift_dr(16, 32'h0000_B5C3, value);
+    tap_shift_dr(16, 64'h0000_B5C3, value);
     if (value[15:0] !== 16'h6B86) begin
       fail($sformatf("BYPASS with instruction %b shifts out %04h", instruction, value[15:0]));
     end
   endtask
 
+  // the request register is one bit long, so the pattern comes out one bit late
   task automatic tap_mbist_run();
     logic [3:0] captured;
-    logic [31:0] value;
+    logic [63:0] value;
+    logic [7:0] pattern;
+    pattern = 8'($urandom);
     tap_shift_ir(4'b1000, captured);
-    tap_shift_dr(1, 32'h1, value);
+    tap_shift_dr(8, 64'(pattern), value);
+    if (value[7:1] !== pattern[6:0]) begin
+      fail($sformatf("MBIST_RUN shifts %02h out for %02h in, not one bit late", value[7:0], pattern));
+    end
   endtask
 
   task automatic tap_mbist_status(output logic [7:0] status);
     logic [3:0] captured;
-    logic [31:0] value;
+    logic [63:0] value;
     tap_shift_ir(4'b1001, captured);
-    tap_shift_dr(8, 32'h0, value);
+    tap_shift_dr(8, 64'h0, value);
     status = value[7:0];
+  endtask
+
+  // Capture each data register, then shift a pattern through it: the
+  // captured value comes out first, and the pattern follows after exactly
+  // the register's length.
+  task automatic tap_register_lengths(input string label);
+    logic [3:0] captured;
+    logic [63:0] value;
+    logic [63:0] pattern;
+    logic [7:0] status;
+    pattern = {$urandom, $urandom};
+
+    tap_shift_ir(4'b0001, captured);
+    tap_shift_dr(64, pattern, value);
+    if (value[31:0] !== 32'h1F4B_2001 || value[63:32] !== pattern[31:0]) begin
+      fail($sformatf("%s: IDCODE path shifts %016h for %016h in", label, value, pattern));
+    end
+
+    tap_mbist_status(status);
+    tap_shift_ir(4'b1001, captured);
+    tap_shift_dr(24, pattern, value);
+    if (value[7:0] !== status || value[23:8] !== pattern[15:0]) begin
+      fail($sformatf("%s: MBIST_STATUS path shifts %06h for %04h in, status %02h",
+                     label, value[23:0], pattern[15:0], status));
+    end
+
+    tap_shift_ir(4'b1111, captured);
+    tap_shift_dr(40, pattern, value);
+    if (value[0] !== 1'b0 || value[39:1] !== pattern[38:0]) begin
+      fail($sformatf("%s: BYPASS path shifts %010h for %010h in", label, value[39:0], pattern[39:0]));
+    end
+    $display("bench: %s TAP register lengths checked, MBIST_STATUS %08b", label, status);
   endtask
 
   // --------------------------------------------------------------------
@@ -1465,6 +1513,68 @@ module frg_tb;
     end
     drain();
     budget_epoch_end("rules matrix");
+  endtask
+
+  // Move the bench's tick to the design's after a write of TICK_DIVIDER. The
+  // write restarts the tick in the clk domain a few cycles before its
+  // response, so the estimate is good to a few cycles of a long tick.
+  task automatic tick_restart(input int divider);
+    reg_write(12'h014, 32'(divider));
+    tick_phase = int'(cycle - (b_handshake_cycle - 6)) % divider;
+  endtask
+
+  task automatic wait_tick_middle(input bit [31:0] tick);
+    while (tick_now < tick || tick_phase != cfg_divider / 2) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Probes just below, at and just above the timeout on every port, with
+  // each descriptor sent in the middle of a long tick
+  task automatic rules_stale_boundary();
+    localparam int Divider = 128;
+    descriptor_t who [4][3];
+    bit index_used [4][512];
+    bit [31:0] written;
+    int timeout;
+    bit stale;
+
+    tick_restart(Divider);
+    for (int round = 0; round < 3; round++) begin
+      timeout = (round == 0) ? 2 : (round == 1) ? 9 : 40;
+      $display("bench: stale boundary with a timeout of %0d ticks", timeout);
+      reg_write(12'h018, 32'(timeout));
+      for (int p = 0; p < 4; p++) begin
+        for (int d = 0; d < 3; d++) begin
+          who[p][d] = fresh_identity(32'hC0A8_3800 + 32'(d));
+          while (index_used[p][model.index_of(who[p][d])]) begin
+            who[p][d] = fresh_identity(32'hC0A8_3800 + 32'(d));
+          end
+          index_used[p][model.index_of(who[p][d])] = 1;
+        end
+      end
+
+      // the first fragment of each datagram
+      wait_tick_middle(tick_now + 1);
+      written = tick_now;
+      for (int p = 0; p < 4; p++) begin
+        for (int d = 0; d < 3; d++) send(p, fragment(who[p][d], 1, 8, 1));
+      end
+
+      // one probe a tick, at ages timeout - 1, timeout and timeout + 1
+      for (int d = 0; d < 3; d++) begin
+        wait_tick_middle(written + 32'(timeout + d - 1));
+        for (int p = 0; p < 4; p++) begin
+          stale = model.is_stale(model.peek(p, model.index_of(who[p][d])), tick_now);
+          if (stale != (d == 2)) begin
+            fail($sformatf("stale boundary: probe at age %0d is not where the test aims", tick_now - written));
+          end
+          send(p, fragment(who[p][d], 3, 8, 1));
+          send(p, fragment(who[p][d], 5, 8, 1));
+        end
+      end
+      drain();
+    end
   endtask
 
   // datagrams of three fragments between tiny first fragments at full rate
@@ -1970,6 +2080,98 @@ module frg_tb;
     budget_epoch_end_quiet();
   endtask
 
+  // A key that one port uses alone, or that ports use one after another,
+  // has exactly predictable answers: a request is "over" when the requests
+  // before it reach the limit. Each round of one key is limit + 3 requests
+  // long, so with an even limit the request that first finds the limit
+  // takes each of the eight places of the port's answer order in turn.
+  task automatic budget_port_alone(input int p, input int limit, input int gap);
+    logic [31:0] single;
+    logic [31:0] pair [2];
+    tx_gap[p] = gap;
+    for (int round = 0; round < 8; round++) begin
+      single = fresh_destination();
+      for (int i = 0; i < limit + 2; i++) send(p, fragment(fresh_identity(single), 0, 64, 0));
+      send(p, fragment(fresh_identity(fresh_destination()), 0, 64, 0));
+    end
+    drain();
+    pair[0] = fresh_destination();
+    pair[1] = fresh_destination();
+    for (int i = 0; i < 4 * limit + 8; i++) begin
+      send(p, fragment(fresh_identity(pair[i % 2]), 0, 64, 0));
+    end
+    drain();
+    tx_gap[p] = 0;
+  endtask
+
+  // every port reaches the limit of a key that another port filled
+  task automatic budget_port_handover(input int limit);
+    logic [31:0] destination;
+    int q;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        // the top destination bit set for two of the three keys
+        destination = fresh_destination();
+        while (destination[31] != (k != 2)) destination = fresh_destination();
+        q = (p + 1 + k) % 4;
+        for (int i = 0; i < limit; i++) send(q, fragment(fresh_identity(destination), 0, 64, 0));
+        drain();
+        send(p, fragment(fresh_identity(destination), 0, 64, 0));
+        send(p, fragment(fresh_identity(destination), 0, 64, 0));
+        drain();
+      end
+    end
+  endtask
+
+  // One port sends two requests of a key in a loaded bank, then one of a
+  // key in a free bank, while the other ports load the first bank with keys
+  // of their own. Requests then join in the queues and the free bank's
+  // answers wait behind the loaded bank's, while every key's answers stay
+  // exact.
+  task automatic budget_shared_bank(input int limit);
+    logic [31:0] loaded [$];
+    logic [31:0] free [$];
+    int bank;
+    for (int victim = 0; victim < 4; victim++) begin
+      bank = $urandom_range(3);
+      bank_destinations(bank, 13, 700 + 10 * limit + victim, loaded);
+      bank_destinations((bank + 1 + victim % 3) % 4, 1, 800 + 10 * limit + victim, free);
+      $display("bench: limit %0d, port %0d on banks %0d and %0d under load",
+               limit, victim, bank, (bank + 1 + victim % 3) % 4);
+      for (int i = 0; i < 8 * limit; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (p != victim) begin
+            send(p, fragment(fresh_identity(loaded[1 + 4 * (p < victim ? p : p - 1) + i % 4]), 0, 64, 0));
+          end else begin
+            send(p, fragment(fresh_identity(i % 3 == 2 ? free[0] : loaded[0]), 0, 64, 0));
+          end
+        end
+      end
+      drain();
+    end
+  endtask
+
+  task automatic budget_exact_answers();
+    int limit;
+    budget_epoch_end("before exact answers");
+    budget_exact = 1;
+    for (int round = 0; round < 2; round++) begin
+      limit = (round == 0) ? 4 : 6;
+      reg_write(12'h024, 32'(limit));
+      $display("bench: limit %0d, each port alone on one key and on two keys", limit);
+      for (int p = 0; p < 4; p++) begin
+        budget_port_alone(p, limit, round);
+        budget_port_alone(p, limit, 12);
+      end
+      budget_shared_bank(limit);
+      $display("bench: limit %0d, each port after another on one key", limit);
+      budget_port_handover(limit);
+      budget_epoch_end($sformatf("exact answers at limit %0d", limit));
+    end
+    budget_exact = 0;
+    reg_write(12'h024, 32'd65535);
+  endtask
+
   // --------------------------------------------------------------------
   // test: resets
 
@@ -2167,6 +2369,128 @@ module frg_tb;
     drain();
   endtask
 
+  // An access held from before rst_n rises must wait until the bus opens,
+  // 18 to 24 clk cycles after the rise.
+  task automatic bus_opening(input bit write, input real release_offset);
+    longint released;
+    longint rise_aw;
+    longint rise_w;
+    longint rise_ar;
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit aw_now;
+    bit w_now;
+    bit ar_now;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] value;
+    string kind;
+    kind = write ? "write" : "read";
+    value = 32'd8 * 32'($urandom_range(1, 12));
+
+    // reset, then offer the access while rst_n is low
+    @(negedge clk);
+    #1.0;
+    assert_rst_n();
+    wait_cycles(6);
+    aclk_tick();
+    if (write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = 12'h01C;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+    end else begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = 12'h000;
+    end
+    wait_cycles(5);
+    #(release_offset);
+    rst_n = 1;
+    released = cycle;
+
+    // Count clk edges until each ready signal rises. Inputs change in the
+    // middle of the aclk cycle, after the edge at which a handshake happens.
+    rise_aw = -1;
+    rise_w = -1;
+    rise_ar = -1;
+    aw_done = !write;
+    w_done = !write;
+    ar_done = write;
+    aclk_tick();
+    while (!(aw_done && w_done && ar_done) && cycle - released < 80) begin
+      if (s_axi_awready && rise_aw < 0) rise_aw = cycle - released;
+      if (s_axi_wready && rise_w < 0) rise_w = cycle - released;
+      if (s_axi_arready && rise_ar < 0) rise_ar = cycle - released;
+      aw_now = s_axi_awvalid && s_axi_awready;
+      w_now = s_axi_wvalid && s_axi_wready;
+      ar_now = s_axi_arvalid && s_axi_arready;
+      aclk_tick();
+      if (aw_now) begin
+        aw_done = 1;
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = '0;
+      end
+      if (w_now) begin
+        w_done = 1;
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = '0;
+        s_axi_wstrb = '0;
+      end
+      if (ar_now) begin
+        ar_done = 1;
+        s_axi_arvalid = 1'b0;
+        s_axi_araddr = '0;
+      end
+    end
+    $display("bench: %s held through rst_n, ready after %0d (aw) %0d (w) %0d (ar) clk edges",
+             kind, rise_aw, rise_w, rise_ar);
+    for (int i = 0; i < 3; i++) begin
+      longint rise;
+      rise = (i == 0) ? rise_aw : (i == 1) ? rise_w : rise_ar;
+      if ((write ? i < 2 : i == 2) && (rise < 18 || rise > 24)) begin
+        fail($sformatf("AXI4-Lite %s ready rose %0d clk edges after rst_n, expected 18 to 24",
+                       (i == 0) ? "aw" : (i == 1) ? "w" : "ar", rise));
+      end
+    end
+
+    // the access completes normally
+    if (!(aw_done && w_done && ar_done)) begin
+      fail($sformatf("%s held through rst_n not accepted", kind));
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+    end else if (write) begin
+      axi_write_response(0, resp);
+      if (resp !== RespOkay) fail($sformatf("write held through rst_n answered %0d", resp));
+      note_write(12'h01C, value);
+      reg_expect(12'h01C, 32'h0000_FFFF, value);
+    end else begin
+      axi_read_response(0, data, resp);
+      if (resp !== RespOkay || data !== 32'h4652_4701) begin
+        fail($sformatf("read held through rst_n answered %0d with %08h", resp, data));
+      end
+    end
+    wait_ports_ready($sformatf("after rst_n with a held %s", kind));
+  endtask
+
+  task automatic resets_bus_opening();
+    $display("bench: accesses held through rst_n after a long run");
+    background_traffic();
+    wait_cycles(400);
+    stop_background();
+    bus_opening(0, 0.7);
+    bus_opening(1, 0.7 + period_ns);
+    background_traffic();
+    wait_cycles(400);
+    stop_background();
+    bus_opening(1, 0.7);
+    bus_opening(0, 0.7 + period_ns);
+    random_traffic(0, 100, 12);
+    drain();
+  endtask
+
   // --------------------------------------------------------------------
   // test: power
 
@@ -2285,6 +2609,13 @@ module frg_tb;
     wait_cycles(100);
     ready_checks = 1;
     wake("wake with a new key");
+    $display("bench: budget keys of the new hash key across the ports");
+    budget_exact = 1;
+    reg_write(12'h024, 32'd2);
+    budget_port_handover(2);
+    budget_exact = 0;
+    budget_epoch_end("new key handover");
+    reg_write(12'h024, 32'd65535);
     for (int p = 0; p < 4; p++) collision_probe(p);
     for (int p = 0; p < 4; p++) random_traffic(p, 200, 16);
     drain();
@@ -2388,6 +2719,7 @@ module frg_tb;
       if (code != 1 && code != 8 && code != 9) tap_bypass(4'(code));
     end
     tap_idcode("after BYPASS");
+    tap_register_lengths("after power-up");
     reg_write(12'h028, 32'd300);
 
     // BIST requested during the flood
@@ -2404,6 +2736,7 @@ module frg_tb;
     // a second request while it runs is ignored
     tap_mbist_run();
     mbist_wait_done("flood");
+    tap_register_lengths("after BIST");
     reg_expect(12'h008, 32'h0000_0700, 32'h0000_0200);
     wait_state(StateOn, 40000, "after BIST");
     wait_sent();
@@ -2737,6 +3070,9 @@ module frg_tb;
   localparam int PhaseRegisters = 16;
   localparam int PhaseRegistersCounters = 17;
   localparam int PhaseRandom = 18;
+  localparam int PhaseResetsOpening = 19;
+  localparam int PhaseRulesStale = 20;
+  localparam int PhaseBudgetExact = 21;
 
   int phase;
 
@@ -2808,6 +3144,24 @@ module frg_tb;
   initial begin
     while (phase != PhaseResetsBus) @(posedge clk);
     resets_bus_and_tap();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseResetsOpening) @(posedge clk);
+    resets_bus_opening();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseRulesStale) @(posedge clk);
+    rules_stale_boundary();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseBudgetExact) @(posedge clk);
+    budget_exact_answers();
     phase = 0;
   end
 
@@ -2942,6 +3296,7 @@ module frg_tb;
       "workload": run_phase(PhaseWorkload);
       "latency": run_phase(PhaseLatency);
       "rules": begin
+        run_phase(PhaseRulesStale);
         run_phase(PhaseRulesMatrix);
         run_phase(PhaseRulesBackToBack);
         run_phase(PhaseRulesTinyFlood);
@@ -2951,10 +3306,12 @@ module frg_tb;
         run_phase(PhaseBudgetRates);
         run_phase(PhaseBudgetLimits);
         run_phase(PhaseBudgetWindows);
+        run_phase(PhaseBudgetExact);
       end
       "resets": begin
         run_phase(PhaseResets);
         run_phase(PhaseResetsBus);
+        run_phase(PhaseResetsOpening);
       end
       "power": begin
         run_phase(PhasePowerKey);
