@@ -54,6 +54,8 @@ A reset of one domain alone has these effects:
      - Resets only the AXI4-Lite slave and the ``aclk`` half of the
        bridge. Register values, counters and traffic are unaffected. An
        access that was in flight is dropped, and no response is given.
+       The ready signals are low at the first four rising edges of
+       ``aclk`` after ``aresetn`` rises and high at the sixth.
    * - ``trst_n``
      - Resets only the TAP, which returns to Test-Logic-Reset with
        IDCODE selected. A running memory BIST is unaffected.
