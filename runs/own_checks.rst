@@ -10,11 +10,11 @@ step is named in tools/.
 
 The figures below come from ``make own-checks`` with the scripts at
 deaff5e, on the routed engine of the tree at 2cd24d1 and the routed top
-of the tree at 6c5c50c. An earlier run at 892d75f gave the same figures.
-The parasitics are the sign-off extraction of each layout at its own
-corner, slow with maximum and fast with minimum RC. The engine's come
-from the whole sign-off run of the engine, the top's from its layout
-checks.
+of the tree at cb123ec, whose engines' scan outputs pass the clamps. The
+engine's parasitics are those of its whole sign-off run, at each corner
+(slow with maximum and fast with minimum RC). The top has not yet been
+through sign-off, so its parasitics are the flow's own extraction, one
+set for both corners.
 
 Scan shift
 ----------
@@ -43,8 +43,8 @@ the traced length. The cell models run without timing.
      - 97 to 99 a chain
      - pass
    * - Top
-     - 4e to 4e+2: 727, 4e+3: 725 (each engine e), 16 to 18: 1,591,
-       19: 91
+     - 4e to 4e+2: 727, 4e+3: 725 (each engine e, through its clamps),
+       16 to 18: 1,591, 19: 91
      - 16,488
      - 97 to 1,597 a chain
      - pass
@@ -67,7 +67,7 @@ which must fail:
    * - Engine, scan enable of one flop tied low
      - ``SCAN FAIL: 48 mismatches, 0 unknown``
    * - Top, scan inputs of two flops exchanged
-     - ``chain 16 ends at scan_out[18]``
+     - ``chain 16 ends at scan_out[18] after ... (flop 1525)``
 
 Flat timing
 -----------
@@ -75,7 +75,7 @@ Flat timing
 The top's final netlist is linked with the engine's final netlist in all
 four places, and each engine instance gets the engine's parasitics under
 its own name. The functional constraints are read with propagated clocks.
-Every loaded driver is annotated. The 12,741 unannotated drivers drive
+Every loaded driver is annotated. The 12,718 unannotated drivers drive
 nothing (open ``Q_N`` pins, unused SRAM read data and ``s_axi_wstrb``).
 
 .. list-table::
@@ -87,12 +87,12 @@ nothing (open ``Q_N`` pins, unused SRAM read data and ``s_axi_wstrb``).
      - Across an engine boundary
    * - Setup slack
      - slow
-     - 0.280 ns
-     - 0.652 ns
+     - 0.255 ns
+     - 0.408 ns
    * - Hold slack
      - fast
-     - 0.053 ns
-     - 0.348 ns
+     - 0.044 ns
+     - 0.329 ns
    * - Unconstrained endpoints
      -
      - 0
@@ -102,23 +102,27 @@ The worst paths that cross a boundary, from
 ``build/checks/flat/boundary_setup_slow.rpt`` and
 ``boundary_hold_fast.rpt``::
 
-  clk  u_engine2/u_store.merged[3] -> u_power_seq.isolate[3]            0.652 (setup)
-  clk  u_engine2/u_store.merged[3] -> g_port[1].u_handle_store.port_open 0.673 (setup)
-  clk  u_regfile.u_hash_key1.value[10] -> u_engine0/u_hash.index[6]     0.688 (setup)
-  clk  desc0_data[126] -> u_engine0/u_queue.g_slot[9].slot[126]          0.348 (hold)
+  clk  u_engine3/u_table.g_word[2].word[33] -> scan_out[12]         0.408 (setup)
+  clk  u_engine3/u_store.vrd_handle[15] -> vrd3_handle[15]          0.518 (setup)
+  clk  u_engine1/u_store.vrd_code[1] -> vrd1_code[1]                0.813 (setup)
+  clk  desc2_data[77] -> u_engine2/u_queue.g_slot[4].slot[77]        0.329 (hold)
 
-The reset into each engine's synchronizer has 1.53 ns of recovery slack
-and 1.54 ns of removal slack. The input from ``pwr_good`` has only its
-bound of one ``clk`` period (7.45 ns of slack), because the constraints
+The worst crossing is now the last flop of engine 3's chain 0 through
+its clamp to ``scan_out[12]``, against the 2 ns output delay that the
+functional constraints give the scan ports. The reset into each
+engine's synchronizer has 2.72 ns of recovery slack and 1.19 ns of
+removal slack. The input from ``pwr_good`` has only its bound of one
+``clk`` period (7.34 ns of slack), because the constraints
 cut its hold check on purpose, and the timer lists it as unconstrained for
 that reason. The check counts such an endpoint as constrained, and an
 input that drives nothing as no endpoint.
 
-The whole-design setup figure is inside the top (``u_clk_reset.second``
-to ``u_regfile.bridge_rdata[18]``), and the hold figure is the bank
-SRAMs' BIST address input. ``make check-flat-timing-bad`` halves the
-``clk`` period in a copy of the constraints, which fails with -7.992 ns
-of setup slack (-3.514 ns across a boundary), and leaves out the engine's
+The whole-design setup figure is inside the top
+(``u_axi_slave.bridge_addr[9]`` to ``u_regfile.bridge_rdata[8]``), and
+the hold figure is a bank SRAM's address input.
+``make check-flat-timing-bad`` halves the ``clk`` period in a copy of the
+constraints, which fails with -8.076 ns of setup slack (-3.758 ns across
+a boundary), and leaves out the engine's
 slow parasitics, which fails before any timing.
 
 Clock trees
@@ -164,43 +168,43 @@ arrival within a group, and depth counts the cells from the port.
    * - Top, slow
      - registers
      - 4,773
-     - 2.171, 2.252, 2.377
-     - 0.206
+     - 2.070, 2.148, 2.268
+     - 0.198
      - 10 to 12
    * - Top, slow
      - bank SRAMs
      - 8
-     - 1.998, 2.046, 2.116
-     - 0.118
-     - 9
+     - 1.911, 2.004, 2.097
+     - 0.186
+     - 9 to 10
    * - Top, slow
      - engine clock pins
      - 4
-     - 0.987, 0.995, 1.007
-     - 0.020
-     - 4
+     - 0.864, 0.901, 0.953
+     - 0.089
+     - 4 to 5
    * - Top, fast
      - registers
      - 4,773
-     - 0.967, 1.010, 1.097
-     - 0.130
+     - 0.940, 0.981, 1.068
+     - 0.128
      - 10 to 12
    * - Top, fast
      - bank SRAMs
      - 8
-     - 0.901, 0.927, 0.962
-     - 0.061
-     - 9
+     - 0.863, 0.926, 0.988
+     - 0.125
+     - 9 to 10
    * - Top, fast
      - engine clock pins
      - 4
-     - 0.465, 0.476, 0.483
-     - 0.018
-     - 4
+     - 0.411, 0.423, 0.444
+     - 0.033
+     - 4 to 5
 
-An engine register is therefore clocked 0.995 + 1.241 = 2.236 ns after
-the port at the slow corner, against a mean of 2.252 ns for the top's own
-registers, and 1.015 against 1.010 ns at the fast corner. The engine's
+An engine register is therefore clocked 0.901 + 1.241 = 2.142 ns after
+the port at the slow corner, against a mean of 2.148 ns for the top's own
+registers, and 0.962 against 0.981 ns at the fast corner. The engine's
 SRAMs are clocked 0.846 ns ahead of its registers at the slow corner,
 more than the plan's figure of about 0.7 ns. Flat timing meets both
 setup and hold with it. The 155 registers on ``aclk`` and ``tck`` at the
@@ -212,11 +216,11 @@ port, with no tree``.
 Not checked
 -----------
 
-The top that clamps the engines' scan outputs (cb123ec) had not been
-laid out when these runs were made, so the top's chains were traced and
-shifted without the clamps. The trace through a clamp was tried only on
-copies of the top netlist with an and2 or nand2b gate in place of a
-scan output buffer, which passed.
+The top's figures rest on the flow's extraction, the same at both
+corners, until the top's sign-off extracts it again. The first run of
+these checks, on the top at 6c5c50c without the scan-output clamps and
+with sign-off's extraction, passed with 0.280 ns of setup and 0.053 ns
+of hold slack (0.652 and 0.348 ns across a boundary).
 
 The shift run has no cell delays, so it proves the chains' connections
 and the test-mode controls, not shift timing, which the sign-off command
