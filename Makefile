@@ -18,9 +18,10 @@ help:
 -include tools/sim.mk
 -include tools/engine.mk
 -include tools/top.mk
+-include tools/checks.mk
 
 # CI: lock, design and testbench checks, then each level's flow checks
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff
 ci: ci-signoff engine-ci top-ci
