@@ -1,0 +1,94 @@
+Runs
+====
+
+Each row is a run that decided something, with the commit of the RTL or
+flow that it ran on. Setup figures are at the slow corner (1.08 V,
+125 C) and hold at the fast corner, with 5% derates and 250 ps of setup
+uncertainty. Overflow is global-route overflow in gcell edges. DRC is
+the router's own count unless the row says sign-off. Area is the
+standard-cell area without the SRAMs. The records beside this page give
+the paths, reports and causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first engine, RTL 03ad4d6
+     - engine
+     - placement
+     - 0.808
+     - 0
+     - -0.697 (ideal clock)
+     - 36
+     -
+     - 244,564
+     - engine_layout
+   * - queue depth 12, RTL 08c7b46
+     - engine
+     - placement
+     - 0.748
+     - 0
+     - -0.691 (ideal clock)
+     - 17
+     -
+     - 296,783
+     - engine_layout
+   * - queue depth 12, RTL 08c7b46
+     - engine
+     - routed
+     - 0.789
+     - 0
+     - 0.049
+     - 19 (global route)
+     - 0
+     - 311,980
+     - engine_layout
+   * - whole sign-off, RTL 08c7b46
+     - engine
+     - sign-off (FAIL: gatesim, mutants)
+     - 0.639
+     - 0
+     - 0.059
+     -
+     - 0 (sign-off)
+     - 311,612
+     - engine_signoff
+   * - band 563 um
+     - top
+     - placement
+     - -0.392
+     - -6.26
+     - -0.406 (ideal clock)
+     - 839
+     -
+     -
+     - top_layout
+   * - band 643 um, bank strips blocked
+     - top
+     - placement
+     - 0.235
+     - 0
+     - -0.466 (ideal clock)
+     - 2
+     -
+     -
+     - top_layout
+   * - first routed top
+     - top
+     - routed, sign-off timing and layout groups
+     - 0.260
+     - 0
+     - 0.053
+     - 1
+     - 0
+     - 583,504
+     - top_layout
