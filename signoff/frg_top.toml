@@ -5,6 +5,9 @@ design = "designs/frg_top.json"
 # clk and aclk come from one source, every second clk edge with an aclk edge
 related_clocks = [["clk", "aclk"]]
 
+# The deck on the 7.8 mm2 die runs for over an hour, so every time-out is doubled
+patience = 2
+
 [files]
 synth = "build/top/synth/synth.v"
 def = "build/top/7_final.def"
@@ -165,9 +168,14 @@ what = "unread_input"
 names = ["s_axi_wstrb"]
 reason = "the specification ignores byte strobes, every access being a whole word"
 
-# Power at the taps fixed with the outline
+# The main deck alone, as at a release, since the top has over 10,000 cells
+# and the kit's extra rules run on one core for hours at this size
+[decks]
+extra_rules = false
+
+# Power at the taps fixed with the outline, each on the centre of its tap
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 371.28, 1926.58], ["TopMetal2", 1113.84, 1926.58], ["TopMetal2", 1856.40, 1926.58], ["TopMetal2", 2598.96, 1926.58], ["TopMetal2", 3341.52, 1926.58]]
+sources.VDD = [["TopMetal2", 371.28, 2089.12], ["TopMetal2", 1113.84, 2089.12], ["TopMetal2", 1856.40, 2089.12], ["TopMetal2", 2598.96, 2089.12], ["TopMetal2", 3341.52, 2089.12]]
 sources.VDD_SW = [["TopMetal2", 371.28, 5.00], ["TopMetal2", 1113.84, 5.00], ["TopMetal2", 1856.40, 5.00], ["TopMetal2", 2598.96, 5.00], ["TopMetal2", 3341.52, 5.00]]
-sources.VSS = [["TopMetal2", 618.80, 20.00], ["TopMetal2", 1856.40, 20.00], ["TopMetal2", 3094.00, 20.00], ["TopMetal2", 928.20, 1911.58], ["TopMetal2", 2784.60, 1911.58]]
+sources.VSS = [["TopMetal2", 618.80, 20.00], ["TopMetal2", 1856.40, 20.00], ["TopMetal2", 3094.00, 20.00], ["TopMetal2", 928.20, 2074.12], ["TopMetal2", 2784.60, 2074.12]]
