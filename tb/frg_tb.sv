@@ -19,9 +19,9 @@ module frg_tb;
   localparam int StateBist = 5;
 
   // clocks, resets and board signals
-  logic clk;
-  logic aclk;
-  logic tck;
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic tck = 1'b0;
   logic rst_n;
   logic aresetn;
   logic trst_n;
@@ -134,7 +134,7 @@ module frg_tb;
   // bench state
   longint cycle;
   int errors;
-  bit checks_on;
+  bit checks_on = 1'b0;
   int rst_low_cycles;
   int rst_high_cycles;
   int aresetn_high_cycles;
@@ -3211,6 +3211,9 @@ module frg_tb;
   // main sequence
 
   initial begin
+    rst_n = 1;
+    aresetn = 1;
+    trst_n = 1;
     model = new();
     phase = 0;
     cycle = 0;
@@ -3270,10 +3273,16 @@ module frg_tb;
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
+    reset_state();
+
+    // Drop every reset 1 ns after time 0, before the first clock edge. A
+    // netlist that starts from random state sees no falling edge if a reset
+    // pin starts low, and its asynchronous resets would then act only at the
+    // first clock edge.
+    #1.0;
     rst_n = 0;
     aresetn = 0;
     trst_n = 0;
-    reset_state();
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
