@@ -71,6 +71,27 @@ proc output_net {inst} {
   return $net
 }
 
+# Name the port that drives a net, through buffers
+# Timing-driven placement may already have buffered a scan input.
+proc driving_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # Check the chains through the engines
 # The RTL joins each engine's chains to their top pins, its outputs through
 # the isolation clamps, so nothing is rewired here.
@@ -80,7 +101,7 @@ foreach inst [$block getInsts] {
   for {set chain 0} {$chain < 4} {incr chain} {
     set top_chain [expr {4 * $index + $chain}]
     set in_net [[$inst findITerm "scan_in\[$chain\]"] getNet]
-    if {$in_net eq "NULL" || $in_net ne [port_net "scan_in\[$top_chain\]"]} {
+    if {$in_net eq "NULL" || [driving_port $in_net] ne "scan_in\[$top_chain\]"} {
       error "scan: [$inst getName] scan_in\[$chain\] is not on scan_in\[$top_chain\]"
     }
     if {[[$inst findITerm "scan_out\[$chain\]"] getNet] eq "NULL"} {
