@@ -81,12 +81,19 @@ top-eco: $(TOP_OUT)/7_final.odb flow/top/eco.tcl
 	  || { tail -30 $(TOP_OUT)/logs/8_eco.log; exit 1; }
 	@grep "^eco: " $(TOP_OUT)/logs/8_eco.log
 
-# Pictures of the grid, the placement and the routed top
+# Pictures of the grid, the placement and the routed top, and a small one of
+# the routed top's engines, banks, clamps and band
+# The LEF paths are absolute, because the reader takes a relative one from
+# the DEF's folder.
+TOP_PICTURE_LEFS = $(foreach lef,$(TOP_KIT_LEFS),$(abspath $(lef)))
 top-pictures: $(TOP_OUT)/7_final.odb
 	for stage in 3_grid 4_place 7_final; do \
 	  klayout -zz -r flow/common/picture.py -rd def_file=$(TOP_OUT)/$$stage.def \
-	    -rd lefs="$(TOP_KIT_LEFS)" -rd png=$(TOP_OUT)/$$stage.png -rd width=1600 -rd height=900 || exit 1; \
+	    -rd lefs="$(TOP_PICTURE_LEFS)" -rd png=$(TOP_OUT)/$$stage.png -rd width=1600 -rd height=900 || exit 1; \
 	done
+	klayout -zz -r flow/top/picture.py -rd def_file=$(TOP_OUT)/7_final.def -rd design=frg_top \
+	  -rd engine=frg_engine -rd bank=$(TOP_BANK) -rd lefs="$(TOP_PICTURE_LEFS)" \
+	  -rd png=$(TOP_OUT)/frg_top.png -rd width=1400 -rd height=790
 
 # Static drop of the grid at the floorplan, with the estimated flood power
 top-ir-floorplan: $(TOP_OUT)/3_grid.odb
