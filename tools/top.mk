@@ -66,11 +66,15 @@ TOP_BANK_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_KIT_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef $(ENGINE_VIEWS)/frg_engine.lef
 TOP_KIT_GDS = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_BANK_VIEWS)/gds/$(TOP_BANK).gds $(BUILD)/engine/6_final.gds
+# The DEF reader takes a relative LEF path from the DEF's folder, and places
+# a macro that it cannot find as an empty cell, which puts a mirrored engine
+# one engine height away from its place.
+TOP_ABS_LEFS = $(foreach lef,$(TOP_KIT_LEFS),$(abspath $(lef)))
 top-gds: $(TOP_OUT)/7_final.gds
 $(TOP_OUT)/7_final.gds: $(TOP_OUT)/7_final.odb flow/common/gds_merge.py $(BUILD)/engine/6_final.gds
 	klayout -zz -r flow/common/gds_merge.py -rd tech_file=$(TOP_PLATFORM)/sg13g2.lyt \
 	  -rd layer_map=$(TOP_PLATFORM)/sg13g2.map -rd def_file=$(TOP_OUT)/7_final.def -rd design=frg_top \
-	  -rd lefs="$(TOP_KIT_LEFS)" -rd gds_files="$(TOP_KIT_GDS)" -rd allow_empty="RM_IHPSG13_1P_BITKIT RM_IHPSG13_2P_BITKIT" \
+	  -rd lefs="$(TOP_ABS_LEFS)" -rd gds_files="$(TOP_KIT_GDS)" -rd allow_empty="RM_IHPSG13_1P_BITKIT RM_IHPSG13_2P_BITKIT" \
 	  -rd gds_out=$@ > $(TOP_OUT)/logs/gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(TOP_OUT)/logs/gds.log
 
@@ -83,16 +87,13 @@ top-eco: $(TOP_OUT)/7_final.odb flow/top/eco.tcl
 
 # Pictures of the grid, the placement and the routed top, and a small one of
 # the routed top's engines, banks, clamps and band
-# The LEF paths are absolute, because the reader takes a relative one from
-# the DEF's folder.
-TOP_PICTURE_LEFS = $(foreach lef,$(TOP_KIT_LEFS),$(abspath $(lef)))
 top-pictures: $(TOP_OUT)/7_final.odb
 	for stage in 3_grid 4_place 7_final; do \
 	  klayout -zz -r flow/common/picture.py -rd def_file=$(TOP_OUT)/$$stage.def \
-	    -rd lefs="$(TOP_PICTURE_LEFS)" -rd png=$(TOP_OUT)/$$stage.png -rd width=1600 -rd height=900 || exit 1; \
+	    -rd lefs="$(TOP_ABS_LEFS)" -rd png=$(TOP_OUT)/$$stage.png -rd width=1600 -rd height=900 || exit 1; \
 	done
 	klayout -zz -r flow/top/picture.py -rd def_file=$(TOP_OUT)/7_final.def -rd design=frg_top \
-	  -rd engine=frg_engine -rd bank=$(TOP_BANK) -rd lefs="$(TOP_PICTURE_LEFS)" \
+	  -rd engine=frg_engine -rd bank=$(TOP_BANK) -rd lefs="$(TOP_ABS_LEFS)" \
 	  -rd png=$(TOP_OUT)/frg_top.png -rd width=1400 -rd height=790
 
 # Static drop of the grid at the floorplan, with the estimated flood power
