@@ -32,6 +32,16 @@ if {![info exists ::flow_scan_free]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Clamps closed in the isolated mode
+# The isolated mode sets sdc_clamps_closed before it reads this file. The
+# case analysis must come ahead of the port budgets, so that they count
+# from a register that the clock still reaches with the clamps closed.
+if {[info exists ::sdc_clamps_closed]} {
+  # Every clamp gate's enable is held low, as the power sequencer holds it
+  # while the engines are off, so nothing from an engine output is timed.
+  set_case_analysis 0 [get_pins -of_objects [get_cells u_clamp*] -filter "lib_pin_name == B"]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk aclk tck}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
