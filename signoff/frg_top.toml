@@ -159,14 +159,20 @@ reason = "test_mode bypasses the reset synchronizers so that scan controls every
 # Memory BIST start and status between the TAP and the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_toggle", "u_bist_ctrl.status_done", "u_bist_ctrl.status_fail", "u_bist_ctrl.status_engine_fail", "u_bist_ctrl.status_bank_fail", "u_power_seq.bist_pending"]
-reason = "the MBIST_RUN toggle enters clk through u_request_sync, and the MBIST_STATUS bits, which change only at the ends of a BIST, enter tck through u_status_sync"
+from = ["u_tap.bist_request", "tap_request_seen", "u_bist_ctrl.status_done", "u_bist_ctrl.status_fail", "u_bist_ctrl.status_engine_fail", "u_bist_ctrl.status_bank_fail", "u_power_seq.bist_pending"]
+reason = "the MBIST_RUN request level enters clk through u_request_sync and returns to tck as its acknowledge through u_ack_sync, and the MBIST_STATUS bits, which change only at the ends of a BIST, enter tck through u_status_sync"
 
 # Every AXI4-Lite access is a whole word
 [[allow]]
 what = "unread_input"
 names = ["s_axi_wstrb"]
 reason = "the specification ignores byte strobes, every access being a whole word"
+
+# The slave answers only OKAY (0) or SLVERR (2)
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, both of which have a low bit of 0"
 
 # The main deck alone, as at a release, since the top has over 10,000 cells
 # and the kit's extra rules run on one core for hours at this size
