@@ -387,6 +387,13 @@ module frg_tb;
   // desc_ready as seen at the falling edge, before the bench changes its inputs
   logic ready_at_fall [4];
 
+  // time of the last aclk edge, for checks timed from it
+  realtime aclk_edge_time;
+
+  always @(posedge aclk) begin
+    aclk_edge_time = $realtime;
+  end
+
   // the AXI4-Lite monitor looks just before each aclk edge
   always @(posedge aclk) begin
     #(2.0 * period_ns - 0.5);
@@ -1365,6 +1372,7 @@ module frg_tb;
     end
     wait_until(cycle + 2 * warmup - 20);
     start_measure();
+    $display("FIGURE flood_start_ns %0d", longint'($realtime));
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 8; i++) begin
         flood(p, 500, 32'hC633_6400 + 32'(i * 4 + p));
@@ -1372,6 +1380,7 @@ module frg_tb;
     end
     wait_sent();
     measure_on = 0;
+    $display("FIGURE flood_end_ns %0d", longint'($realtime));
     drain();
     lowest = 1000.0;
     for (int p = 0; p < 4; p++) begin
@@ -1727,6 +1736,112 @@ module frg_tb;
       send(p, fragment(a, 0, 64, 1));
       send(p, fragment(a, 8, 16, 0));
       send(p, fragment(a, 20, 8, 1));
+    end
+    drain();
+  endtask
+
+  // indices of one port's datagrams in flight, by 512 * port + index
+  bit index_taken [int];
+
+  // a fresh identity whose index is free in the model and in the batch
+  function automatic descriptor_t free_identity(input int p, input logic [31:0] destination);
+    descriptor_t who;
+    who = fresh_identity(destination);
+    while (model.is_live(p, model.index_of(who), tick_now) || index_taken.exists(512 * p + model.index_of(who))) begin
+      who = fresh_identity(destination);
+    end
+    index_taken[512 * p + model.index_of(who)] = 1;
+    return who;
+  endfunction
+
+  function automatic void shuffle_queue(ref int values [$]);
+    int pick;
+    int held;
+    for (int i = values.size() - 1; i > 0; i--) begin
+      pick = $urandom_range(i);
+      held = values[i];
+      values[i] = values[pick];
+      values[pick] = held;
+    end
+  endfunction
+
+  // Cut a datagram of random total into seven pieces at random ends, send
+  // them in the given order, then send the whole datagram as one fragment.
+  // Once the pieces have completed it, the context is free, so the whole
+  // fragment is forwarded; a merge that stored a wrong range leaves the
+  // context open and the whole fragment overlaps.
+  task automatic range_pieces(input int p, input descriptor_t who, input int order [$]);
+    int ends [$];
+    int total;
+    int cut;
+    int total_bytes;
+    int lowest;
+    bit fresh;
+
+    // pick six distinct ends, a quarter of them with their low bits cleared
+    lowest = (model.min_first + 7) / 8;
+    if (lowest < 8) lowest = 8;
+    if (lowest > 500) lowest = 500;
+    total = $urandom_range(8189, 600);
+    ends.push_back(0);
+    while (ends.size() < 7) begin
+      cut = $urandom_range(total - 1, lowest);
+      if ($urandom_range(3) == 0) cut = cut & ~((1 << $urandom_range(8, 3)) - 1);
+      fresh = cut >= lowest;
+      foreach (ends[j]) begin
+        if (ends[j] == cut) fresh = 0;
+      end
+      if (fresh) ends.push_back(cut);
+    end
+    ends.push_back(total);
+    ends.sort();
+
+    // send the pieces, the last one with the datagram's end
+    total_bytes = 8 * ends[7] - $urandom_range(7);
+    for (int k = 0; k < 7; k++) begin
+      if (order[k] == 6) begin
+        send(p, fragment(who, ends[6], total_bytes - 8 * ends[6], 0));
+      end else begin
+        send(p, fragment(who, ends[order[k]], 8 * (ends[order[k] + 1] - ends[order[k]]), 1));
+      end
+    end
+    send(p, fragment(who, 0, total_bytes, 0));
+  endtask
+
+  // Orders that use every range slot as left and right neighbour and
+  // complete in each slot: even pieces first (four ranges) then the odd ones
+  // that join them, odd pieces first, both ends inward, and random orders
+  task automatic rules_range_slots();
+    int order [$];
+    int evens [$];
+    int odds [$];
+    descriptor_t who;
+    $display("bench: datagrams in seven pieces, in orders that fill every range slot");
+    index_taken.delete();
+    for (int n = 0; n < 96; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        evens = '{0, 2, 4, 6};
+        odds = '{1, 3, 5};
+        shuffle_queue(evens);
+        shuffle_queue(odds);
+        case (n % 4)
+          0: order = {evens, odds};
+          1: order = {odds, evens};
+          2: order = $urandom_range(1) ? '{0, 6, 1, 5, 2, 4, 3} : '{6, 0, 5, 1, 4, 2, 3};
+          default: begin
+            order = '{0, 1, 2, 3, 4, 5, 6};
+            shuffle_queue(order);
+          end
+        endcase
+        who = free_identity(p, 32'hC0A8_7100 + 32'(p));
+        range_pieces(p, who, order);
+      end
+
+      // let the batch finish so that its indices are free again
+      if (n % 16 == 15) begin
+        drain();
+        index_taken.delete();
+      end
     end
     drain();
   endtask
@@ -2172,6 +2287,106 @@ module frg_tb;
     reg_write(12'h024, 32'd65535);
   endtask
 
+  // One port alternates a spent key with keys below the limit, all in bank
+  // 0, while the other ports load bank 0 with keys of their own and the
+  // next port sends the spent key too, at several gaps. A request of the
+  // spent key then joins its queue entry at the edge of a grant, often
+  // while a request of another key waits in another answer slot, and every
+  // answer must still be exact.
+  task automatic budget_join_at_grant();
+    int limit;
+    int round;
+    int partner;
+    logic [31:0] load [$];
+    logic [31:0] spent [$];
+    logic [31:0] below [$];
+    budget_epoch_end("before joins at the grant");
+    budget_exact = 1;
+    limit = 12;
+    reg_write(12'h024, 32'(limit));
+    bank_destinations(0, 8, 900, load);
+    for (int victim = 0; victim < 4; victim++) begin
+      bank_destinations(0, 1, 910 + victim, spent);
+      bank_destinations(0, 8, 920 + victim, below);
+      partner = (victim + 1) % 4;
+      $display("bench: limit %0d, port %0d joins a spent key at its grant in a loaded bank", limit, victim);
+
+      // spend the key from the victim alone, so that every later answer is over
+      for (int i = 0; i < limit; i++) send(victim, fragment(fresh_identity(spent[0]), 0, 64, 0));
+      drain();
+
+      // each key below the limit gets exactly limit requests over the six rounds
+      round = 0;
+      for (int load_gap = 0; load_gap < 6; load_gap += 2) begin
+        for (int victim_gap = 0; victim_gap < 2; victim_gap++) begin
+          for (int p = 0; p < 4; p++) tx_gap[p] = (p == victim) ? victim_gap : load_gap;
+          for (int i = 0; i < 16; i++) begin
+            for (int p = 0; p < 4; p++) begin
+              if (p == partner) begin
+                send(p, fragment(fresh_identity(load[2 * p]), 0, 64, 0));
+                send(p, fragment(fresh_identity(spent[0]), 0, 64, 0));
+              end else if (p != victim) begin
+                send(p, fragment(fresh_identity(load[2 * p + i % 2]), 0, 64, 0));
+                send(p, fragment(fresh_identity(load[2 * p + 1 - i % 2]), 0, 64, 0));
+              end
+            end
+            send(victim, fragment(fresh_identity(spent[0]), 0, 64, 0));
+            send(victim, fragment(fresh_identity(below[(16 * round + i) % 8]), 0, 64, 0));
+            send(victim, fragment(fresh_identity(spent[0]), 0, 64, 0));
+          end
+          drain();
+          round++;
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) tx_gap[p] = 0;
+    budget_epoch_end("joins at the grant");
+    budget_exact = 0;
+    reg_write(12'h024, 32'd65535);
+  endtask
+
+  // a nonzero destination difference that keeps the budget key, with the
+  // given destination bit set; the keyed hash is linear in its input
+  function automatic logic [31:0] key_kernel(input int bit_number);
+    logic [31:0] difference;
+    difference = 0;
+    while (difference == 0 || budget_key(model.hash_key, difference) != 0) begin
+      difference = $urandom;
+      difference[bit_number] = 1'b1;
+    end
+    return difference;
+  endfunction
+
+  // Destinations that differ but have one budget key share one count: the
+  // requests past the limit are "over" whichever of them they name. Each
+  // pair differs in another destination bit, so every bit of the keyed hash
+  // takes part.
+  task automatic budget_key_pairs(input string label, input int limit);
+    logic [31:0] first;
+    logic [31:0] second;
+    budget_epoch_end($sformatf("before %s", label));
+    budget_exact = 1;
+    reg_write(12'h024, 32'(limit));
+    $display("bench: %s, limit %0d, pairs of destinations with one budget key", label, limit);
+    for (int n = 0; n < 8; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        first = fresh_destination();
+        second = first ^ key_kernel(8 * p + n);
+        for (int i = 0; i < limit + 2; i++) begin
+          send(p, fragment(fresh_identity(i % 2 == 0 ? second : first), 0, 64, 0));
+        end
+      end
+    end
+    drain();
+    budget_epoch_end(label);
+    budget_exact = 0;
+    reg_write(12'h024, 32'd65535);
+  endtask
+
+  task automatic budget_key_pairs_phase();
+    budget_key_pairs("key pairs", 3);
+  endtask
+
   // --------------------------------------------------------------------
   // test: resets
 
@@ -2307,6 +2522,39 @@ module frg_tb;
 
   endtask
 
+  // Offer a read from the rise of aresetn and sample arready just before
+  // each aclk edge after it. It must be low at the first four edges and
+  // high at the sixth, where the read is taken. Call it as aresetn rises.
+  task automatic aresetn_held_read(input string label, input logic [11:0] addr,
+                                   output logic [31:0] data, output logic [1:0] resp);
+    int taken_at;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = addr;
+    taken_at = -1;
+    #(aclk_edge_time + 2.0 * period_ns - 0.5 - $realtime);
+    for (int edge_number = 1; edge_number <= 40 && taken_at < 0; edge_number++) begin
+      if (s_axi_arready === 1'b1) begin
+        taken_at = edge_number;
+      end else begin
+        #(2.0 * period_ns);
+      end
+    end
+    #(period_ns + 0.5);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    $display("bench: %s, read held from the rise taken at aclk edge %0d", label, taken_at);
+    if (taken_at != 6) begin
+      fail($sformatf("%s: arready high first at aclk edge %0d after aresetn, expected low at 1 to 4 and high at 6",
+                     label, taken_at));
+    end
+    if (taken_at < 0) begin
+      data = '0;
+      resp = 2'b11;
+      return;
+    end
+    axi_read_response(0, data, resp);
+  endtask
+
   task automatic resets_bus_and_tap();
     logic [31:0] data;
     logic [1:0] resp;
@@ -2324,7 +2572,7 @@ module frg_tb;
       repeat (3) @(posedge aclk);
       #0.9;
       aresetn = 1;
-      axi_read_timed(12'h018, 0, data, resp);
+      aresetn_held_read($sformatf("aresetn %0d cycles after a write", offset), 12'h018, data, resp);
       if (resp !== RespOkay || (data[15:0] !== value[15:0] && data[15:0] !== 16'(model.context_timeout))) begin
         fail($sformatf("CONTEXT_TIMEOUT reads %0d after aresetn, expected %0d or %0d", data, value, model.context_timeout));
       end
@@ -2616,6 +2864,18 @@ module frg_tb;
     budget_exact = 0;
     budget_epoch_end("new key handover");
     reg_write(12'h024, 32'd65535);
+    budget_key_pairs("new key", 2);
+    for (int p = 0; p < 4; p++) collision_probe(p);
+    for (int p = 0; p < 4; p++) random_traffic(p, 200, 16);
+    drain();
+
+    // every key bit inverted from its reset value
+    standby("standby for the inverted key");
+    reg_write(12'h030, ~32'h6d5a_56da);
+    reg_write(12'h034, ~32'h255b_0ec2);
+    reg_write(12'h038, ~32'h4167_253d);
+    wake("wake with the inverted key");
+    budget_key_pairs("inverted key", 2);
     for (int p = 0; p < 4; p++) collision_probe(p);
     for (int p = 0; p < 4; p++) random_traffic(p, 200, 16);
     drain();
@@ -3073,6 +3333,9 @@ module frg_tb;
   localparam int PhaseResetsOpening = 19;
   localparam int PhaseRulesStale = 20;
   localparam int PhaseBudgetExact = 21;
+  localparam int PhaseRulesRangeSlots = 22;
+  localparam int PhaseBudgetJoin = 23;
+  localparam int PhaseBudgetKeyPairs = 24;
 
   int phase;
 
@@ -3162,6 +3425,24 @@ module frg_tb;
   initial begin
     while (phase != PhaseBudgetExact) @(posedge clk);
     budget_exact_answers();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseRulesRangeSlots) @(posedge clk);
+    rules_range_slots();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseBudgetJoin) @(posedge clk);
+    budget_join_at_grant();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseBudgetKeyPairs) @(posedge clk);
+    budget_key_pairs_phase();
     phase = 0;
   end
 
@@ -3309,6 +3590,7 @@ module frg_tb;
         run_phase(PhaseRulesMatrix);
         run_phase(PhaseRulesBackToBack);
         run_phase(PhaseRulesTinyFlood);
+        run_phase(PhaseRulesRangeSlots);
         run_phase(PhaseRulesWrap);
       end
       "budget": begin
@@ -3316,6 +3598,8 @@ module frg_tb;
         run_phase(PhaseBudgetLimits);
         run_phase(PhaseBudgetWindows);
         run_phase(PhaseBudgetExact);
+        run_phase(PhaseBudgetJoin);
+        run_phase(PhaseBudgetKeyPairs);
       end
       "resets": begin
         run_phase(PhaseResets);
