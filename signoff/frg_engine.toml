@@ -119,5 +119,9 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer so that scan controls every reset from the pin"
 
+# Take power over the steady flood alone, without initialization, since
+# the drop limit is set at the flood's power
 [power]
 mode = "func"
+from_ns = "flood_start_ns"
+to_ns = "flood_end_ns"
