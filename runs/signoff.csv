@@ -14,3 +14,20 @@ frg_engine,setup_slack_ns,0.638864
 frg_engine,synth_cells,10461
 frg_engine,timed_endpoints,13275
 frg_engine,wire_length_um,1.39289e+06
+frg_top,bench_flood_end_ns,84811
+frg_top,bench_flood_start_ns,18156
+frg_top,bench_latency_cycles,8
+frg_top,bench_port_mpps,60.01
+frg_top,cell_area_um2,583582
+frg_top,core_area_um2,7.49436e+06
+frg_top,die_area_um2,7.77505e+06
+frg_top,excepted_endpoints,7866
+frg_top,exceptions,29
+frg_top,hold_slack_ns,0.008144
+frg_top,max_delays_ns,65
+frg_top,period_ns,8.333
+frg_top,power_mw,165.041
+frg_top,setup_slack_ns,0.009371
+frg_top,synth_cells,19581
+frg_top,timed_endpoints,43502
+frg_top,wire_length_um,5.01854e+06
