@@ -1,0 +1,110 @@
+Top sign-off
+============
+
+The first whole sign-off run of ``frg_top`` ran on the top routed from
+the RTL at freeze (cb123ec), with the engine views and GDS of the
+engine's whole run. It was started with
+``signoff run signoff/frg_top.toml -j 4 --record`` and took 23 minutes.
+Its figures are in ``runs/signoff.csv``.
+
+Result
+------
+
+The verdict was SIGNOFF FAIL, with 25 checks passed. Every timing,
+layout and deck check passed, and every failure comes from one test of
+the testbench or from the engine's own verdict::
+
+    PASS  slack        69 of 69 items passed
+    PASS  sdc          34 of 34 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  ir           3 of 3 items passed
+    FAIL  bench        14 of 15 items passed
+    FAIL  gatesim      18 of 20 items passed
+    FAIL  levels       0 of 1 items passed
+    ERROR coverage     1 of 2 items passed
+    ERROR mutants      0 of 1 items passed
+    SIGNOFF FAIL frg_top (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow corner
+     - 0.009 ns (``u_axi_slave.bridge_addr[9]`` to ``u_regfile.bridge_rdata[8]``)
+   * - hold slack, fast corner
+     - 0.008 ns (``u_bist_ctrl.bist_value`` to bank 2's ``A_BIST_DIN[31]``)
+   * - clock latency, skew, port skew
+     - 2.253 ns, 0.245 ns, 0.155 ns
+   * - clock slew at typical
+     - 62.0 ps
+   * - cells in the synthesized netlist
+     - 19,581, engines not counted (58,572 at all levels)
+   * - standard-cell area
+     - 583,582 um2 in a core of 7,494,361 um2
+   * - workload power at typical
+     - 165.0 mW, of which 134.7 mW in the engines and banks
+   * - static drop
+     - VDD_SW 0.28%, VDD 0.43%, VSS 0.37% (limit 1.2%)
+   * - DRC, LVS
+     - 0 markers (590 rules of the main deck), 0 opens, 0 shorts
+   * - router markers
+     - 0
+   * - port rate and latency
+     - 60.01 Mpps, 8 cycles
+
+Causes and fixes
+----------------
+
+A run of the timing and layout groups on the same layout failed the
+port budgets of the isolated mode::
+
+    fail input_delay/isolated: desc0_data[0], desc0_data[100], desc0_data[101] and 564 more:
+      the clock does not reach the -reference_pin, so the port is not timed
+
+The isolated mode read the functional constraints, whose port budgets
+count from a register chosen near the clock's mean arrival, and only
+then closed the clamps. With the clamp enables held low, the register
+chosen lost its clock behind a clock gate. The clamps are now closed
+ahead of the budgets, so that the budgets count from a register that the
+clock still reaches in that mode.
+
+A first whole run was stopped after its LVS found the north engines away
+from their places in the GDS (``runs/top_layout.rst`` gives the cause).
+It had also failed two checks whose entries no longer matched the frozen
+RTL. The TAP's memory-test request is now a level that ``clk``
+acknowledges, so the crossing entry names ``u_tap.bist_request`` and its
+acknowledge ``tap_request_seen`` in place of the old toggle. The low bits
+of ``s_axi_bresp`` and ``s_axi_rresp`` are constant, because the slave
+answers only OKAY or SLVERR, and they are now allowed as such.
+
+The main deck now runs in 11 minutes, M1.b in 18 seconds. The engines
+are checked only at their edges, since the engine's own run passed DRC
+and LVS on the same GDS.
+
+Open
+----
+
+The test ``test=resets`` fails on the RTL as on both netlists, at each of
+its three write offsets::
+
+    ERROR cycle 7988: aresetn 0 cycles after a write: ready signals 000 at aclk edge 6 after aresetn, expected high
+
+It comes from the testbench's new check of the AXI4-Lite ready signals
+after ``aresetn`` alone, and it also stops the coverage and mutant runs,
+which need every test to pass first. The ``levels`` check fails because
+the engine's own run ended in FAIL (gate simulation and mutants).
+
+Both slacks pass but are thin. The setup path crosses from ``aclk`` to
+``clk`` through the bridge's read multiplexer, with a delay cell that
+repair used as a buffer on a 177 fF net (1.44 ns) and 1 ns of hold delay
+cells at its end. The ``aclk`` tree reaches its registers 1.28 ns before
+the ``clk`` tree does, which gives this path that much setup credit and
+every bridge path from ``aclk`` that much hold to cover with delay cells.
+The flow's own extraction reads 0.25 ns more setup slack than sign-off,
+so its repair stops short of the margin that sign-off sees.
+
+Not run: the kit's extra DRC rules and its density rules. Flat timing of
+the routed top with the engines' parasitics was not rerun on this
+layout.
