@@ -35,5 +35,9 @@ empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not cel
 if empty:
     print("gds: cells without layout: " + " ".join(empty))
     raise SystemExit(1)
-result.write(gds_out)
+# Write no date, so that the same layout always gives the same file, which
+# sign-off matches against an earlier run by its checksum
+writing = pya.SaveLayoutOptions()
+writing.gds2_write_timestamps = False
+result.write(gds_out, writing)
 print("gds: wrote " + gds_out)
