@@ -139,5 +139,6 @@ time-outs (``patience = 2``).
 Not checked here
 ----------------
 
-Flat timing of the routed top with the engines' parasitics was not rerun
-on this layout.
+Flat timing of this layout with the engines' netlists is in the record of
+the own checks, which read the flow's own extraction of the top, one set
+for both corners.

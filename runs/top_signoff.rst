@@ -105,6 +105,5 @@ every bridge path from ``aclk`` that much hold to cover with delay cells.
 The flow's own extraction reads 0.25 ns more setup slack than sign-off,
 so its repair stops short of the margin that sign-off sees.
 
-Not run: the kit's extra DRC rules and its density rules. Flat timing of
-the routed top with the engines' parasitics was not rerun on this
-layout.
+Not run: the kit's extra DRC rules and its density rules. The own checks'
+flat timing has not yet read this run's parasitics of the top.
