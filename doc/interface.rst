@@ -46,16 +46,17 @@ A reset of one domain alone has these effects:
        bridge and the memory BIST controllers, and holds every engine in
        reset. While it is low, every ``descp_ready`` and the ready
        signals ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
-       are low. The ready signals rise between 18 and 24 ``clk`` cycles
-       after ``rst_n`` rises, once the register bridge has started, and
+       are low. An access offered while ``rst_n`` rises is accepted 18 to
+       24 ``clk`` cycles after the rise, once the register bridge has
+       started, and
        ``descp_ready`` only once initialization has ended (below). An AXI4-Lite access already accepted
        when ``rst_n`` falls is completed with SLVERR.
    * - ``aresetn``
      - Resets only the AXI4-Lite slave and the ``aclk`` half of the
        bridge. Register values, counters and traffic are unaffected. An
        access that was in flight is dropped, and no response is given.
-       The ready signals are low at the first four rising edges of
-       ``aclk`` after ``aresetn`` rises and high at the sixth.
+       An access offered from the rise of ``aresetn`` on is accepted
+       at the sixth rising edge of ``aclk`` after it, never earlier.
    * - ``trst_n``
      - Resets only the TAP, which returns to Test-Logic-Reset with
        IDCODE selected. A running memory BIST is unaffected.
