@@ -17,6 +17,7 @@
       force dut.u_engine``E.eng_ready = 1'bx; \
       force dut.u_engine``E.mbist_done = 1'bx; \
       force dut.u_engine``E.mbist_fail = 1'bx; \
+      force dut.u_engine``E.scan_out = 4'bx; \
     end else begin \
       release dut.u_engine``E.desc_ready; \
       release dut.u_engine``E.vrd_valid; \
@@ -28,6 +29,7 @@
       release dut.u_engine``E.eng_ready; \
       release dut.u_engine``E.mbist_done; \
       release dut.u_engine``E.mbist_fail; \
+      release dut.u_engine``E.scan_out; \
     end \
     @(engine_unknown[E]); \
   end
@@ -228,6 +230,11 @@ module frg_iso_tb;
       check_known("s_axi_bresp", ^s_axi_bresp);
       check_known("s_axi_rresp", ^s_axi_rresp);
       check_known("s_axi_rdata", ^s_axi_rdata);
+      for (int e = 0; e < 4; e++) begin
+        if (engine_unknown[e]) begin
+          check_known($sformatf("scan_out of engine %0d", e), ^scan_out[4*e +: 4]);
+        end
+      end
       for (int p = 0; p < 4; p++) begin
         check_known($sformatf("desc%0d_ready", p), desc_ready[p]);
         check_known($sformatf("vrd%0d_valid", p), vrd_valid[p]);
