@@ -89,3 +89,12 @@ iso-netlist: $(ISO_DIR)/netlist.f
 	  tests/iso/run.sh $(ISO_DIR)/netlist.f reset
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM) -DISO_NETLIST -nospecify" ISO_LOG_DIR=$(ISO_DIR)/netlist \
 	  tests/iso/run.sh $(ISO_DIR)/netlist.f isolation
+
+# the isolation run must fail when test_mode opens the clamps in standby
+.PHONY: iso-bad
+iso-bad: $(ISO_DIR)/files.f
+	@mkdir -p $(ISO_DIR)/bad
+	@if FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ISO_LOG_DIR=$(ISO_DIR)/bad \
+	  tests/iso/run.sh $(ISO_DIR)/files.f isolation +leak_test_mode; then \
+	  echo "iso: the isolation run passed with the clamps open"; exit 1; fi
+	@echo "iso: the isolation run failed with the clamps open, as it must"
