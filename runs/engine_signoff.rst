@@ -74,3 +74,53 @@ Not judged in this run: ``levels`` (the engine has no hardened block
 inside), ``faults`` (no project fault is listed) and ``frozen``. The
 drop check reads the average power of the whole workload run,
 initialization included, so it understates the flood alone.
+
+Second run
+----------
+
+The engine was rebuilt with ``make engine`` after the shared flow
+scripts changed (flops sized up to ``sg13g2_sdfrbp_2`` are now stitched
+too, and the GDS is written without a date). The layout came out with
+the same timing (final WNS 0.789 ns, hold 0.049 ns in the flow). The
+testbench now gives every reset a falling edge before the first clock
+edge, has the tests for the surviving mutants, and prints the flood's
+start and end, and the power and drop checks take the flood alone
+(``[power]`` from ``flood_start_ns`` to ``flood_end_ns``). The second
+whole run, ``signoff run signoff/frg_engine.toml -j 6 --record``, took
+18 minutes::
+
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS frg_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - gate simulation
+     - 0 of 20
+     - 20 of 20
+   * - mutants caught, all
+     - 23 of 30
+     - 27 of 30
+   * - mutants caught, control
+     - 16 of 20
+     - 16 of 20
+   * - power at typical
+     - 29.6 mW (whole workload)
+     - 37.9 mW (flood alone, 66.7 us)
+   * - static drop, VDD and VSS
+     - 0.028%, 0.035%
+     - 0.028%, 0.031%
+   * - setup and hold slack
+     - 0.639 ns, 0.059 ns
+     - 0.639 ns, 0.059 ns
+
+The three survivors of the 'all' draw cannot be seen at a port: an
+inverted identity bit that is stored and compared alike, a memory test
+state whose early pulse ends on the same cycle, and the test's read
+enable, which shows only with a faulty SRAM. The testbench page gives
+the reasons in full.
