@@ -15,9 +15,18 @@ contexts in its own SRAMs and decides the verdict. The top level
 
 What you see at the ports and registers of both levels is given in the
 document "Chugach-FRG interface". This specification describes how the
-block is built and derives its sizes and margins. Figures marked as
-estimates rest on planned cell counts or on a typical-only model, and
-the run that replaces each one is named beside it.
+block is built and derives its sizes and margins.
+
+The RTL is frozen at commit cb123ec, in which the engines' scan outputs
+pass the isolation clamps. The engine's RTL last changed at 08c7b46,
+which set the descriptor queue depth to 12, and the engine's outline was
+fixed from that RTL at 52% utilization. Each derivation below keeps its
+planned figures, and the measured figure stands beside it with the run
+that gave it (a record in ``runs/`` and the commit that it ran on).
+Figures that rest on planned cell counts or on the typical-only power
+view of the SRAMs are marked as estimates. The synthesized design has
+58,572 cells at all levels against the 69,000 planned (``runs/top_signoff``,
+cb123ec).
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +36,8 @@ the run that replaces each one is named beside it.
      - Function
    * - ``frg_engine``
      - descriptor queue
-     - holds accepted descriptors (``DESC_QUEUE_DEPTH``, planned 8,
-       accepted range 6 to 12)
+     - holds accepted descriptors (``DESC_QUEUE_DEPTH`` of 12, planned
+       8, accepted range 6 to 12)
    * -
      - hash stage
      - computes the context index, the budget key and the flags that
@@ -266,8 +275,13 @@ The top writes the handle of every accepted descriptor into a FIFO of 16
 entries for its port and removes it when the port's verdict leaves.
 The port's ready falls while the FIFO is full, so it never overflows.
 At one descriptor every two cycles and a latency of 8 cycles, about four
-handles are in flight, so the FIFO limits a port only while its budget
-answers are held back. After a power loss every handle left is sent as
+handles are in flight. While the budget answers are held back, an engine
+can hold about 21 descriptors (12 in its queue, one in the hash register
+and up to 8 with a request out), and the FIFO then closes the port at
+16, before the engine's queue is full. The FIFO was sized when the queue
+depth was planned at 8, and it was kept at 16 for the depth of 12
+because it limits a port only while the answers are held back, when the
+budget path already sets the rate. After a power loss every handle left is sent as
 verdict 9, one a cycle in order of acceptance, while the engine is
 clamped. The port stays closed until its FIFO is empty and the
 sequencer is back in ON.
@@ -317,11 +331,14 @@ isolation passes no verdict to the parser. ``pwr_sw_en`` is the OR of
 the sequencer's register and ``test_mode``.
 
 The library has no isolation cells, so the clamps are AND gates
-(``sg13g2_and2_1``) in the top, one on each of the 40 functional outputs
-of every engine. Each is placed beside its engine pin, with no buffer
-between, because a buffer on VDD driven by an unpowered pin would draw
-current and pass an unknown value. While ``test_mode`` is high the
-clamps pass the engine outputs.
+(``sg13g2_and2_1``) in the top, one on each of the 44 outputs of every
+engine (40 functional outputs and 4 scan outputs), 176 in all. Each is
+placed beside its engine pin, with no buffer between, because a buffer
+on VDD driven by an unpowered pin would draw current and pass an unknown
+value. While ``test_mode`` is high the clamps pass the engine outputs.
+The scan outputs were added to the clamps after the design review,
+because a switched-off engine otherwise floated the top's ``scan_out``
+pins.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -425,8 +442,11 @@ Scan uses ``sg13g2_sdfrbp_1`` flops, and the clock gates take their test
 enable from ``scan_en``. Engine chains 0 to 3 of engine e are top chains
 4e to 4e+3. Top chains 16 to 18 hold the top's ``clk`` registers and
 chain 19 its ``aclk`` registers, so no chain mixes clocks. The TAP
-registers are not scanned. Both scan ports stand in the RTL, tied off,
-and are stitched after placement.
+registers are not scanned. The engine's scan ports stand in its RTL,
+tied off, and its four chains are stitched after the engine's placement.
+In the top's RTL the engine chains are joined to ``scan_in[15:0]`` and,
+through the clamps, to ``scan_out[15:0]``. Chains 16 to 19 are tied off
+in the top's RTL and stitched after the top's placement.
 
 Floorplan
 ---------
@@ -464,7 +484,7 @@ band, and the south row R0. A west strip of 0.1 mm leads the descriptor
 and verdict pins into the band, where their buses run east to each
 engine's pin channel. The four banks form a two-by-two at the band's
 centre, below the north channel, with the upper pair R0 and the lower
-pair MX so that all bank pins face an 80 um gap between them. The banks
+pair MX so that all bank pins face a 120.96 um gap between them. The banks
 are then equally far from the four engines, and so is the clock root at
 the band's centre.
 
@@ -542,9 +562,35 @@ it over the far engine (730 um), which equals 2,020 um at the far
 engine's current. With two thirds of the top's 14.4 mV spent on the
 straps and TopMetal2 at 0.0145 ohm a square, each engine column needs
 about 0.0145 x 0.046 x 2,020 / 0.0096 = 140 um of VDD_SW strap, and the
-same of VSS. The IR run of the top floorplan (``runs/top_floorplan_ir``,
-planned) sizes the grid before routing, and sign-off's drop check of
-both levels confirms it.
+same of VSS.
+
+The drop run of the top's floorplan (``runs/top_floorplan_ir``, grid of
+the top built at cb123ec) read 0.664% on VDD_SW, 0.655% on VSS and
+0.209% on VDD with 55 mW in each engine, which is an estimate. The drop
+checks of sign-off then read the figures below, with the power of the
+testbench's workload. Both rest on the typical-only power view of the
+SRAMs, so they are estimates as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Worst drop
+     - Run
+   * - engine
+     - 0.4%
+     - VDD 0.028%, VSS 0.031%, over the flood alone
+     - ``runs/engine_signoff``, second run, RTL 08c7b46
+   * - top
+     - 1.2%
+     - VDD_SW 0.28%, VDD 0.43%, VSS 0.37%, over the whole workload run
+     - ``runs/top_signoff``, first run, RTL cb123ec
+
+The top's first run averaged the power over the whole workload run,
+initialization included, which understates the power of the flood. The
+top's sign-off now takes the flood alone, as the engine's does, and its
+next run gives that figure.
 
 Timing budgets
 --------------
@@ -595,9 +641,14 @@ against 8.333 - 0.25 = 8.083 ns. Every SRAM output is therefore captured
 by a register beside its pin with no logic ahead of it, and each SRAM's
 clock arrives up to 0.7 ns before the clock of its capture registers.
 The clock tree step takes the SRAM clock pins off the tree and drives
-each from a buffer of its own at the foot of the pin channel, nearest
-the clock port. The address and write data have several nanoseconds to
-spare, which pays for the early clock. At the fast corner the clock to output is 2.35 ns,
+each from the clock port through two buffers of its own at the foot of
+the pin channel. They lead the capture registers by 0.68 ns in the flow
+(``runs/engine_layout``, RTL 08c7b46). With the parasitics of the
+engine's sign-off the lead is 0.846 ns at the slow corner, and flat
+timing meets setup and hold with it (``runs/own_checks``, engine routed
+from the tree at 2cd24d1). The address
+and write data have several nanoseconds to spare, which pays for the
+early clock. At the fast corner the clock to output is 2.35 ns,
 so the early SRAM clock leaves ample hold margin at capture. The merge
 cycle has about 7 ns of logic after a register, so every value that
 depends on the descriptor alone (fragment end, last flag, tiny flag) is
@@ -613,7 +664,9 @@ A minimum Ethernet frame takes 84 bytes on the wire (64 bytes, preamble
 and inter-frame gap), so 40GbE carries 40e9 / (84 x 8) = 59.5 million
 frames a second. One descriptor every two cycles at 120 MHz is 60 Mpps,
 0.8% above that. The workload run of the testbench (``+test=workload``)
-measures the rate of the slowest port.
+measures the rate of the slowest port, 60.01 Mpps in the second whole
+sign-off run of the engine (``runs/engine_signoff``, RTL 08c7b46) and in
+the first of the top (``runs/top_signoff``, cb123ec).
 
 Latency
 ~~~~~~~
@@ -624,8 +677,8 @@ uncontended latency is 8 cycles in both cases, against the
 specification's limit of 11. The top's smoke test
 (``tests/unit/top/run.sh``) measured 8 cycles at the west pins with the
 engine and top RTL, for one descriptor and under load on all four
-ports. The latency run of the testbench
-(``+test=latency``) gives the figure that sign-off reads.
+ports. The latency run of the testbench (``+test=latency``) gives the
+figure that sign-off reads, 8 cycles in the same two sign-off runs.
 
 Engine pins and pin channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,45 +716,67 @@ where the pin wires turn. With a 5 um halo beside each SRAM, the channel
 is 353 x 0.48 / (2 x 0.45) + 2 x 5 = 198 um. The SRAMs' pins lie on
 their bottom edges, away from the channel, so a narrow halo is enough
 there. The engine floorplan script derives the channel from the port
-count in the same way.
+count in the same way and puts it on whole sites, 198.40 um
+(``runs/engine_floorplan``, RTL 08c7b46).
 
 Engine outline
 ~~~~~~~~~~~~~~
 
-All figures here are estimates until the engine's first synthesis and
-floorplan (``runs/engine_synthesis`` and ``runs/engine_floorplan``,
-planned), whose utilization figure from
-``scripts/check_engine_floorplan.tcl`` then fixes the outline at RTL
-freeze.
+The outline was first derived from the planned cell count, and was then
+fixed at RTL freeze from the synthesized netlist of RTL 08c7b46 and the
+growth that the routed engine showed (``runs/engine_floorplan``). The
+floorplan stage computes it from the netlist in the same way.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Plan
+     - Measured, RTL 08c7b46
      - Basis
+   * - cells
+     - about 14,000
+     - 10,465, of them 2,906 flops (``runs/engine_synthesis``)
+     - synthesis
    * - standard cells before the clock tree
      - 290,000 um2
-     - 14,000 cells, of them about 2,500 scan flops of 68.9 um2
+     - 228,484 um2, 275,938 um2 with scan flops
+     - each flop grows by 4.32 x 3.78 um to ``sg13g2_sdfrbp_1``
    * - standard cells after the tree and repair
-     - 345,000 um2
-     - about 19% more, within the 15 to 20% usual on this kit
+     - 345,000 um2, 19% more
+     - 311,809 um2, 13% more
+     - growth measured on the routed engine (``runs/engine_floorplan``)
    * - free area at 52% utilization
      - 663,000 um2
-     - 345,000 / 0.52
+     - 599,633 um2
+     - cell area / 0.52
    * - SRAM area
+     - 600,410 um2
      - 600,410 um2
      - 4 x 784.48 x 191.34 um
    * - core width
      - 1,767 um
-     - 2 x 784.48 um and the 198 um channel
+     - 1,767.36 um
+     - 2 x 784.48 um and the pin channel, on whole sites
    * - core height
-     - 718 um
-     - (663,000 + 600,410) / 1,767, rounded up to 190 rows of 3.78 um,
-       leaving a 335 um band
+     - 718 um, 190 rows
+     - 680.40 um, 180 rows
+     - (free area + SRAM area) / core width, rounded up to rows of 3.78 um
+   * - band
+     - 335 um
+     - 297.7 um
+     - core height less two SRAM heights
    * - outline
      - about 1.77 x 0.73 mm
-     - core and a margin of one site width and one row
+     - 1,771.20 x 687.96 um
+     - core, four sites at each side and one row at each end
+
+The plan's growth of 19% gave an engine that routed at 48.9%, because
+repair added only 12.6%. With the measured 13% the same RTL routes at
+51.8% against the 52% target (``runs/engine_floorplan``, RTL 08c7b46),
+and this outline is fixed from the frozen RTL on. The cell area of the
+routed engine in its second whole sign-off run is 311,612 um2
+(``runs/engine_signoff``).
 
 Utilization is the standard-cell area after the clock tree and repair,
 without fill and decap, divided by the core area less the SRAM
@@ -711,22 +786,39 @@ Top outline
 ~~~~~~~~~~~
 
 The top floorplan script builds the die around the engine's outline as
-read from its LEF.
+read from its LEF. The plan gave the band an 80.64 um gap between the
+banks and 20.16 um of clearance to each engine row. That band left 839
+gcell edges of global-route overflow after placement, so the gap was
+widened to 120.96 um and the clearance to 40.32 um (flow commit
+219f6fc), and placement was kept out of the strips between the banks
+and the engines (fcb16c1), which brought the overflow to 2 (the table of
+runs in ``runs/``, rows "band 563 um" and "band 643 um, bank strips
+blocked"). The outline below was built at RTL freeze
+(``runs/top_layout``, cb123ec), and its die area of 7,775,049 um2 is the
+one that the top's whole sign-off run read (``runs/top_signoff``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Plan
+     - Built
+     - Basis
    * - band
-     - two banks of 219.77 um, the 80.64 um gap and 20.16 um of clearance
-       to each engine row, 560.5 um
+     - 560.5 um
+     - 642.60 um
+     - two banks of 219.77 um, the gap and the clearance to each engine
+       row (641.14 um), with the band's top edge on a row
    * - width
-     - 100.32 um west strip, two engines, the 60 um channel and a
-       10.08 um east margin, about 3.71 mm
+     - about 3.71 mm
+     - 3,712.80 um
+     - 100.32 um west strip, two engines of 1,771.20 um, the 60 um
+       channel and a 10.08 um east margin
    * - height
-     - two engines, the band and a 37.8 um margin on the north and
-       south edges for the tap straps, about 2.09 mm
+     - about 2.09 mm
+     - 2,094.12 um
+     - two engines of 687.96 um, the band and a 37.8 um margin on the
+       north and south edges for the tap straps
 
 The west edge carries 644 pins (161 a port), which stand 0.84 um apart
 on Metal3 and Metal5 in turn over the band's height (540 um), so every
@@ -734,38 +826,57 @@ descriptor bus runs straight into the band. The north edge carries 160
 pins, 0.96 um apart on Metal2 and Metal4 in turn over 153 um centred on
 the channel. Their wires must pass the 60 um channel, where they take
 160 of its 250 Metal2 and Metal4 tracks (64%), more than the 45% allowed
-in the engine's pin channel. The global route of the top floorplan
-(``runs/top_floorplan``, planned) must show that the channel routes. If
-it does not, the TAP and scan pins, which are slow, are the ones to move
-out of it.
+in the engine's pin channel. The plan kept the TAP and scan pins, which
+are slow, as the ones to move out of the channel if it did not route.
+The routed top at RTL freeze (``runs/top_layout``, cb123ec) has no
+router marker. Its tightest area after global routing is the band's
+centre under the north channel, at 140% of what the router can fill, and
+detailed routing cleared it, so every north pin stays over the channel.
 
-Power estimate
-~~~~~~~~~~~~~~
+Power
+~~~~~
 
 The SRAM energies come from the typical view of the macros, so this
-power and every figure derived from it are estimates.
+power and every figure derived from it are estimates. The power check of
+sign-off, run on the activity of the workload run (``+test=workload``),
+gives the flood power that the IR drop limit is taken at. It uses the
+same typical view of the SRAMs, so its figures are estimates as well.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - Plan
+     - Sign-off, typical corner
    * - context SRAM access at typical
      - 68.9 pJ a read, 80.0 pJ a write
+     -
    * - one engine's SRAMs at 60 Mpps
      - 4 x 60e6 x (68.9 + 80.0) pJ = 36 mW
+     -
    * - one engine with logic
      - 45 to 55 mW
+     - 37.9 mW over the flood alone (66.7 us), ``runs/engine_signoff``,
+       second run, RTL 08c7b46
    * - four engines on VDD_SW at 1.2 V
      - 180 to 220 mW, 150 to 185 mA
+     - about 152 mW, four times the engine's figure
    * - bank SRAM access at typical
      - 36.0 pJ a read, 42.3 pJ a write
+     -
    * - four banks at 240 million requests a second
      - at most 19 mW, less where requests join
+     -
+   * - whole block
+     -
+     - 165.0 mW over the whole workload run, initialization included,
+       134.7 mW of it in the engines and banks, ``runs/top_signoff``,
+       first run, RTL cb123ec
 
-The power check of sign-off, run on the activity of the workload run
-(``+test=workload``), gives the flood power that the IR drop limit is
-taken at.
+The engine's figure lies below the planned range. The top's first run
+took the power over the whole workload run, which understates the flood.
+Its sign-off now takes the flood alone, and the next whole run gives
+that figure.
 
 SRAM models
 ~~~~~~~~~~~
