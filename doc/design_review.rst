@@ -6,10 +6,12 @@ it. They worked concrete cases through it and reported only the faults
 that they could show. Each fault below was fixed in the plan or in the
 interface, and each row names the test or run that covers it. Rows R1 to
 R11 come from the first review and rows R12 to R17 from the review of
-the interface changes.
+the interface changes. Row R18 is a change made after the reviews, found
+while the top was built.
 
-Testbench runs are named by their plusarg (``+test=NAME``). Flow runs
-are recorded in ``runs/`` under the names given here.
+Testbench runs are named by their plusarg (``+test=NAME``), and ``make
+sim`` runs them all. Flow runs are recorded in ``runs/`` under the names
+given here, and a check that has its own make target is named by it.
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +40,17 @@ are recorded in ``runs/`` under the names given here.
      - high
      - TopMetal2 straps run north to south over every engine, joined to
        its TopMetal1 supply pins along their length.
-     - ``runs/top_floorplan_ir``, then sign-off's drop check of both
-       levels
+     - ``runs/top_floorplan_ir`` (``make top-ir-floorplan``), then the
+       drop checks of ``runs/engine_signoff`` and ``runs/top_signoff``
    * - R3
      - The upper SRAMs were mirrored and the lower ones not, so every
        SRAM pin edge faced away from the band and 1,392 SRAM nets needed
        the centre gaps.
      - high
      - Upper pair R0, lower pair MX.
-     - ``scripts/check_engine_floorplan.tcl`` (pin edge faces the band),
-       ``runs/engine_floorplan``
+     - ``scripts/check_engine_floorplan.tcl`` (pin edge faces the band,
+       ``make engine-check-floorplan``), its flipped SRAM case (``make
+       engine-check-floorplan-bad``), ``runs/engine_floorplan``
    * - R4
      - A tiny, oversize or overlapping fragment of datagram B poisoned
        or replaced the live context of datagram A at the same index. A
@@ -65,7 +68,8 @@ are recorded in ``runs/`` under the names given here.
      - 32-bit context time, reclaim on lookup only, no engine scrubber.
        The bank scrubber runs through the bank pipeline and forwarding.
      - ``+test=rules`` (reclaim across a wrap with a small tick),
-       ``+test=budget`` (scrub against a request of the same key)
+       ``+test=budget`` (window changes and the scrub under requests of
+       one key)
    * - R6
      - ``rst_n`` falls after a write is accepted and BVALID never rises.
        ``aresetn`` falls just before a held request is sampled and
@@ -74,7 +78,8 @@ are recorded in ``runs/`` under the names given here.
      - Accepted accesses complete with SLVERR. Bridge registers reset
        synchronously in their own domain.
      - ``+test=resets``, each reset alone during traffic and an access
-       in the first cycle after it
+       in the first cycle after it. It fails in ``runs/top_signoff`` on
+       the ready signals after ``aresetn``
    * - R7
      - ``pwr_good`` falls during the settle count and isolation is
        released on an unpowered engine. If it never rises, the
@@ -82,8 +87,8 @@ are recorded in ``runs/`` under the names given here.
      - high
      - Settle restarts while ``pwr_good`` is low, release needs it high,
        a fall later is a fault, and a time-out ends the wait.
-     - ``+test=power``, and the isolation run of the final netlist
-       (``runs/isolation``)
+     - ``+test=power``, and the isolation run of the final netlists
+       (``runs/isolation``, ``make iso-netlist``)
    * - R8
      - MBIST_RUN during traffic moves the SRAMs to their BIST port in
        mid-operation. In standby the clamped engines never report done.
@@ -99,8 +104,8 @@ are recorded in ``runs/`` under the names given here.
      - medium
      - A pin channel derived from the pin count, 198 um for the 353
        pins of the interface.
-     - ``scripts/check_engine_floorplan.tcl`` (channel width),
-       ``runs/engine_floorplan``
+     - ``scripts/check_engine_floorplan.tcl`` (channel width, ``make
+       engine-check-floorplan``), ``runs/engine_floorplan``
    * - R10
      - The hash key is written during traffic, so later fragments land
        at another index and budgets restart mid-window.
@@ -135,13 +140,14 @@ are recorded in ``runs/`` under the names given here.
      - high
      - An engine holds at most 8 unanswered requests, and the answer
        store has 8 slots per engine.
-     - ``+test=budget``, answers held back, with an assertion on the
-       answer store
+     - ``+test=budget``, requests that join at the grant in a loaded
+       bank, with an assertion on the answer slots in the budget queue
    * - R15
      - Scan shift could drive ``pwr_sw_en`` low and switch VDD_SW off.
      - high
      - ``pwr_sw_en`` is held high while ``test_mode`` is high.
      - ``+test=power``, and the scan shift simulation of every chain
+       (``make check-scan``, ``runs/own_checks``)
    * - R16
      - A power loss left accepted packets without a verdict, and the
        parser held them for ever.
@@ -154,6 +160,17 @@ are recorded in ``runs/`` under the names given here.
      - medium
      - The end limit is 65,515 bytes.
      - ``+test=rules``, ends of 65,515 and 65,516 bytes
+   * - R18
+     - A switched-off engine floated the top's ``scan_out`` pins, because
+       the engine chains reached them without a clamp.
+     - high
+     - Each engine's four scan outputs pass a clamp like its functional
+       outputs, and the engine chains are joined to the top's scan pins
+       in the RTL (cb123ec).
+     - ``runs/isolation`` with the scan outputs forced unknown (``make
+       iso-netlist``, failing case ``make iso-bad``), and
+       ``scripts/check_top_floorplan.tcl``, which traces each chain
+       through its clamps (``make top-check-floorplan``)
 
 Reading of the requirements
 ---------------------------
