@@ -15,37 +15,56 @@ the block.
 Views
 -----
 
-Every view is built from a clean checkout. ``make engine`` and ``make
-top`` build the views of one level, and ``make views`` builds those of
-both.
+Every view is built from a clean checkout. ``make engine`` builds the
+engine's layout and views, and ``make top`` builds the top's layout, GDS
+included. ``make views`` runs both and gathers the hand-off views in
+``build/handoff/frg_engine`` and ``build/handoff/frg_top``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Built by
+     - Engine
+     - Top
      - Notes
    * - GDS
-     - ``make engine``, ``make top``
+     - ``make engine``
+     - ``make top``
      - the top's GDS contains the four engines
    * - LEF
-     - ``make engine``, ``make top``
+     - ``make engine``
+     - not built
      - the engine's LEF leaves TopMetal1 open over its supply pins
    * - Liberty, slow, typical and fast
-     - ``make engine``, ``make top``
-     - one file a corner
+     - ``make engine``
+     - not built
+     - one file a corner, timed with the engine's own parasitics
    * - netlist
-     - ``make engine``, ``make top``
+     - ``make engine``
+     - ``make top``
      - the top's netlist instantiates ``frg_engine``
    * - SPEF
-     - ``make engine``, ``make top``
-     - read the engine's once for each instance
+     - ``make engine``
+     - ``make top``
+     - one file from the flow's extraction, for both corners. Read the
+       engine's once for each instance
    * - SDC
-     - not built, in ``constraints/``
-     - one file a level and mode, named ``frg_top_func.sdc`` and so on
+     - in ``constraints/``
+     - in ``constraints/``
+     - one file a level and mode (``frg_engine_func.sdc``,
+       ``frg_engine_shift.sdc``, ``frg_top_func.sdc``,
+       ``frg_top_isolated.sdc``, ``frg_top_shift.sdc``), copied by
+       ``make views``
    * - UPF
-     - ``make views``
-     - both domains
+     -
+     - ``upf/frg_top.upf``
+     - both domains, copied by ``make views``
+
+No target builds a LEF or a Liberty view of ``frg_top``. A chip flow
+that places the block as a macro has to derive them from the routed top
+(``build/top/7_final.odb``). The SPEF of both levels is the
+flow's own extraction at one RC corner. Sign-off extracts each level
+again at the slow and fast corners, and those files are not handed off.
 
 The corners are those of the kit's libraries: slow (1.08 V, 125 C),
 typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM views of the
@@ -119,9 +138,9 @@ Time the block in every mode at the slow and fast corners with the SDC
 of that mode. The port delays that the block assumes are 3.3 ns in on
 the descriptors, 3.8 ns out on the verdicts and ready signals, and 9 ns
 each way on AXI4-Lite, all against the mean clock arrival at the
-registers. The Liberty views are an abstraction of paths that cross the
-engine boundary. For those paths the reference is flat timing with both
-netlists and the SPEF of every instance.
+registers. The engine's Liberty views are an abstraction of paths that
+cross the engine boundary. For those paths the reference is flat timing
+with both netlists and the SPEF of every instance.
 
 ``clk`` and ``aclk`` must come from one source with their rising edges
 aligned, because the register bridge between them is timed as a
@@ -130,16 +149,17 @@ synchronous crossing. ``tck`` and ``pwr_good`` may be asynchronous.
 Clamps and isolation
 --------------------
 
-Each of the 40 functional outputs of an engine passes an AND gate in the
-top, placed beside the engine pin with no buffer between. While the engines are isolated the
-clamps force every engine output to 0, and while ``test_mode`` is high
-they pass it. Do not move, resize or buffer these gates in a chip-level
+Each of the 44 outputs of an engine (40 functional outputs and 4 scan
+outputs) passes an AND gate in the top, placed beside the engine pin
+with no buffer between. While the engines are isolated the clamps force
+every engine output to 0, and while ``test_mode`` is high they pass it. Do not move, resize or buffer these gates in a chip-level
 change, because a buffer on VDD with an unpowered input draws current
 and passes an unknown value.
 
-The four-state simulation of the final netlist (``runs/isolation``)
-drives every engine output unknown while isolated and checks that
-nothing unknown passes a clamp.
+The four-state simulation of the final netlists (``runs/isolation``,
+``make iso-netlist``) drives every engine output unknown while isolated,
+the scan outputs included, and checks that nothing unknown passes a
+clamp.
 
 Scan
 ----
@@ -154,7 +174,7 @@ clock.
    * - Chains
      - Registers
    * - 4e to 4e+3
-     - engine e (0 to 3), ``clk``
+     - engine e (0 to 3), ``clk``, out through the clamps
    * - 16 to 18
      - top, ``clk``
    * - 19
