@@ -14,7 +14,8 @@ before the parser forwards it. These documents describe the block.
        to write a model or a testbench
    * - "Chugach-FRG specification"
      - how the block is built, its floorplan, clocking, power grid and
-       the derivation of its sizes and margins
+       the derivation of its sizes and margins, with the figures
+       measured on the frozen design beside them
    * - "Chugach-FRG design review"
      - the faults found in the plan, their fixes and the runs that cover
        them
