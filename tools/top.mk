@@ -14,7 +14,7 @@ TOP_COMMON = flow/top/settings.tcl flow/common/libraries.tcl
 TOP_STAGES := floorplan pins grid place cts route final
 
 .PHONY: top top-gds top-eco top-pictures top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
-	top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-early top-ci top-clean
+	top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-early top-ci top-clean top-views
 
 top: top-final top-gds
 top-synth: $(TOP_OUT)/synth/synth.v
@@ -125,3 +125,14 @@ top-ci: top-place top-check-floorplan top-check-floorplan-bad top-early
 
 top-clean:
 	rm -rf $(TOP_OUT)/synth $(TOP_OUT)/*.odb $(TOP_OUT)/*.def $(TOP_OUT)/logs $(TOP_OUT)/reports
+
+# Views for the chip, one session a corner
+top-views: $(TOP_OUT)/views/frg_top.done
+$(TOP_OUT)/views/frg_top.done: $(TOP_OUT)/7_final.odb flow/top/views.tcl flow/common/abstract.tcl constraints/frg_top_func.sdc
+	@mkdir -p $(TOP_OUT)/views
+	grep -v "set_driving_cell" constraints/frg_top_func.sdc > $(TOP_OUT)/views/frg_top_views.sdc
+	for corner in slow typ fast; do \
+	  $(TOP_ENV) VIEW_CORNER=$$corner $(TOP_LAYPNR) flow/top/views.tcl > $(TOP_OUT)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_OUT)/logs/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
