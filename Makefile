@@ -34,7 +34,7 @@ ci-signoff:
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: views
-views: engine top
+views: engine top top-views
 	@mkdir -p $(HANDOFF)/frg_engine $(HANDOFF)/frg_top
 	cp $(BUILD)/engine/6_final.gds $(HANDOFF)/frg_engine/frg_engine.gds
 	cp $(BUILD)/engine/6_final.v $(HANDOFF)/frg_engine/frg_engine.v
@@ -44,6 +44,7 @@ views: engine top
 	cp $(BUILD)/top/7_final.gds $(HANDOFF)/frg_top/frg_top.gds
 	cp $(BUILD)/top/7_final.v $(HANDOFF)/frg_top/frg_top.v
 	cp $(BUILD)/top/7_final.spef $(HANDOFF)/frg_top/frg_top.spef
+	cp $(BUILD)/top/views/frg_top.lef $(BUILD)/top/views/frg_top_*.lib $(HANDOFF)/frg_top/
 	cp constraints/frg_top_*.sdc upf/frg_top.upf $(HANDOFF)/frg_top/
 	@echo "views: hand-off views in $(HANDOFF)"
 
