@@ -33,12 +33,13 @@ included. ``make views`` runs both and gathers the hand-off views in
      - the top's GDS contains the four engines
    * - LEF
      - ``make engine``
-     - not built
-     - the engine's LEF leaves TopMetal1 open over its supply pins
+     - ``make top-views``
+     - the engine's LEF leaves TopMetal1 open over its supply pins, the
+       top's leaves TopMetal2 open over its taps
    * - Liberty, slow, typical and fast
      - ``make engine``
-     - not built
-     - one file a corner, timed with the engine's own parasitics
+     - ``make top-views``
+     - one file a corner, timed with the level's own parasitics
    * - netlist
      - ``make engine``
      - ``make top``
@@ -60,9 +61,9 @@ included. ``make views`` runs both and gathers the hand-off views in
      - ``upf/frg_top.upf``
      - both domains, copied by ``make views``
 
-No target builds a LEF or a Liberty view of ``frg_top``. A chip flow
-that places the block as a macro has to derive them from the routed top
-(``build/top/7_final.odb``). The SPEF of both levels is the
+The top's timing model leaves out path exceptions that name a
+``-through`` or ``-to`` point, so it can be tighter than the block's own
+sign-off timing. The SPEF of both levels is the
 flow's own extraction at one RC corner. Sign-off extracts each level
 again at the slow and fast corners, and those files are not handed off.
 
