@@ -62,6 +62,16 @@ the paths, reports and causes.
      - 0 (sign-off)
      - 311,612
      - engine_signoff
+   * - second whole sign-off, RTL 08c7b46, testbench f12849b
+     - engine
+     - sign-off PASS
+     - 0.639
+     - 0
+     - 0.059
+     -
+     - 0 (sign-off)
+     - 311,612
+     - engine_signoff
    * - band 563 um
      - top
      - placement
@@ -92,3 +102,23 @@ the paths, reports and causes.
      - 0
      - 583,504
      - top_layout
+   * - rebuild at RTL freeze, cb123ec
+     - top
+     - routed
+     - 0.255
+     - 0
+     - 0.033
+     - 7 (placement)
+     - 0
+     - 583,582
+     - top_layout
+   * - whole sign-off, cb123ec
+     - top
+     - sign-off (FAIL: bench resets test, levels)
+     - 0.009
+     - 0
+     - 0.008
+     -
+     - 0 (sign-off, main deck)
+     - 583,582
+     - top_signoff

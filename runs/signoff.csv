@@ -28,7 +28,7 @@ frg_top,exceptions,29
 frg_top,hold_slack_ns,0.008144
 frg_top,max_delays_ns,65
 frg_top,period_ns,8.333
-frg_top,power_mw,165.041
+frg_top,power_mw,204.509
 frg_top,setup_slack_ns,0.009371
 frg_top,synth_cells,19581
 frg_top,timed_endpoints,43502
