@@ -122,3 +122,13 @@ the paths, reports and causes.
      - 0 (sign-off, main deck)
      - 583,582
      - top_signoff
+   * - second whole sign-off, cb123ec, testbench f12849b
+     - top
+     - sign-off PASS
+     - 0.009
+     - 0
+     - 0.008
+     -
+     - 0 (sign-off, main deck)
+     - 583,582
+     - top_signoff

@@ -105,5 +105,57 @@ every bridge path from ``aclk`` that much hold to cover with delay cells.
 The flow's own extraction reads 0.25 ns more setup slack than sign-off,
 so its repair stops short of the margin that sign-off sees.
 
-Not run: the kit's extra DRC rules and its density rules. The own checks'
-flat timing has not yet read this run's parasitics of the top.
+Not run: the kit's extra DRC rules and its density rules.
+
+Second run
+----------
+
+Between the runs, the testbench's ``aresetn`` check was brought in line
+with the interface (an access offered from the rise of ``aresetn`` is
+accepted at the sixth ``aclk`` edge), every reset got a falling edge
+before the first clock edge, the engine was rebuilt and passed its own
+whole run, and ``[power]`` was set to take the flood alone (from
+``flood_start_ns`` to ``flood_end_ns``, 66.7 us). The top's layout was
+rebuilt from the same RTL with the same result (final WNS 0.255 ns, hold
+0.033 ns in the flow). The second run,
+``signoff run signoff/frg_top.toml -j 8 --record``, took 19 minutes::
+
+    PASS  bench        15 of 15 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS frg_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - setup and hold slack
+     - 0.009 ns, 0.008 ns
+     - 0.009 ns, 0.008 ns
+   * - power at typical
+     - 165.0 mW (whole workload)
+     - 204.5 mW (flood alone), 174.2 mW of it in the engines and banks
+   * - static drop, VDD_SW, VDD, VSS
+     - 0.28%, 0.43%, 0.37%
+     - 0.36%, 0.50%, 0.45% (limit 1.2%)
+   * - line and branch coverage
+     - not run
+     - 97.2% (1,102 of 1,134), 93.7% (490 of 523)
+   * - mutants caught, all and control
+     - not run
+     - 26 of 30, 18 of 20
+
+Adding the engine's own drop in the same flood (0.031%), the worst rail
+drops 0.53% at the flood power, or 0.67% at 1.25 times that power,
+against the requirement of 2%. The own checks then read this run's
+parasitics: flat timing of the top with all four engines gives a worst
+setup slack of 0.012 ns (0.045 ns across an engine boundary) and a worst
+hold slack of 0.008 ns (0.305 ns across a boundary).
+
+Not run: the kit's extra DRC rules, which sign-off leaves out at a
+release for a block of over 10,000 cells, and its density rules.
