@@ -227,3 +227,18 @@ and the test-mode controls, not shift timing, which the sign-off command
 times in its shift mode. No capture cycle is simulated. Flat timing
 covers the functional mode only, not isolated or shift. The typical
 corner is not run by these checks.
+
+Run on the signed-off layouts
+-----------------------------
+
+``make own-checks`` was run again on the layouts of both levels' passing
+sign-off runs (top at cb123ec, engine at 08c7b46), with the parasitics
+that sign-off extracted. Every check passed and each failed its bad
+inputs::
+
+    SCAN PASS
+    flat: worst setup slack 0.012 ns (slow), across the engine boundary 0.045 ns
+    flat: worst hold slack 0.008 ns (fast), across the engine boundary 0.305 ns
+    flat: PASS
+    checks: every own check passed, and each failed its bad input
+

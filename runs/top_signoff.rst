@@ -83,8 +83,8 @@ The main deck now runs in 11 minutes, M1.b in 18 seconds. The engines
 are checked only at their edges, since the engine's own run passed DRC
 and LVS on the same GDS.
 
-Open
-----
+Open after the first run
+------------------------
 
 The test ``test=resets`` fails on the RTL as on both netlists, at each of
 its three write offsets::
