@@ -132,3 +132,13 @@ the paths, reports and causes.
      - 0 (sign-off, main deck)
      - 583,582
      - top_signoff
+   * - ``make signoff`` from a clean checkout of 1bf7b77
+     - both
+     - sign-off PASS at both levels, own checks and isolation runs pass
+     - 0.639 / 0.009
+     - 0
+     - 0.059 / 0.008
+     -
+     - 0 (sign-off)
+     - 311,612 / 583,582
+     - engine_signoff, top_signoff
