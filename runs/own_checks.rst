@@ -8,13 +8,18 @@ both levels. ``make own-checks`` runs them with their bad inputs in about
 20 seconds, and writes under ``build/checks``. The tool that runs each
 step is named in tools/.
 
-The figures below come from ``make own-checks`` with the scripts at
-deaff5e, on the routed engine of the tree at 2cd24d1 and the routed top
-of the tree at cb123ec, whose engines' scan outputs pass the clamps. The
-engine's parasitics are those of its whole sign-off run, at each corner
-(slow with maximum and fast with minimum RC). The top has not yet been
-through sign-off, so its parasitics are the flow's own extraction, one
-set for both corners.
+Flat timing and the clock report take each layout's parasitics from the
+newest whole sign-off run that read that layout, at the slow corner with
+maximum RC and at the fast corner with minimum RC. A layout that no such
+run has read gets the flow's own extraction, one set for both corners.
+
+The figures below come from ``make own-checks`` on the layouts that both
+levels' passing sign-off runs read: the top routed from the RTL at
+freeze (cb123ec) and the engine routed from RTL 08c7b46, both built with
+the flow at 90c3212. Both levels' parasitics are those that these runs
+extracted. The checks were run when the top's passing run was recorded
+(e0850ca) and again at 6b2b825, with the scripts unchanged since
+deaff5e, and both runs gave every figure below.
 
 Scan shift
 ----------
@@ -75,7 +80,7 @@ Flat timing
 The top's final netlist is linked with the engine's final netlist in all
 four places, and each engine instance gets the engine's parasitics under
 its own name. The functional constraints are read with propagated clocks.
-Every loaded driver is annotated. The 12,718 unannotated drivers drive
+Every loaded driver is annotated. The 12,722 unannotated drivers drive
 nothing (open ``Q_N`` pins, unused SRAM read data and ``s_axi_wstrb``).
 
 .. list-table::
@@ -87,12 +92,12 @@ nothing (open ``Q_N`` pins, unused SRAM read data and ``s_axi_wstrb``).
      - Across an engine boundary
    * - Setup slack
      - slow
-     - 0.255 ns
-     - 0.408 ns
+     - 0.012 ns
+     - 0.045 ns
    * - Hold slack
      - fast
-     - 0.044 ns
-     - 0.329 ns
+     - 0.008 ns
+     - 0.305 ns
    * - Unconstrained endpoints
      -
      - 0
@@ -102,28 +107,30 @@ The worst paths that cross a boundary, from
 ``build/checks/flat/boundary_setup_slow.rpt`` and
 ``boundary_hold_fast.rpt``::
 
-  clk  u_engine3/u_table.g_word[2].word[33] -> scan_out[12]         0.408 (setup)
-  clk  u_engine3/u_store.vrd_handle[15] -> vrd3_handle[15]          0.518 (setup)
-  clk  u_engine1/u_store.vrd_code[1] -> vrd1_code[1]                0.813 (setup)
-  clk  desc2_data[77] -> u_engine2/u_queue.g_slot[4].slot[77]        0.329 (hold)
+  clk  u_engine3/u_table.g_word[2].word[33] -> scan_out[12]            0.045 (setup)
+  clk  u_engine3/u_store.vrd_handle[15] -> vrd3_handle[15]             0.269 (setup)
+  clk  u_regfile.u_hash_key1.value[18] -> u_engine3/u_hash.index[8]    0.524 (setup)
+  clk  u_engine1/u_store.vrd_code[1] -> vrd1_code[1]                   0.533 (setup)
+  clk  desc2_data[77] -> u_engine2/u_queue.g_slot[4].slot[77]           0.305 (hold)
 
-The worst crossing is now the last flop of engine 3's chain 0 through
-its clamp to ``scan_out[12]``, against the 2 ns output delay that the
+The worst crossing is the last flop of engine 3's chain 0 through its
+clamp to ``scan_out[12]``, against the 2 ns output delay that the
 functional constraints give the scan ports. The reset into each
-engine's synchronizer has 2.72 ns of recovery slack and 1.19 ns of
+engine's synchronizer has 2.158 ns of recovery slack and 1.170 ns of
 removal slack. The input from ``pwr_good`` has only its bound of one
-``clk`` period (7.34 ns of slack), because the constraints
+``clk`` period (7.230 ns of slack), because the constraints
 cut its hold check on purpose, and the timer lists it as unconstrained for
 that reason. The check counts such an endpoint as constrained, and an
 input that drives nothing as no endpoint.
 
-The whole-design setup figure is inside the top
-(``u_axi_slave.bridge_addr[9]`` to ``u_regfile.bridge_rdata[8]``), and
-the hold figure is a bank SRAM's address input.
-``make check-flat-timing-bad`` halves the ``clk`` period in a copy of the
-constraints, which fails with -8.076 ns of setup slack (-3.758 ns across
-a boundary), and leaves out the engine's
-slow parasitics, which fails before any timing.
+The whole-design setup figure is inside the top, on the path from
+``aclk`` to ``clk`` through the register bridge
+(``u_axi_slave.bridge_addr[9]`` to ``u_regfile.bridge_rdata[8]``) that
+the top's sign-off reports with 0.009 ns. The hold figure is bank 2's
+BIST data input, also as in sign-off. ``make check-flat-timing-bad``
+halves the ``clk`` period in a copy of the constraints, which fails with
+-8.319 ns of setup slack (-4.121 ns across a boundary), and leaves out
+the engine's slow parasitics, which fails before any timing.
 
 Clock trees
 -----------
@@ -168,77 +175,93 @@ arrival within a group, and depth counts the cells from the port.
    * - Top, slow
      - registers
      - 4,773
-     - 2.070, 2.148, 2.268
-     - 0.198
+     - 2.288, 2.361, 2.532
+     - 0.245
      - 10 to 12
    * - Top, slow
      - bank SRAMs
      - 8
-     - 1.911, 2.004, 2.097
-     - 0.186
+     - 2.131, 2.250, 2.369
+     - 0.238
      - 9 to 10
    * - Top, slow
      - engine clock pins
      - 4
-     - 0.864, 0.901, 0.953
-     - 0.089
+     - 0.970, 1.004, 1.056
+     - 0.086
      - 4 to 5
    * - Top, fast
      - registers
      - 4,773
-     - 0.940, 0.981, 1.068
-     - 0.128
+     - 1.026, 1.082, 1.196
+     - 0.170
      - 10 to 12
    * - Top, fast
      - bank SRAMs
      - 8
-     - 0.863, 0.926, 0.988
-     - 0.125
+     - 0.972, 1.051, 1.131
+     - 0.159
      - 9 to 10
    * - Top, fast
      - engine clock pins
      - 4
-     - 0.411, 0.423, 0.444
-     - 0.033
+     - 0.460, 0.473, 0.501
+     - 0.041
      - 4 to 5
 
-An engine register is therefore clocked 0.901 + 1.241 = 2.142 ns after
-the port at the slow corner, against a mean of 2.148 ns for the top's own
-registers, and 0.962 against 0.981 ns at the fast corner. The engine's
+An engine register is therefore clocked 1.004 + 1.241 = 2.245 ns after
+the port at the slow corner, against a mean of 2.361 ns for the top's own
+registers, and 1.012 against 1.082 ns at the fast corner. The engine's
 SRAMs are clocked 0.846 ns ahead of its registers at the slow corner,
 more than the plan's figure of about 0.7 ns. Flat timing meets both
-setup and hold with it. The 155 registers on ``aclk`` and ``tck`` at the
+setup and hold with it. The 157 registers on ``aclk`` and ``tck`` at the
 top are held to the tree check only. ``make check-clocks-bad`` moves one
 engine register onto the ``clk`` port's net in a copy of the DEF, which
 fails with ``u_hash.identity[19]/CLK is driven straight from the clk
 port, with no tree``.
 
+Earlier runs
+------------
+
+The flat figures moved with the parasitics that the checks read. The
+first run took a top without the scan-output clamps. The second took
+the top at cb123ec before its sign-off, with the flow's own extraction
+and the engine's parasitics from its first whole sign-off run. The worst
+paths of the last two runs are the same, and they lost 0.24 ns and
+0.36 ns of setup slack with sign-off's maximum RC in place of the flow's
+nominal extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top layout
+     - Top parasitics
+     - Setup, whole and across a boundary
+     - Hold, whole and across a boundary
+   * - 6c5c50c, no scan-output clamps
+     - sign-off's, from a run of its timing group
+     - 0.280 ns, 0.652 ns
+     - 0.053 ns, 0.348 ns
+   * - cb123ec, before its sign-off
+     - the flow's, one set for both corners
+     - 0.255 ns, 0.408 ns
+     - 0.044 ns, 0.329 ns
+   * - cb123ec, as signed off
+     - sign-off's, slow and fast
+     - 0.012 ns, 0.045 ns
+     - 0.008 ns, 0.305 ns
+
+The clock latencies of the top's registers in the second run were
+2.148 ns (slow) and 0.981 ns (fast) on average, about 0.2 ns and 0.1 ns
+below the figures above for the same reason.
+
 Not checked
 -----------
 
-The top's figures rest on the flow's extraction, the same at both
-corners, until the top's sign-off extracts it again. The first run of
-these checks, on the top at 6c5c50c without the scan-output clamps and
-with sign-off's extraction, passed with 0.280 ns of setup and 0.053 ns
-of hold slack (0.652 and 0.348 ns across a boundary).
-
-The shift run has no cell delays, so it proves the chains' connections
-and the test-mode controls, not shift timing, which the sign-off command
-times in its shift mode. No capture cycle is simulated. Flat timing
-covers the functional mode only, not isolated or shift. The typical
-corner is not run by these checks.
-
-Run on the signed-off layouts
------------------------------
-
-``make own-checks`` was run again on the layouts of both levels' passing
-sign-off runs (top at cb123ec, engine at 08c7b46), with the parasitics
-that sign-off extracted. Every check passed and each failed its bad
-inputs::
-
-    SCAN PASS
-    flat: worst setup slack 0.012 ns (slow), across the engine boundary 0.045 ns
-    flat: worst hold slack 0.008 ns (fast), across the engine boundary 0.305 ns
-    flat: PASS
-    checks: every own check passed, and each failed its bad input
-
+Sign-off's RC corners scale the kit's nominal extraction rules by 1.12
+and 0.88, so the flat figures rest on that scaling too. The shift run
+has no cell delays, so it proves the chains' connections and the
+test-mode controls, not shift timing, which the sign-off command times
+in its shift mode. No capture cycle is simulated. Flat timing covers the
+functional mode only, not isolated or shift. The typical corner is not
+run by these checks.
