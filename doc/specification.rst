@@ -145,8 +145,8 @@ one cycle later, but its verdict still leaves at e7, because the budget
 answer arrives later than the merge in either case. The uncontended
 latency is therefore 8 cycles, against the specification's limit of 11.
 Each cycle that the top adds to the budget path adds one to it, so the
-top has three cycles in hand for a register stage on its long wires if
-placement needs one.
+top had three cycles in hand for a register stage on its long wires. The
+routed top did not need one.
 
 The engine's smoke test (``tests/unit/engine/run_smoke.sh``), with a
 budget answer registered three edges after the request, measured a
@@ -182,10 +182,9 @@ forwarded entry is still what the SRAM holds.
 
 A bypass that compares addresses and forwards raw merge data would skip
 the guards on the write side. The article "Implementing a RISC-V OoO (2.
-The x0 pitfall and a reference-model testbench)" in FPGA Development
-Diary (FPGA開発日記), section "The bug situation", shows this failure,
-where a bypass ignored the guard on register x0 and a later instruction
-read a value that was never stored.
+The x0 pitfall and a reference-model testbench)", section "The bug
+situation", shows this failure, where a bypass ignored the guard on
+register x0 and a later instruction read a value that was never stored.
 
 Context time
 ~~~~~~~~~~~~
@@ -392,7 +391,9 @@ synchronizer first.
    * - ``clk`` reset state to ``aclk``
      - flag of the ``clk`` domain's state, two-stage synchronizer
    * - ``tck`` to ``clk`` (BIST request)
-     - toggle, two-stage synchronizer and edge detector
+     - level held until acknowledged, two-stage synchronizer and edge
+       detector, with the acknowledge returned to ``tck`` through a
+       two-stage synchronizer
    * - ``clk`` to ``tck`` (MBIST_STATUS)
      - two-stage synchronizers on the 8 status bits, which change only
        at the start and end of a test
@@ -568,7 +569,7 @@ The drop run of the top's floorplan (``runs/top_floorplan_ir``, grid of
 the top built at cb123ec) read 0.664% on VDD_SW, 0.655% on VSS and
 0.209% on VDD with 55 mW in each engine, which is an estimate. The drop
 checks of sign-off then read the figures below, with the power of the
-testbench's workload. Both rest on the typical-only power view of the
+testbench's flood. Both rest on the typical-only power view of the
 SRAMs, so they are estimates as well.
 
 .. list-table::
@@ -584,13 +585,15 @@ SRAMs, so they are estimates as well.
      - ``runs/engine_signoff``, second run, RTL 08c7b46
    * - top
      - 1.2%
-     - VDD_SW 0.28%, VDD 0.43%, VSS 0.37%, over the whole workload run
-     - ``runs/top_signoff``, first run, RTL cb123ec
+     - VDD_SW 0.36%, VDD 0.50%, VSS 0.45%, over the flood alone
+     - ``runs/top_signoff``, second run, RTL cb123ec
 
-The top's first run averaged the power over the whole workload run,
-initialization included, which understates the power of the flood. The
-top's sign-off now takes the flood alone, as the engine's does, and its
-next run gives that figure.
+An engine's drop adds to the top's on the rail that feeds it, which
+gives 0.36 + 0.028 = 0.39% on VDD_SW and 0.45 + 0.031 = 0.48% on VSS.
+VDD feeds no engine, so its 0.50% is the worst rail, or 0.63% at 1.25
+times the flood power, against the specification's 2%. The top's first
+run averaged the power over the whole workload run, initialization
+included, and read 0.28%, 0.43% and 0.37%.
 
 Timing budgets
 --------------
@@ -629,8 +632,10 @@ The engine's constraints give these shares as port delays, 5.3 ns on
 the descriptor inputs, 6.1 ns on the verdict and ready outputs and 4.2 ns
 on every other port. Hold is met at the
 fast corner as well. Timing that crosses the engine boundary is
-confirmed by flat timing of the routed top with every engine's
-parasitics.
+confirmed by flat timing of the routed top with every engine's netlist
+and parasitics, which meets setup by 0.045 ns and hold by 0.305 ns
+across an engine boundary (``runs/own_checks``, on the layouts of both
+levels' passing sign-off runs).
 
 SRAM read capture
 ~~~~~~~~~~~~~~~~~
@@ -645,8 +650,8 @@ each from the clock port through two buffers of its own at the foot of
 the pin channel. They lead the capture registers by 0.68 ns in the flow
 (``runs/engine_layout``, RTL 08c7b46). With the parasitics of the
 engine's sign-off the lead is 0.846 ns at the slow corner, and flat
-timing meets setup and hold with it (``runs/own_checks``, engine routed
-from the tree at 2cd24d1). The address
+timing meets setup and hold with it (``runs/own_checks``, the engine of
+its passing sign-off run, RTL 08c7b46). The address
 and write data have several nanoseconds to spare, which pays for the
 early clock. At the fast corner the clock to output is 2.35 ns,
 so the early SRAM clock leaves ample hold margin at capture. The merge
@@ -665,8 +670,8 @@ and inter-frame gap), so 40GbE carries 40e9 / (84 x 8) = 59.5 million
 frames a second. One descriptor every two cycles at 120 MHz is 60 Mpps,
 0.8% above that. The workload run of the testbench (``+test=workload``)
 measures the rate of the slowest port, 60.01 Mpps in the second whole
-sign-off run of the engine (``runs/engine_signoff``, RTL 08c7b46) and in
-the first of the top (``runs/top_signoff``, cb123ec).
+sign-off runs of the engine (``runs/engine_signoff``, RTL 08c7b46) and of
+the top (``runs/top_signoff``, cb123ec).
 
 Latency
 ~~~~~~~
@@ -869,14 +874,12 @@ same typical view of the SRAMs, so its figures are estimates as well.
      -
    * - whole block
      -
-     - 165.0 mW over the whole workload run, initialization included,
-       134.7 mW of it in the engines and banks, ``runs/top_signoff``,
-       first run, RTL cb123ec
+     - 204.5 mW over the flood alone (66.7 us), 174.2 mW of it in the
+       engines and banks, ``runs/top_signoff``, second run, RTL cb123ec
 
 The engine's figure lies below the planned range. The top's first run
-took the power over the whole workload run, which understates the flood.
-Its sign-off now takes the flood alone, and the next whole run gives
-that figure.
+took the power over the whole workload run, initialization included,
+and read 165.0 mW, which understated the flood.
 
 SRAM models
 ~~~~~~~~~~~
