@@ -78,8 +78,9 @@ given here, and a check that has its own make target is named by it.
      - Accepted accesses complete with SLVERR. Bridge registers reset
        synchronously in their own domain.
      - ``+test=resets``, each reset alone during traffic and an access
-       in the first cycle after it. It fails in ``runs/top_signoff`` on
-       the ready signals after ``aresetn``
+       in the first cycle after it. It failed the top's first whole run
+       in ``runs/top_signoff`` on the ready signals after ``aresetn``,
+       and passes the second
    * - R7
      - ``pwr_good`` falls during the settle count and isolation is
        released on an unpowered engine. If it never rises, the

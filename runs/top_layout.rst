@@ -140,5 +140,5 @@ Not checked here
 ----------------
 
 Flat timing of this layout with the engines' netlists is in the record of
-the own checks, which read the flow's own extraction of the top, one set
-for both corners.
+the own checks, first with the flow's own extraction of the top and then
+with the parasitics of the top's passing sign-off run.
