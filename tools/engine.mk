@@ -110,6 +110,17 @@ $(ENGINE_OUT)/views/frg_engine.done: $(ENGINE_OUT)/6_final.odb flow/engine/views
 	done
 	touch $@
 
+# Netlist with supply pins for power-aware simulation, kept apart from the
+# views that the top reads so that it never sets off a rebuild of the top
+.PHONY: engine-pg-views
+engine-pg-views: $(ENGINE_OUT)/views/frg_engine_pg.v
+$(ENGINE_OUT)/views/frg_engine_pg.v: $(ENGINE_OUT)/6_final.odb scripts/supply_netlist.tcl
+	@mkdir -p $(ENGINE_OUT)/views $(ENGINE_OUT)/logs
+	SUPPLY_DB=$(ENGINE_OUT)/6_final.odb SUPPLY_NETS="VDD VSS" SUPPLY_NETLIST=$@ \
+	  $(LAYPNR) scripts/supply_netlist.tcl > $(ENGINE_OUT)/logs/views_pg.log 2>&1 \
+	  || { tail -20 $(ENGINE_OUT)/logs/views_pg.log; rm -f $@; exit 1; }
+	@grep "^supply: " $(ENGINE_OUT)/logs/views_pg.log
+
 # Pictures
 engine-pictures: $(ENGINE_OUT)/2_grid.png $(ENGINE_OUT)/3_place.png $(ENGINE_OUT)/6_final.png
 $(ENGINE_OUT)/%.png: $(ENGINE_OUT)/%.odb flow/common/picture.py

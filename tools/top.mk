@@ -136,3 +136,22 @@ $(TOP_OUT)/views/frg_top.done: $(TOP_OUT)/7_final.odb flow/top/views.tcl flow/co
 	    || { tail -20 $(TOP_OUT)/logs/views_$$corner.log; exit 1; }; \
 	done
 	touch $@
+
+# Netlist with supply pins for power-aware simulation, checked against the
+# UPF's domains. The check must first fail on a UPF that puts the engines
+# on VDD.
+.PHONY: top-pg-views
+top-pg-views: $(TOP_OUT)/views/frg_top_pg.v
+$(TOP_OUT)/views/frg_top_pg.v: $(TOP_OUT)/7_final.odb scripts/supply_netlist.tcl upf/frg_top.upf
+	@mkdir -p $(TOP_OUT)/views $(TOP_OUT)/logs $(TOP_OUT)/bad
+	sed 's/-primary_power_net VDD_SW/-primary_power_net VDD/' upf/frg_top.upf > $(TOP_OUT)/bad/engines_on_vdd.upf
+	@if SUPPLY_DB=$(TOP_OUT)/7_final.odb SUPPLY_UPF=$(TOP_OUT)/bad/engines_on_vdd.upf SUPPLY_NETLIST=$(TOP_OUT)/bad/frg_top_pg.v \
+	  $(TOP_LAYPNR) scripts/supply_netlist.tcl > $(TOP_OUT)/logs/views_pg_bad.log 2>&1; then \
+	  echo "top: the supply check passed the engines on VDD"; exit 1; fi
+	@grep -q "^supply: FAIL u_engine0 VDD is on VDD_SW, not on VDD of PD_ENGINE" $(TOP_OUT)/logs/views_pg_bad.log \
+	  || { echo "top: the supply check did not fail on the engines' supply pins"; exit 1; }
+	@echo "top: the supply check failed the engines on VDD, as it must"
+	SUPPLY_DB=$(TOP_OUT)/7_final.odb SUPPLY_UPF=upf/frg_top.upf SUPPLY_NETLIST=$@ \
+	  $(TOP_LAYPNR) scripts/supply_netlist.tcl > $(TOP_OUT)/logs/views_pg.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/views_pg.log; rm -f $@; exit 1; }
+	@grep "^supply: " $(TOP_OUT)/logs/views_pg.log
