@@ -537,7 +537,7 @@ rails.
      - Metal1 to TopMetal1
      - TopMetal2 straps north to south over every engine, each on one
        of the engine's TopMetal1 supply pins and joined to it along its
-       length, and east to west along both edges and over the band.
+       length, and east to west along the north and south edges.
        TopMetal1 straps in the top's own area only
 
 The straps over the engines carry VDD_SW and VSS from the south taps to
