@@ -1,226 +1,657 @@
 Chugach-FRG integration notes
 =============================
 
-Chugach-FRG is delivered as the hardened top level ``frg_top``, which
+Chugach-FRG is delivered as the hardened block ``frg_top``, which
 contains the four port engines (``frg_engine``, placed as ``u_engine0``
-to ``u_engine3``). The engines and their SRAMs run on the switchable
-supply VDD_SW and the rest of the top on VDD. Every functional port of
-``frg_top`` is driven or received on VDD, so the chip needs no isolation
-of its own around the block.
+to ``u_engine3``) and their SRAMs on the switchable supply VDD_SW. The
+rest of the block is on VDD, and both share VSS. Every port of
+``frg_top`` is driven or received by logic on VDD, and the engine
+outputs pass clamps inside the block, so the chip needs no isolation of
+its own around it.
 
-The ports, registers and rules are given in the document "Chugach-FRG
-interface". These notes tell you how to place, connect, time and test
-the block.
+The ports, registers and verdict rules are given in the document
+"Chugach-FRG interface". These notes tell you how to place, connect,
+time, test and power the block from the hand-off views.
 
 Views
 -----
 
-Every view is built from a clean checkout. ``make engine`` builds the
-engine's layout and views, and ``make top`` builds the top's layout, GDS
-included. ``make views`` runs both and gathers the hand-off views in
-``build/handoff/frg_engine`` and ``build/handoff/frg_top``.
+``make views`` builds both levels from a clean checkout and gathers the
+views in ``build/handoff/frg_top`` and ``build/handoff/frg_engine``. You
+place only ``frg_top``. The engine's views are there for flat timing
+across the engine boundary and for reading the top's GDS, in which the
+engine is a cell of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Engine
-     - Top
-     - Notes
+     - ``frg_top``
+     - ``frg_engine``
    * - GDS
-     - ``make engine``
-     - ``make top``
-     - the top's GDS contains the four engines
+     - the whole block, the four engines and all 20 SRAMs included
+     - the engine alone
    * - LEF
-     - ``make engine``
-     - ``make top-views``
-     - the engine's LEF leaves TopMetal1 open over its supply pins, the
-       top's leaves TopMetal2 open over its taps
-   * - Liberty, slow, typical and fast
-     - ``make engine``
-     - ``make top-views``
-     - one file a corner, timed with the level's own parasitics
+     - abstract with TopMetal2 open, as described below
+     - abstract with TopMetal1 open over the engine's supply straps
+   * - Liberty
+     - one timing model a corner (slow, typical, fast)
+     - one timing model a corner
    * - netlist
-     - ``make engine``
-     - ``make top``
-     - the top's netlist instantiates ``frg_engine``
+     - instantiates ``frg_engine`` four times
+     - the engine
+   * - netlist with supply pins
+     - for power-aware simulation against the UPF
+     - the engine
    * - SPEF
-     - ``make engine``
-     - ``make top``
-     - one file from the flow's extraction, for both corners. Read the
-       engine's once for each instance
+     - one file a corner, at the RC corners of sign-off
+     - one file a corner, to be read once for each engine instance
    * - SDC
-     - in ``constraints/``
-     - in ``constraints/``
-     - one file a level and mode (``frg_engine_func.sdc``,
-       ``frg_engine_shift.sdc``, ``frg_top_func.sdc``,
-       ``frg_top_isolated.sdc``, ``frg_top_shift.sdc``), copied by
-       ``make views``
+     - ``func``, ``isolated`` and ``shift``
+     - ``func`` and ``shift``
    * - UPF
+     - both power domains
      -
-     - ``upf/frg_top.upf``
-     - both domains, copied by ``make views``
+   * - manifest
+     - the list of the handed-off files
+     - the list of the handed-off files
 
-The top's timing model leaves out path exceptions that name a
-``-through`` or ``-to`` point, so it can be tighter than the block's own
-sign-off timing. The SPEF of both levels is the
-flow's own extraction at one RC corner. Sign-off extracts each level
-again at the slow and fast corners, and those files are not handed off.
-
-The corners are those of the kit's libraries: slow (1.08 V, 125 C),
-typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM views of the
-fast corner are characterized at -55 C.
-
-Pins
-----
+The corners are those of the kit's libraries. The kit's extraction rules
+are nominal only, so the slow and fast RC corners scale their
+capacitance by 1.12 and 0.88, as sign-off does.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - west
-     - ``desc*`` and ``vrd*`` of all four ports, in the parser's frozen
-       order from north to south
-   * - north
-     - AXI4-Lite, ``clk``, ``aclk``, the resets, ``pwr_good``,
-       ``pwr_sw_en``, ``irq``, TAP and scan pins
+   * - Corner
+     - Cells
+     - SRAMs
+     - RC
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - maximum
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - minimum
 
-The order of the west pins is given in the interface, section
-"Top-level ports". The LEF gives the layer and position of every pin.
-The parser abuts the west edge, and its timing is set by the port
-delays below.
-
-Supplies and taps
+Placing the block
 -----------------
+
+The abstract is a block of 3,712.80 x 2,094.12 um with its origin at the
+lower-left corner. Place it in R0. The west edge must face the parser,
+which abuts it, and the pins run from north to south in the parser's
+order. Every other orientation takes the pins off the west edge,
+reverses their order or moves the supply taps off their edges. Put the origin on a multiple
+of 0.48 um in x and of 3.78 um in y, so that the block's pins stay on
+the kit's routing tracks (0.48 um in x, 0.42 um in y) and its rows line
+up with the chip's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer or area
+     - What the block holds
+     - What you must keep out
+   * - Metal1 to TopMetal1
+     - signals, clock, cell rails and the block's own grid
+     - everything. The LEF blocks the whole outline on these layers
+   * - TopMetal2
+     - supply straps north to south over every engine and across the
+       band, on the engines' strap pitch of 75 um, and east to west
+       along the north and south edges
+     - every wire of the chip, apart from the tap connections. The LEF
+       shows only the taps on this layer, so add a routing blockage over
+       the outline yourself
+   * - west and east edges
+     - cell rows from x = 0 to the east edge
+     - nothing, but cells that you abut must pass the chip's DRC against
+       the block's edge cells
+   * - north and south margins, 37.8 um deep
+     - edge straps only, no cells
+     - chip wiring, as above
+
+The LEF gives the antenna data of every signal pin that reaches a gate
+(``s_axi_wstrb`` reaches none), so the chip's antenna check can judge
+the nets that enter the block.
+
+Pins
+----
+
+Every signal pin is a rectangle 1.0 um deep from the edge and 0.2 um
+wide. The 644 west pins stand 0.84 um apart, alternately on Metal3 and
+Metal5, with ``desc0_valid`` on Metal3. Each field below is given for
+ports 0 to 3 in turn, and each bus from its most significant bit. The
+y figures are the centres of the first and last pin of the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - West pins, from north to south
+     - Pins
+     - First y (um)
+     - Last y (um)
+   * - ``desc0_valid`` to ``desc3_valid``
+     - 4
+     - 1,317.12
+     - 1,314.60
+   * - ``desc0_ready`` to ``desc3_ready``
+     - 4
+     - 1,313.76
+     - 1,311.24
+   * - ``descp_data[135:104]``, source address
+     - 128
+     - 1,310.40
+     - 1,203.72
+   * - ``descp_data[103:72]``, destination address
+     - 128
+     - 1,202.88
+     - 1,096.20
+   * - ``descp_data[71:56]``, identification
+     - 64
+     - 1,095.36
+     - 1,042.44
+   * - ``descp_data[55:48]``, protocol
+     - 32
+     - 1,041.60
+     - 1,015.56
+   * - ``descp_data[47:35]``, fragment offset
+     - 52
+     - 1,014.72
+     - 971.88
+   * - ``descp_data[34:19]``, payload length
+     - 64
+     - 971.04
+     - 918.12
+   * - ``descp_data[18]``, more-fragments
+     - 4
+     - 917.28
+     - 914.76
+   * - ``descp_data[17:0]``, packet handle
+     - 72
+     - 913.92
+     - 854.28
+   * - ``vrd0_valid`` to ``vrd3_valid``
+     - 4
+     - 853.44
+     - 850.92
+   * - ``vrdp_code[3:0]``
+     - 16
+     - 850.08
+     - 837.48
+   * - ``vrdp_handle[17:0]``
+     - 72
+     - 836.64
+     - 777.00
+
+The 160 north pins stand 0.96 um apart, alternately on Metal2 and
+Metal4 with ``s_axi_awvalid`` on Metal2, over the channel between the
+north engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - North pins, from west to east
+     - Pins
+     - First x (um)
+     - Last x (um)
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - 14
+     - 1,825.44
+     - 1,837.92
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
+       ``s_axi_wstrb[3:0]``
+     - 38
+     - 1,838.88
+     - 1,874.40
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - 4
+     - 1,875.36
+     - 1,878.24
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - 14
+     - 1,879.20
+     - 1,891.68
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``,
+       ``s_axi_rresp[1:0]``
+     - 36
+     - 1,892.64
+     - 1,926.24
+   * - ``aclk``, ``aresetn``, ``clk``, ``rst_n``, ``pwr_good``,
+       ``pwr_sw_en``, ``irq``
+     - 7
+     - 1,927.20
+     - 1,932.96
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``,
+       ``test_mode``
+     - 7
+     - 1,933.92
+     - 1,939.68
+   * - ``scan_in[19:0]``
+     - 20
+     - 1,940.64
+     - 1,958.88
+   * - ``scan_out[19:0]``
+     - 20
+     - 1,959.84
+     - 1,978.08
+
+No pin stands on the south or east edge.
+
+Supply taps
+-----------
+
+Each rail enters at five TopMetal2 taps, 20 um wide and 10 um deep. VDD
+and VDD_SW lie on the outer edge straps, at the die's edge. VSS lies on
+the inner edge straps, 15 um inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Rail
+     - Edge
+     - x (um)
+     - y (um)
+   * - ``VDD_tap_north0`` to ``VDD_tap_north4``
+     - VDD
+     - north
+     - 361.28, 1,103.84, 1,846.40, 2,588.96 and 3,331.52, each to 20 um
+       further east
+     - 2,084.12 to 2,094.12
+   * - ``VDD_SW_tap_south0`` to ``VDD_SW_tap_south4``
+     - VDD_SW
+     - south
+     - as VDD
+     - 0 to 10
+   * - ``VSS_tap_south0`` to ``VSS_tap_south2``
+     - VSS
+     - south
+     - 608.80, 1,846.40 and 3,084.00, each to 20 um further east
+     - 15 to 25
+   * - ``VSS_tap_north0``, ``VSS_tap_north1``
+     - VSS
+     - north
+     - 918.20 and 2,774.60, each to 20 um further east
+     - 2,069.12 to 2,079.12
+
+Each tap is a pin of its own in the LEF and the Liberty views. Connect
+every pin of a rail to that rail. Note that a name pattern such as
+``VDD*`` also takes the VDD_SW taps, so match ``VDD_tap_*`` and
+``VDD_SW_tap_*`` apart.
+
+The outer straps of VDD (north) and VDD_SW (south) run on TopMetal2
+along the full width of the block, in front of the VSS taps, and
+TopMetal2 is the top metal. The VSS taps can therefore be reached only
+along the inner straps from the block's west and east ends, which the
+drop figures below do not cover. The drop was judged with a source on
+the centre of every tap, so a tap that you feed through a long strap
+will read more.
+
+Add the block's drop below to the drop of the chip's own grid up to the
+taps. The specification's limit is 2% per rail at 1.25 times the flood
+power. The block's share is 1.6% at the flood power itself, 0.4% inside
+each engine and 1.2% in the top.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Taps on TopMetal2
-     - Feeds
+     - Load at the flood, typical corner
+     - Block's drop at the flood
    * - VDD
-     - five on the north edge
-     - the top, always on
+     - about 53 mW, 44 mA
+     - (figure of the release run)
    * - VDD_SW
-     - five on the south edge
-     - the four engines and their SRAMs, through the board's load switch
+     - about 151 mW, 126 mA (four engines of 37.9 mW)
+     - (figure of the release run), the engine's own drop included
    * - VSS
-     - three on the south edge, two on the north edge
-     - both, joined in metal inside the block
+     - the return of both, about 170 mA
+     - (figure of the release run), the engine's own drop included
 
-Connect every tap. The block's IR drop is judged with the taps as the
-only sources, and the chip's grid must stay within the remaining share
-of the specification's 2% limit. ``pwr_sw_en`` drives the board's load
-switch, and ``pwr_good`` must report that VDD_SW is up.
+The loads come from the top's second whole sign-off run (204.5 mW for the
+block, 37.9 mW an engine) and are estimates, as the section on
+estimates below explains.
 
-Modes and timing
-----------------
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - the core clock
+   * - ``aclk``
+     - 16.666 ns, twice the ``clk`` period (60 MHz)
+     - from the source of ``clk``, rising with every second ``clk`` edge
+   * - ``tck``
+     - 40 ns or longer
+     - asynchronous to both
+   * - every clock in ``shift``
+     - 40 ns (25 MHz)
+     - the tester, with ``clk`` and ``aclk`` on one edge
+
+``clk`` and ``aclk`` must reach the block's pins with their common
+rising edges aligned. The register bridge between them is timed inside
+the block as a synchronous crossing, with both pins taken to switch at
+the same time, and the Liberty views hold none of these internal paths.
+A skew between the two pins therefore goes unseen at the chip's own
+timing, and it takes from the setup or hold slack of the paths between
+the two clocks. Their worst setup slack is (figure of the release run)
+and their worst hold slack (figure of the release run). ``tck``,
+``pwr_good`` and the three resets may be asynchronous.
+
+Time the block in each mode with the SDC of that mode.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Settings
-     - Clocks
    * - ``func``
-     - ``test_mode`` 0, ``scan_en`` 0
-     - ``clk`` 8.333 ns, ``aclk`` 16.667 ns aligned with ``clk``,
-       ``tck`` 40 ns asynchronous
+     - ``test_mode`` and ``scan_en`` low
    * - ``isolated``
-     - as ``func``, engines isolated and off
-     - as ``func``
+     - as ``func``, with the engines isolated and off
    * - ``shift``
-     - ``test_mode`` 1, ``scan_en`` 1
-     - every clock 40 ns
+     - ``test_mode`` and ``scan_en`` high, every clock at 40 ns
 
-Time the block in every mode at the slow and fast corners with the SDC
-of that mode. The port delays that the block assumes are 3.3 ns in on
-the descriptors, 3.8 ns out on the verdicts and ready signals, and 9 ns
-each way on AXI4-Lite, all against the mean clock arrival at the
-registers. The engine's Liberty views are an abstraction of paths that
-cross the engine boundary. For those paths the reference is flat timing
-with both netlists and the SPEF of every instance.
+The block assumes the port budgets below. Each counts from the clock as
+it arrives at the block's own port registers (the register nearest the
+mean arrival of that clock), not from the clock pin. In the top's second
+whole sign-off run that mean was 2.247 ns after the ``clk`` pin at the
+slow corner and 1.031 ns at the fast one, 0.974 ns and 0.434 ns after the
+``aclk`` pin, and 0.628 ns and 0.273 ns after the ``tck`` pin. The
+budgets hold only if the parser's registers are clocked about as late as
+the block's port registers. The Liberty views carry these latencies in
+their arcs, so chip timing with them shows any difference.
 
-``clk`` and ``aclk`` must come from one source with their rising edges
-aligned, because the register bridge between them is timed as a
-synchronous crossing. ``tck`` and ``pwr_good`` may be asynchronous.
+.. list-table::
+   :header-rows: 1
 
-Clamps and isolation
---------------------
+   * - Ports
+     - Clock
+     - Input delay, max and min (ns)
+     - Output delay, max and min (ns)
+   * - ``descp_valid``, ``descp_data``
+     - ``clk``
+     - 3.3, 0.0
+     -
+   * - ``descp_ready``, ``vrdp_valid``, ``vrdp_code``, ``vrdp_handle``
+     - ``clk``
+     -
+     - 3.8, 0.0
+   * - AXI4-Lite inputs
+     - ``aclk``
+     - 9.0, 0.0
+     -
+   * - AXI4-Lite outputs
+     - ``aclk``
+     -
+     - 9.0, 0.0
+   * - ``pwr_sw_en``, ``irq``
+     - ``clk``
+     -
+     - 4.2, 0.0
+   * - ``scan_en``, ``test_mode``, ``scan_in[18:0]``
+     - ``clk``
+     - 2.0, 0.0
+     -
+   * - ``scan_out[18:0]``
+     - ``clk``
+     -
+     - 2.0, 0.0
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``aclk``
+     - 2.0, 0.0
+     - 2.0, 0.0
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 10.0, 0.0
+     -
+   * - ``tdo`` (changes on the falling edge)
+     - ``tck``
+     -
+     - 10.0, 0.0
+   * - ``pwr_good``, ``rst_n``
+     - none
+     - a bound of 8.333 from the pin, no hold check
+     -
+   * - ``aresetn``, ``trst_n``
+     - none
+     - bounds of 16.667 and 40.0 from the pin, no hold check
+     -
 
-Each of the 44 outputs of an engine (40 functional outputs and 4 scan
-outputs) passes an AND gate in the top, placed beside the engine pin
-with no buffer between. While the engines are isolated the clamps force
-every engine output to 0, and while ``test_mode`` is high they pass it. Do not move, resize or buffer these gates in a chip-level
-change, because a buffer on VDD with an unpowered input draws current
-and passes an unknown value.
+In ``shift`` the scan ports get 10 ns each way on a 40 ns cycle, and the
+other ports keep the budgets above. The block was timed with every input
+driven by ``sg13g2_buf_2`` (``sg13g2_buf_4`` on the clocks), 10 fF on
+every output and 20 fF on the AXI4-Lite outputs. Setup was timed at the
+slow corner and hold at the fast one, with 5% derates and 250 ps (setup)
+and 50 ps (hold) of clock uncertainty.
 
-The four-state simulation of the final netlists (``runs/isolation``,
-``make iso-netlist``) drives every engine output unknown while isolated,
-the scan outputs included, and checks that nothing unknown passes a
-clamp.
+The SDC files find the reference register through a helper of the
+sign-off command, which they source (``/opt/signoff/sdc.tcl``). Without
+that command, give each budget a reference register of your own, or
+take the Liberty views, whose arcs already hold it.
+
+The Liberty views model the functional mode alone, with ``test_mode``
+and ``scan_en`` at 0. They leave out the path exceptions that name a
+``-through`` or ``-to`` point, so they can be tighter than the block's
+own sign-off. The engine's views abstract the paths that cross the
+engine boundary. For those, the reference is flat timing with both
+netlists and the SPEF of every instance.
+
+Power intent and sequence
+-------------------------
+
+The UPF (``frg_top.upf``) describes the domains as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - ``PD_TOP``
+     - the top level, on VDD and VSS
+   * - ``PD_ENGINE``
+     - ``u_engine0`` to ``u_engine3``, on VDD_SW and VSS
+   * - supply states
+     - ``running`` (VDD on, VDD_SW on) and ``standby`` (VDD on, VDD_SW
+       off), both at 1.2 V
+   * - isolation
+     - every output of ``PD_ENGINE`` clamped to 0 while ``isolate`` is
+       high, on VDD, in the parent
+   * - level shifters, retention
+     - none
+
+The clamps stand in the netlist already, as 176 ``sg13g2_and2_1`` gates
+under ``u_clamp0`` to ``u_clamp3``, each beside its engine pin with no
+buffer between. A tool that reads the UPF must take them as the
+isolation that it describes and add none. Do not move, resize or buffer
+them, because a buffer on VDD with an unpowered input draws current and
+passes an unknown value. While ``test_mode`` is high the clamps pass the
+engine outputs.
+
+The block has no power switch. ``pwr_sw_en`` drives the enable of the
+board's load switch on VDD_SW, and ``pwr_good`` must report that VDD_SW
+is within its range. ``pwr_good`` passes a two-stage synchronizer, so
+the clamps close about three ``clk`` cycles after it falls. It must
+therefore fall at least three ``clk`` cycles (25 ns) before VDD_SW leaves
+its range. A high level of ``pwr_good`` counts only once it has lasted
+SETTLE cycles, so a glitch while the rail rises does no harm.
+
+To power up:
+
+1. Bring up VDD with ``rst_n``, ``aresetn`` and ``trst_n`` low and
+   ``test_mode`` low. While ``rst_n`` is low, ``pwr_sw_en`` is low, the
+   engines are isolated and in reset, and VDD_SW may stay off.
+2. Start ``clk`` and ``aclk``, then release ``rst_n`` and ``aresetn``.
+   Release ``trst_n``, or hold it low if you do not use the TAP.
+3. The block raises ``pwr_sw_en``. VDD_SW must come up and ``pwr_good``
+   must stay high for SETTLE cycles (1,200, or 10 us, at the reset
+   value) within WAKE_TIMEOUT (120,000 cycles, or 1 ms).
+4. The engines leave reset, leave isolation one cycle later and clear
+   their tables in 512 cycles, while the budget banks clear theirs.
+   ``descp_ready`` then rises on every port.
+
+To enter standby, write 1 to STANDBY in CONTROL. The block stops taking
+descriptors, waits until every engine is idle, isolates and resets the
+engines and then drops ``pwr_sw_en``, after which the board may switch
+VDD_SW off. STATUS then reads OFF, and only then can the hash key be
+written. Writing 0 to STANDBY wakes the block as in steps 3 and 4.
+
+If ``pwr_good`` falls while the engines are on, the block isolates them
+at once, answers every descriptor that has no verdict yet with verdict
+9, sets PWR_LOST and raises ``irq`` if it is enabled, and then waits for
+``pwr_good`` as in step 3. If ``pwr_good`` does not settle within
+WAKE_TIMEOUT, the block drops ``pwr_sw_en``, sets WAKE_TIMEOUT and stays
+off until that error is cleared.
 
 Scan
 ----
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
-Shift them with ``test_mode`` and ``scan_en`` high at 25 MHz on every
-clock.
+The block has 20 chains of scan flops. No chain mixes clocks, and the
+TAP registers are not scanned.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Registers
-   * - 4e to 4e+3
-     - engine e (0 to 3), ``clk``, out through the clamps
+     - Flops a chain
+   * - 4e to 4e+2, for engine e (0 to 3)
+     - engine e, ``clk``, out through its clamps
+     - 727
+   * - 4e+3
+     - engine e, ``clk``, out through its clamps
+     - 725
    * - 16 to 18
      - top, ``clk``
+     - 1,591
    * - 19
      - top, ``aclk``
+     - 91
 
-No chain mixes clocks, and the TAP registers are not scanned. If you
-join one of these chains to a chain of another clock, put a lockup
-latch between them. While ``test_mode`` is high, every reset is taken
-from ``rst_n`` and ``pwr_sw_en`` is held high, so VDD_SW must be on
-during every scan test.
+The 16,488 flops load in 1,591 shifts. To shift:
+
+1. Keep VDD on, hold ``test_mode`` high for the whole test and see that
+   the board keeps VDD_SW on. ``pwr_sw_en`` is held high while
+   ``test_mode`` is high, so that no pattern can switch the rail off.
+2. Hold ``pwr_good`` high, ``rst_n`` and ``aresetn`` high and ``trst_n``
+   low. In test mode every reset comes straight from its pin, and the
+   engines take theirs from ``rst_n``.
+3. Set ``scan_en`` high and clock ``clk`` and ``aclk`` together at up to
+   25 MHz. Drive ``scan_in`` after the falling edge and sample
+   ``scan_out`` before the next rising edge.
+
+If you join one of these chains to a chain on another clock, put a
+lockup latch between them. The block carries no test patterns. Its
+chains were checked by tracing them in the final netlists and by a
+shift simulation through every chain (``runs/own_checks``). No capture
+cycle was simulated, and no mode times a capture, which runs with
+``test_mode`` high and ``scan_en`` low.
 
 Memory BIST
 -----------
 
-The TAP has a 4-bit instruction register and IDCODE ``0x1F4B2001``. To
-test all twenty SRAMs:
+The TAP has a 4-bit instruction register and IDCODE ``0x1F4B2001``.
+To test all twenty SRAMs:
 
 1. Load MBIST_RUN (``1000``) and pass Update-DR once.
 2. Load MBIST_STATUS (``1001``) and read its 8 bits until done (bit 0)
    is set.
-3. Read fail (bit 1), and bits 6 to 3 and 7 for the engine or the banks
-   that failed.
+3. Read fail (bit 1), and bits 6 to 3 and bit 7 for the engine or the
+   banks that failed.
 
-The block drains its ports first, and wakes the engines if they are in
-standby, so you can start a test at any time. The test itself takes
-about 5,100 ``clk`` cycles, and the context tables and banks are then
-cleared.
+You can start a test at any time with ``clk`` running and
+``test_mode`` low. The block first drains its ports, and wakes the
+engines if they are in standby, so the board must be able to bring
+VDD_SW up. The test takes about 5,100 ``clk`` cycles, after which the
+context tables and banks are cleared.
 
-Reset and power-up
-------------------
+Fill and density
+----------------
 
-1. Bring up VDD with ``rst_n``, ``aresetn`` and ``trst_n`` low and
-   ``test_mode`` low. ``pwr_sw_en`` stays low.
-2. Start ``clk`` and ``aclk``, then release ``rst_n`` and ``aresetn``.
-   Release ``trst_n``, or hold it low if the TAP is not used.
-3. The block raises ``pwr_sw_en``. VDD_SW must come up and ``pwr_good``
-   rise within WAKE_TIMEOUT (1 ms at the reset value) and stay high for
-   SETTLE cycles (10 us at the reset value).
-4. The engines leave reset, leave isolation one cycle later and clear
-   their tables. ``descp_ready`` rises on every port once every engine
-   is ready and the budget banks are clear.
+The block holds filler cells in its rows but no metal fill, and its
+sign-off checked no density rule. Fill the merged GDS at chip level with
+the kit's fill, and check density over the block there. Fill adds
+capacitance that the handed-off SPEF does not hold, so extract the
+block again with its fill and time it again, since its worst setup
+slack is (figure of the release run).
 
-To enter standby, write 1 to STANDBY. The block drains, isolates and
-resets the engines and then drops ``pwr_sw_en``, after which the board
-may switch VDD_SW off. The hash key can be written only in standby
-(STATUS reads OFF). If ``pwr_good`` falls while the engines are on, the
-block isolates them at once, answers every waiting descriptor with
-verdict 9, sets PWR_LOST and raises ``irq`` if it is enabled.
+The top's sign-off ran the kit's main DRC deck, without markers, and
+took each engine from the engine's own run, which passed both the main
+and the extra rules. The kit's extra rules gave (figure of the release
+run) on the top's GDS.
+
+Estimates
+---------
+
+Some views and figures rest on models rather than on the layout:
+
+- The Liberty views are timing models written from the layout, with
+  each engine taken from its own model at the top.
+- The SRAM macros have one power view, at the typical corner, so every
+  power and drop figure rests on it.
+- The power and the drop are those of the testbench's flood, minimum
+  fragments on all four ports with a new identity each, over 66.7 us at
+  the typical corner, without glitches.
+
+What sign-off checked
+---------------------
+
+Each level passed its own whole sign-off run, the engine first and then
+the top with the engine as a hardened block on the same GDS
+(``runs/engine_signoff``, ``runs/top_signoff``). The project's own checks
+(``runs/own_checks``) and four-state runs (``runs/isolation``) add what
+sign-off does not judge. The figures are those of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup at the slow corner, in ``func``, ``isolated`` and ``shift``
+     - (figure of the release run)
+   * - hold at the fast corner, in every mode
+     - (figure of the release run)
+   * - flat timing across the engine boundary, setup and hold
+     - (figure of the release run)
+   * - static drop per rail at the flood
+     - (figure of the release run)
+   * - DRC, main deck
+     - no marker
+   * - LVS
+     - no open, short or port fault
+   * - testbench on the RTL and the final netlists, coverage, mutants,
+       equivalence, clock-domain crossings, antennas, power grid
+     - pass
+   * - scan shift through every chain, clock trees
+     - pass (own checks)
+   * - four-state run with the engines unpowered, nothing unknown past a
+       clamp
+     - pass (``runs/isolation``)
+
+These were not checked:
+
+- metal fill, density and, until its result stands above, the kit's
+  extra DRC rules
+- the DRC of the block against your cells at its west and east edges
+- the UPF, and which supply each cell is on, beyond the netlist with
+  supply pins
+- dynamic drop and electromigration
+- behaviour and leakage with VDD_SW off, apart from the four-state run,
+  and the first three cycles after an unannounced fall of ``pwr_good``
+- glitches at the clamps and glitch power, since every simulation ran
+  without cell delays
+- a capture cycle of scan, and any test pattern
+- equivalence with ``scan_en`` high, and of the scan outputs
+- the skew between ``clk`` and ``aclk`` at the chip's pins
