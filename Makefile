@@ -32,21 +32,73 @@ ci-signoff:
 
 # Hand-off views of both levels, gathered from the final stages
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_ENGINE_SDC := $(sort $(wildcard constraints/frg_engine_*.sdc))
+HANDOFF_TOP_SDC := $(sort $(wildcard constraints/frg_top_*.sdc))
 
-.PHONY: views
-views: engine top top-views
-	@mkdir -p $(HANDOFF)/frg_engine $(HANDOFF)/frg_top
+# Parasitics at the sign-off RC corners: maximum RC at slow, minimum at fast
+ENGINE_SPEF_STEM ?= $(BUILD)/engine/6_final
+TOP_SPEF_STEM ?= $(BUILD)/top/7_final
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_SPEF_STEM)_$(corner).spef $(TOP_SPEF_STEM)_$(corner).spef)
+corner_rc = $(if $(filter slow,$(1)),maximum,$(if $(filter fast,$(1)),minimum,nominal)) RC
+
+# Every file of the hand-off and the stage that made it
+HANDOFF_ENTRIES = \
+	frg_engine/frg_engine.gds="GDS merge of 6_final" \
+	frg_engine/frg_engine.lef="engine views, abstract of 6_final" \
+	$(foreach corner,$(HANDOFF_CORNERS),frg_engine/frg_engine_$(corner).lib="engine views, timing model of 6_final at $(corner)") \
+	frg_engine/frg_engine.v="6_final" \
+	frg_engine/frg_engine_pg.v="engine views, netlist of 6_final with supply pins" \
+	$(foreach corner,$(HANDOFF_CORNERS),frg_engine/frg_engine_$(corner).spef="extraction of 6_final at $(call corner_rc,$(corner))") \
+	$(foreach sdc,$(HANDOFF_ENGINE_SDC),frg_engine/$(notdir $(sdc))="source, $(sdc)") \
+	frg_top/frg_top.gds="GDS merge of 7_final with the engine's GDS" \
+	frg_top/frg_top.lef="top views, abstract of 7_final" \
+	$(foreach corner,$(HANDOFF_CORNERS),frg_top/frg_top_$(corner).lib="top views, timing model of 7_final at $(corner)") \
+	frg_top/frg_top.v="7_final" \
+	frg_top/frg_top_pg.v="top views, netlist of 7_final with supply pins" \
+	$(foreach corner,$(HANDOFF_CORNERS),frg_top/frg_top_$(corner).spef="extraction of 7_final at $(call corner_rc,$(corner))") \
+	$(foreach sdc,$(HANDOFF_TOP_SDC),frg_top/$(notdir $(sdc))="source, $(sdc)") \
+	frg_top/frg_top.upf="source, upf/frg_top.upf"
+
+.PHONY: views views-bad
+views: engine top top-views engine-pg-views top-pg-views $(HANDOFF_SPEF)
+	rm -rf $(HANDOFF)/frg_engine $(HANDOFF)/frg_top $(HANDOFF)/MANIFEST
+	mkdir -p $(HANDOFF)/frg_engine $(HANDOFF)/frg_top
 	cp $(BUILD)/engine/6_final.gds $(HANDOFF)/frg_engine/frg_engine.gds
+	cp $(BUILD)/engine/views/frg_engine.lef $(HANDOFF)/frg_engine/
 	cp $(BUILD)/engine/6_final.v $(HANDOFF)/frg_engine/frg_engine.v
-	cp $(BUILD)/engine/6_final.spef $(HANDOFF)/frg_engine/frg_engine.spef
-	cp $(BUILD)/engine/views/frg_engine.lef $(BUILD)/engine/views/frg_engine_*.lib $(HANDOFF)/frg_engine/
-	cp constraints/frg_engine_*.sdc $(HANDOFF)/frg_engine/
+	cp $(BUILD)/engine/views/frg_engine_pg.v $(HANDOFF)/frg_engine/
+	cp $(HANDOFF_ENGINE_SDC) $(HANDOFF)/frg_engine/
 	cp $(BUILD)/top/7_final.gds $(HANDOFF)/frg_top/frg_top.gds
+	cp $(BUILD)/top/views/frg_top.lef $(HANDOFF)/frg_top/
 	cp $(BUILD)/top/7_final.v $(HANDOFF)/frg_top/frg_top.v
-	cp $(BUILD)/top/7_final.spef $(HANDOFF)/frg_top/frg_top.spef
-	cp $(BUILD)/top/views/frg_top.lef $(BUILD)/top/views/frg_top_*.lib $(HANDOFF)/frg_top/
-	cp constraints/frg_top_*.sdc upf/frg_top.upf $(HANDOFF)/frg_top/
-	@echo "views: hand-off views in $(HANDOFF)"
+	cp $(BUILD)/top/views/frg_top_pg.v $(HANDOFF)/frg_top/
+	cp $(HANDOFF_TOP_SDC) upf/frg_top.upf $(HANDOFF)/frg_top/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(BUILD)/engine/views/frg_engine_$$corner.lib $(HANDOFF)/frg_engine/ || exit 1; \
+	  cp $(ENGINE_SPEF_STEM)_$$corner.spef $(HANDOFF)/frg_engine/frg_engine_$$corner.spef || exit 1; \
+	  cp $(BUILD)/top/views/frg_top_$$corner.lib $(HANDOFF)/frg_top/ || exit 1; \
+	  cp $(TOP_SPEF_STEM)_$$corner.spef $(HANDOFF)/frg_top/frg_top_$$corner.spef || exit 1; \
+	done
+	python3 scripts/manifest.py write $(HANDOFF)/MANIFEST --commit "$$(git describe --always --dirty 2>/dev/null || echo unknown)" \
+	  $(HANDOFF_ENTRIES)
+	@echo "views: hand-off views and their manifest in $(HANDOFF)"
+
+# The manifest must refuse a missing file and a changed one
+VIEWS_BAD := $(BUILD)/handoff_bad
+views-bad:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)/frg_engine
+	echo "module frg_engine; endmodule" > $(VIEWS_BAD)/frg_engine/frg_engine.v
+	@if python3 scripts/manifest.py write $(VIEWS_BAD)/MANIFEST frg_engine/frg_engine.v="6_final" \
+	  frg_engine/frg_engine.gds="GDS merge of 6_final"; then \
+	  echo "views: the manifest passed a missing GDS"; exit 1; fi
+	@test ! -e $(VIEWS_BAD)/MANIFEST || { echo "views: a failed manifest was left behind"; exit 1; }
+	python3 scripts/manifest.py write $(VIEWS_BAD)/MANIFEST frg_engine/frg_engine.v="6_final"
+	echo "// changed" >> $(VIEWS_BAD)/frg_engine/frg_engine.v
+	@if python3 scripts/manifest.py check $(VIEWS_BAD)/MANIFEST; then \
+	  echo "views: the manifest check passed a changed netlist"; exit 1; fi
+	@echo "views: the manifest failed a missing file and a changed one, as it must"
 
 # Every level from RTL to GDS, then sign-off and the own checks
 .PHONY: signoff
