@@ -29,32 +29,38 @@ engine is a cell of its own.
      - ``frg_top``
      - ``frg_engine``
    * - GDS
-     - the whole block, the four engines and all 20 SRAMs included
-     - the engine alone
+     - ``frg_top.gds``, the whole block with the four engines and all 20
+       SRAMs
+     - ``frg_engine.gds``
    * - LEF
-     - abstract with TopMetal2 open, as described below
-     - abstract with TopMetal1 open over the engine's supply straps
+     - ``frg_top.lef``, open on TopMetal2 as described below
+     - ``frg_engine.lef``, open on TopMetal1 over the engine's supply
+       straps
    * - Liberty
-     - one timing model a corner (slow, typical, fast)
-     - one timing model a corner
+     - ``frg_top_slow.lib``, ``frg_top_typ.lib``, ``frg_top_fast.lib``
+     - ``frg_engine_slow.lib`` and so on
    * - netlist
-     - instantiates ``frg_engine`` four times
-     - the engine
+     - ``frg_top.v``, which instantiates ``frg_engine`` four times
+     - ``frg_engine.v``
    * - netlist with supply pins
-     - for power-aware simulation against the UPF
-     - the engine
+     - ``frg_top_pg.v``, for power-aware simulation against the UPF
+     - ``frg_engine_pg.v``
    * - SPEF
-     - one file a corner, at the RC corners of sign-off
-     - one file a corner, to be read once for each engine instance
+     - ``frg_top_slow.spef``, ``frg_top_typ.spef``, ``frg_top_fast.spef``
+     - ``frg_engine_slow.spef`` and so on, each read once for every
+       engine instance
    * - SDC
-     - ``func``, ``isolated`` and ``shift``
-     - ``func`` and ``shift``
+     - ``frg_top_func.sdc``, ``frg_top_isolated.sdc``,
+       ``frg_top_shift.sdc``
+     - ``frg_engine_func.sdc``, ``frg_engine_shift.sdc``
    * - UPF
-     - both power domains
+     - ``frg_top.upf``, both power domains
      -
-   * - manifest
-     - the list of the handed-off files
-     - the list of the handed-off files
+
+``build/handoff/MANIFEST`` lists every file of both folders with the
+stage that made it and its SHA-256, and names the commit that the views
+were built from. A file that is missing or not listed stops ``make
+views``.
 
 The corners are those of the kit's libraries. The kit's extraction rules
 are nominal only, so the slow and fast RC corners scale their
