@@ -93,10 +93,10 @@ The abstract is a block of 3,712.80 x 2,094.12 um with its origin at the
 lower-left corner. Place it in R0. The west edge must face the parser,
 which abuts it, and the pins run from north to south in the parser's
 order. Every other orientation takes the pins off the west edge,
-reverses their order or moves the supply taps off their edges. Put the origin on a multiple
-of 0.48 um in x and of 3.78 um in y, so that the block's pins stay on
-the kit's routing tracks (0.48 um in x, 0.42 um in y) and its rows line
-up with the chip's.
+reverses their order or moves the supply taps off their edges. Put the
+origin on a multiple of 0.48 um in x and of 3.78 um in y, so that the
+block's pins stay on the kit's routing tracks (0.48 um in x, 0.42 um in
+y) and its rows line up with the chip's.
 
 .. list-table::
    :header-rows: 1
@@ -603,8 +603,9 @@ Estimates
 
 Some views and figures rest on models rather than on the layout:
 
-- The Liberty views are timing models written from the layout, with
-  each engine taken from its own model at the top.
+- The Liberty views are timing models. The top's was written with each
+  engine as the engine's own model, so the paths inside an engine are
+  only as exact as that model.
 - The SRAM macros have one power view, at the typical corner, so every
   power and drop figure rests on it.
 - The power and the drop are those of the testbench's flood, minimum
