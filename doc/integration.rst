@@ -287,7 +287,8 @@ the inner edge straps, 15 um inside it.
      - 2,069.12 to 2,079.12
 
 Each tap is a pin of its own in the LEF and the Liberty views. Connect
-every pin of a rail to that rail. Note that a name pattern such as
+every pin of a rail to that rail. The netlist with supply pins joins
+them into one port a rail (VDD, VDD_SW and VSS), as the UPF names them. Note that a name pattern such as
 ``VDD*`` also takes the VDD_SW taps, so match ``VDD_tap_*`` and
 ``VDD_SW_tap_*`` apart.
 
