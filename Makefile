@@ -100,6 +100,15 @@ views-bad:
 	  echo "views: the manifest check passed a changed netlist"; exit 1; fi
 	@echo "views: the manifest failed a missing file and a changed one, as it must"
 
+# Drop maps of every rail from the last sign-off runs, top level first
+IR_RUNS ?= top=$(BUILD)/signoff/frg_top engine=$(BUILD)/signoff/frg_engine
+IR_MACRO_LEFS = $(ENGINE_PLATFORM)/lef/$(ENGINE_SRAM).lef $(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef
+
+.PHONY: ir-maps
+ir-maps:
+	python3 scripts/ir_map.py $(addprefix --run ,$(IR_RUNS)) $(addprefix --lef ,$(IR_MACRO_LEFS)) \
+	  --supply 1.2 --out doc/images
+
 # Every level from RTL to GDS, then sign-off and the own checks
 .PHONY: signoff
 signoff: views
