@@ -85,16 +85,25 @@ $(ISO_DIR)/netlist.f: $(ISO_TOP_NETLIST) $(ISO_ENGINE_NETLIST) $(ISO_FILES)
 
 iso-netlist: $(ISO_DIR)/netlist.f
 	@mkdir -p $(ISO_DIR)/netlist
+	@sha256sum $(ISO_ENGINE_NETLIST) $(ISO_TOP_NETLIST) | sed 's/^/iso: netlist /'
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM) -DISO_NETLIST -nospecify" ISO_LOG_DIR=$(ISO_DIR)/netlist \
 	  tests/iso/run.sh $(ISO_DIR)/netlist.f reset
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM) -DISO_NETLIST -nospecify" ISO_LOG_DIR=$(ISO_DIR)/netlist \
 	  tests/iso/run.sh $(ISO_DIR)/netlist.f isolation
 
-# the isolation run must fail when test_mode opens the clamps in standby
+# the isolation run must fail when test_mode opens the clamps in standby,
+# on the RTL and on the final netlists, and fail on unknown verdicts
 .PHONY: iso-bad
-iso-bad: $(ISO_DIR)/files.f
-	@mkdir -p $(ISO_DIR)/bad
+iso-bad: $(ISO_DIR)/files.f $(ISO_DIR)/netlist.f
+	@mkdir -p $(ISO_DIR)/bad $(ISO_DIR)/netlist_bad
 	@if FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ISO_LOG_DIR=$(ISO_DIR)/bad \
 	  tests/iso/run.sh $(ISO_DIR)/files.f isolation +leak_test_mode; then \
 	  echo "iso: the isolation run passed with the clamps open"; exit 1; fi
-	@echo "iso: the isolation run failed with the clamps open, as it must"
+	@grep -q "^ERROR cycle [0-9]*: vrd0_valid is unknown" $(ISO_DIR)/bad/iso_isolation.log \
+	  || { echo "iso: the isolation run failed, but not on an unknown verdict"; exit 1; }
+	@if FOUR_STATE_SIM="$(FOUR_STATE_SIM) -DISO_NETLIST -nospecify" ISO_LOG_DIR=$(ISO_DIR)/netlist_bad \
+	  tests/iso/run.sh $(ISO_DIR)/netlist.f isolation +leak_test_mode; then \
+	  echo "iso: the isolation run on the netlists passed with the clamps open"; exit 1; fi
+	@grep -q "^ERROR cycle [0-9]*: vrd0_valid is unknown" $(ISO_DIR)/netlist_bad/iso_isolation.log \
+	  || { echo "iso: the isolation run on the netlists failed, but not on an unknown verdict"; exit 1; }
+	@echo "iso: the isolation run failed with the clamps open, on the RTL and on the netlists, as it must"
