@@ -229,6 +229,15 @@ module frg_tb;
   longint aw_handshake_cycle;
   longint b_handshake_cycle;
 
+  // Memory fault sites, counted by the injectors that the memory fault
+  // build binds into every SRAM model. Each injector sticks one data-out
+  // bit while the engine and word, or the bank, below name its SRAM.
+  int fault_sites = 0;
+  int fault_engine = -1;
+  int fault_word = -1;
+  int fault_bank = -1;
+  event fault_change;
+
   // --------------------------------------------------------------------
   // clocks
 
@@ -1250,7 +1259,7 @@ module frg_tb;
   endtask
 
   // the sequencer powers the engines up after rst_n
-  task automatic wait_ports_ready(input string label);
+  task automatic wait_ports_ready(input string label, input int limit_cycles = 20000);
     longint start;
     bit all_ready;
     start = cycle;
@@ -1258,8 +1267,8 @@ module frg_tb;
     while (!all_ready) begin
       @(negedge clk);
       all_ready = desc_ready[0] && desc_ready[1] && desc_ready[2] && desc_ready[3];
-      if (cycle - start > 20000) begin
-        fail($sformatf("%s: ports not ready", label));
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: ports not ready after %0d cycles", label, limit_cycles));
         return;
       end
     end
@@ -2948,8 +2957,7 @@ module frg_tb;
   // test: mbist
 
   // a BIST is seen to start (busy, or done cleared) and then to end
-  task automatic mbist_wait_done(input string label);
-    logic [7:0] status;
+  task automatic mbist_wait_status(input string label, output logic [7:0] status);
     longint start;
     bit started;
     start = cycle;
@@ -2964,6 +2972,11 @@ module frg_tb;
       tap_mbist_status(status);
     end
     $display("bench: %s MBIST_STATUS %08b at cycle %0d", label, status, cycle);
+  endtask
+
+  task automatic mbist_wait_done(input string label);
+    logic [7:0] status;
+    mbist_wait_status(label, status);
     if (status[1] || status[7:3] != 0) begin
       fail($sformatf("%s: MBIST_STATUS %08b reports a failure", label, status));
     end
@@ -3085,6 +3098,124 @@ module frg_tb;
       if (status !== 8'h00) fail($sformatf("MBIST_STATUS %08b after rst_n", status));
     end
     wait_ports_ready("after rst_n");
+
+    // rst_n in the middle of the March ends the BIST, and the block then
+    // powers up as after any rst_n: the rail (30 cycles in this bench),
+    // SETTLE, the table clear and a margin for the synchronizers
+    $display("bench: rst_n while a BIST runs");
+    tap_mbist_run();
+    wait_state(StateBist, 40000, "BIST before rst_n");
+    wait_cycles(1500);
+    assert_rst_n();
+    wait_cycles(10);
+    #0.6;
+    rst_n = 1;
+    wait_ports_ready("after rst_n in a BIST", cfg_settle + 30 + 512 + 100);
+    begin
+      logic [7:0] status;
+      tap_mbist_status(status);
+      if (status !== 8'h00) fail($sformatf("MBIST_STATUS %08b after rst_n in a BIST", status));
+    end
+    for (int p = 0; p < 4; p++) random_traffic(p, 100, 16);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------
+  // test: memory_faults
+
+  // first fragments of new datagrams, kept to be sent again after a BIST
+  descriptor_t kept_first [4][$];
+
+  task automatic open_datagrams(input int count);
+    descriptor_t who;
+    for (int p = 0; p < 4; p++) begin
+      kept_first[p].delete();
+      for (int i = 0; i < count; i++) begin
+        who = fresh_identity(fresh_destination());
+        kept_first[p].push_back(who);
+        send(p, fragment(who, 0, 64, 1));
+      end
+    end
+    drain();
+  endtask
+
+  // The same first fragments overlap if the table kept them, and are
+  // forwarded if it was cleared. The last fragments then complete them.
+  task automatic reopen_datagrams();
+    for (int p = 0; p < 4; p++) begin
+      foreach (kept_first[p][i]) send(p, fragment(kept_first[p][i], 0, 64, 1));
+      foreach (kept_first[p][i]) send(p, fragment(kept_first[p][i], 8, 40, 0));
+    end
+    drain();
+  endtask
+
+  // every port spends the budget of its own key, so the answers are exact
+  task automatic spend_budgets(input logic [31:0] destinations [4]);
+    for (int p = 0; p < 4; p++) whole_datagrams(p, cfg_limit, destinations[p]);
+    drain();
+  endtask
+
+  // Stick one SRAM bit while a BIST runs with every port idle, and require
+  // exactly the failure bits given. The block clears its tables and banks
+  // after the test, whatever its result.
+  task automatic faulty_bist(input string label, input int engine, input int word, input int bank,
+                             input logic [7:0] expected);
+    logic [7:0] status;
+    fault_engine = engine;
+    fault_word = word;
+    fault_bank = bank;
+    -> fault_change;
+    $display("bench: MBIST_RUN with %s", label);
+    tap_mbist_run();
+    wait_state(StateBist, 40000, label);
+    model.clear_contexts();
+    model.clear_budgets();
+    budget_epoch_end_quiet();
+    mbist_wait_status(label, status);
+    fault_engine = -1;
+    fault_word = -1;
+    fault_bank = -1;
+    -> fault_change;
+    if (status !== expected) begin
+      fail($sformatf("%s: MBIST_STATUS %08b, expected %08b", label, status, expected));
+    end
+    reg_expect(12'h008, 32'h0000_0700, {21'd0, expected[1], 10'h200});
+    wait_state(StateOn, 40000, label);
+  endtask
+
+  task automatic test_memory_faults();
+    logic [31:0] destinations [4];
+    if (fault_sites != 20) begin
+      fail($sformatf("%0d memory fault sites, expected 20: the bench needs FRG_MEMORY_FAULTS", fault_sites));
+      return;
+    end
+    tap_reset();
+    reg_write(12'h024, 32'd3);
+    budget_exact = 1;
+    for (int p = 0; p < 4; p++) destinations[p] = fresh_destination();
+
+    // data-out bit 21 of context SRAM 1 of engine 2 stuck at 0
+    open_datagrams(24);
+    spend_budgets(destinations);
+    faulty_bist("a context SRAM fault", 2, 1, -1, 8'b0010_0011);
+    reopen_datagrams();
+    spend_budgets(destinations);
+
+    // port A read bit 6 of budget bank 1 stuck at 1
+    open_datagrams(24);
+    faulty_bist("a budget bank fault", -1, -1, 1, 8'b1000_0011);
+    reopen_datagrams();
+    spend_budgets(destinations);
+
+    // the next BIST clears the failure
+    open_datagrams(24);
+    faulty_bist("no fault", -1, -1, -1, 8'b0000_0001);
+    reopen_datagrams();
+    spend_budgets(destinations);
+    budget_exact = 0;
+    reg_write(12'h024, 32'd65535);
+    for (int p = 0; p < 4; p++) random_traffic(p, 100, 16);
+    drain();
   endtask
 
   // --------------------------------------------------------------------
@@ -3336,6 +3467,7 @@ module frg_tb;
   localparam int PhaseRulesRangeSlots = 22;
   localparam int PhaseBudgetJoin = 23;
   localparam int PhaseBudgetKeyPairs = 24;
+  localparam int PhaseMemoryFaults = 25;
 
   int phase;
 
@@ -3467,6 +3599,12 @@ module frg_tb;
   initial begin
     while (phase != PhaseMbist) @(posedge clk);
     test_mbist();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseMemoryFaults) @(posedge clk);
+    test_memory_faults();
     phase = 0;
   end
 
@@ -3612,6 +3750,7 @@ module frg_tb;
         run_phase(PhasePowerFaults);
       end
       "mbist": run_phase(PhaseMbist);
+      "memory_faults": run_phase(PhaseMemoryFaults);
       "registers": begin
         run_phase(PhaseRegisters);
         run_phase(PhaseRegistersCounters);
@@ -3626,3 +3765,79 @@ module frg_tb;
   end
 
 endmodule
+
+`ifdef FRG_MEMORY_FAULTS
+
+// Memory fault injectors. They are bound to the SRAM models, not reached
+// by path, so that they also find the macros in a flattened netlist.
+
+package frg_tb_fault_pkg;
+
+  // the number that follows a name in an instance path, or -1
+  function automatic int number_after(input string path, input string name);
+    int value;
+    int at;
+    for (int i = 0; i + name.len() < path.len(); i++) begin
+      if (path.substr(i, i + name.len() - 1) == name && path[i + name.len()] >= "0" && path[i + name.len()] <= "9") begin
+        value = 0;
+        at = i + name.len();
+        while (at < path.len() && path[at] >= "0" && path[at] <= "9") begin
+          value = 10 * value + int'(path[at] - "0");
+          at++;
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+endpackage
+
+// stuck-at-0 data-out bit of a context SRAM
+module frg_tb_context_fault;
+  import frg_tb_fault_pkg::*;
+
+  int engine;
+  int word;
+
+  initial begin
+    engine = number_after($sformatf("%m"), "u_engine");
+    word = number_after($sformatf("%m"), "g_word[");
+    frg_tb.fault_sites++;
+  end
+
+  always @(frg_tb.fault_change) begin
+    if (engine >= 0 && engine == frg_tb.fault_engine && word == frg_tb.fault_word) begin
+      force i_SRAM_1P_behavioral_bm_bist.dr_r[21] = 1'b0;
+    end else begin
+      release i_SRAM_1P_behavioral_bm_bist.dr_r[21];
+    end
+  end
+
+endmodule
+
+// stuck-at-1 read bit of a budget bank
+module frg_tb_bank_fault;
+  import frg_tb_fault_pkg::*;
+
+  int bank;
+
+  initial begin
+    bank = number_after($sformatf("%m"), "g_bank[");
+    frg_tb.fault_sites++;
+  end
+
+  always @(frg_tb.fault_change) begin
+    if (bank >= 0 && bank == frg_tb.fault_bank) begin
+      force i_SRAM_2P_behavioral_bm_bist.dr_a_r[6] = 1'b1;
+    end else begin
+      release i_SRAM_2P_behavioral_bm_bist.dr_a_r[6];
+    end
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist frg_tb_context_fault u_fault ();
+bind RM_IHPSG13_2P_512x32_c2_bm_bist frg_tb_bank_fault u_fault ();
+
+`endif
