@@ -11,6 +11,11 @@ RTL_FILES = rtl/frg_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard
 CELL_MODELS = tb/cells/sg13g2_and2_1.v tb/cells/sg13g2_slgcp_1.v
 BENCH_FILES = model/frg_model_pkg.sv tb/frg_tb.sv
 BENCH_RUNS = workload latency rules budget resets power mbist registers random+seed=1 random+seed=7
+# Runs of a second build whose fault injectors reach into the SRAM models,
+# which sign-off's bench may not do
+FAULT_RUNS = memory_faults
+FAULT_DIR = $(SIM_DIR)/faults
+FAULT_DEFINE = -DFRG_MEMORY_FAULTS
 SIM_SEED ?= 1
 SIM_TEST ?= registers
 
@@ -25,16 +30,24 @@ $(SIM_DIR)/obj/Vfrg_tb: $(SIM_DIR)/files.f
 	  --top-module frg_tb -Mdir $(SIM_DIR)/obj -f $(SIM_DIR)/files.f > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -30 $(SIM_DIR)/build.log; exit 1; }
 
-sim-build: $(SIM_DIR)/obj/Vfrg_tb
+$(FAULT_DIR)/obj/Vfrg_tb: $(SIM_DIR)/files.f
+	@mkdir -p $(FAULT_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(FAULT_DEFINE) \
+	  --top-module frg_tb -Mdir $(FAULT_DIR)/obj -f $(SIM_DIR)/files.f > $(FAULT_DIR)/build.log 2>&1 \
+	  || { tail -30 $(FAULT_DIR)/build.log; exit 1; }
+
+sim-build: $(SIM_DIR)/obj/Vfrg_tb $(FAULT_DIR)/obj/Vfrg_tb
 
 # every run must end with BENCH PASS
 sim: sim-build
 	@failed=0; start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(FAULT_RUNS); do \
 	  args="+test=$$(echo $$run | sed 's/+/ +/g')"; \
 	  log=$(SIM_DIR)/$$(echo $$run | tr '+=' '__').log; \
+	  program=$(SIM_DIR)/obj/Vfrg_tb; \
+	  case " $(FAULT_RUNS) " in *" $$run "*) program=$(FAULT_DIR)/obj/Vfrg_tb ;; esac; \
 	  t0=$$(date +%s.%N); \
-	  timeout 600 $(SIM_DIR)/obj/Vfrg_tb $$args +period_ns=8.333 > $$log 2>&1; \
+	  timeout 600 $$program $$args +period_ns=8.333 > $$log 2>&1; \
 	  t1=$$(date +%s.%N); \
 	  result=$$(grep -v '^- ' $$log | grep -E 'BENCH (PASS|FAIL)' | tail -1); \
 	  [ -n "$$result" ] || result="BENCH FAIL (no verdict)"; \
@@ -47,10 +60,11 @@ sim: sim-build
 
 # one run in the four-state simulator
 sim-four-state: $(SIM_DIR)/files.f
-	poppy sim -DFUNCTIONAL -f $(SIM_DIR)/files.f --top frg_tb --seed $(SIM_SEED) --threads $(THREADS) \
+	poppy sim -DFUNCTIONAL $(if $(filter $(SIM_TEST),$(FAULT_RUNS)),$(FAULT_DEFINE)) -f $(SIM_DIR)/files.f \
+	  --top frg_tb --seed $(SIM_SEED) --threads $(THREADS) \
 	  +test=$(SIM_TEST) +seed=$(SIM_SEED) +period_ns=8.333 > $(SIM_DIR)/poppy_$(SIM_TEST).log 2>&1; \
 	status=$$?; grep -v warning $(SIM_DIR)/poppy_$(SIM_TEST).log; \
-	[ $$status -eq 0 ] && tail -1 $(SIM_DIR)/poppy_$(SIM_TEST).log | grep -q 'BENCH PASS'
+	[ $$status -eq 0 ] && grep -v '^poppy: ' $(SIM_DIR)/poppy_$(SIM_TEST).log | tail -1 | grep -q 'BENCH PASS'
 
 # four-state reset and isolation runs, which may look inside the design
 ISO_FILES = tests/iso/frg_iso_tb.sv
