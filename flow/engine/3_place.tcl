@@ -32,7 +32,7 @@ estimate_parasitics -global_routing
 # Report the worst paths
 report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 3 > $out/reports/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/reports/3_place_hold.rpt
-report_failing_paths -format tsv -max_count 50 -file $out/reports/3_place_failing.tsv
+report_checks -path_delay max -slack_max 0.0 -group_path_count 50 -format end > $out/reports/3_place_failing.rpt
 puts [format "place: wns %.3f ns, tns %.3f ns, worst hold %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 report_design_area

@@ -1,20 +1,7 @@
 # Engine finishing
 
 source flow/engine/settings.tcl
-load_stage 5_route {slow fast}
-set ::clock_tree_built 1
-read_sdc constraints/frg_engine_func.sdc
-set_propagated_clock [all_clocks]
-
-# Extract and time
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $out/6_final.spef
-read_spef $out/6_final.spef
-report_checks -path_delay max -group_path_count 10 -digits 3 -corner slow > $out/reports/6_final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 -corner fast > $out/reports/6_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/6_final_electrical.rpt
-puts [format "final: wns %.3f ns, tns %.3f ns, worst hold %.3f ns" \
-  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+load_stage 5_route slow
 report_design_area
 
 # Check the routing

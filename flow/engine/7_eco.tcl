@@ -5,7 +5,9 @@ load_stage 6_final {slow fast}
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
-read_spef $out/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_final_$corner.spef
+}
 set block [ord::get_db_block]
 
 # Open the routing for an incremental round

@@ -6,7 +6,7 @@ load_stage 6_final $corner
 set ::clock_tree_built 1
 read_sdc $out/views/frg_engine_views.sdc
 set_propagated_clock [all_clocks]
-read_spef $out/6_final.spef
+read_spef $out/6_final_$corner.spef
 
 # Write the timing model of this corner
 write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib

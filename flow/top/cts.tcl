@@ -53,7 +53,7 @@ report_clock_skew > $out/reports/5_cts_skew.rpt
 report_clock_latency >> $out/reports/5_cts_skew.rpt
 report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 3 > $out/reports/5_cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $out/reports/5_cts_hold.rpt
-report_failing_paths -format tsv -max_count 50 -file $out/reports/5_cts_failing.tsv
+report_checks -path_delay max -slack_max 0.0 -group_path_count 50 -format end > $out/reports/5_cts_failing.rpt
 puts [format "cts: wns %.3f ns, tns %.3f ns, worst hold %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 report_design_area
