@@ -18,7 +18,7 @@ check_spef = $(or $(shell for spef in $$(ls -t $(1)/signoff*/parasitics/$(3)_*.s
 	$(1)/signoff*/*/parasitics/$(3)_*.spef $(BUILD)/signoff/$(4)/parasitics/$(3)_*.spef 2>/dev/null); do \
 	  layout=$$(dirname $$(dirname $$spef))/layout/final.def; \
 	  if [ $$spef -nt $(2) ] || cmp -s $$layout $(2); then echo $$spef; break; fi; \
-	done),$(basename $(2)).spef)
+	done),$(basename $(2))_$(3).spef)
 
 .PHONY: own-checks check-scan check-scan-bad check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad
 

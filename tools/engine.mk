@@ -12,7 +12,7 @@ LAYPNR = laypnr -threads $(THREADS) -exit
 ENGINE_COMMON = flow/engine/settings.tcl flow/common/libraries.tcl
 
 .PHONY: engine engine-gds engine-eco engine-synth engine-floorplan engine-grid engine-place engine-cts engine-route \
-	engine-final engine-views engine-ir engine-pictures engine-ci engine-equiv engine-early \
+	engine-final engine-timing engine-views engine-ir engine-pictures engine-ci engine-equiv engine-early \
 	engine-check-floorplan engine-check-floorplan-bad engine-stage-checks-bad engine-ci-place engine-clean FORCE
 FORCE:
 
@@ -24,7 +24,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "engine: $(notdir $(1)) changed"; fi
 endef
 
-engine: engine-gds engine-views engine-pictures
+engine: engine-gds engine-timing engine-views engine-pictures
 engine-synth: $(ENGINE_OUT)/synth/synth.v
 engine-floorplan: $(ENGINE_OUT)/1_floorplan.odb
 engine-grid: $(ENGINE_OUT)/2_grid.odb
@@ -33,6 +33,7 @@ engine-cts: $(ENGINE_OUT)/4_cts.odb
 engine-route: $(ENGINE_OUT)/5_route.odb
 engine-final: $(ENGINE_OUT)/6_final.odb
 engine-views: $(ENGINE_OUT)/views/frg_engine.done
+engine-timing: $(ENGINE_OUT)/6_final_slow.spef
 
 # Synthesis
 $(ENGINE_OUT)/synth.sum: FORCE
@@ -75,6 +76,18 @@ $(ENGINE_OUT)/5_route.odb: $(ENGINE_OUT)/4_cts.odb
 $(ENGINE_OUT)/6_final.odb: $(ENGINE_OUT)/5_route.odb
 $(ENGINE_OUT)/1_floorplan.odb: $(ENGINE_NETLIST)
 
+# Parasitics at the sign-off RC corners (OpenROAD's extraction, as sign-off
+# extracts), then the timing of each corner in a session of its own
+$(ENGINE_OUT)/6_final_slow.spef: $(ENGINE_OUT)/6_final.odb flow/common/extract.tcl flow/engine/6_timing.tcl $(ENGINE_SDC)
+	EXTRACT_LEFS="$(ENGINE_KIT_LEFS)" EXTRACT_DEF=$(ENGINE_OUT)/6_final.def EXTRACT_PREFIX=$(ENGINE_OUT)/6_final \
+	  openroad -no_splash -exit -threads $(THREADS) flow/common/extract.tcl > $(ENGINE_OUT)/logs/6_extract.log 2>&1 \
+	  || { tail -20 $(ENGINE_OUT)/logs/6_extract.log; rm -f $@; exit 1; }
+	@for corner in slow fast; do \
+	  $(ENGINE_ENV) TIMING_CORNER=$$corner $(LAYPNR) flow/engine/6_timing.tcl > $(ENGINE_OUT)/logs/6_timing_$$corner.log 2>&1 \
+	    || { tail -20 $(ENGINE_OUT)/logs/6_timing_$$corner.log; rm -f $@; exit 1; }; \
+	  grep "^timing: " $(ENGINE_OUT)/logs/6_timing_$$corner.log; \
+	done
+
 # ECO round on the routed engine, with an optional edit script in ENGINE_ECO
 engine-eco: $(ENGINE_OUT)/6_final.odb
 	$(ENGINE_ENV) ENGINE_ECO=$(ENGINE_ECO) $(LAYPNR) flow/engine/7_eco.tcl > $(ENGINE_OUT)/logs/7_eco.log 2>&1 \
@@ -101,7 +114,7 @@ $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_final.odb flow/common/gds_merge.py
 	@tail -1 $(ENGINE_OUT)/logs/gds.log
 
 # Views for the top, one session a corner
-$(ENGINE_OUT)/views/frg_engine.done: $(ENGINE_OUT)/6_final.odb flow/engine/views.tcl flow/common/abstract.tcl $(ENGINE_SDC)
+$(ENGINE_OUT)/views/frg_engine.done: $(ENGINE_OUT)/6_final_slow.spef flow/engine/views.tcl flow/common/abstract.tcl $(ENGINE_SDC)
 	@mkdir -p $(ENGINE_OUT)/views
 	grep -v "set_driving_cell" $(ENGINE_SDC) > $(ENGINE_OUT)/views/frg_engine_views.sdc
 	for corner in slow typ fast; do \
