@@ -41,6 +41,45 @@ set ::clock_tree_built 1
 read_top_sdc
 set_propagated_clock [all_clocks]
 
+# Delay aclk to the arrival of clk
+# The two clocks come from one source and the bridge between them is timed
+# edge to edge, but the builder balances each clock alone. The aclk tree,
+# which is small and near its port, reached its registers over 1 ns before
+# the clk tree, and that skew went into hold delay cells on every bridge
+# path. Buffers go ahead of the aclk tree, one at a time, until the mean
+# arrival of aclk at its registers is within half a stage of clk's.
+estimate_parasitics -placement
+set aclk_term [$block findBTerm aclk]
+set aclk_root ""
+foreach iterm [[$aclk_term getNet] getITerms] {
+  set aclk_root [$iterm getInst]
+}
+lassign [$aclk_root getLocation] root_x root_y
+set delay_stages 0
+set clk_arrival [mean_clock_arrival clk slow]
+set aclk_arrival [mean_clock_arrival aclk slow]
+set stage_delay 0.0
+while {$clk_arrival - $aclk_arrival > $stage_delay / 2 && $delay_stages < 40} {
+  insert_buffer -net [[$aclk_term getNet] getName] -buffer_cell $aclk_delay_buffer \
+    -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+    -buffer_name aclk_delay -net_name aclk_delay_net
+  incr delay_stages
+  estimate_parasitics -placement
+  set before $aclk_arrival
+  set aclk_arrival [mean_clock_arrival aclk slow]
+  set stage_delay [expr {$aclk_arrival - $before}]
+}
+puts [format "cts: %d stages ahead of the aclk tree, mean arrival clk %.3f ns, aclk %.3f ns" \
+  $delay_stages $clk_arrival $aclk_arrival]
+foreach inst [$block getInsts] {
+  if {[string match aclk_delay* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+detailed_placement
+read_top_sdc
+set_propagated_clock [all_clocks]
+
 # Repair against both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0

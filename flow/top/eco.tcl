@@ -1,21 +1,17 @@
-# Top timing ECO
+# Top timing ECO on the routed database
 
 source flow/top/settings.tcl
-load_stage 7_final {slow fast}
+load_stage 6_route {slow fast}
 set ::clock_tree_built 1
 read_top_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Time on the sign-off run's parasitics where they exist
-# ECO_SPEF names a folder with one file a corner (slow.spef, fast.spef).
-# Without it the stage extracts its own.
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)/$corner.spef
-  }
-} else {
-  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+# Time on the routed wires
+# Each corner takes the parasitics extracted from the routing stage at its
+# own RC corner, as sign-off extracts them.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_route_$corner.spef
 }
 puts [format "eco: before, wns %.3f ns, tns %.3f ns, worst hold %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
@@ -30,8 +26,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 guard_ports
 detailed_placement
 
@@ -58,20 +54,14 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Route the changes in detail and fill again
-detailed_route -output_drc $out/reports/8_eco_drc.rpt -bottom_routing_layer Metal1 \
+detailed_route -output_drc $out/reports/6_eco_drc.rpt -bottom_routing_layer Metal1 \
   -top_routing_layer TopMetal1 -droute_end_iter 64
 filler_placement $fill_cells
 global_connect
-
-# Time the result
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-puts [format "eco: after, wns %.3f ns, tns %.3f ns, worst hold %.3f ns" \
-  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
-report_checks -path_delay max -group_path_count 10 -digits 3 -corner slow > $out/reports/8_eco_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 -corner fast > $out/reports/8_eco_hold.rpt
+set antennas [check_antennas -report_file $out/reports/6_eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
 
 # Save
-write_db $out/8_eco.odb
-write_def $out/8_eco.def
-write_verilog $out/8_eco.v
-puts "eco: wrote $out/8_eco.odb"
+write_db $out/6_eco.odb
+write_def $out/6_eco.def
+puts "eco: wrote $out/6_eco.odb"

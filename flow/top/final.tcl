@@ -1,7 +1,7 @@
 # Top finishing
 
 source flow/top/settings.tcl
-load_stage 6_route slow
+load_stage 6_eco slow
 report_design_area
 
 # Check the routing

@@ -82,6 +82,18 @@ foreach clamp [lsort -integer -index 1 $clamps] {
   }
 }
 
+# Keep cells out of the north channel
+# The channel carries the 161 AXI, test, clock and reset pin nets from the
+# north edge down to the band. The placer filled it with the logic behind
+# those pins, whose own wires took the same vertical tracks, and global
+# routing overflowed along the whole channel. The south channel carries no
+# pins and keeps its rows, since the logic placed there would otherwise
+# crowd the band's centre.
+set channel_left [expr {$west_strip + $engine_width}]
+set channel_right [expr {$channel_left + $channel}]
+create_blockage -region [list $channel_left [expr {$band_bottom + $band}] $channel_right $die_height]
+puts "place: north channel from x $channel_left to $channel_right kept free of cells"
+
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
 
@@ -101,6 +113,11 @@ detailed_placement
 check_placement
 
 # Route globally for the congestion map
+# The capacity reductions are those of the routing stage, so that the map
+# foretells its overflow.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -verbose -congestion_report_file $out/reports/4_place_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 

@@ -73,6 +73,7 @@ set place_density 0.5
 # The skew bound keeps the port registers near the mean arrival that the
 # port budgets count from. Hold into the kit's SRAMs needs a margin.
 set root_buffer sg13g2_buf_16
+set aclk_delay_buffer sg13g2_buf_4
 set tree_skew 0.3
 set hold_margin 0.1
 
@@ -85,6 +86,12 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-Metal5
 set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.2 Metal5 0.15 TopMetal1 0.15}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Timing ECO
+# The ECO times on the routed wires' own parasitics, so its margins cover
+# only the nets that it routes again.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
 
 # Load the design saved by an earlier stage
 proc load_stage {stage corners} {
