@@ -169,6 +169,52 @@ foreach group $groups {
   set latency($group) $mean
 }
 
+# Set aclk beside clk at the top
+# The two come from one source and the bridge between them is timed edge to
+# edge, so the mean arrivals at the bridge's registers must agree within the
+# top tree's skew bound.
+if {$level eq "top"} {
+  set bridge_limit 0.3
+  foreach clock {aclk clk} {
+    set all_arrivals($clock) {}
+    set bridge_arrivals($clock) {}
+  }
+  foreach iterm $pins(registers) {
+    set pin [sta::db_to_sta_pin $iterm]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    foreach clock {aclk clk} {
+      if {$clock ni $clocks} continue
+      set arrival [get_property $pin arrival_max_rise]
+      lappend all_arrivals($clock) $arrival
+      if {[string match [dict get {aclk u_axi_slave.bridge_* clk u_regfile.bridge_*} $clock] [get_full_name $pin]]} {
+        lappend bridge_arrivals($clock) $arrival
+      }
+    }
+  }
+  foreach clock {aclk clk} {
+    foreach kind {all bridge} {
+      set values [set ${kind}_arrivals($clock)]
+      if {[llength $values] == 0} {
+        fail "no $kind register on $clock"
+      }
+      set values [lsort -real $values]
+      set mean($kind,$clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set line [format "%-10s %6d %10.3f %10.3f %10.3f %10.3f" "$clock $kind" [llength $values] \
+        [lindex $values 0] $mean($kind,$clock) [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+      puts $file $line
+      puts "clocks: $level $corner $line"
+    }
+  }
+  set skew [expr {$mean(bridge,clk) - $mean(bridge,aclk)}]
+  set line [format "clk reaches the bridge's registers %.3f ns after aclk" $skew]
+  puts $file $line
+  puts "clocks: $level $corner $line"
+  if {abs($skew) > $bridge_limit} {
+    puts "clocks: FAIL $level $corner: clk and aclk differ by [format %.3f $skew] ns at the bridge, over $bridge_limit"
+    incr failed
+  }
+}
+
 # SRAMs against their capture registers, and engines against the top
 set line [format "srams lead the registers by %.3f ns" [expr {$latency(registers) - $latency(srams)}]]
 puts $file $line
