@@ -26,9 +26,13 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-signoff
 ci: ci-signoff engine-ci top-ci
 
+SIGNOFF_CI_ENGINE_CHECKS ?= lock,design,bench,mutants
+
 ci-signoff:
+	@echo "ci: sign-off checks $(SIGNOFF_CI_ENGINE_CHECKS) of frg_engine"
+	signoff run signoff/frg_engine.toml --only $(SIGNOFF_CI_ENGINE_CHECKS) -j $(THREADS) --out $(BUILD)/ci/frg_engine
 	@echo "ci: sign-off checks $(SIGNOFF_CI_CHECKS) of frg_top"
-	signoff run signoff/frg_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci/frg_top
+	signoff run signoff/frg_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(BUILD)/ci/frg_top
 
 # Hand-off views of both levels, gathered from the final stages
 HANDOFF := $(BUILD)/handoff

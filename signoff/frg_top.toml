@@ -5,7 +5,7 @@ design = "designs/frg_top.json"
 # clk and aclk come from one source, every second clk edge with an aclk edge
 related_clocks = [["clk", "aclk"]]
 
-# The deck on the 7.8 mm2 die runs for over an hour, so every time-out is doubled
+# The decks on the 7.8 mm2 die run for over 20 minutes, so every time-out is doubled
 patience = 2
 
 [files]
@@ -173,11 +173,6 @@ reason = "the specification ignores byte strobes, every access being a whole wor
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY or SLVERR, both of which have a low bit of 0"
-
-# The main deck alone, as at a release, since the top has over 10,000 cells
-# and the kit's extra rules run on one core for hours at this size
-[decks]
-extra_rules = false
 
 # Power at the taps fixed with the outline, each on the centre of its tap
 # Take power over the steady flood alone, without initialization, since
