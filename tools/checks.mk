@@ -121,3 +121,9 @@ check-clocks-bad:
 	@grep "FAIL" $(CLOCK_BAD)/engine_untreed.log
 	@grep -q "driven straight from the clk port" $(CLOCK_BAD)/engine_untreed.log
 	@echo "checks: the clock report failed the register without a tree, as it must"
+	@if $(CLOCK_ENV) CLOCK_REPORTS=$(CLOCK_BAD) CLOCK_LEVEL=top CLOCK_CORNER=slow CLOCK_DEF=$(CHECK_TOP_DEF) \
+	  CLOCK_SDC=tests/cases/top_aclk_late.sdc CLOCK_SPEF=$(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),slow,frg_top) \
+	  $(CHECK_LAYPNR) scripts/clock_report.tcl > $(CLOCK_BAD)/top_aclk_late.log 2>&1; then \
+	  echo "checks: the clock report passed an aclk 1.5 ns late"; exit 1; fi
+	@grep -q "FAIL top slow: clk and aclk differ" $(CLOCK_BAD)/top_aclk_late.log
+	@echo "checks: the clock report failed the late aclk, as it must"

@@ -14,9 +14,9 @@ TOP_COMMON = flow/top/settings.tcl flow/common/libraries.tcl
 TOP_STAGES := floorplan pins grid place cts route final
 
 .PHONY: top top-gds top-eco top-pictures top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
-	top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-early top-ci top-clean top-views
+	top-timing top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-early top-ci top-clean top-views
 
-top: top-final top-gds
+top: top-final top-timing top-gds
 top-synth: $(TOP_OUT)/synth/synth.v
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-pins: $(TOP_OUT)/2_pins.odb
@@ -49,7 +49,7 @@ $(TOP_OUT)/3_grid.odb: $(TOP_OUT)/2_pins.odb flow/top/grid.tcl
 $(TOP_OUT)/4_place.odb: $(TOP_OUT)/3_grid.odb flow/top/place.tcl flow/top/scan.tcl flow/common/stage_checks.tcl $(TOP_SDC)
 $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_place.odb flow/top/cts.tcl $(TOP_SDC)
 $(TOP_OUT)/6_route.odb: $(TOP_OUT)/5_cts.odb flow/top/route.tcl $(TOP_SDC)
-$(TOP_OUT)/7_final.odb: $(TOP_OUT)/6_route.odb flow/top/final.tcl $(TOP_SDC)
+$(TOP_OUT)/7_final.odb: $(TOP_OUT)/6_eco.odb flow/top/final.tcl $(TOP_SDC)
 
 TOP_STAGE_SCRIPT = $(word $(firstword $(subst _, ,$*)),$(TOP_STAGES))
 $(TOP_OUT)/%.odb:
@@ -78,12 +78,31 @@ $(TOP_OUT)/7_final.gds: $(TOP_OUT)/7_final.odb flow/common/gds_merge.py $(BUILD)
 	  -rd gds_out=$@ > $(TOP_OUT)/logs/gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(TOP_OUT)/logs/gds.log
 
-# Timing ECO on the routed database, optionally on sign-off's parasitics
-top-eco: $(TOP_OUT)/7_final.odb flow/top/eco.tcl
-	@echo "top: stage 8_eco"
-	$(TOP_ENV) ECO_SPEF=$(ECO_SPEF) $(TOP_LAYPNR) flow/top/eco.tcl > $(TOP_OUT)/logs/8_eco.log 2>&1 \
-	  || { tail -30 $(TOP_OUT)/logs/8_eco.log; exit 1; }
-	@grep "^eco: " $(TOP_OUT)/logs/8_eco.log
+# Parasitics at the sign-off RC corners (OpenROAD's extraction, as sign-off
+# extracts), then the timing of each corner in a session of its own
+top-timing: $(TOP_OUT)/7_final_slow.spef
+$(TOP_OUT)/7_final_slow.spef: $(TOP_OUT)/7_final.odb flow/common/extract.tcl flow/top/timing.tcl $(TOP_SDC)
+	EXTRACT_LEFS="$(TOP_ABS_LEFS)" EXTRACT_DEF=$(TOP_OUT)/7_final.def EXTRACT_PREFIX=$(TOP_OUT)/7_final \
+	  openroad -no_splash -exit -threads $(THREADS) flow/common/extract.tcl > $(TOP_OUT)/logs/7_extract.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/7_extract.log; rm -f $@; exit 1; }
+	@for corner in slow fast; do \
+	  $(TOP_ENV) TIMING_CORNER=$$corner $(TOP_LAYPNR) flow/top/timing.tcl > $(TOP_OUT)/logs/7_timing_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_OUT)/logs/7_timing_$$corner.log; rm -f $@; exit 1; }; \
+	  grep "^timing: " $(TOP_OUT)/logs/7_timing_$$corner.log; \
+	done
+
+# Timing ECO on the routed database, on its parasitics at the sign-off RC
+# corners, ahead of the final stage
+top-eco: $(TOP_OUT)/6_eco.odb
+$(TOP_OUT)/6_route_slow.spef: $(TOP_OUT)/6_route.odb flow/common/extract.tcl
+	EXTRACT_LEFS="$(TOP_ABS_LEFS)" EXTRACT_DEF=$(TOP_OUT)/6_route.def EXTRACT_PREFIX=$(TOP_OUT)/6_route \
+	  openroad -no_splash -exit -threads $(THREADS) flow/common/extract.tcl > $(TOP_OUT)/logs/6_extract.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/6_extract.log; rm -f $@; exit 1; }
+$(TOP_OUT)/6_eco.odb: $(TOP_OUT)/6_route_slow.spef flow/top/eco.tcl $(TOP_SDC)
+	@echo "top: stage 6_eco"
+	$(TOP_ENV) $(TOP_LAYPNR) flow/top/eco.tcl > $(TOP_OUT)/logs/6_eco.log 2>&1 \
+	  || { tail -30 $(TOP_OUT)/logs/6_eco.log; rm -f $@; exit 1; }
+	@grep "^eco: " $(TOP_OUT)/logs/6_eco.log
 
 # Pictures of the grid, the placement and the routed top, and a small one of
 # the routed top's engines, banks, clamps and band
@@ -128,7 +147,7 @@ top-clean:
 
 # Views for the chip, one session a corner
 top-views: $(TOP_OUT)/views/frg_top.done
-$(TOP_OUT)/views/frg_top.done: $(TOP_OUT)/7_final.odb flow/top/views.tcl flow/common/abstract.tcl constraints/frg_top_func.sdc
+$(TOP_OUT)/views/frg_top.done: $(TOP_OUT)/7_final_slow.spef flow/top/views.tcl flow/common/abstract.tcl constraints/frg_top_func.sdc
 	@mkdir -p $(TOP_OUT)/views
 	grep -v "set_driving_cell" constraints/frg_top_func.sdc > $(TOP_OUT)/views/frg_top_views.sdc
 	for corner in slow typ fast; do \
