@@ -104,6 +104,41 @@ views-bad:
 	  echo "views: the manifest check passed a changed netlist"; exit 1; fi
 	@echo "views: the manifest failed a missing file and a changed one, as it must"
 
+# Congestion maps of the top's global route at the routing stage, on one
+# colour scale. The map of the layout before the north channel was kept free
+# of cells is redrawn only when its report and DEF are given, because this
+# checkout no longer builds that layout.
+CONGESTION_LEFS = $(ENGINE_VIEWS)/frg_engine.lef $(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef
+CONGESTION_MAP = python3 scripts/congestion_map.py $(addprefix --lef ,$(CONGESTION_LEFS)) --peak 160
+CONGESTION_BEFORE_REPORT ?=
+CONGESTION_BEFORE_DEF ?=
+CONGESTION_BAD ?= $(BUILD)/congestion_bad
+
+.PHONY: congestion-maps congestion-maps-bad
+congestion-maps:
+	$(CONGESTION_MAP) --report $(BUILD)/top/reports/6_route_congestion.rpt --def $(BUILD)/top/7_final.def \
+	  --title "frg_top, north channel kept free of cells: routing-stage global route" \
+	  --out doc/images/congestion_top_after.png
+ifneq ($(CONGESTION_BEFORE_REPORT),)
+	$(CONGESTION_MAP) --report $(CONGESTION_BEFORE_REPORT) --def $(CONGESTION_BEFORE_DEF) \
+	  --title "frg_top, cells in the north channel: routing-stage global route" \
+	  --out doc/images/congestion_top_before.png
+else
+	@echo "congestion: the map before the north channel was kept free is left as it is"
+endif
+
+# A missing report and a damaged one must fail
+congestion-maps-bad:
+	@mkdir -p $(CONGESTION_BAD)
+	@if $(CONGESTION_MAP) --report $(CONGESTION_BAD)/missing.rpt --def $(BUILD)/top/7_final.def \
+	  --title missing --out $(CONGESTION_BAD)/missing.png; then \
+	  echo "congestion: the map passed a missing report"; exit 1; fi
+	sed 's/capacity:/capacity /' $(BUILD)/top/reports/6_route_congestion.rpt > $(CONGESTION_BAD)/damaged.rpt
+	@if $(CONGESTION_MAP) --report $(CONGESTION_BAD)/damaged.rpt --def $(BUILD)/top/7_final.def \
+	  --title damaged --out $(CONGESTION_BAD)/damaged.png; then \
+	  echo "congestion: the map passed a damaged report"; exit 1; fi
+	@echo "congestion: the map failed a missing report and a damaged one, as it must"
+
 # Drop maps of every rail from the last sign-off runs, top level first
 IR_RUNS ?= top=$(BUILD)/signoff/frg_top engine=$(BUILD)/signoff/frg_engine
 IR_MACRO_LEFS = $(ENGINE_PLATFORM)/lef/$(ENGINE_SRAM).lef $(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef
