@@ -151,6 +151,6 @@ ir-maps:
 # Every level from RTL to GDS, then sign-off and the own checks
 .PHONY: signoff
 signoff: views
-	signoff run signoff/frg_engine.toml -j $(THREADS)
-	signoff run signoff/frg_top.toml -j $(THREADS)
-	$(MAKE) own-checks iso-netlist
+	signoff run signoff/frg_engine.toml --release -j $(THREADS)
+	signoff run signoff/frg_top.toml --release -j $(THREADS)
+	$(MAKE) own-checks iso-netlist iso-bad views-bad
