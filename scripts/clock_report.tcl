@@ -198,14 +198,14 @@ if {$level eq "top"} {
         fail "no $kind register on $clock"
       }
       set values [lsort -real $values]
-      set mean($kind,$clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set clock_mean($kind,$clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       set line [format "%-10s %6d %10.3f %10.3f %10.3f %10.3f" "$clock $kind" [llength $values] \
-        [lindex $values 0] $mean($kind,$clock) [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+        [lindex $values 0] $clock_mean($kind,$clock) [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
       puts $file $line
       puts "clocks: $level $corner $line"
     }
   }
-  set skew [expr {$mean(bridge,clk) - $mean(bridge,aclk)}]
+  set skew [expr {$clock_mean(bridge,clk) - $clock_mean(bridge,aclk)}]
   set line [format "clk reaches the bridge's registers %.3f ns after aclk" $skew]
   puts $file $line
   puts "clocks: $level $corner $line"
