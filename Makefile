@@ -104,10 +104,10 @@ views-bad:
 	  echo "views: the manifest check passed a changed netlist"; exit 1; fi
 	@echo "views: the manifest failed a missing file and a changed one, as it must"
 
-# Congestion maps of the top's global route at the routing stage, on one
-# colour scale. The map of the layout before the north channel was kept free
-# of cells is redrawn only when its report and DEF are given, because this
-# checkout no longer builds that layout.
+# Congestion maps of the top's routing stage, from the global route that
+# repair leaves, on one colour scale. The map of the layout before the north
+# channel was kept free of cells is redrawn only when its report and DEF are
+# given, because this checkout no longer builds that layout.
 CONGESTION_LEFS = $(ENGINE_VIEWS)/frg_engine.lef $(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef
 CONGESTION_MAP = python3 scripts/congestion_map.py $(addprefix --lef ,$(CONGESTION_LEFS)) --peak 160
 CONGESTION_BEFORE_REPORT ?=
@@ -117,11 +117,11 @@ CONGESTION_BAD ?= $(BUILD)/congestion_bad
 .PHONY: congestion-maps congestion-maps-bad
 congestion-maps:
 	$(CONGESTION_MAP) --report $(BUILD)/top/reports/6_route_congestion.rpt --def $(BUILD)/top/7_final.def \
-	  --title "frg_top, north channel kept free of cells: routing-stage global route" \
+	  --title "frg_top, north channel kept free of cells: routing stage after repair" \
 	  --out doc/images/congestion_top_after.png
 ifneq ($(CONGESTION_BEFORE_REPORT),)
 	$(CONGESTION_MAP) --report $(CONGESTION_BEFORE_REPORT) --def $(CONGESTION_BEFORE_DEF) \
-	  --title "frg_top, cells in the north channel: routing-stage global route" \
+	  --title "frg_top, cells in the north channel: routing stage after repair" \
 	  --out doc/images/congestion_top_before.png
 else
 	@echo "congestion: the map before the north channel was kept free is left as it is"
