@@ -125,3 +125,11 @@ reason = "test_mode bypasses the reset synchronizer so that scan controls every 
 mode = "func"
 from_ns = "flood_start_ns"
 to_ns = "flood_end_ns"
+
+# The memory fault run binds its fault injectors to the SRAM models, which
+# the main bench may not do, so it stands as an extra bench
+[[extra_bench]]
+top = "frg_tb"
+files = ["rtl/top/frg_axi_slave.sv", "rtl/top/frg_bgt_bank.sv", "rtl/top/frg_bgt_queue.sv", "rtl/top/frg_bgt_sram.sv", "rtl/top/frg_bist_ctrl.sv", "rtl/top/frg_budget.sv", "rtl/top/frg_clamp.sv", "rtl/top/frg_config_reg.sv", "rtl/top/frg_drop_counters.sv", "rtl/top/frg_handle_store.sv", "rtl/top/frg_power_seq.sv", "rtl/top/frg_regfile.sv", "rtl/top/frg_tap.sv", "rtl/top/frg_timebase.sv", "rtl/top/frg_top.sv", "model/frg_model_pkg.sv", "tb/frg_tb.sv"]
+defines = ["FRG_MEMORY_FAULTS"]
+plusargs = ["+test=memory_faults"]

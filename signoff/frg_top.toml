@@ -184,3 +184,11 @@ to_ns = "flood_end_ns"
 sources.VDD = [["TopMetal2", 371.28, 2089.12], ["TopMetal2", 1113.84, 2089.12], ["TopMetal2", 1856.40, 2089.12], ["TopMetal2", 2598.96, 2089.12], ["TopMetal2", 3341.52, 2089.12]]
 sources.VDD_SW = [["TopMetal2", 371.28, 5.00], ["TopMetal2", 1113.84, 5.00], ["TopMetal2", 1856.40, 5.00], ["TopMetal2", 2598.96, 5.00], ["TopMetal2", 3341.52, 5.00]]
 sources.VSS = [["TopMetal2", 618.80, 20.00], ["TopMetal2", 1856.40, 20.00], ["TopMetal2", 3094.00, 20.00], ["TopMetal2", 928.20, 2074.12], ["TopMetal2", 2784.60, 2074.12]]
+
+# The memory fault run binds its fault injectors to the SRAM models, which
+# the main bench may not do, so it stands as an extra bench
+[[extra_bench]]
+top = "frg_tb"
+files = ["model/frg_model_pkg.sv", "tb/frg_tb.sv"]
+defines = ["FRG_MEMORY_FAULTS"]
+plusargs = ["+test=memory_faults"]
