@@ -3690,7 +3690,7 @@ module frg_tb;
     tms = 1;
     tdi = 0;
     scan_en = 0;
-    test_mode = 0;
+    test_mode = 1;
     scan_in = '0;
     reset_state();
 
@@ -3698,10 +3698,16 @@ module frg_tb;
     // netlist that starts from random state sees no falling edge if a reset
     // pin starts low, and its asynchronous resets would then act only at the
     // first clock edge.
+    // test_mode stays high until 1 ns later. It takes every reset straight
+    // from rst_n, so that the falling edge also reaches registers whose reset
+    // comes through a synchronizer or the sequencer, such as the engines'
+    // rst_n, which a random start can leave low with no edge at all.
     #1.0;
     rst_n = 0;
     aresetn = 0;
     trst_n = 0;
+    #1.0;
+    test_mode = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
