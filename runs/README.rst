@@ -142,3 +142,43 @@ the paths, reports and causes.
      - 0 (sign-off)
      - 311,612 / 583,582
      - engine_signoff, top_signoff
+   * - aclk balanced to clk, north channel free of cells, flow 2eb0799, RTL cb123ec
+     - top
+     - routed, with the timing ECO
+     - 0.154
+     - 0
+     - 0.090
+     - 3,290 (global route)
+     - 0
+     - 581,513
+     - top_closure
+   * - the same layout, sign-off timing and layout groups with the extra DRC rules
+     - top
+     - sign-off (``--only``), every group run passes
+     - 0.155
+     - 0
+     - 0.090
+     -
+     - 0 (sign-off, main and extra rules)
+     - 581,513
+     - top_closure
+   * - third whole sign-off, the same layout
+     - top
+     - sign-off (FAIL: gatesim from one random start, mended in the testbench)
+     - 0.155
+     - 0
+     - 0.090
+     -
+     - 0 (sign-off, main and extra rules)
+     - 581,513
+     - top_signoff
+   * - third whole sign-off, engine RTL 08c7b46, testbench 608b7c2
+     - engine
+     - sign-off PASS
+     - 0.639
+     - 0
+     - 0.059
+     -
+     - 0 (sign-off)
+     - 311,612
+     - engine_signoff

@@ -124,3 +124,18 @@ inverted identity bit that is stored and compared alike, a memory test
 state whose early pulse ends on the same cycle, and the test's read
 enable, which shows only with a faulty SRAM. The testbench page gives
 the reasons in full.
+
+Third run
+---------
+
+The engine's layout came out of the closure rebuild unchanged: the final
+DEF is the one that the second run signed off, byte for byte. The third
+run took that layout with the testbench of 608b7c2, which adds a BIST
+stopped by ``rst_n`` and the memory fault run as an extra bench.
+``signoff run signoff/frg_engine.toml -j 4 --record`` took 19 minutes and
+gave SIGNOFF PASS with 29 checks passed. Its figures equal the second
+run's, except for the mutants: 28 of 30 (all) and 18 of 20 (control),
+against 27 and 16, because the BIST stopped by ``rst_n`` catches a
+start state that was never reset, and the memory fault run catches the
+March read enable held low and an inverted last-element condition. The
+survivors left, with their reasons, are on the testbench page.

@@ -20,16 +20,16 @@ frg_top,bench_flood_end_ns,84811
 frg_top,bench_flood_start_ns,18156
 frg_top,bench_latency_cycles,8
 frg_top,bench_port_mpps,60.01
-frg_top,cell_area_um2,583582
+frg_top,cell_area_um2,581513
 frg_top,core_area_um2,7.49436e+06
 frg_top,die_area_um2,7.77505e+06
-frg_top,excepted_endpoints,7866
+frg_top,excepted_endpoints,7872
 frg_top,exceptions,29
-frg_top,hold_slack_ns,0.008144
+frg_top,hold_slack_ns,0.090227
 frg_top,max_delays_ns,65
 frg_top,period_ns,8.333
-frg_top,power_mw,204.509
-frg_top,setup_slack_ns,0.009371
-frg_top,synth_cells,19581
-frg_top,timed_endpoints,43502
-frg_top,wire_length_um,5.01854e+06
+frg_top,power_mw,203.08
+frg_top,setup_slack_ns,0.155181
+frg_top,synth_cells,19606
+frg_top,timed_endpoints,43524
+frg_top,wire_length_um,5.07244e+06

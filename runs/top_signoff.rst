@@ -159,3 +159,66 @@ hold slack of 0.008 ns (0.305 ns across a boundary).
 
 Not run: the kit's extra DRC rules, which sign-off leaves out at a
 release for a block of over 10,000 cells, and its density rules.
+
+Third run, after the closure rebuild
+------------------------------------
+
+The third whole run took the rebuilt top of ``top_closure`` (flow
+2eb0799, RTL cb123ec), with the testbench's memory fault run as an extra
+bench and the kit's extra DRC rules switched on. It was started with
+``signoff run signoff/frg_top.toml -j 4 --record`` and took 37 minutes::
+
+    PASS  slack        69 of 69 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  ir           3 of 3 items passed
+    FAIL  gatesim      10 of 20 items passed
+    PASS  drc          3 of 3 items passed, 2044 s
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF FAIL frg_top (not signed off): 29 passed; failed: gatesim
+
+Every test of the final netlist failed from the same random start state
+(seed 2), at the first clock edge, on the context SRAM wrapper's check
+that no access comes next to a change of its BIST enable. The engines'
+``rst_n`` comes from the sequencer's register, whose asynchronous reset
+comes through the reset synchronizer. A random start that leaves the
+synchronizer's output low gives that reset no falling edge, so the
+register held its random 1 until the first clock edge, and the engines
+saw no reset at that edge. The same testbench passed on the earlier
+netlist (``signoff run ... --only gatesim`` on the layout of the second
+run, 20 of 20), whose random start differs. The circuit is right, since
+the reset is a level, but an event-driven netlist model needs the edge.
+
+The testbench now holds ``test_mode`` high until 1 ns after ``rst_n``
+falls at power-on. ``test_mode`` takes every reset straight from
+``rst_n``, so the falling edge reaches every register whatever its start
+state. ``signoff run signoff/frg_top.toml --only gatesim`` then passed 20
+of 20 on the same layout. The extra DRC rules gave no marker on the top's
+GDS in 34 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run
+   * - setup and hold slack
+     - 0.009 ns, 0.008 ns
+     - 0.155 ns, 0.090 ns
+   * - power at typical, flood
+     - 204.5 mW
+     - 203.1 mW
+   * - static drop, VDD_SW, VDD, VSS
+     - 0.36%, 0.50%, 0.45%
+     - 0.36%, 0.38%, 0.45% (limit 1.2%)
+   * - line and branch coverage
+     - 97.2%, 93.7%
+     - 97.6%, 94.1% (with the memory fault run)
+   * - mutants caught, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - DRC
+     - main deck, 0 markers
+     - main and extra rules, 0 markers
+   * - cells (synthesis), standard-cell area
+     - 19,581, 583,582 um2
+     - 19,606, 581,513 um2
