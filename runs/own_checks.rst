@@ -11,15 +11,17 @@ step is named in tools/.
 Flat timing and the clock report take each layout's parasitics from the
 newest whole sign-off run that read that layout, at the slow corner with
 maximum RC and at the fast corner with minimum RC. A layout that no such
-run has read gets the flow's own extraction, one set for both corners.
+run has read gets the flow's own extraction at the same two RC corners.
 
-The figures below come from ``make own-checks`` on the layouts that both
-levels' passing sign-off runs read: the top routed from the RTL at
-freeze (cb123ec) and the engine routed from RTL 08c7b46, both built with
-the flow at 90c3212. Both levels' parasitics are those that these runs
-extracted. The checks were run when the top's passing run was recorded
-(e0850ca) and again at 6b2b825, with the scripts unchanged since
-deaff5e, and both runs gave every figure below.
+The figures below come from ``make own-checks THREADS=4``, run at
+78d1b5e on the layouts that both levels' third whole sign-off runs read:
+the top rebuilt with the flow at 2eb0799 from the RTL at freeze
+(cb123ec), and the engine routed from RTL 08c7b46, whose layout the
+rebuild left unchanged. The final netlists' checksums begin with
+efdbe005 (top) and 1ee99aac (engine), and the DEFs' with a1519a9e and
+58f4d9f4. Both levels' parasitics are those that the third whole runs
+extracted (``build/signoff/frg_top`` and ``build/signoff/frg_engine``).
+The run took 24 seconds, and every check failed its bad input.
 
 Scan shift
 ----------
@@ -72,7 +74,7 @@ which must fail:
    * - Engine, scan enable of one flop tied low
      - ``SCAN FAIL: 48 mismatches, 0 unknown``
    * - Top, scan inputs of two flops exchanged
-     - ``chain 16 ends at scan_out[18] after ... (flop 1525)``
+     - ``chain 16 ends at scan_out[18] after ... (flop 1606)``
 
 Flat timing
 -----------
@@ -80,7 +82,7 @@ Flat timing
 The top's final netlist is linked with the engine's final netlist in all
 four places, and each engine instance gets the engine's parasitics under
 its own name. The functional constraints are read with propagated clocks.
-Every loaded driver is annotated. The 12,722 unannotated drivers drive
+Every loaded driver is annotated. The 12,728 unannotated drivers drive
 nothing (open ``Q_N`` pins, unused SRAM read data and ``s_axi_wstrb``).
 
 .. list-table::
@@ -92,51 +94,53 @@ nothing (open ``Q_N`` pins, unused SRAM read data and ``s_axi_wstrb``).
      - Across an engine boundary
    * - Setup slack
      - slow
-     - 0.012 ns
-     - 0.045 ns
+     - 0.154 ns
+     - 0.331 ns
    * - Hold slack
      - fast
-     - 0.008 ns
-     - 0.305 ns
+     - 0.057 ns
+     - 0.308 ns
    * - Unconstrained endpoints
      -
      - 0
      - 0
 
-The worst paths that cross a boundary, from
-``build/checks/flat/boundary_setup_slow.rpt`` and
-``boundary_hold_fast.rpt``::
+The worst paths of the whole design and across a boundary, from the
+reports in ``build/checks/flat``::
 
-  clk  u_engine3/u_table.g_word[2].word[33] -> scan_out[12]            0.045 (setup)
-  clk  u_engine3/u_store.vrd_handle[15] -> vrd3_handle[15]             0.269 (setup)
-  clk  u_regfile.u_hash_key1.value[18] -> u_engine3/u_hash.index[8]    0.524 (setup)
-  clk  u_engine1/u_store.vrd_code[1] -> vrd1_code[1]                   0.533 (setup)
-  clk  desc2_data[77] -> u_engine2/u_queue.g_slot[4].slot[77]           0.305 (hold)
+  clk  u_timebase.window_now[12] -> u_budget.g_queue[2].u_queue.rsp_over          0.154 (setup)
+  clk  desc3_data[95] -> u_engine3/u_queue.g_slot[6].slot[95]                     0.331 (setup)
+  clk  u_engine3/u_store.vrd_handle[1] -> vrd3_handle[1]                          0.479 (setup)
+  clk  u_engine0/u_merge.merge_entry[4] -> u_engine0/u_table.g_word[0].u_sram    0.057 (hold)
+  clk  desc0_data[135] -> u_engine0/u_queue.g_slot[9].slot[135]                   0.308 (hold)
+  clk  u_timebase.time_now[2] -> u_engine1/u_merge.time_sample[2]                 0.366 (hold)
 
-The worst crossing is the last flop of engine 3's chain 0 through its
-clamp to ``scan_out[12]``, against the 2 ns output delay that the
-functional constraints give the scan ports. The reset into each
-engine's synchronizer has 2.158 ns of recovery slack and 1.170 ns of
-removal slack. The input from ``pwr_good`` has only its bound of one
-``clk`` period (7.230 ns of slack), because the constraints
-cut its hold check on purpose, and the timer lists it as unconstrained for
-that reason. The check counts such an endpoint as constrained, and an
-input that drives nothing as no endpoint.
+The whole-design setup figure is the path that the top's sign-off
+reports with 0.155 ns, from the budget window count to the answer
+register of engine 2's budget queue. The whole-design hold figure lies
+inside an engine, on the write data of its first context SRAM, which
+the engine's own sign-off reports with 0.059 ns. The worst crossings
+are now the descriptor inputs and the verdict outputs, whose wires run
+from the west edge to the far engines. The scan outputs through the clamps, which set
+the figure at 0.045 ns before the rebuild, are not among the ten worst
+setup paths across a boundary, so each has at least 0.506 ns.
 
-The whole-design setup figure is inside the top, on the path from
-``aclk`` to ``clk`` through the register bridge
-(``u_axi_slave.bridge_addr[9]`` to ``u_regfile.bridge_rdata[8]``) that
-the top's sign-off reports with 0.009 ns. The hold figure is bank 2's
-BIST data input, also as in sign-off. ``make check-flat-timing-bad``
-halves the ``clk`` period in a copy of the constraints, which fails with
--8.319 ns of setup slack (-4.121 ns across a boundary), and leaves out
-the engine's slow parasitics, which fails before any timing.
+The reset into each engine's synchronizer has 1.512 ns of recovery
+slack and 1.377 ns of removal slack. The input from ``pwr_good`` has
+only its bound of one ``clk`` period (6.477 ns of slack), because the
+constraints cut its hold check on purpose, and the timer lists it as
+unconstrained for that reason. The check counts such an endpoint as
+constrained, and an input that drives nothing as no endpoint.
+``make check-flat-timing-bad`` halves the ``clk`` period in a copy of
+the constraints, which fails with -7.205 ns of setup slack (-3.835 ns
+across a boundary), and leaves out the engine's slow parasitics, which
+fails before any timing.
 
 Clock trees
 -----------
 
-Latency is the late arrival of the rising ``clk`` edge at each clock pin,
-from the ``clk`` port with its driving cell. Skew is the spread of that
+Latency is the late arrival of the rising clock edge at each clock pin,
+from the clock's port with its driving cell. Skew is the spread of that
 arrival within a group, and depth counts the cells from the port.
 
 .. list-table::
@@ -173,63 +177,102 @@ arrival within a group, and depth counts the cells from the port.
      - 0.013
      - 2
    * - Top, slow
-     - registers
+     - ``clk`` registers
      - 4,773
-     - 2.288, 2.361, 2.532
-     - 0.245
-     - 10 to 12
+     - 2.145, 2.234, 2.415
+     - 0.271
+     - 11 to 13
    * - Top, slow
      - bank SRAMs
      - 8
-     - 2.131, 2.250, 2.369
-     - 0.238
-     - 9 to 10
+     - 2.003, 2.036, 2.070
+     - 0.067
+     - 10 to 11
    * - Top, slow
      - engine clock pins
      - 4
-     - 0.970, 1.004, 1.056
-     - 0.086
-     - 4 to 5
+     - 0.952, 0.980, 1.008
+     - 0.055
+     - 4
+   * - Top, slow
+     - ``aclk`` registers
+     - 91
+     - 2.157, 2.166, 2.179
+     - 0.022
+     -
    * - Top, fast
-     - registers
+     - ``clk`` registers
      - 4,773
-     - 1.026, 1.082, 1.196
-     - 0.170
-     - 10 to 12
+     - 0.917, 0.952, 1.021
+     - 0.104
+     - 11 to 13
    * - Top, fast
      - bank SRAMs
      - 8
-     - 0.972, 1.051, 1.131
-     - 0.159
-     - 9 to 10
+     - 0.853, 0.868, 0.882
+     - 0.029
+     - 10 to 11
    * - Top, fast
      - engine clock pins
      - 4
-     - 0.460, 0.473, 0.501
-     - 0.041
-     - 4 to 5
+     - 0.417, 0.436, 0.456
+     - 0.039
+     - 4
+   * - Top, fast
+     - ``aclk`` registers
+     - 91
+     - 0.903, 0.908, 0.920
+     - 0.017
+     -
 
-An engine register is therefore clocked 1.004 + 1.241 = 2.245 ns after
-the port at the slow corner, against a mean of 2.361 ns for the top's own
-registers, and 1.012 against 1.082 ns at the fast corner. The engine's
-SRAMs are clocked 0.846 ns ahead of its registers at the slow corner,
-more than the plan's figure of about 0.7 ns. Flat timing meets both
-setup and hold with it. The 157 registers on ``aclk`` and ``tck`` at the
-top are held to the tree check only. ``make check-clocks-bad`` moves one
-engine register onto the ``clk`` port's net in a copy of the DEF, which
-fails with ``u_hash.identity[19]/CLK is driven straight from the clk
-port, with no tree``.
+An engine register is therefore clocked 0.980 + 1.241 = 2.221 ns after
+the port at the slow corner, against a mean of 2.234 ns for the top's
+own registers, and 0.975 against 0.952 ns at the fast corner. The
+engine's SRAMs are clocked 0.846 ns ahead of its registers at the slow
+corner, more than the plan's figure of about 0.7 ns. Flat timing meets
+both setup and hold with it.
+
+The check also compares the two clocks at the register bridge, where
+each ``aclk`` edge meets a ``clk`` edge. The limit is 0.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``aclk`` bridge registers, mean (ns)
+     - ``clk`` bridge registers, mean (ns)
+     - ``clk`` after ``aclk``
+   * - slow
+     - 2.166 (46 pins)
+     - 2.271 (34 pins)
+     - 0.105 ns
+   * - fast
+     - 0.909
+     - 0.969
+     - 0.061 ns
+
+The top's 66 ``tck`` registers are held to the tree check only.
+``make check-clocks-bad`` moves one engine register onto the ``clk``
+port's net in a copy of the DEF, which fails with ``u_hash.identity[19]/CLK
+is driven straight from the clk port, with no tree``. It then reads the
+top with a constraint file that makes ``aclk`` 1.5 ns late
+(``tests/cases/top_aclk_late.sdc``), which fails with ``clk and aclk
+differ by -1.395 ns at the bridge, over 0.3``.
 
 Earlier runs
 ------------
 
-The flat figures moved with the parasitics that the checks read. The
-first run took a top without the scan-output clamps. The second took
-the top at cb123ec before its sign-off, with the flow's own extraction
-and the engine's parasitics from its first whole sign-off run. The worst
-paths of the last two runs are the same, and they lost 0.24 ns and
-0.36 ns of setup slack with sign-off's maximum RC in place of the flow's
-nominal extraction.
+The flat figures moved with the layout and the parasitics that the
+checks read. The first run took a top without the scan-output clamps.
+The second took the top at cb123ec before its sign-off, with the flow's
+own extraction and the engine's parasitics from its first whole
+sign-off run. The third read the same top with the parasitics of its
+second whole sign-off run, which lost 0.24 ns and 0.36 ns of setup
+slack against the flow's nominal extraction. The rebuilt top balances
+``aclk`` to ``clk`` and was repaired on its routed parasitics. The
+bridge path that had 0.012 ns now has 1.126 ns in the flow's own timing
+(record "Top closure", section "Clock balance"), and the scan-output path that had 0.045 ns is no
+longer among the worst.
 
 .. list-table::
    :header-rows: 1
@@ -246,14 +289,21 @@ nominal extraction.
      - the flow's, one set for both corners
      - 0.255 ns, 0.408 ns
      - 0.044 ns, 0.329 ns
-   * - cb123ec, as signed off
+   * - cb123ec, second whole run
      - sign-off's, slow and fast
      - 0.012 ns, 0.045 ns
      - 0.008 ns, 0.305 ns
+   * - rebuilt, flow 2eb0799, third whole run
+     - sign-off's, slow and fast
+     - 0.154 ns, 0.331 ns
+     - 0.057 ns, 0.308 ns
 
-The clock latencies of the top's registers in the second run were
-2.148 ns (slow) and 0.981 ns (fast) on average, about 0.2 ns and 0.1 ns
-below the figures above for the same reason.
+On the top of the second whole run the ``clk`` registers had a mean
+latency of 2.361 ns (slow) and 1.082 ns (fast), and the bank SRAMs a
+skew of 0.238 ns at the slow corner. The hold figure of 0.008 ns was
+bank 2's BIST data input. On the rebuilt top the worst hold path of
+the top's own logic has 0.090 ns in sign-off, so the engines' SRAM write
+data now set the flat figure.
 
 Not checked
 -----------
