@@ -1,19 +1,22 @@
 IR drop of both rails
 =====================
 
-The static drop of every supply net was read from the second whole
-sign-off runs of both levels: the engine's (``runs/engine_signoff``,
-RTL 08c7b46, recorded at ca736be) and the top's (``runs/top_signoff``,
-RTL freeze cb123ec with testbench f12849b, recorded at 1bf7b77). Their
-results lie in ``build/signoff/frg_engine`` and
-``build/signoff/frg_top``, on the layouts whose DEF checksums begin
-with 58f4d9f4 (engine) and 3bc0b91e (top). The drop check of sign-off
-feeds each net at its supply pins only: the five TopMetal2 taps of each
-rail at the top, and the TopMetal1 straps at the engine. It loads the
-grid with the power of the testbench's flood at the typical corner,
-204.5 mW at the top with each engine counted at the 37.9 mW of its own
-run. The power rests on the typical-only power view of the SRAMs, so
-every figure here is an estimate.
+The static drop of every supply net was read from the third whole
+sign-off runs of both levels (the records "Top sign-off" and "Engine
+sign-off", sections on the third run, both recorded at 78d1b5e). The top's
+run took the top rebuilt with the flow at 2eb0799 from the RTL at freeze
+(cb123ec), and the engine's took the engine routed from RTL 08c7b46,
+whose layout the rebuild left unchanged. Their results lie in
+``build/signoff/frg_top`` and ``build/signoff/frg_engine``, on the
+layouts whose DEF checksums begin with a1519a9e (top) and 58f4d9f4
+(engine). The top's run ended in FAIL on gate simulation alone, and its
+drop check passed. The drop check of sign-off feeds each net at its
+supply pins only: the five TopMetal2 taps of each rail at the top, and
+the TopMetal1 straps at the engine. It loads the grid with the power of
+the testbench's flood at the typical corner, 203.1 mW at the top with
+each engine counted at the 37.86 mW of its own run. The power rests on
+the typical-only power view of the SRAMs, so every figure here is an
+estimate.
 
 The limit of the Chugach-FRG specification (section "Power grid",
 "IR drop budget") is 2% per rail at 1.25 times the flood power, or
@@ -38,41 +41,62 @@ engine's own worst drop on that pin's net.
      - Both levels, 1.25 times
      - Limit
    * - VDD
-     - 6.04 mV, 0.503%
+     - 4.614 mV, 0.384%
      -
-     - 0.503%
-     - 0.629%
+     - 0.384%
+     - 0.481%
      - 2%
    * - VDD_SW
-     - 4.35 mV, 0.363%
+     - 4.351 mV, 0.363%
      - 0.334 mV, 0.028% (engine VDD)
-     - 4.69 mV, 0.390% (``u_engine1``)
+     - 4.685 mV, 0.390% (``u_engine1``)
      - 0.488%
      - 2%
    * - VSS
-     - 5.42 mV, 0.452%
+     - 5.458 mV, 0.455%
      - 0.377 mV, 0.031%
-     - 5.42 mV, 0.452% (the top's own cells)
-     - 0.565%
+     - 5.458 mV, 0.455% (the top's own cells)
+     - 0.569%
      - 2%
 
 Every rail keeps more than two thirds of its limit. Each level is also
-inside its own share at the flood power: the top reaches 0.503% of its
+inside its own share at the flood power: the top reaches 0.455% of its
 1.2%, and the engine 0.031% of its 0.4%.
 
 The figures at 1.25 times the flood power were obtained by scaling,
 because the drop of a resistive grid is proportional to its current.
-The solver was also run once more on two nets with every instance's
-power raised by 1.25 times, and the worst drop rose by the same factor
-within the voltage files' resolution of 1 uV: VDD_SW at the top from
-4.351 mV to 5.439 mV, and VDD in the engine from 0.334 mV to 0.418 mV.
+On the second whole runs the solver was also run once more on two nets
+with every instance's power raised by 1.25 times, and the worst drop
+rose by the same factor within the voltage files' resolution of 1 uV:
+VDD_SW at the top from 4.351 mV to 5.439 mV, and VDD in the engine from
+0.334 mV to 0.418 mV. Both nets read the same drop at the flood power
+in the third runs.
 
-On VSS the top's own cells beside ``u_engine3`` set the rail. That
-engine's pin sees 4.95 mV, and with the engine's own 0.377 mV the sum
-is 5.33 mV, just under the 5.42 mV of those cells. On VDD_SW the
-engines in the north row see about 1.5 mV more than those in the south
-row, because their current runs the length of the straps from the south
-taps.
+.. list-table:: Worst drop of each rail, both levels, at 1.25 times the flood power
+   :header-rows: 1
+
+   * - Rail
+     - Second whole runs, top at cb123ec
+     - Third whole runs, top rebuilt at flow 2eb0799
+   * - VDD
+     - 0.629%
+     - 0.481%
+   * - VDD_SW
+     - 0.488%
+     - 0.488%
+   * - VSS
+     - 0.565%
+     - 0.569%
+
+VDD fell by a quarter. Its worst point lay at the mouth of the north
+channel, which the placer had filled with cells, and the rebuilt top
+keeps that channel free of cells. The worst point is now at the top of
+the south channel, between the band and the south engines. On VSS the top's own cells beside ``u_engine3``
+set the rail. That engine's pin sees 4.91 mV, and with the engine's own
+0.377 mV the sum is 5.29 mV, just under the 5.46 mV of those cells. On
+VDD_SW the engines in the north row see about 1.5 mV more than those in
+the south row, because their current runs the length of the straps from
+the south taps.
 
 Drop maps
 ---------
@@ -84,12 +108,13 @@ run's drop check did not pass, a voltage file is missing, or a rail
 goes over the limit. Each map colours the cells and macros of one net
 by their drop, from 0 to the net's worst, marks the worst point with a
 ring and draws the net's supply pins in black. Macros off the net are
-left grey. The run printed, among its lines::
+left grey. ``make ir-maps``, run at 78d1b5e on the third whole runs,
+printed, among its lines::
 
-    ir: PASS VDD 0.629% at 1.25 times the flood power (limit 2.0%), worst at frg_top's own remap17045
+    ir: PASS VDD 0.481% at 1.25 times the flood power (limit 2.0%), worst at frg_top's own rebuffer19643
     ir: PASS VDD_SW 0.488% at 1.25 times the flood power (limit 2.0%), worst at u_engine1 (pin VDD plus frg_engine's own drop)
-    ir: PASS VSS 0.565% at 1.25 times the flood power (limit 2.0%), worst at frg_top's own engine_diode_1401
-    ir: VSS      u_engine3 VSS + frg_engine   5.330   0.444        -    0.555        -
+    ir: PASS VSS 0.569% at 1.25 times the flood power (limit 2.0%), worst at frg_top's own rebuffer19646
+    ir: VSS      u_engine3 VSS + frg_engine   5.290   0.441        -    0.551        -
 
 .. image:: ../doc/images/ir_top_VDD_SW.png
 
