@@ -25,11 +25,14 @@ released netlists and replace the excerpts below.
 Results
 -------
 
-The runs below were made on the netlists of the layouts that passed the
-second whole sign-off runs: the top routed at the RTL freeze (cb123ec)
-and the engine routed from RTL 08c7b46. The netlists' checksums begin
-with 1ee99aac (``6_final.v``, engine) and 318f6b31 (``7_final.v``,
-top). Each run takes a few seconds.
+The runs below were made at 78d1b5e with ``make iso``, ``make
+iso-netlist`` and ``make iso-bad``, on the netlists of the layouts that
+the third whole sign-off runs read: the top rebuilt with the flow at
+2eb0799 from the RTL at freeze (cb123ec), and the engine routed from RTL
+08c7b46. The netlists' checksums begin with 1ee99aac (``6_final.v``,
+engine) and efdbe005 (``7_final.v``, top). The engine's netlist is the
+one of the second runs, and the top's is new with the rebuild. Each run
+takes a few seconds.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +54,7 @@ top). Each run takes a few seconds.
 The reset run on the final netlists::
 
     iso: netlist 1ee99aac0f6b92e1176971de35b4608bafc5bff00eb3edf699c28e2c1a845d9f  build/engine/6_final.v
-    iso: netlist 318f6b310fb5dbeec247c53621d6961ee4f4d016d8f10835ffa17b67a78424a7  build/top/7_final.v
+    iso: netlist efdbe0059e5a3c54e0133d104a2dadeb06b04fb51e5c8a4e84ad3971e5d23663  build/top/7_final.v
     iso: resets released at cycle 20
     iso: engines on at cycle 1779
     iso: 0 unknown outputs seen
@@ -63,13 +66,16 @@ The isolation run on the final netlists::
     iso: awake at cycle 4203
     iso: on after a one-cycle loss at cycle 6095
     iso: on after a long loss at cycle 8045
+    iso: standby before a failed wake at cycle 8205
     iso: off after the wake time-out at cycle 10971
+    iso: on after the failed wake at cycle 11931
     iso: engine outputs forced unknown in 8620 cycles
     iso: 0 unknown outputs seen
     ISO PASS
 
-The failing case on the final netlists, where the RTL run fails in the
-same cycle with the same lines::
+The RTL runs print the same cycles. The failing case on the final
+netlists, where the RTL run fails in the same cycle with the same
+lines::
 
     iso: run isolation with test_mode in standby
     iso: standby at cycle 2143
