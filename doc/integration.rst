@@ -64,7 +64,7 @@ views``.
 
 The corners are those of the kit's libraries. The kit's extraction rules
 are nominal only, so the slow and fast RC corners scale their
-capacitance by 1.12 and 0.88, as sign-off does.
+capacitance by 1.12 and 0.88, as the block's flow and sign-off do.
 
 .. list-table::
    :header-rows: 1
@@ -312,18 +312,19 @@ each engine and 1.2% in the top.
      - Load at the flood, typical corner
      - Block's drop at the flood
    * - VDD
-     - about 53 mW, 44 mA
-     - (figure of the release run)
+     - about 52 mW, 43 mA
+     - 0.384%
    * - VDD_SW
      - about 151 mW, 126 mA (four engines of 37.9 mW)
-     - (figure of the release run), the engine's own drop included
+     - 0.390%, the engine's own drop included
    * - VSS
-     - the return of both, about 170 mA
-     - (figure of the release run), the engine's own drop included
+     - the return of both, about 169 mA
+     - 0.455%, the engine's own drop included
 
-The loads come from the top's second whole sign-off run (204.5 mW for the
-block, 37.9 mW an engine) and are estimates, as the section on
-estimates below explains.
+At 1.25 times the flood power these drops are 0.481%, 0.488% and
+0.569%. The loads and drops are those of the third whole sign-off runs
+of both levels (203.1 mW for the block, 37.9 mW an engine), and they
+are estimates, as the section on estimates below explains.
 
 Clocks and port budgets
 -----------------------
@@ -353,8 +354,14 @@ the block as a synchronous crossing, with both pins taken to switch at
 the same time, and the Liberty views hold none of these internal paths.
 A skew between the two pins therefore goes unseen at the chip's own
 timing, and it takes from the setup or hold slack of the paths between
-the two clocks. Their worst setup slack is (figure of the release run)
-and their worst hold slack (figure of the release run). ``tck``,
+the two clocks. Inside the block, buffers ahead of the ``aclk`` tree
+delay ``aclk`` to the arrival of ``clk``, so that ``clk`` reaches the
+bridge's registers 0.105 ns after ``aclk`` at the slow corner and
+0.061 ns after it at the fast corner. The worst setup slack of the
+paths between the two clocks is then 1.126 ns at the slow corner, and
+their worst hold slack 0.149 ns at the fast corner. These come from the
+flow's own timing of the routed block at each corner, which agrees with
+sign-off within 3 ps for setup at the slow corner and for hold. ``tck``,
 ``pwr_good`` and the three resets may be asynchronous.
 
 Time the block in each mode with the SDC of that mode.
@@ -373,10 +380,10 @@ Time the block in each mode with the SDC of that mode.
 
 The block assumes the port budgets below. Each counts from the clock as
 it arrives at the block's own port registers (the register nearest the
-mean arrival of that clock), not from the clock pin. In the top's second
-whole sign-off run that mean was 2.247 ns after the ``clk`` pin at the
-slow corner and 1.031 ns at the fast one, 0.974 ns and 0.434 ns after the
-``aclk`` pin, and 0.628 ns and 0.273 ns after the ``tck`` pin. The
+mean arrival of that clock), not from the clock pin. In the top's third
+whole sign-off run that mean was 2.127 ns after the ``clk`` pin at the
+slow corner and 0.907 ns at the fast one, 2.062 ns and 0.865 ns after the
+``aclk`` pin, and 0.850 ns and 0.368 ns after the ``tck`` pin. The
 budgets hold only if the parser's registers are clocked about as late as
 the block's port registers. The Liberty views carry these latencies in
 their arcs, so chip timing with them shows any difference.
@@ -562,7 +569,7 @@ The 16,488 flops load in 1,591 shifts. To shift:
 If you join one of these chains to a chain on another clock, put a
 lockup latch between them. The block carries no test patterns. Its
 chains were checked by tracing them in the final netlists and by a
-shift simulation through every chain (``runs/own_checks``). No capture
+shift simulation through every chain (run record "Own checks"). No capture
 cycle was simulated, and no mode times a capture, which runs with
 ``test_mode`` high and ``scan_en`` low.
 
@@ -592,12 +599,14 @@ sign-off checked no density rule. Fill the merged GDS at chip level with
 the kit's fill, and check density over the block there. Fill adds
 capacitance that the handed-off SPEF does not hold, so extract the
 block again with its fill and time it again, since its worst setup
-slack is (figure of the release run).
+slack is 0.155 ns.
 
-The top's sign-off ran the kit's main DRC deck, without markers, and
-took each engine from the engine's own run, which passed both the main
-and the extra rules. The kit's extra rules gave (figure of the release
-run) on the top's GDS.
+The top's third whole sign-off run checked its GDS against the kit's
+main DRC deck and its extra rules, 862 rules in all, without a marker.
+It took each engine from the engine's own run, which passed the same
+rules. A release run of sign-off leaves the extra rules out for a block
+of more than 10,000 cells, so this result comes from the third whole
+run.
 
 Estimates
 ---------
@@ -616,11 +625,18 @@ Some views and figures rest on models rather than on the layout:
 What sign-off checked
 ---------------------
 
-Each level passed its own whole sign-off run, the engine first and then
-the top with the engine as a hardened block on the same GDS
-(``runs/engine_signoff``, ``runs/top_signoff``). The project's own checks
-(``runs/own_checks``) and four-state runs (``runs/isolation``) add what
-sign-off does not judge. The figures are those of the release run.
+Each level has its own whole sign-off run, the engine first and then
+the top with the engine as a hardened block on the same GDS (run
+records "Engine sign-off" and "Top sign-off"). The project's own checks
+(run record "Own checks") and four-state runs (run record "Isolation
+and reset runs") add what sign-off does not judge. The figures below
+are those of the third whole runs of both levels, on the top rebuilt
+with ``aclk`` balanced to ``clk``. The engine's third run passed. The
+top's third run passed every check but the gate simulation of the final
+netlist, which failed from one random start state because the
+testbench's power-on reset gave the engines' reset register no falling
+edge. With the testbench mended, a run of that check alone on the same
+layout passed all ten tests on both netlists.
 
 .. list-table::
    :header-rows: 1
@@ -628,30 +644,32 @@ sign-off does not judge. The figures are those of the release run.
    * - Check
      - Result
    * - setup at the slow corner, in ``func``, ``isolated`` and ``shift``
-     - (figure of the release run)
+     - 0.155 ns, 0.155 ns and 8.332 ns
    * - hold at the fast corner, in every mode
-     - (figure of the release run)
+     - 0.090 ns
    * - flat timing across the engine boundary, setup and hold
-     - (figure of the release run)
-   * - static drop per rail at the flood
-     - (figure of the release run)
-   * - DRC, main deck
+     - 0.331 ns and 0.308 ns (own checks)
+   * - static drop per rail at the flood, both levels
+     - VDD 0.384%, VDD_SW 0.390%, VSS 0.455%
+   * - DRC, main deck and extra rules
      - no marker
    * - LVS
      - no open, short or port fault
-   * - testbench on the RTL and the final netlists, coverage, mutants,
-       equivalence, clock-domain crossings, antennas, power grid
+   * - testbench on the RTL, coverage, mutants, equivalence,
+       clock-domain crossings, antennas, power grid
      - pass
+   * - testbench on the synthesized and final netlists
+     - pass, 20 of 20, in the run of that check alone after the
+       testbench was mended
    * - scan shift through every chain, clock trees
      - pass (own checks)
    * - four-state run with the engines unpowered, nothing unknown past a
        clamp
-     - pass (``runs/isolation``)
+     - pass (run record "Isolation and reset runs")
 
 These were not checked:
 
-- metal fill, density and, until its result stands above, the kit's
-  extra DRC rules
+- metal fill and density
 - the DRC of the block against your cells at its west and east edges
 - the UPF, and which supply each cell is on, beyond the netlist with
   supply pins
