@@ -20,12 +20,18 @@ block is built and derives its sizes and margins.
 The RTL is frozen at commit cb123ec, in which the engines' scan outputs
 pass the isolation clamps. The engine's RTL last changed at 08c7b46,
 which set the descriptor queue depth to 12, and the engine's outline was
-fixed from that RTL at 52% utilization. Each derivation below keeps its
-planned figures, and the measured figure stands beside it with the run
-that gave it (a record in ``runs/`` and the commit that it ran on).
-Figures that rest on planned cell counts or on the typical-only power
-view of the SRAMs are marked as estimates. The synthesized design has
-58,572 cells at all levels against the 69,000 planned (``runs/top_signoff``,
+fixed from that RTL at 52% utilization. The top's layout was rebuilt
+from the frozen RTL with the flow at 2eb0799, which balances ``aclk`` to
+``clk``, keeps the north channel free of cells, times the routed levels
+on extracted parasitics at the sign-off RC corners and repairs the
+routed top in a timing ECO. The engine's layout came out of that
+rebuild unchanged. Each derivation below keeps its planned figures, and
+the measured figure stands beside it with the run that gave it (a run
+record and the commit that it ran on). Figures that rest on planned
+cell counts or on the typical-only power view of the SRAMs are marked
+as estimates. The synthesized top has 19,606 cells without its engines,
+and the design has 58,573 at all levels when buffers and ties are left
+out, against the 69,000 planned (run record "Top sign-off", third run,
 cb123ec).
 
 .. list-table::
@@ -271,18 +277,18 @@ Handle store and power loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top writes the handle of every accepted descriptor into a FIFO of 16
-entries for its port and removes it when the port's verdict leaves.
-The port's ready falls while the FIFO is full, so it never overflows.
-At one descriptor every two cycles and a latency of 8 cycles, about four
+entries for its port and removes it when the port's verdict leaves. The
+port's ready falls while the FIFO is full, so it never overflows. At one
+descriptor every two cycles and a latency of 8 cycles, about four
 handles are in flight. While the budget answers are held back, an engine
 can hold about 21 descriptors (12 in its queue, one in the hash register
 and up to 8 with a request out), and the FIFO then closes the port at
 16, before the engine's queue is full. The FIFO was sized when the queue
 depth was planned at 8, and it was kept at 16 for the depth of 12
 because it limits a port only while the answers are held back, when the
-budget path already sets the rate. After a power loss every handle left is sent as
-verdict 9, one a cycle in order of acceptance, while the engine is
-clamped. The port stays closed until its FIFO is empty and the
+budget path already sets the rate. After a power loss every handle left
+is sent as verdict 9, one a cycle in order of acceptance, while the
+engine is clamped. The port stays closed until its FIFO is empty and the
 sequencer is back in ON.
 
 Drop counters and registers
@@ -343,13 +349,13 @@ Memory BIST
 ~~~~~~~~~~~
 
 Each engine has a March C- controller on the BIST ports of its four
-SRAMs, and the top has one for the four banks (``frg_bist_ctrl``). The TAP instruction
-MBIST_RUN is a request to the power sequencer, which drains the ports as
-for standby and wakes the engines first if they are off. It keeps one
-idle cycle on each side of every change of the SRAMs' BIST enable,
-because the SRAM must see no access within a cycle of that change. A
-March C- test takes 10 operations a word, about 5,100 cycles for 512
-words, and the tables and banks are then cleared in 512 cycles.
+SRAMs, and the top has one for the four banks (``frg_bist_ctrl``). The
+TAP instruction MBIST_RUN is a request to the power sequencer, which
+drains the ports as for standby and wakes the engines first if they are
+off. It keeps one idle cycle on each side of every change of the SRAMs'
+BIST enable, because the SRAM must see no access within a cycle of that
+change. A March C- test takes 10 operations a word, about 5,100 cycles
+for 512 words, and the tables and banks are then cleared in 512 cycles.
 
 Clocks and crossings
 --------------------
@@ -406,6 +412,54 @@ synchronizer first.
 Each crossing between ``tck`` and ``clk``, and the ``pwr_good`` input,
 is bounded by a maximum delay of 8.333 ns with hold unchecked, rather
 than cut by a clock group, so a long wire on it still shows up.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` enters on the north edge above the channel and reaches a root
+buffer at the centre of the band, from which its tree spans the die, so
+the four engine clock pins and the banks hang at equal distances from
+it. The engine's views carry its own clock latency, and the tree builder
+reaches each engine clock pin that much ahead of the top's registers.
+With the parasitics of the third whole sign-off runs, the top's own
+``clk`` registers are clocked 2.234 ns after the pin on average at the
+slow corner, with 0.271 ns of skew, and an engine register
+0.980 + 1.241 = 2.221 ns after it (run record "Own checks").
+
+The tree builder balances each clock alone. The ``aclk`` tree is small
+and its registers lie near its pin, so before the rebuild ``aclk``
+reached the bridge's registers 1.3 ns before ``clk``. Every path from
+``aclk`` to ``clk`` then had that much hold to cover with delay cells.
+The clock stage therefore puts ``sg13g2_buf_4`` buffers ahead of the
+``aclk`` tree, one at a time, until the mean arrival of ``aclk`` at its
+registers is within half a buffer's delay of the mean arrival of
+``clk``. The rebuilt top took three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Between ``aclk`` and ``clk``
+     - Before the rebuild
+     - Rebuilt top
+   * - ``clk`` after ``aclk`` at the bridge's registers, slow
+     - 1.297 ns
+     - 0.105 ns
+   * - ``clk`` after ``aclk`` at the bridge's registers, fast
+     - 0.584 ns
+     - 0.061 ns
+   * - worst setup slack from ``aclk`` to ``clk``, slow
+     - 0.012 ns
+     - 1.126 ns
+   * - worst hold slack from ``aclk`` to ``clk``, fast
+     - 0.310 ns
+     - 0.149 ns
+
+The figures come from a session of the router on each final layout at
+each corner, with sign-off's parasitics before the rebuild and the
+flow's own after it, which agree with sign-off's within 3 ps at the
+slow corner (run record "Top closure", flow 2eb0799). The project's
+clock-tree check fails the top when the two means at the bridge differ
+by more than 0.3 ns.
 
 Resets
 ------
@@ -565,12 +619,12 @@ straps and TopMetal2 at 0.0145 ohm a square, each engine column needs
 about 0.0145 x 0.046 x 2,020 / 0.0096 = 140 um of VDD_SW strap, and the
 same of VSS.
 
-The drop run of the top's floorplan (``runs/top_floorplan_ir``, grid of
-the top built at cb123ec) read 0.664% on VDD_SW, 0.655% on VSS and
-0.209% on VDD with 55 mW in each engine, which is an estimate. The drop
-checks of sign-off then read the figures below, with the power of the
-testbench's flood. Both rest on the typical-only power view of the
-SRAMs, so they are estimates as well.
+The drop run of the top's floorplan (run record "Top IR drop at the
+floorplan", grid of the top built at cb123ec) read 0.664% on VDD_SW,
+0.655% on VSS and 0.209% on VDD with 55 mW in each engine, which is an
+estimate. The drop checks of sign-off then read the figures below, with
+the power of the testbench's flood. Both rest on the typical-only power
+view of the SRAMs, so they are estimates as well.
 
 .. list-table::
    :header-rows: 1
@@ -582,18 +636,23 @@ SRAMs, so they are estimates as well.
    * - engine
      - 0.4%
      - VDD 0.028%, VSS 0.031%, over the flood alone
-     - ``runs/engine_signoff``, second run, RTL 08c7b46
+     - run record "Engine sign-off", third run, RTL 08c7b46
    * - top
      - 1.2%
-     - VDD_SW 0.36%, VDD 0.50%, VSS 0.45%, over the flood alone
-     - ``runs/top_signoff``, second run, RTL cb123ec
+     - VDD_SW 0.363%, VDD 0.384%, VSS 0.455%, over the flood alone
+     - run record "Top sign-off", third run, top rebuilt at flow 2eb0799
 
-An engine's drop adds to the top's on the rail that feeds it, which
-gives 0.36 + 0.028 = 0.39% on VDD_SW and 0.45 + 0.031 = 0.48% on VSS.
-VDD feeds no engine, so its 0.50% is the worst rail, or 0.63% at 1.25
-times the flood power, against the specification's 2%. The top's first
-run averaged the power over the whole workload run, initialization
-included, and read 0.28%, 0.43% and 0.37%.
+An engine's drop adds to the top's at that engine's pins. On VDD_SW the
+worst sum is 0.390% (``u_engine1``, in the north row). On VSS the worst
+sum is 0.441% (``u_engine3``), below the 0.455% of the top's own cells
+beside that engine. VSS is therefore the worst rail at 0.455%, or 0.569%
+at 1.25 times the flood power, against the specification's 2% (run
+record "IR drop of both rails"). VDD feeds no engine, and its drop
+fell from 0.50% in the second whole run to 0.384%. Its worst point had
+been at the mouth of the north channel, which the placer had filled
+with cells, and the rebuilt top keeps that channel free of cells. The
+top's first run averaged the power over the whole workload run,
+initialization included, which understated the flood.
 
 Timing budgets
 --------------
@@ -633,9 +692,9 @@ the descriptor inputs, 6.1 ns on the verdict and ready outputs and 4.2 ns
 on every other port. Hold is met at the
 fast corner as well. Timing that crosses the engine boundary is
 confirmed by flat timing of the routed top with every engine's netlist
-and parasitics, which meets setup by 0.045 ns and hold by 0.305 ns
-across an engine boundary (``runs/own_checks``, on the layouts of both
-levels' passing sign-off runs).
+and parasitics, which meets setup by 0.331 ns and hold by 0.308 ns
+across an engine boundary (run record "Own checks", on the layouts of both
+levels' third whole sign-off runs).
 
 SRAM read capture
 ~~~~~~~~~~~~~~~~~
@@ -648,16 +707,56 @@ clock arrives up to 0.7 ns before the clock of its capture registers.
 The clock tree step takes the SRAM clock pins off the tree and drives
 each from the clock port through two buffers of its own at the foot of
 the pin channel. They lead the capture registers by 0.68 ns in the flow
-(``runs/engine_layout``, RTL 08c7b46). With the parasitics of the
+(run record "Engine layout", RTL 08c7b46). With the parasitics of the
 engine's sign-off the lead is 0.846 ns at the slow corner, and flat
-timing meets setup and hold with it (``runs/own_checks``, the engine of
-its passing sign-off run, RTL 08c7b46). The address
-and write data have several nanoseconds to spare, which pays for the
-early clock. At the fast corner the clock to output is 2.35 ns,
-so the early SRAM clock leaves ample hold margin at capture. The merge
-cycle has about 7 ns of logic after a register, so every value that
-depends on the descriptor alone (fragment end, last flag, tiny flag) is
-computed in the hash stage.
+timing meets setup and hold with it (run record "Own checks", the engine
+of its passing sign-off run, RTL 08c7b46). The address and write data
+have several nanoseconds to spare, which pays for the early clock. At
+the fast corner the clock to output is 2.35 ns, so the early SRAM clock
+leaves ample hold margin at capture. The merge cycle has about 7 ns of
+logic after a register, so every value that depends on the descriptor
+alone (fragment end, last flag, tiny flag) is computed in the hash
+stage.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+The routed stages of both levels write a DEF and extract it in
+OpenROAD with the kit's rules and the via resistance of the technology
+LEF. One SPEF is written for each corner, with the capacitance scaled
+by 1.12 at the slow corner and 0.88 at the fast one, and each corner is
+timed in a session of its own, as sign-off does. The flow's earlier
+extraction, at nominal RC for both corners, read 0.25 ns more setup
+slack at the top than sign-off. The routed stage now gives sign-off's
+setup at the slow corner and hold at both corners within 3 ps.
+
+Global routing still estimates wires before they exist. On the rebuilt
+top it read 0.225 ns of setup where the extracted wires gave -0.096 ns,
+and the earlier top had read 0.30 ns less than sign-off, so no margin at
+that stage covers a difference of either sign. The top therefore has a
+timing ECO stage after routing. It repairs on the extracted parasitics
+of the routed top, keeps 0.05 ns of setup and 0.03 ns of hold, and
+routes again only the nets whose cells changed or moved. On the rebuilt
+top it added 9 hold buffers, routed 35 nets again and raised setup from
+-0.096 ns to 0.154 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack at sign-off, top
+     - Second whole run, top at cb123ec
+     - Third whole run, top rebuilt at flow 2eb0799
+   * - setup, slow corner
+     - 0.009 ns, from ``aclk`` to ``clk`` through the bridge
+     - 0.155 ns, from the budget window count to the answer register
+       of engine 2's budget queue
+   * - hold, fast corner
+     - 0.008 ns, bank 2's BIST data input
+     - 0.090 ns, between two drop counters of port 1
+
+The engine has no ECO stage. Its routed stage reads 0.638 ns of setup
+and 0.059 ns of hold, against 0.639 ns and 0.059 ns at sign-off
+(run record "Top closure").
 
 Sizes and margins
 -----------------
@@ -669,9 +768,9 @@ A minimum Ethernet frame takes 84 bytes on the wire (64 bytes, preamble
 and inter-frame gap), so 40GbE carries 40e9 / (84 x 8) = 59.5 million
 frames a second. One descriptor every two cycles at 120 MHz is 60 Mpps,
 0.8% above that. The workload run of the testbench (``+test=workload``)
-measures the rate of the slowest port, 60.01 Mpps in the second whole
-sign-off runs of the engine (``runs/engine_signoff``, RTL 08c7b46) and of
-the top (``runs/top_signoff``, cb123ec).
+measures the rate of the slowest port, 60.01 Mpps in the third whole
+sign-off runs of the engine (run record "Engine sign-off", RTL 08c7b46)
+and of the top (run record "Top sign-off", cb123ec).
 
 Latency
 ~~~~~~~
@@ -722,14 +821,14 @@ is 353 x 0.48 / (2 x 0.45) + 2 x 5 = 198 um. The SRAMs' pins lie on
 their bottom edges, away from the channel, so a narrow halo is enough
 there. The engine floorplan script derives the channel from the port
 count in the same way and puts it on whole sites, 198.40 um
-(``runs/engine_floorplan``, RTL 08c7b46).
+(run record "Engine floorplan", RTL 08c7b46).
 
 Engine outline
 ~~~~~~~~~~~~~~
 
 The outline was first derived from the planned cell count, and was then
 fixed at RTL freeze from the synthesized netlist of RTL 08c7b46 and the
-growth that the routed engine showed (``runs/engine_floorplan``). The
+growth that the routed engine showed (run record "Engine floorplan"). The
 floorplan stage computes it from the netlist in the same way.
 
 .. list-table::
@@ -741,7 +840,7 @@ floorplan stage computes it from the netlist in the same way.
      - Basis
    * - cells
      - about 14,000
-     - 10,465, of them 2,906 flops (``runs/engine_synthesis``)
+     - 10,465, of them 2,906 flops (run record "Engine synthesis")
      - synthesis
    * - standard cells before the clock tree
      - 290,000 um2
@@ -750,7 +849,8 @@ floorplan stage computes it from the netlist in the same way.
    * - standard cells after the tree and repair
      - 345,000 um2, 19% more
      - 311,809 um2, 13% more
-     - growth measured on the routed engine (``runs/engine_floorplan``)
+     - growth measured on the routed engine (run record "Engine
+       floorplan")
    * - free area at 52% utilization
      - 663,000 um2
      - 599,633 um2
@@ -778,10 +878,10 @@ floorplan stage computes it from the netlist in the same way.
 
 The plan's growth of 19% gave an engine that routed at 48.9%, because
 repair added only 12.6%. With the measured 13% the same RTL routes at
-51.8% against the 52% target (``runs/engine_floorplan``, RTL 08c7b46),
+51.8% against the 52% target (run record "Engine floorplan", RTL 08c7b46),
 and this outline is fixed from the frozen RTL on. The cell area of the
-routed engine in its second whole sign-off run is 311,612 um2
-(``runs/engine_signoff``).
+routed engine in its second and third whole sign-off runs is
+311,612 um2 (run record "Engine sign-off").
 
 Utilization is the standard-cell area after the clock tree and repair,
 without fill and decap, divided by the core area less the SRAM
@@ -795,12 +895,12 @@ read from its LEF. The plan gave the band an 80.64 um gap between the
 banks and 20.16 um of clearance to each engine row. That band left 839
 gcell edges of global-route overflow after placement, so the gap was
 widened to 120.96 um and the clearance to 40.32 um (flow commit
-219f6fc), and placement was kept out of the strips between the banks
-and the engines (fcb16c1), which brought the overflow to 2 (the table of
-runs in ``runs/``, rows "band 563 um" and "band 643 um, bank strips
-blocked"). The outline below was built at RTL freeze
-(``runs/top_layout``, cb123ec), and its die area of 7,775,049 um2 is the
-one that the top's whole sign-off run read (``runs/top_signoff``).
+219f6fc), and placement was kept out of the strips between the banks and
+the engines (fcb16c1), which brought the overflow to 2 (the table of
+runs, rows "band 563 um" and "band 643 um, bank strips blocked"). The
+outline below was built at RTL freeze (run record "Top layout", cb123ec)
+and kept by the rebuild, and its die area of 7,775,049 um2 is the one
+that the top's whole sign-off runs read (run record "Top sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -833,10 +933,22 @@ the channel. Their wires must pass the 60 um channel, where they take
 160 of its 250 Metal2 and Metal4 tracks (64%), more than the 45% allowed
 in the engine's pin channel. The plan kept the TAP and scan pins, which
 are slow, as the ones to move out of the channel if it did not route.
-The routed top at RTL freeze (``runs/top_layout``, cb123ec) has no
-router marker. Its tightest area after global routing is the band's
-centre under the north channel, at 140% of what the router can fill, and
-detailed routing cleared it, so every north pin stays over the channel.
+
+The top routed at RTL freeze had no router marker, but the placer had
+filled the north channel with 1,118 cells, mostly the logic behind its
+pins and their repair buffers, whose own wires took the same vertical
+tracks. Global routing after the clock tree overflowed 8,161 tracks,
+most of them along the channel and at its mouth, and the tightest area
+was the band's centre under the channel, at 140% of what the router can
+fill. The placement stage now keeps the north channel free of cells with
+a placement blockage, so that the channel carries wires alone. On the
+rebuilt top the overflow after the clock tree is 3,290 tracks, and the
+tightest area, at 134%, is where the channel's nets enter the band
+through the gap between banks 0 and 1. Detailed routing cleared it with
+no marker, so every north pin stays over the channel (run record "Top
+closure", flow 2eb0799). The south channel carries no pins and keeps its
+rows, because blocking it as well pushed its cells into the band's
+centre and more than doubled the overflow at placement.
 
 Power
 ~~~~~
@@ -861,11 +973,11 @@ same typical view of the SRAMs, so its figures are estimates as well.
      -
    * - one engine with logic
      - 45 to 55 mW
-     - 37.9 mW over the flood alone (66.7 us), ``runs/engine_signoff``,
-       second run, RTL 08c7b46
+     - 37.9 mW over the flood alone (66.7 us), run record "Engine
+       sign-off", second and third runs, RTL 08c7b46
    * - four engines on VDD_SW at 1.2 V
      - 180 to 220 mW, 150 to 185 mA
-     - about 152 mW, four times the engine's figure
+     - about 151 mW, four times the engine's figure
    * - bank SRAM access at typical
      - 36.0 pJ a read, 42.3 pJ a write
      -
@@ -874,8 +986,9 @@ same typical view of the SRAMs, so its figures are estimates as well.
      -
    * - whole block
      -
-     - 204.5 mW over the flood alone (66.7 us), 174.2 mW of it in the
-       engines and banks, ``runs/top_signoff``, second run, RTL cb123ec
+     - 203.1 mW over the flood alone (66.7 us), 174.2 mW of it in the
+       engines and banks, run record "Top sign-off", third run, top
+       rebuilt at flow 2eb0799
 
 The engine's figure lies below the planned range. The top's first run
 took the power over the whole workload run, initialization included,
