@@ -288,9 +288,9 @@ the inner edge straps, 15 um inside it.
 
 Each tap is a pin of its own in the LEF and the Liberty views. Connect
 every pin of a rail to that rail. The netlist with supply pins joins
-them into one port a rail (VDD, VDD_SW and VSS), as the UPF names them. Note that a name pattern such as
-``VDD*`` also takes the VDD_SW taps, so match ``VDD_tap_*`` and
-``VDD_SW_tap_*`` apart.
+them into one port a rail (VDD, VDD_SW and VSS), as the UPF names them.
+Note that a name pattern such as ``VDD*`` also takes the VDD_SW taps, so
+match ``VDD_tap_*`` and ``VDD_SW_tap_*`` apart.
 
 The outer straps of VDD (north) and VDD_SW (south) run on TopMetal2
 along the full width of the block, in front of the VSS taps, and

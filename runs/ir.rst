@@ -91,12 +91,12 @@ in the third runs.
 VDD fell by a quarter. Its worst point lay at the mouth of the north
 channel, which the placer had filled with cells, and the rebuilt top
 keeps that channel free of cells. The worst point is now at the top of
-the south channel, between the band and the south engines. On VSS the top's own cells beside ``u_engine3``
-set the rail. That engine's pin sees 4.91 mV, and with the engine's own
-0.377 mV the sum is 5.29 mV, just under the 5.46 mV of those cells. On
-VDD_SW the engines in the north row see about 1.5 mV more than those in
-the south row, because their current runs the length of the straps from
-the south taps.
+the south channel, between the band and the south engines. On VSS the
+top's own cells beside ``u_engine3`` set the rail. That engine's pin
+sees 4.91 mV, and with the engine's own 0.377 mV the sum is 5.29 mV,
+just under the 5.46 mV of those cells. On VDD_SW the engines in the
+north row see about 1.5 mV more than those in the south row, because
+their current runs the length of the straps from the south taps.
 
 Drop maps
 ---------

@@ -118,12 +118,12 @@ reports in ``build/checks/flat``::
 The whole-design setup figure is the path that the top's sign-off
 reports with 0.155 ns, from the budget window count to the answer
 register of engine 2's budget queue. The whole-design hold figure lies
-inside an engine, on the write data of its first context SRAM, which
-the engine's own sign-off reports with 0.059 ns. The worst crossings
-are now the descriptor inputs and the verdict outputs, whose wires run
-from the west edge to the far engines. The scan outputs through the clamps, which set
-the figure at 0.045 ns before the rebuild, are not among the ten worst
-setup paths across a boundary, so each has at least 0.506 ns.
+inside an engine, on the write data of its first context SRAM, which the
+engine's own sign-off reports with 0.059 ns. The worst crossings are now
+the descriptor inputs and the verdict outputs, whose wires run from the
+west edge to the far engines. The scan outputs through the clamps, which
+set the figure at 0.045 ns before the rebuild, are not among the ten
+worst setup paths across a boundary, so each has at least 0.506 ns.
 
 The reset into each engine's synchronizer has 1.512 ns of recovery
 slack and 1.377 ns of removal slack. The input from ``pwr_good`` has
@@ -265,14 +265,14 @@ Earlier runs
 The flat figures moved with the layout and the parasitics that the
 checks read. The first run took a top without the scan-output clamps.
 The second took the top at cb123ec before its sign-off, with the flow's
-own extraction and the engine's parasitics from its first whole
-sign-off run. The third read the same top with the parasitics of its
-second whole sign-off run, which lost 0.24 ns and 0.36 ns of setup
-slack against the flow's nominal extraction. The rebuilt top balances
-``aclk`` to ``clk`` and was repaired on its routed parasitics. The
-bridge path that had 0.012 ns now has 1.126 ns in the flow's own timing
-(record "Top closure", section "Clock balance"), and the scan-output path that had 0.045 ns is no
-longer among the worst.
+own extraction and the engine's parasitics from its first whole sign-off
+run. The third read the same top with the parasitics of its second whole
+sign-off run, which lost 0.24 ns and 0.36 ns of setup slack against the
+flow's nominal extraction. The rebuilt top balances ``aclk`` to ``clk``
+and was repaired on its routed parasitics. The bridge path that had
+0.012 ns now has 1.126 ns in the flow's own timing (run record "Top
+closure", section "Clock balance"), and the scan-output path that had
+0.045 ns is no longer among the worst.
 
 .. list-table::
    :header-rows: 1
