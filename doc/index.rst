@@ -22,3 +22,5 @@ before the parser forwards it. These documents describe the block.
    * - "Chugach-FRG integration notes"
      - views, pins, supplies, modes, scan, memory BIST and the power-up
        order for the chip team
+   * - "Chugach-FRG release 1.0"
+     - the release commit, what its run checked and the open points

@@ -182,3 +182,13 @@ the paths, reports and causes.
      - 0 (sign-off)
      - 311,612
      - engine_signoff
+   * - release 1.0, ``make signoff`` from a clean checkout of 78d1b5e
+     - both
+     - sign-off PASS at both levels with the release bars, own checks and isolation runs pass
+     - 0.639 / 0.155
+     - 0
+     - 0.059 / 0.090
+     -
+     - 0 (sign-off, main deck)
+     - 311,612 / 581,513
+     - release

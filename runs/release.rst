@@ -1,0 +1,87 @@
+Release run
+===========
+
+Release 1.0 is commit 78d1b5e, tagged ``v1.0``. It was cloned into a
+fresh folder with an empty ``build/`` and built with
+``make signoff THREADS=4``, which took 38 minutes (00:45 to 01:23 UTC on
+2026-12-21) and ended with exit code 0. The rule builds both levels from
+RTL to GDS with their timing at each corner, writes the views and the
+manifest (``make views``), runs
+``signoff run signoff/frg_engine.toml --release -j 4`` and the same for
+``frg_top``, and then ``make own-checks iso-netlist iso-bad views-bad``.
+
+Both final DEFs came out byte for byte equal to those of the third whole
+runs (``engine_signoff``, ``top_signoff``), so every layout figure of
+those runs holds for the release.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frg_top: 31 passed; not applicable: frozen, rebuilt, faults
+    checks: every own check passed, and each failed its bad input
+    iso: the isolation run failed with the clamps open, on the RTL and on the netlists, as it must
+    views: the manifest failed a missing file and a changed one, as it must
+
+The record check compared 19 figures of each level with
+``runs/signoff.csv``, and every one equalled its recorded value. The
+release bars leave the kit's extra DRC rules out of a level of over
+10,000 cells, so both levels ran the main deck (590 rules) here. Both
+passed the main and the extra rules in their third whole runs on the
+same layouts. The memory fault run is an extra bench, which a release
+does not count, so the mutant and coverage figures below are those of
+the main bench alone.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - frg_engine
+     - frg_top
+   * - setup slack, slow corner
+     - 0.639 ns
+     - 0.155 ns
+   * - hold slack, fast corner
+     - 0.059 ns
+     - 0.090 ns
+   * - power over the flood, typical corner
+     - 37.9 mW
+     - 203.1 mW
+   * - static drop at the flood (limit 0.4% in the engine, 1.2% at the top)
+     - VDD 0.028%, VSS 0.031%
+     - VDD_SW 0.363%, VDD 0.384%, VSS 0.455%
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - line and branch coverage
+     - 100%, 99.2%
+     - 97.2%, 93.7%
+   * - mutants caught, all and control
+     - 27 of 30, 17 of 20
+     - 26 of 30, 18 of 20
+   * - gate-level runs, synthesized and final netlists
+     - 20 of 20
+     - 20 of 20
+   * - cells at synthesis, standard-cell area
+     - 10,461, 311,612 um2
+     - 19,606, 581,513 um2
+   * - rate per port, latency
+     - 60.01 Mpps, 8 cycles
+     - 60.01 Mpps, 8 cycles
+
+The own checks on the release's layouts gave a flat setup slack of
+0.154 ns (0.331 ns across an engine boundary) and a flat hold slack of
+0.057 ns (0.308 ns across a boundary), with sign-off's parasitics of
+this run. ``clk`` reaches the bridge's registers 0.105 ns after ``aclk``
+at the slow corner and 0.061 ns after it at the fast corner. Scan
+shifts through all 20 chains of the top (16,488 flops) and the four
+chains of the engine. The reset and isolation runs on the final netlists
+(engine 1ee99aac, top efdbe005 by their SHA-256) leave no port unknown.
+
+``build/handoff`` holds 26 files of the two levels and ``MANIFEST``,
+which names commit 78d1b5e, the stage of each file and its SHA-256.
