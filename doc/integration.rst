@@ -636,7 +636,11 @@ top's third run passed every check but the gate simulation of the final
 netlist, which failed from one random start state because the
 testbench's power-on reset gave the engines' reset register no falling
 edge. With the testbench mended, a run of that check alone on the same
-layout passed all ten tests on both netlists.
+layout passed all ten tests on both netlists. The release run of
+commit 78d1b5e (run record "Release run") rebuilt both levels from a
+clean checkout into the same layouts and gave SIGNOFF PASS at both
+levels with the release bars, with every figure below equal to its
+recorded value.
 
 .. list-table::
    :header-rows: 1
