@@ -143,6 +143,19 @@ congestion-maps-bad:
 IR_RUNS ?= top=$(BUILD)/signoff/frg_top engine=$(BUILD)/signoff/frg_engine
 IR_MACRO_LEFS = $(ENGINE_PLATFORM)/lef/$(ENGINE_SRAM).lef $(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef
 
+# Drop of the top with VSS fed only at the ends of its inner edge straps,
+# which is where a chip grid on TopMetal2 can reach it past the outer straps
+IR_VSS_EDGES := $(BUILD)/ir_vss_edges
+.PHONY: ir-vss-edges
+ir-vss-edges:
+	@mkdir -p $(IR_VSS_EDGES)
+	sed -e '1a name = "frg_top"' \
+	  -e 's/^sources\.VSS = .*/sources.VSS = [["TopMetal2", 1.0, 20.00], ["TopMetal2", 3711.80, 20.00], ["TopMetal2", 1.0, 2074.12], ["TopMetal2", 3711.80, 2074.12]]/' \
+	  signoff/frg_top.toml > $(IR_VSS_EDGES)/frg_top.toml
+	@grep -q '^sources.VSS = \[\["TopMetal2", 1.0, 20.00\]' $(IR_VSS_EDGES)/frg_top.toml \
+	  || { echo "ir: the VSS sources were not replaced"; exit 1; }
+	signoff run $(IR_VSS_EDGES)/frg_top.toml --only ir -j $(THREADS) --out $(IR_VSS_EDGES)/out
+
 .PHONY: ir-maps
 ir-maps:
 	python3 scripts/ir_map.py $(addprefix --run ,$(IR_RUNS)) $(addprefix --lef ,$(IR_MACRO_LEFS)) \

@@ -295,10 +295,13 @@ match ``VDD_tap_*`` and ``VDD_SW_tap_*`` apart.
 The outer straps of VDD (north) and VDD_SW (south) run on TopMetal2
 along the full width of the block, in front of the VSS taps, and
 TopMetal2 is the top metal. The VSS taps can therefore be reached only
-along the inner straps from the block's west and east ends, which the
-drop figures below do not cover. The drop was judged with a source on
-the centre of every tap, so a tap that you feed through a long strap
-will read more.
+along the inner straps from the block's west and east ends. The drop
+below was judged with a source on the centre of every tap. Fed at the
+four ends of the inner straps alone (``make ir-vss-edges``), VSS drops
+0.937% (11.2 mV, beside engine 2's pins in the band) at the flood power
+instead of 0.455%, still inside the top's 1.2%, and 1.21% at 1.25 times
+the flood power with the engine's own 0.031% added, inside the 2% of
+the specification.
 
 Add the block's drop below to the drop of the chip's own grid up to the
 taps. The specification's limit is 2% per rail at 1.25 times the flood

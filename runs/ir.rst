@@ -134,3 +134,19 @@ spread of the drop along an engine's straps is not seen at the top.
 Adding the engine's own worst drop stands in for it. The drop is
 static only. Current density is not judged, and no run covers the
 inrush when VDD_SW is switched on.
+
+VSS fed at the strap ends
+-------------------------
+
+The five VSS taps lie on the inner edge straps, behind the outer VDD and
+VDD_SW straps on TopMetal2, so a chip grid on TopMetal2 reaches VSS only
+at the west and east ends of the inner straps. ``make ir-vss-edges``
+runs sign-off's drop check of the top with the VSS sources moved to
+those four ends, on the same layout and flood power. It gave::
+
+    drop/VDD_SW 0.36258 % (at most 1.2), 4.35 mV at u_engine1 (2810.94, 1712.34)
+    drop/VDD 0.3845 % (at most 1.2), 4.61 mV at rebuffer19643 (1924.78, 714.843)
+    drop/VSS 0.93725 % (at most 1.2), 11.2 mV at engine_diode_1050 (980.4, 748.44)
+
+With the engine's own 0.031%, VSS then drops 0.968% at the flood power
+and 1.21% at 1.25 times it, against the specification's 2%.
