@@ -142,6 +142,36 @@ the paths, reports and causes.
      - 0 (sign-off)
      - 311,612 / 583,582
      - engine_signoff, top_signoff
+   * - extra DRC rules on the earlier top's GDS, RTL cb123ec
+     - top
+     - sign-off (``--only drc``, extra rules)
+     -
+     -
+     -
+     -
+     - 0 (sign-off, main and extra rules, 22 minutes)
+     - 583,582
+     - top_closure
+   * - placement trial, north and south channels both free of cells
+     - top
+     - placement (rejected)
+     -
+     -
+     -
+     - 9,675 (placement)
+     -
+     -
+     - top_closure
+   * - trial, the gap between banks 0 and 1 free of cells as well
+     - top
+     - clock tree (rejected)
+     - 0.177
+     - 0
+     - 0.101
+     - 20,624 (global route after the tree)
+     -
+     -
+     - top_closure
    * - aclk balanced to clk, north channel free of cells, flow 2eb0799, RTL cb123ec
      - top
      - routed, with the timing ECO
@@ -192,3 +222,23 @@ the paths, reports and causes.
      - 0 (sign-off, main deck)
      - 311,612 / 581,513
      - release
+   * - gate simulation alone after the testbench fix, the third run's top layout
+     - top
+     - sign-off (``--only gatesim``), 20 of 20
+     -
+     -
+     -
+     -
+     -
+     - 581,513
+     - top_signoff
+   * - VSS fed only at the ends of the inner edge straps, release layout
+     - top
+     - sign-off (``--only ir``), VSS 0.937%
+     -
+     -
+     -
+     -
+     -
+     - 581,513
+     - ir

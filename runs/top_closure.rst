@@ -210,6 +210,17 @@ cleared it with no marker. Keeping cells out of the gap between the
 banks as well raised the overflow after the tree to 20,624 tracks in a
 trial, because the logic then crowded the space between the bank rows.
 
+Extra DRC rules
+---------------
+
+The top had been checked with the kit's main deck alone. A run of
+sign-off's DRC with the extra rules switched on, on the earlier top's
+GDS (``signoff run ... --only drc`` with ``extra_rules`` on, in a
+configuration generated from ``signoff/frg_top.toml``), ran 862 rules in
+22 minutes and found no marker. The whole runs of the top therefore keep
+the extra rules on. On the rebuilt top they again found no marker
+(``top_signoff``, third run, 34 minutes).
+
 Timing after the rebuild
 ------------------------
 
