@@ -37,19 +37,19 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# Extract at nominal
+# Extract at nominal, for the typical corner
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
-write_spef $prefix.spef
+write_spef ${prefix}_typ.spef
 
-# Write one file a corner
+# Write the slow and fast corners' files
 # The kit's rules are nominal. The slow corner takes maximum RC and the
 # fast one minimum RC, with capacitance 12% above and below nominal, which
 # is the spread of the kit's own corner rule sets.
-set channel [open $prefix.spef]
+set channel [open ${prefix}_typ.spef]
 set text [read $channel]
 close $channel
-foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+foreach {corner scale} {slow 1.12 fast 0.88} {
   set channel [open ${prefix}_$corner.spef w]
   puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
   close $channel
