@@ -117,6 +117,80 @@ dict for {name counts} $expected {
 }
 puts "check_top_floorplan: supply taps checked"
 
+# Hold every supply tap on the outline
+# A tap must touch the die edge, and a TopMetal2 wire as wide as the tap
+# must reach it straight from outside without touching another net's
+# shape. Only the grid and the pins can hold TopMetal2 here, because no
+# cell or macro view has it.
+set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set top_shapes {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        if {[[$via getTopLayer] getName] ne "TopMetal2"} continue
+      } elseif {[[$shape getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      lappend top_shapes [list [$net getName] [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+    }
+  }
+}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
+      lappend top_shapes [list [[$term getNet] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+}
+set outline_taps 0
+foreach name {VDD VDD_SW VSS} {
+  foreach term [[$block findNet $name] getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
+        lassign $outline die_left die_bottom die_right die_top
+        set x1 [um [$box xMin]]
+        set y1 [um [$box yMin]]
+        set x2 [um [$box xMax]]
+        set y2 [um [$box yMax]]
+        set gaps [dict create south [expr {$y1 - $die_bottom}] north [expr {$die_top - $y2}] \
+          west [expr {$x1 - $die_left}] east [expr {$die_right - $x2}]]
+        set edge [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+        if {[dict get $gaps $edge] > 0.001} {
+          fail "tap [$term getName] stands [format %.2f [dict get $gaps $edge]] um inside the $edge edge, not on the outline"
+        }
+        switch $edge {
+          south { set corridor [list $x1 $die_bottom $x2 $y2] }
+          north { set corridor [list $x1 $y1 $x2 $die_top] }
+          west { set corridor [list $die_left $y1 $x2 $y2] }
+          east { set corridor [list $x1 $y1 $die_right $y2] }
+        }
+        lassign $corridor cx1 cy1 cx2 cy2
+        set blockers {}
+        foreach shape $top_shapes {
+          lassign $shape other sx1 sy1 sx2 sy2
+          if {$other eq $name || $sx1 > $cx2 || $sx2 < $cx1 || $sy1 > $cy2 || $sy2 < $cy1} continue
+          dict set blockers $other 1
+        }
+        foreach other [dict keys $blockers] {
+          fail "$other TopMetal2 touches the way from the $edge edge to tap [$term getName]"
+        }
+        if {[dict get $gaps $edge] <= 0.001 && [dict size $blockers] == 0} {
+          incr outline_taps
+        }
+      }
+    }
+  }
+}
+puts "check_top_floorplan: $outline_taps supply taps on the outline with a clear way in on TopMetal2"
+
 # Hold the engines to the 2 x 2 with their pin edges on the band
 set engines {}
 foreach inst [$block getInsts] {

@@ -174,7 +174,7 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY or SLVERR, both of which have a low bit of 0"
 
-# Power at the taps fixed with the outline, each on the centre of its tap
+# Power at the taps on the outline, each on the centre of its tap
 # Take power over the steady flood alone, without initialization, since
 # the drop limit is set at the flood's power
 [power]
@@ -183,7 +183,7 @@ from_ns = "flood_start_ns"
 to_ns = "flood_end_ns"
 sources.VDD = [["TopMetal2", 371.28, 2089.12], ["TopMetal2", 1113.84, 2089.12], ["TopMetal2", 1856.40, 2089.12], ["TopMetal2", 2598.96, 2089.12], ["TopMetal2", 3341.52, 2089.12]]
 sources.VDD_SW = [["TopMetal2", 371.28, 5.00], ["TopMetal2", 1113.84, 5.00], ["TopMetal2", 1856.40, 5.00], ["TopMetal2", 2598.96, 5.00], ["TopMetal2", 3341.52, 5.00]]
-sources.VSS = [["TopMetal2", 618.80, 20.00], ["TopMetal2", 1856.40, 20.00], ["TopMetal2", 3094.00, 20.00], ["TopMetal2", 928.20, 2074.12], ["TopMetal2", 2784.60, 2074.12]]
+sources.VSS = [["TopMetal2", 626.74, 5.00], ["TopMetal2", 1881.40, 5.00], ["TopMetal2", 3088.94, 5.00], ["TopMetal2", 945.49, 2089.12], ["TopMetal2", 2784.60, 2089.12]]
 
 # The memory fault run binds its fault injectors to the SRAM models, which
 # the main bench may not do, so it stands as an extra bench

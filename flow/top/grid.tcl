@@ -268,17 +268,16 @@ foreach name {VDD VSS} {
   }
 }
 
-# Lay the edge straps
-# South: VDD_SW outside, VSS inside. North: VDD outside, VSS inside.
+# Lay the inner edge straps
+# South: VDD_SW outside, VSS inside. North: VDD outside, VSS inside. The
+# outer straps follow once the taps are placed.
 set core_bottom $edge_margin
 set core_top [expr {$die_height - $edge_margin}]
 set outer_south [list 0.0 $edge_strap_width]
 set inner_south [list [expr {$edge_strap_width + $edge_strap_space}] [expr {2 * $edge_strap_width + $edge_strap_space}]]
 set outer_north [list [expr {$die_height - $edge_strap_width}] $die_height]
 set inner_north [list [expr {$die_height - 2 * $edge_strap_width - $edge_strap_space}] [expr {$die_height - $edge_strap_width - $edge_strap_space}]]
-add_rect [$block findNet VDD_SW] TopMetal2 0.0 [lindex $outer_south 0] $die_width [lindex $outer_south 1]
 add_rect [$block findNet VSS] TopMetal2 0.0 [lindex $inner_south 0] $die_width [lindex $inner_south 1]
-add_rect [$block findNet VDD] TopMetal2 0.0 [lindex $outer_north 0] $die_width [lindex $outer_north 1]
 add_rect [$block findNet VSS] TopMetal2 0.0 [lindex $inner_north 0] $die_width [lindex $inner_north 1]
 
 # Lay the TopMetal2 straps and their ends at the edges
@@ -334,16 +333,11 @@ foreach strap $own {
   }
 }
 
-# Double the edge straps on TopMetal1
-# Each edge strap carries its rail sideways from a few taps, which is most of
-# that rail's drop. TopMetal1 under it, joined along its length, adds the
-# conductance without a wider margin. It stops short of every jumper and
-# strap end that crosses there, its own rail's too, so that no two via
-# arrays overlap.
-proc blocked_spans {y1 y2} {
+# Find the TopMetal1 shapes that cross a band along an edge
+proc blocked_spans {y1 y2 {own_net ""}} {
   set spans {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} continue
+    if {![$net isSpecial] || [$net getName] eq $own_net} continue
     foreach wire [$net getSWires] {
       foreach shape [$wire getWires] {
         if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
@@ -354,21 +348,153 @@ proc blocked_spans {y1 y2} {
   }
   lsort -real -index 0 $spans
 }
-foreach {name span} [list VDD_SW $outer_south VDD $outer_north VSS $inner_south VSS $inner_north] {
+
+# Place the taps
+# Five a rail, spread evenly along their edges: VDD on the north and VDD_SW
+# on the south outer strap, VSS three on the south and two on the north
+# edge. A VSS tap crosses the outer strap's band to reach the edge, so the
+# outer strap is broken there. The break must clear the other rail's taps
+# and every TopMetal1 jumper or strap end that meets the outer strap from
+# below, whose via array needs the strap above it. A VSS tap that does not
+# clear them moves to the nearest position that does, east on a tie.
+proc even_positions {count} {
+  set positions {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend positions [expr {$::die_width * (2 * $index + 1) / (2.0 * $count)}]
+  }
+  return $positions
+}
+proc clear_position {wanted obstacles half} {
+  set candidates [list $wanted]
+  foreach obstacle $obstacles {
+    lassign $obstacle left right
+    lappend candidates [expr {$left - $half}] [expr {$right + $half}]
+  }
+  set best ""
+  foreach x $candidates {
+    if {$x - $half < 0.5 || $x + $half > $::die_width - 0.5} continue
+    set clear 1
+    foreach obstacle $obstacles {
+      lassign $obstacle left right
+      if {$x - $half < $right - 1e-6 && $x + $half > $left + 1e-6} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} continue
+    set distance [expr {abs($x - $wanted)}]
+    if {$best eq "" || $distance < [lindex $best 0] - 1e-6 ||
+        (abs($distance - [lindex $best 0]) < 1e-6 && $x > [lindex $best 1])} {
+      set best [list $distance $x]
+    }
+  }
+  if {$best eq ""} {
+    puts stderr "top: no place for a VSS tap near [format %.2f $wanted]"
+    exit 1
+  }
+  lindex $best 1
+}
+set half_break [expr {$tap_width / 2 + $edge_strap_space}]
+set taps [dict create VDD [even_positions 5] VDD_SW [even_positions 5]]
+foreach {edge rail span count} [list south VDD_SW $outer_south 3 north VDD $outer_north 2] {
+  set obstacles [lmap x [dict get $taps $rail] {list [expr {$x - $tap_width / 2}] [expr {$x + $tap_width / 2}]}]
+  lassign $span y1 y2
+  set obstacles [concat $obstacles [blocked_spans [expr {max($y1, 0.5)}] [expr {min($y2, $die_height - 0.5)}]]]
+  set positions {}
+  foreach wanted [even_positions $count] {
+    set x [clear_position $wanted $obstacles $half_break]
+    puts [format "top: VSS tap on the %s edge at %.2f, %.2f from %.2f" $edge $x [expr {$x - $wanted}] $wanted]
+    lappend positions $x
+  }
+  dict set taps VSS_$edge $positions
+}
+
+# Lay the outer edge straps, broken at each VSS tap
+# VSS runs out to the edge through each break at the tap's width.
+foreach {name span edge} [list VDD_SW $outer_south south VDD $outer_north north] {
+  set net [$block findNet $name]
+  lassign $span y1 y2
+  set from 0.0
+  foreach x [dict get $taps VSS_$edge] {
+    add_rect $net TopMetal2 $from $y1 [expr {$x - $half_break}] $y2
+    set from [expr {$x + $half_break}]
+  }
+  add_rect $net TopMetal2 $from $y1 $die_width $y2
+}
+foreach x [dict get $taps VSS_south] {
+  add_rect [$block findNet VSS] TopMetal2 [expr {$x - $tap_width / 2}] 0.0 [expr {$x + $tap_width / 2}] [lindex $inner_south 1]
+}
+foreach x [dict get $taps VSS_north] {
+  add_rect [$block findNet VSS] TopMetal2 [expr {$x - $tap_width / 2}] [lindex $inner_north 0] [expr {$x + $tap_width / 2}] $die_height
+}
+
+# Double the edge straps on TopMetal1
+# Each edge strap carries its rail sideways from a few taps, which is most of
+# that rail's drop. TopMetal1 under it, joined along its length, adds the
+# conductance without a wider margin. It stops short of every jumper and
+# strap end that crosses there, its own rail's too, so that no two via
+# arrays overlap. Under a break in an outer strap it takes no via, because
+# VSS lies above it there, and it runs unbroken from the via arrays on one
+# side to those on the other, so that it carries the outer rail past the
+# break.
+proc add_via_row {net from to y1 y2 keep_out} {
+  set pieces [list [list $from $to]]
+  foreach zone $keep_out {
+    lassign $zone zone_left zone_right
+    set next {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$zone_right <= $left || $zone_left >= $right} {
+        lappend next $piece
+        continue
+      }
+      if {$zone_left > $left} {
+        lappend next [list $left $zone_left]
+      }
+      if {$zone_right < $right} {
+        lappend next [list $zone_right $right]
+      }
+    }
+    set pieces $next
+  }
+  foreach piece $pieces {
+    lassign $piece left right
+    for {set x $left} {$x < $right - 2.0} {set x [expr {$x + $::edge_via_length + $::edge_strap_space}]} {
+      add_top_via $net $x $y1 [expr {min($x + $::edge_via_length, $right)}] $y2
+    }
+  }
+}
+foreach {name span breaks} [list VDD_SW $outer_south [dict get $taps VSS_south] VDD $outer_north [dict get $taps VSS_north] \
+    VSS $inner_south {} VSS $inner_north {}] {
   set net [$block findNet $name]
   lassign $span y1 y2
   set y1 [expr {max($y1, 0.5)}]
   set y2 [expr {min($y2, $die_height - 0.5)}]
+  set keep_out [lmap x $breaks {list [expr {$x - $half_break - 2.0}] [expr {$x + $half_break + 2.0}]}]
   set free_from 0.5
   foreach blocked [concat [blocked_spans $y1 $y2] [list [list [expr {$die_width - 0.5}] $die_width]]] {
     lassign $blocked left right
     if {$left - $free_from >= $edge_via_length / 4} {
       add_rect $net TopMetal1 $free_from $y1 $left $y2
-      for {set x $free_from} {$x < $left - 2.0} {set x [expr {$x + $edge_via_length + $edge_strap_space}]} {
-        add_top_via $net $x $y1 [expr {min($x + $edge_via_length, $left)}] $y2
-      }
+      add_via_row $net $free_from $left $y1 $y2 $keep_out
     }
     set free_from [expr {max($free_from, $right)}]
+  }
+  foreach x $breaks {
+    set left [expr {max(0.5, $x - $half_break - $edge_via_length)}]
+    set right [expr {min($die_width - 0.5, $x + $half_break + $edge_via_length)}]
+    foreach other [blocked_spans $y1 $y2 $name] {
+      lassign $other other_left other_right
+      if {$other_right <= $x - $half_break} {
+        set left [expr {max($left, $other_right)}]
+      } elseif {$other_left >= $x + $half_break} {
+        set right [expr {min($right, $other_left)}]
+      } else {
+        puts stderr "top: another net's TopMetal1 lies under the $name break at [format %.2f $x]"
+        exit 1
+      }
+    }
+    add_rect $net TopMetal1 $left $y1 $right $y2
   }
 }
 
@@ -425,15 +551,14 @@ foreach vertical $verticals {
 puts "top: [llength $verticals] TopMetal2 straps, $finger_count fingers"
 
 # Make the taps
-# Five a rail: VDD along the north and VDD_SW along the south edge on the
-# outer straps, VSS three on the south and two on the north inner strap.
-proc add_taps {name count span} {
+# Each tap covers its strap's band at the edge, on TopMetal2.
+proc add_taps {name edge positions span} {
   set net [[ord::get_db_block] findNet $name]
   set layer [[ord::get_db_tech] findLayer TopMetal2]
   lassign $span y1 y2
-  for {set index 0} {$index < $count} {incr index} {
-    set x [expr {$::die_width * (2 * $index + 1) / (2.0 * $count)}]
-    set term [odb::dbBTerm_create $net "${name}_tap_[string tolower [lindex {south north} [expr {$y1 > $::die_height / 2}]]]$index"]
+  set index 0
+  foreach x $positions {
+    set term [odb::dbBTerm_create $net "${name}_tap_$edge$index"]
     $term setIoType INOUT
     $term setSigType [$net getSigType]
     set pin [odb::dbBPin_create $term]
@@ -442,12 +567,13 @@ proc add_taps {name count span} {
       [ord::microns_to_dbu [expr {$x + $::tap_width / 2}]] [ord::microns_to_dbu $y2]
     $pin setPlacementStatus FIRM
     puts "top: tap [$term getName] at [format %.2f $x]"
+    incr index
   }
 }
-add_taps VDD 5 $outer_north
-add_taps VDD_SW 5 $outer_south
-add_taps VSS 3 $inner_south
-add_taps VSS 2 $inner_north
+add_taps VDD north [dict get $taps VDD] $outer_north
+add_taps VDD_SW south [dict get $taps VDD_SW] $outer_south
+add_taps VSS south [dict get $taps VSS_south] $outer_south
+add_taps VSS north [dict get $taps VSS_north] $outer_north
 
 # Check the grid
 foreach name {VDD VDD_SW VSS} {
