@@ -14,7 +14,7 @@ TOP_COMMON = flow/top/settings.tcl flow/common/libraries.tcl
 TOP_STAGES := floorplan pins grid place cts route final
 
 .PHONY: top top-gds top-eco top-pictures top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
-	top-timing top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-early top-ci top-clean top-views
+	top-timing top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-check-taps-bad top-early top-ci top-clean top-views
 
 top: top-final top-timing top-gds
 top-synth: $(TOP_OUT)/synth/synth.v
@@ -135,12 +135,26 @@ top-check-floorplan-bad: $(TOP_OUT)/4_place.odb tests/cases/top_floorplan_bad.tc
 	grep -q "FAIL u_engine3 is MX, not R0" $(TOP_OUT)/logs/check_bad.log
 	@echo "top: the floorplan check failed the damaged placement, as it must"
 
+# The same check on the taps of release 1.0, behind the outer straps, which
+# it must fail for each VSS tap
+top-check-taps-bad: $(TOP_OUT)/4_place.odb tests/cases/top_taps_behind_straps.tcl
+	$(TOP_ENV) $(TOP_LAYPNR) tests/cases/top_taps_behind_straps.tcl > $(TOP_OUT)/logs/check_taps_bad.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/check_taps_bad.log; exit 1; }
+	if $(TOP_ENV) TOP_OUT=$(TOP_OUT)/bad_taps $(TOP_LAYPNR) scripts/check_top_floorplan.tcl > $(TOP_OUT)/logs/check_taps_bad.log 2>&1; then \
+	  echo "top: the floorplan check passed the taps behind the outer straps"; exit 1; fi
+	@for tap in south0 south1 south2 north0 north1; do \
+	  grep -q "FAIL tap VSS_tap_$$tap stands 15.00 um inside the .* edge, not on the outline" $(TOP_OUT)/logs/check_taps_bad.log \
+	    && grep -q "FAIL VDD\(_SW\)\? TopMetal2 touches the way from the .* edge to tap VSS_tap_$$tap" $(TOP_OUT)/logs/check_taps_bad.log \
+	    || { echo "top: the floorplan check did not fail VSS_tap_$$tap"; exit 1; }; \
+	done
+	@echo "top: the floorplan check failed every VSS tap behind an outer strap, as it must"
+
 # Constraints and taps before routing
 top-early: $(TOP_OUT)/4_place.odb
 	signoff run signoff/frg_top.toml -j $(THREADS) --out $(TOP_OUT)/signoff/early --early $(TOP_OUT)/4_place.def
 
 # CI: the flow through global placement, then its checks
-top-ci: top-place top-check-floorplan top-check-floorplan-bad top-early
+top-ci: top-place top-check-floorplan top-check-floorplan-bad top-check-taps-bad top-early
 
 top-clean:
 	rm -rf $(TOP_OUT)/synth $(TOP_OUT)/*.odb $(TOP_OUT)/*.def $(TOP_OUT)/logs $(TOP_OUT)/reports
