@@ -143,18 +143,19 @@ congestion-maps-bad:
 IR_RUNS ?= top=$(BUILD)/signoff/frg_top engine=$(BUILD)/signoff/frg_engine
 IR_MACRO_LEFS = $(ENGINE_PLATFORM)/lef/$(ENGINE_SRAM).lef $(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef
 
-# Drop of the top with VSS fed only at the ends of its inner edge straps,
-# which is where a chip grid on TopMetal2 can reach it past the outer straps
-IR_VSS_EDGES := $(BUILD)/ir_vss_edges
-.PHONY: ir-vss-edges
-ir-vss-edges:
-	@mkdir -p $(IR_VSS_EDGES)
-	sed -e '1a name = "frg_top"' \
-	  -e 's/^sources\.VSS = .*/sources.VSS = [["TopMetal2", 1.0, 20.00], ["TopMetal2", 3711.80, 20.00], ["TopMetal2", 1.0, 2074.12], ["TopMetal2", 3711.80, 2074.12]]/' \
-	  signoff/frg_top.toml > $(IR_VSS_EDGES)/frg_top.toml
-	@grep -q '^sources.VSS = \[\["TopMetal2", 1.0, 20.00\]' $(IR_VSS_EDGES)/frg_top.toml \
-	  || { echo "ir: the VSS sources were not replaced"; exit 1; }
-	signoff run $(IR_VSS_EDGES)/frg_top.toml --only ir -j $(THREADS) --out $(IR_VSS_EDGES)/out
+# Pictures of the top's grid where the VSS taps cross the outer straps
+TAP_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+TAP_WINDOWS = south1=1790,-8,1990,50 south0=540,-8,740,50 north0=850,2044.12,1050,2102.12
+.PHONY: tap-pictures
+tap-pictures:
+	@for entry in $(TAP_WINDOWS); do \
+	  tap=$${entry%%=*}; \
+	  python3 scripts/tap_picture.py --def $(BUILD)/top/3_grid.def --tech-lef $(TAP_TECH_LEF) \
+	    --window $${entry#*=} --title "frg_top, TopMetal1 pale, TopMetal2 full, at VSS_tap_$$tap" \
+	    --out doc/images/taps_top_$$tap.png > $(BUILD)/tap_picture.log 2>&1 \
+	    || { grep -v "^Warning" $(BUILD)/tap_picture.log; exit 1; }; \
+	  grep "^taps: " $(BUILD)/tap_picture.log; \
+	done
 
 .PHONY: ir-maps
 ir-maps:
