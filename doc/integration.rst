@@ -252,9 +252,13 @@ No pin stands on the south or east edge.
 Supply taps
 -----------
 
-Each rail enters at five TopMetal2 taps, 20 um wide and 10 um deep. VDD
-and VDD_SW lie on the outer edge straps, at the die's edge. VSS lies on
-the inner edge straps, 15 um inside it.
+Each rail enters at five TopMetal2 taps, 20 um wide and 10 um deep.
+Every tap touches the block's edge, and nothing of another net lies on
+TopMetal2 between it and the edge, so a TopMetal2 wire of the tap's width
+reaches it straight from outside the outline. VDD and VDD_SW taps stand
+on the outer edge straps. Each VSS tap stands where the outer strap is
+broken for it, on a leg of VSS that runs from the inner strap to the
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +266,12 @@ the inner edge straps, 15 um inside it.
    * - Pin
      - Rail
      - Edge
-     - x (um)
+     - x of the centre (um)
      - y (um)
    * - ``VDD_tap_north0`` to ``VDD_tap_north4``
      - VDD
      - north
-     - 361.28, 1,103.84, 1,846.40, 2,588.96 and 3,331.52, each to 20 um
-       further east
+     - 371.28, 1,113.84, 1,856.40, 2,598.96 and 3,341.52
      - 2,084.12 to 2,094.12
    * - ``VDD_SW_tap_south0`` to ``VDD_SW_tap_south4``
      - VDD_SW
@@ -278,13 +281,22 @@ the inner edge straps, 15 um inside it.
    * - ``VSS_tap_south0`` to ``VSS_tap_south2``
      - VSS
      - south
-     - 608.80, 1,846.40 and 3,084.00, each to 20 um further east
-     - 15 to 25
+     - 626.74, 1,881.40 and 3,088.94
+     - 0 to 10
    * - ``VSS_tap_north0``, ``VSS_tap_north1``
      - VSS
      - north
-     - 918.20 and 2,774.60, each to 20 um further east
-     - 2,069.12 to 2,079.12
+     - 945.49 and 2,784.60
+     - 2,084.12 to 2,094.12
+
+Each tap spans 10 um to either side of its centre. The outer strap keeps
+5 um of space to each side of a VSS tap, so a wire to that tap may be
+up to 30 um wide where it crosses the edge. Four VSS taps stand a few
+micrometres away from even spacing, to clear the outer rail's jumpers
+and ``VDD_SW_tap_south2``, as the specification's section on supply taps
+explains.
+
+.. image:: images/taps_top_south1.png
 
 Each tap is a pin of its own in the LEF and the Liberty views. Connect
 every pin of a rail to that rail. The netlist with supply pins joins
@@ -292,16 +304,8 @@ them into one port a rail (VDD, VDD_SW and VSS), as the UPF names them.
 Note that a name pattern such as ``VDD*`` also takes the VDD_SW taps, so
 match ``VDD_tap_*`` and ``VDD_SW_tap_*`` apart.
 
-The outer straps of VDD (north) and VDD_SW (south) run on TopMetal2
-along the full width of the block, in front of the VSS taps, and
-TopMetal2 is the top metal. The VSS taps can therefore be reached only
-along the inner straps from the block's west and east ends. The drop
-below was judged with a source on the centre of every tap. Fed at the
-four ends of the inner straps alone (``make ir-vss-edges``), VSS drops
-0.937% (11.2 mV, beside engine 2's pins in the band) at the flood power
-instead of 0.455%, still inside the top's 1.2%, and 1.21% at 1.25 times
-the flood power with the engine's own 0.031% added, inside the 2% of
-the specification.
+The drop below was judged with a source on the centre of every tap,
+which is where the chip's TopMetal2 lands.
 
 Add the block's drop below to the drop of the chip's own grid up to the
 taps. The specification's limit is 2% per rail at 1.25 times the flood
@@ -319,15 +323,19 @@ each engine and 1.2% in the top.
      - 0.384%
    * - VDD_SW
      - about 151 mW, 126 mA (four engines of 37.9 mW)
-     - 0.390%, the engine's own drop included
+     - 0.401%, the engine's own drop included
    * - VSS
      - the return of both, about 169 mA
-     - 0.455%, the engine's own drop included
+     - 0.497%, the engine's own drop included
 
-At 1.25 times the flood power these drops are 0.481%, 0.488% and
-0.569%. The loads and drops are those of the third whole sign-off runs
-of both levels (203.1 mW for the block, 37.9 mW an engine), and they
-are estimates, as the section on estimates below explains.
+At 1.25 times the flood power these drops are 0.481%, 0.501% and
+0.621%. The loads and drops are those of the whole sign-off runs of
+both levels in release 1.1 (203.1 mW for the block, 37.9 mW an engine),
+and they are estimates, as the section on estimates below explains. The
+check takes each source as a 20 um square on its tap, which at a VSS
+tap leaves out the 15 um of VSS between the edge and the inner strap.
+That length adds at most 0.78 mV (0.065%) at the most heavily loaded VSS
+tap, ``VSS_tap_north0``, which takes about 72 mA.
 
 Clocks and port budgets
 -----------------------
@@ -604,11 +612,11 @@ capacitance that the handed-off SPEF does not hold, so extract the
 block again with its fill and time it again, since its worst setup
 slack is 0.155 ns.
 
-The top's third whole sign-off run checked its GDS against the kit's
-main DRC deck and its extra rules, 862 rules in all, without a marker.
-It took each engine from the engine's own run, which passed the same
-rules. A release run of sign-off leaves the extra rules out for a block
-of more than 10,000 cells, so this result comes from the third whole
+The top's whole sign-off run of release 1.1 checked its GDS against the
+kit's main DRC deck and its extra rules, 862 rules in all, without a
+marker. It took each engine from the engine's own run, which passed the
+same rules. A release run of sign-off leaves the extra rules out for a
+block of more than 10,000 cells, so this result comes from the whole
 run.
 
 Estimates
@@ -630,20 +638,13 @@ What sign-off checked
 
 Each level has its own whole sign-off run, the engine first and then
 the top with the engine as a hardened block on the same GDS (run
-records "Engine sign-off" and "Top sign-off"). The project's own checks
-(run record "Own checks") and four-state runs (run record "Isolation
-and reset runs") add what sign-off does not judge. The figures below
-are those of the third whole runs of both levels, on the top rebuilt
-with ``aclk`` balanced to ``clk``. The engine's third run passed. The
-top's third run passed every check but the gate simulation of the final
-netlist, which failed from one random start state because the
-testbench's power-on reset gave the engines' reset register no falling
-edge. With the testbench mended, a run of that check alone on the same
-layout passed all ten tests on both netlists. The release run of
-commit 78d1b5e (run record "Release run") rebuilt both levels from a
-clean checkout into the same layouts and gave SIGNOFF PASS at both
-levels with the release bars, with every figure below equal to its
-recorded value.
+records "Engine sign-off", "Top sign-off" and "Top supply taps on the
+outline"). The project's own checks (run record "Own checks") and
+four-state runs (run record "Isolation and reset runs") add what
+sign-off does not judge. The figures below are those of the whole runs
+of both levels in release 1.1, whose top has every tap on the outline
+and whose engine is the engine of release 1.0, unchanged. Both runs gave
+SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +658,7 @@ recorded value.
    * - flat timing across the engine boundary, setup and hold
      - 0.331 ns and 0.308 ns (own checks)
    * - static drop per rail at the flood, both levels
-     - VDD 0.384%, VDD_SW 0.390%, VSS 0.455%
+     - VDD 0.384%, VDD_SW 0.401%, VSS 0.497%
    * - DRC, main deck and extra rules
      - no marker
    * - LVS
@@ -666,8 +667,7 @@ recorded value.
        clock-domain crossings, antennas, power grid
      - pass
    * - testbench on the synthesized and final netlists
-     - pass, 20 of 20, in the run of that check alone after the
-       testbench was mended
+     - pass, 20 of 20
    * - scan shift through every chain, clock trees
      - pass (own checks)
    * - four-state run with the engines unpowered, nothing unknown past a

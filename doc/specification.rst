@@ -25,7 +25,10 @@ from the frozen RTL with the flow at 2eb0799, which balances ``aclk`` to
 ``clk``, keeps the north channel free of cells, times the routed levels
 on extracted parasitics at the sign-off RC corners and repairs the
 routed top in a timing ECO. The engine's layout came out of that
-rebuild unchanged. Each derivation below keeps its planned figures, and
+rebuild unchanged. Release 1.1 changed the top's power grid alone, so
+that every supply tap lies on the outline (commit cb19b90), and its
+rebuild left the engine, the top's cells and its signal routing as they
+were. Each derivation below keeps its planned figures, and
 the measured figure stands beside it with the run that gave it (a run
 record and the commit that it ran on). Figures that rest on planned
 cell counts or on the typical-only power view of the SRAMs are marked
@@ -600,6 +603,136 @@ engines and the band, and TopMetal1 beside the engines is far too
 narrow for it. VDD reaches the band across the north row in the same
 way.
 
+Supply taps
+~~~~~~~~~~~
+
+Every tap is a TopMetal2 pin, 20 um wide and 10 um deep, that touches
+the die's edge, so that the chip's TopMetal2 reaches it straight from
+outside. Along each edge the outer strap carries the edge's own rail and
+the inner strap carries VSS, 5 um behind it. A VSS tap therefore has to
+cross the outer strap's band. The outer strap is broken for 30 um there
+(the tap's width and 5 um on either side), and VSS runs through the
+break from the inner strap to the edge at the tap's width. The outer
+rail passes the break on its TopMetal1 doubling, which runs unbroken
+under the break and has no via there.
+
+The VDD and VDD_SW taps are spread evenly along their edges, at
+(2i + 1)/10 of the die's width. The VSS taps would stand at (2i + 1)/6
+of it on the south edge and (2i + 1)/4 on the north edge. A break must
+not lie over a TopMetal1 jumper or strap end of the outer rail, because
+that via array needs the outer strap above it, and must not lie over one
+of the outer rail's taps. Four VSS taps therefore move the least
+distance that clears both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Even position (um)
+     - Centre (um)
+     - Reason for the move
+   * - ``VSS_tap_south0``
+     - 618.80
+     - 626.74
+     - VDD_SW jumper at 599.74 to 609.74
+   * - ``VSS_tap_south1``
+     - 1,856.40
+     - 1,881.40
+     - ``VDD_SW_tap_south2`` at the same position
+   * - ``VSS_tap_south2``
+     - 3,094.00
+     - 3,088.94
+     - VDD_SW jumper at 3,105.94 to 3,115.94
+   * - ``VSS_tap_north0``
+     - 928.20
+     - 945.49
+     - VDD jumper at 918.49 to 928.49
+   * - ``VSS_tap_north1``
+     - 2,784.60
+     - 2,784.60
+     -
+
+The jumpers are 10 um wide, and a break keeps 2 um from each. The
+middle south tap could go 25 um to either side of ``VDD_SW_tap_south2``.
+It goes east, because the outer strap carried 9.0 mA on that side of the
+VDD_SW tap and 11.5 mA on the west side, which is the current that the
+doubling must carry past the break.
+
+.. image:: images/taps_top_south1.png
+
+The widths follow from the currents of the grid at the flood power. They
+were read from the current files of the top's drop check in the third
+whole sign-off run of release 1.0, at 203.1 mW, where the grid was the
+same apart from the taps. The limits are the technology LEF's: 16 mA/um
+on TopMetal2, 15 mA/um on TopMetal1 and 10 mA for each TopVia2 cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Current at the flood
+     - Width
+     - Current density
+     - Drop
+   * - VDD_SW tap
+     - 19 to 27 mA
+     - 20 um
+     - 1.4 mA/um
+     -
+   * - VDD tap
+     - 4.5 to 11 mA
+     - 20 um
+     - 0.6 mA/um
+     -
+   * - VSS tap and its leg, 15 um of TopMetal2 to the inner strap
+     - 9.6 to 66.5 mA, most of it at the north taps
+     - 20 um
+     - 3.3 mA/um
+     - 0.0145 x 15 / 20 x 66.5 mA = 0.72 mV
+   * - VDD_SW jumper under the inner strap
+     - 2.7 mA on average, 5.9 mA at most
+     - 10 um
+     - 0.6 mA/um
+     -
+   * - outer rail past a break, on TopMetal1
+     - VDD_SW 1.9, 9.0 and 2.0 mA, VDD 1.3 and 2.5 mA
+     - 9.5 um
+     - 0.95 mA/um
+     - 0.021 x 34 / 9.5 x 9.0 mA = 0.68 mV over the 34 um between via
+       arrays
+
+Every via array that joins the doubling to the outer strap beside a
+break has at least 20 cuts, so 9 mA gives each cut less than 0.5 mA. At
+a fifth of the TopMetal2 limit or less, the 20 um tap needs no more
+width. The largest additions to the drop, 0.72 mV on VSS and 0.68 mV on
+VDD_SW, are each 0.06% of the supply.
+
+In the whole sign-off run of the rebuilt top (run record "Top supply
+taps on the outline"), the doubling carried 1.6, 6.4 and 1.8 mA of
+VDD_SW and 1.2 and 2.2 mA of VDD past the breaks, and the VSS taps took
+9.3 to 71.7 mA, the most at ``VSS_tap_north0``. Its leg adds
+0.0145 x 15 / 20 x 71.7 mA = 0.78 mV, 0.065% of the supply.
+
+The top's drop estimate at the floorplan (``make top-ir-floorplan``,
+55 mW in each engine and 5 mW in each bank) read the following before
+and after the change, run on the grids of commits f70faa1 and cb19b90:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Taps of release 1.0
+     - Taps on the outline
+   * - VDD_SW
+     - 8.94 mV, 0.745%
+     - 9.24 mV, 0.770%
+   * - VSS
+     - 7.88 mV, 0.657%
+     - 8.26 mV, 0.688%
+   * - VDD
+     - 2.57 mV, 0.214%
+     - 2.57 mV, 0.214%
+
 IR drop budget
 ~~~~~~~~~~~~~~
 
@@ -639,19 +772,23 @@ view of the SRAMs, so they are estimates as well.
      - run record "Engine sign-off", third run, RTL 08c7b46
    * - top
      - 1.2%
-     - VDD_SW 0.363%, VDD 0.384%, VSS 0.455%, over the flood alone
-     - run record "Top sign-off", third run, top rebuilt at flow 2eb0799
+     - VDD_SW 0.373%, VDD 0.384%, VSS 0.497%, over the flood alone
+     - run record "Top supply taps on the outline", whole run of the top
+       rebuilt at cb19b90
 
 An engine's drop adds to the top's at that engine's pins. On VDD_SW the
-worst sum is 0.390% (``u_engine1``, in the north row). On VSS the worst
-sum is 0.441% (``u_engine3``), below the 0.455% of the top's own cells
-beside that engine. VSS is therefore the worst rail at 0.455%, or 0.569%
+worst sum is 0.401% (``u_engine1``, in the north row). On VSS the worst
+sum is 0.485% (``u_engine3``), below the 0.497% of the top's own cells
+beside that engine. VSS is therefore the worst rail at 0.497%, or 0.621%
 at 1.25 times the flood power, against the specification's 2% (run
-record "IR drop of both rails"). VDD feeds no engine, and its drop
-fell from 0.50% in the second whole run to 0.384%. Its worst point had
-been at the mouth of the north channel, which the placer had filled
-with cells, and the rebuilt top keeps that channel free of cells. The
-top's first run averaged the power over the whole workload run,
+record "IR drop of both rails"). The drop check feeds each rail at the
+centres of its taps on the outline, which is where the chip's TopMetal2
+lands. In release 1.0 the VSS taps stood behind the outer straps, where
+the chip could reach VSS only at the inner straps' ends, and VSS then
+dropped 0.937% at the flood power. VDD feeds no engine. Its worst point
+had been at the mouth of the north channel in the second whole run
+(0.50%), and the rebuilt top keeps that channel free of cells (0.384%).
+The top's first run averaged the power over the whole workload run,
 initialization included, which understated the flood.
 
 Timing budgets

@@ -242,3 +242,43 @@ the paths, reports and causes.
      -
      - 581,513
      - ir
+   * - every supply tap on the outline, flow cb19b90, rebuilt from an empty build folder
+     - top
+     - routed, with the timing ECO; engine, cells and signal routing equal to release 1.0
+     - 0.154
+     - 0
+     - 0.090
+     - 3,290 (global route)
+     - 0
+     - 581,513
+     - top_taps
+   * - whole sign-off, release 1.1 layouts, engine unchanged
+     - engine
+     - sign-off PASS
+     - 0.639
+     - 0
+     - 0.059
+     -
+     - 0 (sign-off, main and extra rules)
+     - 311,612
+     - top_taps
+   * - whole sign-off beside the engine's run, release 1.1 layout
+     - top
+     - stopped: LVS read the engine's folder while that run was writing it
+     -
+     -
+     -
+     -
+     -
+     - 581,513
+     - top_taps
+   * - whole sign-off, release 1.1 layout, after the engine's run
+     - top
+     - sign-off PASS
+     - 0.155
+     - 0
+     - 0.090
+     -
+     - 0 (sign-off, main and extra rules)
+     - 581,513
+     - top_taps

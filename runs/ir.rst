@@ -1,22 +1,20 @@
 IR drop of both rails
 =====================
 
-The static drop of every supply net was read from the third whole
-sign-off runs of both levels (the records "Top sign-off" and "Engine
-sign-off", sections on the third run, both recorded at 78d1b5e). The top's
-run took the top rebuilt with the flow at 2eb0799 from the RTL at freeze
-(cb123ec), and the engine's took the engine routed from RTL 08c7b46,
-whose layout the rebuild left unchanged. Their results lie in
-``build/signoff/frg_top`` and ``build/signoff/frg_engine``, on the
-layouts whose DEF checksums begin with a1519a9e (top) and 58f4d9f4
-(engine). The top's run ended in FAIL on gate simulation alone, and its
-drop check passed. The drop check of sign-off feeds each net at its
-supply pins only: the five TopMetal2 taps of each rail at the top, and
-the TopMetal1 straps at the engine. It loads the grid with the power of
-the testbench's flood at the typical corner, 203.1 mW at the top with
-each engine counted at the 37.86 mW of its own run. The power rests on
-the typical-only power view of the SRAMs, so every figure here is an
-estimate.
+The static drop of every supply net was read from the whole sign-off
+runs of both levels on the layouts of release 1.1 (run record "Top
+supply taps on the outline"): the top rebuilt at cb19b90, whose taps all
+lie on the outline, and the engine, whose layout the rebuild left
+unchanged (DEF checksum 58f4d9f4, as in release 1.0). Both runs ended in
+SIGNOFF PASS. Their results lie in ``build/signoff/frg_top`` and
+``build/signoff/frg_engine``, on the layouts whose DEF checksums begin
+with d863084b (top) and 58f4d9f4 (engine). The drop check of sign-off
+feeds each net at its supply pins only: at the top, the centres of the
+five TopMetal2 taps of each rail, and at the engine, its TopMetal1
+straps. It loads the grid with the power of the testbench's flood at
+the typical corner, 203.1 mW at the top with each engine counted at the
+37.86 mW of its own run. The power rests on the typical-only power view
+of the SRAMs, so every figure here is an estimate.
 
 The limit of the Chugach-FRG specification (section "Power grid",
 "IR drop budget") is 2% per rail at 1.25 times the flood power, or
@@ -47,20 +45,20 @@ engine's own worst drop on that pin's net.
      - 0.481%
      - 2%
    * - VDD_SW
-     - 4.351 mV, 0.363%
+     - 4.472 mV, 0.373%
      - 0.334 mV, 0.028% (engine VDD)
-     - 4.685 mV, 0.390% (``u_engine1``)
-     - 0.488%
+     - 4.806 mV, 0.401% (``u_engine1``)
+     - 0.501%
      - 2%
    * - VSS
-     - 5.458 mV, 0.455%
+     - 5.961 mV, 0.497%
      - 0.377 mV, 0.031%
-     - 5.458 mV, 0.455% (the top's own cells)
-     - 0.569%
+     - 5.961 mV, 0.497% (the top's own cells)
+     - 0.621%
      - 2%
 
 Every rail keeps more than two thirds of its limit. Each level is also
-inside its own share at the flood power: the top reaches 0.455% of its
+inside its own share at the flood power: the top reaches 0.497% of its
 1.2%, and the engine 0.031% of its 0.4%.
 
 The figures at 1.25 times the flood power were obtained by scaling,
@@ -72,31 +70,58 @@ VDD_SW at the top from 4.351 mV to 5.439 mV, and VDD in the engine from
 0.334 mV to 0.418 mV. Both nets read the same drop at the flood power
 in the third runs.
 
-.. list-table:: Worst drop of each rail, both levels, at 1.25 times the flood power
+Before and after the taps moved to the outline
+----------------------------------------------
+
+Release 1.0 had its VSS taps on the inner edge straps, behind the outer
+VDD and VDD_SW straps, and its drop check took a source on each of them
+(third whole runs, recorded at 78d1b5e). A chip grid on TopMetal2 could
+reach those taps only at the west and east ends of the inner straps, and
+sign-off's drop check with the VSS sources moved to those four ends
+(``--only ir`` on the release 1.0 layout) gave VSS 0.937% at the flood
+power, 0.968% with the engine's own drop. In release 1.1 every tap lies
+on the outline, so the drop with a source on each tap is the drop of a
+feed that the chip can make.
+
+.. list-table:: Worst drop of each rail, both levels added
    :header-rows: 1
 
    * - Rail
-     - Second whole runs, top at cb123ec
-     - Third whole runs, top rebuilt at flow 2eb0799
+     - 1.0, source on each tap, flood
+     - 1.0, source on each tap, 1.25 times
+     - 1.0, VSS fed at the strap ends, flood and 1.25 times
+     - 1.1, flood
+     - 1.1, 1.25 times
    * - VDD
-     - 0.629%
+     - 0.384%
+     - 0.481%
+     -
+     - 0.384%
      - 0.481%
    * - VDD_SW
+     - 0.390%
      - 0.488%
-     - 0.488%
+     -
+     - 0.401%
+     - 0.501%
    * - VSS
-     - 0.565%
+     - 0.455%
      - 0.569%
+     - 0.968%, 1.21%
+     - 0.497%
+     - 0.621%
 
-VDD fell by a quarter. Its worst point lay at the mouth of the north
-channel, which the placer had filled with cells, and the rebuilt top
-keeps that channel free of cells. The worst point is now at the top of
-the south channel, between the band and the south engines. On VSS the
-top's own cells beside ``u_engine3`` set the rail. That engine's pin
-sees 4.91 mV, and with the engine's own 0.377 mV the sum is 5.29 mV,
-just under the 5.46 mV of those cells. On VDD_SW the engines in the
-north row see about 1.5 mV more than those in the south row, because
-their current runs the length of the straps from the south taps.
+VDD is unchanged, because its taps did not move and the breaks in its
+outer strap carry at most 2.2 mA. VDD_SW rose by 0.12 mV at
+``u_engine1``, from the 6.4 mA that pass under the break beside
+``VDD_SW_tap_south2`` on TopMetal1. VSS rose by 0.50 mV at the top's own
+cells beside ``u_engine3``. Its taps moved by up to 25 um, and the source
+squares now reach only 5 um into the inner straps, where in release 1.0
+they covered the inner straps' full depth. The worst points stand where
+they stood in release 1.0: on VSS at the top's own cells beside
+``u_engine3``, whose pin sees 5.44 mV (5.81 mV with the engine's own
+0.377 mV), and on VDD_SW at ``u_engine1``, in the north row, whose
+current runs the length of the straps from the south taps.
 
 Drop maps
 ---------
@@ -108,13 +133,13 @@ run's drop check did not pass, a voltage file is missing, or a rail
 goes over the limit. Each map colours the cells and macros of one net
 by their drop, from 0 to the net's worst, marks the worst point with a
 ring and draws the net's supply pins in black. Macros off the net are
-left grey. ``make ir-maps``, run at 78d1b5e on the third whole runs,
+left grey. ``make ir-maps``, run on the whole runs of release 1.1,
 printed, among its lines::
 
-    ir: PASS VDD 0.481% at 1.25 times the flood power (limit 2.0%), worst at frg_top's own rebuffer19643
-    ir: PASS VDD_SW 0.488% at 1.25 times the flood power (limit 2.0%), worst at u_engine1 (pin VDD plus frg_engine's own drop)
-    ir: PASS VSS 0.569% at 1.25 times the flood power (limit 2.0%), worst at frg_top's own rebuffer19646
-    ir: VSS      u_engine3 VSS + frg_engine   5.290   0.441        -    0.551        -
+    ir: PASS VDD 0.481% at 1.25 times the flood power (limit 2.0%), worst at frg_top's own rebuffer19024
+    ir: PASS VDD_SW 0.501% at 1.25 times the flood power (limit 2.0%), worst at u_engine1 (pin VDD plus frg_engine's own drop)
+    ir: PASS VSS 0.621% at 1.25 times the flood power (limit 2.0%), worst at frg_top's own rebuffer19646
+    ir: VSS      u_engine3 VSS + frg_engine   5.814   0.485        -    0.606        -
 
 .. image:: ../doc/images/ir_top_VDD_SW.png
 
@@ -132,21 +157,16 @@ Not checked
 The top's voltage files give one figure for each engine pin, so the
 spread of the drop along an engine's straps is not seen at the top.
 Adding the engine's own worst drop stands in for it. The drop is
-static only. Current density is not judged, and no run covers the
-inrush when VDD_SW is switched on.
+static only. Current density is not judged by sign-off, and no run
+covers the inrush when VDD_SW is switched on. The current of the taps
+and of the breaks in the outer straps was read from the check's current
+files (specification, section "Supply taps").
 
-VSS fed at the strap ends
--------------------------
-
-The five VSS taps lie on the inner edge straps, behind the outer VDD and
-VDD_SW straps on TopMetal2, so a chip grid on TopMetal2 reaches VSS only
-at the west and east ends of the inner straps. ``make ir-vss-edges``
-runs sign-off's drop check of the top with the VSS sources moved to
-those four ends, on the same layout and flood power. It gave::
-
-    drop/VDD_SW 0.36258 % (at most 1.2), 4.35 mV at u_engine1 (2810.94, 1712.34)
-    drop/VDD 0.3845 % (at most 1.2), 4.61 mV at rebuffer19643 (1924.78, 714.843)
-    drop/VSS 0.93725 % (at most 1.2), 11.2 mV at engine_diode_1050 (980.4, 748.44)
-
-With the engine's own 0.031%, VSS then drops 0.968% at the flood power
-and 1.21% at 1.25 times it, against the specification's 2%.
+Sign-off turns each source into a 20 um square on the tap, moved inside
+the die, so at a VSS tap the square reaches 5 um into the inner strap.
+The 15 um leg of VSS between the edge and the inner strap is therefore
+not in the figures above. By hand, the leg of ``VSS_tap_north0`` at its
+71.7 mA adds 0.0145 x 15 / 20 x 71.7 mA = 0.78 mV, so the worst VSS drop
+could reach 6.74 mV, 0.562% at the flood power and 0.702% at 1.25 times
+it, if that tap fed the worst point alone. Both stay inside the top's
+1.2% and the specification's 2%.
