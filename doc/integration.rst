@@ -644,7 +644,10 @@ four-state runs (run record "Isolation and reset runs") add what
 sign-off does not judge. The figures below are those of the whole runs
 of both levels in release 1.1, whose top has every tap on the outline
 and whose engine is the engine of release 1.0, unchanged. Both runs gave
-SIGNOFF PASS.
+SIGNOFF PASS. The release run of commit 33faba7 (run record "Release
+run") rebuilt both levels from a clean checkout into the same layouts
+and gave SIGNOFF PASS at both levels with the release bars, with every
+figure below equal to its recorded value.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,98 @@
-Chugach-FRG release 1.0
-=======================
+Chugach-FRG releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 of Chugach-FRG is commit 33faba7, tagged ``v1.1``. It
+changes the top's power grid alone, so that every supply tap lies on the
+outline where the chip's TopMetal2 can reach it. The RTL, the
+constraints, the engine's flow and the top's other stages are those of
+release 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+In release 1.0 the five VSS taps lay on the inner edge straps, behind
+the outer VDD strap on the north edge and the outer VDD_SW strap on the
+south edge. The grid stage now breaks the outer strap for 30 um at each
+VSS tap and runs VSS through the break to the edge, and the outer rail
+passes the break on TopMetal1. Every tap is 20 um wide and 10 um deep
+and touches the edge, with nothing of another net between it and the
+edge on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Release 1.0, x and y of the centre (um)
+     - Release 1.1
+   * - ``VSS_tap_south0``
+     - 618.80, 20.00
+     - 626.74, 5.00
+   * - ``VSS_tap_south1``
+     - 1,856.40, 20.00
+     - 1,881.40, 5.00
+   * - ``VSS_tap_south2``
+     - 3,094.00, 20.00
+     - 3,088.94, 5.00
+   * - ``VSS_tap_north0``
+     - 928.20, 2,074.12
+     - 945.49, 2,089.12
+   * - ``VSS_tap_north1``
+     - 2,784.60, 2,074.12
+     - 2,784.60, 2,089.12
+
+The VDD and VDD_SW taps did not move. The engine's layout, the top's
+cells and its signal routing are the same as in release 1.0, and so are
+the timing, power, coverage and mutant figures.
+
+What was run
+~~~~~~~~~~~~
+
+From a clean checkout of 33faba7 with an empty ``build/``,
+``make signoff THREADS=4`` took 35 minutes. Both levels gave SIGNOFF
+PASS with the release bars, every recorded figure equal to its value in
+``runs/signoff.csv``, and the own checks, the isolation runs and their
+failing cases passed. Both final DEFs equal those of the whole sign-off
+runs before the release, which passed the main and the extra DRC rules
+(run records "Release run" and "Top supply taps on the outline").
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - static drop of the top alone at the flood
+     - VDD_SW 0.363%, VDD 0.384%, VSS 0.455%
+     - VDD_SW 0.373%, VDD 0.384%, VSS 0.497%
+   * - worst rail with both levels added, flood and 1.25 times
+     - VSS 0.455% and 0.569%, with sources that the chip could not
+       reach, or 0.968% and 1.21% fed where it could
+     - VSS 0.497% and 0.621%
+   * - setup and hold slack of the top
+     - 0.155 ns, 0.090 ns
+     - 0.155 ns, 0.090 ns
+
+Open points
+~~~~~~~~~~~
+
+- The top's global route overflows by 3,290 tracks after the clock tree.
+  Detailed routing clears it with no marker.
+- Sign-off's drop check feeds a VSS tap as a 20 um square that reaches
+  into the inner strap, so the 15 um leg of VSS from the edge is not in
+  its figure. By hand it adds at most 0.78 mV.
+- Density rules and fill are left to the chip.
+- Power and drop rest on typical SRAM views and the testbench's flood.
+- The memory fault run counts in whole sign-off runs but not at a
+  release, and the top's mutant draw passes exactly at its bar.
+
+Release 1.0
+-----------
 
 Release 1.0 of Chugach-FRG is commit 78d1b5e, tagged ``v1.0``. It holds
 the frozen RTL (cb123ec), the testbench with its memory fault run, the
@@ -8,7 +101,7 @@ configuration. Everything in it is built from the checkout by
 ``make signoff``, and ``make views`` gathers the hand-off views.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 From a clean checkout of 78d1b5e with an empty ``build/``,
 ``make signoff THREADS=4`` took 38 minutes. It built both
@@ -30,7 +123,7 @@ the release (``runs/top_signoff``), and the engine passed both in its
 release run.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +152,7 @@ and 0.569% at 1.25 times it, against the specification's 2%
 (``runs/ir.rst``).
 
 Hand-off
---------
+~~~~~~~~
 
 ``make views`` writes ``build/handoff/frg_engine`` and
 ``build/handoff/frg_top`` with GDS, LEF, Liberty at the slow, typical and
@@ -70,14 +163,15 @@ integration notes say how to place, connect, time, test and power the
 block.
 
 Open points
------------
+~~~~~~~~~~~
 
 - The top's global route overflows by 3,290 tracks after the clock tree,
   where the north channel's nets enter the band between two banks.
   Detailed routing clears it with no marker.
 - The VSS taps lie behind the outer edge straps on TopMetal2, so a chip
   grid reaches them only along the inner straps from the die's west and
-  east edges. The drop figures take a source on every tap.
+  east edges. The drop figures take a source on every tap. Release 1.1
+  puts every tap on the outline.
 - Density rules and fill are left to the chip.
 - Power and drop rest on typical SRAM views and the testbench's flood.
 - The memory fault run counts in whole sign-off runs but not at a

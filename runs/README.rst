@@ -282,3 +282,13 @@ the paths, reports and causes.
      - 0 (sign-off, main and extra rules)
      - 581,513
      - top_taps
+   * - release 1.1, ``make signoff`` from a clean checkout of 33faba7
+     - both
+     - sign-off PASS at both levels with the release bars, own checks and isolation runs pass
+     - 0.639 / 0.155
+     - 0
+     - 0.059 / 0.090
+     -
+     - 0 (sign-off, main deck)
+     - 311,612 / 581,513
+     - release

@@ -1,5 +1,57 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 33faba7, tagged ``v1.1``. It was cloned into a
+fresh folder beside the project's lock, with an empty ``build/``, and
+built with ``make signoff THREADS=4``, which took 35 minutes (05:52 to
+06:28 UTC on 2026-12-21) and ended with exit code 0. The rule is the one
+of release 1.0: both levels from RTL to GDS with their timing at each
+corner, the views and their manifest, sign-off of each level with the
+release bars, then ``make own-checks iso-netlist iso-bad views-bad``.
+
+Both final DEFs came out byte for byte equal to those of the whole runs
+of release 1.1 (run record "Top supply taps on the outline"): the top's
+begins with d863084b and the engine's with 58f4d9f4, the engine's of
+release 1.0. So every layout figure of those runs holds for the release,
+the extra DRC rules included.
+
+::
+
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frg_top: 31 passed; not applicable: frozen, rebuilt, faults
+    checks: every own check passed, and each failed its bad input
+    iso: the isolation run failed with the clamps open, on the RTL and on the netlists, as it must
+    views: the manifest failed a missing file and a changed one, as it must
+
+The record check compared 19 figures of each level with
+``runs/signoff.csv``, and every one equalled its recorded value. The
+figures of release 1.0 below hold for release 1.1 as well, apart from
+the top's drop, which is VDD_SW 0.373%, VDD 0.384% and VSS 0.497% at the
+flood. The own checks gave the same flat timing (0.154 ns setup,
+0.331 ns across an engine boundary, 0.057 ns hold, 0.308 ns across) and
+the same bridge skew (0.105 ns at the slow corner), and the reset and
+isolation runs on the final netlists (engine 1ee99aac, top efdbe005)
+left no port unknown.
+
+An earlier run of the same rule on a clone in a folder without the lock
+beside it (started 04:56 UTC, 44 minutes) gave the same verdicts, with
+the lock check not applicable at either level, and the same DEFs.
+
+``build/handoff`` holds 26 files of the two levels and ``MANIFEST``,
+which names commit 33faba7. Its LEF of ``frg_top`` gives every VSS tap
+on the outline::
+
+    PIN VSS_tap_south0  RECT 616.74 0 636.74 10
+    PIN VSS_tap_south1  RECT 1871.4 0 1891.4 10
+    PIN VSS_tap_south2  RECT 3078.94 0 3098.94 10
+    PIN VSS_tap_north0  RECT 935.49 2084.12 955.49 2094.12
+    PIN VSS_tap_north1  RECT 2774.6 2084.12 2794.6 2094.12
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 78d1b5e, tagged ``v1.0``. It was cloned into a
 fresh folder with an empty ``build/`` and built with
@@ -15,7 +67,7 @@ runs (``engine_signoff``, ``top_signoff``), so every layout figure of
 those runs holds for the release.
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -35,7 +87,7 @@ does not count, so the mutant and coverage figures below are those of
 the main bench alone.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1

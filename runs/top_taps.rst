@@ -162,6 +162,16 @@ release 1.0 had ended in FAIL on gate simulation, before the testbench's
 power-on change, so its drop maps are replaced by maps of these two
 runs, which passed.
 
+Views
+-----
+
+``make views`` in the release run of 33faba7 (run record "Release run")
+wrote the hand-off views from the rebuilt layouts. The LEF of
+``frg_top`` gives each of the 15 taps as a TopMetal2 pin 20 um wide
+that runs from the edge 10 um into the block, the VSS taps at x = 616.74
+to 636.74, 1,871.40 to 1,891.40 and 3,078.94 to 3,098.94 on the south
+edge, and 935.49 to 955.49 and 2,774.60 to 2,794.60 on the north edge.
+
 Not checked
 -----------
 
