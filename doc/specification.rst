@@ -664,7 +664,8 @@ The widths follow from the currents of the grid at the flood power. They
 were read from the current files of the top's drop check in the third
 whole sign-off run of release 1.0, at 203.1 mW, where the grid was the
 same apart from the taps. The limits are the technology LEF's: 16 mA/um
-on TopMetal2, 15 mA/um on TopMetal1 and 10 mA for each TopVia2 cut.
+on TopMetal2 and 15 mA/um on TopMetal1. TopVia2's figure of 10, read as
+mA per square micron, allows 8.1 mA in one 0.9 um cut.
 
 .. list-table::
    :header-rows: 1
