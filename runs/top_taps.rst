@@ -40,11 +40,11 @@ colour, with the TopVia2 cuts in black.
 Floorplan check
 ---------------
 
-The top's floorplan check now holds every supply tap on the outline: it
-must touch the die's edge on TopMetal2, and no TopMetal2 shape of another
-net (grid wire, via or pin) may touch the strip of the tap's width from
-the edge to the tap. On the placed top of release 1.0 (flow at f70faa1)
-it failed every VSS tap::
+The top's floorplan check now holds every supply tap on the outline. A
+tap must touch the die's edge on TopMetal2, and no TopMetal2 shape of
+another net (grid wire, via or pin) may touch the strip of the tap's
+width from the edge to the tap. On the placed top of release 1.0 the
+check failed every VSS tap::
 
     check_top_floorplan: FAIL tap VSS_tap_south0 stands 15.00 um inside the south edge, not on the outline
     check_top_floorplan: FAIL VDD_SW TopMetal2 touches the way from the south edge to tap VSS_tap_south0
