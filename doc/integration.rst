@@ -289,12 +289,12 @@ edge.
      - 945.49 and 2,784.60
      - 2,084.12 to 2,094.12
 
-Each tap spans 10 um to either side of its centre. The outer strap keeps
-5 um of space to each side of a VSS tap, so a wire to that tap may be
-up to 30 um wide where it crosses the edge. Four VSS taps stand a few
-micrometres away from even spacing, to clear the outer rail's jumpers
-and ``VDD_SW_tap_south2``, as the specification's section on supply taps
-explains.
+Each tap spans 10 um to either side of its centre. The outer strap ends
+5 um to each side of a VSS tap, so a wire to that tap may be wider than
+the tap only as far as the kit's TopMetal2 spacing to those ends allows.
+Four VSS taps stand 5 to 25 um away from even spacing, to clear the
+outer rail's jumpers and ``VDD_SW_tap_south2``, as the specification's
+section on supply taps explains.
 
 .. image:: images/taps_top_south1.png
 
