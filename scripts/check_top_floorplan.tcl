@@ -122,7 +122,7 @@ puts "check_top_floorplan: supply taps checked"
 # must reach it straight from outside without touching another net's
 # shape. Only the grid and the pins can hold TopMetal2 here, because no
 # cell or macro view has it.
-set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+lassign [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] die_left die_bottom die_right die_top
 set top_shapes {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
@@ -155,7 +155,6 @@ foreach name {VDD VDD_SW VSS} {
     foreach pin [$term getBPins] {
       foreach box [$pin getBoxes] {
         if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
-        lassign $outline die_left die_bottom die_right die_top
         set x1 [um [$box xMin]]
         set y1 [um [$box yMin]]
         set x2 [um [$box xMax]]
