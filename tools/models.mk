@@ -1,0 +1,67 @@
+# Timing models of every mode and corner (laypnr), and their check against
+# flat timing of the routed levels
+
+MODEL_OUT := $(BUILD)/models
+MODEL_CORNERS := slow typ fast
+MODEL_SETS := top_func top_isolated top_shift engine_func engine_shift
+MODEL_NAMES := $(foreach set,$(MODEL_SETS),$(foreach corner,$(MODEL_CORNERS),$(set)_$(corner)))
+MODEL_LIBS := $(foreach name,$(MODEL_NAMES),$(MODEL_OUT)/frg_$(name).lib)
+MODEL_JOBS ?= 4
+MODEL_LAYPNR = laypnr -threads $(THREADS) -exit
+MODEL_ENV = TOP_OUT=$(BUILD)/top ENGINE_OUT=$(BUILD)/engine ENGINE_VIEWS=$(BUILD)/engine/views THREADS=$(THREADS)
+
+# Routed inputs of each level, read and never rebuilt here: they are no
+# prerequisites, so that no rule of the level's flow can run from this file
+MODEL_ROUTED_top = $(BUILD)/top/7_final.odb $(foreach corner,$(MODEL_CORNERS),$(BUILD)/top/7_final_$(corner).spef) \
+	$(BUILD)/engine/views/frg_engine.lef $(foreach corner,$(MODEL_CORNERS),$(BUILD)/engine/views/frg_engine_$(corner).lib)
+MODEL_ROUTED_engine = $(BUILD)/engine/6_final.odb $(foreach corner,$(MODEL_CORNERS),$(BUILD)/engine/6_final_$(corner).spef)
+MODEL_SCRIPTS_top = flow/top/settings.tcl flow/common/libraries.tcl
+MODEL_SCRIPTS_engine = flow/engine/settings.tcl flow/common/libraries.tcl
+
+# Words of a name such as top_func_slow
+model_level = $(word 1,$(subst _, ,$(1)))
+model_mode = $(word 2,$(subst _, ,$(1)))
+model_corner = $(word 3,$(subst _, ,$(1)))
+
+.PHONY: models models-check models-check-bad model-libs model-reports FORCE
+
+models:
+	@echo "models: $(words $(MODEL_LIBS)) models, $(MODEL_JOBS) sessions at a time"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tools/models.mk -j $(MODEL_JOBS) model-libs
+	@echo "models: $(words $(MODEL_LIBS)) models in $(MODEL_OUT)"
+
+model-libs: $(MODEL_LIBS)
+
+# Rewrite a stamp only when the content of its inputs changes
+define model_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new || { rm -f $(1).new; echo "models: an input of $(notdir $(1)) is missing"; exit 1; }
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "models: $(notdir $(1)) changed"; fi
+endef
+
+# Constraints without set_driving_cell, beside each other so that the
+# isolated mode still finds the functional file next to it
+$(MODEL_OUT)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	grep -v "set_driving_cell" $< > $@
+$(MODEL_OUT)/sdc/frg_top_isolated.sdc: $(MODEL_OUT)/sdc/frg_top_func.sdc
+
+# One stamp a level and mode, over the routed level, the scripts and the
+# constraints
+$(MODEL_OUT)/stamps/%.sum: FORCE
+	$(call model_stamp,$@,$(MODEL_ROUTED_$(call model_level,$*)) $(MODEL_SCRIPTS_$(call model_level,$*)) \
+	  scripts/timing_model.tcl constraints/frg_$*.sdc $(if $(filter top_isolated,$*),constraints/frg_top_func.sdc))
+
+# One model a session
+define model_rule
+$(MODEL_OUT)/frg_$(1).lib: $(MODEL_OUT)/stamps/$(call model_level,$(1))_$(call model_mode,$(1)).sum \
+	$(MODEL_OUT)/sdc/frg_$(call model_level,$(1))_$(call model_mode,$(1)).sdc
+	@mkdir -p $(MODEL_OUT)/logs
+	@echo "models: frg_$(1)"
+	@$(MODEL_ENV) MODEL_LEVEL=$(call model_level,$(1)) MODEL_MODE=$(call model_mode,$(1)) \
+	  MODEL_CORNER=$(call model_corner,$(1)) MODEL_DIR=$(MODEL_OUT) \
+	  MODEL_SDC=$(MODEL_OUT)/sdc/frg_$(call model_level,$(1))_$(call model_mode,$(1)).sdc \
+	  $(MODEL_LAYPNR) scripts/timing_model.tcl > $(MODEL_OUT)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(MODEL_OUT)/logs/$(1).log; rm -f $$@; exit 1; }
+endef
+$(foreach name,$(MODEL_NAMES),$(eval $(call model_rule,$(name))))
