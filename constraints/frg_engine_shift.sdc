@@ -1,5 +1,13 @@
 # frg_engine scan shift
 
+# Budgets count from the mean clock arrival through the sign-off command's
+# helper (/opt/signoff/sdc.tcl), which this file needs. Before the clock tree
+# it returns "-clock CLOCK", so a budget counts from the clock port. Once the
+# tree is built it adds "-reference_pin PIN", the clock pin of the register
+# nearest the mean arrival at the corner being timed. The hand-off
+# constraints (make views) carry that pin of the final layout, for each
+# corner, as a literal and need no helper.
+
 # Shift clock
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
