@@ -65,3 +65,46 @@ $(MODEL_OUT)/frg_$(1).lib: $(MODEL_OUT)/stamps/$(call model_level,$(1))_$(call m
 	  || { tail -20 $(MODEL_OUT)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
 $(foreach name,$(MODEL_NAMES),$(eval $(call model_rule,$(name))))
+
+# Model against flat timing
+# Each mode and corner has a wrapper that instantiates the model, a session
+# that times the wrapper and one that times the routed level, both with the
+# port budgets counted from the clock ports.
+MODEL_CHECK = $(MODEL_OUT)/check
+MODEL_CHECK_PYTHON = python3 scripts/model_check.py
+MODEL_LEF_top = $(BUILD)/top/views/frg_top.lef
+MODEL_LEF_engine = $(BUILD)/engine/views/frg_engine.lef
+
+define model_check_rule
+$(MODEL_CHECK)/$(1)/wrapper.v: $(MODEL_OUT)/frg_$(1).lib scripts/model_check.py
+	@$(MODEL_CHECK_PYTHON) wrapper $$< $$@
+
+$(MODEL_CHECK)/$(1)/model/ports.txt: $(MODEL_CHECK)/$(1)/wrapper.v scripts/model_check.tcl \
+	constraints/frg_$(call model_level,$(1))_$(call model_mode,$(1)).sdc
+	@rm -rf $$(dir $$@)
+	@echo "models: timing the model of $(1)"
+	@$(MODEL_ENV) CHECK_LEVEL=$(call model_level,$(1)) CHECK_MODE=$(call model_mode,$(1)) \
+	  CHECK_CORNER=$(call model_corner,$(1)) CHECK_SIDE=model CHECK_MODEL=$(MODEL_OUT)/frg_$(1).lib \
+	  CHECK_LEF=$(MODEL_LEF_$(call model_level,$(1))) CHECK_WRAPPER=$(MODEL_CHECK)/$(1)/wrapper.v \
+	  CHECK_REPORTS=$$(dir $$@) $(MODEL_LAYPNR) scripts/model_check.tcl > $(MODEL_CHECK)/$(1)/model.log 2>&1 \
+	  || { tail -20 $(MODEL_CHECK)/$(1)/model.log; rm -f $$@; exit 1; }
+
+$(MODEL_CHECK)/$(1)/flat/ports.txt: $(MODEL_OUT)/stamps/$(call model_level,$(1))_$(call model_mode,$(1)).sum \
+	scripts/model_check.tcl
+	@rm -rf $$(dir $$@)
+	@mkdir -p $$(dir $$@)
+	@echo "models: timing the routed level of $(1)"
+	@$(MODEL_ENV) CHECK_LEVEL=$(call model_level,$(1)) CHECK_MODE=$(call model_mode,$(1)) \
+	  CHECK_CORNER=$(call model_corner,$(1)) CHECK_SIDE=flat CHECK_REPORTS=$$(dir $$@) \
+	  $(MODEL_LAYPNR) scripts/model_check.tcl > $(MODEL_CHECK)/$(1)/flat.log 2>&1 \
+	  || { tail -20 $(MODEL_CHECK)/$(1)/flat.log; rm -f $$@; exit 1; }
+endef
+$(foreach name,$(MODEL_NAMES),$(eval $(call model_check_rule,$(name))))
+
+MODEL_REPORTS := $(foreach name,$(MODEL_NAMES),$(MODEL_CHECK)/$(name)/model/ports.txt $(MODEL_CHECK)/$(name)/flat/ports.txt)
+model-reports: $(MODEL_REPORTS)
+
+models-check: models
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tools/models.mk -j $(MODEL_JOBS) model-reports
+	$(MODEL_CHECK_PYTHON) compare $(foreach name,$(MODEL_NAMES),$(name)=$(MODEL_CHECK)/$(name)) \
+	  --table $(MODEL_CHECK)/table.txt
