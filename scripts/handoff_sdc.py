@@ -241,15 +241,17 @@ def check(args):
     for path in args.files:
         with open(path) as stream:
             text = stream.read()
+        found = 0
         if re.search(r"\\\n", text):
             print(f"handoff: FAIL {path}: a line is continued")
-            faults += 1
+            found += 1
         for line in commands(text):
             why = plain_faults(line)
             if why:
                 print(f"handoff: FAIL {path}: {', '.join(why)}: {line[:160]}")
-                faults += 1
-        print(f"handoff: {path} {'is not' if faults else 'is'} plain SDC")
+                found += 1
+        print(f"handoff: {path} {'is not' if found else 'is'} plain SDC")
+        faults += found
     return 1 if faults else 0
 
 
