@@ -27,7 +27,7 @@ model_corner = $(word 3,$(subst _, ,$(1)))
 
 models:
 	@echo "models: $(words $(MODEL_LIBS)) models, $(MODEL_JOBS) sessions at a time"
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tools/models.mk -j $(MODEL_JOBS) model-libs
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(MODEL_JOBS) model-libs
 	@echo "models: $(words $(MODEL_LIBS)) models in $(MODEL_OUT)"
 
 model-libs: $(MODEL_LIBS)
@@ -43,7 +43,8 @@ endef
 # isolated mode still finds the functional file next to it
 $(MODEL_OUT)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
-	grep -v "set_driving_cell" $< > $@
+	@grep -v "set_driving_cell" $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "models: $(notdir $@) without set_driving_cell"; fi
 $(MODEL_OUT)/sdc/frg_top_isolated.sdc: $(MODEL_OUT)/sdc/frg_top_func.sdc
 
 # One stamp a level and mode, over the routed level, the scripts and the
@@ -105,6 +106,32 @@ MODEL_REPORTS := $(foreach name,$(MODEL_NAMES),$(MODEL_CHECK)/$(name)/model/port
 model-reports: $(MODEL_REPORTS)
 
 models-check: models
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tools/models.mk -j $(MODEL_JOBS) model-reports
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(MODEL_JOBS) model-reports
 	$(MODEL_CHECK_PYTHON) compare $(foreach name,$(MODEL_NAMES),$(name)=$(MODEL_CHECK)/$(name)) \
 	  --table $(MODEL_CHECK)/table.txt
+
+# The check must fail a model without the setup arc of rst_n and one whose
+# setup arc of cfg_hash_key[21] is 0.2 ns too high
+MODEL_BAD = $(MODEL_OUT)/bad
+MODEL_BAD_BASE = engine_func_slow
+models-check-bad: $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat/ports.txt $(MODEL_OUT)/frg_$(MODEL_BAD_BASE).lib tests/cases/model_damage.py
+	@rm -rf $(MODEL_BAD)
+	python3 tests/cases/model_damage.py $(MODEL_OUT)/frg_$(MODEL_BAD_BASE).lib \
+	  $(MODEL_BAD)/arc_removed/frg_$(MODEL_BAD_BASE).lib $(MODEL_BAD)/delay_raised/frg_$(MODEL_BAD_BASE).lib
+	@for damage in arc_removed delay_raised; do \
+	  folder=$(MODEL_BAD)/$$damage; \
+	  ln -s $(abspath $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat) $$folder/flat; \
+	  $(MODEL_CHECK_PYTHON) wrapper $$folder/frg_$(MODEL_BAD_BASE).lib $$folder/wrapper.v || exit 1; \
+	  $(MODEL_ENV) CHECK_LEVEL=engine CHECK_MODE=func CHECK_CORNER=slow CHECK_SIDE=model \
+	    CHECK_MODEL=$$folder/frg_$(MODEL_BAD_BASE).lib CHECK_LEF=$(MODEL_LEF_engine) CHECK_WRAPPER=$$folder/wrapper.v \
+	    CHECK_REPORTS=$$folder/model $(MODEL_LAYPNR) scripts/model_check.tcl > $$folder/model.log 2>&1 \
+	    || { tail -20 $$folder/model.log; exit 1; }; \
+	  if $(MODEL_CHECK_PYTHON) compare $(MODEL_BAD_BASE)=$$folder > $$folder/check.log 2>&1; then \
+	    cat $$folder/check.log; echo "models: the check passed the model with $$damage"; exit 1; fi; \
+	  grep "FAIL" $$folder/check.log; \
+	done
+	@grep -q "^check: FAIL engine func slow reset: setup model n/a flat 3.201, one side has no path" $(MODEL_BAD)/arc_removed/check.log \
+	  || { echo "models: the check did not fail the reset group without its arc"; exit 1; }
+	@grep -q "^check: FAIL engine func slow configuration: setup model 1.779 flat 1.958" $(MODEL_BAD)/delay_raised/check.log \
+	  || { echo "models: the check did not fail the configuration group with its arc raised"; exit 1; }
+	@echo "models: the check failed both damaged models, as it must"
