@@ -301,6 +301,46 @@ def write_table(rows, table):
     Path(table).write_text("\n".join(lines) + "\n")
 
 
+# Arc counts
+
+ARC_KINDS = {
+    "setup_rising": "setup", "setup_falling": "setup",
+    "hold_rising": "hold", "hold_falling": "hold",
+    "recovery_rising": "setup", "removal_rising": "hold",
+    "rising_edge": "clock to output", "falling_edge": "clock to output",
+    "combinational": "through",
+}
+
+
+def count_arcs(pairs):
+    """Print the arcs of each model by port group, early copies left out."""
+    kinds = ["setup", "hold", "clock to output", "through"]
+    print("arcs: model, group, " + ", ".join(kinds))
+    for pair in pairs:
+        model, _, ports = pair.partition("=")
+        if not Path(ports).exists():
+            fail(f"no port list {ports}")
+        group_of = {}
+        for line in Path(ports).read_text().splitlines():
+            words = line.replace("{", "").replace("}", "").split()
+            for port in words[1:]:
+                group_of[port] = words[0]
+        _, pins, _ = read_cell(model)
+        counts = {}
+        for name, _, timings in pins:
+            group = group_of.get(name)
+            for kind, _, early, _ in timings:
+                if early or kind not in ARC_KINDS:
+                    continue
+                if group is None:
+                    fail(f"{model}: pin {name} with arcs is in no group")
+                row = counts.setdefault(group, dict.fromkeys(kinds, 0))
+                row[ARC_KINDS[kind]] += 1
+        for group in dict.fromkeys(words.split()[0] for words in Path(ports).read_text().splitlines()):
+            row = counts.get(group, dict.fromkeys(kinds, 0))
+            print(f"arcs: {Path(model).stem}, {group}, " + ", ".join(str(row[kind]) for kind in kinds))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -310,9 +350,13 @@ def main():
     check = commands.add_parser("compare", help="compare model and flat slack of every group")
     check.add_argument("pairs", nargs="+", help="NAME=FOLDER, with flat/ and model/ in FOLDER")
     check.add_argument("--table")
+    arcs = commands.add_parser("arcs", help="count each model's arcs by port group")
+    arcs.add_argument("pairs", nargs="+", help="MODEL=PORTS, PORTS being a port list of the model's check")
     arguments = parser.parse_args()
     if arguments.command == "wrapper":
         write_wrapper(arguments.model, arguments.out)
+    elif arguments.command == "arcs":
+        count_arcs(arguments.pairs)
     else:
         compare(arguments.pairs, arguments.table)
 
