@@ -107,6 +107,9 @@ model-reports: $(MODEL_REPORTS)
 
 models-check: models
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(MODEL_JOBS) model-reports
+	@$(MODEL_CHECK_PYTHON) arcs $(foreach name,$(MODEL_NAMES),$(MODEL_OUT)/frg_$(name).lib=$(MODEL_CHECK)/$(name)/model/ports.txt) \
+	  > $(MODEL_CHECK)/arcs.txt
+	@echo "models: arcs by port group in $(MODEL_CHECK)/arcs.txt"
 	$(MODEL_CHECK_PYTHON) compare $(foreach name,$(MODEL_NAMES),$(name)=$(MODEL_CHECK)/$(name)) \
 	  --table $(MODEL_CHECK)/table.txt
 
