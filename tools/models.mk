@@ -133,8 +133,10 @@ models-check-bad: $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat/ports.txt $(MODEL_OUT)/f
 	    cat $$folder/check.log; echo "models: the check passed the model with $$damage"; exit 1; fi; \
 	  grep "FAIL" $$folder/check.log; \
 	done
-	@grep -q "^check: FAIL engine func slow reset: setup model n/a flat 3.201, one side has no path" $(MODEL_BAD)/arc_removed/check.log \
-	  || { echo "models: the check did not fail the reset group without its arc"; exit 1; }
-	@grep -q "^check: FAIL engine func slow configuration: setup model 1.779 flat 1.958" $(MODEL_BAD)/delay_raised/check.log \
-	  || { echo "models: the check did not fail the configuration group with its arc raised"; exit 1; }
+	@test "$$(grep -c '^check: FAIL engine func slow [a-z]*:' $(MODEL_BAD)/arc_removed/check.log)" = 1 \
+	  && grep -q "^check: FAIL engine func slow reset: setup model n/a flat [-0-9.]*, one side has no path" $(MODEL_BAD)/arc_removed/check.log \
+	  || { echo "models: the check did not fail the reset group alone without its arc"; exit 1; }
+	@test "$$(grep -c '^check: FAIL engine func slow [a-z]*:' $(MODEL_BAD)/delay_raised/check.log)" = 1 \
+	  && grep -q "^check: FAIL engine func slow configuration: setup model [-0-9.]* flat [-0-9.]* difference -0.1[5-9][0-9]" $(MODEL_BAD)/delay_raised/check.log \
+	  || { echo "models: the check did not fail the configuration group alone with its arc raised"; exit 1; }
 	@echo "models: the check failed both damaged models, as it must"
