@@ -20,7 +20,8 @@ You build and check them with three targets, which write under
      - What it does
      - Time from an empty folder
    * - ``make models``
-     - writes the 15 models, four sessions at a time
+     - writes the 15 models, four sessions at a time, about 8 cores busy
+       (99 s of processor time)
      - 12 s
    * - ``make models-check``
      - times the 15 models and the routed levels, 30 sessions, and
@@ -274,7 +275,8 @@ Results
 -------
 
 ``make models``, ``make models-check`` and ``make models-check-bad``
-with THREADS=4 ran at 91eeaf3 on the routed levels in the build folder:
+with THREADS=4 ran from an empty ``build/models`` at d728729, on the
+routed levels in the build folder:
 the top of release 1.1 (DEF checksum d863084b, database eaa60b7c) and
 the engine (DEF 58f4d9f4, database 7c530b3d), each with the SPEF of
 slow, typical and fast written by the flow. The check ended:
