@@ -187,7 +187,8 @@ Every difference in the table below comes from one of these causes:
   whose wire takes 0.176 ns after its buffer in the routed level), and
   every arc is read from tables over load and slew. What is left after
   the two drivers is at most 0.75% of the path's delay inside the block,
-  on the falling-edge ``tdo`` path, and 0.3% or less elsewhere.
+  on ``tdo``, whose net of 0.199 pF takes 0.11 ns after its buffer, and
+  0.3% or less elsewhere.
 - Bounds without clock latency. ``rst_n`` (engine), ``rst_n``,
   ``aresetn``, ``pwr_good`` and ``trst_n`` (top) are bounded with
   ``set_max_delay -ignore_clock_latency``. The model turns such a path
