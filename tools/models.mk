@@ -24,6 +24,7 @@ model_mode = $(word 2,$(subst _, ,$(1)))
 model_corner = $(word 3,$(subst _, ,$(1)))
 
 .PHONY: models models-check models-check-bad model-libs model-reports FORCE
+FORCE:
 
 models:
 	@echo "models: $(words $(MODEL_LIBS)) models, $(MODEL_JOBS) sessions at a time"
