@@ -143,9 +143,10 @@ The engine's shift model differs from its functional one only in the
 arc of ``rst_n``, which reaches every register straight in test mode.
 The scan multiplexer is inside each flop, so holding ``scan_en`` high
 removes no arc, and the scan ports have their arcs in both modes. The
-shift period (40 ns) is in the constraints, not in the arcs. The engine's
-functional models equal the views that the top was built with, apart
-from the library name.
+shift period (40 ns) is in the constraints, not in the arcs. The functional
+models of both levels equal the views that the flow writes for them
+(``build/engine/views``, which the top was built with, and
+``build/top/views``) at every corner, apart from the library name.
 
 How the check compares
 ----------------------
