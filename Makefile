@@ -19,12 +19,14 @@ help:
 -include tools/engine.mk
 -include tools/top.mk
 -include tools/checks.mk
+-include tools/handoff.mk
+-include tools/models.mk
 
 # CI: lock, design and testbench checks, then each level's flow checks
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff
-ci: ci-signoff engine-ci top-ci
+.PHONY: ci ci-signoff handoff-plain
+ci: ci-signoff engine-ci top-ci handoff-plain
 
 SIGNOFF_CI_ENGINE_CHECKS ?= lock,design,bench,mutants
 
@@ -37,8 +39,8 @@ ci-signoff:
 # Hand-off views of both levels, gathered from the final stages
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_ENGINE_SDC := $(sort $(wildcard constraints/frg_engine_*.sdc))
-HANDOFF_TOP_SDC := $(sort $(wildcard constraints/frg_top_*.sdc))
+HANDOFF_ENGINE_MODES := func shift
+HANDOFF_TOP_MODES := func isolated shift
 
 # Parasitics at the sign-off RC corners: maximum RC at slow, minimum at fast
 ENGINE_SPEF_STEM ?= $(BUILD)/engine/6_final
@@ -46,47 +48,62 @@ TOP_SPEF_STEM ?= $(BUILD)/top/7_final
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_SPEF_STEM)_$(corner).spef $(TOP_SPEF_STEM)_$(corner).spef)
 corner_rc = $(if $(filter slow,$(1)),maximum,$(if $(filter fast,$(1)),minimum,nominal)) RC
 
+# Constraints and timing models of each level, mode and corner
+# Arguments: design, stage, modes.
+handoff_timing = $(foreach mode,$(3),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(1)/$(1)_$(mode)_$(corner).sdc="hand-off constraints, $(mode) mode of $(2) at $(corner), generated from constraints/$(1)_$(mode).sdc" \
+	$(1)/$(1)_$(mode)_$(corner).lib="timing models, $(mode) mode of $(2) at $(corner)"))
+
 # Every file of the hand-off and the stage that made it
 HANDOFF_ENTRIES = \
 	frg_engine/frg_engine.gds="GDS merge of 6_final" \
 	frg_engine/frg_engine.lef="engine views, abstract of 6_final" \
-	$(foreach corner,$(HANDOFF_CORNERS),frg_engine/frg_engine_$(corner).lib="engine views, timing model of 6_final at $(corner)") \
+	$(call handoff_timing,frg_engine,6_final,$(HANDOFF_ENGINE_MODES)) \
 	frg_engine/frg_engine.v="6_final" \
 	frg_engine/frg_engine_pg.v="engine views, netlist of 6_final with supply pins" \
 	$(foreach corner,$(HANDOFF_CORNERS),frg_engine/frg_engine_$(corner).spef="extraction of 6_final at $(call corner_rc,$(corner))") \
-	$(foreach sdc,$(HANDOFF_ENGINE_SDC),frg_engine/$(notdir $(sdc))="source, $(sdc)") \
 	frg_top/frg_top.gds="GDS merge of 7_final with the engine's GDS" \
 	frg_top/frg_top.lef="top views, abstract of 7_final" \
-	$(foreach corner,$(HANDOFF_CORNERS),frg_top/frg_top_$(corner).lib="top views, timing model of 7_final at $(corner)") \
+	$(call handoff_timing,frg_top,7_final,$(HANDOFF_TOP_MODES)) \
 	frg_top/frg_top.v="7_final" \
 	frg_top/frg_top_pg.v="top views, netlist of 7_final with supply pins" \
 	$(foreach corner,$(HANDOFF_CORNERS),frg_top/frg_top_$(corner).spef="extraction of 7_final at $(call corner_rc,$(corner))") \
-	$(foreach sdc,$(HANDOFF_TOP_SDC),frg_top/$(notdir $(sdc))="source, $(sdc)") \
 	frg_top/frg_top.upf="source, upf/frg_top.upf"
 
+# The hand-off is gathered first, then its constraints and models are timed
+# against the routed levels, and the manifest is written last, so that a
+# failed check leaves no manifest behind
 .PHONY: views views-bad
-views: engine top top-views engine-pg-views top-pg-views $(HANDOFF_SPEF)
+views: engine top top-views engine-pg-views top-pg-views $(HANDOFF_SPEF) handoff-sdc models
 	rm -rf $(HANDOFF)/frg_engine $(HANDOFF)/frg_top $(HANDOFF)/MANIFEST
 	mkdir -p $(HANDOFF)/frg_engine $(HANDOFF)/frg_top
 	cp $(BUILD)/engine/6_final.gds $(HANDOFF)/frg_engine/frg_engine.gds
 	cp $(BUILD)/engine/views/frg_engine.lef $(HANDOFF)/frg_engine/
 	cp $(BUILD)/engine/6_final.v $(HANDOFF)/frg_engine/frg_engine.v
 	cp $(BUILD)/engine/views/frg_engine_pg.v $(HANDOFF)/frg_engine/
-	cp $(HANDOFF_ENGINE_SDC) $(HANDOFF)/frg_engine/
 	cp $(BUILD)/top/7_final.gds $(HANDOFF)/frg_top/frg_top.gds
 	cp $(BUILD)/top/views/frg_top.lef $(HANDOFF)/frg_top/
 	cp $(BUILD)/top/7_final.v $(HANDOFF)/frg_top/frg_top.v
 	cp $(BUILD)/top/views/frg_top_pg.v $(HANDOFF)/frg_top/
-	cp $(HANDOFF_TOP_SDC) upf/frg_top.upf $(HANDOFF)/frg_top/
+	cp upf/frg_top.upf $(HANDOFF)/frg_top/
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(BUILD)/engine/views/frg_engine_$$corner.lib $(HANDOFF)/frg_engine/ || exit 1; \
 	  cp $(ENGINE_SPEF_STEM)_$$corner.spef $(HANDOFF)/frg_engine/frg_engine_$$corner.spef || exit 1; \
-	  cp $(BUILD)/top/views/frg_top_$$corner.lib $(HANDOFF)/frg_top/ || exit 1; \
 	  cp $(TOP_SPEF_STEM)_$$corner.spef $(HANDOFF)/frg_top/frg_top_$$corner.spef || exit 1; \
 	done
+	for level in engine top; do \
+	  cp $(HANDOFF_SDC_OUT)/frg_$${level}_*.sdc $(MODEL_OUT)/frg_$${level}_*.lib $(HANDOFF)/frg_$$level/ || exit 1; \
+	done
+	$(MAKE) --no-print-directory handoff-sdc-check handoff-sdc-bad models-check models-check-bad
 	python3 scripts/manifest.py write $(HANDOFF)/MANIFEST --commit "$$(git describe --always --dirty 2>/dev/null || echo unknown)" \
 	  $(HANDOFF_ENTRIES)
 	@echo "views: hand-off views and their manifest in $(HANDOFF)"
+
+# The plain-SDC check must pass the hand-off's form and refuse Tcl
+handoff-plain:
+	python3 scripts/handoff_sdc.py check tests/cases/handoff_plain.sdc
+	@if python3 scripts/handoff_sdc.py check tests/cases/handoff_unplain.sdc; then \
+	  echo "handoff: FAIL the plain check passed variables, control flow and a source"; exit 1; fi
+	@echo "handoff: the plain check passed the hand-off's form and failed Tcl, as it must"
 
 # The manifest must refuse a missing file and a changed one
 VIEWS_BAD := $(BUILD)/handoff_bad
