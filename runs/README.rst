@@ -292,3 +292,23 @@ the paths, reports and causes.
      - 0 (sign-off, main deck)
      - 311,612 / 581,513
      - release
+   * - timing models of every mode and corner against flat timing, release 1.1 layouts, d728729
+     - both
+     - 15 models, 195 slacks within tolerance, both damaged models fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - timing_models
+   * - release 1.2, ``make signoff`` from a clean checkout of ef3cc92
+     - both
+     - sign-off PASS at both levels with the release bars; DEFs equal to release 1.1; hand-off constraints equal in 240 comparisons, models within tolerance
+     - 0.639 / 0.155
+     - 0
+     - 0.059 / 0.090
+     -
+     - 0 (sign-off, main deck)
+     - 311,612 / 581,513
+     - release, handoff_constraints
