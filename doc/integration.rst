@@ -36,9 +36,10 @@ engine is a cell of its own.
      - ``frg_top.lef``, open on TopMetal2 as described below
      - ``frg_engine.lef``, open on TopMetal1 over the engine's supply
        straps
-   * - Liberty
-     - ``frg_top_slow.lib``, ``frg_top_typ.lib``, ``frg_top_fast.lib``
-     - ``frg_engine_slow.lib`` and so on
+   * - Liberty timing models
+     - ``frg_top_<mode>_<corner>.lib`` for ``func``, ``isolated`` and
+       ``shift`` at ``slow``, ``typ`` and ``fast``
+     - ``frg_engine_<mode>_<corner>.lib`` for ``func`` and ``shift``
    * - netlist
      - ``frg_top.v``, which instantiates ``frg_engine`` four times
      - ``frg_engine.v``
@@ -49,10 +50,9 @@ engine is a cell of its own.
      - ``frg_top_slow.spef``, ``frg_top_typ.spef``, ``frg_top_fast.spef``
      - ``frg_engine_slow.spef`` and so on, each read once for every
        engine instance
-   * - SDC
-     - ``frg_top_func.sdc``, ``frg_top_isolated.sdc``,
-       ``frg_top_shift.sdc``
-     - ``frg_engine_func.sdc``, ``frg_engine_shift.sdc``
+   * - SDC, plain, generated from the final layout
+     - ``frg_top_<mode>_<corner>.sdc``, one for every model
+     - ``frg_engine_<mode>_<corner>.sdc``
    * - UPF
      - ``frg_top.upf``, both power domains
      -
@@ -375,29 +375,62 @@ flow's own timing of the routed block at each corner, which agrees with
 sign-off within 3 ps for setup at the slow corner and for hold. ``tck``,
 ``pwr_good`` and the three resets may be asynchronous.
 
-Time the block in each mode with the SDC of that mode.
+Time the block in each mode with the constraints and the timing model
+of that mode, one file of each for every corner (``slow``, ``typ`` and
+``fast``).
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Settings
+     - Constraints
+     - Timing model
    * - ``func``
      - ``test_mode`` and ``scan_en`` low
+     - ``frg_top_func_<corner>.sdc``
+     - ``frg_top_func_<corner>.lib``
    * - ``isolated``
      - as ``func``, with the engines isolated and off
+     - ``frg_top_isolated_<corner>.sdc``
+     - ``frg_top_isolated_<corner>.lib``
    * - ``shift``
      - ``test_mode`` and ``scan_en`` high, every clock at 40 ns
+     - ``frg_top_shift_<corner>.sdc``
+     - ``frg_top_shift_<corner>.lib``
 
-The block assumes the port budgets below. Each counts from the clock as
-it arrives at the block's own port registers (the register nearest the
-mean arrival of that clock), not from the clock pin. In the top's third
-whole sign-off run that mean was 2.127 ns after the ``clk`` pin at the
-slow corner and 0.907 ns at the fast one, 2.062 ns and 0.865 ns after the
-``aclk`` pin, and 0.850 ns and 0.368 ns after the ``tck`` pin. The
-budgets hold only if the parser's registers are clocked about as late as
-the block's port registers. The Liberty views carry these latencies in
-their arcs, so chip timing with them shows any difference.
+Each port budget counts from the clock edge as it reaches the block's
+own registers, not from the clock pin. The block's clock tree delays
+each clock by the insertion delay below, the mean arrival over the
+block's registers (SRAMs and the engines' registers aside) in the
+release 1.2 run. An input budget of 3.3 ns therefore lets the data reach
+the pin up to 3.3 ns after the clock reaches the block's registers, and
+an output budget of 3.8 ns leaves 3.8 ns between the output's change and
+the capture edge at those registers. For the budgets to hold at the
+chip, your clock tree must give the block's clock pins their insertion
+delay: treat each pin as a sink that is that much later inside, so that
+the parser's registers, the AXI4-Lite master's and the scan tester's are
+clocked as late as the block's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay, slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk``
+     - 2.127
+     - 1.348
+     - 0.906
+   * - ``aclk``
+     - 2.063
+     - 1.289
+     - 0.865
+   * - ``tck``
+     - 0.850
+     - 0.545
+     - 0.368
 
 .. list-table::
    :header-rows: 1
@@ -462,17 +495,53 @@ every output and 20 fF on the AXI4-Lite outputs. Setup was timed at the
 slow corner and hold at the fast one, with 5% derates and 250 ps (setup)
 and 50 ps (hold) of clock uncertainty.
 
-The SDC files find the reference register through a helper of the
-sign-off command, which they source (``/opt/signoff/sdc.tcl``). Without
-that command, give each budget a reference register of your own, or
-take the Liberty views, whose arcs already hold it.
+The hand-off constraints carry each budget's reference as a literal.
+In every file, the port delays name the clock pin of one register of
+this layout with ``-reference_pin``, the register whose clock arrival
+is nearest the mean at that corner, and a comment above them gives its
+arrival. The register differs from corner to corner, so each corner has
+a file of its own. The files are plain SDC, with values and object names
+only and a reason above every exception and case analysis. They read in
+an STA session with nothing but ``frg_top.v``, the SPEF of the same
+corner, the kit's Liberty and the engine's model (for ``frg_engine``,
+its own netlist and SPEF). They belong to this layout, and they are
+written again from the final database whenever the block changes.
+``make views`` times both levels, in every mode at all three corners,
+once with the project's constraints and once with these files, and
+requires the same worst setup and hold slack and TNS, overall and for
+each port group, within 1 ps, and the same number of endpoints (run
+record "Hand-off constraints").
 
-The Liberty views model the functional mode alone, with ``test_mode``
-and ``scan_en`` at 0. They leave out the path exceptions that name a
-``-through`` or ``-to`` point, so they can be tighter than the block's
-own sign-off. The engine's views abstract the paths that cross the
-engine boundary. For those, the reference is flat timing with both
-netlists and the SPEF of every instance.
+The timing models hold the insertion delay inside their arcs. Time
+them with your budgets counted from the clock at the block's pin, as
+for any Liberty cell. They were written one corner a session without
+driving cells, keep the 5% derates in their setup and hold arcs, and
+leave the clock-to-output arcs to your own derates. Timed in a wrapper
+against flat timing of the routed block, with the budgets counted from
+the clock pin on both sides, each model agrees with the block for every
+port group within a tolerance of 7 to 82 ps, set by the causes that the
+specification lists in section "Timing budgets" (run record "Timing
+models"). Two limits apply to every model:
+
+- A bound without clock latency (``set_max_delay -ignore_clock_latency``)
+  on ``rst_n``, ``aresetn``, ``pwr_good`` or ``trst_n`` becomes a setup
+  arc that holds the capture clock's insertion delay. Against the model,
+  count such a bound from the clock at the block's pin and subtract the
+  insertion delay, or it reads up to 1.91 ns too generous at the slow
+  corner (1.05 ns at the engine).
+- Exceptions with ``-through`` or ``-to`` are left out of the model. At
+  the top these are only the bounds between ``tck`` and ``clk``, which
+  cover crossings inside the block.
+
+The models see the engines as the engine's functional model, as the
+top was built and signed off. For flat timing with ``frg_top.v`` and the
+engine as a cell, take ``frg_engine_func_<corner>.lib`` in every mode.
+The engine's shift model differs from it only in the arc of ``rst_n``,
+which reaches every register straight in test mode. The engine's own
+files (``frg_engine_func_<corner>`` and ``frg_engine_shift_<corner>``,
+``.sdc`` and ``.lib``) serve timing across the engine boundary, where
+the reference is flat timing with both netlists and the SPEF of every
+instance.
 
 Power intent and sequence
 -------------------------
@@ -624,9 +693,11 @@ Estimates
 
 Some views and figures rest on models rather than on the layout:
 
-- The Liberty views are timing models. The top's was written with each
-  engine as the engine's own model, so the paths inside an engine are
-  only as exact as that model.
+- The Liberty views are timing models. The top's were written with each
+  engine as the engine's own functional model, so the paths inside an
+  engine are only as exact as that model. Each model agrees with flat
+  timing of its routed level within the tolerance in section "Clocks and
+  port budgets", and only each port group's worst path was compared.
 - The SRAM macros have one power view, at the typical corner, so every
   power and drop figure rests on it.
 - The power and the drop are those of the testbench's flood, minimum

@@ -834,6 +834,58 @@ and parasitics, which meets setup by 0.331 ns and hold by 0.308 ns
 across an engine boundary (run record "Own checks", on the layouts of both
 levels' third whole sign-off runs).
 
+Budget references
+~~~~~~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the level's own
+registers, SRAMs, clock gates and hardened blocks aside. Before the
+clock tree, the constraints count it from the clock port. Once the tree
+is built, the sign-off command's helper names the clock pin of the
+register whose arrival is nearest that mean at the corner being timed,
+and the constraints give it as ``-reference_pin``. The register is
+chosen again in every timing session, so the project's constraints
+follow the layout without an edit.
+
+The hand-off takes no helper. A script writes the constraints of every
+level, mode and corner from the final database and its parasitics, with
+the reference pin that the helper chose there as a literal, and with a
+reason above every exception and case analysis. One file is needed for
+each corner, because the register nearest the mean differs between
+corners (``clk`` at the top: 2.127 ns at slow, 1.348 ns at typical and
+0.906 ns at fast, each on another register). Both sets of constraints
+must time each routed level alike. Their worst setup and hold slack and
+TNS, overall and for each port group, must agree within 1 ps, with the
+same number of endpoints, in every mode at every corner.
+
+Timing models
+~~~~~~~~~~~~~
+
+A timing model is written for every mode and corner, each in a session
+of its own with one corner loaded, from the mode's constraints without
+``set_driving_cell``. The writer would otherwise count the clock port's
+driver into every arc. A model agrees with its routed level when, for
+every port group, mode and corner, the worst setup and the worst hold
+slack of the model in a wrapper differ from the flat slack, both with
+the port budgets counted from the clock port, by no more than the sum of
+three terms:
+
+- the difference between the two sides' clock arrivals at the clock
+  port,
+- the difference between their arrivals at the data port (inputs only),
+- 1% of the flat path's delay inside the block, which is its data delay
+  plus its clock latency from the clock port.
+
+The first two terms are measured on the paths themselves. They arise
+because a model holds each port's net as a lumped pin capacitance, so a
+driver outside it sees another load than on the routed net (0.020 ns on
+the engine's clock at the slow corner). The third covers table
+interpolation and the lumped output nets, whose largest share seen was
+0.75%, on ``tdo``. Where a port is bounded with ``set_max_delay
+-ignore_clock_latency``, the model's arc counts from the clock pin, so
+the flat slack is compared after the capture clock's latency inside the
+block is added to it. The tolerances came to 7 to 82 ps (run record
+"Timing models").
+
 SRAM read capture
 ~~~~~~~~~~~~~~~~~
 
