@@ -1,6 +1,64 @@
 Chugach-FRG releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 of Chugach-FRG is commit ef3cc92, tagged ``v1.2``. It
+changes the hand-off views alone. The RTL and both layouts are those of
+release 1.1, rebuilt byte for byte. The constraints changed only in
+their header comments.
+
+What changed
+~~~~~~~~~~~~
+
+In release 1.1 the hand-off carried the project's own constraints,
+which source the sign-off command's helper to find each budget's
+reference register, and Liberty views of the functional mode alone.
+Release 1.2 replaces both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+     - Release 1.2
+   * - constraints
+     - ``frg_top_func.sdc`` and so on, one file a mode, sourcing the
+       helper
+     - ``frg_top_<mode>_<corner>.sdc``, one plain file a mode and corner
+       (15 in all), with the reference registers as literal pins and a
+       reason above every exception
+   * - timing models
+     - ``frg_top_slow.lib`` and so on, functional mode
+     - ``frg_top_<mode>_<corner>.lib`` for ``func``, ``isolated`` and
+       ``shift`` (engine ``func`` and ``shift``) at every corner, 15 in
+       all, each from a session of its own without driving cells
+   * - checks in ``make views``
+     - the manifest
+     - the manifest, the hand-off constraints timed against the
+       project's (1 ps), the models timed against flat timing (the
+       specification's tolerance), and their failing cases
+
+The functional models equal release 1.1's views apart from their library
+names. The integration notes now say how each budget counts, which
+insertion delay each clock has inside the block at each corner, and
+which model serves which mode.
+
+What was run
+~~~~~~~~~~~~
+
+From a clean checkout of ef3cc92 with an empty ``build/``,
+``make signoff THREADS=4`` took 41 minutes. Both levels
+gave SIGNOFF PASS with the release bars, with every recorded figure
+equal to its value in ``runs/signoff.csv``, and the own checks, the
+isolation runs and their failing cases passed. Both final DEFs equal
+those of release 1.1 (engine 58f4d9f4, top d863084b). The hand-off
+holds 45 files. All 240 comparisons of the hand-off constraints with the
+project's were equal, and all 195 model slacks agreed with flat timing,
+the largest difference 0.035 ns (run records "Release runs",
+"Hand-off constraints" and "Timing models").
+
 Release 1.1
 -----------
 

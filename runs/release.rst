@@ -1,6 +1,58 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ef3cc92, tagged ``v1.2``. It was cloned into a
+fresh folder beside the project's lock, with an empty ``build/``, and
+built with ``make signoff THREADS=4``, which took 41 minutes (08:56 to
+09:37 UTC on 2026-12-21, 2,432 s) and ended with exit code 0. The rule
+is that of release 1.1, and ``make views`` within it now also writes
+the hand-off constraints and the timing models, times both against the
+routed levels with their failing cases, and then writes the manifest.
+
+Both final DEFs came out byte for byte equal to those of release 1.1:
+the engine's begins with 58f4d9f4 and the top's with d863084b. The
+netlists are those of release 1.1 too (engine 1ee99aac, top efdbe005).
+So every layout figure of release 1.1 holds for release 1.2.
+
+::
+
+    handoff: every hand-off constraint file times its level as the project's constraints do
+    handoff: the check failed a budget counted from the clock port, a dropped exception and an unplain file, as it must
+    check: 195 slacks compared, 15 n/a, 0 groups failed
+    check: PASS
+    models: the check failed both damaged models, as it must
+    manifest: 45 files in build/handoff/MANIFEST
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frg_top: 31 passed; not applicable: frozen, rebuilt, faults
+    checks: every own check passed, and each failed its bad input
+    iso: the isolation run failed with the clamps open, on the RTL and on the netlists, as it must
+    views: the manifest failed a missing file and a changed one, as it must
+
+The record check compared 19 figures of each level with
+``runs/signoff.csv``, and every one equalled its recorded value. The own
+checks gave the figures of release 1.1: flat timing 0.154 ns setup
+(0.331 ns across an engine boundary) and 0.057 ns hold (0.308 ns
+across), ``clk`` 0.105 ns after ``aclk`` at the bridge at the slow
+corner.
+
+The 240 comparisons of the hand-off constraints with the project's were
+all equal to 1 fs (run record "Hand-off constraints"). The 195 model
+slacks agreed with flat timing within their tolerances of 0.007 to
+0.082 ns, the largest difference 0.035 ns at the top and 0.027 ns at the
+engine, and the nearest to its tolerance the top's ``tdo`` setup at the
+fast corner, 0.017 against 0.019 ns (run record "Timing models", whose
+table this run repeated). ``build/handoff`` holds 45 files and
+``MANIFEST``, which names the commit as ``v1.1-25-gef3cc92``, since the
+tag came after the run. In place of release 1.1's five constraint files
+and six functional Liberty views, it holds 15 constraint files and 15
+models.
+
+CI (``.ci/run`` on a clean clone of ef3cc92, empty ``HOME``) passed in
+16 minutes beside this run.
+
 Release 1.1
 -----------
 
