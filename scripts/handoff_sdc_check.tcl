@@ -36,7 +36,6 @@ set groups(top) {
 if {$source eq "project"} {
   # Read the routed level from the flow's database
   source flow/$level/settings.tcl
-  set corner $::env(CHECK_CORNER)
   set stage [dict get {engine 6_final top 7_final} $level]
   set spef $out/${stage}_$corner.spef
   set sdc constraints/${design}_$mode.sdc
@@ -49,35 +48,30 @@ if {$source eq "project"} {
   set ::clock_tree_built 1
 } else {
   # Read the routed level from the hand-off folder and the kit alone
+  # The kit's files come from the same place as in the flow.
   set handoff $::env(CHECK_HANDOFF)/$design
   set sdc $::env(CHECK_SDC)
   set spef $handoff/${design}_$corner.spef
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-  set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-  set srams [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-  set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
-  set libs [list $platform/lib/sg13g2_stdcell_$cells.lib]
+  source flow/common/libraries.tcl
   if {$level eq "engine"} {
-    lappend lefs $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-    lappend libs $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$srams.lib
+    set macros RM_IHPSG13_1P_512x64_c2_bm_bist
+    set lefs {}
+    set libs {}
   } else {
+    set macros {}
+    set bank RM_IHPSG13_2P_512x32_c2_bm_bist
+    set bank_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
     set engine_views $::env(CHECK_HANDOFF)/frg_engine
-    lappend lefs $sram_views/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $engine_views/frg_engine.lef
-    lappend libs $sram_views/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$srams.lib \
-      $engine_views/frg_engine_func_$corner.lib
+    set lefs [list $bank_views/lef/$bank.lef $engine_views/frg_engine.lef]
+    set libs [list $bank_views/lib/${bank}_[dict get $corner_srams $corner].lib \
+      $engine_views/frg_engine_func_$corner.lib]
   }
   foreach file [concat $lefs $libs [list $handoff/$design.v $spef $sdc]] {
     if {![file exists $file]} {
       fail "no file $file"
     }
   }
-  foreach lef $lefs {
-    read_lef $lef
-  }
-  foreach lib $libs {
-    read_liberty $lib
-  }
+  read_libraries $corner $macros $lefs [dict create $corner $libs]
   read_verilog $handoff/$design.v
   link_design $design
 }

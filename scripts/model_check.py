@@ -36,7 +36,8 @@ def read_cell(path):
     return cell.group(1), pins, buses
 
 
-def group_body(text, start):
+def group_end(text, start):
+    """Return the index just past the brace that closes the group opened before start."""
     depth = 1
     index = start
     while depth:
@@ -50,7 +51,11 @@ def group_body(text, start):
         else:
             depth -= 1
             index = closing + 1
-    return text[start:index - 1]
+    return index
+
+
+def group_body(text, start):
+    return text[start:group_end(text, start) - 1]
 
 
 def direction_of(body, path, name):

@@ -38,7 +38,6 @@ proc fail {reason} {
 }
 
 # Load the routed level or the model in its wrapper
-# The settings loop over every corner, so the corner is taken after them.
 if {$side eq "flat"} {
   source flow/$level/settings.tcl
   set mode $::env(CHECK_MODE)

@@ -1,7 +1,6 @@
 # Timing model of one mode at one corner
 
 # Load the routed level with this corner alone
-# The settings loop over every corner, so the corner is taken after them.
 set level $::env(MODEL_LEVEL)
 source flow/$level/settings.tcl
 set mode $::env(MODEL_MODE)

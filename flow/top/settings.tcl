@@ -16,9 +16,9 @@ set engine_views $::env(ENGINE_VIEWS)
 set bank_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro_lefs [list $engine_views/frg_engine.lef $bank_views/lef/$bank.lef]
 set macro_libs {}
-foreach corner {slow typ fast} {
-  dict set macro_libs $corner [list $engine_views/frg_engine_$corner.lib \
-    $bank_views/lib/${bank}_[dict get $corner_srams $corner].lib]
+foreach view_corner {slow typ fast} {
+  dict set macro_libs $view_corner [list $engine_views/frg_engine_$view_corner.lib \
+    $bank_views/lib/${bank}_[dict get $corner_srams $view_corner].lib]
 }
 
 # Floorplan

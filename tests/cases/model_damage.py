@@ -5,22 +5,9 @@ import re
 import sys
 from pathlib import Path
 
-
-def group_end(text, start):
-    depth = 1
-    index = start
-    while depth:
-        opening = text.find("{", index)
-        closing = text.find("}", index)
-        if closing < 0:
-            sys.exit("damage: a Liberty group is not closed")
-        if 0 <= opening < closing:
-            depth += 1
-            index = opening + 1
-        else:
-            depth -= 1
-            index = closing + 1
-    return index
+# Read Liberty groups as the model check does
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from model_check import group_end  # noqa: E402
 
 
 def find_arc(text, pin, kind):
