@@ -312,3 +312,13 @@ the paths, reports and causes.
      - 0 (sign-off, main deck)
      - 311,612 / 581,513
      - release, handoff_constraints
+   * - ``make views`` from a clean checkout of 34cf201, top settings without a leaked corner
+     - both
+     - views and both checks pass; DEFs and hand-off files equal to release 1.2
+     -
+     -
+     -
+     -
+     -
+     - 311,612 / 581,513
+     - release

@@ -53,6 +53,16 @@ models.
 CI (``.ci/run`` on a clean clone of ef3cc92, empty ``HOME``) passed in
 16 minutes beside this run.
 
+After the tag, 34cf201 renamed the loop variable in the top's settings,
+which had left ``corner`` set to ``fast`` in every script that sources
+them, and simplified two check scripts. The settings are an input of
+every top stage, so ``make views THREADS=4`` was run again on a clean
+clone of 34cf201 with an empty ``build/`` (5 minutes, exit 0). Both
+final DEFs and every file of the hand-off came out equal to the
+release's, apart from the commit named in the constraints' headers and
+the date in the SPEF headers. All 240 constraint comparisons were equal,
+the 195 model slacks agreed as before, and every failing case failed.
+
 Release 1.1
 -----------
 
