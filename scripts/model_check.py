@@ -2,7 +2,6 @@
 """Timing models against flat timing of their routed levels."""
 
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
@@ -118,191 +117,227 @@ def write_wrapper(model, out):
 # and the port nets that a model holds as lumped capacitance
 PATH_SHARE = 0.01
 
+FIELDS = ("port group direction check kind cut slack start_arrival end_arrival launch_clock launch_arrival"
+          " capture_clock capture_port capture_pin latency startpoint endpoint").split()
+PORT_HEADER = ("set", "group", "port", "direction", "check", "model", "flat", "difference", "tolerance", "cut",
+               "verdict", "note")
+GROUP_HEADER = ("set", "group", "check", "model", "flat", "difference", "tolerance", "verdict", "note")
+TIMES = ("slack", "start_arrival", "end_arrival", "launch_arrival", "capture_port", "capture_pin", "latency")
 
-def read_worst(reports):
-    """Return {(group, check): [(selection, slack, latency, start, end, cut)]} of one side."""
-    summary = Path(reports) / "worst.txt"
-    if not summary.exists():
-        fail(f"no report {summary}")
-    worst = {}
-    for line in summary.read_text().splitlines():
-        words = line.split()
-        if len(words) < 5:
-            fail(f"{summary} has a short line: {line}")
-        group, check, selection, kind, cut = words[:5]
-        rows = worst.setdefault((group, check), [])
-        if kind == "none":
-            rows.append((selection, None, None, "", "", int(cut)))
+
+def read_paths(reports):
+    """Return {(port, check): row} of one side, each row a dict of FIELDS."""
+    listing = Path(reports) / "paths.txt"
+    if not listing.exists():
+        fail(f"no report {listing}")
+    lines = listing.read_text().splitlines()
+    if not lines or not re.fullmatch(r"# end of \d+ ports", lines[-1]):
+        fail(f"{listing} is cut short")
+    rows = {}
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
             continue
-        if len(words) != 9:
-            fail(f"{summary} has a line it cannot read: {line}")
-        slack = float(words[5])
-        latency = None if words[6] == "-" else float(words[6])
-        rows.append((selection, slack, latency, words[7], words[8], int(cut)))
-    if not worst:
-        fail(f"{summary} is empty")
-    return worst
+        words = line.split()
+        if len(words) == 6 and words[4] in ("none", "clock"):
+            row = dict(zip(FIELDS, words))
+        elif len(words) == len(FIELDS) and words[4] == "path":
+            row = dict(zip(FIELDS, words))
+            for name in TIMES:
+                row[name] = None if row[name] == "-" else float(row[name])
+        else:
+            fail(f"{listing} has a line it cannot read: {line}")
+        row["cut"] = int(row["cut"])
+        rows[(row["port"], row["check"])] = row
+    if not rows:
+        fail(f"{listing} is empty")
+    groups = []
+    group_list = Path(reports) / "ports.txt"
+    if not group_list.exists():
+        fail(f"no port list {group_list}")
+    for line in group_list.read_text().splitlines():
+        group, *ports = line.replace("{", "").replace("}", "").split()
+        groups.append(group)
+        for port in ports:
+            for check in ("setup", "hold"):
+                if rows.get((port, check), {}).get("group") != group:
+                    fail(f"{listing} has no {check} line of {port} in group {group}")
+    return rows, groups
 
 
-def read_path(reports, group, check, selection):
-    path = Path(reports) / f"{group}_{check}_{selection}.json"
-    if not path.exists():
-        fail(f"no report {path}")
-    text = path.read_text()
-    start = text.find('{"checks"')
-    if start < 0:
-        fail(f"{path} holds no path")
-    checks = json.loads(text[start:])["checks"]
-    if not checks:
-        fail(f"{path} holds no path")
-    return min(checks, key=lambda entry: entry["slack"])
+def path_tolerance(flat, model):
+    """Port arrivals that differ between the sides, plus a share of the flat path's delay."""
+    shift = 0.0
+    for name in ("launch_arrival", "capture_port"):
+        if flat[name] is not None and model[name] is not None:
+            shift += abs(model[name] - flat[name])
+    if flat["launch_arrival"] is None and model["launch_arrival"] is None:
+        shift += abs(model["start_arrival"] - flat["start_arrival"])
+    origin = flat["start_arrival"] if flat["launch_arrival"] is None else flat["launch_arrival"]
+    latency = flat["latency"] or 0.0
+    if flat["capture_pin"] is not None:
+        latency = flat["capture_pin"] - flat["capture_port"]
+    return shift + PATH_SHARE * (flat["end_arrival"] - origin + latency)
 
 
-def clock_path(entry):
-    return entry.get("target_clock_path") or entry.get("source_clock_path") or []
+def compare_path(flat, model):
+    """Return model slack, flat slack, difference, tolerance, verdict and note of one port and check."""
+    flat_timed = flat["kind"] == "path"
+    model_timed = model["kind"] == "path"
+    if not flat_timed and not model_timed:
+        note = "clock port" if "clock" in (flat["kind"], model["kind"]) else "no path on either side"
+        return None, None, None, None, "n/a", note
+    if not flat_timed or not model_timed:
+        flat_slack = flat["slack"] if flat_timed else None
+        model_slack = model["slack"] if model_timed else None
+        return model_slack, flat_slack, None, None, "FAIL", "one side has no path"
+    note = ""
+    flat_slack = flat["slack"]
+    if flat["latency"] is not None:
+        flat_slack += flat["latency"]
+        note = f"flat {flat['slack']:.3f} plus capture latency {flat['latency']:.3f}"
+    for name in ("launch_clock", "capture_clock"):
+        if flat[name] != model[name]:
+            return (model["slack"], flat_slack, None, None, "FAIL",
+                    f"{name.replace('_', ' ')} {model[name]} in the model, {flat[name]} in the routed level")
+    tolerance = path_tolerance(flat, model)
+    difference = model["slack"] - flat_slack
+    verdict = "FAIL" if abs(difference) > tolerance else "pass"
+    return model["slack"], flat_slack, difference, tolerance, verdict, note
 
 
-def early_port_arrivals(reports, worst):
-    """Clock port arrival of each clock on the early side, from the setup paths of inputs."""
-    arrivals = {}
-    for (group, check), rows in worst.items():
-        for selection, slack, _, _, _, _ in rows:
-            if check != "setup" or selection != "from" or slack is None:
-                continue
-            entry = read_path(reports, group, check, selection)
-            points = entry.get("target_clock_path") or []
-            if points and entry.get("target_clock_edge") == "rise":
-                arrivals.setdefault(entry["target_clock"], points[0]["arrival"] * 1e9)
-    return arrivals
+def describe(check, result):
+    model_slack, flat_slack, difference, tolerance, verdict, note = result
+    if verdict == "n/a":
+        return f"{check} n/a"
+    if difference is None:
+        return f"{check} model {number(model_slack)} flat {number(flat_slack)}, {note}"
+    return (f"{check} model {model_slack:.3f} flat {flat_slack:.3f} difference {difference:+.3f}"
+            f" tolerance {tolerance:.3f}" + (f" ({note})" if note else ""))
+
+
+def group_worst(rows):
+    timed = [row for row in rows if row["kind"] == "path"]
+    if timed:
+        return min(timed, key=lambda row: row["slack"])
+    return rows[0]
 
 
 def compare_set(label, folder):
-    """Compare one mode and corner; return its table rows and the number of failures."""
-    flat_reports = Path(folder) / "flat"
-    model_reports = Path(folder) / "model"
-    flat = read_worst(flat_reports)
-    model = read_worst(model_reports)
+    """Compare every port of one mode and corner; return table rows, group rows and counts."""
+    flat, order = read_paths(Path(folder) / "flat")
+    model, _ = read_paths(Path(folder) / "model")
     if set(flat) != set(model):
-        fail(f"{label}: the two sides report different groups")
-    ports = {}
-    for side in (flat_reports, model_reports):
-        for line in (side / "ports.txt").read_text().splitlines():
-            ports.setdefault(line.split()[0], set()).add(line)
-    for group, lines in ports.items():
-        if len(lines) != 1:
-            fail(f"{label}: group {group} holds other ports in the model than in the routed level")
-    early = early_port_arrivals(flat_reports, flat)
+        only = sorted(" ".join(key) for key in set(flat) ^ set(model))
+        fail(f"{label}: the two sides list other ports: {', '.join(only[:5])}")
+    groups = {}
+    for key, row in flat.items():
+        if model[key]["group"] != row["group"]:
+            fail(f"{label}: port {row['port']} is in group {row['group']} in the routed level"
+                 f" and {model[key]['group']} in the model")
+        groups.setdefault(row["group"], set()).add(row["port"])
+    order += sorted(set(groups) - set(order))
+    groups = {group: groups[group] for group in order if group in groups}
+
+    # Port by port
     rows = []
-    failures = 0
-    for group in dict.fromkeys(group for group, _ in flat):
-        words = []
-        failed = False
-        for check in ("setup", "hold"):
-            row = compare_check(label, group, check, flat, model, flat_reports, model_reports, early)
-            rows.append(row)
-            model_slack, flat_slack, difference, tolerance, note, verdict = row[3], row[4], row[5], row[6], row[7], row[9]
-            if model_slack is None and flat_slack is None:
-                words.append(f"{check} n/a")
-            elif difference is None:
-                words.append(f"{check} model {number(model_slack)} flat {number(flat_slack)}, one side has no path")
+    ports = {"compared": 0, "n/a": 0, "FAIL": 0, "in": 0, "out": 0}
+    nearest = None
+    for group in groups:
+        for port in sorted(groups[group], key=natural):
+            verdicts = set()
+            for check in ("setup", "hold"):
+                result = compare_path(flat[(port, check)], model[(port, check)])
+                verdicts.add(result[4])
+                rows.append((label, group, port, flat[(port, check)]["direction"], check)
+                            + result[:4] + (flat[(port, check)]["cut"],) + result[4:])
+                if result[4] == "FAIL":
+                    print(f"check: FAIL {label} port {port} {describe(check, result)} ({group})")
+                if result[3] is not None:
+                    share = abs(result[2]) / result[3]
+                    if nearest is None or share > nearest[0]:
+                        nearest = (share, port, check, result[2], result[3])
+            ports["in" if flat[(port, "setup")]["direction"] == "input" else "out"] += 1
+            if "FAIL" in verdicts:
+                ports["FAIL"] += 1
+            elif verdicts == {"n/a"}:
+                ports["n/a"] += 1
             else:
-                words.append(f"{check} model {model_slack:.3f} flat {flat_slack:.3f} difference {difference:+.3f}"
-                             f" tolerance {tolerance:.3f}" + (f" ({note})" if note else ""))
-            failed = failed or verdict == "FAIL"
-        if failed:
-            failures += 1
-        prefix = "check: FAIL" if failed else "check:"
-        print(f"{prefix} {label} {group}: " + ", ".join(words))
-    return rows, failures
+                ports["compared"] += 1
+
+    # Group by group, as a summary
+    group_rows = []
+    for group in groups:
+        words = []
+        verdicts = set()
+        for check in ("setup", "hold"):
+            flat_worst = group_worst([flat[(port, check)] for port in groups[group]])
+            model_worst = group_worst([model[(port, check)] for port in groups[group]])
+            result = compare_path(flat_worst, model_worst)
+            verdicts.add(result[4])
+            words.append(describe(check, result))
+            group_rows.append((label, group, check) + result)
+        outcome = "outside tolerance" if "FAIL" in verdicts else "n/a" if verdicts == {"n/a"} else "within tolerance"
+        print(f"check: {label} group {group}: " + ", ".join(words) + f"; {outcome}")
+
+    total = ports["in"] + ports["out"]
+    summary = (f"check: {label}: {total} ports ({ports['in']} in, {ports['out']} out), {ports['compared']} compared,"
+               f" {ports['n/a']} n/a, {ports['FAIL']} failed")
+    if nearest:
+        share, port, check, difference, tolerance = nearest
+        summary += f"; nearest its tolerance {port} {check} {difference:+.3f} of {tolerance:.3f}"
+    print(summary)
+    return rows, group_rows, ports
 
 
-def compare_check(label, group, check, flat, model, flat_reports, model_reports, early):
-    """One table row: label, group, check, model, flat, difference, tolerance, note, cut, verdict."""
-    flat_best = worst_of(flat[(group, check)])
-    model_best = worst_of(model[(group, check)])
-    cut = sum(row[5] for row in flat[(group, check)])
-    if flat_best is None and model_best is None:
-        return (label, group, check, None, None, None, None, "", cut, "")
-    if flat_best is None or model_best is None:
-        return (label, group, check, slack_of(model_best), slack_of(flat_best), None, None, "", cut, "FAIL")
-    flat_entry = read_path(flat_reports, group, check, flat_best[0])
-    model_entry = read_path(model_reports, group, check, model_best[0])
-    flat_slack = flat_best[1]
-    note = ""
-    latency = 0.0
-    if flat_best[2] is not None:
-        clock = flat_entry.get("target_clock") or "clk"
-        if clock not in early:
-            fail(f"{label}: no input path gives the early arrival at the {clock} port")
-        latency = flat_best[2] - early[clock]
-        flat_slack += latency
-        note = f"flat {flat_best[1]:.3f} plus capture latency {latency:.3f}"
-    tolerance = path_tolerance(flat_entry, model_entry, latency)
-    difference = model_best[1] - flat_slack
-    verdict = "FAIL" if abs(difference) > tolerance else ""
-    return (label, group, check, model_best[1], flat_slack, difference, tolerance, note, cut, verdict)
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def number(value):
     return "n/a" if value is None else f"{value:.3f}"
 
 
-def worst_of(rows):
-    timed = [row for row in rows if row[1] is not None]
-    return min(timed, key=lambda row: row[1]) if timed else None
-
-
-def slack_of(row):
-    return None if row is None else row[1]
-
-
-def path_tolerance(flat, model, latency):
-    """Port arrivals that differ between the sides, plus a share of the flat path's delay."""
-    flat_clock = clock_path(flat)
-    model_clock = clock_path(model)
-    clock_shift = 0.0
-    block_latency = latency
-    if flat_clock and model_clock:
-        clock_shift = abs(model_clock[0]["arrival"] - flat_clock[0]["arrival"]) * 1e9
-        block_latency = (flat_clock[-1]["arrival"] - flat_clock[0]["arrival"]) * 1e9
-    data_shift = 0.0
-    if flat.get("target_clock_path") is not None or flat["type"] == "path_delay":
-        data_shift = abs(model["source_path"][0]["arrival"] - flat["source_path"][0]["arrival"]) * 1e9
-        data = (flat["data_arrival_time"] - flat["source_path"][0]["arrival"]) * 1e9
-    else:
-        data = (flat["data_arrival_time"] - flat_clock[-1]["arrival"]) * 1e9
-    return clock_shift + data_shift + PATH_SHARE * (data + block_latency)
-
-
-def compare(pairs, table):
+def compare(pairs, table, group_table):
     rows = []
-    failures = 0
+    group_rows = []
+    totals = {"compared": 0, "n/a": 0, "FAIL": 0}
     for pair in pairs:
         name, _, folder = pair.partition("=")
         if not folder:
             fail(f"no folder in {pair}")
         label = " ".join(name.split("_"))
-        set_rows, set_failures = compare_set(label, folder)
+        set_rows, set_groups, ports = compare_set(label, folder)
         rows += set_rows
-        failures += set_failures
+        group_rows += set_groups
+        for key in totals:
+            totals[key] += ports[key]
     if table:
-        write_table(rows, table)
-    compared = sum(1 for row in rows if row[5] is not None)
-    empty = sum(1 for row in rows if row[3] is None and row[4] is None)
-    print(f"check: {compared} slacks compared, {empty} n/a, {failures} groups failed")
-    if failures:
+        write_table(rows, table, PORT_HEADER)
+    if group_table:
+        write_table(group_rows, group_table, GROUP_HEADER)
+    print(f"check: {len(pairs)} models, {totals['compared']} ports compared, {totals['n/a']} n/a,"
+          f" {totals['FAIL']} failed")
+    if totals["FAIL"]:
         print("check: FAIL")
         sys.exit(1)
     print("check: PASS")
 
 
-def write_table(rows, table):
-    lines = []
-    for label, group, check, model, flat, difference, tolerance, note, cut, verdict in rows:
-        lines.append("\t".join([label, group, check, number(model), number(flat),
-                                "" if difference is None else f"{difference:+.3f}",
-                                number(tolerance) if tolerance is not None else "",
-                                str(cut), verdict, note or ""]))
+def write_table(rows, table, header):
+    """Write rows as tab-separated text, n/a or empty where there is no value."""
+    lines = ["\t".join(header)]
+    for row in rows:
+        cells = []
+        for name, value in zip(header, row):
+            if value is None:
+                cells.append("n/a" if name in ("model", "flat") else "")
+            elif name == "difference":
+                cells.append(f"{value:+.3f}")
+            elif isinstance(value, float):
+                cells.append(f"{value:.3f}")
+            else:
+                cells.append(str(value))
+        lines.append("\t".join(cells))
     Path(table).write_text("\n".join(lines) + "\n")
 
 
@@ -352,9 +387,10 @@ def main():
     wrapper = commands.add_parser("wrapper", help="write a netlist that instantiates the model")
     wrapper.add_argument("model")
     wrapper.add_argument("out")
-    check = commands.add_parser("compare", help="compare model and flat slack of every group")
+    check = commands.add_parser("compare", help="compare model and flat slack of every port")
     check.add_argument("pairs", nargs="+", help="NAME=FOLDER, with flat/ and model/ in FOLDER")
-    check.add_argument("--table")
+    check.add_argument("--table", help="write every port's slacks here")
+    check.add_argument("--groups", help="write each group's worst slacks here")
     arcs = commands.add_parser("arcs", help="count each model's arcs by port group")
     arcs.add_argument("pairs", nargs="+", help="MODEL=PORTS, PORTS being a port list of the model's check")
     arguments = parser.parse_args()
@@ -363,7 +399,7 @@ def main():
     elif arguments.command == "arcs":
         count_arcs(arguments.pairs)
     else:
-        compare(arguments.pairs, arguments.table)
+        compare(arguments.pairs, arguments.table, arguments.groups)
 
 
 if __name__ == "__main__":

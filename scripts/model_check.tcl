@@ -1,7 +1,7 @@
 # Port timing of a routed level or of its model
 
-# One side (flat or model), one mode and one corner a session. Each group's
-# worst setup and hold path goes into a report of its own for the
+# One side (flat or model), one mode and one corner a session. The worst
+# setup and hold path of every port goes into one list for the
 # comparison.
 set level $::env(CHECK_LEVEL)
 set side $::env(CHECK_SIDE)
@@ -106,24 +106,75 @@ if {$side eq "flat"} {
 # Keep the worst path that ends where a model can end it
 # A path that ends at a gate input that case analysis has cut off (an
 # internal path endpoint) has no arc in a model and is counted instead.
-proc worst_path {selection pins delay} {
-  set paths [find_timing_paths -$selection $pins -path_delay $delay -group_path_count 50 \
-    -endpoint_path_count 1 -sort_by_slack]
-  set cut 0
-  foreach path $paths {
-    set end [get_property $path endpoint]
-    if {[get_property $end is_port] || [get_property $path endpoint_clock_pin] ne ""} {
-      return [list $path $cut]
+# Where such ends come first, a longer search makes sure that no path of
+# another path group hides behind them.
+proc port_path {selection port delay} {
+  foreach count {4 64 1024} {
+    set paths [find_timing_paths -$selection $port -path_delay $delay -group_path_count $count \
+      -endpoint_path_count 1 -sort_by_slack]
+    set found ""
+    set cut 0
+    foreach path $paths {
+      if {[get_property [get_property $path endpoint] is_port] || [get_property $path endpoint_clock_pin] ne ""} {
+        set found $path
+        break
+      }
+      incr cut
     }
-    incr cut
+    if {[llength $paths] < $count || ($found ne "" && $cut == 0)} {
+      return [list $found $cut]
+    }
   }
-  return [list "" $cut]
+  if {$found eq ""} {
+    fail "[get_full_name $port]: more than 1024 paths end where a model has no arc"
+  }
+  return [list $found $cut]
 }
 
-# Report each group's worst paths from its inputs and to its outputs
-set data_inputs [concat {*}[all_inputs -no_clocks]]
+# Read the clocks and the launch clock's port arrival from a path report
+# The path objects give no arrival at the clock port of a launching
+# register, so the full report of the path is read for it.
+proc path_clocks {path start_is_port} {
+  sta::redirect_string_begin
+  sta::report_path_end $path
+  set text [sta::redirect_string_end]
+  set clocks {}
+  foreach {match clock edge} [regexp -all -inline {clock (\S+) \((rise|fall) edge\)} $text] {
+
+    # Name an inverted clock (tck') by its own clock's other edge
+    if {[string index $clock end] eq "'"} {
+      set clock [string range $clock 0 end-1]
+      set edge [dict get {rise fall fall rise} $edge]
+    }
+    lappend clocks $clock:$edge
+  }
+  set launch [expr {[llength $clocks] >= 1 ? [lindex $clocks 0] : "-"}]
+  set capture [expr {[llength $clocks] >= 2 ? [lindex $clocks 1] : "-"}]
+  set arrival -
+  if {!$start_is_port} {
+    if {![regexp {\n\s*-?[0-9.]+\s+(-?[0-9.]+) [\^v] (\S+) \(in\)} $text match arrival clock_port]
+        || $clock_port ni $::clock_ports} {
+      fail "no clock port in the path from [get_full_name [get_property $path startpoint]]"
+    }
+  }
+  return [list $launch $capture $arrival]
+}
+
+# Report the worst paths of the session
+# These reports also set the format and digits of the path reports that
+# path_clocks reads.
+report_checks -path_delay max -format full_clock_expanded -digits 6 > $reports/worst_setup.txt
+report_checks -path_delay min -format full_clock_expanded -digits 6 > $reports/worst_hold.txt
+
+# Sort the ports into their groups
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set group_of {}
 set listing [open $reports/ports.txt w]
-set summary [open $reports/worst.txt w]
 foreach {group patterns} $groups {
 
   # A bus comes back as one list of its bits
@@ -131,46 +182,77 @@ foreach {group patterns} $groups {
   if {[llength $ports] == 0} {
     fail "group $group matches no port"
   }
-  puts $listing "$group [lsort [lmap port $ports {get_full_name $port}]]"
-  set inputs {}
-  set outputs {}
-  foreach port $ports {
-    if {[get_property $port direction] eq "output"} {
-      lappend outputs $port
-    } elseif {$port in $data_inputs} {
-      lappend inputs $port
+  set names [lsort [lmap port $ports {get_full_name $port}]]
+  puts $listing "$group $names"
+  foreach name $names {
+    if {[dict exists $group_of $name]} {
+      fail "port $name is in groups [dict get $group_of $name] and $group"
     }
-  }
-
-  # Write the slack, the clock latency a model counts in, and the path
-  foreach {check delay} {setup max hold min} {
-    foreach {selection pins} [list from $inputs to $outputs] {
-      if {[llength $pins] == 0} {
-        puts $summary "$group $check $selection none 0"
-        continue
-      }
-      lassign [worst_path $selection $pins $delay] path cut
-      if {$path eq ""} {
-        puts $summary "$group $check $selection none $cut"
-        continue
-      }
-      set start [get_property $path startpoint]
-      set end [get_property $path endpoint]
-      set latency -
-      if {[get_full_name $start] in $free_ports && ![get_property $end is_port]} {
-        set latency [format %.6f [get_property [get_property $path endpoint_clock_pin] arrival_min_rise]]
-      }
-      set json $reports/${group}_${check}_$selection.json
-      if {$selection eq "from"} {
-        report_checks -from $start -to $end -path_delay $delay -format json > $json
-      } else {
-        report_checks -to $end -path_delay $delay -format json > $json
-      }
-      puts $summary [format "%s %s %s path %d %.6f %s %s %s" $group $check $selection $cut \
-        [get_property $path slack] $latency [get_full_name $start] [get_full_name $end]]
-    }
+    dict set group_of $name $group
   }
 }
 close $listing
-close $summary
-puts "check: worst paths of [dict size $groups] groups in $reports"
+foreach port [concat {*}[all_inputs] {*}[all_outputs]] {
+  set name [get_full_name $port]
+  if {[dict exists $group_of $name]} {
+    continue
+  }
+  if {$name ni $clock_ports} {
+    fail "port $name is in no group"
+  }
+  dict set group_of $name clock
+}
+
+# Write each port's worst setup and hold path
+# Every time is in ns. The clock arrivals are those at the clock port and
+# at the capturing register's clock pin, and the latency is the capture
+# clock's early latency of a bound that ignores it.
+set table [open $reports/paths.txt w]
+puts $table "# port group direction check kind cut slack start_arrival end_arrival launch_clock launch_arrival capture_clock capture_port capture_pin latency startpoint endpoint"
+set timed 0
+set started [clock milliseconds]
+foreach name [lsort -dictionary [dict keys $group_of]] {
+  set group [dict get $group_of $name]
+  set port [get_ports $name]
+  set direction [get_property $port direction]
+  if {$name in $clock_ports} {
+    foreach check {setup hold} {
+      puts $table "$name $group $direction $check clock 0"
+    }
+    continue
+  }
+  set selection [expr {$direction eq "output" ? "to" : "from"}]
+  foreach {check delay} {setup max hold min} {
+    lassign [port_path $selection $port $delay] path cut
+    if {$path eq ""} {
+      puts $table "$name $group $direction $check none $cut"
+      continue
+    }
+    incr timed
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set start_is_port [get_property $start is_port]
+    lassign [path_clocks $path $start_is_port] launch_clock capture_clock launch_arrival
+    set start_arrival [get_property [lindex [get_property $path points] 0] arrival]
+
+    # Capture clock of a register at the end, unless the bound ignores it
+    set capture_port -
+    set capture_pin -
+    set latency -
+    set target [$path target_clk_path]
+    if {$target ne "NULL" && ![$path is_path_delay]} {
+      set capture_port [format %.6f [expr {[[$target start_path] arrival] * 1e9}]]
+      set capture_pin [format %.6f [expr {[$target arrival] * 1e9}]]
+    }
+    if {$target ne "NULL" && [$path is_path_delay] && $name in $free_ports && ![get_property $end is_port]} {
+      set latency [format %.6f [expr {([$target arrival] - [[$target start_path] arrival]) * 1e9}]]
+    }
+    puts $table [format "%s %s %s %s path %d %.6f %.6f %.6f %s %s %s %s %s %s %s %s" $name $group $direction \
+      $check $cut [get_property $path slack] $start_arrival [get_property $path arrival] $launch_clock \
+      $launch_arrival $capture_clock $capture_port $capture_pin $latency [get_full_name $start] [get_full_name $end]]
+  }
+}
+puts $table "# end of [dict size $group_of] ports"
+close $table
+puts "check: [dict size $group_of] ports in [dict size $groups] groups, $timed worst paths in\
+  [expr {[clock milliseconds] - $started}] ms, in $reports/paths.txt"
