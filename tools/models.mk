@@ -71,7 +71,8 @@ $(foreach name,$(MODEL_NAMES),$(eval $(call model_rule,$(name))))
 # Model against flat timing
 # Each mode and corner has a wrapper that instantiates the model, a session
 # that times the wrapper and one that times the routed level, both with the
-# port budgets counted from the clock ports.
+# port budgets counted from the clock ports. Every port's worst setup and
+# hold slack is compared, and each group's worst is printed as a summary.
 MODEL_CHECK = $(MODEL_OUT)/check
 MODEL_CHECK_PYTHON = python3 scripts/model_check.py
 MODEL_LEF_top = $(BUILD)/top/views/frg_top.lef
@@ -81,7 +82,7 @@ define model_check_rule
 $(MODEL_CHECK)/$(1)/wrapper.v: $(MODEL_OUT)/frg_$(1).lib scripts/model_check.py
 	@$(MODEL_CHECK_PYTHON) wrapper $$< $$@
 
-$(MODEL_CHECK)/$(1)/model/ports.txt: $(MODEL_CHECK)/$(1)/wrapper.v scripts/model_check.tcl \
+$(MODEL_CHECK)/$(1)/model/paths.txt: $(MODEL_CHECK)/$(1)/wrapper.v scripts/model_check.tcl \
 	constraints/frg_$(call model_level,$(1))_$(call model_mode,$(1)).sdc
 	@rm -rf $$(dir $$@)
 	@echo "models: timing the model of $(1)"
@@ -91,7 +92,7 @@ $(MODEL_CHECK)/$(1)/model/ports.txt: $(MODEL_CHECK)/$(1)/wrapper.v scripts/model
 	  CHECK_REPORTS=$$(dir $$@) $(MODEL_LAYPNR) scripts/model_check.tcl > $(MODEL_CHECK)/$(1)/model.log 2>&1 \
 	  || { tail -20 $(MODEL_CHECK)/$(1)/model.log; rm -f $$@; exit 1; }
 
-$(MODEL_CHECK)/$(1)/flat/ports.txt: $(MODEL_OUT)/stamps/$(call model_level,$(1))_$(call model_mode,$(1)).sum \
+$(MODEL_CHECK)/$(1)/flat/paths.txt: $(MODEL_OUT)/stamps/$(call model_level,$(1))_$(call model_mode,$(1)).sum \
 	scripts/model_check.tcl
 	@rm -rf $$(dir $$@)
 	@mkdir -p $$(dir $$@)
@@ -103,7 +104,7 @@ $(MODEL_CHECK)/$(1)/flat/ports.txt: $(MODEL_OUT)/stamps/$(call model_level,$(1))
 endef
 $(foreach name,$(MODEL_NAMES),$(eval $(call model_check_rule,$(name))))
 
-MODEL_REPORTS := $(foreach name,$(MODEL_NAMES),$(MODEL_CHECK)/$(name)/model/ports.txt $(MODEL_CHECK)/$(name)/flat/ports.txt)
+MODEL_REPORTS := $(foreach name,$(MODEL_NAMES),$(MODEL_CHECK)/$(name)/model/paths.txt $(MODEL_CHECK)/$(name)/flat/paths.txt)
 model-reports: $(MODEL_REPORTS)
 
 models-check: models
@@ -112,18 +113,22 @@ models-check: models
 	  > $(MODEL_CHECK)/arcs.txt
 	@echo "models: arcs by port group in $(MODEL_CHECK)/arcs.txt"
 	$(MODEL_CHECK_PYTHON) compare $(foreach name,$(MODEL_NAMES),$(name)=$(MODEL_CHECK)/$(name)) \
-	  --table $(MODEL_CHECK)/table.txt
+	  --table $(MODEL_CHECK)/table.txt --groups $(MODEL_CHECK)/groups.txt
 
-# The check must fail a model without the setup arc of rst_n and one whose
-# setup arc of cfg_hash_key[21] is 0.2 ns too high
+# The check must fail a model without the setup arc of rst_n, one whose
+# setup arc of cfg_hash_key[21], its group's worst, is 0.2 ns too high, and
+# one with that fault on an input that lies behind its group's worst, which
+# a comparison of the group's worst alone would pass
 MODEL_BAD = $(MODEL_OUT)/bad
 MODEL_BAD_BASE = engine_func_slow
-models-check-bad: $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat/ports.txt $(MODEL_OUT)/frg_$(MODEL_BAD_BASE).lib tests/cases/model_damage.py
+MODEL_BAD_CASES = arc_removed delay_raised behind_worst
+MODEL_BAD_FAIL = ^check: FAIL engine func slow port
+models-check-bad: $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat/paths.txt $(MODEL_OUT)/frg_$(MODEL_BAD_BASE).lib tests/cases/model_damage.py
 	@rm -rf $(MODEL_BAD)
-	python3 tests/cases/model_damage.py $(MODEL_OUT)/frg_$(MODEL_BAD_BASE).lib \
-	  $(MODEL_BAD)/arc_removed/frg_$(MODEL_BAD_BASE).lib $(MODEL_BAD)/delay_raised/frg_$(MODEL_BAD_BASE).lib
-	@for damage in arc_removed delay_raised; do \
+	python3 tests/cases/model_damage.py $(MODEL_OUT)/frg_$(MODEL_BAD_BASE).lib $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat $(MODEL_BAD)
+	@for damage in $(MODEL_BAD_CASES); do \
 	  folder=$(MODEL_BAD)/$$damage; \
+	  echo "models: timing the model with $$damage"; \
 	  ln -s $(abspath $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat) $$folder/flat; \
 	  $(MODEL_CHECK_PYTHON) wrapper $$folder/frg_$(MODEL_BAD_BASE).lib $$folder/wrapper.v || exit 1; \
 	  $(MODEL_ENV) CHECK_LEVEL=engine CHECK_MODE=func CHECK_CORNER=slow CHECK_SIDE=model \
@@ -132,12 +137,22 @@ models-check-bad: $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat/ports.txt $(MODEL_OUT)/f
 	    || { tail -20 $$folder/model.log; exit 1; }; \
 	  if $(MODEL_CHECK_PYTHON) compare $(MODEL_BAD_BASE)=$$folder > $$folder/check.log 2>&1; then \
 	    cat $$folder/check.log; echo "models: the check passed the model with $$damage"; exit 1; fi; \
-	  grep "FAIL" $$folder/check.log; \
+	  grep "$(MODEL_BAD_FAIL) " $$folder/check.log; \
 	done
-	@test "$$(grep -c '^check: FAIL engine func slow [a-z]*:' $(MODEL_BAD)/arc_removed/check.log)" = 1 \
-	  && grep -q "^check: FAIL engine func slow reset: setup model n/a flat [-0-9.]*, one side has no path" $(MODEL_BAD)/arc_removed/check.log \
-	  || { echo "models: the check did not fail the reset group alone without its arc"; exit 1; }
-	@test "$$(grep -c '^check: FAIL engine func slow [a-z]*:' $(MODEL_BAD)/delay_raised/check.log)" = 1 \
-	  && grep -q "^check: FAIL engine func slow configuration: setup model [-0-9.]* flat [-0-9.]* difference -0.1[5-9][0-9]" $(MODEL_BAD)/delay_raised/check.log \
-	  || { echo "models: the check did not fail the configuration group alone with its arc raised"; exit 1; }
-	@echo "models: the check failed both damaged models, as it must"
+	@test "$$(grep -c '$(MODEL_BAD_FAIL) ' $(MODEL_BAD)/arc_removed/check.log)" = 1 \
+	  && grep -q '$(MODEL_BAD_FAIL) rst_n setup model n/a flat [-0-9.]*, one side has no path' $(MODEL_BAD)/arc_removed/check.log \
+	  || { echo "models: the check did not fail rst_n alone without its arc"; exit 1; }
+	@test "$$(grep -c '$(MODEL_BAD_FAIL) ' $(MODEL_BAD)/delay_raised/check.log)" = 1 \
+	  && grep -q '$(MODEL_BAD_FAIL) cfg_hash_key\[21\] setup model [-0-9.]* flat [-0-9.]* difference -0\.1[5-9][0-9] ' \
+	    $(MODEL_BAD)/delay_raised/check.log \
+	  || { echo "models: the check did not fail cfg_hash_key[21] alone with its arc raised"; exit 1; }
+	@read port group < $(MODEL_BAD)/behind_worst/port.txt; \
+	  grep "^check: engine func slow group $$group: " $(MODEL_BAD)/behind_worst/check.log; \
+	  grep -q "^check: engine func slow group $$group: .*; within tolerance$$" $(MODEL_BAD)/behind_worst/check.log \
+	  || { echo "models: the raise on $$port moved its group's worst, so the case tests no port behind it"; exit 1; }; \
+	  test "$$(grep -c '$(MODEL_BAD_FAIL) ' $(MODEL_BAD)/behind_worst/check.log)" = 1 \
+	  && grep '$(MODEL_BAD_FAIL) ' $(MODEL_BAD)/behind_worst/check.log | grep -F "port $$port setup model" \
+	    | grep -q ' difference -0\.1[5-9][0-9] ' \
+	  || { echo "models: the check did not fail $$port alone with its arc raised"; exit 1; }; \
+	  echo "models: the group line of $$group passes the model with $$port raised, the port check fails it"
+	@echo "models: the check failed all three damaged models, each on its damaged port, as it must"
