@@ -41,7 +41,7 @@ def write(path, text, message):
 
 
 def behind_worst(text, flat):
-    """Pick the input whose setup slack lies nearest to twice the raise behind its group's worst.
+    """Pick the input nearest its group's worst setup slack of those at least twice the raise behind it.
 
     The raise then leaves the group's worst setup slack where it was.
     """
