@@ -8,28 +8,29 @@ parasitics of that corner. The top has three modes (``func``,
 there are 15 models, named ``frg_top_<mode>_<corner>.lib`` and
 ``frg_engine_<mode>_<corner>.lib`` after their libraries. A check then
 times each model in a wrapper and the routed level flat, with the same
-constraints, and compares the worst slack of every port group.
+constraints, and compares the worst setup and hold slack of every port,
+each bit of a bus counted as a port of its own.
 
 You build and check them with three targets, which write under
-``build/models``:
+``build/models``. The times are those of the run in "Results" below, two
+sessions at a time (``MODEL_JOBS=2``) on a shared machine.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - What it does
-     - Time from an empty folder
+     - Time
    * - ``make models``
-     - writes the 15 models, four sessions at a time, about 8 cores busy
-       (99 s of processor time)
-     - 12 s
+     - writes the 15 models
+     - about 25 s
    * - ``make models-check``
      - times the 15 models and the routed levels, 30 sessions, and
-       compares them
-     - 4 s after ``make models``
+       compares them port by port
+     - 10 s after ``make models``
    * - ``make models-check-bad``
-     - requires the check to fail two damaged models
-     - 1 s
+     - requires the check to fail three damaged models
+     - 2 s
 
 The tool behind each session is named in tools/.
 
@@ -161,35 +162,60 @@ constraints, the SPEF of the corner and clocks propagated. On both sides
 clock port, which is the only point that a model and the flat timing
 share.
 
-For each port group the worst setup and the worst hold path from its
-inputs and to its outputs are taken on each side. A path that ends
-inside the block at a gate input that case analysis has cut off has no
-model arc. The flat side skips such endpoints and counts them. (None
-stood ahead of a group's worst path in this run. ``rst_n`` to the reset
-multiplexer of the engine is one, at 3.409 ns.) A group without a timed
-path on both sides reads n/a. A path on one side only fails.
+Each side lists every signal port of its level, 804 at the top (644
+inputs, 160 outputs) and 353 at the engine (309 inputs, 44 outputs),
+and the two lists must be equal. Every port except the clock ports must
+fall into exactly one port group, and a port in none fails the session.
+For every port the worst setup and the worst hold path are then taken, from
+the port for an input and to it for an output, with one path search per
+port and check. Each search keeps four paths per path group, and widens
+to 64 and 1,024 only when the first of them ends inside the block at a
+gate input that case analysis has cut off. Such an end has no model arc,
+so it is skipped and counted. None came first in this run. (The
+engine's ``rst_n`` reaches one, at its reset multiplexer, with 3.409 ns
+behind its worst path at 3.201 ns.)
+
+A port passes when every check with a path on both sides agrees within
+the tolerance of its own path (below). A check with a path on one side
+only fails. So does a check whose worst path starts or ends on another
+clock or clock edge on the two sides. A port with no timed path on
+either side reads n/a and counts neither as a pass nor as a failure.
+The clock ports read n/a too. The worst port of each group is printed as
+well, as a summary, and decides nothing.
+
+The arrivals come from the path objects at full precision. The one
+exception is the launch clock's arrival at its clock port, which the
+path objects lack. It is read from the path's own report, printed with
+six decimals. The earlier check read every arrival from reports with
+four significant digits, which at ``tdo``, launched on the falling edge
+of ``tck`` at 20 ns, left 10 ps steps in its tolerance.
 
 Causes of the differences
 -------------------------
 
-Every difference in the table below comes from one of these causes:
+Every difference in this run comes from one of these causes:
 
 - Clock port driver. The wrapper's driver sees the model's clock pin
   capacitance as one lumped load (0.133 pF at the engine), while the
   routed level's driver sees the clock net's RC. The wrapper's clock
-  arrives later, by 0.020 ns at the engine (0.085 against 0.064 ns, slow
-  corner), 0.013 ns on ``clk`` and ``aclk`` at the top and 0.010 to
-  0.018 ns on ``tck``. Every arc moves with it: outputs and input hold
-  read worse, input setup reads better.
-- Data port driver. The same holds for an input port, by up to
-  0.012 ns (``s_axi_wvalid`` at the slow corner).
+  arrives later, by up to 0.020 ns at the engine (0.085 against
+  0.064 ns, slow corner), 0.013 ns on ``clk`` and ``aclk`` at the top
+  and 0.017 to 0.020 ns on ``tck``. Every arc moves with it: outputs and
+  input hold read worse, input setup reads better.
+- Data port driver. The same holds for an input port. Of the 15,060
+  input paths compared, half differ by 0.002 ns or less and nine in ten
+  by 0.011 ns or less (0.014 ns on ``s_axi_wvalid`` at the slow
+  corner). The largest are 0.063 ns on ``s_axi_bready``, whose pin
+  capacitance in the model is 0.249 pF, and 0.060 ns on ``scan_in[18]``
+  (slow corner).
 - Lumped port nets and table interpolation. The model holds an output's
   internal net as pin capacitance (0.345 pF on ``s_axi_rdata[21]``,
   whose wire takes 0.176 ns after its buffer in the routed level), and
   every arc is read from tables over load and slew. What is left after
-  the two drivers is at most 0.75% of the path's delay inside the block,
-  on ``tdo``, whose net of 0.199 pF takes 0.11 ns after its buffer, and
-  0.3% or less elsewhere.
+  the two drivers is at most 0.31% of the path's delay inside the block,
+  on the setup of ``s_axi_rdata[4]`` in the shift model at the typical
+  corner, and 0.25% on ``tdo``. The earlier figure of 0.75% on ``tdo``
+  came from its rounded arrivals.
 - Bounds without clock latency. ``rst_n`` (engine), ``rst_n``,
   ``aresetn``, ``pwr_good`` and ``trst_n`` (top) are bounded with
   ``set_max_delay -ignore_clock_latency``. The model turns such a path
@@ -248,201 +274,243 @@ transitions.
 Tolerance
 ---------
 
-This paragraph is written for the specification:
+This paragraph is written for the specification, whose section "Timing
+models" still compares port groups:
 
-   A timing model agrees with the routed level when, for every port group,
-   mode and corner, the worst setup and the worst hold slack of the model
-   in a wrapper differ from the flat slack, both with the port budgets
-   counted from the clock port, by no more than the sum of three terms.
-   These are the difference between the two sides' clock arrivals at the
-   clock port, the difference between their arrivals at the data port (on
-   inputs), and 1% of the flat path's delay inside the block, which is its
-   data delay plus its clock latency from the clock port. The first two
-   terms are measured on the paths themselves. They arise because a model
-   holds each port's net as a lumped pin capacitance, so a driver outside
-   it sees a different load than on the routed net. The third covers table
-   interpolation and the lumped output nets, whose largest share seen was
-   0.75%. Where a port is bounded with ``set_max_delay
+   A timing model agrees with the routed level when, for every port
+   (each bit of a bus), mode and corner, the worst setup and the worst
+   hold slack of the model in a wrapper differ from the flat slack, both
+   with the port budgets counted from the clock port, by no more than
+   the sum of three terms. These are the difference between the two
+   sides' clock arrivals at the clock port, the difference between their
+   arrivals at the data port (on inputs), and 1% of the flat path's delay
+   inside the block, which is its data delay plus its clock latency from
+   the clock port. The three terms are measured on the port's own worst
+   paths. The first two arise because a model holds each port's net as
+   a lumped pin capacitance, so a driver outside it sees a different load
+   than on the routed net. The third covers table interpolation and the
+   lumped output nets, whose largest share seen was 0.31%. A port with a
+   timed path on one side only fails, and a port with none on either
+   side is not compared. Where a port is bounded with ``set_max_delay
    -ignore_clock_latency``, the model's arc counts from the clock pin, so
-   the flat slack is compared after the capture clock's latency inside the
-   block is added to it.
+   the flat slack is compared after the capture clock's latency inside
+   the block is added to it.
 
-In this run the tolerances were 0.007 to 0.082 ns. The difference
-nearest its tolerance was the top's ``tdo`` setup at the fast corner,
-0.017 ns against 0.019 ns. A single number would have had
-to be 0.035 ns to pass every group, more than every tolerance of the
-engine at the fast corner (0.025 to 0.033 ns).
+In this run the tolerances were 0.007 to 0.128 ns. The widest belong to
+``s_axi_bready``, whose data port term is 0.063 ns and whose path takes
+5.3 ns inside the block, clock latency included. The difference nearest
+its tolerance was the hold of ``desc0_valid`` in the isolated model at
+the fast corner, -0.014 ns against 0.019 ns. A single number would have had to be
+0.035 ns to pass every port, more than every tolerance of the engine at
+the fast corner (0.007 to 0.033 ns).
 
 Results
 -------
 
-``make models``, ``make models-check`` and ``make models-check-bad``
-with THREADS=4 ran from an empty ``build/models`` at d728729, on the
-routed levels in the build folder:
-the top of release 1.1 (DEF checksum d863084b, database eaa60b7c) and
-the engine (DEF 58f4d9f4, database 7c530b3d), each with the SPEF of
-slow, typical and fast written by the flow. The check ended:
+The check ran at 95085eb in a copy of the release 1.2 build folder, on
+the routed levels that release 1.2 shares with release 1.1: the top
+(DEF checksum d863084b, database eaa60b7c) and the engine (DEF 58f4d9f4,
+database 7c530b3d), each with the SPEF of slow, typical and fast written
+by the flow. The commands were:
 
 ::
 
-   check: 195 slacks compared, 15 n/a, 0 groups failed
+   make models-check BUILD=/var/cache/chugach/h10 THREADS=4 MODEL_JOBS=2
+   make models-check-bad BUILD=/var/cache/chugach/h10 THREADS=4 MODEL_JOBS=2
+
+The check ended:
+
+::
+
+   check: 15 models, 9150 ports compared, 204 n/a, 0 failed
    check: PASS
 
-Slacks are in ns. Every hold of a reset group is n/a, because the
-constraints drop the hold check of those inputs. A flat slack marked
-with an asterisk has the capture latency added, as above.
+Every group's worst slack came out equal to that of the group check at
+6ae5ffa, run in the same folder just before, in all 210 comparisons.
+Twelve group tolerances moved by up to 9 ps with the full-precision
+arrivals, ``tdo`` setup at the fast corner from 0.019 to 0.026 ns among
+them.
 
-====================  =============  ===========  ===========  =======  ===========  ===========  =======
-Level, mode, corner   Group          Setup model  Setup flat   Diff.    Hold model   Hold flat    Diff.
-====================  =============  ===========  ===========  =======  ===========  ===========  =======
-top func slow         descriptors    -1.107       -1.086       -0.021   -1.639       -1.624       -0.015
-top func slow         verdicts       -1.559       -1.539       -0.020   2.726        2.711        +0.015
-top func slow         axi            0.785        0.814        -0.030   -0.714       -0.702       -0.012
-top func slow         scan           -0.955       -0.933       -0.022   -0.730       -0.727       -0.004
-top func slow         tap            7.412        7.437        -0.025   0.466        0.465        +0.001
-top func slow         power          -0.594       -0.576       -0.018   3.785        3.769        +0.016
-top func slow         resets         8.354        8.389*       -0.035   n/a          n/a
-top func typ          descriptors    0.959        0.978        -0.019   -1.092       -1.079       -0.013
-top func typ          verdicts       0.746        0.765        -0.019   1.697        1.684        +0.013
-top func typ          axi            3.319        3.341        -0.022   -0.538       -0.528       -0.010
-top func typ          scan           1.816        1.834        -0.018   -0.567       -0.558       -0.009
-top func typ          tap            8.283        8.303        -0.020   0.189        0.187        +0.002
-top func typ          power          1.131        1.146        -0.015   2.292        2.278        +0.013
-top func typ          resets         8.438        8.470*       -0.033   n/a          n/a
-top func fast         descriptors    2.122        2.139        -0.016   -0.776       -0.764       -0.012
-top func fast         verdicts       2.020        2.036        -0.016   1.114        1.101        +0.012
-top func fast         axi            4.715        4.730        -0.015   -0.414       -0.408       -0.006
-top func fast         scan           3.414        3.429        -0.015   -0.460       -0.451       -0.009
-top func fast         tap            8.775        8.791        -0.017   0.063        0.062        +0.001
-top func fast         power          2.114        2.127        -0.013   1.479        1.466        +0.012
-top func fast         resets         8.478        8.507*       -0.029   n/a          n/a
-top isolated slow     descriptors    2.496        2.481        +0.015   -0.968       -0.953       -0.015
-top isolated slow     verdicts       -0.134       -0.116       -0.018   2.726        2.711        +0.015
-top isolated slow     axi            0.785        0.814        -0.030   -0.714       -0.702       -0.012
-top isolated slow     scan           -0.125       -0.102       -0.023   -0.730       -0.727       -0.004
-top isolated slow     tap            7.412        7.437        -0.025   0.466        0.465        +0.001
-top isolated slow     power          -0.594       -0.576       -0.018   3.785        3.769        +0.016
-top isolated slow     resets         8.354        8.389*       -0.035   n/a          n/a
-top isolated typ      descriptors    3.569        3.555        +0.013   -0.742       -0.729       -0.013
-top isolated typ      verdicts       1.601        1.617        -0.015   1.697        1.684        +0.013
-top isolated typ      axi            3.319        3.341        -0.022   -0.538       -0.528       -0.010
-top isolated typ      scan           2.345        2.362        -0.017   -0.567       -0.558       -0.009
-top isolated typ      tap            8.283        8.303        -0.020   0.189        0.187        +0.002
-top isolated typ      power          1.131        1.146        -0.015   2.292        2.278        +0.013
-top isolated typ      resets         8.438        8.470*       -0.033   n/a          n/a
-top isolated fast     descriptors    4.096        4.085        +0.011   -0.584       -0.573       -0.012
-top isolated fast     verdicts       2.586        2.600        -0.014   1.114        1.101        +0.012
-top isolated fast     axi            4.715        4.730        -0.015   -0.414       -0.408       -0.006
-top isolated fast     scan           3.750        3.764        -0.014   -0.460       -0.451       -0.009
-top isolated fast     tap            8.775        8.791        -0.017   0.063        0.062        +0.001
-top isolated fast     power          2.114        2.127        -0.013   1.479        1.466        +0.012
-top isolated fast     resets         8.478        8.507*       -0.029   n/a          n/a
-top shift slow        descriptors    30.654       30.675       -0.020   -1.639       -1.624       -0.015
-top shift slow        verdicts       30.108       30.128       -0.020   2.726        2.711        +0.015
-top shift slow        axi            25.059       25.084       -0.024   -0.714       -0.702       -0.012
-top shift slow        scan           22.712       22.734       -0.022   -0.730       -0.727       -0.004
-top shift slow        tap            7.412        7.437        -0.025   0.466        0.465        +0.001
-top shift slow        power          31.087       31.105       -0.018   3.785        3.769        +0.016
-top shift slow        resets         26.318       26.336       -0.018   n/a          n/a
-top shift typ         descriptors    32.694       32.713       -0.019   -1.092       -1.079       -0.013
-top shift typ         verdicts       32.413       32.432       -0.019   1.697        1.684        +0.013
-top shift typ         axi            27.317       27.335       -0.018   -0.538       -0.528       -0.010
-top shift typ         scan           25.483       25.501       -0.018   -0.567       -0.558       -0.009
-top shift typ         tap            8.283        8.303        -0.020   0.189        0.187        +0.002
-top shift typ         power          32.798       32.813       -0.015   2.292        2.278        +0.013
-top shift typ         resets         28.139       28.154       -0.015   n/a          n/a
-top shift fast        descriptors    33.845       33.861       -0.016   -0.776       -0.764       -0.012
-top shift fast        verdicts       33.687       33.703       -0.016   1.114        1.101        +0.012
-top shift fast        axi            28.587       28.601       -0.014   -0.414       -0.408       -0.006
-top shift fast        scan           27.081       27.096       -0.015   -0.460       -0.451       -0.009
-top shift fast        tap            8.775        8.791        -0.017   0.063        0.062        +0.001
-top shift fast        power          33.781       33.794       -0.013   1.482        1.469        +0.012
-top shift fast        resets         29.142       29.154       -0.012   n/a          n/a
-engine func slow      descriptors    -0.266       -0.241       -0.025   -0.803       -0.779       -0.023
-engine func slow      verdicts       -0.377       -0.351       -0.027   1.869        1.847        +0.022
-engine func slow      budget         0.439        0.465        -0.027   -0.503       -0.480       -0.023
-engine func slow      configuration  1.979        1.958        +0.021   -0.830       -0.806       -0.024
-engine func slow      status         0.233        0.260        -0.027   -0.049       -0.026       -0.023
-engine func slow      scan           0.678        0.705        -0.027   -0.505       -0.481       -0.024
-engine func slow      reset          4.248        4.246*       +0.002   n/a          n/a
-engine func typ       descriptors    0.585        0.605        -0.021   -0.572       -0.552       -0.020
-engine func typ       verdicts       0.520        0.541        -0.021   1.132        1.114        +0.019
-engine func typ       budget         1.774        1.795        -0.021   -0.385       -0.365       -0.020
-engine func typ       configuration  2.750        2.732        +0.018   -0.571       -0.550       -0.021
-engine func typ       status         1.670        1.691        -0.021   -0.132       -0.112       -0.020
-engine func typ       scan           1.913        1.934        -0.021   -0.411       -0.391       -0.021
-engine func typ       reset          4.140        4.141*       -0.001   n/a          n/a
-engine func fast      descriptors    1.073        1.091        -0.018   -0.430       -0.412       -0.018
-engine func fast      verdicts       1.034        1.052        -0.019   0.731        0.715        +0.016
-engine func fast      budget         2.529        2.547        -0.018   -0.297       -0.279       -0.017
-engine func fast      configuration  3.182        3.166        +0.016   -0.418       -0.400       -0.018
-engine func fast      status         2.474        2.492        -0.018   -0.142       -0.125       -0.017
-engine func fast      scan           2.628        2.647        -0.018   -0.333       -0.315       -0.018
-engine func fast      reset          4.070        4.072*       -0.002   n/a          n/a
-engine shift slow     descriptors    31.401       31.426       -0.025   -0.803       -0.779       -0.023
-engine shift slow     verdicts       31.290       31.316       -0.027   1.869        1.847        +0.022
-engine shift slow     budget         32.106       32.132       -0.027   -0.503       -0.480       -0.023
-engine shift slow     configuration  33.646       33.625       +0.021   -0.830       -0.806       -0.024
-engine shift slow     status         31.900       31.927       -0.027   -0.049       -0.026       -0.023
-engine shift slow     scan           16.545       16.572       -0.027   -0.505       -0.481       -0.024
-engine shift slow     reset          2.227        2.224*       +0.002   n/a          n/a
-engine shift typ      descriptors    32.252       32.272       -0.021   -0.572       -0.552       -0.020
-engine shift typ      verdicts       32.187       32.208       -0.021   1.132        1.114        +0.019
-engine shift typ      budget         33.441       33.462       -0.021   -0.385       -0.365       -0.020
-engine shift typ      configuration  34.417       34.399       +0.018   -0.571       -0.550       -0.021
-engine shift typ      status         33.337       33.358       -0.021   -0.132       -0.112       -0.020
-engine shift typ      scan           17.780       17.801       -0.021   -0.411       -0.391       -0.021
-engine shift typ      reset          2.928        2.929*       -0.001   n/a          n/a
-engine shift fast     descriptors    32.740       32.758       -0.018   -0.430       -0.412       -0.018
-engine shift fast     verdicts       32.701       32.719       -0.019   0.731        0.715        +0.016
-engine shift fast     budget         34.196       34.214       -0.018   -0.297       -0.279       -0.017
-engine shift fast     configuration  34.849       34.833       +0.016   -0.418       -0.400       -0.018
-engine shift fast     status         34.141       34.159       -0.018   -0.142       -0.125       -0.017
-engine shift fast     scan           18.495       18.514       -0.018   -0.333       -0.315       -0.018
-engine shift fast     reset          3.302        3.304*       -0.002   n/a          n/a
-====================  =============  ===========  ===========  =======  ===========  ===========  =======
+.. list-table:: Before and after, same build folder and machine
+   :header-rows: 1
 
-The slacks are those of budgets counted from the clock port, not the
-sign-off figures, which count from the registers near the mean arrival.
-Negative hold on inputs is therefore expected here: a minimum input delay
-of 0 against a clock that reaches the port registers 0.5 to 2.2 ns after
-the port.
+   * - Check
+     - Compared
+     - Not compared
+     - ``models-check``, all 15 models rewritten
+     - ``models-check``, models up to date
+     - ``models-check-bad``
+   * - 6ae5ffa, worst of each group
+     - 195 slacks of 105 groups
+     - 15 slacks n/a
+     - 38.9 s
+     - 9.3 s
+     - 1.2 s
+   * - 95085eb, worst of each port
+     - 18,258 slacks of 9,150 ports
+     - 204 ports n/a
+     - 34.6 s
+     - 9.7 s
+     - 1.8 s
+
+The path searches take 22 to 157 ms a session. The rest is loading
+the routed level or the model, so ``make views`` spends well under a
+minute on the check. The machine was shared, so the times are rough.
+
+Slacks are in ns. The nearest port is the one whose difference is the
+largest share of its own tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Ports
+     - Compared
+     - n/a
+     - Tolerances
+     - Nearest its tolerance
+   * - top func slow, typ, fast
+     - 804
+     - 793
+     - 11
+     - 0.020 to 0.128
+     - ``tdo`` setup -0.025 of 0.041 (slow), ``tdo`` hold +0.018 of
+       0.028 (typ), ``desc3_data[125]`` hold -0.014 of 0.021 (fast)
+   * - top isolated slow, typ, fast
+     - 804
+     - 765
+     - 39
+     - 0.019 to 0.128
+     - ``tdo`` setup -0.025 of 0.041 (slow), ``desc0_valid`` hold -0.015
+       of 0.023 (typ) and -0.014 of 0.019 (fast)
+   * - top shift slow, typ, fast
+     - 804
+     - 792
+     - 12
+     - 0.020 to 0.128
+     - as in func
+   * - engine func slow, typ, fast
+     - 353
+     - 350
+     - 3
+     - 0.007 to 0.056
+     - ``time_now[1]`` hold -0.024 of 0.034, -0.021 of 0.029, -0.018
+       of 0.025
+   * - engine shift slow, typ, fast
+     - 353
+     - 350
+     - 3
+     - 0.014 to 0.056
+     - as in func
+
+The largest difference was -0.035 ns, on ``pwr_good`` at the top's slow
+corner (tolerance 0.074 ns), as in the group check. Of the ports that no
+group check had compared, ``trst_n`` agreed within -0.014 ns of
+0.035 ns at the slow corner, after its capture latency of 0.661 ns, and
+``aresetn`` and the top's ``rst_n`` within -0.018 and -0.014 ns at
+most.
+
+The ports read n/a for these reasons, on both sides alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Models
+     - Reason
+   * - ``clk``, ``aclk``, ``tck`` (top), ``clk`` (engine)
+     - every one
+     - clock ports
+   * - ``scan_en``, ``test_mode``
+     - every one
+     - held constant by case analysis in every mode
+   * - ``s_axi_wstrb[3:0]``
+     - top
+     - ignored by the slave, so they reach no register
+   * - ``s_axi_bresp[0]``, ``s_axi_rresp[0]``
+     - top
+     - constant 0, since a response is OKAY or SLVERR
+   * - ``desc*_ready``, ``scan_out[15:0]``, ``vrd*_code[2:1]``
+     - top isolated
+     - clamped, or never set by verdict 9
+   * - ``pwr_sw_en``
+     - top shift
+     - held high in test mode
+
+The hold of every reset port (``rst_n``, ``aresetn``, ``pwr_good``,
+``trst_n``) reads n/a, because the constraints drop it. Their setup is
+compared.
+
+The full tables are ``build/models/check/table.txt`` (every port and
+check) and ``build/models/check/groups.txt`` (each group's worst). A
+flat slack of a bound without clock latency has the capture latency
+added, as above, and its note gives both parts.
 
 Damaged models
 --------------
 
 ``make models-check-bad`` runs ``tests/cases/model_damage.py`` on the
-engine's functional model at the slow corner. It writes one copy without
-the setup arc of ``rst_n`` and one whose setup arc of
-``cfg_hash_key[21]`` is 0.2 ns higher, times each in the wrapper and
-compares it with the routed level. The check failed both, on the group
-that was damaged:
+engine's functional model at the slow corner. It writes three copies,
+times each in the wrapper and compares it with the routed level:
+
+- without the setup arc of ``rst_n``,
+- with the setup arc of ``cfg_hash_key[21]``, its group's worst, 0.2 ns
+  higher,
+- with the setup arc of an input behind its group's worst 0.2 ns higher.
+  The case picks the input from the routed level's port slacks. Of the
+  inputs whose setup slack lies at least twice the raise (0.4 ns)
+  behind their group's worst, it takes the one nearest to that, so that
+  the raise cannot move the group's worst. In this run it picked
+  ``cfg_hash_key[90]``, 2.383 ns against the group's 1.958 ns.
+
+The check failed each copy on exactly the damaged port. For the third,
+the group line still reads within tolerance, so a check of each group's
+worst alone would have passed it:
 
 ::
 
-   check: FAIL engine func slow reset: setup model n/a flat 3.201, one side has no path, hold n/a
-   check: FAIL engine func slow configuration: setup model 1.779 flat 1.958 difference -0.179 tolerance 0.056, ...
+   check: FAIL engine func slow port rst_n setup model n/a flat 3.201, one side has no path (reset)
+   check: FAIL engine func slow port cfg_hash_key[21] setup model 1.779 flat 1.958 difference -0.179 tolerance 0.056 (configuration)
+   check: FAIL engine func slow port cfg_hash_key[90] setup model 2.203 flat 2.383 difference -0.180 tolerance 0.052 (configuration)
+   check: engine func slow group configuration: setup model 1.979 flat 1.958 difference +0.021 tolerance 0.056, hold model -0.830 flat -0.806 difference -0.024 tolerance 0.034; within tolerance
+
+The target requires one FAIL line in each, on the damaged port, and the
+group line of the third case to stay within tolerance. It was seen to
+stop with an error when the third case named ``cfg_hash_key[21]`` (the
+group line then read outside tolerance) and when it named a port that
+was not damaged.
 
 Open and weak points
 --------------------
 
-- Only each group's worst path is compared. A wrong arc that is not its
-  group's worst goes unseen, such as ``trst_n``, whose bound without
-  latency sits behind ``tdo`` and ``tdi`` in the TAP group.
+- The layouts are those of release 1.2. The check must be run again on
+  the filled layouts of the next release.
+- The specification's section "Timing models" still defines the
+  tolerance per port group, gives 0.75% on ``tdo`` as the largest share
+  and 7 to 82 ps as the range. The paragraph above gives the per-port
+  wording and this run's figures.
+- Only each port's worst path is compared, so of a port with arcs
+  against two clocks (``rst_n`` in the top's shift model) only the worse
+  arc is checked, and of the rise and fall tables of an arc only the one
+  on the worst path.
+- On ports whose model lumps a large net, the data port term widens the
+  tolerance to as much as 0.128 ns (``s_axi_bready``), although the
+  model's arc takes back part of that driver delay. Its difference was
+  -0.034 ns.
+- The launch clock's arrival at its clock port is read from the text of
+  a path report, because the path objects do not give it. A change of
+  that report's layout stops the check with an error, not a pass.
 - A chip that bounds the reset and ``pwr_good`` pins with
   ``-ignore_clock_latency`` against these models reads them too generous
   by the capture latency, up to 1.05 ns at the engine and 1.91 ns at the
   top (slow corner). Such a bound must count from the clock pin instead.
   The integration notes do not say this yet.
-- The clock port's driver makes every arc read up to 0.021 ns late in a
+- The clock port's driver makes every arc read up to 0.020 ns late in a
   chip's timing: outputs and input hold are pessimistic and input setup
   optimistic by that much.
 - The writer leaves out exceptions with ``-through`` or ``-to``. At the
   top these are the bounds between ``tck`` and ``clk``, which only cover
-  crossings inside the block. The TAP group agreed.
-- The check reads its numbers of path delays from reports given to four
-  significant digits, which is 1 ps for the terms of the tolerance. The
-  slacks themselves come from the path search at full precision.
+  crossings inside the block. Every TAP port agreed.
 - The wrapper needs the block's LEF, and reads the abstracts in
   ``build/top/views`` and ``build/engine/views``.
 - The plain hand-off constraints were not used. The models come from the
