@@ -79,3 +79,97 @@ handoff-sdc-bad:
 	  echo "handoff: FAIL the plain check passed the project's own constraints"; exit 1; fi
 	@grep -c "FAIL" $(HANDOFF_SDC_BAD)/plain.txt | sed 's/^/handoff: the plain check found faults in the project constraints: /'
 	@echo "handoff: the check failed a budget counted from the clock port, a dropped exception and an unplain file, as it must"
+
+# Compare the router's timer with sign-off's on the routed levels
+# Each level, mode and corner is timed twice, once in the router from the
+# flow's database and once in sign-off's timer from what its own timing run
+# read. Both give the clock arrival at the register that each timer picks
+# for every budget. Sign-off's timing folders must come from an earlier run
+# on the same layouts.
+TIMER_OUT := $(BUILD)/timer_compare
+TIMER_SIGNOFF_ENGINE ?= $(BUILD)/signoff/frg_engine
+TIMER_SIGNOFF_TOP ?= $(BUILD)/signoff/frg_top
+# A budget moves by the difference between the two registers. The bound
+# keeps it within 2 ps of where sign-off counts it, under 1% of the thinnest
+# port group's setup slack (0.246 ns, descriptors at the slow corner).
+TIMER_BOUND ?= 0.002
+TIMER_SIGNOFF_TIMER = openroad -no_splash -no_init -threads $(THREADS) -exit
+TIMER_ENV = $(HANDOFF_SDC_ENV)
+timer_signoff_folder = folder=$$(ls -d $$(case $(1) in engine) echo $(TIMER_SIGNOFF_ENGINE);; *) echo $(TIMER_SIGNOFF_TOP);; esac)/timing/$(2)/"$(3)"_* 2>/dev/null | head -1); \
+	test -f "$$folder/effective.sdc" || { echo "timer: FAIL no sign-off timing of frg_$(1) $(2) at $(3)"; exit 1; }
+timer_session = $(TIMER_ENV) COMPARE_LEVEL=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_SIDE=$(4) \
+	COMPARE_SIGNOFF=$$folder COMPARE_RESULTS=$(5) $(if $(filter project,$(4)),$(HANDOFF_SDC_LAYPNR),$(TIMER_SIGNOFF_TIMER)) \
+	scripts/timer_compare.tcl > $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }
+
+.PHONY: timer-compare timer-compare-path timer-compare-bad
+timer-compare:
+	@mkdir -p $(TIMER_OUT)
+	@rm -f $(TIMER_OUT)/references.tsv
+	@faults=0; for entry in $(HANDOFF_SDC_MODES); do \
+	  level=$${entry%%:*}; mode=$${entry#*:}; \
+	  for corner in $(HANDOFF_SDC_CORNERS); do \
+	    name=frg_$${level}_$${mode}_$$corner; results=$(TIMER_OUT)/$$name; \
+	    $(call timer_signoff_folder,$$level,$$mode,$$corner); \
+	    test -f $(HANDOFF_SDC_OUT)/raw/$$name.sdc.facts \
+	      || { echo "timer: FAIL no reference registers of $$name from the hand-off writer, run make handoff-sdc"; exit 1; }; \
+	    python3 scripts/timer_compare.py pins --facts $(HANDOFF_SDC_OUT)/raw/$$name.sdc.facts \
+	      --signoff-sdc $$folder/effective.sdc --label "$$name" --out $$results.pins || exit 1; \
+	    COMPARE_PINS=$$results.pins $(call timer_session,$$level,$$mode,$$corner,project,$$results.project); \
+	    COMPARE_PINS=$$results.pins $(call timer_session,$$level,$$mode,$$corner,signoff,$$results.signoff); \
+	    python3 scripts/timer_compare.py references --facts $(HANDOFF_SDC_OUT)/raw/$$name.sdc.facts \
+	      --signoff-sdc $$folder/effective.sdc --project $$results.project --signoff $$results.signoff \
+	      --label "frg_$$level $$mode $$corner" --table $(TIMER_OUT)/references.tsv --bound $(TIMER_BOUND) \
+	      || faults=$$((faults + 1)); \
+	  done; \
+	done; \
+	if [ $$faults -ne 0 ]; then echo "timer: FAIL $$faults sessions have budgets counted from registers over $(TIMER_BOUND) ns apart"; exit 1; fi
+	@echo "timer: reference registers of every level, mode and corner within $(TIMER_BOUND) ns, table in $(TIMER_OUT)/references.tsv"
+
+# One path as both timers report it, against sign-off's own report too when
+# no point is named to pass through
+# laypnr keeps its joint-input model on here (set_joint_inputs 1, its
+# default), which sign-off's timer does not have. It is the cause of the
+# 0.040 ns between the two on the isolated top in release 1.2.
+TIMER_PATH_LEVEL ?= top
+TIMER_PATH_MODE ?= isolated
+TIMER_PATH_CORNER ?= slow
+TIMER_PATH_FROM ?= u_timebase.window_now[12]$$_DFFE_PP0P_
+TIMER_PATH_THROUGH ?=
+TIMER_PATH_TO ?= u_budget.g_queue[2].u_queue.rsp_over$$_DFF_PP0_/D
+TIMER_PATH_NAME ?= path
+timer-compare-path:
+	@mkdir -p $(TIMER_OUT)
+	@$(call timer_signoff_folder,$(TIMER_PATH_LEVEL),$(TIMER_PATH_MODE),$(TIMER_PATH_CORNER)); \
+	results=$(TIMER_OUT)/$(TIMER_PATH_NAME); \
+	export COMPARE_FROM='$(TIMER_PATH_FROM)' COMPARE_THROUGH='$(TIMER_PATH_THROUGH)' COMPARE_TO='$(TIMER_PATH_TO)'; \
+	COMPARE_REPORT=$$results.project.rpt $(call timer_session,$(TIMER_PATH_LEVEL),$(TIMER_PATH_MODE),$(TIMER_PATH_CORNER),project,$$results.project); \
+	COMPARE_REPORT=$$results.signoff.rpt $(call timer_session,$(TIMER_PATH_LEVEL),$(TIMER_PATH_MODE),$(TIMER_PATH_CORNER),signoff,$$results.signoff); \
+	echo 'timer: the router against the sign-off timer on one path'; \
+	python3 scripts/timer_compare.py paths --signoff-report $$results.signoff.rpt --project-report $$results.project.rpt || exit 1; \
+	if [ -z '$(TIMER_PATH_THROUGH)' ]; then \
+	  echo "timer: the router against sign-off's own report"; \
+	  python3 scripts/timer_compare.py paths --signoff-report $$folder/setup.rpt --project-report $$results.project.rpt \
+	    --start '$(TIMER_PATH_FROM)' --end '$(TIMER_PATH_TO)' || exit 1; \
+	fi
+
+# A sign-off budget counted from a register far from the mean must exceed
+# the bound
+TIMER_BAD = $(TIMER_OUT)/bad
+timer-compare-bad:
+	@mkdir -p $(TIMER_BAD)
+	@$(call timer_signoff_folder,top,func,slow); \
+	name=frg_top_func_slow; results=$(TIMER_BAD)/reference_far; \
+	sed -f tests/cases/timer_reference_far.sed $$folder/effective.sdc > $$results.sdc; \
+	if cmp -s $$folder/effective.sdc $$results.sdc; then echo "timer: FAIL the case reference_far changed nothing"; exit 1; fi; \
+	python3 scripts/timer_compare.py pins --facts $(HANDOFF_SDC_OUT)/raw/$$name.sdc.facts \
+	  --signoff-sdc $$results.sdc --label reference_far --out $$results.pins || exit 1; \
+	COMPARE_PINS=$$results.pins $(call timer_session,top,func,slow,project,$$results.project); \
+	COMPARE_PINS=$$results.pins $(call timer_session,top,func,slow,signoff,$$results.signoff); \
+	if python3 scripts/timer_compare.py references --facts $(HANDOFF_SDC_OUT)/raw/$$name.sdc.facts \
+	  --signoff-sdc $$results.sdc --project $$results.project --signoff $$results.signoff \
+	  --label "frg_top func slow" --bound $(TIMER_BOUND) > $$results.txt; then \
+	  echo "timer: FAIL the comparison passed the case reference_far"; cat $$results.txt; exit 1; fi; \
+	grep -A2 "^timer: over frg_top func slow clk " $$results.txt \
+	  || { echo "timer: FAIL the case reference_far failed elsewhere than clk"; cat $$results.txt; exit 1; }; \
+	tail -1 $$results.txt
+	@echo "timer: the comparison failed a budget counted from a register far from the mean, as it must"
