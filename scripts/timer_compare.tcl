@@ -121,7 +121,7 @@ puts $stream [format "worst setup %.6f hold %.6f" [worst_slack -max] [worst_slac
 
 # Measure the clock arrival at each named register clock pin
 # The arrival is midway between the early and the late rising edge, the
-# measure by which the helper ranks registers.
+# measure by which at_mean_arrival ranks registers.
 if {[info exists ::env(COMPARE_PINS)] && $::env(COMPARE_PINS) ne ""} {
   set pins [open $::env(COMPARE_PINS)]
   foreach line [split [read $pins] \n] {
