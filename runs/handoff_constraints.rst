@@ -140,6 +140,127 @@ functional mode at the slow corner (project, hand-off, in ns)::
      - 0.162
      - 0.090
 
+Reference registers of the two timers
+-------------------------------------
+
+The hand-off files count each budget from the register that the router's
+timer finds nearest the mean clock arrival, while sign-off's timer finds
+its own. ``make timer-compare`` measures the clock at both registers of
+every level, mode, corner and clock, once in the router on the flow's
+database and once in sign-off's timer on what its timing run read, so
+that each difference comes from one session. Sign-off's choice is read
+from the constraints as its timing run read them, and its timing
+folders must come from a run on the same layouts (``build/signoff`` by
+default, or ``TIMER_SIGNOFF_ENGINE`` and ``TIMER_SIGNOFF_TOP``). The
+figures below come from ``make timer-compare`` at df355b9 on the release
+1.2 layouts, after ``signoff run ... --only timing -j 4`` of both levels
+from 6ae5ffa, and took 4 minutes for the 30 sessions.
+
+The difference is sign-off's register less the router's. Where it is
+positive, sign-off counts the budgets from a later edge, so it reads
+input paths that much tighter and output paths that much looser than
+the hand-off file. ``aclk`` has the same register in every session, and
+``tck`` only differs at the fast corner. ``shift`` gives the figures of
+``func`` at both levels.
+
+.. list-table:: Clock at the two reference registers, difference in ps
+   :header-rows: 1
+
+   * - Level, clock, modes
+     - Corner
+     - Router's register
+     - Sign-off's register
+     - Router session
+     - Sign-off session
+   * - engine ``clk``, every mode
+     - slow
+     - ``u_queue.g_slot[10].slot[128]``
+     - ``u_queue.g_slot[3].slot[22]``
+     - +1.060
+     - +1.086
+   * - engine ``clk``, every mode
+     - typ
+     - ``u_queue.g_slot[6].slot[37]``
+     - ``u_table.g_word[2].word[1]``
+     - +0.872
+     - +0.712
+   * - engine ``clk``, every mode
+     - fast
+     - ``u_merge.range_start[10]``
+     - ``u_queue.g_slot[5].slot[131]``
+     - +0.514
+     - +0.457
+   * - top ``clk``, ``func`` and ``shift``
+     - slow
+     - ``u_budget.g_bank[1].u_bank.u_sram.read_data[18]``
+     - ``g_port[0].u_handle_store.g_entry[11].stored[4]``
+     - +0.593
+     - -0.260
+   * - top ``clk``, ``func`` and ``shift``
+     - typ
+     - ``g_port[1].u_handle_store.g_entry[1].stored[6]``
+     - ``g_port[1].u_handle_store.g_entry[14].stored[6]``
+     - +0.178
+     - +0.185
+   * - top ``clk``, ``func`` and ``shift``
+     - fast
+     - ``u_counters.g_port[2].g_code[3].value[30]``
+     - ``g_port[1].u_handle_store.g_entry[11].stored[2]``
+     - +0.191
+     - +0.031
+   * - top ``clk``, ``isolated``
+     - slow
+     - ``u_counters.g_port[3].picked[20]``
+     - ``u_regfile.bridge_rdata[8]``
+     - +0.620
+     - +0.578
+   * - top ``clk``, ``isolated``
+     - typ
+     - ``u_counters.g_port[1].g_code[2].value[8]``
+     - ``u_counters.g_port[2].g_code[5].value[8]``
+     - +0.296
+     - +0.062
+   * - top ``clk``, ``isolated``
+     - fast
+     - ``u_counters.g_port[1].g_code[2].value[17]``
+     - ``u_budget.limit_less_wide[9]``
+     - +0.159
+     - +0.053
+   * - top ``tck``, every mode
+     - fast
+     - ``u_tap.dr_shift[1]``
+     - ``u_tap.dr_shift[22]``
+     - +0.022
+     - +0.001
+
+The largest difference is 1.09 ps, at the engine's slow corner. The
+registers differ for two reasons. In the router, ``at_mean_arrival``
+keeps the SRAMs' clock pins among the registers that it averages,
+because the router does not mark the SRAM instances as macros, while
+sign-off's timer leaves macros out. The engine's four context SRAMs, clocked about
+0.8 ns ahead of its registers, move the router's mean 1.1 ps earlier
+(1.180325 ns over 2,910 pins against 1.181432 ns over the 2,906
+registers alone, in an exploratory router session at the slow corner).
+The top's eight bank clock pins move it 0.3 ps earlier. The two timers
+also read each clock pin a few tenths of a picosecond apart (sign-off's
+0.3 ps earlier on average over the engine's registers at the slow
+corner). Thousands of registers lie within a picosecond of the mean, so
+the nearest one differs. If you want the hand-off files to carry
+sign-off's register, the writer must leave the macros' clock pins out
+of the mean itself, because the sign-off command's script cannot be
+changed.
+
+The comparison fails when a difference exceeds 2 ps
+(``TIMER_BOUND``), under 1% of the thinnest port group's setup slack.
+``make timer-compare-bad`` counts sign-off's ``clk`` budgets of the
+top's ``func`` mode at the slow corner from ``u_timebase.window_now[12]``
+with the ``sed`` script in ``tests/cases`` and requires the comparison to
+fail there::
+
+    timer: over frg_top func slow clk other register: router picks u_budget.g_bank[1].u_bank.u_sram.read_data[18]$_DFF_PP0_/CLK, sign-off picks u_timebase.window_now[12]$_DFFE_PP0P_/CLK
+    timer:     router   session 2.126855 2.090494 difference -36.361 ps
+    timer:     sign-off session 2.127127 2.090714 difference -36.413 ps
+
 Failing cases
 -------------
 
@@ -165,17 +286,15 @@ exception changes nothing in this timer.
 Open and weak points
 --------------------
 
-- The hand-off files carry the register that the router's timer picks.
-  Sign-off's own timer picks by its own search. In the release run it
-  chose other registers for ``clk`` in every session of both levels
-  (top ``func`` at slow: ``g_port[0].u_handle_store.g_entry[11].stored[4]``)
-  and for ``tck`` at the fast corner, and the same ones for ``aclk``
-  (its effective constraints in ``build/signoff``). The difference in
-  clock arrival between the two choices was not measured.
+- The hand-off files carry the register that the router's timer picks,
+  and sign-off counts from another one for ``clk`` in every session and
+  for ``tck`` at the fast corner. The two lie at most 1.1 ps apart
+  (above). The check does not see this, because it times both files in
+  the router.
 - The router reads the top's ``isolated`` mode at the slow corner
-  0.040 ns worse than sign-off in the release run (0.115 against
-  0.155 ns) on one register path, ``u_timebase.window_now[12]`` to
-  ``u_budget.g_queue[2].u_queue.rsp_over``, which takes another branch
-  there than in ``func``. Both sets of constraints give 0.115 ns in the
-  router, so the check is not affected. The cause was not found.
+  0.040 ns below sign-off (0.115 against 0.155 ns) on one path. The
+  cause is the router's joint-input model on one gate, which sign-off's
+  timer does not have, as the record "Isolated timing of the top" shows.
+  Both sets of constraints give 0.115 ns in the router, so the check is
+  not affected.
 - TNS is zero in every session, so its comparison shows nothing here.
