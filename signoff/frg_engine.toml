@@ -4,8 +4,12 @@ design = "designs/frg_engine.json"
 
 [files]
 synth = "build/engine/synth/synth.v"
-def = "build/engine/6_final.def"
-gds = "build/engine/6_final.gds"
+def = "build/engine/7_fill.def"
+gds = "build/engine/7_fill.gds"
+
+# The layout is filled, so the kit's density rules apply
+[decks]
+density = true
 
 [[mode]]
 name = "func"

@@ -10,8 +10,12 @@ patience = 2
 
 [files]
 synth = "build/top/synth/synth.v"
-def = "build/top/7_final.def"
-gds = "build/top/7_final.gds"
+def = "build/top/8_fill.def"
+gds = "build/top/8_fill.gds"
+
+# The layout is filled, so the kit's density rules apply
+[decks]
+density = true
 
 [[mode]]
 name = "func"
@@ -117,11 +121,12 @@ name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# The engine, hardened once, with its routed views
+# The engine, hardened once and filled, with the routed views that the top
+# was built with
 [[macro]]
 name = "frg_engine"
 lef = "build/engine/views/frg_engine.lef"
-gds = "build/engine/6_final.gds"
+gds = "build/engine/7_fill.gds"
 lib = { slow = "build/engine/views/frg_engine_slow.lib", typical = "build/engine/views/frg_engine_typ.lib", fast = "build/engine/views/frg_engine_fast.lib" }
 
 [[macro]]

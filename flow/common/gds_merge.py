@@ -13,6 +13,13 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
+# Put the DEF's fill into the design's own cell
+# The reader gives the fill a cell of its own, and the decks look for fill
+# in the design's cell.
+for instance in list(top.each_inst()):
+    if instance.cell.name == design + "_DEF_FILL":
+        instance.flatten()
+
 # Drop the LEF stand-ins and read the real layouts in their place
 # A cell that an earlier file has already given is skipped, because a
 # hardened block's GDS holds the kit's cells again and reading them into

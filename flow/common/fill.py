@@ -1,0 +1,260 @@
+#!/usr/bin/env python3
+"""Metal and front-end fill"""
+
+import argparse
+import multiprocessing
+
+import klayout.db as db
+
+FILL_DATATYPE = 22
+NOFILL_DATATYPE = 23
+
+# Upright routing layers, whose fill runs along y
+UPRIGHT = {"Metal2", "Metal4", "TopMetal1"}
+
+# Kit layers by GDS number
+LAYERS = {
+    "Activ": 1, "GatPoly": 5, "Cont": 6, "NWell": 31, "nBuLay": 32, "PWell": 46, "TRANS": 26,
+    "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134,
+}
+
+# Fill shapes, in um
+# Each entry gives the rules that bound it. The shapes are the kit's own
+# fill sizes, a wide one first and a narrow one for the gaps it leaves.
+METAL = {
+    "shapes": [(5.0, 2.0, 0.42), (5.0, 1.0, 0.42), (2.0, 1.0, 0.42), (1.0, 1.0, 0.42)],  # MnFil.a1 width >= 1.0, MFil.a2 width <= 5.0, MnFil.b space >= 0.42
+    "space": 0.42,                                    # MFil.c space to metal
+    "trans": 1.0,                                     # MnFil.d space to TRANS
+    "outline": 0.5,
+    "target": 0.37,                                   # Mn.j and MFil.h 0.35 and 0.25, Mn.k 0.60, MFil.k 0.75
+}
+TOP_METAL = {
+    "shapes": [(5.0, 10.0, 3.0)],                     # TMnFil.a width >= 5.0, TMnFil.a1 width <= 10.0, TMnFil.b space >= 3.0
+    "space": 3.0,                                     # TMnFil.c space to TopMetal n
+    "trans": 4.9,                                     # TMnFil.d space to TRANS
+    "outline": 3.0,
+    "strip_width": (5.0, 10.0),                       # TMnFil.a and TMnFil.a1
+    "strip_end": 0.0,
+    "target": 0.28,                                   # TMn.c 0.25, TMn.d 0.70
+}
+ACTIV = {
+    "shapes": [(3.4, 3.4, 0.42), (1.4, 1.4, 0.42), (1.0, 1.0, 0.42)],  # AFil.a1 width >= 1.0, AFil.a width <= 5.0, AFil.b space >= 0.42
+    "space": 0.42,                                    # AFil.c1 space to Activ
+    "poly_contact": 1.1,                              # AFil.c space to Cont and GatPoly
+    "well": 1.0,                                      # AFil.d space to NWell and nBuLay
+    "trans": 1.0,                                     # AFil.e space to TRANS
+    "pwell_block": 1.5,                               # AFil.i space to PWell:block edges
+    "outline": 1.1,
+    "target": 0.40,                                   # AFil.g 0.35, AFil.g1 0.55, AFil.g3 0.65
+}
+
+
+def parse():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True, help="the routed layout without fill")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--keepouts", required=True, help="lines of LAYER x1 y1 x2 y2 in database units")
+    parser.add_argument("--layers", required=True, help="layers to fill")
+    parser.add_argument("--strips", default="", help="top metal layers filled with strips as wide as the gaps allow")
+    parser.add_argument("--skip-cells", default="", help="cells whose shapes the keep-outs already cover")
+    parser.add_argument("--metal-out", required=True, help="metal fill as lines of LAYER x1 y1 x2 y2")
+    parser.add_argument("--gds-out", required=True, help="front-end fill as a GDS of the top cell")
+    parser.add_argument("--jobs", type=int, default=4)
+    return parser.parse_args()
+
+
+def shapes_of(layout, top, number, skipped, datatypes=None):
+    """Every shape on a GDS layer number below top, fill aside, as one region."""
+    region = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer != number or info.datatype == FILL_DATATYPE:
+            continue
+        if datatypes is not None and info.datatype not in datatypes:
+            continue
+        shapes = db.RecursiveShapeIterator(layout, top, index)
+        if skipped:
+            shapes.unselect_cells(skipped)
+        # Build each layer's region from the iterator itself, which reads
+        # the layout as the kit's decks do
+        region += db.Region(shapes)
+    return region.merged()
+
+
+def drawn_area(layout, top, number, skipped):
+    """Area of the layer's drawing as the density rules count it, skipped cells' insides included."""
+    drawn = shapes_of(layout, top, number, skipped, [0])
+    for index in skipped:
+        inside = shapes_of(layout, layout.cell(index), number, [], [0])
+        for instance in top.each_inst():
+            if instance.cell_index == index:
+                drawn += inside.transformed(instance.cplx_trans)
+    return drawn.merged().area()
+
+
+def thin_out(placed, existing, wanted, layout):
+    """Keep shapes furthest from the drawing first, and of the nearest tier an even share, until wanted area."""
+    kept = db.Region()
+    rest = placed
+    for distance in (2.0, 1.0, 0.0):
+        tier = rest.not_interacting(existing.sized(um(layout, distance))) if distance else rest
+        rest = rest - tier
+        if kept.area() + tier.area() <= wanted:
+            kept += tier
+            continue
+        share = (wanted - kept.area()) / tier.area()
+        credit = 0.0
+        for polygon in sorted(tier.each(), key=lambda polygon: (polygon.bbox().bottom, polygon.bbox().left)):
+            credit += share
+            if credit >= 1.0:
+                kept.insert(polygon)
+                credit -= 1.0
+        break
+    return kept
+
+
+def um(layout, value):
+    return int(round(value / layout.dbu))
+
+
+def tile(allowed, shapes, layout, across=False):
+    """Rectangles of each size in turn, on a grid, wholly inside allowed.
+
+    Sizes are given along the layer's routing direction first, so across
+    turns them for an upright layer."""
+    placed = db.Region()
+    for length, width, space in shapes:
+        if across:
+            length, width = width, length
+        box = db.Box(0, 0, um(layout, length), um(layout, width))
+        probe = layout.create_cell("fill_probe")
+        probe.shapes(layout.layer(255, 0)).insert(box)
+        target = layout.create_cell("fill_target")
+        remaining, untouched = db.Region(), db.Region()
+        target.fill_region(allowed, probe.cell_index(), box, db.Vector(um(layout, length + space), 0),
+                           db.Vector(0, um(layout, width + space)), None, remaining,
+                           db.Vector(um(layout, space), um(layout, space)), untouched)
+        for instance in target.each_inst():
+            for where in instance.cell_inst.each_trans():
+                placed.insert(box.transformed(where))
+        target.delete()
+        probe.delete()
+        allowed = remaining + untouched
+    return placed
+
+
+def strips(allowed, rules, layout):
+    """Fill each upright slab of allowed with as few columns as the width rules permit."""
+    low, high = um(layout, rules["strip_width"][0]), um(layout, rules["strip_width"][1])
+    space = um(layout, rules["shapes"][0][2])
+    grid = um(layout, 0.005)
+    placed = db.Region()
+    for slab in allowed.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids).each():
+        box = slab.bbox()
+        if not slab.is_box():
+            continue
+        width = box.width()
+        if width < low:
+            continue
+        columns = -(-(width + space) // (high + space))
+        column = (width - space * (columns - 1)) // columns // grid * grid
+        if column < low:
+            continue
+        for at in range(columns):
+            left = box.left + at * (column + space)
+            placed.insert(db.Box(left, box.bottom, left + column, box.top))
+    return placed
+
+
+def fill_layer(args, name):
+    """Fill one layer: (report line, boxes in database units)."""
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    die = db.Region(top.bbox())
+    skipped = [layout.cell(cell).cell_index() for cell in args.skip_cells.split() if layout.has_cell(cell)]
+
+    # Read the keep-outs
+    blocked = db.Region()
+    with open(args.keepouts) as lines:
+        for line in lines:
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] not in ("*", name):
+                continue
+            if len(words) != 5:
+                raise SystemExit(f"fill: FAIL unreadable keep-out line: {line.strip()}")
+            blocked.insert(db.Box(*map(int, words[1:])))
+
+    # Find the room left by the layer's own shapes and by the rules
+    number = LAYERS[name]
+    existing = shapes_of(layout, top, number, skipped)
+    blocked += shapes_of(layout, top, number, skipped, [NOFILL_DATATYPE])
+    trans = shapes_of(layout, top, LAYERS["TRANS"], skipped)
+    if name.startswith("Metal") or name.startswith("TopMetal"):
+        rules = METAL if name.startswith("Metal") else TOP_METAL
+        inside = die.sized(-um(layout, rules["outline"]))
+        if name in args.strips.split():
+            # Strips run upright to the outline at their ends, where the
+            # level above keeps its own fill off by the rules' space
+            inside = die.sized(-um(layout, rules["outline"]), -um(layout, rules["strip_end"]), 2)
+        allowed = inside - existing.sized(um(layout, rules["space"])) \
+            - trans.sized(um(layout, rules["trans"])) - blocked
+    elif name == "Activ":
+        rules = ACTIV
+        instances = db.Region()
+        for instance in top.each_inst():
+            instances.insert(instance.bbox())
+        poly_contact = shapes_of(layout, top, LAYERS["GatPoly"], skipped) + shapes_of(layout, top, LAYERS["Cont"], skipped)
+        wells = shapes_of(layout, top, LAYERS["NWell"], skipped) + shapes_of(layout, top, LAYERS["nBuLay"], skipped)
+        pwell_block = shapes_of(layout, top, LAYERS["PWell"], skipped, [21])
+        allowed = die.sized(-um(layout, rules["outline"])) - instances - existing.sized(um(layout, rules["space"])) \
+            - poly_contact.sized(um(layout, rules["poly_contact"])) - wells.sized(um(layout, rules["well"])) \
+            - trans.sized(um(layout, rules["trans"])) - pwell_block.sized(um(layout, rules["pwell_block"])) - blocked
+    else:
+        raise SystemExit(f"fill: FAIL no rules for {name}")
+
+    # Place the fill, no more than the target density asks
+    if name in args.strips.split():
+        placed = strips(allowed, rules, layout)
+    else:
+        placed = tile(allowed, rules["shapes"], layout, name in UPRIGHT)
+    drawn = drawn_area(layout, top, number, skipped)
+    wanted = rules["target"] * die.area() - drawn
+    if placed.area() > wanted:
+        placed = thin_out(placed, existing, max(wanted, 0), layout)
+    report = (f"fill: {name} {placed.count()} shapes, {100 * drawn / die.area():.2f}% drawn, "
+              f"{100 * placed.area() / die.area():.2f}% fill, {100 * (drawn + placed.area()) / die.area():.2f}% in all")
+    return report, [(box.bbox().left, box.bbox().bottom, box.bbox().right, box.bbox().top) for box in placed.each()]
+
+
+def main():
+    args = parse()
+    names = args.layers.split()
+    print(f"fill: {args.top}, layers {' '.join(names)}, {args.jobs} at a time", flush=True)
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.starmap(fill_layer, [(args, name) for name in names])
+
+    # Write metal fill as text and front-end fill as GDS
+    layout = db.Layout()
+    layout.read(args.gds)
+    frontend = db.Layout()
+    frontend.dbu = layout.dbu
+    frontend_top = frontend.create_cell(args.top)
+    with open(args.metal_out, "w") as metal_out:
+        for name, (report, boxes) in zip(names, results):
+            print(report)
+            if name.startswith("Metal") or name.startswith("TopMetal"):
+                for box in boxes:
+                    metal_out.write(f"{name} {box[0]} {box[1]} {box[2]} {box[3]}\n")
+            else:
+                shapes = frontend_top.shapes(frontend.layer(LAYERS[name], FILL_DATATYPE))
+                for box in boxes:
+                    shapes.insert(db.Box(*box))
+    writing = db.SaveLayoutOptions()
+    writing.gds2_write_timestamps = False
+    frontend.write(args.gds_out, writing)
+    print(f"fill: wrote {args.metal_out} and {args.gds_out}")
+
+
+if __name__ == "__main__":
+    main()
