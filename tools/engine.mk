@@ -13,7 +13,8 @@ ENGINE_COMMON = flow/engine/settings.tcl flow/common/libraries.tcl
 
 .PHONY: engine engine-gds engine-eco engine-synth engine-floorplan engine-grid engine-place engine-cts engine-route \
 	engine-final engine-timing engine-views engine-ir engine-pictures engine-ci engine-equiv engine-early \
-	engine-check-floorplan engine-check-floorplan-bad engine-stage-checks-bad engine-ci-place engine-clean FORCE
+	engine-check-floorplan engine-check-floorplan-bad engine-stage-checks-bad engine-ci-place engine-clean \
+	engine-fill engine-fill-timing engine-fill-views FORCE
 FORCE:
 
 # Rewrite a stamp only when the content of its inputs changes, so that a
@@ -24,7 +25,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "engine: $(notdir $(1)) changed"; fi
 endef
 
-engine: engine-gds engine-timing engine-views engine-pictures
+engine: engine-gds engine-timing engine-views engine-fill engine-pictures
 engine-synth: $(ENGINE_OUT)/synth/synth.v
 engine-floorplan: $(ENGINE_OUT)/1_floorplan.odb
 engine-grid: $(ENGINE_OUT)/2_grid.odb
@@ -87,6 +88,55 @@ $(ENGINE_OUT)/6_final_slow.spef: $(ENGINE_OUT)/6_final.odb flow/common/extract.t
 	    || { tail -20 $(ENGINE_OUT)/logs/6_timing_$$corner.log; rm -f $@; exit 1; }; \
 	  grep "^timing: " $(ENGINE_OUT)/logs/6_timing_$$corner.log; \
 	done
+
+# Fill after the last routed stage (laypnr for the keep-outs and the
+# database, KLayout for the geometry), then the GDS with the fill, the
+# parasitics with the fill as grounded metal, the timing of every mode and
+# the filled engine's views for the top
+ENGINE_FILL_SCRIPTS = flow/engine/7_fill.tcl flow/common/fill.tcl flow/common/fill.py
+engine-fill: $(ENGINE_OUT)/7_fill.gds engine-fill-timing engine-fill-views
+engine-fill-timing: $(ENGINE_OUT)/7_fill_slow.spef
+engine-fill-views: $(ENGINE_OUT)/fill_views/frg_engine.done
+
+$(ENGINE_OUT)/7_fill.sum: $(ENGINE_OUT)/6_final.sum FORCE
+	$(call content_stamp,$@,$(ENGINE_OUT)/6_final.sum $(ENGINE_COMMON) $(ENGINE_SDC) $(ENGINE_FILL_SCRIPTS))
+$(ENGINE_OUT)/7_fill.odb: $(ENGINE_OUT)/7_fill.sum $(ENGINE_OUT)/6_final.gds $(ENGINE_OUT)/6_final_slow.spef
+	@mkdir -p $(ENGINE_OUT)/logs $(ENGINE_OUT)/reports
+	@echo "engine: stage 7_fill"
+	$(ENGINE_ENV) $(LAYPNR) flow/engine/7_fill.tcl > $(ENGINE_OUT)/logs/7_fill.log 2>&1 \
+	  || { tail -30 $(ENGINE_OUT)/logs/7_fill.log; rm -f $@; exit 1; }
+	@grep "^fill: " $(ENGINE_OUT)/logs/7_fill.log | grep -v "in the database"
+
+$(ENGINE_OUT)/7_fill.gds: $(ENGINE_OUT)/7_fill.odb flow/common/gds_merge.py flow/common/gds_fill.py
+	klayout -zz -r flow/common/gds_merge.py -rd tech_file=$(ENGINE_PLATFORM)/sg13g2.lyt \
+	  -rd layer_map=$(ENGINE_PLATFORM)/sg13g2.map -rd def_file=$(ENGINE_OUT)/7_fill.def -rd design=frg_engine \
+	  -rd lefs="$(ENGINE_KIT_LEFS)" -rd gds_files="$(ENGINE_KIT_GDS)" -rd allow_empty=RM_IHPSG13_1P_BITKIT \
+	  -rd gds_out=$(ENGINE_OUT)/7_fill_metal.gds > $(ENGINE_OUT)/logs/fill_gds.log 2>&1 \
+	  || { tail -20 $(ENGINE_OUT)/logs/fill_gds.log; rm -f $@; exit 1; }
+	klayout -zz -r flow/common/gds_fill.py -rd gds_in=$(ENGINE_OUT)/7_fill_metal.gds \
+	  -rd fill_gds=$(ENGINE_OUT)/7_fill_frontend.gds -rd design=frg_engine -rd gds_out=$@ \
+	  >> $(ENGINE_OUT)/logs/fill_gds.log 2>&1 || { tail -20 $(ENGINE_OUT)/logs/fill_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ENGINE_OUT)/logs/fill_gds.log
+
+ENGINE_FILL_MODES := func shift
+$(ENGINE_OUT)/7_fill_slow.spef: $(ENGINE_OUT)/7_fill.odb flow/common/extract.tcl flow/engine/fill_timing.tcl
+	EXTRACT_LEFS="$(ENGINE_KIT_LEFS)" EXTRACT_DEF=$(ENGINE_OUT)/7_fill_grounded.def EXTRACT_PREFIX=$(ENGINE_OUT)/7_fill \
+	  openroad -no_splash -exit -threads $(THREADS) flow/common/extract.tcl > $(ENGINE_OUT)/logs/7_fill_extract.log 2>&1 \
+	  || { tail -20 $(ENGINE_OUT)/logs/7_fill_extract.log; rm -f $@; exit 1; }
+	@for mode in $(ENGINE_FILL_MODES); do for corner in slow fast; do \
+	  $(ENGINE_ENV) TIMING_MODE=$$mode TIMING_CORNER=$$corner $(LAYPNR) flow/engine/fill_timing.tcl \
+	    > $(ENGINE_OUT)/logs/7_fill_timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(ENGINE_OUT)/logs/7_fill_timing_$${mode}_$$corner.log; rm -f $@; exit 1; }; \
+	  grep "^timing: " $(ENGINE_OUT)/logs/7_fill_timing_$${mode}_$$corner.log; \
+	done; done
+
+$(ENGINE_OUT)/fill_views/frg_engine.done: $(ENGINE_OUT)/7_fill_slow.spef $(ENGINE_OUT)/views/frg_engine.done flow/engine/fill_views.tcl
+	@mkdir -p $(ENGINE_OUT)/fill_views
+	for corner in slow typ fast; do \
+	  $(ENGINE_ENV) VIEW_CORNER=$$corner $(LAYPNR) flow/engine/fill_views.tcl > $(ENGINE_OUT)/logs/fill_views_$$corner.log 2>&1 \
+	    || { tail -20 $(ENGINE_OUT)/logs/fill_views_$$corner.log; exit 1; }; \
+	done
+	touch $@
 
 # ECO round on the routed engine, with an optional edit script in ENGINE_ECO
 engine-eco: $(ENGINE_OUT)/6_final.odb

@@ -11,12 +11,13 @@ ENGINE_VIEWS ?= $(BUILD)/engine/views
 TOP_ENV = TOP_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) ENGINE_VIEWS=$(ENGINE_VIEWS) THREADS=$(THREADS)
 TOP_LAYPNR = laypnr -threads $(THREADS) -exit
 TOP_COMMON = flow/top/settings.tcl flow/common/libraries.tcl
-TOP_STAGES := floorplan pins grid place cts route final
+TOP_STAGES := floorplan pins grid place cts route final fill
 
 .PHONY: top top-gds top-eco top-pictures top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
-	top-timing top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-check-taps-bad top-early top-ci top-clean top-views
+	top-timing top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-check-taps-bad top-early top-ci top-clean top-views \
+	top-fill top-fill-timing
 
-top: top-final top-timing top-gds
+top: top-final top-timing top-gds top-fill
 top-synth: $(TOP_OUT)/synth/synth.v
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-pins: $(TOP_OUT)/2_pins.odb
@@ -77,6 +78,47 @@ $(TOP_OUT)/7_final.gds: $(TOP_OUT)/7_final.odb flow/common/gds_merge.py $(BUILD)
 	  -rd lefs="$(TOP_ABS_LEFS)" -rd gds_files="$(TOP_KIT_GDS)" -rd allow_empty="RM_IHPSG13_1P_BITKIT RM_IHPSG13_2P_BITKIT" \
 	  -rd gds_out=$@ > $(TOP_OUT)/logs/gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(TOP_OUT)/logs/gds.log
+
+# Fill after the last routed stage, then the GDS with the filled engine and
+# the fill, the parasitics with the fill as grounded metal, and the timing
+# of every mode on the filled engine's views
+TOP_FILL_SCRIPTS = flow/top/fill.tcl flow/common/fill.tcl flow/common/fill.py
+TOP_FILL_VIEWS ?= $(BUILD)/engine/fill_views
+TOP_FILL_MODES := func isolated shift
+top-fill: $(TOP_OUT)/8_fill.gds top-fill-timing
+top-fill-timing: $(TOP_OUT)/8_fill_slow.spef
+
+$(TOP_OUT)/8_fill.odb: $(TOP_OUT)/7_final.odb $(TOP_OUT)/7_final.gds $(TOP_OUT)/7_final_slow.spef $(TOP_FILL_SCRIPTS) \
+	$(TOP_COMMON) $(TOP_SDC)
+	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
+	@echo "top: stage 8_fill"
+	$(TOP_ENV) $(TOP_LAYPNR) flow/top/fill.tcl > $(TOP_OUT)/logs/8_fill.log 2>&1 \
+	  || { tail -30 $(TOP_OUT)/logs/8_fill.log; rm -f $@; exit 1; }
+	@grep "^fill: " $(TOP_OUT)/logs/8_fill.log | grep -v "in the database"
+
+TOP_FILL_GDS = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_BANK_VIEWS)/gds/$(TOP_BANK).gds $(BUILD)/engine/7_fill.gds
+$(TOP_OUT)/8_fill.gds: $(TOP_OUT)/8_fill.odb flow/common/gds_merge.py flow/common/gds_fill.py $(BUILD)/engine/7_fill.gds
+	klayout -zz -r flow/common/gds_merge.py -rd tech_file=$(TOP_PLATFORM)/sg13g2.lyt \
+	  -rd layer_map=$(TOP_PLATFORM)/sg13g2.map -rd def_file=$(TOP_OUT)/8_fill.def -rd design=frg_top \
+	  -rd lefs="$(TOP_ABS_LEFS)" -rd gds_files="$(TOP_FILL_GDS)" -rd allow_empty="RM_IHPSG13_1P_BITKIT RM_IHPSG13_2P_BITKIT" \
+	  -rd gds_out=$(TOP_OUT)/8_fill_metal.gds > $(TOP_OUT)/logs/fill_gds.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/fill_gds.log; rm -f $@; exit 1; }
+	klayout -zz -r flow/common/gds_fill.py -rd gds_in=$(TOP_OUT)/8_fill_metal.gds \
+	  -rd fill_gds=$(TOP_OUT)/8_fill_frontend.gds -rd design=frg_top -rd gds_out=$@ \
+	  >> $(TOP_OUT)/logs/fill_gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/fill_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(TOP_OUT)/logs/fill_gds.log
+
+$(TOP_OUT)/8_fill_slow.spef: $(TOP_OUT)/8_fill.odb flow/common/extract.tcl flow/top/fill_timing.tcl \
+	$(BUILD)/engine/fill_views/frg_engine.done $(TOP_SDCS)
+	EXTRACT_LEFS="$(TOP_ABS_LEFS)" EXTRACT_DEF=$(TOP_OUT)/8_fill_grounded.def EXTRACT_PREFIX=$(TOP_OUT)/8_fill \
+	  openroad -no_splash -exit -threads $(THREADS) flow/common/extract.tcl > $(TOP_OUT)/logs/8_fill_extract.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/8_fill_extract.log; rm -f $@; exit 1; }
+	@for mode in $(TOP_FILL_MODES); do for corner in slow fast; do \
+	  $(TOP_ENV) ENGINE_VIEWS=$(TOP_FILL_VIEWS) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	    $(TOP_LAYPNR) flow/top/fill_timing.tcl > $(TOP_OUT)/logs/8_fill_timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_OUT)/logs/8_fill_timing_$${mode}_$$corner.log; rm -f $@; exit 1; }; \
+	  grep "^timing: " $(TOP_OUT)/logs/8_fill_timing_$${mode}_$$corner.log; \
+	done; done
 
 # Parasitics at the sign-off RC corners (OpenROAD's extraction, as sign-off
 # extracts), then the timing of each corner in a session of its own
