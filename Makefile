@@ -42,9 +42,10 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_ENGINE_MODES := func shift
 HANDOFF_TOP_MODES := func isolated shift
 
-# Parasitics at the sign-off RC corners: maximum RC at slow, minimum at fast
-ENGINE_SPEF_STEM ?= $(BUILD)/engine/6_final
-TOP_SPEF_STEM ?= $(BUILD)/top/7_final
+# Parasitics at the sign-off RC corners, maximum RC at slow and minimum at
+# fast, with the fill taken as grounded metal
+ENGINE_SPEF_STEM ?= $(BUILD)/engine/7_fill
+TOP_SPEF_STEM ?= $(BUILD)/top/8_fill
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_SPEF_STEM)_$(corner).spef $(TOP_SPEF_STEM)_$(corner).spef)
 corner_rc = $(if $(filter slow,$(1)),maximum,$(if $(filter fast,$(1)),minimum,nominal)) RC
 
@@ -56,18 +57,18 @@ handoff_timing = $(foreach mode,$(3),$(foreach corner,$(HANDOFF_CORNERS),\
 
 # Every file of the hand-off and the stage that made it
 HANDOFF_ENTRIES = \
-	frg_engine/frg_engine.gds="GDS merge of 6_final" \
-	frg_engine/frg_engine.lef="engine views, abstract of 6_final" \
-	$(call handoff_timing,frg_engine,6_final,$(HANDOFF_ENGINE_MODES)) \
+	frg_engine/frg_engine.gds="GDS merge of 7_fill" \
+	frg_engine/frg_engine.lef="engine views, abstract of 6_final, which fill leaves as it is" \
+	$(call handoff_timing,frg_engine,7_fill,$(HANDOFF_ENGINE_MODES)) \
 	frg_engine/frg_engine.v="6_final" \
 	frg_engine/frg_engine_pg.v="engine views, netlist of 6_final with supply pins" \
-	$(foreach corner,$(HANDOFF_CORNERS),frg_engine/frg_engine_$(corner).spef="extraction of 6_final at $(call corner_rc,$(corner))") \
-	frg_top/frg_top.gds="GDS merge of 7_final with the engine's GDS" \
-	frg_top/frg_top.lef="top views, abstract of 7_final" \
-	$(call handoff_timing,frg_top,7_final,$(HANDOFF_TOP_MODES)) \
+	$(foreach corner,$(HANDOFF_CORNERS),frg_engine/frg_engine_$(corner).spef="extraction of 7_fill at $(call corner_rc,$(corner)), fill as grounded metal") \
+	frg_top/frg_top.gds="GDS merge of 8_fill with the engine's GDS" \
+	frg_top/frg_top.lef="top views, abstract of 7_final, which fill leaves as it is" \
+	$(call handoff_timing,frg_top,8_fill,$(HANDOFF_TOP_MODES)) \
 	frg_top/frg_top.v="7_final" \
 	frg_top/frg_top_pg.v="top views, netlist of 7_final with supply pins" \
-	$(foreach corner,$(HANDOFF_CORNERS),frg_top/frg_top_$(corner).spef="extraction of 7_final at $(call corner_rc,$(corner))") \
+	$(foreach corner,$(HANDOFF_CORNERS),frg_top/frg_top_$(corner).spef="extraction of 8_fill at $(call corner_rc,$(corner)), fill as grounded metal") \
 	frg_top/frg_top.upf="source, upf/frg_top.upf"
 
 # The hand-off is gathered first, then its constraints and models are timed
@@ -77,11 +78,11 @@ HANDOFF_ENTRIES = \
 views: engine top top-views engine-pg-views top-pg-views $(HANDOFF_SPEF) handoff-sdc models
 	rm -rf $(HANDOFF)/frg_engine $(HANDOFF)/frg_top $(HANDOFF)/MANIFEST
 	mkdir -p $(HANDOFF)/frg_engine $(HANDOFF)/frg_top
-	cp $(BUILD)/engine/6_final.gds $(HANDOFF)/frg_engine/frg_engine.gds
+	cp $(BUILD)/engine/7_fill.gds $(HANDOFF)/frg_engine/frg_engine.gds
 	cp $(BUILD)/engine/views/frg_engine.lef $(HANDOFF)/frg_engine/
 	cp $(BUILD)/engine/6_final.v $(HANDOFF)/frg_engine/frg_engine.v
 	cp $(BUILD)/engine/views/frg_engine_pg.v $(HANDOFF)/frg_engine/
-	cp $(BUILD)/top/7_final.gds $(HANDOFF)/frg_top/frg_top.gds
+	cp $(BUILD)/top/8_fill.gds $(HANDOFF)/frg_top/frg_top.gds
 	cp $(BUILD)/top/views/frg_top.lef $(HANDOFF)/frg_top/
 	cp $(BUILD)/top/7_final.v $(HANDOFF)/frg_top/frg_top.v
 	cp $(BUILD)/top/views/frg_top_pg.v $(HANDOFF)/frg_top/
@@ -104,6 +105,20 @@ handoff-plain:
 	@if python3 scripts/handoff_sdc.py check tests/cases/handoff_unplain.sdc; then \
 	  echo "handoff: FAIL the plain check passed variables, control flow and a source"; exit 1; fi
 	@echo "handoff: the plain check passed the hand-off's form and failed Tcl, as it must"
+
+# The filled layouts must differ from the routed ones by fill alone, and a
+# moved cell must fail that check
+.PHONY: fill-only fill-only-bad
+fill-only:
+	python3 scripts/fill_only.py $(BUILD)/engine/6_final.def $(BUILD)/engine/7_fill.def
+	python3 scripts/fill_only.py $(BUILD)/top/7_final.def $(BUILD)/top/8_fill.def
+
+fill-only-bad:
+	@mkdir -p $(BUILD)/fill_bad
+	sed -f tests/cases/fill_moved_cell.sed $(BUILD)/engine/7_fill.def > $(BUILD)/fill_bad/7_fill.def
+	@if python3 scripts/fill_only.py $(BUILD)/engine/6_final.def $(BUILD)/fill_bad/7_fill.def; then \
+	  echo "fill: the check passed a moved cell"; exit 1; fi
+	@echo "fill: the check failed a moved cell, as it must"
 
 # The manifest must refuse a missing file and a changed one
 VIEWS_BAD := $(BUILD)/handoff_bad
@@ -184,4 +199,4 @@ ir-maps:
 signoff: views
 	signoff run signoff/frg_engine.toml --release -j $(THREADS)
 	signoff run signoff/frg_top.toml --release -j $(THREADS)
-	$(MAKE) own-checks iso-netlist iso-bad views-bad
+	$(MAKE) own-checks iso-netlist iso-bad views-bad fill-only fill-only-bad

@@ -5,7 +5,7 @@ source flow/$level/settings.tcl
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set raw $::env(HANDOFF_RAW)
-set stage [dict get {engine 6_final top 7_final} $level]
+set stage [dict get {engine 7_fill top 8_fill} $level]
 set sdc constraints/${design}_$mode.sdc
 foreach file [list $out/$stage.odb $out/${stage}_$corner.spef $sdc] {
   if {![file exists $file]} {

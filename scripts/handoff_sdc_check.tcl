@@ -36,7 +36,7 @@ set groups(top) {
 if {$source eq "project"} {
   # Read the routed level from the flow's database
   source flow/$level/settings.tcl
-  set stage [dict get {engine 6_final top 7_final} $level]
+  set stage [dict get {engine 7_fill top 8_fill} $level]
   set spef $out/${stage}_$corner.spef
   set sdc constraints/${design}_$mode.sdc
   foreach file [list $out/$stage.odb $spef $sdc] {

@@ -42,7 +42,7 @@ if {$side eq "flat"} {
   source flow/$level/settings.tcl
   set mode $::env(CHECK_MODE)
   set corner $::env(CHECK_CORNER)
-  set stage [dict get {top 7_final engine 6_final} $level]
+  set stage [dict get {top 8_fill engine 7_fill} $level]
   puts "check: $design $mode at $corner, routed level $out/$stage.odb"
   load_stage $stage $corner
 } elseif {$side eq "model"} {

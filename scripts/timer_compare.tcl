@@ -46,7 +46,7 @@ proc capture {command} {
 if {$side eq "project"} {
   # Read the routed level from the flow's database, as the hand-off check does
   source flow/$level/settings.tcl
-  set stage [dict get {engine 6_final top 7_final} $level]
+  set stage [dict get {engine 7_fill top 8_fill} $level]
   set spef $out/${stage}_$corner.spef
   set sdc constraints/${design}_$mode.sdc
   foreach file [list $out/$stage.odb $spef $sdc] {

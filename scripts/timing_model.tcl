@@ -5,7 +5,7 @@ set level $::env(MODEL_LEVEL)
 source flow/$level/settings.tcl
 set mode $::env(MODEL_MODE)
 set corner $::env(MODEL_CORNER)
-set stage [dict get {top 7_final engine 6_final} $level]
+set stage [dict get {top 8_fill engine 7_fill} $level]
 puts "model: $design $mode at $corner from $out/$stage.odb"
 load_stage $stage $corner
 
