@@ -54,12 +54,13 @@ check-scan-bad:
 	@grep "FAIL" $(SCAN_BAD)/top_swap.log | head -4
 	@echo "checks: the scan check failed every broken netlist, as it must"
 
-# Flat timing of the routed top with every engine's netlist and parasitics
+# Flat timing of the filled top with every filled engine's netlist and the
+# parasitics that take the fill as grounded metal
+CHECK_TOP_FILL_SPEF ?= $(BUILD)/top/8_fill
+CHECK_ENGINE_FILL_SPEF ?= $(BUILD)/engine/7_fill
 FLAT_ENV = THREADS=$(THREADS) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
-	FLAT_TOP_SPEF_SLOW=$(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),slow,frg_top) \
-	FLAT_TOP_SPEF_FAST=$(call check_spef,$(BUILD)/top,$(CHECK_TOP_DEF),fast,frg_top) \
-	FLAT_ENGINE_SPEF_SLOW=$(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),slow,frg_engine) \
-	FLAT_ENGINE_SPEF_FAST=$(call check_spef,$(BUILD)/engine,$(CHECK_ENGINE_DEF),fast,frg_engine)
+	FLAT_TOP_SPEF_SLOW=$(CHECK_TOP_FILL_SPEF)_slow.spef FLAT_TOP_SPEF_FAST=$(CHECK_TOP_FILL_SPEF)_fast.spef \
+	FLAT_ENGINE_SPEF_SLOW=$(CHECK_ENGINE_FILL_SPEF)_slow.spef FLAT_ENGINE_SPEF_FAST=$(CHECK_ENGINE_FILL_SPEF)_fast.spef
 
 check-flat-timing:
 	@mkdir -p $(CHECK_OUT)/flat

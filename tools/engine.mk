@@ -130,8 +130,11 @@ $(ENGINE_OUT)/7_fill_slow.spef: $(ENGINE_OUT)/7_fill.odb flow/common/extract.tcl
 	  grep "^timing: " $(ENGINE_OUT)/logs/7_fill_timing_$${mode}_$$corner.log; \
 	done; done
 
+# The abstract is the one that the top was built with, since fill changes
+# no pin and no obstruction
 $(ENGINE_OUT)/fill_views/frg_engine.done: $(ENGINE_OUT)/7_fill_slow.spef $(ENGINE_OUT)/views/frg_engine.done flow/engine/fill_views.tcl
 	@mkdir -p $(ENGINE_OUT)/fill_views
+	cp $(ENGINE_OUT)/views/frg_engine.lef $(ENGINE_OUT)/fill_views/
 	for corner in slow typ fast; do \
 	  $(ENGINE_ENV) VIEW_CORNER=$$corner $(LAYPNR) flow/engine/fill_views.tcl > $(ENGINE_OUT)/logs/fill_views_$$corner.log 2>&1 \
 	    || { tail -20 $(ENGINE_OUT)/logs/fill_views_$$corner.log; exit 1; }; \

@@ -2,7 +2,7 @@
 
 HANDOFF_SDC_OUT := $(BUILD)/handoff_sdc
 HANDOFF_SDC_LAYPNR = laypnr -threads $(THREADS) -exit
-HANDOFF_SDC_ENV = ENGINE_OUT=$(BUILD)/engine TOP_OUT=$(BUILD)/top ENGINE_VIEWS=$(ENGINE_VIEWS) THREADS=$(THREADS)
+HANDOFF_SDC_ENV = ENGINE_OUT=$(BUILD)/engine TOP_OUT=$(BUILD)/top ENGINE_VIEWS=$(TOP_FILL_VIEWS) THREADS=$(THREADS)
 HANDOFF_SDC_CORNERS := slow typ fast
 HANDOFF_SDC_MODES := engine:func engine:shift top:func top:isolated top:shift
 HANDOFF_SDC_NAMES := $(foreach entry,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
@@ -14,7 +14,7 @@ HANDOFF_SDC_COMMIT = $$(git describe --always --dirty 2>/dev/null || echo unknow
 
 # One session a level, mode and corner, on the final database and its parasitics
 handoff-sdc: $(HANDOFF_SDC_OUT)/done
-$(HANDOFF_SDC_OUT)/done: $(BUILD)/engine/6_final_slow.spef $(BUILD)/top/7_final_slow.spef \
+$(HANDOFF_SDC_OUT)/done: $(BUILD)/engine/7_fill_slow.spef $(BUILD)/top/8_fill_slow.spef \
 	scripts/handoff_sdc.tcl scripts/handoff_sdc.py $(wildcard constraints/*.sdc)
 	@mkdir -p $(HANDOFF_SDC_OUT)/raw
 	@for entry in $(HANDOFF_SDC_MODES); do \

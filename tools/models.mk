@@ -8,13 +8,13 @@ MODEL_NAMES := $(foreach set,$(MODEL_SETS),$(foreach corner,$(MODEL_CORNERS),$(s
 MODEL_LIBS := $(foreach name,$(MODEL_NAMES),$(MODEL_OUT)/frg_$(name).lib)
 MODEL_JOBS ?= 4
 MODEL_LAYPNR = laypnr -threads $(THREADS) -exit
-MODEL_ENV = TOP_OUT=$(BUILD)/top ENGINE_OUT=$(BUILD)/engine ENGINE_VIEWS=$(BUILD)/engine/views THREADS=$(THREADS)
+MODEL_ENV = TOP_OUT=$(BUILD)/top ENGINE_OUT=$(BUILD)/engine ENGINE_VIEWS=$(BUILD)/engine/fill_views THREADS=$(THREADS)
 
 # Routed inputs of each level, read and never rebuilt here: they are no
 # prerequisites, so that no rule of the level's flow can run from this file
-MODEL_ROUTED_top = $(BUILD)/top/7_final.odb $(foreach corner,$(MODEL_CORNERS),$(BUILD)/top/7_final_$(corner).spef) \
-	$(BUILD)/engine/views/frg_engine.lef $(foreach corner,$(MODEL_CORNERS),$(BUILD)/engine/views/frg_engine_$(corner).lib)
-MODEL_ROUTED_engine = $(BUILD)/engine/6_final.odb $(foreach corner,$(MODEL_CORNERS),$(BUILD)/engine/6_final_$(corner).spef)
+MODEL_ROUTED_top = $(BUILD)/top/8_fill.odb $(foreach corner,$(MODEL_CORNERS),$(BUILD)/top/8_fill_$(corner).spef) \
+	$(BUILD)/engine/fill_views/frg_engine.lef $(foreach corner,$(MODEL_CORNERS),$(BUILD)/engine/fill_views/frg_engine_$(corner).lib)
+MODEL_ROUTED_engine = $(BUILD)/engine/7_fill.odb $(foreach corner,$(MODEL_CORNERS),$(BUILD)/engine/7_fill_$(corner).spef)
 MODEL_SCRIPTS_top = flow/top/settings.tcl flow/common/libraries.tcl
 MODEL_SCRIPTS_engine = flow/engine/settings.tcl flow/common/libraries.tcl
 
