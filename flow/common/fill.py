@@ -22,19 +22,17 @@ LAYERS = {
 # Each entry gives the rules that bound it. The shapes are the kit's own
 # fill sizes, a wide one first and a narrow one for the gaps it leaves.
 METAL = {
-    "shapes": [(5.0, 2.0, 0.42), (5.0, 1.0, 0.42), (2.0, 1.0, 0.42), (1.0, 1.0, 0.42)],  # MnFil.a1 width >= 1.0, MFil.a2 width <= 5.0, MnFil.b space >= 0.42
+    "shapes": [(5.0, 2.0, 0.42), (5.0, 1.0, 0.42), (2.0, 1.0, 0.42), (1.0, 1.0, 0.42)],  # MnFil.a1 width >= 1.0, MFil.a2 length <= 5.0, MnFil.b space >= 0.42
     "space": 0.42,                                    # MFil.c space to metal
     "trans": 1.0,                                     # MnFil.d space to TRANS
     "outline": 0.5,
     "target": 0.37,                                   # Mn.j and MFil.h 0.35 and 0.25, Mn.k 0.60, MFil.k 0.75
 }
 TOP_METAL = {
-    "shapes": [(5.0, 10.0, 3.0)],                     # TMnFil.a width >= 5.0, TMnFil.a1 width <= 10.0, TMnFil.b space >= 3.0
+    "shapes": [(5.0, 10.0, 3.0)],                     # TMnFil.a width >= 5.0, TMnFil.a1 length <= 10.0, TMnFil.b space >= 3.0
     "space": 3.0,                                     # TMnFil.c space to TopMetal n
     "trans": 4.9,                                     # TMnFil.d space to TRANS
     "outline": 3.0,
-    "strip_width": (5.0, 10.0),                       # TMnFil.a and TMnFil.a1
-    "strip_end": 0.0,
     "target": 0.28,                                   # TMn.c 0.25, TMn.d 0.70
 }
 ACTIV = {
@@ -55,7 +53,6 @@ def parse():
     parser.add_argument("--top", required=True)
     parser.add_argument("--keepouts", required=True, help="lines of LAYER x1 y1 x2 y2 in database units")
     parser.add_argument("--layers", required=True, help="layers to fill")
-    parser.add_argument("--strips", default="", help="top metal layers filled with strips as wide as the gaps allow")
     parser.add_argument("--skip-cells", default="", help="cells whose shapes the keep-outs already cover")
     parser.add_argument("--metal-out", required=True, help="metal fill as lines of LAYER x1 y1 x2 y2")
     parser.add_argument("--gds-out", required=True, help="front-end fill as a GDS of the top cell")
@@ -143,29 +140,6 @@ def tile(allowed, shapes, layout, across=False):
     return placed
 
 
-def strips(allowed, rules, layout):
-    """Fill each upright slab of allowed with as few columns as the width rules permit."""
-    low, high = um(layout, rules["strip_width"][0]), um(layout, rules["strip_width"][1])
-    space = um(layout, rules["shapes"][0][2])
-    grid = um(layout, 0.005)
-    placed = db.Region()
-    for slab in allowed.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids).each():
-        box = slab.bbox()
-        if not slab.is_box():
-            continue
-        width = box.width()
-        if width < low:
-            continue
-        columns = -(-(width + space) // (high + space))
-        column = (width - space * (columns - 1)) // columns // grid * grid
-        if column < low:
-            continue
-        for at in range(columns):
-            left = box.left + at * (column + space)
-            placed.insert(db.Box(left, box.bottom, left + column, box.top))
-    return placed
-
-
 def fill_layer(args, name):
     """Fill one layer: (report line, boxes in database units)."""
     layout = db.Layout()
@@ -192,12 +166,7 @@ def fill_layer(args, name):
     trans = shapes_of(layout, top, LAYERS["TRANS"], skipped)
     if name.startswith("Metal") or name.startswith("TopMetal"):
         rules = METAL if name.startswith("Metal") else TOP_METAL
-        inside = die.sized(-um(layout, rules["outline"]))
-        if name in args.strips.split():
-            # Strips run upright to the outline at their ends, where the
-            # level above keeps its own fill off by the rules' space
-            inside = die.sized(-um(layout, rules["outline"]), -um(layout, rules["strip_end"]), 2)
-        allowed = inside - existing.sized(um(layout, rules["space"])) \
+        allowed = die.sized(-um(layout, rules["outline"])) - existing.sized(um(layout, rules["space"])) \
             - trans.sized(um(layout, rules["trans"])) - blocked
     elif name == "Activ":
         rules = ACTIV
@@ -214,10 +183,14 @@ def fill_layer(args, name):
         raise SystemExit(f"fill: FAIL no rules for {name}")
 
     # Place the fill, no more than the target density asks
-    if name in args.strips.split():
-        placed = strips(allowed, rules, layout)
-    else:
-        placed = tile(allowed, rules["shapes"], layout, name in UPRIGHT)
+    placed = tile(allowed, rules["shapes"], layout, name in UPRIGHT)
+
+    # Drop shapes closer to each other than the fill's own space rule
+    # Shapes placed in neighbouring parts of the free area can come closer
+    # than the space that each part keeps inside itself.
+    close = placed.space_check(um(layout, min(space for _, _, space in rules["shapes"])))
+    if not close.is_empty():
+        placed = placed.not_interacting(close.polygons(1))
     drawn = drawn_area(layout, top, number, skipped)
     wanted = rules["target"] * die.area() - drawn
     if placed.area() > wanted:

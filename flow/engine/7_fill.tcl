@@ -13,8 +13,6 @@ set block [ord::get_db_block]
 # below every kept wire.
 set fill_pin_clearance 1.0
 set fill_sram_halo 1.0
-set fill_top_strap_overhang 2.0
-set fill_top_metal_space 3.0
 set fill_clock_layers {Metal3 Metal4 Metal5 TopMetal1}
 set fill_clock_clearance 1.0
 set fill_path_slack 0.8
@@ -26,31 +24,6 @@ keep_pins $fill_pin_clearance
 
 # Keep the SRAMs clear on their own layers
 keep_blocks srams $fill_sram_halo
-
-# Keep the top's TopMetal2 straps clear
-# The top lays a strap 2 um wider on each side over every TopMetal1 supply
-# strap, and a VDD strap in each gap from a VDD strap to the next VSS strap.
-# That whole stretch, and the TM2Fil.c space beside it, stays free.
-set straps {}
-foreach bterm [$block getBTerms] {
-  if {![[$bterm getNet] isSpecial]} continue
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
-      lappend straps [list [$box xMin] [$box xMax] [[$bterm getNet] getName]]
-    }
-  }
-}
-set straps [lsort -integer -index 0 -unique $straps]
-set reach [ord::microns_to_dbu [expr {$fill_top_strap_overhang + $fill_top_metal_space}]]
-set die [$block getDieArea]
-foreach strap $straps next [lrange $straps 1 end] {
-  lassign $strap x1 x2 net
-  if {$net eq "VDD" && $next ne ""} {
-    set x2 [lindex $next 1]
-  }
-  keep_box "top straps" TopMetal2 [expr {$x1 - $reach}] [$die yMin] [expr {$x2 + $reach}] [$die yMax]
-}
 
 # Keep clock wires apart from fill
 keep_nets clocks [clock_nets] $fill_clock_layers $fill_clock_clearance
@@ -64,7 +37,10 @@ keep_nets "slow paths" [slow_path_nets $fill_path_slack 2000] $fill_routing $fil
 fill_close
 
 # Fill and load the metal into the database
-run_fill $out/6_final.gds $out/7_fill.keepouts $out/7_fill.metal $out/7_fill_frontend.gds TopMetal2 $sram
+# Fill every layer that the density rules count but TopMetal2, which over
+# the engine belongs to the top's straps
+run_fill $out/6_final.gds $out/7_fill.keepouts $out/7_fill.metal $out/7_fill_frontend.gds \
+  [lsearch -all -inline -not $fill_layers TopMetal2] $sram
 load_fill $out/7_fill.metal
 
 # Save

@@ -44,7 +44,7 @@ keep_nets "slow paths" [slow_path_nets $fill_path_slack 4000] $fill_routing $fil
 fill_close
 
 # Fill and load the metal into the database
-run_fill $out/7_final.gds $out/8_fill.keepouts $out/8_fill.metal $out/8_fill_frontend.gds "" \
+run_fill $out/7_final.gds $out/8_fill.keepouts $out/8_fill.metal $out/8_fill_frontend.gds $fill_layers \
   [list $engine $bank]
 load_fill $out/8_fill.metal
 
