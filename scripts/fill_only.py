@@ -29,14 +29,40 @@ def sections(path):
                 elif words[0] == "RECT" or words[0] == "+":
                     fills[layer] += len(re.findall(r"RECT", line))
                 continue
-            kept.append(line.rstrip("\n"))
+            # The writer ends a statement on its last line, so an added
+            # wire moves the semicolon
+            text = line.rstrip().removesuffix(";").rstrip()
+            if text:
+                kept.append(text)
     return kept, fills
+
+
+def compare(before, after, added):
+    """Return the lines that the filled layout adds, which must all match added, or fail."""
+    extra = []
+    old = 0
+    for line in after:
+        if old < len(before) and line == before[old]:
+            old += 1
+        elif old < len(before) and re.fullmatch(r"[A-Z]+ \d+", line) and line.split()[0] == before[old].split()[0]:
+            old += 1
+        elif added and re.search(added, line):
+            extra.append(line)
+        else:
+            print(f"fill: FAIL differs: '{before[old].strip()[:100] if old < len(before) else 'the end'}' "
+                  f"against '{line.strip()[:100]}'")
+            sys.exit(1)
+    if old < len(before):
+        print(f"fill: FAIL the filled layout lacks '{before[old].strip()[:100]}'")
+        sys.exit(1)
+    return extra
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("unfilled")
     parser.add_argument("filled")
+    parser.add_argument("--added", default="", help="pattern of the lines that the filled layout may add")
     args = parser.parse_args()
     before, before_fills = sections(args.unfilled)
     after, after_fills = sections(args.filled)
@@ -49,18 +75,10 @@ def main():
         sys.exit(1)
 
     # Compare every line outside the fill
-    if before != after:
-        faults = 0
-        for old, new in zip(before, after):
-            if old != new:
-                print(f"fill: FAIL differs: '{old.strip()[:100]}' against '{new.strip()[:100]}'")
-                faults += 1
-                if faults == 5:
-                    break
-        if len(before) != len(after):
-            print(f"fill: FAIL {len(before)} lines outside the fill against {len(after)}")
-        sys.exit(1)
-    print(f"fill: {len(after)} lines of cells, pins, supply and signal wires equal")
+    extra = compare(before, after, args.added)
+    print(f"fill: {len(before)} lines of cells, pins, supply and signal wires equal, {len(extra)} added")
+    for line in extra[:3]:
+        print(f"fill: added '{line.strip()[:100]}'")
     for layer, count in sorted(after_fills.items()):
         print(f"fill: {layer} {count} fill rectangles")
 
