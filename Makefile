@@ -120,6 +120,17 @@ fill-only-bad:
 	  echo "fill: the check passed a moved cell"; exit 1; fi
 	@echo "fill: the check failed a moved cell, as it must"
 
+# Pictures of the fill: the engine's Metal2 and Metal3 in a stretch of
+# logic, and the top's TopMetal1 and TopMetal2 at the tap VSS_tap_south0
+FILL_PICTURE = klayout -zz -r scripts/fill_picture.py -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	-rd width=1200 -rd height=600
+.PHONY: fill-pictures
+fill-pictures:
+	$(FILL_PICTURE) -rd gds=$(BUILD)/engine/7_fill.gds -rd layers="10 30" -rd window=900,380,960,410 \
+	  -rd png=doc/images/fill_engine.png
+	$(FILL_PICTURE) -rd gds=$(BUILD)/top/8_fill.gds -rd layers="126 134" -rd window=500,0,800,150 \
+	  -rd png=doc/images/fill_top.png
+
 # The manifest must refuse a missing file and a changed one
 VIEWS_BAD := $(BUILD)/handoff_bad
 views-bad:
