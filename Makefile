@@ -110,7 +110,7 @@ handoff-plain:
 # moved cell must fail that check
 .PHONY: fill-only fill-only-bad
 fill-only:
-	python3 scripts/fill_only.py $(BUILD)/engine/6_final.def $(BUILD)/engine/7_fill.def --added "TopMetal2|top_via2_"
+	python3 scripts/fill_only.py $(BUILD)/engine/6_final.def $(BUILD)/engine/7_fill.def
 	python3 scripts/fill_only.py $(BUILD)/top/7_final.def $(BUILD)/top/8_fill.def
 
 fill-only-bad:

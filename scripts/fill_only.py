@@ -37,17 +37,12 @@ def sections(path):
     return kept, fills
 
 
-def compare(before, after, added):
-    """Return the lines that the filled layout adds, which must all match added, or fail."""
-    extra = []
+def compare(before, after):
+    """Fail unless the two layouts hold the same lines outside the fill."""
     old = 0
     for line in after:
         if old < len(before) and line == before[old]:
             old += 1
-        elif old < len(before) and re.fullmatch(r"[A-Z]+ \d+", line) and line.split()[0] == before[old].split()[0]:
-            old += 1
-        elif added and re.search(added, line):
-            extra.append(line)
         else:
             print(f"fill: FAIL differs: '{before[old].strip()[:100] if old < len(before) else 'the end'}' "
                   f"against '{line.strip()[:100]}'")
@@ -55,14 +50,12 @@ def compare(before, after, added):
     if old < len(before):
         print(f"fill: FAIL the filled layout lacks '{before[old].strip()[:100]}'")
         sys.exit(1)
-    return extra
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("unfilled")
     parser.add_argument("filled")
-    parser.add_argument("--added", default="", help="pattern of the lines that the filled layout may add")
     args = parser.parse_args()
     before, before_fills = sections(args.unfilled)
     after, after_fills = sections(args.filled)
@@ -75,10 +68,8 @@ def main():
         sys.exit(1)
 
     # Compare every line outside the fill
-    extra = compare(before, after, args.added)
-    print(f"fill: {len(before)} lines of cells, pins, supply and signal wires equal, {len(extra)} added")
-    for line in extra[:3]:
-        print(f"fill: added '{line.strip()[:100]}'")
+    compare(before, after)
+    print(f"fill: {len(before)} lines of cells, pins, supply and signal wires equal")
     for layer, count in sorted(after_fills.items()):
         print(f"fill: {layer} {count} fill rectangles")
 

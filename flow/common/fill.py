@@ -29,7 +29,7 @@ METAL = {
     "target": 0.37,                                   # Mn.j and MFil.h 0.35 and 0.25, Mn.k 0.60, MFil.k 0.75
 }
 TOP_METAL = {
-    "shapes": [(5.0, 10.0, 3.0)],                     # TMnFil.a width >= 5.0, TMnFil.a1 length <= 10.0, TMnFil.b space >= 3.0
+    "shapes": [(9.0, 10.0, 3.0), (5.0, 10.0, 3.0)],   # TMnFil.a width >= 5.0, TMnFil.a1 length <= 10.0, TMnFil.b space >= 3.0
     "space": 3.0,                                     # TMnFil.c space to TopMetal n
     "trans": 4.9,                                     # TMnFil.d space to TRANS
     "outline": 3.0,
