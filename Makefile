@@ -8,8 +8,8 @@ all: help
 
 help:
 	@echo "make sim          testbench runs on the RTL"
-	@echo "make engine       frg_engine from RTL to the filled GDS and views"
-	@echo "make top          frg_top from RTL to the filled GDS"
+	@echo "make engine       frg_engine from RTL to GDS and views"
+	@echo "make top          frg_top from RTL to GDS, then the fill of both levels"
 	@echo "make views        hand-off views of both levels"
 	@echo "make ci           the checks that CI runs"
 	@echo "make signoff      every level from a clean checkout, then sign-off"

@@ -56,6 +56,7 @@ def parse():
     parser.add_argument("--skip-cells", default="", help="cells whose shapes the keep-outs already cover")
     parser.add_argument("--metal-out", required=True, help="metal fill as lines of LAYER x1 y1 x2 y2")
     parser.add_argument("--gds-out", required=True, help="front-end fill as a GDS of the top cell")
+    parser.add_argument("--above", default="", help="the level above, as GDS:TOP:LAYERS, whose own shapes over this one keep fill off")
     parser.add_argument("--jobs", type=int, default=4)
     return parser.parse_args()
 
@@ -76,6 +77,28 @@ def shapes_of(layout, top, number, skipped, datatypes=None):
         # the layout as the kit's decks do
         region += db.Region(shapes)
     return region.merged()
+
+
+def above_shapes(above, cell_name, number):
+    """Shapes that the level above draws over every instance of this cell, in this cell's coordinates."""
+    path, top_name, _ = above.split(":")
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(top_name)
+    if top is None or not layout.has_cell(cell_name):
+        raise SystemExit(f"fill: FAIL {path} holds no {top_name} with {cell_name} in it")
+    index = layout.find_layer(number, 0)
+    found = db.Region()
+    if index is None:
+        return found
+    inside = layout.cell(cell_name).cell_index()
+    for instance in top.each_inst():
+        if instance.cell_index != inside:
+            continue
+        shapes = db.RecursiveShapeIterator(layout, top, index, instance.bbox())
+        shapes.unselect_cells([inside])
+        found += (db.Region(shapes) & db.Region(instance.bbox())).transformed(instance.cplx_trans.inverted())
+    return found.merged()
 
 
 def drawn_area(layout, top, number, skipped):
@@ -163,6 +186,8 @@ def fill_layer(args, name):
     number = LAYERS[name]
     existing = shapes_of(layout, top, number, skipped)
     blocked += shapes_of(layout, top, number, skipped, [NOFILL_DATATYPE])
+    if args.above and name in args.above.split(":")[2].split(","):
+        existing = existing + above_shapes(args.above, args.top, number)
     trans = shapes_of(layout, top, LAYERS["TRANS"], skipped)
     if name.startswith("Metal") or name.startswith("TopMetal"):
         rules = METAL if name.startswith("Metal") else TOP_METAL
@@ -181,6 +206,22 @@ def fill_layer(args, name):
             - trans.sized(um(layout, rules["trans"])) - pwell_block.sized(um(layout, rules["pwell_block"])) - blocked
     else:
         raise SystemExit(f"fill: FAIL no rules for {name}")
+
+    # Keep each rule's space from the skipped cells' own shapes on its
+    # layer, taken as the box that they fill, since their wells and
+    # implants can reach past their outlines
+    spaced = [(number, rules["space"])]
+    if name == "Activ":
+        spaced += [(LAYERS["GatPoly"], rules["poly_contact"]), (LAYERS["Cont"], rules["poly_contact"]),
+                   (LAYERS["NWell"], rules["well"]), (LAYERS["nBuLay"], rules["well"]), (LAYERS["PWell"], rules["pwell_block"])]
+    for instance in top.each_inst():
+        if instance.cell_index not in skipped:
+            continue
+        for spaced_number, distance in spaced:
+            for index in layout.layer_indexes():
+                box = instance.cell.bbox_per_layer(index)
+                if layout.get_info(index).layer == spaced_number and not box.empty():
+                    allowed -= db.Region(box.transformed(instance.cplx_trans)).sized(um(layout, distance))
 
     # Place the fill, no more than the target density asks
     placed = tile(allowed, rules["shapes"], layout, name in UPRIGHT)

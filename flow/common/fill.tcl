@@ -170,9 +170,9 @@ proc slow_path_nets {slack count} {
 }
 
 # Run fill.py on the streamed layout
-proc run_fill {gds keepouts metal_out gds_out layers skip_cells} {
+proc run_fill {gds keepouts metal_out gds_out layers skip_cells {above ""}} {
   set command [list python3 flow/common/fill.py --gds $gds --top [[ord::get_db_block] getName] \
-    --keepouts $keepouts --layers $layers --skip-cells $skip_cells \
+    --keepouts $keepouts --layers $layers --skip-cells $skip_cells --above $above \
     --metal-out $metal_out --gds-out $gds_out --jobs $::env(THREADS)]
   puts [exec {*}$command 2>@1]
 }

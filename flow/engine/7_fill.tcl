@@ -72,7 +72,10 @@ keep_nets "slow paths" [slow_path_nets $fill_path_slack 2000] $fill_routing $fil
 fill_close
 
 # Fill and load the metal into the database
-run_fill $out/6_final.gds $out/7_fill.keepouts $out/7_fill.metal $out/7_fill_frontend.gds $fill_layers $sram
+# The top routes signals on TopMetal1 over the engines, so its own
+# TopMetal1 over any engine keeps the engine's fill off as drawing would.
+run_fill $out/6_final.gds $out/7_fill.keepouts $out/7_fill.metal $out/7_fill_frontend.gds $fill_layers $sram \
+  $::env(TOP_GDS):frg_top:TopMetal1
 load_fill $out/7_fill.metal
 
 # Save
