@@ -25,7 +25,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "engine: $(notdir $(1)) changed"; fi
 endef
 
-engine: engine-gds engine-timing engine-views engine-fill engine-pictures
+engine: engine-gds engine-timing engine-views engine-pictures
 engine-synth: $(ENGINE_OUT)/synth/synth.v
 engine-floorplan: $(ENGINE_OUT)/1_floorplan.odb
 engine-grid: $(ENGINE_OUT)/2_grid.odb
@@ -100,10 +100,13 @@ engine-fill-views: $(ENGINE_OUT)/fill_views/frg_engine.done
 
 $(ENGINE_OUT)/7_fill.sum: $(ENGINE_OUT)/6_final.sum FORCE
 	$(call content_stamp,$@,$(ENGINE_OUT)/6_final.sum $(ENGINE_COMMON) $(ENGINE_SDC) $(ENGINE_FILL_SCRIPTS))
-$(ENGINE_OUT)/7_fill.odb: $(ENGINE_OUT)/7_fill.sum $(ENGINE_OUT)/6_final.gds $(ENGINE_OUT)/6_final_slow.spef
+# The top's TopMetal1 over the engines keeps the engine's fill off, so the
+# engine is filled once the top is routed
+$(ENGINE_OUT)/7_fill.odb: $(ENGINE_OUT)/7_fill.sum $(ENGINE_OUT)/6_final.gds $(ENGINE_OUT)/6_final_slow.spef \
+	$(BUILD)/top/7_final.gds
 	@mkdir -p $(ENGINE_OUT)/logs $(ENGINE_OUT)/reports
 	@echo "engine: stage 7_fill"
-	$(ENGINE_ENV) $(LAYPNR) flow/engine/7_fill.tcl > $(ENGINE_OUT)/logs/7_fill.log 2>&1 \
+	$(ENGINE_ENV) TOP_GDS=$(BUILD)/top/7_final.gds $(LAYPNR) flow/engine/7_fill.tcl > $(ENGINE_OUT)/logs/7_fill.log 2>&1 \
 	  || { tail -30 $(ENGINE_OUT)/logs/7_fill.log; rm -f $@; exit 1; }
 	@grep "^fill: " $(ENGINE_OUT)/logs/7_fill.log | grep -v "in the database"
 
