@@ -674,19 +674,50 @@ context tables and banks are cleared.
 Fill and density
 ----------------
 
-The block holds filler cells in its rows but no metal fill, and its
-sign-off checked no density rule. Fill the merged GDS at chip level with
-the kit's fill, and check density over the block there. Fill adds
-capacitance that the handed-off SPEF does not hold, so extract the
-block again with its fill and time it again, since its worst setup
-slack is 0.155 ns.
+The block is filled. Its GDS holds Activ fill and fill on Metal1 to
+TopMetal2 in its own top cell, each engine holds its own fill on the
+same layers in the engine's cell, and the block meets the kit's density
+rules over its die (run record "Fill and density"). The fill shapes are
+the kit's: 5 x 2 um down to 1 x 1 um on Metal1 to Metal5, 10 x 9 and
+10 x 5 um on TopMetal1 and TopMetal2, and 3.4 x 3.4 um down to 1 x 1 um
+on Activ, each within the kit's fill width and space rules. Some of each
+engine's TopMetal2 fill lies under the block's own TopMetal2 straps over
+the engine.
 
-The top's whole sign-off run of release 1.1 checked its GDS against the
-kit's main DRC deck and its extra rules, 862 rules in all, without a
-marker. It took each engine from the engine's own run, which passed the
-same rules. A release run of sign-off leaves the extra rules out for a
-block of more than 10,000 cells, so this result comes from the whole
-run.
+At the block's outline, keep to the following:
+
+- Keep the chip's own fill out of the block's outline. Inside it the
+  block's fill stands 0.5 um from the outline on Metal1 to Metal5,
+  3.0 um on TopMetal1 and TopMetal2 and 1.1 um on Activ, so chip fill
+  at those spaces outside it breaks no fill space rule.
+- Keep the way to every signal pin and to every supply tap clear. The
+  block keeps its fill 1.0 um off each signal pin and 5.0 um off each
+  tap, from the pin to the outline.
+- Check density over windows that straddle the outline with the block's
+  GDS in place. Windows of 800 um inside the block read the densities of
+  the run record, which lie between the kit's 25% and 75% on every
+  layer.
+
+The block's sign-off extraction reads no fill, so its timing figures
+and the handed-off SPEF differ. The handed-off SPEF is extracted with
+every fill shape as a wire of VSS. Grounded fill holds more capacitance
+than the real floating fill, so these parasitics, and every figure timed
+on them, are a bound. The hand-off constraints and timing models are
+built from the filled layouts on these parasitics. The figures of the
+sign-off runs leave the fill out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without fill (sign-off)
+     - With fill as grounded metal
+   * - worst setup slack, slow corner
+     - engine +0.639 ns, top +0.155 ns
+     - engine +0.422 ns, top +0.127 ns
+   * - worst hold slack, fast corner
+     - engine +0.059 ns, top +0.090 ns
+     - engine +0.065 ns, top +0.089 ns
 
 Estimates
 ---------
@@ -697,7 +728,7 @@ Some views and figures rest on models rather than on the layout:
   engine as the engine's own functional model, so the paths inside an
   engine are only as exact as that model. Each model agrees with flat
   timing of its routed level within the tolerance in section "Clocks and
-  port budgets", and only each port group's worst path was compared.
+  port budgets", port by port, on each port's worst setup and hold path.
 - The SRAM macros have one power view, at the typical corner, so every
   power and drop figure rests on it.
 - The power and the drop are those of the testbench's flood, minimum

@@ -792,6 +792,90 @@ had been at the mouth of the north channel in the second whole run
 The top's first run averaged the power over the whole workload run,
 initialization included, which understated the flood.
 
+Fill
+~~~~
+
+Each level is filled in a stage of its own after its last routed stage
+(``flow/engine/7_fill.tcl`` and ``flow/top/fill.tcl``). The router finds
+the keep-outs in the database and writes the filled database, and
+``flow/common/fill.py`` places the shapes in the streamed layout with the
+kit's rules. Metal fill is in the database and in the GDS, as the same
+rectangles. Activ fill, which the database cannot hold, is in the GDS
+alone. Both lie in the level's own top cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes, largest first
+     - Space to the drawing
+     - Rules
+   * - Activ
+     - 3.4 x 3.4, 1.4 x 1.4 and 1.0 x 1.0 um, 0.42 um apart, outside
+       every cell
+     - 0.42 um to Activ, 1.1 um to GatPoly and Cont, 1.0 um to NWell
+       and nBuLay
+     - AFil.a, a1, b, c, c1, d, e, i
+   * - Metal1 to Metal5
+     - 5 x 2, 5 x 1, 2 x 1 and 1 x 1 um, 0.42 um apart, long side along
+       the layer's routing direction
+     - 0.42 um
+     - MnFil.a1, b, d, MFil.a2, c
+   * - TopMetal1, TopMetal2
+     - 10 x 9 and 10 x 5 um, 3 um apart
+     - 3 um
+     - TMnFil.a, a1, b, c, d
+
+Each layer is filled up to 37% of the die on Metal1 to Metal5, 28% on
+TopMetal1 and TopMetal2, and as far as room allows on Activ, which
+leaves 2 points over Mn.j and 3 over TM1.c and TM2.c where there is
+room. Shapes are taken from those
+furthest from the drawing first, so that the nearest gaps stay empty
+where the target allows it. GatPoly needs no fill, since the cells and
+the kit's filler cells hold 21.7% against GFil.g's 15%.
+
+The keep-outs, each found by query in the database:
+
+- every signal pin, 1.0 um round, on its layer and the layers next to
+  it, and the way from the pin to the outline,
+- the top's supply taps on TopMetal2, 5.0 um round, and the way in from
+  the outline,
+- each SRAM, 1.0 um round, on the layers of its abstract (Metal1 to
+  Metal4) and Activ,
+- at the top, each engine, 3.0 um round, on every layer, which leaves the
+  engine's inside to its own fill,
+- clock wires, 1.0 um round on their own layer from Metal3 up,
+- the wires of every setup path with less than 0.8 ns of slack in the
+  engine and 0.6 ns in the top, 1.0 um round. In the top both kinds of
+  wire also keep the fill off the layers above and below them,
+- in the engine, the top's own TopMetal1 over every engine, at
+  TM1Fil.c's 3 um, since the top routes signals there. The engine is
+  therefore filled once the top is routed.
+
+Each SRAM's own shapes on a layer that a rule names keep that rule's
+space as a box, since the SRAMs' wells reach 0.225 um past their
+outlines.
+
+TopMetal2 over the engine belongs to the top, whose straps take three
+10 um lanes of every 75 um there: one over each of the engine's VDD and
+VSS straps and a VDD strap between them. The engine's supplies stop at
+TopMetal1, and the kit's fill shapes in the free lanes alone would have
+brought the engine to about 19%, short of TM2.c's 25%. The engine
+therefore also fills the lanes of the top's straps over its own supply
+straps, 0.5 um inside them. In the top those shapes lie under the top's
+straps, and every other TopMetal2 fill shape stands 3 um off the top's
+straps (TM2Fil.c).
+
+Fill adds capacitance, which the sign-off extraction does not see,
+because it reads no fill shape from the database. The flow therefore
+extracts each filled level a second time with every fill shape as a
+wire of VSS, and times every mode at the slow and fast corners on those
+parasitics. Grounded fill holds more capacitance than floating fill, so
+these figures are a bound. With no density target the engine lost
+0.39 ns of setup slack, mostly to fill on Metal4 and TopMetal1, and with
+the kept wires clear on their own layers alone the top lost its setup
+slack in the isolated mode (run record "Fill and density").
+
 Timing budgets
 --------------
 
@@ -864,7 +948,7 @@ A timing model is written for every mode and corner, each in a session
 of its own with one corner loaded, from the mode's constraints without
 ``set_driving_cell``. The writer would otherwise count the clock port's
 driver into every arc. A model agrees with its routed level when, for
-every port group, mode and corner, the worst setup and the worst hold
+every port, mode and corner, the worst setup and the worst hold
 slack of the model in a wrapper differ from the flat slack, both with
 the port budgets counted from the clock port, by no more than the sum of
 three terms:
@@ -880,11 +964,11 @@ because a model holds each port's net as a lumped pin capacitance, so a
 driver outside it sees another load than on the routed net (0.020 ns on
 the engine's clock at the slow corner). The third covers table
 interpolation and the lumped output nets, whose largest share seen was
-0.75%, on ``tdo``. Where a port is bounded with ``set_max_delay
+0.31%, on ``s_axi_rdata[4]``. Where a port is bounded with ``set_max_delay
 -ignore_clock_latency``, the model's arc counts from the clock pin, so
 the flat slack is compared after the capture clock's latency inside the
-block is added to it. The tolerances came to 7 to 82 ps (run record
-"Timing models").
+block is added to it. The tolerances came to 7 to 128 ps on the
+layouts of release 1.2 (run record "Timing models").
 
 SRAM read capture
 ~~~~~~~~~~~~~~~~~
