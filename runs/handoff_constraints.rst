@@ -283,14 +283,63 @@ inputs was tried first and passed the check: the inputs have no input
 delay, so the timer makes no hold check from them either way, and that
 exception changes nothing in this timer.
 
+On the filled layouts
+---------------------
+
+Release 1.3 writes the hand-off constraints from the filled databases,
+on the parasitics that take the fill as grounded metal (run record "Fill
+and density"). The release run's ``make views`` timed all 15 files
+against the project's constraints in the router, as above: all 240
+comparisons were equal, and each failing case failed on its group.
+
+``make timer-compare`` was run again at dbacdcd on the filled layouts,
+with the whole sign-off runs of both filled levels (3.5 minutes). It now
+fails its 2 ps bound in 10 of the 30 sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock, corner
+     - Arrival difference, the router's session
+     - The same, sign-off's session
+   * - engine ``clk``, slow (func and shift)
+     - -0.111 ps
+     - +8.998 ps
+   * - engine ``clk``, typ (func and shift)
+     - +6.576 ps
+     - -0.885 ps
+   * - top ``clk``, slow (func and shift)
+     - -4.696 ps
+     - +4.700 ps
+   * - top ``clk``, slow, isolated
+     - -3.051 ps
+     - +17.808 ps
+   * - top ``clk``, typ (func and shift)
+     - -0.699 ps
+     - -3.229 ps
+   * - top ``clk``, typ, isolated
+     - -4.353 ps
+     - -3.667 ps
+
+Every other session stays within 2 ps. The two timers now read different
+parasitics: the router's session reads the grounded-fill SPEF that the
+hand-off carries, and sign-off reads its own extraction, which holds no
+fill. Each picks the register nearest the mean of its own arrivals, and
+the fill moves those arrivals by up to 0.045 ns at the slow corner, so the
+picks part. This failure stands as a miss. The hand-off files are
+consistent with the hand-off SPEF, which is what the 1 ps check holds
+them to.
+
 Open and weak points
 --------------------
 
 - The hand-off files carry the register that the router's timer picks,
   and sign-off counts from another one for ``clk`` in every session and
-  for ``tck`` at the fast corner. The two lie at most 1.1 ps apart
-  (above). The check does not see this, because it times both files in
-  the router.
+  for ``tck`` at the fast corner. The two lay at most 1.1 ps apart on the
+  unfilled layouts, and lie up to 17.8 ps apart on the filled ones, where
+  the two timers read different parasitics (above); ``make
+  timer-compare`` fails its 2 ps bound there. The 1 ps check does not
+  see this, because it times both files in the router.
 - The router reads the top's ``isolated`` mode at the slow corner
   0.040 ns below sign-off (0.115 against 0.155 ns) on one path. The
   cause is the router's joint-input model on one gate, which sign-off's

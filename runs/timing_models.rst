@@ -480,6 +480,25 @@ stop with an error when the third case named ``cfg_hash_key[21]`` (the
 group line then read outside tolerance) and when it named a port that
 was not damaged.
 
+On the filled layouts
+---------------------
+
+The release 1.3 run (dbacdcd, ``make signoff THREADS=4`` from a clean
+checkout) wrote the 15 models from the filled databases on the
+parasitics that take the fill as grounded metal, with the filled
+engine's views at the top, and checked them port by port as above::
+
+    check: 15 models, 9150 ports compared, 204 n/a, 0 failed
+    check: PASS
+    models: the check failed all three damaged models, each on its damaged port, as it must
+
+The ports nearest their tolerances were ``time_now[1]`` hold in the
+engine, -0.024 of 0.035 ns at the slow corner, ``tdo`` setup in the top,
+-0.027 of 0.042 ns at the slow corner, and ``desc0_valid`` hold in the
+top's isolated mode, -0.014 of 0.020 ns at the fast corner. The damaged
+model behind its group's worst picked ``cfg_hash_key[90]`` again, 0.413 ns
+behind the group's worst.
+
 Open and weak points
 --------------------
 
@@ -503,8 +522,8 @@ Open and weak points
 - A chip that bounds the reset and ``pwr_good`` pins with
   ``-ignore_clock_latency`` against these models reads them too generous
   by the capture latency, up to 1.05 ns at the engine and 1.91 ns at the
-  top (slow corner). Such a bound must count from the clock pin instead.
-  The integration notes do not say this yet.
+  top (slow corner). Such a bound must count from the clock pin instead,
+  as the integration notes say (section "Clocks and port budgets").
 - The clock port's driver makes every arc read up to 0.020 ns late in a
   chip's timing: outputs and input hold are pessimistic and input setup
   optimistic by that much.
