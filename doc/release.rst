@@ -1,6 +1,65 @@
 Chugach-FRG releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 of Chugach-FRG is commit dbacdcd, tagged ``v1.3``. It
+fills both levels and times them with their fill. The RTL, the cells and
+every wire of both routed layouts are those of release 1.2, rebuilt byte
+for byte, and the fill stage adds fill alone.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - fill
+     - filler cells in the rows, no metal or Activ fill
+     - a fill stage at each level (``7_fill``, ``8_fill``) with the
+       kit's shapes on Activ and Metal1 to TopMetal2, in the database
+       and the GDS
+   * - density rules
+     - not run
+     - on in both sign-off configurations, met at both levels
+   * - timing with fill
+     - not run
+     - every mode at the slow and fast corners on parasitics that take
+       the fill as grounded metal, a bound; sign-off's figures leave the
+       fill out, since its extraction reads no fill
+   * - hand-off
+     - unfilled GDS, parasitics of the routed layouts
+     - filled GDS, grounded-fill parasitics, constraints and models
+       built from the filled layouts
+   * - model check
+     - each port group's worst path
+     - every port's worst setup and hold path
+
+The engine's fill reads the top's TopMetal1 over the engines, so the
+engine is filled once the top is routed. The chip must keep its own fill
+out of the block and check the density of windows that straddle its
+outline (integration notes, section "Fill and density").
+
+What was run
+~~~~~~~~~~~~
+
+From a clean checkout of dbacdcd with an empty ``build/``,
+``make signoff THREADS=4`` took 55 minutes. Both levels gave SIGNOFF
+PASS with the release bars and the density rules, with every recorded
+figure equal to its value in ``runs/signoff.csv``, and the own checks,
+the isolation runs and their failing cases passed. The routed DEFs equal
+those of release 1.2 (engine 58f4d9f4, top d863084b), and each filled
+DEF (engine 030cf50a, top 456d1dcb) equals its routed one outside the
+fill. The whole sign-off runs of both filled levels passed the kit's
+main, extra and density rules. With the fill taken as grounded metal,
+the engine keeps +0.422 ns of setup and +0.065 ns of hold slack and the
+top +0.127 ns and +0.089 ns, +0.085 ns in the isolated mode as the
+router reads it (run records "Release runs" and "Fill and density").
+
 Release 1.2
 -----------
 

@@ -322,3 +322,63 @@ the paths, reports and causes.
      -
      - 311,612 / 581,513
      - release
+   * - per-port model check, release 1.2 layouts, 95085eb
+     - both
+     - 9,150 ports within their own tolerances, 204 n/a; three damaged models fail, one behind its group's worst
+     -
+     -
+     -
+     -
+     -
+     -
+     - timing_models
+   * - timer comparisons, release 1.2 layouts, df355b9
+     - both
+     - isolated top 0.040 ns from the router's joint-input model on one arc; reference registers within 1.1 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - isolated_timing, handoff_constraints
+   * - fill stage and timing on grounded fill, flow at dbacdcd
+     - both
+     - filled; every mode positive at slow and fast, flat timing positive
+     - 0.422 / 0.127
+     - 0
+     - 0.065 / 0.089
+     -
+     -
+     - 311,612 / 581,513
+     - fill
+   * - whole sign-off on the filled engine with the density rules, dbacdcd
+     - engine
+     - sign-off PASS, 30 passed, main, extra and density rules
+     - 0.639
+     - 0
+     - 0.059
+     -
+     - 0 (sign-off, main, extra and density)
+     - 311,612
+     - fill
+   * - whole sign-off on the filled top with the density rules, dbacdcd
+     - top
+     - sign-off PASS, 31 passed, main, extra and density rules
+     - 0.155
+     - 0
+     - 0.090
+     -
+     - 0 (sign-off, main, extra and density)
+     - 581,513
+     - fill
+   * - release 1.3, ``make signoff`` from a clean checkout of dbacdcd
+     - both
+     - sign-off PASS at both levels with the release bars and the density rules; routed DEFs equal to release 1.2, filled DEFs equal outside the fill; hand-off checks pass
+     - 0.639 / 0.155 (0.422 / 0.127 with fill)
+     - 0
+     - 0.059 / 0.090 (0.065 / 0.089 with fill)
+     -
+     - 0 (sign-off, main and density)
+     - 311,612 / 581,513
+     - release, fill

@@ -1,6 +1,62 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit dbacdcd, tagged ``v1.3``. It was cloned into a
+fresh folder beside the project's lock, with an empty ``build/``, and
+built with ``make signoff THREADS=4``, which took 55 minutes (14:37 to
+15:31 UTC on 2026-12-21, 3,280 s) and ended with exit code 0. The rule
+is that of release 1.2, with the fill of both levels in ``make top``,
+the density rules in both sign-off configurations, and ``make fill-only
+fill-only-bad`` after the own checks.
+
+The routed DEFs came out byte for byte equal to those of release 1.2:
+the engine's ``6_final`` begins with 58f4d9f4 and the top's ``7_final``
+with d863084b, and the netlists are those of release 1.2 too (engine
+1ee99aac, top efdbe005). The filled DEFs begin with 030cf50a (engine
+``7_fill``) and 456d1dcb (top ``8_fill``), equal to those of the build in
+which the whole runs were made, and so are both filled GDS files. Each
+filled DEF equals its routed one outside its ``FILLS`` section, line for
+line (``make fill-only``), so the cells, their places, the supply wires
+and the signal wires are those of release 1.2::
+
+    fill: build/engine/7_fill.def against build/engine/6_final.def
+    fill: 371278 lines of cells, pins, supply and signal wires equal
+    fill: build/top/8_fill.def against build/top/7_final.def
+    fill: 938292 lines of cells, pins, supply and signal wires equal
+    fill: the check failed a moved cell, as it must
+    handoff: every hand-off constraint file times its level as the project's constraints do
+    check: 15 models, 9150 ports compared, 204 n/a, 0 failed
+    models: the check failed all three damaged models, each on its damaged port, as it must
+    manifest: 45 files in build/handoff/MANIFEST
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frg_top: 31 passed; not applicable: frozen, rebuilt, faults
+    checks: every own check passed, and each failed its bad input
+    iso: the isolation run failed with the clamps open, on the RTL and on the netlists, as it must
+    views: the manifest failed a missing file and a changed one, as it must
+
+Both sign-off runs read the density rules, and the drc check passed at
+both levels with no marker (619 s at the engine and 1,431 s at the top,
+against 565 s and 1,093 s in release 1.2). The record check compared 19
+figures of each level with ``runs/signoff.csv`` and every one equalled
+its recorded value, since sign-off's extraction reads no fill, so the
+file needed no change. Flat timing across the engine boundary, now on
+the parasitics that take the fill as grounded metal, gave +0.127 ns of
+setup (+0.294 ns across an engine boundary) and +0.068 ns of hold
+(+0.377 ns across). ``clk`` reaches the bridge 0.105 ns after ``aclk``
+at the slow corner, as before.
+
+The whole sign-off runs of the filled levels with the kit's extra rules
+and the density rules were made in another build of the same commit,
+whose DEFs and GDS files are byte for byte those of the release, and
+passed at both levels (run record "Fill and density"). The hand-off
+holds 45 files, with the filled GDS of both levels and the grounded-fill
+parasitics. Its ``MANIFEST`` names the commit as ``v1.2-27-gdbacdcd``,
+since the tag came after the run. CI (``.ci/run`` on a clean clone of
+dbacdcd, empty ``HOME``) passed in 14 minutes beside these runs.
+
 Release 1.2
 -----------
 
