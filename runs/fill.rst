@@ -96,8 +96,8 @@ and 0.016 ns to Metal1, which sums to the 0.39 ns lost with all of them.
 Most of it was fill above and below long wires on layers that needed
 far less fill than they got, hence the density targets. The top's worst
 path after the fourth plan started at a bank's read register, whose
-``sg13g2_buf_1`` drives a 0.285 pF net, and both clock trees' insertion
-grew by 0.11 to 0.18 ns, mostly from fill above and below the clock
+``sg13g2_buf_1`` drives a 0.285 pF net, and the capture clock's
+insertion there grew by 0.114 ns, from fill above and below the clock
 wires, hence the last plan.
 
 Sign-off's kit decks then found faults in the first filled engine
@@ -115,10 +115,10 @@ and every engine cut lay on a top cut, but sign-off's routing check
 failed it, since the engine's supplies must stop at TopMetal1
 (``top_supply_layer``). The engine now fills the lanes of the top's
 straps over its own supply straps as well, 0.5 um inside them, where the
-top's straps cover the fill. Sign-off's space rule TM2Fil.c measures
-only between shapes that face each other from outside, so fill under a
-strap keeps it, as a check of the rule's own operation on nested shapes
-showed before the change.
+top's straps cover the fill. The deck measures TM2Fil.c between shapes
+that face each other from outside, so fill under a strap keeps it, as a
+trial of the deck's separation operation on nested and overlapping
+shapes showed before the change.
 
 Two further faults showed up in a check of the fill rules over the
 filled top's GDS before the next runs. The top routes signals on
@@ -137,36 +137,40 @@ What the extraction sees
 
 Sign-off extracts the layout from the DEF that it is given, with
 OpenROAD. The parasitics that sign-off wrote for the filled engine (its
-whole run at 8f04db3, ``parasitics/``) were set beside two extractions
-of the same filled DEF in OpenROAD with the flow's ``extract.tcl``, one
-as it stands and one with its ``FILLS`` section taken out:
+whole run at dbacdcd, ``parasitics/``) were set beside those of its
+timing run on the unfilled engine of release 1.2, and beside two
+extractions of the filled DEF in OpenROAD with the flow's
+``extract.tcl``, one as it stands and one with its ``FILLS`` section
+taken out:
 
 .. list-table::
    :header-rows: 1
 
-   * - Parasitics of the filled engine, slow corner
+   * - Parasitics of the engine, slow corner
      - Total capacitance of 15,039 nets
-     - Against the DEF without fill
-   * - sign-off's
-     - 246.517 pF
+     - Against sign-off's of the unfilled engine
+   * - sign-off's, filled engine
+     - 246.402 pF
      - equal, file for file but for the date
-   * - the flow's extraction of the DEF with fill
-     - 246.517 pF
+   * - the flow's extraction of the filled DEF
+     - 246.402 pF
+     - equal, file for file but for the date
+   * - the same without its ``FILLS`` section
+     - 246.402 pF
      - equal, file for file but for the date
    * - the flow's extraction with every fill shape as ground
-     - 260.106 pF (+5.5%)
-     - 14,003 nets differ
+     - 260.255 pF (+5.6%)
+     - 14,121 nets differ
 
 The same held at the typical and fast corners. The extraction reads no
-fill shape, so sign-off's figures leave the fill out (the 0.115 pF over
-release 1.2's 246.402 pF is the engine's new TopMetal2 straps). The
-flow's own extraction stands in: the fill stage writes the layout once
-more with every fill shape as a wire of VSS (``7_fill_grounded.def``,
+fill shape, so sign-off's figures leave the fill out. The flow's own
+extraction stands in: the fill stage writes the layout once more with
+every fill shape as a wire of VSS (``7_fill_grounded.def``,
 ``8_fill_grounded.def``), which the extraction reads as any other ground
 wire. Floating fill holds less capacitance than grounded fill, so these
 parasitics are a bound. Nets that run beside fill show it:
-``u_table.g_word[1].word[63]`` rose from 113.5 to 144.7 fF and the reset
-net ``net3521`` from 171.0 to 204.4 fF.
+``u_table.g_word[1].word[63]`` rose from 113.4 to 144.6 fF and the reset
+net ``net3521`` from 171.0 to 206.1 fF.
 
 Timing with fill
 ----------------
