@@ -12,6 +12,17 @@ release 1.2 (engine ``58f4d9f4``, top ``d863084b``), with the flow at
 the commits named below. The release run (run record "Release runs",
 release 1.3) rebuilt the same fill from a clean checkout.
 
+.. image:: ../doc/images/fill_engine.png
+   :width: 600
+   :alt: The engine's Metal2 and Metal3 wires with fill in the gaps between them, 60 x 30 um of logic
+
+.. image:: ../doc/images/fill_top.png
+   :width: 600
+   :alt: The top's TopMetal1 and TopMetal2 at the tap VSS_tap_south0, with fill clear of the straps and the tap
+
+Both pictures are drawn by ``make fill-pictures`` from the filled GDS
+files.
+
 Densities before fill
 ---------------------
 
