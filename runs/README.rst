@@ -342,6 +342,36 @@ the paths, reports and causes.
      -
      -
      - isolated_timing, handoff_constraints
+   * - first fill plans on grounded fill, flow between 4489533 and 9d2bdde
+     - both
+     - filled; engine lost 0.39 ns with no density target, top isolated at -0.0004 ns (router) with keep-outs on the wires' own layers only
+     - 0.248 / 0.040
+     - 0
+     - 0.067 / 0.089
+     -
+     -
+     - 311,612 / 581,513
+     - fill
+   * - whole sign-off on the first filled engine, fill of 4489533
+     - engine
+     - FAIL drc (AFil.b 2, M1Fil.b 3, M2Fil.b 13, M3Fil.b 15, TM2Fil.a1 98); stopped after its drc check
+     - 0.639
+     - 0
+     - 0.059
+     -
+     - 131 (sign-off, extra rules)
+     - 311,612
+     - fill
+   * - whole sign-off on the engine with the top's TopMetal2 straps drawn in, a9bd452
+     - engine
+     - FAIL routing (top_supply_layer: VDD and VSS on TopMetal2); stopped after that check
+     - 0.639
+     - 0
+     - 0.059
+     -
+     -
+     - 311,612
+     - fill
    * - fill stage and timing on grounded fill, flow at dbacdcd
      - both
      - filled; every mode positive at slow and fast, flat timing positive
@@ -382,3 +412,13 @@ the paths, reports and causes.
      - 0 (sign-off, main and density)
      - 311,612 / 581,513
      - release, fill
+   * - timer comparison on the filled layouts, dbacdcd
+     - both
+     - FAIL: reference registers of the two timers up to 17.8 ps apart in 10 of 30 sessions, against a 2 ps bound
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_constraints
