@@ -238,7 +238,7 @@ def fill_layer(args, name):
         placed = thin_out(placed, existing, max(wanted, 0), layout)
     report = (f"fill: {name} {placed.count()} shapes, {100 * drawn / die.area():.2f}% drawn, "
               f"{100 * placed.area() / die.area():.2f}% fill, {100 * (drawn + placed.area()) / die.area():.2f}% in all")
-    return report, [(box.bbox().left, box.bbox().bottom, box.bbox().right, box.bbox().top) for box in placed.each()]
+    return report, layout.dbu, [(box.bbox().left, box.bbox().bottom, box.bbox().right, box.bbox().top) for box in placed.each()]
 
 
 def main():
@@ -249,13 +249,11 @@ def main():
         results = pool.starmap(fill_layer, [(args, name) for name in names])
 
     # Write metal fill as text and front-end fill as GDS
-    layout = db.Layout()
-    layout.read(args.gds)
     frontend = db.Layout()
-    frontend.dbu = layout.dbu
+    frontend.dbu = results[0][1]
     frontend_top = frontend.create_cell(args.top)
     with open(args.metal_out, "w") as metal_out:
-        for name, (report, boxes) in zip(names, results):
+        for name, (report, _, boxes) in zip(names, results):
             print(report)
             if name.startswith("Metal") or name.startswith("TopMetal"):
                 for box in boxes:
