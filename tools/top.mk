@@ -11,7 +11,7 @@ ENGINE_VIEWS ?= $(BUILD)/engine/views
 TOP_ENV = TOP_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) ENGINE_VIEWS=$(ENGINE_VIEWS) THREADS=$(THREADS)
 TOP_LAYPNR = laypnr -threads $(THREADS) -exit
 TOP_COMMON = flow/top/settings.tcl flow/common/libraries.tcl
-TOP_STAGES := floorplan pins grid place cts route final fill
+TOP_STAGES := floorplan pins grid place cts route final
 
 .PHONY: top top-gds top-eco top-pictures top-synth top-floorplan top-pins top-grid top-place top-cts top-route top-final \
 	top-timing top-ir-floorplan top-check-floorplan top-check-floorplan-bad top-check-taps-bad top-early top-ci top-clean top-views \
