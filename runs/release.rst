@@ -57,6 +57,13 @@ parasitics. Its ``MANIFEST`` names the commit as ``v1.2-27-gdbacdcd``,
 since the tag came after the run. CI (``.ci/run`` on a clean clone of
 dbacdcd, empty ``HOME``) passed in 14 minutes beside these runs.
 
+After the tag, f10b07d stopped the fill script from reading the whole
+layout a second time, and 3a80dcc dropped an unused entry from the top's
+stage list. ``make engine-fill top-fill THREADS=8`` on the release's
+layouts then wrote both filled DEFs and GDS files byte for byte as the
+release did, and the grounded-fill parasitics equal but for their date,
+with the same timing in every mode.
+
 Release 1.2
 -----------
 
