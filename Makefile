@@ -11,6 +11,7 @@ help:
 	@echo "make engine       frg_engine from RTL to GDS and views"
 	@echo "make top          frg_top from RTL to GDS, then the fill of both levels"
 	@echo "make views        hand-off views of both levels"
+	@echo "make em           electromigration of both supply grids (after sign-off)"
 	@echo "make ci           the checks that CI runs"
 	@echo "make signoff      every level from a clean checkout, then sign-off"
 
@@ -21,6 +22,7 @@ help:
 -include tools/checks.mk
 -include tools/handoff.mk
 -include tools/models.mk
+-include tools/em.mk
 
 # CI: lock, design and testbench checks, then each level's flow checks
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -210,4 +212,4 @@ ir-maps:
 signoff: views
 	signoff run signoff/frg_engine.toml --release -j $(THREADS)
 	signoff run signoff/frg_top.toml --release -j $(THREADS)
-	$(MAKE) own-checks iso-netlist iso-bad views-bad fill-only fill-only-bad
+	$(MAKE) own-checks iso-netlist iso-bad views-bad fill-only fill-only-bad em
