@@ -45,27 +45,31 @@ The load
   load cannot be found, or if the drop check of the run did not pass.
 
 Matching a segment to the layout
-  The solver slices each layer's merged supply shapes into rectangles, puts
-  nodes at their centres, their overlaps and on every cut, and merges nodes
-  closer than its node pitch; so a node may stand a few microns from the
-  cut or wire it stands for.
+  The solver merges each layer's supply shapes (wires, pins, the metal
+  plates of via arrays, and the supply pin shapes of blocks and cells),
+  slices them into rectangles, puts nodes at their centres, their overlaps
+  and on every cut, and merges nodes closer than its node pitch; so a node
+  may stand a few microns from the cut or wire that it stands for.
   - A segment between two nodes of one layer is a wire. It is matched to
-    the supply wire, supply pin or block supply pin rectangles of its net
-    and layer that hold its ends. Its width is the extent of the rectangle
-    across the segment (the smaller side for a segment that is not along
-    an axis). Where no one rectangle holds both ends, the narrowest of the
-    rectangles that hold either end is taken, so the width is never
-    overstated.
+    the rectangles of its net and layer that hold its ends, of any of the
+    kinds above. A rectangle's width is its extent across the segment (its
+    smaller side for a segment that is not along an axis). The metal at
+    each end is at least as wide as the widest rectangle that holds that
+    end, and the narrower of the two ends is the segment's width.
   - A segment between nodes of two layers is a via. It is matched to the
     via array of its net and layer pair whose cuts' bounding box lies
-    nearest to both nodes, within --via-reach microns. The solver puts each
-    cut, or each small array, between its own two nodes, so an array can
-    take several segments: its current is their sum. The cuts of an array
-    stand in parallel between the same two metal plates, each of the kit's
-    one size and resistance, so the array's current is taken as shared
-    equally among its cuts; uneven sharing inside an array is not judged.
-    Where two arrays lie equally near (within 0.5 um), the segment's whole
-    current is counted in each, so that nothing is understated.
+    nearest to both nodes, within --via-reach microns. The solver puts a
+    small array between two nodes, and a larger one cut by cut, merging
+    the nodes of neighbouring cuts, so an array can take several segments;
+    its current is their sum. Each cut of the array is given to the
+    segment whose midpoint lies nearest, and the cuts given to one segment
+    share its current equally: they stand in parallel between the same
+    plates, each of the kit's one size and resistance, within the solver's
+    node pitch; a segment given no cut puts its current on its nearest
+    cut. An array is judged by the larger of its current over its
+    cuts' limit and its busiest cut over one cut's limit. Where two arrays
+    lie equally near (within 0.5 um), the segment's whole current is
+    counted in each, so that nothing is understated.
 A segment that matches nothing fails the run, as does a line that cannot
 be read, a net or file that is missing, and a load that cannot be found.
 """
@@ -75,6 +79,8 @@ import collections
 import csv
 import json
 import math
+
+import numpy
 import os
 import re
 import sys
@@ -151,6 +157,37 @@ def read_limits(path):
         if density.get(name) != figure:
             stop(f"{name}: the LEF gives {density.get(name)} mA per via, the process specification {figure}")
     return order, density
+
+
+def worst_cut_ma(via):
+    """The largest current of one cut of an array. The solver puts a small
+    array between two nodes; a larger one cut by cut, and then merges the
+    nodes of neighbouring cuts, so that each segment stands for the cuts
+    nearest to it. Each cut is given to the segment whose midpoint lies
+    nearest, and the cuts given to one segment share its current equally.
+    A segment that is given no cut puts its whole current on the cut
+    nearest to it, so the array's current is kept."""
+    segments = via["segments"]
+    if not segments:
+        return 0.0
+    if len(segments) == 1:
+        return segments[0][2] / via["cuts"]
+    columns, rows, width, height = via["grid"]
+    x0, y0, x1, y1 = via["box"]
+    xs = numpy.linspace(x0 + width / 2, x1 - width / 2, columns)
+    ys = numpy.linspace(y0 + height / 2, y1 - height / 2, rows)
+    cuts = numpy.array([(x, y) for x in xs for y in ys])
+    mids = numpy.array([(x, y) for x, y, _ in segments])
+    amps = numpy.array([ma for _, _, ma in segments])
+    squared = ((cuts[:, None, :] - mids[None, :, :]) ** 2).sum(axis=2)
+    owner = numpy.argmin(squared, axis=1)
+    counts = numpy.bincount(owner, minlength=len(segments))
+    load = numpy.zeros(len(cuts))
+    shared = counts > 0
+    load += (amps / numpy.maximum(counts, 1))[owner]
+    for index in numpy.nonzero(~shared)[0]:
+        load[numpy.argmin(squared[:, index])] += amps[index]
+    return float(load.max())
 
 
 def read_run_power(run):
@@ -284,14 +321,18 @@ def read_wiring(path, nets):
             try:
                 if fields[0] == "wire" and len(fields) == 7:
                     wires[(fields[1], fields[2])].append((*map(float, fields[3:7]), "wire"))
-                elif fields[0] == "via" and len(fields) == 18:
+                elif fields[0] == "via" and len(fields) == 22:
                     box = tuple(map(float, fields[6:10]))
+                    columns, rows = int(fields[18]), int(fields[19])
+                    if columns * rows != int(fields[5]):
+                        raise ValueError
                     # the plates below and above are wiring too
                     wires[(fields[1], fields[3])].append((*map(float, fields[10:14]), "via plate"))
                     wires[(fields[1], fields[4])].append((*map(float, fields[14:18]), "via plate"))
                     vias[fields[1]].append({"cut": fields[2], "bottom": fields[3], "top": fields[4],
                                             "cuts": int(fields[5]), "box": box, "amps": 0.0,
-                                            "segments": 0})
+                                            "grid": (columns, rows, float(fields[20]), float(fields[21])),
+                                            "segments": []})
                 elif fields[0] == "pin" and len(fields) == 8:
                     box = tuple(map(float, fields[4:8]))
                     pins[fields[1]].append((fields[2], fields[3], box))
@@ -454,7 +495,7 @@ def main():
                     ambiguous += 1
                 for _, _, via in best:
                     via["amps"] += ma
-                    via["segments"] += 1
+                    via["segments"].append(((x0 + x1) / 2.0, (y0 + y1) / 2.0, ma))
         if unmatched:
             fail(f"{net}: {unmatched} segments match no supply wire or via array")
         out.append(f"  {ambiguous} via segments lay equally near two arrays and were counted in each")
@@ -464,8 +505,10 @@ def main():
         for via in vias[net]:
             limit = density[via["cut"]] * via["cuts"]
             box = via["box"]
-            via_rows[via["cut"]].append((via["amps"] / limit, via["amps"], limit, via["cuts"],
-                                         f"{where((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)}", via))
+            per_cut = worst_cut_ma(via)
+            ratio = max(via["amps"] / limit, per_cut / density[via["cut"]])
+            via_rows[via["cut"]].append((ratio, via["amps"], limit, via["cuts"],
+                                         f"{where((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)}", via, per_cut))
         for layer in routing:
             rows = wire_rows.get(layer)
             if rows:
@@ -478,7 +521,7 @@ def main():
             if rows:
                 top = max(rows, key=lambda r: r[0])
                 summary.append((net, cut, "via array", top[0], f"{top[1]:.4f} mA of {top[2]:.3f} mA, "
-                                f"{top[3]} cuts, at {top[4]}",
+                                f"{top[3]} cuts, {top[6]:.4f} mA in its busiest cut, at {top[4]}",
                                 sum(r[0] > 1.0 for r in rows), sum(r[0] > 0.8 for r in rows), len(rows)))
         for row in summary:
             if row[0] == net and row[3] > worst_overall[0]:

@@ -3,11 +3,13 @@
 # Reads the final filled database and writes, by query of its special
 # wiring, one line for each piece of each supply net:
 #   wire NET LAYER XMIN YMIN XMAX YMAX              a wire rectangle
-#   via NET CUTLAYER BOTTOM TOP CUTS XMIN YMIN XMAX YMAX BOTTOMBOX TOPBOX
+#   via NET CUTLAYER BOTTOM TOP CUTS XMIN YMIN XMAX YMAX BOTTOMBOX TOPBOX COLUMNS ROWS CUTW CUTH
 #                                                   a via array: its cuts,
-#                                                   their bounding box, and
-#                                                   the boxes of its metal
-#                                                   plates below and above
+#                                                   their bounding box, the
+#                                                   boxes of its metal
+#                                                   plates below and above,
+#                                                   its columns and rows of
+#                                                   cuts, and a cut's size
 #   pin NET NAME LAYER XMIN YMIN XMAX YMAX          a supply pin of the level
 #   macro NAME MASTER XMIN YMIN XMAX YMAX           a placed block (SRAM, engine)
 #   mpin NAME PIN NET LAYER XMIN YMIN XMAX YMAX     a block's supply pin shape
@@ -48,6 +50,8 @@ foreach name $::env(EM_NETS) {
         set cut_layer ""
         set box [odb::Rect]
         $box mergeInit
+        set columns [dict create]
+        set rows [dict create]
         set plates [dict create $bottom [odb::Rect] $top [odb::Rect]]
         [dict get $plates $bottom] mergeInit
         [dict get $plates $top] mergeInit
@@ -61,12 +65,15 @@ foreach name $::env(EM_NETS) {
           incr cuts
           set cut_layer [$layer getName]
           $box merge $r
+          dict set columns [expr {[$shape xMin] + [$shape xMax]}] 1
+          dict set rows [expr {[$shape yMin] + [$shape yMax]}] 1
+          set cut_size "[um [expr {[$shape xMax] - [$shape xMin]}]] [um [expr {[$shape yMax] - [$shape yMin]}]]"
         }
         if {$cuts == 0} {
           puts "em_wiring: FAIL via without cuts on $name at [rect $sbox]"
           exit 1
         }
-        puts $out "via $name $cut_layer $bottom $top $cuts [rect $box] [rect [dict get $plates $bottom]] [rect [dict get $plates $top]]"
+        puts $out "via $name $cut_layer $bottom $top $cuts [rect $box] [rect [dict get $plates $bottom]] [rect [dict get $plates $top]] [dict size $columns] [dict size $rows] $cut_size"
         incr vias
       } else {
         puts $out "wire $name [[$sbox getTechLayer] getName] [rect $sbox]"
