@@ -268,9 +268,12 @@ def read_sources(ir, net):
     if not os.path.isfile(path):
         stop(f"{path} is missing")
     sources = []
-    dbu = None
+    volts = None
     with open(path) as stream:
         for line in stream:
+            match = re.match(r'set ::so::volts "([0-9.]+)"', line)
+            if match:
+                volts = float(match.group(1))
             if line.startswith("set ::so::sources "):
                 for layer, box in re.findall(r'\[list "(\w+)" \[list ((?:"-?\d+" ?){4})\]\]', line):
                     sources.append((layer, [int(v) for v in re.findall(r'-?\d+', box)]))
@@ -278,7 +281,9 @@ def read_sources(ir, net):
                     stop(f"{path}: the sources line holds no source that can be read")
     if not sources:
         stop(f"{path} names no source")
-    return sources
+    if not volts:
+        stop(f"{path} gives no supply voltage")
+    return sources, volts
 
 
 def read_currents(ir, net, layers):
@@ -437,7 +442,7 @@ def main():
         path, segments = read_currents(ir, net, set(routing))
         if len(segments) != resistors:
             stop(f"{path} holds {len(segments)} segments, its log {resistors}")
-        sources = read_sources(ir, net)
+        sources, volts = read_sources(ir, net)
         out.append(f"{net}: {len(segments)} segments from {path}, load {power * 1000:.2f} mW at the flood")
 
         # Index the wiring
@@ -529,8 +534,16 @@ def main():
             if row[0] == net and row[5]:
                 fail(f"{net} {row[1]}: {row[5]} {row[2]}s over the kit's limit, worst {100 * row[3]:.1f}% ({row[4]})")
 
-        specials.extend(special_rows(net, segments, sources, pins, wires, vias, via_rows, macros,
-                                     scale, density, args))
+        rows = special_rows(net, segments, sources, pins, wires, vias, via_rows, macros,
+                            scale, density, args)
+        specials.extend(row for row in rows if row[0] != "fed")
+        # What leaves the sources must be the net's load
+        fed = sum(row[1] for row in rows if row[0] == "fed")
+        load_ma = power / volts * 1000.0 * scale
+        out.append(f"  the sources feed {fed:.3f} mA at the drop target's load; the net's load is "
+                   f"{power * 1000:.3f} mW at {volts} V, {load_ma:.3f} mA")
+        if abs(fed - load_ma) > 0.02 * load_ma:
+            fail(f"{net}: the sources feed {fed:.3f} mA, not the {load_ma:.3f} mA of the net's load")
 
     # Every instance is on the ground net, so its drop run carries the run's
     # whole power; the other nets carry their share
@@ -564,13 +577,14 @@ def main():
 
 
 def group(specials, keep=12):
-    """Each table in order; a long one keeps its worst rows and says so."""
+    """Each table in order; the table of straps that are a level's pins
+    keeps its worst rows and says so, the others keep every row."""
     titles = collections.OrderedDict()
     for title, row in specials:
         titles.setdefault(title, []).append(row)
     tables = []
     for title, rows in titles.items():
-        if len(rows) > keep:
+        if len(rows) > keep and title.startswith("Supply pins on"):
             worst = sorted(rows, key=lambda r: -r[0])[:keep]
             tables.append((f"{title} ({keep} worst of {len(rows)})", [r[1] for r in worst]))
         else:
@@ -618,6 +632,7 @@ def special_rows(net, segments, sources, pins, wires, vias, via_rows, macros, sc
             in1 = layer1 == layer and inside(square, x1, y1)
             if in0 != in1:
                 leaving_ma += amps * 1000.0 * scale
+        rows.append(("fed", leaving_ma))
         if layer != "TopMetal2":
             # a strap that is the level's pin: the narrowest wire within it
             metal = [w for w in wires[(net, layer)] if w[4] == "wire" and overlap(w[:4], square)]
