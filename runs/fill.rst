@@ -131,17 +131,20 @@ that face each other from outside, so fill under a strap keeps it, as a
 trial of the deck's separation operation on nested and overlapping
 shapes showed before the change.
 
-Two further faults showed up in a check of the fill rules over the
-filled top's GDS before the next runs. The top routes signals on
+Two further faults showed up in a trial check of the fill rules over
+the filled top's GDS before the next runs, a script outside the
+repository that is not a project check. The top routes signals on
 TopMetal1 over the north engines, 21 and 28 wires, so the engine's
 TopMetal1 fill now treats the top's own TopMetal1 over every engine as
 drawing (the engine is filled once the top is routed). And the SRAMs'
 NWell reaches 0.225 um past their outlines, which put 2,832 of the
 engine's Activ fill shapes inside AFil.d's 1.0 um. The stage now keeps
 each rule's space from the box of the skipped cells' own shapes on each
-layer that the rule names. The same check over the final GDS of both
+layer that the rule names. The same trial over the final GDS of both
 levels then found no fault of MnFil.a1, a2, b, c, TMnFil.a, a1, b, c or
-AFil.b, c, c1, d.
+AFil.b, c, c1, d. The check of the fill is sign-off's: its density deck
+and its DRC decks, main and extra rules, which passed at both levels in
+the whole runs and the release run.
 
 What the extraction sees
 ------------------------
@@ -371,8 +374,10 @@ Open points
   that routed TopMetal1 there differently would need the engine filled
   again.
 - Only setup paths set the keep-outs. Hold rose or held in every mode.
-- The self-check of the fill rules on the final GDS files is a scratch
-  script, not a project check. Sign-off's decks are the check.
+- The trial check of the fill rules on the final GDS files, cited
+  above, was a script outside the repository, not a project check, and
+  cannot be rerun from it. Sign-off's density and DRC decks are the
+  check.
 - ``make timer-compare`` fails its 2 ps bound on the filled layouts,
   because the router reads the grounded-fill parasitics and sign-off
   none (run record "Hand-off constraints").
