@@ -23,6 +23,8 @@ help:
 -include tools/handoff.mk
 -include tools/models.mk
 -include tools/em.mk
+-include tools/capture.mk
+-include tools/scan_description.mk
 
 # CI: lock, design and testbench checks, then each level's flow checks
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
