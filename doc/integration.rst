@@ -337,6 +337,52 @@ tap leaves out the 15 um of VSS between the edge and the inner strap.
 That length adds at most 0.78 mV (0.065%) at the most heavily loaded VSS
 tap, ``VSS_tap_north0``, which takes about 72 mA.
 
+Current at each tap
+~~~~~~~~~~~~~~~~~~~
+
+The chip's TopMetal2 that reaches a tap carries the tap's current. The
+table gives it at 1.25 times the flood power, the load of the drop
+target, from sign-off's drop runs of release 1.4 with the busiest
+engine's power (run record "Electromigration"), and the width of
+TopMetal2 that the kit's limit of 16 mA per um needs for it at 105 C.
+The last column is the share of the kit's limit that the block's own
+TopMetal2 at the tap and the TopVia2 arrays under it reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Current
+     - TopMetal2 width it needs
+     - Block's own TopMetal2, TopVia2 (share of the limit)
+   * - ``VDD_tap_north0`` to ``north4``
+     - 5.70, 9.61, 13.41, 15.45, 9.70 mA
+     - 0.36 to 0.97 um
+     - at most 9.7%, 1.0%
+   * - ``VDD_SW_tap_south0`` to ``south4``
+     - 31.99, 32.86, 22.16, 34.84, 36.16 mA
+     - 1.39 to 2.26 um
+     - at most 22.6%, 4.1%
+   * - ``VSS_tap_south0`` to ``south2``
+     - 11.55, 15.41, 15.92 mA
+     - 0.72 to 1.00 um
+     - at most 5.0%, 0.7%
+   * - ``VSS_tap_north0``, ``north1``
+     - 88.67, 80.36 mA
+     - 5.54 and 5.02 um
+     - 27.7% and 25.1%, 1.7% and 11.4%
+
+A wire of the tap's full 20 um carries 320 mA, so every tap keeps at
+least 72% of that limit; the block's own TopMetal2 at the taps keeps at
+least 72% of its limit too, and every other piece of the block's grid at
+least 74% (its worst is an engine's TopMetal1 strap under
+``VSS_tap_north0``). These margins are to the 105 C limits; the kit
+gives none for the 125 C of the timing corner. ``VSS_tap_north0`` and
+``VSS_tap_north1`` take most of VSS because they stand nearest the north
+engines. The split among the taps of a rail holds every tap at the same
+voltage, as sign-off's drop check does; the chip's own grid up to the
+taps changes it.
+
 Clocks and port budgets
 -----------------------
 
@@ -740,16 +786,16 @@ What sign-off checked
 
 Each level has its own whole sign-off run, the engine first and then
 the top with the engine as a hardened block on the same GDS (run
-records "Engine sign-off", "Top sign-off" and "Top supply taps on the
-outline"). The project's own checks (run record "Own checks") and
-four-state runs (run record "Isolation and reset runs") add what
-sign-off does not judge. The figures below are those of the whole runs
-of both levels in release 1.1, whose top has every tap on the outline
-and whose engine is the engine of release 1.0, unchanged. Both runs gave
-SIGNOFF PASS. The release run of commit 33faba7 (run record "Release
-run") rebuilt both levels from a clean checkout into the same layouts
-and gave SIGNOFF PASS at both levels with the release bars, with every
-figure below equal to its recorded value.
+records "Engine sign-off", "Top sign-off", "Top supply taps on the
+outline" and "Fill and density"). The project's own checks (run record
+"Own checks"), four-state runs (run record "Isolation and reset runs")
+and the electromigration check (run record "Electromigration") add what
+sign-off does not judge. The figures below are those of the release run
+of release 1.4 (run record "Release runs"), which rebuilt both levels
+from a clean checkout, filled them, and gave SIGNOFF PASS at both levels
+with the release bars and the kit's density rules. Its layouts are those
+of release 1.3, and the cells, their places and every routed wire those
+of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -757,17 +803,32 @@ figure below equal to its recorded value.
    * - Check
      - Result
    * - setup at the slow corner, in ``func``, ``isolated`` and ``shift``
-     - 0.155 ns, 0.155 ns and 8.332 ns
+     - top 0.155 ns, 0.155 ns and 8.332 ns; engine 0.639 ns (``func``)
+       and 1.182 ns (``shift``), without fill, as sign-off extracts
    * - hold at the fast corner, in every mode
-     - 0.090 ns
-   * - flat timing across the engine boundary, setup and hold
-     - 0.331 ns and 0.308 ns (own checks)
+     - top 0.090 ns, engine 0.059 ns, without fill
+   * - timing with the fill as grounded metal (own extraction, a bound)
+     - top setup 0.127 ns (``func``) and 0.085 ns (``isolated``, the
+       router's reading), engine 0.422 ns; hold 0.065 ns or more (flow
+       timing at dbacdcd, run record "Fill and density")
+   * - flat timing across the engine boundary, on the grounded-fill
+       parasitics, setup and hold
+     - 0.127 ns (0.294 ns across a boundary) and 0.068 ns (0.377 ns
+       across) (own checks)
    * - static drop per rail at the flood, both levels
      - VDD 0.384%, VDD_SW 0.401%, VSS 0.497%
-   * - DRC, main deck and extra rules
-     - no marker
+   * - density of every fill layer, and the kit's density rules
+     - pass at both levels, with each layer's figure in section "Fill
+       and density"
+   * - DRC, main deck and density rules, and the kit's extra rules
+     - no marker (the extra rules in the whole runs of the same layouts
+       at dbacdcd)
    * - LVS
      - no open, short or port fault
+   * - electromigration of every supply wire and via array at 1.25
+       times the flood power (own check on sign-off's currents)
+     - worst 26.14% of the kit's limit at the top, 12.53% in the engine;
+       busiest signal or clock wire 16.75% (a bound)
    * - testbench on the RTL, coverage, mutants, equivalence,
        clock-domain crossings, antennas, power grid
      - pass
@@ -781,11 +842,14 @@ figure below equal to its recorded value.
 
 These were not checked:
 
-- metal fill and density
-- the DRC of the block against your cells at its west and east edges
+- the density of your fill next to the block, and the DRC of the block
+  against your cells at its west and east edges
+- floating fill in the timing: the bound takes every fill shape as
+  grounded
 - the UPF, and which supply each cell is on, beyond the netlist with
   supply pins
-- dynamic drop and electromigration
+- dynamic drop, and electromigration by alternating, RMS or peak
+  current, or above 105 C
 - behaviour and leakage with VDD_SW off, apart from the four-state run,
   and the first three cycles after an unannounced fall of ``pwr_good``
 - glitches at the clamps and glitch power, since every simulation ran

@@ -792,6 +792,38 @@ had been at the mouth of the north channel in the second whole run
 The top's first run averaged the power over the whole workload run,
 initialization included, which understated the flood.
 
+Current limits
+~~~~~~~~~~~~~~
+
+The grid is held to the kit's current limits (SG13G2 Process
+Specification, section "Maximum Current Densities", 0.01% failures in 11
+years at 105 C) at 1.25 times the flood power, the load of the drop
+target, with the busiest engine's power in every engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+   * - Metal1
+     - 1 mA per um of width; 0.36 mA from 0.16 to 0.36 um
+   * - Metal2 to Metal5
+     - 2 mA per um; 0.6 mA from 0.2 to 0.3 um
+   * - TopMetal1, TopMetal2
+     - 15 and 16 mA per um
+   * - Via1 to Via4, TopVia1, TopVia2
+     - 0.4, 1.4 and 10 mA per via
+
+No piece may exceed its limit, by wire segment at its own width and by
+via array at its cut count and busiest cut. A piece over its limit is
+fixed in the grid script (more cuts, a wider or another strap), never by
+a lower load. The grid as built keeps every piece under 28% of its limit
+(run record "Electromigration"): the Metal1 rails and cell pins under
+22%, the via stacks from the rails under 5%, the TopVia2 arrays under
+18%, the taps' TopMetal2 under 28%, at 20 um for a VSS leg and 10 um for
+an outer strap. The kit gives no derating from 105 C to the 125 C of the
+timing corner, and none is applied.
+
 Fill
 ~~~~
 
