@@ -1,6 +1,54 @@
 Chugach-FRG releases
 ====================
 
+Release 1.4
+-----------
+
+Release 1.4 of Chugach-FRG is commit 735b5a8, tagged ``v1.4``. It holds
+both supply grids to the kit's current limits. The RTL, the layouts and
+the hand-off are those of release 1.3, rebuilt byte for byte, since no
+piece of either grid needed a change.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - electromigration of the supply grids
+     - not judged
+     - ``make em``: every supply wire and via array of both levels held
+       to the kit's current limits at 1.25 times the flood power, on
+       sign-off's own segment currents, scaled to the busiest engine; the
+       worst piece reaches 26.14% of its limit (top) and 12.53% (engine)
+   * - supply taps
+     - drop only
+     - current at the drop target's load and its margin for each tap,
+       for sizing the chip's TopMetal2 (integration notes, section
+       "Current at each tap")
+   * - signal and clock wires
+     - not judged
+     - a bound from the charge that each clock net and the hundred
+       busiest nets move, at most 16.75% of the DC limit
+   * - locked limits
+     - ``shift`` at 40 ns
+     - ``shift`` and ``capture`` at 40 ns; the project has no
+       ``capture`` mode yet
+
+What was run
+~~~~~~~~~~~~
+
+From a clean checkout of 735b5a8 with an empty ``build/``,
+``make signoff THREADS=4`` took 57 minutes. Both levels gave SIGNOFF
+PASS with the release bars and the density rules, with every recorded
+figure equal to its value in ``runs/signoff.csv``; the own checks, the
+isolation runs, the hand-off checks and their failing cases passed, and
+``make em`` passed on the run's own currents and failed both of its bad
+cases (run records "Release runs" and "Electromigration").
+
 Release 1.3
 -----------
 

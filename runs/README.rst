@@ -422,3 +422,23 @@ the paths, reports and causes.
      -
      -
      - handoff_constraints
+   * - electromigration, ``make em`` at 735b5a8 on the whole runs of dbacdcd
+     - both
+     - PASS: worst 12.53% (engine) and 26.14% (top) of the kit's limit at 1.25 times the flood; signal bound 16.75%; both bad cases failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - em
+   * - release 1.4, ``make signoff`` from a clean checkout of 735b5a8
+     - both
+     - sign-off PASS at both levels with the release bars and the density rules; DEFs and GDS equal to release 1.3; hand-off checks pass; ``make em`` passes and fails its bad cases
+     - 0.639 / 0.155 (0.422 / 0.127 with fill)
+     - 0
+     - 0.059 / 0.090 (0.065 / 0.089 with fill)
+     -
+     - 0 (sign-off, main and density)
+     - 311,612 / 581,513
+     - release, em

@@ -1,6 +1,52 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 735b5a8, tagged ``v1.4``. It was cloned into a
+fresh folder beside the project's lock, with an empty ``build/``, and
+built with ``make signoff THREADS=4``, which took 57 minutes (18:26 to
+19:23 UTC on 2026-12-21, 3,415 s) and ended with exit code 0. The rule
+is that of release 1.3, with ``make em`` at its end.
+
+No piece of either grid came near its current limit, so the grid did not
+change, and every layout is that of release 1.3: the routed DEFs begin
+with 58f4d9f4 (engine ``6_final``) and d863084b (top ``7_final``), the
+filled DEFs with 030cf50a (engine ``7_fill``) and 456d1dcb (top
+``8_fill``), and the netlists with 1ee99aac and efdbe005, as before; both
+filled GDS files are byte for byte those of release 1.3. The locked
+limits now also name a ``capture`` mode, which the project does not have
+yet, so sign-off notes that it matches no mode and judges nothing more.
+
+::
+
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frg_top: 31 passed; not applicable: frozen, rebuilt, faults
+    checks: every own check passed, and each failed its bad input
+    iso: the isolation run failed with the clamps open, on the RTL and on the netlists, as it must
+    views: the manifest failed a missing file and a changed one, as it must
+    fill: the check failed a moved cell, as it must
+    em: u_engine3 figures: power_mw=37.927
+    em: PASS frg_engine: worst 12.53% of the kit's limit at 1.25 times the flood power (VSS Metal1 0.0451 mA of 0.360 mA, width 0.26 um, at (851.32, 185.22)-(851.41, 184.72)), margin 87.5% to the 105 C limits
+    em: PASS frg_top: worst 26.14% of the kit's limit at 1.25 times the flood power (VSS TopMetal1 23.5277 mA of 90.000 mA, width 6.00 um, at (942.24, 2047.50)-(942.24, 2053.38)), margin 73.9% to the 105 C limits
+    em: PASS frg_engine signal bound: worst 15.25% (clock net clknet_leaf_4_clk, 0.0915 mA on Metal5 0.20 um), over 567 clock nets and 100 others
+    em: PASS frg_top signal bound: worst 16.75% (signal net net3431, 0.0603 mA on Metal1 0.16 um), over 1178 clock nets and 100 others
+    em: both levels' grids and signal bounds pass, and every bad case failed
+
+Both sign-off runs passed with the release bars and the density rules
+(drc 364 s at the engine and 1,950 s at the top), and the record check
+found all 19 figures of each level equal to ``runs/signoff.csv``, which
+therefore needed no change. The hand-off checks passed as in release
+1.3 (240 constraint comparisons equal; 15 models, 9,150 ports, 204 n/a,
+none failed, each damaged model failed on its damaged port), and the
+hand-off holds the same 45 files. ``make em`` read this run's own
+sign-off folders and ran sign-off's power check on the three engines
+that its engine configuration does not simulate; its tables are those of
+the run record "Electromigration", where every figure comes from this
+run. CI (``.ci/run`` on a clean clone of 735b5a8, empty ``HOME``)
+passed in 13 minutes beside this run.
+
 Release 1.3
 -----------
 
