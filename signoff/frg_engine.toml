@@ -19,6 +19,10 @@ sdc = ["constraints/frg_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/frg_engine_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/frg_engine_capture.sdc"]
+
 [timing]
 max_fanout = 8
 
@@ -39,7 +43,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
@@ -116,11 +120,11 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the engine reset, asserted at any time and released through u_reset_sync"
 
-# In shift, test_mode takes every reset straight from rst_n
+# In shift and capture, test_mode takes every reset straight from rst_n
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizer so that scan controls every reset from the pin"
 
 # Take power over the steady flood alone, without initialization, since

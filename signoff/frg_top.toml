@@ -29,14 +29,18 @@ sdc = ["constraints/frg_top_isolated.sdc"]
 name = "shift"
 sdc = ["constraints/frg_top_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/frg_top_capture.sdc"]
+
 [timing]
 max_fanout = 8
 
-# In shift the functional ports keep their budgets, which the 40 ns shift
-# cycle meets with room to spare
+# In shift and capture the functional ports keep their budgets, which the
+# 40 ns cycle meets with room to spare
 [[timing.port]]
 name = "desc*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_2"
@@ -44,24 +48,24 @@ load_ff = 10
 
 [[timing.port]]
 name = "vrd*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 3.8]
 load_ff = 10
 
 [[timing.port]]
 name = "s_axi_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 # Ports that the specification leaves to the implementation: board signals
-# get half a core cycle, scan a quarter of it outside shift, and scan in
-# shift and the TAP a quarter of their own cycle
+# get half a core cycle, scan a quarter of it outside the scan modes, and
+# scan in shift and capture and the TAP a quarter of their own cycle
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
@@ -158,7 +162,7 @@ reason = "each clock's reset, asserted at any time and released through its own 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "aresetn", "trst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls every reset from rst_n"
 
 # Memory BIST start and status between the TAP and the core
