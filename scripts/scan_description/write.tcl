@@ -12,16 +12,14 @@ set protocol {
   frg_engine {test_mode {1 1} scan_en {1 0} rst_n {1 1}}
   frg_top {test_mode {1 1} scan_en {1 0} rst_n {1 1} aresetn {1 1} trst_n {0 0} pwr_good {1 1}}
 }
-if {![dict exists $protocol $design]} {
-  puts "description: FAIL no test protocol for $design"
-  exit 1
-}
-set pins [dict get $protocol $design]
-
 proc fail {message} {
   puts "description: FAIL $message"
   exit 1
 }
+if {![dict exists $protocol $design]} {
+  fail "no test protocol for $design"
+}
+set pins [dict get $protocol $design]
 
 # Read the views and the final layout
 set layout $::env(DESCRIPTION_DEF)
