@@ -63,7 +63,7 @@ An excerpt of ``frg_top_scan.txt``::
 
    design frg_top
    source 7_final.def
-   commit v1.4-8-g16993fd-dirty
+   commit v1.4-10-g37eb041-dirty
    clock aclk 40.0 0.0 20.0
    clock clk 40.0 0.0 20.0
    pin test_mode 1 1
@@ -129,14 +129,14 @@ Results
 -------
 
 The figures come from ``make scan-description scan-description-bad
-THREADS=4`` at 16993fd, which took 15 seconds. ``BUILD`` named a folder
+THREADS=4`` at 37eb041, which took 16 seconds. ``BUILD`` named a folder
 outside the checkout, shortened to ``build`` in the lines below. The
 working tree held uncommitted changes to other files, hence ``dirty`` in
 the commit record. The layouts were rebuilt by ``make top`` in the same
 checkout and came out as those of release 1.4: the final netlists' checksums
 begin with 1ee99aac (engine) and efdbe005 (top), and the DEFs' with
-58f4d9f4 and d863084b. The descriptions' checksums begin with 0403fddf
-and 43dbb4cb.
+58f4d9f4 and d863084b. The descriptions' checksums begin with de6d5904
+and cab82497.
 
 .. list-table::
    :header-rows: 1
