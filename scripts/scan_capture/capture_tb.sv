@@ -257,6 +257,7 @@ module capture_tb;
     int masked_chained = 0;
     int masked_unknown = 0;
     int changed = 0;
+    bit flop_changed [string];
 
     #1;
     if (!$value$plusargs("unload=%s", unload_file) || !$value$plusargs("masks=%s", mask_file)
@@ -362,7 +363,10 @@ module capture_tb;
             continue;
           end
           compared++;
-          if (capture_reference::next_of[name] !== capture_reference::load_of[name]) changed++;
+          if (capture_reference::next_of[name] !== capture_reference::load_of[name]) begin
+            changed++;
+            flop_changed[name] = 1'b1;
+          end
           if ($isunknown(seen)) begin
             if (unknown_unloaded < 20) $error("capture: FAIL pattern %0d %s unloaded unknown", pattern, name);
             unknown_unloaded++;
@@ -388,8 +392,9 @@ module capture_tb;
 
     $display("capture: %0d patterns, %0d flops compared a pattern, %0d bits compared", patterns,
       compared / patterns, compared);
-    $display("capture: %0d compared bits changed in capture, %0d masked bits unloaded unknown", changed,
-      masked_unknown);
+    $display("capture: %0d compared bits changed in capture, in %0d of %0d compared flops", changed,
+      flop_changed.size(), compared / patterns);
+    $display("capture: %0d masked bits unloaded unknown", masked_unknown);
     if (mismatches == 0 && unknown_unloaded == 0 && unknown_expected == 0 && unmapped == 0) begin
       $display("CAPTURE PASS");
     end else begin

@@ -380,18 +380,24 @@ proc reached_forward {nets} {
   return $found
 }
 
-# Observe from the compared flops and the outputs, and, to tell apart
-# logic that drives nothing, from every register and SRAM input as well
+# Observe from every pin of the compared flops and from the outputs, and,
+# to tell apart logic that drives nothing, from every register and SRAM
+# input as well
+# The scan pins count, so that the chains' buffers and the scan_en tree,
+# which the shift check covers, are not taken as hidden behind a mask.
 set compared_pins {}
 set every_pin {}
+set sram_pins {}
 foreach inst [$block getInsts] {
   switch [dict get $kind $inst] {
     scan_flop - flop - sram {
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
-        set pin [[$iterm getMTerm] getName]
         lappend every_pin [$iterm getNet]
-        if {[dict get $kind $inst] eq "scan_flop" && ![dict exists $masked $inst] && $pin in {D RESET_B CLK}} {
+        if {[dict get $kind $inst] eq "sram"} {
+          lappend sram_pins [$iterm getNet]
+        }
+        if {[dict get $kind $inst] eq "scan_flop" && ![dict exists $masked $inst]} {
           lappend compared_pins [$iterm getNet]
         }
       }
@@ -410,6 +416,7 @@ foreach bterm [$block getBTerms] {
 }
 set observed [reached_back [concat $compared_pins $output_nets]]
 set drives_any [reached_back [concat $every_pin $output_nets]]
+set drives_sram [reached_back $sram_pins]
 
 # Control from the loaded flops and the inputs, and apart from them from
 # the tie cells, whose constants scan does not set
@@ -438,7 +445,8 @@ set constant [reached_forward $tie_nets]
 # Logic that drives nothing, and logic fed by tie cells alone, is counted
 # apart, since no masked register or SRAM stands in its way.
 set own_only [expr {$::env(CAPTURE_LEVEL) eq "top"}]
-set counts [dict create logic 0 registers 0 unobserved 0 uncontrolled 0 either 0 masked 0 srams 0 dangling 0 constant 0]
+set counts [dict create logic 0 registers 0 unobserved 0 uncontrolled 0 either 0 masked 0 srams 0 dangling 0 constant 0 \
+  to_sram 0]
 set reach [open $out.reach w]
 foreach inst [$block getInsts] {
   if {$own_only && [string first / [$inst getName]] >= 0} continue
@@ -473,6 +481,9 @@ foreach inst [$block getInsts] {
       }
       if {"unobserved" in $marks} {
         dict incr counts unobserved
+        if {[dict exists $drives_sram $inst]} {
+          dict incr counts to_sram
+        }
       }
       if {"uncontrolled" in $marks} {
         dict incr counts uncontrolled
@@ -491,7 +502,8 @@ dict with counts {
   set cells [expr {$logic + $registers}]
   set hidden [expr {$either + $masked}]
   puts "trace: $::env(CAPTURE_LEVEL) has $cells cells ($logic of logic, $registers registers) and $srams SRAMs"
-  puts "trace: $unobserved logic cells reach a compared flop or an output only through a masked register or an SRAM"
+  puts "trace: $unobserved logic cells reach a compared flop or an output only through a masked register or an SRAM,"
+  puts "trace:   $to_sram of them on the way to an SRAM input"
   puts "trace: $uncontrolled logic cells are reached from a loaded flop or an input only through an SRAM or a register outside the chains"
   puts "trace: $either logic cells are one or both, and $masked registers are masked"
   puts "trace: $dangling logic cells drive nothing and $constant take only tie cells, counted apart"
