@@ -245,6 +245,7 @@ module capture_tb;
     string unload_file;
     string mask_file;
     string mismatch_file;
+    string unchanged_file;
     int unload;
     int mismatches_out;
     bit masked [string];
@@ -261,8 +262,8 @@ module capture_tb;
 
     #1;
     if (!$value$plusargs("unload=%s", unload_file) || !$value$plusargs("masks=%s", mask_file)
-        || !$value$plusargs("mismatches=%s", mismatch_file)) begin
-      $fatal(1, "capture: FAIL the reference needs +unload, +masks and +mismatches");
+        || !$value$plusargs("mismatches=%s", mismatch_file) || !$value$plusargs("unchanged=%s", unchanged_file)) begin
+      $fatal(1, "capture: FAIL the reference needs +unload, +masks, +mismatches and +unchanged");
     end
 
     // Read the masked flops, a name and its reason a row
@@ -394,6 +395,20 @@ module capture_tb;
       compared / patterns, compared);
     $display("capture: %0d compared bits changed in capture, in %0d of %0d compared flops", changed,
       flop_changed.size(), compared / patterns);
+
+    // List the compared flops that kept their loaded value in every pattern
+    begin
+      int file;
+      file = $fopen(unchanged_file, "w");
+      for (int chain = 0; chain < Chains; chain++) begin
+        foreach (flop_name[chain][position]) begin
+          if (!masked.exists(flop_name[chain][position]) && !flop_changed.exists(flop_name[chain][position])) begin
+            $fwrite(file, "%s %s\n", flop_name[chain][position], clock_name[chain][position]);
+          end
+        end
+      end
+      $fclose(file);
+    end
     $display("capture: %0d masked bits unloaded unknown", masked_unknown);
     if (mismatches == 0 && unknown_unloaded == 0 && unknown_expected == 0 && unmapped == 0) begin
       $display("CAPTURE PASS");

@@ -7,7 +7,7 @@ out=$2
 shift 2
 netlists="$*"
 seed=${CAPTURE_SEED:-1}
-patterns=${CAPTURE_PATTERNS:-32}
+patterns=${CAPTURE_PATTERNS:-128}
 limit=${CAPTURE_TIMEOUT:-900}
 
 case $level in
@@ -90,7 +90,8 @@ echo '`define CAPTURE_REFERENCE' >> "$out/${level}_reference.svh"
 echo "capture: comparing with the reference, log $out/${level}_reference.log"
 start=$(date +%s)
 timeout $limit $SIMULATOR "$out/${level}_reference.f" +order="$out/$level.order" +unload="$out/$level.unload" \
-  +masks="$out/$level.masks" +mismatches="$out/$level.mismatches" +seed=$seed +patterns=$patterns \
+  +masks="$out/$level.masks" +mismatches="$out/$level.mismatches" +unchanged="$out/$level.unchanged" \
+  +seed=$seed +patterns=$patterns \
   > "$out/${level}_reference.log" 2>&1
 status=$?
 grep "capture: \|^CAPTURE " "$out/${level}_reference.log" | grep -v "^capture: pattern .* 0 mismatches" | head -60
