@@ -55,20 +55,26 @@ check-scan-bad:
 	@echo "checks: the scan check failed every broken netlist, as it must"
 
 # Flat timing of the filled top with every filled engine's netlist and the
-# parasitics that take the fill as grounded metal
+# parasitics that take the fill as grounded metal, in the functional and the
+# capture mode
 CHECK_TOP_FILL_SPEF ?= $(BUILD)/top/8_fill
 CHECK_ENGINE_FILL_SPEF ?= $(BUILD)/engine/7_fill
 FLAT_ENV = THREADS=$(THREADS) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
 	FLAT_TOP_SPEF_SLOW=$(CHECK_TOP_FILL_SPEF)_slow.spef FLAT_TOP_SPEF_FAST=$(CHECK_TOP_FILL_SPEF)_fast.spef \
 	FLAT_ENGINE_SPEF_SLOW=$(CHECK_ENGINE_FILL_SPEF)_slow.spef FLAT_ENGINE_SPEF_FAST=$(CHECK_ENGINE_FILL_SPEF)_fast.spef
 
+FLAT_MODES := func capture
 check-flat-timing:
-	@mkdir -p $(CHECK_OUT)/flat
-	$(FLAT_ENV) FLAT_SDC=constraints/frg_top_func.sdc FLAT_REPORTS=$(CHECK_OUT)/flat \
-	  $(CHECK_LAYPNR) scripts/flat_timing.tcl > $(CHECK_OUT)/flat/flat_timing.log 2>&1; \
-	  status=$$?; grep "^flat: " $(CHECK_OUT)/flat/flat_timing.log; exit $$status
+	@for mode in $(FLAT_MODES); do \
+	  mkdir -p $(CHECK_OUT)/flat/$$mode; \
+	  echo "flat: $$mode mode"; \
+	  $(FLAT_ENV) FLAT_SDC=constraints/frg_top_$$mode.sdc FLAT_REPORTS=$(CHECK_OUT)/flat/$$mode \
+	    $(CHECK_LAYPNR) scripts/flat_timing.tcl > $(CHECK_OUT)/flat/$$mode/flat_timing.log 2>&1; \
+	  status=$$?; grep "^flat: " $(CHECK_OUT)/flat/$$mode/flat_timing.log; [ $$status -eq 0 ] || exit 1; \
+	done
 
-# Half the clk period must fail on slack, and a missing engine SPEF at once
+# Half the clk period must fail on setup, capture with 0.2 ns of hold
+# uncertainty on hold, and a missing engine SPEF at once
 FLAT_BAD = $(CHECK_OUT)/flat_bad
 check-flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
@@ -79,11 +85,18 @@ check-flat-timing-bad:
 	  echo "checks: flat timing passed half the clk period"; exit 1; fi
 	@grep "^flat: worst\|FAIL" $(FLAT_BAD)/half.log
 	@grep -q "^flat: FAIL setup slack" $(FLAT_BAD)/half.log
+	sed 's/-hold 0.05 \[all_clocks\]/-hold 0.2 [all_clocks]/' constraints/frg_top_capture.sdc > $(FLAT_BAD)/frg_top_capture_hold.sdc
+	@grep -q "hold 0.2 " $(FLAT_BAD)/frg_top_capture_hold.sdc
+	@if $(FLAT_ENV) FLAT_SDC=$(FLAT_BAD)/frg_top_capture_hold.sdc FLAT_REPORTS=$(FLAT_BAD)/capture_hold \
+	  $(CHECK_LAYPNR) scripts/flat_timing.tcl > $(FLAT_BAD)/capture_hold.log 2>&1; then \
+	  echo "checks: flat timing passed capture with 0.2 ns of hold uncertainty"; exit 1; fi
+	@grep "^flat: worst\|FAIL" $(FLAT_BAD)/capture_hold.log
+	@grep -q "^flat: FAIL hold slack" $(FLAT_BAD)/capture_hold.log
 	@if $(FLAT_ENV) FLAT_ENGINE_SPEF_SLOW=$(FLAT_BAD)/missing.spef FLAT_SDC=constraints/frg_top_func.sdc \
 	  FLAT_REPORTS=$(FLAT_BAD)/missing $(CHECK_LAYPNR) scripts/flat_timing.tcl > $(FLAT_BAD)/missing.log 2>&1; then \
 	  echo "checks: flat timing passed without an engine SPEF"; exit 1; fi
 	@grep "FAIL" $(FLAT_BAD)/missing.log
-	@echo "checks: flat timing failed both bad inputs, as it must"
+	@echo "checks: flat timing failed all three bad inputs, as it must"
 
 # Clock trees of both levels at both corners
 CLOCK_ENV = THREADS=$(THREADS) CLOCK_ENGINE_VIEWS=$(CHECK_ENGINE_VIEWS) CLOCK_REPORTS=$(CHECK_OUT)/clocks

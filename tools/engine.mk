@@ -121,8 +121,9 @@ $(ENGINE_OUT)/7_fill.gds: $(ENGINE_OUT)/7_fill.odb flow/common/gds_merge.py flow
 	  >> $(ENGINE_OUT)/logs/fill_gds.log 2>&1 || { tail -20 $(ENGINE_OUT)/logs/fill_gds.log; rm -f $@; exit 1; }
 	@tail -1 $(ENGINE_OUT)/logs/fill_gds.log
 
-ENGINE_FILL_MODES := func shift
-$(ENGINE_OUT)/7_fill_slow.spef: $(ENGINE_OUT)/7_fill.odb flow/common/extract.tcl flow/engine/fill_timing.tcl
+ENGINE_FILL_MODES := func shift capture
+ENGINE_FILL_SDCS = $(foreach mode,$(ENGINE_FILL_MODES),constraints/frg_engine_$(mode).sdc)
+$(ENGINE_OUT)/7_fill_slow.spef: $(ENGINE_OUT)/7_fill.odb flow/common/extract.tcl flow/engine/fill_timing.tcl $(ENGINE_FILL_SDCS)
 	EXTRACT_LEFS="$(ENGINE_KIT_LEFS)" EXTRACT_DEF=$(ENGINE_OUT)/7_fill_grounded.def EXTRACT_PREFIX=$(ENGINE_OUT)/7_fill \
 	  openroad -no_splash -exit -threads $(THREADS) flow/common/extract.tcl > $(ENGINE_OUT)/logs/7_fill_extract.log 2>&1 \
 	  || { tail -20 $(ENGINE_OUT)/logs/7_fill_extract.log; rm -f $@; exit 1; }

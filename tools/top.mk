@@ -5,7 +5,8 @@ TOP_RTL = rtl/frg_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard r
 	$(sort $(wildcard rtl/top/*.sv))
 TOP_BANK := RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_SDC := constraints/frg_top_func.sdc
-TOP_SDCS := constraints/frg_top_func.sdc constraints/frg_top_isolated.sdc constraints/frg_top_shift.sdc
+TOP_SDCS := constraints/frg_top_func.sdc constraints/frg_top_isolated.sdc constraints/frg_top_shift.sdc \
+	constraints/frg_top_capture.sdc
 TOP_NETLIST ?= $(TOP_OUT)/synth/synth.v
 ENGINE_VIEWS ?= $(BUILD)/engine/views
 TOP_ENV = TOP_OUT=$(TOP_OUT) TOP_NETLIST=$(TOP_NETLIST) ENGINE_VIEWS=$(ENGINE_VIEWS) THREADS=$(THREADS)
@@ -84,7 +85,7 @@ $(TOP_OUT)/7_final.gds: $(TOP_OUT)/7_final.odb flow/common/gds_merge.py $(BUILD)
 # of every mode on the filled engine's views
 TOP_FILL_SCRIPTS = flow/top/fill.tcl flow/common/fill.tcl flow/common/fill.py
 TOP_FILL_VIEWS ?= $(BUILD)/engine/fill_views
-TOP_FILL_MODES := func isolated shift
+TOP_FILL_MODES := func isolated shift capture
 top-fill: $(TOP_OUT)/8_fill.gds top-fill-timing
 top-fill-timing: $(TOP_OUT)/8_fill_slow.spef
 
