@@ -43,8 +43,8 @@ ci-signoff:
 # Hand-off views of both levels, gathered from the final stages
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_ENGINE_MODES := func shift
-HANDOFF_TOP_MODES := func isolated shift
+HANDOFF_ENGINE_MODES := func shift capture
+HANDOFF_TOP_MODES := func isolated shift capture
 
 # Parasitics at the sign-off RC corners, maximum RC at slow and minimum at
 # fast, with the fill taken as grounded metal

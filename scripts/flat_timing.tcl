@@ -53,7 +53,7 @@ foreach engine $engines {
   }
 }
 
-# Read the functional constraints with the tree built
+# Read the mode's constraints with the tree built
 set ::clock_tree_built 1
 puts "flat: constraints $::env(FLAT_SDC)"
 read_sdc $::env(FLAT_SDC)

@@ -20,25 +20,37 @@ BUDGET = re.compile(r"^(set_(?:input|output)_delay) (.+) \[get_ports \{([^{}]*)\
 ON_PORT = re.compile(r"^(set_load|set_driving_cell) (.+) \[get_ports \{([^{}]*)\}\]$")
 LISTED = re.compile(r"\[list ((?:\[(?:%s) \{[^{}]*\}\]\s*)+)\]" % "|".join(GETTERS))
 
-# Reasons for the exceptions, by what they start from
+# Reasons for the exceptions, by what they start from, and for the case
+# analysis, each for the modes named or for every mode (None)
 ASYNC_INPUTS = {"pwr_good", "rst_n", "aresetn", "trst_n"}
 REASONS = [
-    (lambda line, design: "-from [get_clocks" in line and "-to [get_clocks" in line,
+    ({"capture"}, lambda line, design: "-from [get_clocks" in line and "-to [get_clocks" in line,
+     "tck stays a free clock, asynchronous to the capture clocks. The MBIST start and status crossings "
+     "between tck and clk keep a bound of one shift period and no hold check."),
+    ({"capture"}, lambda line, design: design == "frg_top" and set(ports_in(line)) <= ASYNC_INPUTS and ports_in(line),
+     "In test mode every reset reaches its reset pins straight from its pin, and the tester holds pwr_good "
+     "and the resets still through a capture. Each keeps a bound of one shift period and no hold check."),
+    ({"capture"}, lambda line, design: design == "frg_engine" and ports_in(line) == ["rst_n"],
+     "In test mode rst_n reaches every reset pin past the engine's reset synchronizer, and the tester holds "
+     "it still through a capture, so it keeps the engine's share of a cycle as a bound and no hold check."),
+    (None, lambda line, design: "-from [get_clocks" in line and "-to [get_clocks" in line,
      "MBIST start and status cross between tck and clk through two-stage synchronizers. "
      "Each crossing is bound by one period of the capturing side and has no hold check."),
-    (lambda line, design: design == "frg_top" and set(ports_in(line)) <= ASYNC_INPUTS and ports_in(line),
+    (None, lambda line, design: design == "frg_top" and set(ports_in(line)) <= ASYNC_INPUTS and ports_in(line),
      "pwr_good and the resets reach only two-stage synchronizers (and, in test mode, the reset pins). "
      "Each is bound by one period of the clock that samples it and has no hold check."),
-    (lambda line, design: design == "frg_engine" and ports_in(line) == ["rst_n"],
+    (None, lambda line, design: design == "frg_engine" and ports_in(line) == ["rst_n"],
      "rst_n is released through the engine's reset synchronizer, so it gets the engine's share "
      "of a cycle as a bound and no hold check."),
 ]
 CASES = [
-    (re.compile(r"^set_case_analysis 0 \[get_ports \{(scan_en|test_mode)\}\]$"),
+    ({"capture"}, re.compile(r"^set_case_analysis (0 \[get_ports \{scan_en\}\]|1 \[get_ports \{test_mode\}\])$"),
+     "The tester holds test_mode high and scan_en low for the capture cycle."),
+    (None, re.compile(r"^set_case_analysis 0 \[get_ports \{(scan_en|test_mode)\}\]$"),
      "Scan is held off in this mode."),
-    (re.compile(r"^set_case_analysis 1 \[get_ports \{(scan_en|test_mode)\}\]$"),
+    (None, re.compile(r"^set_case_analysis 1 \[get_ports \{(scan_en|test_mode)\}\]$"),
      "The tester holds scan_en and test_mode high for the whole of a shift."),
-    (re.compile(r"^set_case_analysis 0 \[get_pins \{u_clamp\S*/B\}\]$"),
+    (None, re.compile(r"^set_case_analysis 0 \[get_pins \{u_clamp\S*/B\}\]$"),
      "Every clamp enable is held low, as the power sequencer holds it while the engines are off."),
 ]
 SECTIONS = [
@@ -151,6 +163,7 @@ def reference_comment(clock, corner, stage):
 def compose(args):
     facts = read_facts(args.facts)
     design = facts["design"]
+    mode = facts["mode"]
     with open(args.raw) as stream:
         lines = [unlist(line) for line in commands(stream.read())]
 
@@ -199,12 +212,14 @@ def compose(args):
         for line in bodies[title]:
             reason = None
             if title == "Exceptions":
-                reasons = [reason for test, reason in REASONS if test(line, design)]
+                reasons = [reason for modes, test, reason in REASONS
+                           if (modes is None or mode in modes) and test(line, design)]
                 if not reasons:
                     fail(f"no reason for the exception: {line}")
                 reason = reasons[0]
             elif title == "Case analysis":
-                reasons = [reason for pattern, reason in CASES if pattern.match(line)]
+                reasons = [reason for modes, pattern, reason in CASES
+                           if (modes is None or mode in modes) and pattern.match(line)]
                 if not reasons:
                     fail(f"no reason for the case analysis: {line}")
                 reason = reasons[0]
