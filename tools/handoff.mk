@@ -4,7 +4,7 @@ HANDOFF_SDC_OUT := $(BUILD)/handoff_sdc
 HANDOFF_SDC_LAYPNR = laypnr -threads $(THREADS) -exit
 HANDOFF_SDC_ENV = ENGINE_OUT=$(BUILD)/engine TOP_OUT=$(BUILD)/top ENGINE_VIEWS=$(TOP_FILL_VIEWS) THREADS=$(THREADS)
 HANDOFF_SDC_CORNERS := slow typ fast
-HANDOFF_SDC_MODES := engine:func engine:shift top:func top:isolated top:shift
+HANDOFF_SDC_MODES := engine:func engine:shift engine:capture top:func top:isolated top:shift top:capture
 HANDOFF_SDC_NAMES := $(foreach entry,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
 	frg_$(subst :,_,$(entry))_$(corner)))
 HANDOFF_SDC_FILES := $(addprefix $(HANDOFF_SDC_OUT)/,$(addsuffix .sdc,$(HANDOFF_SDC_NAMES)))
@@ -57,15 +57,18 @@ handoff-sdc-check:
 	if [ $$faults -ne 0 ]; then echo "handoff: FAIL $$faults of the hand-off constraint files time otherwise"; exit 1; fi
 	@echo "handoff: every hand-off constraint file times its level as the project's constraints do"
 
-# A budget counted from the clock port, a dropped exception and a project
-# constraint file must each fail
+# A budget counted from the clock port, a dropped exception in the
+# functional and in the capture mode and a project constraint file must
+# each fail
 HANDOFF_SDC_BAD = $(HANDOFF_SDC_OUT)/bad
+HANDOFF_SDC_BAD_CASES := handoff_budget_from_port:engine:func:descriptors handoff_exception_dropped:top:func:resets \
+	capture_timing_handoff_unbound:top:capture:resets
 handoff-sdc-bad:
 	@mkdir -p $(HANDOFF_SDC_BAD)
-	@for entry in budget_from_port:engine:func:descriptors exception_dropped:top:func:resets; do \
+	@for entry in $(HANDOFF_SDC_BAD_CASES); do \
 	  case=$${entry%%:*}; rest=$${entry#*:}; level=$${rest%%:*}; rest=$${rest#*:}; mode=$${rest%%:*}; group=$${rest#*:}; \
 	  name=frg_$${level}_$${mode}_slow; results=$(HANDOFF_SDC_BAD)/$$case; \
-	  sed -f tests/cases/handoff_$$case.sed $(HANDOFF)/frg_$$level/$$name.sdc > $(HANDOFF_SDC_BAD)/$$case.sdc; \
+	  sed -f tests/cases/$$case.sed $(HANDOFF)/frg_$$level/$$name.sdc > $(HANDOFF_SDC_BAD)/$$case.sdc; \
 	  if cmp -s $(HANDOFF)/frg_$$level/$$name.sdc $(HANDOFF_SDC_BAD)/$$case.sdc; then \
 	    echo "handoff: FAIL the case $$case changed nothing"; exit 1; fi; \
 	  $(call handoff_sdc_session,$$level,$$mode,slow,project,,$$results.project); \
@@ -78,7 +81,7 @@ handoff-sdc-bad:
 	@if python3 scripts/handoff_sdc.py check constraints/frg_top_func.sdc > $(HANDOFF_SDC_BAD)/plain.txt; then \
 	  echo "handoff: FAIL the plain check passed the project's own constraints"; exit 1; fi
 	@grep -c "FAIL" $(HANDOFF_SDC_BAD)/plain.txt | sed 's/^/handoff: the plain check found faults in the project constraints: /'
-	@echo "handoff: the check failed a budget counted from the clock port, a dropped exception and an unplain file, as it must"
+	@echo "handoff: the check failed a budget counted from the clock port, a dropped exception in two modes and an unplain file, as it must"
 
 # Compare the router's timer with sign-off's on the routed levels
 # Each level, mode and corner is timed twice, once in the router from the

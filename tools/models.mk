@@ -3,7 +3,7 @@
 
 MODEL_OUT := $(BUILD)/models
 MODEL_CORNERS := slow typ fast
-MODEL_SETS := top_func top_isolated top_shift engine_func engine_shift
+MODEL_SETS := top_func top_isolated top_shift top_capture engine_func engine_shift engine_capture
 MODEL_NAMES := $(foreach set,$(MODEL_SETS),$(foreach corner,$(MODEL_CORNERS),$(set)_$(corner)))
 MODEL_LIBS := $(foreach name,$(MODEL_NAMES),$(MODEL_OUT)/frg_$(name).lib)
 MODEL_JOBS ?= 4
@@ -116,43 +116,52 @@ models-check: models
 	  --table $(MODEL_CHECK)/table.txt --groups $(MODEL_CHECK)/groups.txt
 
 # The check must fail a model without the setup arc of rst_n, one whose
-# setup arc of cfg_hash_key[21], its group's worst, is 0.2 ns too high, and
-# one with that fault on an input that lies behind its group's worst, which
-# a comparison of the group's worst alone would pass
+# setup arc of cfg_hash_key[21] is 0.2 ns too high, and one with that fault
+# on an input that lies behind its group's worst, which a comparison of the
+# group's worst alone would pass. The engine's functional and capture models
+# are damaged alike.
 MODEL_BAD = $(MODEL_OUT)/bad
-MODEL_BAD_BASE = engine_func_slow
+MODEL_BAD_BASES = engine_func_slow engine_capture_slow
 MODEL_BAD_CASES = arc_removed delay_raised behind_worst
-MODEL_BAD_FAIL = ^check: FAIL engine func slow port
-models-check-bad: $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat/paths.txt $(MODEL_OUT)/frg_$(MODEL_BAD_BASE).lib tests/cases/model_damage.py
-	@rm -rf $(MODEL_BAD)
-	python3 tests/cases/model_damage.py $(MODEL_OUT)/frg_$(MODEL_BAD_BASE).lib $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat $(MODEL_BAD)
+
+define model_bad_rule
+.PHONY: models-check-bad-$(1)
+models-check-bad-$(1): $(MODEL_CHECK)/$(1)/flat/paths.txt $(MODEL_OUT)/frg_$(1).lib tests/cases/model_damage.py
+	@rm -rf $(MODEL_BAD)/$(1)
+	python3 tests/cases/model_damage.py $(MODEL_OUT)/frg_$(1).lib $(MODEL_CHECK)/$(1)/flat $(MODEL_BAD)/$(1)
 	@for damage in $(MODEL_BAD_CASES); do \
-	  folder=$(MODEL_BAD)/$$damage; \
-	  echo "models: timing the model with $$damage"; \
-	  ln -s $(abspath $(MODEL_CHECK)/$(MODEL_BAD_BASE)/flat) $$folder/flat; \
-	  $(MODEL_CHECK_PYTHON) wrapper $$folder/frg_$(MODEL_BAD_BASE).lib $$folder/wrapper.v || exit 1; \
-	  $(MODEL_ENV) CHECK_LEVEL=engine CHECK_MODE=func CHECK_CORNER=slow CHECK_SIDE=model \
-	    CHECK_MODEL=$$folder/frg_$(MODEL_BAD_BASE).lib CHECK_LEF=$(MODEL_LEF_engine) CHECK_WRAPPER=$$folder/wrapper.v \
-	    CHECK_REPORTS=$$folder/model $(MODEL_LAYPNR) scripts/model_check.tcl > $$folder/model.log 2>&1 \
-	    || { tail -20 $$folder/model.log; exit 1; }; \
-	  if $(MODEL_CHECK_PYTHON) compare $(MODEL_BAD_BASE)=$$folder > $$folder/check.log 2>&1; then \
-	    cat $$folder/check.log; echo "models: the check passed the model with $$damage"; exit 1; fi; \
-	  grep "$(MODEL_BAD_FAIL) " $$folder/check.log; \
+	  folder=$(MODEL_BAD)/$(1)/$$$$damage; \
+	  echo "models: timing the model of $(1) with $$$$damage"; \
+	  ln -s $(abspath $(MODEL_CHECK)/$(1)/flat) $$$$folder/flat; \
+	  $(MODEL_CHECK_PYTHON) wrapper $$$$folder/frg_$(1).lib $$$$folder/wrapper.v || exit 1; \
+	  $(MODEL_ENV) CHECK_LEVEL=engine CHECK_MODE=$(call model_mode,$(1)) CHECK_CORNER=$(call model_corner,$(1)) \
+	    CHECK_SIDE=model CHECK_MODEL=$$$$folder/frg_$(1).lib CHECK_LEF=$(MODEL_LEF_engine) CHECK_WRAPPER=$$$$folder/wrapper.v \
+	    CHECK_REPORTS=$$$$folder/model $(MODEL_LAYPNR) scripts/model_check.tcl > $$$$folder/model.log 2>&1 \
+	    || { tail -20 $$$$folder/model.log; exit 1; }; \
+	  if $(MODEL_CHECK_PYTHON) compare $(1)=$$$$folder > $$$$folder/check.log 2>&1; then \
+	    cat $$$$folder/check.log; echo "models: the check passed the model of $(1) with $$$$damage"; exit 1; fi; \
+	  grep "$(call model_bad_fail,$(1)) " $$$$folder/check.log; \
 	done
-	@test "$$(grep -c '$(MODEL_BAD_FAIL) ' $(MODEL_BAD)/arc_removed/check.log)" = 1 \
-	  && grep -q '$(MODEL_BAD_FAIL) rst_n setup model n/a flat [-0-9.]*, one side has no path' $(MODEL_BAD)/arc_removed/check.log \
-	  || { echo "models: the check did not fail rst_n alone without its arc"; exit 1; }
-	@test "$$(grep -c '$(MODEL_BAD_FAIL) ' $(MODEL_BAD)/delay_raised/check.log)" = 1 \
-	  && grep -q '$(MODEL_BAD_FAIL) cfg_hash_key\[21\] setup model [-0-9.]* flat [-0-9.]* difference -0\.1[5-9][0-9] ' \
-	    $(MODEL_BAD)/delay_raised/check.log \
-	  || { echo "models: the check did not fail cfg_hash_key[21] alone with its arc raised"; exit 1; }
-	@read port group < $(MODEL_BAD)/behind_worst/port.txt; \
-	  grep "^check: engine func slow group $$group: " $(MODEL_BAD)/behind_worst/check.log; \
-	  grep -q "^check: engine func slow group $$group: .*; within tolerance$$" $(MODEL_BAD)/behind_worst/check.log \
-	  || { echo "models: the raise on $$port moved its group's worst, so the case tests no port behind it"; exit 1; }; \
-	  test "$$(grep -c '$(MODEL_BAD_FAIL) ' $(MODEL_BAD)/behind_worst/check.log)" = 1 \
-	  && grep '$(MODEL_BAD_FAIL) ' $(MODEL_BAD)/behind_worst/check.log | grep -F "port $$port setup model" \
+	@test "$$$$(grep -c '$(call model_bad_fail,$(1)) ' $(MODEL_BAD)/$(1)/arc_removed/check.log)" = 1 \
+	  && grep -q '$(call model_bad_fail,$(1)) rst_n setup model n/a flat [-0-9.]*, one side has no path' \
+	    $(MODEL_BAD)/$(1)/arc_removed/check.log \
+	  || { echo "models: the check did not fail rst_n alone without its arc in $(1)"; exit 1; }
+	@test "$$$$(grep -c '$(call model_bad_fail,$(1)) ' $(MODEL_BAD)/$(1)/delay_raised/check.log)" = 1 \
+	  && grep -q '$(call model_bad_fail,$(1)) cfg_hash_key\[21\] setup model [-0-9.]* flat [-0-9.]* difference -0\.1[5-9][0-9] ' \
+	    $(MODEL_BAD)/$(1)/delay_raised/check.log \
+	  || { echo "models: the check did not fail cfg_hash_key[21] alone with its arc raised in $(1)"; exit 1; }
+	@read port group < $(MODEL_BAD)/$(1)/behind_worst/port.txt; \
+	  grep "^check: $(subst _, ,$(1)) group $$$$group: " $(MODEL_BAD)/$(1)/behind_worst/check.log; \
+	  grep -q "^check: $(subst _, ,$(1)) group $$$$group: .*; within tolerance$$$$" $(MODEL_BAD)/$(1)/behind_worst/check.log \
+	  || { echo "models: the raise on $$$$port moved its group's worst in $(1), so the case tests no port behind it"; exit 1; }; \
+	  test "$$$$(grep -c '$(call model_bad_fail,$(1)) ' $(MODEL_BAD)/$(1)/behind_worst/check.log)" = 1 \
+	  && grep '$(call model_bad_fail,$(1)) ' $(MODEL_BAD)/$(1)/behind_worst/check.log | grep -F "port $$$$port setup model" \
 	    | grep -q ' difference -0\.1[5-9][0-9] ' \
-	  || { echo "models: the check did not fail $$port alone with its arc raised"; exit 1; }; \
-	  echo "models: the group line of $$group passes the model with $$port raised, the port check fails it"
-	@echo "models: the check failed all three damaged models, each on its damaged port, as it must"
+	  || { echo "models: the check did not fail $$$$port alone with its arc raised in $(1)"; exit 1; }; \
+	  echo "models: the group line of $$$$group passes the model of $(1) with $$$$port raised, the port check fails it"
+endef
+model_bad_fail = ^check: FAIL $(subst _, ,$(1)) port
+$(foreach base,$(MODEL_BAD_BASES),$(eval $(call model_bad_rule,$(base))))
+
+models-check-bad: $(addprefix models-check-bad-,$(MODEL_BAD_BASES))
+	@echo "models: the check failed all three damaged models of $(words $(MODEL_BAD_BASES)) modes, each on its damaged port, as it must"
