@@ -17,8 +17,9 @@ create_clock -name aclk -period 40.0 [get_ports aclk]
 # Test clock
 # trst_n is held low for the whole test and, in test mode, holds every tck
 # register in reset straight from its pin, so no tck edge changes anything.
-# tck stays a 40 ns clock as in shift, because the protocol does not stop it
-# and case analysis on it would leave the TAP's registers unclocked.
+# tck stays a 40 ns clock as in shift. Timed as running, it also covers a
+# tester that holds it still, and case analysis on it would leave the TAP's
+# registers unclocked.
 create_clock -name tck -period 40.0 [get_ports tck]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
