@@ -85,7 +85,9 @@ on the filled layouts of release 1.4, rebuilt with ``make top``. The
 filled DEFs of both levels equal the release's byte for byte. All eight
 groups passed at both levels (engine in 142 s, top in 536 s), and the
 note on the capture clock is gone. A later commit (3297fe5) rewords a
-comment of the top's capture constraints and nothing else.
+comment of the top's capture constraints and nothing else. The early
+runs that CI makes on the placed levels (``signoff run signoff/NAME.toml
+--early``) also pass with the new mode, at 3c870c2.
 
 .. list-table:: Worst setup and hold slack of each mode, sign-off (ns)
    :header-rows: 1
