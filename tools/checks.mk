@@ -1,4 +1,4 @@
-# Own checks: scan shift (laypnr, poppy), flat timing and clock trees (laypnr)
+# Own checks: scan shift and capture (laypnr, poppy), flat timing and clock trees (laypnr)
 
 CHECK_OUT := $(BUILD)/checks
 CHECK_LAYPNR = laypnr -threads $(THREADS) -exit
@@ -22,7 +22,7 @@ check_spef = $(or $(shell for spef in $$(ls -t $(1)/signoff*/parasitics/$(3)_*.s
 
 .PHONY: own-checks check-scan check-scan-bad check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad
 
-own-checks: check-scan check-scan-bad check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad
+own-checks: check-scan check-scan-bad check-capture check-capture-bad check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad
 	@echo "checks: every own check passed, and each failed its bad input"
 
 # Scan shift through every chain of both levels
