@@ -10,7 +10,7 @@ help:
 	@echo "make sim          testbench runs on the RTL"
 	@echo "make engine       frg_engine from RTL to GDS and views"
 	@echo "make top          frg_top from RTL to GDS, then the fill of both levels"
-	@echo "make views        hand-off views of both levels"
+	@echo "make views        hand-off views of both levels, scan descriptions included"
 	@echo "make em           electromigration of both supply grids (after sign-off)"
 	@echo "make ci           the checks that CI runs"
 	@echo "make signoff      every level from a clean checkout, then sign-off"
@@ -73,13 +73,15 @@ HANDOFF_ENTRIES = \
 	frg_top/frg_top.v="7_final" \
 	frg_top/frg_top_pg.v="top views, netlist of 7_final with supply pins" \
 	$(foreach corner,$(HANDOFF_CORNERS),frg_top/frg_top_$(corner).spef="extraction of 8_fill at $(call corner_rc,$(corner)), fill as grounded metal") \
-	frg_top/frg_top.upf="source, upf/frg_top.upf"
+	frg_top/frg_top.upf="source, upf/frg_top.upf" \
+	frg_engine/frg_engine_scan.txt="scan description of 6_final, checked against its netlist" \
+	frg_top/frg_top_scan.txt="scan description of 7_final with the engine's chains, checked against the netlists"
 
 # The hand-off is gathered first, then its constraints and models are timed
 # against the routed levels, and the manifest is written last, so that a
 # failed check leaves no manifest behind
 .PHONY: views views-bad
-views: engine top top-views engine-pg-views top-pg-views $(HANDOFF_SPEF) handoff-sdc models
+views: engine top top-views engine-pg-views top-pg-views $(HANDOFF_SPEF) handoff-sdc models scan-description
 	rm -rf $(HANDOFF)/frg_engine $(HANDOFF)/frg_top $(HANDOFF)/MANIFEST
 	mkdir -p $(HANDOFF)/frg_engine $(HANDOFF)/frg_top
 	cp $(BUILD)/engine/7_fill.gds $(HANDOFF)/frg_engine/frg_engine.gds
@@ -91,6 +93,8 @@ views: engine top top-views engine-pg-views top-pg-views $(HANDOFF_SPEF) handoff
 	cp $(BUILD)/top/7_final.v $(HANDOFF)/frg_top/frg_top.v
 	cp $(BUILD)/top/views/frg_top_pg.v $(HANDOFF)/frg_top/
 	cp upf/frg_top.upf $(HANDOFF)/frg_top/
+	cp $(SCAN_DESCRIPTION)/frg_engine_scan.txt $(HANDOFF)/frg_engine/
+	cp $(SCAN_DESCRIPTION)/frg_top_scan.txt $(HANDOFF)/frg_top/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(ENGINE_SPEF_STEM)_$$corner.spef $(HANDOFF)/frg_engine/frg_engine_$$corner.spef || exit 1; \
 	  cp $(TOP_SPEF_STEM)_$$corner.spef $(HANDOFF)/frg_top/frg_top_$$corner.spef || exit 1; \
@@ -98,7 +102,7 @@ views: engine top top-views engine-pg-views top-pg-views $(HANDOFF_SPEF) handoff
 	for level in engine top; do \
 	  cp $(HANDOFF_SDC_OUT)/frg_$${level}_*.sdc $(MODEL_OUT)/frg_$${level}_*.lib $(HANDOFF)/frg_$$level/ || exit 1; \
 	done
-	$(MAKE) --no-print-directory handoff-sdc-check handoff-sdc-bad models-check models-check-bad
+	$(MAKE) --no-print-directory handoff-sdc-check handoff-sdc-bad models-check models-check-bad scan-description-bad
 	python3 scripts/manifest.py write $(HANDOFF)/MANIFEST --commit "$$(git describe --always --dirty 2>/dev/null || echo unknown)" \
 	  $(HANDOFF_ENTRIES)
 	@echo "views: hand-off views and their manifest in $(HANDOFF)"
