@@ -680,24 +680,94 @@ TAP registers are not scanned.
      - top, ``aclk``
      - 91
 
-The 16,488 flops load in 1,591 shifts. To shift:
+The 16,488 flops load in 1,591 shifts. A pattern is loaded, captured
+and unloaded as follows:
 
 1. Keep VDD on, hold ``test_mode`` high for the whole test and see that
    the board keeps VDD_SW on. ``pwr_sw_en`` is held high while
-   ``test_mode`` is high, so that no pattern can switch the rail off.
-2. Hold ``pwr_good`` high, ``rst_n`` and ``aresetn`` high and ``trst_n``
-   low. In test mode every reset comes straight from its pin, and the
-   engines take theirs from ``rst_n``.
-3. Set ``scan_en`` high and clock ``clk`` and ``aclk`` together at up to
-   25 MHz. Drive ``scan_in`` after the falling edge and sample
+   ``test_mode`` is high, so that no pattern can switch the rail off, and
+   the clamps are open, so that the engines' outputs and scan outputs
+   pass.
+2. Hold ``pwr_good``, ``rst_n`` and ``aresetn`` high and ``trst_n`` low
+   for the whole test, captures included. In test mode every reset comes
+   straight from its pin, past its synchronizer, and the engines take
+   theirs from ``rst_n``. ``trst_n`` low holds the TAP in reset, so
+   ``tck`` may run or stand still.
+3. Shift: set ``scan_en`` high and clock ``clk`` and ``aclk`` together at
+   up to 25 MHz. Drive ``scan_in`` after the falling edge and sample
    ``scan_out`` before the next rising edge.
+4. Capture: after the last shift edge, set ``scan_en`` low at a falling
+   edge of the clock, give one rising edge of ``clk`` and ``aclk``
+   together, and set ``scan_en`` high again at the next falling edge.
+   Each change of ``scan_en`` then has 20 ns before and after the rising
+   edges around it. ``scan_en`` reaches every scan flop and clock gate
+   within 4.3 ns of the top's pin at the slow corner (2.1 ns of an
+   engine's pin inside the engine). Drive the functional inputs for the
+   capture at the same falling edge, within the budgets that they have
+   in functional mode.
+5. Unload the captured states with the next pattern's load.
 
-If you join one of these chains to a chain on another clock, put a
-lockup latch between them. The block carries no test patterns. Its
-chains were checked by tracing them in the final netlists and by a
-shift simulation through every chain (run record "Own checks"). No capture
-cycle was simulated, and no mode times a capture, which runs with
-``test_mode`` high and ``scan_en`` low.
+Both levels are timed in this capture mode at the slow and fast corners
+(``capture``, 40 ns on every clock, run record "Scan capture timing"),
+and the hand-off holds its constraints and timing models. If you join
+one of these chains to a chain on another clock, put a lockup latch
+between them.
+
+Each level's scan description is in the hand-off
+(``frg_engine_scan.txt`` and ``frg_top_scan.txt``). It is a plain text
+table, one record a line, fields separated by blanks, ``#`` starting a
+comment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+   * - ``design``, ``source``, ``commit``
+     - the level, the final layout it was written from, the project
+       revision
+   * - ``clock``
+     - name, period, rise, fall (ns), for each clock pulsed in shift and
+       capture
+   * - ``pin``
+     - name, value in shift, value in capture, for each input held
+       constant
+   * - ``chain``
+     - index, scan-in port, scan-out port, clock, active edge, length,
+       inversion at the scan-out port
+   * - ``flop``
+     - chain, position, instance, cell, output pin, inversion
+
+Positions count from 1 at the scan-in port, so the bit driven at the
+first shift reaches position ``length`` after ``length`` shifts. To load
+value v into a flop, drive v XOR its inversion (every inversion in this
+block is 0). Instance names have no Verilog escapes and use ``/``
+between levels of the hierarchy, so the top's description names the
+engines' flops under ``u_engine0/`` to ``u_engine3/``. Each description
+was checked flop by flop against the chains traced in the final netlists
+(run record "Scan description").
+
+Scan can neither set nor see the following, so functional tests and
+memory BIST must cover them:
+
+- the 66 registers on ``tck`` (the TAP, its reset synchronizer and the
+  ``tck`` sides of its crossings), which are not scanned and stay in
+  reset, and the one flop that captures the TAP's request
+- the registers that capture SRAM outputs (256 in each engine, 128 in
+  the banks), since the SRAMs are black boxes to scan; MBIST tests the
+  SRAMs, and the logic around them is seen only by functional tests
+- the logic that drives the SRAMs' inputs, which no scan flop observes
+- the clamps' isolating state, since test mode holds them open, and the
+  power sequencer's switching of VDD_SW, since test mode holds
+  ``pwr_sw_en`` high
+- the resets and ``pwr_good`` when low, which the protocol never drives
+
+Of each level's cells, 7.81% of the engine's (1,049 of 13,427) and 3.90%
+of the top's own (1,115 of 28,597) are reached by scan only through
+those registers or the SRAMs (run record "Scan capture"). A capture run
+of 128 patterns agreed with an independent reference on every compared
+flop at both levels. The block carries no test patterns, and no stuck-at
+coverage is claimed, because the project has no pattern generator.
 
 Memory BIST
 -----------
@@ -854,6 +924,6 @@ These were not checked:
   and the first three cycles after an unannounced fall of ``pwr_good``
 - glitches at the clamps and glitch power, since every simulation ran
   without cell delays
-- a capture cycle of scan, and any test pattern
+- any test pattern, and stuck-at coverage
 - equivalence with ``scan_en`` high, and of the scan outputs
 - the skew between ``clk`` and ``aclk`` at the chip's pins

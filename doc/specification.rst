@@ -495,6 +495,11 @@ Modes
    * - ``shift``
      - top, engine
      - ``test_mode`` and ``scan_en`` high, every clock at 40 ns
+   * - ``capture``
+     - top, engine
+     - ``test_mode`` high and ``scan_en`` low, ``clk`` and ``aclk``
+       together at 40 ns, ``tck`` a free 40 ns clock that changes
+       nothing while ``trst_n`` holds the TAP in reset
 
 Scan uses ``sg13g2_sdfrbp_1`` flops, and the clock gates take their test
 enable from ``scan_en``. Engine chains 0 to 3 of engine e are top chains
@@ -505,6 +510,18 @@ tied off, and its four chains are stitched after the engine's placement.
 In the top's RTL the engine chains are joined to ``scan_in[15:0]`` and,
 through the clamps, to ``scan_out[15:0]``. Chains 16 to 19 are tied off
 in the top's RTL and stitched after the top's placement.
+
+In test mode the resets come straight from their pins, the clamps are
+open and ``pwr_sw_en`` is high. The test protocol holds the resets and
+``pwr_good`` high and ``trst_n`` low through shift and capture, so the
+resets are timed as asynchronous inputs in both modes. Scan can neither
+set nor see the registers on ``tck`` (66, the TAP's included), the
+registers that capture SRAM outputs (256 in each engine and 128 in the
+banks) or the one flop behind the TAP's request, and it observes
+nothing of the logic that drives the SRAMs. Memory BIST tests the SRAMs,
+and functional tests cover the logic around them. These leave 7.81% of
+the engine's cells and 3.90% of the top's own reached by scan only
+through a masked register or an SRAM (run record "Scan capture").
 
 Floorplan
 ---------

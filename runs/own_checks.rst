@@ -106,7 +106,9 @@ nothing (open ``Q_N`` pins, unused SRAM read data and ``s_axi_wstrb``).
      - 0
 
 The worst paths of the whole design and across a boundary, from the
-reports in ``build/checks/flat``::
+reports in ``build/checks/flat`` (since release 1.5 in
+``build/checks/flat/func``, beside ``build/checks/flat/capture`` for the
+capture mode, run record "Scan capture timing")::
 
   clk  u_timebase.window_now[12] -> u_budget.g_queue[2].u_queue.rsp_over          0.154 (setup)
   clk  desc3_data[95] -> u_engine3/u_queue.g_slot[6].slot[95]                     0.331 (setup)

@@ -298,7 +298,8 @@ What the run does not check
 The run claims no stuck-at coverage, and the block carries no test
 patterns. It checks one capture cycle at the shift period with the cell
 models and no timing, so neither capture timing nor a race behind the
-clock tree is checked. No timing mode of the sign-off times a capture.
+clock tree is checked here; the ``capture`` mode of sign-off times the
+cycle (run record "Scan capture timing").
 The reference comes from the same synthesis as the final netlist, so a
 fault that synthesis made is not found here, and the equivalence check
 covers it. The SRAMs are black boxes to scan. Their read path into the
