@@ -442,3 +442,33 @@ the paths, reports and causes.
      - 0 (sign-off, main and density)
      - 311,612 / 581,513
      - release, em
+   * - scan description of both levels, written and checked at 37eb041
+     - both
+     - PASS: 4 engine chains and 20 top chains equal to the traced netlists flop by flop; the swapped copy failed on its two positions
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_description
+   * - capture run, 128 patterns from seed 1, d700042
+     - both
+     - PASS: 2,650 engine and 15,335 top flops equal to the synthesized netlists clocked once; four broken engines failed for their own reasons
+     -
+     -
+     -
+     -
+     -
+     -
+     - scan_capture
+   * - capture mode, sign-off timing groups at 1dbebc7
+     - both
+     - PASS in every mode; capture equal to shift (engine 1.182 / 0.059, top 8.332 / 0.090)
+     - 0.639 / 0.155
+     - 0
+     - 0.059 / 0.090
+     -
+     -
+     -
+     - capture_timing

@@ -185,6 +185,34 @@ scan flops' checks on the data and on the scan input hold whatever
 ``scan_en`` is, so both case analyses leave the same worst paths, and
 the reset bypass that ``test_mode`` sets is the same in both.
 
+Whole sign-off runs
+-------------------
+
+Both levels then had whole sign-off runs with the capture mode, on the
+layouts of release 1.4 (filled DEFs 030cf50a and 456d1dcb), at e44cb3b
+with ``--record``: the engine gave SIGNOFF PASS with 29 checks passed
+(26 minutes) and the top with 30 passed (53 minutes), main, extra and
+density rules included, and the record check wrote its figures instead
+of comparing them. The slack of every mode equals the table above. The
+capture mode adds timed and excepted endpoints and exceptions, so
+``runs/signoff.csv`` took the new counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine, before and after
+     - Top, before and after
+   * - ``timed_endpoints``
+     - 13,275, 19,912
+     - 43,524, 58,866
+   * - ``excepted_endpoints``
+     - 300, 594
+     - 7,872, 15,656
+   * - ``exceptions``
+     - 8, 12
+     - 29, 43
+
 Flow timing and flat timing
 ---------------------------
 
@@ -273,14 +301,10 @@ alone::
 Not checked
 -----------
 
-- Only the eight groups above ran. No whole sign-off run was made with
-  the capture mode.
 - ``make timer-compare``, which now takes capture too, was run against
   the two sign-off runs above and fails its 2 ps bound in 18 of 42
   sessions. The capture sessions read exactly as the shift sessions.
   The other modes fail in 13 of 30 sessions, against 10 of 30 with the
   whole sign-off runs of the run record "Hand-off constraints". The
   difference was not traced.
-- The integration notes do not say whether ``tck`` runs during a
-  capture. The timing covers both.
 - The flat check does not fail a reset input that has no bound.
