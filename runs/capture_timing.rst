@@ -189,8 +189,9 @@ Whole sign-off runs
 -------------------
 
 Both levels then had whole sign-off runs with the capture mode, on the
-layouts of release 1.4 (filled DEFs 030cf50a and 456d1dcb), at e44cb3b
-with ``--record``: the engine gave SIGNOFF PASS with 29 checks passed
+layouts of release 1.4 (filled DEFs 030cf50a and 456d1dcb), the engine
+at db0b4ad and the top at e44cb3b, whose constraints and sign-off
+configurations are those of 1dbebc7, with ``--record``: the engine gave SIGNOFF PASS with 29 checks passed
 (26 minutes) and the top with 30 passed (53 minutes), main, extra and
 density rules included, and the record check wrote its figures instead
 of comparing them. The slack of every mode equals the table above. The
