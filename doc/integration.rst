@@ -861,20 +861,22 @@ outline" and "Fill and density"). The project's own checks (run record
 "Own checks"), four-state runs (run record "Isolation and reset runs")
 and the electromigration check (run record "Electromigration") add what
 sign-off does not judge. The figures below are those of the release run
-of release 1.4 (run record "Release runs"), which rebuilt both levels
+of release 1.5 (run record "Release runs"), which rebuilt both levels
 from a clean checkout, filled them, and gave SIGNOFF PASS at both levels
-with the release bars and the kit's density rules. Its layouts are those
-of release 1.3, and the cells, their places and every routed wire those
-of release 1.2.
+in every mode with the release bars and the kit's density rules. Its
+layouts are those of releases 1.3 and 1.4, and the cells, their places
+and every routed wire those of release 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - setup at the slow corner, in ``func``, ``isolated`` and ``shift``
-     - top 0.155 ns, 0.155 ns and 8.332 ns; engine 0.639 ns (``func``)
-       and 1.182 ns (``shift``), without fill, as sign-off extracts
+   * - setup at the slow corner, in ``func``, ``isolated``, ``shift``
+       and ``capture``
+     - top 0.155 ns, 0.155 ns, 8.332 ns and 8.332 ns; engine 0.639 ns
+       (``func``) and 1.182 ns (``shift``, ``capture``), without fill,
+       as sign-off extracts
    * - hold at the fast corner, in every mode
      - top 0.090 ns, engine 0.059 ns, without fill
    * - timing with the fill as grounded metal (own extraction, a bound)
@@ -884,7 +886,8 @@ of release 1.2.
    * - flat timing across the engine boundary, on the grounded-fill
        parasitics, setup and hold
      - 0.127 ns (0.294 ns across a boundary) and 0.068 ns (0.377 ns
-       across) (own checks)
+       across) in ``func``, 8.243 ns and 0.068 ns in ``capture`` (own
+       checks)
    * - static drop per rail at the flood, both levels
      - VDD 0.384%, VDD_SW 0.401%, VSS 0.497%
    * - density of every fill layer, and the kit's density rules
@@ -906,6 +909,9 @@ of release 1.2.
      - pass, 20 of 20
    * - scan shift through every chain, clock trees
      - pass (own checks)
+   * - one capture cycle of 128 patterns against the synthesized
+       netlists, and the scan descriptions against the netlists
+     - pass (own checks and ``make views``)
    * - four-state run with the engines unpowered, nothing unknown past a
        clamp
      - pass (run record "Isolation and reset runs")

@@ -1,6 +1,54 @@
 Chugach-FRG releases
 ====================
 
+Release 1.5
+-----------
+
+Release 1.5 of Chugach-FRG is commit 083764c, tagged ``v1.5``. It adds
+scan capture: a ``capture`` mode timed at both levels, a capture run on
+the final netlists, and a scan description of every chain in the
+hand-off. The RTL and the layouts are those of release 1.4, rebuilt
+byte for byte, since no capture path needed a change.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - timing modes
+     - ``func``, ``isolated`` (top), ``shift``
+     - also ``capture`` at both levels, signed off at the slow and fast
+       corners; capture reads as shift (engine +1.182 ns setup, top
+       +8.332 ns; hold +0.059 ns and +0.090 ns)
+   * - capture cycle
+     - never simulated
+     - ``make check-capture``: 128 patterns through every chain of the
+       final netlists against the synthesized netlists clocked once,
+       every compared flop equal, masks named
+   * - hand-off
+     - 45 files
+     - 59: the capture mode's constraints and timing models at three
+       corners, and a checked scan description of each level
+   * - flat timing across the engine boundary
+     - functional mode
+     - functional and capture modes
+
+What was run
+~~~~~~~~~~~~
+
+From a clean checkout of 083764c with an empty ``build/``,
+``make signoff THREADS=4`` took 69 minutes. Both levels gave SIGNOFF
+PASS in every mode with the release bars and the density rules, with
+every recorded figure equal to its value in ``runs/signoff.csv``; the
+own checks with the capture run, the isolation runs, the hand-off and
+scan description checks, ``make em`` and their failing cases passed.
+Whole sign-off runs of both levels with the capture mode passed before
+it (run records "Release runs" and "Scan capture timing").
+
 Release 1.4
 -----------
 

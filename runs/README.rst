@@ -472,3 +472,23 @@ the paths, reports and causes.
      -
      -
      - capture_timing
+   * - whole sign-off with the capture mode, db0b4ad (engine) and e44cb3b (top)
+     - both
+     - sign-off PASS, 29 and 30 passed, record written; every mode positive at slow and fast
+     - 0.639 / 0.155
+     - 0
+     - 0.059 / 0.090
+     -
+     - 0 (sign-off, main, extra and density)
+     - 311,612 / 581,513
+     - capture_timing
+   * - release 1.5, ``make signoff`` from a clean checkout of 083764c
+     - both
+     - sign-off PASS at both levels in every mode with the release bars and the density rules; layouts equal to release 1.4; hand-off, scan description, capture run and ``make em`` pass and fail their bad cases
+     - 0.639 / 0.155 (capture 1.182 / 8.332)
+     - 0
+     - 0.059 / 0.090
+     -
+     - 0 (sign-off, main and density)
+     - 311,612 / 581,513
+     - release, capture_timing, scan_capture

@@ -1,6 +1,50 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 083764c, tagged ``v1.5``. It was cloned into a
+fresh folder beside the project's lock, with an empty ``build/``, and
+built with ``make signoff THREADS=4``, which took 69 minutes (21:26 to
+22:35 UTC on 2026-12-21, 4,148 s) and ended with exit code 0. The rule
+is that of release 1.4; ``make views`` within it now also writes and
+checks the scan descriptions, and the own checks now hold the capture
+run and its broken engines and time flat in the capture mode too.
+
+No capture path needed an ECO, so every layout is that of release 1.4:
+the routed DEFs begin with 58f4d9f4 (engine) and d863084b (top), the
+filled DEFs with 030cf50a and 456d1dcb, the netlists with 1ee99aac and
+efdbe005, and the filled GDS files with 354e530e and 989c2df4, all
+equal to release 1.4's.
+
+::
+
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frg_top: 31 passed; not applicable: frozen, rebuilt, faults
+    check: 21 models, 12576 ports compared, 249 n/a, 0 failed
+    scan description: frg_engine_scan.txt frg_top_scan.txt in build/handoff_scan, each equal to its netlists
+    scan description: the check failed the two swapped flops, as it must
+    manifest: 59 files in build/handoff/MANIFEST
+    capture: PASS engine, 128 patterns, masks in build/checks/capture/engine.masks
+    capture: PASS top, 128 patterns, masks in build/checks/capture/top.masks
+    capture: the run failed every broken engine, each for its own reason, as it must
+    checks: every own check passed, and each failed its bad input
+    em: both levels' grids and signal bounds pass, and every bad case failed
+
+Both sign-off runs timed every mode, capture included, at the slow and
+fast corners and passed with the release bars and the density rules
+(drc 426 s at the engine and 2,213 s at the top). The record check found
+all 19 figures of each level equal to ``runs/signoff.csv``, which the
+whole runs with the capture mode had written (run record "Scan capture
+timing"). The hand-off holds 59 files, 21 constraint files and 21 models
+among them, and its constraint check made 336 comparisons, every one
+equal. Flat timing gave +0.127 ns of setup and +0.068 ns of hold in
+``func`` and +8.243 ns and +0.068 ns in ``capture``. The capture run
+compared 2,650 engine flops and 15,335 top flops in 128 patterns with no
+difference, as in its run record, and ``make em`` gave the figures of
+release 1.4.
+
 Release 1.4
 -----------
 
