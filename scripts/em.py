@@ -190,8 +190,10 @@ def worst_cut_ma(via):
     return float(load.max())
 
 
-def read_run_power(run):
-    """The run's power at the flood, from its report, with its drop check passed."""
+def read_run_power(run, check="ir"):
+    """The run's power at the flood, from its report, with the named check
+    passed: the drop check for a run whose currents are read, the power
+    check for a run that only gives an engine's power."""
     path = os.path.join(run, "report.json")
     if not os.path.isfile(path):
         stop(f"{path} is missing")
@@ -200,9 +202,9 @@ def read_run_power(run):
     power = report.get("figures", {}).get("power_mw")
     if not isinstance(power, (int, float)) or power <= 0:
         stop(f"{path} gives no power_mw, so the load is not known")
-    status = report.get("checks", {}).get("ir", {}).get("status")
+    status = report.get("checks", {}).get(check, {}).get("status")
     if status != "pass":
-        stop(f"the drop check of {run} did not pass ({status})")
+        stop(f"the {check} check of {run} did not pass ({status})")
     return float(power)
 
 
@@ -211,33 +213,17 @@ def engine_factor(args):
     engine configuration simulates. Where another engine draws more at the
     flood, every current is scaled up to it."""
     if not args.engine_runs:
-        return None, None, 1.0, "no engine power runs given"
-    powers = [(read_run_power(run) if run == args.engine_runs[0] else read_power_only(run), run)
-              for run in args.engine_runs]
-    used = powers[0][0]
-    bound, where_from = max(powers)
-    factor = max(1.0, bound / used)
-    reason = (f"the engines are counted at {used:.3f} mW, the power of {args.engine_runs[0]}; "
+        return 1.0, "no engine power runs given"
+    first, others = args.engine_runs[0], args.engine_runs[1:]
+    used = read_run_power(first)
+    bound, where_from = max([(used, first)] + [(read_run_power(run, "power"), run) for run in others])
+    reason = (f"the engines are counted at {used:.3f} mW, the power of {first}; "
               f"the largest at the flood is {bound:.3f} mW, of {where_from}")
-    return used, bound, factor, reason
-
-
-def read_power_only(run):
-    path = os.path.join(run, "report.json")
-    if not os.path.isfile(path):
-        stop(f"{path} is missing")
-    with open(path) as stream:
-        report = json.load(stream)
-    power = report.get("figures", {}).get("power_mw")
-    status = report.get("checks", {}).get("power", {}).get("status")
-    if not isinstance(power, (int, float)) or power <= 0 or status != "pass":
-        stop(f"{path} gives no passed power run")
-    return float(power)
+    return max(1.0, bound / used), reason
 
 
 def wire_limit_ma(density, layer, width):
-    figure, narrow = SPEC_WIRE[layer]
-    return density[layer] * max(width, narrow)
+    return density[layer] * max(width, SPEC_WIRE[layer][1])
 
 
 # Sign-off's drop run of one net
@@ -416,7 +402,7 @@ def main():
 
     order, density = read_limits(args.tech_lef)
     run_power = read_run_power(args.run)
-    engine_used, engine_bound, factor, reason = engine_factor(args)
+    factor, reason = engine_factor(args)
     routing = [name for name in order if name in SPEC_WIRE]
     rank = {name: i for i, name in enumerate(routing)}
     wires, vias, pins, macros = read_wiring(args.wiring, args.nets)
