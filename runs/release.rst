@@ -52,7 +52,11 @@ Release 1.4 is commit 735b5a8, tagged ``v1.4``. It was cloned into a
 fresh folder beside the project's lock, with an empty ``build/``, and
 built with ``make signoff THREADS=4``, which took 57 minutes (18:26 to
 19:23 UTC on 2026-12-21, 3,415 s) and ended with exit code 0. The rule
-is that of release 1.3, with ``make em`` at its end.
+is that of release 1.3, with ``make em`` at its end. Two earlier starts
+of this run, at 3420a7f and a0ccb4d, were stopped in the flow stages
+before sign-off, because the electromigration check changed under them
+(the busiest cut of each via array, then the check that the sources
+feed each net's load); neither reached a verdict.
 
 No piece of either grid came near its current limit, so the grid did not
 change, and every layout is that of release 1.3: the routed DEFs begin
