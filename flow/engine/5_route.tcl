@@ -23,8 +23,7 @@ puts [format "global route: wns %.3f ns, tns %.3f ns, worst hold %.3f ns" \
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement
 
-# Fill the rows
-# Decap cells are left out because they break the kit's Metal1 rule M1.b.
+# Fill the rows with decap and fill, before detailed routing
 filler_placement $fill_cells
 global_connect
 

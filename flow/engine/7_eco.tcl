@@ -39,11 +39,12 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# Reroute what changed and fill again
-global_route -end_incremental
-detailed_route -output_drc $out/reports/7_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+# Fill again before detailed routing, so the router sees the decap cells,
+# and reroute what changed
 filler_placement $fill_cells
 global_connect
+global_route -end_incremental
+detailed_route -output_drc $out/reports/7_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
 puts [format "eco: wns %.3f ns, worst hold %.3f ns on the old extraction" [worst_slack -max] [worst_slack -min]]
 
 # Save

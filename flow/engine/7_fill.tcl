@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # 0.42 um on their own layers, so that fill adds little to their
 # capacitance. The engine's Metal2 reaches the density that M2.j asks only
 # with fill at the kit's space from the clock pins' stubs, and above and
-# below every kept wire.
+# below every kept wire (run record "Fill and density").
 set fill_pin_clearance 1.0
 set fill_sram_halo 1.0
 set fill_clock_layers {Metal3 Metal4 Metal5 TopMetal1}

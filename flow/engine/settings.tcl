@@ -29,9 +29,17 @@ set hold_margin 0.05
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Row fill: decap cells, widest first, and plain fill only in what is left
+# of a gap, which is narrower than sg13g2_decap_4's four sites. The fill
+# goes in before detailed routing, so the router sees the decap cells'
+# Metal1; the run record "Decoupling" gives the DRC of both levels so.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Keep repair to cells that scan, the tree and the kit's rules allow
+# Keep repair to the cells that the design plans for
+# Registers stay the scan flop that the floorplan stage swapped in, clock
+# gates and latches come only from the RTL's wrappers, and tristate and
+# hold cells have no use here. Diodes, decap and fill go in only where
+# the flow places them.
 proc set_flow_cells {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_*
     sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*

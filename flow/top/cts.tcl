@@ -83,6 +83,7 @@ set_propagated_clock [all_clocks]
 # Repair against both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
+pad_bank_hold $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

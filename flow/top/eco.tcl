@@ -23,10 +23,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the routed wires
-remove_fillers
+set old_fill [take_out_fill]
 global_route -start_incremental
+size_long_net_drivers
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin
+pad_bank_hold $eco_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 guard_ports
 detailed_placement
@@ -51,13 +53,15 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
+
+# Fill again before detailed routing
+put_back_fill $old_fill $fill_cells
+global_connect
 global_route -end_incremental
 
-# Route the changes in detail and fill again
+# Route the changes in detail
 detailed_route -output_drc $out/reports/6_eco_drc.rpt -bottom_routing_layer Metal1 \
   -top_routing_layer TopMetal1 -droute_end_iter 64
-filler_placement $fill_cells
-global_connect
 set antennas [check_antennas -report_file $out/reports/6_eco_antenna.rpt]
 puts "eco: $antennas antenna violations"
 

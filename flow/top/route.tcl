@@ -52,8 +52,10 @@ foreach {layer adjustment} $route_adjustments {
 global_route -verbose -congestion_report_file $out/reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+size_long_net_drivers
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.0
+pad_bank_hold $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 guard_ports
 detailed_placement
@@ -66,8 +68,7 @@ puts [format "global route: wns %.3f ns, tns %.3f ns, worst hold %.3f ns" \
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement
 
-# Fill the rows
-# Decap cells are left out because they break the kit's Metal1 rule M1.b.
+# Fill the rows with decap and fill, before detailed routing
 filler_placement $fill_cells
 global_connect
 

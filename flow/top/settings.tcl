@@ -78,19 +78,26 @@ set tree_skew 0.3
 set hold_margin 0.1
 
 # Routing
-# Top signals stop at TopMetal1, which leaves TopMetal2 to the grid. Metal2
-# carries the cells' pin access, so its global-route capacity is reduced
-# most. The reductions hold for routing alone, because the placer would
-# read them as congestion.
+# Top signals stop at TopMetal1, which leaves TopMetal2 to the grid's
+# straps and taps (specification, "Power grid"). Metal2 carries the cells'
+# pin access, so its global-route capacity is reduced most. The reductions
+# hold for routing alone, because the placer would read them as congestion.
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-Metal5
 set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.2 Metal5 0.15 TopMetal1 0.15}
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Row fill: decap cells, widest first, and plain fill only in what is left
+# of a gap, which is narrower than sg13g2_decap_4's four sites. The fill
+# goes in before detailed routing, so the router sees the decap cells'
+# Metal1; the run record "Decoupling" gives the DRC of both levels so.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Timing ECO
-# The ECO times on the routed wires' own parasitics, so its margins cover
-# only the nets that it routes again.
-set eco_setup_margin 0.05
+# The ECO times on the routed wires' own parasitics, so its hold margin
+# covers only the nets that it routes again. Its setup margin takes the
+# paths that come out of routing under 0.2 ns a step further: with decap in
+# the rows, the top's slow-corner slack after the ECO was 0.224 ns with it
+# and 0.110 ns with 0.05 (run record "Decoupling").
+set eco_setup_margin 0.2
 set eco_hold_margin 0.03
 
 # Load the design saved by an earlier stage
@@ -165,6 +172,276 @@ proc guard_ports {} {
     incr count
   }
   puts "top: $count ports given a buffer again"
+}
+
+# Give hold delay to each bank input on that input's own branch
+# A bank input needs 0.35 ns of hold at the fast corner, far more than a
+# flop. Repair puts hold delay after the first driver on a path that
+# misses, and that driver's net can feed setup-critical branches as well:
+# in release 1.5 three delay cells (0.53 ns at the slow corner) stood
+# ahead of the top's worst setup path, for the hold of two bank data
+# inputs behind one of its four loads (run record "Decoupling", section
+# "The top's worst setup path"). So every bank input that misses the
+# margin first gets delay cells right at the pin, one a round, while its
+# setup slack allows; repair then finds those paths met.
+proc pad_bank_hold {margin} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::bank"] -filter "direction == input"] {
+    if {[get_property $pin is_clock] || [string match *CLK [get_property $pin name]]} continue
+    if {[get_nets -of_objects $pin] in {"" NULL}} continue
+    lappend pins [get_full_name $pin]
+  }
+  set added 0
+  set left 0
+  for {set round 0} {$round < 4} {incr round} {
+    set short 0
+    foreach name $pins {
+      set pin [get_pins $name]
+      set hold [get_property $pin slack_min]
+      if {$hold >= $margin} continue
+      set need [expr {$margin - $hold}]
+      if {[get_property $pin slack_max] < 3.0 * $need + 0.1} {
+        incr left
+        continue
+      }
+      set cell [expr {$need > 0.2 ? "sg13g2_dlygate4sd3_1" : ($need > 0.1 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -load_pins $name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name bank_hold -net_name bank_hold_net
+      incr added
+      incr short
+    }
+    if {$short == 0} break
+  }
+  puts "top: $added delay cells at [llength $pins] bank inputs, $left left to repair for their setup"
+}
+
+# Size up the drivers of long nets on paths near the limit
+# Repair leaves a path alone once it meets the margin, so a smallest-size
+# driver can stay on a long net: in release 1.5 the top's worst setup path
+# held a sg13g2_buf_1 into 119 fF (0.54 ns) and a sg13g2_xnor2_1 into 69 fF
+# (0.74 ns). Each smallest-size driver of a net over 60 fF on a path with
+# under 1 ns of setup slack takes the next size (the size after that over
+# 100 fF). A gate with no larger size gets a buffer after it. A register
+# is left as it is: scan uses only the smallest size, and a buffer after
+# each of 32 registers took the top's setup slack at global route from
+# 0.464 to -0.201 ns (run record "Decoupling").
+proc size_long_net_drivers {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set sized 0
+  set buffered 0
+  set todo {}
+  set outputs [concat [get_pins -hierarchical */X] [get_pins -hierarchical */Y] \
+    [get_pins -hierarchical */Q] [get_pins -hierarchical */Q_N]]
+  foreach pin $outputs {
+    if {[get_property $pin is_clock]} continue
+    set net [get_nets -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    set cap [get_property $net capacitance]
+    if {$cap <= 0.06 || [get_property $pin slack_max] >= 1.0} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[$inst isDoNotTouch] || [$inst isFixed]} continue
+    set dbnet [[sta::sta_to_db_pin $pin] getNet]
+    if {$dbnet eq "NULL" || [$dbnet isDoNotTouch] || [$dbnet isSpecial]} continue
+    if {![regexp {^(sg13g2_.*)_1$} [[$inst getMaster] getName] -> stem]} continue
+    if {[regexp {^sg13g2_s?dfr} $stem]} continue
+    lappend todo [list $inst $stem $cap [$dbnet getName]]
+  }
+  foreach item $todo {
+    lassign $item inst stem cap net
+    set bigger NULL
+    if {$cap > 0.1} {
+      set bigger [$db findMaster ${stem}_4]
+    }
+    if {$bigger eq "NULL"} {
+      set bigger [$db findMaster ${stem}_2]
+    }
+    if {$bigger ne "NULL"} {
+      $inst swapMaster $bigger
+      incr sized
+    } else {
+      lassign [$inst getLocation] x y
+      insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name long_net_buffer -net_name long_net
+      incr buffered
+    }
+  }
+  puts "top: $sized drivers of long nets sized up, $buffered given a buffer"
+}
+
+# Note where the row fill stands, and take it out
+# Returns each fill and decap cell with its master, place and orientation.
+proc take_out_fill {} {
+  set fill {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      lappend fill [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  remove_fillers
+  return $fill
+}
+
+# Put the decap back where the cells left its sites free, then fill the rest
+# Decap cells keep their places, and the wires that were routed round them,
+# wherever the ECO changed nothing. Plain fill is not put back: a gap that
+# the ECO opened beside old plain fill would otherwise join it into a run of
+# four or more sites without decap (run record "Decoupling"). Every gap
+# left is filled anew, decap first. Both happen before detailed routing, so
+# the router sees every decap cell's Metal1.
+proc put_back_fill {fill cells} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set site [expr {round([ord::microns_to_dbu 0.48])}]
+  set row [expr {round([ord::microns_to_dbu $::row_height])}]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site} {
+      for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row} {
+        dict set taken $x,$y 1
+      }
+    }
+  }
+  set kept 0
+  set dropped 0
+  set plain 0
+  foreach item $fill {
+    lassign $item master x y orient
+    if {![regexp {^sg13g2_decap_} $master]} {
+      incr plain
+      continue
+    }
+    set width [[$db findMaster $master] getWidth]
+    set free 1
+    for {set sx $x} {$sx < $x + $width} {incr sx $site} {
+      if {[dict exists $taken $sx,$y]} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} {
+      incr dropped
+      continue
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] "ECO_FILL_$kept"]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr kept
+  }
+  filler_placement $cells
+  puts "top: $kept decap cells kept in place, $dropped taken by the ECO's cells, $plain plain fill cells and every gap filled anew"
+  clear_fill_runs $cells
+}
+
+# Runs of plain fill four or more sites long, per row
+# Returns each run's box (x0 y0 x1 y1) and its fill cells.
+proc plain_fill_runs {} {
+  set block [ord::get_db_block]
+  set site [expr {round([ord::microns_to_dbu 0.48])}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_fill_} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
+  }
+  set runs {}
+  dict for {y cells} $rows {
+    set run {}
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell x0 x1 y1 inst
+      if {[llength $run] && $x0 != [lindex $run end 1]} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $cell
+    }
+    if {[llength $run]} {
+      lappend runs $run
+    }
+  }
+  set long {}
+  foreach run $runs {
+    set x0 [lindex $run 0 0]
+    set x1 [lindex $run end 1]
+    if {$x1 - $x0 >= 4 * $site} {
+      set insts {}
+      foreach cell $run {
+        lappend insts [lindex $cell 3]
+      }
+      set y0 [[[lindex $insts 0] getBBox] yMin]
+      lappend long [list $x0 $y0 $x1 [lindex $run 0 2] $insts]
+    }
+  }
+  return $long
+}
+
+# Open runs of plain fill that the ECO left over old Metal1 for decap
+# A gap that the ECO opened beside sites where plain fill stood can hold
+# Metal1 that the router laid over that fill, and the fill placement puts
+# no decap over a wire. The wires of the nearby nets that have Metal1 or a
+# Via1 in such a run are taken out, to be routed again with the ECO's own
+# nets, and the run is filled again, decap first.
+proc clear_fill_runs {cells} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 20.0]
+  set runs [plain_fill_runs]
+  if {[llength $runs] == 0} {
+    puts "top: no run of four or more sites holds plain fill alone"
+    return
+  }
+  set cleared {}
+  foreach run $runs {
+    foreach inst [lindex $run 4] {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set insts [$block getInsts]
+  foreach run $runs {
+    lassign $run x0 y0 x1 y1
+    foreach inst $insts {
+      set box [$inst getBBox]
+      if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach
+          || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $cleared [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set itr [odb::dbWireShapeItr]
+        $itr begin $wire
+        set shape [odb::dbShape]
+        set hit 0
+        while {[$itr next $shape]} {
+          if {[$shape isVia]} {
+            set layer [[[$shape getTechVia] getBottomLayer] getName]
+          } else {
+            set layer [[$shape getTechLayer] getName]
+          }
+          if {$layer ne "Metal1"} continue
+          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          dict set cleared [$net getName] 1
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  filler_placement $cells
+  puts "top: [llength $runs] runs of plain fill opened, [dict size $cleared] nets' wires taken out over them, [llength [plain_fill_runs]] runs left"
 }
 
 # Report a stage's timing into its own report
