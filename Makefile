@@ -12,6 +12,8 @@ help:
 	@echo "make top          frg_top from RTL to GDS, then the fill of both levels"
 	@echo "make views        hand-off views of both levels, scan descriptions included"
 	@echo "make em           electromigration of both supply grids (after sign-off)"
+	@echo "make droop        supply droop after the clock edge at both levels (after make em)"
+	@echo "make hold-cells   no hold cell of the routed top on a path near the setup limit"
 	@echo "make ci           the checks that CI runs"
 	@echo "make signoff      every level from a clean checkout, then sign-off"
 
@@ -23,6 +25,7 @@ help:
 -include tools/handoff.mk
 -include tools/models.mk
 -include tools/em.mk
+-include tools/droop.mk
 -include tools/capture.mk
 -include tools/scan_description.mk
 
@@ -139,6 +142,12 @@ fill-pictures:
 	$(FILL_PICTURE) -rd gds=$(BUILD)/top/8_fill.gds -rd layers="126 134" -rd window=500,0,800,150 \
 	  -rd png=doc/images/fill_top.png
 
+# Activ, GatPoly and Metal1 of the engine's rows, decap among the logic
+.PHONY: decap-picture
+decap-picture:
+	$(FILL_PICTURE) -rd gds=$(BUILD)/engine/7_fill.gds -rd layers="1 5 8" -rd window=900,380,930,395 \
+	  -rd png=doc/images/decap_engine.png
+
 # The manifest must refuse a missing file and a changed one
 VIEWS_BAD := $(BUILD)/handoff_bad
 views-bad:
@@ -218,4 +227,4 @@ ir-maps:
 signoff: views
 	signoff run signoff/frg_engine.toml --release -j $(THREADS)
 	signoff run signoff/frg_top.toml --release -j $(THREADS)
-	$(MAKE) own-checks iso-netlist iso-bad views-bad fill-only fill-only-bad em
+	$(MAKE) own-checks iso-netlist iso-bad views-bad fill-only fill-only-bad em droop hold-cells
