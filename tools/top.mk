@@ -231,3 +231,14 @@ $(TOP_OUT)/views/frg_top_pg.v: $(TOP_OUT)/7_final.odb scripts/supply_netlist.tcl
 	  $(TOP_LAYPNR) scripts/supply_netlist.tcl > $(TOP_OUT)/logs/views_pg.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/views_pg.log; rm -f $@; exit 1; }
 	@grep "^supply: " $(TOP_OUT)/logs/views_pg.log
+
+# Hold cells off the setup-critical paths: every hold cell of the routed
+# top must lie on paths with at least HOLD_SETUP_LIMIT of setup slack at
+# the slow corner
+HOLD_SETUP_LIMIT ?= 0.5
+.PHONY: hold-cells
+hold-cells: $(TOP_OUT)/7_final_slow.spef
+	$(TOP_ENV) TRACE_CORNER=slow TRACE_STAGE=7_final HOLD_SETUP_LIMIT=$(HOLD_SETUP_LIMIT) \
+	  $(TOP_LAYPNR) scripts/hold_cells_setup.tcl > $(TOP_OUT)/logs/hold_cells.log 2>&1 \
+	  || { grep "^hold_cells\|Error" $(TOP_OUT)/logs/hold_cells.log | tail -8; exit 1; }
+	@grep "^hold_cells" $(TOP_OUT)/logs/hold_cells.log
