@@ -655,6 +655,112 @@ at once, answers every descriptor that has no verdict yet with verdict
 WAKE_TIMEOUT, the block drops ``pwr_sw_en``, sets WAKE_TIMEOUT and stays
 off until that error is cleared.
 
+Decoupling
+----------
+
+Both levels carry the kit's decap cells in every gap of their rows that
+is four sites wide or more (specification, section "Decoupling"). The
+capacitance below is that of the decap cells alone at the typical
+corner, from ``make droop`` in the release run of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail pair
+     - Decap cells
+     - Capacitance
+   * - engine (each of four)
+     - VDD_SW and VSS
+     - 21,067
+     - 697.2 pF
+   * - top's own rows
+     - VDD and VSS
+     - 91,954
+     - 3,132.1 pF
+   * - whole block
+     - VDD_SW and VSS
+     - 84,268
+     - 2,788.9 pF
+   * - whole block
+     - VDD and VSS
+     - 91,954
+     - 3,132.1 pF
+
+VDD_SW is switched by the board's load switch, which charges all of the
+engines' capacitance between VDD_SW and VSS when it turns on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, per engine
+     - Capacitance
+   * - decap cells
+     - 697.2 pF
+   * - signal wiring, all of the engine's nets in the typical parasitics
+       of sign-off's engine run
+     - 222.1 pF
+   * - input pins of the engine's cells and SRAMs, typical Liberty
+     - 128.0 pF and 0.25 pF
+   * - four engines, decap and wiring
+     - 3.677 nF
+   * - four engines with the input pins
+     - 4.190 nF
+
+The kit gives no capacitance between the supplies for its SRAMs or its
+cells beyond their pins, so the cells' inner nodes and the SRAM arrays
+come on top; the 4.19 nF is a lower bound of what the switch charges,
+and the wiring and pin parts are a bound of what they add, since a net
+charges only as far as it rises.
+
+The switch's inrush current is I = C V / t for a linear ramp of time t
+from 0 to 1.2 V. With C = 4.19 nF and a 100 us ramp this is
+4.19 nF x 1.2 V / 100 us = 0.050 mA; a 10 us ramp draws 0.50 mA and a
+1 us ramp 5.0 mA, small beside the engines' 151 mW at the flood. The engines leave reset only after
+``pwr_good`` has settled (section "Power intent and sequence"), so the
+cells draw no switching current during the ramp; their own leakage and
+any short-circuit current while the rail passes the threshold come on
+top, and are not estimated here.
+
+``make droop`` estimates how far each rail pair falls in the burst of
+current after each clock edge at 1.25 times the flood power, per tile of
+75 x 75.6 um and per SRAM and engine (specification, section "Supply
+droop", which gives the method, its assumptions and what it leaves
+out). The budget is 36 mV for the supply and VSS together, 9 mV inside
+an engine and 27 mV in the top, which with the static drop limit and a
+3% tolerance of the supply at the block's taps keeps the cells' rails
+within the 10% that the slow corner allows. These are estimates, not
+sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Worst region
+     - Estimate, rail pair
+   * - engine
+     - 9 mV
+     - a tile of the engine's logic
+     - 0.694 mV
+   * - top, VDD
+     - 27 mV
+     - a tile in the band between the banks
+     - 18.291 mV
+   * - top, VDD_SW
+     - 27 mV
+     - ``u_engine3``
+     - 18.170 mV, 18.86 mV with the engine's own
+
+The estimate rests on the whole of a cycle's charge drawn evenly over
+the timing window after the edge (about 5 ns); with a burst half as
+wide the top's worst region reads 36.6 mV, over its budget. The decap's
+time constant with the grid is under 1 ns, so the block's decap does
+little against a burst this long.
+
+The package's and the board's decoupling, the grid's and the package's
+inductance and dynamic drop from vectors are the chip's to judge.
+
 Scan
 ----
 
@@ -762,11 +868,14 @@ memory BIST must cover them:
   ``pwr_sw_en`` high
 - the resets and ``pwr_good`` when low, which the protocol never drives
 
-Of each level's cells, 7.81% of the engine's (1,049 of 13,427) and 3.90%
-of the top's own (1,115 of 28,597) are reached by scan only through
-those registers or the SRAMs (run record "Scan capture"). A capture run
-of 128 patterns agreed with an independent reference on every compared
-flop at both levels. The block carries no test patterns, and no stuck-at
+Of each level's cells, 7.81% of the engine's (1,049 of 13,427) and 4.05%
+of the top's own (1,188 of 29,299, in the release run of release 1.6;
+3.90% in release 1.5's layout, run record "Scan capture") are reached
+by scan only through those registers or the SRAMs. A capture run
+of 128 patterns agreed on every compared flop at both levels with a
+reference: the synthesized netlist of the same synthesis, clocked once,
+which is independent of scan insertion, placement and the timing ECOs,
+but not of synthesis. The block carries no test patterns, and no stuck-at
 coverage is claimed, because the project has no pattern generator.
 
 Memory BIST

@@ -1,6 +1,84 @@
 Chugach-FRG releases
 ====================
 
+Release 1.6
+-----------
+
+Release 1.6 of Chugach-FRG is tagged ``v1.6``. It puts
+the kit's decoupling cells into the rows of both levels, estimates the
+droop of every rail pair after the clock edge, and hands over the
+capacitance of VDD_SW for the board's load switch. The RTL is that of
+release 1.5. The layouts are new: the engine's logic stands where it
+stood and only its row fill changed, while the top, whose synthesis
+reads the engine's timing view, was laid out anew, with the flow's new
+handling of hold cells at the bank inputs and of small drivers on long
+nets.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - row fill
+     - plain fill cells only, decap left out with an unshown claim that
+       it breaks M1.b
+     - decap in every gap of four sites or more at both levels, placed
+       before every detailed routing, the top's ECO included; DRC with
+       the main, extra and density rules clean
+   * - row fill per level
+     - engine: 26,478 plain fill cells
+     - engine: 18,212 ``sg13g2_decap_8``, 2,855 ``sg13g2_decap_4``,
+       697.2 pF; top's rows: 84,548 and 7,406, 3,132.1 pF; plain fill
+       only in gaps under four sites; no decap under the top's three
+       placement blockages, whose rows the legalizer takes as blocked
+   * - droop after the clock edge
+     - not estimated
+     - ``make droop``: per tile, SRAM and engine, at 1.25 times the
+       flood's dynamic power, against 9 mV in the engine and 27 mV in
+       the top; worst 0.694 mV (engine), 18.291 mV (top, VDD) and
+       18.170 mV (top, VDD_SW), estimates
+   * - VDD_SW capacitance for the board
+     - not given
+     - 4.19 nF (decap, wiring and the cells' input pins; the SRAM
+       arrays and the cells' inner nodes not counted), 0.050 mA of
+       inrush over a 100 us ramp (integration notes, "Decoupling")
+   * - hold cells on the top's worst path
+     - three hold cells (0.535 ns at the slow corner) ahead of the worst
+       path, called for by a bank SRAM's data input
+     - delay cells at the bank inputs themselves; ``make hold-cells``
+       finds no hold cell on a path with under 0.5 ns of setup slack
+       (nearest +0.799 ns)
+   * - top setup and hold at sign-off
+     - +0.155 ns, +0.090 ns
+     - +0.214 ns, +0.080 ns
+   * - engine setup and hold at sign-off
+     - +0.639 ns, +0.059 ns
+     - +0.626 ns, +0.057 ns
+
+What was run
+~~~~~~~~~~~~
+
+From a clean checkout of an earlier commit of this release, whose flow
+files, scripts and constraints the release holds unchanged and which
+is not kept in the history, with an empty ``build/``, ``make signoff
+THREADS=4`` rebuilt both levels and gave SIGNOFF PASS at the engine
+and, at the top, a failure of the record check alone: the top's
+excepted endpoints had been recorded from an earlier layout (15,648
+against 15,644). The release records them from the release layout. In
+the same build, the rules that follow sign-off in ``make signoff``
+passed with every failing case failing, and the top's release sign-off
+with the figures as the release records them gave SIGNOFF PASS with all
+19 recorded figures within their bounds (run record "Release runs"). The
+review findings on the capture run's reference and on the route
+stages' comments are met: the README and the notes say what the
+reference is independent of, and every flow comment that gives a reason
+for leaving out a kit cell, rule or layer now cites the record or the
+specification section behind it.
+
 Release 1.5
 -----------
 

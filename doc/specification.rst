@@ -520,8 +520,9 @@ registers that capture SRAM outputs (256 in each engine and 128 in the
 banks) or the one flop behind the TAP's request, and it observes
 nothing of the logic that drives the SRAMs. Memory BIST tests the SRAMs,
 and functional tests cover the logic around them. These leave 7.81% of
-the engine's cells and 3.90% of the top's own reached by scan only
-through a masked register or an SRAM (run record "Scan capture").
+the engine's cells and 4.05% of the top's own reached by scan only
+through a masked register or an SRAM (release run of release 1.6; 3.90%
+on release 1.5's layout, run record "Scan capture").
 
 Floorplan
 ---------
@@ -840,6 +841,201 @@ a lower load. The grid as built keeps every piece under 28% of its limit
 18%, the taps' TopMetal2 under 28%, at 20 um for a VSS leg and 10 um for
 an outer strap. The kit gives no derating from 105 C to the 125 C of the
 timing corner, and none is applied.
+
+Decoupling
+~~~~~~~~~~
+
+Both levels fill their rows with the kit's decoupling cells,
+``sg13g2_decap_8`` and ``sg13g2_decap_4``, and put the kit's plain fill
+cells, ``sg13g2_fill_2`` and ``sg13g2_fill_1``, only in what is left of a
+gap, which is then narrower than ``sg13g2_decap_4``'s four sites. The
+fill goes in before detailed routing in each route stage, so that the
+router sees the decap cells' Metal1. The top's timing ECO takes the fill
+out for its repairs, puts every decap and fill cell back where the ECO
+left its sites free, fills the gaps that it opened anew, and only then
+routes in detail. Each decap cell joins its row's rails: VDD_SW and VSS
+inside the engines, VDD and VSS in the top's own rows.
+
+Rows are left without any cell, decap included, in these areas, each
+for its own reason:
+
+- under the SRAMs and in their halos, where the floorplan cuts the rows
+  (5 um round each bank SRAM at the top, the engine's SRAM halo inside
+  the engine), since the halos keep the SRAMs' pins and wells clear,
+- under the engines at the top, which carry their own decap,
+- under the top's three placement blockages, the north channel and the
+  two strips between the banks and the engines (161,064 um2), because
+  the legalizer takes any cell under a hard placement blockage as off
+  its row, and the blockages must stay to keep the ECO's logic out of
+  those areas. Filled in a trial, they would have held 308.8 pF on VDD
+  (run record "Decoupling").
+
+The capacitance of each decap cell comes from a simulation of the kit's
+cell netlist with the kit's device models (``scripts/decap_cap.py``, a
+small-signal analysis at 100 MHz between the rails, checked by a 10 mV
+step and against the gate oxide's capacitance, SG13G2 Process
+Specification, section 2.16 "Layer Thickness Values"). The leakage is
+the Liberty's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Sites
+     - Typical, 1.2 V, 25 C
+     - Slow, 1.08 V, 125 C
+     - Fast, 1.32 V, -40 C
+     - Leakage, typical
+   * - ``sg13g2_decap_8``
+     - 7
+     - 35.47 fF
+     - 33.77 fF
+     - 36.87 fF
+     - 0.791 nW
+   * - ``sg13g2_decap_4``
+     - 4
+     - 17.92 fF
+     - 17.07 fF
+     - 18.62 fF
+     - 0.396 nW
+
+Decap per level and rail, typical capacitance, in the release run of
+release 1.6 (run record "Release runs"; ``make droop``). The regions are
+tiles of 75 x 75.6 um (the top's TopMetal1 strap pitch by twenty rows),
+counted from the die's lower left corner, and at the top each engine as
+one region of VDD_SW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, rail pair
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
+     - Capacitance
+     - Per tile, least / median / most
+   * - engine, VDD_SW (the engine's VDD) and VSS
+     - 18,212
+     - 2,855
+     - 697.2 pF
+     - 0.04 / 5.00 / 15.61 pF over 140 tiles
+   * - top, VDD and VSS (the top's own rows)
+     - 84,548
+     - 7,406
+     - 3,132.1 pF
+     - 0.00 / 7.29 / 16.07 pF over 378 tiles
+   * - top, VDD_SW and VSS (four engines)
+     - 72,848
+     - 11,420
+     - 2,788.9 pF
+     - 697.2 pF an engine
+
+Plain fill fills what is left: 3,566 ``sg13g2_fill_1`` and 3,193
+``sg13g2_fill_2`` in the engine, 8,305 and 8,496 in the top's rows. The
+decap adds leakage of 0.791 nW a ``sg13g2_decap_8`` and 0.396 nW a
+``sg13g2_decap_4`` at the typical corner, 15.5 uW an engine and
+69.8 uW in the top's rows.
+
+Supply droop
+~~~~~~~~~~~~
+
+The slow corner's 1.08 V lies 10% below the nominal 1.2 V, and the
+cells are timed there. What reaches a cell's rails may fall that far
+and no further. Four things share the 120 mV: the supply's own tolerance
+at the block's taps, taken as 3% (36 mV), since the chip's regulator and
+package are not this block's; the static drop of the supply and of VSS,
+at most 2% each at 1.25 times the flood power (48 mV, section "IR drop
+budget"); and the droop after each clock edge, which is left the rest,
+36 mV for the rail pair. The droop is shared between the levels as the
+static drop is, one part in the engine and three in the top: 9 mV inside
+an engine and 27 mV in the top, where the engine's droop adds to the
+top's at the engine's pins.
+
+``make droop`` estimates the droop of every region of each level and
+rail pair. The die is divided into tiles of 75 x 75.6 um, the top's
+TopMetal1 strap pitch by twenty rows. Each SRAM is a region of its own,
+and at the top each engine is one region of VDD_SW, at the power of the
+busiest engine, as ``make em`` takes it. Its inputs are these:
+
+- the dynamic power of each instance in sign-off's power run of the
+  flood, internal and switching, at 1.25 times the flood. Leakage draws
+  no burst and is left out. A cycle's charge is Q = P / (f V) at 120 MHz
+  and 1.2 V,
+- the burst: the time from the earliest clock edge at a register to the
+  latest data arrival at a register input on a path that a register
+  launches, at the typical corner on sign-off's typical parasitics. The
+  whole of a cycle's charge is taken as drawn evenly over the burst,
+  I = Q / t,
+- the resistance from the region to the feeds, the region's mean static
+  drop in sign-off's drop run over the region's current in that run,
+  for the supply and for VSS, summed for the pair,
+- the capacitance between the rails in the region: its decap cells at
+  the typical capacitance. The cells' own capacitance, the nets that do
+  not switch and the SRAMs' arrays hold charge as well, but the kit
+  gives no supply capacitance for the SRAMs or the cells, so none of it
+  is counted, which raises the estimate.
+
+The droop of a region is that of a resistance fed by the constant
+current I for the burst's time t with the decap across it:
+dV = I R (1 - exp(-t / RC)). It is first-order: one lumped resistance
+and capacitance per region, no inductance, an even current over the
+burst, and no current from neighbouring regions through the shared grid
+beyond what the static drop run already shares out. The estimate is not
+a bound. A burst narrower than the window raises the droop, and so do
+the neighbours' bursts where they peak together; the charge of the
+cells, nets and package that is not counted lowers it. The check
+prints, without judging them, the droop of a burst half as wide and the
+plainest bound, Q / C, which takes a cycle's whole charge from the
+decap alone at once. That figure is a very pessimistic bound, far above
+the budget at both levels, and is given as one.
+
+``make droop`` fails on a region over its budget, on a run of four or
+more free row sites that holds no decap, on a power file that is
+missing or has a line that it cannot read, and on an instance that lies
+in no region. Its bad cases, an engine whose decap is taken out of one
+tile and a power file with one line damaged, must fail for those
+reasons wherever ``make droop`` runs, ``make signoff`` included.
+
+The estimate does not judge the package's and the board's decoupling,
+the inductance of the grid and the package, the burst's true time
+shape, switching in neighbouring regions beyond what the method counts,
+or dynamic drop from vectors.
+
+The budget and the estimate of the release run of release 1.6 (run
+record "Decoupling"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget, rail pair
+     - Worst region
+     - Estimate
+     - Burst
+   * - engine
+     - 9 mV
+     - tile x900 y151.2, 7.62 pF of decap, 1.12 ohm to the feeds
+     - 0.694 mV (VDD 0.320, VSS 0.374)
+     - 4.856 ns
+   * - top, VDD
+     - 27 mV
+     - tile x1875 y680.4, in the band between the banks, 4.05 pF,
+       45.9 ohm
+     - 18.291 mV (VDD 8.789, VSS 9.501)
+     - 5.619 ns
+   * - top, VDD_SW
+     - 27 mV
+     - ``u_engine3``, 697.2 pF, 0.268 ohm
+     - 18.170 mV (VDD_SW 6.443, VSS 11.727)
+     - 4.856 ns (the engine's)
+
+An engine's own droop adds to the top's at its pins: 0.694 + 18.170 =
+18.86 mV against the pair's 36 mV. In every region the time constant RC
+(at most 0.72 ns) lies far below the burst, so the decap takes almost
+none of the burst's charge and the estimate is close to the resistive
+drop of the burst's mean current. With a burst half as wide, which the
+check prints and does not judge, the worst regions read 1.387 mV
+(engine) and 36.581 mV (top), the top's over its budget: the estimate
+holds only as far as the burst is as wide as the timing window.
 
 Fill
 ~~~~

@@ -492,3 +492,83 @@ the paths, reports and causes.
      - 0 (sign-off, main and density)
      - 311,612 / 581,513
      - release, capture_timing, scan_capture
+   * - decap in the rows, first top with a buffer after each register on a long net, first decap flow less the register rule
+     - top
+     - flow 7_final; 32 registers buffered at global route
+     - -0.056
+     - -0.056
+     - -0.015
+     -
+     - 0 (router)
+     -
+     - decoupling
+   * - decap in the rows, registers left as they are, ECO setup margin 0.05 ns
+     - top
+     - flow 7_final
+     - 0.110
+     - 0
+     - 0.080
+     -
+     - 0 (router)
+     -
+     - decoupling
+   * - decap in the rows, ECO setup margin 0.2 ns, first decap flow (ECO puts back every old fill cell)
+     - top
+     - flow 7_final, then the filled top (0.199 func, 0.180 isolated)
+     - 0.224
+     - 0
+     - 0.081
+     -
+     - 0 (router)
+     -
+     - decoupling
+   * - trial: decap also under the top's three placement blockages
+     - top
+     - FAIL at 7_final: the placement check took 9,018 cells under the blockages as off their rows (DPL-0033)
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - decoupling
+   * - whole sign-off of both levels with decap, first decap flow
+     - both
+     - sign-off PASS, 29 and 30 passed, main, extra and density rules, record written; ``make em`` passes; ``make droop`` FAIL on 19 runs of plain fill of four to six sites at the top
+     - 0.626 / 0.226
+     - 0
+     - 0.057 / 0.081
+     -
+     - 0 (sign-off, main, extra and density)
+     - 311,612 / 593,468
+     - decoupling
+   * - top rebuilt from the ECO of the second decap flow, only decap put back
+     - top
+     - flow 7_final; FAIL of the decap count: 6 runs of four or five sites of plain fill over old Metal1
+     - 0.213
+     - 0
+     - 0.080
+     -
+     - 0 (router)
+     -
+     - decoupling
+   * - both levels of the release flow (first release run's commit), layouts equal to the release's, sign-off's DRC alone
+     - both
+     - ``--only drc``: engine PASS; top ERROR, two of six extra parts killed for memory, the rest 0 markers (a rerun with two jobs was stopped unfinished at the end of the session); no run of plain fill of four sites or more; no hold cell under 0.5 ns of setup slack
+     - 0.213 (flow)
+     - 0
+     - 0.080 (flow)
+     -
+     - engine 0; top 0 in main, density and four extra parts
+     -
+     - decoupling
+   * - release 1.6, first release run: ``make signoff`` from a clean checkout of a commit not kept in the history (flow equal to the release's), then the top's sign-off in the same build with its figures recorded again
+     - both
+     - engine PASS; top FAIL on the record check alone (excepted endpoints 15,644 against 15,648), then PASS with the figures recorded from the release layout; own checks, isolation, ``make em``, ``make droop``, ``make hold-cells`` pass and fail their bad cases
+     - 0.626 / 0.214 (0.404 / 0.191 with fill)
+     - 0
+     - 0.057 / 0.080
+     -
+     - 0 (sign-off, main and density)
+     - 311,612 / 593,463
+     - release, decoupling

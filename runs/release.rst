@@ -1,6 +1,113 @@
 Release runs
 ============
 
+Release 1.6
+-----------
+
+This section records the first release run of release 1.6, made
+from a commit that is not kept in the history. Its flow files,
+scripts, constraints and make rules equal the tagged release's, which
+adds the top's figures recorded again in ``runs/signoff.csv`` (below)
+and the records.
+
+That commit was cloned into a fresh folder beside the project's lock,
+with an empty ``build/``, and built with ``make signoff THREADS=4``,
+which took 76 minutes (04:29 to 05:45 UTC on 2026-12-22) and ended with
+exit code 2: the engine gave SIGNOFF PASS with every recorded figure
+within its bound, and the top gave SIGNOFF FAIL on the record check
+alone, with every other check passing:
+
+::
+
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  record       18 of 19 items passed, 0 s
+            fail excepted_endpoints: 15644, recorded as 15648 (within 0.02)
+    SIGNOFF FAIL frg_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The top's recorded figures had come from its whole run of the first
+decap flow, whose ECO put back the old plain fill; the two ECO changes
+after it left the top's netlist with 4 fewer excepted endpoints. The
+top's figures were then recorded again from sign-off's placement,
+routing, slack, constraint and exception checks (``--only ...
+--record``) on a working build whose final and filled DEFs and GDS
+files equal the release run's byte for byte. That partial run read the
+top's power as 53.061 mW, because without the whole run it leaves the
+engines' power out, so the power figure stays the whole run's 204.611
+mW of the first decap flow, which the release run read as 204.616 mW.
+
+The make rules that ``make signoff`` runs after the two sign-off runs
+(the own checks, the isolation runs and their bad cases, the hand-off
+manifest's bad cases, the fill check, ``make em``, ``make droop`` and
+``make hold-cells``) were then run in the release build on its own
+layouts, in 7 minutes, and passed with every failing case failing. In
+the same build, with the figures recorded again and nothing rebuilt,
+the top's release sign-off was run again (``signoff run
+signoff/frg_top.toml --release -j 4``, 06:07 to 06:51 UTC, 44 minutes)
+and passed, the record check with all 19 figures within their bounds:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2156 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS frg_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+So with the figures as the release records them, both levels give
+SIGNOFF PASS with the release bars and the density rules on the layouts
+that the clean run built, and the rules after them pass; the one ``make
+signoff`` from a clean checkout in this run stopped at the top's record
+check.
+
+The layouts of release 1.6, from the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Engine
+     - Top
+   * - routed DEF (``6_final``, ``7_final``)
+     - 93b450ff
+     - eb716b81
+   * - filled DEF (``7_fill``, ``8_fill``)
+     - 7f87287d
+     - c3e4ef77
+   * - final netlist
+     - e87cfd49
+     - 315040f3
+   * - filled GDS
+     - 256587c0
+     - 4fa87150
+
+The release run's verdicts and checks:
+
+::
+
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    check: 21 models, 12576 ports compared, 249 n/a, 0 failed
+    description: PASS frg_engine, 4 chains and 2906 flops as in the netlists
+    description: PASS frg_top, 20 chains and 16488 flops as in the netlists
+    manifest: 59 files in build/handoff/MANIFEST
+    capture: PASS engine, 128 patterns, masks in build/checks/capture/engine.masks
+    capture: PASS top, 128 patterns, masks in build/checks/capture/top.masks
+    flat: worst setup slack 0.191 ns (slow), across the engine boundary 0.396 ns
+    flat: worst hold slack 0.066 ns (fast), across the engine boundary 0.367 ns
+    em: both levels' grids and signal bounds pass, and every bad case failed
+    droop: frg_engine VDD: 21067 decap cells, 697.2 pF; worst region x900 y151.2 0.320 mV on VDD, 0.694 mV on the pair against 9.0 mV; at half the burst 1.387 mV
+    droop: frg_top VDD: 91954 decap cells, 3132.1 pF; worst region x1875 y680.4 8.789 mV on VDD, 18.291 mV on the pair against 27.0 mV; at half the burst 36.581 mV
+    droop: frg_top VDD_SW: 84268 decap cells, 2788.9 pF; worst region u_engine3 6.443 mV on VDD_SW, 18.170 mV on the pair against 27.0 mV; at half the burst 36.341 mV
+    droop: PASS frg_engine, tables in build/droop/frg_engine.txt
+    droop: PASS frg_top, tables in build/droop/frg_top.txt
+    hold_cells: 569 hold cells in 7_final at the slow corner, 0 on paths under 0.500 ns of setup slack, worst 0.799 ns at hold20514
+
+A release of over 10,000 cells leaves the kit's extra DRC rules out, so
+both levels' release runs checked the main and density rules (0
+markers). Sign-off's DRC alone, with the main, extra and density rules,
+ran on the same layouts in the working build: no marker at the engine;
+at the top, no marker in the main and density decks and in four of the
+six parts of the extra rules, while the other two were killed by the
+machine's out-of-memory killer and did not report (run record
+"Decoupling").
+
 Release 1.5
 -----------
 

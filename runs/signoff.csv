@@ -8,28 +8,28 @@ frg_engine,core_area_um2,1.20251e+06
 frg_engine,die_area_um2,1.21851e+06
 frg_engine,excepted_endpoints,594
 frg_engine,exceptions,12
-frg_engine,hold_slack_ns,0.058642
+frg_engine,hold_slack_ns,0.056574
 frg_engine,max_delays_ns,3.88
 frg_engine,period_ns,8.333
-frg_engine,power_mw,37.8621
-frg_engine,setup_slack_ns,0.638864
+frg_engine,power_mw,37.8889
+frg_engine,setup_slack_ns,0.626072
 frg_engine,synth_cells,10461
 frg_engine,timed_endpoints,19912
-frg_engine,wire_length_um,1.39289e+06
+frg_engine,wire_length_um,1.39247e+06
 frg_top,bench_flood_end_ns,84811
 frg_top,bench_flood_start_ns,18156
 frg_top,bench_latency_cycles,8
 frg_top,bench_port_mpps,60.01
-frg_top,cell_area_um2,581513
+frg_top,cell_area_um2,593463
 frg_top,core_area_um2,7.49436e+06
 frg_top,die_area_um2,7.77505e+06
-frg_top,excepted_endpoints,15656
+frg_top,excepted_endpoints,15644
 frg_top,exceptions,43
-frg_top,hold_slack_ns,0.090227
+frg_top,hold_slack_ns,0.079718
 frg_top,max_delays_ns,65
 frg_top,period_ns,8.333
-frg_top,power_mw,203.08
-frg_top,setup_slack_ns,0.155181
-frg_top,synth_cells,19606
-frg_top,timed_endpoints,58866
-frg_top,wire_length_um,5.07244e+06
+frg_top,power_mw,204.611
+frg_top,setup_slack_ns,0.214309
+frg_top,synth_cells,19565
+frg_top,timed_endpoints,58856
+frg_top,wire_length_um,5.22601e+06
