@@ -4,7 +4,7 @@ Chugach-FRG releases
 Release 1.6
 -----------
 
-Release 1.6 of Chugach-FRG is tagged ``v1.6``. It puts
+Release 1.6 of Chugach-FRG is commit 9d11f1d, tagged ``v1.6``. It puts
 the kit's decoupling cells into the rows of both levels, estimates the
 droop of every rail pair after the clock edge, and hands over the
 capacitance of VDD_SW for the board's load switch. The RTL is that of
@@ -72,7 +72,12 @@ against 15,644). The release records them from the release layout. In
 the same build, the rules that follow sign-off in ``make signoff``
 passed with every failing case failing, and the top's release sign-off
 with the figures as the release records them gave SIGNOFF PASS with all
-19 recorded figures within their bounds (run record "Release runs"). The
+19 recorded figures within their bounds (run record "Release runs").
+A clean ``make signoff THREADS=4`` of 9d11f1d itself, with an empty
+``build/``, then rebuilt the same layouts byte for byte in 170 minutes
+and gave SIGNOFF PASS at both levels, the record check with all 19
+figures within their bounds, and every rule after sign-off passed with
+its failing cases failing. The
 review findings on the capture run's reference and on the route
 stages' comments are met: the README and the notes say what the
 reference is independent of, and every flow comment that gives a reason

@@ -572,3 +572,13 @@ the paths, reports and causes.
      - 0 (sign-off, main and density)
      - 311,612 / 593,463
      - release, decoupling
+   * - release 1.6, ``make signoff`` from a clean checkout of 9d11f1d
+     - both
+     - sign-off PASS at both levels with the release bars and the density rules, record 19/19 each; layouts equal to the first release run byte for byte; own checks, isolation, hand-off, ``make em``, ``make droop``, ``make hold-cells`` pass and fail their bad cases (170 minutes)
+     - 0.626 / 0.214 (0.404 / 0.191 with fill)
+     - 0
+     - 0.057 / 0.080
+     -
+     - 0 (sign-off, main and density)
+     - 311,612 / 593,463
+     - release

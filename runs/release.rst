@@ -4,6 +4,45 @@ Release runs
 Release 1.6
 -----------
 
+Release 1.6 is commit 9d11f1d, tagged ``v1.6``.
+
+9d11f1d was cloned into a fresh folder beside the project's lock, with
+an empty ``build/``, and built with ``make signoff THREADS=4``, which
+took 170 minutes by the machine's clock (15:30 to 18:20 UTC on 2026-12-22, the sign-off of the top alone 98 minutes) and ended with exit
+code 0. Both levels gave SIGNOFF PASS with the release bars and the
+density rules, every recorded figure within its bound, and the rules
+after them (the own checks, the isolation runs and their bad cases, the
+hand-off manifest's bad cases, the fill check, ``make em``, ``make
+droop`` and ``make hold-cells``) passed with every failing case
+failing:
+
+::
+
+    manifest: 59 files in build/handoff/MANIFEST
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frg_top: 31 passed; not applicable: frozen, rebuilt, faults
+    flat: worst setup slack 0.191 ns (slow), across the engine boundary 0.396 ns
+    flat: worst hold slack 0.066 ns (fast), across the engine boundary 0.367 ns
+    em: both levels' grids and signal bounds pass, and every bad case failed
+    droop: frg_engine VDD: 21067 decap cells, 697.2 pF; worst region x900 y151.2 0.320 mV on VDD, 0.694 mV on the pair against 9.0 mV; at half the burst 1.387 mV
+    droop: PASS frg_engine, tables in build/droop/frg_engine.txt
+    droop: frg_top VDD: 91954 decap cells, 3132.1 pF; worst region x1875 y680.4 8.789 mV on VDD, 18.291 mV on the pair against 27.0 mV; at half the burst 36.581 mV
+    droop: frg_top VDD_SW: 84268 decap cells, 2788.9 pF; worst region u_engine3 6.443 mV on VDD_SW, 18.170 mV on the pair against 27.0 mV; at half the burst 36.341 mV
+    droop: PASS frg_top, tables in build/droop/frg_top.txt
+    hold_cells: 569 hold cells in 7_final at the slow corner, 0 on paths under 0.500 ns of setup slack, worst 0.799 ns at hold20514
+    description: PASS frg_engine, 4 chains and 2906 flops as in the netlists
+    description: PASS frg_top, 20 chains and 16488 flops as in the netlists
+    capture: PASS engine, 128 patterns, masks in build/checks/capture/engine.masks
+    capture: PASS top, 128 patterns, masks in build/checks/capture/top.masks
+    check: 21 models, 12576 ports compared, 249 n/a, 0 failed
+
+Its routed and filled DEFs, final netlists and filled GDS files equal
+those of the first release run below byte for byte (the checksums in the
+table), so every figure of that run holds for the release.
+
+First release run
+~~~~~~~~~~~~~~~~~
+
 This section records the first release run of release 1.6, made
 from a commit that is not kept in the history. Its flow files,
 scripts, constraints and make rules equal the tagged release's, which
