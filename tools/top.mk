@@ -242,3 +242,16 @@ hold-cells: $(TOP_OUT)/7_final_slow.spef
 	  $(TOP_LAYPNR) scripts/hold_cells_setup.tcl > $(TOP_OUT)/logs/hold_cells.log 2>&1 \
 	  || { grep "^hold_cells\|Error" $(TOP_OUT)/logs/hold_cells.log | tail -8; exit 1; }
 	@grep "^hold_cells" $(TOP_OUT)/logs/hold_cells.log
+
+# Trace the hold cells ahead of a path: for each cell named, the endpoints
+# behind it with their hold and setup slack (run record "Decoupling"; the
+# cells named by default are those of release 1.5's worst setup path, so
+# run it on a top rebuilt at v1.5; the extraction writes every corner)
+HOLD_TRACE_CELLS ?= hold20727 hold21731 hold21596 rebuffer2990
+HOLD_TRACE_CORNER ?= slow
+.PHONY: hold-trace
+hold-trace: $(TOP_OUT)/7_final_slow.spef
+	$(TOP_ENV) TRACE_CORNER=$(HOLD_TRACE_CORNER) TRACE_STAGE=7_final TRACE_CELLS="$(HOLD_TRACE_CELLS)" \
+	  $(TOP_LAYPNR) scripts/hold_trace.tcl > $(TOP_OUT)/logs/hold_trace_$(HOLD_TRACE_CORNER).log 2>&1 \
+	  || { grep "^trace\|Error" $(TOP_OUT)/logs/hold_trace_$(HOLD_TRACE_CORNER).log | tail -8; exit 1; }
+	@grep "^trace" $(TOP_OUT)/logs/hold_trace_$(HOLD_TRACE_CORNER).log
