@@ -168,7 +168,7 @@ sign-off, ``u_timebase.window_now[12]`` to
 ``u_budget.g_queue[2].u_queue.rsp_over``) began with three hold cells,
 ``hold20727`` and ``hold21731`` (``sg13g2_buf_1``) and ``hold21596``
 (``sg13g2_dlygate4sd2_1``), between the flop's ``Q_N`` and
-``rebuffer2990``. ``scripts/hold_trace.tcl`` on release 1.5's routed
+``rebuffer2990``. ``make hold-trace`` (``scripts/hold_trace.tcl``) on release 1.5's routed
 top (``7_final``, rebuilt at v1.5) traced them:
 
 .. list-table::
