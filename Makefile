@@ -199,6 +199,21 @@ congestion-maps-bad:
 	  echo "congestion: the map passed a damaged report"; exit 1; fi
 	@echo "congestion: the map failed a missing report and a damaged one, as it must"
 
+# The overflow by group must fail on a damaged report and on nets that the
+# net list lacks
+CONGESTION_GROUPS = python3 scripts/congestion_groups.py --guides $(BUILD)/top/reports/6_route_tree.guide \
+	--title bad --summary $(CONGESTION_BAD)/groups.txt --map $(CONGESTION_BAD)/groups.png
+.PHONY: congestion-groups-bad
+congestion-groups-bad:
+	@mkdir -p $(CONGESTION_BAD)
+	sed 's/capacity:/capacity /' $(BUILD)/top/reports/6_route_congestion_tree.rpt > $(CONGESTION_BAD)/tree_damaged.rpt
+	@if $(CONGESTION_GROUPS) --report $(CONGESTION_BAD)/tree_damaged.rpt --nets $(BUILD)/top/reports/5_cts_nets.txt; then \
+	  echo "congestion: the groups passed a damaged report"; exit 1; fi
+	grep -v "^net [^ ]* logic " $(BUILD)/top/reports/5_cts_nets.txt > $(CONGESTION_BAD)/nets_short.txt
+	@if $(CONGESTION_GROUPS) --report $(BUILD)/top/reports/6_route_congestion_tree.rpt --nets $(CONGESTION_BAD)/nets_short.txt; then \
+	  echo "congestion: the groups passed a net list without the logic nets"; exit 1; fi
+	@echo "congestion: the groups failed a damaged report and a short net list, as they must"
+
 # Drop maps of every rail from the last sign-off runs, top level first
 IR_RUNS ?= top=$(BUILD)/signoff/frg_top engine=$(BUILD)/signoff/frg_engine
 IR_MACRO_LEFS = $(ENGINE_PLATFORM)/lef/$(ENGINE_SRAM).lef $(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef

@@ -49,7 +49,18 @@ puts "route: $diodes diodes beside the engines' pins"
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -verbose -congestion_report_file $out/reports/6_route_congestion.rpt
+set tree_report $out/reports/6_route_congestion_tree.rpt
+set repair_report $out/reports/6_route_congestion.rpt
+file delete -force $tree_report $repair_report
+global_route -verbose -congestion_report_file $tree_report
+write_guides $out/reports/6_route_tree.guide
+
+# Keep the tree's congestion report apart
+# The incremental route after repair writes its own report under the same
+# name.
+if {[file exists $tree_report]} {
+  file copy -force $tree_report $tree_report.keep
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 size_long_net_drivers
@@ -63,6 +74,20 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 puts [format "global route: wns %.3f ns, tns %.3f ns, worst hold %.3f ns" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+if {[file exists $tree_report]} {
+  file rename -force $tree_report $repair_report
+}
+if {[file exists $tree_report.keep]} {
+  file rename -force $tree_report.keep $tree_report
+}
+report_design_area
+
+# Stop after the global route for a floorplan trial
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
+  write_db $out/6_groute.odb
+  puts "route: wrote $out/6_groute.odb, global route only"
+  exit 0
+}
 
 # Protect gates against antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30
