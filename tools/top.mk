@@ -53,6 +53,30 @@ $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/4_place.odb flow/top/cts.tcl $(TOP_SDC)
 $(TOP_OUT)/6_route.odb: $(TOP_OUT)/5_cts.odb flow/top/route.tcl $(TOP_SDC)
 $(TOP_OUT)/7_final.odb: $(TOP_OUT)/6_eco.odb flow/top/final.tcl $(TOP_SDC)
 
+# The routing stage up to its global route and repair, for floorplan trials
+.PHONY: top-groute
+top-groute: $(TOP_OUT)/6_groute.odb
+$(TOP_OUT)/6_groute.odb: $(TOP_OUT)/5_cts.odb flow/top/route.tcl $(TOP_SDC)
+	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
+	@echo "top: stage 6_groute"
+	ROUTE_GLOBAL_ONLY=1 $(TOP_ENV) $(TOP_LAYPNR) flow/top/route.tcl > $(TOP_OUT)/logs/6_groute.log 2>&1 \
+	  || { tail -30 $(TOP_OUT)/logs/6_groute.log; rm -f $@; exit 1; }
+	@grep "^[a-z_ ]*: \|GRT-9016\|GRT-1288\|GRT-9011" $(TOP_OUT)/logs/6_groute.log | tail -12
+	@echo "top: $$(grep -c GRT-0273 $(TOP_OUT)/logs/6_groute.log) clock nets gave up their rule"
+
+# Overflow of the routing stage's global route after the tree, by group of
+# nets, from the clock stage's netlist and the route's own report and guides
+TOP_CONGESTION_TITLE ?= frg_top: routing stage, global route after the tree
+.PHONY: top-congestion-groups
+top-congestion-groups: $(TOP_OUT)/reports/6_route_congestion_tree.rpt scripts/congestion_nets.tcl scripts/congestion_groups.py
+	CONGESTION_STAGE=5_cts CONGESTION_NETS=$(TOP_OUT)/reports/5_cts_nets.txt $(TOP_ENV) \
+	  $(TOP_LAYPNR) scripts/congestion_nets.tcl > $(TOP_OUT)/logs/congestion_nets.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/congestion_nets.log; exit 1; }
+	python3 scripts/congestion_groups.py --report $(TOP_OUT)/reports/6_route_congestion_tree.rpt \
+	  --guides $(TOP_OUT)/reports/6_route_tree.guide --nets $(TOP_OUT)/reports/5_cts_nets.txt \
+	  --title "$(TOP_CONGESTION_TITLE)" --summary $(TOP_OUT)/reports/congestion_groups.txt \
+	  --map $(TOP_OUT)/reports/congestion_groups.png
+
 TOP_STAGE_SCRIPT = $(word $(firstword $(subst _, ,$*)),$(TOP_STAGES))
 $(TOP_OUT)/%.odb:
 	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
