@@ -78,8 +78,9 @@ foreach inst $engines {
 }
 
 # Place the banks
-# The 2 x 2 sits on the band's centre, below the north channel. The upper
-# pair is upright and the lower pair mirrored, so all pins face the gap.
+# The 2 x 2 sits on the band's centre, with the north channel's mouth
+# between its columns. The upper pair is upright and the lower pair
+# mirrored, so all pins face the gap.
 set band_bottom [expr {$edge_margin + $engine_height}]
 set centre_x [expr {$west_strip + $engine_width + $channel / 2}]
 set centre_y [expr {$band_bottom + $band / 2}]
@@ -136,13 +137,15 @@ puts "top: $unscanned tck flops left unscanned"
 # Keep cells out of the strips between the banks and the engines
 # Those strips carry the buses to the east engines past the banks. A cell
 # stranded there reaches the band's middle only across a bank, where
-# Metal2 to Metal4 are blocked.
-set cluster_left [lindex $bank_x 0]
-set cluster_right [expr {[lindex $bank_x 1] + $bank_width}]
+# Metal2 to Metal4 are blocked. The centre between the bank columns stays
+# open from one row of engines to the other.
 set upper_top [expr {[lindex $bank_y 0] + $bank_height}]
 set lower_bottom [lindex $bank_y 1]
-create_blockage -region [list $cluster_left $upper_top $cluster_right [expr {$band_bottom + $band}]]
-create_blockage -region [list $cluster_left $band_bottom $cluster_right $lower_bottom]
+foreach left $bank_x {
+  set right [expr {$left + $bank_width}]
+  create_blockage -region [list $left $upper_top $right [expr {$band_bottom + $band}]]
+  create_blockage -region [list $left $band_bottom $right $lower_bottom]
+}
 
 # Record the plan for later stages
 set plan [open $out/plan.tcl w]

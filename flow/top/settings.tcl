@@ -26,14 +26,18 @@ foreach view_corner {slow typ fast} {
 #   width  = west strip + 2 engines + channel + east margin
 #   height = south margin + 2 engines + band + north margin
 # The band holds the 2 x 2 of banks, which face a gap along the band's
-# middle, with a clearance to the engines above and below.
+# middle, with a clearance to the engines above and below. The two bank
+# columns stand 240 um apart, so that the north channel opens into the
+# band's centre and the gap between the bank rows has an exit there: with
+# 60 um the top's global route overflowed by 5,970 tracks (run record
+# "Top congestion").
 set west_strip 100.32
 set channel 60.0
 set east_margin 10.08
 set edge_margin 37.8
 set bank_gap 120.96
 set bank_clearance 40.32
-set bank_channel 60.0
+set bank_channel 240.0
 set macro_halo 5.0
 
 # Cell grid
