@@ -147,16 +147,13 @@ $(TOP_OUT)/6_eco.odb: $(TOP_OUT)/6_route_slow.spef flow/top/eco.tcl $(TOP_SDC)
 	  || { tail -30 $(TOP_OUT)/logs/6_eco.log; rm -f $@; exit 1; }
 	@grep "^eco: " $(TOP_OUT)/logs/6_eco.log
 
-# Pictures of the grid, the placement and the routed top, and a small one of
-# the routed top's engines, banks, clamps and band
+# Pictures of the grid, the placement and the routed top in the build
+# folder (the README's picture is drawn by make top-picture)
 top-pictures: $(TOP_OUT)/7_final.odb
 	for stage in 3_grid 4_place 7_final; do \
 	  klayout -zz -r flow/common/picture.py -rd def_file=$(TOP_OUT)/$$stage.def \
 	    -rd lefs="$(TOP_ABS_LEFS)" -rd png=$(TOP_OUT)/$$stage.png -rd width=1600 -rd height=900 || exit 1; \
 	done
-	klayout -zz -r flow/top/picture.py -rd def_file=$(TOP_OUT)/7_final.def -rd design=frg_top \
-	  -rd engine=frg_engine -rd bank=$(TOP_BANK) -rd lefs="$(TOP_ABS_LEFS)" \
-	  -rd png=$(TOP_OUT)/frg_top.png -rd width=1400 -rd height=790
 
 # Static drop of the grid at the floorplan, with the estimated flood power
 top-ir-floorplan: $(TOP_OUT)/3_grid.odb
