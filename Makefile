@@ -15,7 +15,8 @@ help:
 	@echo "make droop        supply droop after the clock edge at both levels (after make em)"
 	@echo "make hold-cells   no hold cell of the routed top on a path near the setup limit"
 	@echo "make ci           the checks that CI runs"
-	@echo "make signoff      every level from a clean checkout, then sign-off"
+	@echo "make pictures     every picture of a layout in doc/images, from this build"
+	@echo "make signoff      every level from a clean checkout, then sign-off and the pictures"
 
 # tool rules, one include per flow
 -include tools/sim.mk
@@ -131,23 +132,6 @@ fill-only-bad:
 	  echo "fill: the check passed a moved cell"; exit 1; fi
 	@echo "fill: the check failed a moved cell, as it must"
 
-# Pictures of the fill: the engine's Metal2 and Metal3 in a stretch of
-# logic, and the top's TopMetal1 and TopMetal2 at the tap VSS_tap_south0
-FILL_PICTURE = klayout -zz -r scripts/fill_picture.py -rd layer_properties=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	-rd width=1200 -rd height=600
-.PHONY: fill-pictures
-fill-pictures:
-	$(FILL_PICTURE) -rd gds=$(BUILD)/engine/7_fill.gds -rd layers="10 30" -rd window=900,380,960,410 \
-	  -rd png=doc/images/fill_engine.png
-	$(FILL_PICTURE) -rd gds=$(BUILD)/top/8_fill.gds -rd layers="126 134" -rd window=500,0,800,150 \
-	  -rd png=doc/images/fill_top.png
-
-# Activ, GatPoly and Metal1 of the engine's rows, decap among the logic
-.PHONY: decap-picture
-decap-picture:
-	$(FILL_PICTURE) -rd gds=$(BUILD)/engine/7_fill.gds -rd layers="1 5 8" -rd window=900,380,930,395 \
-	  -rd png=doc/images/decap_engine.png
-
 # The manifest must refuse a missing file and a changed one
 VIEWS_BAD := $(BUILD)/handoff_bad
 views-bad:
@@ -164,63 +148,124 @@ views-bad:
 	  echo "views: the manifest check passed a changed netlist"; exit 1; fi
 	@echo "views: the manifest failed a missing file and a changed one, as it must"
 
-# Congestion maps of the top's routing stage, from the global route that
-# repair leaves, on one colour scale. The map of the layout before the north
-# channel was kept free of cells is redrawn only when its report and DEF are
-# given, because this checkout no longer builds that layout.
+# Pictures of the layouts in doc/images, each drawn from this build and
+# captioned with the checksum of the file that it was drawn from. Every
+# input is looked for first, so that a missing one fails before any picture
+# is redrawn. make signoff draws them last, from the release's own layouts.
+PICTURE_ENGINE_GDS ?= $(BUILD)/engine/7_fill.gds
+PICTURE_TOP_GDS ?= $(BUILD)/top/8_fill.gds
+PICTURE_TOP_DEF ?= $(BUILD)/top/8_fill.def
+PICTURE_ROUTED_DEF ?= $(BUILD)/top/7_final.def
+CONGESTION_REPORT ?= $(BUILD)/top/reports/6_route_congestion.rpt
+IR_RUNS ?= top=$(BUILD)/signoff/frg_top engine=$(BUILD)/signoff/frg_engine
+PICTURE_INPUTS = $(PICTURE_ENGINE_GDS) $(PICTURE_TOP_GDS) $(PICTURE_TOP_DEF) $(PICTURE_ROUTED_DEF) \
+	$(CONGESTION_REPORT) $(foreach run,$(IR_RUNS),$(lastword $(subst =, ,$(run)))/report.json)
+
+.PHONY: pictures pictures-bad
+pictures:
+	@missing=0; for input in $(PICTURE_INPUTS); do \
+	  test -f $$input || { echo "pictures: FAIL $$input is missing"; missing=1; }; \
+	done; [ $$missing -eq 0 ] || { echo "pictures: no picture was drawn"; exit 1; }
+	$(MAKE) --no-print-directory top-picture congestion-maps ir-maps tap-pictures fill-pictures decap-picture
+	@echo "pictures: every picture of a layout in doc/images drawn from $(BUILD)"
+
+# A missing congestion report must fail before any picture is drawn
+PICTURES_BAD = $(BUILD)/pictures_bad
+pictures-bad:
+	@mkdir -p $(PICTURES_BAD)
+	@if $(MAKE) --no-print-directory pictures CONGESTION_REPORT=$(PICTURES_BAD)/missing.rpt \
+	  > $(PICTURES_BAD)/missing.log 2>&1; then \
+	  echo "pictures: the rule passed a missing congestion report"; exit 1; fi
+	@grep -q "^pictures: FAIL $(PICTURES_BAD)/missing.rpt is missing" $(PICTURES_BAD)/missing.log \
+	  || { echo "pictures: the missing report failed for another reason"; tail -3 $(PICTURES_BAD)/missing.log; exit 1; }
+	@echo "pictures: the rule failed a missing congestion report, as it must: $$(grep '^pictures: FAIL $(PICTURES_BAD)/missing.rpt' $(PICTURES_BAD)/missing.log)"
+
+# The routed top, its logic cells apart from decap and fill
+TOP_PICTURE_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef $(ENGINE_VIEWS)/frg_engine.lef
+.PHONY: top-picture
+top-picture:
+	python3 scripts/top_picture.py --def $(PICTURE_TOP_DEF) $(addprefix --lef ,$(TOP_PICTURE_LEFS)) \
+	  --design frg_top --engine frg_engine --bank $(TOP_BANK) --out doc/images/frg_top.png
+
+# Windows of the filled GDS: the engine's Metal2 and Metal3 fill in a
+# stretch of logic, the top's TopMetal1 and TopMetal2 fill at the tap
+# VSS_tap_south0, and Activ, GatPoly and Metal1 of the engine's rows
+WINDOW_PICTURE = python3 scripts/window_picture.py --layer-properties $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+.PHONY: fill-pictures decap-picture
+fill-pictures:
+	$(WINDOW_PICTURE) --gds $(PICTURE_ENGINE_GDS) --layers "10 30" --window 900,380,960,410 \
+	  --title "frg_engine, Metal2 and Metal3 with their fill in a stretch of logic" --out doc/images/fill_engine.png
+	$(WINDOW_PICTURE) --gds $(PICTURE_TOP_GDS) --layers "126 134" --window 500,0,800,150 \
+	  --title "frg_top, TopMetal1 and TopMetal2 with their fill at VSS_tap_south0" --out doc/images/fill_top.png
+
+decap-picture:
+	$(WINDOW_PICTURE) --gds $(PICTURE_ENGINE_GDS) --layers "1 5 8" --window 900,380,930,395 \
+	  --title "frg_engine, Activ, GatPoly and Metal1 of its rows, decap among the logic" \
+	  --out doc/images/decap_engine.png
+
+# Congestion maps of the top from the routing stage's congestion report,
+# on one colour scale: this build's layout after, and an earlier layout
+# before. The map before is drawn only where it is missing,
+# or from CONGESTION_BEFORE_REPORT and CONGESTION_BEFORE_DEF when given, so
+# that a release keeps the map of the release before it.
 CONGESTION_LEFS = $(ENGINE_VIEWS)/frg_engine.lef $(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef
 CONGESTION_MAP = python3 scripts/congestion_map.py $(addprefix --lef ,$(CONGESTION_LEFS)) --peak 160
+CONGESTION_TITLE ?= frg_top: global route of the routing stage
 CONGESTION_BEFORE_REPORT ?=
 CONGESTION_BEFORE_DEF ?=
+CONGESTION_BEFORE_TITLE ?= frg_top, the layout before: global route of the routing stage
 CONGESTION_BAD ?= $(BUILD)/congestion_bad
 
 .PHONY: congestion-maps congestion-maps-bad
 congestion-maps:
-	$(CONGESTION_MAP) --report $(BUILD)/top/reports/6_route_congestion.rpt --def $(BUILD)/top/7_final.def \
-	  --title "frg_top, north channel kept free of cells: routing stage after repair" \
-	  --out doc/images/congestion_top_after.png
+	$(CONGESTION_MAP) --report $(CONGESTION_REPORT) --def $(PICTURE_ROUTED_DEF) \
+	  --title "$(CONGESTION_TITLE)" --out doc/images/congestion_top_after.png
 ifneq ($(CONGESTION_BEFORE_REPORT),)
 	$(CONGESTION_MAP) --report $(CONGESTION_BEFORE_REPORT) --def $(CONGESTION_BEFORE_DEF) \
-	  --title "frg_top, cells in the north channel: routing stage after repair" \
-	  --out doc/images/congestion_top_before.png
+	  --title "$(CONGESTION_BEFORE_TITLE)" --out doc/images/congestion_top_before.png
 else
-	@echo "congestion: the map before the north channel was kept free is left as it is"
+	@if [ -f doc/images/congestion_top_before.png ]; then \
+	  echo "congestion: doc/images/congestion_top_before.png is kept, CONGESTION_BEFORE_REPORT redraws it"; \
+	else \
+	  $(CONGESTION_MAP) --report $(CONGESTION_REPORT) --def $(PICTURE_ROUTED_DEF) \
+	    --title "$(CONGESTION_BEFORE_TITLE)" --out doc/images/congestion_top_before.png; \
+	fi
 endif
 
 # A missing report and a damaged one must fail
 congestion-maps-bad:
 	@mkdir -p $(CONGESTION_BAD)
-	@if $(CONGESTION_MAP) --report $(CONGESTION_BAD)/missing.rpt --def $(BUILD)/top/7_final.def \
+	@if $(CONGESTION_MAP) --report $(CONGESTION_BAD)/missing.rpt --def $(PICTURE_ROUTED_DEF) \
 	  --title missing --out $(CONGESTION_BAD)/missing.png; then \
 	  echo "congestion: the map passed a missing report"; exit 1; fi
-	sed 's/capacity:/capacity /' $(BUILD)/top/reports/6_route_congestion.rpt > $(CONGESTION_BAD)/damaged.rpt
-	@if $(CONGESTION_MAP) --report $(CONGESTION_BAD)/damaged.rpt --def $(BUILD)/top/7_final.def \
+	sed 's/capacity:/capacity /' $(CONGESTION_REPORT) > $(CONGESTION_BAD)/damaged.rpt
+	@if $(CONGESTION_MAP) --report $(CONGESTION_BAD)/damaged.rpt --def $(PICTURE_ROUTED_DEF) \
 	  --title damaged --out $(CONGESTION_BAD)/damaged.png; then \
 	  echo "congestion: the map passed a damaged report"; exit 1; fi
 	@echo "congestion: the map failed a missing report and a damaged one, as it must"
 
 # Drop maps of every rail from the last sign-off runs, top level first
-IR_RUNS ?= top=$(BUILD)/signoff/frg_top engine=$(BUILD)/signoff/frg_engine
 IR_MACRO_LEFS = $(ENGINE_PLATFORM)/lef/$(ENGINE_SRAM).lef $(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef
-
-# Pictures of the top's grid where the VSS taps cross the outer straps
-TAP_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-TAP_WINDOWS = south1=1790,-8,1990,50 south0=540,-8,740,50 north0=850,2044.12,1050,2102.12
-.PHONY: tap-pictures
-tap-pictures:
-	@for entry in $(TAP_WINDOWS); do \
-	  tap=$${entry%%=*}; \
-	  python3 scripts/tap_picture.py --def $(BUILD)/top/3_grid.def --tech-lef $(TAP_TECH_LEF) \
-	    --window $${entry#*=} --title "frg_top, TopMetal1 pale, TopMetal2 full, at VSS_tap_$$tap" \
-	    --out doc/images/taps_top_$$tap.png > $(BUILD)/tap_picture.log 2>&1 \
-	    || { grep -v "^Warning" $(BUILD)/tap_picture.log; exit 1; }; \
-	  grep "^taps: " $(BUILD)/tap_picture.log; \
-	done
-
 .PHONY: ir-maps
 ir-maps:
 	python3 scripts/ir_map.py $(addprefix --run ,$(IR_RUNS)) $(addprefix --lef ,$(IR_MACRO_LEFS)) \
 	  --supply 1.2 --out doc/images
+
+# The top's grid where the VSS taps cross the outer straps
+TAP_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+TAP_WINDOWS = south1=1790,-8,1990,50 south0=540,-8,740,50 north0=850,2044.12,1050,2102.12
+.PHONY: tap-pictures
+tap-pictures:
+	@mkdir -p $(BUILD)/logs
+	@for entry in $(TAP_WINDOWS); do \
+	  tap=$${entry%%=*}; \
+	  python3 scripts/tap_picture.py --def $(PICTURE_TOP_DEF) --tech-lef $(TAP_TECH_LEF) \
+	    --window $${entry#*=} --title "frg_top, TopMetal1 pale, TopMetal2 full, at VSS_tap_$$tap" \
+	    --out doc/images/taps_top_$$tap.png > $(BUILD)/logs/tap_picture.log 2>&1 \
+	    || { grep -v "^Warning" $(BUILD)/logs/tap_picture.log; exit 1; }; \
+	  grep "^taps: " $(BUILD)/logs/tap_picture.log; \
+	done
 
 # Every level from RTL to GDS, then sign-off and the own checks
 .PHONY: signoff
@@ -228,3 +273,4 @@ signoff: views
 	signoff run signoff/frg_engine.toml --release -j $(THREADS)
 	signoff run signoff/frg_top.toml --release -j $(THREADS)
 	$(MAKE) own-checks iso-netlist iso-bad views-bad fill-only fill-only-bad em droop hold-cells
+	$(MAKE) pictures pictures-bad

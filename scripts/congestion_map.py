@@ -9,7 +9,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ir_map import TEXT_ROWS, fill_box, outline_box, put_text, read_def, read_lef_sizes, write_png
+from ir_map import TEXT_ROWS, file_checksum, fill_box, outline_box, put_text, read_def, read_lef_sizes, write_png
 
 MAP_WIDTH = 600
 MARGIN = 10
@@ -208,7 +208,8 @@ def main():
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     sizes = read_lef_sizes(args.lef)
-    print(f"congestion: reading {args.layout}")
+    checksum = file_checksum(args.layout)
+    print(f"congestion: reading {args.layout} ({checksum})")
     die, macros = read_def(args.layout, sizes)[:2]
 
     # Totals, as the router's own summary counts them
@@ -231,7 +232,8 @@ def main():
     lines = [args.title,
              f"overflow {total:,} tracks on {len(entries):,} gcell edges, {window_sum:.0f} in the boxed {side:g} um square"]
     footers = [f"colour: tracks over capacity in {args.block * size:g} um squares, all layers together",
-               f"from {args.report}, drawn by scripts/congestion_map.py"]
+               f"layout {os.path.basename(args.layout)} {checksum}, drawn by scripts/congestion_map.py",
+               f"from {args.report}"]
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     length, shape = draw_map(args.out, lines, footers, die, macros, blocks, args.block * size, peak, window)
 
@@ -241,7 +243,7 @@ def main():
     print(f"congestion: most in a {side:g} um square, {window_sum:.0f} tracks at "
           f"({window[0]:.1f}, {window[1]:.1f}) - ({window[2]:.1f}, {window[3]:.1f}) um, {place}")
     print(f"congestion: wrote {args.out}, {shape[1]} x {shape[0]} pixels, {length // 1024} kB, "
-          f"scale peak {peak:.0f} tracks a {args.block * size:g} um square")
+          f"scale peak {peak:.0f} tracks a {args.block * size:g} um square, layout {checksum}")
 
 
 if __name__ == "__main__":

@@ -8,7 +8,7 @@ import numpy as np
 import klayout.db as kdb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ir_map import put_text, outline_box, write_png  # noqa: E402
+from ir_map import file_checksum, put_text, outline_box, write_png  # noqa: E402
 
 NET_COLOURS = {"VDD": (200, 40, 40), "VDD_SW": (230, 140, 20), "VSS": (40, 90, 200)}
 BACKGROUND = (255, 255, 255)
@@ -28,6 +28,7 @@ def read_layout(def_file, tech_lef):
     config.read_lef_with_def = False
     config.net_property_name = "net"
     config.pin_property_name = "pin"
+    config.produce_fills = False
     layout = kdb.Layout()
     layout.read(def_file, options)
     return layout
@@ -50,7 +51,10 @@ def main():
     arguments = parser.parse_args()
 
     # Read the grid and the pins
-    print(f"taps: reading {arguments.def_file}")
+    if not os.path.isfile(arguments.def_file):
+        fail(f"{arguments.def_file} is missing")
+    checksum = file_checksum(arguments.def_file)
+    print(f"taps: reading {arguments.def_file} ({checksum})")
     layout = read_layout(arguments.def_file, arguments.tech_lef)
     top = layout.top_cell()
     x1, y1, x2, y2 = (float(value) for value in arguments.window.split(","))
@@ -58,7 +62,8 @@ def main():
     width = int((x2 - x1) * SCALE)
     height = int((y2 - y1) * SCALE)
     header = 28
-    image = np.full((height + header + 24, width, 3), BACKGROUND, np.uint8)
+    footer = 22
+    image = np.full((height + header + 24 + footer, width, 3), BACKGROUND, np.uint8)
 
     def pixels(box):
         return (int((box.left - x1) * SCALE), header + int((y2 - box.top) * SCALE),
@@ -103,7 +108,7 @@ def main():
         box = shape.dbbox() & window
         outline_box(image, pixels(box), (0, 0, 0))
         left, top_edge, right, bottom = pixels(box)
-        put_text(image, name, (left + right) // 2, min(bottom + 2, image.shape[0] - 22), (0, 0, 0), "centre")
+        put_text(image, name, (left + right) // 2, min(bottom + 2, image.shape[0] - footer - 22), (0, 0, 0), "centre")
         taps += 1
     if taps == 0:
         fail("no tap lies in the window")
@@ -115,8 +120,11 @@ def main():
         put_text(image, net, position, 4, NET_COLOURS[net], "right")
         position -= 8 * len(net) + 24
 
-    write_png(arguments.out, image, arguments.title)
-    print(f"taps: {drawn} shapes, {cuts} cuts and {taps} taps drawn into {arguments.out}")
+    put_text(image, f"{os.path.basename(arguments.def_file)} {checksum}, drawn by scripts/tap_picture.py",
+             4, image.shape[0] - footer, (110, 110, 110))
+
+    write_png(arguments.out, image, f"{arguments.title}, {checksum}")
+    print(f"taps: {drawn} shapes, {cuts} cuts and {taps} taps drawn into {arguments.out}, layout {checksum}")
 
 
 if __name__ == "__main__":
