@@ -193,22 +193,28 @@ from the same grid).
      - -0.296 ns
      - 0.225 ns
 
+The table's figures come from the routing stage's reports of the two
+layouts. The earlier top's report was made again by the routing stage's
+global route and repair on that top's clock-tree database, since the
+original report had been overwritten. The remainder is where the
+channel's nets enter the band through the 60 um gap between banks 0 and
+1 and fan out to the registers between the bank rows, and over the
+banks, where only Metal5 and TopMetal1 are free. The router cleared it
+with no marker. Keeping cells out of the gap between the banks as well
+raised the overflow after the tree to 20,624 tracks in a trial, because
+the logic then crowded the space between the bank rows.
+
+The maps of these two layouts are no longer kept. ``make
+congestion-maps``, part of ``make pictures``, draws the map of the
+current release from its routing stage's congestion report and keeps the
+map of the release before it, release 1.6's top (``7_final`` eb716b81),
+on the same colour scale. Each map names its DEF and checksum under it.
+
 .. image:: ../doc/images/congestion_top_before.png
    :width: 340
 
 .. image:: ../doc/images/congestion_top_after.png
    :width: 340
-
-The maps are drawn by ``make congestion-maps`` from the routing stage's
-report after repair. The earlier top's report was made again by the
-routing stage's global route and repair on that top's clock-tree
-database, since the original report had been overwritten. The remainder
-is where the channel's nets enter the band through the 60 um gap between
-banks 0 and 1 and fan out to the registers between the bank rows, and
-over the banks, where only Metal5 and TopMetal1 are free. The router
-cleared it with no marker. Keeping cells out of the gap between the
-banks as well raised the overflow after the tree to 20,624 tracks in a
-trial, because the logic then crowded the space between the bank rows.
 
 Extra DRC rules
 ---------------
