@@ -27,8 +27,9 @@ sections below describe as steps. Release 1.5's layouts were rebuilt at v1.5 for
    :width: 600
    :alt: Activ, GatPoly and Metal1 of 30 x 15 um of the engine's rows, the decap cells the wide blocks of GatPoly between the logic
 
-The picture is drawn by ``make decap-picture`` from the engine's filled
-GDS.
+The picture is drawn by ``make decap-picture``, part of ``make
+pictures``, from the engine's filled GDS of the current release, whose
+checksum stands under it.
 
 The claim about Metal1
 ----------------------

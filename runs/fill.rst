@@ -20,8 +20,10 @@ release 1.3) rebuilt the same fill from a clean checkout.
    :width: 600
    :alt: The top's TopMetal1 and TopMetal2 at the tap VSS_tap_south0, with fill clear of the straps and the tap
 
-Both pictures are drawn by ``make fill-pictures`` from the filled GDS
-files.
+Both pictures are drawn by ``make fill-pictures``, part of ``make
+pictures``, from the filled GDS files of the current release, so they
+show that release's fill, not the layouts of this record. Each names its
+GDS and the first eight hex digits of its SHA-256 under the picture.
 
 Densities before fill
 ---------------------

@@ -128,8 +128,12 @@ Drop maps
 
 You can redraw the maps and the table with ``make ir-maps``, which
 reads the runs named by ``IR_RUNS`` (by default the two folders above,
-top level first) and writes ``doc/images/ir_*.png``. It fails when a
-run's drop check did not pass, a voltage file is missing, or a rail
+top level first) and writes ``doc/images/ir_*.png``. ``make signoff``
+runs it within ``make pictures`` on its own sign-off runs, so the maps
+below show the current release's drop, not the release 1.1 layouts of
+the tables above. Each map names, under it, the DEF that its run read
+and the first eight hex digits of its SHA-256. ``make ir-maps`` fails
+when a run's drop check did not pass, a voltage file is missing, or a rail
 goes over the limit. Each map colours the cells and macros of one net
 by their drop, from 0 to the net's worst, marks the worst point with a
 ring and draws the net's supply pins in black. Macros off the net are

@@ -33,9 +33,10 @@ jumpers and straps carried in release 1.0.
 
 .. image:: ../doc/images/taps_top_north0.png
 
-The pictures come from ``make tap-pictures`` on the grid stage of the
-rebuild. TopMetal1 is drawn pale and TopMetal2 full, each in its net's
-colour, with the TopVia2 cuts in black.
+The pictures come from ``make tap-pictures``, part of ``make
+pictures``, on the filled DEF of the current release, whose checksum
+stands under each picture. TopMetal1 is drawn pale and TopMetal2 full,
+each in its net's colour, with the TopVia2 cuts in black.
 
 Floorplan check
 ---------------
