@@ -24,7 +24,7 @@ def fail(message):
 def read_layout(def_file, tech_lef):
     options = kdb.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = [tech_lef]
+    config.lef_files = [os.path.abspath(tech_lef)]
     config.read_lef_with_def = False
     config.net_property_name = "net"
     config.pin_property_name = "pin"

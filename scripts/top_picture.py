@@ -55,7 +55,9 @@ def read_layout(path, lefs):
     # Leave the supply wires out, so that the signal wires are drawn alone
     options = kdb.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = lefs
+    # The reader takes a relative LEF path from the DEF's folder and would
+    # place a macro that it cannot find one macro height away
+    config.lef_files = [os.path.abspath(lef) for lef in lefs]
     config.read_lef_with_def = False
     config.instance_property_name = 1
     config.produce_special_routing = False
