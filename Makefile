@@ -206,9 +206,9 @@ decap-picture:
 
 # Congestion maps of the top from the routing stage's congestion report,
 # on one colour scale: this build's layout after, and an earlier layout
-# before. The map before is drawn only where it is missing,
-# or from CONGESTION_BEFORE_REPORT and CONGESTION_BEFORE_DEF when given, so
-# that a release keeps the map of the release before it.
+# before. The map before is drawn only where it is missing, or from
+# CONGESTION_BEFORE_REPORT and CONGESTION_BEFORE_DEF when they are given,
+# so that a release keeps the map of the release before it.
 CONGESTION_LEFS = $(ENGINE_VIEWS)/frg_engine.lef $(TOP_BANK_VIEWS)/lef/$(TOP_BANK).lef
 CONGESTION_MAP = python3 scripts/congestion_map.py $(addprefix --lef ,$(CONGESTION_LEFS)) --peak 160
 CONGESTION_TITLE ?= frg_top: global route of the routing stage
