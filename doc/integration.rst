@@ -745,7 +745,7 @@ sign-off figures.
      - 0.694 mV
    * - top, VDD
      - 27 mV
-     - a tile in the band between the banks
+     - a tile at the mouth of the south channel, below the lower banks
      - 18.291 mV
    * - top, VDD_SW
      - 27 mV

@@ -1018,8 +1018,8 @@ record "Decoupling"):
      - 4.856 ns
    * - top, VDD
      - 27 mV
-     - tile x1875 y680.4, in the band between the banks, 4.05 pF,
-       45.9 ohm
+     - tile x1875 y680.4, at the south channel's mouth below the lower
+       banks, 4.05 pF, 45.9 ohm
      - 18.291 mV (VDD 8.789, VSS 9.501)
      - 5.619 ns
    * - top, VDD_SW

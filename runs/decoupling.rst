@@ -22,6 +22,8 @@ before it, of two earlier flows of this release (the first decap flow,
 whose ECO put back every old fill cell, and the second, whose ECO put
 back only the decap; neither is kept in the history), which the
 sections below describe as steps. Release 1.5's layouts were rebuilt at v1.5 for comparison.
+The place of the top's worst droop tile was read from sign-off's power
+and drop checks on a rebuild of v1.6 (below).
 
 .. image:: ../doc/images/decap_engine.png
    :width: 600
@@ -337,14 +339,61 @@ worst regions of each rail pair (excerpt of the check's tables):
 
 Every region is within its budget: 0.694 mV of 9 mV in the engine,
 18.291 mV of 27 mV in the top, and 18.86 mV at the worst engine with
-its own droop added. The top's worst tiles lie in the column at x 1875,
-in the band between the banks, where the drop run's resistance to the
-feeds is highest (tens of ohms against about 1 ohm elsewhere); the
-engines' are the largest loads. In every region the time constant lies
-far below the burst, so the decap takes little of the charge, and the
-estimate is the burst's mean current through the grid's resistance. No
-region was over its budget, so no placement change was made for the
-droop.
+its own droop added. The top's worst tile, x1875 y680.4, lies at the
+south channel's mouth, between ``u_engine2`` and ``u_engine3`` and
+below the lower banks. Its 60 cells, buffers and inverters, three of
+them clock buffers, stand in the channel's top 27 um, just under the
+lower strip that is kept free of cells, and one of them holds the top's
+worst static drop on VDD. VDD arrives there last from the north edge's
+taps. Its TopMetal2 straps end at the band's lower edge (y 725.76) and
+the band's own TopMetal1 straps at y 736.47, so below them VDD reaches
+the channel only through the channel's own TopMetal1 strap, 4 um wide,
+and the Metal1 rails (the yellow strip of the VDD drop map in the run
+record "IR drop of both rails"). The table's other tile, x1875 y831.6,
+lies two tiles north, in the gap between the lower banks. The engines'
+regions are the largest loads.
+
+The tens of ohms of these tiles are not the resistance of a wire. The
+method divides a region's mean static drop by its own current in the
+drop run, and at the channel's mouth a drop that the whole rail sets
+meets a small current. Sign-off's power and drop checks alone (``--only
+power,ir``) on a rebuild of v1.6, whose filled DEF is the release's
+(c3e4ef77), read VDD as the release run did (5.312 mV, 0.443%) and give
+the tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD at the flood power
+     - Mean drop
+     - Own current
+     - Drop over current
+   * - tile x1875 y680.4, the channel's mouth
+     - 4.741 mV
+     - 0.215 mA
+     - 22.05 ohm
+   * - tile x1875 y756, the band's lower edge above it
+     - 4.372 mV
+     - 4.826 mA
+     - 0.91 ohm
+   * - tiles x1875 y0 to y604.8, the south channel below it
+     - 4.435 to 4.586 mV
+     - at most 0.080 mA
+     - 57 ohm and more
+
+So about 4.4 mV of the tile's drop is what the current of the top's own
+cells leaves on the way from the north taps. The south channel below,
+which draws next to nothing, reads it along its whole length, and the
+tile's own cells add about 0.3 mV on average and 0.9 mV at its worst
+cell. VSS reads 23.84 ohm in the release run, the same 0.215 mA against
+a mean drop of about 5.1 mV. The run without the engines' power gives
+only 1.835 mV there, so the engines' return current sets most of it.
+The estimate at this tile therefore scales the rail's static drop there
+by the burst, which takes the bursts of the rest of the rail as peaking
+with the tile's own. In every region the time constant lies far below the
+burst, so the decap takes little of the charge, and the estimate is the
+burst's mean current through the grid's resistance. No region was over
+its budget, so no placement change was made for the droop.
 
 Two figures printed beside it are not judged. The plainest bound, Q / C,
 which draws a cycle's whole charge at once from the decap alone, reads
@@ -412,8 +461,9 @@ that moved against release 1.5, from the release run:
    * - top drop, VDD / VSS
      - 0.384% / 0.497%
      - 0.443% / 0.506%
-     - the new placement: the worst VDD point is now a buffer in the
-       band at (1919.5, 722.5), beside the lower strip
+     - the new placement: the worst VDD point is now a buffer at the
+       south channel's mouth at (1919.5, 722.5), just below the lower
+       strip
    * - top cells, area, wire
      - 19,606; 581,513 um2; 5.07 m
      - 19,565; 593,463 um2; 5.23 m
