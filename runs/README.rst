@@ -582,3 +582,13 @@ the paths, reports and causes.
      - 0 (sign-off, main and density)
      - 311,612 / 593,463
      - release
+   * - sign-off's power and drop checks alone on a rebuild of v1.6 (filled DEFs equal to the release's), then ``make pictures`` on that build
+     - both
+     - ``--only power,ir`` PARTIAL (engines' power left out at the top): VDD 0.443% as in the release run, the worst droop tile at the south channel's mouth; every picture drawn in 58 s, none kept but release 1.6's congestion map; ``make pictures-bad`` failed the missing report
+     -
+     -
+     -
+     -
+     -
+     - 311,612 / 593,463
+     - decoupling, top_closure
