@@ -559,10 +559,14 @@ north-west. The north row is placed MX so that its pin edges face the
 band, and the south row R0. A west strip of 0.1 mm leads the descriptor
 and verdict pins into the band, where their buses run east to each
 engine's pin channel. The four banks form a two-by-two at the band's
-centre, below the north channel, with the upper pair R0 and the lower
-pair MX so that all bank pins face a 120.96 um gap between them. The banks
-are then equally far from the four engines, and so is the clock root at
-the band's centre.
+centre, with the upper pair R0 and the lower pair MX so that all bank
+pins face a 120.96 um gap between the rows. The two bank columns stand
+240 um apart, with the north channel's mouth between them, so that the
+band's centre is open from one engine row to the other. The AXI slave,
+the register file and the clock root stand there, and the gap between
+the bank rows has an exit at its middle as well as at both ends. The
+banks are then equally far from the four engines, and so is the clock
+root at the band's centre.
 
 ::
 
@@ -572,9 +576,10 @@ the band's centre.
      |       | pins face    |  60  | pins face    | |
      | west  | down         |  um  | down         | |
      | strip +--------------+------+--------------+ |
-     |       |  clamps    bank 0   bank 1    clamps |
-     | pins  |  registers (pin gap, clock root)     |
-     |       |  sequencer bank 2   bank 3    TAP    |
+     |       | clamps  bank 0 centre  bank 1 clamps |
+     | pins  | counters  (pin gap, AXI,   queues    |
+     |       | handles    registers, clock root)    |
+     |       | clamps  bank 2  240 um bank 3 clamps |
      |       +--------------+------+--------------+ |
      |       | pins face up |  60  | pins face up | |
      |       | engine 2, R0 |  um  | engine 3, R0 | |
@@ -1461,12 +1466,17 @@ most of them along the channel and at its mouth, and the tightest area
 was the band's centre under the channel, at 140% of what the router can
 fill. The placement stage now keeps the north channel free of cells with
 a placement blockage, so that the channel carries wires alone. On the
-rebuilt top the overflow after the clock tree is 3,290 tracks, and the
-tightest area, at 134%, is where the channel's nets enter the band
-through the gap between banks 0 and 1. Detailed routing cleared it with
-no marker, so every north pin stays over the channel (run record "Top
-closure", flow 2eb0799). The south channel carries no pins and keeps its
-rows, because blocking it as well pushed its cells into the band's
+top of release 1.6 the global route after the clock tree still overflowed
+by 5,970 tracks on 3,703 gcell edges, two thirds of it in the gap between
+the bank rows and a tenth at the channel's mouth, where the channel's
+nets entered the band through the 60 um between banks 0 and 1, and the
+tightest area stood at 190%. Release 1.7 stands the bank columns 240 um
+apart, which opens the band's centre under the channel and gives the gap
+an exit there. The route after the tree then has 331 tracks on 329
+edges over the adjusted capacity, all with free tracks beside them, and
+its tightest area reads 104% (run record "Top congestion"). Every north
+pin stays over the channel. The south channel carries no pins and keeps
+its rows, because blocking it as well pushed its cells into the band's
 centre and more than doubled the overflow at placement.
 
 Power

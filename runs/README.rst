@@ -592,3 +592,73 @@ the paths, reports and causes.
      -
      - 311,612 / 593,463
      - decoupling, top_closure
+   * - release 1.6's top, routing stage again up to global route and repair (``make top-groute``, flow 3978c1e)
+     - top
+     - global route after the tree: 5,970 tracks over on 3,703 edges, 190% at the tightest, 98 clock nets without their rule; after repair 1,616 tracks above the least; overflow counted by group of nets
+     - 0.464 (global route)
+     - 0
+     - -0.157 (global route)
+     - 5,970 tracks
+     -
+     - 591,915
+     - top_congestion
+   * - top floorplan trial 1: bank columns 240 um apart, strips blocked per column (flow 57cdfc5)
+     - top
+     - global route after the tree 331 tracks on 329 edges, all with free tracks, 104%; after repair 308 on 308; 2 clock nets without their rule
+     - 0.431 (global route)
+     - 0
+     - 0.100 (global route)
+     - 331 tracks
+     -
+     - 579,274
+     - top_congestion
+   * - top floorplan trial 2: trial 1 with 50.4 um strips, a 100.8 um gap and placement density 0.4
+     - top
+     - global route after the tree 4,147 tracks on 2,189 edges, 134%; handle stores spread into the west strip beside the engines
+     - 0.513 (global route)
+     - 0
+     - 0.100 (global route)
+     - 4,147 tracks
+     -
+     - 586,234
+     - top_congestion
+   * - top floorplan trial 3: trial 1 with 50.4 um strips and a 100.8 um gap
+     - top
+     - global route after the tree 715 tracks on 711 edges, 123%
+     - 0.432 (global route)
+     - 0
+     - 0.100 (global route)
+     - 715 tracks
+     -
+     - 580,851
+     - top_congestion
+   * - top floorplan trial 4: trial 1 with 150 rounds of the global router
+     - top
+     - global route after the tree 334 tracks on 328 edges, 105%
+     - 0.480 (global route)
+     - 0
+     - 0.100 (global route)
+     - 334 tracks
+     -
+     - 580,115
+     - top_congestion
+   * - top floorplan trial 5: trial 1 with a 30% density limit between the bank columns
+     - top
+     - global route FAIL (``GRT-0116``): 17,538 tracks, 617% at the south channel's mouth
+     -
+     -
+     -
+     - 17,538 tracks
+     -
+     -
+     - top_congestion
+   * - top floorplan trial 6: trial 1 with the engines' clock buffers placed under their pins
+     - top
+     - global route after the tree 404 tracks on 400 edges, 103%; the clock rule still taken off the nets to ``u_engine0`` and ``u_engine1``
+     - 0.425 (global route)
+     - 0
+     - 0.101 (global route)
+     - 404 tracks
+     -
+     - 586,887
+     - top_congestion

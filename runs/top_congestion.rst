@@ -1,0 +1,234 @@
+Top congestion
+==============
+
+Until release 1.7 the top's global route overflowed after the clock
+tree, and detailed routing had to clear it. In release 1.6 the routing
+stage's global route left 5,970 tracks over the adjusted capacity on
+3,703 gcell edges, the tightest area stood at 190% of what detailed
+routing can fill, and the router took the non-default rule off 98 clock
+nets. Release 1.7 moves the banks' columns apart, which brings the
+overflow down to a few hundred tracks that all have free tracks beside
+them, with no warning from the router.
+
+The figures of release 1.6 come from a rebuild of v1.6 whose routed
+DEF equals the release's (``7_final`` eb716b81). Its routing stage was
+run again up to the global route with ``make top-groute`` (the flow of
+3978c1e, which only adds the reports), and ``make
+top-congestion-groups`` counted the report. Its figures equal those of
+the routing stage's log of the release build.
+
+What overflowed in release 1.6
+------------------------------
+
+The congestion report names the nets on every overflowed gcell edge.
+``scripts/congestion_nets.tcl`` follows each net of the clock stage
+through buffers, inverters, delay cells and diodes to the ends of its
+tree and puts the tree into one group, in this order: clock, reset
+(ends on ``RESET_B``), scan enable, north pins (AXI, test, clock,
+reset and power pins), west buses (descriptor and verdict pins),
+crossbar (engine pins or clamps on one end and ``u_budget`` on another),
+other engine pins, bank pins, scan chain, and logic for the rest.
+``scripts/congestion_groups.py`` shares each edge's overflow evenly
+among the nets on it, and finds each net's layer from its route guide
+across that edge.
+
+.. list-table:: Overflow after the tree by group, release 1.6
+   :header-rows: 1
+
+   * - Group
+     - Tracks
+     - Share
+   * - logic of the band
+     - 2,193
+     - 36.7%
+   * - west buses
+     - 942
+     - 15.8%
+   * - engine pins (``u_regfile`` to the engines, clamps)
+     - 897
+     - 15.0%
+   * - bank pins
+     - 709
+     - 11.9%
+   * - north pins
+     - 585
+     - 9.8%
+   * - crossbar between the engines' budget links and the bank queues
+     - 298
+     - 5.0%
+   * - clock trees
+     - 186
+     - 3.1%
+   * - reset trees
+     - 89
+     - 1.5%
+   * - scan enable and chains
+     - 71
+     - 1.2%
+
+.. list-table:: Overflow after the tree by region, release 1.6
+   :header-rows: 1
+
+   * - Region
+     - Tracks
+     - Groups with most
+   * - gap between the bank rows
+     - 3,990
+     - logic 1,764, bank pins 668, engine pins 585, west buses 422
+   * - over the banks, away from the channel's mouth
+     - 763
+     - west buses 259, logic 226, north pins 149
+   * - channel's mouth (within 30 um of the channel, above the band's middle)
+     - 602
+     - north pins 371, west buses 99, engine pins 81
+   * - over the banks at the channel's mouth
+     - 95
+     - west buses 38, north pins 23
+   * - strips between the banks and the engines
+     - 232
+     - west buses 100, engine pins 77
+   * - band outside the banks
+     - 201
+     - logic 109
+   * - south channel
+     - 81
+     - engine pins 37, logic 29
+
+Horizontal edges carried 3,363 tracks of it and vertical ones 2,607. By
+layer, Metal5 held 1,713, Metal3 1,650, Metal4 1,023, TopMetal1 806
+and Metal2 778. Two thirds of the overflow lay in the 121 um gap between
+the bank rows, and a tenth at the channel's mouth, where the north pins'
+nets came down the channel into a 60 um slot between banks 0 and 1.
+
+.. image:: ../doc/images/congestion_groups_top_before.png
+   :width: 700
+   :alt: release 1.6's overflowed gcells, coloured by group, in the gap between the bank rows and at the north channel's mouth
+
+The cause is where the cells stood. All four banks put their 1,504
+signal pins along that gap, over their whole 686 um width. The gap was
+closed in the middle by the 60 um between the bank columns, under the
+channel. The placer put the bank queues (``u_budget.g_queue``) and half
+of each bank's own logic in the band's east wing, and the drop counters
+and handle stores in the west wing, so the nets of banks 0 and 2 ran
+the length of the gap to the east, and the north pins' nets had to pass
+the gap's middle to reach the AXI slave and the register file, which
+sat in the gap. The band's wings held little besides: of 593,463 um2
+of cells, 287,572 um2 stood west of the banks and 204,025 um2 east of
+them, most of it far from the banks' pins.
+
+Trials
+------
+
+Each trial ran the top from the floorplan to the routing stage's global
+route and repair (``make top-groute``, THREADS=4), on the netlist and
+engine of release 1.6 with the flow of 57cdfc5 and the change named.
+Cell area is the design area less the engines and banks. Trials 2 to 6
+were judged against trial 1 and not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - After the tree, tracks on edges
+     - After repair
+     - Tightest area
+     - Setup / hold at global route (ns)
+     - Clock nets without their rule
+     - Cell area (um2)
+   * - 0, release 1.6's floorplan
+     - 5,970 on 3,703
+     - 1,616 above the least (``GRT-1288``)
+     - 190%
+     - +0.464 / -0.157
+     - 98
+     - 591,915
+   * - 1, bank columns 240 um apart, strips blocked per column
+     - 331 on 329
+     - 308 on 308
+     - 104%
+     - +0.431 / +0.100
+     - 2
+     - 579,274
+   * - 2, trial 1 with strips of 50.4 um, gap 100.8 um, density 0.4
+     - 4,147 on 2,189
+     - 4,455 on 2,236
+     - 134%
+     - +0.513 / +0.100
+     - 2
+     - 586,234
+   * - 3, trial 1 with strips of 50.4 um and gap 100.8 um
+     - 715 on 711
+     - 747 on 743
+     - 123%
+     - +0.432 / +0.100
+     - 2
+     - 580,851
+   * - 4, trial 1 with 150 rounds of the global router
+     - 334 on 328
+     - 329 on 328
+     - 105%
+     - +0.480 / +0.100
+     - 2
+     - 580,115
+   * - 5, trial 1 with a 30% density limit between the bank columns
+     - 17,538 (route failed, ``GRT-0116``)
+     - not reached
+     - 617%
+     - not reached
+     - 128
+     - not reached
+   * - 6, trial 1 with the engines' clock buffers under their pins
+     - 404 on 400
+     - 442 on 424
+     - 103%
+     - +0.425 / +0.101
+     - 2
+     - 586,887
+
+Trial 1 opens the band's centre. With 240 um between the columns, the
+north channel runs into an open area from one row of engines to the
+other, the AXI slave and register file stand there, and the gap between
+the bank rows has an exit at its middle. The banks still stand about
+100 um clear of the engines' pin fields. The strips beside the banks
+are blocked per bank column, so the centre keeps its rows.
+
+Trial 1 left 97 of its 331 tracks in the strips beside banks 1 and 3,
+where the buses to engines 1 and 3 pass (116 west-bus nets and 51 clamp
+nets on the overflowed edges). Trial 2 gave the strips 10 um more at the
+gap's cost and lowered the placement density to spread the band's
+clusters. The lower density spread the handle stores into the west strip
+beside the engines, where 2,647 tracks overflowed on Metal2 and Metal4.
+Trial 3 kept the density and moved the strips alone: the strips then
+carried more nets and overflowed by 246 tracks, and the gap by 326.
+Trial 4 showed that more rounds of the router do not remove trial 1's
+overflow. Trial 5 thinned the cells in the centre, and the placer moved
+them into the south channel and the gap (17,538 tracks). Trial 6 put
+the north engines' clock buffers next to their pins (the builder left
+them 34 um away): the rule still came off both nets, which was the case
+already after two rounds of the router, so the cause lies at the
+engine's pin rather than in congestion. Trial 1 is the floorplan of
+release 1.7.
+
+Release 1.7
+-----------
+
+RELEASE
+
+What is left and was not checked
+--------------------------------
+
+- The global route after the tree still has gcell edges over the
+  adjusted capacity (``GRT-9010``, all with free tracks), and the ECO's
+  route has a few. The router does not warn (no ``GRT-9016`` or
+  ``GRT-1288``), and the tightest area reads about 104%, as the engine's
+  103%. What limits it is the traffic past the right-hand banks to
+  engines 1 and 3 and the band's centre, where both directions cross.
+- The router takes the clock rule off the two nets from their leaf
+  buffers to the clock pins of ``u_engine0`` and ``u_engine1``
+  (``GRT-0273``). Both nets have two pins; the same nets of the south
+  engines keep the rule. The cause at the engines' north-row pins was
+  not found.
+- The groups follow a tree to its ends and name the first group that
+  fits. A net that joins, say, a bank and an engine counts once.
+- The share of an edge's overflow is split evenly among its nets, which
+  says which groups crowd an edge, not which net pushed it over.
