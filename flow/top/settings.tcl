@@ -226,7 +226,8 @@ proc pad_bank_hold {margin} {
 # (0.74 ns). Each smallest-size driver of a net over 60 fF on a path with
 # under 1 ns of setup slack takes the next size (the size after that over
 # 100 fF). A gate with no larger size gets a buffer after it. A register
-# is left as it is: scan uses only the smallest size, and a buffer after
+# takes the next size too, since the kit has every scan flop at size 2
+# (sg13g2_sdfrbp_2, sg13g2_sdfrbpq_2), but never a buffer: a buffer after
 # each of 32 registers took the top's setup slack at global route from
 # 0.464 to -0.201 ns (run record "Decoupling").
 proc size_long_net_drivers {} {
@@ -235,6 +236,7 @@ proc size_long_net_drivers {} {
   set sized 0
   set buffered 0
   set todo {}
+  set seen {}
   set outputs [concat [get_pins -hierarchical */X] [get_pins -hierarchical */Y] \
     [get_pins -hierarchical */Q] [get_pins -hierarchical */Q_N]]
   foreach pin $outputs {
@@ -248,11 +250,14 @@ proc size_long_net_drivers {} {
     set dbnet [[sta::sta_to_db_pin $pin] getNet]
     if {$dbnet eq "NULL" || [$dbnet isDoNotTouch] || [$dbnet isSpecial]} continue
     if {![regexp {^(sg13g2_.*)_1$} [[$inst getMaster] getName] -> stem]} continue
-    if {[regexp {^sg13g2_s?dfr} $stem]} continue
+    if {[dict exists $seen $inst]} continue
+    dict set seen $inst 1
     lappend todo [list $inst $stem $cap [$dbnet getName]]
   }
+  set registers 0
   foreach item $todo {
     lassign $item inst stem cap net
+    set register [regexp {^sg13g2_s?dfr} $stem]
     set bigger NULL
     if {$cap > 0.1} {
       set bigger [$db findMaster ${stem}_4]
@@ -263,7 +268,8 @@ proc size_long_net_drivers {} {
     if {$bigger ne "NULL"} {
       $inst swapMaster $bigger
       incr sized
-    } else {
+      incr registers $register
+    } elseif {!$register} {
       lassign [$inst getLocation] x y
       insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -271,7 +277,7 @@ proc size_long_net_drivers {} {
       incr buffered
     }
   }
-  puts "top: $sized drivers of long nets sized up, $buffered given a buffer"
+  puts "top: $sized drivers of long nets sized up ($registers of them registers), $buffered given a buffer"
 }
 
 # Note where the row fill stands, and take it out
