@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
 
 # Repair on the routed wires
 set old_fill [take_out_fill]
+put_back_blockages
 global_route -start_incremental
 size_long_net_drivers
 repair_design -cap_margin 10 -slew_margin 10
@@ -55,6 +56,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 
 # Fill again before detailed routing
+take_out_blockages
 put_back_fill $old_fill $fill_cells
 global_connect
 global_route -end_incremental

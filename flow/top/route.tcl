@@ -69,6 +69,7 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement
 
 # Fill the rows with decap and fill, before detailed routing
+take_out_blockages
 filler_placement $fill_cells
 global_connect
 

@@ -280,6 +280,55 @@ proc size_long_net_drivers {} {
   puts "top: $sized drivers of long nets sized up ($registers of them registers), $buffered given a buffer"
 }
 
+# Take the placement blockages out before the row fill
+# The legalizer reads any cell under a hard placement blockage as off its
+# row, fill and decap included, so the blockages, which keep logic out of
+# their areas, go once the logic is legal, and their rows take decap too.
+# Each blockage is noted in a property of the block, from which the ECO
+# puts it back for its own legalisation.
+proc take_out_blockages {} {
+  set block [ord::get_db_block]
+  set blockages [$block getBlockages]
+  if {[llength $blockages] == 0} {
+    puts "top: no placement blockage to take out"
+    return
+  }
+  set noted {}
+  foreach blockage $blockages {
+    set box [$blockage getBBox]
+    lappend noted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+  }
+  set property [odb::dbStringProperty_find $block placement_blockages]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $block placement_blockages $noted
+  } else {
+    $property setValue $noted
+  }
+  puts "top: [llength $noted] placement blockages taken out for the row fill"
+}
+
+# Put back the placement blockages that take_out_blockages noted
+proc put_back_blockages {} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block placement_blockages]
+  if {$property eq "NULL"} {
+    puts "top: no placement blockage noted"
+    return
+  }
+  foreach item [$property getValue] {
+    lassign $item x0 y0 x1 y1 soft density
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    if {$soft} {
+      $blockage setSoft
+    }
+    if {$density > 0} {
+      $blockage setMaxDensity $density
+    }
+  }
+  puts "top: [llength [$property getValue]] placement blockages put back"
+}
+
 # Note where the row fill stands, and take it out
 # Returns each fill and decap cell with its master, place and orientation.
 proc take_out_fill {} {
