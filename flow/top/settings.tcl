@@ -329,6 +329,147 @@ proc put_back_blockages {} {
   puts "top: [llength [$property getValue]] placement blockages put back"
 }
 
+# Split placed points {x y item} in halves across their wider side
+# Returns groups of at most limit points, as many of them full as the
+# count allows.
+proc split_by_place {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set groups [expr {([llength $points] + $limit - 1) / $limit}]
+  set cut [expr {($groups + 1) / 2 * $limit}]
+  concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_by_place [lrange $sorted $cut end] $limit]
+}
+
+# Drive a group of a net's loads from a new buffer near their centre
+# The buffer stands on the load nearest the centre, which lies on the
+# rows, or at the place given. Its size follows the group's load, taken as
+# 4 fF a pin and 0.23 fF a micron of the group's half perimeter (the kit's
+# 0.17 fF/um on a Steiner tree about a third longer).
+proc drive_group {net group name {at {}}} {
+  set block [ord::get_db_block]
+  set xs [lmap point $group {lindex $point 0}]
+  set ys [lmap point $group {lindex $point 1}]
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+  if {[llength $at]} {
+    lappend xs [lindex $at 0]
+    lappend ys [lindex $at 1]
+  }
+  set spread [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set load [expr {0.004 * [llength $group] + 0.00023 * $spread}]
+  set cell [expr {$load < 0.06 ? "sg13g2_buf_2" : ($load < 0.15 ? "sg13g2_buf_4" : ($load < 0.35 ? "sg13g2_buf_8" : "sg13g2_buf_16"))}]
+  set place $at
+  if {![llength $place]} {
+    set place [lindex [lsort -integer -index 3 [lmap point $group {
+      list {*}$point [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+    }]] 0]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach point $group {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [lindex $place 0] [lindex $place 1]
+  $buffer setPlacementStatus PLACED
+  $output setDoNotTouch 1
+  return $buffer
+}
+
+# Nets behind the reset synchronizers with more loads than the kit's limit
+# The search runs from each synchronizer's second flop through the
+# test-mode mux and the buffers and inverters after it.
+proc wide_reset_nets {limit} {
+  set block [ord::get_db_block]
+  set wide {}
+  foreach sync [$block getInsts] {
+    if {![string match {*_reset.second$*} [$sync getName]]} continue
+    set nets [list [[$sync findITerm Q] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|mux2)_} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm [expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]] getNet]
+        }
+        incr loads
+      }
+      if {$loads > $limit} {
+        lappend wide [list $net [$sync getName] $loads]
+      }
+    }
+  }
+  return $wide
+}
+
+# Keep repair off the wide reset nets until their trees are built
+# Repair fans a net of thousands of loads out as a chain of buffers with a
+# few loads each, and the timing-driven global placement keeps what its
+# own repair adds: in release 1.6 the far flops of the core clock's reset
+# sat 34 buffers behind the synchronizer.
+proc keep_reset_nets {{limit 8}} {
+  foreach item [wide_reset_nets $limit] {
+    lassign $item net sync loads
+    $net setDoNotTouch 1
+    puts "top: reset net [$net getName] from $sync, $loads loads, kept for its tree"
+  }
+}
+
+# Build a buffer tree on every wide reset net
+# The net's loads are split by place into groups of 8, a buffer drives
+# each group, and the buffers are grouped again until 8 or fewer are left,
+# which hang from a root buffer beside the net's driver. Repair can still
+# resize the tree's buffers but adds none to its nets, so the tree must
+# meet the slew and load limits as built.
+proc build_reset_trees {{limit 8}} {
+  set count 0
+  foreach item [wide_reset_nets $limit] {
+    lassign $item net sync sinks
+    $net setDoNotTouch 0
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set levels 0
+    while {[llength $loads] > $limit} {
+      incr levels
+      set points [lmap iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        list $x $y $iterm
+      }]
+      set loads {}
+      foreach group [split_by_place $points $limit] {
+        set buffer [drive_group $net $group reset_tree_$count]
+        lappend loads [$buffer findITerm A]
+        incr count
+      }
+    }
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    lassign [$driver getAvgXY] found x y
+    set points [lmap iterm $loads {
+      lassign [$iterm getAvgXY] found load_x load_y
+      list $load_x $load_y $iterm
+    }]
+    drive_group $net $points reset_tree_$count [list $x $y]
+    incr count
+    incr levels
+    $net setDoNotTouch 1
+    puts "top: reset net [$net getName] from $sync, $sinks loads, tree of $levels levels"
+  }
+  global_connect
+  puts "top: $count buffers in the reset trees"
+}
+
 # Note where the row fill stands, and take it out
 # Returns each fill and decap cell with its master, place and orientation.
 proc take_out_fill {} {
