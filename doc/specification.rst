@@ -862,13 +862,13 @@ for its own reason:
 - under the SRAMs and in their halos, where the floorplan cuts the rows
   (5 um round each bank SRAM at the top, the engine's SRAM halo inside
   the engine), since the halos keep the SRAMs' pins and wells clear,
-- under the engines at the top, which carry their own decap,
-- under the top's three placement blockages, the north channel and the
-  two strips between the banks and the engines (161,064 um2), because
-  the legalizer takes any cell under a hard placement blockage as off
-  its row, and the blockages must stay to keep the ECO's logic out of
-  those areas. Filled in a trial, they would have held 308.8 pF on VDD
-  (run record "Decoupling").
+- under the engines at the top, which carry their own decap.
+
+The top's placement blockages keep logic out of their areas only while
+logic is legalised. The route stage takes them out before its row fill,
+so that their rows hold decap too, and the ECO puts them back for its
+own legalisation and takes them out again before its fill (run record
+"Decoupling").
 
 The capacitance of each decap cell comes from a simulation of the kit's
 cell netlist with the kit's device models (``scripts/decap_cap.py``, a

@@ -434,3 +434,96 @@ that moved against release 1.5, from the release run:
 Release 1.5's figures are those of its release run (run record "Release
 runs"). The static drop stays far below its limits; the electromigration
 margin is 63.8% at the top.
+
+Release 1.7: decap under the blockages and larger scan flops
+------------------------------------------------------------
+
+Two changes to the top's flow follow from this record. Both were run
+on release 1.6's clock-tree database (``5_cts.odb`` of a rebuild of
+9d11f1d, whose route stage read +0.464 ns at global route and whose
+``7_final`` read +0.213 ns, as the release did), by ``make`` of the
+route, ECO, final and timing stages at df7ef3d with the build's
+``TOP_OUT`` set to a folder of its own. The figures are the flow's own
+timing of ``7_final`` (``flow/top/timing.tcl``, one session a corner).
+Sign-off, ``make droop`` and the kit's DRC decks were not run on the
+result.
+
+The rows under the top's placement blockages now hold decap. The
+blockages serve only the legalisation of logic, so the route stage
+takes them out after its last legalisation and before the row fill
+(``take_out_blockages``), and notes each one in a property of the block.
+The ECO puts them back before its repairs, so that its own legalisation
+keeps logic out of those areas as before, and takes them out again
+before it puts the fill back. Blockages are found in the database, so
+the same holds for any that the floorplan keeps. The saved databases and
+DEFs of the route stage, the ECO and the final stage hold no placement
+blockage, and the final stage's placement check passed: the
+``DPL-0033`` of the trial above came from blockages put back after the
+fill, not from the decap.
+
+The flow sized the smallest driver of a long net on a path near the
+limit, but left registers alone on the claim that scan uses only the
+smallest size. The kit has ``sg13g2_sdfrbp_2`` and ``sg13g2_sdfrbpq_2``,
+the top's scan stitch already takes ``sg13g2_sdfrbp_2``, and release
+1.6's placement stage left 1,855 of them, all sized up by its timing
+repair from the ``sg13g2_sdfrbp_1`` of the scan swap.
+``size_long_net_drivers`` now gives
+a register the next size on the same terms as a gate (a net over 60 fF
+on a path with under 1 ns of setup slack), but never a buffer. In this
+run it sized 32 registers at global route and 41 in the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Release 1.6
+     - Both changes
+   * - global route, worst setup / hold
+     - +0.464 / -0.157 ns
+     - +0.114 / +0.071 ns
+   * - ECO, worst setup on the routed parasitics before its repairs
+     - +0.048 ns
+     - +0.195 ns
+   * - ``7_final``, worst setup, slow corner
+     - +0.213 ns (``window_before[5]`` to ``g_queue[3]``'s ``rsp_over``)
+     - +0.298 ns (``u_clk_reset.second`` to the clock gate of
+       ``u_hash_key1``)
+   * - ``7_final``, ``rsp_over`` of queues 0 to 3, slow corner
+     - +0.273, +0.333, +0.357, +0.213 ns
+     - +0.394, +0.527, +0.417, +0.428 ns
+   * - ``7_final``, worst hold, fast corner
+     - +0.080 ns
+     - +0.094 ns
+   * - ``make hold-cells``
+     - pass, 569 hold cells
+     - pass, 525 hold cells, the nearest at +0.586 ns
+   * - cells and area (no fill, decap or macros)
+     - 31,594, 593,463 um2
+     - 30,876, 586,149 um2
+   * - ``sg13g2_decap_8`` / ``sg13g2_decap_4``
+     - 84,548 / 7,406
+     - 93,760 / 7,621
+   * - ``sg13g2_fill_2`` / ``sg13g2_fill_1``
+     - 8,496 / 8,305
+     - 8,423 / 8,474
+   * - decap capacitance, typical, by the cell values above
+     - 3,131.6 pF
+     - 3,462.2 pF
+   * - router violations (route, ECO, final check)
+     - 0, 0, 0
+     - 0, 0, 0
+
+In ``7_final`` the old worst path now starts at the same
+``sg13g2_sdfrbp_1`` (``Q`` in 0.469 ns instead of 1.010 ns), because
+timing repair put a ``sg13g2_buf_4`` on its net once the sizing had
+changed the paths round it. Global route read the sizing as a loss of
+0.35 ns, on an ``aclk`` to ``clk`` path whose repair came out differently;
+the routed parasitics, the ECO and the final timing read a gain, so the
+sizing stays. The setup figure at global route is the least reliable
+of the three, because it rests on the router's estimate and on repair
+that runs after it.
+
+The 9,427 decap cells more hold 330.6 pF by the typical values of the
+table in "Capacitance of the decap cells", all on VDD, near the 308.8 pF
+of the trial. The droop estimate was not run again, so its figures
+above still count no decap under the blockages.
