@@ -582,3 +582,13 @@ the paths, reports and causes.
      - 0 (sign-off, main and density)
      - 311,612 / 593,463
      - release
+   * - decap under the top's placement blockages and larger scan flops, flow df7ef3d on release 1.6's clock-tree database
+     - top
+     - flow 7_final, placement check passes with decap under the blockages; ``make hold-cells`` passes
+     - 0.298
+     - 0
+     - 0.094
+     -
+     - 0 (router)
+     - 586,149
+     - decoupling
