@@ -94,9 +94,6 @@ set channel_right [expr {$channel_left + $channel}]
 create_blockage -region [list $channel_left [expr {$band_bottom + $band}] $channel_right $die_height]
 puts "place: north channel from x $channel_left to $channel_right kept free of cells"
 
-# Keep the wide reset nets for their trees
-keep_reset_nets
-
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
 

@@ -348,29 +348,22 @@ proc split_by_place {points limit} {
 
 # Drive a group of a net's loads from a new buffer near their centre
 # The buffer stands on the load nearest the centre, which lies on the
-# rows, or at the place given. Its size follows the group's load, taken as
+# rows. Its size follows the group's load, taken as
 # 4 fF a pin and 0.23 fF a micron of the group's half perimeter (the kit's
 # 0.17 fF/um on a Steiner tree about a third longer).
-proc drive_group {net group name {at {}}} {
+proc drive_group {net group name} {
   set block [ord::get_db_block]
   set xs [lmap point $group {lindex $point 0}]
   set ys [lmap point $group {lindex $point 1}]
   set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
   set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
-  if {[llength $at]} {
-    lappend xs [lindex $at 0]
-    lappend ys [lindex $at 1]
-  }
   set spread [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
   set load [expr {0.004 * [llength $group] + 0.00023 * $spread}]
   set cell [expr {$load < 0.06 ? "sg13g2_buf_2" : ($load < 0.15 ? "sg13g2_buf_4" : ($load < 0.35 ? "sg13g2_buf_8" : "sg13g2_buf_16"))}]
-  set place $at
-  if {![llength $place]} {
-    set place [lindex [lsort -integer -index 3 [lmap point $group {
-      list {*}$point [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
-    }]] 0]
-  }
+  set place [lindex [lsort -integer -index 3 [lmap point $group {
+    list {*}$point [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+  }]] 0]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set output [odb::dbNet_create $block ${name}_net]
   foreach point $group {
@@ -386,11 +379,14 @@ proc drive_group {net group name {at {}}} {
   return $buffer
 }
 
-# Nets behind the reset synchronizers with more loads than the kit's limit
+# Repeaters and wide nets behind the reset synchronizers
 # The search runs from each synchronizer's second flop through the
-# test-mode mux and the buffers and inverters after it.
-proc wide_reset_nets {limit} {
+# test-mode mux and the buffers and inverters after it. Returns the
+# buffers and, for each net with more loads than the limit, the net, its
+# synchronizer and its load count.
+proc reset_network {limit} {
   set block [ord::get_db_block]
+  set buffers {}
   set wide {}
   foreach sync [$block getInsts] {
     if {![string match {*_reset.second$*} [$sync getName]]} continue
@@ -402,8 +398,12 @@ proc wide_reset_nets {limit} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv|mux2)_} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|mux2)_} $master]} {
           lappend nets [[$inst findITerm [expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]] getNet]
+          if {[string match sg13g2_buf_* $master]} {
+            lappend buffers $inst
+          }
         }
         incr loads
       }
@@ -412,33 +412,39 @@ proc wide_reset_nets {limit} {
       }
     }
   }
-  return $wide
-}
-
-# Keep repair off the wide reset nets until their trees are built
-# Repair fans a net of thousands of loads out as a chain of buffers with a
-# few loads each, and the timing-driven global placement keeps what its
-# own repair adds: in release 1.6 the far flops of the core clock's reset
-# sat 34 buffers behind the synchronizer.
-proc keep_reset_nets {{limit 8}} {
-  foreach item [wide_reset_nets $limit] {
-    lassign $item net sync loads
-    $net setDoNotTouch 1
-    puts "top: reset net [$net getName] from $sync, $loads loads, kept for its tree"
-  }
+  list $buffers $wide
 }
 
 # Build a buffer tree on every wide reset net
-# The net's loads are split by place into groups of 8, a buffer drives
-# each group, and the buffers are grouped again until 8 or fewer are left,
-# which hang from a root buffer beside the net's driver. Repair can still
-# resize the tree's buffers but adds none to its nets, so the tree must
-# meet the slew and load limits as built.
+# Repair fans a net of thousands of loads out as a chain of buffers with a
+# few loads each, and the timing-driven global placement keeps what its
+# own repair adds: in release 1.6 the far flops of the core clock's reset
+# sat 36 buffers behind the synchronizer's test-mode mux. So every buffer
+# behind the synchronizers is taken out first, and each net left with more
+# than 8 loads is split by place into groups of 8 under buffers, level by
+# level, until 8 or fewer are left, which hang from a root buffer at their
+# centre. The synchronizer and its test-mode mux move beside the root of
+# their widest tree, because the placer can leave them far from the loads
+# (1.7 mm in a trial, where repair then chained 17 buffers ahead of the
+# root). Repair can still resize the tree's buffers but adds none to its
+# nets, so the tree must meet the slew and load limits as built.
 proc build_reset_trees {{limit 8}} {
+  set removed 0
+  foreach buffer [lindex [reset_network $limit] 0] {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    incr removed
+  }
   set count 0
-  foreach item [wide_reset_nets $limit] {
+  set moved {}
+  foreach item [lsort -integer -decreasing -index 2 [lindex [reset_network $limit] 1]] {
     lassign $item net sync sinks
-    $net setDoNotTouch 0
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
     set levels 0
     while {[llength $loads] > $limit} {
@@ -454,20 +460,28 @@ proc build_reset_trees {{limit 8}} {
         incr count
       }
     }
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    lassign [$driver getAvgXY] found x y
     set points [lmap iterm $loads {
-      lassign [$iterm getAvgXY] found load_x load_y
-      list $load_x $load_y $iterm
+      lassign [$iterm getAvgXY] found x y
+      list $x $y $iterm
     }]
-    drive_group $net $points reset_tree_$count [list $x $y]
+    set root [drive_group $net $points reset_tree_$count]
     incr count
     incr levels
-    $net setDoNotTouch 1
+    set prefix [lindex [split $sync .] 0].
+    if {$prefix ni $moved} {
+      lappend moved $prefix
+      lassign [$root getLocation] x y
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      foreach inst [list [$driver getInst] {*}[lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string first $prefix [$inst getName]] == 0 ? $inst : [continue]}
+      }]] {
+        $inst setLocation $x $y
+      }
+    }
     puts "top: reset net [$net getName] from $sync, $sinks loads, tree of $levels levels"
   }
   global_connect
-  puts "top: $count buffers in the reset trees"
+  puts "top: $removed buffers taken off the reset nets, $count put in their trees"
 }
 
 # Note where the row fill stands, and take it out
