@@ -476,6 +476,10 @@ and each engine releases it through its own synchronizer. While
 takes its reset straight from its pin, and the engines take theirs from
 ``rst_n``, which lets scan control them.
 
+Behind each synchronizer's mux the placement stage builds a buffer tree
+of fanout 8 by place, with the synchronizer beside its root, and repair
+adds nothing to its nets (run record "Top reset trees").
+
 Modes
 -----
 

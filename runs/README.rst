@@ -592,3 +592,33 @@ the paths, reports and causes.
      - 0 (router)
      - 586,149
      - decoupling
+   * - reset trees kept from the placement's repair, flow 080f700 (with larger scan flops and decap under the blockages)
+     - top
+     - flow 7_final; ``make hold-cells`` FAIL on 6 hold cells at 0.244 to 0.438 ns of setup slack
+     - 0.208
+     - 0
+     - 0.022
+     -
+     - 0 (router)
+     - 588,963
+     - top_reset
+   * - reset trees with the root beside the net's driver, flow of d49a475 otherwise (not committed)
+     - top
+     - FAIL at global route, GRT-0116 at the band's mouth (197%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_reset
+   * - reset trees built on the global placement, flow d49a475 (with larger scan flops and decap under the blockages)
+     - top
+     - flow 7_final; ``make hold-cells`` passes; the core clock's reset 2.477 ns from its synchronizer, recovery +4.338 ns
+     - 0.309
+     - 0
+     - 0.099
+     -
+     - 0 (router)
+     - 589,308
+     - top_reset
