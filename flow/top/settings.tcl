@@ -348,9 +348,9 @@ proc split_by_place {points limit} {
 
 # Drive a group of a net's loads from a new buffer near their centre
 # The buffer stands on the load nearest the centre, which lies on the
-# rows. Its size follows the group's load, taken as
-# 4 fF a pin and 0.23 fF a micron of the group's half perimeter (the kit's
-# 0.17 fF/um on a Steiner tree about a third longer).
+# rows. Its size follows the group's load, taken as 4 fF a pin and
+# 0.23 fF a micron of the group's half perimeter (the kit's 0.17 fF/um on
+# a Steiner tree about a third longer).
 proc drive_group {net group name} {
   set block [ord::get_db_block]
   set xs [lmap point $group {lindex $point 0}]
