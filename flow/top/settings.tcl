@@ -598,60 +598,54 @@ proc plain_fill_runs {} {
 # Open runs of plain fill that the ECO left over old Metal1 for decap
 # A gap that the ECO opened beside sites where plain fill stood can hold
 # Metal1 that the router laid over that fill, and the fill placement puts
-# no decap over a wire. The wires of the nearby nets that have Metal1 or a
-# Via1 in such a run are taken out, to be routed again with the ECO's own
-# nets, and the run is filled again, decap first.
+# no decap over a wire. The wires of every net that has Metal1 or a Via1
+# in such a run are taken out, to be routed again with the ECO's own nets,
+# and the run is filled again, decap first. Every net is searched, since
+# under the strips that the floorplan once blocked the nearest cell of a
+# net with Metal1 there can stand more than 20 um away.
 proc clear_fill_runs {cells} {
   set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu 20.0]
   set runs [plain_fill_runs]
   if {[llength $runs] == 0} {
     puts "top: no run of four or more sites holds plain fill alone"
     return
   }
-  set cleared {}
   foreach run $runs {
     foreach inst [lindex $run 4] {
       odb::dbInst_destroy $inst
     }
   }
-  set insts [$block getInsts]
-  foreach run $runs {
-    lassign $run x0 y0 x1 y1
-    foreach inst $insts {
-      set box [$inst getBBox]
-      if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach
-          || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [dict exists $cleared [$net getName]]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set itr [odb::dbWireShapeItr]
-        $itr begin $wire
-        set shape [odb::dbShape]
-        set hit 0
-        while {[$itr next $shape]} {
-          if {[$shape isVia]} {
-            set layer [[[$shape getTechVia] getBottomLayer] getName]
-          } else {
-            set layer [[$shape getTechLayer] getName]
-          }
-          if {$layer ne "Metal1"} continue
-          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
-            set hit 1
-            break
-          }
-        }
-        if {$hit} {
-          dict set cleared [$net getName] 1
-          odb::dbWire_destroy $wire
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set itr [odb::dbWireShapeItr]
+    $itr begin $wire
+    set shape [odb::dbShape]
+    set hit 0
+    while {!$hit && [$itr next $shape]} {
+      if {[$shape isVia]} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ne "Metal1"} continue
+      foreach run $runs {
+        lassign $run x0 y0 x1 y1
+        if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+          set hit 1
+          break
         }
       }
     }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
   }
   filler_placement $cells
-  puts "top: [llength $runs] runs of plain fill opened, [dict size $cleared] nets' wires taken out over them, [llength [plain_fill_runs]] runs left"
+  puts "top: [llength $runs] runs of plain fill opened, $cleared nets' wires taken out over them, [llength [plain_fill_runs]] runs left"
 }
 
 # Report a stage's timing into its own report
