@@ -614,7 +614,7 @@ the paths, reports and causes.
      - top_reset
    * - reset trees built on the global placement, flow d49a475 (with larger scan flops and decap under the blockages)
      - top
-     - flow 7_final; ``make hold-cells`` passes; the core clock's reset 2.477 ns from its synchronizer, recovery +4.338 ns
+     - flow 7_final; ``make hold-cells`` passes; the ECO left one run of six sites of plain fill in the upper strip
      - 0.309
      - 0
      - 0.099
@@ -622,3 +622,13 @@ the paths, reports and causes.
      - 0 (router)
      - 589,308
      - top_reset
+   * - the same route stage, ECO onwards at cd7cb22 (every net searched for Metal1 over plain fill)
+     - top
+     - flow 7_final; no run of plain fill left; ``make hold-cells`` passes; the core clock's reset 2.477 ns from its synchronizer, recovery +4.323 ns
+     - 0.310
+     - 0
+     - 0.099
+     -
+     - 0 (router)
+     - 589,324
+     - top_reset, decoupling

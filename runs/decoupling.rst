@@ -523,6 +523,15 @@ sizing stays. The setup figure at global route is the least reliable
 of the three, because it rests on the router's estimate and on repair
 that runs after it.
 
+With the reset trees of run record "Top reset trees" the ECO left one
+run of six sites of plain fill in the upper strip, at the end of a row
+beside bank 1's halo. The ECO opens such runs by taking out the wires
+with Metal1 over them, and it had searched only the nets of cells within
+20 um, which under a strip without cells missed the net that held the
+run. It now searches every net (about 0.7 s for the top's 750,000 wire
+shapes). On the same route stage it then cleared 4 nets' wires instead
+of 3 and left no run, and the router reported no violation.
+
 The 9,427 decap cells more hold 330.6 pF by the typical values of the
 table in "Capacitance of the decap cells", all on VDD, near the 308.8 pF
 of the trial. The droop estimate was not run again, so its figures

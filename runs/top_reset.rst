@@ -93,8 +93,13 @@ session a corner, as ``flow/top/timing.tcl`` times it.
 
 The trees were built by the flow at d49a475, which carries the decap
 under the blockages and the larger scan flops of run record
-"Decoupling" as well. The placement stage took 735 buffers off the reset
-nets and put 535 into four trees:
+"Decoupling" as well, through the route stage. Its ECO left one run of
+six sites of plain fill in the upper strip, which the decap count
+fails, so the ECO, final and timing stages were run again from that
+route stage at cd7cb22, whose ECO searches every net for Metal1 over
+such a run; the figures of ``7_final`` below are that run's. The
+placement stage took 735 buffers off the reset nets and put 535 into
+four trees:
 
 ::
 
@@ -109,13 +114,13 @@ four buffers, most of its delay in the wires of the two top levels:
 
 ::
 
-    2    0.010    0.082    0.388    2.705 ^ u_clk_reset.second$_DFF_PN0_/Q (sg13g2_sdfrbp_1)
-    1    0.009    0.076    0.200    2.905 ^ _20824_/X (sg13g2_mux2_1)
-    8    0.670    0.482    0.339    3.244 ^ reset_tree_515/X (sg13g2_buf_8)
-    8    0.251    0.218    0.840    4.084 ^ reset_tree_511/X (sg13g2_buf_8)
-    8    0.067    0.430    0.531    4.616 ^ reset_tree_490/X (sg13g2_buf_1)
-    8    0.074    0.471    0.562    5.178 ^ reset_tree_311/X (sg13g2_buf_1)
-                  0.471    0.004    5.182 ^ u_budget.g_bank[1].u_bank.written1[4]$_DFF_PP0_/RESET_B (sg13g2_sdfrbp_1)
+    2    0.010    0.082    0.388    2.716 ^ u_clk_reset.second$_DFF_PN0_/Q (sg13g2_sdfrbp_1)
+    1    0.009    0.076    0.200    2.916 ^ _20824_/X (sg13g2_mux2_1)
+    8    0.670    0.482    0.339    3.255 ^ reset_tree_515/X (sg13g2_buf_8)
+    8    0.251    0.218    0.840    4.095 ^ reset_tree_511/X (sg13g2_buf_8)
+    8    0.067    0.430    0.532    4.627 ^ reset_tree_490/X (sg13g2_buf_1)
+    8    0.074    0.471    0.562    5.189 ^ reset_tree_311/X (sg13g2_buf_1)
+                  0.471    0.004    5.193 ^ u_budget.g_bank[1].u_bank.written1[4]$_DFF_PP0_/RESET_B (sg13g2_sdfrbp_1)
 
 Repair sized the two lower levels down to ``sg13g2_buf_1``, within the
 slew limit. The inverter behind the mux, which feeds the reset's logic
@@ -141,23 +146,23 @@ loads, became a load of the tree like the flops.
      - +4.461 ns
    * - ``u_clk_reset``, worst recovery, slow, ``7_final``
      - +0.461 ns
-     - +4.338 ns (an ``aclk`` flop behind ``live_sync_rst_n``; +4.731 ns
+     - +4.323 ns (an ``aclk`` flop behind ``live_sync_rst_n``; +4.731 ns
        at a ``clk`` flop)
    * - ``u_clk_reset``, worst removal, fast, ``7_final``
      - +0.617 ns
-     - +0.568 ns
+     - +0.569 ns
    * - ``u_tck_reset``, stages, recovery (slow) and removal (fast), ``7_final``
      - 8, +18.533 ns, +0.319 ns
      - 3, +18.363 ns, +0.380 ns
    * - ``u_aclk_reset``, stages, recovery and removal, ``7_final``
      - 5, +13.914 ns, +0.746 ns
-     - 5, +13.448 ns, +0.894 ns
+     - 5, +13.457 ns, +0.892 ns
    * - global route, worst setup / hold
      - +0.464 / -0.157 ns
      - +0.424 / -0.000 ns
    * - ``7_final``, worst setup (slow) / hold (fast)
      - +0.213 / +0.080 ns
-     - +0.309 / +0.099 ns
+     - +0.310 / +0.099 ns
    * - slew, load and fanout violations, ``7_final``
      - none
      - none
@@ -166,7 +171,7 @@ loads, became a load of the tree like the flops.
      - pass, 766 hold cells, the nearest at +0.871 ns
    * - cells and area (no fill, decap or macros)
      - 31,594, 593,463 um2
-     - 30,893, 589,308 um2
+     - 30,896, 589,324 um2
    * - router violations (route, ECO, final check)
      - 0, 0, 0
      - 0, 0, 0
