@@ -526,11 +526,12 @@ that runs after it.
 With the reset trees of run record "Top reset trees" the ECO left one
 run of six sites of plain fill in the upper strip, at the end of a row
 beside bank 1's halo. The ECO opens such runs by taking out the wires
-with Metal1 over them, and it had searched only the nets of cells within
-20 um, which under a strip without cells missed the net that held the
-run. It now searches every net (about 0.7 s for the top's 750,000 wire
-shapes). On the same route stage it then cleared 4 nets' wires instead
-of 3 and left no run, and the router reported no violation.
+with Metal1 over them, but it searched only the nets of cells within
+20 um of a run. It now searches every net (about 0.7 s for the top's
+750,000 wire shapes). On the same route stage it then cleared 4 nets'
+wires instead of 3 and left no run, and the router reported no
+violation, so the fourth net had no cell within 20 um of that run;
+which net it was was not traced.
 
 The 9,427 decap cells more hold 330.6 pF by the typical values of the
 table in "Capacitance of the decap cells", all on VDD, near the 308.8 pF
