@@ -467,10 +467,11 @@ smallest size. The kit has ``sg13g2_sdfrbp_2`` and ``sg13g2_sdfrbpq_2``,
 the top's scan stitch already takes ``sg13g2_sdfrbp_2``, and release
 1.6's placement stage left 1,855 of them, all sized up by its timing
 repair from the ``sg13g2_sdfrbp_1`` of the scan swap.
-``size_long_net_drivers`` now gives
-a register the next size on the same terms as a gate (a net over 60 fF
-on a path with under 1 ns of setup slack), but never a buffer. In this
-run it sized 32 registers at global route and 41 in the ECO.
+``size_long_net_drivers`` now gives a register the next size on the
+same terms as a gate (a net over 60 fF on a path with under 1 ns of
+setup slack), but never a buffer. In this run it sized 32 registers at
+global route and 41 in the ECO. The fill comes after global route, so
+the figures at global route show the sizing alone.
 
 .. list-table::
    :header-rows: 1
@@ -530,8 +531,8 @@ with Metal1 over them, but it searched only the nets of cells within
 20 um of a run. It now searches every net (about 0.7 s for the top's
 750,000 wire shapes). On the same route stage it then cleared 4 nets'
 wires instead of 3 and left no run, and the router reported no
-violation, so the fourth net had no cell within 20 um of that run;
-which net it was was not traced.
+violation, so the fourth net had no cell within 20 um of that run. The
+net itself was not traced.
 
 The 9,427 decap cells more hold 330.6 pF by the typical values of the
 table in "Capacitance of the decap cells", all on VDD, near the 308.8 pF
