@@ -662,3 +662,53 @@ the paths, reports and causes.
      -
      - 586,887
      - top_congestion
+   * - decap under the top's placement blockages and larger scan flops, flow df7ef3d on release 1.6's clock-tree database
+     - top
+     - flow 7_final, placement check passes with decap under the blockages; ``make hold-cells`` passes
+     - 0.298
+     - 0
+     - 0.094
+     -
+     - 0 (router)
+     - 586,149
+     - decoupling
+   * - reset trees kept from the placement's repair, flow 080f700 (with larger scan flops and decap under the blockages)
+     - top
+     - flow 7_final; ``make hold-cells`` FAIL on 6 hold cells at 0.244 to 0.438 ns of setup slack
+     - 0.208
+     - 0
+     - 0.022
+     -
+     - 0 (router)
+     - 588,963
+     - top_reset
+   * - reset trees with the root beside the net's driver, flow of d49a475 otherwise (not committed)
+     - top
+     - FAIL at global route, GRT-0116 at the band's mouth (197%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_reset
+   * - reset trees built on the global placement, flow d49a475 (with larger scan flops and decap under the blockages)
+     - top
+     - flow 7_final; ``make hold-cells`` passes; the ECO left one run of six sites of plain fill in the upper strip
+     - 0.309
+     - 0
+     - 0.099
+     -
+     - 0 (router)
+     - 589,308
+     - top_reset
+   * - the same route stage, ECO onwards at cd7cb22 (every net searched for Metal1 over plain fill)
+     - top
+     - flow 7_final; no run of plain fill left; ``make hold-cells`` passes; the core clock's reset 2.477 ns from its synchronizer, recovery +4.323 ns
+     - 0.310
+     - 0
+     - 0.099
+     -
+     - 0 (router)
+     - 589,324
+     - top_reset, decoupling

@@ -100,6 +100,9 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # Stitch the chains
 source flow/top/scan.tcl
 
+# Build the reset trees
+build_reset_trees
+
 # Buffer ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports

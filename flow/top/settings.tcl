@@ -230,7 +230,8 @@ proc pad_bank_hold {margin} {
 # (0.74 ns). Each smallest-size driver of a net over 60 fF on a path with
 # under 1 ns of setup slack takes the next size (the size after that over
 # 100 fF). A gate with no larger size gets a buffer after it. A register
-# is left as it is: scan uses only the smallest size, and a buffer after
+# takes the next size too, since the kit has every scan flop at size 2
+# (sg13g2_sdfrbp_2, sg13g2_sdfrbpq_2), but never a buffer: a buffer after
 # each of 32 registers took the top's setup slack at global route from
 # 0.464 to -0.201 ns (run record "Decoupling").
 proc size_long_net_drivers {} {
@@ -239,6 +240,7 @@ proc size_long_net_drivers {} {
   set sized 0
   set buffered 0
   set todo {}
+  set seen {}
   set outputs [concat [get_pins -hierarchical */X] [get_pins -hierarchical */Y] \
     [get_pins -hierarchical */Q] [get_pins -hierarchical */Q_N]]
   foreach pin $outputs {
@@ -252,11 +254,14 @@ proc size_long_net_drivers {} {
     set dbnet [[sta::sta_to_db_pin $pin] getNet]
     if {$dbnet eq "NULL" || [$dbnet isDoNotTouch] || [$dbnet isSpecial]} continue
     if {![regexp {^(sg13g2_.*)_1$} [[$inst getMaster] getName] -> stem]} continue
-    if {[regexp {^sg13g2_s?dfr} $stem]} continue
+    if {[dict exists $seen $inst]} continue
+    dict set seen $inst 1
     lappend todo [list $inst $stem $cap [$dbnet getName]]
   }
+  set registers 0
   foreach item $todo {
     lassign $item inst stem cap net
+    set register [regexp {^sg13g2_s?dfr} $stem]
     set bigger NULL
     if {$cap > 0.1} {
       set bigger [$db findMaster ${stem}_4]
@@ -267,7 +272,8 @@ proc size_long_net_drivers {} {
     if {$bigger ne "NULL"} {
       $inst swapMaster $bigger
       incr sized
-    } else {
+      incr registers $register
+    } elseif {!$register} {
       lassign [$inst getLocation] x y
       insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -275,7 +281,211 @@ proc size_long_net_drivers {} {
       incr buffered
     }
   }
-  puts "top: $sized drivers of long nets sized up, $buffered given a buffer"
+  puts "top: $sized drivers of long nets sized up ($registers of them registers), $buffered given a buffer"
+}
+
+# Take the placement blockages out before the row fill
+# The legalizer reads any cell under a hard placement blockage as off its
+# row, fill and decap included, so the blockages, which keep logic out of
+# their areas, go once the logic is legal, and their rows take decap too.
+# Each blockage is noted in a property of the block, from which the ECO
+# puts it back for its own legalisation.
+proc take_out_blockages {} {
+  set block [ord::get_db_block]
+  set blockages [$block getBlockages]
+  if {[llength $blockages] == 0} {
+    puts "top: no placement blockage to take out"
+    return
+  }
+  set noted {}
+  foreach blockage $blockages {
+    set box [$blockage getBBox]
+    lappend noted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+  }
+  set property [odb::dbStringProperty_find $block placement_blockages]
+  if {$property eq "NULL"} {
+    odb::dbStringProperty_create $block placement_blockages $noted
+  } else {
+    $property setValue $noted
+  }
+  puts "top: [llength $noted] placement blockages taken out for the row fill"
+}
+
+# Put back the placement blockages that take_out_blockages noted
+proc put_back_blockages {} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block placement_blockages]
+  if {$property eq "NULL"} {
+    puts "top: no placement blockage noted"
+    return
+  }
+  foreach item [$property getValue] {
+    lassign $item x0 y0 x1 y1 soft density
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    if {$soft} {
+      $blockage setSoft
+    }
+    if {$density > 0} {
+      $blockage setMaxDensity $density
+    }
+  }
+  puts "top: [llength [$property getValue]] placement blockages put back"
+}
+
+# Split placed points {x y item} in halves across their wider side
+# Returns groups of at most limit points, as many of them full as the
+# count allows.
+proc split_by_place {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set groups [expr {([llength $points] + $limit - 1) / $limit}]
+  set cut [expr {($groups + 1) / 2 * $limit}]
+  concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_by_place [lrange $sorted $cut end] $limit]
+}
+
+# Drive a group of a net's loads from a new buffer near their centre
+# The buffer stands on the load nearest the centre, which lies on the
+# rows. Its size follows the group's load, taken as 4 fF a pin and
+# 0.23 fF a micron of the group's half perimeter (the kit's 0.17 fF/um on
+# a Steiner tree about a third longer).
+proc drive_group {net group name} {
+  set block [ord::get_db_block]
+  set xs [lmap point $group {lindex $point 0}]
+  set ys [lmap point $group {lindex $point 1}]
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+  set spread [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set load [expr {0.004 * [llength $group] + 0.00023 * $spread}]
+  set cell [expr {$load < 0.06 ? "sg13g2_buf_2" : ($load < 0.15 ? "sg13g2_buf_4" : ($load < 0.35 ? "sg13g2_buf_8" : "sg13g2_buf_16"))}]
+  set place [lindex [lsort -integer -index 3 [lmap point $group {
+    list {*}$point [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+  }]] 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach point $group {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [lindex $place 0] [lindex $place 1]
+  $buffer setPlacementStatus PLACED
+  $output setDoNotTouch 1
+  return $buffer
+}
+
+# Repeaters and wide nets behind the reset synchronizers
+# The search runs from each synchronizer's second flop through the
+# test-mode mux and the buffers and inverters after it. Returns the
+# buffers and, for each net with more loads than the limit, the net, its
+# synchronizer and its load count.
+proc reset_network {limit} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set wide {}
+  foreach sync [$block getInsts] {
+    if {![string match {*_reset.second$*} [$sync getName]]} continue
+    set nets [list [[$sync findITerm Q] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|mux2)_} $master]} {
+          lappend nets [[$inst findITerm [expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]] getNet]
+          if {[string match sg13g2_buf_* $master]} {
+            lappend buffers $inst
+          }
+        }
+        incr loads
+      }
+      if {$loads > $limit} {
+        lappend wide [list $net [$sync getName] $loads]
+      }
+    }
+  }
+  list $buffers $wide
+}
+
+# Build a buffer tree on every wide reset net
+# Repair fans a net of thousands of loads out as a chain of buffers with a
+# few loads each, and the timing-driven global placement keeps what its
+# own repair adds: in release 1.6 the far flops of the core clock's reset
+# sat 36 buffers behind the synchronizer's test-mode mux. So every buffer
+# behind the synchronizers is taken out first, and each net left with more
+# than 8 loads is split by place into groups of 8 under buffers, level by
+# level, until 8 or fewer are left, which hang from a root buffer at their
+# centre. The synchronizer and its test-mode mux move beside the root of
+# their widest tree, because the placer can leave them far from the loads
+# (1.7 mm in a trial, where repair then chained 17 buffers ahead of the
+# root). Repair can still resize the tree's buffers but adds none to its
+# nets, so the tree must meet the slew and load limits as built.
+proc build_reset_trees {{limit 8}} {
+  set removed 0
+  foreach buffer [lindex [reset_network $limit] 0] {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  set count 0
+  set moved {}
+  foreach item [lsort -integer -decreasing -index 2 [lindex [reset_network $limit] 1]] {
+    lassign $item net sync sinks
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set levels 0
+    while {[llength $loads] > $limit} {
+      incr levels
+      set points [lmap iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        list $x $y $iterm
+      }]
+      set loads {}
+      foreach group [split_by_place $points $limit] {
+        set buffer [drive_group $net $group reset_tree_$count]
+        lappend loads [$buffer findITerm A]
+        incr count
+      }
+    }
+    set points [lmap iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      list $x $y $iterm
+    }]
+    set root [drive_group $net $points reset_tree_$count]
+    incr count
+    incr levels
+    set prefix [lindex [split $sync .] 0].
+    if {$prefix ni $moved} {
+      lappend moved $prefix
+      lassign [$root getLocation] x y
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      foreach inst [list [$driver getInst] {*}[lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string first $prefix [$inst getName]] == 0 ? $inst : [continue]}
+      }]] {
+        $inst setLocation $x $y
+      }
+    }
+    puts "top: reset net [$net getName] from $sync, $sinks loads, tree of $levels levels"
+  }
+  global_connect
+  puts "top: $removed buffers taken off the reset nets, $count put in their trees"
 }
 
 # Note where the row fill stands, and take it out
@@ -392,60 +602,54 @@ proc plain_fill_runs {} {
 # Open runs of plain fill that the ECO left over old Metal1 for decap
 # A gap that the ECO opened beside sites where plain fill stood can hold
 # Metal1 that the router laid over that fill, and the fill placement puts
-# no decap over a wire. The wires of the nearby nets that have Metal1 or a
-# Via1 in such a run are taken out, to be routed again with the ECO's own
-# nets, and the run is filled again, decap first.
+# no decap over a wire. The wires of every net that has Metal1 or a Via1
+# in such a run are taken out, to be routed again with the ECO's own nets,
+# and the run is filled again, decap first. Every net is searched, since
+# under the strips that the floorplan once blocked the nearest cell of a
+# net with Metal1 there can stand more than 20 um away.
 proc clear_fill_runs {cells} {
   set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu 20.0]
   set runs [plain_fill_runs]
   if {[llength $runs] == 0} {
     puts "top: no run of four or more sites holds plain fill alone"
     return
   }
-  set cleared {}
   foreach run $runs {
     foreach inst [lindex $run 4] {
       odb::dbInst_destroy $inst
     }
   }
-  set insts [$block getInsts]
-  foreach run $runs {
-    lassign $run x0 y0 x1 y1
-    foreach inst $insts {
-      set box [$inst getBBox]
-      if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach
-          || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [dict exists $cleared [$net getName]]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set itr [odb::dbWireShapeItr]
-        $itr begin $wire
-        set shape [odb::dbShape]
-        set hit 0
-        while {[$itr next $shape]} {
-          if {[$shape isVia]} {
-            set layer [[[$shape getTechVia] getBottomLayer] getName]
-          } else {
-            set layer [[$shape getTechLayer] getName]
-          }
-          if {$layer ne "Metal1"} continue
-          if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
-            set hit 1
-            break
-          }
-        }
-        if {$hit} {
-          dict set cleared [$net getName] 1
-          odb::dbWire_destroy $wire
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set itr [odb::dbWireShapeItr]
+    $itr begin $wire
+    set shape [odb::dbShape]
+    set hit 0
+    while {!$hit && [$itr next $shape]} {
+      if {[$shape isVia]} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ne "Metal1"} continue
+      foreach run $runs {
+        lassign $run x0 y0 x1 y1
+        if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+          set hit 1
+          break
         }
       }
     }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
   }
   filler_placement $cells
-  puts "top: [llength $runs] runs of plain fill opened, [dict size $cleared] nets' wires taken out over them, [llength [plain_fill_runs]] runs left"
+  puts "top: [llength $runs] runs of plain fill opened, $cleared nets' wires taken out over them, [llength [plain_fill_runs]] runs left"
 }
 
 # Report a stage's timing into its own report
