@@ -159,14 +159,15 @@ PICTURE_ROUTED_DEF ?= $(BUILD)/top/7_final.def
 CONGESTION_REPORT ?= $(BUILD)/top/reports/6_route_congestion.rpt
 IR_RUNS ?= top=$(BUILD)/signoff/frg_top engine=$(BUILD)/signoff/frg_engine
 PICTURE_INPUTS = $(PICTURE_ENGINE_GDS) $(PICTURE_TOP_GDS) $(PICTURE_TOP_DEF) $(PICTURE_ROUTED_DEF) \
-	$(CONGESTION_REPORT) $(foreach run,$(IR_RUNS),$(lastword $(subst =, ,$(run)))/report.json)
+	$(CONGESTION_REPORT) $(BUILD)/top/reports/6_route_congestion_tree.rpt $(BUILD)/top/reports/6_route_tree.guide \
+	$(foreach run,$(IR_RUNS),$(lastword $(subst =, ,$(run)))/report.json)
 
 .PHONY: pictures pictures-bad
 pictures:
 	@missing=0; for input in $(PICTURE_INPUTS); do \
 	  test -f $$input || { echo "pictures: FAIL $$input is missing"; missing=1; }; \
 	done; [ $$missing -eq 0 ] || { echo "pictures: no picture was drawn"; exit 1; }
-	$(MAKE) --no-print-directory top-picture congestion-maps ir-maps tap-pictures fill-pictures decap-picture
+	$(MAKE) --no-print-directory top-picture congestion-maps congestion-groups-map ir-maps tap-pictures fill-pictures decap-picture
 	@echo "pictures: every picture of a layout in doc/images drawn from $(BUILD)"
 
 # A missing congestion report must fail before any picture is drawn
@@ -203,6 +204,14 @@ decap-picture:
 	$(WINDOW_PICTURE) --gds $(PICTURE_ENGINE_GDS) --layers "1 5 8" --window 900,380,930,395 \
 	  --title "frg_engine, Activ, GatPoly and Metal1 of its rows, decap among the logic" \
 	  --out doc/images/decap_engine.png
+
+# The overflow of the routing stage's global route after the tree, by
+# group of nets. The map of release 1.6 stays as the map before.
+.PHONY: congestion-groups-map
+congestion-groups-map:
+	$(MAKE) --no-print-directory top-congestion-groups \
+	  TOP_CONGESTION_TITLE="frg_top: routing stage, global route after the tree"
+	cp $(BUILD)/top/reports/congestion_groups.png doc/images/congestion_groups_top_after.png
 
 # Congestion maps of the top from the routing stage's congestion report,
 # on one colour scale: this build's layout after, and an earlier layout

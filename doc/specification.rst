@@ -1476,9 +1476,10 @@ the bank rows and a tenth at the channel's mouth, where the channel's
 nets entered the band through the 60 um between banks 0 and 1, and the
 tightest area stood at 190%. Release 1.7 stands the bank columns 240 um
 apart, which opens the band's centre under the channel and gives the gap
-an exit there. The route after the tree then has 331 tracks on 329
-edges over the adjusted capacity, all with free tracks beside them, and
-its tightest area reads 104% (run record "Top congestion"). Every north
+an exit there. In the release's routing stage the route after the tree
+has 478 tracks on 472 edges over the adjusted capacity, all with free
+tracks beside them, and its tightest area reads 108% (run record "Top
+congestion"). Every north
 pin stays over the channel. The south channel carries no pins and keeps
 its rows, because blocking it as well pushed its cells into the band's
 centre and more than doubled the overflow at placement.

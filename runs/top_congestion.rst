@@ -220,8 +220,8 @@ What is left and was not checked
 - The global route after the tree still has gcell edges over the
   adjusted capacity (``GRT-9010``, all with free tracks), and the ECO's
   route has a few. The router does not warn (no ``GRT-9016`` or
-  ``GRT-1288``), and the tightest area reads about 104%, as the engine's
-  103%. What limits it is the traffic past the right-hand banks to
+  ``GRT-1288``), and the tightest area reads 104% to 108%, against the
+  engine's 103%. What limits it is the traffic past the right-hand banks to
   engines 1 and 3 and the band's centre, where both directions cross.
 - The router takes the clock rule off the two nets from their leaf
   buffers to the clock pins of ``u_engine0`` and ``u_engine1``
