@@ -212,7 +212,54 @@ release 1.7.
 Release 1.7
 -----------
 
-RELEASE
+Release 1.7 keeps trial 1's floorplan and adds the reset trees, the
+larger scan flops on long nets and the decap under the blockages (run
+records "Top reset" and "Decoupling"). The reset trees change the
+placement, so the figures below are the release's own, from the build
+of 738699f that the release run repeats byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - routing stage, after the tree
+     - 5,970 tracks on 3,703 edges (``GRT-9016``)
+     - 478 tracks on 472 edges, all with free tracks (``GRT-9010``)
+   * - routing stage, after repair
+     - 1,616 tracks above the least (``GRT-1288``)
+     - 609 tracks on 588 edges, all with free tracks (``GRT-9010``)
+   * - tightest area
+     - 190%, over bank 0 at the channel's mouth
+     - 108%, at (2203.2, 1108.8) um over bank 1's lower edge
+   * - die above 100%
+     - 2.7%
+     - 0.1%
+   * - clock nets without their rule (``GRT-0273``)
+     - 98
+     - 2
+   * - ECO's global route
+     - not recorded
+     - 24 tracks on 24 edges, all with free tracks
+   * - setup / hold at global route (ns)
+     - +0.464 / -0.157
+     - +0.614 / +0.100
+
+Of the 478 tracks, 264 lie in the gap between the bank rows, 157 in the
+band beside the banks' ends, 28 over the banks, 25 in the strips beside
+them and 4 in the north channel and at its mouth. The band's own logic
+holds 190 of them, the engines' pin nets 106, the west buses 58 and the
+bank pins 52. Detailed routing of the release ends with no violation,
+and so does the ECO's.
+
+.. image:: ../doc/images/congestion_groups_top_after.png
+   :width: 700
+   :alt: release 1.7's overflowed gcells, coloured by group, thinly spread along the gap between the bank rows and at the banks' ends
+
+Both maps are drawn by ``make top-congestion-groups`` (the map after by
+``make pictures``), from the routing stage's report after the tree, whose
+checksum stands under each.
 
 What is left and was not checked
 --------------------------------
