@@ -624,7 +624,7 @@ the paths, reports and causes.
      - top_reset
    * - the same route stage, ECO onwards at cd7cb22 (every net searched for Metal1 over plain fill)
      - top
-     - flow 7_final; no run of plain fill left; ``make hold-cells`` passes; the core clock's reset 2.477 ns from its synchronizer, recovery +4.323 ns
+     - flow 7_final; no run of plain fill left; ``make hold-cells`` passes; the core clock's reset 2.477 ns from its synchronizer, recovery +4.323 ns; a whole run from 3_grid at 65c30fb gave the same DEFs byte for byte
      - 0.310
      - 0
      - 0.099

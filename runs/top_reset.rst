@@ -97,9 +97,11 @@ under the blockages and the larger scan flops of run record
 six sites of plain fill in the upper strip, which the decap count
 fails, so the ECO, final and timing stages were run again from that
 route stage at cd7cb22, whose ECO searches every net for Metal1 over
-such a run; the figures of ``7_final`` below are that run's. The
-placement stage took 735 buffers off the reset nets and put 535 into
-four trees:
+such a run; the figures of ``7_final`` below are that run's. A whole
+run from ``3_grid.odb`` at 65c30fb, whose flow files equal cd7cb22's,
+then gave the same route DEF and the same ``7_final`` DEF, byte for
+byte. The placement stage took 735 buffers off the reset nets and put
+535 into four trees:
 
 ::
 
