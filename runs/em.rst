@@ -449,12 +449,12 @@ the decap's finger and back into the rail. In release 1.5 the same
 current ran along the rail itself (0.0541 mA), which ``make em`` judged
 at 3.79%. The decap's ties also shorten the modelled rail between via
 stacks, so more of this rail's current passes the stack at x = 917 and
-goes on to x = 992 (0.0548 and 0.0346 mA into the two stacks, against
-0.0718 and 0.0171 mA in release 1.5). The rail's total into its stacks
-is the same (0.2834 against 0.2816 mA).
+goes on to x = 992 (0.0548 and 0.0375 mA into the two stacks, against
+0.0718 and 0.0207 mA in release 1.5). The rail's total into its stacks
+is about the same (0.2834 against 0.2816 mA).
 
-Every real wire of the engine's grid carries as much as in release 1.5
-or less:
+Every real wire of the engine's VSS grid carries as much current as in
+release 1.5 or less (the pieces inside pins are given for comparison):
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +567,9 @@ rose more is the VSS via stack at (1917.24, 718.20): 0.0775 to
 0.1415 mA (1.94% to 3.54% of its limit). The new placement put 76%
 more load on its rail (0.0839 to 0.1479 mA drawn by the cells on it),
 among them the larger drivers of the top's new hold and sizing steps,
-so this rise is real and does not come from the decap.
+so this rise is real and does not come from the decap. The top's VDD
+Metal1 pieces rose as well (21.93% to 33.81%), which was not traced
+piece by piece.
 
 Conclusion
 ~~~~~~~~~~
@@ -590,31 +592,35 @@ and ``make em`` stays as it is. Its worst piece is now a current that
 silicon carries in the rail beside the piece, judged at a finger's
 width. Note that ``make em`` holds a rail piece to the tallest pin
 rectangle at its ends, which can be wider than the 0.44 um rail. At the
-rail's own width the busiest rail pieces read 17.94% in the engine of release 1.5 and 16.49% in release 1.6
-(the same piece at (857.08, 487.62), 0.0789 and 0.0726 mA), and
-18.44% and 29.60% at the top (0.0811 and 0.1302 mA, the latter beside
-the top's worst piece). These are still well within the limit, and they are
-named here so that no one takes the worst piece for the worst rail.
+rail's own width the busiest rail pieces read 17.94% in the engine of
+release 1.5 and 16.49% in release 1.6 (the same piece at (857.08,
+487.62), 0.0789 and 0.0726 mA), and 18.44% and 29.60% at the top
+(0.0811 and 0.1302 mA, the latter beside the top's worst piece). They
+are well within the limit, and are named here so that the worst piece is
+not taken for the worst rail.
 
 Runs
 ~~~~
 
-Release 1.6 is the release build of this commit's layouts (the same
-flow files as 9d11f1d), copied into this worktree's build folder. On it:
-``signoff run signoff/frg_engine.toml --only power,ir -j 4``, ``make
-em-engines THREADS=2`` (37.921, 37.921 and 37.954 mW for ``u_engine1``
-to ``u_engine3``), and the wiring query and ``scripts/em.py`` with the
-arguments of ``make em-wiring`` and ``make em-grid``, which gave 16.86%
-and 36.17% as in the release run. A partial engine run is not taken by
-sign-off as the engine's own run, so the top was run from a copy of
-``signoff/frg_top.toml`` whose ``[power]`` table adds
-``macro_mw.frg_engine`` with the engine run's power (37.889 mW), which
-is what the release's whole runs count. Release 1.5 was rebuilt at
-083764c (``v1.5``) with ``make engine`` and ``make top THREADS=4``, and
-run the same way (engine 37.862 mW, and 37.895, 37.894 and 37.927 mW for the other engines; 12.53% and 26.14% as in the release 1.5 run). The pieces were traced
-with a script kept outside the repository, which reads the current
-files, the filled DEFs, the kit's cell LEF and the wiring, and judges
-each piece with the functions of ``scripts/em.py``.
+Release 1.6 is a build of c275c04 (``make top THREADS=4``, whose flow
+files are those of 9d11f1d), copied into this worktree's build folder.
+On it ran ``signoff run signoff/frg_engine.toml --only power,ir -j 4 --out
+build/signoff/frg_engine`` (37.889 mW), ``make em-engines THREADS=2``
+(37.921, 37.921 and 37.954 mW for ``u_engine1`` to ``u_engine3``), and
+the wiring query and ``scripts/em.py`` with the arguments of ``make
+em-wiring`` and ``make em-grid``, which gave 16.86% and 36.17% as in the
+release run. Sign-off does not take a partial engine run as the
+engine's own run, so the top ran from a copy of ``signoff/frg_top.toml``
+whose ``[power]`` table adds ``macro_mw.frg_engine`` with the engine
+run's power, which is what the release's whole runs count (``--only
+power,ir -j 4``, 204.62 mW). Release 1.5 was rebuilt at 083764c
+(``v1.5``) with ``make engine`` and ``make top THREADS=4`` and run the
+same way: 37.862 mW for the engine, 37.895, 37.894 and 37.927 mW for
+the other engines, 203.08 mW for the top, and 12.53% and 26.14%, as in
+release 1.5's run. The pieces were traced with a script kept outside
+the repository, which reads the current files, the filled DEFs, the
+kit's cell LEF and the wiring, and judges each piece with the functions
+of ``scripts/em.py``.
 
 Not judged
 ----------
