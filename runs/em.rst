@@ -514,7 +514,9 @@ band between the upper and lower budget banks, at the same load:
        (``sg13g2_nor3_1``, the row above) to a 0.635 um finger of
        ``ECO_FILL_40495`` (``sg13g2_decap_8``, the row below), with
        decap on both sides
-     - ``sg13g2_fill_8`` below and the flop ``u_budget.g_bank[2].u_bank.u_sram.read_data[30]`` above; the rail carried 0.0380 mA just to the right
+     - ``sg13g2_fill_8`` below and the flop
+       ``u_budget.g_bank[2].u_bank.u_sram.read_data[30]`` above; the
+       rail carried 0.0380 mA just to the right
    * - (1849.93, 1020.60) to (1850.10, 1020.93)
      - 0.26 um, 22.76%, 0.0819 mA
      - The same path: the ``sg13g2_nor3_1`` finger from the rail
