@@ -712,3 +712,43 @@ the paths, reports and causes.
      - 0 (router)
      - 589,324
      - top_reset, decoupling
+   * - release 1.7 flow, sign-off's placement, routing, power, slack, constrained and exceptions checks with ``--record`` on a working build (cf9b717's layouts)
+     - top
+     - all six PASS; figures recorded in ``runs/signoff.csv`` but the power, which lacked the engines' run
+     - 0.686
+     - 0
+     - 0.063
+     - 478 tracks (global route after the tree, no warning)
+     - 0 (router)
+     - 582,981
+     - release, top_congestion
+   * - release 1.7 flow, sign-off's equiv, structure, crossings, clocks, electrical, antenna, frozen, macros and grid checks on the same build
+     - top
+     - all PASS (frozen not applicable)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
+   * - release 1.7 flow, sign-off's DRC alone on the same build with the extra rules
+     - top
+     - the extra rules' flat job stopped unfinished after 75 minutes at 21 GB, beside the release run; an earlier try on trial 1's layout stopped by hand after 29 minutes
+     -
+     -
+     -
+     -
+     - not finished
+     -
+     - release
+   * - first release run of release 1.7: ``make signoff`` from a clean checkout of cf9b717
+     - both
+     - FAIL in the timing model check (top ``rst_n``, shift and capture, fast: 0.052 ns against 0.044 ns) after 25 minutes; layouts equal to the working build's; sign-off and later rules not reached
+     -
+     -
+     -
+     -
+     -
+     -
+     - release

@@ -1,6 +1,86 @@
 Release runs
 ============
 
+Release 1.7, first release run
+------------------------------
+
+Release 1.7 is not tagged. Its flow is commit cf9b717, which was cloned
+into a fresh folder beside the project's lock, with an empty
+``build/``, and built with ``make signoff THREADS=4`` from 01:23 UTC on
+2026-12-23. The run rebuilt both levels, wrote the hand-off views and
+passed the hand-off constraint check with its three failing cases
+failing, and then stopped with exit code 2 at 01:48, in the check of
+the timing models against flat timing:
+
+::
+
+    check: FAIL top shift fast port rst_n setup model 37.795 flat 37.847 difference -0.052 tolerance 0.044 (flat 36.882 plus capture latency 0.965) (resets)
+    check: FAIL top capture fast port rst_n setup model 37.795 flat 37.847 difference -0.052 tolerance 0.044 (flat 36.882 plus capture latency 0.965) (resets)
+    check: 21 models, 12574 ports compared, 249 n/a, 2 failed
+
+Every other port of the 21 models was within its tolerance. In the
+shift and capture modes ``test_mode`` steers ``rst_n`` past the reset
+synchronizer onto the reset tree that release 1.7 builds, which reaches
+3,584 flops through four buffers instead of the 36 of release 1.6. The
+tolerance is a share of the flat path's delay, and the path is now far
+shorter, while the model lumps the tree's arrivals into one arc. That
+is the likely cause; it was not traced further, and the check stands as
+a miss. Sign-off, the own checks, the isolation runs, ``make em``,
+``make droop``, ``make hold-cells`` and the pictures did not run in
+``make signoff``.
+
+The layouts of the run, equal byte for byte to a working build of the
+same flow in which the figures of the run records were read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first eight digits
+   * - engine ``6_final.def``
+     - 93b450ff (release 1.6's)
+   * - engine ``7_fill.def``, ``7_fill.gds``
+     - 1eecf8c2, 7e329e8c
+   * - top ``7_final.def``
+     - 656919e5
+   * - top ``8_fill.def``, ``8_fill.gds``
+     - f4c4dad0, aab8d508
+
+The top's die area, pins and supply taps equal release 1.6's: the
+``DIEAREA`` line and the whole ``PINS`` section of the routed DEF are
+the same, taps included. The engine's filled DEF differs from release
+1.6's only in where its TopMetal1 fill stands, since that fill keeps out
+of the top's wires over the engine; the counts of fill shapes per layer
+are equal.
+
+Runs on the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off on the working build's top, with ``--only``:
+
+- placement, routing, power, slack, constrained and exceptions with
+  ``--record``: all passed; setup +0.686 ns, hold +0.063 ns at sign-off.
+  The run had no engine sign-off run to take the engines' power from,
+  so its power (52.45 mW) is the top's own. ``runs/signoff.csv`` took
+  every figure that moved but the power, which stays release 1.6's
+  204.611 mW. The figures moved for these reasons: setup rose from
+  +0.214 to +0.686 ns with shorter wires and the larger scan flops; hold
+  fell from +0.080 to +0.063 ns with a new set of hold cells; the cell
+  area fell from 593,463 to 582,981 um2 and the wire from 5.23 to
+  4.85 m, since the reset trees replaced 735 buffers with 535 and the
+  route detours less; the timed endpoints fell by two, which was not
+  traced.
+- equiv, structure, crossings, clocks, electrical, antenna, frozen,
+  macros and grid: all passed.
+- drc, for the extra rules: not finished (README, open points). The
+  main rules and the density rules were still running when this record
+  was written.
+
+``make hold-cells`` passed on the working build: 626 hold cells, none on
+a path under 0.5 ns of setup slack, the nearest at +0.858 ns. CI
+(``.ci/run`` on a clean clone of cf9b717 with an empty HOME) passed in
+27 minutes.
+
 Release 1.6
 -----------
 

@@ -215,8 +215,9 @@ Release 1.7
 Release 1.7 keeps trial 1's floorplan and adds the reset trees, the
 larger scan flops on long nets and the decap under the blockages (run
 records "Top reset" and "Decoupling"). The reset trees change the
-placement, so the figures below are the release's own, from the build
-of 738699f that the release run repeats byte for byte.
+placement, so the figures below are the release's own, from a build of
+the release's flow whose routed and filled DEFs the release run of
+cf9b717 repeats byte for byte (``7_final`` 656919e5).
 
 .. list-table::
    :header-rows: 1
