@@ -53,6 +53,24 @@ the same, taps included. The engine's filled DEF differs from release
 of the top's wires over the engine; the counts of fill shapes per layer
 are equal.
 
+Sign-off in the release run's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone and build, after ``make signoff`` had stopped,
+``signoff run signoff/frg_engine.toml --release -j 4`` gave:
+
+::
+
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/frg_top.toml --release -j 4`` then ran for 47
+minutes and was ended unfinished by the end of the working session.
+By then it had passed lock, design, size, structure, antenna, rtl,
+crossings, placement, equiv, coverage, grid and lvs at the release bars
+(LVS of the filled top clean), and had not yet reported its DRC, timing,
+power, drop, bench, mutants, gatesim and record checks. The top of
+release 1.7 therefore has no SIGNOFF PASS.
+
 Runs on the working build
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -72,9 +90,10 @@ Sign-off on the working build's top, with ``--only``:
   traced.
 - equiv, structure, crossings, clocks, electrical, antenna, frozen,
   macros and grid: all passed.
-- drc, for the extra rules: not finished (README, open points). The
-  main rules and the density rules were still running when this record
-  was written.
+- drc, for the extra rules: not finished (README, open points). In the
+  same run the density and well rules passed their parts, and the main
+  rules, which had run for 50 minutes, were stopped by hand to leave the
+  machine to the sign-off below, which runs them too.
 
 ``make hold-cells`` passed on the working build: 626 hold cells, none on
 a path under 0.5 ns of setup slack, the nearest at +0.858 ns. CI
