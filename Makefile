@@ -209,8 +209,7 @@ decap-picture:
 # group of nets. The map of release 1.6 stays as the map before.
 .PHONY: congestion-groups-map
 congestion-groups-map:
-	$(MAKE) --no-print-directory top-congestion-groups \
-	  TOP_CONGESTION_TITLE="frg_top: routing stage, global route after the tree"
+	$(MAKE) --no-print-directory top-congestion-groups
 	cp $(BUILD)/top/reports/congestion_groups.png doc/images/congestion_groups_top_after.png
 
 # Congestion maps of the top from the routing stage's congestion report,

@@ -2,7 +2,6 @@
 # Overflow of the top's global route by group of nets
 
 import argparse
-import hashlib
 import os
 import re
 import sys
@@ -11,7 +10,7 @@ from collections import Counter, defaultdict
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ir_map import fill_box, outline_box, put_text, write_png
+from ir_map import file_checksum, fill_box, outline_box, put_text, write_png
 
 HORIZONTAL_LAYERS = ("Metal3", "Metal5")
 VERTICAL_LAYERS = ("Metal2", "Metal4", "TopMetal1")
@@ -272,9 +271,7 @@ def main():
     with open(args.summary, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    with open(args.report, "rb") as stream:
-        checksum = hashlib.sha256(stream.read()).hexdigest()[:8]
-    source = f"from {os.path.basename(args.report)} ({checksum})"
+    source = f"from {os.path.basename(args.report)} ({file_checksum(args.report)})"
     draw(args.map, args.title, entries, blocks, tracks, edges, source)
     print(f"congestion_groups: wrote {args.summary} and {args.map}")
 
