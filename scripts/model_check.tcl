@@ -131,6 +131,33 @@ proc port_path {selection port delay} {
   return [list $found $cut]
 }
 
+# Take the path with the least slack plus capture latency
+# A model's arc from a port under a bound that ignores clock latency holds
+# the worst arrival less the capture clock's latency over every endpoint, so
+# the flat side is compared at that endpoint and not at the least slack.
+# Where reset trees even out the arrivals, the two endpoints differ.
+proc latency_path {port path} {
+  set best $path
+  set best_value ""
+  foreach candidate [find_timing_paths -from $port -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_property $candidate endpoint]
+    set target [$candidate target_clk_path]
+    if {[get_property $end is_port]} {
+      set value [get_property $candidate slack]
+    } elseif {$target ne "NULL" && [get_property $candidate endpoint_clock_pin] ne ""} {
+      set value [expr {[get_property $candidate slack] + ([$target arrival] - [[$target start_path] arrival]) * 1e9}]
+    } else {
+      continue
+    }
+    if {$best_value eq "" || $value < $best_value} {
+      set best $candidate
+      set best_value $value
+    }
+  }
+  return $best
+}
+
 # Read the clocks and the launch clock's port arrival from a path report
 # The path objects give no arrival at the clock port of a launching
 # register, so the full report of the path is read for it.
@@ -224,6 +251,9 @@ foreach name [lsort -dictionary [dict keys $group_of]] {
   set selection [expr {$direction eq "output" ? "to" : "from"}]
   foreach {check delay} {setup max hold min} {
     lassign [port_path $selection $port $delay] path cut
+    if {$path ne "" && $delay eq "max" && $name in $free_ports && [$path is_path_delay]} {
+      set path [latency_path $port $path]
+    }
     if {$path eq ""} {
       puts $table "$name $group $direction $check none $cut"
       continue
