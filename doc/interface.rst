@@ -634,7 +634,10 @@ which force them to 0 while the engine is isolated.
      - descriptor link as at the top
    * - ``vrd_valid``, ``vrd_code[3:0]``, ``vrd_handle[17:0]``
      - out
-     - verdict link as at the top, codes 0 to 8
+     - verdict link as at the top, codes 0 to 8. A verdict is sampled
+       two cycles after its budget answer at the earliest and never
+       sooner than 6 cycles after its descriptor, so its latency follows
+       the timing of the budget answers (8 or more with the top's)
    * - ``bgt_req_valid``, ``bgt_req_key[10:0]``
      - out
      - one budget request per accepted descriptor, in order
@@ -652,7 +655,10 @@ which force them to 0 while the engine is isolated.
      - time in ticks
    * - ``eng_idle``
      - out
-     - high when the engine holds no descriptor, request or verdict
+     - high when the engine holds no descriptor, request or verdict and
+       is not clearing its table. Through a clear it is low for the 512
+       cycles of its writes, the last of which is the first cycle of
+       ``eng_ready`` high
    * - ``eng_ready``
      - out
      - high once the context table has been cleared after reset or BIST
