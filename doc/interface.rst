@@ -104,7 +104,8 @@ Verdict link
 ------------
 
 Each port returns exactly one verdict for every descriptor it accepted,
-in the order of acceptance. ``vrdp_valid`` is high for one cycle with
+in the order of acceptance. Descriptors without a verdict when ``rst_n``
+falls get none. ``vrdp_valid`` is high for one cycle with
 ``vrdp_code`` and ``vrdp_handle``. There is no ready, because the parser
 always takes a verdict. ``vrdp_code`` and ``vrdp_handle`` are 0 while
 ``vrdp_valid`` is low, and so are ``vrd_code`` and ``vrd_handle`` of an
@@ -139,8 +140,8 @@ engine.
 The latency of a descriptor is the number of ``clk`` cycles from the
 edge at which it is accepted to the edge at which its verdict is first
 sampled with ``vrdp_valid`` high. Without contention it is at most 11
-cycles. Contention (a full budget bank, a queue of earlier descriptors)
-can make it longer, never shorter than 8.
+cycles. Contention (budget requests of other ports in the same bank, a
+queue of earlier descriptors) can make it longer, never shorter than 8.
 
 Each port sustains one descriptor every two cycles (60 Mpps) for any
 sequence of identities, including back-to-back descriptors of one
