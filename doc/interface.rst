@@ -340,12 +340,15 @@ switch.
    * - OFF
      - 0
      - isolated, in reset
-     - STANDBY is 0 and WAKE_TIMEOUT error is clear
+     - STANDBY is 0 or a BIST is requested, and the WAKE_TIMEOUT error
+       is clear
    * - WAKE
      - 1
      - isolated, in reset
-     - ``pwr_good`` has been high for SETTLE cycles in a row (to
-       RELEASE), or WAKE_TIMEOUT cycles passed (to OFF, error set)
+     - ``pwr_good`` has been high for SETTLE cycles in a row and every
+       verdict 9 of a power loss has been sent (to RELEASE), or
+       WAKE_TIMEOUT cycles passed (to OFF, error set). If both happen in
+       one cycle, the block goes to RELEASE
    * - RELEASE
      - 1
      - reset released, then isolation released one cycle later, clearing
@@ -358,7 +361,8 @@ switch.
    * - DRAIN
      - 1
      - running, no descriptor accepted
-     - every engine and the budget pipeline are idle
+     - every engine and the budget pipeline are idle (to BIST if one is
+       requested, else to STOP if STANDBY is 1, else back to ON)
    * - BIST
      - 1
      - memory BIST on every SRAM
@@ -391,7 +395,8 @@ sequencer drains the ports as for standby (waking the engines first if
 they are off), runs a March C- test on every SRAM through its BIST
 port, clears the contexts and budget banks and returns to its former
 state (ON, or OFF through STOP). MBIST_STATUS reports done and fail. A
-request while a BIST runs is ignored.
+request while a BIST runs is ignored. A BIST cut by a power loss runs
+again after the wake.
 
 TAP
 ---
@@ -492,12 +497,12 @@ reads 0 and is answered with SLVERR, and a write to it has no effect.
      - SETTLE
      - RW
      - 1200
-     - bits 23:0, ``clk`` cycles
+     - bits 23:0, ``clk`` cycles (0 counts as 1)
    * - 0x02C
      - WAKE_TIMEOUT
      - RW
      - 120000
-     - bits 23:0, ``clk`` cycles
+     - bits 23:0, ``clk`` cycles (0 counts as 1)
    * - 0x030
      - HASH_KEY0
      - RW in OFF
