@@ -432,6 +432,9 @@ ignored, every access being a whole word. ``s_axi_rdata`` and
 ``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is low, and ``s_axi_bresp``
 is 0 while ``s_axi_bvalid`` is low. An address that is not listed
 reads 0 and is answered with SLVERR, and a write to it has no effect.
+An address whose two low bits are not 0 is not listed. A write to an RO
+register is answered OKAY and changes nothing, and COUNTER_CLEAR reads 0
+with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -542,8 +545,10 @@ reads 0 and is answered with SLVERR, and a write to it has no effect.
 A counter clear and a verdict in the same ``clk`` cycle leave that
 counter at 0, the clear winning. Register writes take effect in the
 ``clk`` domain within four ``aclk`` cycles of the write response's
-handshake. A configuration write during traffic applies to descriptors
-whose context stage follows it; which descriptors those are is free.
+handshake. A configuration write during traffic applies to the
+descriptors that reach its stage after it, and which descriptors those
+are is free. Each register takes effect on its own, so one descriptor can
+meet the new value of one register and the old value of another.
 
 The bridge between ``aclk`` and ``clk`` holds every handshake signal for
 a whole ``aclk`` period.
