@@ -622,11 +622,46 @@ engine outputs.
 
 The block has no power switch. ``pwr_sw_en`` drives the enable of the
 board's load switch on VDD_SW, and ``pwr_good`` must report that VDD_SW
-is within its range. ``pwr_good`` passes a two-stage synchronizer, so
-the clamps close about three ``clk`` cycles after it falls. It must
-therefore fall at least three ``clk`` cycles (25 ns) before VDD_SW leaves
-its range. A high level of ``pwr_good`` counts only once it has lasted
-SETTLE cycles, so a glitch while the rail rises does no harm.
+is within its range. A high level of ``pwr_good`` counts only once it
+has lasted SETTLE cycles, so a glitch while the rail rises does no harm.
+
+``pwr_good`` must fall at least 34 ns before VDD_SW leaves its range.
+It passes a two-stage synchronizer, and the clamps close only at the
+third ``clk`` edge, counting the edge that samples the fall as the
+first. Until then the top takes the engines' outputs. The table gives
+the latest time of each step after the fall at the pin, within the
+constraints' bound on the path from the pin to the synchronizer and in
+release 1.7's layout at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Within the bound (ns)
+     - Release 1.7's layout (ns)
+   * - the fall reaches the synchronizer's first flop, setup included
+     - 8.333
+     - 1.9
+   * - the first edge, at which that flop samples the fall, a period
+       late if the fall just missed the edge before
+     - 16.667
+     - 10.2
+   * - the second edge, at which the second flop passes the low level to
+       the sequencer
+     - 25.0
+     - 18.6
+   * - the third edge, at which the sequencer loads ``isolate``. The
+       handle stores, budget queues, counters and the parser at the west
+       pins still take the unclamped engine outputs at this edge, and the
+       clamps close just after it
+     - 33.3
+     - 26.9
+
+VDD_SW must therefore keep the engines' outputs valid until the third
+edge and the hold time of the registers that take them. A lead time of
+34 ns leaves 0.7 ns for that hold time and for the clock skew between
+those registers and the synchronizer at the bound, and about 7 ns in
+release 1.7's layout.
 
 To power up:
 
