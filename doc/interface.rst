@@ -104,7 +104,8 @@ Verdict link
 ------------
 
 Each port returns exactly one verdict for every descriptor it accepted,
-in the order of acceptance. ``vrdp_valid`` is high for one cycle with
+in the order of acceptance. Descriptors without a verdict when ``rst_n``
+falls get none. ``vrdp_valid`` is high for one cycle with
 ``vrdp_code`` and ``vrdp_handle``. There is no ready, because the parser
 always takes a verdict. ``vrdp_code`` and ``vrdp_handle`` are 0 while
 ``vrdp_valid`` is low, and so are ``vrd_code`` and ``vrd_handle`` of an
@@ -139,8 +140,8 @@ engine.
 The latency of a descriptor is the number of ``clk`` cycles from the
 edge at which it is accepted to the edge at which its verdict is first
 sampled with ``vrdp_valid`` high. Without contention it is at most 11
-cycles. Contention (a full budget bank, a queue of earlier descriptors)
-can make it longer, never shorter than 8.
+cycles. Contention (budget requests of other ports in the same bank, a
+queue of earlier descriptors) can make it longer, never shorter than 8.
 
 Each port sustains one descriptor every two cycles (60 Mpps) for any
 sequence of identities, including back-to-back descriptors of one
@@ -339,12 +340,15 @@ switch.
    * - OFF
      - 0
      - isolated, in reset
-     - STANDBY is 0 and WAKE_TIMEOUT error is clear
+     - STANDBY is 0 or a BIST is requested, and the WAKE_TIMEOUT error
+       is clear
    * - WAKE
      - 1
      - isolated, in reset
-     - ``pwr_good`` has been high for SETTLE cycles in a row (to
-       RELEASE), or WAKE_TIMEOUT cycles passed (to OFF, error set)
+     - ``pwr_good`` has been high for SETTLE cycles in a row and every
+       verdict 9 of a power loss has been sent (to RELEASE), or
+       WAKE_TIMEOUT cycles passed (to OFF, error set). If both happen in
+       one cycle, the block goes to RELEASE
    * - RELEASE
      - 1
      - reset released, then isolation released one cycle later, clearing
@@ -357,7 +361,8 @@ switch.
    * - DRAIN
      - 1
      - running, no descriptor accepted
-     - every engine and the budget pipeline are idle
+     - every engine and the budget pipeline are idle (to BIST if one is
+       requested, else to STOP if STANDBY is 1, else back to ON)
    * - BIST
      - 1
      - memory BIST on every SRAM
@@ -390,7 +395,8 @@ sequencer drains the ports as for standby (waking the engines first if
 they are off), runs a March C- test on every SRAM through its BIST
 port, clears the contexts and budget banks and returns to its former
 state (ON, or OFF through STOP). MBIST_STATUS reports done and fail. A
-request while a BIST runs is ignored.
+request while a BIST runs is ignored. A BIST cut by a power loss runs
+again after the wake.
 
 TAP
 ---
@@ -426,6 +432,9 @@ ignored, every access being a whole word. ``s_axi_rdata`` and
 ``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is low, and ``s_axi_bresp``
 is 0 while ``s_axi_bvalid`` is low. An address that is not listed
 reads 0 and is answered with SLVERR, and a write to it has no effect.
+An address whose two low bits are not 0 is not listed. A write to an RO
+register is answered OKAY and changes nothing, and COUNTER_CLEAR reads 0
+with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -491,12 +500,12 @@ reads 0 and is answered with SLVERR, and a write to it has no effect.
      - SETTLE
      - RW
      - 1200
-     - bits 23:0, ``clk`` cycles
+     - bits 23:0, ``clk`` cycles (0 counts as 1)
    * - 0x02C
      - WAKE_TIMEOUT
      - RW
      - 120000
-     - bits 23:0, ``clk`` cycles
+     - bits 23:0, ``clk`` cycles (0 counts as 1)
    * - 0x030
      - HASH_KEY0
      - RW in OFF
@@ -536,8 +545,10 @@ reads 0 and is answered with SLVERR, and a write to it has no effect.
 A counter clear and a verdict in the same ``clk`` cycle leave that
 counter at 0, the clear winning. Register writes take effect in the
 ``clk`` domain within four ``aclk`` cycles of the write response's
-handshake. A configuration write during traffic applies to descriptors
-whose context stage follows it; which descriptors those are is free.
+handshake. A configuration write during traffic applies to the
+descriptors that reach its stage after it, and which descriptors those
+are is free. Each register takes effect on its own, so one descriptor can
+meet the new value of one register and the old value of another.
 
 The bridge between ``aclk`` and ``clk`` holds every handshake signal for
 a whole ``aclk`` period.
@@ -634,7 +645,10 @@ which force them to 0 while the engine is isolated.
      - descriptor link as at the top
    * - ``vrd_valid``, ``vrd_code[3:0]``, ``vrd_handle[17:0]``
      - out
-     - verdict link as at the top, codes 0 to 8
+     - verdict link as at the top, codes 0 to 8. A verdict is sampled
+       two cycles after its budget answer at the earliest and never
+       sooner than 6 cycles after its descriptor, so its latency follows
+       the timing of the budget answers (8 or more with the top's)
    * - ``bgt_req_valid``, ``bgt_req_key[10:0]``
      - out
      - one budget request per accepted descriptor, in order
@@ -652,7 +666,10 @@ which force them to 0 while the engine is isolated.
      - time in ticks
    * - ``eng_idle``
      - out
-     - high when the engine holds no descriptor, request or verdict
+     - high when the engine holds no descriptor, request or verdict and
+       is not clearing its table. Through a clear it is low for the 512
+       cycles of its writes, the last of which is the first cycle of
+       ``eng_ready`` high
    * - ``eng_ready``
      - out
      - high once the context table has been cleared after reset or BIST
