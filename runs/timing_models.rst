@@ -175,6 +175,14 @@ so it is skipped and counted. None came first in this run. (The
 engine's ``rst_n`` reaches one, at its reset multiplexer, with 3.409 ns
 behind its worst path at 3.201 ns.)
 
+A port under a bound that ignores clock latency (``rst_n``, ``aresetn``,
+``pwr_good``, ``trst_n``) is compared at another path. Its model arc
+counts from the clock pin, so it holds the worst arrival less the
+capture latency over every endpoint. The flat side therefore takes, of
+every endpoint that the port reaches, the path with the least slack plus
+capture latency, and adds that latency (an output port counts with no
+latency).
+
 A port passes when every check with a path on both sides agrees within
 the tolerance of its own path (below). A check with a path on one side
 only fails. So does a check whose worst path starts or ends on another
@@ -498,6 +506,37 @@ engine, -0.024 of 0.035 ns at the slow corner, ``tdo`` setup in the top,
 top's isolated mode, -0.014 of 0.020 ns at the fast corner. The damaged
 model behind its group's worst picked ``cfg_hash_key[90]`` again, 0.413 ns
 behind the group's worst.
+
+Ports bound without clock latency
+---------------------------------
+
+The first release run of release 1.7 stopped in this check on the top's
+``rst_n`` in the shift and capture modes at the fast corner::
+
+    check: FAIL top shift fast port rst_n setup model 37.795 flat 37.847 difference -0.052 tolerance 0.044 (flat 36.882 plus capture latency 0.965) (resets)
+
+The flat side had taken the least-slack path, to
+``u_regfile.bridge_rdata[8]`` (arrival 2.983 ns, capture latency
+0.965 ns). Since the reset tree of release 1.7, the arrivals of
+``rst_n`` differ by a few hundred picoseconds over its 3,683 endpoints
+in that mode, so the capture latency decides which endpoint the model
+holds. A listing of every endpoint by slack plus latency, on the
+working build of 7af46a9 (top ``7_final`` 656919e5), put a clock gate of
+the drop counters first::
+
+    37.798  u_counters.g_port[0].g_code[3].u_gate.u_cell/GATE  slack 37.124  latency 0.675
+    37.847  u_regfile.bridge_rdata[8]$_DFFE_PP_/D               slack 36.882  latency 0.965
+
+The model's 37.795 ns is within 3 ps of the first. The flat side now takes
+that endpoint (section "How the check compares"). The tolerance is
+unchanged. The first version of the change left output ports out of the
+search and failed ``aresetn`` by 7 to 8 ns in the test modes, since its
+worst path ends at ``s_axi_wready``. With output ports counted, the run
+of 292b690 on the same build gave::
+
+    check: 21 models, 12576 ports compared, 249 n/a, 0 failed
+    check: PASS
+    models: the check failed all three damaged models of 2 modes, each on its damaged port, as it must
 
 Open and weak points
 --------------------
