@@ -238,6 +238,11 @@ module frg_tb;
   int fault_bank = -1;
   event fault_change;
 
+  // MBIST_STATUS as it reaches the first stage of its synchronizer, given
+  // by the arrival skew that the memory fault build binds into the top
+  int skew_sites = 0;
+  logic [7:0] status_arrived;
+
   // --------------------------------------------------------------------
   // clocks
 
@@ -257,12 +262,16 @@ module frg_tb;
     end
   end
 
-  // tck is asynchronous to clk, with its own phase
+  // tck is asynchronous to clk, with its own phase. A test can hold it low
+  // and release it for a rising edge at a time of its choice.
+  bit tck_hold = 1'b0;
+
   initial begin
     tck = 0;
     #3.1;
     forever begin
       #20.0;
+      if (!tck && tck_hold) wait (!tck_hold);
       tck = ~tck;
     end
   end
@@ -3155,27 +3164,95 @@ module frg_tb;
     drain();
   endtask
 
+  // Hold tck low in Run-Test/Idle, with TMS high for Select-DR
+  task automatic tap_hold_in_idle();
+    @(negedge tck);
+    tms <= 1;
+    tdi <= 0;
+    tck_hold = 1;
+  endtask
+
+  // Release tck for a rising edge now, at which the first stage of the
+  // status synchronizer samples. Select-DR and Capture-DR follow, so the
+  // third edge captures that sample, which is then shifted out.
+  task automatic tap_capture_now(input string label, output logic [7:0] status);
+    realtime released;
+    bit bit_out;
+    released = $realtime;
+    tck_hold = 0;
+    @(posedge tck);
+    if ($realtime - released > 0.001) begin
+      fail($sformatf("%s: tck rose %0.3f ns after its release", label, $realtime - released));
+    end
+    tap_step(0, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    for (int i = 0; i < 8; i++) begin
+      tap_step(i == 7, 0, bit_out);
+      status[i] = bit_out;
+    end
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+  endtask
+
+  // A capture that shows done must show the whole result of its test
+  function automatic void check_done_capture(input string label, input logic [7:0] status,
+                                             input logic [7:0] expected);
+    if (status[0] === 1'b1 && {status[7:3], status[1]} !== {expected[7:3], expected[1]}) begin
+      fail($sformatf("%s: MBIST_STATUS %08b shows done before the result %08b", label, status, expected));
+    end
+  endfunction
+
+  // Capture MBIST_STATUS 0.1 ns after done reaches the synchronizer, which
+  // is the earliest sample that can show it, then read it until busy clears
+  task automatic status_at_done(input string label, input logic [7:0] expected, output logic [7:0] status);
+    logic [3:0] captured;
+    longint start;
+    tap_shift_ir(4'b1001, captured);
+    tap_hold_in_idle();
+    wait (status_arrived[0] === 1'b0);
+    wait (status_arrived[0] === 1'b1);
+    #0.1;
+    tap_capture_now(label, status);
+    $display("bench: %s MBIST_STATUS %08b at the first sample of done", label, status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("%s: the capture after done arrived reads %08b", label, status));
+    end
+    check_done_capture(label, status, expected);
+
+    start = cycle;
+    while (status[2] !== 1'b0) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: MBIST_STATUS still busy, %08b", label, status));
+        return;
+      end
+      tap_mbist_status(status);
+      check_done_capture(label, status, expected);
+    end
+    $display("bench: %s MBIST_STATUS %08b at cycle %0d", label, status, cycle);
+  endtask
+
+  task automatic set_fault(input int engine, input int word, input int bank);
+    fault_engine = engine;
+    fault_word = word;
+    fault_bank = bank;
+    -> fault_change;
+  endtask
+
   // Stick one SRAM bit while a BIST runs with every port idle, and require
   // exactly the failure bits given. The block clears its tables and banks
   // after the test, whatever its result.
   task automatic faulty_bist(input string label, input int engine, input int word, input int bank,
                              input logic [7:0] expected);
     logic [7:0] status;
-    fault_engine = engine;
-    fault_word = word;
-    fault_bank = bank;
-    -> fault_change;
+    set_fault(engine, word, bank);
     $display("bench: MBIST_RUN with %s", label);
     tap_mbist_run();
     wait_state(StateBist, 40000, label);
     model.clear_contexts();
     model.clear_budgets();
     budget_epoch_end_quiet();
-    mbist_wait_status(label, status);
-    fault_engine = -1;
-    fault_word = -1;
-    fault_bank = -1;
-    -> fault_change;
+    status_at_done(label, expected, status);
+    set_fault(-1, -1, -1);
     if (status !== expected) begin
       fail($sformatf("%s: MBIST_STATUS %08b, expected %08b", label, status, expected));
     end
@@ -3183,10 +3260,55 @@ module frg_tb;
     wait_state(StateOn, 40000, label);
   endtask
 
+  // Run a BIST from standby after a failing one, so that the wake leaves
+  // time to select MBIST_STATUS before the start. The capture 0.1 ns after
+  // the start's clear of fail reaches the synchronizer must not show the
+  // last test's done.
+  task automatic faulty_bist_in_standby(input string label, input int engine, input int word, input int bank,
+                                        input logic [7:0] previous, input logic [7:0] expected);
+    logic [3:0] captured;
+    logic [7:0] status;
+    standby(label);
+    set_fault(engine, word, bank);
+    $display("bench: MBIST_RUN in standby with %s", label);
+    sw_expect = 2;
+    tap_mbist_run();
+    tap_shift_ir(4'b1001, captured);
+    if ({status_arrived[7:3], status_arrived[1:0]} !== {previous[7:3], previous[1:0]}) begin
+      fail($sformatf("%s: MBIST_STATUS reached %08b before the start could be captured", label, status_arrived));
+    end
+    tap_hold_in_idle();
+    wait (status_arrived[1] === 1'b0);
+    #0.1;
+    tap_capture_now(label, status);
+    $display("bench: %s MBIST_STATUS %08b at the first sample of the cleared fail", label, status);
+    if (status[1] !== 1'b0) begin
+      fail($sformatf("%s: the capture after the clear arrived reads %08b", label, status));
+    end
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("%s: MBIST_STATUS %08b shows the last test's done beside its cleared bits", label, status));
+    end
+
+    status_at_done(label, expected, status);
+    set_fault(-1, -1, -1);
+    if (status !== expected) begin
+      fail($sformatf("%s: MBIST_STATUS %08b, expected %08b", label, status, expected));
+    end
+    reg_expect(12'h008, 32'h0000_0700, {21'd0, expected[1], 10'h200});
+    wait_state(StateOff, 40000, label);
+    wait_cycles(4);
+    sw_expect = 0;
+    wake(label);
+  endtask
+
   task automatic test_memory_faults();
     logic [31:0] destinations [4];
     if (fault_sites != 20) begin
       fail($sformatf("%0d memory fault sites, expected 20: the bench needs FRG_MEMORY_FAULTS", fault_sites));
+      return;
+    end
+    if (skew_sites != 1) begin
+      fail($sformatf("%0d status skew sites, expected 1", skew_sites));
       return;
     end
     tap_reset();
@@ -3206,6 +3328,9 @@ module frg_tb;
     faulty_bist("a budget bank fault", -1, -1, 1, 8'b1000_0011);
     reopen_datagrams();
     spend_budgets(destinations);
+
+    // the context SRAM fault again, from standby, to capture the start
+    faulty_bist_in_standby("the context SRAM fault again", 2, 1, -1, 8'b1000_0011, 8'b0010_0011);
 
     // the next BIST clears the failure
     open_datagrams(24);
@@ -3843,7 +3968,45 @@ module frg_tb_bank_fault;
 
 endmodule
 
+// Arrival skew at the first stage of the MBIST_STATUS synchronizer. Done
+// arrives at once when it rises and 8.604 ns late when it falls, and the
+// fail, engine and bank bits the other way round, which is the worst order
+// that the 8.333 ns bound on the clk to tck paths and the top's clk skew of
+// 0.271 ns allow. Busy arrives at once.
+module frg_tb_status_skew (
+  input logic [7:0] word
+);
+
+  localparam real MaxArrival = 8.604;
+  localparam logic [7:0] LateRise = 8'b1111_1010;
+  localparam logic [7:0] LateFall = 8'b0000_0001;
+
+  logic [7:0] arrived;
+
+  initial begin
+    frg_tb.skew_sites++;
+  end
+
+  // Take the value at the end of the delay, so that a bit that changes
+  // again meanwhile still arrives right
+  for (genvar b = 0; b < 8; b++) begin : g_bit
+    always @(word[b]) begin
+      if (LateRise[b] && word[b] === 1'b1 || LateFall[b] && word[b] === 1'b0) begin
+        #(MaxArrival);
+      end
+      arrived[b] = word[b];
+    end
+  end
+
+  always @(arrived) begin
+    force u_status_sync.d = arrived;
+    frg_tb.status_arrived = arrived;
+  end
+
+endmodule
+
 bind RM_IHPSG13_1P_512x64_c2_bm_bist frg_tb_context_fault u_fault ();
 bind RM_IHPSG13_2P_512x32_c2_bm_bist frg_tb_bank_fault u_fault ();
+bind frg_top frg_tb_status_skew u_status_skew (.word(bist_status));
 
 `endif
