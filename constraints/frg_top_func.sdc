@@ -125,8 +125,10 @@ set_false_path -hold -from [get_ports trst_n]
 
 # Test clock crossings
 # MBIST start and status cross between tck and clk through synchronizers.
-# Bound each crossing by one clk period, so that the bits of the status word
-# arrive together, and drop the hold check, which has no meaning there.
+# Bound each crossing by one clk period and drop the hold check, which has
+# no meaning there. The bound leaves the status bits up to a period apart,
+# so the BIST controller sets done two cycles after the other bits of a
+# result and clears it two cycles before them.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

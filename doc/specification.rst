@@ -404,8 +404,9 @@ synchronizer first.
        detector, with the acknowledge returned to ``tck`` through a
        two-stage synchronizer
    * - ``clk`` to ``tck`` (MBIST_STATUS)
-     - two-stage synchronizers on the 8 status bits, which change only
-       at the start and end of a test
+     - two-stage synchronizer on each of the 8 status bits, with done
+       set two ``clk`` cycles after the rest of a result and cleared two
+       cycles before it
    * - ``pwr_good`` to ``clk``
      - two-stage synchronizer
    * - ``rst_n``, ``aresetn``, ``trst_n``
@@ -415,6 +416,31 @@ synchronizer first.
 Each crossing between ``tck`` and ``clk``, and the ``pwr_good`` input,
 is bounded by a maximum delay of 8.333 ns with hold unchecked, rather
 than cut by a clock group, so a long wire on it still shows up.
+
+The bound does not make the eight MBIST_STATUS bits arrive together. A
+bit may reach its first synchronizer stage at any time from its ``clk``
+edge to 8.333 ns after it, and the registers that launch the bits see
+that edge up to 0.271 ns apart (the top's ``clk`` skew at the slow
+corner). A ``tck`` edge in that window can therefore take some bits of a
+change and not others. Only done (bit 0) against the result (fail, the
+engine bits and the bank bit) matters to a tester, so ``frg_bist_ctrl``
+orders these two in time. With done set N cycles after the result, the
+last result bit arrives at least N x 8.333 - 8.333 - 0.271 ns before
+done. N = 1 leaves -0.271 ns, and N = 2 leaves 8.062 ns, far more than
+the setup and hold window of a flip-flop. Every ``tck`` edge that takes
+the new done then also takes the whole result, and the second stage
+passes both on at the same edge. At the next start done is cleared
+first and the result two cycles later, by the same reasoning, so no
+capture shows the last test's done beside the new test's cleared bits.
+Busy (bit 2) falls one cycle after done rises and qualifies no other
+bit. A fall of ``rst_n`` clears all eight bits at once and
+asynchronously, so a capture in that ``tck`` cycle can hold any mix of
+old and cleared bits, and a result read across a reset of the ``clk``
+domain has no meaning.
+
+The bridge between ``aclk`` and ``clk`` carries multi-bit words as well,
+but it is timed as a synchronous path with setup and hold at every bit,
+so no edge samples a word while it changes.
 
 Clock trees
 ~~~~~~~~~~~

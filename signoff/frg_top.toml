@@ -169,7 +169,7 @@ reason = "test_mode bypasses the reset synchronizers so that scan controls every
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_request", "tap_request_seen", "u_bist_ctrl.status_done", "u_bist_ctrl.status_fail", "u_bist_ctrl.status_engine_fail", "u_bist_ctrl.status_bank_fail", "u_power_seq.bist_pending"]
-reason = "the MBIST_RUN request level enters clk through u_request_sync and returns to tck as its acknowledge through u_ack_sync, and the MBIST_STATUS bits, which change only at the ends of a BIST, enter tck through u_status_sync"
+reason = "the MBIST_RUN request level enters clk through u_request_sync and returns to tck as its acknowledge through u_ack_sync, and the MBIST_STATUS bits enter tck through u_status_sync each on its own, with done set two clk cycles after the rest of a result and cleared two cycles before it, so that a tck edge that takes done also takes the whole result"
 
 # Every AXI4-Lite access is a whole word
 [[allow]]

@@ -32,7 +32,8 @@ module frg_bist_ctrl #(
     March,
     Tail,
     Disable,
-    Engines
+    Engines,
+    Report
   } phase_t;
 
   phase_t     phase;
@@ -157,8 +158,22 @@ module frg_bist_ctrl #(
           if (!active) begin
             phase <= Idle;
           end else if (&engine_done) begin
+            phase <= Report;
+            wait_count <= '0;
+          end
+        end
+
+        // Set done two cycles after the result. The status bits cross to
+        // tck each on its own, and a path may take up to one cycle, so
+        // every bit of the result is then at its synchronizer before done.
+        Report: begin
+          if (!active) begin
+            phase <= Idle;
+          end else if (wait_count == 2'd1) begin
             phase <= Idle;
             done <= 1'b1;
+          end else begin
+            wait_count <= wait_count + 2'd1;
           end
         end
         default: begin
@@ -187,19 +202,27 @@ module frg_bist_ctrl #(
     end
   end
 
-  // Record done and fail until the next start
+  // Record done and fail until the next start. Clear done at the start and
+  // the other bits two cycles later, for the same reason as in Report.
+  logic [1:0] clear_delay;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_done <= 1'b0;
-      status_fail <= 1'b0;
-      status_engine_fail <= '0;
-      status_bank_fail <= 1'b0;
-    end else if (start) begin
+      clear_delay <= '0;
       status_done <= 1'b0;
       status_fail <= 1'b0;
       status_engine_fail <= '0;
       status_bank_fail <= 1'b0;
     end else begin
+      clear_delay <= {clear_delay[0], start};
+      if (start) begin
+        status_done <= 1'b0;
+      end
+      if (clear_delay[1]) begin
+        status_fail <= 1'b0;
+        status_engine_fail <= '0;
+        status_bank_fail <= 1'b0;
+      end
       if (compare_now) begin
         for (int b = 0; b < Banks; b++) begin
           if (capture_data[b] != {32{compare_value[1]}}) begin
@@ -209,11 +232,13 @@ module frg_bist_ctrl #(
         end
       end
       if (phase == Engines && active && &engine_done) begin
-        status_done <= 1'b1;
         status_engine_fail <= engine_fail;
         if (|engine_fail) begin
           status_fail <= 1'b1;
         end
+      end
+      if (phase == Report && active && wait_count == 2'd1) begin
+        status_done <= 1'b1;
       end
     end
   end
