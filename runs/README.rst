@@ -752,3 +752,13 @@ the paths, reports and causes.
      -
      -
      - release
+   * - MBIST_STATUS crossing, ``+test=memory_faults`` on the controller before e6b9276, with done one cycle after the result, and at e6b9276
+     - top
+     - bench only: FAIL (3 errors), FAIL (3 errors), PASS; ``make sim``, four-state ``mbist`` and sign-off's lock, design and bench checks pass at e6b9276
+     -
+     -
+     -
+     -
+     -
+     -
+     - mbist_status_crossing
