@@ -1347,15 +1347,16 @@ module frg_tb;
     return real'(measure_count[p] - 1) * 120.0 / real'(measure_last[p] - measure_first[p]);
   endfunction
 
-  // full-rate phase: every listed port must hold 60 Mpps
-  task automatic check_rates(input string label, input bit [3:0] ports);
+  // full-rate phase: every listed port must hold 60 Mpps, or the lower
+  // rate that the specification states for the case
+  task automatic check_rates(input string label, input bit [3:0] ports, input int stated = 60);
     real rate;
     for (int p = 0; p < 4; p++) begin
       if (ports[p]) begin
         rate = port_rate(p);
         $display("bench: %s port %0d %0.2f Mpps over %0d descriptors", label, p, rate, measure_count[p]);
-        if (rate < 59.5) begin
-          fail($sformatf("%s: port %0d at %0.2f Mpps, below 60", label, p, rate));
+        if (rate < real'(stated) - 0.5) begin
+          fail($sformatf("%s: port %0d at %0.2f Mpps, below %0d", label, p, rate, stated));
         end
       end
     end
@@ -1957,7 +1958,7 @@ module frg_tb;
   endfunction
 
   task automatic budget_flood(input string label, input bit [3:0] ports, input logic [31:0] destinations [$],
-                              input int per_port, input int count);
+                              input int per_port, input int count, input int stated = 60);
     int warmup;
     warmup = 100;
     for (int p = 0; p < 4; p++) begin
@@ -1979,7 +1980,7 @@ module frg_tb;
     wait_sent();
     measure_on = 0;
     drain();
-    check_rates(label, ports);
+    check_rates(label, ports, stated);
     budget_epoch_end(label);
   endtask
 
@@ -2087,6 +2088,39 @@ module frg_tb;
     $display("bench: four ports to one destination");
     budget_flood("one destination", 4'b1111, destinations, 0, 1000);
 
+  endtask
+
+  // Every port is offered one descriptor every two cycles and rotates
+  // through keys of one bank that no other port uses. With four keys each
+  // request repeats the key of the request four before it and can join its
+  // entry. With five or more nothing joins, and three or four ports then
+  // share the bank at the rates that the specification states.
+  task automatic budget_key_rotation();
+    logic [31:0] destinations [$];
+    int bank;
+    int keys [3];
+    keys = '{5, 6, 8};
+    bank = $urandom_range(3);
+    for (int p = 0; p < 4; p++) tx_gap[p] = 1;
+
+    bank_destinations(bank, 12, 1000, destinations);
+    $display("bench: three ports rotate four keys each of bank %0d", bank);
+    budget_flood("three ports four keys", 4'b0111, destinations, 4, 2000);
+
+    bank_destinations(bank, 16, 1100, destinations);
+    $display("bench: four ports rotate four keys each of bank %0d", bank);
+    budget_flood("four ports four keys", 4'b1111, destinations, 4, 2000);
+
+    foreach (keys[k]) begin
+      bank_destinations(bank, 3 * keys[k], 1200 + 100 * k, destinations);
+      $display("bench: three ports rotate %0d keys each of bank %0d", keys[k], bank);
+      budget_flood($sformatf("three ports %0d keys", keys[k]), 4'b0111, destinations, keys[k], 1000, 40);
+      bank_destinations(bank, 4 * keys[k], 1500 + 100 * k, destinations);
+      $display("bench: four ports rotate %0d keys each of bank %0d", keys[k], bank);
+      budget_flood($sformatf("four ports %0d keys", keys[k]), 4'b1111, destinations, keys[k], 1000, 30);
+    end
+
+    for (int p = 0; p < 4; p++) tx_gap[p] = 0;
   endtask
 
   task automatic budget_limits();
@@ -3468,6 +3502,7 @@ module frg_tb;
   localparam int PhaseBudgetJoin = 23;
   localparam int PhaseBudgetKeyPairs = 24;
   localparam int PhaseMemoryFaults = 25;
+  localparam int PhaseBudgetRotation = 26;
 
   int phase;
 
@@ -3515,6 +3550,12 @@ module frg_tb;
   initial begin
     while (phase != PhaseBudgetRates) @(posedge clk);
     budget_rates();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseBudgetRotation) @(posedge clk);
+    budget_key_rotation();
     phase = 0;
   end
 
@@ -3739,6 +3780,7 @@ module frg_tb;
       end
       "budget": begin
         run_phase(PhaseBudgetRates);
+        run_phase(PhaseBudgetRotation);
         run_phase(PhaseBudgetLimits);
         run_phase(PhaseBudgetWindows);
         run_phase(PhaseBudgetExact);
