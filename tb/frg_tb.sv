@@ -1349,14 +1349,14 @@ module frg_tb;
 
   // full-rate phase: every listed port must hold 60 Mpps, or the lower
   // rate that the specification states for the case
-  task automatic check_rates(input string label, input bit [3:0] ports, input int stated = 60);
+  task automatic check_rates(input string label, input bit [3:0] ports, input real stated = 60.0);
     real rate;
     for (int p = 0; p < 4; p++) begin
       if (ports[p]) begin
         rate = port_rate(p);
         $display("bench: %s port %0d %0.2f Mpps over %0d descriptors", label, p, rate, measure_count[p]);
-        if (rate < real'(stated) - 0.5) begin
-          fail($sformatf("%s: port %0d at %0.2f Mpps, below %0d", label, p, rate, stated));
+        if (rate < stated - 0.5) begin
+          fail($sformatf("%s: port %0d at %0.2f Mpps, below %0.2f", label, p, rate, stated));
         end
       end
     end
@@ -1958,7 +1958,7 @@ module frg_tb;
   endfunction
 
   task automatic budget_flood(input string label, input bit [3:0] ports, input logic [31:0] destinations [$],
-                              input int per_port, input int count, input int stated = 60);
+                              input int per_port, input int count, input real stated = 60.0);
     int warmup;
     warmup = 100;
     for (int p = 0; p < 4; p++) begin
@@ -2094,7 +2094,9 @@ module frg_tb;
   // through keys of one bank that no other port uses. With four keys each
   // request repeats the key of the request four before it and can join its
   // entry. With five or more nothing joins, and three or four ports then
-  // share the bank at the rates that the specification states.
+  // share the bank at the rates that the specification states. Four ports
+  // on four keys are run again with a window step every 256 cycles, so that
+  // the scrubber takes its one cycle in 64 of the busy bank throughout.
   task automatic budget_key_rotation();
     logic [31:0] destinations [$];
     int bank;
@@ -2119,6 +2121,17 @@ module frg_tb;
       $display("bench: four ports rotate %0d keys each of bank %0d", keys[k], bank);
       budget_flood($sformatf("four ports %0d keys", keys[k]), 4'b1111, destinations, keys[k], 1000, 30);
     end
+
+    reg_write(12'h014, 32'd1);
+    reg_write(12'h020, 32'd256);
+    windows_fixed = 0;
+    bank_destinations(bank, 16, 1800, destinations);
+    $display("bench: four ports rotate four keys each of bank %0d while the scrubber runs", bank);
+    budget_flood("four ports four keys, scrubbing", 4'b1111, destinations, 4, 2000, 60.0 * 63.0 / 64.0);
+    windows_fixed = 1;
+    reg_write(12'h020, 32'd1000);
+    reg_write(12'h014, 32'd120000);
+    budget_epoch_end_quiet();
 
     for (int p = 0; p < 4; p++) tx_gap[p] = 0;
   endtask
