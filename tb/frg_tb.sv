@@ -2094,15 +2094,23 @@ module frg_tb;
   // through keys of one bank that no other port uses. With four keys each
   // request repeats the key of the request four before it and can join its
   // entry. With five or more nothing joins, and three or four ports then
-  // share the bank at the rates that the specification states. Four ports
-  // on four keys are run again with a window step every 256 cycles, so that
-  // the scrubber takes its one cycle in 64 of the busy bank throughout.
+  // share the bank at the rates that the specification states. The cases
+  // that need every cycle of the bank are run again with a window step
+  // every 256 cycles, so that the scrubber takes its one cycle in 64 of the
+  // busy bank throughout and they get 63/64 of their rate. Bank 0 is left
+  // to the later runs, which take many of its keys.
   task automatic budget_key_rotation();
     logic [31:0] destinations [$];
     int bank;
     int keys [3];
+    bit [3:0] scrub_ports [4];
+    int scrub_keys [4];
+    real scrub_rate [4];
     keys = '{5, 6, 8};
-    bank = $urandom_range(3);
+    scrub_ports = '{4'b1111, 4'b0011, 4'b0111, 4'b1111};
+    scrub_keys = '{4, 5, 5, 5};
+    scrub_rate = '{60.0, 60.0, 40.0, 30.0};
+    bank = 1 + $urandom_range(2);
     for (int p = 0; p < 4; p++) tx_gap[p] = 1;
 
     bank_destinations(bank, 12, 1000, destinations);
@@ -2125,9 +2133,13 @@ module frg_tb;
     reg_write(12'h014, 32'd1);
     reg_write(12'h020, 32'd256);
     windows_fixed = 0;
-    bank_destinations(bank, 16, 1800, destinations);
-    $display("bench: four ports rotate four keys each of bank %0d while the scrubber runs", bank);
-    budget_flood("four ports four keys, scrubbing", 4'b1111, destinations, 4, 2000, 60.0 * 63.0 / 64.0);
+    foreach (scrub_keys[k]) begin
+      bank_destinations(bank, 4 * scrub_keys[k], 1800 + 100 * k, destinations);
+      $display("bench: ports %4b rotate %0d keys each of bank %0d while the scrubber runs",
+               scrub_ports[k], scrub_keys[k], bank);
+      budget_flood($sformatf("ports %4b %0d keys, scrubbing", scrub_ports[k], scrub_keys[k]), scrub_ports[k],
+                   destinations, scrub_keys[k], 2000, scrub_rate[k] * 63.0 / 64.0);
+    end
     windows_fixed = 1;
     reg_write(12'h020, 32'd1000);
     reg_write(12'h014, 32'd120000);
