@@ -144,7 +144,20 @@ can make it longer, never shorter than 8.
 
 Each port sustains one descriptor every two cycles (60 Mpps) for any
 sequence of identities, including back-to-back descriptors of one
-datagram.
+datagram. This design misses that rate where several ports load one
+budget bank, each with budget keys that no other port uses, so that one
+bank operation must carry more than one request of a port. The cases
+measured by the testbench are these:
+
+- Three or four ports that each rotate through five or more such keys
+  get 40 or 30 Mpps, because none of their requests join.
+- While the budget scrubber runs after a window step, it takes one
+  cycle in 64 of a busy bank. Four ports on four such keys each and two
+  ports on five or more then get about 59.1 Mpps, and the ports of the
+  case above about 39.4 and 29.5 Mpps.
+
+Three ports that each rotate through four such keys or fewer keep
+60 Mpps, and four such ports do so while the scrubber is idle.
 
 Context table
 -------------
@@ -669,6 +682,6 @@ which force them to 0 while the engine is isolated.
 
 The engine starts with 4 request credits after reset. It sends a request
 only while it holds a credit and has fewer than 8 requests without an
-answer, and the top returns each credit when the request leaves its
-queue. The answers of one engine never exceed one per cycle, and the top
+answer. The top returns credits, one a cycle, while the engine's credits
+fit in the free entries of its request queue. The answers of one engine never exceed one per cycle, and the top
 holds up to 8 unanswered requests per engine, so no answer is lost.

@@ -224,18 +224,29 @@ and the lower nine bits address the entry. An entry holds a 16-bit
 window number and a 16-bit count. This section follows the top RTL in
 ``rtl/top`` (``frg_budget``, ``frg_bgt_queue``, ``frg_bgt_bank``).
 
-Each engine has a request queue of four entries, one for each credit.
-An entry carries a key, a count of requests and the answer slots of
-those requests. A new request whose key equals that of any entry of its
-engine that has not yet been granted joins that entry, and its credit
-returns at once. Otherwise it takes a free entry, whose credit returns
-when the entry is granted. The queue offers each bank the oldest entry
-for that bank, so one engine can have a request in flight in every bank.
+Each engine has a request queue of five entries, one more than its
+four credits. An entry carries a key, a count of requests and the
+answer slots of those requests. A new request whose key equals that of
+any entry of its engine that has not yet been granted joins that entry.
+Otherwise it takes a free entry. The top returns one credit a cycle
+while the credits that the engine would then hold fit in the free
+entries. A request that takes an entry counts at once, and a grant
+counts a cycle later, when its entry reads as free. The engine
+therefore still holds a credit while four entries wait for their
+grants, and a request that joins one of them gets its credit back at
+once. The queue offers each bank the oldest entry for that bank, so one
+engine can have a request in flight in every bank.
 
 Each bank grants one operation a cycle. A round-robin arbiter picks an
 engine, and the heads of the other engines with the same key are
 granted in the same operation, so one read-modify-write adds the counts
-of all of them.
+of all of them. The arbiter picks only among the engines that have an
+entry with joined requests in the bank, if there are any. A contended
+bank then spends its cycles on operations that carry several requests,
+and a lone request waits only for cycles that none of them wants.
+Without contention a request is granted at once. The arbiter takes each
+engine's valid and joined flags from the queue's entries rather than
+from its head, so it does not wait for the age compare.
 
 An engine holds at most 8 requests without an answer, and the top keeps
 an answer store of 8 slots for each engine, in which every request gets
@@ -269,12 +280,55 @@ at e4, writes at e5 and registers the answer at e5, as the pipeline
 table shows. After reset, on every wake and after memory BIST, the banks
 are cleared in 512 cycles once their pipelines are empty.
 
-A bank completes one operation a cycle. Joins keep every port at 60 Mpps
-while each port's requests in one bank repeat a key within its four
-queue entries. The case that remains is several ports that each rotate
-through five or more keys of one bank, none shared with another port.
-Nothing then joins, and the ports share 120 million operations a second,
-so three such ports get 40 Mpps and four get 30 Mpps.
+A bank completes one operation a cycle, so four ports at 60 Mpps on one
+bank need two requests in every operation. Joins keep every port at
+60 Mpps while each port's requests in one bank rotate through at most
+four keys, because the fifth request then joins the entry of the first.
+The case that remains is several ports that each rotate through five or
+more keys of one bank, none shared with another port. Five entries of
+different keys leave the engine without a credit until one of them is
+granted, so the request that would join goes out only after its entry
+has left. Nothing then joins, and the ports share 120 million
+operations a second, so three such ports get 40 Mpps and four get
+30 Mpps.
+
+While the scrubber runs, a bank that is busy every cycle gives it one
+cycle in 64. Ports that need every cycle of one bank then get 63/64 of
+their rate: about 59.1 Mpps for four ports on four keys each and for two
+ports on five or more keys each, and about 39.4 and 29.5 Mpps for three
+and four ports on five or more keys each. The scrubber runs for
+up to 32,768 cycles after each window step, which at the reset window
+of one second is under 0.1% of the time. The run ``+test=budget`` of
+the testbench measured these cases as follows (each port offered one
+descriptor every two cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports on one bank
+     - Keys per port
+     - Rate per port (Mpps)
+     - While the scrubber runs (Mpps)
+   * - 3
+     - 4
+     - 60.00
+     -
+   * - 4
+     - 4
+     - 60.00
+     - 59.00 to 59.15
+   * - 2
+     - 5
+     -
+     - 59.35 to 59.36
+   * - 3
+     - 5, 6, 8
+     - 40.00 to 40.16
+     - 39.37 (5 keys)
+   * - 4
+     - 5, 6, 8
+     - 30.00 to 30.12
+     - 29.53 (5 keys)
 
 Handle store and power loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

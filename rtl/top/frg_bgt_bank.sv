@@ -10,6 +10,7 @@ module frg_bgt_bank
   input  logic [Engines-1:0]                   head_valid,
   input  logic [Engines-1:0][8:0]              head_addr,
   input  logic [Engines-1:0][3:0]              head_count,
+  input  logic [Engines-1:0]                   head_joined,
   output logic [Engines-1:0]                   grant,
   input  logic [Engines-1:0]                   late_join,
   output logic [Engines-1:0][3:0]              result_threshold,
@@ -62,20 +63,25 @@ module frg_bgt_bank
 
   logic [1:0] first_engine;
 
-  // Pick an engine round-robin
+  // Pick an engine round-robin, among those with joined requests in this
+  // bank if there are any. Under contention the bank's cycles then go to
+  // operations that carry several requests, and a lone request waits only
+  // for cycles that none of them wants.
   logic                   enable;
   logic [Engines-1:0]     request;
+  logic [Engines-1:0]     preferred;
   logic [1:0]             winner;
   logic                   any_request;
 
   assign enable = !hold && !clear_pending && !clear_active && !bist_en;
   assign request = head_valid & {Engines{enable}};
   assign any_request = |request;
+  assign preferred = (|(request & head_joined)) ? (request & head_joined) : request;
 
   always_comb begin
     winner = first_engine;
     for (int k = Engines - 1; k >= 0; k--) begin
-      if (request[2'(first_engine + 2'(k))]) begin
+      if (preferred[2'(first_engine + 2'(k))]) begin
         winner = 2'(first_engine + 2'(k));
       end
     end

@@ -14,6 +14,7 @@ module frg_bgt_queue
   output logic [Banks-1:0]              head_valid,
   output logic [Banks-1:0][8:0]         head_addr,
   output logic [Banks-1:0][3:0]         head_count,
+  output logic [Banks-1:0]              head_joined,
   input  logic [Banks-1:0]              grant,
   output logic [Banks-1:0]              late_join,
   input  logic [Banks-1:0][3:0]         result_threshold,
@@ -22,10 +23,13 @@ module frg_bgt_queue
   output logic                          idle
 );
 
-  localparam int Entries = BudgetCredits;
+  // Keep one entry more than the engine has credits. A request can then be
+  // sent, and join an entry, while every other entry waits for its grant.
+  localparam int Entries = BudgetCredits + 1;
+  localparam int Pairs = Entries * (Entries - 1) / 2;
   localparam int Slots = BudgetPending;
 
-  // Index of the pair (i, j), i < j, among the six pairs of four entries
+  // Index of the pair (i, j), i < j, among the pairs of entries
   function automatic int pair_index(input int i, input int j);
     int k;
     k = 0;
@@ -44,7 +48,7 @@ module frg_bgt_queue
   logic [Entries-1:0][3:0]                 entry_count;
   logic [Entries-1:0][Slots-1:0]           entry_mask;
   logic [Entries-1:0][Entries-1:0]         entry_older;
-  logic [5:0]                              pair_older;
+  logic [Pairs-1:0]                        pair_older;
 
   logic [Slots-1:0]      slot_busy;
   logic [Slots-1:0]      slot_done;
@@ -56,8 +60,6 @@ module frg_bgt_queue
   logic [2:0]            slot_head;
   logic [2:0]            slot_tail;
   logic [Slots-1:0]      tail_onehot;
-
-  logic [2:0] credit_pending;
 
   // Keep one age bit for each pair of entries, the lower one being older
   // when set
@@ -96,13 +98,17 @@ module frg_bgt_queue
     end
   end
 
-  // Present the heads to the banks
+  // Present the heads to the banks. Valid and joined are taken from the
+  // entries of the bank, not from the head, so that the arbiter does not
+  // wait for the age compare.
   always_comb begin
     for (int b = 0; b < Banks; b++) begin
-      head_valid[b] = |head_select[b];
+      head_valid[b] = |candidate[b];
+      head_joined[b] = 1'b0;
       head_addr[b] = '0;
       head_count[b] = '0;
       for (int i = 0; i < Entries; i++) begin
+        head_joined[b] = head_joined[b] | (candidate[b][i] && entry_count[i][3:1] != 3'd0);
         if (head_select[b][i]) begin
           head_addr[b] = head_addr[b] | entry_key[i][8:0];
           head_count[b] = head_count[b] | entry_count[i];
@@ -113,7 +119,6 @@ module frg_bgt_queue
 
   // Mark granted entries and slots
   logic [Entries-1:0]    granted;
-  logic [2:0]            grant_total;
   logic [Slots-1:0]      grant_slot;
   logic [Slots-1:0][1:0] grant_bank;
 
@@ -135,10 +140,6 @@ module frg_bgt_queue
           end
         end
       end
-    end
-    grant_total = '0;
-    for (int i = 0; i < Entries; i++) begin
-      grant_total = grant_total + {2'b00, granted[i]};
     end
   end
 
@@ -297,30 +298,44 @@ module frg_bgt_queue
     end
   end
 
-  // Return one credit a cycle. Grants are counted a cycle late, off the
-  // arbitration path.
-  logic [2:0] grants_seen;
-  logic [3:0] credit_total;
+  // Return one credit a cycle while the engine's credits fit in the free
+  // entries. A request that takes an entry counts at once, and grants count
+  // a cycle late, when their entries read as free, off the arbitration path.
+  localparam int Spare = Entries - BudgetCredits;
 
-  assign credit_total = {1'b0, credit_pending} + {1'b0, grants_seen} + {3'b000, join_request};
+  logic [2:0] withheld;
+  logic [3:0] withheld_after;
+  logic [2:0] used;
+  logic [2:0] reserve;
+  logic       give;
+
+  always_comb begin
+    used = '0;
+    for (int i = 0; i < Entries; i++) begin
+      used = used + {2'b00, entry_valid[i]};
+    end
+    reserve = '0;
+    if (used + {2'b00, new_request} > 3'(Spare)) begin
+      reserve = used + {2'b00, new_request} - 3'(Spare);
+    end
+    withheld_after = {1'b0, withheld} + {3'b000, req_valid};
+    give = withheld_after > {1'b0, reserve};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grants_seen <= '0;
-      credit_pending <= '0;
+      withheld <= '0;
       credit <= 1'b0;
     end else if (flush) begin
-      grants_seen <= '0;
-      credit_pending <= '0;
+      withheld <= '0;
       credit <= 1'b0;
     end else begin
-      grants_seen <= grant_total;
-      credit <= credit_total != 4'd0;
-      credit_pending <= 3'(credit_total - {3'b000, credit_total != 4'd0});
+      credit <= give;
+      withheld <= 3'(withheld_after - {3'b000, give});
     end
   end
 
-  assign idle = !(|entry_valid) && !(|slot_busy) && grants_seen == 3'd0 && credit_pending == 3'd0 && !credit && !rsp_valid;
+  assign idle = !(|entry_valid) && !(|slot_busy) && withheld == 3'd0 && !credit && !rsp_valid;
 
   // Check the link limits
   always_ff @(posedge clk) begin
@@ -329,6 +344,10 @@ module frg_bgt_queue
         else $error("budget request without a free queue entry");
       assert (!(req_valid && slot_busy[slot_tail]))
         else $error("more than eight unanswered budget requests");
+      for (int b = 0; b < Banks; b++) begin
+        assert (head_valid[b] == |head_select[b])
+          else $error("budget queue entries of bank %0d without a head", b);
+      end
     end
   end
 

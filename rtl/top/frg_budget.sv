@@ -35,6 +35,7 @@ module frg_budget
   logic [Ports-1:0][Banks-1:0]                    head_valid;
   logic [Ports-1:0][Banks-1:0][8:0]               head_addr;
   logic [Ports-1:0][Banks-1:0][3:0]               head_count;
+  logic [Ports-1:0][Banks-1:0]                    head_joined;
   logic [Ports-1:0][Banks-1:0]                    grant;
   logic [Ports-1:0][Banks-1:0]                    late_join;
   logic [Ports-1:0]                               queue_idle;
@@ -43,6 +44,7 @@ module frg_budget
   logic [Banks-1:0][Ports-1:0]                    bank_head_valid;
   logic [Banks-1:0][Ports-1:0][8:0]               bank_head_addr;
   logic [Banks-1:0][Ports-1:0][3:0]               bank_head_count;
+  logic [Banks-1:0][Ports-1:0]                    bank_head_joined;
   logic [Banks-1:0][Ports-1:0]                    bank_grant;
   logic [Banks-1:0][Ports-1:0]                    bank_late_join;
   logic [Banks-1:0][Ports-1:0][3:0]               result_threshold;
@@ -94,6 +96,7 @@ module frg_budget
         bank_head_valid[b][p] = head_valid[p][b];
         bank_head_addr[b][p] = head_addr[p][b];
         bank_head_count[b][p] = head_count[p][b];
+        bank_head_joined[b][p] = head_joined[p][b];
         grant[p][b] = bank_grant[b][p];
         bank_late_join[b][p] = late_join[p][b];
         port_result_threshold[p][b] = result_threshold[b][p];
@@ -114,6 +117,7 @@ module frg_budget
       .head_valid(head_valid[p]),
       .head_addr(head_addr[p]),
       .head_count(head_count[p]),
+      .head_joined(head_joined[p]),
       .grant(grant[p]),
       .late_join(late_join[p]),
       .result_threshold(port_result_threshold[p]),
@@ -132,6 +136,7 @@ module frg_budget
       .head_valid(bank_head_valid[b]),
       .head_addr(bank_head_addr[b]),
       .head_count(bank_head_count[b]),
+      .head_joined(bank_head_joined[b]),
       .grant(bank_grant[b]),
       .late_join(bank_late_join[b]),
       .result_threshold(result_threshold[b]),
