@@ -1348,7 +1348,8 @@ module frg_tb;
   endfunction
 
   // full-rate phase: every listed port must hold 60 Mpps, or the lower
-  // rate that the specification states for the case
+  // rate that the specification states for the case. Such a rate is the
+  // ports' even share of a bank, so a port far above it fails as well.
   task automatic check_rates(input string label, input bit [3:0] ports, input real stated = 60.0);
     real rate;
     for (int p = 0; p < 4; p++) begin
@@ -1357,6 +1358,9 @@ module frg_tb;
         $display("bench: %s port %0d %0.2f Mpps over %0d descriptors", label, p, rate, measure_count[p]);
         if (rate < stated - 0.5) begin
           fail($sformatf("%s: port %0d at %0.2f Mpps, below %0.2f", label, p, rate, stated));
+        end
+        if (rate > stated + 0.5) begin
+          fail($sformatf("%s: port %0d at %0.2f Mpps, above its share of %0.2f", label, p, rate, stated));
         end
       end
     end
@@ -1958,9 +1962,8 @@ module frg_tb;
   endfunction
 
   task automatic budget_flood(input string label, input bit [3:0] ports, input logic [31:0] destinations [$],
-                              input int per_port, input int count, input real stated = 60.0);
-    int warmup;
-    warmup = 100;
+                              input int per_port, input int count, input real stated = 60.0,
+                              input int warmup = 100);
     for (int p = 0; p < 4; p++) begin
       if (ports[p]) begin
         for (int i = 0; i < warmup; i++) begin
@@ -2097,8 +2100,11 @@ module frg_tb;
   // share the bank at the rates that the specification states. The cases
   // that need every cycle of the bank are run again with a window step
   // every 256 cycles, so that the scrubber takes its one cycle in 64 of the
-  // busy bank throughout and they get 63/64 of their rate. Bank 0 is left
-  // to the later runs, which take many of its keys.
+  // busy bank throughout and they get 63/64 of their rate. Four ports on
+  // four and on five keys run in every bank, each bank having its own
+  // arbiter, and the four-key rates count from the first descriptor, so
+  // that a port held back at the start shows. The other cases keep off
+  // bank 0, whose keys the later runs use.
   task automatic budget_key_rotation();
     logic [31:0] destinations [$];
     int bank;
@@ -2115,19 +2121,29 @@ module frg_tb;
 
     bank_destinations(bank, 12, 1000, destinations);
     $display("bench: three ports rotate four keys each of bank %0d", bank);
-    budget_flood("three ports four keys", 4'b0111, destinations, 4, 2000);
+    budget_flood("three ports four keys", 4'b0111, destinations, 4, 2000, 60.0, 0);
 
-    bank_destinations(bank, 16, 1100, destinations);
-    $display("bench: four ports rotate four keys each of bank %0d", bank);
-    budget_flood("four ports four keys", 4'b1111, destinations, 4, 2000);
+    for (int b = 0; b < 4; b++) begin
+      bank_destinations(b, 16, 1100 + 10 * b, destinations);
+      $display("bench: four ports rotate four keys each of bank %0d", b);
+      budget_flood($sformatf("four ports four keys, bank %0d", b), 4'b1111, destinations, 4, 1000, 60.0, 0);
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      bank_destinations(b, 20, 1150 + 10 * b, destinations);
+      $display("bench: four ports rotate 5 keys each of bank %0d", b);
+      budget_flood($sformatf("four ports 5 keys, bank %0d", b), 4'b1111, destinations, 5, 1000, 30);
+    end
 
     foreach (keys[k]) begin
       bank_destinations(bank, 3 * keys[k], 1200 + 100 * k, destinations);
       $display("bench: three ports rotate %0d keys each of bank %0d", keys[k], bank);
       budget_flood($sformatf("three ports %0d keys", keys[k]), 4'b0111, destinations, keys[k], 1000, 40);
-      bank_destinations(bank, 4 * keys[k], 1500 + 100 * k, destinations);
-      $display("bench: four ports rotate %0d keys each of bank %0d", keys[k], bank);
-      budget_flood($sformatf("four ports %0d keys", keys[k]), 4'b1111, destinations, keys[k], 1000, 30);
+      if (keys[k] > 5) begin
+        bank_destinations(bank, 4 * keys[k], 1500 + 100 * k, destinations);
+        $display("bench: four ports rotate %0d keys each of bank %0d", keys[k], bank);
+        budget_flood($sformatf("four ports %0d keys", keys[k]), 4'b1111, destinations, keys[k], 1000, 30);
+      end
     end
 
     reg_write(12'h014, 32'd1);
