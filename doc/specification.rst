@@ -300,7 +300,8 @@ and four ports on five or more keys each. The scrubber runs for
 up to 32,768 cycles after each window step, which at the reset window
 of one second is under 0.1% of the time. The run ``+test=budget`` of
 the testbench measured these cases as follows (each port offered one
-descriptor every two cycles).
+descriptor every two cycles, four ports on four and on five keys in
+each of the four banks).
 
 .. list-table::
    :header-rows: 1

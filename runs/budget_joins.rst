@@ -131,11 +131,22 @@ four-state simulator, with the same figures:
      - 30.00 to 30.12
      - 29.53 (5 keys)
 
-While the scrubber runs it takes one cycle in 64 of a bank that is never
-idle, so ports that need every cycle of one bank get 63/64 of their
-rate. The before figures with the scrubber running were 29.54 Mpps for
-four ports on four keys. Every other run of ``make sim`` passed on the
-committed RTL.
+Four ports on four and on five keys run in each of the four banks, and
+the four-key rates count from the first descriptor. While the scrubber
+runs it takes one cycle in 64 of a bank that is never idle, so ports
+that need every cycle of one bank get 63/64 of their rate. The before
+figure with the scrubber running was 29.54 Mpps for four ports on four
+keys. Every other run of ``make sim`` passed on the committed RTL.
+
+The sign-off's mutant draw first failed at 25 of 30, below its bar of
+85%, on the joined flag of the fifth entry of one queue inverted in
+bank 0's arbiter. The five-key runs then stood in another bank, and a
+port held back at the start of a four-key run did not count. In the
+mutant, one port of four on five keys of bank 0 reached 52.51 Mpps and
+the other three about 30.2. The five-key runs now cover every bank, and
+the rates of those shared cases must lie within 0.5 Mpps of the stated
+share on either side. The draw then passed at 26 of 30, and its four
+survivors are those that the testbench page explains.
 
 Not checked
 -----------
