@@ -1356,15 +1356,20 @@ module frg_tb;
     return real'(measure_count[p] - 1) * 120.0 / real'(measure_last[p] - measure_first[p]);
   endfunction
 
-  // full-rate phase: every listed port must hold 60 Mpps
-  task automatic check_rates(input string label, input bit [3:0] ports);
+  // full-rate phase: every listed port must hold 60 Mpps, or the lower
+  // rate that the specification states for the case. Such a rate is the
+  // ports' even share of a bank, so a port far above it fails as well.
+  task automatic check_rates(input string label, input bit [3:0] ports, input real stated = 60.0);
     real rate;
     for (int p = 0; p < 4; p++) begin
       if (ports[p]) begin
         rate = port_rate(p);
         $display("bench: %s port %0d %0.2f Mpps over %0d descriptors", label, p, rate, measure_count[p]);
-        if (rate < 59.5) begin
-          fail($sformatf("%s: port %0d at %0.2f Mpps, below 60", label, p, rate));
+        if (rate < stated - 0.5) begin
+          fail($sformatf("%s: port %0d at %0.2f Mpps, below %0.2f", label, p, rate, stated));
+        end
+        if (rate > stated + 0.5) begin
+          fail($sformatf("%s: port %0d at %0.2f Mpps, above its share of %0.2f", label, p, rate, stated));
         end
       end
     end
@@ -1966,9 +1971,8 @@ module frg_tb;
   endfunction
 
   task automatic budget_flood(input string label, input bit [3:0] ports, input logic [31:0] destinations [$],
-                              input int per_port, input int count);
-    int warmup;
-    warmup = 100;
+                              input int per_port, input int count, input real stated = 60.0,
+                              input int warmup = 100);
     for (int p = 0; p < 4; p++) begin
       if (ports[p]) begin
         for (int i = 0; i < warmup; i++) begin
@@ -1988,7 +1992,7 @@ module frg_tb;
     wait_sent();
     measure_on = 0;
     drain();
-    check_rates(label, ports);
+    check_rates(label, ports, stated);
     budget_epoch_end(label);
   endtask
 
@@ -2096,6 +2100,77 @@ module frg_tb;
     $display("bench: four ports to one destination");
     budget_flood("one destination", 4'b1111, destinations, 0, 1000);
 
+  endtask
+
+  // Every port is offered one descriptor every two cycles and rotates
+  // through keys of one bank that no other port uses. With four keys each
+  // request repeats the key of the request four before it and can join its
+  // entry. With five or more nothing joins, and three or four ports then
+  // share the bank at the rates that the specification states. The cases
+  // that need every cycle of the bank are run again with a window step
+  // every 256 cycles, so that the scrubber takes its one cycle in 64 of the
+  // busy bank throughout and they get 63/64 of their rate. Four ports on
+  // four and on five keys run in every bank, each bank having its own
+  // arbiter, and the four-key rates count from the first descriptor, so
+  // that a port held back at the start shows. The other cases keep off
+  // bank 0, whose keys the later runs use.
+  task automatic budget_key_rotation();
+    logic [31:0] destinations [$];
+    int bank;
+    int keys [3];
+    bit [3:0] scrub_ports [4];
+    int scrub_keys [4];
+    real scrub_rate [4];
+    keys = '{5, 6, 8};
+    scrub_ports = '{4'b1111, 4'b0011, 4'b0111, 4'b1111};
+    scrub_keys = '{4, 5, 5, 5};
+    scrub_rate = '{60.0, 60.0, 40.0, 30.0};
+    bank = 1 + $urandom_range(2);
+    for (int p = 0; p < 4; p++) tx_gap[p] = 1;
+
+    bank_destinations(bank, 12, 1000, destinations);
+    $display("bench: three ports rotate four keys each of bank %0d", bank);
+    budget_flood("three ports four keys", 4'b0111, destinations, 4, 2000, 60.0, 0);
+
+    for (int b = 0; b < 4; b++) begin
+      bank_destinations(b, 16, 1100 + 10 * b, destinations);
+      $display("bench: four ports rotate four keys each of bank %0d", b);
+      budget_flood($sformatf("four ports four keys, bank %0d", b), 4'b1111, destinations, 4, 1000, 60.0, 0);
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      bank_destinations(b, 20, 1150 + 10 * b, destinations);
+      $display("bench: four ports rotate 5 keys each of bank %0d", b);
+      budget_flood($sformatf("four ports 5 keys, bank %0d", b), 4'b1111, destinations, 5, 1000, 30);
+    end
+
+    foreach (keys[k]) begin
+      bank_destinations(bank, 3 * keys[k], 1200 + 100 * k, destinations);
+      $display("bench: three ports rotate %0d keys each of bank %0d", keys[k], bank);
+      budget_flood($sformatf("three ports %0d keys", keys[k]), 4'b0111, destinations, keys[k], 1000, 40);
+      if (keys[k] > 5) begin
+        bank_destinations(bank, 4 * keys[k], 1500 + 100 * k, destinations);
+        $display("bench: four ports rotate %0d keys each of bank %0d", keys[k], bank);
+        budget_flood($sformatf("four ports %0d keys", keys[k]), 4'b1111, destinations, keys[k], 1000, 30);
+      end
+    end
+
+    reg_write(12'h014, 32'd1);
+    reg_write(12'h020, 32'd256);
+    windows_fixed = 0;
+    foreach (scrub_keys[k]) begin
+      bank_destinations(bank, 4 * scrub_keys[k], 1800 + 100 * k, destinations);
+      $display("bench: ports %4b rotate %0d keys each of bank %0d while the scrubber runs",
+               scrub_ports[k], scrub_keys[k], bank);
+      budget_flood($sformatf("ports %4b %0d keys, scrubbing", scrub_ports[k], scrub_keys[k]), scrub_ports[k],
+                   destinations, scrub_keys[k], 2000, scrub_rate[k] * 63.0 / 64.0);
+    end
+    windows_fixed = 1;
+    reg_write(12'h020, 32'd1000);
+    reg_write(12'h014, 32'd120000);
+    budget_epoch_end_quiet();
+
+    for (int p = 0; p < 4; p++) tx_gap[p] = 0;
   endtask
 
   task automatic budget_limits();
@@ -3593,6 +3668,7 @@ module frg_tb;
   localparam int PhaseBudgetJoin = 23;
   localparam int PhaseBudgetKeyPairs = 24;
   localparam int PhaseMemoryFaults = 25;
+  localparam int PhaseBudgetRotation = 26;
 
   int phase;
 
@@ -3640,6 +3716,12 @@ module frg_tb;
   initial begin
     while (phase != PhaseBudgetRates) @(posedge clk);
     budget_rates();
+    phase = 0;
+  end
+
+  initial begin
+    while (phase != PhaseBudgetRotation) @(posedge clk);
+    budget_key_rotation();
     phase = 0;
   end
 
@@ -3864,6 +3946,7 @@ module frg_tb;
       end
       "budget": begin
         run_phase(PhaseBudgetRates);
+        run_phase(PhaseBudgetRotation);
         run_phase(PhaseBudgetLimits);
         run_phase(PhaseBudgetWindows);
         run_phase(PhaseBudgetExact);
