@@ -21,8 +21,14 @@ proc write_block_abstract {file open_layers} {
     } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       set skip [expr {$layer in $open_layers}]
     }
+
+    # State each pin's gate area without a layer
+    # The writer names the layer at which the block's own wiring first
+    # reaches the gate, so a router above counts no gate under the wires it
+    # joins to the pin on lower layers. Sign-off's antenna check counts the
+    # gate from the pin's own layer, and the level above is given that count.
     if {!$skip} {
-      lappend kept $line
+      lappend kept [regsub {^(\s*ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+\s*;} $line {\1 ;}]
     }
   }
   set channel [open $file w]

@@ -8,8 +8,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Protect the nets across the engines' edges against antennas
-# The engine's abstract states no antenna areas, so the router cannot see
-# the gates behind an engine input. A diode goes beside each engine input
+# The engine's abstract gives the gate area behind each input, but nothing
+# of the engine's own wiring to it. A diode goes beside each engine input
 # pin, and beside each clamp gate that an engine output drives.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
