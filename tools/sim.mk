@@ -16,6 +16,11 @@ BENCH_RUNS = workload latency rules budget resets power mbist registers random+s
 FAULT_RUNS = memory_faults
 FAULT_DIR = $(SIM_DIR)/faults
 FAULT_DEFINE = -DFRG_MEMORY_FAULTS
+# Runs of a third build whose bench forces split captures inside the
+# AXI4-Lite slave, which sign-off's bench may not do
+RACE_RUNS = resets
+RACE_DIR = $(SIM_DIR)/races
+RACE_DEFINE = -DFRG_RESET_RACES
 SIM_SEED ?= 1
 SIM_TEST ?= registers
 
@@ -36,16 +41,23 @@ $(FAULT_DIR)/obj/Vfrg_tb: $(SIM_DIR)/files.f
 	  --top-module frg_tb -Mdir $(FAULT_DIR)/obj -f $(SIM_DIR)/files.f > $(FAULT_DIR)/build.log 2>&1 \
 	  || { tail -30 $(FAULT_DIR)/build.log; exit 1; }
 
-sim-build: $(SIM_DIR)/obj/Vfrg_tb $(FAULT_DIR)/obj/Vfrg_tb
+$(RACE_DIR)/obj/Vfrg_tb: $(SIM_DIR)/files.f
+	@mkdir -p $(RACE_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(RACE_DEFINE) \
+	  --top-module frg_tb -Mdir $(RACE_DIR)/obj -f $(SIM_DIR)/files.f > $(RACE_DIR)/build.log 2>&1 \
+	  || { tail -30 $(RACE_DIR)/build.log; exit 1; }
+
+sim-build: $(SIM_DIR)/obj/Vfrg_tb $(FAULT_DIR)/obj/Vfrg_tb $(RACE_DIR)/obj/Vfrg_tb
 
 # every run must end with BENCH PASS
 sim: sim-build
 	@failed=0; start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS) $(FAULT_RUNS); do \
-	  args="+test=$$(echo $$run | sed 's/+/ +/g')"; \
-	  log=$(SIM_DIR)/$$(echo $$run | tr '+=' '__').log; \
+	for run in $(BENCH_RUNS) $(FAULT_RUNS) $(addprefix races/,$(RACE_RUNS)); do \
+	  args="+test=$$(echo $${run#races/} | sed 's/+/ +/g')"; \
+	  log=$(SIM_DIR)/$$(echo $$run | tr '+=/' '___').log; \
 	  program=$(SIM_DIR)/obj/Vfrg_tb; \
 	  case " $(FAULT_RUNS) " in *" $$run "*) program=$(FAULT_DIR)/obj/Vfrg_tb ;; esac; \
+	  case $$run in races/*) program=$(RACE_DIR)/obj/Vfrg_tb ;; esac; \
 	  t0=$$(date +%s.%N); \
 	  timeout 600 $$program $$args +period_ns=8.333 > $$log 2>&1; \
 	  t1=$$(date +%s.%N); \
@@ -60,7 +72,8 @@ sim: sim-build
 
 # one run in the four-state simulator
 sim-four-state: $(SIM_DIR)/files.f
-	poppy sim -DFUNCTIONAL $(if $(filter $(SIM_TEST),$(FAULT_RUNS)),$(FAULT_DEFINE)) -f $(SIM_DIR)/files.f \
+	poppy sim -DFUNCTIONAL $(if $(filter $(SIM_TEST),$(FAULT_RUNS)),$(FAULT_DEFINE)) \
+	  $(if $(filter $(SIM_TEST),$(RACE_RUNS)),$(RACE_DEFINE)) -f $(SIM_DIR)/files.f \
 	  --top frg_tb --seed $(SIM_SEED) --threads $(THREADS) \
 	  +test=$(SIM_TEST) +seed=$(SIM_SEED) +period_ns=8.333 > $(SIM_DIR)/poppy_$(SIM_TEST).log 2>&1; \
 	status=$$?; grep -v warning $(SIM_DIR)/poppy_$(SIM_TEST).log; \
