@@ -137,6 +137,7 @@ module frg_tb;
   bit checks_on = 1'b0;
   int rst_low_cycles;
   int rst_high_cycles;
+  int rst_low_aclk_edges;
   int aresetn_high_cycles;
 
   // settings as last written, for the model and the checks
@@ -359,10 +360,21 @@ module frg_tb;
     end
   end
 
+  // aclk edges since rst_n fell, for the ready signals
+  always @(posedge aclk) begin
+    if (!rst_n) begin
+      rst_low_aclk_edges++;
+    end else begin
+      rst_low_aclk_edges = 0;
+    end
+  end
+
   function automatic void check_outputs();
     bit in_reset;
+    bit bus_closed;
     bit power_down;
     in_reset = (rst_low_cycles >= 1) || (rst_high_cycles <= 2);
+    bus_closed = (rst_low_cycles >= 1 && rst_low_aclk_edges >= 2) || (rst_high_cycles <= 2);
     power_down = (pwr_good !== 1'b1 && cycle - pwr_good_fell >= 4)
                  || (pwr_good === 1'b1 && cycle - pwr_good_last_low < cfg_settle);
     for (int p = 0; p < 4; p++) begin
@@ -379,8 +391,8 @@ module frg_tb;
         fail($sformatf("port %0d ready while the engines are not powered", p));
       end
     end
-    if (in_reset && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-      fail("AXI4-Lite ready during rst_n");
+    if (bus_closed && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      fail("AXI4-Lite ready after the second aclk edge of rst_n or just after its rise");
     end
     if ($isunknown(pwr_sw_en) || $isunknown(irq)) begin
       fail("pwr_sw_en or irq unknown");
@@ -2518,17 +2530,144 @@ module frg_tb;
     wait_ports_ready("after rst_n during a read");
     check_settings("after rst_n during a read", 12'h0);
 
-    // rst_n as a read is offered: it waits through reset and initialization
+    // rst_n just after the slave has raised arready: the read is still
+    // taken at the next aclk edge and answered SLVERR
     $display("bench: rst_n as a read is offered");
     wait_cycles(100);
     reset_release_after = 10;
     reset_trigger = 3;
     axi_read_timed(12'h000, 0, data, resp);
-    if (resp !== RespOkay || data !== 32'h4652_4701) begin
-      fail($sformatf("read offered at rst_n answered %0d with %08h", resp, data));
+    if (resp !== RespSlverr || data !== 32'h0) begin
+      fail($sformatf("read offered at rst_n answered %0d with %08h, expected SLVERR with 0", resp, data));
     end
     wait_ports_ready("after rst_n as a read was offered");
 
+    ready_race_write();
+    ready_race_read();
+`ifdef FRG_RESET_RACES
+    race_busy_read();
+    race_aresetn_write();
+`endif
+  endtask
+
+  // Sample the AXI4-Lite ready signals as a master does that sees them
+  // 1.0 ns after the pins change, so that a fall of rst_n in the last
+  // nanosecond before an aclk edge is after its sample.
+  localparam real MasterDelay = 1.0;
+
+  // rst_n falls 0.4 ns before the aclk edge that ends a write's handshake.
+  // The master has seen both ready signals high and counts the write as
+  // taken, so it must get exactly one response, SLVERR.
+  task automatic ready_race_write();
+    bit seen;
+    int waited;
+    logic [1:0] resp;
+    $display("bench: rst_n 0.4 ns before the edge that takes a write");
+    wait_cycles(200);
+    aclk_tick();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = 12'h02C;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'd4001;
+    s_axi_wstrb = 4'hF;
+    waited = 0;
+    while (!(s_axi_awready && s_axi_wready) && waited < 100) begin
+      aclk_tick();
+      waited++;
+    end
+    #(aclk_edge_time + 2.0 * period_ns - MasterDelay - $realtime);
+    seen = s_axi_awready && s_axi_wready;
+    #(MasterDelay - 0.4);
+    assert_rst_n();
+    aclk_tick();
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    if (!seen) begin
+      fail("write not ready at the edge that rst_n precedes");
+    end
+
+    // one response within 2,000 aclk cycles, SLVERR
+    s_axi_bready = 1'b1;
+    waited = 0;
+    while (!s_axi_bvalid && waited < 2000) begin
+      aclk_tick();
+      waited++;
+    end
+    resp = s_axi_bresp;
+    if (!s_axi_bvalid) begin
+      fail("write taken as rst_n fell has no response after 2,000 aclk cycles");
+    end else if (resp !== RespSlverr) begin
+      fail($sformatf("write taken as rst_n fell answered %0d, expected SLVERR", resp));
+    end else begin
+      $display("bench: write taken as rst_n fell answered SLVERR after %0d aclk cycles", waited);
+    end
+    aclk_tick();
+    s_axi_bready = 1'b0;
+
+    // a later access completes
+    wait_cycles(10);
+    #0.7;
+    rst_n = 1;
+    wait_ports_ready("after rst_n at a write's handshake");
+    reg_write(12'h02C, 32'd4002);
+    reg_expect(12'h02C, 32'h00FF_FFFF, 32'd4002);
+    reg_write(12'h028, 32'd300);
+  endtask
+
+  // rst_n falls 0.4 ns before the aclk edge at which the slave first sees a
+  // read offered. The ready signals are still high at the first two aclk
+  // edges after the fall, so the read is taken at the second and answered
+  // SLVERR with data 0.
+  task automatic ready_race_read();
+    int taken_at;
+    logic [31:0] data;
+    logic [1:0] resp;
+    $display("bench: rst_n 0.4 ns before the edge that first sees a read");
+    wait_cycles(200);
+    aclk_tick();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = 12'h000;
+    #(aclk_edge_time + 2.0 * period_ns - 0.4 - $realtime);
+    assert_rst_n();
+    taken_at = -1;
+    for (int edge_number = 1; edge_number <= 400 && taken_at < 0; edge_number++) begin
+      if (aclk_edge_time + 2.0 * period_ns - MasterDelay > $realtime) begin
+        #(aclk_edge_time + 2.0 * period_ns - MasterDelay - $realtime);
+      end
+      if (s_axi_arready === 1'b1) begin
+        taken_at = edge_number;
+      end
+      aclk_tick();
+      if (edge_number == 40) begin
+        #0.7;
+        rst_n = 1;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    $display("bench: read offered as rst_n fell taken at aclk edge %0d after the fall", taken_at);
+    if (taken_at != 2) begin
+      fail($sformatf("read offered as rst_n fell taken at aclk edge %0d after it, expected 2", taken_at));
+    end
+    if (taken_at > 0) begin
+      axi_read_response(0, data, resp);
+      if (resp !== RespSlverr || data !== 32'h0) begin
+        fail($sformatf("read taken after rst_n fell answered %0d with %08h, expected SLVERR with 0", resp, data));
+      end
+    end
+
+    // a later access completes
+    if (!rst_n) begin
+      wait_cycles(10);
+      #0.7;
+      rst_n = 1;
+    end
+    wait_ports_ready("after rst_n as a read was first seen");
+    reg_expect(12'h000, 32'hFFFF_FFFF, 32'h4652_4701);
+    reg_write(12'h028, 32'd300);
   endtask
 
   // Offer a read from the rise of aresetn and sample arready just before
@@ -2563,6 +2702,229 @@ module frg_tb;
     end
     axi_read_response(0, data, resp);
   endtask
+
+`ifdef FRG_RESET_RACES
+
+  // Paths of unequal length inside the AXI4-Lite slave. In zero-delay RTL
+  // every register takes an input that changed just before an aclk edge
+  // alike. While race_paths is set, a change of core_down or of the slave's
+  // reset in the last PathSkew before an edge reaches the registers named
+  // below late: just after the edge they are forced to what they would have
+  // taken from the input's old value, and released before the next edge, so
+  // that they keep it until the slave next assigns them. An input that
+  // changes only at aclk edges is never taken late, whatever the skew.
+  localparam real PathSkew = 1.0;
+  localparam int SlaveAcceptWrite = 1;
+  localparam int SlaveBusy = 3;
+
+  bit race_paths = 1'b0;
+  int race_splits = 0;
+  logic core_down_early;
+  logic reset_early;
+  bit late_core_down;
+  bit late_reset;
+  int state_before;
+  logic bvalid_before;
+  logic write_error_before;
+  logic rvalid_before;
+  logic read_error_before;
+  logic [31:0] rdata_before;
+  logic [11:0] awaddr_before;
+  logic [31:0] wdata_before;
+
+  // sample the inputs PathSkew and just before each aclk edge, and the slave
+  // just before it
+  always @(posedge aclk) begin
+    #(2.0 * period_ns - PathSkew);
+    core_down_early = dut.u_axi_slave.core_down;
+    reset_early = dut.u_axi_slave.rst_n;
+    #(PathSkew - 0.01);
+    late_core_down = dut.u_axi_slave.core_down !== core_down_early;
+    late_reset = dut.u_axi_slave.rst_n !== reset_early;
+    state_before = int'(dut.u_axi_slave.state);
+    bvalid_before = dut.u_axi_slave.axi_bvalid;
+    write_error_before = dut.u_axi_slave.axi_write_error;
+    rvalid_before = dut.u_axi_slave.axi_rvalid;
+    read_error_before = dut.u_axi_slave.axi_read_error;
+    rdata_before = dut.u_axi_slave.axi_rdata;
+    awaddr_before = s_axi_awaddr;
+    wdata_before = s_axi_wdata;
+  end
+
+  always @(posedge aclk) begin
+    #0.1;
+
+    // core_down reaches state before the response flops
+    if (race_paths && late_core_down && state_before == SlaveBusy) begin
+      race_splits++;
+      $display("bench: core_down changed late in Busy, response flops keep valid %b %b", bvalid_before, rvalid_before);
+      force dut.u_axi_slave.axi_bvalid = bvalid_before;
+      force dut.u_axi_slave.axi_write_error = write_error_before;
+      force dut.u_axi_slave.axi_rvalid = rvalid_before;
+      force dut.u_axi_slave.axi_read_error = read_error_before;
+      force dut.u_axi_slave.axi_rdata = rdata_before;
+      #(2.0 * period_ns - 0.3);
+      release dut.u_axi_slave.axi_bvalid;
+      release dut.u_axi_slave.axi_write_error;
+      release dut.u_axi_slave.axi_rvalid;
+      release dut.u_axi_slave.axi_read_error;
+      release dut.u_axi_slave.axi_rdata;
+    end
+
+    // The reset reaches state and address bits 3 and 5 before the other
+    // request flops, which take the write. 0x02C then becomes 0x004.
+    if (race_paths && late_reset && state_before == SlaveAcceptWrite) begin
+      race_splits++;
+      $display("bench: slave reset changed late in AcceptWrite, request flops take %03h %08h",
+               awaddr_before & ~12'h028, wdata_before);
+      force dut.u_axi_slave.bridge_request = 1'b1;
+      force dut.u_axi_slave.bridge_write = 1'b1;
+      force dut.u_axi_slave.bridge_addr = awaddr_before & ~12'h028;
+      force dut.u_axi_slave.bridge_wdata = wdata_before;
+      #(2.0 * period_ns - 0.3);
+      release dut.u_axi_slave.bridge_request;
+      release dut.u_axi_slave.bridge_write;
+      release dut.u_axi_slave.bridge_addr;
+      release dut.u_axi_slave.bridge_wdata;
+    end
+  end
+
+  // rst_n falls 0.4 ns before the aclk edge at which a counter read waits
+  // in Busy. The read must get exactly one response, SLVERR, and the slave
+  // must take a later access.
+  task automatic race_busy_read();
+    int waited;
+    bit busy;
+    logic [31:0] data;
+    logic [1:0] resp;
+    $display("bench: rst_n 0.4 ns before an aclk edge with a counter read in Busy");
+    stop_background();
+    drain();
+    race_paths = 1'b1;
+    race_splits = 0;
+    aclk_tick();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = 12'h100;
+    waited = 0;
+    while (!s_axi_arready && waited < 100) begin
+      aclk_tick();
+      waited++;
+    end
+    aclk_tick();
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    #(aclk_edge_time + 2.0 * period_ns - 0.4 - $realtime);
+    busy = int'(dut.u_axi_slave.state) == SlaveBusy && !dut.u_axi_slave.bridge_ack;
+    assert_rst_n();
+    if (!busy) begin
+      fail("counter read not waiting in Busy when rst_n fell");
+    end
+
+    // one response within 2,000 aclk cycles, SLVERR
+    s_axi_rready = 1'b1;
+    waited = 0;
+    while (!s_axi_rvalid && waited < 2000) begin
+      aclk_tick();
+      waited++;
+    end
+    data = s_axi_rdata;
+    resp = s_axi_rresp;
+    aclk_tick();
+    s_axi_rready = 1'b0;
+    race_paths = 1'b0;
+    $display("bench: %0d split captures forced", race_splits);
+    if (waited >= 2000) begin
+      fail($sformatf("counter read in Busy at rst_n has no response after 2,000 aclk cycles, slave state %0d",
+                     int'(dut.u_axi_slave.state)));
+      aresetn = 0;
+      repeat (3) @(posedge aclk);
+      #0.9;
+      aresetn = 1;
+      repeat (8) aclk_tick();
+    end else if (resp !== RespSlverr || data !== 32'h0) begin
+      fail($sformatf("counter read in Busy at rst_n answered %0d with %08h, expected SLVERR with 0", resp, data));
+    end else begin
+      $display("bench: counter read in Busy at rst_n answered SLVERR after %0d aclk cycles", waited);
+    end
+
+    // a later access completes
+    wait_cycles(10);
+    #0.7;
+    rst_n = 1;
+    wait_ports_ready("after rst_n with a read in Busy");
+    reg_expect(12'h000, 32'hFFFF_FFFF, 32'h4652_4701);
+    reg_write(12'h028, 32'd300);
+  endtask
+
+  // aresetn falls 0.4 ns before the aclk edge that ends the handshake of a
+  // write of an odd value to WAKE_TIMEOUT. The write gets no response and
+  // takes effect whole or not at all, and no other register changes.
+  task automatic race_aresetn_write();
+    bit seen;
+    int waited;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] value;
+    $display("bench: aresetn 0.4 ns before the edge that takes a write of WAKE_TIMEOUT");
+    value = 32'd4005;
+    reg_read(12'h02C, old_value);
+
+    // judge pwr_sw_en by CONTROL and STATUS below
+    sw_expect = 2;
+    race_paths = 1'b1;
+    race_splits = 0;
+    aclk_tick();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = 12'h02C;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    waited = 0;
+    while (!(s_axi_awready && s_axi_wready) && waited < 100) begin
+      aclk_tick();
+      waited++;
+    end
+    #(aclk_edge_time + 2.0 * period_ns - MasterDelay - $realtime);
+    seen = s_axi_awready && s_axi_wready;
+    #(MasterDelay - 0.4);
+    aresetn = 0;
+    aclk_tick();
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    if (!seen) begin
+      fail("write not ready at the edge that aresetn precedes");
+    end
+    repeat (3) @(posedge aclk);
+    #0.9;
+    aresetn = 1;
+    repeat (8) aclk_tick();
+    race_paths = 1'b0;
+    $display("bench: %0d split captures forced", race_splits);
+
+    // whole or absent, and nothing else written
+    reg_read(12'h02C, data);
+    $display("bench: WAKE_TIMEOUT reads %0d after aresetn, %0d before the write of %0d", data, old_value, value);
+    if (data !== old_value && data !== value) begin
+      fail($sformatf("WAKE_TIMEOUT reads %08h after aresetn, expected %08h or %08h", data, old_value, value));
+    end
+    reg_read(12'h004, data);
+    if (data[0] !== 1'b0) begin
+      fail("CONTROL.STANDBY set by a write of WAKE_TIMEOUT cut by aresetn");
+      wait_state(StateOff, 20000, "after a mixed write");
+      model.clear_contexts();
+      model.clear_budgets();
+      budget_epoch_end_quiet();
+      wake("after a mixed write");
+    end
+    check_settings("after aresetn at a write's handshake", 12'h0);
+    reg_expect(12'h008, 32'h0000_0007, 32'(StateOn));
+    sw_expect = 1;
+  endtask
+
+`endif
 
   task automatic resets_bus_and_tap();
     logic [31:0] data;
@@ -2627,9 +2989,11 @@ module frg_tb;
   endtask
 
   // An access held from before rst_n rises must wait until the bus opens,
-  // 18 to 24 clk cycles after the rise.
+  // at the first aclk edge from the 25th clk edge after the rise on.
   task automatic bus_opening(input bit write, input real release_offset);
     longint released;
+    bit after_aclk_edge;
+    longint expected;
     longint rise_aw;
     longint rise_w;
     longint rise_ar;
@@ -2666,6 +3030,7 @@ module frg_tb;
     #(release_offset);
     rst_n = 1;
     released = cycle;
+    after_aclk_edge = $realtime - aclk_edge_time < period_ns;
 
     // Count clk edges until each ready signal rises. Inputs change in the
     // middle of the aclk cycle, after the edge at which a handshake happens.
@@ -2701,14 +3066,18 @@ module frg_tb;
         s_axi_araddr = '0;
       end
     end
-    $display("bench: %s held through rst_n, ready after %0d (aw) %0d (w) %0d (ar) clk edges",
-             kind, rise_aw, rise_w, rise_ar);
+    // The handshake is at the aclk edge after the sample that saw the ready
+    // signal, two clk edges later. It must be the first aclk edge from the
+    // 25th clk edge after the rise on.
+    expected = after_aclk_edge ? 26 : 25;
+    $display("bench: %s held through rst_n taken at clk edge %0d after the rise, which came after %0s",
+             kind, write ? rise_aw + 2 : rise_ar + 2, after_aclk_edge ? "an aclk edge" : "a clk edge alone");
     for (int i = 0; i < 3; i++) begin
       longint rise;
       rise = (i == 0) ? rise_aw : (i == 1) ? rise_w : rise_ar;
-      if ((write ? i < 2 : i == 2) && (rise < 18 || rise > 24)) begin
-        fail($sformatf("AXI4-Lite %s ready rose %0d clk edges after rst_n, expected 18 to 24",
-                       (i == 0) ? "aw" : (i == 1) ? "w" : "ar", rise));
+      if ((write ? i < 2 : i == 2) && (rise < 0 || rise + 2 != expected)) begin
+        fail($sformatf("AXI4-Lite %s handshake at clk edge %0d after rst_n rose, expected %0d",
+                       (i == 0) ? "aw" : (i == 1) ? "w" : "ar", rise < 0 ? rise : rise + 2, expected));
       end
     end
 
@@ -3640,6 +4009,7 @@ module frg_tb;
     checks_on = 0;
     rst_low_cycles = 0;
     rst_high_cycles = 0;
+    rst_low_aclk_edges = 0;
     aresetn_high_cycles = 0;
     tick_phase = 0;
     tick_now = 0;
