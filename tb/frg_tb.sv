@@ -374,7 +374,7 @@ module frg_tb;
     bit bus_closed;
     bit power_down;
     in_reset = (rst_low_cycles >= 1) || (rst_high_cycles <= 2);
-    bus_closed = (rst_low_cycles >= 1 && rst_low_aclk_edges >= 2) || (rst_high_cycles <= 2);
+    bus_closed = (rst_low_cycles >= 1) ? rst_low_aclk_edges >= 2 : rst_high_cycles <= 2;
     power_down = (pwr_good !== 1'b1 && cycle - pwr_good_fell >= 4)
                  || (pwr_good === 1'b1 && cycle - pwr_good_last_low < cfg_settle);
     for (int p = 0; p < 4; p++) begin
