@@ -2546,6 +2546,7 @@ module frg_tb;
     ready_race_read();
 `ifdef FRG_RESET_RACES
     race_busy_read();
+    race_answer_read();
     race_aresetn_write();
 `endif
   endtask
@@ -2705,14 +2706,15 @@ module frg_tb;
 
 `ifdef FRG_RESET_RACES
 
-  // Paths of unequal length inside the AXI4-Lite slave. In zero-delay RTL
-  // every register takes an input that changed just before an aclk edge
-  // alike. While race_paths is set, a change of core_down or of the slave's
-  // reset in the last PathSkew before an edge reaches the registers named
-  // below late: just after the edge they are forced to what they would have
-  // taken from the input's old value, and released before the next edge, so
-  // that they keep it until the slave next assigns them. An input that
-  // changes only at aclk edges is never taken late, whatever the skew.
+  // Paths of unequal length inside the AXI4-Lite slave and the register
+  // file. In zero-delay RTL every register takes an input that changed just
+  // before an edge alike. While race_paths is set, a change of core_down, of
+  // the slave's reset or of the register file's reset in the last PathSkew
+  // before an edge of their clock reaches the registers named below late.
+  // Just after the edge they are forced to what they would have taken from
+  // the input's old value, and released before the next edge, so that they
+  // keep it until their block next assigns them. An input that changes only
+  // at its clock's edges is never taken late, whatever the skew.
   localparam real PathSkew = 1.0;
   localparam int SlaveAcceptWrite = 1;
   localparam int SlaveBusy = 3;
@@ -2731,6 +2733,11 @@ module frg_tb;
   logic [31:0] rdata_before;
   logic [11:0] awaddr_before;
   logic [31:0] wdata_before;
+  logic clk_reset_early;
+  logic access_early;
+  logic [31:0] read_value_early;
+  logic [31:0] split_rdata;
+  bit late_clk_reset;
 
   // sample the inputs PathSkew and just before each aclk edge, and the slave
   // just before it
@@ -2749,6 +2756,35 @@ module frg_tb;
     rdata_before = dut.u_axi_slave.axi_rdata;
     awaddr_before = s_axi_awaddr;
     wdata_before = s_axi_wdata;
+  end
+
+  // the register file's answer, sampled the same way before each clk edge
+  always @(posedge clk) begin
+    #(period_ns - PathSkew);
+    clk_reset_early = dut.u_regfile.rst_n;
+    access_early = dut.u_regfile.access;
+    read_value_early = dut.u_regfile.read_value;
+    #(PathSkew - 0.01);
+    late_clk_reset = dut.u_regfile.rst_n !== clk_reset_early;
+  end
+
+  // The clk domain's reset reaches bridge_ack and the high half of
+  // bridge_rdata after the edge at which the register file answers, and
+  // the rest of the answer before it.
+  always @(posedge clk) begin
+    #0.1;
+    if (race_paths && late_clk_reset && access_early) begin
+      race_splits++;
+      split_rdata = read_value_early & 32'hFFFF_0000;
+      $display("bench: clk reset changed late at an answer, answer flops take %08h", split_rdata);
+      force dut.u_regfile.bridge_ack = 1'b1;
+      force dut.u_regfile.bridge_error = 1'b0;
+      force dut.u_regfile.bridge_rdata = split_rdata;
+      #(period_ns - 0.3);
+      release dut.u_regfile.bridge_ack;
+      release dut.u_regfile.bridge_error;
+      release dut.u_regfile.bridge_rdata;
+    end
   end
 
   always @(posedge aclk) begin
@@ -2853,6 +2889,65 @@ module frg_tb;
     rst_n = 1;
     wait_ports_ready("after rst_n with a read in Busy");
     reg_expect(12'h000, 32'hFFFF_FFFF, 32'h4652_4701);
+    reg_write(12'h028, 32'd300);
+  endtask
+
+  // rst_n falls 0.4 ns before the clk edge at which the register file
+  // answers a read of TICK_DIVIDER, and the answer flops take it apart. The
+  // slave learns of the fall only two aclk edges later, so the read must
+  // still get exactly one response, SLVERR with data 0.
+  task automatic race_answer_read();
+    int waited;
+    logic [31:0] data;
+    logic [1:0] resp;
+    $display("bench: rst_n 0.4 ns before the clk edge that answers a read");
+    reg_write(12'h014, 32'h00AB_CDEF);
+    race_paths = 1'b1;
+    race_splits = 0;
+    aclk_tick();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = 12'h014;
+    waited = 0;
+    while (!s_axi_arready && waited < 100) begin
+      aclk_tick();
+      waited++;
+    end
+    aclk_tick();
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    #(aclk_edge_time + period_ns - 0.4 - $realtime);
+    if (!dut.u_regfile.access) begin
+      fail("read of TICK_DIVIDER not at the register file when rst_n fell");
+    end
+    assert_rst_n();
+
+    // one response within 2,000 aclk cycles, SLVERR
+    s_axi_rready = 1'b1;
+    waited = 0;
+    while (!s_axi_rvalid && waited < 2000) begin
+      aclk_tick();
+      waited++;
+    end
+    data = s_axi_rdata;
+    resp = s_axi_rresp;
+    aclk_tick();
+    s_axi_rready = 1'b0;
+    race_paths = 1'b0;
+    $display("bench: %0d split captures forced", race_splits);
+    if (waited >= 2000) begin
+      fail("read answered at rst_n has no response after 2,000 aclk cycles");
+    end else if (resp !== RespSlverr || data !== 32'h0) begin
+      fail($sformatf("read answered at rst_n answered %0d with %08h, expected SLVERR with 0", resp, data));
+    end else begin
+      $display("bench: read answered at rst_n answered SLVERR after %0d aclk cycles", waited);
+    end
+
+    // a later access completes
+    wait_cycles(10);
+    #0.7;
+    rst_n = 1;
+    wait_ports_ready("after rst_n at the register file's answer");
+    reg_expect(12'h014, 32'h00FF_FFFF, 32'd120000);
     reg_write(12'h028, 32'd300);
   endtask
 
