@@ -44,19 +44,30 @@ A reset of one domain alone has these effects:
      - Resets the register file, counters, timebase, power sequencer,
        budget crossbar and banks, the ``clk`` half of the register
        bridge and the memory BIST controllers, and holds every engine in
-       reset. While it is low, every ``descp_ready`` and the ready
+       reset. While it is low, every ``descp_ready`` is low. The ready
        signals ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
-       are low. An access offered while ``rst_n`` rises is accepted 18 to
-       24 ``clk`` cycles after the rise, once the register bridge has
-       started, and
-       ``descp_ready`` only once initialization has ended (below). An AXI4-Lite access already accepted
-       when ``rst_n`` falls is completed with SLVERR.
+       can still be high at the first two rising edges of ``aclk`` after
+       ``rst_n`` falls, and at the third when the fall comes within a
+       setup time of the first. They are low from then on until the
+       register bridge has started again. An access taken at those edges
+       is answered with SLVERR without reaching the register file. An
+       access offered while ``rst_n`` rises is accepted at the first
+       ``aclk`` edge from the 25th ``clk`` edge after the rise on, and
+       ``descp_ready`` rises only once initialization has ended (below).
+       An access accepted before ``rst_n`` falls whose response is not
+       yet valid is completed with SLVERR, unless the register file
+       answered it before the fall, in which case it may also complete
+       normally. A response that is already valid on B or R when
+       ``rst_n`` falls stays valid and unchanged.
    * - ``aresetn``
      - Resets only the AXI4-Lite slave and the ``aclk`` half of the
-       bridge. Register values, counters and traffic are unaffected. An
-       access that was in flight is dropped, and no response is given.
-       An access offered from the rise of ``aresetn`` on is accepted
-       at the sixth rising edge of ``aclk`` after it, never earlier.
+       bridge, and holds the slave's outputs low from its fall.
+       Counters and traffic are unaffected, and so is every register
+       but the one that a write in flight addresses. An access in flight
+       gets no response, and a write in flight may or may not take
+       effect, but never in part. An access offered from the rise of
+       ``aresetn`` on is accepted at the sixth rising edge of ``aclk``
+       after it, never earlier.
    * - ``trst_n``
      - Resets only the TAP, which returns to Test-Logic-Reset with
        IDCODE selected. A running memory BIST is unaffected.

@@ -390,6 +390,22 @@ a stable value. The register file accepts no access in the first cycles
 after its reset, so that the slave has seen the reset through its
 synchronizer first.
 
+The slave sees the ``clk`` domain's reset only through the live flag's
+synchronizer, which no reset clears, so ``core_down`` changes only at
+``aclk`` edges and the slave's ready signals and decisions follow the
+same register. ``core_down`` rises at the second ``aclk`` edge after
+``rst_n`` falls, or at the third when the fall comes within a setup time
+of the first. The slave therefore holds every answer of the register
+file for two edges before sending it, and sends it as SLVERR with data 0
+if ``core_down`` has risen meanwhile. An answer that the register file
+gives at the first ``clk`` edge after the fall, which can mix values
+from before and after the reset, never goes out as OKAY. The slave's own
+registers take ``aresetn`` from a two-stage synchronizer behind its
+reset synchronizer, so all of them take the reset at one ``aclk`` edge
+and a write in flight reaches the register file whole or not at all.
+The outputs are held low by the reset synchronizer's output, which falls
+with the pin.
+
 .. list-table::
    :header-rows: 1
 
@@ -398,7 +414,8 @@ synchronizer first.
    * - ``aclk`` to ``clk``, ``clk`` to ``aclk`` (bridge)
      - synchronous, timed as related clocks
    * - ``clk`` reset state to ``aclk``
-     - flag of the ``clk`` domain's state, two-stage synchronizer
+     - live flag of the ``clk`` domain, two-stage synchronizer that no
+       reset clears, answers held for its two edges
    * - ``tck`` to ``clk`` (BIST request)
      - level held until acknowledged, two-stage synchronizer and edge
        detector, with the acknowledge returned to ``tck`` through a
@@ -411,6 +428,9 @@ synchronizer first.
    * - ``rst_n``, ``aresetn``, ``trst_n``
      - asserted asynchronously, released through a reset synchronizer
        in each domain
+   * - ``aresetn`` to the slave's registers
+     - two-stage synchronizer behind the reset synchronizer, asserted
+       and released at ``aclk`` edges
 
 Each crossing between ``tck`` and ``clk``, and the ``pwr_good`` input,
 is bounded by a maximum delay of 8.333 ns with hold unchecked, rather

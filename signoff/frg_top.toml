@@ -157,7 +157,7 @@ reason = "the board's power-good, sampled by u_power_good_sync"
 scheme = "reset"
 from = ["rst_n", "aresetn", "trst_n"]
 modes = ["func", "isolated"]
-reason = "each clock's reset, asserted at any time and released through its own two-flop synchronizer"
+reason = "each clock's reset, asserted at any time and released through its own two-flop synchronizer. rst_n reaches aclk only as the live flag through u_core_live_sync, which no reset clears, and aresetn reaches the AXI4-Lite slave's registers through u_slave_reset_sync, so both change there only at aclk edges"
 
 [[crossing]]
 scheme = "other"

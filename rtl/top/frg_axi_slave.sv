@@ -3,6 +3,7 @@
 module frg_axi_slave (
   input  logic        aclk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        core_down,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -34,6 +35,8 @@ module frg_axi_slave (
     AcceptWrite,
     AcceptRead,
     Busy,
+    Hold,
+    Confirm,
     Respond
   } slave_state_t;
 
@@ -50,8 +53,9 @@ module frg_axi_slave (
 
   slave_state_t state;
 
-  // Reset every register here at an aclk edge, so that the clk side never
-  // sees the request change between two aclk edges.
+  // rst_n and core_down change only at aclk edges, so every register here
+  // takes each of them at the same edge and a write to the clk side is
+  // whole or absent.
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
       state <= Idle;
@@ -109,16 +113,47 @@ module frg_axi_slave (
 
         // Wait for the answer or a core reset
         Busy: begin
-          if (core_down || bridge_ack) begin
+          if (core_down) begin
             state <= Respond;
             bridge_request <= 1'b0;
             if (bridge_write) begin
               axi_bvalid <= 1'b1;
-              axi_write_error <= core_down || bridge_error;
+              axi_write_error <= 1'b1;
             end else begin
               axi_rvalid <= 1'b1;
-              axi_read_error <= core_down || bridge_error;
-              axi_rdata <= core_down ? 32'd0 : bridge_rdata;
+              axi_read_error <= 1'b1;
+              axi_rdata <= '0;
+            end
+          end else if (bridge_ack) begin
+            state <= Hold;
+            bridge_request <= 1'b0;
+            if (bridge_write) begin
+              axi_write_error <= bridge_error;
+            end else begin
+              axi_read_error <= bridge_error;
+              axi_rdata <= bridge_rdata;
+            end
+          end
+        end
+
+        // Hold the answer for the two aclk edges that core_down takes to
+        // cross. An answer that the register file gave after rst_n fell,
+        // possibly mixed, then always meets core_down and goes out as SLVERR.
+        Hold: begin
+          state <= Confirm;
+        end
+        Confirm: begin
+          state <= Respond;
+          if (bridge_write) begin
+            axi_bvalid <= 1'b1;
+            if (core_down) begin
+              axi_write_error <= 1'b1;
+            end
+          end else begin
+            axi_rvalid <= 1'b1;
+            if (core_down) begin
+              axi_read_error <= 1'b1;
+              axi_rdata <= '0;
             end
           end
         end
@@ -142,15 +177,15 @@ module frg_axi_slave (
     end
   end
 
-  // Hold outputs idle in reset, and the ready signals low while the clk
-  // domain is down
-  assign s_axi_awready = axi_write_ready & rst_n & !core_down;
-  assign s_axi_wready = axi_write_ready & rst_n & !core_down;
-  assign s_axi_arready = axi_arready & rst_n & !core_down;
-  assign s_axi_bvalid = axi_bvalid & rst_n;
-  assign s_axi_bresp = (axi_write_error && rst_n) ? RespSlverr : RespOkay;
-  assign s_axi_rvalid = axi_rvalid & rst_n;
-  assign s_axi_rdata = axi_rdata & {32{rst_n}};
-  assign s_axi_rresp = (axi_read_error && rst_n) ? RespSlverr : RespOkay;
+  // Hold the outputs idle from the moment port_rst_n falls, and the ready
+  // signals low while the clk domain is down
+  assign s_axi_awready = axi_write_ready & port_rst_n & !core_down;
+  assign s_axi_wready = axi_write_ready & port_rst_n & !core_down;
+  assign s_axi_arready = axi_arready & port_rst_n & !core_down;
+  assign s_axi_bvalid = axi_bvalid & port_rst_n;
+  assign s_axi_bresp = (s_axi_bvalid && axi_write_error) ? RespSlverr : RespOkay;
+  assign s_axi_rvalid = axi_rvalid & port_rst_n;
+  assign s_axi_rdata = axi_rdata & {32{s_axi_rvalid}};
+  assign s_axi_rresp = (s_axi_rvalid && axi_read_error) ? RespSlverr : RespOkay;
 
 endmodule

@@ -86,6 +86,17 @@ module frg_top
     .rst_n_sync(aclk_rst_n)
   );
 
+  // Assert the AXI4-Lite slave's own reset at an aclk edge, so that all its
+  // registers take it at the same edge
+  logic slave_rst_n;
+
+  frg_sync u_slave_reset_sync (
+    .clk(aclk),
+    .rst_n(1'b1),
+    .d(aclk_rst_n),
+    .q(slave_rst_n)
+  );
+
   frg_reset_sync u_tck_reset (
     .clk(tck),
     .rst_n(trst_n),
@@ -608,23 +619,20 @@ module frg_top
   logic        core_live;
   logic        core_live_aclk;
 
-  // Clear the live flag's synchronizer with either reset, so that the ready
-  // signals fall as soon as the clk domain enters reset and rise only after
-  // its flag has crossed
-  logic live_sync_rst_n;
-
-  assign live_sync_rst_n = aclk_rst_n & clk_rst_n;
-
+  // Bring the live flag into aclk through a synchronizer that no reset
+  // clears, so that core_down changes only at aclk edges. The ready signals
+  // therefore fall two aclk edges after rst_n.
   frg_sync u_core_live_sync (
     .clk(aclk),
-    .rst_n(live_sync_rst_n),
+    .rst_n(1'b1),
     .d(core_live),
     .q(core_live_aclk)
   );
 
   frg_axi_slave u_axi_slave (
     .aclk(aclk),
-    .rst_n(aclk_rst_n),
+    .rst_n(slave_rst_n),
+    .port_rst_n(aclk_rst_n),
     .core_down(!core_live_aclk),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
