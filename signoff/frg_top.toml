@@ -157,7 +157,7 @@ reason = "the board's power-good, sampled by u_power_good_sync"
 scheme = "reset"
 from = ["rst_n", "aresetn", "trst_n"]
 modes = ["func", "isolated"]
-reason = "each clock's reset, asserted at any time and released through its own two-flop synchronizer"
+reason = "each clock's reset, asserted at any time and released through its own two-flop synchronizer. rst_n reaches aclk only as the live flag through u_core_live_sync, which no reset clears, and aresetn reaches the AXI4-Lite slave's registers through u_slave_reset_sync, so both change there only at aclk edges"
 
 [[crossing]]
 scheme = "other"
@@ -201,3 +201,12 @@ top = "frg_tb"
 files = ["model/frg_model_pkg.sv", "tb/frg_tb.sv"]
 defines = ["FRG_MEMORY_FAULTS"]
 plusargs = ["+test=memory_faults"]
+
+# The reset race run forces registers inside the AXI4-Lite slave and the
+# register file, which the main bench may not do, so it stands as an extra
+# bench as well
+[[extra_bench]]
+top = "frg_tb"
+files = ["model/frg_model_pkg.sv", "tb/frg_tb.sv"]
+defines = ["FRG_RESET_RACES"]
+plusargs = ["+test=resets"]
