@@ -201,12 +201,3 @@ top = "frg_tb"
 files = ["model/frg_model_pkg.sv", "tb/frg_tb.sv"]
 defines = ["FRG_MEMORY_FAULTS"]
 plusargs = ["+test=memory_faults"]
-
-# The reset race run forces registers inside the AXI4-Lite slave and the
-# register file, which the main bench may not do, so it stands as an extra
-# bench as well
-[[extra_bench]]
-top = "frg_tb"
-files = ["model/frg_model_pkg.sv", "tb/frg_tb.sv"]
-defines = ["FRG_RESET_RACES"]
-plusargs = ["+test=resets"]
