@@ -762,3 +762,23 @@ the paths, reports and causes.
      -
      -
      - mbist_status_crossing
+   * - second release run of release 1.7: ``make signoff`` from a clean checkout of 47169e7 (budget and MBIST mends)
+     - both
+     - engine SIGNOFF PASS; top FAIL in antenna (3 nets on Metal2 at engine pins) and record (6 figures moved by the mends), 29 other checks pass
+     - 0.414 (sign-off)
+     -
+     - 0.084 (sign-off)
+     -
+     - 0 (sign-off, main and density)
+     - 599,210
+     - release
+   * - working build of 2d11a6b (all four RTL mends, gate areas without a layer in the engine's abstract)
+     - top
+     - routed and filled; sign-off's antenna, structure, equiv, crossings, placement, slack, electrical, exceptions and constrained pass; model check passes
+     - 0.652 (sign-off)
+     - 0
+     - 0.087 (sign-off)
+     -
+     -
+     - 601,820
+     - release

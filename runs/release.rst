@@ -1,6 +1,133 @@
 Release runs
 ============
 
+Release 1.7, second release run
+-------------------------------
+
+Release 1.7 is not tagged. The second run was a clone of 47169e7 (the
+flow of the first run with the model check's correction, the MBIST
+status crossing mend and the budget join mend) with an empty
+``build/``, built with ``make signoff THREADS=4`` from 20:47 UTC on
+2026-12-23. The model check now compares each port under a bound
+without clock latency at the endpoint that the model's arc holds
+(``runs/timing_models``, "Ports bound without clock latency"), and the
+run passed it::
+
+    check: 21 models, 12576 ports compared, 249 n/a, 0 failed
+    check: PASS
+    models: the check failed all three damaged models of 2 modes, each on its damaged port, as it must
+
+The engine's release sign-off then passed::
+
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's release sign-off failed its antenna check on three nets::
+
+    FAIL  antenna      0 of 1 items passed, 92 s
+            fail nets: 3 nets break an antenna rule: net14407 on Metal2 at u_engine0/cfg_min_first[2] (ratio 319.62, at most 200.00), net19037 on Metal2 at u_engine2/time_now[28] (ratio 312.64, at most 200.00), net9476 on Metal2 at u_engine2/scan_in[2] (ratio 244.31, at most 200.00)
+
+Each of these nets runs a long Metal2 wire (270 um on ``net14407``) to
+an engine pin on Metal2, and its diode beside the pin joins the wire
+through a Metal3 jog, so the diode does not protect the Metal2. The
+engine's abstract gives the gate area behind each input at the layer
+where the engine's own wiring first reaches the gate (``LAYER Metal4``).
+The router's antenna check counts the gate from that layer and passed
+the three nets, while sign-off's check counts it from the pin's layer.
+Checking the same ``7_final.def`` with each reading of the abstract
+gave::
+
+    router's check, abstract as written:           0 violations
+    sign-off's check (OpenROAD), abstract as written: 3 violations
+    router's check, gate area without its layer:   4 violations
+    sign-off's check, gate area without its layer: 3 violations
+
+The abstract now states the gate area without a layer
+(``flow/common/abstract.tcl``), so the router repairs against sign-off's
+count. The first release run's layout had passed the same check by
+chance of its wiring. In the own checks started beside the sign-off in
+the same build, ``make own-checks iso-netlist iso-bad views-bad fill-only
+fill-only-bad hold-cells`` passed (exit 0, 11 minutes); ``make
+hold-cells`` read 452 hold cells, none on a path under 0.5 ns of setup
+slack, the nearest at +0.655 ns. The rest of the top's sign-off in that
+run is listed below; since the antenna check failed, the run has no
+SIGNOFF PASS.
+
+Of the top's other checks in that run, these passed at the release
+bars: lock, design, size, structure, placement, equiv, crossings,
+bench, rtl, grid, parasitics, corners, electrical, slack, power,
+routing, macros, clocks, constrained, exceptions, sdc, coverage, lvs,
+gatesim, ir, mutants, drc and levels. DRC ran the main and density
+rules on the filled top, with the engine taken as signed off by its own
+run and the bank SRAMs as the kit's black boxes; a release run leaves
+out the kit's extra rules. The record check failed on the six figures
+that the mended RTL moved, against release 1.7's first figures::
+
+    fail cell_area_um2: 5.9921e+05, recorded as 5.8298e+05 (within 1.17e+04)
+    fail excepted_endpoints: 16060, recorded as 15644 (within 0.02)
+    fail setup_slack_ns: 0.41387, recorded as 0.68643 (within 0.167)
+    fail synth_cells: 20835, recorded as 19565 (within 391)
+    fail timed_endpoints: 60074, recorded as 58854 (within 1.18e+03)
+    fail wire_length_um: 4.9765e+06, recorded as 4.8466e+06 (within 9.69e+04)
+    SIGNOFF FAIL frg_top (not signed off): 29 passed; failed: antenna, record; not applicable: frozen, rebuilt, faults
+
+The power, 204.45 mW with the engines' own runs, stayed within its
+record. ``runs/signoff.csv`` was not changed, because these figures are
+of a layout that the antenna mend has since replaced. The top's
+sign-off took 56 minutes of the run's 92. ``make em``, ``make droop`` and the
+pictures did not run, because ``make signoff`` stops at a failed
+sign-off.
+
+Working build of the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The working build of 2d11a6b carries all four RTL mends (budget
+joins, the AXI4-Lite slave's two reset faults and the MBIST status
+crossing) and the abstract's gate areas. ``make views THREADS=4``
+rebuilt the top and wrote and checked the hand-off views; the model
+check passed with every damaged model failing, as above. The engine's
+routed layout stays release 1.6's (``6_final`` 93b450ff), and its fill
+follows the top's wires. The top's routing stage placed 1,412 diodes
+beside the engine pins, and its global route repaired the antenna
+violations that it now counts (401 and 740 in its two passes, then 0);
+the routing stage and the ECO report 0 antenna violations, and
+sign-off's antenna checker (OpenROAD's ``check_antennas``) finds none on
+``7_final.def``. The flow's timing of the routed top: slow corner
++0.644 ns setup, fast corner +0.087 ns hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first eight digits
+   * - engine ``6_final.def``
+     - 93b450ff (release 1.6's)
+   * - engine ``7_fill.def``
+     - d35b6646
+   * - top ``7_final.def``
+     - 8e56c818
+   * - top ``8_fill.def``, ``8_fill.gds``
+     - 336efacb, 8f12b165
+
+The ``DIEAREA`` line and the ``PINS`` section equal the first release
+run's, taps included.
+
+Sign-off on that build, ``signoff run signoff/frg_top.toml --only
+antenna,structure,equiv,crossings,placement,slack,electrical,exceptions,constrained
+-j 4``, passed all nine checks::
+
+    PASS  antenna      1 of 1 items passed, 47 s
+    PASS  slack        90 of 90 items passed, 175 s
+    figures: cell_area_um2=6.0182e+05 setup_slack_ns=0.65186 hold_slack_ns=0.087256 timed_endpoints=60091
+
+Against the first release run's layout, setup fell from +0.686 to
++0.652 ns and hold rose from +0.063 to +0.087 ns, and the cell area rose
+from 582,981 to 601,820 um2 with the budget queues' fifth entries, the
+slave's two states and its synchronizers, and the diodes that the
+antenna repair now adds, which were not counted apart. The top's
+release sign-off, ``make em``, ``make droop`` and the pictures have not
+run on it. The later commits up to this record change only the top's
+extra benches and the documents, not the layout.
+
 Release 1.7, first release run
 ------------------------------
 
