@@ -3746,6 +3746,8 @@ module frg_tb;
   task automatic status_at_done(input string label, input logic [7:0] expected, output logic [7:0] status);
     logic [3:0] captured;
     longint start;
+
+`ifdef FRG_STATUS_SKEW
     tap_shift_ir(4'b1001, captured);
     tap_hold_in_idle();
     wait (status_arrived[0] === 1'b0);
@@ -3768,6 +3770,10 @@ module frg_tb;
       check_done_capture(label, status, expected);
     end
     $display("bench: %s MBIST_STATUS %08b at cycle %0d", label, status, cycle);
+`else
+    mbist_wait_status(label, status);
+    check_done_capture(label, status, expected);
+`endif
   endtask
 
   task automatic set_fault(input int engine, input int word, input int bank);
@@ -3812,6 +3818,7 @@ module frg_tb;
     $display("bench: MBIST_RUN in standby with %s", label);
     sw_expect = 2;
     tap_mbist_run();
+`ifdef FRG_STATUS_SKEW
     tap_shift_ir(4'b1001, captured);
     if ({status_arrived[7:3], status_arrived[1:0]} !== {previous[7:3], previous[1:0]}) begin
       fail($sformatf("%s: MBIST_STATUS reached %08b before the start could be captured", label, status_arrived));
@@ -3827,6 +3834,7 @@ module frg_tb;
     if (status[0] !== 1'b0) begin
       fail($sformatf("%s: MBIST_STATUS %08b shows the last test's done beside its cleared bits", label, status));
     end
+`endif
 
     status_at_done(label, expected, status);
     set_fault(-1, -1, -1);
@@ -3846,10 +3854,12 @@ module frg_tb;
       fail($sformatf("%0d memory fault sites, expected 20: the bench needs FRG_MEMORY_FAULTS", fault_sites));
       return;
     end
+`ifdef FRG_STATUS_SKEW
     if (skew_sites != 1) begin
       fail($sformatf("%0d status skew sites, expected 1", skew_sites));
       return;
     end
+`endif
     tap_reset();
     reg_write(12'h024, 32'd3);
     budget_exact = 1;
@@ -4516,6 +4526,7 @@ module frg_tb_bank_fault;
 
 endmodule
 
+`ifdef FRG_STATUS_SKEW
 // Arrival skew at the first stage of the MBIST_STATUS synchronizer. Done
 // arrives at once when it rises and 8.604 ns late when it falls, and the
 // fail, engine and bank bits the other way round, which is the worst order
@@ -4552,9 +4563,12 @@ module frg_tb_status_skew (
   end
 
 endmodule
+`endif
 
 bind RM_IHPSG13_1P_512x64_c2_bm_bist frg_tb_context_fault u_fault ();
 bind RM_IHPSG13_2P_512x32_c2_bm_bist frg_tb_bank_fault u_fault ();
+`ifdef FRG_STATUS_SKEW
 bind frg_top frg_tb_status_skew u_status_skew (.word(bist_status));
+`endif
 
 `endif
