@@ -12,10 +12,12 @@ CELL_MODELS = tb/cells/sg13g2_and2_1.v tb/cells/sg13g2_slgcp_1.v
 BENCH_FILES = model/frg_model_pkg.sv tb/frg_tb.sv
 BENCH_RUNS = workload latency rules budget resets power mbist registers random+seed=1 random+seed=7
 # Runs of a second build whose fault injectors reach into the SRAM models,
-# which sign-off's bench may not do
+# which sign-off's bench may not do. This build also skews the MBIST status
+# bits at the top's synchronizer by its RTL name (FRG_STATUS_SKEW), which
+# sign-off's extra bench leaves out, since its mutant check has no such name.
 FAULT_RUNS = memory_faults
 FAULT_DIR = $(SIM_DIR)/faults
-FAULT_DEFINE = -DFRG_MEMORY_FAULTS
+FAULT_DEFINE = -DFRG_MEMORY_FAULTS -DFRG_STATUS_SKEW
 # Runs of a third build whose bench forces split captures inside the
 # AXI4-Lite slave, which sign-off's bench may not do
 RACE_RUNS = resets
