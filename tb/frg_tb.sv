@@ -2544,6 +2544,8 @@ module frg_tb;
 
     ready_race_write();
     ready_race_read();
+    reset_in_hold(1'b1);
+    reset_in_hold(1'b0);
 `ifdef FRG_RESET_RACES
     race_busy_read();
     race_answer_read();
@@ -2702,6 +2704,77 @@ module frg_tb;
       return;
     end
     axi_read_response(0, data, resp);
+  endtask
+
+  // rst_n falls 1.0 ns after the clk edge at which the register file
+  // answers a write of SETTLE or a read of TICK_DIVIDER, while the slave
+  // holds the answer. The access gets exactly one response, either the
+  // answer or SLVERR with data 0.
+  task automatic reset_in_hold(input bit write);
+    int waited;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] expected;
+    string kind;
+    kind = write ? "write" : "read";
+    expected = write ? 32'd0 : 32'(cfg_divider);
+    $display("bench: rst_n 1.0 ns after the register file answers a %s", kind);
+    wait_cycles(200);
+    aclk_tick();
+    if (write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = 12'h028;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = 32'd300;
+      s_axi_wstrb = 4'hF;
+    end else begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = 12'h014;
+    end
+    waited = 0;
+    while (!(write ? s_axi_awready && s_axi_wready : s_axi_arready) && waited < 100) begin
+      aclk_tick();
+      waited++;
+    end
+    aclk_tick();
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    #(aclk_edge_time + period_ns + 1.0 - $realtime);
+    assert_rst_n();
+
+    // one response within 2,000 aclk cycles
+    s_axi_bready = write;
+    s_axi_rready = !write;
+    waited = 0;
+    while (!(write ? s_axi_bvalid : s_axi_rvalid) && waited < 2000) begin
+      aclk_tick();
+      waited++;
+    end
+    resp = write ? s_axi_bresp : s_axi_rresp;
+    data = write ? 32'd0 : s_axi_rdata;
+    aclk_tick();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (waited >= 2000) begin
+      fail($sformatf("%s answered as rst_n fell has no response after 2,000 aclk cycles", kind));
+    end else if (!(resp === RespSlverr && data === 32'h0)
+                 && !(resp === RespOkay && data === expected)) begin
+      fail($sformatf("%s answered as rst_n fell answered %0d with %08h", kind, resp, data));
+    end else begin
+      $display("bench: %s answered as rst_n fell answered %0s", kind, resp === RespOkay ? "OKAY" : "SLVERR");
+    end
+
+    // a later access completes
+    wait_cycles(10);
+    #0.7;
+    rst_n = 1;
+    wait_ports_ready($sformatf("after rst_n with a %s held", kind));
+    reg_write(12'h028, 32'd300);
   endtask
 
 `ifdef FRG_RESET_RACES
