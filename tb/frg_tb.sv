@@ -375,8 +375,7 @@ module frg_tb;
     bit power_down;
     in_reset = (rst_low_cycles >= 1) || (rst_high_cycles <= 2);
     bus_closed = (rst_low_cycles >= 1) ? rst_low_aclk_edges >= 2 : rst_high_cycles <= 2;
-    power_down = (pwr_good !== 1'b1 && cycle - pwr_good_fell >= 4)
-                 || (pwr_good === 1'b1 && cycle - pwr_good_last_low < cfg_settle);
+    power_down = (pwr_good !== 1'b1 || cycle - pwr_good_last_low < cfg_settle) && cycle - pwr_good_fell >= 4;
     for (int p = 0; p < 4; p++) begin
       if ($isunknown(desc_ready[p]) || $isunknown(vrd_valid[p])) begin
         fail($sformatf("port %0d ready or verdict valid unknown", p));
@@ -3320,6 +3319,36 @@ module frg_tb;
     drain();
   endtask
 
+  // Flush every entry of every port's handle store. Each of eight power
+  // losses follows a burst of six descriptors a port at once, so that the
+  // entries still in flight, at least the last four of the burst, move on
+  // by six each time and cover all sixteen whatever the start.
+  task automatic power_loss_sweep();
+    $display("bench: pwr_good lost after a burst of six descriptors a port, eight times");
+    irq_expect = 2;
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        flood(p, 6, fresh_destination());
+      end
+      wait_sent();
+      @(negedge clk);
+      #1.0;
+      pwr_force = 1;
+      pwr_good = 0;
+      power_loss();
+      #(period_ns);
+      pwr_force = 0;
+      pwr_good = 1;
+      wait_state(StateOn, 40000, $sformatf("after power loss %0d of the sweep", round));
+    end
+    drain();
+    reg_write(12'h00C, 32'h1);
+    wait_cycles(10);
+    irq_expect = 0;
+    reg_expect(12'h00C, 32'h7, 32'h0);
+    $display("bench: %0d verdicts 9 in all after the sweep", obs_count[0][9] + obs_count[1][9] + obs_count[2][9] + obs_count[3][9]);
+  endtask
+
   task automatic power_key_and_loss();
     logic [31:0] data;
     longint lost;
@@ -3377,6 +3406,7 @@ module frg_tb;
     irq_expect = 0;
     reg_expect(12'h00C, 32'h7, 32'h0);
 
+    power_loss_sweep();
   endtask
 
   task automatic power_standby();
