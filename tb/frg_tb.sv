@@ -2558,6 +2558,14 @@ module frg_tb;
     reset_state();
   endtask
 
+  // release rst_n ten cycles later, off the clock edge, and wait for the ports
+  task automatic release_rst_n(input string label);
+    wait_cycles(10);
+    #0.7;
+    rst_n = 1;
+    wait_ports_ready(label);
+  endtask
+
   // every register that holds a value, against the bench's copy
   task automatic check_settings(input string label, input logic [11:0] except_addr);
     if (except_addr != 12'h014) reg_expect(12'h014, 32'h00FF_FFFF, 32'(cfg_divider));
@@ -2694,10 +2702,7 @@ module frg_tb;
     s_axi_bready = 1'b0;
 
     // a later access completes
-    wait_cycles(10);
-    #0.7;
-    rst_n = 1;
-    wait_ports_ready("after rst_n at a write's handshake");
+    release_rst_n("after rst_n at a write's handshake");
     reg_write(12'h02C, 32'd4002);
     reg_expect(12'h02C, 32'h00FF_FFFF, 32'd4002);
     reg_write(12'h028, 32'd300);
@@ -2853,10 +2858,7 @@ module frg_tb;
     end
 
     // a later access completes
-    wait_cycles(10);
-    #0.7;
-    rst_n = 1;
-    wait_ports_ready($sformatf("after rst_n with a %s held", kind));
+    release_rst_n($sformatf("after rst_n with a %s held", kind));
     reg_write(12'h028, 32'd300);
   endtask
 
@@ -3040,10 +3042,7 @@ module frg_tb;
     end
 
     // a later access completes
-    wait_cycles(10);
-    #0.7;
-    rst_n = 1;
-    wait_ports_ready("after rst_n with a read in Busy");
+    release_rst_n("after rst_n with a read in Busy");
     reg_expect(12'h000, 32'hFFFF_FFFF, 32'h4652_4701);
     reg_write(12'h028, 32'd300);
   endtask
@@ -3099,10 +3098,7 @@ module frg_tb;
     end
 
     // a later access completes
-    wait_cycles(10);
-    #0.7;
-    rst_n = 1;
-    wait_ports_ready("after rst_n at the register file's answer");
+    release_rst_n("after rst_n at the register file's answer");
     reg_expect(12'h014, 32'h00FF_FFFF, 32'd120000);
     reg_write(12'h028, 32'd300);
   endtask
