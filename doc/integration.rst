@@ -920,10 +920,13 @@ The TAP has a 4-bit instruction register and IDCODE ``0x1F4B2001``.
 To test all twenty SRAMs:
 
 1. Load MBIST_RUN (``1000``) and pass Update-DR once.
-2. Load MBIST_STATUS (``1001``) and read its 8 bits until done (bit 0)
-   is set.
-3. Read fail (bit 1), and bits 6 to 3 and bit 7 for the engine or the
-   banks that failed.
+2. Load MBIST_STATUS (``1001``) and read its 8 bits until busy (bit 2)
+   is set or done (bit 0) is clear, which shows that the test has been
+   taken. Until then a read can show the previous test's result, since
+   done stays set until the new test starts, after the drain.
+3. Read on until done is set and busy is clear.
+4. Read fail (bit 1), and bits 6 to 3 and bit 7 for the engine or the
+   banks that failed, from that same read.
 
 You can start a test at any time with ``clk`` running and
 ``test_mode`` low. The block first drains its ports, and wakes the
