@@ -20,16 +20,16 @@ frg_top,bench_flood_end_ns,84811
 frg_top,bench_flood_start_ns,18156
 frg_top,bench_latency_cycles,8
 frg_top,bench_port_mpps,60.01
-frg_top,cell_area_um2,582981
+frg_top,cell_area_um2,601818
 frg_top,core_area_um2,7.49436e+06
 frg_top,die_area_um2,7.77505e+06
-frg_top,excepted_endpoints,15644
+frg_top,excepted_endpoints,15692
 frg_top,exceptions,43
-frg_top,hold_slack_ns,0.062684
+frg_top,hold_slack_ns,0.087256
 frg_top,max_delays_ns,65
 frg_top,period_ns,8.333
-frg_top,power_mw,204.611
-frg_top,setup_slack_ns,0.686431
-frg_top,synth_cells,19565
-frg_top,timed_endpoints,58854
-frg_top,wire_length_um,4.84655e+06
+frg_top,power_mw,205.21
+frg_top,setup_slack_ns,0.651862
+frg_top,synth_cells,20837
+frg_top,timed_endpoints,60091
+frg_top,wire_length_um,5.01898e+06
