@@ -696,7 +696,7 @@ Decoupling
 Both levels carry the kit's decap cells in every gap of their rows that
 is four sites wide or more (specification, section "Decoupling"). The
 capacitance below is that of the decap cells alone at the typical
-corner, from ``make droop`` in the release run of release 1.6.
+corner, from ``make droop`` in the release run of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -711,16 +711,16 @@ corner, from ``make droop`` in the release run of release 1.6.
      - 697.2 pF
    * - top's own rows
      - VDD and VSS
-     - 91,954
-     - 3,132.1 pF
+     - 100,103
+     - 3,418.3 pF
    * - whole block
      - VDD_SW and VSS
      - 84,268
      - 2,788.9 pF
    * - whole block
      - VDD and VSS
-     - 91,954
-     - 3,132.1 pF
+     - 100,103
+     - 3,418.3 pF
 
 VDD_SW is switched by the board's load switch, which charges all of the
 engines' capacitance between VDD_SW and VSS when it turns on:
@@ -777,19 +777,19 @@ sign-off figures.
    * - engine
      - 9 mV
      - a tile of the engine's logic
-     - 0.694 mV
+     - 0.721 mV
    * - top, VDD
      - 27 mV
-     - a tile at the mouth of the south channel, below the lower banks
-     - 18.291 mV
+     - a tile at the band's south edge, just east of the banks
+     - 16.497 mV
    * - top, VDD_SW
      - 27 mV
      - ``u_engine3``
-     - 18.170 mV, 18.86 mV with the engine's own
+     - 18.044 mV, 18.77 mV with the engine's own
 
 The estimate rests on the whole of a cycle's charge drawn evenly over
 the timing window after the edge (about 5 ns); with a burst half as
-wide the top's worst region reads 36.6 mV, over its budget. The decap's
+wide the top's worst region reads 36.1 mV, over its budget. The decap's
 time constant with the grid is under 1 ns, so the block's decap does
 little against a burst this long.
 
@@ -903,9 +903,10 @@ memory BIST must cover them:
   ``pwr_sw_en`` high
 - the resets and ``pwr_good`` when low, which the protocol never drives
 
-Of each level's cells, 7.81% of the engine's (1,049 of 13,427) and 4.05%
-of the top's own (1,188 of 29,299, in the release run of release 1.6;
-3.90% in release 1.5's layout, run record "Scan capture") are reached
+Of each level's cells, 7.81% of the engine's (1,049 of 13,427) and 3.53%
+of the top's own (1,037 of 29,388, in the release run of release 1.7;
+4.05% in release 1.6's layout, 3.90% in release 1.5's, run records
+"Release runs" and "Scan capture") are reached
 by scan only through those registers or the SRAMs. A capture run
 of 128 patterns agreed on every compared flop at both levels with a
 reference: the synthesized netlist of the same synthesis, clocked once,

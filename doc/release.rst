@@ -1,6 +1,92 @@
 Chugach-FRG releases
 ====================
 
+Release 1.7
+-----------
+
+Release 1.7 of Chugach-FRG is commit 48fa246, tagged ``v1.7``. It mends
+four RTL faults at their causes and lays the top out anew with them, on
+a floorplan whose bank columns stand apart, so that every overflowed
+gcell edge of the top's global route has free tracks beside it. The engine's RTL and routed
+layout are those of release 1.6; its fill follows the top's wires. The
+outline, every pin and every supply tap are release 1.6's.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+   * - three or four ports that each rotate through four budget keys of
+       one bank
+     - 40 and 30 Mpps
+     - 60.00 Mpps: five entries a request queue, credits returned while
+       the engine's credits fit in the free entries, and each bank
+       preferring engines with joined requests; five keys or more stay
+       at 40 and 30 Mpps, as the specification states
+   * - ``rst_n`` falling during an AXI4-Lite access
+     - the ready signals and the slave's state could sample it apart,
+       leaving an access without a response or a state without an exit
+     - the live flag reaches ``aclk`` through a synchronizer that no
+       reset clears; the readies stay high for up to two ``aclk`` edges
+       and an access taken then gets SLVERR; every access is two
+       ``aclk`` cycles longer
+   * - ``aresetn`` falling during a write
+     - could write a mixed address or word
+     - the slave's registers take a reset asserted at an ``aclk`` edge,
+       so the write is whole or absent
+   * - MBIST_STATUS
+     - done could be captured before the fail bits of its test
+     - done set two ``clk`` cycles after the rest of a result and
+       cleared two cycles before it; the integration notes' poll waits
+       for the test to be taken
+   * - top's global route after the tree
+     - 5,970 tracks over the adjusted capacity on 3,703 gcell edges,
+       190% at the tightest area, 98 clock nets without their rule
+     - 570 tracks on 550 edges, all with free tracks beside them, 114%,
+       2 clock nets without their rule
+   * - reset nets, scan flops, decap under the placement blockages
+     - the repair's buffers, up to 36 deep on the core clock's reset;
+       size-1 scan flops; no decap under the blockages
+     - buffer trees of eight loads a buffer; size-2 scan flops on long
+       nets near the setup limit; decap there too
+   * - engine abstract
+     - gate area given at the layer where the engine's wiring reaches the
+       gate
+     - gate area without a layer, so the top's router repairs antennas
+       as sign-off counts them
+   * - top setup and hold at sign-off
+     - +0.214 ns, +0.080 ns
+     - +0.652 ns, +0.087 ns
+   * - top cells after synthesis, cell area
+     - 19,565, 593,463 um2
+     - 20,837, 601,818 um2
+   * - top power at the flood, typical
+     - 204.61 mW
+     - 205.21 mW
+   * - droop, worst rail pair (estimate)
+     - 18.291 mV (top, VDD), 18.170 mV (VDD_SW), 0.694 mV (engine)
+     - 16.497 mV (top, VDD), 18.044 mV (VDD_SW), 0.721 mV (engine)
+
+What was run
+~~~~~~~~~~~~
+
+From a clean checkout of 48fa246 with an empty ``build/``, ``make
+signoff THREADS=4`` took 79 minutes and ended with exit code 0. Both
+levels gave SIGNOFF PASS with the release bars (engine 30 checks
+passed, top 31), each record check with all 19 figures within their
+bounds; the own checks, the isolation runs, the hand-off views and
+their checks, ``make em``, ``make droop``, ``make hold-cells`` and the
+pictures passed, each failing case failing (run record "Release
+runs", "Release 1.7"). The top's figures had been recorded from
+sign-off's checks on a working build whose layouts the release run
+rebuilt byte for byte. ``make sim`` passed all 12 runs on the same RTL
+and bench, and CI (``.ci/run`` on a clean clone with an empty HOME)
+passed on 48fa246 in 21 minutes.
+
 Release 1.6
 -----------
 

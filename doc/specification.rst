@@ -625,9 +625,10 @@ registers that capture SRAM outputs (256 in each engine and 128 in the
 banks) or the one flop behind the TAP's request, and it observes
 nothing of the logic that drives the SRAMs. Memory BIST tests the SRAMs,
 and functional tests cover the logic around them. These leave 7.81% of
-the engine's cells and 4.05% of the top's own reached by scan only
-through a masked register or an SRAM (release run of release 1.6; 3.90%
-on release 1.5's layout, run record "Scan capture").
+the engine's cells and 3.53% of the top's own reached by scan only
+through a masked register or an SRAM (release run of release 1.7; 4.05%
+on release 1.6's layout and 3.90% on release 1.5's, run records "Release
+runs" and "Scan capture").
 
 Floorplan
 ---------
@@ -1010,7 +1011,7 @@ the Liberty's.
      - 0.396 nW
 
 Decap per level and rail, typical capacitance, in the release run of
-release 1.6 (run record "Release runs"; ``make droop``). The regions are
+release 1.7 (run record "Release runs"; ``make droop``). The regions are
 tiles of 75 x 75.6 um (the top's TopMetal1 strap pitch by twenty rows),
 counted from the die's lower left corner, and at the top each engine as
 one region of VDD_SW:
@@ -1029,10 +1030,10 @@ one region of VDD_SW:
      - 697.2 pF
      - 0.04 / 5.00 / 15.61 pF over 140 tiles
    * - top, VDD and VSS (the top's own rows)
-     - 84,548
-     - 7,406
-     - 3,132.1 pF
-     - 0.00 / 7.29 / 16.07 pF over 378 tiles
+     - 92,532
+     - 7,571
+     - 3,418.3 pF
+     - 0.53 / 7.12 / 16.00 pF over 439 tiles
    * - top, VDD_SW and VSS (four engines)
      - 72,848
      - 11,420
@@ -1040,10 +1041,10 @@ one region of VDD_SW:
      - 697.2 pF an engine
 
 Plain fill fills what is left: 3,566 ``sg13g2_fill_1`` and 3,193
-``sg13g2_fill_2`` in the engine, 8,305 and 8,496 in the top's rows. The
+``sg13g2_fill_2`` in the engine, 8,804 and 8,338 in the top's rows. The
 decap adds leakage of 0.791 nW a ``sg13g2_decap_8`` and 0.396 nW a
 ``sg13g2_decap_4`` at the typical corner, 15.5 uW an engine and
-69.8 uW in the top's rows.
+76.2 uW in the top's rows.
 
 Supply droop
 ~~~~~~~~~~~~
@@ -1110,7 +1111,7 @@ the inductance of the grid and the package, the burst's true time
 shape, switching in neighbouring regions beyond what the method counts,
 or dynamic drop from vectors.
 
-The budget and the estimate of the release run of release 1.6 (run
+The budget and the estimate of the release run of release 1.7 (run
 record "Decoupling"):
 
 .. list-table::
@@ -1124,28 +1125,30 @@ record "Decoupling"):
    * - engine
      - 9 mV
      - tile x900 y151.2, 7.62 pF of decap, 1.12 ohm to the feeds
-     - 0.694 mV (VDD 0.320, VSS 0.374)
+     - 0.721 mV (VDD 0.334, VSS 0.387)
      - 4.856 ns
    * - top, VDD
      - 27 mV
-     - tile x1875 y680.4, at the south channel's mouth below the lower
-       banks, 4.05 pF, 45.9 ohm
-     - 18.291 mV (VDD 8.789, VSS 9.501)
-     - 5.619 ns
+     - tile x2775 y680.4, at the band's south edge just east of the
+       banks, 0.53 pF, 53.9 ohm
+     - 16.497 mV (VDD 6.192, VSS 10.305)
+     - 5.533 ns
    * - top, VDD_SW
      - 27 mV
-     - ``u_engine3``, 697.2 pF, 0.268 ohm
-     - 18.170 mV (VDD_SW 6.443, VSS 11.727)
+     - ``u_engine3``, 697.2 pF, 0.266 ohm
+     - 18.044 mV (VDD_SW 6.449, VSS 11.595)
      - 4.856 ns (the engine's)
 
-An engine's own droop adds to the top's at its pins: 0.694 + 18.170 =
-18.86 mV against the pair's 36 mV. In every region the time constant RC
-(at most 0.72 ns) lies far below the burst, so the decap takes almost
-none of the burst's charge and the estimate is close to the resistive
-drop of the burst's mean current. With a burst half as wide, which the
-check prints and does not judge, the worst regions read 1.387 mV
-(engine) and 36.581 mV (top), the top's over its budget: the estimate
-holds only as far as the burst is as wide as the timing window.
+An engine's own droop adds to the top's at its pins: 0.721 + 18.044 =
+18.77 mV against the pair's 36 mV. In every region that reads over half
+its budget the time constant RC (at most 1.88 ns) lies well below the
+burst, so the decap takes little of the burst's charge and the estimate
+is close to the resistive drop of the burst's mean current; tiles that
+draw little current reach an RC of up to 60 ns, and all of them read
+under 7 mV. With a burst half as wide, which the check prints and does
+not judge, the worst regions read 1.443 mV (engine) and 36.088 mV
+(top), the top's over its budget: the estimate holds only as far as the
+burst is as wide as the timing window.
 
 Fill
 ~~~~
@@ -1577,10 +1580,10 @@ the bank rows and a tenth at the channel's mouth, where the channel's
 nets entered the band through the 60 um between banks 0 and 1, and the
 tightest area stood at 190%. Release 1.7 stands the bank columns 240 um
 apart, which opens the band's centre under the channel and gives the gap
-an exit there. In the release's routing stage the route after the tree
-has 478 tracks on 472 edges over the adjusted capacity, all with free
-tracks beside them, and its tightest area reads 108% (run record "Top
-congestion"). Every north
+an exit there. In release 1.7's routing stage the route after the tree
+has 570 tracks on 550 edges over the adjusted capacity, all with free
+tracks beside them, and its tightest area reads 114% (run records "Top
+congestion" and "Release runs"). Every north
 pin stays over the channel. The south channel carries no pins and keeps
 its rows, because blocking it as well pushed its cells into the band's
 centre and more than doubled the overflow at placement.

@@ -782,3 +782,43 @@ the paths, reports and causes.
      -
      - 601,820
      - release
+   * - sign-off's size, placement, routing, power, slack, constrained and exceptions checks with ``--record`` on the working build of 2d11a6b, with the engine's release run beside it
+     - top
+     - all seven PASS; every moved figure recorded in ``runs/signoff.csv`` at 48fa246, power 205.21 mW with the engines
+     - 0.652 (sign-off)
+     - 0
+     - 0.087 (sign-off)
+     - 570 tracks (global route after the tree, all with free tracks)
+     -
+     - 601,818
+     - release
+   * - ``make sim`` on the RTL and bench of ce6dace (equal to 48fa246's)
+     - top
+     - all 12 runs BENCH PASS, memory faults and reset races included; workload 60.01 Mpps, latency 8 cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
+   * - release 1.7: ``make signoff`` from a clean checkout of 48fa246, tagged ``v1.7``
+     - both
+     - SIGNOFF PASS at both levels (engine 30, top 31 passed), record 19 of 19 each; own checks, isolation, hand-off, em, droop, hold-cells and pictures pass, every bad case failing; 79 minutes; layouts equal to the working build's
+     - 0.652 (sign-off)
+     - 0
+     - 0.087 (sign-off)
+     - 570 tracks (after the tree), 633 (after repair), all with free tracks
+     - 0 (sign-off, main and density)
+     - 601,818
+     - release
+   * - CI, ``.ci/run`` on a clean clone of 48fa246 with an empty HOME
+     - both
+     - passed in 21 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release

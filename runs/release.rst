@@ -1,10 +1,124 @@
 Release runs
 ============
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 48fa246, tagged ``v1.7``. It carries the flow of
+the first release run, the model check's correction, the abstract's
+gate areas without a layer, the four RTL mends (budget joins, the
+AXI4-Lite slave's two reset faults and the MBIST status crossing) and
+the top's figures recorded from the working build of the mended RTL
+(below). 48fa246 was cloned into a fresh folder beside the project's
+lock, with an empty ``build/``, and ``make signoff THREADS=4`` ran from
+01:10 to 02:29 UTC on 2026-12-24 (79 minutes) and ended with exit code
+0. It rebuilt both levels, wrote and checked the hand-off views
+(59 files; every hand-off constraint file times its level as the
+project's constraints do; 21 models, 12,576 ports compared, 0 failed;
+each damaged input failed), then::
+
+    SIGNOFF PASS frg_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frg_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs held the release bars, and each record check passed with all
+19 figures within their bounds. The top's DRC ran the main and density
+rules on the filled top, with the engine taken as signed off by its own
+run and the bank SRAMs as the kit's black boxes; a release run leaves
+out the kit's extra rules (their run is below). The own checks, the
+isolation runs with their bad case, the hand-off manifest's bad cases,
+the fill check, ``make em``, ``make droop``, ``make hold-cells`` and
+the pictures followed and passed, each failing case failing.
+
+The layouts, equal byte for byte to the working build of 2d11a6b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first eight digits
+   * - engine ``6_final.def``
+     - 93b450ff (release 1.6's)
+   * - engine ``7_fill.def``, ``7_fill.gds``
+     - d35b6646, 55c41bce
+   * - top ``7_final.def``
+     - 8e56c818
+   * - top ``8_fill.def``, ``8_fill.gds``
+     - 336efacb, 8f12b165
+
+Figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine
+     - Top
+   * - setup / hold at sign-off
+     - +0.626 / +0.057 ns
+     - +0.652 / +0.087 ns
+   * - with fill, flow timing (func setup, hold)
+     - +0.404 / +0.065 ns
+     - +0.503 / +0.089 ns; isolated +0.585 ns
+   * - flat timing with fill, across the engine boundary
+     -
+     - +0.404 ns setup (+0.515 ns across), +0.067 ns hold (+0.390 ns
+       across)
+   * - cells after synthesis
+     - 10,461
+     - 20,837; 59,735 with the four engines
+   * - cell area, wire
+     - 311,612 um2, 1.39 m
+     - 601,818 um2, 5.02 m
+   * - power at the flood, typical
+     - 37.93 mW
+     - 205.21 mW with the engines
+   * - static drop at 1.25 times the flood
+     - VDD 0.033%, VSS 0.036%
+     - VDD 0.449%, VDD_SW 0.500%, VSS 0.598% with both levels
+   * - coverage (lines, branches)
+     - 100%, 99.19%
+     - 97.10%, 93.75%
+   * - mutants (all, control)
+     - 27 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - electromigration, supply grid, worst
+     - 16.86% (VSS Metal1)
+     - 33.58% (VDD Metal1, 0.26 um)
+   * - electromigration, clock and signal bound
+     - 14.82%
+     - 19.42%
+   * - droop, rail pair, worst
+     - 0.721 mV
+     - 16.497 mV (VDD), 18.044 mV (VDD_SW, ``u_engine3``)
+   * - hold cells
+     -
+     - 442, none on a path under 0.5 ns of setup slack, nearest
+       +0.957 ns
+   * - scan capture, 128 patterns
+     - 2,650 flops equal, 256 masked
+     - 15,439 flops equal, 1,219 masked
+   * - global route after the tree
+     -
+     - 570 tracks on 550 edges, all with free tracks; tightest area 114%;
+       2 clock nets without their rule
+
+The top's survivors of the mutant draws all have reasons on the
+testbench page. One is new in the mended top: the timebase restart
+flop without its reset, which shifts every tick by one ``clk`` cycle
+after power-up. At a release the engine's draws leave 27 of 30 and 17
+of 20, since a release does not count the memory fault run, which
+catches one survivor of each draw (the March read enable and the
+condition of its last element).
+
+The kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+EXTRA_DRC_PLACEHOLDER
+
 Release 1.7, second release run
 -------------------------------
 
-Release 1.7 is not tagged. The second run was a clone of 47169e7 (the
+The second run was a clone of 47169e7 (the
 flow of the first run with the model check's correction, the MBIST
 status crossing mend and the budget join mend) with an empty
 ``build/``, built with ``make signoff THREADS=4`` from 20:47 UTC on
@@ -131,7 +245,7 @@ extra benches and the documents, not the layout.
 Release 1.7, first release run
 ------------------------------
 
-Release 1.7 is not tagged. Its flow is commit cf9b717, which was cloned
+The first run's flow is commit cf9b717, which was cloned
 into a fresh folder beside the project's lock, with an empty
 ``build/``, and built with ``make signoff THREADS=4`` from 01:23 UTC on
 2026-12-23. The run rebuilt both levels, wrote the hand-off views and
@@ -195,8 +309,8 @@ minutes and was ended unfinished by the end of the working session.
 By then it had passed lock, design, size, structure, antenna, rtl,
 crossings, placement, equiv, coverage, grid and lvs at the release bars
 (LVS of the filled top clean), and had not yet reported its DRC, timing,
-power, drop, bench, mutants, gatesim and record checks. The top of
-release 1.7 therefore has no SIGNOFF PASS.
+power, drop, bench, mutants, gatesim and record checks, so that run
+gave the top no SIGNOFF PASS.
 
 Runs on the working build
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -262,13 +262,34 @@ Both maps are drawn by ``make top-congestion-groups`` (the map after by
 ``make pictures``), from the routing stage's report after the tree, whose
 checksum stands under each.
 
+The release's layout, with the four RTL mends
+---------------------------------------------
+
+The figures above are of release 1.7's first flow (cf9b717). The
+released layout (``7_final`` 8e56c818, the release run of 48fa246) adds
+the fifth entries of the budget queues, the slave's reset states and
+the diodes of the antenna repair on the same floorplan. Its routing
+stage reads, after the tree, 570 tracks on 550 gcell edges over the
+adjusted capacity, all with free tracks, and its tightest area 114% at
+(1728.0, 950.4) um, near bank 2; after repair 633 tracks on 620 edges,
+all with free tracks. The router again takes the clock rule off two
+nets, ``clknet_leaf_1_clock_root_out`` and
+``clknet_leaf_3_clock_root_out``. Of the 570 tracks after the tree,
+397 lie between the bank rows, 79 beside the banks on the engine side,
+51 over the banks and 40 in the band's wings; the band's logic holds
+261, the west buses 88, the engines' pins 88 and the bank pins 59
+(``make top-congestion-groups`` in that build). The rise over the first
+flow's 478 tracks was not traced beyond those shares. Detailed routing
+and the ECO end with no violation, and sign-off's routing check passes.
+
 What is left and was not checked
 --------------------------------
 
 - The global route after the tree still has gcell edges over the
   adjusted capacity (``GRT-9010``, all with free tracks), and the ECO's
-  route has a few. The router does not warn (no ``GRT-9016`` or
-  ``GRT-1288``), and the tightest area reads 104% to 108%, against the
+  route has a few. The router does not warn of congestion (no
+  ``GRT-9016`` or ``GRT-1288``), and the tightest area reads 104% to
+  114%, against the
   engine's 103%. What limits it is the traffic past the right-hand banks to
   engines 1 and 3 and the band's centre, where both directions cross.
 - The router takes the clock rule off the two nets from their leaf
