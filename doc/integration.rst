@@ -573,7 +573,7 @@ models"). Two limits apply to every model:
   on ``rst_n``, ``aresetn``, ``pwr_good`` or ``trst_n`` becomes a setup
   arc that holds the capture clock's insertion delay. Against the model,
   count such a bound from the clock at the block's pin and subtract the
-  insertion delay, or it reads up to 1.91 ns too generous at the slow
+  insertion delay, or it reads up to 2.17 ns too generous at the slow
   corner (1.05 ns at the engine).
 - Exceptions with ``-through`` or ``-to`` are left out of the model. At
   the top these are only the bounds between ``tck`` and ``clk``, which
@@ -631,7 +631,9 @@ third ``clk`` edge, counting the edge that samples the fall as the
 first. Until then the top takes the engines' outputs. The table gives
 the latest time of each step after the fall at the pin, within the
 constraints' bound on the path from the pin to the synchronizer and in
-release 1.7's layout at the slow corner.
+release 1.7's layout at the slow corner (the flat path that the timing
+model check reports in the release run: 1.130 ns to the flop and
+0.390 ns of setup).
 
 .. list-table::
    :header-rows: 1
@@ -641,26 +643,26 @@ release 1.7's layout at the slow corner.
      - Release 1.7's layout (ns)
    * - the fall reaches the synchronizer's first flop, setup included
      - 8.333
-     - 1.9
+     - 1.5
    * - the first edge, at which that flop samples the fall, a period
        late if the fall just missed the edge before
      - 16.667
-     - 10.2
+     - 9.9
    * - the second edge, at which the second flop passes the low level to
        the sequencer
      - 25.0
-     - 18.6
+     - 18.2
    * - the third edge, at which the sequencer loads ``isolate``. The
        handle stores, budget queues, counters and the parser at the west
        pins still take the unclamped engine outputs at this edge, and the
        clamps close just after it
      - 33.3
-     - 26.9
+     - 26.5
 
 VDD_SW must therefore keep the engines' outputs valid until the third
 edge and the hold time of the registers that take them. A lead time of
 34 ns leaves 0.7 ns for that hold time and for the clock skew between
-those registers and the synchronizer at the bound, and about 7 ns in
+those registers and the synchronizer at the bound, and about 7.5 ns in
 release 1.7's layout.
 
 To power up:
