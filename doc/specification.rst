@@ -496,7 +496,8 @@ The bound does not make the eight MBIST_STATUS bits arrive together. A
 bit may reach its first synchronizer stage at any time from its ``clk``
 edge to 8.333 ns after it, and the registers that launch the bits see
 that edge up to 0.271 ns apart (the top's ``clk`` skew at the slow
-corner). A ``tck`` edge in that window can therefore take some bits of a
+corner in the third whole sign-off runs; 0.274 ns in release 1.7's,
+which leaves N = 2 with 8.059 ns). A ``tck`` edge in that window can therefore take some bits of a
 change and not others. Only done (bit 0) against the result (fail, the
 engine bits and the bank bit) matters to a tester, so ``frg_bist_ctrl``
 orders these two in time. With done set N cycles after the result, the
@@ -528,7 +529,12 @@ reaches each engine clock pin that much ahead of the top's registers.
 With the parasitics of the third whole sign-off runs, the top's own
 ``clk`` registers are clocked 2.234 ns after the pin on average at the
 slow corner, with 0.271 ns of skew, and an engine register
-0.980 + 1.241 = 2.221 ns after it (run record "Own checks").
+0.980 + 1.241 = 2.221 ns after it (run record "Own checks"). In the
+release run of release 1.7 the same clock check reads 2.312 ns on
+average with 0.274 ns of skew, an engine register 1.015 + 1.240 =
+2.255 ns after the pin, and ``clk`` at the bridge's registers 0.182 ns
+after ``aclk`` at the slow corner and 0.133 ns at the fast (run record
+"Release runs").
 
 The tree builder balances each clock alone. The ``aclk`` tree is small
 and its registers lie near its pin, so before the rebuild ``aclk``
