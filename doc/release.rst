@@ -83,7 +83,9 @@ their checks, ``make em``, ``make droop``, ``make hold-cells`` and the
 pictures passed, each failing case failing (run record "Release
 runs", "Release 1.7"). The top's figures had been recorded from
 sign-off's checks on a working build whose layouts the release run
-rebuilt byte for byte. ``make sim`` passed all 12 runs on the same RTL
+rebuilt byte for byte. Sign-off's DRC alone with the kit's extra rules,
+which a release run of this size leaves out, then passed on the
+release's layouts at both levels. ``make sim`` passed all 12 runs on the same RTL
 and bench, and CI (``.ci/run`` on a clean clone with an empty HOME)
 passed on 48fa246 in 21 minutes.
 

@@ -822,3 +822,13 @@ the paths, reports and causes.
      -
      -
      - release
+   * - sign-off's DRC alone with every rule part, the kit's extra rules included, on release 1.7's layouts (the release run's build)
+     - both
+     - PASS at both levels; engine 0 markers in every part (21 minutes); top 0 counted, one M3.d marker inside ``u_engine2``'s outline on a cut piece of the engine's wiring, not counted (59 minutes)
+     -
+     -
+     -
+     -
+     - 0 (sign-off, every part)
+     -
+     - release

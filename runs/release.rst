@@ -113,7 +113,38 @@ condition of its last element).
 The kit's extra DRC rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-EXTRA_DRC_PLACEHOLDER
+A release run of this size leaves the kit's extra rules out, so
+sign-off's DRC was run alone on the release run's layouts, in the same
+build, with every rule part (``signoff run signoff/frg_top.toml --only
+drc -j 2`` and the same for the engine, 02:27 to 03:50 UTC, the top
+alone on the machine for its extra part):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+     - Markers, front-end, back-end, wells, density, extra
+     - Time
+   * - engine (``7_fill.gds`` 55c41bce)
+     - PASS, 3 of 3 items
+     - 0, 0, 0, 0, 0
+     - 21 minutes
+   * - top (``8_fill.gds`` 8f12b165)
+     - PASS, 3 of 3 items
+     - 0, 0, 0, 0, 1 inside ``u_engine2``'s outline, not counted
+     - 59 minutes, about 7 GB for the extra part
+
+The top's one extra marker is M3.d (least Metal3 area, 0.144 um2) on
+a piece of 0.52 x 0.20 um at (985.965, 723.56) um, 2 um inside the
+north edge of ``u_engine2``. The piece is the engine's own wiring.
+Sign-off's layout of the top takes the engine as a black box and keeps
+this piece of it without the engine's two via cells beside it, and it
+does not count a marker inside a black box. In the engine's GDS the
+piece joins the Metal3 pads of those vias into one polygon of
+0.1449 um2, at the limit's side, and the engine's own run with the
+extra rules reads no marker. The top's and the engine's extra rules
+thereby passed on the release's layouts.
 
 Release 1.7, second release run
 -------------------------------
