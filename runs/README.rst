@@ -832,3 +832,13 @@ the paths, reports and causes.
      - 0 (sign-off, every part)
      -
      - release
+   * - CI, ``.ci/run`` on a clean clone of 5003caa (release 1.7 with its records) with an empty HOME
+     - both
+     - passed in 18 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
