@@ -2130,12 +2130,15 @@ module frg_tb;
     int bank;
     int keys [3];
     bit [3:0] scrub_ports [4];
+    bit scrub_joined [4];
     int scrub_keys [4];
     real scrub_rate [4];
     keys = '{5, 6, 8};
     scrub_ports = '{4'b1111, 4'b0011, 4'b0111, 4'b1111};
     scrub_keys = '{4, 5, 5, 5};
     scrub_rate = '{60.0, 60.0, 40.0, 30.0};
+    // joins leave room for the scrubber's cycles only where ports repeat keys
+    scrub_joined = '{1'b1, 1'b0, 1'b0, 1'b0};
     bank = 1 + $urandom_range(2);
     for (int p = 0; p < 4; p++) tx_gap[p] = 1;
 
@@ -2166,6 +2169,9 @@ module frg_tb;
       end
     end
 
+    // before any window step, while the scrubber is idle
+    budget_joins_beside_singles();
+
     reg_write(12'h014, 32'd1);
     reg_write(12'h020, 32'd256);
     windows_fixed = 0;
@@ -2174,14 +2180,127 @@ module frg_tb;
       $display("bench: ports %4b rotate %0d keys each of bank %0d while the scrubber runs",
                scrub_ports[k], scrub_keys[k], bank);
       budget_flood($sformatf("ports %4b %0d keys, scrubbing", scrub_ports[k], scrub_keys[k]), scrub_ports[k],
-                   destinations, scrub_keys[k], 2000, scrub_rate[k] * 63.0 / 64.0);
+                   destinations, scrub_keys[k], 2000, scrub_joined[k] ? scrub_rate[k] : scrub_rate[k] * 63.0 / 64.0);
     end
+    budget_scrub_joins();
     windows_fixed = 1;
     reg_write(12'h020, 32'd1000);
     reg_write(12'h014, 32'd120000);
     budget_epoch_end_quiet();
 
     for (int p = 0; p < 4; p++) tx_gap[p] = 0;
+  endtask
+
+  // Offer every listed port one descriptor every two cycles, port p cycling
+  // through its own destinations, and count what each port takes in a
+  // window that opens warmup cycles after the ports start. Each port must
+  // take its stated rate, within 0.5 Mpps below it, and at most 0.5 Mpps
+  // above it where its rate is a share of a full bank.
+  task automatic budget_flood_window(input string label, input bit [3:0] ports,
+                                     input logic [31:0] destinations [4][$], input int warmup,
+                                     input int window, input real stated [4], input bit [3:0] share);
+    int offered;
+    real rate;
+    longint start;
+    offered = (warmup + window) / 2 + 200;
+    for (int p = 0; p < 4; p++) tx_gap[p] = 1;
+    start = cycle;
+    for (int p = 0; p < 4; p++) begin
+      if (ports[p]) begin
+        for (int i = 0; i < offered; i++) begin
+          send(p, fragment(fresh_identity(destinations[p][i % destinations[p].size()]), 0, 64, 0));
+        end
+      end
+    end
+    wait_until(start + warmup);
+    start_measure();
+    wait_until(start + warmup + window);
+    measure_on = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (ports[p]) begin
+        rate = real'(measure_count[p]) * 120.0 / real'(window);
+        $display("bench: %s port %0d %0.2f Mpps, %0d descriptors in %0d cycles",
+                 label, p, rate, measure_count[p], window);
+        if (rate < stated[p] - 0.5) begin
+          fail($sformatf("%s: port %0d at %0.2f Mpps, below %0.2f", label, p, rate, stated[p]));
+        end
+        if (share[p] && rate > stated[p] + 0.5) begin
+          fail($sformatf("%s: port %0d at %0.2f Mpps, above its share of %0.2f", label, p, rate, stated[p]));
+        end
+      end
+    end
+    drain();
+    budget_epoch_end(label);
+  endtask
+
+  // the budget key b << 9 | k for each k of a list
+  function automatic void keyed_destinations(input int bank, input int keys [$], ref logic [31:0] found [$]);
+    found.delete();
+    foreach (keys[k]) found.push_back(destination_for_key((bank << 9) | keys[k]));
+  endfunction
+
+  // Four ports, each cycling through four keys of one bank that no other
+  // port uses, with a window step every 2,000 cycles so that the scrubber
+  // runs throughout. Each request repeats the key of the request four
+  // before it, so the ports keep 60 Mpps in every bank although the
+  // scrubber takes its cycles.
+  task automatic budget_scrub_joins();
+    logic [31:0] destinations [4][$];
+    logic [31:0] found [$];
+    int keys [$];
+    real stated [4];
+    stated = '{60.0, 60.0, 60.0, 60.0};
+    reg_write(12'h014, 32'd1);
+    reg_write(12'h020, 32'd2000);
+    windows_fixed = 0;
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        keys = '{80 * p + 5, 80 * p + 12, 80 * p + 19, 80 * p + 26};
+        keyed_destinations(b, keys, found);
+        destinations[p] = found;
+      end
+      $display("bench: four ports rotate four keys each of bank %0d, window step every 2,000 cycles", b);
+      budget_flood_window($sformatf("four ports four keys, bank %0d, scrubbing", b), 4'b1111,
+                          destinations, 300, 4000, stated, 4'b0000);
+    end
+    windows_fixed = 1;
+    reg_write(12'h020, 32'd1000);
+    reg_write(12'h014, 32'd120000);
+    budget_epoch_end_quiet();
+  endtask
+
+  // Ports 0 to 2 cycle through one to four keys of one bank each, and port
+  // 3 through six or eight keys of the same bank, which never repeat within
+  // its queue entries. Ports 0 to 2 then join and keep 60 Mpps, and port 3
+  // keeps at least its share of the bank's operations, 30 million a second.
+  task automatic budget_joins_beside_singles();
+    logic [31:0] destinations [4][$];
+    logic [31:0] found [$];
+    int keys [$];
+    int lone [2];
+    int bank;
+    real stated [4];
+    stated = '{60.0, 60.0, 60.0, 30.0};
+    lone = '{6, 8};
+    bank = $urandom_range(3);
+    foreach (lone[l]) begin
+      for (int joined = 1; joined <= 4; joined++) begin
+        for (int p = 0; p < 3; p++) begin
+          keys.delete();
+          for (int k = 0; k < joined; k++) keys.push_back(80 * p + 5 + 7 * k);
+          keyed_destinations(bank, keys, found);
+          destinations[p] = found;
+        end
+        keys.delete();
+        for (int k = 0; k < lone[l]; k++) keys.push_back(245 + 7 * k);
+        keyed_destinations(bank, keys, found);
+        destinations[3] = found;
+        $display("bench: ports 0 to 2 rotate %0d keys, port 3 rotates %0d keys, all of bank %0d",
+                 joined, lone[l], bank);
+        budget_flood_window($sformatf("%0d joined keys beside %0d lone keys", joined, lone[l]), 4'b1111,
+                            destinations, 300, 8000, stated, 4'b0000);
+      end
+    end
   endtask
 
   task automatic budget_limits();
@@ -2867,8 +2986,9 @@ module frg_tb;
   // Paths of unequal length inside the AXI4-Lite slave and the register
   // file. In zero-delay RTL every register takes an input that changed just
   // before an edge alike. While race_paths is set, a change of core_down, of
-  // the slave's reset or of the register file's reset in the last PathSkew
-  // before an edge of their clock reaches the registers named below late.
+  // the slave's reset inputs or of the register file's reset in the last
+  // PathSkew before an edge of their clock reaches the registers named
+  // below late.
   // Just after the edge they are forced to what they would have taken from
   // the input's old value, and released before the next edge, so that they
   // keep it until their block next assigns them. An input that changes only
@@ -2881,16 +3001,18 @@ module frg_tb;
   int race_splits = 0;
   logic core_down_early;
   logic reset_early;
+  logic port_reset_early;
   bit late_core_down;
   bit late_reset;
+  bit late_port_reset;
+  logic awvalid_before;
+  logic wvalid_before;
   int state_before;
   logic bvalid_before;
   logic write_error_before;
   logic rvalid_before;
   logic read_error_before;
   logic [31:0] rdata_before;
-  logic [11:0] awaddr_before;
-  logic [31:0] wdata_before;
   logic clk_reset_early;
   logic access_early;
   logic [31:0] read_value_early;
@@ -2903,17 +3025,19 @@ module frg_tb;
     #(2.0 * period_ns - PathSkew);
     core_down_early = dut.u_axi_slave.core_down;
     reset_early = dut.u_axi_slave.rst_n;
+    port_reset_early = dut.u_axi_slave.port_rst_n;
     #(PathSkew - 0.01);
     late_core_down = dut.u_axi_slave.core_down !== core_down_early;
     late_reset = dut.u_axi_slave.rst_n !== reset_early;
+    late_port_reset = dut.u_axi_slave.port_rst_n !== port_reset_early;
+    awvalid_before = s_axi_awvalid;
+    wvalid_before = s_axi_wvalid;
     state_before = int'(dut.u_axi_slave.state);
     bvalid_before = dut.u_axi_slave.axi_bvalid;
     write_error_before = dut.u_axi_slave.axi_write_error;
     rvalid_before = dut.u_axi_slave.axi_rvalid;
     read_error_before = dut.u_axi_slave.axi_read_error;
     rdata_before = dut.u_axi_slave.axi_rdata;
-    awaddr_before = s_axi_awaddr;
-    wdata_before = s_axi_wdata;
   end
 
   // the register file's answer, sampled the same way before each clk edge
@@ -2965,21 +3089,21 @@ module frg_tb;
       release dut.u_axi_slave.axi_rdata;
     end
 
-    // The reset reaches state and address bits 3 and 5 before the other
-    // request flops, which take the write. 0x02C then becomes 0x004.
-    if (race_paths && late_reset && state_before == SlaveAcceptWrite) begin
+    // The slave's reset changes only at aclk edges and is never late.
+    // port_rst_n falls between edges, and only the request flop reads it:
+    // a fall in the last PathSkew before the edge that ends a write's
+    // handshake reaches it late, so it takes the write that the address
+    // and data flops already hold.
+    if (race_paths && late_reset) begin
+      fail("the AXI4-Lite slave's reset changed between aclk edges");
+    end
+    if (race_paths && late_port_reset && state_before == SlaveAcceptWrite && awvalid_before && wvalid_before) begin
       race_splits++;
-      $display("bench: slave reset changed late in AcceptWrite, request flops take %03h %08h",
-               awaddr_before & ~12'h028, wdata_before);
+      $display("bench: port_rst_n changed late in AcceptWrite, the request flop takes %03h %08h",
+               dut.u_axi_slave.bridge_addr, dut.u_axi_slave.bridge_wdata);
       force dut.u_axi_slave.bridge_request = 1'b1;
-      force dut.u_axi_slave.bridge_write = 1'b1;
-      force dut.u_axi_slave.bridge_addr = awaddr_before & ~12'h028;
-      force dut.u_axi_slave.bridge_wdata = wdata_before;
       #(2.0 * period_ns - 0.3);
       release dut.u_axi_slave.bridge_request;
-      release dut.u_axi_slave.bridge_write;
-      release dut.u_axi_slave.bridge_addr;
-      release dut.u_axi_slave.bridge_wdata;
     end
   end
 
@@ -3173,6 +3297,90 @@ module frg_tb;
 
 `endif
 
+  // A master whose reset is asynchronous drops its valid signals and moves
+  // AWADDR and WDATA as aresetn falls, in the aclk cycle after the slave
+  // has raised its ready signals for a write of WAKE_TIMEOUT (case a). A
+  // master whose reset is synchronous does the same at the first aclk edge
+  // after a fall that comes in the cycle in which its valid signals first
+  // rise (case b). The ready signals at the pins fall with aresetn, so the
+  // master sees no handshake. The write may take effect whole or not at
+  // all, and the register that the moved address names, like every other,
+  // must keep its value.
+  task automatic aresetn_moved_write(input bit sync_master, input logic [11:0] moved_addr,
+                                     input logic [31:0] moved_data, input int low_cycles);
+    logic [31:0] wake_before;
+    logic [31:0] moved_before;
+    logic [31:0] data;
+    logic [31:0] value;
+    int waited;
+    string label;
+    string kind;
+    kind = "asynchronous";
+    if (sync_master) kind = "synchronous";
+    label = $sformatf("aresetn at a write of WAKE_TIMEOUT (%s master), address moved to %03h", kind, moved_addr);
+    value = 32'd100000;
+    reg_read(12'h02C, wake_before);
+    reg_read(moved_addr, moved_before);
+    aclk_tick();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = 12'h02C;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    if (!sync_master) begin
+      waited = 0;
+      while (!(s_axi_awready && s_axi_wready) && waited < 100) begin
+        aclk_tick();
+        waited++;
+      end
+      if (!(s_axi_awready && s_axi_wready)) fail($sformatf("%s: write not ready", label));
+    end
+    #($urandom_range(1, 10) * 0.1 * period_ns);
+    aresetn = 0;
+    if (sync_master) begin
+      @(posedge aclk);
+      #0.2;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awaddr = moved_addr;
+    s_axi_wdata = moved_data;
+    #(low_cycles * period_ns - (sync_master ? 0.2 : 0.0));
+    aresetn = 1;
+    #0.3;
+    s_axi_awaddr = '0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    wait_cycles(12);
+
+    // whole or absent, and nothing else written
+    reg_read(12'h02C, data);
+    $display("bench: %s, aresetn low %0d cycles: WAKE_TIMEOUT reads %0d", label, low_cycles, data);
+    if (data !== wake_before && data !== value) begin
+      fail($sformatf("%s: WAKE_TIMEOUT reads %0d, expected %0d or %0d", label, data, wake_before, value));
+    end
+    reg_read(moved_addr, data);
+    if (data !== moved_before) begin
+      fail($sformatf("%s: register %03h reads %0d after aresetn, expected %0d", label, moved_addr, data,
+                     moved_before));
+      reg_write(moved_addr, moved_before);
+    end
+    reg_expect(12'h020, 32'h0000_FFFF, 32'(cfg_window));
+    check_settings(label, 12'h0);
+  endtask
+
+  // each register that a moved address could reach,
+  // for both kinds of master, with aresetn low for 4 to 11 clk cycles
+  task automatic aresetn_moved_writes();
+    logic [11:0] moved [6];
+    moved = '{12'h028, 12'h024, 12'h018, 12'h01C, 12'h020, 12'h014};
+    $display("bench: aresetn as the master drops a write and moves its address and data");
+    for (int i = 0; i < 12; i++) begin
+      aresetn_moved_write(i % 2 == 1, moved[i / 2], 32'(3 + 4 * i), 4 + i % 8);
+    end
+  endtask
+
   task automatic resets_bus_and_tap();
     logic [31:0] data;
     logic [1:0] resp;
@@ -3197,6 +3405,8 @@ module frg_tb;
       if (data[15:0] == value[15:0]) model.context_timeout = int'(value[15:0]);
       check_settings("after aresetn", 12'h018);
     end
+
+    aresetn_moved_writes();
 
     // trst_n in the middle of a data register shift
     $display("bench: trst_n during an IDCODE shift");
