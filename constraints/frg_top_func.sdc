@@ -114,9 +114,11 @@ set_output_delay {*}$test -min 0.0 [get_ports tdo]
 # pwr_good reaches only a two-stage synchronizer. Each reset clears the
 # registers of its own clock at once through its reset synchronizer (in test
 # mode, straight from the pin). rst_n reaches aclk only through clk registers
-# and the live flag's synchronizer, and aresetn also holds the AXI4-Lite
-# outputs low. Bound each by one period of the clock that samples it and
-# drop the meaningless hold check.
+# and the live flag's synchronizer. aresetn also holds the AXI4-Lite outputs
+# low, and reaches the slave's request register, which alone decides from
+# it and the valid signals whether an access is taken; the slave's other
+# registers take it through a two-stage synchronizer. Bound each by one
+# period of the clock that samples it and drop the meaningless hold check.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports pwr_good]
 set_false_path -hold -from [get_ports pwr_good]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]

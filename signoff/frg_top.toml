@@ -157,7 +157,7 @@ reason = "the board's power-good, sampled by u_power_good_sync"
 scheme = "reset"
 from = ["rst_n", "aresetn", "trst_n"]
 modes = ["func", "isolated"]
-reason = "each clock's reset, asserted at any time and released through its own two-flop synchronizer. rst_n reaches aclk only as the live flag through u_core_live_sync, which no reset clears, and aresetn reaches the AXI4-Lite slave's registers through u_slave_reset_sync, so both change there only at aclk edges"
+reason = "each clock's reset, asserted at any time and released through its own two-flop synchronizer. rst_n reaches aclk only as the live flag through u_core_live_sync, which no reset clears, so it changes there only at aclk edges. aresetn reaches the AXI4-Lite slave's registers through u_slave_reset_sync, and from its reset synchronizer only the output gates and the one register that decides whether an access is taken, bridge_request, so an access is taken only at a handshake that the pins showed and no two registers can take the fall at different edges"
 
 [[crossing]]
 scheme = "other"

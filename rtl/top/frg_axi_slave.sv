@@ -55,7 +55,9 @@ module frg_axi_slave (
 
   // rst_n and core_down change only at aclk edges, so every register here
   // takes each of them at the same edge and a write to the clk side is
-  // whole or absent.
+  // whole or absent. port_rst_n falls with aresetn, between edges, and
+  // only bridge_request reads it, so that one register alone decides
+  // whether an access is taken.
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
       state <= Idle;
@@ -73,27 +75,37 @@ module frg_axi_slave (
     end else begin
       case (state)
 
-        // Accept a write before a read
+        // Accept a write before a read, and copy its address and data at
+        // the edge that first sees it offered, before the ready signals rise
         Idle: begin
           if (!core_down && !bridge_ack) begin
             if (s_axi_awvalid && s_axi_wvalid) begin
               state <= AcceptWrite;
               axi_write_ready <= 1'b1;
+              bridge_write <= 1'b1;
+              bridge_addr <= s_axi_awaddr;
+              bridge_wdata <= s_axi_wdata;
             end else if (s_axi_arvalid) begin
               state <= AcceptRead;
               axi_arready <= 1'b1;
+              bridge_write <= 1'b0;
+              bridge_addr <= s_axi_araddr;
+              bridge_wdata <= '0;
             end
           end
         end
-        // Take the access only if the ready that the master saw was high
+        // Take the access only at a handshake that the pins show: its valid
+        // signals still high, and the ready signals not yet held low by
+        // port_rst_n. A master in reset drops its valid signals, and one
+        // whose reset is synchronous may still hold them, so both are
+        // needed. bridge_request alone takes this decision; the other
+        // registers move to Busy either way, which returns to Idle at once
+        // if nothing was taken.
         AcceptWrite: begin
           axi_write_ready <= 1'b0;
           if (!core_down) begin
             state <= Busy;
-            bridge_request <= 1'b1;
-            bridge_write <= 1'b1;
-            bridge_addr <= s_axi_awaddr;
-            bridge_wdata <= s_axi_wdata;
+            bridge_request <= s_axi_awvalid && s_axi_wvalid && port_rst_n;
           end else begin
             state <= Idle;
           end
@@ -102,10 +114,7 @@ module frg_axi_slave (
           axi_arready <= 1'b0;
           if (!core_down) begin
             state <= Busy;
-            bridge_request <= 1'b1;
-            bridge_write <= 1'b0;
-            bridge_addr <= s_axi_araddr;
-            bridge_wdata <= '0;
+            bridge_request <= s_axi_arvalid && port_rst_n;
           end else begin
             state <= Idle;
           end
@@ -113,7 +122,9 @@ module frg_axi_slave (
 
         // Wait for the answer or a core reset
         Busy: begin
-          if (core_down) begin
+          if (!bridge_request) begin
+            state <= Idle;
+          end else if (core_down) begin
             state <= Respond;
             bridge_request <= 1'b0;
             if (bridge_write) begin
