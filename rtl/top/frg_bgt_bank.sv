@@ -62,29 +62,39 @@ module frg_bgt_bank
   logic [5:0] scrub_wait;
 
   logic [1:0] first_engine;
+  logic [1:0] turn;
+  logic [Engines-1:0] served;
 
   // Pick an engine round-robin, among those with joined requests in this
   // bank if there are any. Under contention the bank's cycles then go to
   // operations that carry several requests, and a lone request waits only
-  // for cycles that none of them wants.
+  // for cycles that none of them wants. The turn passes to the next engine
+  // at every operation for requests, and an engine whose turn it is goes
+  // first if it has a request and no operation took one of its requests
+  // since its last turn. Every engine with requests thus gets at least one
+  // operation in four, its share of a bank that no request joins.
   logic                   enable;
   logic [Engines-1:0]     request;
   logic [Engines-1:0]     preferred;
+  logic [1:0]             rotated;
   logic [1:0]             winner;
   logic                   any_request;
+  logic                   turn_owed;
 
   assign enable = !hold && !clear_pending && !clear_active && !bist_en;
   assign request = head_valid & {Engines{enable}};
   assign any_request = |request;
   assign preferred = (|(request & head_joined)) ? (request & head_joined) : request;
+  assign turn_owed = request[turn] && !served[turn];
 
   always_comb begin
-    winner = first_engine;
+    rotated = first_engine;
     for (int k = Engines - 1; k >= 0; k--) begin
       if (preferred[2'(first_engine + 2'(k))]) begin
-        winner = 2'(first_engine + 2'(k));
+        rotated = 2'(first_engine + 2'(k));
       end
     end
+    winner = turn_owed ? turn : rotated;
   end
 
   // Merge the heads of other engines with the winner's key
@@ -136,8 +146,18 @@ module frg_bgt_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_engine <= '0;
+      turn <= '0;
+      served <= '0;
     end else if (request_issue) begin
       first_engine <= winner + 2'd1;
+      turn <= turn + 2'd1;
+      for (int e = 0; e < Engines; e++) begin
+        if (2'(e) == turn) begin
+          served[e] <= 1'b0;
+        end else if (merge[e]) begin
+          served[e] <= 1'b1;
+        end
+      end
     end
   end
 
