@@ -60,7 +60,15 @@ package frg_pkg;
   // budget link between an engine and the top
   localparam int BudgetKeyWidth = 11;
   localparam int BudgetCredits = 4;
-  localparam int BudgetPending = 8;
+  localparam int BudgetPending = 12;
+  // answer slot numbers, ranks of a request among those of its key (0 to
+  // BudgetPending - 1), and counts and thresholds (0 to BudgetPending)
+  localparam int BudgetSlotWidth = $clog2(BudgetPending);
+  localparam int BudgetCountWidth = $clog2(BudgetPending + 1);
+  // Room under the limit from which every request of a bank operation
+  // passes. An operation carries at most four engines' BudgetPending
+  // requests, 48, and below 64 the room is its own low six bits.
+  localparam int BudgetRoomWide = 64;
 
   // keyed hash
   localparam int HashKeyWidth = 96;

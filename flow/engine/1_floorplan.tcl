@@ -56,6 +56,10 @@ set site_height 3.78
 set core_width [expr {$width - 2 * $edge_x}]
 set core_area [expr {$final_area / $utilization + 4 * $ram_width * $ram_height}]
 set rows [expr {int(ceil($core_area / $core_width / $site_height))}]
+set free_area [expr {$frozen_rows * $site_height * $core_width - 4 * $ram_width * $ram_height}]
+puts [format "floorplan: the netlist asks for %d rows, the outline stays at %d, %.1f%% of the free area after tree and repair" \
+  $rows $frozen_rows [expr {100.0 * $final_area / $free_area}]]
+set rows $frozen_rows
 set height [expr {$rows * $site_height + 2 * $edge_y}]
 puts [format "floorplan: outline %.2f x %.2f um, core %.2f x %.2f um, %d rows, band %.1f um" \
   $width $height $core_width [expr {$rows * $site_height}] $rows [expr {$rows * $site_height - 2 * $ram_height}]]

@@ -8,7 +8,12 @@ set_thread_count $::env(THREADS)
 source flow/common/libraries.tcl
 
 # Floorplan
+# The outline was sized from the netlist at 52% utilization until the RTL
+# freeze and is now fixed at the 180 rows of that derivation, since the
+# top's floorplan, pins and supply taps are built around it. Later RTL
+# changes fill it further; the floorplan stage reports by how much.
 set utilization 0.52
+set frozen_rows 180
 set tree_and_repair_growth 1.13
 set pin_track_share 0.45
 set sram_halo 5.0

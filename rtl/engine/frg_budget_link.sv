@@ -13,10 +13,10 @@ module frg_budget_link
 );
 
   logic [2:0] credits;
-  logic [3:0] outstanding;
+  logic [BudgetCountWidth-1:0] outstanding;
 
   // send only with a credit and room for the answer
-  assign request = pending && (credits != 3'd0) && (outstanding != 4'(BudgetPending));
+  assign request = pending && (credits != 3'd0) && (outstanding != BudgetCountWidth'(BudgetPending));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

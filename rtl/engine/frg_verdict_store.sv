@@ -17,7 +17,12 @@ module frg_verdict_store
   output logic        empty
 );
 
-  localparam int PointerWidth = $clog2(BudgetPending);
+  localparam int PointerWidth = BudgetSlotWidth;
+
+  // the slot after a slot, in a ring of BudgetPending
+  function automatic logic [PointerWidth-1:0] next_slot(input logic [PointerWidth-1:0] slot);
+    return (slot == PointerWidth'(BudgetPending - 1)) ? '0 : slot + 1'b1;
+  endfunction
 
   logic [PointerWidth-1:0]  push_pointer;
   logic [PointerWidth-1:0]  answer_pointer;
@@ -73,17 +78,17 @@ module frg_verdict_store
     end else begin
       if (push) begin
         merged[push_pointer] <= 1'b1;
-        push_pointer <= push_pointer + 1'b1;
+        push_pointer <= next_slot(push_pointer);
       end
       if (answer) begin
         answered[answer_pointer] <= 1'b1;
         over[answer_pointer] <= answer_over;
-        answer_pointer <= answer_pointer + 1'b1;
+        answer_pointer <= next_slot(answer_pointer);
       end
       if (emit) begin
         merged[emit_pointer] <= 1'b0;
         answered[emit_pointer] <= 1'b0;
-        emit_pointer <= emit_pointer + 1'b1;
+        emit_pointer <= next_slot(emit_pointer);
       end
     end
   end

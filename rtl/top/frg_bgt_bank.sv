@@ -9,11 +9,11 @@ module frg_bgt_bank
   input  logic                                 rst_n,
   input  logic [Engines-1:0]                   head_valid,
   input  logic [Engines-1:0][8:0]              head_addr,
-  input  logic [Engines-1:0][3:0]              head_count,
+  input  logic [Engines-1:0][BudgetCountWidth-1:0] head_count,
   input  logic [Engines-1:0]                   head_joined,
   output logic [Engines-1:0]                   grant,
   input  logic [Engines-1:0]                   late_join,
-  output logic [Engines-1:0][3:0]              result_threshold,
+  output logic [Engines-1:0][BudgetCountWidth-1:0] result_threshold,
   input  logic [15:0]                          budget_limit,
   input  logic                                 limit_zero,
   input  logic                                 limit_wide,
@@ -34,18 +34,21 @@ module frg_bgt_bank
   output logic [31:0]                          capture_data
 );
 
+  // An operation carries at most BudgetPending requests of each engine
+  localparam int TotalWidth = $clog2(Engines * BudgetPending + 1);
+
   // Hold each operation from read to capture (s1) and while it is modified (s2)
   logic                                 s1_valid;
   logic [8:0]                           s1_addr;
-  logic [Engines-1:0][3:0]              s1_count;
+  logic [Engines-1:0][BudgetCountWidth-1:0] s1_count;
   logic [Engines-1:0]                   s1_late;
   logic                                 s1_forward1;
   logic                                 s1_forward2;
 
   logic                                 s2_valid;
   logic [8:0]                           s2_addr;
-  logic [5:0]                           s2_total;
-  logic [Engines-1:1][4:0]              s2_prefix;
+  logic [TotalWidth-1:0]                s2_total;
+  logic [Engines-1:1][TotalWidth-1:0]   s2_prefix;
   logic [2:0]                           s2_source;
 
   logic [31:0] write_data;
@@ -176,7 +179,7 @@ module frg_bgt_bank
       s1_forward1 <= op_forward1;
       s1_forward2 <= op_forward2;
       for (int e = 0; e < Engines; e++) begin
-        s1_count[e] <= grant[e] ? head_count[e] : 4'd0;
+        s1_count[e] <= grant[e] ? head_count[e] : '0;
         s1_late[e] <= grant[e] && late_join[e];
       end
     end
@@ -184,14 +187,14 @@ module frg_bgt_bank
 
   // Order the merged engines by number, each with any request that joined
   // its entry at the grant
-  logic [Engines-1:0][5:0] prefix;
-  logic [5:0]              total;
+  logic [Engines-1:0][TotalWidth-1:0] prefix;
+  logic [TotalWidth-1:0]              total;
 
   always_comb begin
     total = '0;
     for (int e = 0; e < Engines; e++) begin
       prefix[e] = total;
-      total = total + {2'b00, s1_count[e]} + {5'd0, s1_late[e]};
+      total = total + TotalWidth'(s1_count[e]) + TotalWidth'(s1_late[e]);
     end
   end
 
@@ -208,7 +211,7 @@ module frg_bgt_bank
       s2_addr <= s1_addr;
       s2_total <= total;
       for (int e = 1; e < Engines; e++) begin
-        s2_prefix[e] <= prefix[e][4:0];
+        s2_prefix[e] <= prefix[e];
       end
       s2_source[0] <= !s1_forward1 && !s1_forward2;
       s2_source[1] <= s1_forward1;
@@ -240,7 +243,7 @@ module frg_bgt_bank
   always_comb begin
     same_window = base[31:16] == window_now;
     count_found = same_window ? base[15:0] : 16'd0;
-    count_sum = {1'b0, count_found} + {11'd0, s2_total};
+    count_sum = {1'b0, count_found} + 17'(s2_total);
     count_new = count_sum[16] ? 16'hffff : count_sum[15:0];
     write_data = {window_now, count_new};
   end
@@ -248,12 +251,13 @@ module frg_bgt_bank
   // An answer is over when the count that its request finds reaches the
   // limit. The requests of an engine find the count plus those of lower
   // engines, so each engine gets the rank from which its answers are over
-  // (0 to 8). The room left under the limit matters only below 40, where its
-  // low six bits give it, so two compares replace a full subtract here.
+  // (0 to BudgetPending). The room left under the limit matters only below
+  // BudgetRoomWide (64), where its low six bits give it, so two compares
+  // replace a full subtract here.
   logic       room_none;
   logic       room_wide;
   logic [5:0] room_low;
-  logic [6:0] room_engine [Engines];
+  logic [7:0] room_engine [Engines];
 
   always_comb begin
     if (same_window) begin
@@ -266,17 +270,17 @@ module frg_bgt_bank
       room_low = budget_limit[5:0];
     end
     for (int e = 0; e < Engines; e++) begin
-      room_engine[e] = {1'b0, room_low} - ((e == 0) ? 7'd0 : {2'b00, s2_prefix[e]});
+      room_engine[e] = 8'(room_low) - ((e == 0) ? 8'd0 : 8'(s2_prefix[e]));
       if (room_none) begin
-        result_threshold[e] = 4'd0;
+        result_threshold[e] = '0;
       end else if (room_wide) begin
-        result_threshold[e] = 4'd8;
-      end else if (room_engine[e][6] || room_engine[e] == 7'd0) begin
-        result_threshold[e] = 4'd0;
-      end else if (room_engine[e] >= 7'd8) begin
-        result_threshold[e] = 4'd8;
+        result_threshold[e] = BudgetCountWidth'(BudgetPending);
+      end else if (room_engine[e][7] || room_engine[e] == 8'd0) begin
+        result_threshold[e] = '0;
+      end else if (room_engine[e] >= 8'(BudgetPending)) begin
+        result_threshold[e] = BudgetCountWidth'(BudgetPending);
       end else begin
-        result_threshold[e] = room_engine[e][3:0];
+        result_threshold[e] = BudgetCountWidth'(room_engine[e]);
       end
     end
   end

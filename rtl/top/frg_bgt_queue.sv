@@ -13,11 +13,11 @@ module frg_bgt_queue
   output logic                          credit,
   output logic [Banks-1:0]              head_valid,
   output logic [Banks-1:0][8:0]         head_addr,
-  output logic [Banks-1:0][3:0]         head_count,
+  output logic [Banks-1:0][BudgetCountWidth-1:0] head_count,
   output logic [Banks-1:0]              head_joined,
   input  logic [Banks-1:0]              grant,
   output logic [Banks-1:0]              late_join,
-  input  logic [Banks-1:0][3:0]         result_threshold,
+  input  logic [Banks-1:0][BudgetCountWidth-1:0] result_threshold,
   output logic                          rsp_valid,
   output logic                          rsp_over,
   output logic                          idle
@@ -45,7 +45,7 @@ module frg_bgt_queue
 
   logic [Entries-1:0]                      entry_valid;
   logic [Entries-1:0][BudgetKeyWidth-1:0]  entry_key;
-  logic [Entries-1:0][3:0]                 entry_count;
+  logic [Entries-1:0][BudgetCountWidth-1:0] entry_count;
   logic [Entries-1:0][Slots-1:0]           entry_mask;
   logic [Entries-1:0][Entries-1:0]         entry_older;
   logic [Pairs-1:0]                        pair_older;
@@ -53,12 +53,12 @@ module frg_bgt_queue
   logic [Slots-1:0]      slot_busy;
   logic [Slots-1:0]      slot_done;
   logic [Slots-1:0]      slot_over;
-  logic [Slots-1:0][2:0] slot_rank;
+  logic [Slots-1:0][BudgetSlotWidth-1:0] slot_rank;
   logic [Slots-1:0][1:0] slot_bank;
   logic [Slots-1:0]      slot_granted;
   logic [Slots-1:0]      slot_read;
-  logic [2:0]            slot_head;
-  logic [2:0]            slot_tail;
+  logic [BudgetSlotWidth-1:0] slot_head;
+  logic [BudgetSlotWidth-1:0] slot_tail;
   logic [Slots-1:0]      tail_onehot;
 
   // Keep one age bit for each pair of entries, the lower one being older
@@ -108,7 +108,7 @@ module frg_bgt_queue
       head_addr[b] = '0;
       head_count[b] = '0;
       for (int i = 0; i < Entries; i++) begin
-        head_joined[b] = head_joined[b] | (candidate[b][i] && entry_count[i][3:1] != 3'd0);
+        head_joined[b] = head_joined[b] | (candidate[b][i] && entry_count[i] > BudgetCountWidth'(1));
         if (head_select[b][i]) begin
           head_addr[b] = head_addr[b] | entry_key[i][8:0];
           head_count[b] = head_count[b] | entry_count[i];
@@ -150,7 +150,7 @@ module frg_bgt_queue
   logic [Entries-1:0] allocate;
   logic               join_request;
   logic               new_request;
-  logic [2:0]         join_rank;
+  logic [BudgetSlotWidth-1:0] join_rank;
 
   always_comb begin
     for (int i = 0; i < Entries; i++) begin
@@ -168,7 +168,7 @@ module frg_bgt_queue
     join_rank = '0;
     for (int i = 0; i < Entries; i++) begin
       if (match[i]) begin
-        join_rank = join_rank | entry_count[i][2:0];
+        join_rank = join_rank | BudgetSlotWidth'(entry_count[i]);
       end
     end
   end
@@ -190,6 +190,11 @@ module frg_bgt_queue
 
   assign tail_onehot = Slots'(1) << slot_tail;
 
+  // the slot after a slot, in a ring of Slots
+  function automatic logic [BudgetSlotWidth-1:0] next_slot(input logic [BudgetSlotWidth-1:0] slot);
+    return (slot == BudgetSlotWidth'(Slots - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
@@ -205,13 +210,13 @@ module frg_bgt_queue
           entry_valid[i] <= 1'b0;
         end
         if (join_request && match[i]) begin
-          entry_count[i] <= entry_count[i] + 4'd1;
+          entry_count[i] <= entry_count[i] + 1'b1;
           entry_mask[i] <= entry_mask[i] | tail_onehot;
         end
         if (allocate[i]) begin
           entry_valid[i] <= 1'b1;
           entry_key[i] <= req_key;
-          entry_count[i] <= 4'd1;
+          entry_count[i] <= BudgetCountWidth'(1);
           entry_mask[i] <= tail_onehot;
           for (int j = 0; j < Entries; j++) begin
             if (j < i) begin
@@ -286,14 +291,14 @@ module frg_bgt_queue
       if (req_valid) begin
         slot_busy[slot_tail] <= 1'b1;
         slot_done[slot_tail] <= 1'b0;
-        slot_rank[slot_tail] <= join_request ? join_rank : 3'd0;
+        slot_rank[slot_tail] <= join_request ? join_rank : '0;
         slot_bank[slot_tail] <= joined_bank;
-        slot_tail <= slot_tail + 3'd1;
+        slot_tail <= next_slot(slot_tail);
       end
       if (answer_ready) begin
         slot_busy[slot_head] <= 1'b0;
         slot_done[slot_head] <= 1'b0;
-        slot_head <= slot_head + 3'd1;
+        slot_head <= next_slot(slot_head);
       end
     end
   end
@@ -343,7 +348,7 @@ module frg_bgt_queue
       assert (!(new_request && &entry_valid))
         else $error("budget request without a free queue entry");
       assert (!(req_valid && slot_busy[slot_tail]))
-        else $error("more than eight unanswered budget requests");
+        else $error("more than %0d unanswered budget requests", BudgetPending);
       for (int b = 0; b < Banks; b++) begin
         assert (head_valid[b] == |head_select[b])
           else $error("budget queue entries of bank %0d without a head", b);

@@ -34,7 +34,7 @@ module frg_budget
   // Signals by engine, then bank
   logic [Ports-1:0][Banks-1:0]                    head_valid;
   logic [Ports-1:0][Banks-1:0][8:0]               head_addr;
-  logic [Ports-1:0][Banks-1:0][3:0]               head_count;
+  logic [Ports-1:0][Banks-1:0][BudgetCountWidth-1:0] head_count;
   logic [Ports-1:0][Banks-1:0]                    head_joined;
   logic [Ports-1:0][Banks-1:0]                    grant;
   logic [Ports-1:0][Banks-1:0]                    late_join;
@@ -43,11 +43,11 @@ module frg_budget
   // Signals by bank, then engine
   logic [Banks-1:0][Ports-1:0]                    bank_head_valid;
   logic [Banks-1:0][Ports-1:0][8:0]               bank_head_addr;
-  logic [Banks-1:0][Ports-1:0][3:0]               bank_head_count;
+  logic [Banks-1:0][Ports-1:0][BudgetCountWidth-1:0] bank_head_count;
   logic [Banks-1:0][Ports-1:0]                    bank_head_joined;
   logic [Banks-1:0][Ports-1:0]                    bank_grant;
   logic [Banks-1:0][Ports-1:0]                    bank_late_join;
-  logic [Banks-1:0][Ports-1:0][3:0]               result_threshold;
+  logic [Banks-1:0][Ports-1:0][BudgetCountWidth-1:0] result_threshold;
   logic [Banks-1:0]                               bank_clear_busy;
   logic [Banks-1:0]                               bank_idle;
 
@@ -67,8 +67,8 @@ module frg_budget
     end else begin
       limit <= budget_limit;
       limit_zero <= budget_limit == 16'd0;
-      limit_wide <= budget_limit >= 16'd40;
-      limit_less_wide <= budget_limit - 16'd40;
+      limit_wide <= budget_limit >= 16'(BudgetRoomWide);
+      limit_less_wide <= budget_limit - 16'(BudgetRoomWide);
     end
   end
 
@@ -88,7 +88,7 @@ module frg_budget
   end
 
   // Transpose between engines and banks
-  logic [Ports-1:0][Banks-1:0][3:0]               port_result_threshold;
+  logic [Ports-1:0][Banks-1:0][BudgetCountWidth-1:0] port_result_threshold;
 
   always_comb begin
     for (int p = 0; p < Ports; p++) begin
