@@ -139,8 +139,8 @@ given here, and a check that has its own make target is named by it.
      - Joined requests produced answers that credits did not limit, so
        answers could be lost.
      - high
-     - An engine holds at most 8 unanswered requests, and the answer
-       store has 8 slots per engine.
+     - An engine holds at most 12 unanswered requests, and the answer
+       store has 12 slots per engine.
      - ``+test=budget``, requests that join at the grant in a loaded
        bank, with an assertion on the answer slots in the budget queue
    * - R15

@@ -65,7 +65,12 @@ A reset of one domain alone has these effects:
        Counters and traffic are unaffected, and so is every register
        but the one that a write in flight addresses. An access in flight
        gets no response, and a write in flight may or may not take
-       effect, but never in part. An access offered from the rise of
+       effect, but never in part. From the fall on, no address and no
+       data from the pins reach the register file: an access is taken
+       only at an ``aclk`` edge before the fall at which its valid
+       signals and the ready signals at the pins are high, with the
+       address and data that the master offered. An access offered
+       from the rise of
        ``aresetn`` on is accepted at the sixth rising edge of ``aclk``
        after it, never earlier.
    * - ``trst_n``
@@ -156,20 +161,22 @@ queue of earlier descriptors) can make it longer, never shorter than 8.
 
 Each port sustains one descriptor every two cycles (60 Mpps) for any
 sequence of identities, including back-to-back descriptors of one
-datagram. This design misses that rate where several ports load one
-budget bank, each with budget keys that no other port uses, so that one
-bank operation must carry more than one request of a port. The cases
+datagram. Ports that load one budget bank, each with budget keys that
+no other port uses, keep that rate while each port rotates through four
+such keys or fewer, three or four of them on one bank, whether the
+budget scrubber runs or not. This design misses the rate where a port
+rotates through five or more such keys, because none of its requests
+then join and each takes a bank operation of its own. The cases
 measured by the testbench are these:
 
-- Three or four ports that each rotate through five or more such keys
-  get 40 or 30 Mpps, because none of their requests join.
+- Three or four such ports get 40 or 30 Mpps, their even shares of the
+  bank.
+- One such port in a bank that three ports on four keys or fewer also
+  load gets 30 Mpps, its share of one bank operation in four, while the
+  other three keep 60 Mpps.
 - While the budget scrubber runs after a window step, it takes one
-  cycle in 64 of a busy bank. Four ports on four such keys each and two
-  ports on five or more then get about 59.1 Mpps, and the ports of the
-  case above about 39.4 and 29.5 Mpps.
-
-Three ports that each rotate through four such keys or fewer keep
-60 Mpps, and four such ports do so while the scrubber is idle.
+  cycle in 64 of a busy bank. Two such ports on one bank then get about
+  59.1 Mpps, and three or four about 39.4 and 29.5 Mpps.
 
 Context table
 -------------
@@ -709,7 +716,7 @@ which force them to 0 while the engine is isolated.
      - scan
 
 The engine starts with 4 request credits after reset. It sends a request
-only while it holds a credit and has fewer than 8 requests without an
+only while it holds a credit and has fewer than 12 requests without an
 answer. The top returns credits, one a cycle, while the engine's credits
 fit in the free entries of its request queue. The answers of one engine never exceed one per cycle, and the top
-holds up to 8 unanswered requests per engine, so no answer is lost.
+holds up to 12 unanswered requests per engine, so no answer is lost.

@@ -147,7 +147,7 @@ The table follows the engine RTL in ``rtl/engine``. Edge e0 is the
      -
 
 The budget request is sent in the cycle after e1 whenever the engine
-holds a credit and has fewer than 8 requests without an answer. The read
+holds a credit and has fewer than 12 requests without an answer. The read
 waits for the request to go out, so a descriptor without a credit stays
 in the hash register. A descriptor that misses the read cycle is read
 one cycle later, but its verdict still leaves at e7, because the budget
@@ -162,7 +162,7 @@ budget answer registered three edges after the request, measured a
 latency of 8 cycles in every case and 64 verdicts in 127 cycles on one
 context.
 
-The pending verdict store has 8 slots, one for each request that can be
+The pending verdict store has 12 slots, one for each request that can be
 without an answer. A verdict whose rules gave forward becomes code 8
 when its answer is "over". ``time_now`` and ``cfg_ctx_timeout`` are
 sampled in the merge stage, and the stale threshold (``time_now`` less
@@ -240,16 +240,21 @@ engine can have a request in flight in every bank.
 Each bank grants one operation a cycle. A round-robin arbiter picks an
 engine, and the heads of the other engines with the same key are
 granted in the same operation, so one read-modify-write adds the counts
-of all of them. The arbiter picks only among the engines that have an
-entry with joined requests in the bank, if there are any. A contended
-bank then spends its cycles on operations that carry several requests,
-and a lone request waits only for cycles that none of them wants.
-Without contention a request is granted at once. The arbiter takes each
+of all of them. The arbiter picks among the engines that have an entry
+with joined requests in the bank, if there are any, so a contended bank
+spends most of its cycles on operations that carry several requests. A
+turn also passes from engine to engine at every operation for requests,
+and the engine whose turn it is goes first if it has a request and no
+operation has taken one of its requests since its last turn. Every
+engine with requests in the bank therefore gets at least one operation
+in four, beside engines whose requests join as well as beside engines
+whose requests do not. Without contention a request is granted at
+once. The arbiter takes each
 engine's valid and joined flags from the queue's entries rather than
 from its head, so it does not wait for the age compare.
 
-An engine holds at most 8 requests without an answer, and the top keeps
-an answer store of 8 slots for each engine, in which every request gets
+An engine holds at most 12 requests without an answer, and the top keeps
+an answer store of 12 slots for each engine, in which every request gets
 its own slot in request order. A joined request records its rank in its
 entry. For each operation the bank returns, for each engine, how many of
 that engine's requests found a count below BUDGET_LIMIT, with the
@@ -284,24 +289,36 @@ A bank completes one operation a cycle, so four ports at 60 Mpps on one
 bank need two requests in every operation. Joins keep every port at
 60 Mpps while each port's requests in one bank rotate through at most
 four keys, because the fifth request then joins the entry of the first.
-The case that remains is several ports that each rotate through five or
-more keys of one bank, none shared with another port. Five entries of
+An engine then has about two requests waiting in each of its four
+entries and more in the bank's pipeline. When the scrubber takes a
+cycle of such a bank, the requests that wait for it join the entries
+that follow, so later operations carry three requests of an entry and
+the ports keep 60 Mpps. An engine may hold 12 requests without an
+answer so that this backlog does not stop it sending, which the
+testbench's cases of four ports on four keys with the scrubber running
+show.
+
+The case that remains is ports that each rotate through five or more
+keys of one bank, none shared with another port. Five entries of
 different keys leave the engine without a credit until one of them is
 granted, so the request that would join goes out only after its entry
-has left. Nothing then joins, and the ports share 120 million
-operations a second, so three such ports get 40 Mpps and four get
-30 Mpps.
+has left. Nothing then joins, and such ports share the bank's 120
+million operations a second: three of them get 40 Mpps, four get
+30 Mpps, and one beside three ports whose requests join gets its turn,
+one operation in four, and 30 Mpps.
 
 While the scrubber runs, a bank that is busy every cycle gives it one
-cycle in 64. Ports that need every cycle of one bank then get 63/64 of
-their rate: about 59.1 Mpps for four ports on four keys each and for two
-ports on five or more keys each, and about 39.4 and 29.5 Mpps for three
-and four ports on five or more keys each. The scrubber runs for
+cycle in 64. Ports whose requests do not join and that need every cycle
+of one bank then get 63/64 of their rate: about 59.1 Mpps for two ports
+on five or more keys each, and about 39.4 and 29.5 Mpps for three and
+four. The scrubber runs for
 up to 32,768 cycles after each window step, which at the reset window
 of one second is under 0.1% of the time. The run ``+test=budget`` of
-the testbench measured these cases as follows (each port offered one
-descriptor every two cycles, four ports on four and on five keys in
-each of the four banks).
+``make sim`` on the RTL of release 1.8 measured these cases as follows
+(each port offered one descriptor every two cycles; four ports on four
+and on five keys in each of the four banks; the scrubber kept running by
+a window step every 256 cycles in one bank and, for four ports on four
+keys, every 2,000 cycles in each bank).
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +334,7 @@ each of the four banks).
    * - 4
      - 4
      - 60.00
-     - 59.00 to 59.15
+     - 60.00
    * - 2
      - 5
      -
@@ -330,6 +347,10 @@ each of the four banks).
      - 5, 6, 8
      - 30.00 to 30.12
      - 29.53 (5 keys)
+   * - 3, and 1 more
+     - 1 to 4, and 6 or 8 on the one more
+     - 60.00, and 30.00 on the one more
+     -
 
 Handle store and power loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,12 +360,10 @@ entries for its port and removes it when the port's verdict leaves. The
 port's ready falls while the FIFO is full, so it never overflows. At one
 descriptor every two cycles and a latency of 8 cycles, about four
 handles are in flight. While the budget answers are held back, an engine
-can hold about 21 descriptors (12 in its queue, one in the hash register
-and up to 8 with a request out), and the FIFO then closes the port at
-16, before the engine's queue is full. The FIFO was sized when the queue
-depth was planned at 8, and it was kept at 16 for the depth of 12
-because it limits a port only while the answers are held back, when the
-budget path already sets the rate. After a power loss every handle left
+can hold about 25 descriptors (12 in its queue, one in the hash register
+and up to 12 with a request out), and the FIFO then closes the port at
+16, before the engine's queue is full. The FIFO limits a port only while
+the answers are held back, when the budget path already sets the rate. After a power loss every handle left
 is sent as verdict 9, one a cycle in order of acceptance, while the
 engine is clamped. The port stays closed until its FIFO is empty and the
 sequencer is back in ON.
@@ -456,10 +475,22 @@ if ``core_down`` has risen meanwhile. An answer that the register file
 gives at the first ``clk`` edge after the fall, which can mix values
 from before and after the reset, never goes out as OKAY. The slave's own
 registers take ``aresetn`` from a two-stage synchronizer behind its
-reset synchronizer, so all of them take the reset at one ``aclk`` edge
-and a write in flight reaches the register file whole or not at all.
+reset synchronizer, so all of them take the reset at one ``aclk`` edge.
 The outputs are held low by the reset synchronizer's output, which falls
-with the pin.
+with the pin, while the slave's registers run on until the synchronized
+reset reaches them. The slave copies an access's address and data at the
+edge at which it first sees the access offered, before it raises its
+ready signals, and passes them to the register file only if the access
+is taken at the next edge. One register, the bridge's request, takes
+that decision: it rises only if the valid signals are still high at
+that edge and the reset synchronizer's output has not fallen, that is,
+only at a handshake that the pins show. A master in reset drops its
+valid signals, and one whose reset is synchronous may still hold them,
+so both are needed. The other registers move on to wait for the answer
+either way, and return at once if nothing was taken. A write in flight
+therefore reaches the register file whole, with the address and data
+that the master offered, or not at all, and no address or data from
+the pins after the fall reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +518,9 @@ with the pin.
    * - ``aresetn`` to the slave's registers
      - two-stage synchronizer behind the reset synchronizer, asserted
        and released at ``aclk`` edges
+   * - ``aresetn`` to the slave's request register
+     - reset synchronizer's output, read by this register alone, which
+       decides whether an access is taken
 
 Each crossing between ``tck`` and ``clk``, and the ``pwr_good`` input,
 is bounded by a maximum delay of 8.333 ns with hold unchecked, rather
