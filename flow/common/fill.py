@@ -19,10 +19,15 @@ LAYERS = {
 }
 
 # Fill shapes, in um
-# Each entry gives the rules that bound it. The shapes are the kit's own
+# Each entry gives the rules that bound it. The shapes keep to the kit's
 # fill sizes, a wide one first and a narrow one for the gaps it leaves.
+# Metal takes every length from 5 um down to 1 um in steps, since a gap
+# between routes that one length misses by a little the next one fills:
+# the engine's Metal2, which has the least room, needs them to reach
+# M2.j's 35% (run record "Fill and density").
 METAL = {
-    "shapes": [(5.0, 2.0, 0.42), (5.0, 1.0, 0.42), (2.0, 1.0, 0.42), (1.0, 1.0, 0.42)],  # MnFil.a1 width >= 1.0, MFil.a2 length <= 5.0, MnFil.b space >= 0.42
+    "shapes": [(5.0, 2.0, 0.42), (5.0, 1.0, 0.42), (4.0, 1.0, 0.42), (3.0, 1.0, 0.42), (2.0, 1.0, 0.42),
+               (1.5, 1.0, 0.42), (1.0, 1.0, 0.42)],  # MnFil.a1 width >= 1.0, MFil.a2 length <= 5.0, MnFil.b space >= 0.42
     "space": 0.42,                                    # MFil.c space to metal
     "trans": 1.0,                                     # MnFil.d space to TRANS
     "outline": 0.5,
