@@ -22,10 +22,15 @@ STRIP_DB=$build/3_place.odb STRIP_PORTS='scan_out*' STRIP_OUT=$work/in/net.v \
   laypnr -threads "$threads" -exit flow/common/netlist_without_ports.tcl > "$work/net.log" 2>&1 \
   || { tail -20 "$work/net.log"; exit 1; }
 
-# Prove the netlist with scan held off
+# Prove the netlist with scan held off, from a reset of four clk ticks
 # The control rule is off because registers that reset to 1 hold their
 # complement in the kit's reset-to-0 flops, and so have no partner in the
-# reference; glitches on clocks and resets then go unchecked.
+# reference; glitches on clocks and resets then go unchecked. Without a
+# reset eqcheck ended undecided (exit 2, no relation found between the
+# registers, u_store.vrd_valid among its suspects) once the verdict store
+# held 12 slots, whose ring pointers have codes 12 to 15 that no reset
+# state reaches; it asked for the reset, which covers the two stages of
+# the engine's reset synchronizer and the reset after them.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -38,6 +43,8 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
+reset: {rst_n: 0}
+reset_cycles: 4
 control_rule: off
 budget_wall_s: 900
 threads: $threads
