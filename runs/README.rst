@@ -842,3 +842,83 @@ the paths, reports and causes.
      -
      -
      - release
+   * - ``make sim`` bench build of cdd22e7's RTL (release 1.7) with the bench of ddf4ac9
+     - top
+     - resets and budget runs: BENCH FAIL on the three faults (SETTLE, BUDGET_LIMIT and the others written by a moved address; 58.95 to 59.49 Mpps for four ports on four keys scrubbing; 17.14 and 20.00 Mpps for a port beside joining ports)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
+   * - ``make sim`` on the mended RTL (8f1bc75's RTL, equal to d50e7f6's)
+     - top
+     - 12 of 12 BENCH PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
+   * - working build of the mended RTL before the antenna and fill mends (16141a6), sign-off of the engine
+     - engine
+     - SIGNOFF FAIL: antenna (net1906 into an SRAM's A_ADDR[3], 202.35 against 200), drc (M2.j, Metal2 34.71%), record
+     - 0.575
+     - 0
+     - 0.056
+     -
+     - 1 (M2.j, sign-off)
+     - 324,712
+     - release, fill
+   * - working build of 8f1bc75 (SRAM diodes, fill lengths), sign-off of both levels
+     - both
+     - engine: all but record passed; top: all but drc, lvs and levels passed, those three for want of an engine run under ``build/signoff``; record renewed at d50e7f6
+     - 0.575 / 0.546
+     - 0
+     - 0.056 / 0.085
+     - 1,649 edges after the tree
+     - 0 (sign-off, engine)
+     - 324,712 / 654,572
+     - release
+   * - release 1.8: ``make signoff`` from a clean checkout of d50e7f6, tagged ``v1.8``
+     - both
+     - SIGNOFF PASS at both levels with the release bars, record 19 of 19 each; own checks, isolation, hand-off, fill check, em, droop, hold cells and pictures passed, each bad case failing (77 minutes)
+     - 0.575 / 0.546
+     - 0
+     - 0.056 / 0.085
+     - 1,649 edges, 2,240 tracks after the tree, all with free tracks
+     - 0 (sign-off)
+     - 324,712 / 654,572
+     - release
+   * - CI, ``.ci/run`` on a clean clone of d50e7f6 with an empty HOME
+     - both
+     - FAILED in engine-equiv: the equivalence proof ended undecided without a reset
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
+   * - CI, ``.ci/run`` on a clean clone of d034752 (the proof from a reset) with an empty HOME
+     - both
+     - passed in 18 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
+   * - sign-off's DRC alone with every rule part, the kit's extra rules included, on release 1.8's layouts (the release run's build)
+     - both
+     - PASS at both levels; engine 0 markers in every part (20 minutes); top 0 counted, one M3.d marker inside ``u_engine1``'s outline, not counted (60 minutes)
+     -
+     -
+     -
+     -
+     - 0 (sign-off, every part)
+     -
+     - release

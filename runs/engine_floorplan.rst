@@ -138,3 +138,17 @@ routed engine (utilization 51.8% on the routed one, channel 198.40 um,
 every SRAM's pin edge facing the band, 353 pins over the channel, four
 chains of 727, 727, 727 and 725 flops). On the case that turns a lower
 SRAM to R0 it fails on that SRAM's orientation and on the keep-out.
+
+Release 1.8
+-----------
+
+The RTL of release 1.8 gives each engine 12 pending verdict slots
+instead of 8, 99 more flops: 3,005 flops, 235,562 um2 after synthesis.
+The floorplan's derivation then asks for 183 rows, and the stage keeps
+the frozen 180 (``frozen_rows`` in the engine's settings), where the
+netlist takes 53.4% of the free area after its estimate of tree and
+repair. ``scripts/check_engine_floorplan.tcl`` on the working build of
+release 1.8 (commit 8f1bc75) passes on the placed engine, utilization
+51.2%, and fails on the routed one, 53.9% against 52%; every other item
+passes on both. The 52% target is therefore missed after routing, in
+the outline fixed at RTL freeze. CI runs the check on the placed engine.

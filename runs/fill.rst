@@ -358,6 +358,39 @@ about 14 minutes, most of it on the 800 um windows of Metal1 to Metal5.
 The whole runs took 23 minutes for the engine and 36 minutes for the top,
 and ran beside the release run.
 
+Fill lengths for the engine of release 1.8
+------------------------------------------
+
+The engine of release 1.8 carries 99 more flops (12 verdict slots
+instead of 8) in the frozen outline. Its first working build, with the
+fill lengths 5, 2 and 1 um, failed sign-off's M2.j: 34.71% of Metal2
+(24.63% drawn, 10.08% fill) against 35%, where release 1.7's engine had
+35.07% (24.45% drawn, 10.62% fill). The drawn Metal2 rose by 0.18 points,
+and the fill that each new wire keeps away took 0.54 points.
+
+Two trials on the same layout, each Metal2 alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Metal2 in all
+   * - the slow paths' 1 um clearance kept off Metal2 (their Metal2 is
+       mostly pin stubs under the routes above), old lengths
+     - 34.81%
+   * - the fill lengths 4, 3 and 1.5 um added between 5, 2 and 1 um, the
+       stage's keep-outs unchanged (the trial read the first trial's
+       keep-outs)
+     - 35.37%
+
+The stage now fills metal in the lengths 5 um (2 and 1 um wide), 4, 3,
+2, 1.5 and 1 um, each at the kit's space. A gap between two routes that
+one length misses by a little now takes the next. The first trial was
+not kept. In the engine's fill stage of the working build with the new
+lengths, Metal2 reads 35.26% (24.63% drawn, 10.63% fill), and Metal3 to
+Metal5 stop at the 37% target as before. The figures of the release's
+own run are in the run record "Release runs", "Release 1.8".
+
 Open points
 -----------
 
@@ -366,9 +399,11 @@ Open points
   nothing here measures floating fill.
 - Activ stands 0.21 and 0.27 points above AFil.g, because only the space
   outside the cells takes Activ fill.
-- The engine's Metal2 stands 0.06 points above M2.j, with fill at the
-  kit's space beside the Metal2 clock stubs and above and below the kept
-  wires.
+- The engine's Metal2 stands about 0.26 points above M2.j (35.26% in the
+  working build of release 1.8), with fill at the kit's space beside the
+  Metal2 clock stubs and above and below the kept wires, and in six
+  lengths. A later netlist that draws more Metal2 can take it under
+  again.
 - The engine's TopMetal2 fill under the top's straps counts for the
   engine's own TM2.c. In the top it adds nothing that the straps do not
   already cover.

@@ -282,19 +282,46 @@ nets, ``clknet_leaf_1_clock_root_out`` and
 flow's 478 tracks was not traced beyond those shares. Detailed routing
 and the ECO end with no violation, and sign-off's routing check passes.
 
+Release 1.8
+-----------
+
+Release 1.8 keeps release 1.7's floorplan. Its budget queues hold 12
+answer slots per engine instead of 8, and the top grew from 20,837 to
+23,380 cells after synthesis. In the release run's routing stage the
+global route after the tree has 2,240 tracks on 1,649 gcell edges over
+the adjusted capacity, all with free tracks (``GRT-9010``), the
+tightest area reads 139% at (1656.0, 950.4) um, just west of the
+band's centre, and 0.7% of the die lies above 100%; after repair 2,214
+tracks on 1,659 edges, and in the ECO 36 on 35. No ``GRT-9016`` or
+``GRT-1288`` warns of congestion, and detailed routing and the ECO end
+with no violation (``tools/logs/top_release_1.8.txt``). The map of
+``make congestion-maps`` (``doc/images/congestion_top_after.png``)
+draws the report after repair: 2,214 tracks, 321 of them within macro
+outlines, the most in a 57.6 um square 28 um from ``u_engine2``. ``make pictures`` in the release run also shared the overflow after
+the tree by group (``build/top/reports/congestion_groups.txt``, not
+drawn into ``doc/images``): logic 1,416 tracks (63%), west buses 222,
+engine pins 209, clock 124, bank pins 89, reset 85, crossbar 43. By
+region: 933 over the engines, 637 between the bank rows, 345 in the
+band's wings, 210 over the banks. By module, the handle stores' logic
+carries 753 tracks and their clock, buses and reset another 232; the
+budget queues and banks, whose RTL grew, carry about 170. Why the
+handle stores' wiring, which did not change, rose was not traced; the
+larger queues move the cells around them.
+
 What is left and was not checked
 --------------------------------
 
 - The global route after the tree still has gcell edges over the
   adjusted capacity (``GRT-9010``, all with free tracks), and the ECO's
   route has a few. The router does not warn of congestion (no
-  ``GRT-9016`` or ``GRT-1288``), and the tightest area reads 104% to
-  114%, against the
+  ``GRT-9016`` or ``GRT-1288``), and the tightest area read 104% to
+  114% in release 1.7 and reads 139% in release 1.8, against the
   engine's 103%. What limits it is the traffic past the right-hand banks to
   engines 1 and 3 and the band's centre, where both directions cross.
-- The router takes the clock rule off the two nets from their leaf
-  buffers to the clock pins of ``u_engine0`` and ``u_engine1``
-  (``GRT-0273``). Both nets have two pins; the same nets of the south
+- The router takes the clock rule off two nets from leaf buffers to
+  engine clock pins (``GRT-0273``; those of ``u_engine0`` and
+  ``u_engine1`` in release 1.7, ``clknet_leaf_2`` and ``clknet_leaf_3``
+  in release 1.8). Both nets have two pins; the same nets of the south
   engines keep the rule. The cause at the engines' north-row pins was
   not found.
 - The groups follow a tree to its ends and name the first group that
