@@ -76,11 +76,16 @@ given here, and a check that has its own make target is named by it.
        register 0 is written.
      - high
      - Accepted accesses complete with SLVERR. Bridge registers reset
-       synchronously in their own domain.
+       synchronously in their own domain, and the slave's request
+       register alone decides, at a handshake that the pins show,
+       whether an access is taken, with the address and data copied
+       before the ready signals rose.
      - ``+test=resets``, each reset alone during traffic and an access
        in the first cycle after it. It failed the top's first whole run
        in ``runs/top_signoff`` on the ready signals after ``aresetn``,
-       and passes the second
+       and passes the second. ``aresetn`` as the master drops a write
+       and moves its address and data to six registers in turn, for
+       masters whose reset is asynchronous and synchronous
    * - R7
      - ``pwr_good`` falls during the settle count and isolation is
        released on an unpowered engine. If it never rises, the

@@ -319,19 +319,21 @@ each engine and 1.2% in the top.
      - Load at the flood, typical corner
      - Block's drop at the flood
    * - VDD
-     - about 52 mW, 43 mA
-     - 0.384%
+     - about 56 mW, 47 mA
+     - 0.378%
    * - VDD_SW
-     - about 151 mW, 126 mA (four engines of 37.9 mW)
-     - 0.401%, the engine's own drop included
+     - about 154 mW, 128 mA (four engines of 38.5 mW)
+     - 0.414%, the engine's own drop included
    * - VSS
-     - the return of both, about 169 mA
-     - 0.497%, the engine's own drop included
+     - the return of both, about 175 mA
+     - 0.492%, the engine's own drop included
 
-At 1.25 times the flood power these drops are 0.481%, 0.501% and
-0.621%. The loads and drops are those of the whole sign-off runs of
-both levels in release 1.1 (203.1 mW for the block, 37.9 mW an engine),
-and they are estimates, as the section on estimates below explains. The
+At 1.25 times the flood power these drops are 0.472%, 0.518% and
+0.615%. The loads and drops are those of sign-off's runs of both levels
+in release 1.8's release run (209.99 mW for the block, 38.52 mW an
+engine; the drops at the flood are those at 1.25 times divided by
+1.25), and they are estimates, as the section on estimates below
+explains. The
 check takes each source as a 20 um square on its tap, which at a VSS
 tap leaves out the 15 um of VSS between the edge and the inner strap.
 That length adds at most 0.78 mV (0.065%) at the most heavily loaded VSS
@@ -573,8 +575,8 @@ models"). Two limits apply to every model:
   on ``rst_n``, ``aresetn``, ``pwr_good`` or ``trst_n`` becomes a setup
   arc that holds the capture clock's insertion delay. Against the model,
   count such a bound from the clock at the block's pin and subtract the
-  insertion delay, or it reads up to 2.17 ns too generous at the slow
-  corner (1.05 ns at the engine).
+  insertion delay, or it reads up to 2.32 ns too generous at the slow
+  corner (1.14 ns at the engine; release 1.8's model check).
 - Exceptions with ``-through`` or ``-to`` are left out of the model. At
   the top these are only the bounds between ``tck`` and ``clk``, which
   cover crossings inside the block.
@@ -631,39 +633,39 @@ third ``clk`` edge, counting the edge that samples the fall as the
 first. Until then the top takes the engines' outputs. The table gives
 the latest time of each step after the fall at the pin, within the
 constraints' bound on the path from the pin to the synchronizer and in
-release 1.7's layout at the slow corner (the flat path that the timing
-model check reports in the release run: 1.130 ns to the flop and
-0.390 ns of setup).
+release 1.8's layout at the slow corner (the flat path that the timing
+model check reports in the release run: 1.048 ns to the flop and
+0.362 ns of setup).
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Within the bound (ns)
-     - Release 1.7's layout (ns)
+     - Release 1.8's layout (ns)
    * - the fall reaches the synchronizer's first flop, setup included
      - 8.333
-     - 1.5
+     - 1.4
    * - the first edge, at which that flop samples the fall, a period
        late if the fall just missed the edge before
      - 16.667
-     - 9.9
+     - 9.7
    * - the second edge, at which the second flop passes the low level to
        the sequencer
      - 25.0
-     - 18.2
+     - 18.1
    * - the third edge, at which the sequencer loads ``isolate``. The
        handle stores, budget queues, counters and the parser at the west
        pins still take the unclamped engine outputs at this edge, and the
        clamps close just after it
      - 33.3
-     - 26.5
+     - 26.4
 
 VDD_SW must therefore keep the engines' outputs valid until the third
 edge and the hold time of the registers that take them. A lead time of
 34 ns leaves 0.7 ns for that hold time and for the clock skew between
-those registers and the synchronizer at the bound, and about 7.5 ns in
-release 1.7's layout.
+those registers and the synchronizer at the bound, and about 7.6 ns in
+release 1.8's layout.
 
 To power up:
 
@@ -698,7 +700,7 @@ Decoupling
 Both levels carry the kit's decap cells in every gap of their rows that
 is four sites wide or more (specification, section "Decoupling"). The
 capacitance below is that of the decap cells alone at the typical
-corner, from ``make droop`` in the release run of release 1.7.
+corner, from ``make droop`` in the release run of release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -709,20 +711,20 @@ corner, from ``make droop`` in the release run of release 1.7.
      - Capacitance
    * - engine (each of four)
      - VDD_SW and VSS
-     - 21,067
-     - 697.2 pF
+     - 20,048
+     - 660.9 pF
    * - top's own rows
      - VDD and VSS
-     - 100,103
-     - 3,418.3 pF
+     - 95,889
+     - 3,254.0 pF
    * - whole block
      - VDD_SW and VSS
-     - 84,268
-     - 2,788.9 pF
+     - 80,192
+     - 2,643.6 pF
    * - whole block
      - VDD and VSS
-     - 100,103
-     - 3,418.3 pF
+     - 95,889
+     - 3,254.0 pF
 
 VDD_SW is switched by the board's load switch, which charges all of the
 engines' capacitance between VDD_SW and VSS when it turns on:
@@ -733,27 +735,27 @@ engines' capacitance between VDD_SW and VSS when it turns on:
    * - Part, per engine
      - Capacitance
    * - decap cells
-     - 697.2 pF
+     - 660.9 pF
    * - signal wiring, all of the engine's nets in the typical parasitics
        of sign-off's engine run
-     - 222.1 pF
+     - 228.7 pF
    * - input pins of the engine's cells and SRAMs, typical Liberty
-     - 128.0 pF and 0.25 pF
+     - 133.1 pF and 0.25 pF
    * - four engines, decap and wiring
-     - 3.677 nF
+     - 3.558 nF
    * - four engines with the input pins
-     - 4.190 nF
+     - 4.092 nF
 
 The kit gives no capacitance between the supplies for its SRAMs or its
 cells beyond their pins, so the cells' inner nodes and the SRAM arrays
-come on top; the 4.19 nF is a lower bound of what the switch charges,
+come on top; the 4.09 nF is a lower bound of what the switch charges,
 and the wiring and pin parts are a bound of what they add, since a net
 charges only as far as it rises.
 
 The switch's inrush current is I = C V / t for a linear ramp of time t
-from 0 to 1.2 V. With C = 4.19 nF and a 100 us ramp this is
-4.19 nF x 1.2 V / 100 us = 0.050 mA; a 10 us ramp draws 0.50 mA and a
-1 us ramp 5.0 mA, small beside the engines' 151 mW at the flood. The engines leave reset only after
+from 0 to 1.2 V. With C = 4.09 nF and a 100 us ramp this is
+4.09 nF x 1.2 V / 100 us = 0.049 mA; a 10 us ramp draws 0.49 mA and a
+1 us ramp 4.9 mA, small beside the engines' 154 mW at the flood. The engines leave reset only after
 ``pwr_good`` has settled (section "Power intent and sequence"), so the
 cells draw no switching current during the ramp; their own leakage and
 any short-circuit current while the rail passes the threshold come on
@@ -779,19 +781,19 @@ sign-off figures.
    * - engine
      - 9 mV
      - a tile of the engine's logic
-     - 0.721 mV
+     - 0.572 mV
    * - top, VDD
      - 27 mV
-     - a tile at the band's south edge, just east of the banks
-     - 16.497 mV
+     - a tile at the band's south edge
+     - 16.585 mV
    * - top, VDD_SW
      - 27 mV
      - ``u_engine3``
-     - 18.044 mV, 18.77 mV with the engine's own
+     - 18.446 mV, 19.02 mV with the engine's own
 
 The estimate rests on the whole of a cycle's charge drawn evenly over
 the timing window after the edge (about 5 ns); with a burst half as
-wide the top's worst region reads 36.1 mV, over its budget. The decap's
+wide the top's worst region reads 36.9 mV, over its budget. The decap's
 time constant with the grid is under 1 ns, so the block's decap does
 little against a burst this long.
 
@@ -905,10 +907,9 @@ memory BIST must cover them:
   ``pwr_sw_en`` high
 - the resets and ``pwr_good`` when low, which the protocol never drives
 
-Of each level's cells, 7.81% of the engine's (1,049 of 13,427) and 3.53%
-of the top's own (1,037 of 29,388, in the release run of release 1.7;
-4.05% in release 1.6's layout, 3.90% in release 1.5's, run records
-"Release runs" and "Scan capture") are reached
+Of each level's cells, 7.71% of the engine's (1,072 of 13,903) and 3.35%
+of the top's own (1,104 of 32,908, in the release run of release 1.8,
+run record "Release runs") are reached
 by scan only through those registers or the SRAMs. A capture run
 of 128 patterns agreed on every compared flop at both levels with a
 reference: the synthesized netlist of the same synthesis, clocked once,

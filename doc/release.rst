@@ -1,6 +1,83 @@
 Chugach-FRG releases
 ====================
 
+Release 1.8
+-----------
+
+Release 1.8 of Chugach-FRG is commit d50e7f6, tagged ``v1.8``. It mends
+three RTL faults at their causes and lays out both levels anew with
+them. The engine keeps its outline, which is fixed at RTL freeze, and
+the top keeps its outline, floorplan, pins and supply taps, all those of
+release 1.7.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.7
+     - Release 1.8
+   * - ``aresetn`` falling while the master drops a write and moves its
+       address and data
+     - the slave's registers ran on until its synchronized reset and
+       wrote the moved address and data (SETTLE = 39 and the like)
+     - the slave copies address and data when it first sees an access,
+       and its request register alone takes it, only at a handshake
+       that the pins show; no register but the one that the write
+       addresses changes
+   * - four ports on four budget keys of one bank while the scrubber
+       runs
+     - 58.95 to 59.49 Mpps
+     - 60.00 Mpps in every bank: an engine holds up to 12 requests
+       without an answer, and the top 12 answer slots per engine
+   * - a port on six or eight keys of one bank beside three ports on
+       one to four keys of it
+     - 17.14 to 30.00 Mpps
+     - 30.00 Mpps, its share of one operation in four, from the bank
+       arbiter's turn; the three others keep 60.00 Mpps
+   * - engine
+     - 2,906 flops, 10,461 cells, routed utilization 51.8%
+     - 3,005 flops, 10,798 cells, 53.9% in the same outline, over the
+       52% target; a diode beside each of 128 SRAM inputs on nets over
+       200 um
+   * - metal fill
+     - lengths 5, 2 and 1 um
+     - lengths 5, 4, 3, 2, 1.5 and 1 um; the engine's Metal2 35.26%
+   * - top cells after synthesis, cell area
+     - 20,837, 601,818 um2
+     - 23,380, 654,572 um2
+   * - setup and hold at sign-off
+     - engine +0.626 / +0.057 ns, top +0.652 / +0.087 ns
+     - engine +0.575 / +0.056 ns, top +0.546 / +0.085 ns
+   * - top power at the flood, typical
+     - 205.21 mW
+     - 209.99 mW
+   * - equivalence of the placed engine (CI)
+     - from any power-up state
+     - from a reset of four ``clk`` ticks
+
+What was run
+~~~~~~~~~~~~
+
+From a clean checkout of d50e7f6 with an empty ``build/``, ``make
+signoff THREADS=4`` took 77 minutes and ended with exit code 0. Both
+levels gave SIGNOFF PASS with the release bars (engine 30 checks
+passed, top 31), each record check with all 19 figures within their
+bounds; the own checks, the isolation runs, the hand-off views and
+their checks, ``make em``, ``make droop``, ``make hold-cells`` and the
+pictures passed, each failing case failing (run record "Release runs",
+"Release 1.8"). The figures had been recorded from sign-off's checks on
+a working build whose layouts the release run rebuilt byte for byte.
+``make sim`` passed all 12 runs on the same RTL and bench. CI
+(``.ci/run`` on a clean clone with an empty HOME) failed on d50e7f6 in
+the engine's equivalence proof, which then started from no reset; it
+passed in 18 minutes on d034752, which starts the proof from a reset
+and changes nothing that ``make signoff`` runs. Sign-off's DRC alone with the kit's extra rules, which a release run of
+this size leaves out, then passed on the release's layouts at both
+levels.
+
 Release 1.7
 -----------
 

@@ -529,14 +529,14 @@ than cut by a clock group, so a long wire on it still shows up.
 The bound does not make the eight MBIST_STATUS bits arrive together. A
 bit may reach its first synchronizer stage at any time from its ``clk``
 edge to 8.333 ns after it, and the registers that launch the bits see
-that edge up to 0.271 ns apart (the top's ``clk`` skew at the slow
-corner in the third whole sign-off runs; 0.274 ns in release 1.7's,
-which leaves N = 2 with 8.059 ns). A ``tck`` edge in that window can therefore take some bits of a
+that edge up to 0.298 ns apart (the top's ``clk`` skew at the slow
+corner in the own clock check of release 1.8's release run). A ``tck``
+edge in that window can therefore take some bits of a
 change and not others. Only done (bit 0) against the result (fail, the
 engine bits and the bank bit) matters to a tester, so ``frg_bist_ctrl``
 orders these two in time. With done set N cycles after the result, the
-last result bit arrives at least N x 8.333 - 8.333 - 0.271 ns before
-done. N = 1 leaves -0.271 ns, and N = 2 leaves 8.062 ns, far more than
+last result bit arrives at least N x 8.333 - 8.333 - 0.298 ns before
+done. N = 1 leaves -0.298 ns, and N = 2 leaves 8.035 ns, far more than
 the setup and hold window of a flip-flop. Every ``tck`` edge that takes
 the new done then also takes the whole result, and the second stage
 passes both on at the same edge. At the next start done is cleared
@@ -560,15 +560,12 @@ buffer at the centre of the band, from which its tree spans the die, so
 the four engine clock pins and the banks hang at equal distances from
 it. The engine's views carry its own clock latency, and the tree builder
 reaches each engine clock pin that much ahead of the top's registers.
-With the parasitics of the third whole sign-off runs, the top's own
-``clk`` registers are clocked 2.234 ns after the pin on average at the
-slow corner, with 0.271 ns of skew, and an engine register
-0.980 + 1.241 = 2.221 ns after it (run record "Own checks"). In the
-release run of release 1.7 the same clock check reads 2.312 ns on
-average with 0.274 ns of skew, an engine register 1.015 + 1.240 =
-2.255 ns after the pin, and ``clk`` at the bridge's registers 0.182 ns
-after ``aclk`` at the slow corner and 0.133 ns at the fast (run record
-"Release runs").
+In the release run of release 1.8 (run record "Release runs"), the
+own clock check reads the top's own ``clk`` registers 2.493 ns after
+the pin on average at the slow corner, with 0.298 ns of skew, an engine
+register 1.110 + 1.284 = 2.394 ns after it on average, and ``clk`` at
+the bridge's registers 0.213 ns after ``aclk`` at the slow corner and
+0.165 ns at the fast.
 
 The tree builder balances each clock alone. The ``aclk`` tree is small
 and its registers lie near its pin, so before the rebuild ``aclk``
@@ -664,11 +661,10 @@ set nor see the registers on ``tck`` (66, the TAP's included), the
 registers that capture SRAM outputs (256 in each engine and 128 in the
 banks) or the one flop behind the TAP's request, and it observes
 nothing of the logic that drives the SRAMs. Memory BIST tests the SRAMs,
-and functional tests cover the logic around them. These leave 7.81% of
-the engine's cells and 3.53% of the top's own reached by scan only
-through a masked register or an SRAM (release run of release 1.7; 4.05%
-on release 1.6's layout and 3.90% on release 1.5's, run records "Release
-runs" and "Scan capture").
+and functional tests cover the logic around them. These leave 7.71% of
+the engine's cells and 3.35% of the top's own reached by scan only
+through a masked register or an SRAM (release run of release 1.8, run
+record "Release runs").
 
 Floorplan
 ---------
@@ -1051,7 +1047,7 @@ the Liberty's.
      - 0.396 nW
 
 Decap per level and rail, typical capacitance, in the release run of
-release 1.7 (run record "Release runs"; ``make droop``). The regions are
+release 1.8 (run record "Release runs"; ``make droop``). The regions are
 tiles of 75 x 75.6 um (the top's TopMetal1 strap pitch by twenty rows),
 counted from the die's lower left corner, and at the top each engine as
 one region of VDD_SW:
@@ -1065,26 +1061,26 @@ one region of VDD_SW:
      - Capacitance
      - Per tile, least / median / most
    * - engine, VDD_SW (the engine's VDD) and VSS
-     - 18,212
-     - 2,855
-     - 697.2 pF
-     - 0.04 / 5.00 / 15.61 pF over 140 tiles
+     - 17,182
+     - 2,866
+     - 660.9 pF
+     - given per tile in the run's table (``build/droop/frg_engine.txt``)
    * - top, VDD and VSS (the top's own rows)
-     - 92,532
-     - 7,571
-     - 3,418.3 pF
-     - 0.53 / 7.12 / 16.00 pF over 439 tiles
+     - 87,479
+     - 8,410
+     - 3,254.0 pF
+     - given per tile in the run's table (``build/droop/frg_top.txt``)
    * - top, VDD_SW and VSS (four engines)
-     - 72,848
-     - 11,420
-     - 2,788.9 pF
-     - 697.2 pF an engine
+     - 68,728
+     - 11,464
+     - 2,643.6 pF
+     - 660.9 pF an engine
 
-Plain fill fills what is left: 3,566 ``sg13g2_fill_1`` and 3,193
-``sg13g2_fill_2`` in the engine, 8,804 and 8,338 in the top's rows. The
+Plain fill fills what is left: 3,526 ``sg13g2_fill_1`` and 3,186
+``sg13g2_fill_2`` in the engine, 9,770 and 9,325 in the top's rows. The
 decap adds leakage of 0.791 nW a ``sg13g2_decap_8`` and 0.396 nW a
-``sg13g2_decap_4`` at the typical corner, 15.5 uW an engine and
-76.2 uW in the top's rows.
+``sg13g2_decap_4`` at the typical corner, 14.7 uW an engine and
+72.5 uW in the top's rows.
 
 Supply droop
 ~~~~~~~~~~~~
@@ -1151,8 +1147,8 @@ the inductance of the grid and the package, the burst's true time
 shape, switching in neighbouring regions beyond what the method counts,
 or dynamic drop from vectors.
 
-The budget and the estimate of the release run of release 1.7 (run
-record "Decoupling"):
+The budget and the estimate of the release run of release 1.8 (run
+record "Release runs"; ``make droop``):
 
 .. list-table::
    :header-rows: 1
@@ -1164,29 +1160,29 @@ record "Decoupling"):
      - Burst
    * - engine
      - 9 mV
-     - tile x900 y151.2, 7.62 pF of decap, 1.12 ohm to the feeds
-     - 0.721 mV (VDD 0.334, VSS 0.387)
-     - 4.856 ns
+     - tile x1425 y378.0, 5.89 pF of decap, 0.748 ohm to the feeds
+     - 0.572 mV (VDD 0.297, VSS 0.274)
+     - 4.859 ns
    * - top, VDD
      - 27 mV
-     - tile x2775 y680.4, at the band's south edge just east of the
-       banks, 0.53 pF, 53.9 ohm
-     - 16.497 mV (VDD 6.192, VSS 10.305)
-     - 5.533 ns
+     - tile x1950 y756.0, at the band's south edge, 6.92 pF, 33.5 ohm
+     - 16.585 mV (VDD 7.247, VSS 9.338)
+     - 5.913 ns
    * - top, VDD_SW
      - 27 mV
-     - ``u_engine3``, 697.2 pF, 0.266 ohm
-     - 18.044 mV (VDD_SW 6.449, VSS 11.595)
-     - 4.856 ns (the engine's)
+     - ``u_engine3``, 660.9 pF, 0.268 ohm
+     - 18.446 mV (VDD_SW 6.551, VSS 11.895)
+     - 4.859 ns (the engine's)
 
-An engine's own droop adds to the top's at its pins: 0.721 + 18.044 =
-18.77 mV against the pair's 36 mV. In every region that reads over half
-its budget the time constant RC (at most 1.88 ns) lies well below the
+An engine's own droop adds to the top's at its pins: 0.572 + 18.446 =
+19.02 mV against the pair's 36 mV. In every region that reads over half
+its budget the time constant RC (at most 1.72 ns) lies well below the
 burst, so the decap takes little of the burst's charge and the estimate
 is close to the resistive drop of the burst's mean current; tiles that
-draw little current reach an RC of up to 60 ns, and all of them read
-under 7 mV. With a burst half as wide, which the check prints and does
-not judge, the worst regions read 1.443 mV (engine) and 36.088 mV
+draw little current reach a far longer RC, and every tile with an RC
+over 5 ns reads under 7.1 mV. With a burst half as wide, which the check
+prints and does not judge, the worst regions read 1.143 mV (engine) and
+36.892 mV
 (top), the top's over its budget: the estimate holds only as far as the
 burst is as wide as the timing window.
 
@@ -1551,9 +1547,11 @@ floorplan stage computes it from the netlist in the same way.
 The plan's growth of 19% gave an engine that routed at 48.9%, because
 repair added only 12.6%. With the measured 13% the same RTL routes at
 51.8% against the 52% target (run record "Engine floorplan", RTL 08c7b46),
-and this outline is fixed from the frozen RTL on. The cell area of the
-routed engine in its second and third whole sign-off runs is
-311,612 um2 (run record "Engine sign-off").
+and this outline is fixed from the frozen RTL on. The RTL of release 1.8
+adds 99 flops (four more pending verdict slots), and the routed engine
+then stands at 53.9% in the same outline, over the target; the floorplan
+stage keeps the 180 rows rather than the 183 that its derivation asks
+for, since the top is built around the outline.
 
 Utilization is the standard-cell area after the clock tree and repair,
 without fill and decap, divided by the core area less the SRAM
@@ -1620,10 +1618,10 @@ the bank rows and a tenth at the channel's mouth, where the channel's
 nets entered the band through the 60 um between banks 0 and 1, and the
 tightest area stood at 190%. Release 1.7 stands the bank columns 240 um
 apart, which opens the band's centre under the channel and gives the gap
-an exit there. In release 1.7's routing stage the route after the tree
-has 570 tracks on 550 edges over the adjusted capacity, all with free
-tracks beside them, and its tightest area reads 114% (run records "Top
-congestion" and "Release runs"). Every north
+an exit there. In release 1.8's routing stage the route after the tree
+has 2,240 tracks on 1,649 edges over the adjusted capacity, all with
+free tracks beside them, and its tightest area reads 139%, with 0.7% of
+the die above 100% (run records "Top congestion" and "Release runs"). Every north
 pin stays over the channel. The south channel carries no pins and keeps
 its rows, because blocking it as well pushed its cells into the band's
 centre and more than doubled the overflow at placement.
