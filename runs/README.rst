@@ -922,3 +922,13 @@ the paths, reports and causes.
      - 0 (sign-off, every part)
      -
      - release
+   * - CI, ``.ci/run`` on a clean clone of ce0cf8a (release 1.8 with its records) with an empty HOME
+     - both
+     - passed in 18 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
