@@ -25,12 +25,9 @@ STRIP_DB=$build/3_place.odb STRIP_PORTS='scan_out*' STRIP_OUT=$work/in/net.v \
 # Prove the netlist with scan held off, from a reset of four clk ticks
 # The control rule is off because registers that reset to 1 hold their
 # complement in the kit's reset-to-0 flops, and so have no partner in the
-# reference; glitches on clocks and resets then go unchecked. Without a
-# reset eqcheck ended undecided (exit 2, no relation found between the
-# registers, u_store.vrd_valid among its suspects) once the verdict store
-# held 12 slots, whose ring pointers have codes 12 to 15 that no reset
-# state reaches; it asked for the reset, which covers the two stages of
-# the engine's reset synchronizer and the reset after them.
+# reference; glitches on clocks and resets then go unchecked. The four
+# ticks cover the two stages of the engine's reset synchronizer and the
+# reset behind them; from any power-up state the proof does not decide.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
