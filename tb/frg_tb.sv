@@ -288,8 +288,9 @@ module frg_tb;
   endfunction
 
   task automatic finish_bench();
-    $display("bench: %0d errors, verdicts %0d %0d %0d %0d, latency %0d to %0d cycles",
-             errors, answered[0], answered[1], answered[2], answered[3], latency_min, latency_max);
+    $display("bench: %0d errors, verdicts %0d %0d %0d %0d, latency %0d to %0d cycles, ended at cycle %0d of %0d",
+             errors, answered[0], answered[1], answered[2], answered[3], latency_min, latency_max,
+             cycle, watchdog_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2171,6 +2172,7 @@ module frg_tb;
 
     // before any window step, while the scrubber is idle
     budget_joins_beside_singles();
+    budget_shares_beside_joins();
 
     reg_write(12'h014, 32'd1);
     reg_write(12'h020, 32'd256);
@@ -2301,6 +2303,104 @@ module frg_tb;
                             destinations, 300, 8000, stated, 4'b0000);
       end
     end
+  endtask
+
+  // Ports whose requests join beside ports whose requests cannot, where
+  // two or three ports load one bank: each port that cannot join keeps at
+  // least its even share of the bank's operations, 60 or 40 million a
+  // second, and the joining ports keep 60 Mpps. A joining port cycles
+  // through three or four keys b << 9 | 80p + 5 + 7k, a port that cannot
+  // join through six or eight keys from 400 or 456 upwards. The three-port
+  // cases put the idle engine and the port that cannot join at each of the
+  // four engines in turn, and the cases move from bank to bank. The case
+  // of the Chugach-FRG interface, "Verdict link", counts 8,000 cycles from
+  // 300 after the start, the others 4,000.
+  task automatic budget_shares_beside_joins();
+    logic [31:0] destinations [4][$];
+    logic [31:0] found [$];
+    int keys [$];
+    int idle_port [4];
+    int lone_port [4];
+    int lone_keys [2];
+    int bank;
+    real stated [4];
+    idle_port = '{3, 0, 1, 2};
+    lone_port = '{2, 1, 3, 0};
+    lone_keys = '{6, 8};
+    bank = 0;
+
+    // the case of the Chugach-FRG interface's verdict-link list
+    for (int p = 0; p < 2; p++) begin
+      keys = '{80 * p + 5, 80 * p + 12, 80 * p + 19, 80 * p + 26};
+      keyed_destinations(bank, keys, found);
+      destinations[p] = found;
+    end
+    keys.delete();
+    for (int k = 0; k < 6; k++) keys.push_back(165 + 7 * k);
+    keyed_destinations(bank, keys, found);
+    destinations[2] = found;
+    stated = '{60.0, 60.0, 40.0, 0.0};
+    $display("bench: ports 0 and 1 rotate four keys, port 2 rotates six keys, all of bank %0d", bank);
+    budget_flood_window("four joined keys beside six lone keys, port 3 idle", 4'b0111,
+                        destinations, 300, 8000, stated, 4'b0000);
+
+    for (int joined = 3; joined <= 4; joined++) begin
+      foreach (idle_port[c]) begin
+        bank = (bank + 1) % 4;
+        for (int p = 0; p < 4; p++) begin
+          keys.delete();
+          if (p == lone_port[c]) begin
+            for (int k = 0; k < 6; k++) keys.push_back(400 + 7 * k);
+          end else begin
+            for (int k = 0; k < joined; k++) keys.push_back(80 * p + 5 + 7 * k);
+          end
+          keyed_destinations(bank, keys, found);
+          destinations[p] = found;
+          stated[p] = p == lone_port[c] ? 40.0 : 60.0;
+        end
+        $display("bench: port %0d idle, port %0d rotates six keys, the others %0d keys, all of bank %0d",
+                 idle_port[c], lone_port[c], joined, bank);
+        budget_flood_window($sformatf("%0d joined keys beside six lone keys on port %0d, port %0d idle",
+                                      joined, lone_port[c], idle_port[c]),
+                            4'b1111 & ~(4'b0001 << idle_port[c]), destinations, 300, 4000, stated, 4'b0000);
+      end
+    end
+
+    // one joining port beside two ports that cannot join
+    foreach (lone_keys[l]) begin
+      for (int joined = 3; joined <= 4; joined++) begin
+        bank = (bank + 1) % 4;
+        keys.delete();
+        for (int k = 0; k < joined; k++) keys.push_back(5 + 7 * k);
+        keyed_destinations(bank, keys, found);
+        destinations[0] = found;
+        for (int p = 1; p < 3; p++) begin
+          keys.delete();
+          for (int k = 0; k < lone_keys[l]; k++) keys.push_back(400 + 56 * (p - 1) + 7 * k);
+          keyed_destinations(bank, keys, found);
+          destinations[p] = found;
+        end
+        stated = '{60.0, 40.0, 40.0, 0.0};
+        $display("bench: port 0 rotates %0d keys, ports 1 and 2 rotate %0d keys each, all of bank %0d",
+                 joined, lone_keys[l], bank);
+        budget_flood_window($sformatf("%0d joined keys beside two ports on %0d lone keys", joined, lone_keys[l]),
+                            4'b0111, destinations, 300, 4000, stated, 4'b0000);
+      end
+    end
+
+    // one joining port beside one port that cannot join
+    bank = (bank + 1) % 4;
+    keys = '{5, 12, 19, 26};
+    keyed_destinations(bank, keys, found);
+    destinations[0] = found;
+    keys.delete();
+    for (int k = 0; k < 6; k++) keys.push_back(400 + 7 * k);
+    keyed_destinations(bank, keys, found);
+    destinations[1] = found;
+    stated = '{60.0, 60.0, 0.0, 0.0};
+    $display("bench: port 0 rotates four keys, port 1 rotates six keys, both of bank %0d", bank);
+    budget_flood_window("four joined keys beside six lone keys, two ports", 4'b0011,
+                        destinations, 300, 4000, stated, 4'b0000);
   endtask
 
   task automatic budget_limits();
