@@ -71,16 +71,18 @@ module frg_bgt_bank
   // Pick an engine round-robin, among those with joined requests in this
   // bank if there are any. Under contention the bank's cycles then go to
   // operations that carry several requests, and a lone request waits only
-  // for cycles that none of them wants. The turn passes to the next engine
-  // at every operation for requests, and an engine whose turn it is goes
-  // first if it has a request and no operation took one of its requests
-  // since its last turn. Every engine with requests thus gets at least one
-  // operation in four, its share of a bank that no request joins.
+  // for cycles that none of them wants. At every operation for requests
+  // the turn passes to the next engine that has a request in this bank,
+  // and an engine whose turn it is goes first if it has a request and no
+  // operation took one of its requests since its last turn. Where n
+  // engines have requests, each thus gets at least one operation in n,
+  // its even share of a bank that no request joins.
   logic                   enable;
   logic [Engines-1:0]     request;
   logic [Engines-1:0]     preferred;
   logic [1:0]             rotated;
   logic [1:0]             winner;
+  logic [1:0]             next_turn;
   logic                   any_request;
   logic                   turn_owed;
 
@@ -98,6 +100,16 @@ module frg_bgt_bank
       end
     end
     winner = turn_owed ? turn : rotated;
+  end
+
+  // The next engine after the turn with a request, else the turn's own
+  always_comb begin
+    next_turn = turn;
+    for (int k = Engines - 1; k >= 1; k--) begin
+      if (request[2'(turn + 2'(k))]) begin
+        next_turn = 2'(turn + 2'(k));
+      end
+    end
   end
 
   // Merge the heads of other engines with the winner's key
@@ -153,7 +165,7 @@ module frg_bgt_bank
       served <= '0;
     end else if (request_issue) begin
       first_engine <= winner + 2'd1;
-      turn <= turn + 2'd1;
+      turn <= next_turn;
       for (int e = 0; e < Engines; e++) begin
         if (2'(e) == turn) begin
           served[e] <= 1'b0;
