@@ -32,7 +32,8 @@ given here, and a check that has its own make target is named by it.
        all engines with one key in one operation. The remaining
        contended case and its rate are stated in the specification.
      - ``+test=budget``, three and four ports on one bank, each
-       asserted at 60 Mpps
+       asserted at 60 Mpps, and ports whose keys cannot join, alone or
+       beside joining ports, asserted at their even shares of the bank
    * - R2
      - The far engines' VDD_SW current crosses the near engines and the
        band on TopMetal1 strips of about 180 um, which alone use most of

@@ -171,9 +171,13 @@ measured by the testbench are these:
 
 - Three or four such ports get 40 or 30 Mpps, their even shares of the
   bank.
-- One such port in a bank that three ports on four keys or fewer also
-  load gets 30 Mpps, its share of one bank operation in four, while the
-  other three keep 60 Mpps.
+- Beside ports on four keys or fewer, which keep 60 Mpps, each such
+  port gets at least its even share of the bank's operations. Where
+  four ports load the bank, one such port gets 30.00 Mpps. Where three
+  do, one such port beside two joining ports, or two beside one, get
+  39.99 to 40.02 Mpps; with ports 0 and 1 on four keys, port 2 on six
+  keys and port 3 idle, port 2 gets 40.01 Mpps over 8,000 cycles. Where
+  two do, one such port gets 60.00 Mpps.
 - While the budget scrubber runs after a window step, it takes one
   cycle in 64 of a busy bank. Two such ports on one bank then get about
   59.1 Mpps, and three or four about 39.4 and 29.5 Mpps.

@@ -243,13 +243,14 @@ granted in the same operation, so one read-modify-write adds the counts
 of all of them. The arbiter picks among the engines that have an entry
 with joined requests in the bank, if there are any, so a contended bank
 spends most of its cycles on operations that carry several requests. A
-turn also passes from engine to engine at every operation for requests,
-and the engine whose turn it is goes first if it has a request and no
-operation has taken one of its requests since its last turn. Every
-engine with requests in the bank therefore gets at least one operation
-in four, beside engines whose requests join as well as beside engines
-whose requests do not. Without contention a request is granted at
-once. The arbiter takes each
+turn also passes at every operation for requests, to the next engine
+that has a request in the bank (it stays where no other engine has
+one), and the engine whose turn it is goes first if it has a request
+and no operation has taken one of its requests since its last turn.
+Where n engines have requests in the bank, each of them therefore gets
+at least one operation in n, its even share of the bank, beside engines
+whose requests join as well as beside engines whose requests do not.
+Without contention a request is granted at once. The arbiter takes each
 engine's valid and joined flags from the queue's entries rather than
 from its head, so it does not wait for the age compare.
 
@@ -303,9 +304,11 @@ keys of one bank, none shared with another port. Five entries of
 different keys leave the engine without a credit until one of them is
 granted, so the request that would join goes out only after its entry
 has left. Nothing then joins, and such ports share the bank's 120
-million operations a second: three of them get 40 Mpps, four get
-30 Mpps, and one beside three ports whose requests join gets its turn,
-one operation in four, and 30 Mpps.
+million operations a second: three of them get 40 Mpps and four get
+30 Mpps. Beside ports whose requests join, such a port gets at least
+the same even share, one operation in n where n ports load the bank:
+60 Mpps beside one other port, 40 Mpps beside two and 30 Mpps beside
+three, while the ports whose requests join keep 60 Mpps.
 
 While the scrubber runs, a bank that is busy every cycle gives it one
 cycle in 64. Ports whose requests do not join and that need every cycle
@@ -314,11 +317,13 @@ on five or more keys each, and about 39.4 and 29.5 Mpps for three and
 four. The scrubber runs for
 up to 32,768 cycles after each window step, which at the reset window
 of one second is under 0.1% of the time. The run ``+test=budget`` of
-``make sim`` on the RTL of release 1.8 measured these cases as follows
+``make sim`` on the RTL of release 1.9 measured these cases as follows
 (each port offered one descriptor every two cycles; four ports on four
 and on five keys in each of the four banks; the scrubber kept running by
 a window step every 256 cycles in one bank and, for four ports on four
-keys, every 2,000 cycles in each bank).
+keys, every 2,000 cycles in each bank; ports beside joining ports in
+the four banks in turn, with the idle engine and the port that cannot
+join at each of the four engines).
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +352,18 @@ keys, every 2,000 cycles in each bank).
      - 5, 6, 8
      - 30.00 to 30.12
      - 29.53 (5 keys)
+   * - 1, and 1 more
+     - 4, and 6 on the one more
+     - 60.00, and 60.00 on the one more
+     -
+   * - 1, and 2 more
+     - 3 or 4, and 6 or 8 on each of the 2 more
+     - 60.00, and 39.99 to 40.02 on the 2 more
+     -
+   * - 2, and 1 more
+     - 3 or 4, and 6 on the one more
+     - 60.00, and 39.99 to 40.02 on the one more
+     -
    * - 3, and 1 more
      - 1 to 4, and 6 or 8 on the one more
      - 60.00, and 30.00 on the one more
