@@ -319,18 +319,18 @@ each engine and 1.2% in the top.
      - Load at the flood, typical corner
      - Block's drop at the flood
    * - VDD
-     - about 56 mW, 47 mA
-     - 0.378%
+     - about 55 mW, 46 mA
+     - 0.421%
    * - VDD_SW
      - about 154 mW, 128 mA (four engines of 38.5 mW)
-     - 0.414%, the engine's own drop included
+     - 0.415%, the engine's own drop included
    * - VSS
      - the return of both, about 175 mA
-     - 0.492%, the engine's own drop included
+     - 0.490%, the engine's own drop included
 
-At 1.25 times the flood power these drops are 0.472%, 0.518% and
-0.615%. The loads and drops are those of sign-off's runs of both levels
-in release 1.8's release run (209.99 mW for the block, 38.52 mW an
+At 1.25 times the flood power these drops are 0.526%, 0.518% and
+0.613%. The loads and drops are those of sign-off's runs of both levels
+in release 1.9's release run (209.46 mW for the block, 38.52 mW an
 engine; the drops at the flood are those at 1.25 times divided by
 1.25), and they are estimates, as the section on estimates below
 explains. The
@@ -575,8 +575,8 @@ models"). Two limits apply to every model:
   on ``rst_n``, ``aresetn``, ``pwr_good`` or ``trst_n`` becomes a setup
   arc that holds the capture clock's insertion delay. Against the model,
   count such a bound from the clock at the block's pin and subtract the
-  insertion delay, or it reads up to 2.32 ns too generous at the slow
-  corner (1.14 ns at the engine; release 1.8's model check).
+  insertion delay, or it reads up to 2.34 ns too generous at the slow
+  corner (1.14 ns at the engine; release 1.9's model check).
 - Exceptions with ``-through`` or ``-to`` are left out of the model. At
   the top these are only the bounds between ``tck`` and ``clk``, which
   cover crossings inside the block.
@@ -633,39 +633,39 @@ third ``clk`` edge, counting the edge that samples the fall as the
 first. Until then the top takes the engines' outputs. The table gives
 the latest time of each step after the fall at the pin, within the
 constraints' bound on the path from the pin to the synchronizer and in
-release 1.8's layout at the slow corner (the flat path that the timing
-model check reports in the release run: 1.048 ns to the flop and
-0.362 ns of setup).
+release 1.9's layout at the slow corner (the flat path that the timing
+model check reports in the release run: 0.974 ns to the flop and
+0.333 ns of setup).
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Within the bound (ns)
-     - Release 1.8's layout (ns)
+     - Release 1.9's layout (ns)
    * - the fall reaches the synchronizer's first flop, setup included
      - 8.333
-     - 1.4
+     - 1.3
    * - the first edge, at which that flop samples the fall, a period
        late if the fall just missed the edge before
      - 16.667
-     - 9.7
+     - 9.6
    * - the second edge, at which the second flop passes the low level to
        the sequencer
      - 25.0
-     - 18.1
+     - 18.0
    * - the third edge, at which the sequencer loads ``isolate``. The
        handle stores, budget queues, counters and the parser at the west
        pins still take the unclamped engine outputs at this edge, and the
        clamps close just after it
      - 33.3
-     - 26.4
+     - 26.3
 
 VDD_SW must therefore keep the engines' outputs valid until the third
 edge and the hold time of the registers that take them. A lead time of
 34 ns leaves 0.7 ns for that hold time and for the clock skew between
-those registers and the synchronizer at the bound, and about 7.6 ns in
-release 1.8's layout.
+those registers and the synchronizer at the bound, and about 7.7 ns in
+release 1.9's layout.
 
 To power up:
 
@@ -700,7 +700,7 @@ Decoupling
 Both levels carry the kit's decap cells in every gap of their rows that
 is four sites wide or more (specification, section "Decoupling"). The
 capacitance below is that of the decap cells alone at the typical
-corner, from ``make droop`` in the release run of release 1.8.
+corner, from ``make droop`` in the release run of release 1.9.
 
 .. list-table::
    :header-rows: 1
@@ -715,16 +715,16 @@ corner, from ``make droop`` in the release run of release 1.8.
      - 660.9 pF
    * - top's own rows
      - VDD and VSS
-     - 95,889
-     - 3,254.0 pF
+     - 96,342
+     - 3,269.5 pF
    * - whole block
      - VDD_SW and VSS
      - 80,192
      - 2,643.6 pF
    * - whole block
      - VDD and VSS
-     - 95,889
-     - 3,254.0 pF
+     - 96,342
+     - 3,269.5 pF
 
 VDD_SW is switched by the board's load switch, which charges all of the
 engines' capacitance between VDD_SW and VSS when it turns on:
@@ -907,8 +907,8 @@ memory BIST must cover them:
   ``pwr_sw_en`` high
 - the resets and ``pwr_good`` when low, which the protocol never drives
 
-Of each level's cells, 7.71% of the engine's (1,072 of 13,903) and 3.35%
-of the top's own (1,104 of 32,908, in the release run of release 1.8,
+Of each level's cells, 7.71% of the engine's (1,072 of 13,903) and 2.91%
+of the top's own (948 of 32,523, in the release run of release 1.9,
 run record "Release runs") are reached
 by scan only through those registers or the SRAMs. A capture run
 of 128 patterns agreed on every compared flop at both levels with a

@@ -546,14 +546,14 @@ than cut by a clock group, so a long wire on it still shows up.
 The bound does not make the eight MBIST_STATUS bits arrive together. A
 bit may reach its first synchronizer stage at any time from its ``clk``
 edge to 8.333 ns after it, and the registers that launch the bits see
-that edge up to 0.298 ns apart (the top's ``clk`` skew at the slow
-corner in the own clock check of release 1.8's release run). A ``tck``
+that edge up to 0.346 ns apart (the top's ``clk`` skew at the slow
+corner in the own clock check of release 1.9's release run). A ``tck``
 edge in that window can therefore take some bits of a
 change and not others. Only done (bit 0) against the result (fail, the
 engine bits and the bank bit) matters to a tester, so ``frg_bist_ctrl``
 orders these two in time. With done set N cycles after the result, the
-last result bit arrives at least N x 8.333 - 8.333 - 0.298 ns before
-done. N = 1 leaves -0.298 ns, and N = 2 leaves 8.035 ns, far more than
+last result bit arrives at least N x 8.333 - 8.333 - 0.346 ns before
+done. N = 1 leaves -0.346 ns, and N = 2 leaves 7.987 ns, far more than
 the setup and hold window of a flip-flop. Every ``tck`` edge that takes
 the new done then also takes the whole result, and the second stage
 passes both on at the same edge. At the next start done is cleared
@@ -577,12 +577,12 @@ buffer at the centre of the band, from which its tree spans the die, so
 the four engine clock pins and the banks hang at equal distances from
 it. The engine's views carry its own clock latency, and the tree builder
 reaches each engine clock pin that much ahead of the top's registers.
-In the release run of release 1.8 (run record "Release runs"), the
-own clock check reads the top's own ``clk`` registers 2.493 ns after
-the pin on average at the slow corner, with 0.298 ns of skew, an engine
-register 1.110 + 1.284 = 2.394 ns after it on average, and ``clk`` at
-the bridge's registers 0.213 ns after ``aclk`` at the slow corner and
-0.165 ns at the fast.
+In the release run of release 1.9 (run record "Release runs"), the
+own clock check reads the top's own ``clk`` registers 2.588 ns after
+the pin on average at the slow corner, with 0.346 ns of skew, an engine
+register 1.182 + 1.284 = 2.466 ns after it on average, and ``clk`` at
+the bridge's registers 0.191 ns after ``aclk`` at the slow corner and
+0.119 ns at the fast.
 
 The tree builder balances each clock alone. The ``aclk`` tree is small
 and its registers lie near its pin, so before the rebuild ``aclk``
@@ -679,8 +679,8 @@ registers that capture SRAM outputs (256 in each engine and 128 in the
 banks) or the one flop behind the TAP's request, and it observes
 nothing of the logic that drives the SRAMs. Memory BIST tests the SRAMs,
 and functional tests cover the logic around them. These leave 7.71% of
-the engine's cells and 3.35% of the top's own reached by scan only
-through a masked register or an SRAM (release run of release 1.8, run
+the engine's cells and 2.91% of the top's own reached by scan only
+through a masked register or an SRAM (release run of release 1.9, run
 record "Release runs").
 
 Floorplan
@@ -1064,7 +1064,7 @@ the Liberty's.
      - 0.396 nW
 
 Decap per level and rail, typical capacitance, in the release run of
-release 1.8 (run record "Release runs"; ``make droop``). The regions are
+release 1.9 (run record "Release runs"; ``make droop``). The regions are
 tiles of 75 x 75.6 um (the top's TopMetal1 strap pitch by twenty rows),
 counted from the die's lower left corner, and at the top each engine as
 one region of VDD_SW:
@@ -1083,9 +1083,9 @@ one region of VDD_SW:
      - 660.9 pF
      - given per tile in the run's table (``build/droop/frg_engine.txt``)
    * - top, VDD and VSS (the top's own rows)
-     - 87,479
-     - 8,410
-     - 3,254.0 pF
+     - 87,895
+     - 8,447
+     - 3,269.5 pF
      - given per tile in the run's table (``build/droop/frg_top.txt``)
    * - top, VDD_SW and VSS (four engines)
      - 68,728
@@ -1094,10 +1094,10 @@ one region of VDD_SW:
      - 660.9 pF an engine
 
 Plain fill fills what is left: 3,526 ``sg13g2_fill_1`` and 3,186
-``sg13g2_fill_2`` in the engine, 9,770 and 9,325 in the top's rows. The
+``sg13g2_fill_2`` in the engine, 9,816 and 9,309 in the top's rows. The
 decap adds leakage of 0.791 nW a ``sg13g2_decap_8`` and 0.396 nW a
 ``sg13g2_decap_4`` at the typical corner, 14.7 uW an engine and
-72.5 uW in the top's rows.
+72.9 uW in the top's rows.
 
 Supply droop
 ~~~~~~~~~~~~
@@ -1164,7 +1164,7 @@ the inductance of the grid and the package, the burst's true time
 shape, switching in neighbouring regions beyond what the method counts,
 or dynamic drop from vectors.
 
-The budget and the estimate of the release run of release 1.8 (run
+The budget and the estimate of the release run of release 1.9 (run
 record "Release runs"; ``make droop``):
 
 .. list-table::
@@ -1182,24 +1182,24 @@ record "Release runs"; ``make droop``):
      - 4.859 ns
    * - top, VDD
      - 27 mV
-     - tile x1950 y756.0, at the band's south edge, 6.92 pF, 33.5 ohm
-     - 16.585 mV (VDD 7.247, VSS 9.338)
-     - 5.913 ns
+     - tile x1950 y831.6, at the band's south edge, 5.99 pF, 39.4 ohm
+     - 17.184 mV (VDD 7.476, VSS 9.708)
+     - 5.505 ns
    * - top, VDD_SW
      - 27 mV
      - ``u_engine3``, 660.9 pF, 0.268 ohm
-     - 18.446 mV (VDD_SW 6.551, VSS 11.895)
+     - 18.394 mV (VDD_SW 6.551, VSS 11.843)
      - 4.859 ns (the engine's)
 
-An engine's own droop adds to the top's at its pins: 0.572 + 18.446 =
-19.02 mV against the pair's 36 mV. In every region that reads over half
-its budget the time constant RC (at most 1.72 ns) lies well below the
+An engine's own droop adds to the top's at its pins: 0.572 + 18.394 =
+18.97 mV against the pair's 36 mV. In every region that reads over half
+its budget the time constant RC (at most 2.09 ns) lies well below the
 burst, so the decap takes little of the burst's charge and the estimate
 is close to the resistive drop of the burst's mean current; tiles that
 draw little current reach a far longer RC, and every tile with an RC
-over 5 ns reads under 7.1 mV. With a burst half as wide, which the check
+over 5 ns reads under 8.7 mV. With a burst half as wide, which the check
 prints and does not judge, the worst regions read 1.143 mV (engine) and
-36.892 mV
+36.788 mV
 (top), the top's over its budget: the estimate holds only as far as the
 burst is as wide as the timing window.
 
@@ -1635,10 +1635,10 @@ the bank rows and a tenth at the channel's mouth, where the channel's
 nets entered the band through the 60 um between banks 0 and 1, and the
 tightest area stood at 190%. Release 1.7 stands the bank columns 240 um
 apart, which opens the band's centre under the channel and gives the gap
-an exit there. In release 1.8's routing stage the route after the tree
-has 2,240 tracks on 1,649 edges over the adjusted capacity, all with
-free tracks beside them, and its tightest area reads 139%, with 0.7% of
-the die above 100% (run records "Top congestion" and "Release runs"). Every north
+an exit there. In release 1.9's routing stage the route after the tree
+has 372 tracks on 366 edges over the adjusted capacity, all with free
+tracks beside them, and its tightest area reads 104%, with 0.0% of the
+die above 100% as the router rounds it (run records "Top congestion" and "Release runs"). Every north
 pin stays over the channel. The south channel carries no pins and keeps
 its rows, because blocking it as well pushed its cells into the band's
 centre and more than doubled the overflow at placement.

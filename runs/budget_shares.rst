@@ -17,7 +17,7 @@ engines at every request operation, whether that engine had a request
 in the bank or not. With three engines loading the bank, one turn in
 four fell on the idle engine and went to the joined-first choice, so a
 port that cannot join was owed one operation in four (30 Mpps) and got
-34.27 to 36.00 Mpps from idle cycles of the joining ports. The arbiter
+34.27 to 38.58 Mpps from idle cycles of the joining ports. The arbiter
 module serves all four banks, and no other arbiter of the design has a
 turn.
 

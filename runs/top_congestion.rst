@@ -308,6 +308,31 @@ budget queues and banks, whose RTL grew, carry about 170. Why the
 handle stores' wiring, which did not change, rose was not traced; the
 larger queues move the cells around them.
 
+Release 1.9
+-----------
+
+Release 1.9 keeps release 1.8's floorplan, and only the budget bank
+arbiter's turn changed in the RTL; the top has 23,455 cells after
+synthesis. In the release run's routing stage the global route after
+the tree has 372 tracks on 366 gcell edges over the adjusted capacity,
+all with free tracks (``GRT-9010``), the tightest area reads 104% at
+(2059.2, 1065.6) um, beside bank 1, and 0.0% of the die lies above 100%
+as the router rounds it; after repair 427 tracks on 420 edges, and in
+the ECO 17 on 16. No ``GRT-9016`` or ``GRT-1288`` warns of congestion,
+and detailed routing and the ECO end with no violation
+(``tools/logs/top_release_1.9.txt``). The map of ``make
+congestion-maps`` draws the report after repair: 427 tracks on 364
+edges, 45 of them within macro outlines, the most (37 tracks) in a
+57.6 um square 33 um from bank 2. ``make pictures`` shared the overflow
+after the tree by group (``build/top/reports/congestion_groups.txt``):
+logic 191 tracks (51%), west buses 59, engine pins 51, bank pins 18,
+crossbar 16, scan chain 10, clock 9. By region: 239 between the bank
+rows, 59 in the band's wings, 54 beside the banks on the engines' side,
+15 over the banks, 4 over the engines. The handle stores' logic, which
+carried 753 tracks in release 1.8, carries 11. The arbiter's change is
+a few gates in each bank, so why the handle stores' wiring fell back
+was not traced; the placement of the new netlist differs throughout.
+
 What is left and was not checked
 --------------------------------
 
@@ -315,15 +340,23 @@ What is left and was not checked
   adjusted capacity (``GRT-9010``, all with free tracks), and the ECO's
   route has a few. The router does not warn of congestion (no
   ``GRT-9016`` or ``GRT-1288``), and the tightest area read 104% to
-  114% in release 1.7 and reads 139% in release 1.8, against the
-  engine's 103%. What limits it is the traffic past the right-hand banks to
+  114% in release 1.7, 139% in release 1.8 and 104% in release 1.9,
+  against the engine's 103%. What limits it is the traffic past the right-hand banks to
   engines 1 and 3 and the band's centre, where both directions cross.
 - The router takes the clock rule off two nets from leaf buffers to
   engine clock pins (``GRT-0273``; those of ``u_engine0`` and
   ``u_engine1`` in release 1.7, ``clknet_leaf_2`` and ``clknet_leaf_3``
-  in release 1.8). Both nets have two pins; the same nets of the south
+  in release 1.8, ``clknet_leaf_0`` and ``clknet_leaf_3`` in release
+  1.9). Each net runs from a leaf buffer to one engine's ``clk`` pin
+  and the diode beside it; the same nets of the south
   engines keep the rule. The cause at the engines' north-row pins was
   not found.
+- In release 1.9 detailed routing wrote the whole wire of
+  ``clknet_leaf_4_clock_root_out`` (1,428 um, from a leaf buffer to four
+  clock buffers and three register-file clock gates) as taper, at the
+  default width and spacing, which the global route did not report
+  (``DRT-9919``: 1,440.7 um of four nets; the lengths per net were read
+  from the release's ``7_final.def``). The cause was not traced.
 - The groups follow a tree to its ends and name the first group that
   fits. A net that joins, say, a bank and an engine counts once.
 - The share of an edge's overflow is split evenly among its nets, which
