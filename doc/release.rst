@@ -1,6 +1,76 @@
 Chugach-FRG releases
 ====================
 
+Release 1.9
+-----------
+
+Release 1.9 of Chugach-FRG is commit 686e226, tagged ``v1.9``. It mends
+one RTL fault at its cause, the budget bank arbiter's turn, and lays out
+the top anew with it. The engine's RTL and routed layout are those of
+release 1.8; its fill follows the top's wires. The top keeps its
+outline, floorplan, pins and supply taps, all those of release 1.8.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.8
+     - Release 1.9
+   * - the bank arbiter's turn
+     - passes to the next of the four engines at every request
+       operation
+     - passes to the next engine with a request in the bank, so that
+       each of n engines with requests gets at least one operation in n
+   * - a port on six or eight keys of one bank beside joining ports,
+       three ports on the bank
+     - 34.27 to 38.58 Mpps in 12 of the bench's 13 such cases (39.99
+       in one placement); two such ports beside one joining port took
+       up to 42.87 Mpps and the other down to 34.29
+     - 39.99 to 40.02 Mpps, whichever engine is idle, and 60.00 Mpps
+       beside one joining port; the joining ports keep 60.00 Mpps
+   * - top cells after synthesis, cell area
+     - 23,380, 654,572 um2
+     - 23,455, 648,995 um2
+   * - top setup and hold at sign-off
+     - +0.546 / +0.085 ns
+     - +0.702 / +0.101 ns
+   * - top power at the flood, typical
+     - 209.99 mW
+     - 209.46 mW
+   * - top's global route after the tree
+     - 2,240 tracks on 1,649 edges, all with free tracks, 139%
+     - 372 tracks on 366 edges, all with free tracks, 104%
+   * - clock wire written without its rule (taper)
+     - 16.1 um of three nets
+     - 1,440.7 um of four nets, nearly all of it one net
+   * - hold cells of the top
+     - 600
+     - 766
+   * - droop, worst rail pair (estimate)
+     - 16.585 mV (top, VDD), 18.446 mV (VDD_SW), 0.572 mV (engine)
+     - 17.184 mV (top, VDD), 18.394 mV (VDD_SW), 0.572 mV (engine)
+
+What was run
+~~~~~~~~~~~~
+
+From a clean checkout of 686e226 with an empty ``build/``, ``make
+signoff THREADS=4`` took 89 minutes and ended with exit code 0. Both
+levels gave SIGNOFF PASS with the release bars (engine 30 checks
+passed, top 31), each record check with all 19 figures within their
+bounds; the own checks, the isolation runs, the hand-off views and
+their checks, ``make em``, ``make droop``, ``make hold-cells`` and the
+pictures passed, each failing case failing (run record "Release runs",
+"Release 1.9"). The top's figures had been recorded from sign-off's
+checks on a working build whose layouts the release run rebuilt byte
+for byte. ``make sim`` passed all 12 runs on the same RTL and bench,
+and CI (``.ci/run`` on a clean clone with an empty HOME) passed on
+686e226 in 19 minutes. Sign-off's DRC alone with the kit's extra
+rules, which a release run of this size leaves out, then passed on the
+release's layouts at both levels with no marker in any rule part.
+
 Release 1.8
 -----------
 

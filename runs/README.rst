@@ -932,3 +932,63 @@ the paths, reports and causes.
      -
      -
      - release
+   * - ``+test=budget`` with the bench of ce821ac on the RTL of release 1.8 (0293982)
+     - top
+     - BENCH FAIL: 13 errors in 12 cases, a port that cannot join beside joining ports at 34.27 to 38.58 Mpps where three ports load a bank
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_shares
+   * - ``make sim THREADS=6`` on the mended arbiter (27c9d34)
+     - top
+     - 12 of 12 BENCH PASS; each such port 39.99 to 40.02 Mpps beside two ports, 60.00 beside one
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_shares
+   * - working build of the mended arbiter (a0b824b), the top laid out anew and the engine's fill after it; sign-off of the engine with the release bars and of the top's size, placement, routing, power, slack, constrained and exceptions checks with ``--record``
+     - both
+     - engine SIGNOFF PASS (30 passed, record 19 of 19); top: all seven PASS, figures recorded at 686e226
+     - 0.575 / 0.702
+     - 0
+     - 0.056 / 0.101
+     - 366 edges, 372 tracks after the tree, all with free tracks
+     -
+     - 324,712 / 648,995
+     - release
+   * - CI, ``.ci/run`` on a clean clone of 686e226 with an empty HOME
+     - both
+     - passed in 19 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
+   * - release 1.9: ``make signoff`` from a clean checkout of 686e226, tagged ``v1.9``
+     - both
+     - SIGNOFF PASS at both levels with the release bars, record 19 of 19 each; own checks, isolation, hand-off, fill check, em, droop, hold cells and pictures passed, each bad case failing (89 minutes); layouts equal to the working build's
+     - 0.575 / 0.702
+     - 0
+     - 0.056 / 0.101
+     - 366 edges, 372 tracks after the tree, all with free tracks
+     - 0 (sign-off)
+     - 324,712 / 648,995
+     - release
+   * - sign-off's DRC alone with every rule part, the kit's extra rules included, on release 1.9's layouts (the release run's build)
+     - both
+     - PASS at both levels, 0 markers in every part (engine 23 minutes, top 65 minutes)
+     -
+     -
+     -
+     -
+     - 0 (sign-off, every part)
+     -
+     - release
