@@ -992,3 +992,13 @@ the paths, reports and causes.
      - 0 (sign-off, every part)
      -
      - release
+   * - CI, ``.ci/run`` on a clean clone of 4c26d51 (release 1.9 with its records) with an empty HOME
+     - both
+     - passed in 19 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
