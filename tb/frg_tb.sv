@@ -2235,10 +2235,11 @@ module frg_tb;
     budget_epoch_end(label);
   endtask
 
-  // the budget key b << 9 | k for each k of a list
-  function automatic void keyed_destinations(input int bank, input int keys [$], ref logic [31:0] found [$]);
+  // the budget keys b << 9 | first + 7k of one bank, for k = 0 to count - 1
+  function automatic void stepped_destinations(input int bank, input int first, input int count,
+                                               ref logic [31:0] found [$]);
     found.delete();
-    foreach (keys[k]) found.push_back(destination_for_key((bank << 9) | keys[k]));
+    for (int k = 0; k < count; k++) found.push_back(destination_for_key((bank << 9) | (first + 7 * k)));
   endfunction
 
   // Four ports, each cycling through four keys of one bank that no other
@@ -2249,7 +2250,6 @@ module frg_tb;
   task automatic budget_scrub_joins();
     logic [31:0] destinations [4][$];
     logic [31:0] found [$];
-    int keys [$];
     real stated [4];
     stated = '{60.0, 60.0, 60.0, 60.0};
     reg_write(12'h014, 32'd1);
@@ -2257,8 +2257,7 @@ module frg_tb;
     windows_fixed = 0;
     for (int b = 0; b < 4; b++) begin
       for (int p = 0; p < 4; p++) begin
-        keys = '{80 * p + 5, 80 * p + 12, 80 * p + 19, 80 * p + 26};
-        keyed_destinations(b, keys, found);
+        stepped_destinations(b, 80 * p + 5, 4, found);
         destinations[p] = found;
       end
       $display("bench: four ports rotate four keys each of bank %0d, window step every 2,000 cycles", b);
@@ -2278,7 +2277,6 @@ module frg_tb;
   task automatic budget_joins_beside_singles();
     logic [31:0] destinations [4][$];
     logic [31:0] found [$];
-    int keys [$];
     int lone [2];
     int bank;
     real stated [4];
@@ -2288,14 +2286,10 @@ module frg_tb;
     foreach (lone[l]) begin
       for (int joined = 1; joined <= 4; joined++) begin
         for (int p = 0; p < 3; p++) begin
-          keys.delete();
-          for (int k = 0; k < joined; k++) keys.push_back(80 * p + 5 + 7 * k);
-          keyed_destinations(bank, keys, found);
+          stepped_destinations(bank, 80 * p + 5, joined, found);
           destinations[p] = found;
         end
-        keys.delete();
-        for (int k = 0; k < lone[l]; k++) keys.push_back(245 + 7 * k);
-        keyed_destinations(bank, keys, found);
+        stepped_destinations(bank, 245, lone[l], found);
         destinations[3] = found;
         $display("bench: ports 0 to 2 rotate %0d keys, port 3 rotates %0d keys, all of bank %0d",
                  joined, lone[l], bank);
@@ -2318,7 +2312,6 @@ module frg_tb;
   task automatic budget_shares_beside_joins();
     logic [31:0] destinations [4][$];
     logic [31:0] found [$];
-    int keys [$];
     int idle_port [4];
     int lone_port [4];
     int lone_keys [2];
@@ -2331,13 +2324,10 @@ module frg_tb;
 
     // the case of the Chugach-FRG interface's verdict-link list
     for (int p = 0; p < 2; p++) begin
-      keys = '{80 * p + 5, 80 * p + 12, 80 * p + 19, 80 * p + 26};
-      keyed_destinations(bank, keys, found);
+      stepped_destinations(bank, 80 * p + 5, 4, found);
       destinations[p] = found;
     end
-    keys.delete();
-    for (int k = 0; k < 6; k++) keys.push_back(165 + 7 * k);
-    keyed_destinations(bank, keys, found);
+    stepped_destinations(bank, 165, 6, found);
     destinations[2] = found;
     stated = '{60.0, 60.0, 40.0, 0.0};
     $display("bench: ports 0 and 1 rotate four keys, port 2 rotates six keys, all of bank %0d", bank);
@@ -2348,13 +2338,11 @@ module frg_tb;
       foreach (idle_port[c]) begin
         bank = (bank + 1) % 4;
         for (int p = 0; p < 4; p++) begin
-          keys.delete();
           if (p == lone_port[c]) begin
-            for (int k = 0; k < 6; k++) keys.push_back(400 + 7 * k);
+            stepped_destinations(bank, 400, 6, found);
           end else begin
-            for (int k = 0; k < joined; k++) keys.push_back(80 * p + 5 + 7 * k);
+            stepped_destinations(bank, 80 * p + 5, joined, found);
           end
-          keyed_destinations(bank, keys, found);
           destinations[p] = found;
           stated[p] = p == lone_port[c] ? 40.0 : 60.0;
         end
@@ -2370,14 +2358,10 @@ module frg_tb;
     foreach (lone_keys[l]) begin
       for (int joined = 3; joined <= 4; joined++) begin
         bank = (bank + 1) % 4;
-        keys.delete();
-        for (int k = 0; k < joined; k++) keys.push_back(5 + 7 * k);
-        keyed_destinations(bank, keys, found);
+        stepped_destinations(bank, 5, joined, found);
         destinations[0] = found;
         for (int p = 1; p < 3; p++) begin
-          keys.delete();
-          for (int k = 0; k < lone_keys[l]; k++) keys.push_back(400 + 56 * (p - 1) + 7 * k);
-          keyed_destinations(bank, keys, found);
+          stepped_destinations(bank, 400 + 56 * (p - 1), lone_keys[l], found);
           destinations[p] = found;
         end
         stated = '{60.0, 40.0, 40.0, 0.0};
@@ -2390,12 +2374,9 @@ module frg_tb;
 
     // one joining port beside one port that cannot join
     bank = (bank + 1) % 4;
-    keys = '{5, 12, 19, 26};
-    keyed_destinations(bank, keys, found);
+    stepped_destinations(bank, 5, 4, found);
     destinations[0] = found;
-    keys.delete();
-    for (int k = 0; k < 6; k++) keys.push_back(400 + 7 * k);
-    keyed_destinations(bank, keys, found);
+    stepped_destinations(bank, 400, 6, found);
     destinations[1] = found;
     stated = '{60.0, 60.0, 0.0, 0.0};
     $display("bench: port 0 rotates four keys, port 1 rotates six keys, both of bank %0d", bank);
