@@ -1002,3 +1002,23 @@ the paths, reports and causes.
      -
      -
      - release
+   * - ``make sim THREADS=4`` with the bench's stepped-key helper (ab1be26)
+     - top
+     - 12 of 12 BENCH PASS; the budget run's log equal line for line to the bench before
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_shares
+   * - CI, ``.ci/run`` on a clean clone of ab1be26 with an empty HOME
+     - both
+     - passed in 19 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release
