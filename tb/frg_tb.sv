@@ -3720,6 +3720,61 @@ module frg_tb;
     $display("bench: %0d verdicts 9 in all after the sweep", obs_count[0][9] + obs_count[1][9] + obs_count[2][9] + obs_count[3][9]);
   endtask
 
+  // A power loss while every port floods one bank, with a budget key for
+  // each descriptor, so that each queue holds a request for each of its
+  // credits. The requests of the descriptors that the loss took must not
+  // count after the wake: with BUDGET_LIMIT 1, one datagram of each key
+  // sent after the wake is forwarded unless that key's own flood
+  // descriptor was accepted after the wake, and the budget answers are
+  // checked exactly. SETTLE is 1, the shortest WAKE, which no other loss
+  // of the bench has.
+  task automatic power_loss_short_settle();
+    logic [31:0] found [$];
+    longint lost_before;
+    localparam int PerPort = 20;
+    $display("bench: pwr_good lost while four ports flood one bank, SETTLE 1, BUDGET_LIMIT 1");
+    lost_before = obs_count[0][9] + obs_count[1][9] + obs_count[2][9] + obs_count[3][9];
+    reg_write(12'h028, 32'd1);
+    reg_write(12'h024, 32'd1);
+    budget_exact = 1;
+    irq_expect = 2;
+    for (int round = 0; round < 4; round++) begin
+      bank_destinations(round, 4 * PerPort, 32'h4000 * (round + 1), found);
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < PerPort; i++) begin
+          send(p, fragment(fresh_identity(found[p * PerPort + i]), 0, 64, 0));
+        end
+      end
+      wait_cycles(48);
+      @(negedge clk);
+      #1.0;
+      pwr_force = 1;
+      pwr_good = 0;
+      power_loss();
+      #(period_ns);
+      pwr_force = 0;
+      pwr_good = 1;
+      wait_state(StateOn, 40000, $sformatf("after the power loss in bank %0d", round));
+      wait_sent();
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < PerPort; i++) begin
+          send(p, fragment(fresh_identity(found[p * PerPort + i]), 0, 64, 0));
+        end
+      end
+      drain();
+      budget_epoch_end($sformatf("power loss in bank %0d with SETTLE 1", round));
+    end
+    budget_exact = 0;
+    reg_write(12'h024, 32'd65535);
+    reg_write(12'h028, 32'd300);
+    reg_write(12'h00C, 32'h1);
+    wait_cycles(10);
+    irq_expect = 0;
+    reg_expect(12'h00C, 32'h7, 32'h0);
+    $display("bench: %0d verdicts 9 in the four losses with SETTLE 1",
+             obs_count[0][9] + obs_count[1][9] + obs_count[2][9] + obs_count[3][9] - lost_before);
+  endtask
+
   task automatic power_key_and_loss();
     logic [31:0] data;
     longint lost;
@@ -3778,6 +3833,7 @@ module frg_tb;
     reg_expect(12'h00C, 32'h7, 32'h0);
 
     power_loss_sweep();
+    power_loss_short_settle();
   endtask
 
   task automatic power_standby();
