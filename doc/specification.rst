@@ -385,6 +385,14 @@ is sent as verdict 9, one a cycle in order of acceptance, while the
 engine is clamped. The port stays closed until its FIFO is empty and the
 sequencer is back in ON.
 
+The engine reset of a power loss also empties every budget request
+queue, answer store and credit count (``frg_bgt_queue``), so the
+requests of the descriptors that get verdict 9 are dropped and the
+queues offer the banks nothing while the engines are held in reset.
+Operations that a bank granted before the loss complete, and the clear
+on entering RELEASE then empties the banks, so after the wake every key
+starts from a count of 0, however short SETTLE is.
+
 Drop counters and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1022,3 +1022,33 @@ the paths, reports and causes.
      -
      -
      - release
+   * - ``+test=power`` with the power loss test of the budget queues (bench of f5404e9) on 09a8d9a's RTL, and on that RTL with the queue's clear of ``entry_valid`` at the engine reset removed
+     - top
+     - BENCH PASS on 09a8d9a's RTL; BENCH FAIL with the clear removed, 192 errors, datagrams sent after the wake answered 8 where their keys' counts give 0
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_queue_power_loss
+   * - ``make sim THREADS=4`` on a clean clone of f5404e9
+     - top
+     - 12 of 12 BENCH PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_queue_power_loss
+   * - CI, ``.ci/run`` on a clean clone of f5404e9 with an empty HOME
+     - both
+     - passed in 18 minutes; sign-off's mutant draws 26 of 30 and 18 of 20 at the top, 27 of 30 and 17 of 20 in the engine
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_queue_power_loss
