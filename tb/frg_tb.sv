@@ -3731,6 +3731,7 @@ module frg_tb;
   task automatic power_loss_short_settle();
     logic [31:0] found [$];
     longint lost_before;
+    longint port_lost [4];
     localparam int PerPort = 20;
     $display("bench: pwr_good lost while four ports flood one bank, SETTLE 1, BUDGET_LIMIT 1");
     lost_before = obs_count[0][9] + obs_count[1][9] + obs_count[2][9] + obs_count[3][9];
@@ -3746,6 +3747,7 @@ module frg_tb;
         end
       end
       wait_cycles(48);
+      for (int p = 0; p < 4; p++) port_lost[p] = obs_count[p][9];
       @(negedge clk);
       #1.0;
       pwr_force = 1;
@@ -3755,6 +3757,12 @@ module frg_tb;
       pwr_force = 0;
       pwr_good = 1;
       wait_state(StateOn, 40000, $sformatf("after the power loss in bank %0d", round));
+      // each port must have had descriptors in flight at the loss
+      for (int p = 0; p < 4; p++) begin
+        if (obs_count[p][9] == port_lost[p]) begin
+          fail($sformatf("power loss in bank %0d: port %0d had no descriptor in flight", round, p));
+        end
+      end
       wait_sent();
       for (int p = 0; p < 4; p++) begin
         for (int i = 0; i < PerPort; i++) begin
