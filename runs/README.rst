@@ -1052,3 +1052,33 @@ the paths, reports and causes.
      -
      -
      - budget_queue_power_loss
+   * - ``+test=power`` with the bench of 8969132 (a verdict 9 required on each port at each loss) on 09a8d9a's RTL, on that RTL with the queue's clear of ``entry_valid`` at the engine reset removed, and with a drain in place of the wait before each loss
+     - top
+     - BENCH PASS on 09a8d9a's RTL; BENCH FAIL with the clear removed, 192 errors as before; BENCH FAIL with the drain, 16 errors, each port at each loss without a descriptor in flight
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_queue_power_loss
+   * - ``make sim THREADS=4`` on a clean clone of 8969132
+     - top
+     - 12 of 12 BENCH PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_queue_power_loss
+   * - CI, ``.ci/run`` on a clean clone of 8969132 with an empty HOME
+     - both
+     - passed in 22 minutes; sign-off's mutant draws 26 of 30 and 18 of 20 at the top, 27 of 30 and 17 of 20 in the engine
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_queue_power_loss

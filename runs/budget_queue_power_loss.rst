@@ -30,9 +30,11 @@ Test
 BUDGET_LIMIT = 1. Four times, once for each bank, all four ports send
 20 datagrams each, every one with a budget key of its own in that bank,
 so that each engine's queue holds a request for each of its credits, and
-``pwr_good`` falls for one cycle 48 cycles after the flood starts. Once
-the sequencer is back in ON, each port sends one more datagram of each
-of its 20 keys. The budget answers are checked exactly: a datagram whose
+``pwr_good`` falls for one cycle 48 cycles after the flood starts. Each
+port must get at least one verdict 9 at each loss, so that it had
+descriptors in flight; that shows at the ports, whereas the queue
+entries themselves do not. Once the sequencer is back in ON, each port
+sends one more datagram of each of its 20 keys. The budget answers are checked exactly: a datagram whose
 key has no earlier request after the wake must be forwarded, and one
 whose key does (a flood datagram accepted after the wake) must get
 verdict 8. ``budget_epoch_end`` then checks every key's count of over
@@ -41,7 +43,7 @@ answers.
 Results
 -------
 
-The bench of f5404e9 was built with the simulator against the RTL of
+The bench of 8969132 was built with the simulator against the RTL of
 09a8d9a (release 1.9's RTL, unchanged) and against the same RTL with
 ``entry_valid <= '0;`` in the flush branch replaced by an empty
 statement (line 206 of ``rtl/top/frg_bgt_queue.sv``), and ``+test=power``
@@ -60,6 +62,12 @@ ran on each (seed 1):
        datagram of key 156 sent after the wake got verdict 8 where the
        key's count gives 0
 
+The in-flight check was seen to fail on a bad input: the same bench with
+the 48-cycle wait before each loss replaced by a drain, so that nothing
+is in flight at the loss, gave BENCH FAIL on 09a8d9a's RTL with 16
+errors, one for each port at each of the four losses ("had no
+descriptor in flight") and no other.
+
 A probe bench, not committed, printed how long each WAKE lasted and the
 four queues' ``entry_valid`` at each ``clear_start``. It was built
 against both RTLs and ran ``+test=power``:
@@ -74,16 +82,17 @@ against both RTLs and ran ``+test=power``:
   SETTLE once a waiting key is sent again; SETTLE 1 in the test adds
   the shortest WAKE, which no other loss of the bench has.
 
-Then, on clean clones of f5404e9:
+Then, on clean clones of 8969132:
 
 - ``make sim THREADS=4``: 12 of 12 BENCH PASS, the power run among
-  them.
-- CI (``.ci/run`` with an empty HOME) passed in 18 minutes. Sign-off's
-  bench passed 15 of 15 at the top and 13 of 13 in the engine. Its
-  mutant draws gave release 1.9's figures: 26 of 30 and 18 of 20 at the
-  top, 27 of 30 and 17 of 20 in the engine, and every survivor is one
-  that the testbench page explains.
-  Its coverage by the design's own bench was 97.1% of lines and 93.9%
-  of branches at the top (release 1.9's run: 97.10% and 93.75%).
+  them. The same run on f5404e9, the test without its in-flight check,
+  also passed 12 of 12.
+- CI (``.ci/run`` with an empty HOME) passed in 22 minutes (18 on
+  f5404e9). Sign-off's bench passed 15 of 15 at the top and 13 of 13
+  in the engine. Its mutant draws gave release 1.9's figures: 26 of 30
+  and 18 of 20 at the top, 27 of 30 and 17 of 20 in the engine, and
+  every survivor is one that the testbench page explains. Its coverage
+  by the design's own bench was 97.1% of lines and 93.9% of branches at
+  the top (release 1.9's run: 97.10% and 93.75%).
 
 No RTL was changed, so release 1.9's layouts and sign-off stand.
