@@ -34,10 +34,10 @@ so that each engine's queue holds a request for each of its credits, and
 port must get at least one verdict 9 at each loss, so that it had
 descriptors in flight; that shows at the ports, whereas the queue
 entries themselves do not. Once the sequencer is back in ON, each port
-sends one more datagram of each of its 20 keys. The budget answers are checked exactly: a datagram whose
-key has no earlier request after the wake must be forwarded, and one
-whose key does (a flood datagram accepted after the wake) must get
-verdict 8. ``budget_epoch_end`` then checks every key's count of over
+sends one more datagram of each of its 20 keys. The budget answers are
+checked exactly: a datagram whose key has no earlier request after the
+wake must be forwarded, and one whose key does (a flood datagram
+accepted after the wake) must get verdict 8. ``budget_epoch_end`` then checks every key's count of over
 answers.
 
 Results
@@ -68,7 +68,8 @@ is in flight at the loss, gave BENCH FAIL on 09a8d9a's RTL with 16
 errors, one for each port at each of the four losses ("had no
 descriptor in flight") and no other.
 
-A probe bench, not committed, printed how long each WAKE lasted and the
+A probe bench, not committed, made from the bench of f5404e9 (the test
+without its in-flight check), printed how long each WAKE lasted and the
 four queues' ``entry_valid`` at each ``clear_start``. It was built
 against both RTLs and ran ``+test=power``:
 
@@ -77,10 +78,11 @@ against both RTLs and ran ``+test=power``:
   losses of the run.
 - Without the flush's clear: after each of the sweep's eight losses
   (WAKE 300 cycles), two or three queues still held a valid entry at
-  ``clear_start``. After each of the four losses with SETTLE
-  1, 17 of the 20 entries were valid. The fault therefore shows at any
-  SETTLE once a waiting key is sent again; SETTLE 1 in the test adds
-  the shortest WAKE, which no other loss of the bench has.
+  ``clear_start``. After each of the four losses with SETTLE 1, 17 of
+  the 20 entries were valid. The entries thus outlive a WAKE of 300
+  cycles as well; no run sent their keys again after such a WAKE.
+  SETTLE 1 in the test adds the shortest WAKE, which no other loss of
+  the bench has.
 
 Then, on clean clones of 8969132:
 
