@@ -1082,3 +1082,13 @@ the paths, reports and causes.
      -
      -
      - budget_queue_power_loss
+   * - CI, ``.ci/run`` on a clean clone of 83ba803 (the power loss test with its records) with an empty HOME
+     - both
+     - passed in 25 minutes; sign-off's mutant draws as on 8969132
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_queue_power_loss
