@@ -3690,6 +3690,18 @@ module frg_tb;
     drain();
   endtask
 
+  // pwr_good low for one clk cycle from just after a falling edge
+  task automatic power_loss_pulse();
+    @(negedge clk);
+    #1.0;
+    pwr_force = 1;
+    pwr_good = 0;
+    power_loss();
+    #(period_ns);
+    pwr_force = 0;
+    pwr_good = 1;
+  endtask
+
   // Flush every entry of every port's handle store. Each of eight power
   // losses follows a burst of six descriptors a port at once, so that the
   // entries still in flight, at least the last four of the burst, move on
@@ -3702,14 +3714,7 @@ module frg_tb;
         flood(p, 6, fresh_destination());
       end
       wait_sent();
-      @(negedge clk);
-      #1.0;
-      pwr_force = 1;
-      pwr_good = 0;
-      power_loss();
-      #(period_ns);
-      pwr_force = 0;
-      pwr_good = 1;
+      power_loss_pulse();
       wait_state(StateOn, 40000, $sformatf("after power loss %0d of the sweep", round));
     end
     drain();
@@ -3748,14 +3753,7 @@ module frg_tb;
       end
       wait_cycles(48);
       for (int p = 0; p < 4; p++) port_lost[p] = obs_count[p][9];
-      @(negedge clk);
-      #1.0;
-      pwr_force = 1;
-      pwr_good = 0;
-      power_loss();
-      #(period_ns);
-      pwr_force = 0;
-      pwr_good = 1;
+      power_loss_pulse();
       wait_state(StateOn, 40000, $sformatf("after the power loss in bank %0d", round));
       // each port must have had descriptors in flight at the loss
       for (int p = 0; p < 4; p++) begin
@@ -3813,14 +3811,7 @@ module frg_tb;
     // pwr_good low for one cycle while on, with descriptors in flight
     $display("bench: pwr_good low for one cycle in traffic");
     wait_cycles(300);
-    @(negedge clk);
-    #1.0;
-    pwr_force = 1;
-    pwr_good = 0;
-    power_loss();
-    #(period_ns);
-    pwr_force = 0;
-    pwr_good = 1;
+    power_loss_pulse();
     irq_expect = 2;
     wait_cycles(50);
     irq_expect = 1;
