@@ -1092,3 +1092,13 @@ the paths, reports and causes.
      -
      -
      - budget_queue_power_loss
+   * - ``+test=power`` with the bench of b58ea51 (one task for the one-cycle ``pwr_good`` drop) on 09a8d9a's RTL, with the queue fault and with the drain bad case; then ``make sim THREADS=4`` and CI (``.ci/run``, empty HOME) on clean clones of b58ea51
+     - both
+     - the three power logs equal line for line to those of 8969132 (pass, 192 errors, 16 errors); make sim 12 of 12 BENCH PASS; CI passed in 25 minutes, sign-off's mutant draws as on 8969132
+     -
+     -
+     -
+     -
+     -
+     -
+     - budget_queue_power_loss

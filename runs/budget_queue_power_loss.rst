@@ -97,4 +97,11 @@ Then, on clean clones of 8969132:
   by the design's own bench was 97.1% of lines and 93.9% of branches at
   the top (release 1.9's run: 97.10% and 93.75%).
 
+In b58ea51 one bench task drops ``pwr_good`` for one cycle, in place of
+the same lines in three tests. With that bench the power run's logs on
+09a8d9a's RTL, with the fault and with the drain were equal line for
+line to those above; ``make sim THREADS=4`` passed 12 of 12 and CI
+passed in 25 minutes on clean clones of b58ea51, with the same mutant
+and coverage figures.
+
 No RTL was changed, so release 1.9's layouts and sign-off stand.
